@@ -1,0 +1,656 @@
+=========================
+Changwon-ULRS design plan
+=========================
+
+Changwon-ULRS generates the uplink reference signals and the PUCCH of one
+uplink carrier of a 5G handset modem. Per-symbol job descriptors come in from
+the uplink scheduler and coded UCI bits from the encoder. For each antenna port
+of a symbol the block writes the whole 273-PRB symbol (3276 resource elements)
+into a symbol bank, and streams the bank to the IFFT at four resource elements
+a cycle. The modem carries two copies, one per uplink carrier.
+
+The block is one flat ASAP7 hard macro, level ``ulrs`` with top module
+``ulrs_top``, closed at 740 ps (1.351 GHz). Because the macro is flat, the
+sign-off timing of the level is the flat timing, and no partition has budgets
+of its own. The port list, the register map and the rules at every shared
+resource are in the Changwon-ULRS interface specification. This document is
+the specification of the function, the pipeline, the memories, the clocking
+and the floorplan.
+
+Overview
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Compute clock
+     - ``clk``, 740 ps in mode ``func``
+   * - Configuration clock
+     - ``cfg_clk``, 4 ns, asynchronous to ``clk``
+   * - Modes
+     - ``func``, and ``shift`` (``scan_en`` = 1, both clock ports at 10 ns)
+   * - Resets
+     - ``rst_n`` (compute domain), ``cfg_rst_n`` (configuration domain),
+       active low, asynchronous at the pin
+   * - Size parameter
+     - ``LANES``, resource-element lanes, supported 2, 3 and 4, default 4
+   * - Throughput
+     - one port-symbol in 819 cycles at four lanes
+   * - Latency
+     - first owned element written 20 cycles after ``sym_strobe`` at most,
+       whole port-symbol 840 cycles at most
+
+Terms
+-----
+
+* An element is one resource element of the symbol, numbered
+  ``e = 12 * prb + subcarrier`` from 0 to 3275.
+* A word is four elements, ``w = e div 4``, from 0 to 818. Element ``e`` sits
+  in lane slot ``e mod 4`` of its word.
+* A job is one reference signal or one PUCCH transmission in one port-symbol.
+* A port-symbol is the set of jobs of one antenna port in one symbol. The block
+  writes one bank image (819 words) for each port-symbol that has a job.
+* A phase is a 16-bit unsigned binary fraction of a turn: phase ``p`` is the
+  angle ``2 pi p / 65536``. Phase sums wrap modulo 65536.
+* A sample is a pair of 16-bit two's-complement numbers, I in the low half and
+  Q in the high half of a 32-bit element.
+
+Arithmetic conventions
+----------------------
+
+* ``rnd(x, s)`` is round half up of ``x / 2^s``: ``(x + 2^(s-1)) >> s`` with an
+  arithmetic shift, so ties go towards plus infinity.
+* ``sat16(x)`` clips to the range -32768 to 32767.
+* Every multiply and every DFT stage output is rounded with ``rnd`` and then
+  saturated with ``sat16``. No other rounding happens.
+* ``QPSK_LEVEL`` is 23170, which is ``round(32767 / sqrt(2))``.
+
+Descriptor format
+=================
+
+A descriptor is one 128-bit beat on the scheduler port. Bit 0 is the least
+significant bit of ``desc_data``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 3:0
+     - ``kind``
+     - 0 ZC RS, 1 short-sequence RS, 2 Gold-sequence RS, 3 PUCCH format 0,
+       4 format 1, 5 format 2, 6 format 3, 7 format 4, 15 empty.
+       8 to 14 are reserved.
+   * - 5:4
+     - ``port``
+     - antenna port of the port-symbol
+   * - 9:6
+     - ``symbol``
+     - symbol index within the slot, 0 to 13
+   * - 10
+     - ``last_job``
+     - last descriptor of the port-symbol
+   * - 11
+     - ``last_port``
+     - with ``last_job``: last port-symbol of the symbol
+   * - 20:12
+     - ``start``
+     - first PRB of the allocation, 0 to 272
+   * - 29:21
+     - ``nprb``
+     - number of PRBs, 1 to 273
+   * - 30
+     - ``hop``
+     - frequency hopping enable
+   * - 39:31
+     - ``hop_start``
+     - first PRB of the second hop
+   * - 43:40
+     - ``hop_symbol``
+     - first symbol of the second hop
+   * - 45:44
+     - ``comb``
+     - comb size: 0 for 1, 1 for 2, 2 for 4 (3 is reserved)
+   * - 47:46
+     - ``comb_offset``
+     - comb offset, below the comb size
+   * - 63:48
+     - ``ramp``
+     - cyclic-shift phase step per sequence index
+   * - 75:64
+     - ``zc_prime``
+     - ZC length ``N`` (kind 0); bits 68:64 are the base-sequence group ``u``
+       for kinds 1, 3 and 4
+   * - 87:76
+     - ``zc_root``
+     - ZC root ``q`` (kind 0)
+   * - 103:88
+     - ``amplitude``
+     - unsigned gain in units of 1/4096
+   * - 106:104
+     - ``cover``
+     - cover profile, 0 to 7
+   * - 109:107
+     - ``gold_a``
+     - Gold profile of stream A (reference symbols)
+   * - 112:110
+     - ``gold_b``
+     - Gold profile of stream B (data scrambling)
+   * - 113
+     - ``bpsk``
+     - 0 for QPSK (two bits a symbol), 1 for BPSK in format 1 and pi/2-BPSK in
+       formats 3 and 4 (one bit a symbol)
+   * - 115:114
+     - ``payload``
+     - format 1 bits ``b0`` (bit 114) and ``b1`` (bit 115)
+   * - 116
+     - ``sf4``
+     - format 4 spreading factor: 0 for 2, 1 for 4
+   * - 118:117
+     - ``occ``
+     - format 4 orthogonal cover index
+   * - 127:119
+     - reserved
+     - ignored
+
+The allocation starts at PRB ``start_eff``, which is ``hop_start`` when
+``hop`` is set and ``symbol >= hop_symbol``, and ``start`` otherwise. The job
+owns the elements ``e = 12 * start_eff + comb_offset + C * m`` for
+``m = 0 .. M - 1``, where ``C`` is the comb size and ``M = 12 * nprb / C`` is
+the job length. ``m`` is the job element index, so a job's elements are
+visited in increasing ``m`` by the sweep.
+
+Job kinds
+=========
+
+Each owned element gets a phase or, for formats 3 and 4, a DFT sample. A phase
+goes through the phase-to-I/Q converter. Every owned element then passes the
+cover multiply and the amplitude multiply. An element that no job owns is zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Source
+     - Element value before cover
+   * - ZC RS
+     - ``zc_gen``
+     - phase ``ramp * m - P(r(m))`` with ``r(m) = q * m (m + 1) / 2 mod N``
+   * - Short-sequence RS
+     - ``short_seq``
+     - phase ``8192 * phi(m) + ramp * m``
+   * - Format 0
+     - ``short_seq``
+     - as the short-sequence RS, with ``M = 12``
+   * - Format 1
+     - ``short_seq``
+     - as format 0, plus the payload phase ``d``
+   * - Gold-sequence RS
+     - ``gold_scr`` A
+     - phase ``QPSK(cA(2m), cA(2m+1))``
+   * - Format 2
+     - ``gold_scr`` A and B, ``pucch_mod``
+     - DMRS and data phases, below
+   * - Formats 3 and 4
+     - ``pucch_mod``, ``dft_engine``
+     - sample ``Y(m)`` of the DFT of the modulated block
+
+ZC sequence
+-----------
+
+``N`` is ``zc_prime`` and ``q`` is ``zc_root``. The scheduler chooses ``N`` as
+the largest prime below ``M`` and ``q`` from the group and sequence numbers,
+and the block does not check primality. The phase of ``r`` is
+
+``P(r) = rnd(r * R_N, 12) mod 65536`` with ``R_N = floor((2^28 + floor(N / 2)) / N)``.
+
+The block computes ``R_N`` itself while it prepares the job. The generator
+advances ``r`` by recursion. With ``c = 4 / C`` elements of the job in each
+word, sequence index ``m = c * k + i`` of lane slot ``i`` follows
+``r_i(k+1) = r_i(k) + d_i(k)`` and ``d_i(k+1) = d_i(k) + q c^2``, all modulo
+``N``, with ``r_i(0) = q i (i+1) / 2`` and ``d_i(0) = q c (c + 2i + 1) / 2``.
+Each update is one modular add-and-correct in one cycle, because ``r`` is
+periodic in ``m`` with period ``N``.
+
+Short sequences
+---------------
+
+The base-sequence RAM holds, for group ``u`` (0 to 29) and length index
+``l`` (0 to 3 for lengths 6, 12, 18 and 24), the 2-bit codes of the sequence in
+word ``4u + l``, code of element ``n`` in bits ``2n+1:2n``. Code ``c`` gives
+``phi = 2c - 3``, so phases of -3, -1, 1 and 3 eighths of a turn. The sequence
+length must equal ``M``.
+
+Format 1 adds the payload phase ``d``: with ``bpsk`` set, 8192 for ``b0 = 0``
+and 40960 for ``b0 = 1``; otherwise ``QPSK(b0, b1)``.
+
+QPSK phases
+-----------
+
+``QPSK(x0, x1)`` is 8192 for (0, 0), 24576 for (1, 0), 40960 for (1, 1) and
+57344 for (0, 1). Bit ``x0`` gives the sign of I and ``x1`` the sign of Q.
+
+Gold sequences
+--------------
+
+Both scramblers produce ``c(n) = x1(n) xor x2(n)``, with
+``x1(n+31) = x1(n+3) xor x1(n)`` and
+``x2(n+31) = x2(n+3) xor x2(n+2) xor x2(n+1) xor x2(n)``. The start state of a
+profile is loaded by configuration after fast-forward by the scheduler's
+software: bit ``i`` of register ``GOLD_X1[p]`` is ``x1(i)`` and bit ``i`` of
+``GOLD_X2[p]`` is ``x2(i)``, for ``i`` 0 to 30. Each job restarts its streams at
+``c(0)`` of its own profiles. Stream A (profile ``gold_a``) serves the
+Gold-sequence RS and the format 2 DMRS. Stream B (profile ``gold_b``) scrambles
+the UCI bits of formats 2, 3 and 4. Each scrambler steps 64 bits a cycle.
+
+Format 2
+--------
+
+Format 2 uses comb 1 and 1 to 16 PRBs. In every PRB, subcarriers 1, 4, 7 and
+10 carry the DMRS and the other eight carry data. DMRS element ``j`` of the job
+(counted over the DMRS elements only) takes ``QPSK(cA(2j), cA(2j+1))``. Data
+element ``j`` (counted over the data elements only) takes
+``QPSK(b(2j) xor cB(2j), b(2j+1) xor cB(2j+1))``, where ``b`` are the job's UCI
+bits. A format 2 job has ``16 * nprb`` UCI bits.
+
+Formats 3 and 4
+---------------
+
+Format 3 uses comb 1 and ``nprb`` of 1, 2, 3, 4, 5, 6, 8, 9, 10, 12, 15 or 16.
+Format 4 uses comb 1 and one PRB. The modulated block ``y(0 .. M-1)`` is built
+from the scrambled bits ``x(i) = b(i) xor cB(i)``:
+
+* QPSK symbol ``i`` is ``(QPSK_LEVEL (1 - 2 x(2i)), QPSK_LEVEL (1 - 2 x(2i+1)))``.
+* pi/2-BPSK symbol ``i`` is ``(L, L)`` with ``L = QPSK_LEVEL (1 - 2 x(i))``,
+  turned by a quarter turn, to ``(-Q, I)``, when ``i`` is odd.
+* Format 3 takes ``y(i)`` as symbol ``i`` for ``i`` below ``M = 12 * nprb``.
+* Format 4 has ``L4 = 12 / SF`` symbols ``s(i)`` and spreads them:
+  ``y(k) = w(k div L4) * s(k mod L4)``. For SF 2 the codes ``w`` are
+  (1, 1) and (1, -1) for ``occ`` 0 and 1. For SF 4 they are (1, 1, 1, 1),
+  (1, -j, -1, j), (1, -1, 1, -1) and (1, j, -1, -j) for ``occ`` 0 to 3. A
+  multiply by -1 or by j is exact.
+
+A format 3 job has ``24 * nprb`` UCI bits with QPSK and ``12 * nprb`` with
+pi/2-BPSK. A format 4 job has ``2 * L4`` or ``L4``.
+
+DFT
+---
+
+``Y = DFT(y)`` over ``M = 12 * nprb`` points is computed by mixed-radix
+Stockham stages in the factor order: every factor 2, then every 3, then every
+5. With ``Ns`` the product of the radices already done (1 at the start), the
+stage of radix ``R`` takes ``x`` to ``z``, for ``j`` from 0 to ``M/R - 1``,
+``k = j mod Ns``, and ``u`` from 0 to ``R - 1``:
+
+``z[(j div Ns) Ns R + k + u Ns] = rnd(sum over r of x[j + r M / R] * W(r (k + u Ns) mod (Ns R), Ns R), 15 + s_R)``
+
+for I and Q, saturated, where the complex products are exact and ``s_R`` is 1,
+2 and 3 for radix 2, 3 and 5. The twiddle ``W(t, D)`` is the converter's output
+for the phase ``-rnd(t * S_D, 8) mod 65536`` with
+``S_D = floor((2^24 + floor(D / 2)) / D)``, which approximates
+``exp(-2 pi i t / D)`` at a magnitude of 32767. The shifts keep every stage
+inside 16 bits, so the transform is scaled by ``2^-(sum of s_R)``. The
+amplitude field restores the level.
+
+Phase-to-I/Q converter
+----------------------
+
+``phase_iq`` turns a phase into a sample of magnitude 32767 by a 15-iteration
+rotation:
+
+#. ``quad = ((p + 8192) >> 14) mod 4`` and ``z = p - 16384 quad``, taken as a
+   signed value from -8192 to 8191, then ``z = 16 z`` (units of 2^-20 turn).
+#. ``x = 79590`` (``round(4 * 32767 / K)``, with ``K`` the product of
+   ``sqrt(1 + 2^-2i)`` for ``i`` 0 to 14), ``y = 0``.
+#. For ``i`` from 0 to 14: if ``z >= 0``, ``x, y, z = x - (y >> i), y + (x >> i), z - A_i``,
+   otherwise ``x + (y >> i), y - (x >> i), z + A_i``, with arithmetic shifts and
+   ``A_i = round(2^20 atan(2^-i) / (2 pi))``.
+#. The quadrant turns ``(x, y)`` to ``(x, y)``, ``(-y, x)``, ``(-x, -y)`` or
+   ``(y, -x)`` for ``quad`` 0 to 3.
+#. ``I = sat16(rnd(x, 2))`` and ``Q = sat16(rnd(y, 2))``.
+
+The reference model holds the constants ``A_i`` as numbers.
+
+Cover and amplitude
+-------------------
+
+The cover profile gives a complex coefficient ``(cI, cQ)`` in Q15. For an owned
+element ``(xI, xQ)``:
+
+* ``yI = sat16(rnd(xI cI - xQ cQ, 15))`` and ``yQ = sat16(rnd(xI cQ + xQ cI, 15))``.
+* ``zI = sat16(rnd(yI a, 12))`` and ``zQ = sat16(rnd(yQ a, 12))``, with ``a``
+  the ``amplitude`` field.
+
+The element written is ``(zI, zQ)``. The orthogonal cover of format 1 and the
+per-port cover of the reference signals are set through cover profiles.
+
+Job checks
+==========
+
+A descriptor is refused at decode, and takes no job slot, when its kind is
+reserved or a field is out of range: ``nprb`` of 0, ``start_eff + nprb`` above
+273, comb code 3, ``comb_offset`` not below the comb size, a ZC job with
+``M`` below 36, ``N`` below 3 or above ``M``, or ``q`` of 0 or not below ``N``,
+a short-sequence job whose ``M`` is not 6, 12, 18 or 24 or whose group is above
+29, formats 0, 1 and 4 other than one PRB at comb 1, format 2 other than comb 1
+and 1 to 16 PRBs, and format 3 other than comb 1 and the listed sizes. A ninth
+job of a port-symbol is refused in the same way. The ``BAD_DESC`` or ``SLOTS``
+status bit is set. A refused descriptor still counts for ``last_job`` and
+``last_port``.
+
+Jobs that pass decode take job slots 0 to 7 in arrival order. Before the map is
+built, the slots are compared in pairs, and the higher slot of a pair loses its
+whole job (all its elements become zero) when:
+
+* the two jobs own a common element (``OVERLAP``),
+* they share a PRB and use the same source (``SOURCE``); the sources are ZC
+  (kind 0), short sequence (kinds 1, 3, 4), Gold stream A (kinds 2, 5), Gold
+  stream B (kinds 5, 6, 7) and DFT (kinds 6, 7),
+* both are DFT jobs (``DFT``), since one DFT buffer serves a port-symbol.
+
+Because allocations start on a PRB, and a PRB is exactly three words, two jobs
+share a word only when they share a PRB. A job that is refused after taking a
+slot still consumes its UCI beats.
+
+UCI bits
+========
+
+Each job of kind 5, 6 or 7 that takes a slot consumes its UCI bits from the
+encoder port in descriptor order. Each job starts on a new beat: bit ``i`` of
+the job is bit ``i mod 64`` of its beat ``i div 64``, and the bits above the
+job's count in its last beat are padding and are ignored. A UCI beat may
+arrive before or after its descriptor. The UCI queue holds 16 beats. A
+port-symbol whose UCI jobs need more than eight beats in total has the excess
+jobs refused at decode with ``BAD_DESC``.
+
+Symbols, strobes and port-symbols
+=================================
+
+The scheduler sends the descriptors of a symbol as one or more port-symbols,
+each closed by ``last_job``, and closes the last port-symbol of the symbol with
+``last_port``. A symbol without jobs is sent as one descriptor of kind 15 with
+both flags set. ``sym_strobe`` pulses for one cycle once per symbol, for every
+symbol, and carries no number.
+
+* The first port-symbol of a symbol (after reset, or after a port-symbol that
+  had ``last_port``) needs one strobe. A strobe that arrives before its
+  port-symbol can start is counted. Up to three strobes are counted, and a
+  fourth sets ``STROBE`` and is lost.
+* Each counted strobe releases exactly one symbol. A symbol whose port-symbols
+  have no slot (kind 15 alone) is retired by its strobe without a sweep and
+  without output.
+* A later port-symbol of the same symbol starts in the cycle after the sweep
+  before it, without a strobe.
+* If the sweep engine is free and a strobe is counted, or a later port-symbol
+  is due, while the port-symbol is not ready, the ``LATE`` bit is set and the
+  port-symbol starts as soon as it is ready.
+
+A port-symbol with at least one slot is swept, even when all of its jobs were
+refused, and then writes 819 words of zeros from word 0.
+
+A port-symbol is ready when its ``last_job`` descriptor has been decoded, its
+pair checks are done, its map is built, its sources are prepared (the ZC
+recursion constants and ``R_N`` of each ZC job, the short sequences read from
+the base-sequence RAM), and for formats 2 to 4 all of its UCI beats are in and
+its DFT is done. The first map word and the first source values are then read
+ahead, and the pipeline waits primed, with its root clock gates closed.
+
+Minimum lead
+------------
+
+The latency bounds hold when the port-symbol was ready at its strobe. That is
+the case, with the block idle otherwise, when the last descriptor was accepted
+at least ``LEAD_DESC`` = 320 cycles before the strobe is sampled, the last UCI
+beat of a format 2 job at least 16 cycles before, and the last UCI beat of a
+format 3 or 4 job at least ``LEAD_DFT`` = 1024 cycles before. The longest
+DFT (192 points) and the pause of the look-ahead for a format 2 sweep are
+included in ``LEAD_DFT``.
+
+Data flow and units
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+     - Clock gate
+   * - ``desc_queue``
+     - descriptor FIFO (4 entries), decode and checks, two sets of eight job
+       slots, port-symbol sequencing, strobe count, root gate enables
+     - always on
+   * - ``uci_queue``
+     - 16-beat UCI buffer, beat ranges per job, in-order release
+     - always on
+   * - ``map_build``
+     - pair checks, then the RE map of the next port-symbol into the idle map
+       RAM, and its lowest owned word
+     - ``gate_map``
+   * - ``zc_gen``
+     - ``R_N`` and recursion constants per ZC job, then ``LANES`` phases a
+       cycle and the ramp
+     - ``gate_seq``
+   * - ``short_seq``
+     - short sequences from the base-sequence RAM, then the ramp
+     - ``gate_seq``
+   * - ``gold_scr`` (two)
+     - Gold streams A and B, 64 bits a cycle, with a second state for the
+       look-ahead in stream B
+     - ``gate_mod``
+   * - ``pucch_mod``
+     - QPSK phases of the Gold-sequence RS and of format 2 for the sweep
+     - ``gate_mod``
+   * - ``dft_engine``
+     - modulated block of formats 3 and 4, mixed-radix DFT of 12 to 192
+       points in a DFT buffer with ``LANES`` complex multiply-accumulate
+       lanes, and the sweep's read port
+     - ``gate_dft``
+   * - ``re_mapper``
+     - the sweep head, source steering by the map, lane selection and word
+       assembly
+     - ``gate_lane``
+   * - ``phase_iq`` (per lane)
+     - phase-to-I/Q converter
+     - ``gate_lane``
+   * - ``cover_amp`` (per lane)
+     - cover and amplitude multiplies
+     - ``gate_lane``
+   * - ``bank_ctrl``
+     - ping-pong symbol banks, bank guard, write port, readout, output FIFO
+       and IFFT port
+     - ``gate_bank``
+   * - ``cfg_port``
+     - request/acknowledge front end in ``cfg_clk`` and the crossing
+     - always on
+   * - ``cfg_regs``
+     - registers, status and the base-sequence RAM window in ``clk``
+     - always on
+
+Sweep
+-----
+
+For each port-symbol the sweep visits all 819 words once, ``LANES`` elements
+a cycle, starting at ``w0``, the word of the lowest owned element (0 when no
+element is owned), and wrapping modulo 819. Every job is therefore visited in
+increasing element order. The next port-symbol's sweep may start in the cycle
+after the last word of the current one, because each word carries its
+port-symbol's context down the pipeline.
+
+The map word of 16 elements holds a 4-bit owner code an element: bit 3 set
+means owned, bits 2:0 give the slot. The map takes 205 words of 64 bits. The
+role of an element inside its job (DMRS or data in format 2) follows from its
+subcarrier.
+
+Formats 3 and 4 are computed ahead. Once a DFT job's descriptor and all of its
+UCI beats are in, ``dft_engine`` modulates the block and builds its transform
+in the DFT buffer that the sweep is not reading. Port-symbols alternate between
+two job-slot sets, and set ``s`` uses map RAM ``s`` and DFT buffer ``s``. The sweep has priority on Gold
+stream B and on the modulator. The look-ahead has its own stream B state and
+its own modulator datapath, and pauses in the cycles in which the sweep needs
+stream B, so a format 2 sweep and a format 3 look-ahead never disturb each
+other.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - Strobe register and release of the sweep head
+     - 2
+   * - Source step (recursion, primed table, Gold bits, DFT sample) and ramp
+     - 3
+   * - Phase to I/Q (DFT samples are delayed alike)
+     - 5
+   * - Cover multiply
+     - 3
+   * - Amplitude multiply, round and saturate
+     - 3
+   * - Word assembly and bank write register
+     - 1
+   * - Total, leaving three cycles of the 20-cycle bound
+     - 17
+
+Latency counts from the cycle in which ``sym_strobe`` is sampled to the cycle
+in which the first owned element is written into the bank.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macro
+     - Count
+     - Word layout
+   * - ``u_bank``
+     - fakeram_256x128
+     - 8
+     - Bank ``b`` holds macros ``4b`` to ``4b+3``. Word ``w`` goes to macro
+       ``w mod 4`` at address ``w div 4``. Element ``k`` of the word is in
+       bits ``32k+31:32k``.
+   * - ``u_remap``
+     - fakeram_256x64
+     - 2
+     - Map ``s``, word ``a`` holds elements ``16a`` to ``16a+15``, owner code
+       of element ``16a+n`` in bits ``4n+3:4n``.
+   * - ``u_bsp``
+     - fakeram7_128x64
+     - 1
+     - Word ``4u+l``, code of element ``n`` in bits ``2n+1:2n``.
+   * - ``u_dftbuf``
+     - fakeram7_64x256
+     - 2
+     - Eight samples a word. The finished transform has ``Y(m)`` in word
+       ``m div 8``, bits ``32 (m mod 8) + 31 : 32 (m mod 8)``. The words from
+       24 up are the engine's working area.
+
+Every SRAM sits behind a wrapper module with its own behavioural model. The
+SRAM views are typical only, so their timing carries a 10% derate and every
+figure that rests on them is an estimate. Every SRAM read is captured in a
+register at the macro's pins, and nothing else happens in that cycle.
+
+Symbol banks
+------------
+
+Port-symbols alternate between bank 0 and bank 1. The readout of a
+port-symbol starts once its word 0 is written, and then reads words 0 to 818 in
+order, never passing the sweep. A bank is written again only as fast as the
+IFFT has read it: the sweep head issues word ``w`` of a bank only after the
+readout has issued word ``w`` of the port-symbol that the bank held before. A
+write always takes its macro, and a read that meets a write in one macro waits
+a cycle. Every macro's read data passes through the same number of registers to
+the output FIFO, and the FIFO holds every beat in flight when ``ifft_ready``
+falls. IFFT back-pressure therefore slows the sweep and, once the queues fill,
+drops ``desc_ready``.
+
+Clocks and resets
+=================
+
+Configuration crossing
+----------------------
+
+The configuration port is a four-phase handshake. ``cfg_req`` and the address
+and data are registered in ``cfg_clk`` and held by the outside until
+``cfg_ack``. The request crosses into ``clk`` through a two-stage synchroniser.
+On its rising edge the access is performed once in the compute domain, where
+the read data is captured and the acknowledge level is set. The level returns
+through a two-stage synchroniser into ``cfg_clk``, where ``cfg_ack`` and
+``cfg_rdata`` are registered. When the request falls, the acknowledge level
+clears, and ``cfg_ack`` follows.
+
+* The acknowledge level and the read-data register are cleared only by the
+  falling synchronised request, never by ``rst_n``.
+* During a compute reset the start of a new access is blocked, and no access
+  starts while the acknowledge level is set. So an access performed before a
+  compute reset completes with its own data, and is never performed twice.
+* During a configuration reset ``cfg_ack`` and ``cfg_rdata`` are low. An
+  access in flight is performed at most once.
+
+Resets
+------
+
+Each reset is synchronised in its own domain by two stages and then used as a
+synchronous reset, because the ASAP7 scan flops have no asynchronous reset.
+``rst_n`` must stay low for at least 32 ``clk`` cycles and ``cfg_rst_n`` for at
+least 16 ``cfg_clk`` cycles, with both clocks running. These cover the
+synchroniser, the gate enable register, the gate's latch and the longest reset
+pipeline. At power-up both resets are asserted together.
+
+* While the compute domain is in reset, ``desc_ready``, ``uci_ready`` and
+  ``ifft_valid`` are low, from the first cycle of internal reset. Queues, job
+  slots, strobes and readouts are dropped, and registers return to their reset
+  values. The base-sequence RAM keeps its contents.
+* While the configuration domain is in reset, ``cfg_ack`` is low.
+
+Clock gating
+------------
+
+Root gates ``gate_map``, ``gate_seq``, ``gate_mod``, ``gate_dft``,
+``gate_lane`` and ``gate_bank`` are ICG cells behind the ``clock_gate``
+wrapper, with the test enable on ``scan_en``. Each sits next to the clock entry
+and is driven straight from an enable register beside it, because a root gate
+sees the clock before the tree's insertion delay. Each is forced open while
+the synchronised compute reset is asserted. The gates of the sequence sources,
+the lanes and the bank close once a port-symbol is primed, and open again from
+the registered strobe. Between symbols only ``desc_queue``, ``uci_queue``,
+``cfg_port`` and ``cfg_regs`` clock.
+
+Scan
+----
+
+The design has 16 scan chains on ``clk`` and one on ``cfg_clk``, never mixing
+domains and never ending on a synchroniser's first stage, stitched by location
+after global placement. ``scan_in`` and ``scan_out`` stand in the RTL, with the
+outputs tied low until stitching.
+
+Floorplan
+=========
+
+The core is a 1.6 to 1 rectangle sized for 62% utilisation, counting standard
+cells, taps and macros over the core area. Data flows from west to east.
+
+* The eight bank macros form one row along the south edge, flush with the east
+  end, in back-to-back pairs (R0 with pins to the west, MY with pins to the
+  east), so that each channel between pairs serves two macros.
+* The lanes sit in the west column in bit-ordered slices: bit ``b`` of word
+  slot ``j`` sits at the height of ``wd_in[32j+b]``.
+* The two DFT buffers sit in the north band above the west column, facing each
+  other across the channel of their pin registers, with the DFT datapath sliced
+  directly south of them.
+* The read path runs east through the channels at the ``rd_out`` heights into
+  the output FIFO at the east edge, where the IFFT pins lie.
+* The north band also holds the two map RAMs, the base-sequence RAM beside
+  ``short_seq``, the queues near the west pins and the configuration logic
+  under the north pins.
+* No macro is rotated, and a 2 um halo surrounds each one.
+
+The power grid has M1 and M2 rails, M5 and M6 straps over the logic and across
+each SRAM's M4 supply stripes, and an M8 and M9 mesh that carries the block's
+power pins. Signals route on M7 and below.
