@@ -303,8 +303,10 @@ rotation:
 
 #. ``quad = ((p + 8192) >> 14) mod 4`` and ``z = p - 16384 quad``, taken as a
    signed value from -8192 to 8191, then ``z = 16 z`` (units of 2^-20 turn).
-#. ``x = 79590`` (``round(4 * 32767 / K)``, with ``K`` the product of
-   ``sqrt(1 + 2^-2i)`` for ``i`` 0 to 14), ``y = 0``.
+#. ``x = 79590``, ``y = 0``. The start value lies just below
+   ``4 * 32767 / K`` (79591.4), with ``K`` the product of ``sqrt(1 + 2^-2i)``
+   for ``i`` 0 to 14, so that the rotation gain brings the magnitude to about
+   32767 with two guard bits.
 #. For ``i`` from 0 to 14: if ``z >= 0``, ``x, y, z = x - (y >> i), y + (x >> i), z - A_i``,
    otherwise ``x + (y >> i), y - (x >> i), z + A_i``, with arithmetic shifts and
    ``A_i = round(2^20 atan(2^-i) / (2 pi))``.
@@ -338,22 +340,27 @@ a short-sequence job whose ``M`` is not 6, 12, 18 or 24 or whose group is above
 29, formats 0, 1 and 4 other than one PRB at comb 1, format 2 other than comb 1
 and 1 to 16 PRBs, and format 3 other than comb 1 and the listed sizes. A ninth
 job of a port-symbol is refused in the same way. The ``BAD_DESC`` or ``SLOTS``
-status bit is set. A refused descriptor still counts for ``last_job`` and
-``last_port``.
+status bit is set. The field checks come first, then the slot count, then the
+UCI budget, and only the descriptor that fails is refused. A refused
+descriptor still counts for ``last_job`` and ``last_port``. Formats 0 and 1
+take the group check of the short sequences, and format 4 with SF 2 uses bit 0
+of ``occ`` only.
 
 Jobs that pass decode take job slots 0 to 7 in arrival order. Before the map is
 built, the slots are compared in pairs, and the higher slot of a pair loses its
 whole job (all its elements become zero) when:
 
 * the two jobs own a common element (``OVERLAP``),
-* they share a PRB and use the same source (``SOURCE``); the sources are ZC
+* they share a PRB and use the same source (``SOURCE``). The sources are ZC
   (kind 0), short sequence (kinds 1, 3, 4), Gold stream A (kinds 2, 5), Gold
   stream B (kinds 5, 6, 7) and DFT (kinds 6, 7),
 * both are DFT jobs (``DFT``), since one DFT buffer serves a port-symbol.
 
 Because allocations start on a PRB, and a PRB is exactly three words, two jobs
-share a word only when they share a PRB. A job that is refused after taking a
-slot still consumes its UCI beats.
+share a word only when they share a PRB. Every pair is compared, so a slot
+that has already lost still refuses the slots above it, and a pair sets every
+status bit whose condition holds. A job that is refused after taking a slot
+still consumes its UCI beats.
 
 UCI bits
 ========
@@ -388,8 +395,10 @@ symbol, and carries no number.
   is due, while the port-symbol is not ready, the ``LATE`` bit is set and the
   port-symbol starts as soon as it is ready.
 
-A port-symbol with at least one slot is swept, even when all of its jobs were
-refused, and then writes 819 words of zeros from word 0.
+A port-symbol without a slot (kind 15 alone, or only descriptors refused at
+decode) is retired without a sweep and without output, by its strobe when it
+is the first of its symbol. Slot 0 never loses a pair check, so a port-symbol
+with a slot always owns an element.
 
 A port-symbol is ready when its ``last_job`` descriptor has been decoded, its
 pair checks are done, its map is built, its sources are prepared (the ZC
