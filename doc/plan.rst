@@ -594,8 +594,8 @@ through a two-stage synchroniser into ``cfg_clk``, where ``cfg_ack`` and
 ``cfg_rdata`` are registered. When the request falls, the acknowledge level
 clears, and ``cfg_ack`` follows.
 
-* The acknowledge level and the read-data register are cleared only by the
-  falling synchronised request, never by ``rst_n``.
+* The acknowledge level and the read-data register are cleared while the
+  synchronised request is low, never by ``rst_n``.
 * During a compute reset the start of a new access is blocked, and no access
   starts while the acknowledge level is set. So an access performed before a
   compute reset completes with its own data, and is never performed twice.
@@ -627,8 +627,9 @@ wrapper, with the test enable on ``scan_en``. Each sits next to the clock entry
 and is driven straight from an enable register beside it, because a root gate
 sees the clock before the tree's insertion delay. Each is forced open while
 the synchronised compute reset is asserted. The gates of the sequence sources,
-the lanes and the bank close once a port-symbol is primed, and open again from
-the registered strobe. Between symbols only ``desc_queue``, ``uci_queue``,
+the lanes and the bank close once a port-symbol is primed and the pipeline,
+the readout and the output FIFO hold no work, and open again from the
+registered strobe. Between symbols only ``desc_queue``, ``uci_queue``,
 ``cfg_port`` and ``cfg_regs`` clock.
 
 Scan
@@ -663,3 +664,320 @@ cells, taps and macros over the core area. Data flows from west to east.
 The power grid has M1 and M2 rails, M5 and M6 straps over the logic and across
 each SRAM's M4 supply stripes, and an M8 and M9 mesh that carries the block's
 power pins. Signals route on M7 and below.
+
+Floorplan derivation
+====================
+
+The outline follows from the area that the core must hold at 62% utilisation
+in a 1.6 to 1 rectangle. The macro sizes are those of the ASAP7 fakeram LEF
+views. The cell area uses the unit estimate below at the average of 0.1125 um2
+a cell that the first area estimate assumed (9,000 um2 for 80,000 cells), and
+the scan flops add their extra width over plain flops. Every figure here is
+set again from the trial synthesis counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Basis
+     - Area (um2)
+   * - Symbol banks
+     - 8 x fakeram_256x128, 16.72 x 84.0
+     - 11,235.8
+   * - Map RAMs
+     - 2 x fakeram_256x64, 16.72 x 42.0
+     - 1,404.5
+   * - Base-sequence RAM
+     - 1 x fakeram7_128x64, 16.72 x 21.6
+     - 361.2
+   * - DFT buffers
+     - 2 x fakeram7_64x256, 33.25 x 46.8
+     - 3,112.2
+   * - Standard cells
+     - 85,000 x 0.1125
+     - 9,562.5
+   * - Scan flops
+     - 14,300 flops x (0.3645 - 0.2916), SDFHx1 over DFFHQNx1
+     - 1,042.5
+   * - Taps
+     - about 7,900 x 0.108 x 0.27, one each 25 um of row and at row ends
+     - 231.6
+   * - Total
+     -
+     - 26,950.3
+
+The core therefore needs 26,950 / 0.62 = 43,468 um2, which is 263.7 by
+164.8 um at 1.6 to 1. We round the height to 611 rows of 0.27 um (164.97 um)
+and the width to 4,888 sites of 0.054 um (263.952 um), which keeps 1.6 to 1
+exactly and gives 61.9% utilisation. Each further 10,000 cells adds about
+1,800 um2 of core, or 5.5 um of width and 3.4 um of height.
+
+Bank row
+--------
+
+The eight bank macros stand along the south edge at y = 0 in four
+back-to-back pairs, each an R0 macro with its pins to the west and an MY macro
+with its pins to the east, 2 um apart at their backs. A pair is therefore
+35.44 um wide and the four pairs take 141.76 um. Channel 0 lies west of the
+first pair, channels 1 to 3 between pairs, and channel 4 at the east edge.
+
+The read-path cells of a channel sit in the ``rd_out`` band, 36.6 um high, at
+60% density, and its write fan-out (one buffer for each ``wd_in`` bit of each
+macro) fits in the ``wd_in`` band above. The width assumes that the read
+chain has a register in channels 2 and 4, so that data crosses at most two
+pairs in a cycle, and that the macros of channels 3 and 4 get one balancing
+stage to keep every macro at the same register count. The output FIFO, the
+skid and the output registers sit north of the row at the east edge, beside
+the IFFT pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Registers
+     - Width (um)
+   * - Channel 0
+     - 128 capture, control
+     - 2.3 + 2.0 halo
+   * - Pairs 0 to 3
+     - 8 macros
+     - 141.8
+   * - Channel 1
+     - 256 capture with a 2-to-1 select, control
+     - 5.4 + 4.0 halo
+   * - Channel 2
+     - 256 capture with a 2-to-1 select, 128 chain with a 3-to-1 select,
+       control
+     - 9.1 + 4.0 halo
+   * - Channel 3
+     - 256 capture with a 2-to-1 select, 128 balancing, control
+     - 7.5 + 4.0 halo
+   * - Channel 4
+     - 128 capture, 128 balancing, 128 chain, control
+     - 8.1 + 2.0 halo
+   * - Row
+     -
+     - 190.2
+
+Flop area is that of SDFHx1 (0.3645 um2), and a select bit is 0.13 um2. The
+row is about 14 um wider than the first estimate of 176 um. Halos take 16 um
+of the channels and the gaps between pair backs another 8 um.
+
+West column
+-----------
+
+The west column is what the row leaves, 264.0 - 190.2 = 73.8 um wide and
+86 um high (the bank height and its halo). Its 6,340 um2 hold the four lanes
+(32,000 cells and 3,000 scan flops, 3,820 um2), so it runs at 60% before
+routing. The DFT datapath does not fit here as well and sits in the north band
+directly south of the DFT buffers, in a strip 30 um high. The two DFT buffers
+(MY and R0, facing each other) with their 10.4 um register channel and halos
+take 80.9 um from the west edge at the top of the core.
+
+Pin heights
+-----------
+
+Every signal pin of the four macro types is a 24 nm high shape on M4 at the
+left edge (x = 0), and MY moves it to the right edge at the same height. The
+table gives the lower edges of the first and last bits, and bit ``i`` of a bus
+lies at the first height plus ``i`` times the pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - ``rd_out`` (um)
+     - ``wd_in`` (um)
+     - Pitch (um)
+   * - fakeram_256x128
+     - 0.048 to 36.624
+     - 39.216 to 75.792
+     - 0.288
+   * - fakeram_256x64
+     - 0.048 to 18.192
+     - 19.104 to 37.248
+     - 0.288
+   * - fakeram7_128x64
+     - 0.048 to 9.120
+     - 9.792 to 18.864
+     - 0.144
+   * - fakeram7_64x256
+     - 0.048 to 12.288
+     - 19.536 to 31.776
+     - 0.048
+
+With the bank row at y = 0, the slice of ``wd_in[32j+b]`` is the cell row that
+holds y = 39.216 + 0.288 (32j + b). The 128 bits span 36.6 um, or 135.5 rows,
+so each bit gets one row and eight rows are spare. The DFT buffer packs 256
+bits into 12.24 um, four to five a row, so its pin registers are sliced by
+sample (32 bits, 1.54 um) instead of by bit.
+
+Cell estimate
+=============
+
+The estimate starts from the first per-unit figures and splits them over the
+units of this specification. It counts cells at four lanes, flops included,
+and the trial synthesis counts replace it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Basis
+   * - ``phase_iq`` (four)
+     - 14,000
+     - 1,300
+     - 15 rotation steps on 20-bit x, y and z in five stages
+   * - ``cover_amp`` (four)
+     - 18,000
+     - 1,700
+     - six 16 by 16 multiplies a lane, round and saturate
+   * - ``dft_engine``
+     - 15,000
+     - 1,500
+     - four complex multiply-accumulate lanes (16 multiplies), the
+       look-ahead's stream B state and modulator, buffer addressing and
+       sample select
+   * - ``zc_gen``
+     - 5,000
+     - 900
+     - ``R_N`` divider, recursion constants kept for eight slots, four
+       modular recursions, ``P(r)`` multiplies (12 by 28 bits) and ramps
+   * - ``short_seq``
+     - 1,500
+     - 400
+     - eight 48-bit sequences, code select, ramp and payload adds
+   * - ``gold_scr`` (two)
+     - 4,500
+     - 300
+     - x1 and x2 stepping 64 bits a cycle, profile select
+   * - ``pucch_mod``
+     - 1,000
+     - 100
+     - QPSK phases, DMRS and data bit select
+   * - ``map_build``
+     - 4,000
+     - 300
+     - 28 pair checks, 16 elements against eight slots a cycle, ``w0``
+   * - ``re_mapper``
+     - 4,500
+     - 600
+     - sweep head, map word select, source steering, lane context, word
+       assembly
+   * - ``bank_ctrl``
+     - 6,500
+     - 2,800
+     - 1,024 capture flops, chain and balancing, an output FIFO of eight
+       beats, skid and output registers, guard and readout
+   * - ``desc_queue``
+     - 5,500
+     - 2,300
+     - four-entry FIFO, 16 slots of 105 bits, decode checks, strobe count,
+       gate enables
+   * - ``uci_queue``
+     - 3,000
+     - 1,100
+     - 16 by 64 buffer, beat ranges, read select
+   * - ``cfg_port``, ``cfg_regs``
+     - 2,500
+     - 1,000
+     - cover and Gold profiles (752 bits), status and counters, read select,
+       handshake, synchronisers and clock gates
+   * - Total
+     - 85,000
+     - 14,300
+     -
+
+The lanes keep the first figure of 32,000 cells. Against the first table,
+``dft_engine`` loses its share of the modulators to ``gold_scr`` and
+``pucch_mod`` but gains the look-ahead's own stream B state and modulator,
+and ``desc_queue`` grows with the second slot set and the pair-check inputs.
+
+The twiddle source of ``dft_engine`` is left out of the total. A 192-point
+transform needs up to ``LANES`` distinct twiddles a cycle in its last stage,
+and each is a converter output, so one converter for each
+multiply-accumulate lane would add about 15,000 cells and bring the total to
+about 100,000. The converter's rotation steps are also the part most likely to
+grow at 740 ps, because each of its five stages chains three 20-bit
+add-and-subtract steps.
+
+Minimum lead derivation
+=======================
+
+A port-symbol is ready at its strobe when its last descriptor and its last
+UCI beat arrive early enough for every step after them to finish. We count the
+steps from the cycle in which that input is accepted, with the block otherwise
+idle. The latency run checks these figures: it sets the last descriptor and
+the last UCI beat at exactly the stated leads and expects no ``LATE``.
+
+LEAD_DESC
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Wait behind three earlier descriptors in the FIFO
+     - 4
+   * - Decode and checks
+     - 3
+   * - Pair checks, 28 pairs at one a cycle, and pipeline
+     - 30
+   * - Map build, 205 words at one a cycle, and pipeline
+     - 208
+   * - Priming: first map word, first source values, gate enable
+     - 6
+   * - Map path
+     - 251
+
+The sources are prepared alongside. A ZC job takes about 32 cycles (the
+29-step division for ``R_N``, with the recursion constants formed by modular
+adds beside it), one job at a time, so eight ZC jobs that arrive back to back
+are done 256 cycles after the last decode, or 262 cycles after the last
+descriptor with priming. The short sequences need at most eight reads of the
+base-sequence RAM. The slower path is therefore the ZC one at 262 cycles, and
+``LEAD_DESC`` = 320 keeps 58 cycles (18%) in hand.
+
+The last UCI beat of a format 2 job needs only to be stored, its job's beat
+range closed and its first bits read ahead, about 8 cycles against the 16
+allowed.
+
+LEAD_DFT
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Last UCI beat stored
+     - 2
+   * - Modulation of 192 QPSK symbols into 24 buffer words, and pipeline
+     - 28
+   * - Multiply-accumulates: 192 x 15 / 4 (192 = 2^6 x 3, radices summing to
+       15)
+     - 720
+   * - Stage drains: 7 stages x 10 cycles
+     - 70
+   * - Look-ahead pause for one format 2 sweep
+     - 96
+   * - Priming of the first DFT sample
+     - 3
+   * - Total
+     - 919
+
+The 180-point transform (2^2 x 3^2 x 5) also has radices summing to 15 and
+needs 180 x 15 / 4 = 675 cycles in five stages, so 192 points is the longest.
+A format 2 sweep needs stream B only on its data words. The UCI limit of eight
+beats a port-symbol allows at most 32 PRBs of format 2, which is 96 words, so
+one sweep pauses the look-ahead for at most 96 cycles. ``LEAD_DFT`` = 1024
+keeps 105 cycles (10%) in hand. A look-ahead of about 920 cycles can overlap
+two sweeps, and with two pauses it needs 1,015 cycles, still inside the lead.
+
+The stage drain assumes that the single port of the DFT buffer reads a word
+every second cycle and writes in the cycles between, and that the twiddles
+arrive at ``LANES`` a cycle without a stall. Either stall adds to the total
+and must show up in the latency run.

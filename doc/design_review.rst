@@ -1,0 +1,220 @@
+====================
+Design review record
+====================
+
+The plan was reviewed against the requirements before design work started,
+and the findings are those of the Changwon-ULRS plan review (sections Serious
+and Minor). A second pass over the specification found six more cases, S1 to
+S6. Every fix below is now part of the Changwon-ULRS design plan or the
+interface specification. The last column names the testbench run (workload,
+latency, stalls, resets, errors, config, kinds) or the flow run that shows the
+fix.
+
+Findings
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two words need the read mux of one macro in the same cycle, so one beat
+       in four is lost, 205 times a port-symbol.
+     - Serious
+     - Every macro's read data passes the same number of registers to the
+       output FIFO.
+     - workload (every beat checked, all eight macros, 819-cycle interval)
+   * - R2
+     - A stall of 3 mod 4 cycles, or of 819 or more, lets a later sweep write
+       a bank word before the IFFT has read it.
+     - Serious
+     - Bank guard at the sweep head, write priority in a macro, an output
+       FIFO that holds every beat in flight, back-pressure up to
+       ``desc_ready``.
+     - stalls (random, long and 3-mod-4 stalls over four ports back to back)
+   * - R3
+     - Flops behind a closed root gate never see their synchronous reset, and
+       ``ifft_valid`` can leave reset high.
+     - Serious
+     - Root gates are forced open during the synchronised reset, and the
+       minimum reset length covers synchroniser, enable register, latch and
+       reset pipeline.
+     - four-state check (power-up, reset from idle, after scan shift), resets
+   * - R4
+     - The last descriptor arrives a cycle before the strobe, and the sweep
+       reads an old map and old DFT samples.
+     - Serious
+     - A port-symbol is swept only when ready, the minimum leads are stated,
+       and a late port-symbol waits and sets ``LATE``.
+     - latency (inputs at exactly the stated leads, and a late case)
+   * - R5
+     - A job at PRB 272 is written 835 cycles after the strobe, against 20.
+     - Serious
+     - The sweep starts at the lowest owned word and wraps, and the readout
+       starts once word 0 is written.
+     - latency (jobs at PRB 0, 136 and 272)
+   * - R6
+     - With 8 um channels the bank row is 204 um and leaves a 52 um west
+       column for 3,600 um2 of lanes.
+     - Serious
+     - Back-to-back macro pairs share channels. The floorplan derivation now
+       gives a 190.2 um row and a 73.8 um west column at 60%.
+     - trial placement, slice-offset report
+   * - R7
+     - Counting each SRAM read as a stage puts the first element at cycle 21
+       or 22.
+     - Serious
+     - The pipeline is primed before the strobe, and the specification's
+       table totals 17 cycles.
+     - latency
+   * - R8
+     - With only a registered ``ifft_ready`` the output loses, repeats or
+       halves beats.
+     - Serious
+     - ``ifft_ready`` also drives the hold enables of the output and skid
+       registers, and no input reaches an output combinationally.
+     - stalls, and port timing at sign-off
+   * - R9
+     - A compute reset clears the acknowledge level and read data of a read
+       in flight, so ``cfg_ack`` rises with reset data.
+     - Serious
+     - The handshake alone clears the acknowledge level and read data, and the
+       request is held back during a compute reset.
+     - resets (``rst_n`` and ``cfg_rst_n`` in each cycle of a read and a
+       write)
+   * - R10
+     - At five lanes the port-symbol still takes 819 cycles and lane 4 has no
+       bank pins. At three lanes a lane feeds all four word slots.
+     - Serious
+     - ``LANES`` is 2, 3 or 4, slices are drawn by word slot, and the
+       throughput scales to 3276 / ``LANES``.
+     - trial synthesis counts at each supported value
+   * - M1
+     - Ready outputs stay high in the first cycle of internal reset, and a
+       descriptor taken then is lost.
+     - Minor
+     - Ready outputs and ``cfg_ack`` fall in the first cycle of internal
+       reset.
+     - resets (a transfer in every cycle around the reset edge)
+   * - M2
+     - A full symbol of descriptors in flops exceeds the control budget.
+     - Minor
+     - Two sets of eight job slots behind a four-entry FIFO.
+     - trial synthesis counts
+   * - M3
+     - Two comb-interleaved ZC jobs in one word need two recursions.
+     - Minor
+     - A word takes at most one job of each source, and the higher slot loses
+       with ``SOURCE``.
+     - errors
+   * - S1
+     - The strobe of a symbol without jobs released the next symbol's data
+       early.
+     - Serious
+     - A symbol without jobs is sent as one kind 15 descriptor, and each
+       counted strobe retires exactly one symbol.
+     - workload (an empty symbol between busy ones)
+   * - S2
+     - Nothing told a symbol's second port-symbol from the next strobed
+       symbol.
+     - Serious
+     - ``last_port`` closes the symbol, and only the next port-symbol after
+       it needs a strobe.
+     - workload, stalls (four ports a symbol)
+   * - S3
+     - A format 3 or 4 look-ahead and a format 2 sweep both needed the
+       scramblers and the modulator.
+     - Serious
+     - The sweep has priority, and the look-ahead has its own stream B state
+       and modulator and pauses while the sweep needs stream B. The pause is
+       inside ``LEAD_DFT``.
+     - kinds, workload (format 2 and format 3 in neighbouring
+       port-symbols), latency
+   * - S4
+     - A compute reset destroyed the acknowledge and read data of an access.
+     - Serious
+     - The acknowledge level and read data clear only when the synchronised
+       request falls, accesses are blocked during a compute reset, and none
+       starts while the acknowledge is set.
+     - resets
+   * - S5
+     - The root gates stayed open from readiness to the strobe, which spends
+       idle power.
+     - Serious
+     - The gates of the sequence sources, lanes and bank close after priming
+       and reopen from the registered strobe.
+     - workload (power segment with a primed job waiting)
+   * - S6
+     - Whether UCI bits were packed across jobs was not defined.
+     - Minor
+     - Each job starts on a new beat, bit ``i`` in beat ``i div 64`` at bit
+       ``i mod 64``, and the padding is ignored.
+     - kinds, errors
+
+Open points
+===========
+
+These came up while the plan's numbers were derived and the interface was
+written. The specification does not settle them yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Case
+     - Severity
+     - Suggested fix
+     - Run that would show it
+   * - O1
+     - The specification does not say where ``dft_engine`` gets its
+       twiddles. The last stage of a 192-point transform needs ``LANES``
+       distinct converter outputs a cycle, and one converter for each lane
+       adds about 15,000 cells.
+     - Serious
+     - Choose the twiddle source and put it in the cell estimate and the
+       ``LEAD_DFT`` count.
+     - trial synthesis counts, latency
+   * - O2
+     - The plan clears the acknowledge level when the synchronised request
+       falls. Read as an edge, a level that powers up set is never cleared
+       and blocks every access.
+     - Minor
+     - Word the rule as a level: the acknowledge level and read data clear
+       while the synchronised request is low.
+     - four-state check, resets from a random start
+   * - O3
+     - Port-symbols that each carry a 16-PRB format 3 job, back to back, need
+       about 823 cycles of look-ahead against an 819-cycle sweep, so the next
+       one is late.
+     - Minor
+     - State the sustained rate for this mix, or keep such port-symbols
+       apart.
+     - none yet, as no case has two such port-symbols in a row
+   * - O4
+     - After a small nonzero ``w0`` the readout trails its sweep by most of a
+       port-symbol, and a port-symbol two later starting near word 816 is held
+       by the bank guard for about 11 cycles.
+     - Minor
+     - State the bound in the throughput rule.
+     - none yet, as no case has the pattern
+   * - O5
+     - An encoder that sends beats for a UCI job refused at decode shifts the
+       bits of every later UCI job until a compute reset.
+     - Minor
+     - Keep as an integration rule (it is stated in the interface
+       specification), or let a refused job skip the beats its fields give.
+     - none, since the outcome is not defined
+   * - O6
+     - The plan closes the lane and bank gates once a port-symbol is primed.
+       Read literally, that stops a readout that still trails its sweep, or
+       beats held by back-pressure, until the next strobe.
+     - Minor
+     - Keep the lane and bank gates open while the sweep pipeline, a readout
+       or the output FIFO holds work.
+     - stalls, with back-pressure held across the gap between symbols

@@ -1,0 +1,703 @@
+======================================
+Changwon-ULRS interface specification
+======================================
+
+The macro ``ulrs_top`` has four functional interfaces in the compute clock
+``clk`` (scheduler, encoder, symbol timing and IFFT), one configuration port
+in ``cfg_clk``, and scan ports that are used in the ``shift`` mode only. This
+note gives what is seen at those ports and registers. The job arithmetic, the
+descriptor format and the pipeline are in the Changwon-ULRS design plan.
+
+Every output is driven straight from a register and every input goes first
+into a register, with one exception: ``ifft_ready`` also drives the hold
+enables of the IFFT output register and its skid register. No path runs from
+an input port to an output port.
+
+Ports
+=====
+
+Budgets are the share of the clock period used outside the block, as
+input and output delays in the ``func`` mode. In the ``shift`` mode every
+port except the clocks gets 3 ns of the 10 ns shift period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 6 8 8 10 46
+
+   * - Name
+     - Width
+     - Dir
+     - Clock
+     - Edge
+     - Budget
+     - Meaning
+   * - ``clk``
+     - 1
+     - in
+     -
+     - north
+     -
+     - Compute clock, 740 ps
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - north
+     -
+     - Compute reset, active low
+   * - ``cfg_clk``
+     - 1
+     - in
+     -
+     - north
+     -
+     - Configuration clock, 4 ns, asynchronous to ``clk``
+   * - ``cfg_rst_n``
+     - 1
+     - in
+     - async
+     - north
+     -
+     - Configuration reset, active low
+   * - ``desc_valid``
+     - 1
+     - in
+     - ``clk``
+     - west
+     - 300 ps
+     - Descriptor offered
+   * - ``desc_ready``
+     - 1
+     - out
+     - ``clk``
+     - west
+     - 300 ps
+     - Descriptor FIFO has room
+   * - ``desc_data``
+     - 128
+     - in
+     - ``clk``
+     - west
+     - 300 ps
+     - One job descriptor
+   * - ``uci_valid``
+     - 1
+     - in
+     - ``clk``
+     - west
+     - 300 ps
+     - UCI beat offered
+   * - ``uci_ready``
+     - 1
+     - out
+     - ``clk``
+     - west
+     - 300 ps
+     - UCI buffer has room
+   * - ``uci_data``
+     - 64
+     - in
+     - ``clk``
+     - west
+     - 300 ps
+     - 64 coded UCI bits
+   * - ``sym_strobe``
+     - 1
+     - in
+     - ``clk``
+     - west
+     - 330 ps
+     - One-cycle pulse per symbol
+   * - ``ifft_valid``
+     - 1
+     - out
+     - ``clk``
+     - east
+     - 370 ps
+     - Beat offered to the IFFT
+   * - ``ifft_ready``
+     - 1
+     - in
+     - ``clk``
+     - east
+     - 370 ps
+     - IFFT takes the beat
+   * - ``ifft_data``
+     - 128
+     - out
+     - ``clk``
+     - east
+     - 370 ps
+     - Four resource elements
+   * - ``ifft_port``
+     - 2
+     - out
+     - ``clk``
+     - east
+     - 370 ps
+     - Antenna port of the beat
+   * - ``ifft_symbol``
+     - 4
+     - out
+     - ``clk``
+     - east
+     - 370 ps
+     - Symbol index of the beat
+   * - ``ifft_last``
+     - 1
+     - out
+     - ``clk``
+     - east
+     - 370 ps
+     - Last beat (word 818) of a port-symbol
+   * - ``cfg_req``
+     - 1
+     - in
+     - ``cfg_clk``
+     - north
+     - 1.8 ns
+     - Access request level
+   * - ``cfg_write``
+     - 1
+     - in
+     - ``cfg_clk``
+     - north
+     - 1.8 ns
+     - 1 for a write, 0 for a read
+   * - ``cfg_addr``
+     - 16
+     - in
+     - ``cfg_clk``
+     - north
+     - 1.8 ns
+     - Byte address
+   * - ``cfg_wdata``
+     - 32
+     - in
+     - ``cfg_clk``
+     - north
+     - 1.8 ns
+     - Write data
+   * - ``cfg_ack``
+     - 1
+     - out
+     - ``cfg_clk``
+     - north
+     - 1.8 ns
+     - Acknowledge level
+   * - ``cfg_rdata``
+     - 32
+     - out
+     - ``cfg_clk``
+     - north
+     - 1.8 ns
+     - Read data
+   * - ``scan_en``
+     - 1
+     - in
+     - both
+     - south
+     - 3 ns (shift)
+     - Scan shift enable, 0 in ``func``
+   * - ``scan_in``
+     - 17
+     - in
+     - both
+     - south
+     - 3 ns (shift)
+     - Chain inputs, bits 15:0 on ``clk``, bit 16 on ``cfg_clk``
+   * - ``scan_out``
+     - 17
+     - out
+     - both
+     - south
+     - 3 ns (shift)
+     - Chain outputs, same split
+
+The scan pins lie on the south edge, west of the symbol banks. ``rst_n`` and
+``cfg_rst_n`` are asynchronous at the pin and synchronised inside, so only
+their wire to the first synchroniser stage is timed.
+
+Valid/ready streams
+===================
+
+The scheduler, encoder and IFFT ports follow the same rules.
+
+* A beat moves at a rising ``clk`` edge where valid and ready are both high.
+* The sender must not lower valid, or change the data and tags, until the
+  beat has moved. For the IFFT port the block keeps this rule, and the only
+  exception is a compute reset (see Resets).
+* Ready may rise and fall at any time, whether valid is high or not. The
+  block never waits for valid before raising ``desc_ready`` or
+  ``uci_ready``, and the IFFT may hold ``ifft_ready`` high with no beat.
+* If a sender breaks the rule, the block may or may not take the beat.
+
+Descriptor port
+---------------
+
+Each beat on ``desc_data`` is one descriptor in the layout of the design
+plan, section Descriptor format. Bits 127:119 are ignored. ``desc_ready`` is
+low while the four-entry descriptor FIFO is full, and the FIFO drains as
+job slots free up. A slot set is freed when the sweep of its port-symbol has
+issued its last word, so IFFT back-pressure reaches ``desc_ready`` once the
+FIFO and both slot sets are full.
+
+The scheduler sends a symbol as one or more port-symbols, each closed by
+``last_job``, with ``last_port`` also set on the descriptor that closes the
+last port-symbol of the symbol. ``last_port`` has no effect without
+``last_job``. A symbol without jobs is sent as one descriptor of kind 15 with
+both flags set.
+
+* Kind 15 takes no slot, sets no status bit and is never refused. Its flags
+  count like those of any other descriptor.
+* Every descriptor of a port-symbol must carry the same ``port`` and
+  ``symbol``. The block does not check this. The tags of the output beats are
+  taken from the descriptor that closes the port-symbol.
+* ``symbol`` values 14 and 15 are not refused and are passed to
+  ``ifft_symbol`` as they are.
+* A descriptor that is refused at decode still counts for ``last_job`` and
+  ``last_port``, and takes no UCI beats.
+
+UCI port
+--------
+
+UCI beats are taken in order by the jobs of kind 5, 6 and 7 that take a job
+slot, in descriptor order, and a beat may arrive before or after its
+descriptor. Each job starts on a new beat: bit ``i`` of the job is bit
+``i mod 64`` of the job's beat ``i div 64``. Bits above the job's count in its
+last beat are padding and are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - UCI bits
+     - Beats
+   * - Format 2
+     - ``16 * nprb``
+     - 1 to 4
+   * - Format 3, QPSK
+     - ``24 * nprb``
+     - 1 to 6
+   * - Format 3, pi/2-BPSK
+     - ``12 * nprb``
+     - 1 to 3
+   * - Format 4
+     - ``2 * L4`` with QPSK, ``L4`` with pi/2-BPSK (``L4 = 12 / SF``)
+     - 1
+
+``uci_ready`` is low while the 16-beat buffer is full. The UCI jobs of one
+port-symbol may take at most eight beats together. The decoder keeps a running
+count in arrival order, and refuses with ``BAD_DESC`` each UCI job whose beats
+would take the count above eight. A later, smaller job that still fits is
+accepted.
+
+A job refused at decode (a bad field, a ninth job or the beat limit) takes
+no beats, so the encoder must send no beats for it. If the two sides disagree,
+every later UCI job takes the wrong bits until a compute reset. A job that
+takes a slot and then loses a pair check still takes its beats.
+
+IFFT port
+---------
+
+Each port-symbol that has at least one job slot gives 819 beats, words 0 to
+818 in order, with ``ifft_last`` high on word 818 only. Port-symbols leave in
+the order in which they were swept, which is descriptor order. A port-symbol
+without a slot (kind 15 alone, or every descriptor refused at decode) gives no
+beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``ifft_data``
+     - Content
+   * - ``32k+15 : 32k``
+     - I of element ``4w+k`` of the symbol, ``k`` = 0 to 3
+   * - ``32k+31 : 32k+16``
+     - Q of the same element
+
+Elements that no job owns are zero. ``ifft_port`` and ``ifft_symbol`` are
+constant through the 819 beats of a port-symbol.
+
+``ifft_ready`` acts on the hold enables of the output register and of its
+one-entry skid register in the same cycle, and the output FIFO holds every beat
+in flight when ``ifft_ready`` falls, so no beat is lost or repeated whatever
+the pattern of ``ifft_ready``. With ``ifft_ready`` held high the 819 beats
+of a port-symbol normally leave in consecutive cycles. A one-cycle gap can
+appear where the readout meets a later sweep's write in the same bank macro,
+or where the port-symbol's own sweep is held by the bank guard. Between
+port-symbols ``ifft_valid`` may be low for any number of cycles.
+
+The readout depth ``D`` is the number of cycles from the clock edge that
+writes word ``w`` into its bank to the first cycle in which the beat of word
+``w`` is offered, when the readout is held neither by back-pressure nor by
+the previous port-symbol's readout. ``D`` is fixed, and is to be measured at
+the first simulation. A testbench sees the bank writes only through it: for a
+port-symbol whose lowest owned word is ``w0`` (a multiple of three, the first
+PRB's word), word 0 is written ``(819 - w0) mod 819`` cycles after the first
+owned element.
+
+With ``ifft_ready`` high, the first beat of a port-symbol is offered at the
+later of two cycles: ``D`` cycles after its word 0 is written, and the cycle
+after the previous port-symbol's last beat. Because a rotated sweep writes
+word 0 last, the readout can trail its sweep by up to a whole port-symbol,
+and it keeps that lag while port-symbols follow back to back. The interval
+between ``ifft_last`` beats therefore settles at the sweep rate (819 cycles at
+four lanes) only once the lag has reached the largest rotation of the run so
+far. The first intervals of a sustained run can be much longer, and a later
+port-symbol with a larger rotation adds a few cycles once.
+
+Symbol strobe
+=============
+
+``sym_strobe`` is high for exactly one cycle once per symbol, for every
+symbol, including a symbol without jobs. It carries no number, and strobes
+release symbols in order. Each cycle in which it is sampled high counts as one
+strobe.
+
+* The first port-symbol of a symbol (after reset, or after a port-symbol with
+  ``last_port``) needs one counted strobe. The later port-symbols of the
+  symbol follow without a strobe, each in the cycle after the sweep before
+  it when it is ready.
+* Up to three strobes are held while they wait. A fourth sets ``STROBE`` and
+  is lost.
+* A symbol that gives no beats (kind 15) is retired by its strobe with no
+  sweep and no output.
+* When the sweep engine is free and a counted strobe or a due later
+  port-symbol finds the port-symbol not ready, ``LATE`` is set,
+  ``LATE_COUNT`` is incremented once for that port-symbol, and the
+  port-symbol starts as soon as it is ready. This applies to a symbol without
+  jobs whose descriptor has not arrived.
+* A strobe during a compute reset is lost.
+
+The latency bounds of the design plan (section Overview) hold for a
+port-symbol that is ready at its strobe, with the block otherwise idle and
+``ifft_ready`` high. The design plan, section Minimum lead, gives the lead
+that makes a port-symbol ready in time.
+
+Configuration port
+==================
+
+The port is a four-phase handshake in ``cfg_clk``:
+
+#. The outside sets ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and raises
+   ``cfg_req``.
+#. The block performs the access once in the compute domain and raises
+   ``cfg_ack``. For a read, ``cfg_rdata`` is valid while ``cfg_ack`` and
+   ``cfg_req`` are both high.
+#. The outside lowers ``cfg_req``.
+#. The block lowers ``cfg_ack``. The next request may be raised in the cycle
+   after ``cfg_ack`` is seen low.
+
+``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` must be held from the rise of
+``cfg_req`` until it falls. Inputs arrive at most 1.8 ns after a ``cfg_clk``
+edge, and outputs are stable 1.8 ns before the next one. The value of
+``cfg_rdata`` is not defined outside phase 2 of a read, and after a write.
+
+The request passes the ``cfg_clk`` input register and two ``clk``
+synchroniser stages, the access takes one or two ``clk`` cycles (a
+base-sequence read two), and the acknowledge level passes two ``cfg_clk``
+synchroniser stages and the ``cfg_ack`` register. Without a compute reset,
+``cfg_ack`` rises 3 to 5 ``cfg_clk`` cycles after the edge that first samples
+``cfg_req`` high, and falls 3 to 5 cycles after the edge that first samples
+it low. A base-sequence access that meets the sweep's preparation reads can
+take up to two ``cfg_clk`` cycles more. A testbench should allow 8 cycles for
+either edge.
+
+Resets at each phase
+--------------------
+
+An access is performed at most once, and an access performed before a compute
+reset is acknowledged with its own read data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Phase when the reset starts
+     - ``rst_n`` alone
+     - ``cfg_rst_n`` alone
+   * - Idle, both low
+     - Nothing in flight. A request raised during the reset waits and is
+       performed once the reset ends.
+     - Nothing in flight. A request raised during the reset is ignored until
+       the reset ends, and is then taken.
+   * - 1, request high, not yet performed
+     - The access is held back and performed once the reset ends, on the
+       reset register values.
+     - The request register clears. The access is performed at most once,
+       and is not acknowledged.
+   * - 1, request high, performed
+     - ``cfg_ack`` rises with the access's own read data. A register write
+       is then lost to the reset, while a base-sequence write stays.
+     - The access stays performed. ``cfg_ack`` stays low.
+   * - 2, both high
+     - The handshake completes normally.
+     - ``cfg_ack`` falls with the internal reset and the handshake is
+       dropped.
+   * - 3, request low, acknowledge high
+     - The handshake completes normally.
+     - ``cfg_ack`` falls with the internal reset.
+
+A request that is still high when ``cfg_rst_n`` is released is taken as a new
+access, so the outside must lower ``cfg_req`` during a configuration reset.
+After a compute reset, every register is at its reset value and software
+must write the cover and Gold profiles again. The base-sequence RAM keeps its
+contents. The BSP staging register is not defined after a compute reset, so a
+BSP_HI write must follow a BSP_LO write made after the reset.
+
+Register map
+============
+
+Byte addresses on ``cfg_addr``, and bits 1:0 are ignored. Data is 32 bits.
+Unmapped addresses read 0 and ignore writes. Every register is in the compute
+domain and is reset by ``rst_n``, and ``cfg_rst_n`` does not touch them.
+Writes to read-only registers are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 8 44 14
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x0000
+     - ID
+     - RO
+     - 0x554C5253
+     -
+   * - 0x0004
+     - PARAMS
+     - RO
+     - [3:0] LANES, [7:4] 8 (slots a set), [15:8] 16 (UCI beats)
+     -
+   * - 0x0008
+     - STATUS
+     - RW1C
+     - sticky bits: 0 OVERLAP, 1 SOURCE, 2 LATE, 3 BAD_DESC, 4 SLOTS, 5 DFT,
+       6 STROBE; writing 1 clears a bit; a set and a clear in one cycle: the
+       set wins
+     - 0
+   * - 0x000C
+     - SYMBOLS
+     - RO
+     - port-symbols swept, 32-bit, wraps
+     - 0
+   * - 0x0010
+     - LATE_COUNT
+     - RO
+     - times LATE was raised (once per waiting port-symbol), 32-bit, wraps
+     - 0
+   * - 0x0100 + 4p, p = 0..7
+     - COVER[p]
+     - RW
+     - [15:0] cI, [31:16] cQ, Q15 two's complement
+     - 0x00007FFF
+   * - 0x0200 + 8p
+     - GOLD_X1[p]
+     - RW
+     - [30:0] x1(0..30); bit 31 reads 0
+     - 0
+   * - 0x0204 + 8p
+     - GOLD_X2[p]
+     - RW
+     - [30:0] x2(0..30); bit 31 reads 0
+     - 0
+   * - 0x1000 + 8a, a = 0..127
+     - BSP_LO[a]
+     - RW
+     - bits 31:0 of base-sequence RAM word a
+     - RAM, not reset
+   * - 0x1004 + 8a
+     - BSP_HI[a]
+     - RW
+     - bits 63:32 of word a
+     - RAM, not reset
+
+Bits that the table does not name read 0. At four lanes PARAMS reads
+0x00001084. SYMBOLS counts a port-symbol when its sweep has issued its last
+word, and an empty symbol is not counted.
+
+A write to any BSP_LO stores its data in one staging register, not per
+address. A write to BSP_HI[a] writes ``{wdata, staging}`` into word ``a``.
+Software writes LO then HI of the same word. A read of BSP_LO[a] or
+BSP_HI[a] reads word ``a`` from the RAM and returns that half, and leaves the
+staging register as it is. The sweep's preparation reads the RAM with
+priority, and a configuration access then waits.
+
+Status bits
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 60 20
+
+   * - Bit
+     - Name
+     - Set when
+     - Timing
+   * - 0
+     - OVERLAP
+     - two job slots of a port-symbol own a common element
+     - fixed by the traffic
+   * - 1
+     - SOURCE
+     - two slots share a PRB and a source
+     - fixed by the traffic
+   * - 2
+     - LATE
+     - a strobe or a due later port-symbol finds its port-symbol not ready
+     - depends on timing
+   * - 3
+     - BAD_DESC
+     - a descriptor is refused at decode for its kind, a field or the
+       UCI beat limit
+     - fixed by the traffic
+   * - 4
+     - SLOTS
+     - a ninth job of a port-symbol is refused
+     - fixed by the traffic
+   * - 5
+     - DFT
+     - two slots of a port-symbol are DFT jobs
+     - fixed by the traffic
+   * - 6
+     - STROBE
+     - a fourth strobe arrives while three wait
+     - depends on timing
+
+Shared resources
+================
+
+Where two requests meet on one address or resource, the outcome is as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Two jobs of a port-symbol own a common element
+     - The higher slot loses its whole job (all of its elements are zero),
+       and ``OVERLAP`` is set.
+   * - Two jobs of one source in a word
+     - Two jobs share a word only when they share a PRB. The higher slot
+       loses its whole job and ``SOURCE`` is set. The sources are ZC (kind 0),
+       short sequence (kinds 1, 3, 4), Gold stream A (kinds 2, 5), Gold
+       stream B (kinds 5, 6, 7) and DFT (kinds 6, 7).
+   * - Two DFT jobs in a port-symbol
+     - The higher slot loses its whole job and ``DFT`` is set.
+   * - Several pair rules at once
+     - All 28 pairs are checked on the decoded jobs, whether or not the lower
+       slot has itself lost another pair. Every bit whose rule holds for some
+       pair is set.
+   * - Configuration write to COVER, GOLD or a BSP word during a sweep
+     - A port-symbol that uses the value, from its preparation to its last
+       write, gets the old or the new value, in an order that is not
+       defined. Port-symbols whose preparation starts after the write's
+       acknowledge use the new value. Other port-symbols are unaffected.
+   * - Configuration access to the BSP RAM during the sweep's preparation
+     - The preparation reads first, and the access waits.
+   * - Read and write in one bank macro
+     - The write goes first and the read waits one cycle. Beat order and data
+       are unchanged, and the beat may leave a cycle later.
+   * - Sweep of a bank that is still being read out
+     - The sweep head issues word ``w`` only after the readout has issued
+       word ``w`` of the bank's previous port-symbol, so the sweep is held
+       and no beat is overwritten.
+   * - Port-symbol not ready at its strobe (late)
+     - It starts as soon as it is ready, with ``LATE`` set. The output is
+       unchanged, and the latency bounds do not apply.
+   * - Strobe for a symbol without jobs
+     - The strobe retires the symbol with no sweep and no beats. No later
+       symbol is released early.
+   * - Second port-symbol of a symbol against the next strobed symbol
+     - A port-symbol that follows one without ``last_port`` belongs to the
+       same symbol and starts without a strobe. One that follows
+       ``last_port`` needs a counted strobe.
+   * - Format 3 or 4 look-ahead against a format 2 sweep
+     - The sweep has priority on Gold stream B and the modulator. The
+       look-ahead pauses and keeps its own stream state, so both results are
+       as if they had run alone. The pause is within ``LEAD_DFT``.
+   * - Beat on a stream port in the cycle a reset takes effect
+     - See Resets. The beat may or may not be taken, and is then lost to the
+       reset.
+
+Resets
+======
+
+Each reset is asynchronous at the pin, synchronised by two stages in its own
+domain and then used synchronously. Both clocks must run during either reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+   * - ``rst_n``
+     - 32 ``clk`` cycles
+   * - ``cfg_rst_n``
+     - 16 ``cfg_clk`` cycles
+
+A shorter reset is not supported. At power-up both are asserted together,
+and from any start state every port is then in its reset state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Port
+     - During ``rst_n``
+     - During ``cfg_rst_n``
+   * - ``desc_ready``, ``uci_ready``
+     - 0
+     - unaffected
+   * - ``ifft_valid``, ``ifft_last``
+     - 0
+     - unaffected
+   * - ``ifft_port``, ``ifft_symbol``
+     - 0
+     - unaffected
+   * - ``ifft_data``
+     - not defined
+     - unaffected
+   * - ``cfg_ack``
+     - follows the handshake
+     - 0
+   * - ``cfg_rdata``
+     - follows the handshake
+     - 0
+   * - ``scan_out``
+     - 0 until the chains are stitched
+     - 0 until the chains are stitched
+
+``desc_ready``, ``uci_ready`` and ``ifft_valid`` fall in the first cycle of
+the internal reset, at most two ``clk`` edges after the edge that first
+samples ``rst_n`` low. A descriptor or UCI beat taken before that is
+dropped by the reset. IFFT beats already taken stand, the rest of that
+port-symbol is not sent, and ``ifft_valid`` may fall with its beat not taken.
+The ready outputs rise at most 8 ``clk`` cycles after ``rst_n`` rises, and a
+beat offered from the first cycle after the reset waits for them.
+
+* ``rst_n`` alone clears the descriptor FIFO, the UCI buffer, the job slots,
+  the strobe count, the sweep, the readouts and the output FIFO, and returns
+  every register to its reset value. The first port-symbol after the reset
+  needs a strobe. The configuration handshake goes on as described above.
+* ``cfg_rst_n`` alone clears the configuration front end only. Traffic and
+  registers are unaffected.
+* Both together clear both. An access in flight is performed at most once,
+  and a register write among them is lost.
+
+Scan
+====
+
+In the ``shift`` mode ``scan_en`` is 1 and both clock ports run at 10 ns.
+There are 17 chains: chains 0 to 15 on ``clk`` and chain 16 on ``cfg_clk``. No
+chain mixes the domains or ends on a synchroniser's first stage. The root
+clock gates are held open by ``scan_en``. ``scan_en`` must be 0 in the
+``func`` mode, where ``scan_in`` is ignored. The RTL ties ``scan_out`` low, and
+the chain lengths are set when the chains are stitched after global
+placement.
