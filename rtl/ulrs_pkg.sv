@@ -42,7 +42,7 @@ package ulrs_pkg;
     logic [11:0] zc_prime;              // group in bits 4:0 for short sequences
     logic [11:0] zc_root;
     logic [15:0] amplitude;
-    logic [2:0]  cover;
+    logic [2:0]  cover_profile;
     logic [2:0]  gold_a;
     logic [2:0]  gold_b;
     logic        bpsk;

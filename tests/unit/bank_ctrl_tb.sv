@@ -70,8 +70,10 @@ module bank_ctrl_tb;
       symbol_bank[k] = bank;
       symbol_port[k] = 2'($urandom_range(0, 3));
       symbol_symbol[k] = 4'($urandom_range(0, 15));
-      if (test_name == "flow") begin
+      if (test_name == "flow" || k == 0) begin
         symbol_w0[k] = 0;
+      end else if (k == 1) begin
+        symbol_w0[k] = WORDS - 1;
       end else if ($urandom_range(0, 3) == 0) begin
         symbol_w0[k] = ($urandom_range(0, 1) == 0) ? 0 : WORDS - 1;
       end else begin
@@ -149,7 +151,12 @@ module bank_ctrl_tb;
       end
       pipe_index[0] <= head_index;
       pipe_count[0] <= head_count;
-      head_pause <= test_name != "flow" && test_name != "rotate" && ($urandom_range(0, 9) == 0);
+      case (test_name)
+        "flow", "rotate": head_pause <= 1'b0;
+        "lanes2": head_pause <= !head_pause;
+        "lanes3": head_pause <= cycle % 4 == 0;
+        default: head_pause <= $urandom_range(0, 9) == 0;
+      endcase
 
       case (head_state)
         HEAD_IDLE: begin
@@ -221,13 +228,29 @@ module bank_ctrl_tb;
     .bank_busy   (bank_busy)
   );
 
+  // EXPECTED BEAT
+  int expect_index = 0;
+  int expect_word = 0;
+
   // IFFT BACK-PRESSURE
-  // Segments of steady, short, 3 mod 4, long and toggling stalls.
+  // Segments of steady, short, 3 mod 4, long and toggling stalls. A stall also holds the last
+  // beat of every run in the output register after the readout has finished.
   int ready_left = 0;
   int ready_kind = 0;
+  int tail_stall = 0;
 
   always @(posedge clk) begin
-    if (test_name == "flow" || test_name == "rotate") begin
+    if (tail_stall != 0) begin
+      tail_stall <= tail_stall - 1;
+    end else if (ifft_valid && ifft_ready && expect_index == symbol_count - 1 && expect_word == WORDS - 3) begin
+      tail_stall <= 40;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (tail_stall != 0) begin
+      ifft_ready <= 1'b0;
+    end else if (test_name != "random" && test_name != "samebank" && test_name != "reset") begin
       ifft_ready <= 1'b1;
     end else if (ready_left == 0) begin
       ready_kind <= $urandom_range(0, 19);
@@ -270,8 +293,6 @@ module bank_ctrl_tb;
 
   // BEAT CHECKS
   int          errors = 0;
-  int          expect_index = 0;
-  int          expect_word = 0;
   int          beats = 0;
   int          depth_min = 1 << 30;
   int          depth_max = 0;

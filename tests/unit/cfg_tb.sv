@@ -128,6 +128,10 @@ module cfg_tb;
     .gold_x2     (gold_x2)
   );
 
+  // STATUS SET AIMED AT A CLEARING WRITE
+  logic       set_on_clear = 1'b0;
+  logic [6:0] set_on_clear_bits = '0;
+
   // REFERENCE STATE
   logic [31:0] cover_model [8];
   logic [30:0] gold_x1_model [8];
@@ -168,7 +172,7 @@ module cfg_tb;
   task automatic model_write(logic [15:0] addr, logic [31:0] data);
     logic [15:0] word;
     word = {addr[15:2], 2'b00};
-    if (word == ADDR_STATUS) status_model = status_model & ~data[6:0];
+    if (word == ADDR_STATUS && !set_on_clear) status_model = status_model & ~data[6:0];
     if (word >= 16'h0100 && word < 16'h0120) cover_model[word[4:2]] = data;
     if (word >= 16'h0200 && word < 16'h0240) begin
       if (word[2]) gold_x2_model[word[5:3]] = data[30:0];
@@ -212,18 +216,14 @@ module cfg_tb;
     end
   end
 
-  // Profiles follow the registers.
-  always @(posedge clk) begin
-    if (!rst && check_profiles) begin
-      for (int p = 0; p < 8; p++) begin
-        if (cover_coef[p] != cover_model[p] || gold_x1[p] != gold_x1_model[p] || gold_x2[p] != gold_x2_model[p]) begin
-          fail($sformatf("profile %0d output differs from its register", p));
-        end
+  // Profiles follow the registers, checked between accesses.
+  task automatic check_profiles();
+    for (int p = 0; p < 8; p++) begin
+      if (cover_coef[p] != cover_model[p] || gold_x1[p] != gold_x1_model[p] || gold_x2[p] != gold_x2_model[p]) begin
+        fail($sformatf("profile %0d output differs from its register", p));
       end
     end
-  end
-
-  logic check_profiles = 1'b0;
+  endtask
 
   // Completions in the compute domain, counted per handshake.
   int done_count = 0;
@@ -238,8 +238,6 @@ module cfg_tb;
   // Status sets, counters and preparation reads run only in windows with no access in flight,
   // except the set pulses aimed at the cycle of a STATUS write.
   logic       events_on = 1'b0;
-  logic       set_on_clear = 1'b0;
-  logic [6:0] set_on_clear_bits = '0;
   logic [6:0] event_bits = '0;
   logic       set_hit;
 
@@ -337,6 +335,7 @@ module cfg_tb;
       fail($sformatf("write to %04h not acknowledged", addr));
     end
     model_write(addr, data);
+    check_profiles();
   endtask
 
   task automatic check_reg(logic [15:0] addr);
@@ -368,7 +367,7 @@ module cfg_tb;
 
   // REGISTER MAP
   task automatic test_registers();
-    int addr_list [$];
+    logic [15:0] addr_list [$];
     check_reg(ADDR_ID);
     check_reg(ADDR_PARAMS);
     check_reg(ADDR_STATUS);
@@ -460,6 +459,9 @@ module cfg_tb;
     check_reg(bsp_addr(9, 1));
   endtask
 
+  int outcome_before = 0;
+  int outcome_after = 0;
+
   // COMPUTE RESET IN EVERY CYCLE OF AN ACCESS
   // Kinds: 0 register write, 1 register read, 2 RAM write, 3 RAM read.
   task automatic compute_reset_sweep();
@@ -468,7 +470,7 @@ module cfg_tb;
         logic [31:0] old_value;
         logic [31:0] new_value;
         logic [31:0] data;
-        logic [63:0] old_word;
+        logic [31:0] old_low;
         logic        acked;
         int          a;
         a = 70 + offset % 50;
@@ -478,7 +480,7 @@ module cfg_tb;
         write_reg(cover_addr(5), 32'hC0DE_0000 | 32'(offset));
         old_value = cover_model[5];
         write_reg(bsp_addr(a, 0), $urandom);
-        old_word = bsp_model[a];
+        old_low = staging_model;
 
         done_count = 0;
         fork
@@ -514,11 +516,15 @@ module cfg_tb;
             if (data != new_value && data != 32'h0000_7FFF) begin
               fail($sformatf("offset %0d: register holds %08h after the write", offset, data));
             end
+            if (data == new_value) outcome_after++;
+            else outcome_before++;
           end
           1: begin
             if (data != old_value && data != 32'h0000_7FFF) begin
               fail($sformatf("offset %0d: register read gave %08h", offset, data));
             end
+            if (data == old_value) outcome_before++;
+            else outcome_after++;
           end
           2: begin
             access(1'b0, bsp_addr(a, 1), '0, data, acked);
@@ -526,7 +532,7 @@ module cfg_tb;
               fail($sformatf("offset %0d: RAM high half %08h after the write", offset, data));
             end
             access(1'b0, bsp_addr(a, 0), '0, data, acked);
-            if (data != old_word[31:0] && data != 32'd0) begin
+            if (data != old_low && data != 32'd0) begin
               fail($sformatf("offset %0d: RAM low half %08h after the write", offset, data));
             end
             bsp_model[a] = {new_value, data};
@@ -549,13 +555,19 @@ module cfg_tb;
     for (int kind = 0; kind < 4; kind++) begin
       for (int offset = 0; offset < 9; offset++) begin
         logic [31:0] new_value;
+        logic [31:0] old_value;
+        logic [63:0] old_word;
+        logic [31:0] old_low;
         logic [31:0] data;
         logic        acked;
         int          a;
         a = 80 + offset;
         new_value = $urandom;
         write_reg(cover_addr(2), 32'h5EED_0000 | 32'(offset));
+        old_value = cover_model[2];
         write_reg(bsp_addr(a, 0), $urandom);
+        old_word = bsp_model[a];
+        old_low = staging_model;
 
         done_count = 0;
         fork
@@ -587,7 +599,7 @@ module cfg_tb;
         if (done_count > 1) begin
           fail($sformatf("kind %0d offset %0d: performed %0d times", kind, offset, done_count));
         end
-        if (acked && (kind == 1) && data != cover_model[2]) begin
+        if (acked && (kind == 1) && data != old_value) begin
           fail($sformatf("offset %0d: read acknowledged with %08h", offset, data));
         end
 
@@ -602,10 +614,15 @@ module cfg_tb;
         end
         if (kind == 2) begin
           access(1'b0, bsp_addr(a, 1), '0, data, acked);
-          if (data != new_value && data != bsp_model[a][63:32]) begin
+          if (data != new_value && data != old_word[63:32]) begin
             fail($sformatf("offset %0d: RAM holds %08h after a cut write", offset, data));
           end
-          bsp_known[a] = 1'b0;
+          bsp_model[a][63:32] = data;
+          access(1'b0, bsp_addr(a, 0), '0, data, acked);
+          if (data != old_word[31:0] && data != old_low && data != 32'd0) begin
+            fail($sformatf("offset %0d: RAM low half %08h after a cut write", offset, data));
+          end
+          bsp_model[a][31:0] = data;
         end
         check_reg(cover_addr(2));
       end
@@ -622,7 +639,6 @@ module cfg_tb;
     bsp_known = '0;
     clear_model();
     reset_both();
-    check_profiles = 1'b1;
     check_reg(ADDR_ID);
 
     // Words written here are known to both the RAM and the model.
@@ -632,19 +648,21 @@ module cfg_tb;
 
     case (test_name)
       "registers": test_registers();
-      "compute_reset": begin
-        check_profiles = 1'b0;
-        compute_reset_sweep();
-      end
+      "compute_reset": compute_reset_sweep();
       "config_reset": begin
         config_reset_sweep(1'b0);
-        check_profiles = 1'b0;
         config_reset_sweep(1'b1);
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
     $display("test %s seed %0d: %0d accesses, %0d preparation reads", test_name, seed, accesses, prep_reads);
+    if (test_name == "compute_reset") begin
+      $display("register accesses performed before the reset %0d, after it %0d", outcome_before, outcome_after);
+      if (outcome_before == 0 || outcome_after == 0) begin
+        fail("the sweep missed one side of the reset");
+      end
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -39,7 +39,7 @@ def main():
     with out.open("w") as vectors:
         for _ in range(args.count):
             x_i, x_q, c_i, c_q, amp = sample(), sample(), sample(), sample(), gain()
-            z_i, z_q = model.cover_amp(x_i, x_q, c_i, c_q, amp)
+            z_i, z_q = model.cover_amp((x_i, x_q), (c_i, c_q), amp)
             fields = [x_i, x_q, c_i, c_q, amp, z_i, z_q]
             vectors.write("".join(f"{value & 0xffff:04x}" for value in fields) + "\n")
 

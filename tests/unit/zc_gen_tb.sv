@@ -116,11 +116,13 @@ module zc_gen_tb;
           jobs[set_index][slot].ramp = 16'(ramp);
         end
         "P": begin
-          void'($sscanf(line, "P %d", set_index));
-          prep_start[set_index] = 1'b1;
+          if ($sscanf(line, "P %d", mask) != 1) begin
+            $fatal(1, "bad line: %s", line);
+          end
+          prep_start = 2'(mask);
           idle_cycle();
-          if (prep_done[set_index] !== 1'b0) begin
-            $error("prep_done[%0d] still high after prep_start", set_index);
+          if ((prep_done & 2'(mask)) !== 2'b00) begin
+            $error("prep_done still high after prep_start %0d", mask);
             errors++;
           end
         end

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Write the command stream of zc_gen_tb: job slots, preparation and swept words.
 
-The expected phases come from the closed form r(m) = q m (m + 1) / 2 mod N, so the
+The expected phases come from the reference model's closed form of r(m), so the
 recursion of the design is checked against a different formulation.
 """
 import argparse
+import importlib.util
 import pathlib
 import random
 
@@ -13,14 +14,11 @@ KIND_ZC = 0
 OTHER_KINDS = [1, 2, 5, 6]
 
 
-def reciprocal(n):
-    return ((1 << 28) + n // 2) // n
-
-
-def zc_phase(q, n, ramp, m):
-    r = q * m * (m + 1) // 2 % n
-    p = ((r * reciprocal(n) + 2048) >> 12) % 65536
-    return (ramp * m - p) % 65536
+def load_model(path):
+    spec = importlib.util.spec_from_file_location("reference_model", path)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
 
 
 def primes_to(limit):
@@ -59,7 +57,7 @@ def job_line(set_index, slot, job):
             f"{job['n']} {job['q']} {job['ramp']}")
 
 
-def word_lines(rng, set_index, slot, job):
+def word_lines(model, rng, set_index, slot, job):
     size = 1 << job["comb"]
     per_word = 4 // size
     lanes = [job["offset"] + size * i for i in range(per_word)]
@@ -68,7 +66,7 @@ def word_lines(rng, set_index, slot, job):
     for word in range(3 * job["nprb"]):
         phases = [0, 0, 0, 0]
         for i, lane in enumerate(lanes):
-            phases[lane] = zc_phase(job["q"], job["n"], job["ramp"], per_word * word + i)
+            phases[lane] = model.zc_element_phase(job["q"], job["n"], job["ramp"], per_word * word + i)
         gap = 0 if rng.random() < 0.8 else rng.randint(1, 3)
         lines.append(f"W {set_index} {slot} {int(word == 0)} {mask} "
                      + " ".join(str(p) for p in phases) + f" {gap}")
@@ -77,41 +75,55 @@ def word_lines(rng, set_index, slot, job):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--model", default=ROOT / "model" / "ulrs_model.py")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--rounds", type=int, default=8)
     parser.add_argument("--out", default=ROOT / "build" / "unit" / "zc_gen_vectors.txt")
     args = parser.parse_args()
+    model = load_model(args.model)
     rng = random.Random(args.seed)
 
-    lines = []
-    previous = None
-    for round_index in range(args.rounds):
-        set_index = round_index % 2
+    def random_jobs(long_job):
         jobs = []
         for slot in range(8):
             if rng.random() < 0.7:
-                jobs.append(random_zc_job(rng, long_job=(round_index == 3 and slot == 0)))
+                jobs.append(random_zc_job(rng, long_job=(long_job and slot == 0)))
             else:
                 jobs.append({"valid": int(rng.random() < 0.5), "kind": rng.choice(OTHER_KINDS),
                              "comb": 0, "offset": 0, "n": 7, "q": 3, "ramp": 0, "nprb": 3})
+        return jobs
+
+    def sweep(set_index, jobs):
+        order = [slot for slot, job in enumerate(jobs) if job["valid"] and job["kind"] == KIND_ZC]
+        rng.shuffle(order)
+        for slot in order:
+            lines.extend(word_lines(model, rng, set_index, slot, jobs[slot]))
+
+    # Both sets started in one cycle, then one while the other is being prepared.
+    lines = []
+    for starts in (["P 3"], ["P 1", "P 2"]):
+        both = [random_jobs(False), random_jobs(False)]
+        for set_index in (0, 1):
+            lines.extend(job_line(set_index, slot, job) for slot, job in enumerate(both[set_index]))
+        lines.extend(starts)
+        lines.extend(["D 0", "D 1"])
+        sweep(0, both[0])
+        sweep(1, both[1])
+
+    previous = None
+    for round_index in range(args.rounds):
+        set_index = round_index % 2
+        jobs = random_jobs(round_index == 3)
         for slot, job in enumerate(jobs):
             lines.append(job_line(set_index, slot, job))
-        lines.append(f"P {set_index}")
+        lines.append(f"P {1 << set_index}")
 
         # The other set is swept while this one is prepared.
         if previous is not None:
-            other, other_jobs = previous
-            order = [slot for slot, job in enumerate(other_jobs) if job["valid"] and job["kind"] == KIND_ZC]
-            rng.shuffle(order)
-            for slot in order:
-                lines.extend(word_lines(rng, other, slot, other_jobs[slot]))
+            sweep(*previous)
         lines.append(f"D {set_index}")
         previous = (set_index, jobs)
-
-    other, other_jobs = previous
-    for slot, job in enumerate(other_jobs):
-        if job["valid"] and job["kind"] == KIND_ZC:
-            lines.extend(word_lines(rng, other, slot, job))
+    sweep(*previous)
 
     out = pathlib.Path(args.out)
     out.parent.mkdir(parents=True, exist_ok=True)

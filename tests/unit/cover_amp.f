@@ -1,0 +1,3 @@
+rtl/ulrs_pkg.sv
+rtl/cover_amp.sv
+tests/unit/cover_amp_tb.sv

@@ -1,0 +1,268 @@
+// Unit bench of dft_engine against the reference model's modulated transforms.
+`timescale 1ns / 1ps
+module dft_engine_tb;
+  import ulrs_pkg::*;
+
+  localparam int CASES = 40;
+  localparam int BEATS = 16;
+  localparam int GOLD_WORDS = 8;
+  localparam int SAMPLE_WORDS = 96;
+  localparam int RECORD = 1 + BEATS + GOLD_WORDS + SAMPLE_WORDS;
+  localparam int PASSES = 2;            // without and with stream B stalls
+  localparam int TIMEOUT = 4000;        // cycles a job may take
+
+  logic clk = 1'b0;
+  logic rst;
+
+  always #0.37 clk = ~clk;
+
+  // DEVICE
+  job_t [1:0][SLOTS-1:0] jobs;
+  logic [1:0]            dft_start;
+  logic [2:0]            dft_slot;
+  logic [1:0]            dft_done;
+  logic                  dft_busy;
+  logic [3:0]            dft_uci_addr;
+  logic [63:0]           dft_uci_data;
+  logic                  la_load;
+  logic [2:0]            la_profile;
+  logic                  la_req;
+  logic                  la_grant;
+  logic [63:0]           la_bits;
+  logic                  sw_valid;
+  logic                  sw_set;
+  logic [2:0]            sw_slot;
+  logic                  sw_first;
+  logic [3:0]            sw_mask;
+  logic [3:0][31:0]      dft_iq;
+
+  dft_engine dut (
+    .clk          (clk),
+    .rst          (rst),
+    .jobs         (jobs),
+    .dft_start    (dft_start),
+    .dft_slot     (dft_slot),
+    .dft_done     (dft_done),
+    .dft_busy     (dft_busy),
+    .dft_uci_addr (dft_uci_addr),
+    .dft_uci_data (dft_uci_data),
+    .la_load      (la_load),
+    .la_profile   (la_profile),
+    .la_req       (la_req),
+    .la_grant     (la_grant),
+    .la_bits      (la_bits),
+    .sw_valid     (sw_valid),
+    .sw_set       (sw_set),
+    .sw_slot      (sw_slot),
+    .sw_first     (sw_first),
+    .sw_mask      (sw_mask),
+    .dft_iq       (dft_iq)
+  );
+
+  // VECTORS
+  logic [63:0] vectors [CASES * RECORD];
+  string       path;
+  int          errors = 0;
+  int          stall_percent = 0;
+  int          expected_profile;
+
+  function automatic logic [63:0] field(int index, int word);
+    return vectors[index * RECORD + word];
+  endfunction
+
+  // UCI QUEUE AND STREAM B
+  // The UCI port answers one cycle after its address. Stream B grants in the cycle of the
+  // request unless the sweep takes the generator, and the bits follow a cycle later.
+  logic [63:0] beats [BEATS];
+  logic [63:0] gold [GOLD_WORDS];
+  logic        sweep_takes;
+  int          gold_step;
+
+  assign la_grant = (la_load || la_req) && !sweep_takes;
+
+  always @(posedge clk) begin
+    dft_uci_data <= beats[dft_uci_addr];
+    sweep_takes <= int'($urandom_range(99)) < stall_percent;
+    if (la_grant) begin
+      la_bits <= gold[la_load ? 0 : gold_step];
+      gold_step <= la_load ? 1 : gold_step + 1;
+      if (la_load && la_profile != 3'(expected_profile)) begin
+        errors++;
+        $display("MISMATCH stream B profile %0d, expected %0d", la_profile, expected_profile);
+      end
+    end
+  end
+
+  // SWEEP READ CHECK
+  // An issued word must show at the outputs three cycles later, with unowned lanes zero.
+  logic [3:0][31:0]      issue_data;
+  int                    issue_case;
+  int                    issue_word;
+  logic [3:1]            check_valid;
+  logic [3:1][3:0]       check_mask;
+  logic [3:1][3:0][31:0] check_data;
+  int                    check_case [1:3];
+  int                    check_word [1:3];
+
+  always @(posedge clk) begin
+    check_valid <= rst ? 3'b000 : {check_valid[2:1], sw_valid};
+    check_mask <= {check_mask[2:1], sw_mask};
+    check_data <= {check_data[2:1], issue_data};
+    check_case <= '{issue_case, check_case[1], check_case[2]};
+    check_word <= '{issue_word, check_word[1], check_word[2]};
+    if (check_valid[3]) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        logic [31:0] want;
+        want = check_mask[3][lane] ? check_data[3][lane] : 32'd0;
+        if (dft_iq[lane] !== want) begin
+          errors++;
+          if (errors <= 2000) begin
+            $display("MISMATCH case %0d sample %0d: got %08x, expected %08x", check_case[3],
+                     4 * check_word[3] + lane, dft_iq[lane], want);
+          end
+        end
+      end
+    end
+  end
+
+  task automatic read_back(int index, logic [2:0] slot);
+    logic [63:0] header;
+    int quads;
+    header = field(index, 0);
+    quads = 3 * int'(header[9:5]);
+    for (int word = 0; word < quads; word++) begin
+      while ($urandom_range(3) == 0) begin
+        sw_valid <= 1'b0;
+        @(posedge clk);
+      end
+      sw_valid <= 1'b1;
+      sw_set <= header[14];
+      sw_slot <= slot;
+      sw_first <= word == 0;
+      sw_mask <= $urandom_range(3) == 0 ? 4'($urandom) : 4'hf;
+      issue_case <= index;
+      issue_word <= word;
+      for (int lane = 0; lane < 4; lane++) begin
+        logic [63:0] samples;
+        samples = field(index, 1 + BEATS + GOLD_WORDS + (4 * word + lane) / 2);
+        issue_data[lane] <= (4 * word + lane) % 2 == 1 ? samples[63:32] : samples[31:0];
+      end
+      @(posedge clk);
+    end
+    sw_valid <= 1'b0;
+  endtask
+
+  // JOBS
+  task automatic run_case(int index, output int cycles);
+    logic [63:0] header;
+    job_t job;
+    int waited;
+    header = field(index, 0);
+    job = '0;
+    job.valid = 1'b1;
+    job.kind = header[0] ? KIND_F4 : KIND_F3;
+    job.bpsk = header[1];
+    job.sf4 = header[2];
+    job.occ = header[4:3];
+    job.nprb = 9'(header[9:5]);
+    job.uci_first = header[13:10];
+    job.gold_b = header[20:18];
+    job.uci_count = header[24:21];
+    expected_profile = int'(header[20:18]);
+    for (int beat = 0; beat < BEATS; beat++) begin
+      beats[beat] = field(index, 1 + beat);
+    end
+    for (int step = 0; step < GOLD_WORDS; step++) begin
+      gold[step] = field(index, 1 + BEATS + step);
+    end
+    jobs[header[14]] = '0;
+    jobs[header[14]][header[17:15]] = job;
+
+    @(posedge clk);
+    dft_start <= header[14] ? 2'b10 : 2'b01;
+    dft_slot <= header[17:15];
+    @(posedge clk);
+    dft_start <= 2'b00;
+    waited = 1;
+    @(negedge clk);
+    while (dft_done == 2'b00 && waited < TIMEOUT) begin
+      if (!dft_busy) begin
+        errors++;
+        $display("MISMATCH case %0d: busy low before done", index);
+      end
+      @(negedge clk);
+      waited++;
+    end
+    @(posedge clk);
+    if (dft_done != (header[14] ? 2'b10 : 2'b01)) begin
+      errors++;
+      $display("MISMATCH case %0d: done %b after %0d cycles", index, dft_done, waited);
+    end
+    cycles = waited;
+  endtask
+
+  initial begin
+    int cycles;
+    int first_cycles [CASES];
+    if (!$value$plusargs("vectors=%s", path)) begin
+      $fatal(1, "no +vectors=FILE given");
+    end
+    for (int line = 0; line < CASES * RECORD; line++) begin
+      vectors[line] = 'x;
+    end
+    $readmemh(path, vectors);
+    if ($isunknown(vectors[CASES * RECORD - 1])) begin
+      $fatal(1, "vector file %s is short", path);
+    end
+
+    jobs = '0;
+    dft_start = '0;
+    dft_slot = '0;
+    sw_valid = 1'b0;
+    sw_set = 1'b0;
+    sw_slot = '0;
+    sw_first = 1'b0;
+    sw_mask = '0;
+    rst = 1'b1;
+    repeat (8) @(posedge clk);
+    rst <= 1'b0;
+    repeat (2) @(posedge clk);
+
+    // Each job runs while the previous one is read back from the other buffer.
+    for (int pass = 0; pass < PASSES; pass++) begin
+      stall_percent = pass == 0 ? 0 : 70;
+      for (int index = 0; index <= CASES; index++) begin
+        fork
+          if (index > 0) begin
+            logic [63:0] previous;
+            previous = field(index - 1, 0);
+            read_back(index - 1, previous[17:15]);
+          end
+          if (index < CASES) begin
+            run_case(index, cycles);
+            if (pass == 0) begin
+              first_cycles[index] = cycles;
+            end
+          end
+        join
+      end
+    end
+
+    for (int index = 0; index < CASES; index++) begin
+      logic [63:0] header;
+      header = field(index, 0);
+      $display("case %2d: %s nprb %2d %s sf4 %0d occ %0d: %0d cycles", index,
+               header[0] ? "format 4" : "format 3", header[9:5], header[1] ? "pi/2-BPSK" : "QPSK",
+               header[2], header[4:3], first_cycles[index]);
+    end
+    if (errors != 0) begin
+      $error("dft_engine: %0d mismatches", errors);
+      $display("UNIT FAIL");
+    end else begin
+      $display("dft_engine: %0d jobs match, twice", CASES);
+      $display("UNIT PASS");
+    end
+    $finish;
+  end
+
+endmodule

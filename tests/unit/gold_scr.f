@@ -1,0 +1,2 @@
+rtl/gold_scr.sv
+tests/unit/gold_scr_tb.sv

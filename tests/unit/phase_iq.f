@@ -1,0 +1,3 @@
+rtl/ulrs_pkg.sv
+rtl/phase_iq.sv
+tests/unit/phase_iq_tb.sv

@@ -1,0 +1,54 @@
+#!/bin/bash
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=${UNIT_BUILD_DIR:-$root/build/unit}
+jobs=${UNIT_JOBS:-2}
+passed=0
+failed=0
+
+# BUILD
+build() {
+  local top=$1 list=$2
+  mkdir -p "$out"
+  if ! (cd "$root" && verilator --binary --timing -Wno-fatal -j "$jobs" -f "tests/unit/$list" \
+        --top-module "$top" -Mdir "$out/$top") > "$out/$top.build.log" 2>&1; then
+    echo "$top: build failed, see $out/$top.build.log"
+    failed=$((failed + 1))
+    return 1
+  fi
+}
+
+# RUN
+run() {
+  local top=$1 test=$2 seed=$3
+  local log="$out/$top.$test.$seed.log"
+  (cd "$root" && timeout 300 "$out/$top/V$top" "+test=$test" "+seed=$seed") > "$log" 2>&1
+  local status=$?
+  if [ $status -eq 0 ] && grep -qx "BENCH PASS" "$log" && ! grep -q "BENCH FAIL\|%Error" "$log"; then
+    echo "PASS $top $test seed $seed"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $top $test seed $seed (see $log)"
+    failed=$((failed + 1))
+  fi
+}
+
+if build bank_ctrl_tb bank_ctrl.f; then
+  for test in flow rotate lanes2 lanes3 pause random samebank reset; do
+    for seed in 1 2 3; do
+      run bank_ctrl_tb $test $seed
+    done
+  done
+fi
+
+if build cfg_tb cfg.f; then
+  for test in registers compute_reset config_reset; do
+    for seed in 1 2; do
+      run cfg_tb $test $seed
+    done
+  done
+fi
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

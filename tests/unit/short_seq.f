@@ -1,0 +1,3 @@
+rtl/ulrs_pkg.sv
+rtl/short_seq.sv
+tests/unit/short_seq_tb.sv
