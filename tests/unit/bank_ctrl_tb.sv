@@ -58,6 +58,15 @@ module bank_ctrl_tb;
     return {16'(run), 16'(index), 16'(word), 16'(index * 37 + word * 11), 32'(word * 40503) ^ 32'(index << 20), ~32'(word)};
   endfunction
 
+  initial begin
+    for (int k = 0; k < MAX_SYMBOLS; k++) begin
+      symbol_bank[k] = 1'b0;
+      symbol_w0[k] = 0;
+      symbol_port[k] = '0;
+      symbol_symbol[k] = '0;
+    end
+  end
+
   task automatic plan_symbols();
     logic bank = 1'($urandom_range(0, 1));
     symbol_count = (test_name == "flow") ? 6 : $urandom_range(4, 10);
@@ -310,13 +319,16 @@ module bank_ctrl_tb;
   endtask
 
   always @(posedge clk) begin
-    if (rst) begin
-      if (ifft_valid) begin
+    if (rst !== 1'b0) begin
+      if (rst === 1'b1 && ifft_valid) begin
         fail("ifft_valid high during reset");
       end
       held <= 1'b0;
       offered_before <= 1'b0;
     end else begin
+      if ($isunknown({ifft_valid, ifft_port, ifft_symbol, ifft_last, hd_ok, bank_busy})) begin
+        fail($sformatf("control output unknown after reset: %b %b %b %b %b %b", ifft_valid, ifft_port, ifft_symbol, ifft_last, hd_ok, bank_busy));
+      end
       if (held && !ifft_valid) begin
         fail("ifft_valid fell without a transfer");
       end

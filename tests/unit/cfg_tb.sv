@@ -209,6 +209,18 @@ module cfg_tb;
     end
   end
 
+  always @(posedge cfg_clk) begin
+    if (cfg_rst === 1'b0 && $isunknown({cfg_ack, cfg_rdata})) begin
+      fail("configuration output unknown after reset");
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst === 1'b0 && cfg_rst === 1'b0 && $isunknown({reg_req, reg_done, bsp_rd_ack, cover_coef, gold_x1, gold_x2})) begin
+      fail("compute output unknown after reset");
+    end
+  end
+
   // No access starts during the compute reset.
   always @(posedge clk) begin
     if (rst && reg_req && $past(rst)) begin

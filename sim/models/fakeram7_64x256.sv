@@ -1,0 +1,27 @@
+// Behavioural model of the fakeram7_64x256 macro for simulation.
+module fakeram7_64x256 (
+  input  logic             clk,
+  input  logic             ce_in,
+  input  logic             we_in,
+  input  logic [5:0]       addr_in,
+  input  logic [255:0]     wd_in,
+  output logic [255:0]     rd_out
+);
+
+  // Two-state storage reads 0 from a word never written, so no X leaves the macro.
+  bit [255:0] memory [64];
+  bit [255:0] read_data;
+
+  // A write returns the word as it was before the write.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      read_data <= memory[addr_in];
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end
+  end
+
+  assign rd_out = read_data;
+
+endmodule
