@@ -331,8 +331,10 @@ port-symbols ``ifft_valid`` may be low for any number of cycles.
 The readout depth ``D`` is the number of cycles from the clock edge that
 writes word ``w`` into its bank to the first cycle in which the beat of word
 ``w`` is offered, when the readout is held neither by back-pressure nor by
-the previous port-symbol's readout. ``D`` is 4: the beat of a word written at
-the edge that starts cycle ``t`` is first offered in cycle ``t + 4``. A testbench sees the bank writes only through it: for a
+the previous port-symbol's readout. ``D`` is 4: the beat of a word whose
+write edge is edge ``t`` is first offered in the cycle that edge ``t + 4``
+starts. The latency bounds count edges from the one that samples
+``sym_strobe`` to the write edge. A testbench sees the bank writes only through it: for a
 port-symbol whose lowest owned word is ``w0`` (a multiple of three, the first
 PRB's word), word 0 is written ``(819 - w0) mod 819`` cycles after the first
 owned element.

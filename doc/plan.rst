@@ -525,8 +525,8 @@ Pipeline
    * - Total, leaving three cycles of the 20-cycle bound
      - 17
 
-Latency counts from the cycle in which ``sym_strobe`` is sampled to the cycle
-in which the first owned element is written into the bank.
+Latency counts clock edges, from the edge that samples ``sym_strobe`` to the
+edge that writes the first owned element into its bank macro.
 
 Memories
 ========
