@@ -1,5 +1,5 @@
 rtl/ulrs_pkg.sv
-rtl/phase_iq.sv
+rtl/dft_twiddle.sv
 rtl/sram_64x256.sv
 sim/models/fakeram7_64x256.sv
 rtl/dft_multiplier.sv

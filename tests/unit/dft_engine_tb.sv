@@ -10,6 +10,7 @@ module dft_engine_tb;
   localparam int RECORD = 1 + BEATS + GOLD_WORDS + SAMPLE_WORDS;
   localparam int PASSES = 2;            // without and with stream B stalls
   localparam int TIMEOUT = 4000;        // cycles a job may take
+  localparam int RESET_TRIALS = 8;
 
   logic clk = 1'b0;
   logic rst;
@@ -153,10 +154,9 @@ module dft_engine_tb;
   endtask
 
   // JOBS
-  task automatic run_case(int index, output int cycles);
+  task automatic start_case(int index);
     logic [63:0] header;
     job_t job;
-    int waited;
     header = field(index, 0);
     job = '0;
     job.valid = 1'b1;
@@ -183,22 +183,54 @@ module dft_engine_tb;
     dft_slot <= header[17:15];
     @(posedge clk);
     dft_start <= 2'b00;
-    waited = 1;
+  endtask
+
+  // Waits for the done pulse of the case's set for at most the given number of cycles.
+  task automatic wait_done(int index, int limit, output int cycles);
+    logic [63:0] header;
+    header = field(index, 0);
+    cycles = 1;
     @(negedge clk);
-    while (dft_done == 2'b00 && waited < TIMEOUT) begin
+    while (dft_done == 2'b00 && cycles < limit) begin
       if (!dft_busy) begin
         errors++;
         $display("MISMATCH case %0d: busy low before done", index);
       end
       @(negedge clk);
-      waited++;
+      cycles++;
     end
     @(posedge clk);
+  endtask
+
+  task automatic run_case(int index, output int cycles);
+    logic [63:0] header;
+    header = field(index, 0);
+    start_case(index);
+    wait_done(index, TIMEOUT, cycles);
     if (dft_done != (header[14] ? 2'b10 : 2'b01)) begin
       errors++;
-      $display("MISMATCH case %0d: done %b after %0d cycles", index, dft_done, waited);
+      $display("MISMATCH case %0d: done %b after %0d cycles", index, dft_done, cycles);
     end
-    cycles = waited;
+  endtask
+
+  // A reset in the middle of a job leaves the engine idle, and the next job is whole.
+  task automatic reset_case(int index);
+    int cycles;
+    logic [63:0] header;
+    header = field(index, 0);
+    start_case(index);
+    wait_done(index, 1 + $urandom_range(3 * int'(header[9:5]) * 40), cycles);
+    rst <= 1'b1;
+    repeat (4) @(posedge clk);
+    rst <= 1'b0;
+    @(negedge clk);
+    if (dft_busy || dft_done != 2'b00 || la_load || la_req) begin
+      errors++;
+      $display("MISMATCH case %0d: not idle after a reset %0d cycles into the job", index,
+               cycles);
+    end
+    run_case(index, cycles);
+    read_back(index, header[17:15]);
   endtask
 
   initial begin
@@ -248,6 +280,10 @@ module dft_engine_tb;
       end
     end
 
+    for (int trial = 0; trial < RESET_TRIALS; trial++) begin
+      reset_case($urandom_range(CASES - 1));
+    end
+
     for (int index = 0; index < CASES; index++) begin
       logic [63:0] header;
       header = field(index, 0);
@@ -259,7 +295,7 @@ module dft_engine_tb;
       $error("dft_engine: %0d mismatches", errors);
       $display("UNIT FAIL");
     end else begin
-      $display("dft_engine: %0d jobs match, twice", CASES);
+      $display("dft_engine: %0d jobs match, twice, and %0d after resets", CASES, RESET_TRIALS);
       $display("UNIT PASS");
     end
     $finish;
