@@ -1,0 +1,103 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+set clk_period 740
+set cfg_period 4000
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
+set_clock_uncertainty -setup 22 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# MODE
+# Scan shift is off in the functional mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# BOUNDARY LOADS AND DRIVERS
+set_load 5 [all_outputs]
+set_load 10 [get_ports ifft_* -filter "direction == output"]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+
+# COMPUTE CLOCK PORTS
+set clk_outside [at_mean_arrival clk]
+
+# Scheduler and encoder
+set scheduler_inputs [get_ports {desc_valid desc_data[*] uci_valid uci_data[*]}]
+set_input_delay {*}$clk_outside -max 300 $scheduler_inputs
+set_input_delay {*}$clk_outside -min 0 $scheduler_inputs
+set_output_delay {*}$clk_outside -max 300 [get_ports {desc_ready uci_ready}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {desc_ready uci_ready}]
+
+# Symbol timing
+set_input_delay {*}$clk_outside -max 330 [get_ports sym_strobe]
+set_input_delay {*}$clk_outside -min 0 [get_ports sym_strobe]
+
+# IFFT
+set ifft_outputs [get_ports ifft_* -filter "direction == output"]
+set_input_delay {*}$clk_outside -max 370 [get_ports ifft_ready]
+set_input_delay {*}$clk_outside -min 0 [get_ports ifft_ready]
+set_output_delay {*}$clk_outside -max 370 $ifft_outputs
+set_output_delay {*}$clk_outside -min 0 $ifft_outputs
+
+# Reset and scan
+set clk_scan_in {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend clk_scan_in "scan_in\[$chain\]"
+  lappend clk_scan_out "scan_out\[$chain\]"
+}
+set clk_other_inputs [get_ports [concat rst_n scan_en $clk_scan_in]]
+set clk_other_outputs [get_ports $clk_scan_out]
+set_input_delay {*}$clk_outside -max 300 $clk_other_inputs
+set_input_delay {*}$clk_outside -min 0 $clk_other_inputs
+set_output_delay {*}$clk_outside -max 300 $clk_other_outputs
+set_output_delay {*}$clk_outside -min 0 $clk_other_outputs
+
+# CONFIGURATION CLOCK PORTS
+set cfg_outside [at_mean_arrival cfg_clk]
+
+# Configuration port
+set cfg_inputs [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
+set cfg_outputs [get_ports {cfg_ack cfg_rdata[*]}]
+set_input_delay {*}$cfg_outside -max 1800 $cfg_inputs
+set_input_delay {*}$cfg_outside -min 0 $cfg_inputs
+set_output_delay {*}$cfg_outside -max 1800 $cfg_outputs
+set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
+
+# Reset and scan
+set_input_delay {*}$cfg_outside -max 300 [get_ports {cfg_rst_n scan_in[16]}]
+set_input_delay {*}$cfg_outside -min 0 [get_ports {cfg_rst_n scan_in[16]}]
+set_output_delay {*}$cfg_outside -max 300 [get_ports scan_out[16]]
+set_output_delay {*}$cfg_outside -min 0 [get_ports scan_out[16]]
+
+# CLOCK DOMAIN CROSSINGS
+# The request and acknowledge levels pass two-stage synchronisers, and the registered address,
+# write data and read data are held stable while the handshake is up. A bound of one compute
+# period keeps the skew between a level and the words that it qualifies below the synchroniser's latency.
+# Request, address and data into the compute domain, bounded for skew.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+# Hold does not apply across the synchronised handshake.
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+# Acknowledge and read data into the configuration domain, bounded for skew.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+# Hold does not apply across the synchronised handshake.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+
+# ASYNCHRONOUS RESETS
+# Each reset enters its own two-stage synchroniser, which settles any metastability, so only the
+# wire to the first stage is bounded.
+# The compute reset pin, bounded to the first synchroniser stage.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+# The compute reset pin is asynchronous, so hold does not apply.
+set_false_path -hold -from [get_ports rst_n]
+# The configuration reset pin, bounded to the first synchroniser stage.
+set_max_delay $cfg_period -ignore_clock_latency -from [get_ports cfg_rst_n]
+# The configuration reset pin is asynchronous, so hold does not apply.
+set_false_path -hold -from [get_ports cfg_rst_n]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM views are typical-only, so their cells carry 10% instead of 5%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]

@@ -1,0 +1,52 @@
+export DESIGN_NAME = ulrs_top
+export DESIGN_NICKNAME = ulrs
+export PLATFORM = asap7
+
+FLOW_SCRIPTS := $(abspath $(dir $(DESIGN_CONFIG)))
+
+# LIBRARIES
+# LVT comes first, so flops, clock buffers, taps and fill are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+SRAMS = fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_64x256
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fakeram.*
+
+# SYNTHESIS
+# The netlist and the SDC come from the project's own synthesis step.
+export SYNTH_NETLIST_FILES = $(ULRS_NETLIST)
+export SDC_FILE = $(ULRS_SDC)
+
+# FLOORPLAN
+# DIE_AREA and CORE_AREA come from flow/floorplan.py.
+include $(ULRS_FLOORPLAN_MK)
+export FLOORPLAN_NUMBERS = $(ULRS_FLOORPLAN_TCL)
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# SCAN
+# 16 chains on clk and one on cfg_clk. The first synchroniser stages stay out of the chains.
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_SKIP_REGISTERS = *sync_stage1*
+export SCAN_CHAINS = clk 16 cfg_clk 1
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_DENSITY = 0.62
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/slices.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
