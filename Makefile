@@ -1,8 +1,8 @@
 TOP ?= ulrs_top
-LANES ?= 4
+LANES ?= 2
 RTL_FILE_LIST ?= rtl/files.f
 # Trial synthesis at another lane count builds apart, e.g. build/flow-lanes2.
-BUILD_DIR ?= build/flow$(if $(filter-out 4,$(LANES)),-lanes$(LANES))
+BUILD_DIR ?= build/flow$(if $(filter-out 2,$(LANES)),-lanes$(LANES))
 NUM_CORES ?= 8
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow

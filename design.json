@@ -67,13 +67,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
+      "+test=workload +seed=1",
+      "+test=latency +seed=1",
       "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=stalls +seed=3",
+      "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=errors",
-      "+test=config",
-      "+test=kinds"
+      "+test=errors +seed=1",
+      "+test=errors +seed=2",
+      "+test=config +seed=1",
+      "+test=config +seed=2",
+      "+test=kinds +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -334,10 +334,12 @@ writes word ``w`` into its bank to the first cycle in which the beat of word
 the previous port-symbol's readout. ``D`` is 4: the beat of a word whose
 write edge is edge ``t`` is first offered in the cycle that edge ``t + 4``
 starts. The latency bounds count edges from the one that samples
-``sym_strobe`` to the write edge. A testbench sees the bank writes only through it: for a
-port-symbol whose lowest owned word is ``w0`` (a multiple of three, the first
-PRB's word), word 0 is written ``(819 - w0) mod 819`` cycles after the first
-owned element.
+``sym_strobe`` to the write edge. The sweep moves ``LANES`` elements a cycle in
+sweep order, so the word at position ``k`` of the sweep (word 0 at position
+``(819 - w0) mod 819``) is written ``floor((4k + 3) / LANES) - floor(3 / LANES)``
+cycles after the sweep's first word, which holds the first owned element. A
+testbench sees the bank writes only through ``D`` and this schedule. Note that
+``w0`` is a multiple of three, the first PRB's word.
 
 With ``ifft_ready`` high, the first beat of a port-symbol is offered at the
 later of two cycles: ``D`` cycles after its word 0 is written, and the cycle

@@ -35,12 +35,15 @@ Overview
      - ``rst_n`` (compute domain), ``cfg_rst_n`` (configuration domain),
        active low, asynchronous at the pin
    * - Size parameter
-     - ``LANES``, resource-element lanes, supported 2, 3 and 4, default 4
+     - ``LANES``, resource-element lanes, supported 2, 3 and 4, set to 2 by
+       the trial synthesis
    * - Throughput
-     - one port-symbol in 819 cycles at four lanes
+     - one port-symbol in ``ceil(3276 / LANES)`` cycles: 1638 at two lanes,
+       819 at four
    * - Latency
      - first owned element written 20 cycles after ``sym_strobe`` at most,
-       whole port-symbol 840 cycles at most
+       whole port-symbol 21 cycles beyond the throughput figure (1659 at two
+       lanes, 840 at four)
 
 Terms
 -----
@@ -439,8 +442,8 @@ Data flow and units
        RAM, and its lowest owned word
      - ``gate_map``
    * - ``zc_gen``
-     - ``R_N`` and recursion constants per ZC job, then ``LANES`` phases a
-       cycle and the ramp
+     - ``R_N`` and recursion constants per ZC job, then the phases of one
+       word and the ramp
      - ``gate_seq``
    * - ``short_seq``
      - short sequences from the base-sequence RAM, then the ramp
@@ -454,8 +457,8 @@ Data flow and units
      - ``gate_mod``
    * - ``dft_engine``
      - modulated block of formats 3 and 4, mixed-radix DFT of 12 to 192
-       points in a DFT buffer with ``LANES`` complex multiply-accumulate
-       lanes, and the sweep's read port
+       points in a DFT buffer with four complex multiply-accumulate lanes at
+       every ``LANES``, and the sweep's read port
      - ``gate_dft``
    * - ``re_mapper``
      - the sweep head, source steering by the map, lane selection and word
@@ -481,10 +484,15 @@ Data flow and units
 Sweep
 -----
 
-For each port-symbol the sweep visits all 819 words once, ``LANES`` elements
-a cycle, starting at ``w0``, the word of the lowest owned element (0 when no
-element is owned), and wrapping modulo 819. Every job is therefore visited in
-increasing element order. The next port-symbol's sweep may start in the cycle
+For each port-symbol the sweep visits all 819 words once, starting at ``w0``,
+the word of the lowest owned element, and wrapping modulo 819. Every job is
+therefore visited in increasing element order. The sources deliver a whole
+word at a time, and the lanes take ``LANES`` elements a cycle in sweep order,
+so the word at position ``k`` of the sweep is written
+``floor((4k + 3) / LANES) - floor(3 / LANES)`` cycles after the first. The trial
+synthesis set ``LANES`` to 2 (the trial synthesis record in runs/ has the
+counts), so a port-symbol takes 1638 cycles, and the DFT engine keeps four
+multiply-accumulate lanes so that ``LEAD_DFT`` holds at every lane count. The next port-symbol's sweep may start in the cycle
 after the last word of the current one, because each word carries its
 port-symbol's context down the pipeline.
 

@@ -1,6 +1,6 @@
 // Uplink reference-signal and PUCCH generator, one carrier.
 module ulrs_top #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   // CLOCKS AND RESETS
   input  logic         clk,

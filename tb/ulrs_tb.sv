@@ -8,7 +8,8 @@ module ulrs_tb;
   localparam int LEAD_DFT = 1024;
   localparam int LEAD_FORMAT2 = 16;
   localparam int FIRST_ELEMENT_BOUND = 20;
-  localparam int SYMBOL_LATENCY_BOUND = 840;
+  localparam int SYMBOL_LATENCY_MARGIN = 21;   // cycles beyond the throughput figure
+  localparam int ELEMENTS = 3276;
   localparam int RESET_CYCLES = 32;
   localparam int CFG_RESET_CYCLES = 16;
   localparam int READY_FALL_EDGES = 3;          // edges that sample rst_n low before the ready outputs must be low
@@ -16,7 +17,7 @@ module ulrs_tb;
   localparam int ACK_CYCLES = 8;
   localparam int STROBES_HELD = 3;
   localparam logic [31:0] CHIP_ID = 32'h554C5253;
-  localparam logic [31:0] PARAMS_VALUE = 32'h00001084;
+  localparam logic [31:0] PARAMS_FIXED = 32'h00001080;   // PARAMS without its LANES field
   localparam logic [31:0] COVER_RESET = 32'h00007FFF;
   localparam logic [31:0] STATUS_FIXED = 32'h0000003B;
   localparam logic [31:0] STATUS_LATE = 32'h00000004;
@@ -875,6 +876,21 @@ module ulrs_tb;
       fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, expected));
   endtask
 
+  // The lane count is the design's parameter, so the bench takes it from PARAMS and holds the
+  // other fields and the supported range.
+  int lanes = 0;
+
+  task automatic check_params(string what);
+    logic [31:0] data;
+    cfg_read_reg(ADDR_PARAMS, data);
+    if ((data & ~32'hF) !== PARAMS_FIXED || data[3:0] < 2 || data[3:0] > 4)
+      fail($sformatf("%s: PARAMS reads %h", what, data));
+    else if (lanes != 0 && lanes != int'(data[3:0]))
+      fail($sformatf("%s: PARAMS lanes changed from %0d to %0d", what, lanes, data[3:0]));
+    else
+      lanes = int'(data[3:0]);
+  endtask
+
   task automatic apply_setup();
     for (int i = 0; i < setup_addr.size(); i++)
       cfg_write_reg(setup_addr[i], setup_data[i]);
@@ -1378,6 +1394,12 @@ module ulrs_tb;
   realtime primed_start = 0;
   realtime primed_end = 0;
 
+  // Cycles from the write of the sweep's first word to the write of its word at position k,
+  // with LANES elements a cycle in sweep order.
+  function automatic longint sweep_cycles(int k);
+    return longint'((4 * k + 3) / lanes - 3 / lanes);
+  endfunction
+
   task automatic measure_latency(int segment);
     int p;
     longint offset;
@@ -1387,10 +1409,15 @@ module ulrs_tb;
       p = sym_first_ps[s];
       if (ps_expected[p] < 0 || sym_strobe_cycle[s] < 0)
         continue;
-      offset = (WORDS - ps_first_word[p]) % WORDS;
+      offset = sweep_cycles((WORDS - ps_first_word[p]) % WORDS);
       first = eps_first_offer[ps_expected[p]] - sym_strobe_cycle[s] - READOUT_DEPTH - offset;
-      // The last beat leaves one cycle after it is first offered when ready is high.
-      whole = (eps_last_beat[ps_expected[p]] - 1) - sym_strobe_cycle[s] - READOUT_DEPTH - offset;
+      // With the sweep from word 0, word 818 is the last written, and its beat leaves one cycle
+      // after it is first offered when ready is high. Otherwise the last write follows from the
+      // first by the sweep's schedule.
+      if (ps_first_word[p] == 0)
+        whole = (eps_last_beat[ps_expected[p]] - 1) - sym_strobe_cycle[s] - READOUT_DEPTH;
+      else
+        whole = first + sweep_cycles(WORDS - 1);
       if (eps_first_offer[ps_expected[p]] < 0 || eps_last_beat[ps_expected[p]] < 0) begin
         fail($sformatf("latency of symbol %0d not measured", s));
         continue;
@@ -1616,7 +1643,7 @@ module ulrs_tb;
     logic [63:0] word;
     // Reset values
     expect_reg(ADDR_ID, CHIP_ID, "ID");
-    expect_reg(ADDR_PARAMS, PARAMS_VALUE, "PARAMS");
+    check_params("PARAMS");
     expect_reg(ADDR_STATUS, 32'h0, "STATUS reset value");
     expect_reg(ADDR_SYMBOLS, 32'h0, "SYMBOLS reset value");
     expect_reg(ADDR_LATE_COUNT, 32'h0, "LATE_COUNT reset value");
@@ -1635,7 +1662,7 @@ module ulrs_tb;
     cfg_write_reg(ADDR_SYMBOLS, 32'h12345678);
     cfg_write_reg(ADDR_LATE_COUNT, 32'h87654321);
     expect_reg(ADDR_ID, CHIP_ID, "ID after a write");
-    expect_reg(ADDR_PARAMS, PARAMS_VALUE, "PARAMS after a write");
+    check_params("PARAMS after a write");
     expect_reg(ADDR_SYMBOLS, 32'h0, "SYMBOLS after a write");
     expect_reg(ADDR_LATE_COUNT, 32'h0, "LATE_COUNT after a write");
 
@@ -1740,7 +1767,7 @@ module ulrs_tb;
         break;
       case (random_range(0, 7))
         0: expect_reg(ADDR_ID, CHIP_ID, "ID during traffic");
-        1: expect_reg(ADDR_PARAMS, PARAMS_VALUE, "PARAMS during traffic");
+        1: check_params("PARAMS during traffic");
         2: begin
           p = random_range(0, 7);
           cfg_write_reg(ADDR_COVER + 16'(4 * p), shadow_cover[p]);
@@ -2132,6 +2159,8 @@ module ulrs_tb;
 
     // Run-specific endings
     if (test_name == "latency") begin
+      if (lanes == 0)
+        check_params("PARAMS for the latency figures");
       measure_latency(segment_count - 1);
       if (latency_samples == 0)
         fail("no port-symbol gave a latency");
@@ -2139,8 +2168,9 @@ module ulrs_tb;
       $display("FIGURE symbol_latency_cycles %0d", symbol_latency_worst);
       if (first_element_worst > FIRST_ELEMENT_BOUND)
         fail($sformatf("first element written %0d cycles after the strobe, above %0d", first_element_worst, FIRST_ELEMENT_BOUND));
-      if (symbol_latency_worst > SYMBOL_LATENCY_BOUND)
-        fail($sformatf("port-symbol complete %0d cycles after the strobe, above %0d", symbol_latency_worst, SYMBOL_LATENCY_BOUND));
+      if (symbol_latency_worst > (ELEMENTS + lanes - 1) / lanes + SYMBOL_LATENCY_MARGIN)
+        fail($sformatf("port-symbol complete %0d cycles after the strobe, above %0d", symbol_latency_worst,
+                       (ELEMENTS + lanes - 1) / lanes + SYMBOL_LATENCY_MARGIN));
     end
     if (test_name == "workload") begin
       measure_busy(seg_first_eps[0], primed_symbol >= 0 ? ps_expected[sym_first_ps[primed_symbol]] : seg_end_eps[0]);
