@@ -117,3 +117,22 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+# CONTINUOUS INTEGRATION
+# The model's self-check, the sign-off command's bench and mutants, the flow at full size as far
+# as it goes, the early sign-off run on the placed DEF, and the floorplan and supply checks.
+CI_DIR := build/ci
+SIGNOFF ?= signoff
+
+.PHONY: ci ci-bench ci-flow supply-check
+ci: ci-bench ci-flow
+
+ci-bench:
+	$(PYTHON) -m unittest tests.test_model
+	$(SIGNOFF) run signoff/ulrs.toml --only lock,design,bench,mutants --out $(CI_DIR)/bench
+
+ci-flow: check supply-check
+	$(SIGNOFF) run signoff/ulrs.toml --early $(RESULTS)/3_place.def --out $(CI_DIR)/early
+
+supply-check: $(STAMPS)/place.done
+	CHECK_ODB=$(RESULTS)/3_place.odb $(PNR_EXE) -exit scripts/check_supply.tcl
