@@ -51,7 +51,8 @@ Findings
      - Serious
      - A port-symbol is swept only when ready, the minimum leads are stated,
        and a late port-symbol waits and sets ``LATE``.
-     - latency (inputs at exactly the stated leads, and a late case)
+     - latency (inputs at exactly the stated leads), errors (a late
+       port-symbol sets LATE and is still written correctly)
    * - R5
      - A job at PRB 272 is written 835 cycles after the strobe, against 20.
      - Serious
@@ -160,7 +161,7 @@ Open points
 ===========
 
 These came up while the plan's numbers were derived and the interface was
-written. The specification does not settle them yet.
+written. O1 and O3 are settled by the design as built, O4 and O5 are not.
 
 .. list-table::
    :header-rows: 1
@@ -169,52 +170,37 @@ written. The specification does not settle them yet.
    * - ID
      - Case
      - Severity
-     - Suggested fix
-     - Run that would show it
+     - Fix or status
+     - Run that shows it
    * - O1
-     - The specification does not say where ``dft_engine`` gets its
-       twiddles. The last stage of a 192-point transform needs ``LANES``
-       distinct converter outputs a cycle, and one converter for each lane
-       adds about 15,000 cells.
+     - The specification did not say where ``dft_engine`` gets its twiddles.
+       The last stage of a 192-point transform needs four distinct twiddles a
+       cycle, and one converter for each lane adds about 15,000 cells.
      - Serious
-     - Choose the twiddle source and put it in the cell estimate and the
-       ``LEAD_DFT`` count.
-     - trial synthesis counts, latency
-   * - O2
-     - The plan clears the acknowledge level when the synchronised request
-       falls. Read as an edge, a level that powers up set is never cleared
-       and blocks every access.
-     - Minor
-     - Word the rule as a level: the acknowledge level and read data clear
-       while the synchronised request is low.
-     - four-state check, resets from a random start
+     - Settled: each of the four multiply-accumulate lanes has a table of the
+       167 residual angles, built at elaboration from the converter's own
+       steps (about 2,100 cells a lane).
+     - DFT unit bench (all 1,218 twiddles against the model), trial synthesis
+       counts, kinds
    * - O3
      - Port-symbols that each carry a 16-PRB format 3 job, back to back, need
-       about 823 cycles of look-ahead against an 819-cycle sweep, so the next
-       one is late.
+       about 853 cycles of look-ahead against an 819-cycle sweep at four
+       lanes, so the next one is late.
      - Minor
-     - State the sustained rate for this mix, or keep such port-symbols
-       apart.
+     - Settled by the lane count: at two lanes a port-symbol takes 1638
+       cycles.
      - none yet, as no case has two such port-symbols in a row
    * - O4
      - After a small nonzero ``w0`` the readout trails its sweep by most of a
        port-symbol, and a port-symbol two later starting near word 816 is held
        by the bank guard for about 11 cycles.
      - Minor
-     - State the bound in the throughput rule.
+     - Open: state the bound in the throughput rule.
      - none yet, as no case has the pattern
    * - O5
      - An encoder that sends beats for a UCI job refused at decode shifts the
        bits of every later UCI job until a compute reset.
      - Minor
-     - Keep as an integration rule (it is stated in the interface
-       specification), or let a refused job skip the beats its fields give.
+     - Open: kept as an integration rule (stated in the interface
+       specification). A refused job could skip the beats its fields give.
      - none, since the outcome is not defined
-   * - O6
-     - The plan closes the lane and bank gates once a port-symbol is primed.
-       Read literally, that stops a readout that still trails its sweep, or
-       beats held by back-pressure, until the next strobe.
-     - Minor
-     - Keep the lane and bank gates open while the sweep pipeline, a readout
-       or the output FIFO holds work.
-     - stalls, with back-pressure held across the gap between symbols
