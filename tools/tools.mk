@@ -23,3 +23,22 @@ PNR_EXE ?= /usr/local/bin/laypnr
 PNR_VERSION := $(shell $(PNR_EXE) -version 2>/dev/null | head -n 1)
 
 TOOL_VERSIONS := $(SYNTH_VERSION) $(PNR_VERSION)
+
+# PROJECT CHECKS
+# The check scripts take the simulator and the timer as command templates, and fill in {top},
+# {files} and {script} themselves.
+# poppy sim used about three processors at 100,000 cells whatever its --threads, so a run that must
+# keep to a share of the machine is confined with taskset.
+CHECK_THREADS ?= 2
+SIM_EXE ?= poppy
+SIM_FOUR_STATE = $(SIM_EXE) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --seed 1 --top {top} -f {files}
+SIM_GATES = $(SIM_EXE) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) -nospecify --seed 1 --top {top} -f {files}
+PNR_SCRIPT = $(PNR_EXE) -threads $(CHECK_THREADS) -exit
+CHECK_TIMER = $(PNR_SCRIPT) {script}
+
+# Writes delay-free simulation models of the kit's cells from their Liberty; $(1) is the model file
+# and $(2) the Liberty files. Clock gates and macros get none and come from sim/models.
+define write_cell_models
+@mkdir -p $(dir $(1))
+$(SYNTH_EXE) models $(addprefix --lib ,$(2)) -o $(1) > $(1).log 2>&1 || { cat $(1).log; exit 1; }
+endef
