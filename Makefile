@@ -136,3 +136,73 @@ ci-flow: check supply-check
 
 supply-check: $(STAMPS)/place.done
 	CHECK_ODB=$(RESULTS)/3_place.odb $(PNR_EXE) -exit scripts/check_supply.tcl
+
+# PROJECT CHECKS
+# The targets that the sign-off command does not measure. Until the back end writes its final views
+# they read the placed layout of the flow: point CHECK_DEF at the final DEF, and CHECK_SPEF at its
+# parasitics, once they exist. Utilisation is taken at freeze, from the placed DEF.
+CHECK_DIR ?= $(BUILD_DIR)/checks
+CHECK_DEF ?= $(RESULTS)/3_place.def
+CHECK_SPEF ?=
+PLACED_DEF ?= $(RESULTS)/3_place.def
+CHECK_SYNTH_NETLIST ?= $(NETLIST)
+CHECK_NETLIST := $(CHECK_DIR)/$(TOP)_layout.v
+CELL_MODELS := $(CHECK_DIR)/cell_models.v
+SIM_MODELS = $(CELL_MODELS) $(sort $(wildcard sim/models/*.sv))
+WORKLOAD ?= +test=workload +seed=1 +period_ns=0.74
+CHECK_LEFS = $(CELL_LEFS) $(SRAM_LEFS)
+CHECK_TOOLS = CHECK_SIM_GATES='$(SIM_GATES)' CHECK_SIM_FOUR_STATE='$(SIM_FOUR_STATE)' \
+  CHECK_TIMER='$(CHECK_TIMER)' CHECK_PNR_SCRIPT='$(PNR_SCRIPT)' CHECK_CELL_MODELS=$(abspath $(CELL_MODELS)) \
+  CHECK_PLATFORM=$(PLATFORM_DIR) CHECK_LIBS='$(SLOW_LIBS)'
+
+.PHONY: checks scan-shift four-state four-state-rtl four-state-synth four-state-layout slvt-share \
+  utilisation idle-power test-checks
+
+checks:
+	@failed=""; \
+	for check in scan-shift four-state slvt-share utilisation idle-power; do \
+	  $(MAKE) --no-print-directory -k $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
+	echo "checks passed"
+
+$(CELL_MODELS): $(SLOW_LIBS)
+	$(call write_cell_models,$@,$(SLOW_LIBS))
+
+$(CHECK_NETLIST): $(CHECK_DEF) scripts/write_netlist.tcl
+	@mkdir -p $(CHECK_DIR)
+	CHECK_LEFS='$(TECH_LEF) $(CHECK_LEFS)' CHECK_DEF=$(CHECK_DEF) CHECK_NETLIST=$@ \
+	  $(PNR_SCRIPT) scripts/write_netlist.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+
+scan-shift: $(CELL_MODELS) $(CHECK_NETLIST)
+	$(PYTHON) scripts/scan_shift.py --netlist $(CHECK_NETLIST) --models $(SIM_MODELS) --simulator '$(SIM_GATES)' \
+	  --hold rst_n=1 cfg_rst_n=1 --out $(CHECK_DIR)/scan_shift
+
+four-state: four-state-rtl four-state-synth four-state-layout
+
+four-state-rtl:
+	$(PYTHON) scripts/four_state.py --name RTL --sources $(RTL_FILE_LIST) $(wildcard sim/models/*.sv) \
+	  --simulator '$(SIM_FOUR_STATE)' --out $(CHECK_DIR)/four_state/rtl
+
+four-state-synth: $(CELL_MODELS)
+	$(PYTHON) scripts/four_state.py --name "synthesized netlist" --sources $(SIM_MODELS) $(CHECK_SYNTH_NETLIST) \
+	  --simulator '$(SIM_GATES)' --out $(CHECK_DIR)/four_state/synth
+
+four-state-layout: $(CELL_MODELS) $(CHECK_NETLIST)
+	$(PYTHON) scripts/four_state.py --name "layout netlist" --sources $(SIM_MODELS) $(CHECK_NETLIST) \
+	  --simulator '$(SIM_GATES)' --out $(CHECK_DIR)/four_state/layout
+
+slvt-share:
+	$(PYTHON) scripts/slvt_share.py --def $(CHECK_DEF) --lef $(CHECK_LEFS)
+
+utilisation:
+	$(PYTHON) scripts/utilisation.py --def $(PLACED_DEF) --lef $(CHECK_LEFS)
+
+idle-power: $(CELL_MODELS) $(CHECK_NETLIST)
+	$(PYTHON) scripts/idle_power.py --sources $(SIM_MODELS) $(CHECK_NETLIST) tb/ulrs_tb.sv \
+	  --simulator '$(SIM_GATES)' --workload '$(WORKLOAD)' --timer '$(CHECK_TIMER)' \
+	  --lef $(TECH_LEF) $(CHECK_LEFS) --lib $(SLOW_LIBS) $(SRAM_LIBS) --def $(CHECK_DEF) --sdc $(FUNC_SDC) \
+	  $(if $(CHECK_SPEF),--spef $(CHECK_SPEF),--rc $(PLATFORM_DIR)/setRC.tcl) --out $(CHECK_DIR)/idle_power
+
+test-checks: $(CELL_MODELS)
+	@$(CHECK_TOOLS) $(PYTHON) -m unittest discover -s tests/checks -t . -v
