@@ -51,6 +51,11 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # The clock gates of the RTL stay as written, also one whose enable turns out constant.
 set_dont_touch [get_cells -hierarchical *u_icg]
 
+# CLOCK GATING
+# Enables of sets of 16 bits and more become clock gates, so that the always-on queues and
+# registers stop between symbols. Their test enables are joined to scan_en after synthesis.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16
+
 # BUILD
 synthesize -effort $::env(SYNTH_EFFORT)
 
