@@ -29,7 +29,9 @@ SRAM_LEFS := $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
 # set or reset come only from the RTL or the scan swap. Flops are taken from the first Vt alone.
 KIT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7*
 FLOP_DONT_USE := DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
-SYNTH_DONT_USE := $(KIT_DONT_USE) $(FLOP_DONT_USE) SDF* ICG* $(foreach tag,$(wordlist 2,3,$(VT_TAGS)),DFFHQN*_ASAP7_75t_$(tag))
+# Synthesis may infer clock gates of one kind only, the RVT ICGx1.
+GATE_DONT_USE := ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL
+SYNTH_DONT_USE := $(KIT_DONT_USE) $(FLOP_DONT_USE) SDF* $(GATE_DONT_USE) $(foreach tag,$(wordlist 2,3,$(VT_TAGS)),DFFHQN*_ASAP7_75t_$(tag))
 PNR_DONT_USE := $(KIT_DONT_USE) $(FLOP_DONT_USE)
 
 # BUILD FOLDERS

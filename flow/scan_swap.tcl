@@ -42,3 +42,51 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 utl::info FLW 910 "scan swap: $swapped flops replaced by scan flops, $skipped synchroniser stages kept plain"
+
+# CLOCK GATES FROM SYNTHESIS
+# Synthesis leaves the test enable of the gates that it infers open, and reading the netlist ties
+# it low. They take scan_en instead, so that every register behind them shifts.
+set joined 0
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match "ICG*" [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+foreach inst $gates {
+  set test_pin [$inst findITerm SE]
+  set net [$test_pin getNet]
+  if {$net eq $scan_enable} {
+    continue
+  }
+  set tie {}
+  set driven 0
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      if {[string match "TIELO*" [[[$iterm getInst] getMaster] getName]]} {
+        set tie [$iterm getInst]
+      } else {
+        set driven 1
+      }
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      set driven 1
+    }
+  }
+  if {$driven} {
+    continue
+  }
+  $test_pin disconnect
+  if {$net ne "NULL" && [llength [$net getITerms]] <= 1} {
+    if {$tie ne ""} {
+      odb::dbInst_destroy $tie
+    }
+    odb::dbNet_destroy $net
+  }
+  $test_pin connect $scan_enable
+  incr joined
+}
+utl::info FLW 911 "scan swap: $joined inferred clock gates take scan_en as test enable"

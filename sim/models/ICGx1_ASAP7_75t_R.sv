@@ -1,0 +1,20 @@
+// Behavioural model of the smallest integrated clock gate cell for simulation.
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  // Two-state latch keeps the gated clock free of X before the enables settle.
+  bit enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
