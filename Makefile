@@ -59,7 +59,8 @@ SYNTH_SETTINGS = $(TOP) $(LANES) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_LEAK_
 FLOORPLAN_INPUTS = $(NETLIST) $(FUNC_SDC) flow/config.mk flow/floorplan.py flow/macros.tcl \
   flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl
 FLOORPLAN_SETTINGS = $(PNR_DONT_USE) $(NUM_CORES)
-PLACE_INPUTS = $(STAMPS)/floorplan.hash flow/slices.tcl flow/scan_stitch.tcl flow/pins.tcl flow/place_report.tcl
+PLACE_INPUTS = $(STAMPS)/floorplan.hash flow/slices.tcl flow/scan_stitch.tcl flow/pins.tcl flow/place_report.tcl \
+  flow/place_repair.tcl scripts/slice_report.py
 
 # Writes the hash of the files $(1) and the words $(2) into $(3), only when it differs.
 define update_hash

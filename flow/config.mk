@@ -45,7 +45,7 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/slices.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2

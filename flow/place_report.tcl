@@ -29,7 +29,7 @@ foreach corner $::env(CORNERS) {
     [list report_checks -path_delay max -corner $corner -group_path_count 10 -sort_by_slack -fields {slew capacitance fanout}] \
     [list report_checks -path_delay min -corner $corner -group_path_count 5 -sort_by_slack]
 }
-lappend commands {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+lappend commands {report_check_types -max_slew -max_capacitance -max_fanout -violators} {report_design_area}
 foreach command $commands {
   with_output_to_variable text $command
   puts $channel "\n# $command\n$text"
@@ -40,3 +40,9 @@ puts "Placed-stage timing written to $report"
 # PLACED LAYOUT
 # The layout also leaves as DEF, which other programs and the floorplan check read.
 write_def $::env(RESULTS_DIR)/3_place.def
+
+# SLICE OFFSETS
+# Each register that slices.tcl placed, against its plan. One outside its slice stops the flow.
+set slice_report [file join [file dirname [file normalize [info script]]] .. scripts slice_report.py]
+puts [exec python3 $slice_report --plan $::env(RESULTS_DIR)/slices.tsv --def $::env(RESULTS_DIR)/3_place.def \
+  --lef $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS) --report $::env(REPORTS_DIR)/slice_offsets.rpt]

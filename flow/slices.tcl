@@ -1,63 +1,334 @@
-# BIT SLICES
-# The registers of the lanes, the phase-to-I/Q converters, the cover and amplitude multipliers and
-# the DFT datapath belong in bit-ordered slices: bit b of word slot j in the row at the height of
-# the bank pin wd_in[32j+b]. This step finds them by name and writes the slice row of each one to
-# the reports folder. The cells themselves are still left to global placement.
+source $::env(FLOORPLAN_NUMBERS)
+
+# Hooks are sourced inside a procedure, so the state that the procedures below share is global.
 set block [ord::get_db_block]
-set slice_patterns {*u_phase_iq* *u_cover_amp* *u_dft* *u_lane*}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set halo [expr {round([dict get $::floorplan halo] * $dbu)}]
 
-# BANK WRITE PINS
-set bank ""
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-    set bank $inst
-    break
-  }
-}
-if {$bank eq ""} {
-  utl::error FLW 920 "no symbol bank macro found"
-}
-set bank_y [ord::dbu_to_microns [[$bank getBBox] yMin]]
-set write_pins {}
-for {set bit 0} {$bit < 128} {incr bit} {
-  set box [[lindex [[[$bank getMaster] findMTerm "wd_in\[$bit\]"] getMPins] 0] getBBox]
-  lappend write_pins [expr {$bank_y + [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+proc plain_name {inst} {
+  string map {\\ ""} [$inst getName]
 }
 
-# SLICED REGISTERS
-# A register's bit is the last index in its name, and its word slot the index of its lane.
-set rows {}
-set counts {}
+# MACROS
+set banks {}
+set dft_buffers {}
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![regexp {^(SDFH|DFFHQN)} $master]} {
-    continue
+  switch [[$inst getMaster] getName] {
+    fakeram_256x128 { lappend banks $inst }
+    fakeram7_64x256 { lappend dft_buffers $inst }
   }
-  set name [$inst getName]
-  set group ""
-  foreach pattern $slice_patterns {
-    if {$group eq "" && [string match $pattern $name]} {
-      set group [string trim $pattern *]
+}
+if {[llength $banks] != 8 || [llength $dft_buffers] != 2} {
+  utl::error FLW 920 "expected 8 bank and 2 DFT buffer macros, found [llength $banks] and [llength $dft_buffers]"
+}
+set banks [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $banks]
+set dft_buffers [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $dft_buffers]
+set west_bank [lindex $banks 0]
+set bank_box [$west_bank getBBox]
+
+# Centre height of a macro pin in the layout. Mirroring about the y axis keeps it.
+proc pin_y {inst name} {
+  set box [[lindex [[[$inst getMaster] findMTerm $name] getMPins] 0] getBBox]
+  expr {[[$inst getBBox] yMin] + ([$box yMin] + [$box yMax]) / 2}
+}
+
+# ROWS
+# Free space of each row piece, less the taps and end caps that the floorplan placed.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set ::site_width $site_width
+set ::row_height $row_height
+set core_box [$block getCoreArea]
+set ::core_ly [$core_box yMin]
+array unset ::segments
+array unset ::orients
+array unset ::taken
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend ::segments([$box yMin]) [list [$box xMin] [$box xMax]]
+  set ::orients([$box yMin]) [$row getOrient]
+}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && ![$inst isBlock]} {
+    set box [$inst getBBox]
+    lappend ::taken([$box yMin]) [list [$box xMin] [$box xMax]]
+  }
+}
+
+proc row_of {y} {
+  expr {$::core_ly + int(floor(double($y - $::core_ly) / $::row_height)) * $::row_height}
+}
+
+# Puts a register in the free sites of the row at height y nearest to x. It is fixed there before
+# the first global placement, so that the scan chains, which are stitched by location, and the rest
+# of the logic are built around it.
+proc put_register {inst x y} {
+  set row [row_of $y]
+  if {![info exists ::segments($row)]} {
+    utl::error FLW 922 "no row at [ord::dbu_to_microns $row] um for [plain_name $inst]"
+  }
+  set width [[$inst getMaster] getWidth]
+  set used [expr {[info exists ::taken($row)] ? $::taken($row) : {}}]
+  for {set step 0} {$step < 2000} {incr step} {
+    set shift [expr {($step % 2 ? -1 : 1) * (($step + 1) / 2) * $::site_width}]
+    foreach segment $::segments($row) {
+      lassign $segment lx ux
+      set left [expr {$lx + int(floor(double($x - $width / 2 - $lx) / $::site_width)) * $::site_width + $shift}]
+      set right [expr {$left + $width}]
+      if {$left < $lx || $right > $ux} {
+        continue
+      }
+      set clear 1
+      foreach span $used {
+        if {$left < [lindex $span 1] && $right > [lindex $span 0]} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        lappend ::taken($row) [list $left $right]
+        $inst setOrient $::orients($row)
+        $inst setLocation $left $row
+        $inst setPlacementStatus FIRM
+        return [list $left $row]
+      }
     }
   }
-  if {$group eq ""} {
-    continue
-  }
-  dict incr counts $group
-  set slot 0
-  regexp {lane\\?\[?(\d+)} $name -> slot
-  if {![regexp {\\?\[(\d+)\\?\][^\[]*$} $name -> bit]} {
-    continue
-  }
-  set index [expr {(32 * $slot + $bit % 32) % 128}]
-  lappend rows [format "%-12s %-60s %3d %8.3f" $group $name $index [lindex $write_pins $index]]
+  utl::error FLW 923 "no free site near [ord::dbu_to_microns [expr {round($x)}]] um in the row of [plain_name $inst]"
 }
 
-set report [open $::env(REPORTS_DIR)/slices.rpt w]
-dict for {group count} $counts {
-  puts $report [format "%-12s %6d registers" $group $count]
+# Registers by name, with the trailing bit index split off.
+array unset ::registers
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDFH|DFFHQN)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[regexp {^(.*)\[(\d+)\]\$_[A-Z_]+$} [plain_name $inst] -> bus bit]} {
+    set ::registers($bus,$bit) $inst
+  }
 }
-puts $report [format "\n%-12s %-60s %3s %8s" group register pin slice_y]
-puts $report [join $rows "\n"]
-close $report
-utl::info FLW 921 "slice rows of [llength $rows] registers written to $::env(REPORTS_DIR)/slices.rpt"
+
+proc bus_bits {bus} {
+  set found {}
+  set pattern "[string map {\[ \\\[ \] \\\]} $bus],*"
+  foreach key [array names ::registers $pattern] {
+    lappend found [list [lindex [split $key ,] end] $::registers($key)]
+  }
+  lsort -integer -index 0 $found
+}
+
+set ::slice_plan {}
+proc record {group slice inst location box} {
+  lassign $location x y
+  lassign $box lx ly ux uy
+  lappend ::slice_plan [join [list [plain_name $inst] $group $slice \
+    {*}[lmap value [list $x $y $lx $ly $ux $uy] {format %.3f [ord::dbu_to_microns $value]}]] "\t"]
+}
+
+# WORD SLOTS
+# Bit b of word slot j lies at the height of the bank pin wd_in[32j+b], and its slice is the band
+# halfway to the neighbouring pins. The assembly column stands west of the first bank channel.
+set lanes [llength [lsort -unique [lmap key [array names ::registers "u_re_mapper.g_lane*"] {
+  regsub {^u_re_mapper\.g_lane\[(\d+)\].*} $key {\1}
+}]]]
+set ::pin_pitch [expr {[pin_y $west_bank "wd_in\[1\]"] - [pin_y $west_bank "wd_in\[0\]"]}]
+set ::slot_y {}
+for {set bit 0} {$bit < 128} {incr bit} {
+  lappend ::slot_y [pin_y $west_bank "wd_in\[$bit\]"]
+}
+set flop_width [[[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] getWidth]
+set assembly_ux [expr {[$bank_box xMin] - round([dict get $::floorplan bank_edge_channel] * $dbu)}]
+set assembly_lx [expr {$assembly_ux - 3 * $flop_width}]
+
+proc slot_slice {pin lx ux} {
+  set y [lindex $::slot_y $pin]
+  list $lx [expr {$y - $::pin_pitch / 2}] $ux [expr {$y + $::pin_pitch / 2}]
+}
+
+# ASSEMBLY REGISTERS
+# At two lanes the first two slots of a word wait in element_held, and the last two are written
+# straight from the lanes' output registers. At four lanes every slot comes from its own lane.
+set assembly {}
+for {set slot 0} {$slot < 4} {incr slot} {
+  foreach entry [bus_bits u_re_mapper.g_beats.element_held] {
+    lassign $entry bit inst
+    if {$bit / 32 == $slot} {
+      lappend assembly [list $slot [expr {$bit % 32}] $inst]
+    }
+  }
+}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set slot [expr {$lanes == 2 ? $lane + 2 : $lane}]
+  foreach half {i q} offset {0 16} {
+    foreach entry [bus_bits "u_re_mapper.g_lane\[$lane\].u_cover_amp.out_$half"] {
+      lassign $entry bit inst
+      lappend assembly [list $slot [expr {$bit + $offset}] $inst]
+    }
+  }
+}
+foreach entry $assembly {
+  lassign $entry slot bit inst
+  set pin [expr {32 * $slot + $bit}]
+  set location [put_register $inst [expr {$assembly_ux - $flop_width}] [lindex $::slot_y $pin]]
+  record assembly "wd_in\[$pin\]" $inst $location [slot_slice $pin $assembly_lx $assembly_ux]
+}
+
+# LANES
+# Each lane holds a fixed band of 128 / LANES bank pins behind the assembly column, I in the lower
+# half and Q in the upper. Its pipeline runs east in one column a stage, so bit b of every stage
+# register lies in the row of band bit b. A 32-bit bus (a DFT sample, a cover coefficient) keeps
+# I in bits 15:0 and Q in bits 31:16.
+set lane_stages {
+  select_phase 0 i
+  sample 0 iq
+  u_phase_iq.x1 1 i  u_phase_iq.y1 1 q  u_phase_iq.z1 1 i  u_phase_iq.negative1 1 q  u_phase_iq.quadrant1 1 q
+  u_phase_iq.x2 2 i  u_phase_iq.y2 2 q  u_phase_iq.z2 2 i  u_phase_iq.negative2 2 q  u_phase_iq.quadrant2 2 q
+  u_phase_iq.x3 3 i  u_phase_iq.y3 3 q  u_phase_iq.z3 3 i  u_phase_iq.negative3 3 q  u_phase_iq.quadrant3 3 q
+  u_phase_iq.x4 4 i  u_phase_iq.y4 4 q  u_phase_iq.negative4 4 q  u_phase_iq.quadrant4 4 q
+  u_phase_iq.i 5 i  u_phase_iq.q 5 q  gain 5 i
+  cover_in_i 6 i  cover_in_q 6 q  coef 6 iq  amp 6 i
+  u_cover_amp.cover_low_i 7 i  u_cover_amp.cover_high_i 7 i  u_cover_amp.cover_low_q 7 q
+  u_cover_amp.cover_high_q 7 q  u_cover_amp.amp_cover1 7 q
+  u_cover_amp.cover_round_i 8 i  u_cover_amp.cover_round_q 8 q  u_cover_amp.amp_cover2 8 q
+  u_cover_amp.covered_i 9 i  u_cover_amp.covered_q 9 q  u_cover_amp.amp_cover3 9 q
+  u_cover_amp.gain_low_i 10 i  u_cover_amp.gain_high_i 10 i
+  u_cover_amp.gain_low_q 10 q  u_cover_amp.gain_high_q 10 q
+  u_cover_amp.gain_round_i 11 i  u_cover_amp.gain_round_q 11 q
+}
+set lane_columns 12
+set band_pins [expr {128 / $lanes}]
+set half_pins [expr {$band_pins / 2}]
+set lane_lx [expr {[$core_box xMin] + 2 * $dbu}]
+set lane_ux [expr {$assembly_lx - $flop_width}]
+set column_width [expr {($lane_ux - $lane_lx) / $lane_columns}]
+
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  foreach {name column half} $lane_stages {
+    set column_lx [expr {$lane_lx + $column * $column_width}]
+    set column_ux [expr {$column_lx + $column_width}]
+    foreach entry [bus_bits "u_re_mapper.g_lane\[$lane\].$name"] {
+      lassign $entry bit inst
+      # The sample delay line is two-dimensional, one 32-bit word a stage.
+      if {$name eq "sample"} {
+        set column [expr {$bit / 32}]
+        set column_lx [expr {$lane_lx + $column * $column_width}]
+        set column_ux [expr {$column_lx + $column_width}]
+        set bit [expr {$bit % 32}]
+      }
+      switch $half {
+        i { set row_bit [expr {$bit % $half_pins}] }
+        q { set row_bit [expr {$half_pins + $bit % $half_pins}] }
+        iq { set row_bit [expr {($bit / 16) * $half_pins + $bit % 16}] }
+      }
+      set pin [expr {$lane * $band_pins + $row_bit}]
+      set location [put_register $inst [expr {($column_lx + $column_ux) / 2}] [lindex $::slot_y $pin]]
+      record lane$lane "wd_in\[$pin\] stage $column" $inst $location [slot_slice $pin $column_lx $column_ux]
+    }
+  }
+}
+
+# IFFT OUTPUT REGISTERS
+# Each data bit sits at the east edge in the row of its port, which lies at the height of the bank
+# pin rd_out of the same index. The tags and the valid bit go in the rows between the read and
+# write pins, where their ports are.
+set output_ux [expr {[$core_box xMax] - $site_width}]
+set output_lx [expr {$output_ux - 3 * $flop_width}]
+set read_pitch [expr {[pin_y $west_bank "rd_out\[1\]"] - [pin_y $west_bank "rd_out\[0\]"]}]
+foreach entry [bus_bits u_bank_ctrl.ifft_data] {
+  lassign $entry bit inst
+  set y [pin_y $west_bank "rd_out\[$bit\]"]
+  set location [put_register $inst [expr {$output_ux - $flop_width}] $y]
+  record output "rd_out\[$bit\]" $inst $location \
+    [list $output_lx [expr {$y - $read_pitch / 2}] $output_ux [expr {$y + $read_pitch / 2}]]
+}
+set gap_ly [expr {[pin_y $west_bank "rd_out\[127\]"] + $read_pitch}]
+set gap_uy [expr {[pin_y $west_bank "wd_in\[0\]"] - $::pin_pitch}]
+set tag_registers [lmap entry [bus_bits u_bank_ctrl.out_tag] {lindex $entry 1}]
+set valid_register [$block findInst {u_bank_ctrl.out_valid$_DFF_P_}]
+if {$valid_register ne "NULL"} {
+  lappend tag_registers $valid_register
+}
+set y [expr {$gap_ly + $row_height / 2}]
+foreach inst $tag_registers {
+  set location [put_register $inst [expr {$output_ux - $flop_width}] $y]
+  record output gap $inst $location [list $output_lx $gap_ly $output_ux $gap_uy]
+  set y [expr {$y + $row_height}]
+}
+
+# DFT BUFFER CAPTURE
+# The two DFT buffers face each other across a channel, with read data on the same heights. The
+# 256 read pins of a buffer span only 12 um, so the capture registers of one sample (both buffers)
+# take a band of rows of their own, and the eight bands fill the channel's height in sample order.
+# Buffer 0 uses the west half of the channel and buffer 1 the east half. The rows are only half
+# filled, because the word select behind the registers belongs in the channel too.
+lassign $dft_buffers dft_west dft_east
+set channel_lx [expr {[[$dft_west getBBox] xMax] + $halo}]
+set channel_ux [expr {[[$dft_east getBBox] xMin] - $halo}]
+set channel_mid [expr {($channel_lx + $channel_ux) / 2}]
+set stack_ly [row_of [expr {[[$dft_west getBBox] yMin] + $row_height - 1}]]
+set sample_rows [expr {([[$dft_west getBBox] yMax] - $stack_ly) / $row_height / 8}]
+set per_row [expr {(32 + $sample_rows - 1) / $sample_rows}]
+foreach entry [bus_bits u_dft_engine.captured] {
+  lassign $entry index inst
+  set buffer [expr {$index / 256}]
+  set sample [expr {($index % 256) / 32}]
+  set bit [expr {$index % 32}]
+  set band_ly [expr {$stack_ly + $sample * $sample_rows * $row_height}]
+  set y [expr {$band_ly + ($bit % $sample_rows) * $row_height}]
+  if {$buffer == 0} {
+    set lx $channel_lx
+    set ux $channel_mid
+  } else {
+    set lx $channel_mid
+    set ux $channel_ux
+  }
+  set x [expr {$lx + (2 * ($bit / $sample_rows) + 1) * ($ux - $lx) / (2 * $per_row)}]
+  set location [put_register $inst $x $y]
+  record dft_capture "buffer $buffer sample $sample" $inst $location \
+    [list $lx $band_ly $ux [expr {$band_ly + $sample_rows * $row_height}]]
+}
+
+# DFT LANES
+# The four multiply-accumulate lanes stand side by side in a strip south of the DFT buffers. Bit b
+# of the twiddle, the in-phase products and the I sum lies in row b of the strip, and bit b of the
+# quadrature products and the Q sum in row 36 + b. Stage columns are as wide as their registers.
+set dft_stages {
+  u_twiddle.phase 0 i  u_twiddle.value 1 i  u_twiddle.product 2 i
+  u_twiddle.factor_c 3 i  u_twiddle.factor_c_plus_d 3 q  u_twiddle.factor_d_minus_c 3 q
+  u_shared.low 4 i  u_shared.high 4 i  u_in_phase.low 4 i  u_in_phase.high 4 i
+  u_quadrature.low 4 q  u_quadrature.high 4 q
+  acc_i 5 i  acc_q 5 q
+}
+set dft_half_rows 36
+set column_weights {1 1 1 2 4 1}
+set strip_uy [expr {[[$dft_west getBBox] yMin] - $halo}]
+set strip_lx [expr {[$core_box xMin] + 2 * $dbu}]
+set strip_ux [expr {[[$dft_east getBBox] xMax]}]
+set dft_lanes [llength [lsort -unique [lmap key [array names ::registers "u_dft_engine.g_lane*"] {
+  regsub {^u_dft_engine\.g_lane\[(\d+)\].*} $key {\1}
+}]]]
+set dft_lane_width [expr {($strip_ux - $strip_lx) / $dft_lanes}]
+set weight_sum [tcl::mathop::+ {*}$column_weights]
+for {set lane 0} {$lane < $dft_lanes} {incr lane} {
+  foreach {name column half} $dft_stages {
+    set before [tcl::mathop::+ 0 {*}[lrange $column_weights 0 [expr {$column - 1}]]]
+    set lx [expr {$strip_lx + $lane * $dft_lane_width + $before * $dft_lane_width / $weight_sum}]
+    set ux [expr {$lx + [lindex $column_weights $column] * $dft_lane_width / $weight_sum}]
+    foreach entry [bus_bits "u_dft_engine.g_lane\[$lane\].u_lane.$name"] {
+      lassign $entry bit inst
+      set row_bit [expr {($half eq "q" ? $dft_half_rows : 0) + $bit % $dft_half_rows}]
+      set y [expr {$strip_uy - ($row_bit + 1) * $row_height}]
+      set location [put_register $inst [expr {($lx + $ux) / 2}] $y]
+      set row [row_of $y]
+      record dft_lane$lane "bit $bit stage $column" $inst $location [list $lx $row $ux [expr {$row + $row_height}]]
+    }
+  }
+}
+
+# PLAN
+# The slice report reads the plan back after any later stage.
+set channel [open $::env(RESULTS_DIR)/slices.tsv w]
+puts $channel [join {register group slice x y slice_lx slice_ly slice_ux slice_uy} "\t"]
+puts $channel [join $::slice_plan "\n"]
+close $channel
+utl::info FLW 921 "[llength $::slice_plan] registers placed in slices, plan in $::env(RESULTS_DIR)/slices.tsv"

@@ -23,6 +23,23 @@ module phase_iq (
     return z[18] ? z + ANGLE[step] : z - ANGLE[step];
   endfunction
 
+  // Two turns at once. All four outcomes are summed from z beside the first turn, and the sign
+  // after the first turn only selects, so a pair costs one carry chain instead of two.
+  function automatic logic signed [18:0] turn_pair(logic signed [18:0] z, logic second_negative, int step);
+    logic signed [18:0] down_down;
+    logic signed [18:0] down_up;
+    logic signed [18:0] up_down;
+    logic signed [18:0] up_up;
+    down_down = z - 19'(ANGLE[step] + ANGLE[step + 1]);
+    down_up = z - 19'(ANGLE[step] - ANGLE[step + 1]);
+    up_down = z + 19'(ANGLE[step] - ANGLE[step + 1]);
+    up_up = z + 19'(ANGLE[step] + ANGLE[step + 1]);
+    if (z[18]) begin
+      return second_negative ? up_up : up_down;
+    end
+    return second_negative ? down_up : down_down;
+  endfunction
+
   typedef struct packed {
     logic signed [18:0] x;
     logic signed [18:0] y;
@@ -116,8 +133,9 @@ module phase_iq (
 
   always_comb begin
     angle1[0] = {{1{phase[13]}}, phase[13:0], 4'b0000};
-    for (int step = 0; step < 6; step++) begin
+    for (int step = 0; step < 6; step += 2) begin
       angle1[step + 1] = turn(angle1[step], step);
+      angle1[step + 2] = turn_pair(angle1[step], angle1[step + 1][18], step);
     end
     point1.x = START_X;
     point1.y = '0;
@@ -203,9 +221,14 @@ module phase_iq (
   end
 
   // STAGE 5: STEPS 13 AND 14, QUADRANT, ROUND AND SATURATE
+  // A negated output is rounded as ~v + 3, which equals -v + 2, so the quadrant and the
+  // rounding share one carry chain.
   point_t point5;
-  logic signed [18:0] turned_x;
-  logic signed [18:0] turned_y;
+  logic               swap;
+  logic               negate_x;
+  logic               negate_y;
+  logic signed [18:0] chosen_x;
+  logic signed [18:0] chosen_y;
   logic signed [16:0] rounded_x;
   logic signed [16:0] rounded_y;
 
@@ -214,27 +237,13 @@ module phase_iq (
     point5.y = 19'(y4);
     point5 = rotate_pair(point5, negative4[0], negative4[1], 13);
 
-    case (quadrant4)
-      2'd0: begin
-        turned_x = point5.x;
-        turned_y = point5.y;
-      end
-      2'd1: begin
-        turned_x = -point5.y;
-        turned_y = point5.x;
-      end
-      2'd2: begin
-        turned_x = -point5.x;
-        turned_y = -point5.y;
-      end
-      default: begin
-        turned_x = point5.y;
-        turned_y = -point5.x;
-      end
-    endcase
-
-    rounded_x = 17'((turned_x + 19'sd2) >>> 2);
-    rounded_y = 17'((turned_y + 19'sd2) >>> 2);
+    swap = quadrant4[0];
+    negate_x = quadrant4 == 2'd1 || quadrant4 == 2'd2;
+    negate_y = quadrant4[1];
+    chosen_x = swap ? point5.y : point5.x;
+    chosen_y = swap ? point5.x : point5.y;
+    rounded_x = 17'(((chosen_x ^ {19{negate_x}}) + (negate_x ? 19'sd3 : 19'sd2)) >>> 2);
+    rounded_y = 17'(((chosen_y ^ {19{negate_y}}) + (negate_y ? 19'sd3 : 19'sd2)) >>> 2);
   end
 
   function automatic logic signed [15:0] saturate(logic signed [16:0] value);

@@ -76,10 +76,12 @@ module pucch_mod
   assign b_sw_profile = b_job.gold_b;
   assign b_word_position = f2data_first ? 6'd0 : b_position;
 
+  // The beat read is used only after a word is issued, so the address leaves the late issue out
+  // and is formed from the head registers alone.
   always_comb begin
-    if (b_sw_load) begin
+    if (f2data_first) begin
       f2_uci_addr = b_job.uci_first;
-    end else if (b_sw_step) begin
+    end else if (b_position == 6'd0) begin
       f2_uci_addr = uci_beat + 4'd1;
     end else begin
       f2_uci_addr = uci_beat;

@@ -180,8 +180,11 @@ module zc_gen
 
   assign sweep_job = jobs[zc_set][zc_slot];
 
+  // The job's constants load while its first word waits at the head, not only when it is issued,
+  // because the issue arrives late. Every earlier word has been issued by then, and the last use of
+  // the constants is one cycle after an issue.
   always_ff @(posedge clk) begin
-    if (zc_valid && zc_first) begin
+    if (zc_first && zc_mask != 4'b0000) begin
       modulus <= sweep_job.zc_prime;
       step_increment <= step_d[zc_set][zc_slot];
       job_reciprocal <= reciprocal[zc_set][zc_slot];

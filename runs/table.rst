@@ -1,0 +1,95 @@
+====
+Runs
+====
+
+Each run is ``make flow NUM_CORES=4 BUILD_DIR=build/timing/RUN``, which ends after detailed
+placement. Timing is the slow corner with ideal clocks, from ``3_place_timing.rpt`` of the run.
+Overflow is the final overflow of global placement. Cell area counts standard cells and taps, and
+utilisation counts cells, taps and macros over the core. No run reached routing, so no DRC count
+exists yet. The placement record in this folder gives the cause and fix of each step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit or change
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC count
+     - Cell area (um2)
+     - Utilisation
+   * - base
+     - commit ``63fc083``
+     - detailed placement
+     - -43.84
+     - -1,291.11
+     - -6.82
+     - 0.0987
+     - not run
+     - 15,783
+     - 65.6%
+   * - r1
+     - registers fixed in bit slices before placement, setup repair on the global placement
+     - detailed placement
+     - -75.40
+     - -2,126.91
+     - -9.65
+     - 0.0990
+     - not run
+     - 15,748
+     - 65.5%
+   * - r2
+     - setup repair after legalisation, DFT capture bands over the whole channel
+     - detailed placement
+     - +17.96
+     - 0
+     - -8.91
+     - 0.0993
+     - not run
+     - 15,353
+     - 64.7%
+   * - r3
+     - RTL: converter turns in pairs and quadrant with rounding in one sum, ZC job constants
+       loaded at the head, UCI read address without the issue
+     - detailed placement
+     - +14.34
+     - 0
+     - -6.61
+     - 0.0986
+     - not run
+     - 15,309
+     - 64.4%
+   * - r4
+     - r3 with the slice script tidied (same plan), on a netlist with clock gates inferred by
+       synthesis
+     - detailed placement
+     - +21.67
+     - 0
+     - -5.07
+     - 0.0992
+     - not run
+     - 14,060
+     - 64.6%
+   * - r5
+     - r4 with the flow's barred cells set before the repair
+     - detailed placement
+     - +20.86
+     - 0
+     - -9.16
+     - 0.0992
+     - not run
+     - 14,533
+     - 65.6%
+   * - r6
+     - r5 with the slice report written by the flow after placement
+     - detailed placement
+     - +20.86
+     - 0
+     - -9.16
+     - 0.0992
+     - not run
+     - 14,533
+     - 65.6%
