@@ -56,6 +56,8 @@ def main():
     parser.add_argument("--margin", type=float, default=2.16, help="die edge to core edge, um")
     parser.add_argument("--halo", type=float, default=2.0)
     parser.add_argument("--channel-density", type=float, default=0.6)
+    parser.add_argument("--repair-growth", type=float, default=0.04,
+                        help="standard-cell area that placement repair adds, as a share")
     parser.add_argument("--read-stages", type=int, default=2, help="registers behind each bank read port")
     parser.add_argument("--fifo-entries", type=int, default=4, help="output FIFO words in the east channel")
     parser.add_argument("--make", required=True, help="make include to write")
@@ -72,6 +74,17 @@ def main():
     macro_names = [name for name in masters if not name.endswith(("_ASAP7_75t_L", "_ASAP7_75t_R", "_ASAP7_75t_SL"))]
     macro_area = sum(masters[name] * sizes[name][0] * sizes[name][1] for name in macro_names)
     cell_area = sum(count * sizes[name][0] * sizes[name][1] for name, count in masters.items() if name not in macro_names)
+
+    # The scan swap turns every plain flop into the scan flop of the same drive and Vt, and the
+    # repair after placement adds buffers and sizes cells up. The core is sized for both, so that
+    # the placed utilisation lands on the target.
+    scan_growth = 0.0
+    for name, count in masters.items():
+        match = re.match(r"^DFFHQNx(\d)_ASAP7_75t_(L|R|SL)$", name)
+        if match:
+            scan_name = f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}"
+            scan_growth += count * (sizes[scan_name][0] - sizes[name][0]) * sizes[name][1]
+    cell_area = (cell_area + scan_growth) * (1 + args.repair_growth)
 
     # CORE
     # Taps depend on the row count, so the core is sized twice.
