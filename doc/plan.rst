@@ -658,10 +658,15 @@ cells, taps and macros over the core area. Data flows from west to east.
   end, in back-to-back pairs (R0 with pins to the west, MY with pins to the
   east), so that each channel between pairs serves two macros.
 * The lanes sit in the west column in bit-ordered slices: bit ``b`` of word
-  slot ``j`` sits at the height of ``wd_in[32j+b]``.
+  slot ``j`` sits at the height of ``wd_in[32j+b]``. At two lanes the slices
+  are drawn by word slot at the word-assembly registers, and the two lanes'
+  pipeline registers stand in fixed bands behind them, one column a stage.
 * The two DFT buffers sit in the north band above the west column, facing each
-  other across the channel of their pin registers, with the DFT datapath sliced
-  directly south of them.
+  other across the channel of their pin registers, which are sliced by sample
+  across it, with the four multiply-accumulate lanes in a strip directly south
+  of them.
+* The IFFT output registers stand at the east edge at the heights of their
+  pins.
 * The read path runs east through the channels at the ``rd_out`` heights into
   the output FIFO at the east edge, where the IFFT pins lie.
 * The north band also holds the two map RAMs, the base-sequence RAM beside
@@ -719,6 +724,14 @@ The core therefore needs 26,950 / 0.62 = 43,468 um2, which is 263.7 by
 and the width to 4,888 sites of 0.054 um (263.952 um), which keeps 1.6 to 1
 exactly and gives 61.9% utilisation. Each further 10,000 cells adds about
 1,800 um2 of core, or 5.5 um of width and 3.4 um of height.
+
+The flow sizes the core the same way from the synthesized netlist
+(``flow/floorplan.py``). At two lanes with the inferred clock gates the
+trial synthesis gives 84,636 cells and 12,606 um2 of cells. The scan swap adds
+1,280 um2 and the repair after placement about 4% of the cell area, so the
+core comes to 282.15 by 176.58 um and the placed design measures 61.5%
+(commit ``5654cc2`` with the sizing of the next commit, run in the clock
+gating record).
 
 Bank row
 --------
