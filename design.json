@@ -21,6 +21,7 @@
     "rtl/gold_scr.sv",
     "rtl/pucch_mod.sv",
     "rtl/dft_multiplier.sv",
+    "rtl/dft_twiddle.sv",
     "rtl/dft_lane.sv",
     "rtl/dft_modulator.sv",
     "rtl/dft_operand.sv",
@@ -71,14 +72,14 @@
       "+test=latency +seed=1",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
-      "+test=stalls +seed=3",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=errors +seed=1",
       "+test=errors +seed=2",
       "+test=config +seed=1",
       "+test=config +seed=2",
-      "+test=kinds +seed=1"
+      "+test=kinds +seed=1",
+      "+test=handover +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

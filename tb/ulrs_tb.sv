@@ -675,6 +675,7 @@ module ulrs_tb;
   bit stall_patterns = 1'b0;
   int late_early_strobe = -1;                    // symbol strobed one cycle after its last descriptor
   int late_before_desc = -1;                     // symbol strobed before its descriptors
+  bit mode_handover = 1'b0;                      // later port-symbols made ready as the sweep before ends
 
   // STREAM DRIVERS
   // The walker opens each stream up to an ordinal limit as it passes the stimulus.
@@ -686,6 +687,7 @@ module ulrs_tb;
 
   int  uci_next = 0;
   int  uci_limit = 0;
+  int  uci_hold = 32'h7FFFFFFF;                  // ordinal that the handover run holds back
   int  uci_accepted = 0;
   longint uci_accept_cycle[$];
   bit  uci_garbage = 1'b0;
@@ -758,7 +760,7 @@ module ulrs_tb;
           active = 1'b1;
           garbage_item = 1'b1;
         end
-        else if (uci_next < uci_limit) begin
+        else if (uci_next < uci_limit && uci_next < uci_hold) begin
           data = uci_list[uci_next];
           active = 1'b1;
           garbage_item = 1'b0;
@@ -1049,6 +1051,7 @@ module ulrs_tb;
   end
 
   // IFFT CHECKER
+  longint  beat_offer[$];                        // cycle in which each expected beat was taken
   int      expect_next = 0;                      // line of expect.txt
   int      expect_end = 0;                       // end of the segment under check
   int      beats_checked = 0;
@@ -1151,6 +1154,7 @@ module ulrs_tb;
                              expect_port[line], expect_symbol[line], expect_last[line], expect_data[line]));
           end
           e = eps_next;
+          beat_offer[expect_beat_index[line]] = cycle;
           if (e < eps_first_beat.size() && eps_ps[e] >= 0) begin
             s = ps_symbol[eps_ps[e]];
             if (line == eps_first_beat[e]) begin
@@ -1433,6 +1437,42 @@ module ulrs_tb;
     end
   endtask
 
+  // With the block otherwise idle and ifft_ready high, nothing holds the readout, so every beat
+  // must be offered D cycles after its write edge, or in the cycle after the beat before it when
+  // that is later. The write edges follow from the first word's by the sweep schedule.
+  task automatic check_schedule(int segment);
+    int p;
+    int w0;
+    int first;
+    int misses;
+    longint first_write;
+    longint expected;
+    for (int e = seg_first_eps[segment]; e < seg_end_eps[segment]; e++) begin
+      p = eps_ps[e];
+      first = expect_beat_index[eps_first_beat[e]];
+      if (p < 0 || beat_offer[first] < 0 || beat_offer[first + WORDS - 1] < 0) begin
+        fail($sformatf("sweep schedule of port-symbol %0d not measured", e));
+        continue;
+      end
+      w0 = ps_first_word[p];
+      first_write = beat_offer[first] - READOUT_DEPTH - sweep_cycles((WORDS - w0) % WORDS);
+      misses = 0;
+      for (int w = 1; w < WORDS; w++) begin
+        expected = first_write + sweep_cycles((w - w0 + WORDS) % WORDS) + READOUT_DEPTH;
+        if (expected <= beat_offer[first + w - 1])
+          expected = beat_offer[first + w - 1] + 1;
+        if (beat_offer[first + w] != expected) begin
+          misses++;
+          if (misses <= 3)
+            fail($sformatf("port-symbol %0d (first word %0d): word %0d offered in cycle %0d, the sweep schedule gives %0d",
+                           e, w0, w, beat_offer[first + w], expected));
+        end
+      end
+      if (misses > 3)
+        fail($sformatf("port-symbol %0d: %0d words off the sweep schedule", e, misses));
+    end
+  endtask
+
   // The steady interval is the median of the intervals between the last beats of consecutive
   // port-symbols of the busy segment. A port-symbol whose lowest owned word is not 0 starts its
   // readout later than its sweep, so single intervals swing around the sweep rate.
@@ -1478,6 +1518,76 @@ module ulrs_tb;
              real'(total) / real'(busy_intervals.size()));
   endtask
 
+  // HANDOVER
+  // A later port-symbol of a symbol follows the sweep before it without a strobe. In the handover
+  // run its last UCI beat is held back and released a set number of cycles ahead of the last write
+  // of the sweep before it, which the bench takes from that port-symbol's first beat and the sweep
+  // schedule. In trial runs a port-symbol whose last beat came 30 cycles ahead was primed in the
+  // very cycle in which the sweep before it took its last word, so the leads straddle that point.
+  localparam int HANDOVER_LEADS [3] = '{29, 30, 31};
+
+  int handover_ps[$];                            // held port-symbols, in stimulus order
+
+  function automatic int first_uci_of(int p);
+    if (p > 0 && sym_segment[ps_symbol[p - 1]] == sym_segment[ps_symbol[p]])
+      return ps_uci_need[p - 1];
+    return seg_first_uci[sym_segment[ps_symbol[p]]];
+  endfunction
+
+  function automatic longint first_write_of(int p);
+    int e;
+    e = ps_expected[p];
+    return eps_first_offer[e] - READOUT_DEPTH - sweep_cycles((WORDS - ps_first_word[p]) % WORDS);
+  endfunction
+
+  // A port-symbol that LATE_COUNT did not count must start in the cycle after the sweep before it,
+  // so that its first write follows the earlier one by exactly the throughput figure.
+  task automatic handover_release();
+    int p;
+    int last_beat;
+    longint last_write;
+    longint target;
+    longint interval;
+    logic [31:0] late_before;
+    logic [31:0] late_after;
+    for (int k = 0; !finished; k++) begin
+      while (k >= handover_ps.size() && !finished)
+        @(negedge clk);
+      if (finished)
+        break;
+      p = handover_ps[k];
+      last_beat = ps_uci_need[p] - 1;
+      if (ps_expected[p - 1] < 0 || ps_expected[p] < 0) begin
+        fail($sformatf("handover: port-symbol %0d or the one before it gives no beats", p));
+        uci_hold = 32'h7FFFFFFF;
+        break;
+      end
+
+      // All beats but the last go at once
+      uci_hold = last_beat;
+      while (eps_first_offer[ps_expected[p - 1]] < 0 && !finished)
+        @(negedge clk);
+      cfg_read_reg(ADDR_LATE_COUNT, late_before);
+      last_write = first_write_of(p - 1) + sweep_cycles(WORDS - 1);
+      target = last_write - HANDOVER_LEADS[k % 3];
+      while (cycle < target - 2 && !finished)
+        @(negedge clk);
+      @(posedge clk);
+      uci_hold = k + 1 < handover_ps.size() ? first_uci_of(handover_ps[k + 1]) : 32'h7FFFFFFF;
+      while (uci_accepted <= last_beat && !finished)
+        @(negedge clk);
+
+      while (eps_first_offer[ps_expected[p]] < 0 && !finished)
+        @(negedge clk);
+      cfg_read_reg(ADDR_LATE_COUNT, late_after);
+      interval = first_write_of(p) - first_write_of(p - 1);
+      $display("handover: port-symbol %0d, last UCI beat %0d cycles ahead of the last write before it, %s, %0d cycles after the port-symbol before it",
+               p, last_write - uci_accept_cycle[last_beat], late_after == late_before ? "in time" : "late", interval);
+      if (late_after == late_before && interval != (ELEMENTS + lanes - 1) / lanes)
+        fail($sformatf("port-symbol %0d was not late but starts %0d cycles after the one before it", p, interval));
+    end
+  endtask
+
   // SEGMENT WALKER
   // Passes the stimulus in order: opens the streams up to each D and U line, strobes each
   // symbol by the run's rule, performs C writes between lines, and checks the X lines.
@@ -1507,6 +1617,13 @@ module ulrs_tb;
             pulse_strobe(s);
             clk_cycles(64);
           end
+          if (mode_handover)
+            for (int p = 0; p < ps_first_desc.size(); p++)
+              if (ps_first_desc[p] == ord && sym_first_ps[ps_symbol[p]] != p && ps_uci_need[p] > first_uci_of(p)) begin
+                if (handover_ps.size() == 0 || uci_hold == 32'h7FFFFFFF)
+                  uci_hold = first_uci_of(p);
+                handover_ps.push_back(p);
+              end
           desc_limit = ord + 1;
         end
         "U": uci_limit = stim_ordinal[i] + 1;
@@ -2052,6 +2169,8 @@ module ulrs_tb;
       desc_accept_cycle.push_back(-1);
     for (int i = 0; i < uci_list.size(); i++)
       uci_accept_cycle.push_back(-1);
+    for (int i = 0; i < beat_total; i++)
+      beat_offer.push_back(-1);
 
     // Run rules
     case (test_name)
@@ -2086,6 +2205,10 @@ module ulrs_tb;
         ready_percent = 80;
       end
       "resets": ready_percent = 90;
+      "handover": begin
+        mode_handover = 1'b1;
+        mode_gaps = 1'b0;
+      end
       default: ready_percent = 85;
     endcase
 
@@ -2114,6 +2237,13 @@ module ulrs_tb;
     if (test_name == "resets") begin
       handshake_sweep();
       random_start();
+    end
+
+    if (mode_handover) begin
+      check_params("PARAMS for the sweep schedule");
+      fork
+        handover_release();
+      join_none
     end
 
     // Segments
@@ -2161,6 +2291,7 @@ module ulrs_tb;
     if (test_name == "latency") begin
       if (lanes == 0)
         check_params("PARAMS for the latency figures");
+      check_schedule(segment_count - 1);
       measure_latency(segment_count - 1);
       if (latency_samples == 0)
         fail("no port-symbol gave a latency");

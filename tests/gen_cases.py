@@ -505,6 +505,11 @@ def errors():
 
     # Clean symbol after the errors
     case.symbol(next(symbol) % 14, [(0, [case.f4(3, 0, 1, 1), case.short(10, 2, 0, 0, group=29)])])
+
+    # A format 3 job that loses a pair check while the DFT engine still works on the port-symbol
+    # before it. Its beat is still consumed.
+    case.symbol(next(symbol) % 14, [(0, [case.f3(0, 16, 0)]),
+                                    (1, [case.zc(100, 3, 0, 0), case.f3(101, 1, 0), case.f2(200, 2)])])
     return case
 
 
@@ -620,9 +625,21 @@ def kinds():
     return case
 
 
+def handover():
+    case = Case("handover", 8, "Four port-symbols in one symbol, each later one with a format 2 job whose UCI beat the testbench holds back.")
+    case.random_profiles()
+    # Every port-symbol owns PRB 0, so each sweep starts at word 0 and its first beat shows the
+    # edge of its first write.
+    case.symbol(0, [(0, [case.gold(0, 3, 0, 0)]),
+                    (1, [case.zc(0, 3), case.f2(100, 2)]),
+                    (2, [case.short(0, 1), case.f2(50, 1)]),
+                    (3, [case.gold(0, 1), case.f2(20, 4)])])
+    return case
+
+
 # MAIN
 def main():
-    builders = [workload, latency, stalls, resets, errors, config, kinds]
+    builders = [workload, latency, stalls, resets, errors, config, kinds, handover]
     CASES.mkdir(parents=True, exist_ok=True)
     rows = []
     for build in builders:
