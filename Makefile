@@ -128,13 +128,15 @@ CI_DIR := build/ci
 SIGNOFF ?= signoff
 
 .PHONY: ci ci-bench ci-flow supply-check
-ci: ci-bench ci-flow
+# Both halves run even when one fails, so that a landing shows every failure.
+ci:
+	$(MAKE) --no-print-directory -k ci-bench ci-flow
 
 ci-bench:
 	$(PYTHON) -m unittest tests.test_model
 	$(SIGNOFF) run signoff/ulrs.toml --only lock,design,bench,mutants --out $(CI_DIR)/bench
 
-ci-flow: check supply-check
+ci-flow: check supply-check utilisation scan-shift test-checks
 	$(SIGNOFF) run signoff/ulrs.toml --early $(RESULTS)/3_place.def --out $(CI_DIR)/early
 
 supply-check: $(STAMPS)/place.done
