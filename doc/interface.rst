@@ -322,11 +322,14 @@ constant through the 819 beats of a port-symbol.
 ``ifft_ready`` acts on the hold enables of the output register and of its
 one-entry skid register in the same cycle, and the output FIFO holds every beat
 in flight when ``ifft_ready`` falls, so no beat is lost or repeated whatever
-the pattern of ``ifft_ready``. With ``ifft_ready`` held high the 819 beats
-of a port-symbol normally leave in consecutive cycles. A one-cycle gap can
-appear where the readout meets a later sweep's write in the same bank macro,
-or where the port-symbol's own sweep is held by the bank guard. Between
-port-symbols ``ifft_valid`` may be low for any number of cycles.
+the pattern of ``ifft_ready``. The readout never passes the sweep, so with
+``ifft_ready`` held high the beats of a port-symbol leave at the sweep's pace
+where the readout has caught up with it (a beat every second cycle at two
+lanes), and in consecutive cycles over the words that the sweep wrote before
+word 0. A one-cycle gap can also appear where the readout meets a later
+sweep's write in the same bank macro, or where the port-symbol's own sweep is
+held by the bank guard. Between port-symbols ``ifft_valid`` may be low for any
+number of cycles.
 
 The readout depth ``D`` is the number of cycles from the clock edge that
 writes word ``w`` into its bank to the first cycle in which the beat of word
