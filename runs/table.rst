@@ -2,8 +2,8 @@
 Runs
 ====
 
-Each run is ``make flow NUM_CORES=4 BUILD_DIR=build/timing/RUN``, which ends after detailed
-placement. Timing is the slow corner with ideal clocks, from ``3_place_timing.rpt`` of the run.
+Each run is ``make flow`` (``NUM_CORES=4`` and ``BUILD_DIR=build/timing/RUN`` for the placement
+runs), which ends after detailed placement. Timing is the slow corner with ideal clocks, from ``3_place_timing.rpt`` of the run.
 Overflow is the final overflow of global placement. Cell area counts standard cells and taps, and
 utilisation counts cells, taps and macros over the core. No run reached routing, so no DRC count
 exists yet. The placement record in this folder gives the cause and fix of each step.
@@ -93,3 +93,14 @@ exists yet. The placement record in this folder gives the cause and fix of each 
      - not run
      - 14,533
      - 65.6%
+   * - ci-7f05c90
+     - commit ``7f05c90`` in a clean clone by ``.ci/run``: inferred clock gates, core sized for
+       the scan flops and the repair
+     - detailed placement
+     - +15.17
+     - 0
+     - -4.27
+     - 0.0995
+     - not run
+     - 14,324
+     - 61.5%
