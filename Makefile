@@ -70,7 +70,7 @@ define update_hash
 @if cmp -s $(3).new $(3); then rm $(3).new; else mv $(3).new $(3); echo "$(notdir $(basename $(3))): inputs changed"; fi
 endef
 
-.PHONY: all flow synth floorplan place check clean FORCE
+.PHONY: all flow synth floorplan place cts route eco final routed-picture clock-report signoff check clean FORCE
 all: flow
 flow: place
 
@@ -110,6 +110,100 @@ $(STAMPS)/place.done: $(STAMPS)/place.hash
 	$(ORFS) do-place
 	@grep -h -A1 "report_worst_slack\|report_tns" $(REPORTS)/3_place_timing.rpt
 	@touch $@
+
+# CLOCK TREE
+CTS_INPUTS = $(STAMPS)/place.hash flow/config.mk flow/cts_setup.tcl flow/cts_repair.tcl
+
+$(STAMPS)/cts.hash: $(STAMPS)/place.done FORCE
+	$(call update_hash,$(CTS_INPUTS),,$@)
+
+cts: $(STAMPS)/cts.done
+$(STAMPS)/cts.done: $(STAMPS)/cts.hash
+	$(ORFS) do-cts
+	@touch $@
+
+# ROUTING
+# Global route with its repair, detailed route with antenna repair, then filler cells.
+ROUTE_INPUTS = $(STAMPS)/cts.hash flow/config.mk flow/route_setup.tcl
+
+$(STAMPS)/route.hash: $(STAMPS)/cts.done FORCE
+	$(call update_hash,$(ROUTE_INPUTS),,$@)
+
+route: $(STAMPS)/route.done
+$(STAMPS)/route.done: $(STAMPS)/route.hash
+	$(ORFS) do-route
+	@touch $@
+
+# ECO
+# Repair rounds on the extracted routed layout; a layout that already meets its margins passes
+# unchanged. The router's results stay in 5_3_fillcell.odb and the ECO's become 5_route.odb.
+ECO_INPUTS = $(STAMPS)/route.hash flow/config.mk flow/eco.tcl
+
+$(STAMPS)/eco.hash: $(STAMPS)/route.done FORCE
+	$(call update_hash,$(ECO_INPUTS),,$@)
+
+eco: $(STAMPS)/eco.done
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash
+	rm -f $(RESULTS)/5_4_eco.odb
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	@test -f $(RESULTS)/5_4_eco.odb || { echo "the ECO wrote no database"; exit 1; }
+	@cat $(REPORTS)/5_4_eco.rpt
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+	@touch $@
+
+# FINISHING
+# The final report extracts the routed layout, then the GDS is merged and the sign-off views are
+# copied to one folder.
+FINAL_DIR := $(BUILD_DIR)/final
+FINAL_INPUTS = $(STAMPS)/eco.hash flow/config.mk flow/final_setup.tcl flow/final_report.tcl
+
+$(STAMPS)/final.hash: $(STAMPS)/eco.done FORCE
+	$(call update_hash,$(FINAL_INPUTS),,$@)
+
+final: $(STAMPS)/final.done
+$(STAMPS)/final.done: $(STAMPS)/final.hash
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	@mkdir -p $(FINAL_DIR)
+	cp $(RESULTS)/6_final.def $(FINAL_DIR)/$(TOP).def
+	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/$(TOP).gds
+	cp $(RESULTS)/6_final.v $(FINAL_DIR)/$(TOP).v
+	cp $(RESULTS)/6_final.spef $(FINAL_DIR)/$(TOP).spef
+	@touch $@
+
+# The layout picture of the README, drawn by the open viewer from the final DEF.
+VIEWER_EXE ?= openroad
+
+routed-picture: $(STAMPS)/final.done
+	QT_QPA_PLATFORM=offscreen PICTURE_PLATFORM=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_DIR)/$(TOP).def \
+	  PICTURE_PNG=$(FINAL_DIR)/routed.png PICTURE_HEIGHT=360 $(VIEWER_EXE) -no_init -exit flow/final_picture.tcl
+
+# CLOCK REPORT
+# Insertion delay and skew over the registers and SRAMs, and the slew at every clock tree pin,
+# in each mode and corner, judged against the clock-path limit of each mode's constraints.
+CORNER_LIBS = $(foreach vt,$(VT_LIST),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) $(SRAM_LIBS)
+
+clock-report: $(STAMPS)/final.done
+	$(PYTHON) scripts/clock_report.py --tool $(PNR_EXE) --def $(FINAL_DIR)/$(TOP).def --spef $(FINAL_DIR)/$(TOP).spef \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) --mode func $(FUNC_SDC) --mode shift $(SHIFT_SDC) \
+	  --corner slow $(call CORNER_LIBS,SS) --corner typical $(call CORNER_LIBS,TT) --corner fast $(call CORNER_LIBS,FF) \
+	  --out $(BUILD_DIR)/clock_report
+
+# SIGN-OFF
+# Every stage to GDS, then the sign-off command and the project's own checks on the final views.
+# All of them run, and the target fails if any failed. Outside CI.
+SIGNOFF_DIR := build/signoff/ulrs
+
+signoff: $(STAMPS)/final.done
+	@failed=""; \
+	$(SIGNOFF) run signoff/ulrs.toml --out $(SIGNOFF_DIR) || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
+	$(MAKE) --no-print-directory checks CHECK_DEF=$(abspath $(FINAL_DIR)/$(TOP).def) \
+	  CHECK_SPEF=$(abspath $(FINAL_DIR)/$(TOP).spef) || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 # CHECKS
 check: $(STAMPS)/place.done
@@ -211,3 +305,4 @@ idle-power: $(CELL_MODELS) $(CHECK_NETLIST)
 
 test-checks: $(CELL_MODELS)
 	@$(CHECK_TOOLS) $(PYTHON) -m unittest discover -s tests/checks -t . -v
+

@@ -50,3 +50,24 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE
+# Timing is repaired in the post-tree hook, after the constraints are read again with the tree built.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_setup.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# Hold is repaired to 10 ps after the tree and at global route, for the routed wires.
+export HOLD_SLACK_MARGIN = 10
+# The clock-path slew that the tree is built for, in ps at the slow corner.
+export CTS_CLOCK_SLEW = 45
+
+# ROUTING
+export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_setup.tcl
+# The ECO on the routed layout repairs up to these slacks, in ps.
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = 2
+
+# FINISHING
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_setup.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl

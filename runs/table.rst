@@ -4,9 +4,9 @@ Runs
 
 Each run is ``make flow`` (``NUM_CORES=4`` and ``BUILD_DIR=build/timing/RUN`` for the placement
 runs), which ends after detailed placement. Timing is the slow corner with ideal clocks, from ``3_place_timing.rpt`` of the run.
-Overflow is the final overflow of global placement. Cell area counts standard cells and taps, and
-utilisation counts cells, taps and macros over the core. No run reached routing, so no DRC count
-exists yet. The placement record in this folder gives the cause and fix of each step.
+Overflow is the final overflow of global placement for the placement runs. Cell area counts
+standard cells and taps, and utilisation counts cells, taps and macros over the core. The
+placement record in this folder gives the cause and fix of each placement step.
 
 .. list-table::
    :header-rows: 1
@@ -104,3 +104,51 @@ exists yet. The placement record in this folder gives the cause and fix of each 
      - not run
      - 14,324
      - 61.5%
+   * - b1
+     - back end on ``28f3cfe``: first tree, stock global-route reserve
+     - routing and fill
+     - not extracted
+     - not extracted
+     - not extracted
+     - 125 edges
+     - 0
+     - not kept
+     - not kept
+   * - b2
+     - b1 with 10% reserve on M5 to M7
+     - GDS
+     - +15.0
+     - 0
+     - +9.4
+     - 8 edges
+     - 0
+     - not kept
+     - not kept
+   * - b5
+     - back end on ``77cfacf``: SRAM clocks on timed chains, port buffers
+     - GDS
+     - +11.15
+     - 0
+     - +8.87
+     - 25 edges
+     - 0
+     - not kept
+     - not kept
+   * - b9
+     - back end on ``01d7aa2``: ``scan_en`` tree repaired, tree built for 45 ps of clock slew, ECO
+       on what misses
+     - GDS
+     - +13.87
+     - 0
+     - +8.44
+     - 46 edges
+     - 0
+     - 15,451
+     - 63.4%
+
+The back end's rows (b1 to b9) are ``make final BUILD_DIR=build/backend/flow NUM_CORES=8``. Their
+timing is that of the routed layout, extracted, at both corners with propagated clocks: the
+sign-off command's for b2, the ECO report's for b5 and b9. Overflow counts the gcell edges over
+the adjusted capacity after the last global route, and the DRC count is the router's. Cell area
+and utilisation of b9 come from ``scripts/utilisation.py`` on the final DEF. The clock tree and
+routing records give the cause and fix of each step.

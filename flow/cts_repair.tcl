@@ -1,0 +1,213 @@
+set block [ord::get_db_block]
+
+# SRAM CLOCKS ON THE REGISTER TREE
+# Each SRAM clock pin is driven by a short chain of buffers from a net of its own gated tree. The
+# nets above the nearest leaf are tried in turn, and the one that brings the SRAM's arrival
+# nearest the median arrival at the clock pins that the tree's leaves drive is kept, with the
+# buffer size that does so best, among those that keep the slew at the SRAM under 45 ps. The chain gets a buffer every
+# 30 um, because one buffer over 75 um left 75 ps of slew at the pin of a far bank.
+set sram_chain_pitch [ord::microns_to_dbu 30.0]
+set sram_slew_aim 45.0
+set sram_clock_cells {BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set sram_tap_levels 4
+
+proc is_tree_cell {inst} {
+  regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Tree buffers below net that drive clock pins, and those clock pins.
+proc tree_leaves {net leaves_name sinks_name} {
+  upvar 1 $leaves_name leaves $sinks_name sinks
+  set feeds_register 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[is_tree_cell $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          tree_leaves [$output getNet] leaves sinks
+        }
+      }
+    } else {
+      set feeds_register 1
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  set driver [driver_of $net]
+  if {$feeds_register && $driver ne "" && [is_tree_cell $driver]} {
+    lappend leaves $driver
+  }
+}
+
+proc tap_location {net} {
+  set driver [driver_of $net]
+  if {$driver ne ""} {
+    return [centre [$driver getBBox]]
+  }
+  centre [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+}
+
+# Builds a chain from tap to the SRAM clock pin and returns its buffers. A chain of several buffers
+# starts beside the tap's driver, so that the tap net and the tree below it keep their wires.
+proc build_chain {tap clock_pin base master pitch} {
+  set block [ord::get_db_block]
+  lassign [tap_location $tap] tap_x tap_y
+  lassign [centre [$clock_pin getBBox]] pin_x pin_y
+  set count [expr {1 + int((abs($pin_x - $tap_x) + abs($pin_y - $tap_y)) / $pitch)}]
+  set net $tap
+  set buffers {}
+  for {set index 1} {$index <= $count} {incr index} {
+    set buffer [odb::dbInst_create $block $master "${base}_$index"]
+    set output [odb::dbNet_create $block "${base}_$index"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set share [expr {$count == 1 ? 1.0 : double($index - 1) / ($count - 1)}]
+    $buffer setLocation [expr {round($tap_x + ($pin_x - $tap_x) * $share)}] \
+      [expr {round($tap_y + ($pin_y - $tap_y) * $share)}]
+    $buffer setPlacementStatus PLACED
+    lappend buffers $buffer
+    set net $output
+  }
+  $clock_pin connect $net
+  return $buffers
+}
+
+proc remove_chain {buffers clock_pin} {
+  $clock_pin disconnect
+  foreach buffer $buffers {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+}
+
+set report [open $::env(REPORTS_DIR)/4_sram_clocks.rpt w]
+puts $report [format "%-30s %-28s %-20s %8s %8s %8s %7s" sram tap_net cell target arrival slew buffers]
+foreach entry $::sram_clocks {
+  lassign $entry sram_name net_name
+  set sram [$block findInst $sram_name]
+  set clock_pin [$sram findITerm clk]
+  set pin_name "$sram_name/clk"
+  lassign [centre [$clock_pin getBBox]] pin_x pin_y
+  set tree_net [$block findNet $net_name]
+  set leaves {}
+  set sinks {}
+  tree_leaves $tree_net leaves sinks
+  if {![llength $leaves] || ![llength $sinks]} {
+    utl::error FLW 940 "no leaf of the $net_name tree found for $sram_name"
+  }
+
+  estimate_parasitics -placement
+  set arrivals [lsort -real [lmap sink $sinks {get_property [get_pins $sink] arrival_max_rise}]]
+  set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+
+  set nearest ""
+  foreach leaf $leaves {
+    lassign [centre [$leaf getBBox]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+
+  # Candidate taps from the nearest leaf's input up towards the gate.
+  set taps {}
+  set net [input_net $nearest]
+  while {[llength $taps] < $sram_tap_levels && $net ne ""} {
+    lappend taps $net
+    if {$net eq $tree_net} {
+      break
+    }
+    set driver [driver_of $net]
+    set net [expr {$driver ne "" && [is_tree_cell $driver] ? [input_net $driver] : ""}]
+  }
+
+  set best ""
+  set base "sram_clock_[string map {. _} $sram_name]"
+  foreach tap $taps {
+    foreach cell $sram_clock_cells {
+      set master [[ord::get_db] findMaster $cell]
+      set buffers [build_chain $tap $clock_pin $base $master $sram_chain_pitch]
+      estimate_parasitics -placement
+      set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+      set slew [get_property [get_pins $pin_name] slew_max]
+      remove_chain $buffers $clock_pin
+      set error [expr {abs($arrival - $target) + ($slew > $sram_slew_aim ? 1000.0 : 0.0)}]
+      if {$best eq "" || $error < [lindex $best 0]} {
+        set best [list $error $tap $master $arrival $slew [llength $buffers]]
+      }
+    }
+  }
+  lassign $best error tap master arrival slew count
+  build_chain $tap $clock_pin $base $master $sram_chain_pitch
+  puts $report [format "%-30s %-28s %-20s %8.1f %8.1f %8.1f %7d" $sram_name [$tap getName] [$master getName] \
+    $target $arrival $slew $count]
+}
+close $report
+global_connect
+detailed_placement
+
+# SCAN ENABLE TREE
+# The functional constraints hold scan_en at 0, which hides its buffer tree from the repairs, while
+# sign-off holds every pin of that tree to the library's slew limit (the first routed layout had
+# 47 pins of it over). The tree is repaired here with the constant lifted, keeping a fifth of each
+# limit in hand for the routed wires. Reading the constraints below sets the constant again.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+
+# TIMING AFTER THE TREE
+# Port delays count from the mean arrival of the registers once the tree stands, so the
+# constraints are read again before the repair.
+set ::clock_tree_built 1
+read_sdc $::env(ULRS_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+set report [open $::env(REPORTS_DIR)/4_cts_timing.rpt w]
+foreach command {
+  {report_clock_skew}
+  {report_worst_slack -max}
+  {report_tns -max}
+  {report_worst_slack -min}
+  {report_tns -min}
+  {report_checks -path_delay max -group_path_count 5 -sort_by_slack}
+  {report_checks -path_delay min -group_path_count 5 -sort_by_slack}
+} {
+  with_output_to_variable text $command
+  puts $report "# $command\n$text"
+}
+close $report

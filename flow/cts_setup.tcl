@@ -1,0 +1,201 @@
+set block [ord::get_db_block]
+
+# CLOCK WIRES
+# Clock nets are estimated on M5, where the tree's trunks are routed, instead of the platform's
+# average clock layer.
+set_wire_rc -clock -layer M5
+
+# TREE SLEW
+# The tree is built for a clock-path slew below the 60 ps limit of a clock pin, with room for the
+# routed wires, at the slow corner (CTS_CLOCK_SLEW).
+set_max_transition -clock_path $::env(CTS_CLOCK_SLEW) [all_clocks]
+
+# ROOT GATES
+# The six root gates go under the clock port, each with its enable register and the gate that
+# drives its enable beside it, and stay fixed from here on. A root gate sees the clock before the
+# tree's insertion delay, so the register-to-gate path must stay a few microns long.
+proc site_row {block y} {
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    set height [[$row getSite] getHeight]
+    if {$y >= $row_y && $y < $row_y + $height} {
+      return $row
+    }
+  }
+  utl::error FLW 930 "no cell row at y = [ord::dbu_to_microns $y]"
+}
+
+# Fixed cells (taps, macros) and placement blockages of a row, as x spans.
+proc fixed_spans {block row} {
+  lassign [$row getOrigin] row_x row_y
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" || [$inst isFixed]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    lappend boxes [$blockage getBBox]
+  }
+  set spans {}
+  foreach box $boxes {
+    if {[$box yMin] <= $row_y && [$box yMax] > $row_y} {
+      lappend spans [list [$box xMin] [$box xMax]]
+    }
+  }
+  return $spans
+}
+
+# The site-aligned x nearest to x where width fits between the fixed cells of row.
+proc free_x {block row x width} {
+  lassign [$row getOrigin] row_x row_y
+  set site_width [[$row getSite] getWidth]
+  set spans [fixed_spans $block $row]
+  set start [expr {$row_x + (($x - $row_x) / $site_width) * $site_width}]
+  for {set step 0} {$step < 2000} {incr step} {
+    foreach candidate [list [expr {$start + $step * $site_width}] [expr {$start - $step * $site_width}]] {
+      set clear 1
+      foreach span $spans {
+        lassign $span low high
+        if {$candidate < $high && $candidate + $width > $low} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return $candidate
+      }
+    }
+  }
+  utl::error FLW 936 "no room for [ord::dbu_to_microns $width] um in the row at y = [ord::dbu_to_microns $row_y]"
+}
+
+proc put_in_row {inst row x} {
+  lassign [$row getOrigin] row_x row_y
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x $row_y
+  $inst setPlacementStatus FIRM
+  return [expr {$x + [[$inst getMaster] getWidth]}]
+}
+
+set clock_port [$block findBTerm clk]
+set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set core [$block getCoreArea]
+
+# Synthesis adds gates of its own, so the root gates are found by their wrapper's instance name.
+set root_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [regexp {^gate_[a-z]+\.u_icg$} [$inst getName]]
+      && [[[$inst findITerm CLK] getNet] getName] eq "clk"} {
+    lappend root_gates $inst
+  }
+}
+if {[llength $root_gates] != 6} {
+  utl::error FLW 931 "expected 6 root clock gates on clk, found [llength $root_gates]"
+}
+set root_gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $root_gates]
+
+# One gate a row, from the top row of the core down, centred on the clock port.
+set row_y [expr {[$core yMax] - 1}]
+set report [open $::env(REPORTS_DIR)/4_root_gates.rpt w]
+foreach gate $root_gates {
+  set gate_name [string map {.u_icg ""} [$gate getName]]
+  set register [$block findInst "${gate_name}_enable\$_DFF_P_"]
+  if {$register eq "NULL"} {
+    utl::error FLW 932 "no enable register ${gate_name}_enable for [$gate getName]"
+  }
+  set enable_driver ""
+  foreach iterm [[[$gate findITerm ENA] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set enable_driver [$iterm getInst]
+    }
+  }
+  set group [list $register]
+  if {$enable_driver ne "" && $enable_driver ne $register} {
+    lappend group $enable_driver
+  }
+  lappend group $gate
+
+  set width 0
+  foreach inst $group {
+    incr width [[$inst getMaster] getWidth]
+  }
+  set row [site_row $block $row_y]
+  set x [free_x $block $row [expr {$port_x - $width / 2}] $width]
+  foreach inst $group {
+    set x [put_in_row $inst $row $x]
+  }
+  lassign [$gate getLocation] gate_x gate_y
+  puts $report [format "%-16s %9.3f %9.3f  %s" $gate_name [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y] \
+    [join [lmap inst $group {$inst getName}] " "]]
+  set row_y [expr {$gate_y - 1}]
+}
+close $report
+detailed_placement
+
+# PORT BUFFERS
+# Placement repair can leave a port on an inverter or a gate. Each such signal port gets a buffer
+# at its pin again, kept by dont_touch, so that every port that switches meets a buffer first.
+set clock_ports {clk cfg_clk}
+set port_buffer_cell BUFx4f_ASAP7_75t_R
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  set net [$bterm getNet]
+  if {$port in $clock_ports || $net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set loads {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    set cells $loads
+  } else {
+    set cells [expr {$driver eq "" ? {} : [list $driver]}]
+  }
+  set unbuffered 0
+  foreach inst $cells {
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set unbuffered 1
+    }
+  }
+  if {!$unbuffered} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  set name [regsub -all {[][]} "port_buffer_$port" _]
+  set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] -location $location \
+    -buffer_name $name -net_name $name]
+  set_dont_touch $buffer
+  incr port_buffers
+}
+utl::info FLW 935 "$port_buffers ports got a buffer"
+detailed_placement
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a macro tree of their own, clocked well before the
+# registers around them. Their clock pins are taken off here and joined to the register tree
+# after it is built (flow/cts_repair.tcl).
+set ::sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clock_pin [$inst findITerm clk]
+  set net [$clock_pin getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 933 "SRAM [$inst getName] has no clock net"
+  }
+  lappend ::sram_clocks [list [$inst getName] [$net getName]]
+  $clock_pin disconnect
+}
+utl::info FLW 934 "[llength $::sram_clocks] SRAM clock pins taken off the tree"

@@ -1,0 +1,6 @@
+# LAYER ADJUSTMENTS
+# Over the bank row the SRAMs block M1 to M4, so the read and write buses cross it on M6 alone and
+# crowd the channel mouths. The router closed the first layout in six passes with the stock 25%
+# reserve everywhere, so the upper layers keep only 10%.
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.10
