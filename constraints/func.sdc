@@ -8,6 +8,9 @@ create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
 set_clock_uncertainty -setup 22 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# The tree is held to the sign-off limit on register clock pins, 60 ps, at every pin and corner.
+set_max_transition -clock_path 60 [all_clocks]
+
 # MODE
 # Scan shift is off in the functional mode.
 set_case_analysis 0 [get_ports scan_en]

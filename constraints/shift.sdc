@@ -8,6 +8,9 @@ create_clock -name cfg_clk -period $shift_period [get_ports cfg_clk]
 set_clock_uncertainty -setup 22 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# The tree is held to the sign-off limit on register clock pins, 60 ps, at every pin and corner.
+set_max_transition -clock_path 60 [all_clocks]
+
 # MODE
 # Every scan flop takes its scan input, and every clock gate is held open.
 set_case_analysis 1 [get_ports scan_en]
