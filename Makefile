@@ -221,7 +221,7 @@ FORCE:
 CI_DIR := build/ci
 SIGNOFF ?= signoff
 
-.PHONY: ci ci-bench ci-flow supply-check
+.PHONY: ci ci-bench ci-flow supply-check layout-gate
 # Both halves run even when one fails, so that a landing shows every failure.
 ci:
 	$(MAKE) --no-print-directory -k ci-bench ci-flow
@@ -230,11 +230,17 @@ ci-bench:
 	$(PYTHON) -m unittest tests.test_model
 	$(SIGNOFF) run signoff/ulrs.toml --only lock,design,bench,mutants --out $(CI_DIR)/bench
 
-ci-flow: check supply-check utilisation scan-shift test-checks
+ci-flow: check supply-check utilisation scan-shift test-checks layout-gate
 	$(SIGNOFF) run signoff/ulrs.toml --early $(RESULTS)/3_place.def --out $(CI_DIR)/early
 
 supply-check: $(STAMPS)/place.done
 	CHECK_ODB=$(RESULTS)/3_place.odb $(PNR_EXE) -exit scripts/check_supply.tcl
+
+# The routed layout may carry no router violation and no negative slack that the pending list
+# does not name.
+layout-gate: $(STAMPS)/final.done
+	$(PYTHON) scripts/layout_gate.py --timing $(REPORTS)/6_final_timing.rpt \
+	  --drc $(REPORTS)/5_route_drc.rpt $(REPORTS)/5_4_eco_drc.rpt --pending signoff/pending
 
 # PROJECT CHECKS
 # The targets that the sign-off command does not measure. Until the back end writes its final views
