@@ -84,8 +84,10 @@ proc build_chain {tap clock_pin base master pitch} {
   set net $tap
   set buffers {}
   for {set index 1} {$index <= $count} {incr index} {
-    set buffer [odb::dbInst_create $block $master "${base}_$index"]
-    set output [odb::dbNet_create $block "${base}_$index"]
+    # The cell and its output net take different names, since a netlist reader refuses a cell
+    # and a wire of one name.
+    set buffer [odb::dbInst_create $block $master "${base}_buffer_$index"]
+    set output [odb::dbNet_create $block "${base}_net_$index"]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output

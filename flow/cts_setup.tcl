@@ -174,7 +174,7 @@ foreach bterm [$block getBTerms] {
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
   set name [regsub -all {[][]} "port_buffer_$port" _]
   set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] -location $location \
-    -buffer_name $name -net_name $name]
+    -buffer_name $name -net_name ${name}_net]
   set_dont_touch $buffer
   incr port_buffers
 }
