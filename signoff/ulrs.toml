@@ -42,7 +42,7 @@ reason = "scan chains are stitched by location after global placement"
 
 # POWER
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
 
