@@ -56,3 +56,42 @@ reason = "the sequencer issues only the three keep codes for the window, the upp
 module = "re_mapper"
 text = ["element < LANES * beat + LANES"]
 reason = "completing_lane takes constant arguments only. Its else arm is taken at elaboration, where the generate conditions fold it, and at run time the simulator evaluates the function only for the slots that take the if arm"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["desc_data[119]", "desc_data[120]", "desc_data[121]", "desc_data[122]", "desc_data[123]", "desc_data[124]", "desc_data[125]", "desc_data[126]", "desc_data[127]"]
+reason = "reserved bits of the descriptor, which the specification's descriptor format ignores"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "byte-address bits below a 32-bit register, which the register map ignores"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.request", "u_cfg_port.ack_level"]
+reason = "the request and acknowledge levels of the four-phase configuration handshake, each through two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.sync_stage1"]
+reason = "outside pin, synchronised in the compute domain and then used as a synchronous reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.sync_stage1"]
+reason = "outside pin, synchronised in the configuration domain and then used as a synchronous reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.request_write", "u_cfg_port.request_addr", "u_cfg_port.request_wdata"]
+reason = "held from the request until the acknowledge, and loaded into the compute domain on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.read_data"]
+reason = "held in the compute domain until the request falls, and captured in the configuration domain on the synchronised acknowledge"
