@@ -57,7 +57,10 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16
 
 # BUILD
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages and the hints on the inferred clock gates guide the equivalence checker. They
+# must come from the run that wrote the netlist, so they are written on every run.
+file delete -force $out_dir/hints
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/hints
 
 # RESULTS
 report_results > $out_dir/synth_results.rpt
@@ -66,3 +69,4 @@ report_estimate -path_count 4 > $out_dir/synth_estimate.rpt
 report_checks -path_count 20 > $out_dir/synth_paths.rpt
 write_register_record -flat $out_dir/synth_registers.tsv
 write_netlist -flat $::env(SYNTH_NETLIST)
+write_hints $out_dir/hints

@@ -42,3 +42,4 @@ define write_cell_models
 @mkdir -p $(dir $(1))
 $(SYNTH_EXE) models $(addprefix --lib ,$(2)) -o $(1) > $(1).log 2>&1 || { cat $(1).log; exit 1; }
 endef
+include tools/equivalence.mk
