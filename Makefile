@@ -312,3 +312,38 @@ idle-power: $(CELL_MODELS) $(CHECK_NETLIST)
 test-checks: $(CELL_MODELS)
 	@$(CHECK_TOOLS) $(PYTHON) -m unittest discover -s tests/checks -t . -v
 
+# EQUIVALENCE
+# The last netlist of the flow against the RTL, in functional mode. scan_en is held low, and the scan
+# outputs, which only the netlist drives, are left out of both designs. Both start from the two
+# resets held for the specification's minimum of 32 cycles. A missing netlist fails.
+EQ_NETLIST ?= $(FINAL_DIR)/$(TOP).v
+EQ_DIR ?= $(BUILD_DIR)/equivalence
+EQ_CLOCKS := clk cfg_clk
+EQ_RESETS := rst_n=0 cfg_rst_n=0
+EQ_RESET_CYCLES := 32
+EQ_HELD := scan_en=0
+EQ_SCAN_OUTPUTS := scan_out
+
+.PHONY: equivalence equivalence-fault ci-equivalence
+
+equivalence:
+	$(call prepare_equivalence,$(EQ_NETLIST),$(EQ_DIR))
+	@$(call run_equivalence,$(EQ_DIR))
+
+# The check must find a difference in a copy of the netlist with one AND gate turned into an OR
+# gate. A pass or no answer fails this target.
+EQ_FAULT_DIR ?= $(EQ_DIR)-fault
+EQ_FAULT_NETLIST = $(EQ_FAULT_DIR)/netlist/$(TOP).v
+
+equivalence-fault:
+	@test -f $(EQ_NETLIST) || { echo "no netlist $(EQ_NETLIST)"; exit 1; }
+	$(PYTHON) tests/checks/change_gate.py --netlist $(EQ_NETLIST) --out $(EQ_FAULT_NETLIST)
+	$(call prepare_equivalence,$(EQ_FAULT_NETLIST),$(EQ_FAULT_DIR))
+	@status=0; $(call run_equivalence,$(EQ_FAULT_DIR)) || status=$$?; \
+	if [ $$status -ne $(EQ_DIFFERENCE) ]; then echo "equivalence fault: status $$status on the changed netlist, not a difference"; exit 1; fi; \
+	echo "equivalence fault: the changed gate was found"
+
+# CI proves the routed netlist of its own flow.
+ci-flow: ci-equivalence
+ci-equivalence: $(STAMPS)/final.done
+	$(MAKE) --no-print-directory equivalence
