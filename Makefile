@@ -144,7 +144,7 @@ $(STAMPS)/eco.hash: $(STAMPS)/route.done FORCE
 
 eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash
-	rm -f $(RESULTS)/5_4_eco.odb
+	rm -f $(RESULTS)/5_4_eco.odb $(REPORTS)/5_4_eco_drc.rpt
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 	@test -f $(RESULTS)/5_4_eco.odb || { echo "the ECO wrote no database"; exit 1; }
 	@cat $(REPORTS)/5_4_eco.rpt

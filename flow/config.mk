@@ -45,6 +45,7 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/slices.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/release_blockages.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
 # ROUTING LAYERS
@@ -64,6 +65,7 @@ export CTS_CLOCK_SLEW = 45
 # ROUTING
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/reroute.tcl
 # The ECO on the routed layout repairs up to these slacks, in ps.
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN = 2

@@ -81,6 +81,11 @@ while {$rounds < 3} {
 }
 close $report
 
+# A layout that needed no round is the router's, so the router's report stands for the ECO's.
+if {$rounds == 0} {
+  file copy -force $::env(REPORTS_DIR)/5_route_drc.rpt $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+}
+
 if {![design_is_routed]} {
   error "the ECO left unrouted nets"
 }

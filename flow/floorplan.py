@@ -10,6 +10,7 @@ ROW_HEIGHT = 0.27
 TAP_WIDTH = 0.108
 TAP_DISTANCE = 25.0
 SCAN_FLOP_AREA = 1.35 * ROW_HEIGHT  # SDFHx1
+SELECT_AREA = 0.13  # 2-to-1 select, one bit
 
 BANK_MASTER = "fakeram_256x128"
 MAP_MASTER = "fakeram_256x64"
@@ -111,7 +112,11 @@ def main():
     bank_edge_channel = snap(per_bank / bank_height + 2 * args.halo, SITE_WIDTH)
     bank_inner_channel = snap(2 * per_bank / bank_height + 2 * args.halo, SITE_WIDTH)
     bank_east_channel = snap((per_bank + fifo) / bank_height + 2 * args.halo, SITE_WIDTH)
-    dft_channel = snap(2 * 256 * SCAN_FLOP_AREA * register_share / args.channel_density / dft_height + 2 * args.halo, SITE_WIDTH)
+    # Both DFT buffers are written with the same word, so the DFT channel also holds the write path:
+    # 128 holding registers and a select on each of the 256 data bits.
+    dft_capture = 2 * 256 * SCAN_FLOP_AREA * register_share
+    dft_write = 128 * SCAN_FLOP_AREA * register_share + 256 * SELECT_AREA
+    dft_channel = snap((dft_capture + dft_write) / args.channel_density / dft_height + 2 * args.halo, SITE_WIDTH)
     small_channel = snap(2 * 64 * SCAN_FLOP_AREA * register_share / args.channel_density / map_height + 2 * args.halo, SITE_WIDTH)
 
     # RESULTS

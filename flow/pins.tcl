@@ -54,7 +54,9 @@ set ifft_control [concat ifft_valid ifft_ready ifft_last [lmap bit {0 1} {format
 set_io_pin_constraint -pin_names $ifft_control -region right:$gap_ly-$gap_uy
 
 # WEST EDGE
-# Scheduler and encoder, below the DFT buffers.
+# Scheduler and encoder, spread evenly over the west edge below the DFT lane strip and clear of the
+# lanes' bit slices, whose wiring runs east. Left to the pin placer they packed into the strip's
+# 18 um, and their 197 wires crossed the strip's crowded rows on the way east.
 proc ports_matching {pattern} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -64,13 +66,47 @@ proc ports_matching {pattern} {
   }
   lsort -dictionary $names
 }
-set west_ly [expr {$core_ly + 2}]
-set west_uy [expr {$north_ly - 2}]
+
+# Heights of the sliced registers that placement fixed before the pins.
+proc fixed_span {pattern} {
+  set ly ""
+  set uy ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isFixed] && [string match $pattern [$inst getName]]} {
+      set box [$inst getBBox]
+      set ly [expr {$ly eq "" ? [$box yMin] : min($ly, [$box yMin])}]
+      set uy [expr {$uy eq "" ? [$box yMax] : max($uy, [$box yMax])}]
+    }
+  }
+  if {$ly eq ""} {
+    utl::error FLW 926 "no fixed register matches $pattern"
+  }
+  list [ord::dbu_to_microns $ly] [ord::dbu_to_microns $uy]
+}
+set strip_ly [lindex [fixed_span "u_dft_engine.g_lane*"] 0]
+lassign [fixed_span "u_re_mapper.g_lane*"] lane_ly lane_uy
+set west_ranges [list [list [expr {$core_ly + 2}] [expr {$lane_ly - 2}]] [list [expr {$lane_uy + 2}] [expr {$strip_ly - 2}]]]
+
 set scheduler [concat desc_valid desc_ready [ports_matching "desc_data*"]]
 set encoder [concat uci_valid uci_ready [ports_matching "uci_data*"] sym_strobe]
-set_io_pin_constraint -pin_names [concat $scheduler $encoder] -region left:$west_ly-$west_uy
-set_io_pin_constraint -pin_names $scheduler -group -order
-set_io_pin_constraint -pin_names $encoder -group -order
+set west_pins [concat $encoder $scheduler]
+set west_length 0
+foreach range $west_ranges {
+  set west_length [expr {$west_length + [lindex $range 1] - [lindex $range 0]}]
+}
+set west_pitch [expr {$west_length / [llength $west_pins]}]
+set pins_left $west_pins
+foreach range $west_ranges {
+  lassign $range ly uy
+  for {set y $ly} {$y <= $uy + 0.001 && [llength $pins_left] > 0} {set y [expr {$y + $west_pitch}]} {
+    place_pin -pin_name [lindex $pins_left 0] -layer $::env(IO_PLACER_H) -location [list [ord::dbu_to_microns [$die xMin]] $y] \
+      -force_to_die_boundary
+    set pins_left [lrange $pins_left 1 end]
+  }
+}
+if {[llength $pins_left] > 0} {
+  utl::error FLW 927 "[llength $pins_left] west pins left without a place"
+}
 
 # NORTH EDGE
 # Configuration port, clocks and resets, east of the north-band macros.

@@ -255,6 +255,67 @@ foreach inst $tag_registers {
   set y [expr {$y + $row_height}]
 }
 
+# READ CAPTURE REGISTERS
+# Bit b of a bank's capture register stands beside the bank's pin face, in the row of its rd_out[b]
+# pin, so that the read select takes each bit east at the height of its pin.
+for {set bank 0} {$bank < 8} {incr bank} {
+  set bank_inst [$block findInst "u_bank_ctrl.u_bank$bank.u_mem"]
+  if {$bank_inst eq "NULL"} {
+    utl::error FLW 924 "no instance u_bank_ctrl.u_bank$bank.u_mem"
+  }
+  set box [$bank_inst getBBox]
+  # R0 banks face west and MY banks east.
+  if {[$bank_inst getOrient] eq "MY"} {
+    set capture_lx [expr {[$box xMax] + $halo}]
+    set capture_ux [expr {$capture_lx + 3 * $flop_width}]
+    set x [expr {$capture_lx + $flop_width / 2}]
+  } else {
+    set capture_ux [expr {[$box xMin] - $halo}]
+    set capture_lx [expr {$capture_ux - 3 * $flop_width}]
+    set x [expr {$capture_ux - $flop_width / 2}]
+  }
+  foreach entry [bus_bits u_bank_ctrl.pin_data] {
+    lassign $entry index inst
+    if {$index / 128 != $bank} {
+      continue
+    }
+    set bit [expr {$index % 128}]
+    set y [pin_y $bank_inst "rd_out\[$bit\]"]
+    set location [put_register $inst $x $y]
+    record read_capture "bank $bank rd_out\[$bit\]" $inst $location \
+      [list $capture_lx [expr {$y - $read_pitch / 2}] $capture_ux [expr {$y + $read_pitch / 2}]]
+  }
+}
+
+# OUTPUT FIFO
+# The four FIFO entries and the skid register of each bit stand in the east channel, between the
+# capture column of bank 7 and the output registers. Seven registers a bit would fill the rows of
+# the rd_out band, so bit b of the FIFO takes the b-th of 128 equal bands over the bank's height.
+set east_box [[$block findInst u_bank_ctrl.u_bank7.u_mem] getBBox]
+set fifo_lx [expr {[$east_box xMax] + $halo + $flop_width}]
+set fifo_ux [expr {$output_ux - 3 * $flop_width / 2}]
+set fifo_pitch [expr {double([$east_box dy]) / 128}]
+array unset fifo_bits
+foreach entry [bus_bits u_bank_ctrl.skid_data] {
+  lassign $entry bit inst
+  lappend fifo_bits($bit) $inst
+}
+foreach entry [bus_bits u_bank_ctrl.fifo_data] {
+  lassign $entry index inst
+  lappend fifo_bits([expr {$index % 128}]) $inst
+}
+foreach bit [lsort -integer [array names fifo_bits]] {
+  set band_ly [expr {[$east_box yMin] + $bit * $fifo_pitch}]
+  set box [list $fifo_lx [row_of $band_ly] $fifo_ux [expr {[row_of [expr {$band_ly + $fifo_pitch - 1}]] + $row_height}]]
+  set count [llength $fifo_bits($bit)]
+  for {set step 0} {$step < $count} {incr step} {
+    set inst [lindex $fifo_bits($bit) $step]
+    set y [expr {$band_ly + ($step + 0.5) * $fifo_pitch / $count}]
+    set location [put_register $inst [expr {($fifo_lx + $fifo_ux) / 2}] $y]
+    record output_fifo "bit $bit" $inst $location $box
+  }
+}
+
 # DFT BUFFER CAPTURE
 # The two DFT buffers face each other across a channel, with read data on the same heights. The
 # 256 read pins of a buffer span only 12 um, so the capture registers of one sample (both buffers)
@@ -266,14 +327,35 @@ set channel_lx [expr {[[$dft_west getBBox] xMax] + $halo}]
 set channel_ux [expr {[[$dft_east getBBox] xMin] - $halo}]
 set channel_mid [expr {($channel_lx + $channel_ux) / 2}]
 set stack_ly [row_of [expr {[[$dft_west getBBox] yMin] + $row_height - 1}]]
-set sample_rows [expr {([[$dft_west getBBox] yMax] - $stack_ly) / $row_height / 8}]
+set stack_uy [row_of [[$dft_west getBBox] yMax]]
+
+# Both buffers take the same word, so the 256 write-data wires cross the whole channel in the rows
+# of the wd_in pins. The bands skip those rows, one row either side included, and leave them to the
+# write path. The bands are as tall as lets all eight fit below and above those rows.
+set write_ly [row_of [expr {[pin_y $dft_west "wd_in\[0\]"] - $row_height}]]
+set write_uy [expr {[row_of [expr {[pin_y $dft_west "wd_in\[255\]"] + $row_height}]] + $row_height}]
+set lower_rows [expr {($write_ly - $stack_ly) / $row_height}]
+set upper_rows [expr {($stack_uy - $write_uy) / $row_height}]
+for {set sample_rows [expr {($lower_rows + $upper_rows) / 8}]} {$sample_rows > 0} {incr sample_rows -1} {
+  if {$lower_rows / $sample_rows + $upper_rows / $sample_rows >= 8} {
+    break
+  }
+}
+if {$sample_rows == 0} {
+  utl::error FLW 925 "no room for eight capture bands beside the wd_in rows"
+}
+set lower_bands [expr {min(8, $lower_rows / $sample_rows)}]
 set per_row [expr {(32 + $sample_rows - 1) / $sample_rows}]
 foreach entry [bus_bits u_dft_engine.captured] {
   lassign $entry index inst
   set buffer [expr {$index / 256}]
   set sample [expr {($index % 256) / 32}]
   set bit [expr {$index % 32}]
-  set band_ly [expr {$stack_ly + $sample * $sample_rows * $row_height}]
+  if {$sample < $lower_bands} {
+    set band_ly [expr {$stack_ly + $sample * $sample_rows * $row_height}]
+  } else {
+    set band_ly [expr {$write_uy + ($sample - $lower_bands) * $sample_rows * $row_height}]
+  }
   set y [expr {$band_ly + ($bit % $sample_rows) * $row_height}]
   if {$buffer == 0} {
     set lx $channel_lx
@@ -323,6 +405,18 @@ for {set lane 0} {$lane < $dft_lanes} {incr lane} {
       record dft_lane$lane "bit $bit stage $column" $inst $location [list $lx $row $ux [expr {$row + $row_height}]]
     }
   }
+}
+
+# DFT CORNER DENSITY
+# The DFT lane strip and the capture channel are the most crowded corner of the core, and the
+# placer filled them to 75% and 71% where the rest of the core stands below 60%. Partial blockages
+# keep the strip at 55% and the channel at the 60% that its width was derived for.
+set strip_ly [expr {$strip_uy - 2 * $dft_half_rows * $row_height}]
+set corner_caps [list \
+  [list $strip_lx $strip_ly $strip_ux $strip_uy] 55 \
+  [list $channel_lx [[$dft_west getBBox] yMin] $channel_ux [[$dft_west getBBox] yMax]] 60]
+foreach {box cap} $corner_caps {
+  create_blockage -region [lmap value $box {ord::dbu_to_microns $value}] -max_density $cap
 }
 
 # PLAN

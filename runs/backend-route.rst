@@ -132,11 +132,79 @@ On the final DEF of b9 the project's own scripts give 23.1% SLVT cells (``script
 and 63.4% utilisation (``scripts/utilisation.py``, whose 62% target is taken on the placed DEF at
 freeze).
 
+Overflow at the DFT corner
+=========================
+
+On b10 (``make final`` on commit ``5fc84c8``) the last global route left 36 gcell edges over
+the adjusted capacity. The congestion report places 25 of them north-west, between x = 20 and
+80 um and y = 100 and 160 um, where the DFT lane strip, the capture channel between the two DFT
+buffers and the west pins meet, and 5 at the bank row near x = 200 um::
+
+   [INFO GRT-9010] 36 gcell edges exceed the adjusted capacity by 36 tracks; all have free tracks.
+
+b11 takes four changes, each against a cause in the placement of that corner:
+
+* The placer filled the DFT lane strip and the capture channel well above the 60% that the
+  channel width was derived for. ``flow/slices.tcl`` now puts partial blockages over them (55%
+  on the strip, 60% on the channel) for global placement, and ``flow/release_blockages.tcl``
+  removes them before legalisation, since the sliced registers under them would fail the
+  placement check.
+* Both DFT buffers are written with the same word, so the 256 write-data wires cross the
+  channel at the heights of the ``wd_in`` pins, where the capture bands also stood. The bands
+  now skip those rows, and ``flow/floorplan.py`` counts the write path's registers and selects in
+  the channel width. The outline did not change.
+* The scheduler and encoder pins were packed by the pin placer into the height of the lane
+  strip, and their wires crossed its rows on the way east. ``flow/pins.tcl`` now spreads them
+  evenly over the west edge, clear of the strip and of the lanes' bit slices.
+* The read capture registers and the output FIFO were left to the placer. ``flow/slices.tcl``
+  now sets each capture bit beside its bank's ``rd_out`` pin, and each FIFO bit in its own band
+  of the east channel, so that the read path runs east at the heights of its pins.
+
+The repairs at global route also reroute only the nets that they touched, which left the
+earlier route's congestion in place. ``flow/reroute.tcl`` routes the repaired layout again in
+full before detailed routing::
+
+   [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit or change
+     - Overflow (edges)
+     - Placed WNS, ideal clocks (ps)
+     - Routed setup WNS (ps)
+     - Routed hold WNS (ps)
+     - Router violations
+   * - b10
+     - ``5fc84c8``
+     - 36
+     - +24.40
+     - +13.77 after one ECO round for 89 slew misses
+     - +7.02
+     - 0
+   * - b11
+     - b10 with the four fixes and the full reroute
+     - 1
+     - +13.06
+     - +12.64, no ECO round needed
+     - +8.99
+     - 0
+
+Both runs are ``make final NUM_CORES=8`` and took about three minutes each. The routed slacks
+are those of the final report (``6_final_timing.rpt``). The remaining edge
+lies at the bank row (x = 190.4 um, y = 8.6 um) with one track over on M2 to M7 combined, and
+the detailed router closed it. Placed setup slack fell by 11 ps with ideal clocks, and the routed
+slack is about the same. The routed
+netlist of b11 was proved equal to the RTL (``make equivalence``), and the scan shift
+simulation passed on every chain.
+
 What failed or went unchecked
 =============================
 
 * Global route ends with overflow in every run, so the stage does not meet the rule of no
-  overflow before detailed routing. The detailed router closed each layout regardless.
+  overflow before detailed routing. On b11 one edge is left, one track over. The detailed router
+  closed each layout regardless.
 * The flow's own IR report (vectorless power, the platform's sources) read 12.9% on VDD for b2.
   That is not sign-off's figure, which uses the workload's activity and the block's pins, and the
   ``ir`` check was not run here.

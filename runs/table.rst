@@ -145,10 +145,31 @@ placement record in this folder gives the cause and fix of each placement step.
      - 0
      - 15,451
      - 63.4%
+   * - b10
+     - back end on ``5fc84c8``
+     - GDS
+     - +13.77
+     - 0
+     - +7.02
+     - 36 edges
+     - 0
+     - 15,388
+     - 63.2%
+   * - b11
+     - b10 with the DFT corner's density capped, the capture bands clear of the write rows,
+       the west pins spread, the read capture and FIFO registers placed, and a full reroute
+     - GDS
+     - +12.64
+     - 0
+     - +8.99
+     - 1 edge
+     - 0
+     - 15,362
+     - 63.2%
 
-The back end's rows (b1 to b9) are ``make final BUILD_DIR=build/backend/flow NUM_CORES=8``. Their
+The back end's rows (b1 to b11) are ``make final`` at ``NUM_CORES=8``, b1 to b9 in ``build/backend/flow``. Their
 timing is that of the routed layout, extracted, at both corners with propagated clocks: the
-sign-off command's for b2, the ECO report's for b5 and b9. Overflow counts the gcell edges over
+sign-off command's for b2, the ECO report's for b5 and b9, and the final report's (``6_final_timing.rpt``) for b10 and b11. Overflow counts the gcell edges over
 the adjusted capacity after the last global route, and the DRC count is the router's. Cell area
-and utilisation of b9 come from ``scripts/utilisation.py`` on the final DEF. The clock tree and
+and utilisation of b9 to b11 come from ``scripts/utilisation.py`` on the final DEF. The clock tree and
 routing records give the cause and fix of each step.
