@@ -194,12 +194,13 @@ clock-report: $(STAMPS)/final.done
 
 # SIGN-OFF
 # Every stage to GDS, then the sign-off command and the project's own checks on the final views.
-# All of them run, and the target fails if any failed. Outside CI.
+# All of them run, and the target fails if any failed. The sign-off figures go to runs/signoff.csv.
+# Outside CI.
 SIGNOFF_DIR := build/signoff/ulrs
 
 signoff: $(STAMPS)/final.done
 	@failed=""; \
-	$(SIGNOFF) run signoff/ulrs.toml --out $(SIGNOFF_DIR) || failed="$$failed sign-off"; \
+	$(SIGNOFF) run signoff/ulrs.toml --record --out $(SIGNOFF_DIR) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
 	$(MAKE) --no-print-directory checks CHECK_DEF=$(abspath $(FINAL_DIR)/$(TOP).def) \
 	  CHECK_SPEF=$(abspath $(FINAL_DIR)/$(TOP).spef) || failed="$$failed checks"; \
