@@ -261,7 +261,7 @@ CHECK_TOOLS = CHECK_SIM_GATES='$(SIM_GATES)' CHECK_SIM_FOUR_STATE='$(SIM_FOUR_ST
   CHECK_TIMER='$(CHECK_TIMER)' CHECK_PNR_SCRIPT='$(PNR_SCRIPT)' CHECK_CELL_MODELS=$(abspath $(CELL_MODELS)) \
   CHECK_PLATFORM=$(PLATFORM_DIR) CHECK_LIBS='$(SLOW_LIBS)'
 
-.PHONY: checks scan-shift four-state four-state-rtl four-state-synth four-state-layout slvt-share \
+.PHONY: icg-models checks scan-shift four-state four-state-rtl four-state-synth four-state-layout slvt-share \
   utilisation idle-power test-checks
 
 checks:
@@ -309,6 +309,12 @@ idle-power: $(CELL_MODELS) $(CHECK_NETLIST)
 	  --simulator '$(SIM_GATES)' --workload '$(WORKLOAD)' --timer '$(CHECK_TIMER)' \
 	  --lef $(TECH_LEF) $(CHECK_LEFS) --lib $(SLOW_LIBS) $(SRAM_LIBS) --def $(CHECK_DEF) --sdc $(FUNC_SDC) \
 	  $(if $(CHECK_SPEF),--spef $(CHECK_SPEF),--rc $(PLATFORM_DIR)/setRC.tcl) --out $(CHECK_DIR)/idle_power
+
+# The clock tree sizes the clock gates to any drive and flavour of the kit, so every one has a model.
+# Run by hand when the kit changes; the models are committed.
+icg-models:
+	$(PYTHON) scripts/icg_models.py --lib $(filter %SEQ_LVT_SS_nldm_220123.lib %SEQ_RVT_SS_nldm_220123.lib \
+	  %SEQ_SLVT_SS_nldm_220123.lib,$(SLOW_LIBS)) --models sim/models --out sim/models/icg_cells.sv
 
 test-checks: $(CELL_MODELS)
 	@$(CHECK_TOOLS) $(PYTHON) -m unittest discover -s tests/checks -t . -v
