@@ -86,8 +86,11 @@ module desc_queue
     end
   end
 
+  // The data register loads only with a valid beat, so that its clock stops while the port is idle.
   always_ff @(posedge clk) begin
-    desc_data_in <= desc_data[DESC_BITS-1:0];
+    if (desc_valid) begin
+      desc_data_in <= desc_data[DESC_BITS-1:0];
+    end
   end
 
   logic desc_take;

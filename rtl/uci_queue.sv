@@ -39,8 +39,11 @@ module uci_queue
     end
   end
 
+  // The data register loads only with a valid beat, so that its clock stops while the port is idle.
   always_ff @(posedge clk) begin
-    uci_data_in <= uci_data;
+    if (uci_valid) begin
+      uci_data_in <= uci_data;
+    end
   end
 
   assign uci_take = uci_valid_in && uci_ready_last;
