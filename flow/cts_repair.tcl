@@ -102,6 +102,16 @@ proc build_chain {tap clock_pin base master pitch} {
   return $buffers
 }
 
+# Worst slew over the pins of a net.
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+    set worst [expr {max($worst, $slew)}]
+  }
+  return $worst
+}
+
 proc remove_chain {buffers clock_pin} {
   $clock_pin disconnect
   foreach buffer $buffers {
@@ -112,7 +122,7 @@ proc remove_chain {buffers clock_pin} {
 }
 
 set report [open $::env(REPORTS_DIR)/4_sram_clocks.rpt w]
-puts $report [format "%-30s %-28s %-20s %8s %8s %8s %7s" sram tap_net cell target arrival slew buffers]
+puts $report [format "%-30s %-28s %-20s %8s %8s %8s %7s %8s" sram tap_net cell target arrival slew buffers tap_slew]
 foreach entry $::sram_clocks {
   lassign $entry sram_name net_name
   set sram [$block findInst $sram_name]
@@ -162,17 +172,21 @@ foreach entry $::sram_clocks {
       estimate_parasitics -placement
       set arrival [get_property [get_pins $pin_name] arrival_max_rise]
       set slew [get_property [get_pins $pin_name] slew_max]
+      set tap_slew [net_slew $tap]
       remove_chain $buffers $clock_pin
-      set error [expr {abs($arrival - $target) + ($slew > $sram_slew_aim ? 1000.0 : 0.0)}]
+      # The chain also loads the tap net, whose other clock pins must keep their slew. Three SRAM
+      # chains on one tap net once left 70 ps on its pins after routing.
+      set error [expr {abs($arrival - $target) + ($slew > $sram_slew_aim ? 1000.0 : 0.0) \
+        + ($tap_slew > $sram_slew_aim ? 1000.0 + 10.0 * ($tap_slew - $sram_slew_aim) : 0.0)}]
       if {$best eq "" || $error < [lindex $best 0]} {
-        set best [list $error $tap $master $arrival $slew [llength $buffers]]
+        set best [list $error $tap $master $arrival $slew [llength $buffers] $tap_slew]
       }
     }
   }
-  lassign $best error tap master arrival slew count
+  lassign $best error tap master arrival slew count tap_slew
   build_chain $tap $clock_pin $base $master $sram_chain_pitch
-  puts $report [format "%-30s %-28s %-20s %8.1f %8.1f %8.1f %7d" $sram_name [$tap getName] [$master getName] \
-    $target $arrival $slew $count]
+  puts $report [format "%-30s %-28s %-20s %8.1f %8.1f %8.1f %7d %8.1f" $sram_name [$tap getName] [$master getName] \
+    $target $arrival $slew $count $tap_slew]
 }
 close $report
 global_connect
