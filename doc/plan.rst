@@ -640,6 +640,12 @@ the readout and the output FIFO hold no work, and open again from the
 registered strobe. Between symbols only ``desc_queue``, ``uci_queue``,
 ``cfg_port`` and ``cfg_regs`` clock.
 
+Synthesis infers further gates for every register group of 16 bits or more
+that shares a load enable. Within the queues every storage register loads
+only on a valid beat or a moving job, the input data registers included, so
+that their gates stay shut while the ports are idle and only the queues'
+control and read registers clock between symbols.
+
 Scan
 ----
 
@@ -732,6 +738,36 @@ trial synthesis gives 84,636 cells and 12,606 um2 of cells. The scan swap adds
 core comes to 282.15 by 176.58 um and the placed design measures 61.5%
 (commit ``5654cc2`` with the sizing of the next commit, run in the clock
 gating record).
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit ``cc4bdbb``, with ``LANES`` = 2.
+The outline that 62% utilisation in a 1.6 to 1 core gives for it is final and
+can join the limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Die
+     - 286.416
+     - 180.630
+     - 51,735.3
+   * - Core
+     - 282.096
+     - 176.310
+     - 49,736.3
+
+Synthesis of the frozen RTL gives 84,478 cells. The placed design of the
+freeze build measures 61.6% (cells 14,341.3 um2,
+taps 191.6 um2 and macros 16,113.7 um2 over the core), with a core aspect of
+1.600. Repair after the tree and the ECO bring the routed design to 63.3%.
+A later RTL change needs a reason from a report, a review or a failing test,
+written in its commit.
 
 Bank row
 --------
