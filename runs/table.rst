@@ -166,10 +166,32 @@ placement record in this folder gives the cause and fix of each placement step.
      - 0
      - 15,362
      - 63.2%
+   * - b12
+     - RTL ``cc4bdbb``: the queues' input data registers load only with a valid beat; six
+       clock-path slew misses left
+     - GDS
+     - +9.96
+     - 0
+     - +10.04
+     - 3 edges
+     - 0
+     - not kept
+     - not kept
+   * - b13
+     - ``4075918`` in a clean clone (sign-off run s4): b12 with the SRAM clock taps judged by
+       their own slew
+     - GDS, sign-off
+     - +8.62 (sign-off +15.45)
+     - 0
+     - +9.90 (sign-off +9.56)
+     - 1 edge
+     - 0
+     - 15,352
+     - 63.3%
 
-The back end's rows (b1 to b11) are ``make final`` at ``NUM_CORES=8``, b1 to b9 in ``build/backend/flow``. Their
+The back end's rows (b1 to b13) are ``make final`` at ``NUM_CORES=8``, b1 to b9 in ``build/backend/flow``. Their
 timing is that of the routed layout, extracted, at both corners with propagated clocks: the
-sign-off command's for b2, the ECO report's for b5 and b9, and the final report's (``6_final_timing.rpt``) for b10 and b11. Overflow counts the gcell edges over
+sign-off command's for b2, the ECO report's for b5 and b9, and the final report's (``6_final_timing.rpt``) for b10 to b13. Overflow counts the gcell edges over
 the adjusted capacity after the last global route, and the DRC count is the router's. Cell area
-and utilisation of b9 to b11 come from ``scripts/utilisation.py`` on the final DEF. The clock tree and
+and utilisation of b9, b10, b11 and b13 come from ``scripts/utilisation.py`` on the final DEF. The clock tree and
 routing records give the cause and fix of each step.

@@ -1,0 +1,111 @@
+========
+Sign-off
+========
+
+Run s4 is ``make signoff`` in a clean clone of commit ``4075918`` (the frozen RTL of ``cc4bdbb``
+with the flow of ``441c12f``), with ``NUM_CORES=8``. It rebuilt every stage to GDS in about four
+minutes, ran ``signoff run signoff/ulrs.toml --record`` in 27 minutes, and then the clock report
+and the project's checks on the final views. The figures it recorded are ``runs/signoff.csv``.
+Run s3, the same on commit ``3e56b64``, gave the same verdict from the command with +18.2 ps of
+setup and +8.5 ps of hold, and its project checks failed as the routed checks record tells.
+
+Verdict
+=======
+
+The sign-off command passed every check in both modes at the slow and fast corners, and left the
+design open on the two locked goals that the two-lane datapath cannot reach::
+
+   OPEN  goals        1 of 3 items passed, 0 s
+   SIGNOFF OPEN ulrs (not signed off): 27 passed; open: goals; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+Both goals stand in ``signoff/pending`` with their figures. This is one flat level, so its
+sign-off timing is the flat timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Time (s)
+   * - lock, placement, size, structure, bench, grid, design, coverage, macros
+     - pass
+     - 0 to 160
+   * - crossings, equiv, parasitics, electrical, slack, corners
+     - pass
+     - 218 to 420
+   * - lvs, gatesim, power, routing, drc, mutants, ir
+     - pass
+     - 583 to 1,389
+   * - rtl, exceptions, constrained, clocks, sdc
+     - pass
+     - 1,583 to 1,618
+   * - goals
+     - open: ``bench_symbol_cycles`` 1638 against 819, ``bench_symbol_latency_cycles`` 1655
+       against 840
+     - 0
+
+Figures::
+
+   bench_symbol_cycles=1638 bench_first_element_cycles=19 bench_symbol_latency_cycles=1655
+   synth_cells=84465 die_area_um2=51735 core_area_um2=49736 cell_area_um2=15161
+   wire_length_um=7.6564e+05 power_mw=114.89 period_ns=0.74 setup_slack_ns=0.015446
+   hold_slack_ns=0.009557 timed_endpoints=77232 exceptions=18 excepted_endpoints=332
+
+The notes of the report that qualify a pass:
+
+* Slack and power on paths that touch the SRAMs are estimates, because their views are typical
+  only, and one set of RC rules serves both corners.
+* The kit has no LVS deck. The GDS's metal and vias were traced to the cells' pins, with the
+  SRAMs as black boxes taken from their LEF pins.
+* DRC ran on 111 of the die's 551 windows. 63,809 markers lie in 15 rules that stock blocks
+  break too, and are not judged.
+* The netlist's equivalence with the RTL holds with ``scan_en`` at 0. In the ``rtl`` check,
+  1,547 of 56,166 compare points rest on 20,000 random cycles rather than a proof. The flow's
+  own equivalence run proves the routed netlist in full (see the equivalence record).
+* Seven mutants survive, the same seven as in the verification record, which gives the reason
+  for each.
+* IR drop is static, with ideal supplies on the 26 pin shapes of each rail on M9.
+
+Project checks
+==============
+
+The checks that the sign-off command does not make ran on the final views of the same build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure
+   * - Clock report, both modes, three corners
+     - pass
+     - ``clk`` skew 98.9 ps over 17,926 sinks at SS, worst tree pin slew 41.9 ps against 60 ps
+   * - Scan shift through 17 chains
+     - pass
+     - 17,995 scan flops, no mismatch
+   * - Four-state reset, RTL, synthesized and layout netlists
+     - pass
+     - no control output unknown
+   * - SLVT share
+     - pass
+     - 21.7% of cells, limit 28%
+   * - Utilisation at freeze (placed DEF)
+     - pass
+     - 61.6% in 282.096 x 176.310 um
+   * - Idle power over full load, standard cells
+     - pass
+     - 15.0% (4.531 of 30.251 mW), limit 15%
+
+The flow's own report on the routed layout gives +8.62 ps of setup and +9.90 ps of hold at the
+slow corner, one gcell edge over capacity after global routing and no router violation.
+
+What failed or went unchecked
+=============================
+
+* The two goals are missed by design choice: ``LANES`` is 2 (trial synthesis record).
+* The idle share passes by 0.02 points (routed checks record).
+* Antenna, frozen, rebuilt, levels, faults and record do not apply to this configuration and
+  were not run by the command.
+* The sign-off run takes about half an hour, so CI runs only its bench, mutants and early
+  checks.
