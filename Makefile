@@ -262,11 +262,11 @@ CHECK_TOOLS = CHECK_SIM_GATES='$(SIM_GATES)' CHECK_SIM_FOUR_STATE='$(SIM_FOUR_ST
   CHECK_PLATFORM=$(PLATFORM_DIR) CHECK_LIBS='$(SLOW_LIBS)'
 
 .PHONY: icg-models checks scan-shift four-state four-state-rtl four-state-synth four-state-layout slvt-share \
-  utilisation idle-power test-checks
+  utilisation slice-offsets idle-power test-checks
 
 checks:
 	@failed=""; \
-	for check in scan-shift four-state slvt-share utilisation idle-power; do \
+	for check in scan-shift four-state slvt-share utilisation slice-offsets idle-power; do \
 	  $(MAKE) --no-print-directory -k $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
@@ -303,6 +303,12 @@ slvt-share:
 
 utilisation:
 	$(PYTHON) scripts/utilisation.py --def $(PLACED_DEF) --lef $(CHECK_LEFS)
+
+# Every register that the placement put in a bit slice is still inside it on the layout read.
+slice-offsets:
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON) scripts/slice_report.py --plan $(RESULTS)/slices.tsv --def $(CHECK_DEF) --lef $(CHECK_LEFS) \
+	  --report $(CHECK_DIR)/slice_offsets.rpt
 
 idle-power: $(CELL_MODELS) $(CHECK_NETLIST)
 	$(PYTHON) scripts/idle_power.py --sources $(SIM_MODELS) $(CHECK_NETLIST) tb/ulrs_tb.sv \

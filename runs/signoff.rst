@@ -96,6 +96,12 @@ The checks that the sign-off command does not make ran on the final views of the
    * - Idle power over full load, standard cells
      - pass
      - 15.0% (4.531 of 30.251 mW), limit 15%
+   * - Slice offsets on the routed DEF
+     - pass
+     - 5,519 sliced registers inside their slices
+
+The slice offsets were checked after s4, on its final DEF, once ``make slice-offsets`` had
+joined the checks; the other rows come from the run itself.
 
 The flow's own report on the routed layout gives +8.62 ps of setup and +9.90 ps of hold at the
 slow corner, one gcell edge over capacity after global routing and no router violation.

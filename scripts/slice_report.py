@@ -162,8 +162,9 @@ def main():
         draw(args.picture, die, cells, sizes, plan, args.width)
 
     if missing or outside:
-        print(f"slice_report.py: {len(outside)} registers outside their slices, {len(missing)} missing")
+        print(f"SLICE OFFSETS FAIL: {len(outside)} registers outside their slices, {len(missing)} missing")
         return 1
+    print(f"SLICE OFFSETS PASS: {len(rows)} registers inside their slices")
     return 0
 
 

@@ -120,6 +120,28 @@ class UtilisationTest(CheckTest):
         self.assertFails(self.utilisation(0.62, placed=False), "UTILISATION", "are not placed")
 
 
+# SLICE OFFSETS
+# Both flops sit at (1, 1) um, and the plan gives each a slice box 4 um square.
+class SliceOffsetTest(CheckTest):
+    def report(self, boxes):
+        lines = ["register\tgroup\tslice\tx\ty\tslice_lx\tslice_ly\tslice_ux\tslice_uy"]
+        for name, (lx, ly) in boxes.items():
+            lines.append(f"{name}\tlane0\tbit 0\t1.0\t1.0\t{lx}\t{ly}\t{lx + 4.0}\t{ly + 4.0}")
+        plan = self.write("slices.tsv", "\n".join(lines) + "\n")
+        layout = self.write("placed.def", placed_def(["DFFHQNx1_ASAP7_75t_R"] * 2))
+        return run("slice_report.py", "--plan", plan, "--def", layout, "--lef", *cell_lefs(),
+                   "--report", self.folder / "slice_offsets.rpt")
+
+    def test_inside(self):
+        self.assertPasses(self.report({"u0": (0.5, 0.5), "u1": (0.5, 0.5)}), "SLICE OFFSETS")
+
+    def test_outside(self):
+        self.assertFails(self.report({"u0": (0.5, 0.5), "u1": (20.0, 0.5)}), "SLICE OFFSETS", "1 registers outside")
+
+    def test_missing(self):
+        self.assertFails(self.report({"u0": (0.5, 0.5), "u7": (0.5, 0.5)}), "SLICE OFFSETS", "1 missing")
+
+
 # SCAN SHIFT
 # Chain 0 has three flops behind an inverter on clk, chain 1 two flops on cfg_clk.
 SCAN_NETLIST = """module ulrs_top (clk, cfg_clk, scan_en, scan_in, scan_out, d);
