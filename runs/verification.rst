@@ -224,4 +224,14 @@ Not checked
   pipeline can move the point out of the window without failing the run, and
   only the coverage report would then show it.
 * The power-only survivors (21 and 110) are seen only by an idle power
-  measurement on the netlist, which was not run here.
+  measurement on the netlist. Each was later written by hand into a copy of
+  the frozen RTL (commit ``764ad6b``), taken through ``make final
+  NUM_CORES=4`` and ``make idle-power`` on the routed views, outside the
+  repository. The check failed on both, against 15.0% for the unchanged
+  design::
+
+     21   IDLE POWER FAIL: idle 19.8% of full load, standard cells only, limit 15%
+     110  IDLE POWER FAIL: idle 17.6% of full load, standard cells only, limit 15%
+
+  The sign-off command's mutant run does not include that check, so both
+  still count as survivors there.
