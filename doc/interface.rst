@@ -349,8 +349,8 @@ later of two cycles: ``D`` cycles after its word 0 is written, and the cycle
 after the previous port-symbol's last beat. Because a rotated sweep writes
 word 0 last, the readout can trail its sweep by up to a whole port-symbol,
 and it keeps that lag while port-symbols follow back to back. The interval
-between ``ifft_last`` beats therefore settles at the sweep rate (819 cycles at
-four lanes) only once the lag has reached the largest rotation of the run so
+between ``ifft_last`` beats therefore settles at the sweep rate (1638 cycles at
+two lanes) only once the lag has reached the largest rotation of the run so
 far. The first intervals of a sustained run can be much longer, and a later
 port-symbol with a larger rotation adds a few cycles once.
 

@@ -38,12 +38,12 @@ Overview
      - ``LANES``, resource-element lanes, supported 2, 3 and 4, set to 2 by
        the trial synthesis
    * - Throughput
-     - one port-symbol in ``ceil(3276 / LANES)`` cycles: 1638 at two lanes,
-       819 at four
+     - one port-symbol in ``ceil(3276 / LANES)`` cycles, so 1638 at the
+       design's two lanes (819 at four)
    * - Latency
      - first owned element written 20 cycles after ``sym_strobe`` at most,
-       whole port-symbol 21 cycles beyond the throughput figure (1659 at two
-       lanes, 840 at four)
+       whole port-symbol 21 cycles beyond the throughput figure, so 1659 at
+       the design's two lanes (840 at four)
 
 Terms
 -----
@@ -743,8 +743,9 @@ RTL freeze
 ----------
 
 The RTL is frozen as it stands at commit ``cc4bdbb``, with ``LANES`` = 2.
-The outline that 62% utilisation in a 1.6 to 1 core gives for it is final and
-can join the limits:
+The outline that 62% utilisation in a 1.6 to 1 core gives for it is final, and
+its die area (at most 51,736 um2) is one of the specification's limits, beside
+the two-lane throughput and latency bounds of the overview:
 
 .. list-table::
    :header-rows: 1

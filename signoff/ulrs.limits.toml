@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 160000                  # ceiling: twice the estimate of 80,000 cells at four lanes
+cells = 160000                  # ceiling: twice the estimate of 80,000 cells
 
 [limits]
 ir_drop_pct = 3.0               # static drop on each rail
@@ -83,14 +83,20 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 # THROUGHPUT AND LATENCY
+# LANES is 2, set by the trial synthesis counts, so a port-symbol of 3276 elements takes 1638 cycles.
 [[goal]]
-figure = "bench_symbol_cycles"  # steady interval between port-symbols, sustained workload, four lanes
-max = 819
+figure = "bench_symbol_cycles"  # steady interval between port-symbols, sustained workload, two lanes
+max = 1638
 
 [[goal]]
 figure = "bench_first_element_cycles"   # sym_strobe sampled to first element written, no contention
 max = 20
 
 [[goal]]
-figure = "bench_symbol_latency_cycles"  # sym_strobe sampled to last element of the port-symbol written
-max = 840
+figure = "bench_symbol_latency_cycles"  # sym_strobe sampled to last element written, 21 beyond the interval
+max = 1659
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"         # RTL freeze: 62% utilisation in a 1.6:1 core, die 286.416 x 180.630 um
+max = 51736
