@@ -33,13 +33,15 @@ set_propagated_clock [all_clocks]
 # gates down to the register and SRAM clock pins, by the netlist alone, so that a gate that the
 # mode holds open or shut is still followed.
 proc network_pins {port} {
+  global branch_of
   set block [ord::get_db_block]
   set tree {}
   set sinks {}
-  set nets [list [[$block findBTerm $port] getNet]]
+  set nets [list [list [[$block findBTerm $port] getNet] always-on]]
   set seen {}
   while {[llength $nets]} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets entry]
+    lassign $entry net branch
     if {[dict exists $seen [$net getName]]} {
       continue
     }
@@ -54,19 +56,30 @@ proc network_pins {port} {
       if {$pin eq ""} {
         error "no timing pin for $name"
       }
-      if {[[$inst getMaster] isBlock] || [get_property $pin is_register_clock]} {
+      if {[[$inst getMaster] isBlock]} {
         lappend sinks $pin
+        set branch_of([get_full_name $pin]) "SRAM"
+        continue
+      }
+      if {[get_property $pin is_register_clock]} {
+        lappend sinks $pin
+        set branch_of([get_full_name $pin]) $branch
         continue
       }
       set is_gate [string match ICG* [[$inst getMaster] getName]]
       if {$is_gate && [[$iterm getMTerm] getName] ne "CLK"} {
         continue
       }
+      # Sinks are grouped by the root gate above them.
+      set below $branch
+      if {$is_gate && [regexp {^(gate_[a-z]+)\.u_icg$} [$inst getName] -> root_gate]} {
+        set below $root_gate
+      }
       lappend tree $pin
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend tree [get_pins "[$inst getName]/[[$output getMTerm] getName]"]
-          lappend nets [$output getNet]
+          lappend nets [list [$output getNet] $below]
         }
       }
     }
@@ -120,6 +133,18 @@ foreach clock [all_clocks] {
       if {[string match "*/clk" $name]} {
         puts $report [format "  SRAM %-40s %7.1f ps" $name $arrival]
       }
+    }
+
+    # Insertion delay of each branch, the registers under one root gate or under none.
+    array unset branch_arrivals
+    foreach entry $latencies {
+      lassign $entry arrival name
+      lappend branch_arrivals($branch_of($name)) $arrival
+    }
+    foreach branch [lsort [array names branch_arrivals]] {
+      set arrivals $branch_arrivals($branch)
+      puts $report [format "  branch %-10s %6d sinks, %.1f to %.1f ps, median %.1f ps" $branch [llength $arrivals] \
+        [lindex $arrivals 0] [lindex $arrivals end] [lindex $arrivals [expr {[llength $arrivals] / 2}]]]
     }
 
     set worst_slew 0

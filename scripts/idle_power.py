@@ -77,6 +77,14 @@ def read_power(log):
     return groups
 
 
+def read_tree(log):
+    text = Path(log).read_text(errors="replace")
+    section = re.search(r"^TREE REPORT BEGIN$(.*?)^TREE REPORT END$", text, re.S | re.M)
+    if not section or "tree above gates" not in section.group(1):
+        raise CheckError(f"no clock tree split in {log}")
+    return section.group(1).strip("\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Idle and primed power against full load, from the workload run's segments.")
     parser.add_argument("--sources", nargs="+", required=True, help="models, netlist and testbench files")
@@ -130,7 +138,7 @@ def main():
             environment = {
                 "CHECK_LEFS": " ".join(args.lef), "CHECK_LIBS": " ".join(args.lib), "CHECK_DEF": args.def_file,
                 "CHECK_SDC": args.sdc, "CHECK_SPEF": args.spef, "CHECK_RC": args.rc, "CHECK_VCD": str(dump),
-                "CHECK_SCOPE": "activity_tb/bench/dut",
+                "CHECK_SCOPE": "activity_tb/bench/dut", "CHECK_TREE": "1" if name == "idle" else "0",
             }
             power[name] = run_timer(args.timer, HERE / "idle_power.tcl", environment, out / f"{name}_power.log", args.timeout)
             if not args.keep_dumps:
@@ -141,6 +149,14 @@ def main():
         return 1
 
     # REPORT
+    try:
+        tree = read_tree(out / "idle_power.log")
+    except CheckError as error:
+        print(f"IDLE POWER FAIL: {error}")
+        return 1
+    print("idle window by place in the clk tree, mW:")
+    print(tree)
+
     def standard(name):
         return sum(power[name][group][3] for group in STANDARD_CELLS)
 

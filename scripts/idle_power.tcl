@@ -23,3 +23,8 @@ report_activity_annotation
 puts "POWER REPORT BEGIN"
 report_power -digits 6
 puts "POWER REPORT END"
+
+# CLOCK TREE SPLIT
+if {[info exists ::env(CHECK_TREE)] && $::env(CHECK_TREE) eq "1"} {
+  source [file join [file dirname [info script]] clock_tree_power.tcl]
+}

@@ -352,6 +352,13 @@ class IdlePowerTest(CheckTest):
     def test_clocked_idle(self):
         self.assertFails(self.power("+idle_clock"), "IDLE POWER", "of full load")
 
+    def test_timer_without_tree_split(self):
+        rows = "".join(f"{group} 0.1 0.1 0.1 0.3 10%\\n" for group in
+                       ("Sequential", "Combinational", "Clock", "Macro", "Pad"))
+        report = f"vcd 100\\nunannotated 0\\nPOWER REPORT BEGIN\\n{rows}Total 0.5 0.5 0.5 1.5 100%\\nPOWER REPORT END\\n"
+        timer = f"{sys.executable} -c 'print(\"{report}\", end=\"\")' {{script}}"
+        self.assertFails(self.power("", timer=timer), "IDLE POWER", "no clock tree split")
+
     def test_timer_without_report(self):
         self.assertFails(self.power("", timer=f"{sys.executable} -c pass {{script}}"), "IDLE POWER",
                          "no activity annotation or power report")
