@@ -491,10 +491,14 @@ word at a time, and the lanes take ``LANES`` elements a cycle in sweep order,
 so the word at position ``k`` of the sweep is written
 ``floor((4k + 3) / LANES) - floor(3 / LANES)`` cycles after the first. The trial
 synthesis set ``LANES`` to 2 (the trial synthesis record in runs/ has the
-counts), so a port-symbol takes 1638 cycles, and the DFT engine keeps four
-multiply-accumulate lanes so that ``LEAD_DFT`` holds at every lane count. The next port-symbol's sweep may start in the cycle
-after the last word of the current one, because each word carries its
-port-symbol's context down the pipeline.
+counts), so a port-symbol takes 1638 cycles. The DFT engine keeps four
+multiply-accumulate lanes at every lane count. This departs from the
+Changwon-ULRS requirements, item 2, in which the DFT butterflies follow
+``LANES``. With two lanes the 192-point look-ahead would take about 1590
+cycles and need a ``LEAD_DFT`` of about 1770 instead of 1024 (see Look-ahead
+and the lane count below). The departure stays an open item. The next
+port-symbol's sweep may start in the cycle after the last word of the current
+one, because each word carries its port-symbol's context down the pipeline.
 
 The map word of 16 elements holds a 4-bit owner code an element: bit 3 set
 means owned, bits 2:0 give the slot. The map takes 205 words of 64 bits. The
@@ -1039,3 +1043,99 @@ The stage drain assumes that the single port of the DFT buffer reads a word
 every second cycle and writes in the cycles between, and that the twiddles
 arrive at ``LANES`` a cycle without a stall. Either stall adds to the total
 and must show up in the latency run.
+
+Look-ahead and the lane count
+-----------------------------
+
+The table above is the estimate that set ``LEAD_DFT``. The frozen RTL, with
+four multiply-accumulate lanes, releases the 192-point QPSK port-symbol of the
+latency run 866 cycles after its last UCI beat. A copy of the testbench with
+``LEAD_DFT`` at 866 passes the latency run (seed 1, commit ``93b90f8``), and
+one at 865 fails it with ``LATE``. The DFT unit bench (seed 1) takes 854
+cycles from start to done for both 16-PRB jobs, and a trace of the engine in
+the same latency run splits the total as below. No two-lane engine exists, so
+the two-lane column doubles the multiply-accumulate steps and keeps every
+other row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Four lanes, as built
+     - Two lanes
+   * - Last UCI beat stored, DFT start
+     - 3
+     - 3
+   * - Modulation into 24 buffer words
+     - 28
+     - 28
+   * - Multiply-accumulates, 192 x 15 / lanes
+     - 720
+     - 1440
+   * - Steps held because a write takes their read slot
+     - 66
+     - 66
+   * - Stage set-up (2), six drains between stages (5 each), last drain (8)
+     - 40
+     - 40
+   * - DFT done to port-symbol releasable
+     - 9
+     - 9
+   * - Total
+     - 866
+     - 1586
+
+The look-ahead needs stream B only while it modulates, six times for this
+job. The sweep takes stream B for one cycle at the first data word of a
+format 2 job and one at every further 64 bits, not for every data word, so
+the pause does not double at two lanes. The limit of eight UCI beats a
+port-symbol bounds it at 8 cycles a sweep at every lane count. Counted as
+above, a cycle for each data word, it would be 96 cycles at four lanes and
+192 at two.
+
+The lead that each case needs keeps 10% of itself in hand, as in the
+derivation above, so it is the look-ahead divided by 0.9 and rounded up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Look-ahead
+     - Left of a 1638-cycle sweep
+     - Left of ``LEAD_DFT`` = 1024
+     - ``LEAD_DFT`` needed
+   * - Four lanes
+     - 866
+     - 772
+     - 158
+     - 963
+   * - Four lanes, one format 2 pause
+     - 874
+     - 764
+     - 150
+     - 972
+   * - Two lanes
+     - 1586
+     - 52
+     - 562 short
+     - 1763
+   * - Two lanes, one format 2 pause
+     - 1594
+     - 44
+     - 570 short
+     - 1772
+
+When back-to-back port-symbols each carry a 16-PRB format 3 job, the
+transform of one starts when the port-symbol two places before it retires,
+and it must be primed when the sweep before it issues its last word, 1620
+cycles later. In a run of the testbench on such a case (four of them in one
+symbol, then with format 2 port-symbols between them), which is not in the
+case set, the frozen RTL took 869 to 880 cycles from retirement to primed,
+with no ``LATE`` and a sweep every 1638 cycles. Two lanes would add 720, so
+the look-ahead would keep up with 20 to 31 cycles in hand, about 2% of a
+sweep against the 10% that the leads keep.
+
+The two-lane column takes the buffer port stalls of the four-lane schedule.
+A stall is a cycle whose read slot holds a write, so the transform can have
+at most 168 (seven stages of 24 words). At that bound the two-lane look-ahead
+would take 1688 cycles, longer than a sweep.
