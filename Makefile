@@ -70,7 +70,7 @@ define update_hash
 @if cmp -s $(3).new $(3); then rm $(3).new; else mv $(3).new $(3); echo "$(notdir $(basename $(3))): inputs changed"; fi
 endef
 
-.PHONY: all flow synth floorplan place cts route eco final routed-picture clock-report signoff check clean FORCE
+.PHONY: all flow synth floorplan place cts route eco final routed-picture floorplan-picture clock-report signoff check clean FORCE
 all: flow
 flow: place
 
@@ -178,6 +178,12 @@ VIEWER_EXE ?= openroad
 routed-picture: $(STAMPS)/final.done
 	QT_QPA_PLATFORM=offscreen PICTURE_PLATFORM=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_DIR)/$(TOP).def \
 	  PICTURE_PNG=$(FINAL_DIR)/routed.png PICTURE_HEIGHT=360 $(VIEWER_EXE) -no_init -exit flow/final_picture.tcl
+
+# The floorplan picture, drawn with KLayout from the final DEF and the slice plan: macros, register
+# slices, cell density and pins, without wiring.
+floorplan-picture: $(STAMPS)/final.done
+	$(PYTHON) flow/floorplan_picture.py --def $(FINAL_DIR)/$(TOP).def --lef $(CELL_LEFS) $(SRAM_LEFS) \
+	  --plan $(RESULTS)/slices.tsv --png $(FINAL_DIR)/floorplan.png
 
 # CLOCK REPORT
 # Insertion delay and skew over the registers and SRAMs, and the slew at every clock tree pin,
