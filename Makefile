@@ -172,6 +172,36 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash
 	cp $(RESULTS)/6_final.spef $(FINAL_DIR)/$(TOP).spef
 	@touch $@
 
+# HAND-OFF VIEWS
+# From the final database: the GDS, the abstract, a timing model at each corner, the netlist with and
+# without its physical-only cells, the parasitics, and each mode's constraints at each corner, in
+# build/views. make views also copies the abstract and the timing models into views/, where they are
+# committed and the sign-off command compares them with the ones just built.
+VIEWS_DIR := build/views
+VIEW_CORNERS := ss ff
+VIEW_CORNER_LIBS = --corner ss $(call CORNER_LIBS,SS) --corner ff $(call CORNER_LIBS,FF)
+VIEW_MODES = --mode func $(FUNC_SDC) --mode shift $(SHIFT_SDC)
+# Signals route up to M7, and M8 and M9 carry only the supply.
+VIEW_OBSTRUCT := M1 M2 M3 M4 M5 M6 M7
+VIEW_THREADS ?= 4
+VIEW_TOOL = $(PNR_EXE) -threads $(VIEW_THREADS) -exit {script}
+VIEW_SCRIPTS := scripts/views.py scripts/views_abstract.tcl scripts/views_model.tcl scripts/views_sdc.tcl
+COMMITTED_VIEWS := $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib)
+
+.PHONY: views
+$(STAMPS)/views.hash: $(STAMPS)/final.done FORCE
+	$(call update_hash,$(STAMPS)/final.hash $(VIEW_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC),$(VIEW_CORNERS) $(VIEW_OBSTRUCT) $(TOOL_VERSIONS),$@)
+
+$(STAMPS)/views.done: $(STAMPS)/views.hash
+	$(PYTHON) scripts/views.py --tool '$(VIEW_TOOL)' --top $(TOP) --odb $(RESULTS)/6_final.odb \
+	  --spef $(FINAL_DIR)/$(TOP).spef --gds $(FINAL_DIR)/$(TOP).gds $(VIEW_MODES) $(VIEW_CORNER_LIBS) \
+	  --obstruct $(VIEW_OBSTRUCT) --out $(VIEWS_DIR)
+	@touch $@
+
+views: $(STAMPS)/views.done
+	@mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
+
 # The layout picture of the README, drawn by the open viewer from the final DEF.
 VIEWER_EXE ?= openroad
 
@@ -204,7 +234,7 @@ clock-report: $(STAMPS)/final.done
 # Outside CI.
 SIGNOFF_DIR := build/signoff/ulrs
 
-signoff: $(STAMPS)/final.done
+signoff: $(STAMPS)/final.done $(STAMPS)/views.done
 	@failed=""; \
 	$(SIGNOFF) run signoff/ulrs.toml --record --out $(SIGNOFF_DIR) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
