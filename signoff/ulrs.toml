@@ -95,3 +95,13 @@ reason = "held from the request until the acknowledge, and loaded into the compu
 scheme = "qualified"
 from = ["u_cfg_port.read_data"]
 reason = "held in the compute domain until the request falls, and captured in the configuration domain on the synchronised acknowledge"
+
+# HAND-OFF VIEWS
+# make views writes them from the final layout and copies these into views/.
+[[rebuilt]]
+committed = "views/ulrs_top.lef"
+built = "build/views/ulrs_top.lef"
+
+[[rebuilt]]
+committed = "views/ulrs_top_*.lib"
+built = "build/views/ulrs_top_*.lib"
