@@ -298,11 +298,12 @@ CHECK_TOOLS = CHECK_SIM_GATES='$(SIM_GATES)' CHECK_SIM_FOUR_STATE='$(SIM_FOUR_ST
   CHECK_PLATFORM=$(PLATFORM_DIR) CHECK_LIBS='$(SLOW_LIBS)'
 
 .PHONY: icg-models checks scan-shift four-state four-state-rtl four-state-synth four-state-layout slvt-share \
+  view-checks view-timing view-abstract \
   utilisation slice-offsets idle-power test-checks
 
 checks:
 	@failed=""; \
-	for check in scan-shift four-state slvt-share utilisation slice-offsets idle-power; do \
+	for check in scan-shift four-state slvt-share utilisation slice-offsets idle-power view-checks; do \
 	  $(MAKE) --no-print-directory -k $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
@@ -351,6 +352,30 @@ idle-power: $(CELL_MODELS) $(CHECK_NETLIST)
 	  --simulator '$(SIM_GATES)' --workload '$(WORKLOAD)' --timer '$(CHECK_TIMER)' \
 	  --lef $(TECH_LEF) $(CHECK_LEFS) --lib $(SLOW_LIBS) $(SRAM_LIBS) --def $(CHECK_DEF) --sdc $(FUNC_SDC) \
 	  $(if $(CHECK_SPEF),--spef $(CHECK_SPEF),--rc $(PLATFORM_DIR)/setRC.tcl) --out $(CHECK_DIR)/idle_power
+
+# VIEW CHECKS
+# The timing models in a wrapper of one macro under each mode's delivered constraints, against the
+# flat layout at the same corner, and the abstract against the DEF and the GDS. The tolerance is
+# derived in the run record of the hand-off views.
+VIEW_TOLERANCE := 2
+VIEW_GRID := 0.001
+
+view-checks:
+	@failed=""; \
+	for check in view-timing view-abstract; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "view checks failed:$$failed"; exit 1; fi
+
+view-timing: $(STAMPS)/views.done
+	$(PYTHON) scripts/check_view_timing.py --timer '$(CHECK_TIMER)' --top $(TOP) --def $(FINAL_DIR)/$(TOP).def \
+	  --lef $(TECH_LEF) $(CHECK_LEFS) --spef $(FINAL_DIR)/$(TOP).spef $(VIEW_MODES) $(VIEW_CORNER_LIBS) \
+	  --views $(VIEWS_DIR) --tolerance $(VIEW_TOLERANCE) --out $(CHECK_DIR)/view_timing
+
+view-abstract: $(STAMPS)/views.done
+	$(PYTHON) scripts/check_abstract.py --lef $(VIEWS_DIR)/$(TOP).lef --def $(FINAL_DIR)/$(TOP).def \
+	  --gds $(VIEWS_DIR)/$(TOP).gds --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --obstruct $(VIEW_OBSTRUCT) \
+	  --supply VDD VSS --supply-layers M8 M9 --grid $(VIEW_GRID)
 
 # The clock tree sizes the clock gates to any drive and flavour of the kit, so every one has a model.
 # Run by hand when the kit changes; the models are committed.
