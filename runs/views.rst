@@ -202,8 +202,8 @@ Both misses stand in ``signoff/pending`` under ``view-timing``. The abstract che
    VIEW ABSTRACT PASS: 0 faults
 
 Each check was seen to fail on a damaged view in ``tests/checks/test_views.py``: a model whose
-setup arcs were moved 50 ps earlier, a missing constraint file and a timer that wrote nothing for
-the timing check, and for the abstract a pin moved by 0.1 um, a wrong size, VDD without its M8
+setup arcs were moved 50 ps earlier, a model without the arcs of one input, a missing constraint
+file and a timer that wrote nothing for the timing check, and for the abstract a pin moved by 0.1 um, a wrong size, VDD without its M8
 pins, M9 blocked, M7 left open and a missing GDS label.
 
 What was not checked

@@ -344,6 +344,8 @@ def main():
         failures = compare(lef, layout, gds, args)
     except CheckError as error:
         failures = [str(error)]
+    except (ValueError, IndexError) as error:
+        failures = [f"a view could not be read: {error}"]
     for failure in failures[:40]:
         print(f"FAIL {failure}")
     if len(failures) > 40:

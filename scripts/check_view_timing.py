@@ -116,33 +116,30 @@ def group_of(port):
     return bus_name(port)[0]
 
 
-def difference(model, flat):
-    if math.isinf(flat) and math.isinf(model):
-        return None
-    return model - flat
-
-
 def compare(mode, corner, flat, delivered, model, tolerance, report):
     failures = []
     groups = {}
     for name, (kind, flat_setup, flat_hold) in flat.items():
         if kind == "clock":
             continue
-        if name not in model:
-            failures.append(f"{mode} {corner}: {name} is missing at the wrapper")
+        if name not in model or name not in delivered:
+            failures.append(f"{mode} {corner}: {name} is missing at the wrapper or under the delivered constraints")
             continue
         _, model_setup, model_hold = model[name]
-        _, sdc_setup, sdc_hold = delivered.get(name, (kind, math.nan, math.nan))
-        entry = groups.setdefault(group_of(name), {"ports": 0, "kind": kind, "unconstrained": 0})
+        _, sdc_setup, sdc_hold = delivered[name]
+        entry = groups.setdefault(group_of(name), {"ports": 0, "kind": kind, "unconstrained": 0, "model_only": 0})
         entry["ports"] += 1
         for check, flat_slack, model_slack, sdc_slack in (("setup", flat_setup, model_setup, sdc_setup),
                                                           ("hold", flat_hold, model_hold, sdc_hold)):
             if math.isinf(flat_slack) and math.isinf(model_slack):
                 entry["unconstrained"] += 1
                 continue
-            if math.isinf(model_slack) and not math.isinf(flat_slack):
+            if math.isinf(flat_slack):
+                entry["model_only"] += 1
+                continue
+            if math.isinf(model_slack) or math.isinf(sdc_slack):
                 failures.append(f"{mode} {corner}: {check} of {name} is timed flat ({flat_slack:.2f} ps) "
-                                f"and not at the wrapper")
+                                f"and not at the wrapper or under the delivered constraints")
                 continue
             gap = model_slack - flat_slack
             sdc_gap = sdc_slack - flat_slack
@@ -176,6 +173,8 @@ def compare(mode, corner, flat, delivered, model, tolerance, report):
         line = f"{mode:5} {corner:6} {base:12} {entry['kind']:6} {entry['ports']:5}  {cell(entry, 'setup')}  {cell(entry, 'hold')}"
         if entry["unconstrained"]:
             line += f"  ({entry['unconstrained']} checks untimed in both)"
+        if entry["model_only"]:
+            line += f"  ({entry['model_only']} checks timed at the wrapper alone)"
         print(line)
         report.append(line)
     return failures

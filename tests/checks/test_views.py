@@ -37,6 +37,15 @@ set_timing_derate -late 1.05
 """
 
 
+def matching_brace(text, opening):
+    depth = 0
+    for index in range(opening, len(text)):
+        depth += {"{": 1, "}": -1}.get(text[index], 0)
+        if depth == 0:
+            return index
+    raise ValueError("unbalanced braces")
+
+
 class ViewTimingTest(CheckTest):
     def setUp(self):
         super().setUp()
@@ -77,6 +86,18 @@ class ViewTimingTest(CheckTest):
                     group)
         path.write_text("".join(groups))
 
+    # Takes every timing group out of one pin, so that the model no longer times it.
+    def drop_arcs(self, pin):
+        path = self.views / "tiny_top_ss.lib"
+        text = path.read_text()
+        start = text.index(f'pin("{pin}")')
+        end = matching_brace(text, text.index("{", start))
+        body = text[start:end]
+        while "timing()" in body:
+            group = body.index("timing()")
+            body = body[:group] + body[matching_brace(body, body.index("{", group)) + 1:]
+        path.write_text(text[:start] + body + text[end:])
+
     def test_model_matches(self):
         code, output = self.check()
         self.assertPasses((code, output), "VIEW TIMING")
@@ -85,6 +106,10 @@ class ViewTimingTest(CheckTest):
     def test_optimistic_setup(self):
         self.loosen_setup()
         self.assertFails(self.check(), "VIEW TIMING", "optimistic on setup at a")
+
+    def test_missing_arc(self):
+        self.drop_arcs("b")
+        self.assertFails(self.check(), "VIEW TIMING", "setup of b is timed flat")
 
     def test_missing_view(self):
         (self.views / "tiny_top_func_ss.sdc").unlink()
