@@ -8,7 +8,7 @@ SPEF of ``build/flow/final``) into ``build/views``, and copies the abstract and 
 models into ``views/``, where they are committed. The sign-off command compares those three with
 a fresh build (``rebuilt``).
 
-Run v1 is ``make views NUM_CORES=4`` and ``make view-checks`` on commit ``eadad68``. Its database is
+Run v1 is ``make views NUM_CORES=4`` and ``make view-checks`` on commit ``d7b3639``. Its database is
 a rebuild of ``93b90f8`` with ``make final NUM_CORES=4``, whose final netlist and DEF came out byte
 for byte equal to those of the same commit built on eight cores. The flow's final report gives
 +8.62 ps of setup and +9.90 ps of hold on it.
@@ -61,9 +61,9 @@ rules, so both corners read the same parasitics, and the SS and FF SPEF are one 
   header says so.
 * The abstract blocks M1 to M7 over the whole macro, as the kit's SRAM abstracts do. The writer
   blocks every layer in use, M8 and M9 included, so the post-step keeps those seven. The grid
-  makes pins of its M9 straps only; the session makes the M8 straps pins of the same nets before
-  the abstract is written, so that VDD and VSS stand on both layers (26 M9 and 16 or 17 M8 shapes
-  each).
+  makes pins of its M9 straps only, so the session adds the M8 straps to the pins of the same
+  nets before the abstract is written. VDD and VSS then stand on both layers, with 26 M9 and 16
+  or 17 M8 shapes each.
 * The constraints give each port delay against the register nearest the mean clock arrival. The
   delivered SDC adds that register's arrival at the corner, so that every delay counts from the
   clock port and the file stands alone. Read back on the flat layout, it gives the same slack at
@@ -71,8 +71,9 @@ rules, so both corners read the same parasitics, and the SS and FF SPEF are one 
   register and that register, which a plain delay cannot carry: 7.85 to 32.48 ps at SS and 3.63
   to 19.93 ps at FF.
 
-Two runs of ``make views`` on the same database, and one with the sessions on one thread, gave
-the same files byte for byte. The committed files hold no date or path. ``signoff run
+Two runs of ``make views`` on the same database gave the same files byte for byte, and a run with
+every session on one thread gave the same abstract, models, netlists and constraint lines. The
+committed files hold no date or path. ``signoff run
 signoff/ulrs.toml --only rebuilt`` on run v1::
 
    PASS  rebuilt      3 of 3 items passed, 1 s
@@ -151,8 +152,8 @@ The check fails in every mode and corner::
   check arc counts from the clock pin, so the model's arc for them holds the insertion delay to the
   first synchroniser stage, and under the same bound at the top the model is optimistic by that
   delay. Writing the model with zero latency at those two registers gave the right arcs, but it
-  also set the early clock-tree insertion delay of both clocks to zero, which the top's tree
-  builder reads, so it was not kept. At the top these two pins are to be timed against their input
+  also set the early clock-tree insertion delay of both clocks to zero, which tells the top the
+  macro's insertion delay, so it was not kept. At the top these two pins are to be timed against their input
   budgets from the delivered constraints, or with the insertion delay added to the bound.
 * On hold, the model is optimistic at six ``desc_data`` bits, ``desc_valid`` and ``scan_in[5]`` at
   SS (up to 7.80 ps) and at the same bits but ``desc_valid`` at FF (up to 6.53 ps). Each of these
@@ -188,8 +189,8 @@ The check fails in every mode and corner::
        - 2.63
        - 2.65
 
-  A buffer at the pin of each such port, as ``desc_data[5]`` has, takes the error away. The layout
-  is left as it is here.
+  On ``desc_data[5]``, whose first cell is a buffer at the pin, the two agree within 0.02 ps, so a
+  buffer at the pin of each such port would remove the error. The layout is left as it is here.
 
 Both misses stand in ``signoff/pending`` under ``view-timing``. The abstract check passed::
 
@@ -203,8 +204,8 @@ Both misses stand in ``signoff/pending`` under ``view-timing``. The abstract che
 
 Each check was seen to fail on a damaged view in ``tests/checks/test_views.py``: a model whose
 setup arcs were moved 50 ps earlier, a model without the arcs of one input, a missing constraint
-file and a timer that wrote nothing for the timing check, and for the abstract a pin moved by 0.1 um, a wrong size, VDD without its M8
-pins, M9 blocked, M7 left open and a missing GDS label.
+file and a timer that wrote nothing for the timing check, and for the abstract a pin moved by
+0.1 um, a wrong size, VDD without its M8 pins, M9 blocked, M7 left open and a missing GDS label.
 
 What was not checked
 ====================
