@@ -11,10 +11,13 @@ if {$::env(VIEW_TIMING_WRAPPER) ne ""} {
   }
   read_def $::env(VIEW_TIMING_DEF)
 }
+
+# CONSTRAINTS AND PARASITICS
+# The wrapper takes the delivered constraints as they stand. The model's delay arcs are nominal, so
+# the derates apply to the macro as to any cell, and its setup and hold arcs already carry them.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_TIMING_SDC)
 set_propagated_clock [all_clocks]
-
 if {$::env(VIEW_TIMING_SPEF) ne ""} {
   read_spef $::env(VIEW_TIMING_SPEF)
 }
