@@ -54,7 +54,10 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 # CLOCK GATING
 # Enables of sets of 16 bits and more become clock gates, so that the always-on queues and
 # registers stop between symbols. Their test enables are joined to scan_en after synthesis.
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16
+# A gate takes up to 64 registers. Left to itself, synthesis split each enable into gates of 16,
+# and the 310 gates of the queues and configuration registers, each clock pin about 2.1 fF, were
+# most of the load of the ungated tree, which clocks in every idle cycle.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16 -max_bits 64
 
 # BUILD
 # The inner stages and the hints on the inferred clock gates guide the equivalence checker. They
