@@ -4,12 +4,16 @@ set block [ord::get_db_block]
 # Each SRAM clock pin is driven by a short chain of buffers from a net of its own gated tree. The
 # nets above the nearest leaf are tried in turn, and the one that brings the SRAM's arrival
 # nearest the median arrival at the clock pins that the tree's leaves drive is kept, with the
-# buffer size that does so best, among those that keep the slew at the SRAM under 45 ps. The chain gets a buffer every
-# 30 um, because one buffer over 75 um left 75 ps of slew at the pin of a far bank.
+# buffer size and chain length that do so best, among those that keep the slew at the SRAM under
+# 45 ps. The chain gets a buffer every 30 um at least, because one buffer over 75 um left 75 ps of
+# slew at the pin of a far bank. Up to two more buffers may lengthen it: with the shortest chain
+# alone, a tap one level higher or lower moved the arrival by 30 to 40 ps, and the SRAMs spread
+# from 313 to 412 ps on a tree whose registers spread by 43 ps.
 set sram_chain_pitch [ord::microns_to_dbu 30.0]
 set sram_slew_aim 45.0
 set sram_clock_cells {BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set sram_tap_levels 4
+set sram_tap_levels 6
+set sram_extra_buffers 2
 
 proc is_tree_cell {inst} {
   regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]
@@ -76,11 +80,11 @@ proc tap_location {net} {
 
 # Builds a chain from tap to the SRAM clock pin and returns its buffers. A chain of several buffers
 # starts beside the tap's driver, so that the tap net and the tree below it keep their wires.
-proc build_chain {tap clock_pin base master pitch} {
+proc build_chain {tap clock_pin base master pitch extra} {
   set block [ord::get_db_block]
   lassign [tap_location $tap] tap_x tap_y
   lassign [centre [$clock_pin getBBox]] pin_x pin_y
-  set count [expr {1 + int((abs($pin_x - $tap_x) + abs($pin_y - $tap_y)) / $pitch)}]
+  set count [expr {1 + $extra + int((abs($pin_x - $tap_x) + abs($pin_y - $tap_y)) / $pitch)}]
   set net $tap
   set buffers {}
   for {set index 1} {$index <= $count} {incr index} {
@@ -168,23 +172,29 @@ foreach entry $::sram_clocks {
   foreach tap $taps {
     foreach cell $sram_clock_cells {
       set master [[ord::get_db] findMaster $cell]
-      set buffers [build_chain $tap $clock_pin $base $master $sram_chain_pitch]
-      estimate_parasitics -placement
-      set arrival [get_property [get_pins $pin_name] arrival_max_rise]
-      set slew [get_property [get_pins $pin_name] slew_max]
-      set tap_slew [net_slew $tap]
-      remove_chain $buffers $clock_pin
-      # The chain also loads the tap net, whose other clock pins must keep their slew. Three SRAM
-      # chains on one tap net once left 70 ps on its pins after routing.
-      set error [expr {abs($arrival - $target) + ($slew > $sram_slew_aim ? 1000.0 : 0.0) \
-        + ($tap_slew > $sram_slew_aim ? 1000.0 + 10.0 * ($tap_slew - $sram_slew_aim) : 0.0)}]
-      if {$best eq "" || $error < [lindex $best 0]} {
-        set best [list $error $tap $master $arrival $slew [llength $buffers] $tap_slew]
+      for {set extra 0} {$extra <= $sram_extra_buffers} {incr extra} {
+        set buffers [build_chain $tap $clock_pin $base $master $sram_chain_pitch $extra]
+        estimate_parasitics -placement
+        set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+        set slew [get_property [get_pins $pin_name] slew_max]
+        set tap_slew [net_slew $tap]
+        remove_chain $buffers $clock_pin
+        # The chain also loads the tap net, whose other clock pins must keep their slew. Three SRAM
+        # chains on one tap net once left 70 ps on its pins after routing.
+        set error [expr {abs($arrival - $target) + ($slew > $sram_slew_aim ? 1000.0 : 0.0) \
+          + ($tap_slew > $sram_slew_aim ? 1000.0 + 10.0 * ($tap_slew - $sram_slew_aim) : 0.0)}]
+        if {$best eq "" || $error < [lindex $best 0]} {
+          set best [list $error $tap $master $extra $arrival $slew [llength $buffers] $tap_slew]
+        }
+        # A longer chain only comes later.
+        if {$arrival > $target} {
+          break
+        }
       }
     }
   }
-  lassign $best error tap master arrival slew count tap_slew
-  build_chain $tap $clock_pin $base $master $sram_chain_pitch
+  lassign $best error tap master extra arrival slew count tap_slew
+  build_chain $tap $clock_pin $base $master $sram_chain_pitch $extra
   puts $report [format "%-30s %-28s %-20s %8.1f %8.1f %8.1f %7d %8.1f" $sram_name [$tap getName] [$master getName] \
     $target $arrival $slew $count $tap_slew]
 }
