@@ -137,8 +137,12 @@ detailed_placement
 # PORT BUFFERS
 # Placement repair can leave a port on an inverter or a gate. Each such signal port gets a buffer
 # at its pin again, kept by dont_touch, so that every port that switches meets a buffer first.
+# An input whose first cell stands farther than 4 um from its pin gets one too: a timing model
+# sees the wire to that cell as a load at the pin, and up to 18 fF there made its hold 7.8 ps
+# better than the layout's.
 set clock_ports {clk cfg_clk}
 set port_buffer_cell BUFx4f_ASAP7_75t_R
+set port_wire_limit [ord::microns_to_dbu 4.0]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set port [$bterm getName]
@@ -160,16 +164,21 @@ foreach bterm [$block getBTerms] {
   } else {
     set cells [expr {$driver eq "" ? {} : [list $driver]}]
   }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
   set unbuffered 0
   foreach inst $cells {
     if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set unbuffered 1
+    }
+    lassign [$inst getLocation] cell_x cell_y
+    set distance [expr {abs($cell_x - ([$box xMin] + [$box xMax]) / 2) + abs($cell_y - ([$box yMin] + [$box yMax]) / 2)}]
+    if {[$bterm getIoType] eq "INPUT" && $distance > $port_wire_limit} {
       set unbuffered 1
     }
   }
   if {!$unbuffered} {
     continue
   }
-  set box [[lindex [$bterm getBPins] 0] getBBox]
   set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
   set name [regsub -all {[][]} "port_buffer_$port" _]
