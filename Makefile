@@ -359,6 +359,9 @@ idle-power: $(CELL_MODELS) $(CHECK_NETLIST)
 # derived in the run record of the hand-off views.
 VIEW_TOLERANCE := 2
 VIEW_GRID := 0.001
+# The reset pins are bounded by a maximum delay that ignores clock latency, which no arc of a timing
+# model can state, so their setup is reported and not compared. The integration notes give the budget.
+VIEW_LATENCY_FREE := rst_n cfg_rst_n
 
 view-checks:
 	@failed=""; \
@@ -370,7 +373,8 @@ view-checks:
 view-timing: $(STAMPS)/views.done
 	$(PYTHON) scripts/check_view_timing.py --timer '$(CHECK_TIMER)' --top $(TOP) --def $(FINAL_DIR)/$(TOP).def \
 	  --lef $(TECH_LEF) $(CHECK_LEFS) --spef $(FINAL_DIR)/$(TOP).spef $(VIEW_MODES) $(VIEW_CORNER_LIBS) \
-	  --views $(VIEWS_DIR) --tolerance $(VIEW_TOLERANCE) --out $(CHECK_DIR)/view_timing
+	  --views $(VIEWS_DIR) --tolerance $(VIEW_TOLERANCE) --latency-free $(VIEW_LATENCY_FREE) \
+	  --out $(CHECK_DIR)/view_timing
 
 view-abstract: $(STAMPS)/views.done
 	$(PYTHON) scripts/check_abstract.py --lef $(VIEWS_DIR)/$(TOP).lef --def $(FINAL_DIR)/$(TOP).def \

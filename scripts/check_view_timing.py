@@ -116,7 +116,7 @@ def group_of(port):
     return bus_name(port)[0]
 
 
-def compare(mode, corner, flat, delivered, model, tolerance, report):
+def compare(mode, corner, flat, delivered, model, tolerance, report, latency_free=()):
     failures = []
     groups = {}
     for name, (kind, flat_setup, flat_hold) in flat.items():
@@ -127,10 +127,15 @@ def compare(mode, corner, flat, delivered, model, tolerance, report):
             continue
         _, model_setup, model_hold = model[name]
         _, sdc_setup, sdc_hold = delivered[name]
-        entry = groups.setdefault(group_of(name), {"ports": 0, "kind": kind, "unconstrained": 0, "model_only": 0})
+        entry = groups.setdefault(group_of(name), {"ports": 0, "kind": kind, "unconstrained": 0, "model_only": 0,
+                                                   "not_compared": 0})
         entry["ports"] += 1
         for check, flat_slack, model_slack, sdc_slack in (("setup", flat_setup, model_setup, sdc_setup),
                                                           ("hold", flat_hold, model_hold, sdc_hold)):
+            # A bound that ignores clock latency has no arc in a timing model, so its setup is not compared.
+            if check == "setup" and name in latency_free:
+                entry["not_compared"] += 1
+                continue
             if math.isinf(flat_slack) and math.isinf(model_slack):
                 entry["unconstrained"] += 1
                 continue
@@ -175,6 +180,8 @@ def compare(mode, corner, flat, delivered, model, tolerance, report):
             line += f"  ({entry['unconstrained']} checks untimed in both)"
         if entry["model_only"]:
             line += f"  ({entry['model_only']} checks timed at the wrapper alone)"
+        if entry["not_compared"]:
+            line += f"  ({entry['not_compared']} setup checks not compared, latency-free bound)"
         print(line)
         report.append(line)
     return failures
@@ -191,6 +198,8 @@ def main():
     parser.add_argument("--corner", nargs="+", action="append", required=True, metavar="NAME LIB")
     parser.add_argument("--views", required=True, help="folder of TOP_CORNER.lib and TOP_MODE_CORNER.sdc")
     parser.add_argument("--tolerance", type=float, required=True, help="ps by which the model may be optimistic")
+    parser.add_argument("--latency-free", nargs="*", default=[],
+                        help="ports whose setup bound ignores clock latency, reported and not compared")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for one session")
     args = parser.parse_args()
@@ -205,6 +214,11 @@ def main():
               f"{'hold flat':>9} {'model':>9} {'model - flat':>17} {'sdc':>7}")
     print(header)
     report.append(header)
+    if args.latency_free:
+        note = (f"setup not compared at {', '.join(args.latency_free)}: the flat bound ignores clock latency, "
+                f"which the model's arcs include")
+        print(note)
+        report.append(note)
     try:
         needed = [args.def_file, *args.lef, *(sdc for _, sdc in args.mode),
                   *(lib for corner in args.corner for lib in corner[1:])]
@@ -228,7 +242,8 @@ def main():
                 wrapper_constraints(delivered_sdc, wrapper_sdc)
                 model_lib = views / f"{args.top}_{corner}.lib"
                 model = run_session(args, f"wrapper_{mode}_{corner}", [*libs, str(model_lib)], wrapper_sdc, wrapper)
-                failures += compare(mode, corner, flat, delivered, model, args.tolerance, report)
+                failures += compare(mode, corner, flat, delivered, model, args.tolerance, report,
+                                    set(args.latency_free))
     except CheckError as error:
         failures.append(str(error))
 

@@ -68,11 +68,11 @@ class ViewTimingTest(CheckTest):
         result = subprocess.run(command, cwd=self.folder, capture_output=True, text=True, timeout=300)
         self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
 
-    def check(self, timer=None):
+    def check(self, timer=None, latency_free=()):
         return run("check_view_timing.py", "--timer", timer or setting("CHECK_TIMER"), "--top", "tiny_top",
                    "--def", self.folder / "tiny.def", "--lef", *self.lefs, "--mode", "func", self.sdc,
                    "--corner", "ss", *self.libs, "--views", self.views, "--tolerance", "2",
-                   "--out", self.folder / "run")
+                   "--latency-free", *latency_free, "--out", self.folder / "run")
 
     # Moves every setup constraint of the model 50 ps earlier, so that inputs look that much better.
     def loosen_setup(self):
@@ -106,6 +106,13 @@ class ViewTimingTest(CheckTest):
     def test_optimistic_setup(self):
         self.loosen_setup()
         self.assertFails(self.check(), "VIEW TIMING", "optimistic on setup at a")
+
+    def test_latency_free_port(self):
+        self.loosen_setup()
+        code, output = self.check(latency_free=["a", "b"])
+        self.assertIn("setup not compared at a, b", output)
+        self.assertIn("setup checks not compared", output)
+        self.assertNotIn("optimistic on setup at a", output)
 
     def test_missing_arc(self):
         self.drop_arcs("b")
