@@ -46,6 +46,16 @@ workload = "test=workload,seed=1"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
 
+# GATE PROBE BENCH
+# The testbench again, with a probe bound into the ICG cell of every root clock gate. The sign-off
+# bench may not look inside the design, so the root gate checks run here. An extra bench counts
+# for coverage and mutants, on the RTL only, and not at a release.
+[[extra_bench]]
+top = "ulrs_tb"
+files = ["tb/ulrs_tb.sv", "tb/gate_probe.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload +seed=1 +gate_checks", "+test=latency +seed=1 +gate_checks"]
+
 # COVERAGE
 [[coverage.exclude]]
 module = "dft_operand"

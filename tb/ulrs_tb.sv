@@ -1588,6 +1588,199 @@ module ulrs_tb;
     end
   endtask
 
+  // ROOT CLOCK GATES
+  // The gate probe bench binds a probe into each root gate's ICG cell, which counts the edges that
+  // the gate passes. The sign-off bench may not look inside the design, so it has no probe, and
+  // these checks run only when +gate_checks asks for them.
+  localparam int ROOT_GATES = 6;
+  localparam int GATE_MAP = 0;
+  localparam int GATE_BANK = 5;
+  localparam int GATE_OPEN_EDGES = 2;           // from the edge that samples the strobe
+  localparam int GATE_CLOSE_EDGES = 8;          // after a compute reset or the last beat before a primed wait
+
+  string  GATE_NAMES [ROOT_GATES] = '{"gate_map", "gate_seq", "gate_mod", "gate_dft", "gate_lane", "gate_bank"};
+  bit     gate_checks = 1'b0;
+  int     gate_probes [ROOT_GATES];             // probes bound to each gate
+  longint gate_edges [ROOT_GATES];              // edges passed, counted by the probe
+  longint gate_edges_seen [ROOT_GATES];
+  longint gate_open_since [ROOT_GATES];         // first edge of the current open run, or -1
+  int     gate_run_gate[$];                     // finished runs of passed edges
+  longint gate_run_first[$];
+  longint gate_run_last[$];
+  longint idle_last_edge = -1;
+
+  initial
+    for (int g = 0; g < ROOT_GATES; g++)
+      gate_open_since[g] = -1;
+
+  // Runs of consecutive passed edges, sampled between edges
+  always @(negedge clk) begin : gate_monitor
+    for (int g = 0; g < ROOT_GATES; g++) begin
+      if (gate_checks && gate_edges[g] > gate_edges_seen[g] + 1)
+        fail($sformatf("%s passed %0d edges in the clk cycle of edge %0d", GATE_NAMES[g],
+                       gate_edges[g] - gate_edges_seen[g], cycle));
+      if (gate_edges[g] != gate_edges_seen[g]) begin
+        if (gate_open_since[g] < 0)
+          gate_open_since[g] = cycle;
+      end
+      else if (gate_open_since[g] >= 0) begin
+        gate_run_gate.push_back(g);
+        gate_run_first.push_back(gate_open_since[g]);
+        gate_run_last.push_back(cycle - 1);
+        gate_open_since[g] = -1;
+      end
+      gate_edges_seen[g] = gate_edges[g];
+    end
+  end
+
+  task automatic check_gate_probes();
+    for (int g = 0; g < ROOT_GATES; g++)
+      if (gate_probes[g] != 1)
+        fail($sformatf("%0d gate probes found on %s, expected 1", gate_probes[g], GATE_NAMES[g]));
+  endtask
+
+  // First edge from first to last that gate g passed, or -1
+  function automatic longint gate_first_passed(int g, longint first, longint last);
+    longint found;
+    longint start;
+    found = -1;
+    for (int r = 0; r <= gate_run_gate.size(); r++) begin
+      if (r < gate_run_gate.size()) begin
+        if (gate_run_gate[r] != g || gate_run_last[r] < first || gate_run_first[r] > last)
+          continue;
+        start = gate_run_first[r];
+      end
+      else begin
+        if (gate_open_since[g] < 0 || gate_open_since[g] > last)
+          continue;
+        start = gate_open_since[g];
+      end
+      if (start < first)
+        start = first;
+      if (found < 0 || start < found)
+        found = start;
+    end
+    return found;
+  endfunction
+
+  // First edge from first to last that gate g did not pass, or -1
+  function automatic longint gate_first_missed(int g, longint first, longint last);
+    longint next;
+    bit moved;
+    next = first;
+    do begin
+      moved = 1'b0;
+      for (int r = 0; r < gate_run_gate.size(); r++)
+        if (gate_run_gate[r] == g && gate_run_first[r] <= next && gate_run_last[r] >= next) begin
+          next = gate_run_last[r] + 1;
+          moved = 1'b1;
+        end
+      if (gate_open_since[g] >= 0 && gate_open_since[g] <= next && next <= cycle) begin
+        next = cycle + 1;
+        moved = 1'b1;
+      end
+    end while (moved && next <= last);
+    return next > last ? -1 : next;
+  endfunction
+
+  task automatic require_gates_closed(longint first, longint last, string what);
+    longint passed;
+    int failures;
+    if (first < 0 || last < first) begin
+      fail($sformatf("root gates: the %s has no edges to check (%0d to %0d)", what, first, last));
+      return;
+    end
+    failures = 0;
+    for (int g = 0; g < ROOT_GATES; g++) begin
+      passed = gate_first_passed(g, first, last);
+      if (passed >= 0) begin
+        fail($sformatf("%s passed edge %0d in the %s (edges %0d to %0d)", GATE_NAMES[g], passed, what, first, last));
+        failures++;
+      end
+    end
+    if (failures == 0)
+      $display("root gates: all closed in the %s, edges %0d to %0d", what, first, last);
+  endtask
+
+  function automatic bit require_gate_open(int g, longint first, longint last, string what);
+    longint missed;
+    missed = gate_first_missed(g, first, last);
+    if (missed >= 0)
+      fail($sformatf("%s missed edge %0d of %s (edges %0d to %0d)", GATE_NAMES[g], missed, what, first, last));
+    return missed < 0;
+  endfunction
+
+  // A primed wait starts LEAD_DFT after the last input taken before the strobe, or a few edges
+  // after the last beat before it, whichever is later.
+  function automatic longint primed_wait_start(int s);
+    longint start;
+    int e;
+    start = -1;
+    foreach (desc_accept_cycle[i])
+      if (desc_accept_cycle[i] >= 0 && desc_accept_cycle[i] <= sym_strobe_cycle[s] && desc_accept_cycle[i] + LEAD_DFT > start)
+        start = desc_accept_cycle[i] + LEAD_DFT;
+    foreach (uci_accept_cycle[i])
+      if (uci_accept_cycle[i] >= 0 && uci_accept_cycle[i] <= sym_strobe_cycle[s] && uci_accept_cycle[i] + LEAD_DFT > start)
+        start = uci_accept_cycle[i] + LEAD_DFT;
+    e = ps_expected[sym_first_ps[s]];
+    if (e > seg_first_eps[sym_segment[s]] && eps_last_beat[e - 1] + GATE_CLOSE_EDGES > start)
+      start = eps_last_beat[e - 1] + GATE_CLOSE_EDGES;
+    return start;
+  endfunction
+
+  // The sweep gates pass every edge from GATE_OPEN_EDGES after the strobe through the write of the
+  // sweep's last word, and the bank gate on until the edge that takes the last beat.
+  function automatic bit require_sweep_gates(int s);
+    int p;
+    int e;
+    bit all_open;
+    longint open_edge;
+    longint last_write;
+    p = sym_first_ps[s];
+    e = ps_expected[p];
+    if (e < 0 || sym_strobe_cycle[s] < 0 || eps_first_offer[e] < 0 || eps_last_beat[e] < 0) begin
+      fail($sformatf("root gates: symbol %0d gave no sweep to check", s));
+      return 1'b0;
+    end
+    open_edge = sym_strobe_cycle[s] + GATE_OPEN_EDGES;
+    last_write = first_write_of(p) + sweep_cycles(WORDS - 1);
+    all_open = 1'b1;
+    for (int g = GATE_MAP + 1; g < GATE_BANK; g++)
+      all_open &= require_gate_open(g, open_edge, last_write, $sformatf("the sweep of symbol %0d", s));
+    all_open &= require_gate_open(GATE_BANK, open_edge, eps_last_beat[e], $sformatf("the sweep and readout of symbol %0d", s));
+    return all_open;
+  endfunction
+
+  task automatic check_root_gates();
+    int checked;
+    int opened;
+    if (lanes == 0)
+      check_params("PARAMS for the gate checks");
+    if (test_name == "workload") begin
+      require_gates_closed(compute_release_cycle + GATE_CLOSE_EDGES, idle_last_edge, "idle segment");
+      if (primed_symbol < 0 || sym_strobe_cycle[primed_symbol] < 0 || ps_expected[sym_first_ps[primed_symbol]] < 0) begin
+        fail("root gates: no primed symbol to check");
+        return;
+      end
+      require_gates_closed(primed_wait_start(primed_symbol), sym_strobe_cycle[primed_symbol] + GATE_OPEN_EDGES - 1,
+                           "primed wait");
+      if (require_sweep_gates(primed_symbol))
+        $display("root gates: open in time for the sweep of symbol %0d", primed_symbol);
+      return;
+    end
+    checked = 0;
+    opened = 0;
+    for (int s = seg_first_sym[segment_count - 1]; s < seg_end_sym[segment_count - 1]; s++)
+      if (ps_expected[sym_first_ps[s]] >= 0) begin
+        checked++;
+        if (require_sweep_gates(s))
+          opened++;
+      end
+    if (checked == 0)
+      fail("root gates: no sweep to check");
+    $display("root gates: open in time for the sweeps of %0d of %0d symbols", opened, checked);
+  endtask
+
   // SEGMENT WALKER
   // Passes the stimulus in order: opens the streams up to each D and U line, strobes each
   // symbol by the run's rule, performs C writes between lines, and checks the X lines.
@@ -2147,6 +2340,7 @@ module ulrs_tb;
       finish_run();
     end
     verbose = $test$plusargs("verbose");
+    gate_checks = $test$plusargs("gate_checks");
     if (!$value$plusargs("case=%s", case_dir))
       case_dir = {"tests/cases/", test_name};
     random_state = 32'h2545F491 ^ (32'(seed) * 32'h9E3779B9);
@@ -2230,6 +2424,8 @@ module ulrs_tb;
     join
     clk_cycles(READY_RISE_CYCLES + 2);
     last_progress = cycle;
+    if (gate_checks)
+      check_gate_probes();
 
     // Pre-phases
     if (test_name == "config")
@@ -2257,6 +2453,7 @@ module ulrs_tb;
         idle_start = $realtime;
         clk_cycles(2500);
         idle_end = $realtime;
+        idle_last_edge = cycle;
       end
       reset_next = 1'b0;
       cfg_traffic_stop = 1'b0;
@@ -2318,6 +2515,12 @@ module ulrs_tb;
       $display("FIGURE busy_end_ns %0d", longint'(busy_end));
       $display("FIGURE primed_start_ns %0d", longint'(primed_start));
       $display("FIGURE primed_end_ns %0d", longint'(primed_end));
+    end
+    if (test_name == "workload" || test_name == "latency") begin
+      if (gate_checks)
+        check_root_gates();
+      else
+        $display("root gates: not checked in this build, which has no gate probe");
     end
     if (test_name == "errors") begin
       if (late_symbols_checked < 2)
