@@ -1437,16 +1437,39 @@ module ulrs_tb;
     end
   endtask
 
-  // With the block otherwise idle and ifft_ready high, nothing holds the readout, so every beat
-  // must be offered D cycles after its write edge, or in the cycle after the beat before it when
-  // that is later. The write edges follow from the first word's by the sweep schedule.
+  // With the block otherwise idle and ifft_ready high, nothing holds the readout of the first
+  // port-symbol of a symbol, so every beat must be offered D cycles after its write edge, or in the
+  // cycle after the beat before it when that is later. The write edges follow from the first by
+  // the sweep schedule. A later port-symbol's readout may wait for the one before it and for writes
+  // into its bank, so only its first write edge is taken, for the bank guard hold.
+  longint sweep_first_write[$];                  // of each expected port-symbol, or -1
+
+  // No beat is offered before its write edge plus D, so the first write edge is at most the least
+  // of the offers less D and the schedule, and equal to it where a beat was not held.
+  function automatic longint fitted_first_write(int e);
+    int first;
+    int w0;
+    longint earliest;
+    longint candidate;
+    first = expect_beat_index[eps_first_beat[e]];
+    w0 = ps_first_word[eps_ps[e]];
+    earliest = -1;
+    for (int w = 0; w < WORDS; w++) begin
+      candidate = beat_offer[first + w] - READOUT_DEPTH - sweep_cycles((w - w0 + WORDS) % WORDS);
+      if (earliest < 0 || candidate < earliest)
+        earliest = candidate;
+    end
+    return earliest;
+  endfunction
+
   task automatic check_schedule(int segment);
     int p;
     int w0;
     int first;
     int misses;
-    longint first_write;
     longint expected;
+    for (int e = 0; e < eps_first_beat.size(); e++)
+      sweep_first_write.push_back(-1);
     for (int e = seg_first_eps[segment]; e < seg_end_eps[segment]; e++) begin
       p = eps_ps[e];
       first = expect_beat_index[eps_first_beat[e]];
@@ -1455,11 +1478,13 @@ module ulrs_tb;
         continue;
       end
       w0 = ps_first_word[p];
-      first_write = beat_offer[first] - READOUT_DEPTH - sweep_cycles((WORDS - w0) % WORDS);
+      sweep_first_write[e] = fitted_first_write(e);
+      if (sym_first_ps[ps_symbol[p]] != p)
+        continue;
       misses = 0;
-      for (int w = 1; w < WORDS; w++) begin
-        expected = first_write + sweep_cycles((w - w0 + WORDS) % WORDS) + READOUT_DEPTH;
-        if (expected <= beat_offer[first + w - 1])
+      for (int w = 0; w < WORDS; w++) begin
+        expected = sweep_first_write[e] + sweep_cycles((w - w0 + WORDS) % WORDS) + READOUT_DEPTH;
+        if (w > 0 && expected <= beat_offer[first + w - 1])
           expected = beat_offer[first + w - 1] + 1;
         if (beat_offer[first + w] != expected) begin
           misses++;
@@ -1471,6 +1496,80 @@ module ulrs_tb;
       if (misses > 3)
         fail($sformatf("port-symbol %0d: %0d words off the sweep schedule", e, misses));
     end
+  endtask
+
+  // BANK GUARD HOLD
+  // The later port-symbols of a symbol follow each other's sweeps, so without a hold the first
+  // write edge of the last one comes a whole number of throughput figures after that of the
+  // first. The first is checked against the sweep schedule, and the last writes word 0 near its
+  // end, so both first write edges show in the beats. The bound is the interface
+  // specification's, summed over the later port-symbols.
+  localparam int HEAD_LEAD = 18;                 // head issue to write edge
+
+  // Cycles from a sweep's first write edge to the cycle from which its readout issues a word a
+  // cycle, at the latest, given the same figure for the port-symbol before it (or -1)
+  function automatic longint readout_free(int w0, longint previous, longint period);
+    longint free;
+    free = period - 1;
+    if (sweep_cycles((WORDS - w0) % WORDS) > free)
+      free = sweep_cycles((WORDS - w0) % WORDS);
+    if (previous >= 0 && previous + WORDS - period > free)
+      free = previous + WORDS - period;
+    return free;
+  endfunction
+
+  task automatic measure_guard_hold(int segment);
+    int p;
+    int chains;
+    int last;
+    longint period;
+    longint free [$];
+    longint hold;
+    longint bound;
+    longint term;
+    longint largest;
+    longint worst;
+    period = (ELEMENTS + lanes - 1) / lanes;
+    worst = -1;
+    chains = 0;
+    if (lanes != 2) begin
+      fail($sformatf("the bank guard bound is stated for two lanes, and PARAMS gives %0d", lanes));
+      return;
+    end
+    for (int e = seg_first_eps[segment]; e < seg_end_eps[segment]; e++)
+      free.push_back(readout_free(ps_first_word[eps_ps[e]], e > seg_first_eps[segment] ? free[e - seg_first_eps[segment] - 1] : -1,
+                                  period));
+    for (int s = seg_first_sym[segment]; s < seg_end_sym[segment]; s++) begin
+      p = sym_first_ps[s];
+      if (sym_ps_count[s] < 3 || ps_expected[p] < 0)
+        continue;
+      last = ps_expected[p] + sym_ps_count[s] - 1;
+      if (last >= seg_end_eps[segment] || eps_ps[last] != p + sym_ps_count[s] - 1) begin
+        fail($sformatf("bank guard: symbol %0d has port-symbols without beats", s));
+        continue;
+      end
+      bound = 0;
+      largest = -2 * period;
+      for (int e = ps_expected[p] + 1; e <= last; e++)
+        if (e - 2 >= seg_first_eps[segment]) begin
+          term = free[e - 2 - seg_first_eps[segment]] + ps_first_word[eps_ps[e]] + 1 + HEAD_LEAD - 2 * period;
+          if (term > 0)
+            bound += term;
+          if (term > largest)
+            largest = term;
+        end
+      hold = sweep_first_write[last] - sweep_first_write[ps_expected[p]] - (last - ps_expected[p]) * period;
+      $display("bank guard: symbol %0d, port-symbols %0d to %0d from word %0d, held %0d cycles, bound %0d (largest term %0d)",
+               s, ps_expected[p], last, ps_first_word[p], hold, bound, largest);
+      if (hold > bound)
+        fail($sformatf("symbol %0d: the bank guard held its sweeps %0d cycles, above the bound of %0d", s, hold, bound));
+      if (hold > worst)
+        worst = hold;
+      chains++;
+    end
+    if (chains == 0)
+      fail("no symbol of three or more port-symbols gave a bank guard hold");
+    $display("FIGURE bank_guard_hold_cycles %0d", worst);
   endtask
 
   // The steady interval is the median of the intervals between the last beats of consecutive
@@ -2489,6 +2588,7 @@ module ulrs_tb;
       if (lanes == 0)
         check_params("PARAMS for the latency figures");
       check_schedule(segment_count - 1);
+      measure_guard_hold(segment_count - 1);
       measure_latency(segment_count - 1);
       if (latency_samples == 0)
         fail("no port-symbol gave a latency");

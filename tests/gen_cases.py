@@ -14,7 +14,7 @@ from model import ulrs_model as ulrs
 CASES = ROOT / "tests" / "cases"
 TABLE_SEED = 30
 GROUPS = 30
-SIZE_LIMIT = 3_300_000
+SIZE_LIMIT = 3_450_000
 
 README = """\
 Test cases
@@ -398,7 +398,8 @@ def workload():
 
 
 def latency():
-    case = Case("latency", 2, "Single-port symbols, one job each, at PRB 0, 136 and 272, and a 16-PRB format 3.")
+    case = Case("latency", 2, "Single-port symbols, one job each, at PRB 0, 136 and 272, and a 16-PRB format 3, "
+                "then one symbol of four port-symbols whose sweeps start at words 3, 0, 816 and 3.")
     case.random_profiles(covers=[0], golds=[0])
     jobs = [
         case.zc(0, 4, 0, 0, cover=0),
@@ -410,6 +411,13 @@ def latency():
     ]
     for symbol, job in enumerate(jobs):
         case.symbol(symbol, [(0, [job])])
+    # The first sweep writes word 0 near its end, so the readout trails by most of a port-symbol
+    # when the third sweep, in the same bank, starts at word 816. The last sweep also writes word 0
+    # near its end, so that its beats show when it started.
+    case.symbol(len(jobs), [(0, [case.zc(1, 4, 0, 0, cover=0)]),
+                            (1, [case.gold(0, 2, 0, 0, gold_a=0, cover=0)]),
+                            (2, [case.gold(272, 1, 0, 0, gold_a=0, cover=0)]),
+                            (3, [case.gold(1, 1, 0, 0, gold_a=0, cover=0)])])
     return case
 
 
