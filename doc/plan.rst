@@ -644,6 +644,22 @@ the readout and the output FIFO hold no work, and open again from the
 registered strobe. Between symbols only ``desc_queue``, ``uci_queue``,
 ``cfg_port`` and ``cfg_regs`` clock.
 
+The gates keep to the following timing, in which edge ``s`` is the edge that
+samples a strobe. A closed gate passes no clock edge.
+
+* After a compute reset every root gate is closed from the eighth edge after
+  the first one that samples ``rst_n`` high until the first descriptor is
+  accepted. Configuration writes open none of them.
+* A symbol that waits for its strobe finds every root gate closed from the
+  later of two edges until edge ``s + 1``. These are the edge ``LEAD_DFT``
+  cycles after the last descriptor or UCI beat accepted, and the eighth edge
+  after the last beat of the port-symbols before it. This holds while no
+  further descriptor or UCI beat arrives.
+* When the strobe releases a primed port-symbol, ``gate_seq``, ``gate_mod``,
+  ``gate_dft`` and ``gate_lane`` pass every edge from ``s + 2`` through the
+  write edge of the sweep's last word, and ``gate_bank`` every edge from
+  ``s + 2`` through the edge that takes the port-symbol's last beat.
+
 Synthesis infers further gates for every register group of 16 bits or more
 that shares a load enable. Within the queues every storage register loads
 only on a valid beat or a moving job, the input data registers included, so
