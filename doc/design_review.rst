@@ -161,7 +161,8 @@ Open points
 ===========
 
 These came up while the plan's numbers were derived and the interface was
-written. O1 and O3 are settled by the design as built, O4 and O5 are not.
+written. O1 and O3 are settled by the design as built and O4 by a stated
+bound. O5 is not settled.
 
 .. list-table::
    :header-rows: 1
@@ -195,8 +196,17 @@ written. O1 and O3 are settled by the design as built, O4 and O5 are not.
        port-symbol, and a port-symbol two later starting near word 816 is held
        by the bank guard for about 11 cycles.
      - Minor
-     - Open: state the bound in the throughput rule.
-     - none yet, as no case has the pattern
+     - Settled: the interface specification (section IFFT port) bounds the
+       hold by ``max(0, X_k + v + 19 - 2 T)``, with ``X_k`` from the first
+       words of the earlier port-symbols and ``v`` the start word of the held
+       one. At two lanes ``X_k`` is 1637 for every first word, because the
+       readout issues a word a cycle once its own sweep has ended, so the
+       bound is 0 and the case is not held. The case's figure of about 11
+       cycles was derived for four lanes.
+     - latency (a symbol of four port-symbols from words 3, 0, 816 and 3):
+       ``FIGURE bank_guard_hold_cycles 0`` against a bound of 0, largest
+       term -804 cycles, in the bench check of the sign-off run
+       ``--only design,bench,gatesim`` on commit ``4fb783b``
    * - O5
      - An encoder that sends beats for a UCI job refused at decode shifts the
        bits of every later UCI job until a compute reset.

@@ -326,10 +326,12 @@ the pattern of ``ifft_ready``. The readout never passes the sweep, so with
 ``ifft_ready`` held high the beats of a port-symbol leave at the sweep's pace
 where the readout has caught up with it (a beat every second cycle at two
 lanes), and in consecutive cycles over the words that the sweep wrote before
-word 0. A one-cycle gap can also appear where the readout meets a later
-sweep's write in the same bank macro, or where the port-symbol's own sweep is
-held by the bank guard. Between port-symbols ``ifft_valid`` may be low for any
-number of cycles.
+word 0. A read that meets a write in the same bank macro waits a cycle. Once
+the readout is behind a sweep that writes the bank it reads, this happens at
+every write, so the beats then leave at the sweep's pace until that sweep
+ends. A gap can also appear where the port-symbol's own sweep is held by the
+bank guard. Between port-symbols ``ifft_valid`` may be low for any number of
+cycles.
 
 The readout depth ``D`` is the number of cycles from the clock edge that
 writes word ``w`` into its bank to the first cycle in which the beat of word
@@ -353,6 +355,34 @@ between ``ifft_last`` beats therefore settles at the sweep rate (1638 cycles at
 two lanes) only once the lag has reached the largest rotation of the run so
 far. The first intervals of a sustained run can be much longer, and a later
 port-symbol with a larger rotation adds a few cycles once.
+
+The bank guard can hold a sweep only while the readout of the bank's
+previous port-symbol is behind it. The sweep head issues a word 18 cycles
+before its write edge, and it issues word ``w`` only in a cycle after the one
+in which the readout issued word ``w`` of the bank's previous port-symbol.
+The readout issues a word ``D`` cycles before its beat is first offered.
+
+At two lanes, with ``ifft_ready`` high, let ``S_k`` be the write edge of the
+first word of port-symbol ``k``, ``T`` = 1638 the throughput figure, and let
+port-symbols ``k + 1`` and ``k + 2`` follow back to back. The readout of
+port-symbol ``k`` then issues word ``w`` no later than cycle
+``S_k + X_k + w``, with
+
+   ``X_k = max(T - 1, 2 ((819 - w0_k) mod 819), X_(k-1) + 819 - T)``
+
+The terms are the cycle after the sweep's last write edge, the write edge of
+word 0 and the end of the previous port-symbol's readout, which is left out
+when there is none. No other sweep writes the bank until port-symbol
+``k + 2``, which starts at word ``v`` and is held by the bank guard for at
+most
+
+   ``max(0, X_k + v + 19 - 2 T)`` cycles.
+
+The second term of ``X_k`` is at most 1632 for every ``w0_k``, and the third
+at most 818 once ``X_(k-1)`` is 1637, so ``X_k`` is always 1637. The bound is
+then ``max(0, v - 1620)``, which is 0 for every start word, so a sweep that
+follows another back to back is not held while ``ifft_ready`` is high. At two
+lanes the guard holds a sweep only under back-pressure.
 
 Symbol strobe
 =============
