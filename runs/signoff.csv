@@ -1,4 +1,5 @@
 name,figure,value
+ulrs,bench_bank_guard_hold_cycles,0
 ulrs,bench_busy_end_ns,15138
 ulrs,bench_busy_start_ns,6189
 ulrs,bench_first_element_cycles,19
