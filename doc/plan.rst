@@ -661,10 +661,28 @@ samples a strobe. A closed gate passes no clock edge.
   ``s + 2`` through the edge that takes the port-symbol's last beat.
 
 Synthesis infers further gates for every register group of 16 bits or more
-that shares a load enable. Within the queues every storage register loads
-only on a valid beat or a moving job, the input data registers included, so
-that their gates stay shut while the ports are idle and only the queues'
-control and read registers clock between symbols.
+that shares a load enable, with up to 64 registers behind one gate. Within the
+queues every storage register loads only on a valid beat or a moving job, the
+input data registers included, so that their gates stay shut while the ports
+are idle and only the queues' control and read registers clock between
+symbols.
+
+The tree above the gates is what clocks between symbols. It reaches the six
+root gates and their enable registers at the clock entry, about 100 inferred
+gates and 340 registers of the queues and configuration registers, and the
+clock pins of the two map RAMs and the base-sequence RAM. An inferred gate's
+clock pin (2.1 fF) loads the tree more than four flops do, so gates of 16
+registers each (310 gates on this tree) cost more idle power than the
+registers that they stop. With 64 a gate the tree above the gates takes 101
+buffers and about 1 mW at SS, and the idle share is 11.6% (clock structure
+record). Every branch, gated or not, is balanced to the same insertion delay,
+because the queues' port registers must stay near the mean clock arrival.
+
+Each SRAM clock pin is taken off the tree before it is built and joined
+afterwards by a short buffer chain to the net of its own branch whose arrival
+lies nearest the median of that branch's registers. The SRAM pins then lie
+within the registers' spread, and the ``clk`` skew at SS is that of the
+registers (53.4 ps on run f1).
 
 Scan
 ----
@@ -763,32 +781,33 @@ RTL freeze
 ----------
 
 The RTL is frozen as it stands at commit ``cc4bdbb``, with ``LANES`` = 2.
-The outline that 62% utilisation in a 1.6 to 1 core gives for it is final, and
-its die area (at most 51,736 um2) is one of the specification's limits, beside
-the two-lane throughput and latency bounds of the overview:
+Its die area (at most 51,736 um2, the outline declared at freeze) is one of
+the specification's limits, beside the two-lane throughput and latency bounds
+of the overview. The floorplan is sized from the synthesized netlist for 62%
+utilisation in a 1.6 to 1 core, so a synthesis setting can move the outline
+within that bound.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Width (um)
-     - Height (um)
-     - Area (um2)
-   * - Die
-     - 286.416
-     - 180.630
+   * - Outline
+     - Die (um)
+     - Core (um)
+     - Die area (um2)
+   * - Declared at freeze (84,478 cells)
+     - 286.416 x 180.630
+     - 282.096 x 176.310
      - 51,735.3
-   * - Core
-     - 282.096
-     - 176.310
-     - 49,736.3
+   * - With up to 64 registers a clock gate (81,762 cells)
+     - 284.688 x 179.550
+     - 280.368 x 175.230
+     - 51,115.7
 
-Synthesis of the frozen RTL gives 84,478 cells. The placed design of the
-freeze build measures 61.6% (cells 14,341.3 um2,
-taps 191.6 um2 and macros 16,113.7 um2 over the core), with a core aspect of
-1.600. Repair after the tree and the ECO bring the routed design to 63.3%.
-A later RTL change needs a reason from a report, a review or a failing test,
-written in its commit.
+The second outline is the one built. Its placed design measures 61.6% (cells
+13,980.3 um2, taps 190.8 um2 and macros 16,113.7 um2 over the core), with a
+core aspect of 1.600, and repair after the tree brings the routed design to
+63.5%. A later RTL change needs a reason from a report, a review or a failing
+test, written in its commit.
 
 Bank row
 --------

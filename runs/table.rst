@@ -188,10 +188,70 @@ placement record in this folder gives the cause and fix of each placement step.
      - 0
      - 15,352
      - 63.3%
+   * - b14
+     - run ea: b13 with ``-may_skew 150`` on the tree
+     - clock tree
+     - +0.38 (placement wires)
+     - 0
+     - +9.98
+     - not routed
+     - not routed
+     - not kept
+     - not kept
+   * - b15
+     - run eb: b13 with the ungated clock pins behind a chain of eight buffers
+     - clock tree
+     - -42.48 (placement wires)
+     - not kept
+     - not kept
+     - not routed
+     - not routed
+     - not kept
+     - not kept
+   * - b16
+     - run ee: b13 with the wider search of SRAM clock taps
+     - GDS
+     - +12.98
+     - 0
+     - +9.68
+     - 1 edge
+     - 0
+     - 15,326
+     - 63.2%
+   * - b17
+     - run ec: b16 with up to 64 registers behind an inferred gate
+     - GDS
+     - +13.42
+     - 0
+     - +9.12
+     - 1 edge
+     - 0
+     - 15,098
+     - 63.5%
+   * - b18
+     - run ed: b17 with ``-max_skew 35`` on the tree
+     - GDS
+     - +7.19
+     - 0
+     - +7.05
+     - 1 edge
+     - 0
+     - 15,102
+     - 63.5%
+   * - b19
+     - run f1, commit ``aa0d293`` in a clean clone: b17 with input ports buffered at the pin
+     - GDS
+     - +11.93
+     - 0
+     - +6.35
+     - 1 edge
+     - 0
+     - 15,095
+     - 63.5%
 
-The back end's rows (b1 to b13) are ``make final`` at ``NUM_CORES=8``, b1 to b9 in ``build/backend/flow``. Their
+The back end's rows (b1 to b19) are ``make final`` at ``NUM_CORES=8``, b1 to b9 in ``build/backend/flow``. Their
 timing is that of the routed layout, extracted, at both corners with propagated clocks: the
-sign-off command's for b2, the ECO report's for b5 and b9, and the final report's (``6_final_timing.rpt``) for b10 to b13. Overflow counts the gcell edges over
+sign-off command's for b2, the ECO report's for b5 and b9, and the final report's (``6_final_timing.rpt``) for b10 to b19 (b14 and b15 stopped after the tree, and give the tree's report with placement wires). Overflow counts the gcell edges over
 the adjusted capacity after the last global route, and the DRC count is the router's. Cell area
-and utilisation of b9, b10, b11 and b13 come from ``scripts/utilisation.py`` on the final DEF. The clock tree and
+and utilisation of b9, b10, b11, b13 and b16 to b19 come from ``scripts/utilisation.py`` on the final DEF. The clock tree and
 routing records give the cause and fix of each step.

@@ -8,6 +8,10 @@ SPEF of ``build/flow/final``) into ``build/views``, and copies the abstract and 
 models into ``views/``, where they are committed. The sign-off command compares those three with
 a fresh build (``rebuilt``).
 
+Run v2 is ``make views NUM_CORES=8`` and ``make checks`` on run f1, a clean-clone build of commit
+``aa0d293`` whose layout is that of the committed views (die 284.688 x 179.550 um). Both view checks
+passed there, and its section at the end gives the figures. The rest of this record is run v1.
+
 Run v1 is ``make views NUM_CORES=4`` and ``make view-checks`` on commit ``d7b3639``. Its database is
 a rebuild of ``93b90f8`` with ``make final NUM_CORES=4``, whose final netlist and DEF came out byte
 for byte equal to those of the same commit built on eight cores. The flow's final report gives
@@ -219,3 +223,27 @@ What was not checked
 * The wrapper drives every input with the constraints' BUFx2 and loads every output as they say;
   other drivers and loads at the top were not tried.
 * The two copies of the macro at the top, and flat timing across them, are for the top's run.
+
+Run v2
+======
+
+Two layout changes came between v1 and v2. Every input port whose first cell stood over 4 um from
+its pin got a buffer at the pin (235 port buffers in all), and the reset pins' setup is named in
+the check's report and not compared, because no arc of a timing model can state a bound that
+ignores clock latency. The layout also carries the clock structure of run f1 (clock structure
+record). The model's area is the new footprint, 51,115.730 um2, and its leakage 3.315 mW at SS and
+1.827 mW at FF.
+
+Model minus flat at the worst port of each kind stayed within the tolerance in every mode and
+corner. At SS in mode ``func``, inputs gave -0.16 to +0.20 ps on setup and hold, outputs -51.97 to
+-0.30 ps (pessimistic by the common-path credit that a plain number cannot carry), and the
+``desc_data`` bits that were 7.80 ps optimistic on hold in v1 gave +0.16 ps::
+
+   setup not compared at rst_n, cfg_rst_n: the flat bound ignores clock latency, which the model's arcs include
+   VIEW TIMING PASS: tolerance 2.0 ps
+   size: LEF 284.688 x 179.550, DEF 284.688 x 179.550, GDS 284.688 x 179.550 um
+   VIEW ABSTRACT PASS: 0 faults
+
+The reset pins' hold is untimed flat and at the wrapper alike. Their budget at the top is the one
+in the integration notes, and their setup is left to it.
+
