@@ -534,11 +534,14 @@ Pipeline
      - 3
    * - Word assembly and bank write register
      - 1
-   * - Total, leaving three cycles of the 20-cycle bound
+   * - Total of the stages listed
      - 17
 
 Latency counts clock edges, from the edge that samples ``sym_strobe`` to the
-edge that writes the first owned element into its bank macro.
+edge that writes the first owned element into its bank macro. The latency run
+measures 19: the sweep head issues its first word at edge ``s + 2`` and the
+write follows 17 edges later. Two cycles of that path are therefore not in the
+table above, and one cycle of the 20-cycle bound is left.
 
 Memories
 ========
