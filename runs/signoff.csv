@@ -9,16 +9,16 @@ ulrs,bench_primed_end_ns,23529
 ulrs,bench_primed_start_ns,21309
 ulrs,bench_symbol_cycles,1638
 ulrs,bench_symbol_latency_cycles,1655
-ulrs,cell_area_um2,15160.7
-ulrs,core_area_um2,49736.3
-ulrs,die_area_um2,51735.3
+ulrs,cell_area_um2,14904.1
+ulrs,core_area_um2,49128.9
+ulrs,die_area_um2,51115.7
 ulrs,excepted_endpoints,332
 ulrs,exceptions,18
-ulrs,hold_slack_ns,0.009557
+ulrs,hold_slack_ns,0.006733
 ulrs,max_delays_ns,14.74
 ulrs,period_ns,0.74
-ulrs,power_mw,114.89
-ulrs,setup_slack_ns,0.015446
-ulrs,synth_cells,84465
-ulrs,timed_endpoints,77232
-ulrs,wire_length_um,765644
+ulrs,power_mw,112.146
+ulrs,setup_slack_ns,0.018231
+ulrs,synth_cells,81749
+ulrs,timed_endpoints,76300
+ulrs,wire_length_um,757761

@@ -2,6 +2,56 @@
 Sign-off
 ========
 
+Run s6 is ``make signoff`` in a clean clone of commit ``a684d24``, with ``NUM_CORES=8``. It is the
+frozen RTL with up to 64 registers behind an inferred clock gate, the wider SRAM clock-tap search,
+a buffer at each input pin whose first cell stands away, and the hand-off views (clock structure
+and hand-off views records). The run rebuilt every stage to GDS and the views, ran ``signoff run
+signoff/ulrs.toml --record`` and then the clock report and the project's checks, in 33 minutes.
+The figures it recorded are ``runs/signoff.csv``.
+
+Run s6 gave SIGNOFF PASS, and every project check passed::
+
+   PASS  rebuilt      3 of 3 items passed
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS ulrs: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   checks passed
+
+Figures::
+
+   bench_symbol_cycles=1638 bench_first_element_cycles=19 bench_symbol_latency_cycles=1655
+   bench_bank_guard_hold_cycles=0 synth_cells=81749 die_area_um2=51115.7 cell_area_um2=14904
+   utilisation_pct=63.5 power_mw=112.15 ir_drop_pct=1.78 setup_slack_ns=0.018231
+   hold_slack_ns=0.006733 clock_skew_ns=0.0513 port_skew_ns=0.0226 timed_endpoints=76300
+
+.. list-table:: Project checks of s6
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - Clock report, both modes, three corners
+     - ``clk`` 336.6 to 390.0 ps at SS, skew 53.4 ps, worst tree pin slew 42.3 ps against 60 ps
+   * - Scan shift, 17 chains
+     - pass
+   * - Four-state reset, RTL, synthesized and layout netlists
+     - pass
+   * - SLVT share
+     - 22.9% of cells, limit 28%
+   * - Utilisation (placed DEF)
+     - 61.6% in 280.368 x 175.230 um, aspect 1.600
+   * - Slice offsets (routed DEF)
+     - 5,519 registers inside their slices
+   * - Idle power over full load, standard cells
+     - 11.6% (3.289 of 28.319 mW), primed wait 15.6%
+   * - View timing and abstract
+     - models within 2 ps of the flat layout, abstract agrees with DEF and GDS
+
+The mutant check caught 28 of 30 and 17 of 20 (93.3% and 85.0%), with the probe bench that
+watches the root gates. By the main bench alone, which is what binds at a release, it reads 90.0%
+and 80.0%. The notes of s5 and s4 below apply to s6 too, with these figures: DRC ran on 105 of 522
+windows, and 1,548 of 56,166 compare points of the ``rtl`` check rest on random cycles. The
+``constrained`` check notes that ``rst_n`` and ``cfg_rst_n`` are timed by their maximum delay
+alone.
+
 Run s5 is ``make signoff`` in a clean clone of commit ``93b90f8``, with ``NUM_CORES=8``. That
 commit takes the two-lane throughput and latency bounds and the frozen outline into the locked
 limits and changes nothing else since s4, so the layout is the frozen design's, byte for byte

@@ -1,0 +1,108 @@
+=========================
+Changwon-ULRS release 1.0
+=========================
+
+Release 1.0 hands the ``ulrs`` hard macro to chip integration, which places two copies, one per
+uplink carrier. The macro is the frozen RTL of commit ``cc4bdbb`` (``LANES`` = 2), synthesized with
+up to 64 registers behind one inferred clock gate, and laid out by the flow of commit ``a684d24``.
+Release 1.0 is the first commit whose README names it; it changes only documents and run records
+against ``a684d24``.
+
+Sign-off
+========
+
+Sign-off run s6 is ``make signoff`` in a clean clone of ``a684d24`` on eight cores. The sign-off
+command gave SIGNOFF PASS with 29 checks in both modes at the slow and fast corners, and every
+project check passed on the same final views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Run s6
+   * - Port-symbol interval, first element, whole port-symbol
+     - 1638, 20, 1659 cycles
+     - 1638, 19, 1655 cycles
+   * - Worst setup and hold slack, extracted, 5% OCV
+     - 0 ps
+     - +18.2 ps (SS), +6.7 ps (FF)
+   * - Synthesized cells
+     - 160,000
+     - 81,749
+   * - Die
+     - 51,736 um2
+     - 284.688 x 179.550 um, 51,115.7 um2
+   * - Utilisation, placed
+     - 62% in a 1.6 to 1 core
+     - 61.6%, aspect 1.600
+   * - SLVT share
+     - 28% of cells
+     - 22.9%
+   * - Idle power over full load, standard cells
+     - 15%
+     - 11.6% (3.289 of 28.319 mW at SS)
+   * - Static IR drop
+     - 3% a rail
+     - 1.78% (12.5 mV), an estimate
+   * - Total power, busy segment
+     - none
+     - 112.1 mW, of which 80.2 mW SRAMs (estimate)
+   * - ``clk`` skew and worst tree slew, SS
+     - 60 ps of clock-path slew
+     - 53.4 ps, 42.3 ps
+   * - Mutants caught
+     - 85% and 70%
+     - 93.3% and 85.0% (90.0% and 80.0% by the main bench alone)
+   * - Sliced registers inside their slices
+     - every one
+     - 5,519 of 5,519
+
+Hand-off views
+==============
+
+``make views`` writes them from the final database into ``build/views``. The LEF and the two
+Liberty models are committed in ``views/`` and the sign-off command compares them with a fresh
+build (``rebuilt``, passed in s6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - GDS, merged, with fill cells
+     - ``build/views/ulrs_top.gds``
+   * - LEF abstract, M1 to M7 blocked, VDD and VSS on M8 and M9
+     - ``views/ulrs_top.lef``
+   * - Liberty at SS (0.63 V, 100 C) and FF
+     - ``views/ulrs_top_ss.lib``, ``views/ulrs_top_ff.lib``
+   * - Netlist without and with physical-only cells
+     - ``build/views/ulrs_top.v``, ``build/views/ulrs_top_physical.v``
+   * - SPEF at SS and FF (one extraction)
+     - ``build/views/ulrs_top_ss.spef``, ``build/views/ulrs_top_ff.spef``
+   * - SDC of each mode at each corner, port budgets as numbers
+     - ``build/views/ulrs_top_{func,shift}_{ss,ff}.sdc``
+
+``make view-checks`` timed a wrapper of one macro from its Liberty under the delivered constraints
+against the flat layout, and the models stayed within 2 ps of it at every port in both modes and
+corners. The setup of ``rst_n`` and ``cfg_rst_n`` is not compared, because their bound ignores clock
+latency and no model arc can state that. The abstract agreed with the DEF and the GDS in size, all
+456 signal pins and the supply pins. The integration notes give the rest of what the top needs.
+
+Open items
+==========
+
+* The DFT engine keeps four multiply-accumulate lanes at ``LANES`` = 2, which departs from the
+  requirements (item 2). With two lanes the 192-point look-ahead would take about 1,590 cycles
+  and need a ``LEAD_DFT`` of about 1,770 (design plan, Look-ahead and the lane count).
+* The root-gate checks run in a probe bench that the sign-off command counts for mutants and
+  coverage but not at a release, so mutants 21 and 110 are caught only there.
+* The merged clock gates cost 1,193 more hold buffers than the frozen flow (clock structure
+  record). Hold at FF is +6.7 ps.
+* The SRAM views are typical only, so SRAM timing, power and IR are estimates. DRC sampled 105 of
+  522 windows. The kit has no LVS deck, and the check traced metal to pins.
+* In the ``rtl`` check 1,548 of 56,166 compare points rest on random cycles. The flow's own
+  equivalence run proves the routed netlist in full.
+* Global routing ends with one gcell edge one track over its adjusted capacity, which the
+  detailed router closes.
+* Review point O5 stays an integration rule.
