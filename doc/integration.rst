@@ -10,12 +10,16 @@ on its west edge, streams symbols to the IFFT from its east edge, and is
 configured through a request/acknowledge port on its north edge. The RTL is
 frozen at commit ``cc4bdbb`` with ``LANES`` = 2.
 
-The figures here come from sign-off run s4 (``make signoff`` in a clean clone
-of commit ``4075918``, in the sign-off record) unless a row names another
-source. Where we measured a figure ourselves, we did it on the final DEF and
-SPEF of s4 and say which script ran. The macro is not signed off. Run s4
-passed 27 checks of the sign-off command and left its throughput and
-whole-symbol latency goals open (see Verification).
+The figures here come from two runs of the same layout. Run f1 is ``make
+final``, ``make views`` and ``make checks`` in a clean clone of commit
+``aa0d293``, whose layout equals that of commit ``a684d24`` (row b19 of the run
+table). Sign-off run s6 is ``make signoff`` in a clean clone of ``a684d24``,
+and its final DEF, SPEF, netlist, views and delivered constraints are those of
+f1, byte for byte. Outline, pins, clocks, scan and power are read from f1, and
+the verdict, slack, IR drop and total power from s6. Where we measured a
+figure ourselves, we did it on the final DEF and SPEF of f1 and say which
+script ran. Run s6 gave SIGNOFF PASS and every project check passed on its
+final views, so the macro is signed off on that layout (see Verification).
 
 Outline and pins
 ================
@@ -26,13 +30,14 @@ Outline and pins
    * - Item
      - Value
    * - Outline
-     - 286.416 x 180.630 um, 51,735.3 um2, origin (0, 0) at the lower left
+     - 284.688 x 179.550 um, 51,115.7 um2, origin (0, 0) at the lower left
    * - Core
-     - 282.096 x 176.310 um, inset 2.16 um on each side
+     - 280.368 x 175.230 um, inset 2.16 um on each side
    * - Signal pins
      - 456, all on the outline, 197 west, 137 east, 87 north, 35 south
    * - Supply pins
-     - ``VDD`` and ``VSS``, 26 shapes each on M9 (see Supplies)
+     - ``VDD`` and ``VSS``, 26 shapes each on M9, and in the LEF also 16 each
+       on M8 (see Supplies)
    * - Signal layers inside
      - M1 to M7
    * - Supply mesh inside
@@ -41,8 +46,8 @@ Outline and pins
 West and east pins are M4 shapes of 0.084 x 0.024 um, and north and south
 pins are M5 shapes of 0.024 x 0.084 um, each touching the outline. The tables
 give pin centres, as y for the west and east edges and as x for the north and
-south edges, read from the final DEF of s4. The pin placement script and the
-frozen outline fix them.
+south edges, read from the final DEF of f1. The pin placement script and the
+outline fix them, so they moved with the smaller die.
 
 West edge (x = 0, M4)
 ---------------------
@@ -64,33 +69,33 @@ West edge (x = 0, M4)
      -
    * - ``uci_data[63:0]``
      - in
-     - 4.812 to 25.020
+     - 4.812 to 24.684
      - bit 0 lowest, ascending, 0.288 or 0.336 um apart
    * - ``sym_strobe``
      - in
-     - 25.356
+     - 25.020
      -
    * - ``desc_valid``
      - in
-     - 25.692
+     - 25.308
      -
    * - ``desc_ready``
      - out
-     - 25.980
+     - 25.644
      -
-   * - ``desc_data[40:0]``
+   * - ``desc_data[42:0]``
      - in
-     - 26.316 to 39.180
+     - 25.932 to 39.228
      - ascending, as above
-   * - ``desc_data[127:41]``
+   * - ``desc_data[127:43]``
      - in
-     - 80.028 to 107.676
+     - 80.028 to 106.572
      - ascending, as above
 
-No pin lies between y = 39.18 and 80.03, which is kept clear for the lanes'
+No pin lies between y = 39.228 and 80.028, which is kept clear for the lanes'
 bit slices.
 
-East edge (x = 286.416, M4)
+East edge (x = 284.688, M4)
 ---------------------------
 
 .. list-table::
@@ -105,21 +110,17 @@ East edge (x = 286.416, M4)
      - 2.220 to 38.796
      - bit ``i`` at 2.220 + 0.288 ``i``, level with the symbol banks'
        read-data pins
-   * - ``ifft_last``
+   * - ``ifft_valid``
      - out
      - 40.044
      -
-   * - ``ifft_symbol[0]``
+   * - ``ifft_last``
      - out
      - 40.140
      -
-   * - ``ifft_valid``
+   * - ``ifft_symbol[0]``, ``[1]``, ``[3]``, ``[2]``
      - out
-     - 40.236
-     -
-   * - ``ifft_symbol[1]``, ``[3]``, ``[2]``
-     - out
-     - 40.332, 40.428, 40.524
+     - 40.236, 40.332, 40.428, 40.524
      -
    * - ``ifft_ready``
      - in
@@ -130,7 +131,7 @@ East edge (x = 286.416, M4)
      - 40.716, 40.812
      -
 
-North edge (y = 180.630, M5)
+North edge (y = 179.550, M5)
 ----------------------------
 
 .. list-table::
@@ -145,19 +146,19 @@ North edge (y = 180.630, M5)
      - in, out
      - 154.092 to 161.964
      - 83 pins 0.096 um apart, in the pin placer's order. ``cfg_clk`` at
-       156.684, ``cfg_rst_n`` at 158.508, ``cfg_req`` at 159.948,
-       ``cfg_ack`` at 159.660
+       157.068, ``cfg_rst_n`` at 158.796, ``cfg_req`` at 160.716,
+       ``cfg_ack`` at 161.292
    * - ``clk``
      - in
-     - 172.236
+     - 166.476
      - above the six root clock gates
    * - ``rst_n``
      - in
-     - 208.908
+     - 182.412
      -
    * - ``cfg_addr[1]``, ``cfg_addr[0]``
      - in
-     - 280.812, 280.908
+     - 280.236, 280.332
      - not read by the block
 
 South edge (y = 0, M5)
@@ -172,13 +173,14 @@ South edge (y = 0, M5)
      - Notes
    * - ``scan_en``
      - in
-     - 96.204
+     - 94.572
      -
    * - ``scan_in[16:0]``, ``scan_out[16:0]``
      - in, out
-     - 35.724 to 99.180
-     - 32 of them between 94.668 and 99.180, ``scan_in[2]`` at 35.724 and
-       ``scan_in[5]`` at 54.828. Each chain's pins are in the scan table.
+     - 44.076 to 97.452
+     - 30 of them between 94.668 and 97.452, ``scan_in[7]`` at 44.076,
+       ``scan_in[4]`` at 53.388, ``scan_in[2]`` at 55.884 and
+       ``scan_in[3]`` at 77.580. Each chain's pins are in the scan table.
 
 Every input must be driven. ``desc_data[127:119]`` (reserved descriptor bits)
 and ``cfg_addr[1:0]`` are not read and may be tied off.
@@ -189,8 +191,9 @@ Supplies
 The macro has one supply domain, ``VDD`` and ``VSS``. Inside, M1 and M2 rails
 feed the rows, M5 and M6 straps cross the logic and each SRAM's M4 supply
 stripes, M7 steps up, and an M8 and M9 mesh covers the whole core. The M9
-straps are the macro's supply pins. The table gives the M8 and M9 straps of
-the final DEF of s4.
+straps are the macro's supply pins in the DEF. The LEF adds the M8 straps to
+the same two pins, so the abstract shows the whole mesh. The table gives the
+M8 and M9 straps of the final DEF of f1.
 
 .. list-table::
    :header-rows: 1
@@ -206,43 +209,41 @@ the final DEF of s4.
      - vertical
      - 1.6
      - x = 8.06 + 10.8 ``k``, ``k`` = 0 to 25
-     - y = 2.151 to 178.479
+     - y = 2.151 to 177.399
    * - ``VSS``
      - M9, pins
      - vertical
      - 1.6
      - x = 4.86 + 10.8 ``k``, ``k`` = 0 to 25
-     - y = 2.151 to 178.479
+     - y = 2.151 to 177.399
    * - ``VDD``
-     - M8
+     - M8, pins in the LEF only
      - horizontal
      - 1.6
      - y = 8.06 + 10.8 ``k``, ``k`` = 0 to 15
      - x = 5.676 to 278.860
    * - ``VSS``
-     - M8
+     - M8, pins in the LEF only
      - horizontal
      - 1.6
-     - y = 4.86 + 10.8 ``k``, ``k`` = 0 to 16
+     - y = 4.86 + 10.8 ``k``, ``k`` = 0 to 15
      - x = 4.060 to 275.660
 
 The top's grid lands on the macro at M9. Its M9 straps must run over the
 macro on exactly these x positions, with the same 1.6 um width, so that they
-overlap the pin shapes between y = 2.151 and 178.479. The top's M9 grid
+overlap the pin shapes between y = 2.151 and 177.399. The top's M9 grid
 over the macro therefore keeps the macro's 10.8 um pitch, and the macro's
 origin is placed so that ``x_origin + 4.86`` falls on one of the top's
 ``VSS`` straps and ``x_origin + 8.06`` on the ``VDD`` strap beside it. The
 top's own M8 must stay outside the outline, because M8 inside belongs to the
-macro's mesh.
+macro's mesh, although the LEF names it as pin shapes.
 
 IR drop
 -------
 
 The specification allows a static drop of 3% on each rail, with 3 mW taken
 for each 256x128 SRAM and 1.5 mW for each other SRAM. The sign-off command
-judged the drop of s4 with ideal supplies on the 26 M9 pin shapes of each
-rail, and it passed. Its figure is not among those that the sign-off record
-keeps, so the macro's share of the 3% is still open:
+judges the drop with ideal supplies on the 26 M9 pin shapes of each rail.
 
 .. list-table::
    :header-rows: 1
@@ -251,12 +252,12 @@ keeps, so the macro's share of the 3% is still open:
      - Value
      - Source
    * - Macro's static drop, worst rail
-     - open, not recorded
-     - ``ir_drop_pct`` and ``ir_drop_mv`` of the sign-off report of s4, or
-       of the next sign-off run
+     - 1.78% (12.5 mV) on ``VSS`` and 1.58% (11.1 mV) on ``VDD``, both at
+       the base-sequence RAM near (143.7, 166.4)
+     - s6, ``ir`` check of the sign-off command
    * - Left to the top
-     - 3% less the macro's drop
-     -
+     - 1.22% (8.5 mV) on ``VSS`` and 1.42% (9.9 mV) on ``VDD``
+     - 3% less the macro's drop, of the 0.7 V that the check takes
 
 Drops add across the levels. The drop from the top's supply to the macro's
 M9 pins, plus the macro's own drop, must stay within 3% on each rail, so the
@@ -289,51 +290,100 @@ The top needs no timing relation between ``clk`` and ``cfg_clk``.
 
 Each clock enters from the north edge and is buffered inside. The six root
 clock gates stand just below the ``clk`` pin, and the tree, the SRAM clock
-chains and all clock gates are inside the macro. We measured the insertion
-delay on the final DEF and SPEF of s4 with the script of ``make
-clock-report`` (functional mode). Its slow-corner figures are those of s4's
-own clock report (98.9 ps of skew over 17,926 sinks, 41.9 ps worst slew).
+chains and all clock gates are inside the macro. Synthesis puts up to 64
+registers behind one inferred gate, and each SRAM clock pin hangs on a short
+buffer chain matched to the registers of its branch, so the SRAM clock pins
+lie inside the registers' spread. The insertion delays below are those of the
+clock report of f1 (``make clock-report`` on its final DEF and SPEF), which
+gives the same figures in both modes.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
      - ``clk``, all sinks (ps)
-     - ``clk``, registers (ps)
+     - ``clk``, SRAMs (ps)
      - ``clk`` skew (ps)
      - ``clk`` mean arrival (ps)
      - ``cfg_clk`` (ps)
      - ``cfg_clk`` mean arrival (ps)
    * - SS
-     - 312.8 to 411.7
-     - 353.7 to 396.4
-     - 98.9
-     - 344.5
-     - 130.8 to 132.4
-     - 121.7
+     - 336.6 to 390.0
+     - 339.8 to 365.0
+     - 53.4
+     - 331.9
+     - 99.6 to 102.1
+     - 92.7
    * - TT
-     - 221.5 to 293.6
-     - 250.6 to 280.4
-     - 72.0
-     -
-     - 89.9 to 93.7
-     -
+     - 234.1 to 277.2
+     - 240.0 to 257.4
+     - 43.2
+     - 234.8
+     - 67.7 to 72.1
+     - 64.1
    * - FF
-     - 169.4 to 226.9
-     - 191.7 to 219.2
-     - 57.5
-     - 188.8
-     - 66.3 to 71.8
-     - 63.7
+     - 176.5 to 217.2
+     - 183.1 to 196.8
+     - 40.7
+     - 180.0
+     - 49.5 to 55.1
+     - 47.9
 
-The sink ranges are late arrivals and include the 13 SRAM clock pins, which
-are the earliest and latest sinks at SS (the base-sequence RAM at 312.8 ps
-and bank macro 0 at 411.7 ps). The mean arrival is the one that the port
-budgets count from. It is the mean over the rising-edge registers, without
-SRAMs and clock gates, of the midpoint between early and late arrival with
-the 5% derates, as the ``at_mean_arrival`` procedure that the constraints
-source takes it. We read it with ``mean_clock_arrival`` of the same file in a
-one-off session at SS and FF, so TT has none.
+The sink ranges are late arrivals over the 17,913 registers and 13 SRAM clock
+pins of ``clk`` and the 86 registers of ``cfg_clk``. The registers set both
+ends of the ``clk`` range at every corner. The worst clock-path slew is
+42.3 ps at SS, against the 60 ps limit of the constraints.
+
+The mean arrival is the one that the port budgets are meant to count from. It
+is the mean over the rising-edge registers, without SRAMs and clock gates, of
+the midpoint between early and late arrival with the 5% derates, as the
+``at_mean_arrival`` procedure that the constraints source takes it. We read it
+with ``mean_clock_arrival`` of the same file in a one-off session on f1's
+final DEF and SPEF (OpenROAD, two threads, functional mode, one session per
+corner). The sign-off report of s6 gives 332.0, 235.2 and 180.6 ps for
+``clk`` and 90.8, 62.9 and 47.0 ps for ``cfg_clk`` (its ``clock_arrival``
+figures), within 2 ps of ours.
+
+The delivered constraints do not count from that mean. Each port delay in
+them counts from the clock port, with the arrival of one reference register
+added, its early arrival to the minimum delays and its late arrival to the
+maximum. The session that writes them reads the constraints before the
+parasitics, so it chose that register on timing without them, and its
+midpoint is off the mean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Reference early (ps)
+     - Reference late (ps)
+     - Midpoint (ps)
+     - Midpoint less mean (ps)
+   * - ``clk``, SS
+     - 311.9
+     - 374.7
+     - 343.3
+     - +11.4
+   * - ``clk``, FF
+     - 160.5
+     - 191.8
+     - 176.2
+     - -3.9
+   * - ``cfg_clk``, SS
+     - 84.6
+     - 101.1
+     - 92.9
+     - +0.1
+   * - ``cfg_clk``, FF
+     - 42.8
+     - 50.3
+     - 46.5
+     - -1.3
+
+The block's own flat timing in the view timing check of f1 gives the same
+slack at every input as the delivered constraints, so it counts from the same
+registers. The top times against the delivered constraints, and the absolute
+figures in them are the ones that hold at the boundary.
 
 Resets
 ------
@@ -384,11 +434,14 @@ Port budgets
 
 Each budget is the share of the clock period that the block leaves to the
 outside, as input and output delays in the block's constraints. Each delay
-counts from the mean clock arrival at the block's own registers, not from the
-``clk`` or ``cfg_clk`` pin. The neighbour's register must therefore be clocked
-at that arrival. The top's tree treats the macro's clock pin as a sink whose
-own insertion delay is the one that the Liberty views state (a mean arrival
-of 344.5 ps at SS and 188.8 ps at FF for ``clk``, measured as above).
+counts from the clock arrival of a register near the mean of the block's own
+registers, not from the ``clk`` or ``cfg_clk`` pin. The neighbour's register
+must therefore be clocked at that arrival. The delivered constraints state
+the same budgets from the clock port, with the reference arrivals of the
+table in Clocks and resets added (at SS, for example, ``desc_data`` has
+300 + 374.7 ps at most and 311.9 ps at least after the ``clk`` edge at the
+port). The Liberty views carry each clock pin's insertion delay as clock-tree
+path tables, which were not compared with the layout.
 
 .. list-table::
    :header-rows: 1
@@ -440,7 +493,7 @@ In ``shift`` all ports but the clocks have 3 ns of the 10 ns period, in and
 out, and each keeps the clock of its function (chains 0 to 15 on ``clk``,
 chain 16 on ``cfg_clk``). The minimum delays are 0 in both modes.
 
-What the neighbour must meet, with its clock at the macro's mean arrival:
+What the neighbour must meet, with its clock at the reference arrival:
 
 * For an input, its clock-to-output and the wire to the macro pin within the
   budget (300 ps for the scheduler and encoder, 330 ps for the strobe, 370 ps
@@ -454,8 +507,20 @@ What the neighbour must meet, with its clock at the macro's mean arrival:
   heavier load must be shown in the top's flat timing.
 
 ``rst_n`` and ``cfg_rst_n`` are asynchronous. Inside the macro only their wire
-to the first synchroniser stage is bounded (one period of their clock), with
-no hold check, so the top only needs a clean, glitch-free level at the pin.
+to the first synchroniser stage is bounded, with no hold check, so for hold
+the top only needs a clean, glitch-free level at the pin. The bound is one
+period of their clock, counted from the clock edge at the port without the
+tree's latency, and the pin's input delay (300 ps after the reference arrival)
+counts into it. On f1 at SS the flat slack of ``rst_n`` against that bound is
++21.8 ps. The timing models cannot state a bound that ignores clock latency.
+Their setup arcs at these two pins count from the clock pin and include the
+insertion delay to the first stage, so they are optimistic by about that
+delay, and the view timing check reports them without comparing them. At the
+top each reset must therefore reach its pin by the maximum input delay of the
+delivered constraints, counted from the edge at the macro's clock port
+(``rst_n`` 674.7 ps at SS and 491.8 ps at FF after the ``clk`` edge,
+``cfg_rst_n`` 401.1 and 350.3 ps after the ``cfg_clk`` edge), and the models'
+arcs at these pins are not used.
 
 Traffic rules
 =============
@@ -488,7 +553,7 @@ least the given number of ``clk`` cycles before the strobe is sampled:
      - 1,024
 
 With those leads the first element is written at most 20 cycles after the
-strobe (19 measured in s4, bench latency) and the whole port-symbol at most
+strobe (19 measured in s6, bench latency) and the whole port-symbol at most
 1,659 cycles after it (1,655 measured). A port-symbol that is not ready sets
 ``LATE``, counts in ``LATE_COUNT`` and starts as soon as it is ready, with the
 same output. At two lanes each port-symbol holds the sweep for 1,638 cycles,
@@ -527,30 +592,31 @@ Each copy has 17 chains, stitched by location after global placement. No
 chain mixes the two clock domains or ends on a synchroniser's first stage.
 The kit's scan flops (``SDFH``) have only an inverted output, so each flop
 inverts the shifted data and a chain with an odd number of flops inverts as a
-whole. The scan shift check of s4 passed on all 17 chains, and our rerun of
-``make scan-shift`` on s4's final views gave the lengths and polarities
-below.
+whole. The lengths come from the flow's scan chain report of f1 and the
+polarities from its scan shift check (``make scan-shift`` on the final
+layout), which passed on all 17 chains with no mismatch. The pin positions are
+those of the final DEF of f1.
 
 =====  ===========  =====  =============  ==================  ===================
 Chain  Clock        Flops  Polarity       ``scan_in`` x (um)  ``scan_out`` x (um)
 =====  ===========  =====  =============  ==================  ===================
-0      ``clk``      1,119  inverting      98.124              97.164
-1      ``clk``      1,119  inverting      96.492              97.932
-2      ``clk``      1,120  non-inverting  35.724              96.876
-3      ``clk``      1,119  inverting      94.668              98.988
-4      ``clk``      1,120  non-inverting  97.740              98.700
-5      ``clk``      1,119  inverting      54.828              96.588
-6      ``clk``      1,120  non-inverting  99.180              98.412
-7      ``clk``      1,119  inverting      98.028              98.508
-8      ``clk``      1,119  inverting      97.836              98.220
-9      ``clk``      1,120  non-inverting  96.780              97.260
-10     ``clk``      1,119  inverting      97.644              97.068
-11     ``clk``      1,120  non-inverting  97.356              98.316
-12     ``clk``      1,119  inverting      97.452              96.972
-13     ``clk``      1,120  non-inverting  99.084              98.796
-14     ``clk``      1,119  inverting      96.300              98.892
-15     ``clk``      1,120  non-inverting  96.396              98.604
-16     ``cfg_clk``  84     non-inverting  97.548              96.684
+0      ``clk``      1,119  inverting      96.396              95.436
+1      ``clk``      1,119  inverting      95.148              95.724
+2      ``clk``      1,120  non-inverting  55.884              97.260
+3      ``clk``      1,119  inverting      77.580              95.916
+4      ``clk``      1,120  non-inverting  53.388              96.492
+5      ``clk``      1,119  inverting      96.876              96.972
+6      ``clk``      1,120  non-inverting  94.764              96.300
+7      ``clk``      1,119  inverting      44.076              95.532
+8      ``clk``      1,119  inverting      94.956              97.068
+9      ``clk``      1,120  non-inverting  97.452              97.356
+10     ``clk``      1,119  inverting      95.052              96.588
+11     ``clk``      1,120  non-inverting  96.108              96.780
+12     ``clk``      1,119  inverting      95.628              96.684
+13     ``clk``      1,120  non-inverting  94.668              95.820
+14     ``clk``      1,119  inverting      94.860              95.340
+15     ``clk``      1,120  non-inverting  95.244              97.164
+16     ``cfg_clk``  84     non-inverting  96.204              96.012
 =====  ===========  =====  =============  ==================  ===================
 
 That is 17,995 scan flops in all. To shift, hold ``rst_n`` and ``cfg_rst_n``
@@ -574,8 +640,8 @@ Placing the two copies
 * The block sets no halo of its own. Its cells and SRAMs stand at least
   2.16 um inside the outline, and inside the macro a 2 um halo served the
   SRAMs' M4 pins at the same 0.288 um pitch as the ``ifft_data`` pins. The
-  top chooses the halo from its own pin access. A row left between the two copies, or between a copy
-  and another macro, must still get its taps.
+  top chooses the halo from its own pin access. A row left between the two
+  copies, or between a copy and another macro, must still get its taps.
 * M1 to M7 over the macro belong to its signals and M8 and M9 to its supply
   mesh. The top places no cell inside the outline and routes no signal over
   it on any layer. Its only wires over the macro are its M9 supply straps on
@@ -594,11 +660,9 @@ Power
 
 The figures are for one copy at SS, from the testbench's sustained workload
 (``+test=workload +seed=1``, ``clk`` at 0.74 ns) on the routed netlist with
-the extracted parasitics of s4. Standard-cell idle and busy power come from
-s4's idle power check. The clock, leakage, primed and SRAM columns come from our
-rerun of ``make idle-power`` on s4's final views, which gave the same
-standard-cell figures. The SRAM figures rest on the typical-only fakeram
-views and are estimates.
+the extracted parasitics of f1, as its idle power check (``make idle-power``)
+measured them. The SRAM figures rest on the typical-only fakeram views and are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -611,29 +675,33 @@ views and are estimates.
      - SRAMs, estimate (mW)
    * - Idle, clocks running, no job
      - 2,872 to 4,722
-     - 4.531
-     - 2.625
-     - 1.604
+     - 3.289
+     - 1.194
+     - 1.717
      - 12.581
    * - Busy, sustained workload
      - 6,189 to 15,138
-     - 30.251
-     - 9.740
-     - 1.793
+     - 28.319
+     - 7.299
+     - 1.862
      - 48.652
    * - Primed job waiting for its strobe
      - 21,309 to 23,529
-     - 5.576
-     - 2.681
-     - 2.381
+     - 4.417
+     - 1.281
+     - 2.545
      - 12.581
 
-Idle standard-cell power is 14.98% of full load, against the specification's
-limit of 15%, so any change to the tree or the queues can take it over. The sign-off command gave 114.89 mW for the busy segment of s4
-at its own power corner. That figure includes the specification's SRAM
-allowances (3 mW for each of the eight 256x128 macros and 1.5 mW for each of
-the other five, 31.5 mW in all) and is an estimate for the same reason. The
-two copies draw twice these figures when both carriers are busy.
+Idle standard-cell power is 11.6% of full load, against the specification's
+limit of 15%. Between symbols the tree above the clock gates draws 0.97 mW of
+the idle figure, and the three SRAMs whose clock pins hang on the ungated tree
+(both map RAMs and the base-sequence RAM) draw an estimated 11.3 mW of the
+SRAM figure. The sign-off command gave 112.1 mW for the busy segment of s6
+at its own power corner, of which 80.2 mW is the SRAMs. That part is their
+Liberty power plus the specification's allowances (3 mW for each of the eight
+256x128 macros and 1.5 mW for each of the other five, 31.5 mW in all), so the
+total is an estimate for the same reason. The two copies draw twice these
+figures when both carriers are busy.
 
 Verification
 ============
@@ -647,54 +715,69 @@ At the block level
    * - Check
      - Result
      - Source
-   * - Sign-off command, 27 checks (lock, placement, size, structure, bench,
-       grid, design, coverage, macros, crossings, equiv, parasitics,
-       electrical, slack, corners, lvs, gatesim, power, routing, drc,
-       mutants, ir, rtl, exceptions, constrained, clocks, sdc)
-     - pass, both modes at SS and FF, +15.4 ps setup and +9.6 ps hold
-       extracted with 5% OCV
-     - s4
-   * - Sign-off command, goals
-     - open, 1,638 against 819 cycles and 1,655 against 840, because
-       ``LANES`` is 2
-     - s4
+   * - Sign-off command, 29 checks (lock, rebuilt, placement, size,
+       structure, bench, grid, design, coverage, macros, crossings, equiv,
+       parasitics, electrical, slack, corners, lvs, routing, gatesim, power,
+       drc, ir, mutants, rtl, constrained, clocks, exceptions, sdc, goals)
+     - SIGNOFF PASS, both modes at SS, TT and FF, +18.2 ps setup (``func``,
+       SS) and +6.7 ps hold (FF) extracted with 5% OCV
+     - s6
+   * - Sign-off goals
+     - pass, 1,638 cycles a port-symbol (at most 1,638), first element 19
+       (20), whole port-symbol 1,655 (1,659), die 51,115.7 um2 (51,736)
+     - s6
    * - Clock report, both modes, three corners
-     - pass, 41.9 ps worst tree slew against 60 ps
-     - s4
+     - pass, 42.3 ps worst tree slew against 60 ps, ``clk`` skew 53.4 ps at SS
+     - s6, f1
    * - Scan shift through 17 chains
-     - pass, 17,995 flops
-     - s4
+     - pass, 17,995 flops, no mismatch
+     - s6, f1
    * - Four-state reset, RTL, synthesized and layout netlists
      - pass
-     - s4
+     - s6
    * - SLVT share, utilisation at freeze, idle power
-     - pass, 21.7%, 61.6%, 15.0%
-     - s4
+     - pass, 22.9%, 61.6% (core aspect 1.600), 11.6%
+     - s6
    * - Slice offsets
-     - pass, 5,519 registers
-     - s4 final DEF, after the run
+     - pass, 5,519 registers inside their slices
+     - s6, f1
+   * - View timing and abstract
+     - pass (see Hand-off views)
+     - s6, f1
    * - Routed netlist equal to the RTL
-     - proved
-     - CI on ``22afa21``, the same routed netlist as s4
+     - equal with ``scan_en`` at 0 (sign-off ``equiv`` and ``rtl``). The
+       flow's own full proof was not run on this layout for these notes
+     - s6
 
-Antenna, frozen, rebuilt, levels, faults and record did not apply and were not
-run. The notes of the sign-off report qualify some passes. Slack and power on
-paths through the SRAMs are estimates. The kit has no LVS deck, so the GDS's
-metal was traced to the cells' pins with the SRAMs as black boxes. DRC ran on
-111 of the die's 551 windows, and its markers in 15 rules that stock blocks
-also break were not judged. The limits have since taken the two-lane goals
-(1,638 and 1,659 cycles), which s4's figures meet, but no recorded sign-off
-run has judged them yet.
+Frozen, antenna, levels, faults and record did not apply and were not run.
+The notes of the sign-off report qualify some passes:
+
+* Slack and power on paths through the SRAMs are estimates, because their
+  views are typical only, and one set of RC rules serves both corners.
+* The kit has no LVS deck, so the GDS's metal was traced to the cells' pins
+  with the SRAMs as black boxes.
+* DRC ran on 105 of the die's 522 windows, and its 65,863 markers in 16 rules
+  that stock blocks also break were not judged.
+* Equivalence was checked with ``scan_en`` at 0 and without the ``scan_out``
+  ports. In the ``rtl`` check 1,548 of 56,166 compare points rest on 20,000
+  random cycles rather than a proof.
+* The IR drop is static, with ideal supplies on the 26 M9 pin shapes of each
+  rail.
+* The sign-off command counts ``rst_n`` and ``cfg_rst_n`` as timed by their
+  maximum delay alone. Their input delay still counts into it (see Port
+  budgets).
 
 At the top
 ----------
 
 * Flat timing across the boundary in both modes, at SS and FF, with the
   macro's netlist and parasitics read under each copy's instance, or with the
-  Liberty views that ``make views`` writes one corner at a time. The block's
-  own margins are small (+15.4 ps setup and +9.6 ps hold in s4).
+  Liberty views and the delivered constraints of each corner. The block's own
+  margins are small (+18.2 ps setup and +6.7 ps hold in s6).
+* The reset pins against the delivered input delays, not against the
+  models' arcs (see Port budgets).
 * The clock latency that the Liberty views state, against the insertion
-  delays above, and the balance of each neighbour to its copy's mean
+  delays above, and the balance of each neighbour to its copy's reference
   arrival.
 * IR drop at the top with the macro's share of the 3% counted in.
 * Scan stitching, 34 chains for the two copies, each with the polarity in
@@ -707,69 +790,103 @@ At the top
 Hand-off views
 ==============
 
-``make views`` is to build the views below from the final layout. The
-Makefile has no such target yet, so the rows that ``make final`` does not
-write are still open.
+``make views`` writes the views below from the final database into
+``build/views``, and copies the abstract and the two timing models into
+``views/``, where they are committed. The sign-off command compares the
+committed three with a fresh build, and in s6 found them equal. The views of
+f1 and s6 are those committed at ``a684d24``, byte for byte.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Corner or mode
-     - File
-     - Status
-   * - GDS
+     - File in ``build/views``
+     - Committed
+   * - GDS, merged, with fill cells
      -
-     - ``build/flow/final/ulrs_top.gds``
-     - written by ``make final``
-   * - LEF abstract, with the signal pins, the M9 supply pins and
-       obstructions on M1 to M9
+     - ``ulrs_top.gds``
+     - no
+   * - LEF abstract, with the signal pins, the M8 and M9 supply pins and
+       obstructions on M1 to M7
      -
-     -
-     - open
-   * - Liberty
-     - SS
-     -
-     - open
-   * - Liberty
-     - FF
-     -
-     - open
+     - ``ulrs_top.lef``
+     - ``views/ulrs_top.lef``
+   * - Liberty timing model
+     - SS (0.63 V, 100 C)
+     - ``ulrs_top_ss.lib``
+     - ``views/ulrs_top_ss.lib``
+   * - Liberty timing model
+     - FF (0.77 V, 0 C)
+     - ``ulrs_top_ff.lib``
+     - ``views/ulrs_top_ff.lib``
    * - Netlist without physical cells
      -
-     - ``build/flow/final/ulrs_top.v``
-     - written by ``make final``
-   * - Netlist with taps, fill and decap
+     - ``ulrs_top.v``
+     - no
+   * - Netlist with taps, decaps and fill, and supply pins
      -
-     -
-     - open
+     - ``ulrs_top_physical.v``
+     - no
    * - SPEF
-     - SS
-     - ``build/flow/final/ulrs_top.spef``
-     - written by ``make final``, one extraction for both corners
-   * - SPEF
-     - FF
-     -
-     - open, the same extraction as SS
-   * - SDC
-     - ``func``
-     - ``constraints/func.sdc``
-     - in the repository
-   * - SDC
-     - ``shift``
-     - ``constraints/shift.sdc``
-     - in the repository
+     - SS, FF
+     - ``ulrs_top_ss.spef``, ``ulrs_top_ff.spef``
+     - no
+   * - SDC, port delays from the clock ports
+     - ``func`` and ``shift``, each at SS and FF
+     - ``ulrs_top_func_ss.sdc`` and the other three
+     - no
 
-The kit has one set of extraction rules, so the SS and FF parasitics are the
-same extraction. Each Liberty view must be written in a session with its
-corner alone, from constraints without ``set_driving_cell``, because the
-timing model would otherwise count the driving cell into every arc.
+The kit has one set of extraction rules, so the SS and FF parasitics are one
+extraction under two names. Each model and each constraint file is written in
+a session with its corner alone. A model's delay arcs are nominal, so the
+top's derates apply to them, and its setup and hold arcs carry the block's
+derates. Its area is the footprint, 51,115.7 um2, and its leakage the timer's
+total at the corner (3.315 mW at SS and 1.827 mW at FF, with an SRAM part that
+is an estimate).
+
+``make view-checks`` checks the views against the layout. On f1 both checks
+passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it compares
+     - Result on f1
+   * - View timing
+     - Each model in a wrapper under the delivered constraints of each mode,
+       against the flat layout at the same corner, worst setup and hold slack
+       at every port, within 2 ps at SS and FF
+     - pass. Model less flat is -0.17 to +0.22 ps at the inputs and
+       -51.97 to +0.52 ps at the outputs, where the delivered constraints lose
+       the common-path credit that a plain delay cannot carry. The setup of
+       ``rst_n`` and ``cfg_rst_n`` is reported and not compared (see Port
+       budgets)
+   * - Abstract
+     - LEF against the DEF and the GDS: size, every pin's layer and position,
+       the supply shapes on M8 and M9, the obstructions
+     - pass, 0 faults, 284.688 x 179.550 um in all three
+
+The models' pin limits, minimum period and pulse width, and clock-tree
+insertion delays were not compared with the layout, and the models have no
+internal power. The wrapper drives every input with the constraints'
+``BUFx2_ASAP7_75t_R`` and loads every output as they say, so other drivers
+and loads at the top were not tried. In this layout every input port whose
+first cell would stand more than 4 um from its pin has a buffer at the pin
+(235 ports), so the wire that the top's driver sees at each input is short,
+and the models agree with the flat layout on hold as well.
 
 Open items
 ==========
 
-* The macro's static IR drop of s4, and with it the share left to the top
-  (see Supplies).
-* ``make views`` and the views that the table marks open.
 * Capture in scan and test patterns, which the block did not cover.
-* A sign-off run on the limits that hold the two-lane goals.
+* The delivered constraints count from a register that was chosen before the
+  parasitics were read, 11.4 ps after the mean arrival at SS and 3.9 ps before
+  it at FF (see Clocks and resets). The block's flat timing in the view check
+  counts from the same register, so the two agree, but the budgets are not
+  centred on the mean.
+* The models' clock-tree insertion delays, pin limits and minimum period were
+  not compared with the layout.
+* The flow's own full equivalence proof of the routed netlist was not run on
+  this layout for these notes.
