@@ -15,6 +15,11 @@ if {$::env(VIEW_TIMING_WRAPPER) ne ""} {
 # CONSTRAINTS AND PARASITICS
 # The wrapper takes the delivered constraints as they stand. The model's delay arcs are nominal, so
 # the derates apply to the macro as to any cell, and its setup and hold arcs already carry them.
+# The flat layout reads its parasitics before the constraints too, as at sign-off, so that they
+# choose the same reference register as the delivered constraints.
+if {$::env(VIEW_TIMING_SPEF) ne ""} {
+  read_spef $::env(VIEW_TIMING_SPEF)
+}
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_TIMING_SDC)
 set_propagated_clock [all_clocks]

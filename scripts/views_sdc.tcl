@@ -3,6 +3,11 @@ foreach liberty $::env(VIEWS_LIBS) {
   read_liberty $liberty
 }
 read_db $::env(VIEWS_ODB)
+
+# The parasitics come first, as at sign-off, so that the constraints pick the register nearest the
+# mean clock arrival of the extracted layout. Read before them, the choice fell on one 11.4 ps late
+# at SS. They are read again after the loads that the constraints set.
+read_spef $::env(VIEWS_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
