@@ -344,12 +344,12 @@ corner). The sign-off report of s6 gives 332.0, 235.2 and 180.6 ps for
 ``clk`` and 90.8, 62.9 and 47.0 ps for ``cfg_clk`` (its ``clock_arrival``
 figures), within 2 ps of ours.
 
-The delivered constraints do not count from that mean. Each port delay in
-them counts from the clock port, with the arrival of one reference register
-added, its early arrival to the minimum delays and its late arrival to the
-maximum. The session that writes them reads the constraints before the
-parasitics, so it chose that register on timing without them, and its
-midpoint is off the mean:
+The delivered constraints count from that mean too. Each port delay in them
+counts from the clock port, with the arrival of one reference register, the
+one nearest the mean, added: its early arrival to the minimum delays and its
+late arrival to the maximum. The session that writes them reads the
+parasitics before the constraints, as sign-off does, so the register is
+chosen on the extracted layout:
 
 .. list-table::
    :header-rows: 1
@@ -357,33 +357,30 @@ midpoint is off the mean:
    * - Clock, corner
      - Reference early (ps)
      - Reference late (ps)
-     - Midpoint (ps)
      - Midpoint less mean (ps)
    * - ``clk``, SS
-     - 311.9
-     - 374.7
-     - 343.3
-     - +11.4
+     - 298.3
+     - 365.9
+     - +0.2
    * - ``clk``, FF
-     - 160.5
-     - 191.8
-     - 176.2
-     - -3.9
+     - 164.9
+     - 195.1
+     - +0.0
    * - ``cfg_clk``, SS
      - 84.6
-     - 101.1
-     - 92.9
+     - 101.0
      - +0.1
    * - ``cfg_clk``, FF
      - 42.8
      - 50.3
-     - 46.5
      - -1.3
 
-The block's own flat timing in the view timing check of f1 gives the same
-slack at every input as the delivered constraints, so it counts from the same
-registers. The top times against the delivered constraints, and the absolute
-figures in them are the ones that hold at the boundary.
+These are the views that ``make views`` writes from the final layout of run
+f1 with the constraints read after the parasitics (run v2 of the hand-off
+views record). The block's own flat timing in the view timing check reads them
+in the same order, and gives the same slack at every input as the delivered
+constraints. The top times against the delivered constraints, and the
+absolute figures in them are the ones that hold at the boundary.
 
 Resets
 ------
@@ -439,7 +436,7 @@ registers, not from the ``clk`` or ``cfg_clk`` pin. The neighbour's register
 must therefore be clocked at that arrival. The delivered constraints state
 the same budgets from the clock port, with the reference arrivals of the
 table in Clocks and resets added (at SS, for example, ``desc_data`` has
-300 + 374.7 ps at most and 311.9 ps at least after the ``clk`` edge at the
+300 + 365.9 ps at most and 298.3 ps at least after the ``clk`` edge at the
 port). The Liberty views carry each clock pin's insertion delay as clock-tree
 path tables, which were not compared with the layout.
 
@@ -518,7 +515,7 @@ insertion delay to the first stage, so they are optimistic by about that
 delay, and the view timing check reports them without comparing them. At the
 top each reset must therefore reach its pin by the maximum input delay of the
 delivered constraints, counted from the edge at the macro's clock port
-(``rst_n`` 674.7 ps at SS and 491.8 ps at FF after the ``clk`` edge,
+(``rst_n`` 665.9 ps at SS and 495.1 ps at FF after the ``clk`` edge,
 ``cfg_rst_n`` 401.1 and 350.3 ps after the ``cfg_clk`` edge), and the models'
 arcs at these pins are not used.
 
@@ -881,12 +878,8 @@ Open items
 ==========
 
 * Capture in scan and test patterns, which the block did not cover.
-* The delivered constraints count from a register that was chosen before the
-  parasitics were read, 11.4 ps after the mean arrival at SS and 3.9 ps before
-  it at FF (see Clocks and resets). The block's flat timing in the view check
-  counts from the same register, so the two agree, but the budgets are not
-  centred on the mean.
 * The models' clock-tree insertion delays, pin limits and minimum period were
   not compared with the layout.
-* The flow's own full equivalence proof of the routed netlist was not run on
-  this layout for these notes.
+* The flow's own equivalence proof of the routed netlist ran in CI on commit
+  ``00c8132``, whose flow builds this layout, and found it equal to the RTL
+  with ``scan_en`` at 0.

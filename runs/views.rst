@@ -244,6 +244,13 @@ corner. At SS in mode ``func``, inputs gave -0.16 to +0.20 ps on setup and hold,
    size: LEF 284.688 x 179.550, DEF 284.688 x 179.550, GDS 284.688 x 179.550 um
    VIEW ABSTRACT PASS: 0 faults
 
+Until run v2 the session that writes the constraints read them before the parasitics, so it
+chose its reference register on timing without wires: at SS that register's midpoint lay 11.4 ps
+after the mean clock arrival of the extracted layout, and the delivered budgets were off by as
+much. It now reads the parasitics first, as sign-off does, and the reference lies within 0.2 ps of
+the mean at SS and FF. The flat session of the view timing check reads them in the same order. The
+abstract and the models did not change, and both view checks passed again on the same layout.
+
 The reset pins' hold is untimed flat and at the wrapper alike. Their budget at the top is the one
 in the integration notes, and their setup is left to it.
 
