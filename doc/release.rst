@@ -5,8 +5,8 @@ Changwon-ULRS release 1.0
 Release 1.0 hands the ``ulrs`` hard macro to chip integration, which places two copies, one per
 uplink carrier. The macro is the frozen RTL of commit ``cc4bdbb`` (``LANES`` = 2), synthesized with
 up to 64 registers behind one inferred clock gate, and laid out by the flow of commit ``a684d24``.
-Release 1.0 is the first commit whose README names it; it changes only documents and run records
-against ``a684d24``.
+The commits after it change the session that writes the delivered constraints, so that their
+reference register is chosen on the extracted layout, and the documents.
 
 Sign-off
 ========
