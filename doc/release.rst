@@ -2,25 +2,28 @@
 Changwon-ULRS release 1.0
 =========================
 
-Release 1.0 hands the ``ulrs`` hard macro to chip integration, which places two copies, one per
-uplink carrier. The macro is the frozen RTL of commit ``cc4bdbb`` (``LANES`` = 2), synthesized with
-up to 64 registers behind one inferred clock gate, and laid out by the flow of commit ``a684d24``.
-The commits after it change the session that writes the delivered constraints, so that their
-reference register is chosen on the extracted layout, and the documents.
+Release 1.0 is commit ``7690b8a``. It hands the ``ulrs`` hard macro to chip integration, which
+places two copies, one per uplink carrier. The macro is the frozen RTL of commit ``cc4bdbb``
+(``LANES`` = 2), synthesized with up to 64 registers behind one inferred clock gate, and laid out by
+the flow of commit ``a684d24``, which the release leaves unchanged. The commits between them choose
+the delivered constraints' reference register on the extracted layout and bring the documents up
+to date.
 
 Sign-off
 ========
 
-Sign-off run s6 is ``make signoff`` in a clean clone of ``a684d24`` on eight cores. The sign-off
-command gave SIGNOFF PASS with 29 checks in both modes at the slow and fast corners, and every
-project check passed on the same final views.
+Sign-off run s7 is ``make signoff`` in a clean clone of ``7690b8a`` on eight cores, in 33 minutes.
+The sign-off command gave SIGNOFF PASS with 29 checks in both modes at the slow and fast corners,
+and every project check passed on the same final views. ``signoff run signoff/ulrs.toml
+--release`` in the same clone then passed too, with the record check. The final DEF equals that of
+run s6 on ``a684d24`` byte for byte, and the figures below are the same in both.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Run s6
+     - Runs s6 and s7
    * - Port-symbol interval, first element, whole port-symbol
      - 1638, 20, 1659 cycles
      - 1638, 19, 1655 cycles
@@ -63,7 +66,7 @@ Hand-off views
 
 ``make views`` writes them from the final database into ``build/views``. The LEF and the two
 Liberty models are committed in ``views/`` and the sign-off command compares them with a fresh
-build (``rebuilt``, passed in s6).
+build (``rebuilt``, passed in s6 and s7).
 
 .. list-table::
    :header-rows: 1

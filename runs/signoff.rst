@@ -2,6 +2,24 @@
 Sign-off
 ========
 
+Run s7 is ``make signoff`` in a clean clone of commit ``7690b8a``, release 1.0, with
+``NUM_CORES=8``, followed by ``signoff run signoff/ulrs.toml --release`` in the same clone. The
+commits after s6 change the session that writes the delivered constraints and documents, so the
+final DEF came out equal to that of s6 byte for byte, and every figure below is the same in both.
+``make signoff`` took 33 minutes, and its sign-off verdict and project checks were those of s6::
+
+   SIGNOFF PASS ulrs: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   checks passed
+
+The release run then passed the release bars, with the record check against ``runs/signoff.csv``::
+
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS ulrs: 30 passed; not applicable: frozen, antenna, levels, faults
+
+A release run on ``a684d24`` (in the clone of s6) had given the same verdict. At a release the
+mutant score counts the main bench alone, 90.0% of all and 80.0% of control mutants, against bars
+of 85% and 70%.
+
 Run s6 is ``make signoff`` in a clean clone of commit ``a684d24``, with ``NUM_CORES=8``. It is the
 frozen RTL with up to 64 registers behind an inferred clock gate, the wider SRAM clock-tap search,
 a buffer at each input pin whose first cell stands away, and the hand-off views (clock structure

@@ -258,8 +258,18 @@ placement record in this folder gives the cause and fix of each placement step.
      - 0
      - 15,095
      - 63.5%
+   * - b21
+     - ``7690b8a`` in a clean clone (sign-off run s7 and the release run), release 1.0
+     - GDS, views, sign-off, release
+     - sign-off +18.23
+     - 0
+     - sign-off +6.73
+     - 1 edge
+     - 0
+     - 15,095
+     - 63.5%
 
-The back end's rows (b1 to b20) are ``make final`` at ``NUM_CORES=8``, b1 to b9 in ``build/backend/flow``. Their
+The back end's rows (b1 to b21) are ``make final`` at ``NUM_CORES=8``, b1 to b9 in ``build/backend/flow``. Their
 timing is that of the routed layout, extracted, at both corners with propagated clocks: the
 sign-off command's for b2, the ECO report's for b5 and b9, and the final report's (``6_final_timing.rpt``) for b10 to b19 (b14 and b15 stopped after the tree, and give the tree's report with placement wires). Overflow counts the gcell edges over
 the adjusted capacity after the last global route, and the DRC count is the router's. Cell area
