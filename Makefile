@@ -277,7 +277,7 @@ supply-check: $(STAMPS)/place.done
 # does not name.
 layout-gate: $(STAMPS)/final.done
 	$(PYTHON) scripts/layout_gate.py --timing $(REPORTS)/6_final_timing.rpt \
-	  --drc $(REPORTS)/5_route_drc.rpt $(REPORTS)/5_4_eco_drc.rpt --pending signoff/pending
+	  --drc $(REPORTS)/5_route_drc.rpt $(REPORTS)/5_4_eco_drc.rpt --pending tb/pending
 
 # PROJECT CHECKS
 # The targets that the sign-off command does not measure. Until the back end writes its final views

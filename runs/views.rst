@@ -196,7 +196,7 @@ The check fails in every mode and corner::
   On ``desc_data[5]``, whose first cell is a buffer at the pin, the two agree within 0.02 ps, so a
   buffer at the pin of each such port would remove the error. The layout is left as it is here.
 
-Both misses stand in ``signoff/pending`` under ``view-timing``. The abstract check passed::
+Both misses stand in the pending list under ``view-timing``. The abstract check passed::
 
    size: LEF 286.416 x 180.630, DEF 286.416 x 180.630, GDS 286.416 x 180.630 um
    signal pins:  137 on the east edge, M4
