@@ -14,7 +14,7 @@ from model import ulrs_model as ulrs
 CASES = ROOT / "tests" / "cases"
 TABLE_SEED = 30
 GROUPS = 30
-SIZE_LIMIT = 3_450_000
+SIZE_LIMIT = 4_200_000
 
 README = """\
 Test cases
@@ -26,7 +26,9 @@ change a case, change the generator and run ``python3 tests/gen_cases.py``.
 The generator is seeded, so a run on an unchanged tree rewrites the same bytes.
 
 Each folder is one testbench run. The case fixes the content and the expected
-beats, and the testbench decides the timing.
+beats, and the testbench decides the timing. A folder that is not named after
+a run is read through ``+case=DIR``, and the ``dft*_lead`` folders are run
+under the rules of ``latency``.
 
 Files
 -----
@@ -645,9 +647,55 @@ def handover():
     return case
 
 
+def dft_lead(name, seed, sizes):
+    """Format 3 QPSK jobs whose strobe the latency run samples exactly LEAD_DFT after the last
+    UCI beat of the first one. One size stands alone in its symbol, and a second size follows in
+    the next port-symbol."""
+    points = " then ".join(str(12 * nprb) for nprb in sizes)
+    if len(sizes) == 1:
+        summary = f"A {points}-point format 3 job alone, then three Gold-sequence port-symbols."
+    else:
+        summary = (f"Format 3 jobs of {points} points in consecutive port-symbols of one symbol, "
+                   "then a Gold-sequence port-symbol.")
+    case = Case(name, seed, summary)
+    case.random_profiles(covers=[0], golds=[0])
+    rng = case.rng
+    jobs = [case.f3(rng.randrange(ulrs.PRBS - nprb + 1), nprb, 0, gold_b=0, cover=0) for nprb in sizes]
+
+    # Every latency run needs a symbol of three or more port-symbols for its bank guard figure.
+    # The last of them starts at word 3, so its word 0 is written near its end and its beats
+    # show when its sweep started.
+    last = case.gold(1, 1, 0, 0, gold_a=0, cover=0)
+    if len(sizes) == 1:
+        case.symbol(0, [(0, jobs)])
+        case.symbol(1, [(0, [case.gold(1, 2, 0, 0, gold_a=0, cover=0)]),
+                        (1, [case.gold(0, 3, 0, 0, gold_a=0, cover=0)]),
+                        (2, [last])])
+    else:
+        case.symbol(0, [(port, [job]) for port, job in enumerate(jobs)] + [(len(jobs), [last])])
+    return case
+
+
+def dft_builder(name, seed, sizes):
+    def build():
+        return dft_lead(name, seed, sizes)
+    return build
+
+
+DFT_LEAD_CASES = [
+    ("dft180_lead", 9, (15,)),
+    ("dft192_lead", 10, (16,)),
+    ("dft96_lead", 11, (8,)),
+    ("dft120_lead", 12, (10,)),
+    ("dft180_192_lead", 13, (15, 16)),
+    ("dft192_180_lead", 14, (16, 15)),
+]
+
+
 # MAIN
 def main():
     builders = [workload, latency, stalls, resets, errors, config, kinds, handover]
+    builders += [dft_builder(*case) for case in DFT_LEAD_CASES]
     CASES.mkdir(parents=True, exist_ok=True)
     rows = []
     for build in builders:
