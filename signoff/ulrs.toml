@@ -56,6 +56,23 @@ files = ["tb/ulrs_tb.sv", "tb/gate_probe.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=workload +seed=1 +gate_checks", "+test=latency +seed=1 +gate_checks"]
 
+# FORMAT 3 LEAD CASES
+# The latency run on the cases with format 3 jobs at exactly LEAD_DFT. design.json already holds
+# the twelve runs that the sign-off bench takes, so these run as an extra bench: the coverage and
+# mutant checks run them on the RTL, and a release does not.
+[[extra_bench]]
+top = "ulrs_tb"
+files = ["tb/ulrs_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=latency +seed=1 +case=tests/cases/dft180_lead",
+  "+test=latency +seed=1 +case=tests/cases/dft192_lead",
+  "+test=latency +seed=1 +case=tests/cases/dft96_lead",
+  "+test=latency +seed=1 +case=tests/cases/dft120_lead",
+  "+test=latency +seed=1 +case=tests/cases/dft180_192_lead",
+  "+test=latency +seed=1 +case=tests/cases/dft192_180_lead",
+]
+
 # COVERAGE
 [[coverage.exclude]]
 module = "dft_operand"
