@@ -3,14 +3,26 @@
 module dft_engine_tb;
   import ulrs_pkg::*;
 
-  localparam int CASES = 40;
+  parameter int LANES = 2;              // as in ulrs_top
+
+  localparam int CASES = 60;
   localparam int BEATS = 16;
   localparam int GOLD_WORDS = 8;
   localparam int SAMPLE_WORDS = 96;
   localparam int RECORD = 1 + BEATS + GOLD_WORDS + SAMPLE_WORDS;
-  localparam int PASSES = 2;            // without and with stream B stalls
   localparam int TIMEOUT = 4000;        // cycles a job may take
   localparam int RESET_TRIALS = 8;
+  localparam int PAUSE_CYCLES = 8;      // stream B cycles that one sweep can take
+
+  // PASSES
+  typedef enum int {
+    PASS_FREE,
+    PASS_PAUSE,
+    PASS_STALLS
+  } pass_t;
+
+  localparam int PASSES = 3;
+  localparam string PASS_NAMES [PASSES] = '{"free", "pause", "stalls"};
 
   logic clk = 1'b0;
   logic rst;
@@ -37,7 +49,9 @@ module dft_engine_tb;
   logic [3:0]            sw_mask;
   logic [3:0][31:0]      dft_iq;
 
-  dft_engine dut (
+  dft_engine #(
+    .LANES (LANES)
+  ) dut (
     .clk          (clk),
     .rst          (rst),
     .jobs         (jobs),
@@ -64,7 +78,7 @@ module dft_engine_tb;
   logic [63:0] vectors [CASES * RECORD];
   string       path;
   int          errors = 0;
-  int          stall_percent = 0;
+  pass_t       pass_mode = PASS_FREE;
   int          expected_profile;
 
   function automatic logic [63:0] field(int index, int word);
@@ -77,13 +91,50 @@ module dft_engine_tb;
   logic [63:0] beats [BEATS];
   logic [63:0] gold [GOLD_WORDS];
   logic        sweep_takes;
+  logic        stall_draw;
   int          gold_step;
+  logic        request;
 
-  assign la_grant = (la_load || la_req) && !sweep_takes;
+  assign request = la_load || la_req;
+  assign la_grant = request && !sweep_takes;
+
+  // PAUSE
+  // In the pause pass the sweep holds stream B for exactly PAUSE_CYCLES cycles once a job,
+  // from the request of a chunk drawn at the start. The request must stay up through the hold.
+  logic pause_armed = 1'b0;
+  int   pause_chunk = 0;
+  int   pause_left = 0;
+  int   pause_held = 0;
+  int   requests_granted = 0;
+
+  always_comb begin
+    case (pass_mode)
+      PASS_PAUSE: sweep_takes = pause_left != 0 || (pause_armed && request && requests_granted == pause_chunk);
+      PASS_STALLS: sweep_takes = stall_draw;
+      default: sweep_takes = 1'b0;
+    endcase
+  end
+
+  always @(posedge clk) begin
+    stall_draw <= int'($urandom_range(99)) < 70;
+    if (pass_mode == PASS_PAUSE) begin
+      if (pause_armed && request && requests_granted == pause_chunk) begin
+        pause_armed <= 1'b0;
+        pause_left <= PAUSE_CYCLES - 1;
+      end else if (pause_left != 0) begin
+        pause_left <= pause_left - 1;
+      end
+      if (sweep_takes && request) begin
+        pause_held <= pause_held + 1;
+      end
+    end
+    if (la_grant) begin
+      requests_granted <= requests_granted + 1;
+    end
+  end
 
   always @(posedge clk) begin
     dft_uci_data <= beats[dft_uci_addr];
-    sweep_takes <= int'($urandom_range(99)) < stall_percent;
     if (la_grant) begin
       la_bits <= gold[la_load ? 0 : gold_step];
       gold_step <= la_load ? 1 : gold_step + 1;
@@ -179,6 +230,11 @@ module dft_engine_tb;
     jobs[header[14]][header[17:15]] = job;
 
     @(posedge clk);
+    requests_granted <= 0;
+    pause_held <= 0;
+    pause_left <= 0;
+    pause_armed <= pass_mode == PASS_PAUSE;
+    pause_chunk <= $urandom_range(int'(header[24:21]) - 1);
     dft_start <= header[14] ? 2'b10 : 2'b01;
     dft_slot <= header[17:15];
     @(posedge clk);
@@ -211,6 +267,11 @@ module dft_engine_tb;
       errors++;
       $display("MISMATCH case %0d: done %b after %0d cycles", index, dft_done, cycles);
     end
+    if (pass_mode == PASS_PAUSE && (pause_armed || pause_held != PAUSE_CYCLES)) begin
+      errors++;
+      $display("MISMATCH case %0d: stream B held a request for %0d cycles, not %0d", index,
+               pause_held, PAUSE_CYCLES);
+    end
   endtask
 
   // A reset in the middle of a job leaves the engine idle, and the next job is whole.
@@ -233,9 +294,66 @@ module dft_engine_tb;
     read_back(index, header[17:15]);
   endtask
 
+  // CYCLE SUMMARY
+  // One line per job, then the worst start-to-done count of each size and format in every pass,
+  // and the size that is worst with the pause.
+  int job_cycles [PASSES][CASES];
+
+  task automatic report_cycles();
+    int worst [2][32][PASSES];
+    int count [2][32];
+    int worst_format;
+    int worst_nprb;
+    for (int format = 0; format < 2; format++) begin
+      for (int nprb = 0; nprb < 32; nprb++) begin
+        count[format][nprb] = 0;
+        for (int pass = 0; pass < PASSES; pass++) begin
+          worst[format][nprb][pass] = 0;
+        end
+      end
+    end
+    for (int index = 0; index < CASES; index++) begin
+      logic [63:0] header;
+      int format;
+      int nprb;
+      header = field(index, 0);
+      format = int'(header[0]);
+      nprb = int'(header[9:5]);
+      $display("case %2d: %s nprb %2d %s sf4 %0d occ %0d: %0d cycles, %0d with the pause, %0d with stalls",
+               index, header[0] ? "format 4" : "format 3", nprb, header[1] ? "pi/2-BPSK" : "QPSK",
+               header[2], header[4:3], job_cycles[PASS_FREE][index], job_cycles[PASS_PAUSE][index],
+               job_cycles[PASS_STALLS][index]);
+      count[format][nprb]++;
+      for (int pass = 0; pass < PASSES; pass++) begin
+        if (job_cycles[pass][index] > worst[format][nprb][pass]) begin
+          worst[format][nprb][pass] = job_cycles[pass][index];
+        end
+      end
+    end
+
+    worst_format = 0;
+    worst_nprb = 0;
+    for (int format = 0; format < 2; format++) begin
+      for (int nprb = 1; nprb < 32; nprb++) begin
+        if (count[format][nprb] == 0) begin
+          continue;
+        end
+        $display("DFT_CYCLES format %0d points %0d nprb %0d jobs %0d free %0d pause %0d stalls %0d",
+                 format + 3, 12 * nprb, nprb, count[format][nprb], worst[format][nprb][PASS_FREE],
+                 worst[format][nprb][PASS_PAUSE], worst[format][nprb][PASS_STALLS]);
+        if (worst[format][nprb][PASS_PAUSE] > worst[worst_format][worst_nprb][PASS_PAUSE]) begin
+          worst_format = format;
+          worst_nprb = nprb;
+        end
+      end
+    end
+    $display("DFT_CYCLES_WORST format %0d points %0d nprb %0d free %0d pause %0d", worst_format + 3,
+             12 * worst_nprb, worst_nprb, worst[worst_format][worst_nprb][PASS_FREE],
+             worst[worst_format][worst_nprb][PASS_PAUSE]);
+  endtask
+
   initial begin
     int cycles;
-    int first_cycles [CASES];
     if (!$value$plusargs("vectors=%s", path)) begin
       $fatal(1, "no +vectors=FILE given");
     end
@@ -262,7 +380,7 @@ module dft_engine_tb;
 
     // Each job runs while the previous one is read back from the other buffer.
     for (int pass = 0; pass < PASSES; pass++) begin
-      stall_percent = pass == 0 ? 0 : 70;
+      pass_mode = pass_t'(pass);
       for (int index = 0; index <= CASES; index++) begin
         fork
           if (index > 0) begin
@@ -272,9 +390,7 @@ module dft_engine_tb;
           end
           if (index < CASES) begin
             run_case(index, cycles);
-            if (pass == 0) begin
-              first_cycles[index] = cycles;
-            end
+            job_cycles[pass][index] = cycles;
           end
         join
       end
@@ -284,19 +400,15 @@ module dft_engine_tb;
       reset_case($urandom_range(CASES - 1));
     end
 
-    for (int index = 0; index < CASES; index++) begin
-      logic [63:0] header;
-      header = field(index, 0);
-      $display("case %2d: %s nprb %2d %s sf4 %0d occ %0d: %0d cycles", index,
-               header[0] ? "format 4" : "format 3", header[9:5], header[1] ? "pi/2-BPSK" : "QPSK",
-               header[2], header[4:3], first_cycles[index]);
-    end
+    report_cycles();
+    // The simulator stops at $error, so the verdict line goes out first.
     if (errors != 0) begin
+      $display("BENCH FAIL");
       $error("dft_engine: %0d mismatches", errors);
-      $display("UNIT FAIL");
     end else begin
-      $display("dft_engine: %0d jobs match, twice, and %0d after resets", CASES, RESET_TRIALS);
-      $display("UNIT PASS");
+      $display("dft_engine: %0d jobs match in %0d passes (%s, %s, %s), and %0d after resets", CASES,
+               PASSES, PASS_NAMES[0], PASS_NAMES[1], PASS_NAMES[2], RESET_TRIALS);
+      $display("BENCH PASS");
     end
     $finish;
   end

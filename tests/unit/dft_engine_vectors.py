@@ -7,6 +7,8 @@ import random
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 SIZES = (1, 2, 3, 4, 5, 6, 8, 9, 10, 12, 15, 16)
+RADIX2_SIZES = (8, 16)                  # the radix-2 stages at Ns = 16 and 32
+RADIX2_JOBS = 10
 BEATS = 16
 GOLD_WORDS = 8
 SAMPLE_WORDS = 96
@@ -22,11 +24,15 @@ def load_model(path):
 
 
 def cases(rng):
-    """Every size with both modulations, then every format 4 cover."""
+    """Every size with both modulations, more QPSK jobs at 96 and 192 points, then every
+    format 4 cover."""
     out = []
     for nprb in SIZES:
         for bpsk in (0, 1):
             out.append(dict(kind=KIND_F3, nprb=nprb, bpsk=bpsk, sf4=0, occ=rng.randrange(4)))
+    for nprb in RADIX2_SIZES:
+        for _ in range(RADIX2_JOBS):
+            out.append(dict(kind=KIND_F3, nprb=nprb, bpsk=0, sf4=0, occ=rng.randrange(4)))
     for sf4 in (0, 1):
         for occ in range(4):
             out.append(dict(kind=KIND_F4, nprb=1, bpsk=occ % 2, sf4=sf4, occ=occ))

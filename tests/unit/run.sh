@@ -4,8 +4,13 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${UNIT_BUILD_DIR:-$root/build/unit}
 jobs=${UNIT_JOBS:-2}
+benches=${*:-bank_ctrl cfg dft_engine}
 passed=0
 failed=0
+
+selected() {
+  [[ " $benches " == *" $1 "* ]]
+}
 
 # BUILD
 build() {
@@ -23,7 +28,7 @@ build() {
 run() {
   local top=$1 test=$2 seed=$3
   local log="$out/$top.$test.$seed.log"
-  (cd "$root" && timeout 300 "$out/$top/V$top" "+test=$test" "+seed=$seed") > "$log" 2>&1
+  (cd "$root" && timeout 300 "$out/$top/V$top" "+test=$test" "+seed=$seed" "${@:4}") > "$log" 2>&1
   local status=$?
   if [ $status -eq 0 ] && grep -qx "BENCH PASS" "$log" && ! grep -q "BENCH FAIL\|%Error" "$log"; then
     echo "PASS $top $test seed $seed"
@@ -34,7 +39,7 @@ run() {
   fi
 }
 
-if build bank_ctrl_tb bank_ctrl.f; then
+if selected bank_ctrl && build bank_ctrl_tb bank_ctrl.f; then
   for test in flow rotate lanes2 lanes3 pause random samebank reset; do
     for seed in 1 2 3; do
       run bank_ctrl_tb $test $seed
@@ -42,11 +47,25 @@ if build bank_ctrl_tb bank_ctrl.f; then
   done
 fi
 
-if build cfg_tb cfg.f; then
+if selected cfg && build cfg_tb cfg.f; then
   for test in registers compute_reset config_reset; do
     for seed in 1 2; do
       run cfg_tb $test $seed
     done
+  done
+fi
+
+# The vectors come from the reference model, one file a seed.
+if selected dft_engine && build dft_engine_tb dft_engine.f; then
+  for seed in 1 2; do
+    vectors="$out/dft_engine_vectors.$seed.hex"
+    if (cd "$root" && python3 tests/unit/dft_engine_vectors.py --seed "$seed" --out "$vectors") \
+        > "$out/dft_engine_vectors.$seed.log" 2>&1; then
+      run dft_engine_tb transform "$seed" "+vectors=$vectors" "+verilator+seed+$seed"
+    else
+      echo "FAIL dft_engine_tb vectors seed $seed (see $out/dft_engine_vectors.$seed.log)"
+      failed=$((failed + 1))
+    fi
   done
 fi
 
