@@ -264,7 +264,7 @@ ci:
 	$(MAKE) --no-print-directory -k ci-bench ci-flow
 
 ci-bench:
-	$(PYTHON) -m unittest tests.test_model
+	$(PYTHON) -m unittest tests.test_model tests.test_dft_sharing
 	$(SIGNOFF) run signoff/ulrs.toml --only lock,design,bench,mutants --out $(CI_DIR)/bench
 
 ci-flow: check supply-check utilisation scan-shift test-checks layout-gate
