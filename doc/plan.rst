@@ -418,8 +418,8 @@ the case, with the block idle otherwise, when the last descriptor was accepted
 at least ``LEAD_DESC`` = 320 cycles before the strobe is sampled, the last UCI
 beat of a format 2 job at least 16 cycles before, and the last UCI beat of a
 format 3 or 4 job at least ``LEAD_DFT`` = 1024 cycles before. The longest
-DFT (192 points) and the pause of the look-ahead for a format 2 sweep are
-included in ``LEAD_DFT``.
+DFT at two butterfly lanes (180 points) and the pause of the look-ahead for a
+format 2 sweep are included in ``LEAD_DFT``.
 
 Data flow and units
 ===================
@@ -457,8 +457,8 @@ Data flow and units
      - ``gate_mod``
    * - ``dft_engine``
      - modulated block of formats 3 and 4, mixed-radix DFT of 12 to 192
-       points in a DFT buffer with four complex multiply-accumulate lanes at
-       every ``LANES``, and the sweep's read port
+       points in a DFT buffer with ``LANES`` butterfly lanes (one complex
+       multiplier and one twiddle table each), and the sweep's read port
      - ``gate_dft``
    * - ``re_mapper``
      - the sweep head, source steering by the map, lane selection and word
@@ -491,14 +491,10 @@ word at a time, and the lanes take ``LANES`` elements a cycle in sweep order,
 so the word at position ``k`` of the sweep is written
 ``floor((4k + 3) / LANES) - floor(3 / LANES)`` cycles after the first. The trial
 synthesis set ``LANES`` to 2 (the trial synthesis record in runs/ has the
-counts), so a port-symbol takes 1638 cycles. The DFT engine keeps four
-multiply-accumulate lanes at every lane count. This departs from the
-Changwon-ULRS requirements, item 2, in which the DFT butterflies follow
-``LANES``. With two lanes the 192-point look-ahead would take about 1590
-cycles and need a ``LEAD_DFT`` of about 1770 instead of 1024 (see Look-ahead
-and the lane count below). The departure stays an open item. The next
-port-symbol's sweep may start in the cycle after the last word of the current
-one, because each word carries its port-symbol's context down the pipeline.
+counts), so a port-symbol takes 1638 cycles. The DFT butterflies follow
+``LANES`` as well (DFT engine below). The next port-symbol's sweep may start
+in the cycle after the last word of the current one, because each word
+carries its port-symbol's context down the pipeline.
 
 The map word of 16 elements holds a 4-bit owner code an element: bit 3 set
 means owned, bits 2:0 give the slot. The map takes 205 words of 64 bits. The
@@ -513,6 +509,234 @@ stream B and on the modulator. The look-ahead has its own stream B state and
 its own modulator datapath, and pauses in the cycles in which the sweep needs
 stream B, so a format 2 sweep and a format 3 look-ahead never disturb each
 other.
+
+DFT engine
+----------
+
+The engine has ``LANES`` butterfly lanes, two in this design. Each lane
+contains:
+
+* one complex multiplier in the three-multiply form (three 16 by 17 bit
+  multiplies), so the engine has 3 x ``LANES`` = 6 multipliers,
+* its own lookup in the residual twiddle table (``dft_twiddle``), one twiddle
+  a cycle, so the engine takes ``LANES`` twiddles a cycle,
+* a path of shifts and adds for the r = 0 term,
+* four accumulators and two round-and-saturate outputs.
+
+Each stage reads one region of the DFT buffer (words 0 to 23 or 24 to 47)
+and writes the other. Release 1.0 built four multiply-accumulate lanes of the
+same form at every lane count, twelve multipliers with a table each, and
+gave every output of a radix-R stage R steps. Its figures are kept under
+Look-ahead and the lane count.
+
+Product sharing
+~~~~~~~~~~~~~~~
+
+The stage sum of the DFT section is kept as it is, with exact products and
+one ``rnd`` and one ``sat16`` per output. A lane uses one product for more than
+one output only where the sum is then the same.
+
+* The r = 0 term has phase 0 at every stage size, and ``W(0, D)`` is
+  (32766, 1), not a real scale. The term is
+  ``(32766 x0I - x0Q, 32766 x0Q + x0I)``, which the lane forms as
+  ``(x0I << 15) - (x0I << 1) - x0Q`` and the same for Q.
+* In a radix-2 stage one product ``P = x1 W(k, 2 Ns)`` serves both outputs.
+* Radix 3 and 5 phases carry a rounded kernel term, so every term with
+  r > 0 takes its own product.
+
+The radix-2 sharing rests on the twiddle table. ``D = 2 Ns`` is a power of
+two up to 64, so ``S_D Ns`` is exactly 2^23, and the phase of
+``t = k + Ns`` is that of ``k`` less exactly 32768, half a turn. The u = 1
+twiddle is therefore the same residual entry as the u = 0 one, turned two
+quadrants further. The converter rounds after its quadrant turn, and a
+negated value that is 2 modulo 4 before rounding comes out one step higher,
+which is what the entry's two flags record. So
+``W(k + Ns) = -W(k) + (cI, cQ)``, where ``(cI, cQ)`` are the entry's I and Q
+flags, swapped when ``W(k)`` lies in quadrant 1 or 3. The lane forms
+
+* ``z0 = sat16(rnd(x0 W(0) + P, 16))``
+* ``z1 = sat16(rnd(x0 W(0) - P + x1 (cI + j cQ), 16))``
+
+and the correction term costs adds of ``x1I`` and ``x1Q`` only. The flags are
+zero for every pair up to Ns = 8. At Ns = 16 four of the 16 pairs carry a
+correction and at Ns = 32 ten of the 32, so 14 of the 63 pairs, all in the
+96 and 192-point jobs. Without the correction the stage size 32 pair at
+k = 3 with x0 = 0 and x1 = (1013, 1013) gives z1 = (-702, -140) against
+(-703, -140).
+
+The sharing check (``python3 -m unittest tests.test_dft_sharing``, also in
+the CI bench step) confirms from the reference model that ``W(0, D)`` is
+(32766, 1) for all eighteen stage sizes, that every one of the 63 pairs
+obeys the relation above with flags recomputed from the converter steps, and
+that the shared butterfly equals the stage formula at every radix-2 stage
+and k for 3,625 operand pairs (every sign and full-scale combination and
+3,000 random pairs), saturation included. Whole transforms of all twelve
+sizes with shared radix-2 stages also match the model.
+
+Schedule
+~~~~~~~~
+
+In a radix-2 stage lane l takes ``j = 2p + l`` in step p, so the two lanes
+read one sample pair and each does one butterfly a step.
+
+* A radix-2 chunk is eight consecutive j, four steps. x0 comes from one
+  aligned word held in the x0 register, and x1 from one or two words,
+  because ``L mod 8`` is 0, 2, 4 or 6. The operand word register keeps the
+  last x1 word, so a misaligned stage still reads each x1 word once.
+* A radix-2 chunk writes 16 samples as two words, words 2c and 2c + 1 while
+  Ns is below 8, and otherwise the u = 0 word and the u = 1 word ``Ns / 8``
+  words later.
+* Radix 3 and 5 stages produce their outputs in natural order, a chunk of
+  eight (two quads of four) at a time, and write one word a chunk. A quad is
+  four consecutive k of one group and u. Its inputs of stream r are four
+  samples at a half-word boundary, because ``g Ns + k0`` and ``r L`` are
+  multiples of 4, so a pass over a chunk reads one or two words.
+* A radix 3 or 5 chunk takes R - 1 passes (r = 1 to R - 1) of four steps.
+  Each step feeds both lanes from one pair, and each lane keeps one
+  accumulator for each step of a pass. The first pass adds ``x0 W(0)`` and
+  the rounding bias from the x0 register, and the last one rounds and
+  saturates into the output word. A chunk takes 8 steps at radix 3 and 16 at
+  radix 5, and a last chunk of a single quad takes half as many.
+* The x0 half-words of the next chunk are fetched into the x0 register
+  during passes 2 to R - 1 of the current chunk, in port cycles that no step
+  read needs.
+
+The DFT buffers stay single-port, and read data can be used two cycles after
+the read is issued. Step reads (operand word misses), x0 fetches and writes
+share the port. Finished output words wait in a short write queue and are
+written in cycles without a read. A step is held only when the queue has no
+room or when two reads fall in one cycle, and the next stage starts after the
+last write of the stage. A radix-2 chunk needs about as many port cycles as
+it has steps, while radix 3 and 5 chunks leave port cycles free, so the held
+steps come mainly from the radix-2 stages.
+
+Multiply steps
+~~~~~~~~~~~~~~
+
+With ``L = M / R`` butterflies a stage, a radix-2 stage takes ``ceil(L / 2)``
+steps at two lanes, a radix-3 stage M steps (two products an output) and a
+radix-5 stage 2M steps (four products an output). The release 1.0 column is
+``M x (sum of the radices) / 4``. Held steps, stage set-up and drains come on
+top (LEAD_DFT at two butterfly lanes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Points
+     - Stages of 2, 3, 5
+     - Radix 2 steps
+     - Radix 3 steps
+     - Radix 5 steps
+     - Total
+     - Release 1.0
+     - Measured, start to done
+   * - 12
+     - 2, 1, 0
+     - 6
+     - 12
+     - 0
+     - 18
+     - 21
+     - not yet run
+   * - 24
+     - 3, 1, 0
+     - 18
+     - 24
+     - 0
+     - 42
+     - 54
+     - not yet run
+   * - 36
+     - 2, 2, 0
+     - 18
+     - 72
+     - 0
+     - 90
+     - 90
+     - not yet run
+   * - 48
+     - 4, 1, 0
+     - 48
+     - 48
+     - 0
+     - 96
+     - 132
+     - not yet run
+   * - 60
+     - 2, 1, 1
+     - 30
+     - 60
+     - 120
+     - 210
+     - 180
+     - not yet run
+   * - 72
+     - 3, 2, 0
+     - 54
+     - 144
+     - 0
+     - 198
+     - 216
+     - not yet run
+   * - 96
+     - 5, 1, 0
+     - 120
+     - 96
+     - 0
+     - 216
+     - 312
+     - not yet run
+   * - 108
+     - 2, 3, 0
+     - 54
+     - 324
+     - 0
+     - 378
+     - 351
+     - not yet run
+   * - 120
+     - 3, 1, 1
+     - 90
+     - 120
+     - 240
+     - 450
+     - 420
+     - not yet run
+   * - 144
+     - 4, 2, 0
+     - 144
+     - 288
+     - 0
+     - 432
+     - 504
+     - not yet run
+   * - 180
+     - 2, 2, 1
+     - 90
+     - 360
+     - 360
+     - 810
+     - 675
+     - not yet run
+   * - 192
+     - 6, 1, 0
+     - 288
+     - 192
+     - 0
+     - 480
+     - 720
+     - not yet run
+
+The last column is to be filled from the DFT unit bench on the release 1.1
+RTL, in cycles from start to done for each size, and no figure exists yet.
+The 180-point job has the most steps at two lanes, where the 192-point job
+had the most at four.
+
+The trial synthesis counts every unit again for release 1.1. The lanes and
+the converter keep their slices, and the DFT datapath slices shrink with the
+engine. The outline is derived again at 62% placed utilisation in a 1.6 to 1
+core with the same edges, macro order and orientations, and it becomes a goal
+of the sign-off configuration at the new RTL freeze.
 
 Pipeline
 --------
@@ -710,8 +934,8 @@ cells, taps and macros over the core area. Data flows from west to east.
   pipeline registers stand in fixed bands behind them, one column a stage.
 * The two DFT buffers sit in the north band above the west column, facing each
   other across the channel of their pin registers, which are sliced by sample
-  across it, with the four multiply-accumulate lanes in a strip directly south
-  of them.
+  across it, with the DFT butterfly lanes in a strip directly south of
+  them.
 * The IFFT output registers stand at the east edge at the heights of their
   pins.
 * The read path runs east through the channels at the ``rd_out`` heights into
@@ -937,9 +1161,9 @@ and the trial synthesis counts replace it.
    * - ``dft_engine``
      - 15,000
      - 1,500
-     - four complex multiply-accumulate lanes (16 multiplies), the
-       look-ahead's stream B state and modulator, buffer addressing and
-       sample select
+     - four butterfly lanes, each a complex multiplier in the three-multiply
+       form (12 multiplies), the look-ahead's stream B state and modulator,
+       buffer addressing and sample select
    * - ``zc_gen``
      - 5,000
      - 900
@@ -997,9 +1221,10 @@ and ``desc_queue`` grows with the second slot set and the pair-check inputs.
 
 The twiddle source of ``dft_engine`` is left out of the total. A 192-point
 transform needs up to ``LANES`` distinct twiddles a cycle in its last stage,
-and each is a converter output, so one converter for each
-multiply-accumulate lane would add about 15,000 cells and bring the total to
-about 100,000. The converter's rotation steps are also the part most likely to
+and each is a converter output, so one converter for each butterfly lane
+would add about 15,000 cells and bring the total to about 100,000. Each lane
+reads a table of the converter's results for the residual angles instead
+(DFT engine). The converter's rotation steps are also the part most likely to
 grow at 740 ps, because each of its five stages chains three 20-bit
 add-and-subtract steps.
 
@@ -1048,6 +1273,10 @@ allowed.
 LEAD_DFT
 --------
 
+This is the estimate of release 1.0, whose engine had four
+multiply-accumulate lanes. The release 1.1 engine is derived under LEAD_DFT
+at two butterfly lanes.
+
 .. list-table::
    :header-rows: 1
 
@@ -1084,6 +1313,10 @@ and must show up in the latency run.
 
 Look-ahead and the lane count
 -----------------------------
+
+This section records release 1.0, whose engine kept four multiply-accumulate
+lanes at ``LANES`` = 2. Release 1.1 follows ``LANES`` with the engine under
+DFT engine, and its two-lane figures replace the two-lane column below.
 
 The table above is the estimate that set ``LEAD_DFT``. The frozen RTL, with
 four multiply-accumulate lanes, releases the 192-point QPSK port-symbol of the
@@ -1177,3 +1410,63 @@ The two-lane column takes the buffer port stalls of the four-lane schedule.
 A stall is a cycle whose read slot holds a write, so the transform can have
 at most 168 (seven stages of 24 words). At that bound the two-lane look-ahead
 would take 1688 cycles, longer than a sweep.
+
+LEAD_DFT at two butterfly lanes
+-------------------------------
+
+At two butterfly lanes the 180-point job has the most multiply steps,
+90 + 360 + 360 = 810 against 480 for 192 points, so it sets the lead. The
+overheads around the steps are counted in two ways:
+
+* as the release 1.0 trace measured them for the 192-point job (seven
+  stages, 66 held steps), with the format 2 pause of 8 cycles,
+* for the 180-point job itself (23 buffer words, five stages) with a step
+  held at every write of every stage, 5 x 23 = 115.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Release 1.0 overheads
+     - 180 points, a step held at every write
+   * - Last UCI beat stored, DFT start
+     - 3
+     - 3
+   * - Modulation into 24 or 23 buffer words, and pipeline
+     - 28
+     - 27
+   * - Multiply steps, 90 + 360 + 360
+     - 810
+     - 810
+   * - Steps held by writes
+     - 66
+     - 115
+   * - Stage set-up (2), drains between stages (5 each), last drain (8)
+     - 40
+     - 30
+   * - DFT done to port-symbol releasable
+     - 9
+     - 9
+   * - Look-ahead pause for one format 2 sweep
+     - 8
+     - 8
+   * - Total
+     - 964
+     - 1,002
+   * - Left of ``LEAD_DFT`` = 1024
+     - 60 (6%)
+     - 22 (2%)
+
+``LEAD_DFT`` stays 1024. The release 1.0 derivation kept 10% of the
+look-ahead in hand, which here would ask for 964 / 0.9, or 1,072 cycles. We
+keep the lead and state the margin as it is, 22 to 60 cycles. The held steps
+are the term that the schedule must bring down, and the latency cases that
+put 180, 192, 96 and 120-point jobs at exactly ``LEAD_DFT`` show whether the
+margin holds. A look-ahead that overlaps the end of one format 2 sweep and the
+start of the next pauses twice, which costs 8 cycles more and still leaves 14
+at the second count.
+
+Port-symbols back to back that each carry a format 3 job leave 1620 cycles
+between the retirement that frees a DFT buffer and the priming of the next
+transform (Look-ahead and the lane count), so at two butterfly lanes the
+look-ahead keeps up with about 600 cycles in hand at every size.
