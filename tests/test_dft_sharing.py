@@ -160,6 +160,21 @@ class ZeroTermTest(unittest.TestCase):
             for sample in (x0, x1):
                 self.assertEqual(zero_term(sample), times(sample, ZERO_TWIDDLE))
 
+    def test_real_scale_is_caught(self):
+        exact = ulrs.twiddle
+        rng = random.Random(SEED)
+        level = ulrs.QPSK_LEVEL
+        for scale in (32766, 32767):
+            def real_zero(t, size):
+                return (scale, 0) if t == 0 else exact(t, size)
+
+            for nprb in ulrs.F3_PRBS:
+                block = [(rng.choice((-level, level)), rng.choice((-level, level)))
+                         for _ in range(12 * nprb)]
+                with mock.patch.object(ulrs, "twiddle", real_zero):
+                    scaled = ulrs.dft(block)
+                self.assertNotEqual(scaled, ulrs.dft(block), f"{scale}, {12 * nprb} points")
+
 
 # RADIX-2 TWIDDLE PAIRS
 class TwiddlePairTest(unittest.TestCase):
