@@ -214,3 +214,80 @@ bound. O5 is not settled.
      - Open: kept as an integration rule (stated in the interface
        specification). A refused job could skip the beats its fields give.
      - none, since the outcome is not defined
+
+Release 1.1
+===========
+
+The change of release 1.1, in which the DFT butterflies follow ``LANES``,
+was reviewed in the same way against the requirements and the plan, and
+worked through the stage formula and the reference model. The findings are
+those of the Changwon-ULRS plan review (section Review of the release 1.1
+change). Every fix is part of the design plan (sections DFT engine and
+LEAD_DFT at two butterfly lanes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Stage size 32, k = 3: ``W(3, 32)`` = (27244, -18204) and
+       ``W(19, 32)`` = (-27244, 18205), so the u = 1 product is not the
+       negated u = 0 one. With x0 = 0 and x1 = (1013, 1013) the stage gives
+       z1 = (-703, -140), and the negated product gives (-702, -140). Most
+       random 96 and 192-point jobs then have a wrong output, and the locked
+       latency case holds a 192-point job.
+     - Serious
+     - ``W(k + Ns) = -W(k)`` exactly up to Ns = 8. At Ns = 16 and 32 (14 of
+       the 63 pairs) every lane adds the correction ``x1 (cI + j cQ)`` from
+       the entry's rounding flags, swapped in quadrants 1 and 3. One product
+       a term at those stages would have cost 96 steps more at 192 points.
+     - sharing check (run, passes), DFT unit bench over all twelve sizes
+       with more 96 and 192-point jobs (not yet run), locked latency case on
+       the release 1.1 RTL (not yet run)
+   * - D2
+     - ``W(0, D)`` is (32766, 1), not a real scale, and scaling x0 by 32766
+       or 32767 changes outputs.
+     - Minor
+     - The r = 0 term is ``(32766 x0I - x0Q, 32766 x0Q + x0I)``, formed by
+       shifts and adds.
+     - sharing check (run, passes, and a real scale is caught at all twelve
+       sizes), DFT unit bench (not yet run)
+   * - D3
+     - Release 1.0 has twelve multipliers, not sixteen, since each of its
+       four lanes uses the three-multiply form.
+     - Minor
+     - The baseline is twelve. Release 1.1 has 3 x ``LANES`` = 6 in the same
+       form, and the cell estimate counts twelve at four lanes.
+     - trial synthesis count per unit, renewed in the trial synthesis record
+       (not yet run)
+   * - D4
+     - The look-ahead overhead left out the format 2 pause of 8 cycles. The
+       180-point job, now the longest at 810 steps, needs about 964 cycles,
+       and about 1,002 with a step held at every write, where the 10% rule
+       of release 1.0 would ask for 1,072.
+     - Minor
+     - ``LEAD_DFT`` stays 1024, and the plan states the 22 to 60 cycles in
+       hand.
+     - new latency cases that put 180, 192, 96 and 120-point jobs at exactly
+       ``LEAD_DFT`` under the existing latency rules (not yet written or run)
+   * - D5
+     - The locked latency rules never overlap a sweep with a look-ahead, so
+       no locked case can place a look-ahead after a format 2 sweep.
+     - Minor
+     - The DFT unit bench withholds the stream B grant for 8 cycles during
+       modulation.
+     - that unit bench run (not yet run)
+
+The sharing check (``python3 -m unittest tests.test_dft_sharing``) is the
+only cover that has run so far. It passes in about 4 seconds, and it runs in
+the CI bench step. With the flag swap removed from a scratch copy, it failed
+on the four flagged pairs in quadrants 1 and 3 and on 6,240 shared outputs.
+Everything else in the last column waits for the release 1.1 RTL: the DFT
+unit bench over all twelve sizes with the added 96 and 192-point jobs and
+the withheld stream B grant, the locked latency case, the four new latency
+cases and the trial synthesis count per unit.
