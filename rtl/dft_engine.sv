@@ -2,7 +2,7 @@
 module dft_engine
   import ulrs_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -34,9 +34,6 @@ module dft_engine
   output logic [3:0][31:0]      dft_iq
 );
 
-  // The transform keeps four lanes of its own at every LANES, since a step moves one
-  // four-sample window and the 192-point job must fit the lead time.
-  localparam int STEP_SAMPLES = 4;
   localparam logic [15:0] LEVEL = 16'd23170;   // QPSK_LEVEL
 
   // JOB
@@ -60,8 +57,7 @@ module dft_engine
   logic       modulate_done;
   logic       transform_start;
   logic       block_region;
-  logic       write_valid;
-  logic       write_final;
+  logic       transform_done;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -88,7 +84,7 @@ module dft_engine
           end
         end
         default: begin
-          if (write_valid && write_final) begin
+          if (transform_done) begin
             state <= IDLE;
             dft_done[job_set] <= 1'b1;
           end
@@ -146,141 +142,218 @@ module dft_engine
   logic                  step_valid;
   logic                  step_first;
   logic                  step_last;
-  logic                  step_complete;
-  logic                  step_final;
-  logic                  step_fresh;
-  logic [5:0]            step_read_word;
-  logic [1:0]            step_offset;
-  logic [1:0]            step_keep;
+  logic                  step_pair;
+  logic [1:0]            step_slot;
   logic [1:0]            step_radix;
-  logic                  step_pair_mode;
-  logic                  step_single_span;
-  logic [5:0]            step_write_word;
-  logic                  step_odd_quad;
-  logic [STEP_SAMPLES-1:0][7:0] step_twiddle;
+  logic [1:0]            step_span;
+  logic                  step_bank;
+  logic [LANES-1:0][7:0] step_twiddle;
   logic [23:0]           step_scale;
+  logic                  stream_bypass;
+  logic [1:0]            stream_slot;
+  logic                  first_bypass;
+  logic [1:0]            first_slot;
+  logic                  read_valid;
+  logic [5:0]            read_word;
+  logic                  load_stream;
+  logic                  load_low;
+  logic                  load_high;
+  logic                  half_low;
+  logic                  half_high;
+  logic                  write_valid;
+  logic [5:0]            write_word;
+  logic                  write_bank;
+  logic                  write_high;
 
-  dft_sequencer u_sequencer (
-    .clk              (clk),
-    .rst              (rst),
-    .start            (transform_start),
-    .nprb             (job_nprb),
-    .block_region     (block_region),
-    .step_valid       (step_valid),
-    .step_first       (step_first),
-    .step_last        (step_last),
-    .step_complete    (step_complete),
-    .step_final       (step_final),
-    .step_fresh       (step_fresh),
-    .step_read_word   (step_read_word),
-    .step_offset      (step_offset),
-    .step_keep        (step_keep),
-    .step_radix       (step_radix),
-    .step_pair_mode   (step_pair_mode),
-    .step_single_span (step_single_span),
-    .step_write_word  (step_write_word),
-    .step_odd_quad    (step_odd_quad),
-    .step_twiddle     (step_twiddle),
-    .step_scale       (step_scale)
+  dft_sequencer #(
+    .LANES (LANES)
+  ) u_sequencer (
+    .clk           (clk),
+    .rst           (rst),
+    .start         (transform_start),
+    .nprb          (job_nprb),
+    .block_region  (block_region),
+    .finish        (transform_done),
+    .step_valid    (step_valid),
+    .step_first    (step_first),
+    .step_last     (step_last),
+    .step_pair     (step_pair),
+    .step_slot     (step_slot),
+    .step_radix    (step_radix),
+    .step_span     (step_span),
+    .step_bank     (step_bank),
+    .step_twiddle  (step_twiddle),
+    .step_scale    (step_scale),
+    .stream_bypass (stream_bypass),
+    .stream_slot   (stream_slot),
+    .first_bypass  (first_bypass),
+    .first_slot    (first_slot),
+    .read_valid    (read_valid),
+    .read_word     (read_word),
+    .load_stream   (load_stream),
+    .load_low      (load_low),
+    .load_high     (load_high),
+    .half_low      (half_low),
+    .half_high     (half_high),
+    .write_valid   (write_valid),
+    .write_word    (write_word),
+    .write_bank    (write_bank),
+    .write_high    (write_high)
   );
 
   // STEP PIPELINE
-  // Index k holds the step of cycle E + k. The read is issued at E + 1, the window is formed
-  // at E + 3, the lanes take their sum controls at E + 4 and write the result at E + 6.
-  localparam int WINDOW_AT = 3;
-  localparam int ACCUMULATE_AT = 4;
-  localparam int RESULT_AT = 6;
+  // Index k holds the step of cycle E + k. The port takes the step's read or write at E + 1, the
+  // read word lands at E + 3, the lanes take their operands at E + 4 and their results are in
+  // the output bank after E + 7.
+  localparam int LAND_AT = 3;
+  localparam int OPERAND_AT = 4;
+  localparam int RESULT_AT = 7;
 
-  logic [RESULT_AT:1]                valid_at;
-  logic [WINDOW_AT:1]                fresh_at;
-  logic [5:0]                        read_word;
-  logic [WINDOW_AT:1][1:0]           offset_at;
-  logic [WINDOW_AT:1][1:0]           keep_at;
-  logic [WINDOW_AT:1]                pair_mode_at;
-  logic [WINDOW_AT:1]                single_span_at;
-  logic [RESULT_AT:1][1:0]           radix_at;
-  logic [ACCUMULATE_AT:1]            first_at;
-  logic [RESULT_AT:1]                last_at;
-  logic [RESULT_AT:1]                complete_at;
-  logic [RESULT_AT:1]                final_at;
-  logic [RESULT_AT:1][5:0]           write_word_at;
-  logic [RESULT_AT:1]                odd_quad_at;
+  logic [RESULT_AT:1]           valid_at;
+  logic [LAND_AT:1]             read_at;
+  logic [LAND_AT:1]             load_stream_at;
+  logic [LAND_AT:1]             load_low_at;
+  logic [LAND_AT:1]             load_high_at;
+  logic [LAND_AT:1]             half_low_at;
+  logic [LAND_AT:1]             half_high_at;
+  logic [LAND_AT:1]             stream_bypass_at;
+  logic [LAND_AT:1][1:0]        stream_slot_at;
+  logic [LAND_AT:1]             first_bypass_at;
+  logic [LAND_AT:1][1:0]        first_slot_at;
+  logic [RESULT_AT:1][1:0]      slot_at;
+  logic [OPERAND_AT:1]          first_at;
+  logic [OPERAND_AT:1][1:0]     radix_at;
+  logic [RESULT_AT:1]           last_at;
+  logic [RESULT_AT:1]           pair_at;
+  logic [RESULT_AT:1][1:0]      span_at;
+  logic [RESULT_AT:1]           bank_at;
+  logic [5:0]                   port_read_word;
+  logic                         port_write;
+  logic [5:0]                   port_write_word;
+  logic                         port_write_bank;
+  logic                         port_write_high;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_at <= '0;
+      read_at <= '0;
+      port_write <= 1'b0;
     end else begin
       valid_at <= {valid_at[RESULT_AT-1:1], step_valid};
+      read_at <= {read_at[LAND_AT-1:1], read_valid};
+      port_write <= write_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    fresh_at <= {fresh_at[WINDOW_AT-1:1], step_fresh};
-    read_word <= step_read_word;
-    offset_at <= {offset_at[WINDOW_AT-1:1], step_offset};
-    keep_at <= {keep_at[WINDOW_AT-1:1], step_keep};
-    pair_mode_at <= {pair_mode_at[WINDOW_AT-1:1], step_pair_mode};
-    single_span_at <= {single_span_at[WINDOW_AT-1:1], step_single_span};
-    radix_at <= {radix_at[RESULT_AT-1:1], step_radix};
-    first_at <= {first_at[ACCUMULATE_AT-1:1], step_first};
+    load_stream_at <= {load_stream_at[LAND_AT-1:1], load_stream};
+    load_low_at <= {load_low_at[LAND_AT-1:1], load_low};
+    load_high_at <= {load_high_at[LAND_AT-1:1], load_high};
+    half_low_at <= {half_low_at[LAND_AT-1:1], half_low};
+    half_high_at <= {half_high_at[LAND_AT-1:1], half_high};
+    stream_bypass_at <= {stream_bypass_at[LAND_AT-1:1], stream_bypass};
+    stream_slot_at <= {stream_slot_at[LAND_AT-1:1], stream_slot};
+    first_bypass_at <= {first_bypass_at[LAND_AT-1:1], first_bypass};
+    first_slot_at <= {first_slot_at[LAND_AT-1:1], first_slot};
+    slot_at <= {slot_at[RESULT_AT-1:1], step_slot};
+    first_at <= {first_at[OPERAND_AT-1:1], step_first};
+    radix_at <= {radix_at[OPERAND_AT-1:1], step_radix};
     last_at <= {last_at[RESULT_AT-1:1], step_last};
-    complete_at <= {complete_at[RESULT_AT-1:1], step_complete};
-    final_at <= {final_at[RESULT_AT-1:1], step_final};
-    write_word_at <= {write_word_at[RESULT_AT-1:1], step_write_word};
-    odd_quad_at <= {odd_quad_at[RESULT_AT-1:1], step_odd_quad};
+    pair_at <= {pair_at[RESULT_AT-1:1], step_pair};
+    span_at <= {span_at[RESULT_AT-1:1], step_span};
+    bank_at <= {bank_at[RESULT_AT-1:1], step_bank};
+    port_read_word <= read_word;
+    port_write_word <= write_word;
+    port_write_bank <= write_bank;
+    port_write_high <= write_high;
   end
 
   // OPERANDS
-  logic [1:0][7:0][31:0]         captured;
-  logic [STEP_SAMPLES-1:0][15:0] operand_a;
-  logic [STEP_SAMPLES-1:0][15:0] operand_b;
-  logic [STEP_SAMPLES-1:0][16:0] operand_sum;
+  logic [1:0][7:0][31:0]   captured;
+  logic [LANES-1:0][15:0]  operand_a;
+  logic [LANES-1:0][15:0]  operand_b;
+  logic [LANES-1:0][16:0]  operand_sum;
+  logic [LANES-1:0][15:0]  first_a;
+  logic [LANES-1:0][15:0]  first_b;
 
-  dft_operand u_operand (
-    .clk         (clk),
-    .step_valid  (valid_at[WINDOW_AT]),
-    .fresh       (fresh_at[WINDOW_AT]),
-    .offset      (offset_at[WINDOW_AT]),
-    .keep        (keep_at[WINDOW_AT]),
-    .radix_code  (radix_at[WINDOW_AT]),
-    .pair_mode   (pair_mode_at[WINDOW_AT]),
-    .single_span (single_span_at[WINDOW_AT]),
-    .word        (captured[job_set]),
-    .operand_a   (operand_a),
-    .operand_b   (operand_b),
-    .operand_sum (operand_sum)
+  dft_operand #(
+    .LANES (LANES)
+  ) u_operand (
+    .clk           (clk),
+    .word          (captured[job_set]),
+    .load_stream   (read_at[LAND_AT] && load_stream_at[LAND_AT]),
+    .load_low      (read_at[LAND_AT] && load_low_at[LAND_AT]),
+    .load_high     (read_at[LAND_AT] && load_high_at[LAND_AT]),
+    .half_low      (half_low_at[LAND_AT]),
+    .half_high     (half_high_at[LAND_AT]),
+    .stream_bypass (stream_bypass_at[LAND_AT]),
+    .stream_slot   (stream_slot_at[LAND_AT]),
+    .first_bypass  (first_bypass_at[LAND_AT]),
+    .first_slot    (first_slot_at[LAND_AT]),
+    .step_slot     (slot_at[LAND_AT]),
+    .operand_a     (operand_a),
+    .operand_b     (operand_b),
+    .operand_sum   (operand_sum),
+    .first_a       (first_a),
+    .first_b       (first_b)
   );
 
   // LANES
-  logic [STEP_SAMPLES-1:0][31:0] result;
+  logic [LANES-1:0][15:0] result_i;
+  logic [LANES-1:0][15:0] result_q;
+  logic [LANES-1:0][15:0] partner_i;
+  logic [LANES-1:0][15:0] partner_q;
 
-  for (genvar lane = 0; lane < STEP_SAMPLES; lane++) begin : g_lane
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     dft_lane u_lane (
-      .clk              (clk),
-      .twiddle          (step_twiddle[lane]),
-      .scale            (step_scale),
-      .data_a           (operand_a[lane]),
-      .data_b           (operand_b[lane]),
-      .data_a_plus_b    (operand_sum[lane]),
-      .accumulate_valid (valid_at[ACCUMULATE_AT]),
-      .accumulate_first (first_at[ACCUMULATE_AT]),
-      .accumulate_shift (radix_at[ACCUMULATE_AT]),
-      .result_shift     (radix_at[RESULT_AT]),
-      .result           (result[lane])
+      .clk           (clk),
+      .twiddle       (step_twiddle[lane]),
+      .scale         (step_scale),
+      .data_a        (operand_a[lane]),
+      .data_b        (operand_b[lane]),
+      .data_a_plus_b (operand_sum[lane]),
+      .first_a       (first_a[lane]),
+      .first_b       (first_b[lane]),
+      .step_valid    (valid_at[OPERAND_AT]),
+      .step_first    (first_at[OPERAND_AT]),
+      .step_slot     (slot_at[OPERAND_AT]),
+      .step_shift    (radix_at[OPERAND_AT]),
+      .result_i      (result_i[lane]),
+      .result_q      (result_q[lane]),
+      .partner_i     (partner_i[lane]),
+      .partner_q     (partner_q[lane])
     );
   end
 
-  // OUTPUT WORDS
-  // An even quad waits for its odd partner, which is written with it straight from the lanes.
-  // The last quad of an odd count is written alone.
-  logic [STEP_SAMPLES-1:0][31:0] holding;
+  // OUTPUT BANKS
+  // A bank holds the sixteen outputs of a radix-2 chunk (two words) or the eight of a radix-3
+  // or radix-5 chunk. Radix 2 places a butterfly's two outputs by the stage span.
+  logic [1:0][15:0][31:0] bank;
 
-  assign write_valid = valid_at[RESULT_AT] && complete_at[RESULT_AT];
-  assign write_final = valid_at[RESULT_AT] && final_at[RESULT_AT];
+  function automatic logic [3:0] place(logic [1:0] span, logic [1:0] slot, int lane, logic upper);
+    logic [2:0] pair;
+    pair = {slot, 1'b0} + 3'(lane);
+    case (span)
+      2'd0: return {pair, upper};
+      2'd1: return {slot, upper, 1'(lane)};
+      2'd2: return {slot[1], upper, slot[0], 1'(lane)};
+      default: return {upper, pair};
+    endcase
+  endfunction
 
   always_ff @(posedge clk) begin
-    if (valid_at[RESULT_AT] && last_at[RESULT_AT] && !odd_quad_at[RESULT_AT]) begin
-      holding <= result;
+    if (valid_at[RESULT_AT] && last_at[RESULT_AT]) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (pair_at[RESULT_AT]) begin
+          bank[bank_at[RESULT_AT]][place(span_at[RESULT_AT], slot_at[RESULT_AT], lane, 1'b0)]
+            <= {result_q[lane], result_i[lane]};
+          bank[bank_at[RESULT_AT]][place(span_at[RESULT_AT], slot_at[RESULT_AT], lane, 1'b1)]
+            <= {partner_q[lane], partner_i[lane]};
+        end else begin
+          bank[bank_at[RESULT_AT]][4'({slot_at[RESULT_AT], 1'b0}) + 4'(lane)]
+            <= {result_q[lane], result_i[lane]};
+        end
+      end
     end
   end
 
@@ -298,28 +371,18 @@ module dft_engine
     end
   end
 
-  logic read_valid;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      read_valid <= 1'b0;
-    end else begin
-      read_valid <= step_valid && step_fresh;
-    end
-  end
-
-  assign engine_ce = modulate_write || read_valid || write_valid;
-  assign engine_we = modulate_write || write_valid;
+  assign engine_ce = modulate_write || read_at[1] || port_write;
+  assign engine_we = modulate_write || port_write;
 
   always_comb begin
-    engine_wdata = {result, odd_quad_at[RESULT_AT] ? holding : result};
+    engine_wdata = port_write_high ? bank[port_write_bank][15:8] : bank[port_write_bank][7:0];
     if (modulate_write) begin
       engine_addr = modulate_word;
       engine_wdata = modulated;
-    end else if (write_valid) begin
-      engine_addr = write_word_at[RESULT_AT];
+    end else if (port_write) begin
+      engine_addr = port_write_word;
     end else begin
-      engine_addr = read_word;
+      engine_addr = port_read_word;
     end
   end
 
@@ -408,7 +471,7 @@ module dft_engine
   logic [1:0][2:0] finished_slot;
 
   always_ff @(posedge clk) begin
-    if (write_valid && write_final) begin
+    if (transform_done) begin
       finished_slot[job_set] <= job_slot;
     end
   end
@@ -420,7 +483,7 @@ module dft_engine
       assert (!(sw_valid && sw_first && sw_slot != finished_slot[sw_set]))
         else $error("dft_engine: sweep of slot %0d, buffer %0d holds slot %0d", sw_slot, sw_set,
                     finished_slot[sw_set]);
-      assert (32'(modulate_write) + 32'(read_valid) + 32'(write_valid) <= 1)
+      assert (32'(modulate_write) + 32'(read_at[1]) + 32'(port_write) <= 1)
         else $error("dft_engine: two accesses to buffer %0d in one cycle", job_set);
       assert (!(dft_start != 2'b00 && dft_busy))
         else $error("dft_engine: start while busy");

@@ -1,4 +1,4 @@
-// Complex multiply-accumulate lane of the transform with its own twiddle table.
+// Butterfly lane of the transform: one complex multiplier, the r = 0 term and four sums.
 module dft_lane (
   input  logic               clk,
 
@@ -6,25 +6,33 @@ module dft_lane (
   input  logic [7:0]         twiddle,           // index t of W(t, D)
   input  logic [23:0]        scale,             // S_D of the stage
 
-  // OPERAND, AT E + 4
-  input  logic signed [15:0] data_a,            // I
-  input  logic signed [15:0] data_b,            // Q
+  // OPERANDS, AT E + 4
+  input  logic signed [15:0] data_a,            // I of x_r
+  input  logic signed [15:0] data_b,            // Q of x_r
   input  logic signed [16:0] data_a_plus_b,
+  input  logic signed [15:0] first_a,           // I of x_0
+  input  logic signed [15:0] first_b,           // Q of x_0
 
-  // ACCUMULATION CONTROL, AT E + 4
-  input  logic               accumulate_valid,
-  input  logic               accumulate_first,
-  input  logic [1:0]         accumulate_shift,  // s_R - 1
+  // CONTROL, AT E + 4
+  input  logic               step_valid,
+  input  logic               step_first,        // pass r = 1 of the output
+  input  logic [1:0]         step_slot,         // sum of the output
+  input  logic [1:0]         step_shift,        // s_R - 1
 
-  // RESULT, AT E + 6
-  input  logic [1:0]         result_shift,
-  output logic [31:0]        result             // Q in 31:16, I in 15:0
+  // RESULT, AT E + 7
+  output logic [15:0]        result_i,
+  output logic [15:0]        result_q,
+  output logic [15:0]        partner_i,         // radix 2, u = 1
+  output logic [15:0]        partner_q
 );
+
+  localparam int ACC_BITS = 36;
 
   // TWIDDLE
   logic signed [15:0] factor_c;
   logic signed [16:0] factor_d_minus_c;
   logic signed [16:0] factor_c_plus_d;
+  logic [1:0]         correction;
 
   dft_twiddle u_twiddle (
     .clk              (clk),
@@ -32,10 +40,11 @@ module dft_lane (
     .scale            (scale),
     .factor_c         (factor_c),
     .factor_d_minus_c (factor_d_minus_c),
-    .factor_c_plus_d  (factor_c_plus_d)
+    .factor_c_plus_d  (factor_c_plus_d),
+    .correction       (correction)
   );
 
-  // PRODUCTS
+  // PRODUCTS, E + 5
   // (a + jb)(c + jd) is taken as c(a + b) - b(c + d) and c(a + b) + a(d - c), three products.
   logic signed [24:0] shared_low;
   logic signed [24:0] shared_high;
@@ -68,41 +77,95 @@ module dft_lane (
     .high         (quadrature_high)
   );
 
-  // ACCUMULATION
-  // The first term of an output starts from half an output step instead of zero, so the
-  // result needs only a shift and a clip.
-  localparam int ACC_BITS = 36;
-
-  logic signed [ACC_BITS-1:0] acc_i;
-  logic signed [ACC_BITS-1:0] acc_q;
-  logic signed [ACC_BITS-1:0] base_i;
-  logic signed [ACC_BITS-1:0] base_q;
+  // FIRST TERM, E + 5
+  // W(0) is (32766, 1) at every stage size, so x_0 W(0) needs shifts and adds only. The first
+  // term carries the rounding bias, and in radix 2 the other output also carries x_r times the
+  // half-turn correction.
   logic signed [ACC_BITS-1:0] bias;
-  logic                       term_valid;
-  logic                       term_first;
-  logic [1:0]                 term_shift;
+  logic signed [ACC_BITS-1:0] scaled_a;
+  logic signed [ACC_BITS-1:0] scaled_b;
+  logic signed [ACC_BITS-1:0] fix_i;
+  logic signed [ACC_BITS-1:0] fix_q;
+  logic signed [ACC_BITS-1:0] first_i;
+  logic signed [ACC_BITS-1:0] first_q;
+  logic signed [ACC_BITS-1:0] other_i;
+  logic signed [ACC_BITS-1:0] other_q;
+  logic                       valid_5;
+  logic                       first_5;
+  logic [1:0]                 slot_5;
+  logic [1:0]                 shift_5;
 
-  // Each lane keeps its own copy of the controls, since every sum bit loads them.
+  assign bias = ACC_BITS'(1) <<< (5'd15 + 5'(step_shift));
+  assign scaled_a = (ACC_BITS'(first_a) <<< 15) - (ACC_BITS'(first_a) <<< 1);
+  assign scaled_b = (ACC_BITS'(first_b) <<< 15) - (ACC_BITS'(first_b) <<< 1);
+  assign fix_i = (correction[0] ? ACC_BITS'(data_a) : '0) - (correction[1] ? ACC_BITS'(data_b) : '0);
+  assign fix_q = (correction[1] ? ACC_BITS'(data_a) : '0) + (correction[0] ? ACC_BITS'(data_b) : '0);
+
   always_ff @(posedge clk) begin
-    term_valid <= accumulate_valid;
-    term_first <= accumulate_first;
-    term_shift <= accumulate_shift;
+    first_i <= scaled_a - ACC_BITS'(first_b) + bias;
+    first_q <= scaled_b + ACC_BITS'(first_a) + bias;
+    other_i <= fix_i;
+    other_q <= fix_q;
+    valid_5 <= step_valid;
+    first_5 <= step_first;
+    slot_5 <= step_slot;
+    shift_5 <= step_shift;
   end
 
-  assign bias = ACC_BITS'(1) <<< (5'd15 + 5'(term_shift));
-  assign base_i = term_first ? bias : acc_i;
-  assign base_q = term_first ? bias : acc_q;
+  // PRODUCT SUM, E + 6
+  logic signed [ACC_BITS-1:0] product_i;
+  logic signed [ACC_BITS-1:0] product_q;
+  logic signed [ACC_BITS-1:0] base_i;
+  logic signed [ACC_BITS-1:0] base_q;
+  logic signed [ACC_BITS-1:0] partner_base_i;
+  logic signed [ACC_BITS-1:0] partner_base_q;
+  logic                       valid_6;
+  logic                       first_6;
+  logic [1:0]                 slot_6;
+  logic [1:0]                 shift_6;
 
-  // A bubble between the terms of an output must leave the sums alone.
   always_ff @(posedge clk) begin
-    if (term_valid) begin
-      acc_i <= base_i
-               + ACC_BITS'(shared_low) + (ACC_BITS'(shared_high) <<< 8)
-               - ACC_BITS'(in_phase_low) - (ACC_BITS'(in_phase_high) <<< 8);
-      acc_q <= base_q
-               + ACC_BITS'(shared_low) + (ACC_BITS'(shared_high) <<< 8)
-               + ACC_BITS'(quadrature_low) + (ACC_BITS'(quadrature_high) <<< 8);
+    product_i <= ACC_BITS'(shared_low) + (ACC_BITS'(shared_high) <<< 8)
+                 - ACC_BITS'(in_phase_low) - (ACC_BITS'(in_phase_high) <<< 8);
+    product_q <= ACC_BITS'(shared_low) + (ACC_BITS'(shared_high) <<< 8)
+                 + ACC_BITS'(quadrature_low) + (ACC_BITS'(quadrature_high) <<< 8);
+    base_i <= first_i;
+    base_q <= first_q;
+    partner_base_i <= first_i + other_i;
+    partner_base_q <= first_q + other_q;
+    valid_6 <= valid_5;
+    first_6 <= first_5;
+    slot_6 <= slot_5;
+    shift_6 <= shift_5;
+  end
+
+  // SUMS, E + 7
+  logic signed [3:0][ACC_BITS-1:0] acc_i;
+  logic signed [3:0][ACC_BITS-1:0] acc_q;
+  logic signed [ACC_BITS-1:0]      start_i;
+  logic signed [ACC_BITS-1:0]      start_q;
+  logic signed [ACC_BITS-1:0]      sum_i;
+  logic signed [ACC_BITS-1:0]      sum_q;
+  logic signed [ACC_BITS-1:0]      partner_sum_i;
+  logic signed [ACC_BITS-1:0]      partner_sum_q;
+  logic [1:0]                      shift_7;
+
+  assign start_i = first_6 ? base_i : acc_i[slot_6];
+  assign start_q = first_6 ? base_q : acc_q[slot_6];
+
+  always_ff @(posedge clk) begin
+    if (valid_6) begin
+      acc_i[slot_6] <= start_i + product_i;
+      acc_q[slot_6] <= start_q + product_q;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    sum_i <= start_i + product_i;
+    sum_q <= start_q + product_q;
+    partner_sum_i <= partner_base_i - product_i;
+    partner_sum_q <= partner_base_q - product_q;
+    shift_7 <= shift_6;
   end
 
   // ROUND AND SATURATE
@@ -118,6 +181,8 @@ module dft_lane (
     return scaled[15:0];
   endfunction
 
-  assign result = {clip(acc_q, result_shift), clip(acc_i, result_shift)};
-
+  assign result_i = clip(sum_i, shift_7);
+  assign result_q = clip(sum_q, shift_7);
+  assign partner_i = clip(partner_sum_i, shift_7);
+  assign partner_q = clip(partner_sum_q, shift_7);
 endmodule

@@ -1,35 +1,48 @@
-// Stage and step sequencing of the mixed-radix transform in one single-port buffer.
-module dft_sequencer (
+// Stage, chunk and step sequencing of the transform on one single-port buffer.
+module dft_sequencer #(
+  parameter int LANES = 2
+) (
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  start,            // modulated block is in the buffer
   input  logic [4:0]            nprb,
   output logic                  block_region,     // words 24 to 47 hold the modulated block
+  output logic                  finish,           // last word of the transform is written
 
   // STEP, IN CYCLE E
   output logic                  step_valid,
-  output logic                  step_first,       // first term of an output
-  output logic                  step_last,        // last term of an output
-  output logic                  step_complete,    // last term of an output that ends a word
-  output logic                  step_final,       // last step of the transform
-  output logic                  step_fresh,       // the window is read from the buffer
-  output logic [5:0]            step_read_word,
-  output logic [1:0]            step_offset,
-  output logic [1:0]            step_keep,
+  output logic                  step_first,       // r = 1, the sum starts from x_0 W(0)
+  output logic                  step_last,        // the sum is final and goes to the output word
+  output logic                  step_pair,        // radix 2: both outputs of the butterfly
+  output logic [1:0]            step_slot,        // sample pair p of the chunk
   output logic [1:0]            step_radix,       // 0, 1, 2 for radix 2, 3, 5
-  output logic                  step_pair_mode,
-  output logic                  step_single_span,
-  output logic [5:0]            step_write_word,
-  output logic                  step_odd_quad,    // output quad in the upper half of its word
-  output logic [3:0][7:0]       step_twiddle,
-  output logic [23:0]           step_scale
+  output logic [1:0]            step_span,        // radix 2: Ns of 1, 2, 4, or 8 and more
+  output logic                  step_bank,        // output bank, the chunk's parity
+  output logic [LANES-1:0][7:0] step_twiddle,
+  output logic [23:0]           step_scale,
+
+  // OPERAND SOURCES, IN CYCLE E
+  output logic                  stream_bypass,
+  output logic [1:0]            stream_slot,
+  output logic                  first_bypass,
+  output logic [1:0]            first_slot,
+
+  // PORT, IN CYCLE E, ISSUED AT E + 1
+  output logic                  read_valid,
+  output logic [5:0]            read_word,
+  output logic                  load_stream,
+  output logic                  load_low,
+  output logic                  load_high,
+  output logic                  half_low,
+  output logic                  half_high,
+  output logic                  write_valid,
+  output logic [5:0]            write_word,
+  output logic                  write_bank,
+  output logic                  write_high       // second word of the bank
 );
 
-  localparam logic [1:0] KEEP_WINDOW = 2'd0;
-  localparam logic [1:0] KEEP_UPPER = 2'd1;
-  localparam logic [1:0] KEEP_NEXT_PAIR = 2'd2;
-  localparam int DRAIN = 5;             // read at E + 1, write at E + 6
-  localparam int WRITE_LEAD = 4;        // a write of step E lands in the read slot of step E + 5
+  localparam int LAND = 8;              // a result is in the output bank eight cycles after E
+  localparam int WINDOW = 6;            // port decisions left before a chunk overwrites its bank
 
   // TWIDDLE STEP TABLE
   // S_D = floor((2^24 + floor(D / 2)) / D) for every stage size D of the twelve transforms.
@@ -59,11 +72,6 @@ module dft_sequencer (
   // JOB SHAPE
   // M = 12 nprb = 4 * 3 * nprb, so every transform has two radix-2 stages and one radix-3
   // stage, plus those of nprb.
-  logic [6:0] half_points;
-  logic [5:0] quads;
-  logic [2:0] twos_left;
-  logic [1:0] threes_left;
-  logic       five_left;
   logic [2:0] start_twos;
   logic [1:0] start_threes;
   logic       start_five;
@@ -102,22 +110,61 @@ module dft_sequencer (
 
   assign block_region = start_twos[0] ^ start_threes[0] ^ start_five;
 
+  // QUADS
+  // A radix-3 or radix-5 chunk is two quads of outputs in their natural order. A quad is four
+  // consecutive k of one group g and output u; its inputs start at sample g Ns + k0.
+  typedef struct packed {
+    logic [6:0] group_base;             // g Ns
+    logic [6:0] k0;
+    logic [2:0] unit;                   // u
+    logic [7:0] unit_base;              // u Ns
+  } quad_t;
+
+  logic [6:0] span;                     // Ns
+  logic [2:0] radix_last;               // R - 1
+
+  function automatic quad_t next_quad(quad_t quad, logic [6:0] span, logic [2:0] radix_last);
+    quad_t result;
+    result = quad;
+    if (quad.k0 + 7'd4 != span) begin
+      result.k0 = quad.k0 + 7'd4;
+    end else begin
+      result.k0 = '0;
+      if (quad.unit != radix_last) begin
+        result.unit = quad.unit + 3'd1;
+        result.unit_base = quad.unit_base + 8'(span);
+      end else begin
+        result.unit = '0;
+        result.unit_base = '0;
+        result.group_base = quad.group_base + span;
+      end
+    end
+    return result;
+  endfunction
+
   // STAGE STATE
-  logic        running;
-  logic        load_pending;
-  logic [2:0]  drain_count;
-  logic        out_region;            // words 24 to 47 when set
+  typedef enum logic [1:0] {
+    IDLE,
+    LOAD,
+    SETUP,
+    RUN
+  } phase_t;
+
+  phase_t      phase;
+  logic [2:0]  twos_left;
+  logic [1:0]  threes_left;
+  logic        five_left;
+  logic        out_region;              // output in words 24 to 47 when set
+  logic [6:0]  half_points;             // M / 2
+  logic [5:0]  quads;                   // M / 4
   logic [1:0]  radix_code;
-  logic [2:0]  radix_last;            // R - 1
-  logic [6:0]  span;                  // Ns
-  logic [7:0]  size;                  // D = R Ns
-  logic [7:0]  stride;                // L = M / R
+  logic [7:0]  size;                    // D
+  logic [7:0]  stride;                  // L
   logic [23:0] scale;
-  logic        pair_mode;
-  logic        single_span;
-  logic [3:0]  run_last;              // quads of a block, less one
-  logic [2:0]  unit_last;             // outputs u of a group, less one
-  logic [7:0]  group_step;
+  logic [1:0]  span_code;
+  logic [2:0]  span_words;              // Ns / 8, at least 1
+  logic [1:0]  pass_last;               // R - 2
+  logic        running;                 // steps are left in the stage
 
   // Next stage
   logic [1:0] next_radix_code;
@@ -152,280 +199,484 @@ module dft_sequencer (
   end
 
   // LOOP STATE
-  logic [2:0]       term;             // r
-  logic [3:0]       run_quad;         // kq
-  logic [2:0]       unit;             // u
-  logic [7:0]       group_base;       // first input sample of the group
-  logic [7:0]       unit_base;        // u Ns
-  logic [7:0]       stream_offset;    // r L
-  logic [5:0]       quad;             // output quad
-  logic [4:0]       held;             // the delay line holds the stream's next window
-  logic [3:0][7:0]  twiddle_last;
+  logic [4:0]                 chunk;
+  logic [1:0]                 pass;         // r - 1
+  logic [1:0]                 slot;         // p
+  logic [7:0]                 pair_sample;  // radix 2: j of lane 0
+  logic [7:0]                 stream_offset;
+  quad_t                      quad_a;
+  quad_t                      quad_b;
+  quad_t                      quad_n;
+  quad_t                      quad_m;
+  logic [3:0][LANES-1:0][7:0] twiddle_last;
+
+  // OPERAND BOOKKEEPING
+  // What the operand registers will hold once the reads issued so far have landed.
+  logic       stream_held;
+  logic [5:0] stream_word;
+  logic       first_low_held;           // x_0 of quad A, or of the whole radix-2 chunk
+  logic       first_high_held;          // x_0 of quad B
+  logic       next_low_held;            // x_0 of the next chunk, fetched ahead
+  logic       next_high_held;
+
+  // OUTPUT BANKS
+  logic [1:0]       pending_low;
+  logic [1:0]       pending_high;
+  logic [1:0][5:0]  pending_low_word;
+  logic [1:0][5:0]  pending_high_word;
+  logic [1:0][2:0]  window;             // decisions left before the bank is overwritten
 
   // CURRENT STEP
-  logic [7:1]      position;         // input sample pair
-  logic [7:0]      twiddle_base;
-  logic [3:0][7:0] twiddle;
-  logic            fresh;
-  logic            recirculate;
-  logic            next_adjacent;
-  logic            keeps_next;
-  logic [1:0]      keep;
-  logic            last_term;
-  logic            last_quad;
-  logic            last_of_stage;
-  logic            write_in_read_slot;
-  logic            emit;
-  logic [5:0]      read_word;
-  logic [5:0]      write_word;
+  logic [5:0]            in_base;
+  logic [5:0]            out_base;
+  logic                  radix2;
+  logic                  chunk_half;    // radix 3 and 5: the chunk has quad A alone
+  logic                  last_slot;
+  logic                  last_pass;
+  logic                  last_chunk;
+  logic                  chunk_start;
+  quad_t                 quad;
+  logic [6:0]            quad_sample;   // g Ns + k0
+  logic [7:0]            stream_sample;
+  logic [5:0]            stream_need;
+  logic                  stream_miss;
+  logic                  first_need;
+  logic                  first_miss;
+  logic [5:0]            first_word;
+  logic                  first_half;
+  logic                  first_both;    // quad B's x_0 is in the same word
+  logic [LANES-1:0][7:0] twiddle;
+  logic [5:0]            output_low;
+  logic [5:0]            output_high;
 
-  assign position = 7'((group_base + {2'b00, run_quad, 2'b00} + stream_offset) >> 1);
-  assign twiddle_base = {2'b00, run_quad, 2'b00} + unit_base;
-  assign last_term = term == radix_last;
-  assign last_quad = quad == quads - 6'd1;
-  assign last_of_stage = last_term && last_quad;
-  assign fresh = !held[term];
-  assign read_word = (out_region ? 6'd0 : 6'd24) + 6'(position[7:3]);
-  assign write_word = (out_region ? 6'd24 : 6'd0) + 6'(quad[5:1]);
+  assign in_base = out_region ? 6'd0 : 6'd24;
+  assign out_base = out_region ? 6'd24 : 6'd0;
+  assign radix2 = radix_code == 2'd0;
+  assign chunk_half = {chunk, 1'b1} >= quads;
+  assign last_pass = radix2 || pass == pass_last;
+  assign last_chunk = radix2 ? pair_sample + 8'd8 - 8'({slot, 1'b0}) >= 8'(half_points)
+                             : {chunk, 1'b0} + 6'd2 >= quads;
+  assign chunk_start = slot == 2'd0 && (radix2 || pass == 2'd0);
 
   always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      logic [8:0] factor;
+    if (radix2) begin
+      last_slot = slot == 2'd3 || pair_sample + 8'd2 >= 8'(half_points);
+    end else begin
+      last_slot = slot == 2'd3 || (chunk_half && slot == 2'd1);
+    end
+  end
+
+  logic [6:0] quad_b_sample;
+
+  assign quad = slot[1] ? quad_b : quad_a;
+  assign quad_b_sample = quad_b.group_base + quad_b.k0;
+  assign quad_sample = quad.group_base + quad.k0;
+  assign stream_sample = radix2 ? pair_sample + stride
+                                : 8'(quad_sample) + 8'({slot[0], 1'b0}) + stream_offset;
+  assign stream_need = in_base + 6'(stream_sample[7:3]);
+  assign stream_miss = !(stream_held && stream_word == stream_need);
+
+  always_comb begin
+    if (radix2) begin
+      first_need = 1'b1;
+      first_miss = !first_low_held;
+      first_word = in_base + 6'(chunk);
+      first_half = 1'b0;
+      first_both = 1'b1;
+    end else begin
+      first_need = pass == 2'd0;
+      first_miss = slot[1] ? !first_high_held : !first_low_held;
+      first_word = in_base + 6'(quad_sample[6:3]);
+      first_half = quad_sample[2];
+      first_both = !slot[1] && !chunk_half && quad_b_sample[6:3] == quad_sample[6:3];
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [7:0] index;
       logic [8:0] sum;
-      factor = 9'(twiddle_base) + 9'(single_span ? lane % 2 : lane);
-      sum = 9'(twiddle_last[lane]) + factor;
-      if (term == 3'd0) begin
-        twiddle[lane] = 8'd0;
-      end else if (sum >= 9'(size)) begin
-        twiddle[lane] = 8'(sum - 9'(size));
+      if (radix2) begin
+        index = (pair_sample + 8'(lane)) & 8'(span - 7'd1);
+        twiddle[lane] = index;
       end else begin
-        twiddle[lane] = 8'(sum);
+        index = 8'(quad.k0) + 8'({slot[0], 1'b0}) + 8'(lane) + quad.unit_base;
+        sum = 9'(index) + (pass == 2'd0 ? 9'd0 : 9'(twiddle_last[slot][lane]));
+        twiddle[lane] = sum >= 9'(size) ? 8'(sum - 9'(size)) : 8'(sum);
       end
     end
   end
 
-  // Delay line use. In pair mode the window holds the next pair unless it starts at the last
-  // pair of the word. In quad mode a block of one quad reuses its window for every output u,
-  // and a fresh window in the lower half leaves the upper half for the next quad. The delay
-  // line is three steps long, so radix 5 reads every window.
+  // Radix-2 outputs of chunk c: words 2c and 2c + 1 while Ns < 8, else the u = 0 word of the
+  // group and the u = 1 word Ns / 8 words on.
+  assign output_low = out_base + (radix2 ? {chunk, 1'b0} - 6'(chunk & 5'(span_words - 3'd1))
+                                         : 6'(chunk));
+  assign output_high = output_low + 6'(span_words);
+
+  // Fetch ahead of the next chunk's x_0
+  logic [6:0] ahead_low_sample;
+  logic [6:0] ahead_high_sample;
+  logic       ahead_exists;
+  logic       ahead_high_exists;
+  logic       ahead_need;
+
+  assign ahead_low_sample = quad_n.group_base + quad_n.k0;
+  assign ahead_high_sample = quad_m.group_base + quad_m.k0;
+  assign ahead_exists = {chunk, 1'b0} + 6'd2 < quads;
+  assign ahead_high_exists = {chunk, 1'b0} + 6'd3 < quads;
+  assign ahead_need = !radix2 && pass != 2'd0 && ahead_exists
+                      && (!next_low_held || (ahead_high_exists && !next_high_held));
+
+  // PORT DECISION
+  // A step whose operand word is not held reads it in its own slot. Two missing words take a
+  // cycle without a step. Finished words are written in free slots, and ahead of the step
+  // reads once a chunk that reuses their bank is close to its first result.
+  logic [1:0] pending_count [2];
+  logic       forced;
+  logic       forced_bank;
+  logic       write_any;
+  logic       write_pick;
+  logic       emit;
+  logic       fetch_only;
+  logic       read_first;
+  logic       read_stream;
+  logic       read_ahead;
+  logic       write_now;
+  logic       stage_empty;
+  logic [LAND:1] landing;
+
   always_comb begin
-    recirculate = !pair_mode && run_last == 4'd0 && unit != unit_last;
-    next_adjacent = run_quad != run_last || unit == unit_last;
-    if (pair_mode) begin
-      keeps_next = fresh && position[2:1] != 2'd3;
-      keep = KEEP_NEXT_PAIR;
-    end else if (radix_code == 2'd2) begin
-      keeps_next = 1'b0;
-      keep = KEEP_UPPER;
-    end else begin
-      keeps_next = recirculate || (next_adjacent && fresh && !position[2]);
-      keep = recirculate ? KEEP_WINDOW : KEEP_UPPER;
+    for (int bank = 0; bank < 2; bank++) begin
+      pending_count[bank] = 2'(pending_low[bank]) + 2'(pending_high[bank]);
+    end
+    forced = 1'b0;
+    forced_bank = 1'b0;
+    for (int bank = 0; bank < 2; bank++) begin
+      if (window[bank] != 3'd0 && 3'(pending_count[bank]) >= window[bank]) begin
+        forced = 1'b1;
+        forced_bank = 1'(bank);
+      end
+    end
+    write_any = pending_count[0] != 2'd0 || pending_count[1] != 2'd0;
+    write_pick = forced ? forced_bank : (pending_count[0] == 2'd0);
+
+    emit = 1'b0;
+    fetch_only = 1'b0;
+    read_first = 1'b0;
+    read_stream = 1'b0;
+    read_ahead = 1'b0;
+    write_now = 1'b0;
+    if (phase == RUN && running) begin
+      if (forced) begin
+        write_now = 1'b1;
+        emit = !stream_miss && !(first_need && first_miss);
+      end else if (first_need && first_miss && stream_miss) begin
+        fetch_only = 1'b1;
+        read_first = 1'b1;
+      end else if (first_need && first_miss) begin
+        emit = 1'b1;
+        read_first = 1'b1;
+      end else if (stream_miss) begin
+        emit = 1'b1;
+        read_stream = 1'b1;
+      end else begin
+        emit = 1'b1;
+        read_ahead = ahead_need;
+        write_now = !ahead_need && write_any;
+      end
+    end else if (phase == RUN) begin
+      write_now = write_any;
     end
   end
 
-  // PORT SLOTS
-  // A step reads one cycle after it and writes six cycles after it, so the write of a step
-  // takes the read slot of the step five cycles later. A fresh step waits a cycle when its
-  // slot is taken.
-  logic [WRITE_LEAD:1] write_history;
-
-  assign write_in_read_slot = write_history[WRITE_LEAD];
-  assign emit = running && !load_pending && drain_count == 3'd0 && !(fresh && write_in_read_slot);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      write_history <= '0;
-    end else begin
-      write_history <= {write_history[WRITE_LEAD-1:1], step_valid && step_complete};
-    end
-  end
+  assign stage_empty = !running && landing == '0 && !write_any;
 
   // SEQUENCE
   always_ff @(posedge clk) begin
     if (rst) begin
+      phase <= IDLE;
       running <= 1'b0;
-      load_pending <= 1'b0;
-      drain_count <= '0;
-      step_valid <= 1'b0;
-    end else begin
-      step_valid <= emit;
-      if (drain_count != 3'd0) begin
-        drain_count <= drain_count - 3'd1;
-      end
-      if (start) begin
-        running <= 1'b1;
-        load_pending <= 1'b1;
-        drain_count <= 3'd2;
-      end else if (load_pending) begin
-        load_pending <= 1'b0;
-      end else if (emit && last_of_stage) begin
-        if (more_stages) begin
-          load_pending <= 1'b1;
-          drain_count <= 3'(DRAIN);
-        end else begin
-          running <= 1'b0;
-        end
-      end
-    end
-  end
-
-  // Job shape and stages left
-  always_ff @(posedge clk) begin
-    if (rst) begin
+      finish <= 1'b0;
       twos_left <= '0;
       threes_left <= '0;
       five_left <= 1'b0;
       out_region <= 1'b0;
-    end else if (start) begin
-      twos_left <= start_twos;
-      threes_left <= start_threes;
-      five_left <= start_five;
-      out_region <= block_region;
-    end else if (load_pending) begin
-      case (next_radix_code)
-        2'd0: twos_left <= twos_left - 3'd1;
-        2'd1: threes_left <= threes_left - 2'd1;
-        default: five_left <= 1'b0;
+    end else begin
+      finish <= 1'b0;
+      case (phase)
+        IDLE: begin
+          if (start) begin
+            phase <= LOAD;
+            twos_left <= start_twos;
+            threes_left <= start_threes;
+            five_left <= start_five;
+            out_region <= block_region;
+          end
+        end
+        LOAD: begin
+          phase <= SETUP;
+          case (next_radix_code)
+            2'd0: twos_left <= twos_left - 3'd1;
+            2'd1: threes_left <= threes_left - 2'd1;
+            default: five_left <= 1'b0;
+          endcase
+          out_region <= !out_region;
+        end
+        SETUP: begin
+          phase <= RUN;
+          running <= 1'b1;
+        end
+        default: begin
+          if (emit && last_slot && last_pass && last_chunk) begin
+            running <= 1'b0;
+          end
+          if (stage_empty) begin
+            if (more_stages) begin
+              phase <= LOAD;
+            end else begin
+              phase <= IDLE;
+              finish <= 1'b1;
+            end
+          end
+        end
       endcase
-      out_region <= !out_region;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      half_points <= '0;
-      quads <= '0;
-      span <= '0;
-    end else if (start) begin
-      half_points <= 7'(nprb) * 7'd6;
-      quads <= 6'(nprb) * 6'd3;
-      span <= 7'd1;
-    end else if (emit && last_of_stage) begin
-      span <= size[6:0];
     end
   end
 
   // Stage parameters
   always_ff @(posedge clk) begin
-    if (rst) begin
-      radix_code <= '0;
-      radix_last <= '0;
-      pair_mode <= 1'b0;
-      single_span <= 1'b0;
-      run_last <= '0;
-      unit_last <= '0;
-    end else if (load_pending) begin
-      radix_code <= next_radix_code;
-      radix_last <= next_radix_last;
-      pair_mode <= span < 7'd4;
-      single_span <= span == 7'd1;
-      run_last <= span < 7'd4 ? 4'd0 : 4'(span[6:2] - 5'd1);
-      unit_last <= span < 7'd4 ? 3'd0 : next_radix_last;
+    if (phase == IDLE && start) begin
+      half_points <= 7'(nprb) * 7'd6;
+      quads <= 6'(nprb) * 6'd3;
+      span <= 7'd1;
+    end else if (phase == RUN && stage_empty) begin
+      span <= size[6:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load_pending) begin
+    if (phase == LOAD) begin
+      radix_code <= next_radix_code;
+      radix_last <= next_radix_last;
+      pass_last <= 2'(next_radix_last - 3'd1);
       size <= next_size;
       stride <= next_stride;
-      group_step <= span < 7'd4 ? 8'd2 : {1'b0, span};
+      span_code <= span >= 7'd8 ? 2'd3 : span[2] ? 2'd2 : span[1] ? 2'd1 : 2'd0;
+      span_words <= span >= 7'd8 ? 3'(span[6:3]) : 3'd1;
     end
   end
 
-  // The table follows the stage size a cycle later, inside the drain.
   always_ff @(posedge clk) begin
     scale <= twiddle_step(size);
   end
 
   // Loop counters
   always_ff @(posedge clk) begin
-    if (rst) begin
-      term <= '0;
-      run_quad <= '0;
-      unit <= '0;
-      quad <= '0;
-      held <= '0;
-    end else if (load_pending) begin
-      term <= '0;
-      run_quad <= '0;
-      unit <= '0;
-      quad <= '0;
-      held <= '0;
+    if (phase == SETUP) begin
+      chunk <= '0;
+      pass <= '0;
+      slot <= '0;
+      pair_sample <= '0;
+      stream_offset <= stride;
+      quad_a <= '0;
+      quad_b <= next_quad('0, span, radix_last);
+      quad_n <= next_quad(next_quad('0, span, radix_last), span, radix_last);
+      quad_m <= next_quad(next_quad(next_quad('0, span, radix_last), span, radix_last), span, radix_last);
     end else if (emit) begin
-      held[term] <= keeps_next;
-      if (last_term) begin
-        term <= '0;
-        quad <= quad + 6'd1;
-        if (run_quad == run_last) begin
-          run_quad <= '0;
-          if (unit != unit_last) begin
-            unit <= unit + 3'd1;
-          end else begin
-            unit <= '0;
-          end
-        end else begin
-          run_quad <= run_quad + 4'd1;
+      twiddle_last[slot] <= twiddle;
+      if (radix2) begin
+        pair_sample <= pair_sample + 8'd2;
+        slot <= last_slot ? 2'd0 : slot + 2'd1;
+        if (last_slot) begin
+          chunk <= chunk + 5'd1;
         end
+      end else if (!last_slot) begin
+        slot <= slot + 2'd1;
       end else begin
-        term <= term + 3'd1;
+        slot <= '0;
+        if (!last_pass) begin
+          pass <= pass + 2'd1;
+          stream_offset <= stream_offset + stride;
+        end else begin
+          pass <= '0;
+          stream_offset <= stride;
+          chunk <= chunk + 5'd1;
+          quad_a <= quad_n;
+          quad_b <= quad_m;
+          quad_n <= next_quad(quad_m, span, radix_last);
+          quad_m <= next_quad(next_quad(quad_m, span, radix_last), span, radix_last);
+        end
       end
     end
   end
 
-  // Input and twiddle positions
+  // Operand bookkeeping
   always_ff @(posedge clk) begin
-    if (load_pending) begin
-      group_base <= '0;
-      unit_base <= '0;
-      stream_offset <= '0;
-    end else if (emit) begin
-      twiddle_last <= twiddle;
-      if (last_term) begin
-        stream_offset <= '0;
-        if (run_quad == run_last) begin
-          if (unit != unit_last) begin
-            unit_base <= unit_base + {1'b0, span};
-          end else begin
-            unit_base <= '0;
-            group_base <= group_base + group_step;
-          end
+    if (phase != RUN) begin
+      stream_held <= 1'b0;
+      first_low_held <= 1'b0;
+      first_high_held <= 1'b0;
+      next_low_held <= 1'b0;
+      next_high_held <= 1'b0;
+    end else begin
+      if (read_stream) begin
+        stream_held <= 1'b1;
+        stream_word <= stream_need;
+      end
+      if (read_first) begin
+        if (radix2 || !slot[1]) begin
+          first_low_held <= 1'b1;
         end
-      end else begin
-        stream_offset <= stream_offset + stride;
+        if (radix2 || slot[1] || first_both) begin
+          first_high_held <= 1'b1;
+        end
+      end
+      if (read_ahead) begin
+        if (!next_low_held) begin
+          next_low_held <= 1'b1;
+          if (ahead_high_exists && ahead_high_sample[6:3] == ahead_low_sample[6:3]) begin
+            next_high_held <= 1'b1;
+          end
+        end else begin
+          next_high_held <= 1'b1;
+        end
+      end
+      if (emit && last_slot && last_pass) begin
+        first_low_held <= radix2 ? 1'b0 : next_low_held;
+        first_high_held <= radix2 ? 1'b0 : next_high_held;
+        next_low_held <= 1'b0;
+        next_high_held <= 1'b0;
       end
     end
   end
 
   // STEP REGISTER
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      step_first <= 1'b0;
-      step_last <= 1'b0;
-      step_complete <= 1'b0;
-      step_final <= 1'b0;
-      step_fresh <= 1'b0;
-    end else if (emit) begin
-      step_first <= term == 3'd0;
-      step_last <= last_term;
-      step_complete <= last_term && (quad[0] || last_quad);
-      step_final <= last_of_stage && !more_stages;
-      step_fresh <= fresh;
+  logic read_low_now;
+  logic read_high_now;
+  logic read_half_low;
+  logic read_half_high;
+  logic [5:0] read_need;
+
+  always_comb begin
+    read_low_now = 1'b0;
+    read_high_now = 1'b0;
+    read_half_low = 1'b0;
+    read_half_high = 1'b1;
+    read_need = stream_need;
+    if (read_first) begin
+      read_need = first_word;
+      read_low_now = radix2 || !slot[1];
+      read_high_now = radix2 || slot[1] || first_both;
+      read_half_low = radix2 ? 1'b0 : first_half;
+      read_half_high = radix2 ? 1'b1 : slot[1] ? first_half : quad_b_sample[2];
+    end else if (read_ahead) begin
+      if (!next_low_held) begin
+        read_need = in_base + 6'(ahead_low_sample[6:3]);
+        read_low_now = 1'b1;
+        read_high_now = ahead_high_exists && ahead_high_sample[6:3] == ahead_low_sample[6:3];
+      end else begin
+        read_need = in_base + 6'(ahead_high_sample[6:3]);
+        read_high_now = 1'b1;
+      end
+      read_half_low = ahead_low_sample[2];
+      read_half_high = ahead_high_sample[2];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (emit) begin
-      step_read_word <= read_word;
-      step_offset <= position[2:1];
-      step_keep <= keep;
-      step_radix <= radix_code;
-      step_pair_mode <= pair_mode;
-      step_single_span <= single_span;
-      step_write_word <= write_word;
-      step_odd_quad <= quad[0];
-      step_twiddle <= twiddle;
-      step_scale <= scale;
+    if (rst) begin
+      step_valid <= 1'b0;
+      read_valid <= 1'b0;
+      write_valid <= 1'b0;
+    end else begin
+      step_valid <= emit;
+      read_valid <= read_first || read_stream || read_ahead;
+      write_valid <= write_now;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    step_first <= radix2 || pass == 2'd0;
+    step_last <= last_pass;
+    step_pair <= radix2;
+    step_slot <= slot;
+    step_radix <= radix_code;
+    step_span <= span_code;
+    step_bank <= chunk[0];
+    step_twiddle <= twiddle;
+    step_scale <= scale;
+    stream_bypass <= read_stream;
+    stream_slot <= stream_sample[2:1];
+    first_bypass <= read_first && !fetch_only;
+    first_slot <= radix2 ? slot : {first_half, slot[0]};
+    read_word <= read_need;
+    load_stream <= read_stream;
+    load_low <= read_low_now;
+    load_high <= read_high_now;
+    half_low <= read_half_low;
+    half_high <= read_half_high;
+    write_bank <= write_pick;
+    write_high <= !pending_low[write_pick];
+    write_word <= pending_low[write_pick] ? pending_low_word[write_pick]
+                                          : pending_high_word[write_pick];
+  end
+
+  // OUTPUT BANKS
+  // A chunk's last step fills its words; they are pending from the cycle after they land.
+  logic [LAND:1]           landing_high;
+  logic [LAND:1]           landing_bank;
+  logic [LAND:1][5:0]      landing_low_word;
+  logic [LAND:1][5:0]      landing_high_word;
+
+  always_ff @(posedge clk) begin
+    if (rst || phase == IDLE) begin
+      landing <= '0;
+    end else begin
+      landing <= {landing[LAND-1:1], emit && last_slot && last_pass};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    landing_high <= {landing_high[LAND-1:1], radix2};
+    landing_bank <= {landing_bank[LAND-1:1], chunk[0]};
+    landing_low_word <= {landing_low_word[LAND-1:1], output_low};
+    landing_high_word <= {landing_high_word[LAND-1:1], output_high};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || phase == IDLE) begin
+      pending_low <= '0;
+      pending_high <= '0;
+      window <= '0;
+    end else begin
+      for (int bank = 0; bank < 2; bank++) begin
+        if (window[bank] != 3'd0) begin
+          window[bank] <= window[bank] - 3'd1;
+        end
+      end
+      if (emit && chunk_start) begin
+        window[chunk[0]] <= 3'(WINDOW);
+      end
+      if (write_now) begin
+        if (pending_low[write_pick]) begin
+          pending_low[write_pick] <= 1'b0;
+        end else begin
+          pending_high[write_pick] <= 1'b0;
+        end
+      end
+      if (landing[LAND]) begin
+        pending_low[landing_bank[LAND]] <= 1'b1;
+        pending_low_word[landing_bank[LAND]] <= landing_low_word[LAND];
+        if (landing_high[LAND]) begin
+          pending_high[landing_bank[LAND]] <= 1'b1;
+          pending_high_word[landing_bank[LAND]] <= landing_high_word[LAND];
+        end
+      end
+    end
+  end
+
+  initial begin
+    assert (LANES == 2) else $fatal(1, "dft_sequencer: the chunk schedule is built for two lanes");
   end
 
 endmodule

@@ -9,7 +9,8 @@ module dft_twiddle (
   // FACTORS, AT E + 4
   output logic signed [15:0] factor_c,          // I of the twiddle
   output logic signed [16:0] factor_d_minus_c,  // Q - I
-  output logic signed [16:0] factor_c_plus_d    // Q + I
+  output logic signed [16:0] factor_c_plus_d,   // Q + I
+  output logic [1:0]         correction         // W(t + D/2) + W(t), Q in bit 1, I in bit 0
 );
 
   // TABLE
@@ -176,6 +177,13 @@ module dft_twiddle (
     factor_c <= twiddle_i;
     factor_d_minus_c <= 17'(twiddle_q) - 17'(twiddle_i);
     factor_c_plus_d <= 17'(twiddle_i) + 17'(twiddle_q);
+  end
+
+  // HALF-TURN CORRECTION
+  // Where D is a power of two, t + D/2 has the same residual two quadrants on, so its twiddle is
+  // -W(t) plus the two flags, which change places in quadrants 1 and 3.
+  always_ff @(posedge clk) begin
+    correction <= quadrant[0] ? {tie_i, tie_q} : {tie_q, tie_i};
   end
 
 endmodule

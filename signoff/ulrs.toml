@@ -75,11 +75,6 @@ plusargs = [
 
 # COVERAGE
 [[coverage.exclude]]
-module = "dft_operand"
-text = ["default: stored = window;"]
-reason = "the sequencer issues only the three keep codes for the window, the upper half and the next pair, so the default arm never runs"
-
-[[coverage.exclude]]
 module = "re_mapper"
 text = ["element < LANES * beat + LANES"]
 reason = "completing_lane takes constant arguments only. Its else arm is taken at elaboration, where the generate conditions fold it, and at run time the simulator evaluates the function only for the slots that take the if arm"
