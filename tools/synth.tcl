@@ -68,6 +68,7 @@ synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/hints
 # RESULTS
 report_results > $out_dir/synth_results.rpt
 report_cell_usage -flat > $out_dir/synth_cells.rpt
+report_cell_usage > $out_dir/synth_cells_by_module.rpt
 report_estimate -path_count 4 > $out_dir/synth_estimate.rpt
 report_checks -path_count 20 > $out_dir/synth_paths.rpt
 write_register_record -flat $out_dir/synth_registers.tsv
