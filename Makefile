@@ -252,6 +252,22 @@ clean:
 
 FORCE:
 
+# UNIT COUNTS
+# A unit synthesized alone, with the clock of the block on its own clock port, for the trial counts
+# of each unit (make unit-synth UNIT=dft_engine).
+UNIT ?= dft_engine
+UNIT_LANES ?= $(if $(filter dft_engine dft_sequencer dft_operand,$(UNIT)),$(LANES))
+UNIT_DIR := build/unit-synth/$(UNIT)
+
+.PHONY: unit-synth
+unit-synth: TOP = $(UNIT)
+unit-synth: LANES = $(UNIT_LANES)
+unit-synth: FUNC_SDC = constraints/unit.sdc
+unit-synth:
+	@mkdir -p $(UNIT_DIR)
+	$(call run_synthesis,$(UNIT_DIR),$(UNIT_DIR)/$(UNIT).v)
+	@grep -m 3 "^cells\|^registers\|^area" $(UNIT_DIR)/synth_results.rpt
+
 # CONTINUOUS INTEGRATION
 # The model's self-check, the sign-off command's bench and mutants, the flow at full size as far
 # as it goes, the early sign-off run on the placed DEF, and the floorplan and supply checks.

@@ -149,10 +149,7 @@ module dft_engine
   logic                  step_bank;
   logic [LANES-1:0][7:0] step_twiddle;
   logic [23:0]           step_scale;
-  logic                  stream_bypass;
   logic [1:0]            stream_slot;
-  logic                  first_bypass;
-  logic [1:0]            first_slot;
   logic                  read_valid;
   logic [5:0]            read_word;
   logic                  load_stream;
@@ -184,10 +181,7 @@ module dft_engine
     .step_bank     (step_bank),
     .step_twiddle  (step_twiddle),
     .step_scale    (step_scale),
-    .stream_bypass (stream_bypass),
     .stream_slot   (stream_slot),
-    .first_bypass  (first_bypass),
-    .first_slot    (first_slot),
     .read_valid    (read_valid),
     .read_word     (read_word),
     .load_stream   (load_stream),
@@ -203,11 +197,12 @@ module dft_engine
 
   // STEP PIPELINE
   // Index k holds the step of cycle E + k. The port takes the step's read or write at E + 1, the
-  // read word lands at E + 3, the lanes take their operands at E + 4 and their results are in
-  // the output bank after E + 7.
-  localparam int LAND_AT = 3;
+  // read word is at the pins at E + 2, the lanes take their operands at E + 4 and their results
+  // are in the output bank after E + 6.
+  localparam int LAND_AT = 2;
+  localparam int SELECT_AT = 3;
   localparam int OPERAND_AT = 4;
-  localparam int RESULT_AT = 7;
+  localparam int RESULT_AT = 6;
 
   logic [RESULT_AT:1]           valid_at;
   logic [LAND_AT:1]             read_at;
@@ -216,10 +211,7 @@ module dft_engine
   logic [LAND_AT:1]             load_high_at;
   logic [LAND_AT:1]             half_low_at;
   logic [LAND_AT:1]             half_high_at;
-  logic [LAND_AT:1]             stream_bypass_at;
-  logic [LAND_AT:1][1:0]        stream_slot_at;
-  logic [LAND_AT:1]             first_bypass_at;
-  logic [LAND_AT:1][1:0]        first_slot_at;
+  logic [SELECT_AT:1][1:0]      stream_slot_at;
   logic [RESULT_AT:1][1:0]      slot_at;
   logic [OPERAND_AT:1]          first_at;
   logic [OPERAND_AT:1][1:0]     radix_at;
@@ -251,10 +243,7 @@ module dft_engine
     load_high_at <= {load_high_at[LAND_AT-1:1], load_high};
     half_low_at <= {half_low_at[LAND_AT-1:1], half_low};
     half_high_at <= {half_high_at[LAND_AT-1:1], half_high};
-    stream_bypass_at <= {stream_bypass_at[LAND_AT-1:1], stream_bypass};
-    stream_slot_at <= {stream_slot_at[LAND_AT-1:1], stream_slot};
-    first_bypass_at <= {first_bypass_at[LAND_AT-1:1], first_bypass};
-    first_slot_at <= {first_slot_at[LAND_AT-1:1], first_slot};
+    stream_slot_at <= {stream_slot_at[SELECT_AT-1:1], stream_slot};
     slot_at <= {slot_at[RESULT_AT-1:1], step_slot};
     first_at <= {first_at[OPERAND_AT-1:1], step_first};
     radix_at <= {radix_at[OPERAND_AT-1:1], step_radix};
@@ -269,7 +258,7 @@ module dft_engine
   end
 
   // OPERANDS
-  logic [1:0][7:0][31:0]   captured;
+  logic [1:0][255:0]       buffer_rdata;
   logic [LANES-1:0][15:0]  operand_a;
   logic [LANES-1:0][15:0]  operand_b;
   logic [LANES-1:0][16:0]  operand_sum;
@@ -280,17 +269,14 @@ module dft_engine
     .LANES (LANES)
   ) u_operand (
     .clk           (clk),
-    .word          (captured[job_set]),
+    .word          (buffer_rdata[job_set]),
     .load_stream   (read_at[LAND_AT] && load_stream_at[LAND_AT]),
     .load_low      (read_at[LAND_AT] && load_low_at[LAND_AT]),
     .load_high     (read_at[LAND_AT] && load_high_at[LAND_AT]),
     .half_low      (half_low_at[LAND_AT]),
     .half_high     (half_high_at[LAND_AT]),
-    .stream_bypass (stream_bypass_at[LAND_AT]),
-    .stream_slot   (stream_slot_at[LAND_AT]),
-    .first_bypass  (first_bypass_at[LAND_AT]),
-    .first_slot    (first_slot_at[LAND_AT]),
-    .step_slot     (slot_at[LAND_AT]),
+    .stream_slot   (stream_slot_at[SELECT_AT]),
+    .step_slot     (slot_at[SELECT_AT]),
     .operand_a     (operand_a),
     .operand_b     (operand_b),
     .operand_sum   (operand_sum),
@@ -403,7 +389,6 @@ module dft_engine
   logic [1:0]         buffer_ce;
   logic [1:0]         buffer_we;
   logic [1:0][5:0]    buffer_addr;
-  logic [1:0][255:0]  buffer_rdata;
 
   for (genvar set = 0; set < 2; set++) begin : g_buffer
     logic owned;
@@ -432,12 +417,6 @@ module dft_engine
     .rdata (buffer_rdata[1])
   );
 
-  // Read data is captured at the macro pins, and nothing else happens in that cycle. The
-  // registers load in every cycle, since the macro holds its read data between accesses.
-  always_ff @(posedge clk) begin
-    captured <= buffer_rdata;
-  end
-
   // SWEEP READ PORT
   logic [2:1]       sweep_valid_at;
   logic [2:1]       sweep_set_at;
@@ -458,11 +437,16 @@ module dft_engine
     sweep_mask_at <= {sweep_mask_at[1], sw_mask};
   end
 
+  // The half word is taken at the macro pins, and nothing else happens in that cycle.
+  logic [3:0][31:0] sweep_word;
+
+  always_ff @(posedge clk) begin
+    sweep_word <= buffer_rdata[sweep_set_at[1]][128 * sweep_half_at[1] +: 128];
+  end
+
   always_ff @(posedge clk) begin
     for (int sample = 0; sample < 4; sample++) begin
-      logic [31:0] value;
-      value = captured[sweep_set_at[2]][4 * sweep_half_at[2] + sample];
-      dft_iq[sample] <= sweep_valid_at[2] && sweep_mask_at[2][sample] ? value : 32'd0;
+      dft_iq[sample] <= sweep_valid_at[2] && sweep_mask_at[2][sample] ? sweep_word[sample] : 32'd0;
     end
   end
 

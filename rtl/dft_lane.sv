@@ -19,7 +19,7 @@ module dft_lane (
   input  logic [1:0]         step_slot,         // sum of the output
   input  logic [1:0]         step_shift,        // s_R - 1
 
-  // RESULT, AT E + 7
+  // RESULT, AT E + 6
   output logic [15:0]        result_i,
   output logic [15:0]        result_q,
   output logic [15:0]        partner_i,         // radix 2, u = 1
@@ -84,12 +84,12 @@ module dft_lane (
   logic signed [ACC_BITS-1:0] bias;
   logic signed [ACC_BITS-1:0] scaled_a;
   logic signed [ACC_BITS-1:0] scaled_b;
-  logic signed [ACC_BITS-1:0] fix_i;
-  logic signed [ACC_BITS-1:0] fix_q;
+  logic signed [16:0]         fix_i;
+  logic signed [16:0]         fix_q;
   logic signed [ACC_BITS-1:0] first_i;
   logic signed [ACC_BITS-1:0] first_q;
-  logic signed [ACC_BITS-1:0] other_i;
-  logic signed [ACC_BITS-1:0] other_q;
+  logic signed [16:0]         other_i;
+  logic signed [16:0]         other_q;
   logic                       valid_5;
   logic                       first_5;
   logic [1:0]                 slot_5;
@@ -98,8 +98,8 @@ module dft_lane (
   assign bias = ACC_BITS'(1) <<< (5'd15 + 5'(step_shift));
   assign scaled_a = (ACC_BITS'(first_a) <<< 15) - (ACC_BITS'(first_a) <<< 1);
   assign scaled_b = (ACC_BITS'(first_b) <<< 15) - (ACC_BITS'(first_b) <<< 1);
-  assign fix_i = (correction[0] ? ACC_BITS'(data_a) : '0) - (correction[1] ? ACC_BITS'(data_b) : '0);
-  assign fix_q = (correction[1] ? ACC_BITS'(data_a) : '0) + (correction[0] ? ACC_BITS'(data_b) : '0);
+  assign fix_i = (correction[0] ? 17'(data_a) : '0) - (correction[1] ? 17'(data_b) : '0);
+  assign fix_q = (correction[1] ? 17'(data_a) : '0) + (correction[0] ? 17'(data_b) : '0);
 
   always_ff @(posedge clk) begin
     first_i <= scaled_a - ACC_BITS'(first_b) + bias;
@@ -112,60 +112,41 @@ module dft_lane (
     shift_5 <= step_shift;
   end
 
-  // PRODUCT SUM, E + 6
-  logic signed [ACC_BITS-1:0] product_i;
-  logic signed [ACC_BITS-1:0] product_q;
-  logic signed [ACC_BITS-1:0] base_i;
-  logic signed [ACC_BITS-1:0] base_q;
-  logic signed [ACC_BITS-1:0] partner_base_i;
-  logic signed [ACC_BITS-1:0] partner_base_q;
-  logic                       valid_6;
-  logic                       first_6;
-  logic [1:0]                 slot_6;
-  logic [1:0]                 shift_6;
-
-  always_ff @(posedge clk) begin
-    product_i <= ACC_BITS'(shared_low) + (ACC_BITS'(shared_high) <<< 8)
-                 - ACC_BITS'(in_phase_low) - (ACC_BITS'(in_phase_high) <<< 8);
-    product_q <= ACC_BITS'(shared_low) + (ACC_BITS'(shared_high) <<< 8)
-                 + ACC_BITS'(quadrature_low) + (ACC_BITS'(quadrature_high) <<< 8);
-    base_i <= first_i;
-    base_q <= first_q;
-    partner_base_i <= first_i + other_i;
-    partner_base_q <= first_q + other_q;
-    valid_6 <= valid_5;
-    first_6 <= first_5;
-    slot_6 <= slot_5;
-    shift_6 <= shift_5;
-  end
-
-  // SUMS, E + 7
+  // SUMS, E + 6
+  // The product's two parts are added with the sum, so the carry-propagate add of the multiply
+  // shares a cycle with the accumulation.
   logic signed [3:0][ACC_BITS-1:0] acc_i;
   logic signed [3:0][ACC_BITS-1:0] acc_q;
+  logic signed [ACC_BITS-1:0]      product_i;
+  logic signed [ACC_BITS-1:0]      product_q;
   logic signed [ACC_BITS-1:0]      start_i;
   logic signed [ACC_BITS-1:0]      start_q;
   logic signed [ACC_BITS-1:0]      sum_i;
   logic signed [ACC_BITS-1:0]      sum_q;
   logic signed [ACC_BITS-1:0]      partner_sum_i;
   logic signed [ACC_BITS-1:0]      partner_sum_q;
-  logic [1:0]                      shift_7;
+  logic [1:0]                      shift_6;
 
-  assign start_i = first_6 ? base_i : acc_i[slot_6];
-  assign start_q = first_6 ? base_q : acc_q[slot_6];
+  assign product_i = ACC_BITS'(shared_low) + (ACC_BITS'(shared_high) <<< 8)
+                     - ACC_BITS'(in_phase_low) - (ACC_BITS'(in_phase_high) <<< 8);
+  assign product_q = ACC_BITS'(shared_low) + (ACC_BITS'(shared_high) <<< 8)
+                     + ACC_BITS'(quadrature_low) + (ACC_BITS'(quadrature_high) <<< 8);
+  assign start_i = first_5 ? first_i : acc_i[slot_5];
+  assign start_q = first_5 ? first_q : acc_q[slot_5];
 
   always_ff @(posedge clk) begin
-    if (valid_6) begin
-      acc_i[slot_6] <= start_i + product_i;
-      acc_q[slot_6] <= start_q + product_q;
+    if (valid_5) begin
+      acc_i[slot_5] <= start_i + product_i;
+      acc_q[slot_5] <= start_q + product_q;
     end
   end
 
   always_ff @(posedge clk) begin
     sum_i <= start_i + product_i;
     sum_q <= start_q + product_q;
-    partner_sum_i <= partner_base_i - product_i;
-    partner_sum_q <= partner_base_q - product_q;
-    shift_7 <= shift_6;
+    partner_sum_i <= first_i + ACC_BITS'(other_i) - product_i;
+    partner_sum_q <= first_q + ACC_BITS'(other_q) - product_q;
+    shift_6 <= shift_5;
   end
 
   // ROUND AND SATURATE
@@ -181,8 +162,8 @@ module dft_lane (
     return scaled[15:0];
   endfunction
 
-  assign result_i = clip(sum_i, shift_7);
-  assign result_q = clip(sum_q, shift_7);
-  assign partner_i = clip(partner_sum_i, shift_7);
-  assign partner_q = clip(partner_sum_q, shift_7);
+  assign result_i = clip(sum_i, shift_6);
+  assign result_q = clip(sum_q, shift_6);
+  assign partner_i = clip(partner_sum_i, shift_6);
+  assign partner_q = clip(partner_sum_q, shift_6);
 endmodule

@@ -4,8 +4,8 @@ module dft_operand #(
 ) (
   input  logic                   clk,
 
-  // READ LANDING, AT E + 3
-  input  logic [7:0][31:0]       word,             // captured buffer word
+  // READ LANDING, AT E + 2
+  input  logic [7:0][31:0]       word,             // read data at the buffer pins
   input  logic                   load_stream,      // keep the word for later steps
   input  logic                   load_low,         // x_0 pairs 0 and 1 from a half of the word
   input  logic                   load_high,        // x_0 pairs 2 and 3
@@ -13,10 +13,7 @@ module dft_operand #(
   input  logic                   half_high,
 
   // STEP, AT E + 3
-  input  logic                   stream_bypass,    // x_r comes from the landing word
   input  logic [1:0]             stream_slot,      // sample pair of x_r in its word
-  input  logic                   first_bypass,     // x_0 comes from the landing word
-  input  logic [1:0]             first_slot,       // sample pair of x_0 in the landing word
   input  logic [1:0]             step_slot,        // sample pair of x_0 in the x_0 register
 
   // OPERANDS, AT E + 4
@@ -49,10 +46,8 @@ module dft_operand #(
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      stream_sample[lane] = stream_bypass ? word[3'(LANES * stream_slot + lane)]
-                                          : stream[3'(LANES * stream_slot + lane)];
-      first_sample[lane] = first_bypass ? word[3'(LANES * first_slot + lane)]
-                                        : first[3'(LANES * step_slot + lane)];
+      stream_sample[lane] = stream[3'(LANES * stream_slot + lane)];
+      first_sample[lane] = first[3'(LANES * step_slot + lane)];
     end
   end
 

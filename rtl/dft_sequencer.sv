@@ -21,11 +21,8 @@ module dft_sequencer #(
   output logic [LANES-1:0][7:0] step_twiddle,
   output logic [23:0]           step_scale,
 
-  // OPERAND SOURCES, IN CYCLE E
-  output logic                  stream_bypass,
+  // OPERAND SOURCE, IN CYCLE E
   output logic [1:0]            stream_slot,
-  output logic                  first_bypass,
-  output logic [1:0]            first_slot,
 
   // PORT, IN CYCLE E, ISSUED AT E + 1
   output logic                  read_valid,
@@ -41,8 +38,8 @@ module dft_sequencer #(
   output logic                  write_high       // second word of the bank
 );
 
-  localparam int LAND = 8;              // a result is in the output bank eight cycles after E
-  localparam int WINDOW = 6;            // port decisions left before a chunk overwrites its bank
+  localparam int LAND = 7;              // a result is in the output bank seven cycles after E
+  localparam int WINDOW = 5;            // port decisions left before a chunk overwrites its bank
 
   // TWIDDLE STEP TABLE
   // S_D = floor((2^24 + floor(D / 2)) / D) for every stage size D of the twelve transforms.
@@ -605,10 +602,7 @@ module dft_sequencer #(
     step_bank <= chunk[0];
     step_twiddle <= twiddle;
     step_scale <= scale;
-    stream_bypass <= read_stream;
     stream_slot <= stream_sample[2:1];
-    first_bypass <= read_first && !fetch_only;
-    first_slot <= radix2 ? slot : {first_half, slot[0]};
     read_word <= read_need;
     load_stream <= read_stream;
     load_low <= read_low_now;
