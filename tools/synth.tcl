@@ -39,7 +39,11 @@ foreach line [split [read $list_file] "\n"] {
 }
 close $list_file
 
-set rtl_options [list -top $top -parameter LANES=$::env(SYNTH_LANES)]
+# A unit synthesized alone may have no LANES parameter.
+set rtl_options [list -top $top]
+if {$::env(SYNTH_LANES) ne ""} {
+  lappend rtl_options -parameter LANES=$::env(SYNTH_LANES)
+}
 foreach dir $include_dirs {
   lappend rtl_options -include $dir
 }
