@@ -113,6 +113,7 @@ module dft_sequencer #(
   typedef struct packed {
     logic [6:0] group_base;             // g Ns
     logic [6:0] k0;
+    logic [6:0] sample;                 // g Ns + k0
     logic [2:0] unit;                   // u
     logic [7:0] unit_base;              // u Ns
   } quad_t;
@@ -136,6 +137,7 @@ module dft_sequencer #(
         result.group_base = quad.group_base + span;
       end
     end
+    result.sample = result.group_base + result.k0;
     return result;
   endfunction
 
@@ -200,7 +202,10 @@ module dft_sequencer #(
   logic [1:0]                 pass;         // r - 1
   logic [1:0]                 slot;         // p
   logic [7:0]                 pair_sample;  // radix 2: j of lane 0
-  logic [7:0]                 stream_offset;
+  logic [7:0]                 stream_low;   // x_r sample of quad A, or of a radix-2 step
+  logic [7:0]                 stream_high;  // x_r sample of quad B
+  logic [5:0]                 stream_low_word;
+  logic [5:0]                 stream_high_word;
   quad_t                      quad_a;
   quad_t                      quad_b;
   quad_t                      quad_n;
@@ -233,7 +238,6 @@ module dft_sequencer #(
   logic                  last_chunk;
   logic                  chunk_start;
   quad_t                 quad;
-  logic [6:0]            quad_sample;   // g Ns + k0
   logic [7:0]            stream_sample;
   logic [5:0]            stream_need;
   logic                  stream_miss;
@@ -263,14 +267,10 @@ module dft_sequencer #(
     end
   end
 
-  logic [6:0] quad_b_sample;
-
   assign quad = slot[1] ? quad_b : quad_a;
-  assign quad_b_sample = quad_b.group_base + quad_b.k0;
-  assign quad_sample = quad.group_base + quad.k0;
-  assign stream_sample = radix2 ? pair_sample + stride
-                                : 8'(quad_sample) + 8'({slot[0], 1'b0}) + stream_offset;
-  assign stream_need = in_base + 6'(stream_sample[7:3]);
+  // The word of the step's x_r is kept in registers, since the step waits on its comparison.
+  assign stream_sample = radix2 ? stream_low : (slot[1] ? stream_high : stream_low) | 8'({slot[0], 1'b0});
+  assign stream_need = !radix2 && slot[1] ? stream_high_word : stream_low_word;
   assign stream_miss = !(stream_held && stream_word == stream_need);
 
   always_comb begin
@@ -283,9 +283,9 @@ module dft_sequencer #(
     end else begin
       first_need = pass == 2'd0;
       first_miss = slot[1] ? !first_high_held : !first_low_held;
-      first_word = in_base + 6'(quad_sample[6:3]);
-      first_half = quad_sample[2];
-      first_both = !slot[1] && !chunk_half && quad_b_sample[6:3] == quad_sample[6:3];
+      first_word = in_base + 6'(quad.sample[6:3]);
+      first_half = quad.sample[2];
+      first_both = !slot[1] && !chunk_half && quad_b.sample[6:3] == quad_a.sample[6:3];
     end
   end
 
@@ -317,8 +317,8 @@ module dft_sequencer #(
   logic       ahead_high_exists;
   logic       ahead_need;
 
-  assign ahead_low_sample = quad_n.group_base + quad_n.k0;
-  assign ahead_high_sample = quad_m.group_base + quad_m.k0;
+  assign ahead_low_sample = quad_n.sample;
+  assign ahead_high_sample = quad_m.sample;
   assign ahead_exists = {chunk, 1'b0} + 6'd2 < quads;
   assign ahead_high_exists = {chunk, 1'b0} + 6'd3 < quads;
   assign ahead_need = !radix2 && pass != 2'd0 && ahead_exists
@@ -468,17 +468,46 @@ module dft_sequencer #(
   end
 
   // Loop counters
+  quad_t      first_quad_b;
+  logic [7:0] stream_low_next;
+  logic [7:0] stream_high_next;
+
+  assign first_quad_b = next_quad('0, span, radix_last);
+
+  always_comb begin
+    stream_low_next = stream_low;
+    stream_high_next = stream_high;
+    if (phase == SETUP) begin
+      stream_low_next = stride;
+      stream_high_next = 8'(first_quad_b.sample) + stride;
+    end else if (emit && radix2) begin
+      stream_low_next = stream_low + 8'd2;
+    end else if (emit && last_slot && !last_pass) begin
+      stream_low_next = stream_low + stride;
+      stream_high_next = stream_high + stride;
+    end else if (emit && last_slot) begin
+      stream_low_next = 8'(quad_n.sample) + stride;
+      stream_high_next = 8'(quad_m.sample) + stride;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stream_low <= stream_low_next;
+    stream_high <= stream_high_next;
+    stream_low_word <= in_base + 6'(stream_low_next[7:3]);
+    stream_high_word <= in_base + 6'(stream_high_next[7:3]);
+  end
+
   always_ff @(posedge clk) begin
     if (phase == SETUP) begin
       chunk <= '0;
       pass <= '0;
       slot <= '0;
       pair_sample <= '0;
-      stream_offset <= stride;
       quad_a <= '0;
-      quad_b <= next_quad('0, span, radix_last);
-      quad_n <= next_quad(next_quad('0, span, radix_last), span, radix_last);
-      quad_m <= next_quad(next_quad(next_quad('0, span, radix_last), span, radix_last), span, radix_last);
+      quad_b <= first_quad_b;
+      quad_n <= next_quad(first_quad_b, span, radix_last);
+      quad_m <= next_quad(next_quad(first_quad_b, span, radix_last), span, radix_last);
     end else if (emit) begin
       twiddle_last[slot] <= twiddle;
       if (radix2) begin
@@ -493,10 +522,8 @@ module dft_sequencer #(
         slot <= '0;
         if (!last_pass) begin
           pass <= pass + 2'd1;
-          stream_offset <= stream_offset + stride;
         end else begin
           pass <= '0;
-          stream_offset <= stride;
           chunk <= chunk + 5'd1;
           quad_a <= quad_n;
           quad_b <= quad_m;
@@ -565,7 +592,7 @@ module dft_sequencer #(
       read_low_now = radix2 || !slot[1];
       read_high_now = radix2 || slot[1] || first_both;
       read_half_low = radix2 ? 1'b0 : first_half;
-      read_half_high = radix2 ? 1'b1 : slot[1] ? first_half : quad_b_sample[2];
+      read_half_high = radix2 ? 1'b1 : slot[1] ? first_half : quad_b.sample[2];
     end else if (read_ahead) begin
       if (!next_low_held) begin
         read_need = in_base + 6'(ahead_low_sample[6:3]);
