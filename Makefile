@@ -256,7 +256,8 @@ FORCE:
 # A unit synthesized alone, with the clock of the block on its own clock port, for the trial counts
 # of each unit (make unit-synth UNIT=dft_engine).
 UNIT ?= dft_engine
-UNIT_LANES ?= $(if $(filter dft_engine dft_sequencer dft_operand,$(UNIT)),$(LANES))
+BLOCK_LANES := $(LANES)
+UNIT_LANES ?= $(if $(filter dft_engine dft_sequencer dft_operand,$(UNIT)),$(BLOCK_LANES))
 UNIT_DIR := build/unit-synth/$(UNIT)
 
 .PHONY: unit-synth
