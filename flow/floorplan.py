@@ -112,10 +112,11 @@ def main():
     bank_edge_channel = snap(per_bank / bank_height + 2 * args.halo, SITE_WIDTH)
     bank_inner_channel = snap(2 * per_bank / bank_height + 2 * args.halo, SITE_WIDTH)
     bank_east_channel = snap((per_bank + fifo) / bank_height + 2 * args.halo, SITE_WIDTH)
-    # Both DFT buffers are written with the same word, so the DFT channel also holds the write path:
-    # 128 holding registers and a select on each of the 256 data bits.
-    dft_capture = 2 * 256 * SCAN_FLOP_AREA * register_share
-    dft_write = 128 * SCAN_FLOP_AREA * register_share + 256 * SELECT_AREA
+    # The channel holds the registers that load from the buffer pins (the x_r word, the x_0 samples
+    # and the sweep's half word) and, since both DFT buffers are written with the same word, the
+    # write select of five sources (four bank words and the modulator) on each of the 256 bits.
+    dft_capture = (256 + 256 + 128) * SCAN_FLOP_AREA * register_share
+    dft_write = 256 * 4 * SELECT_AREA
     dft_channel = snap((dft_capture + dft_write) / args.channel_density / dft_height + 2 * args.halo, SITE_WIDTH)
     small_channel = snap(2 * 64 * SCAN_FLOP_AREA * register_share / args.channel_density / map_height + 2 * args.halo, SITE_WIDTH)
 

@@ -25,7 +25,8 @@ SLICE_GROUPS = {
     "phase": ("phase to I/Q", 0xF08C00),
     "assembly": ("word assembly", 0x9C36B5),
     "dft_lanes": ("DFT lanes", 0x0C8599),
-    "dft_capture": ("DFT capture", 0x1971C2),
+    "dft_operand": ("DFT operands", 0x1971C2),
+    "dft_bank": ("DFT output banks", 0x74B816),
     "read_capture": ("read capture", 0x2F9E44),
     "output": ("IFFT output", 0xE64980),
 }
@@ -55,7 +56,7 @@ def slice_group(group, register):
         return "dft_lanes"
     if group in ("output", "output_fifo"):
         return "output"
-    if group in ("assembly", "dft_capture", "read_capture"):
+    if group in ("assembly", "dft_operand", "dft_bank", "read_capture"):
         return group
     raise ValueError(f"slice group {group} of {register} has no colour")
 

@@ -316,12 +316,13 @@ foreach bit [lsort -integer [array names fifo_bits]] {
   }
 }
 
-# DFT BUFFER CAPTURE
+# DFT OPERAND REGISTERS
 # The two DFT buffers face each other across a channel, with read data on the same heights. The
-# 256 read pins of a buffer span only 12 um, so the capture registers of one sample (both buffers)
-# take a band of rows of their own, and the eight bands fill the channel's height in sample order.
-# Buffer 0 uses the west half of the channel and buffer 1 the east half. The rows are only half
-# filled, because the word select behind the registers belongs in the channel too.
+# 256 read pins of a buffer span only 12 um, so the registers that load from the pins of either
+# buffer take a band of rows for each sample, and the eight bands fill the channel's height in
+# sample order. The x_r word takes the west third of the channel, the half word of the sweep the
+# middle third and the x_0 samples the east third. The rows are only half filled, because the
+# buffer select in front of the registers belongs in the channel too.
 lassign $dft_buffers dft_west dft_east
 set channel_lx [expr {[[$dft_west getBBox] xMax] + $halo}]
 set channel_ux [expr {[[$dft_east getBBox] xMin] - $halo}]
@@ -331,7 +332,7 @@ set stack_uy [row_of [[$dft_west getBBox] yMax]]
 
 # Both buffers take the same word, so the 256 write-data wires cross the whole channel in the rows
 # of the wd_in pins. The bands skip those rows, one row either side included, and leave them to the
-# write path. The bands are as tall as lets all eight fit below and above those rows.
+# write select. The bands are as tall as lets all eight fit below and above those rows.
 set write_ly [row_of [expr {[pin_y $dft_west "wd_in\[0\]"] - $row_height}]]
 set write_uy [expr {[row_of [expr {[pin_y $dft_west "wd_in\[255\]"] + $row_height}]] + $row_height}]
 set lower_rows [expr {($write_ly - $stack_ly) / $row_height}]
@@ -342,69 +343,115 @@ for {set sample_rows [expr {($lower_rows + $upper_rows) / 8}]} {$sample_rows > 0
   }
 }
 if {$sample_rows == 0} {
-  utl::error FLW 925 "no room for eight capture bands beside the wd_in rows"
+  utl::error FLW 925 "no room for eight operand bands beside the wd_in rows"
 }
 set lower_bands [expr {min(8, $lower_rows / $sample_rows)}]
 set per_row [expr {(32 + $sample_rows - 1) / $sample_rows}]
-foreach entry [bus_bits u_dft_engine.captured] {
-  lassign $entry index inst
-  set buffer [expr {$index / 256}]
-  set sample [expr {($index % 256) / 32}]
-  set bit [expr {$index % 32}]
-  if {$sample < $lower_bands} {
-    set band_ly [expr {$stack_ly + $sample * $sample_rows * $row_height}]
-  } else {
-    set band_ly [expr {$write_uy + ($sample - $lower_bands) * $sample_rows * $row_height}]
+set third [expr {($channel_ux - $channel_lx) / 3}]
+foreach {bus column} {u_dft_engine.u_operand.stream 0 u_dft_engine.sweep_word 1 u_dft_engine.u_operand.first 2} {
+  foreach entry [bus_bits $bus] {
+    lassign $entry index inst
+    set sample [expr {$index / 32}]
+    set bit [expr {$index % 32}]
+    if {$sample < $lower_bands} {
+      set band_ly [expr {$stack_ly + $sample * $sample_rows * $row_height}]
+    } else {
+      set band_ly [expr {$write_uy + ($sample - $lower_bands) * $sample_rows * $row_height}]
+    }
+    set y [expr {$band_ly + ($bit % $sample_rows) * $row_height}]
+    set lx [expr {$channel_lx + $column * $third}]
+    set ux [expr {$lx + $third}]
+    set x [expr {$lx + (2 * ($bit / $sample_rows) + 1) * ($ux - $lx) / (2 * $per_row)}]
+    set location [put_register $inst $x $y]
+    record dft_operand "[lindex [split $bus .] end] sample $sample" $inst $location \
+      [list $lx $band_ly $ux [expr {$band_ly + $sample_rows * $row_height}]]
   }
-  set y [expr {$band_ly + ($bit % $sample_rows) * $row_height}]
-  if {$buffer == 0} {
-    set lx $channel_lx
-    set ux $channel_mid
-  } else {
-    set lx $channel_mid
-    set ux $channel_ux
-  }
-  set x [expr {$lx + (2 * ($bit / $sample_rows) + 1) * ($ux - $lx) / (2 * $per_row)}]
-  set location [put_register $inst $x $y]
-  record dft_capture "buffer $buffer sample $sample" $inst $location \
-    [list $lx $band_ly $ux [expr {$band_ly + $sample_rows * $row_height}]]
 }
 
 # DFT LANES
-# The four multiply-accumulate lanes stand side by side in a strip south of the DFT buffers. Bit b
-# of the twiddle, the in-phase products and the I sum lies in row b of the strip, and bit b of the
-# quadrature products and the Q sum in row 36 + b. Stage columns are as wide as their registers.
+# The two butterfly lanes stand side by side in a strip south of the DFT buffers. Bit b of an I
+# value lies in row b of the strip and bit b of a Q value in row 36 + b. Stage columns of a lane
+# are as wide as their registers.
 set dft_stages {
   u_twiddle.phase 0 i  u_twiddle.value 1 i  u_twiddle.product 2 i
   u_twiddle.factor_c 3 i  u_twiddle.factor_c_plus_d 3 q  u_twiddle.factor_d_minus_c 3 q
+  first_i 3 i  first_q 3 q  other_i 3 i  other_q 3 q
   u_shared.low 4 i  u_shared.high 4 i  u_in_phase.low 4 i  u_in_phase.high 4 i
   u_quadrature.low 4 q  u_quadrature.high 4 q
   acc_i 5 i  acc_q 5 q
+  sum_i 6 i  partner_sum_i 6 i  sum_q 6 q  partner_sum_q 6 q
 }
-set dft_half_rows 36
-set column_weights {1 1 1 2 4 1}
-set strip_uy [expr {[[$dft_west getBBox] yMin] - $halo}]
+set dft_operands {operand_a 16 i  operand_sum 17 i  first_a 16 i  operand_b 16 q  first_b 16 q}
+set ::dft_half_rows 36
+set dft_half_rows $::dft_half_rows
+set ::column_weights {1 1 1 3 3 4 2}
+set ::strip_uy [expr {[[$dft_west getBBox] yMin] - $halo}]
+set strip_uy $::strip_uy
 set strip_lx [expr {[$core_box xMin] + 2 * $dbu}]
 set strip_ux [expr {[[$dft_east getBBox] xMax]}]
 set dft_lanes [llength [lsort -unique [lmap key [array names ::registers "u_dft_engine.g_lane*"] {
   regsub {^u_dft_engine\.g_lane\[(\d+)\].*} $key {\1}
 }]]]
-set dft_lane_width [expr {($strip_ux - $strip_lx) / $dft_lanes}]
-set weight_sum [tcl::mathop::+ {*}$column_weights]
+if {$dft_lanes != 2} {
+  utl::error FLW 927 "expected two DFT lanes, found $dft_lanes"
+}
+set lane_width [expr {($strip_ux - $strip_lx) / $dft_lanes}]
+set lane_spans [list [list $strip_lx [expr {$strip_lx + $lane_width}]] [list [expr {$strip_lx + $lane_width}] $strip_ux]]
+set ::weight_sum [tcl::mathop::+ {*}$::column_weights]
+
+proc lane_column {span column} {
+  lassign $span span_lx span_ux
+  set before [tcl::mathop::+ 0 {*}[lrange $::column_weights 0 [expr {$column - 1}]]]
+  set lx [expr {$span_lx + $before * ($span_ux - $span_lx) / $::weight_sum}]
+  list $lx [expr {$lx + [lindex $::column_weights $column] * ($span_ux - $span_lx) / $::weight_sum}]
+}
+
+proc strip_register {group slice inst lx ux half bit} {
+  set row_bit [expr {($half eq "q" ? $::dft_half_rows : 0) + $bit % $::dft_half_rows}]
+  set y [expr {$::strip_uy - ($row_bit + 1) * $::row_height}]
+  set location [put_register $inst [expr {($lx + $ux) / 2}] $y]
+  set row [row_of $y]
+  record $group $slice $inst $location [list $lx $row $ux [expr {$row + $::row_height}]]
+}
+
 for {set lane 0} {$lane < $dft_lanes} {incr lane} {
+  set span [lindex $lane_spans $lane]
   foreach {name column half} $dft_stages {
-    set before [tcl::mathop::+ 0 {*}[lrange $column_weights 0 [expr {$column - 1}]]]
-    set lx [expr {$strip_lx + $lane * $dft_lane_width + $before * $dft_lane_width / $weight_sum}]
-    set ux [expr {$lx + [lindex $column_weights $column] * $dft_lane_width / $weight_sum}]
+    lassign [lane_column $span $column] lx ux
     foreach entry [bus_bits "u_dft_engine.g_lane\[$lane\].u_lane.$name"] {
       lassign $entry bit inst
-      set row_bit [expr {($half eq "q" ? $dft_half_rows : 0) + $bit % $dft_half_rows}]
-      set y [expr {$strip_uy - ($row_bit + 1) * $row_height}]
-      set location [put_register $inst [expr {($lx + $ux) / 2}] $y]
-      set row [row_of $y]
-      record dft_lane$lane "bit $bit stage $column" $inst $location [list $lx $row $ux [expr {$row + $row_height}]]
+      strip_register dft_lane$lane "bit $bit stage $column" $inst $lx $ux $half $bit
     }
   }
+  lassign [lane_column $span 3] lx ux
+  foreach {name width half} $dft_operands {
+    foreach entry [bus_bits "u_dft_engine.u_operand.$name"] {
+      lassign $entry index inst
+      if {$index / $width == $lane} {
+        strip_register dft_lane$lane "bit [expr {$index % $width}] stage 3" $inst $lx $ux $half [expr {$index % $width}]
+      }
+    }
+  }
+}
+
+# DFT OUTPUT BANKS
+# The two output banks take a band of 32 rows below the lane strip, one row for each bit of a
+# sample, across the strip's width. The four words that feed one wd_in bit stand in adjacent
+# columns, so their select is short.
+set bank_uy [expr {$strip_uy - 2 * $dft_half_rows * $row_height}]
+set bank_column_width [expr {($strip_ux - $strip_lx) / 32}]
+foreach entry [bus_bits u_dft_engine.bank] {
+  lassign $entry index inst
+  set bank [expr {$index / 512}]
+  set sample [expr {($index % 512) / 32}]
+  set bit [expr {$index % 32}]
+  set column [expr {($sample % 8) * 4 + $bank * 2 + $sample / 8}]
+  set lx [expr {$strip_lx + $column * $bank_column_width}]
+  set ux [expr {$lx + $bank_column_width}]
+  set y [expr {$bank_uy - ($bit + 1) * $row_height}]
+  set location [put_register $inst [expr {($lx + $ux) / 2}] $y]
+  set row [row_of $y]
+  record dft_bank "sample [expr {$sample % 8}] bit $bit" $inst $location [list $lx $row $ux [expr {$row + $row_height}]]
 }
 
 # DFT CORNER DENSITY

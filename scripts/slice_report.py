@@ -7,7 +7,8 @@ from pathlib import Path
 GROUP_COLOURS = {
     "assembly": 0xFFD400,
     "output": 0xFF4040,
-    "dft_capture": 0x40C0FF,
+    "dft_operand": 0x40C0FF,
+    "dft_bank": 0xFF8000,
 }
 LANE_COLOURS = [0x40E040, 0xE040E0, 0x40E0E0, 0xE08040]
 
