@@ -112,7 +112,7 @@ $(STAMPS)/place.done: $(STAMPS)/place.hash
 	@touch $@
 
 # CLOCK TREE
-CTS_INPUTS = $(STAMPS)/place.hash flow/config.mk flow/cts_setup.tcl flow/cts_repair.tcl
+CTS_INPUTS = $(STAMPS)/place.hash flow/config.mk flow/cts_setup.tcl flow/cts_repair.tcl flow/scan_order.tcl
 
 $(STAMPS)/cts.hash: $(STAMPS)/place.done FORCE
 	$(call update_hash,$(CTS_INPUTS),,$@)

@@ -202,6 +202,8 @@ close $report
 global_connect
 detailed_placement
 
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # SCAN ENABLE TREE
 # The functional constraints hold scan_en at 0, which hides its buffer tree from the repairs, while
 # sign-off holds every pin of that tree to the library's slew limit (the first routed layout had
