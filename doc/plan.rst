@@ -919,6 +919,13 @@ domains and never ending on a synchroniser's first stage, stitched by location
 after global placement. ``scan_in`` and ``scan_out`` stand in the RTL, with the
 outputs tied low until stitching.
 
+Once the clock tree is built, and before hold is repaired, the flops of each
+domain are joined again in the order of their tree, branch by branch, into
+chains of the same lengths. A shift path between flops under different clock
+gates shares little of its clock path, so the derates cost it up to 30 ps of
+hold. Ordering by branch took the routed layout from 5,805 hold buffers (run
+o0) to 1,815 (run o1, hold buffer record).
+
 Floorplan
 =========
 
