@@ -268,10 +268,21 @@ placement record in this folder gives the cause and fix of each placement step.
      - 0
      - 15,095
      - 63.5%
+   * - b22
+     - run o1, commit ``6a4cb50``: b21 with the scan chains ordered by clock branch after the
+       tree; 1,815 hold buffers against 5,805
+     - GDS, sign-off timing
+     - +12.35 (sign-off +15.74)
+     - 0
+     - +9.86 (sign-off +9.71)
+     - 1 edge
+     - 0
+     - 14,756
+     - 62.8%
 
-The back end's rows (b1 to b21) are ``make final`` at ``NUM_CORES=8``, b1 to b9 in ``build/backend/flow``. Their
+The back end's rows (b1 to b22) are ``make final``, at ``NUM_CORES=8`` except b22 at 4, b1 to b9 in ``build/backend/flow``. Their
 timing is that of the routed layout, extracted, at both corners with propagated clocks: the
-sign-off command's for b2, the ECO report's for b5 and b9, and the final report's (``6_final_timing.rpt``) for b10 to b19 (b14 and b15 stopped after the tree, and give the tree's report with placement wires). Overflow counts the gcell edges over
+sign-off command's for b2, the ECO report's for b5 and b9, and the final report's (``6_final_timing.rpt``) for b10 to b19 and b22 (b14 and b15 stopped after the tree, and give the tree's report with placement wires). Overflow counts the gcell edges over
 the adjusted capacity after the last global route, and the DRC count is the router's. Cell area
-and utilisation of b9, b10, b11, b13 and b16 to b19 come from ``scripts/utilisation.py`` on the final DEF. The clock tree and
-routing records give the cause and fix of each step.
+and utilisation of b9, b10, b11, b13, b16 to b19 and b22 come from ``scripts/utilisation.py`` on the final DEF. The clock tree,
+routing and hold buffer records give the cause and fix of each step.
