@@ -637,7 +637,7 @@ top (LEAD_DFT at two butterfly lanes).
      - 0
      - 18
      - 21
-     - not yet run
+     - 66
    * - 24
      - 3, 1, 0
      - 18
@@ -645,7 +645,7 @@ top (LEAD_DFT at two butterfly lanes).
      - 0
      - 42
      - 54
-     - not yet run
+     - 105
    * - 36
      - 2, 2, 0
      - 18
@@ -653,7 +653,7 @@ top (LEAD_DFT at two butterfly lanes).
      - 0
      - 90
      - 90
-     - not yet run
+     - 156
    * - 48
      - 4, 1, 0
      - 48
@@ -661,7 +661,7 @@ top (LEAD_DFT at two butterfly lanes).
      - 0
      - 96
      - 132
-     - not yet run
+     - 184
    * - 60
      - 2, 1, 1
      - 30
@@ -669,7 +669,7 @@ top (LEAD_DFT at two butterfly lanes).
      - 120
      - 210
      - 180
-     - not yet run
+     - 281
    * - 72
      - 3, 2, 0
      - 54
@@ -677,7 +677,7 @@ top (LEAD_DFT at two butterfly lanes).
      - 0
      - 198
      - 216
-     - not yet run
+     - 283
    * - 96
      - 5, 1, 0
      - 120
@@ -685,7 +685,7 @@ top (LEAD_DFT at two butterfly lanes).
      - 0
      - 216
      - 312
-     - not yet run
+     - 341
    * - 108
      - 2, 3, 0
      - 54
@@ -693,7 +693,7 @@ top (LEAD_DFT at two butterfly lanes).
      - 0
      - 378
      - 351
-     - not yet run
+     - 473
    * - 120
      - 3, 1, 1
      - 90
@@ -701,7 +701,7 @@ top (LEAD_DFT at two butterfly lanes).
      - 240
      - 450
      - 420
-     - not yet run
+     - 544
    * - 144
      - 4, 2, 0
      - 144
@@ -709,7 +709,7 @@ top (LEAD_DFT at two butterfly lanes).
      - 0
      - 432
      - 504
-     - not yet run
+     - 569
    * - 180
      - 2, 2, 1
      - 90
@@ -717,7 +717,7 @@ top (LEAD_DFT at two butterfly lanes).
      - 360
      - 810
      - 675
-     - not yet run
+     - 909
    * - 192
      - 6, 1, 0
      - 288
@@ -725,12 +725,17 @@ top (LEAD_DFT at two butterfly lanes).
      - 0
      - 480
      - 720
-     - not yet run
+     - 672
 
-The last column is to be filled from the DFT unit bench on the release 1.1
-RTL, in cycles from start to done for each size, and no figure exists yet.
-The 180-point job has the most steps at two lanes, where the 192-point job
-had the most at four.
+The last column is the free pass of the DFT unit bench
+(``tests/unit/run.sh dft_engine``) on commit ``32e811c``, in cycles from start
+to done. Seeds 1 and 2 give the same figures. The 180-point job has the most
+steps at two lanes and takes the longest, where the 192-point job had the
+most at four. The cycles above the steps are the modulation, the held steps
+and the drains. They grow with the number of radix-2 stages, from 48 at 12
+points and 99 at 180 points to 192 at 192 points, as the schedule expects.
+The run record Format 3 leads and the DFT unit bench (section Release 1.1)
+also gives the cycles with the 8-cycle hold and with random refusals.
 
 The trial synthesis counts every unit again for release 1.1. The lanes and
 the converter keep their slices, and the DFT datapath slices shrink with the
@@ -1472,6 +1477,18 @@ put 180, 192, 96 and 120-point jobs at exactly ``LEAD_DFT`` show whether the
 margin holds. A look-ahead that overlaps the end of one format 2 sweep and the
 start of the next pauses twice, which costs 8 cycles more and still leaves 14
 at the second count.
+
+The table is the estimate. On commit ``32e811c`` the 180-point latency case
+passes with ``LEAD_DFT`` down to 922 and fails with ``LATE`` at 921, so the
+measured margin is 102 cycles (10%) of 1024. That run holds no format 2
+pause. The DFT unit bench's 8-cycle hold adds 6 to 8 cycles to the
+180-point job, which puts a job paused by one sweep at about 930 cycles with
+about 94 in hand. The 192-point case needs 685, and the locked latency case
+685 as well. With the pause, the measured figure lies 34 cycles under the
+lower estimate of 964. No trace has split the total into its rows, so which
+overhead came in under its estimate is not known. The run record Format 3
+leads and the DFT unit bench (section Release 1.1) has the figures of every
+case.
 
 Port-symbols back to back that each carry a format 3 job leave 1620 cycles
 between the retirement that frees a DFT buffer and the priming of the next
