@@ -247,8 +247,9 @@ LEAD_DFT at two butterfly lanes).
        the entry's rounding flags, swapped in quadrants 1 and 3. One product
        a term at those stages would have cost 96 steps more at 192 points.
      - sharing check (run, passes), DFT unit bench over all twelve sizes
-       with more 96 and 192-point jobs (not yet run), locked latency case on
-       the release 1.1 RTL (not yet run)
+       with 12 jobs each of 96 and 192 points (run on ``32e811c``, every job
+       matches in all three passes), locked latency case on the release 1.1
+       RTL (run on ``32e811c``, passes)
    * - D2
      - ``W(0, D)`` is (32766, 1), not a real scale, and scaling x0 by 32766
        or 32767 changes outputs.
@@ -256,7 +257,7 @@ LEAD_DFT at two butterfly lanes).
      - The r = 0 term is ``(32766 x0I - x0Q, 32766 x0Q + x0I)``, formed by
        shifts and adds.
      - sharing check (run, passes, and a real scale is caught at all twelve
-       sizes), DFT unit bench (not yet run)
+       sizes), DFT unit bench (run on ``32e811c``, passes)
    * - D3
      - Release 1.0 has twelve multipliers, not sixteen, since each of its
        four lanes uses the three-multiply form.
@@ -274,20 +275,28 @@ LEAD_DFT at two butterfly lanes).
      - ``LEAD_DFT`` stays 1024, and the plan states the 22 to 60 cycles in
        hand.
      - new latency cases that put 180, 192, 96 and 120-point jobs at exactly
-       ``LEAD_DFT`` under the existing latency rules (not yet written or run)
+       ``LEAD_DFT`` under the existing latency rules (run on ``32e811c``, all
+       pass, and the 180-point case needs a lead of 922, so 102 cycles are
+       in hand)
    * - D5
      - The locked latency rules never overlap a sweep with a look-ahead, so
        no locked case can place a look-ahead after a format 2 sweep.
      - Minor
      - The DFT unit bench withholds the stream B grant for 8 cycles during
        modulation.
-     - that unit bench run (not yet run)
+     - that unit bench run (run on ``32e811c``, every job matches, and the
+       hold adds 6 to 8 cycles to a 180-point job)
 
-The sharing check (``python3 -m unittest tests.test_dft_sharing``) is the
-only cover that has run so far. It passes in about 4 seconds, and it runs in
-the CI bench step. With the flag swap removed from a scratch copy, it failed
-on the four flagged pairs in quadrants 1 and 3 and on 6,240 shared outputs.
-Everything else in the last column waits for the release 1.1 RTL: the DFT
-unit bench over all twelve sizes with the added 96 and 192-point jobs and
-the withheld stream B grant, the locked latency case, the four new latency
-cases and the trial synthesis count per unit.
+The sharing check (``python3 -m unittest tests.test_dft_sharing``) passes in
+about 4 seconds, and it runs in the CI bench step. With the flag swap removed
+from a scratch copy, it failed on the four flagged pairs in quadrants 1 and 3
+and on 6,240 shared outputs.
+
+On the release 1.1 RTL (commit ``32e811c``) we ran the DFT unit bench with
+seeds 1 and 2 over all twelve sizes, the locked latency case and the six
+format 3 lead cases. Every unit bench job matched the model in the free pass,
+the pass with the 8-cycle hold and the pass with random refusals, and after
+the eight resets. All seven latency runs passed at ``LEAD_DFT`` = 1024, and
+the smallest passing lead of each was found with a scratch copy of the
+testbench (run record Format 3 leads and the DFT unit bench, section Release
+1.1). The trial synthesis count per unit (D3) has not been run.
