@@ -420,3 +420,113 @@ Not checked
 * The plan's pipeline table gives 17 cycles from the strobe to the first
   write, while ``latency`` measures 19 (``FIGURE first_element_cycles``), the
   same as before this change. The table was left as it is.
+
+Release 1.1
+===========
+
+The mutant check ran on commit ``32e811c``, whose RTL holds the two-lane DFT
+engine, with the configuration's two extra benches (the gate probe bench and
+the six format 3 lead cases)::
+
+   signoff run signoff/ulrs.toml --only mutants --out build/signoff-mutants
+
+It passed in 286 s. Every run passed with no mutant on, the lead cases
+included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bar
+     - Release 1.0 (runs s6 and s7)
+     - Release 1.1 (``32e811c``)
+   * - Mutants caught, all modules
+     - 26 of 30
+     - 28 of 30 (93.3%)
+     - 27 of 30 (90.0%)
+   * - Mutants caught, control logic
+     - 14 of 20
+     - 17 of 20 (85.0%)
+     - 18 of 20 (90.0%), 2 proved equivalent, 1 set aside
+   * - Caught by the sign-off bench alone, which binds at a release
+     - 26 of 30, 14 of 20
+     - 90.0%, 80.0%
+     - 86.7% (26 of 30), 85.0% (17 of 20)
+   * - Survivors
+     -
+     - 0, 29, 92, 101, 111
+     - 2, 19, 28, 101, 111
+
+Both bars hold by the sign-off bench alone, the first with no mutant to
+spare. The gate probe bench again catches the two power-only mutants, 21
+and 110, which the sign-off bench cannot see. Mutants 90 and 94 were proved
+equivalent and 98 was set aside. Survivors 0 and 92 of release 1.0 lay in
+the old sequencer, which release 1.1 replaced.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 64
+
+   * - No.
+     - Place and change
+     - Cause
+   * - 2
+     - ``dft_sequencer.sv:326``, ``ahead_high_exists`` as
+       ``{chunk, 1'b0} + 2 < quads``
+     - The chunk before a closing half chunk also fetches ahead the x0 of a
+       quad B that does not exist. For every size, that sample lies in the
+       word of quad A's x0, which is read anyway, and the half chunk never
+       reads the quad B register. No test can catch it (probe below).
+   * - 19
+     - ``dft_lane.sv:178``, lane 1's radix-2 partner (Q) clipped to -32752
+       instead of -32768
+     - No modulated job reaches a limit (bound below). The new butterfly
+       lane unit bench catches it, but the mutant check runs only benches of
+       the top.
+   * - 28
+     - ``re_mapper.sv:525``, the fetch no longer prefers the context being
+       swept
+     - As mutant 29 of release 1.0 (Survivors).
+   * - 101
+     - ``map_build.sv:370``, ``map_refused`` loaded except in ``FINISH``
+     - As in release 1.0.
+   * - 111
+     - ``cfg_port.sv:81``, ``reg_addr`` loaded in every cycle
+     - As in release 1.0.
+
+We probed the two DFT survivors outside the repository:
+
+* Mutant 2 was written by hand into a copy of ``dft_sequencer.sv``. In the
+  DFT unit bench (seeds 1 and 2, 60 jobs in three passes and eight resets)
+  every engine port and the buffer's read and write port equal the
+  unchanged design's in every cycle, while ``load_high`` and
+  ``next_high_held`` differ in 332 cycles of seed 1. The sequencer's only
+  inputs after reset are the start pulse and ``nprb``, and all five sizes
+  with an odd quad count (12, 36, 60, 108 and 180 points) ran.
+* For mutant 19, the model's twiddle table bounds the magnitude of every
+  stage output of a modulated job, starting from the magnitude of the QPSK
+  sample (23170, 23170), which every modulated sample has, and adding the
+  rounding of each stage. The bound is at most
+  32766.04 at every stage of the twelve sizes, so no part reaches -32768 or
+  32767. The largest part in 3,600 random QPSK jobs was 27,964.
+
+The butterfly lane unit bench (``tests/unit/run.sh dft_lane``) drives the
+lane with full-scale operands and checks every result and radix-2 partner
+against the model's stage sum, 2,605 outputs a seed. It requires each of
+the four output parts to be expected at both limits at least once. Its
+check was seen to fail on a copy of the lane with mutant 19 written in, and
+on vectors written with ``--corrupt``::
+
+   MISMATCH step 4 (twiddle 4, scale 262144, operands 7fff800080008000): got 9d5f 139f e2a4 8010, expected 9d5f 139f e2a4 8000
+   dft_lane: 2605 outputs checked, 51 of them with a part at a limit, 7 mismatches
+   BENCH FAIL
+
+Not checked
+-----------
+
+* The coverage check was not run on release 1.1. Whether the lane's clip
+  arms, which the top cannot reach, show as holes there is not known.
+* No equivalence proof was run for mutant 2, and the sign-off command's own
+  attempt left it undecided. Its cause rests on the probe and on reading the
+  sequencer.
+* The lane unit bench does not run in CI, as no unit bench does.
