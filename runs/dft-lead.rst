@@ -270,10 +270,11 @@ after the eight resets::
    dft_engine: 60 jobs match in 3 passes (free, pause, stalls), and 8 after resets
    BENCH PASS
 
-The shared radix-2 product makes the power-of-two sizes faster than in
-release 1.0 (192 points by 181 cycles). Sizes with a radix-5 stage lose the
-most, since each of their outputs takes four steps on one of two lanes
-instead of five steps on one of four.
+Only the 96, 144 and 192-point jobs are faster than in release 1.0 (192
+points by 181 cycles), because their many radix-2 butterflies take one
+shared product each. The sizes with a radix-5 stage lose the most, since
+each of their outputs takes four steps on one of two lanes instead of five
+steps on one of four.
 
 Checks seen to fail
 ===================
