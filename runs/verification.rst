@@ -524,8 +524,15 @@ on vectors written with ``--corrupt``::
 Not checked
 -----------
 
-* The coverage check was not run on release 1.1. Whether the lane's clip
-  arms, which the top cannot reach, show as holes there is not known.
+* The coverage check ran once on ``32e811c`` (``--only coverage --out
+  build/signoff-coverage``) and passed with 2101 of 2101 lines and 886 of 887
+  branches. It did not list the lane's clip arms. The one hole is the else
+  arm of ``dft_sequencer.sv:530``, an on-demand x0 fetch for quad A whose
+  quad B lies in another word. A probe in the DFT unit bench (seeds 1 and
+  2, all twelve sizes) saw 673 on-demand x0 fetches in radix-3 and radix-5
+  stages and none of this kind. The sequencer reads only its start pulse
+  and ``nprb``, so the arm is most likely never taken. We added no exclusion
+  and no proof.
 * No equivalence proof was run for mutant 2, and the sign-off command's own
   attempt left it undecided. Its cause rests on the probe and on reading the
   sequencer.
