@@ -14,6 +14,8 @@ set sram_slew_aim 45.0
 set sram_clock_cells {BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set sram_tap_levels 6
 set sram_extra_buffers 2
+set sram_leaves 6
+set sram_fallback_error 40.0
 
 proc is_tree_cell {inst} {
   regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]
@@ -145,53 +147,66 @@ foreach entry $::sram_clocks {
   set arrivals [lsort -real [lmap sink $sinks {get_property [get_pins $sink] arrival_max_rise}]]
   set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 
-  set nearest ""
+  # Leaves by distance from the SRAM clock pin.
+  set by_distance {}
   foreach leaf $leaves {
     lassign [centre [$leaf getBBox]] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq "" || $distance < $nearest_distance} {
-      set nearest $leaf
-      set nearest_distance $distance
-    }
+    lappend by_distance [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $leaf]
   }
+  set by_distance [lsort -real -index 0 $by_distance]
 
-  # Candidate taps from the nearest leaf's input up towards the gate.
-  set taps {}
-  set net [input_net $nearest]
-  while {[llength $taps] < $sram_tap_levels && $net ne ""} {
-    lappend taps $net
-    if {$net eq $tree_net} {
-      break
-    }
-    set driver [driver_of $net]
-    set net [expr {$driver ne "" && [is_tree_cell $driver] ? [input_net $driver] : ""}]
-  }
-
+  # Candidate taps from a leaf's input up towards the gate. The clock port's own net is never a
+  # tap, since the chains of three SRAMs on it once left 78 ps of slew at the root. Where every tap
+  # above the nearest leaf loads its net past the slew aim or misses the target by more than
+  # sram_fallback_error, the taps above the next nearest leaves are tried too.
   set best ""
   set base "sram_clock_[string map {. _} $sram_name]"
-  foreach tap $taps {
-    foreach cell $sram_clock_cells {
-      set master [[ord::get_db] findMaster $cell]
-      for {set extra 0} {$extra <= $sram_extra_buffers} {incr extra} {
-        set buffers [build_chain $tap $clock_pin $base $master $sram_chain_pitch $extra]
-        estimate_parasitics -placement
-        set arrival [get_property [get_pins $pin_name] arrival_max_rise]
-        set slew [get_property [get_pins $pin_name] slew_max]
-        set tap_slew [net_slew $tap]
-        remove_chain $buffers $clock_pin
-        # The chain also loads the tap net, whose other clock pins must keep their slew. Three SRAM
-        # chains on one tap net once left 70 ps on its pins after routing.
-        set error [expr {abs($arrival - $target) + ($slew > $sram_slew_aim ? 1000.0 : 0.0) \
-          + ($tap_slew > $sram_slew_aim ? 1000.0 + 10.0 * ($tap_slew - $sram_slew_aim) : 0.0)}]
-        if {$best eq "" || $error < [lindex $best 0]} {
-          set best [list $error $tap $master $extra $arrival $slew [llength $buffers] $tap_slew]
-        }
-        # A longer chain only comes later.
-        if {$arrival > $target} {
-          break
+  set tried {}
+  foreach entry [lrange $by_distance 0 [expr {$sram_leaves - 1}]] {
+    set taps {}
+    set net [input_net [lindex $entry 1]]
+    while {[llength $taps] < $sram_tap_levels && $net ne ""} {
+      if {[$net getName] ne "clk" && [lsearch -exact $tried $net] < 0} {
+        lappend taps $net
+        lappend tried $net
+      }
+      if {$net eq $tree_net} {
+        break
+      }
+      set driver [driver_of $net]
+      set net [expr {$driver ne "" && [is_tree_cell $driver] ? [input_net $driver] : ""}]
+    }
+
+    foreach tap $taps {
+      foreach cell $sram_clock_cells {
+        set master [[ord::get_db] findMaster $cell]
+        for {set extra 0} {$extra <= $sram_extra_buffers} {incr extra} {
+          set buffers [build_chain $tap $clock_pin $base $master $sram_chain_pitch $extra]
+          estimate_parasitics -placement
+          set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+          set slew [get_property [get_pins $pin_name] slew_max]
+          set tap_slew [net_slew $tap]
+          remove_chain $buffers $clock_pin
+          # The chain also loads the tap net, whose other clock pins must keep their slew. Three SRAM
+          # chains on one tap net once left 70 ps on its pins after routing.
+          set error [expr {abs($arrival - $target) + ($slew > $sram_slew_aim ? 1000.0 : 0.0) \
+            + ($tap_slew > $sram_slew_aim ? 1000.0 + 10.0 * ($tap_slew - $sram_slew_aim) : 0.0)}]
+          if {$best eq "" || $error < [lindex $best 0]} {
+            set best [list $error $tap $master $extra $arrival $slew [llength $buffers] $tap_slew]
+          }
+          # A longer chain only comes later.
+          if {$arrival > $target} {
+            break
+          }
         }
       }
     }
+    if {$best ne "" && [lindex $best 0] < $sram_fallback_error} {
+      break
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 941 "no clock tap found for $sram_name"
   }
   lassign $best error tap master extra arrival slew count tap_slew
   build_chain $tap $clock_pin $base $master $sram_chain_pitch $extra
