@@ -118,6 +118,11 @@ scheme = "qualified"
 from = ["u_cfg_port.read_data"]
 reason = "held in the compute domain until the request falls, and captured in the configuration domain on the synchronised acknowledge"
 
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"         # release 1.1 RTL freeze: 284.31 x 179.55 um at 62% placed utilisation
+max = 51048
+
 # HAND-OFF VIEWS
 # make views writes them from the final layout and copies these into views/.
 [[rebuilt]]
