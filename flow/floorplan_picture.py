@@ -360,7 +360,7 @@ def main():
             drawing.layer(fill).insert(micron_box(x, y - 2.5, x + 8.0, y + 2.5))
             drawing.layer(frame).insert(ring([x, y - 2.5, x + 8.0, y + 2.5], 0.6))
             text(labels, label, x + 11.0, y, LABEL_SIZE)
-    bottom = top - 7 * line - 4.0
+    bottom = top - max(7, max(len(entries) for _, entries in columns)) * line - 4.0
 
     # DENSITY KEY AND SCALE BAR
     y = top - 5 * line
