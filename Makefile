@@ -270,8 +270,9 @@ unit-synth:
 	@grep -m 3 "^cells\|^registers\|^area" $(UNIT_DIR)/synth_results.rpt
 
 # CONTINUOUS INTEGRATION
-# The model's self-check, the sign-off command's bench and mutants, the flow at full size as far
-# as it goes, the early sign-off run on the placed DEF, and the floorplan and supply checks.
+# The model's self-check, the product-sharing check, the unit benches, the sign-off command's bench
+# and mutants, the flow at full size as far as it goes, the early sign-off run on the placed DEF,
+# and the floorplan and supply checks.
 CI_DIR := build/ci
 SIGNOFF ?= signoff
 
@@ -282,6 +283,7 @@ ci:
 
 ci-bench:
 	$(PYTHON) -m unittest tests.test_model tests.test_dft_sharing
+	UNIT_BUILD_DIR=$(CI_DIR)/unit UNIT_JOBS=$(NUM_CORES) tests/unit/run.sh
 	$(SIGNOFF) run signoff/ulrs.toml --only lock,design,bench,mutants --out $(CI_DIR)/bench
 
 ci-flow: check supply-check utilisation scan-shift test-checks layout-gate

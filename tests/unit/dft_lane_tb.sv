@@ -3,7 +3,7 @@
 module dft_lane_tb;
 
   localparam int OPERAND_AT = 4;        // cycles from the twiddle index to the operands
-  localparam int RESULT_AT = 7;         // cycles from the twiddle index to the result
+  localparam int RESULT_AT = 6;         // cycles from the twiddle index to the result
   localparam int MAX_STEPS = 8192;
 
   logic clk = 1'b0;
