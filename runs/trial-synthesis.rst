@@ -103,3 +103,117 @@ cells, by ``zc_gen`` (12,000 against 6,000 for all sources), whose per-slot
 recursion constants for both slot sets take 1,800 flops, and by the control
 units, which hold two sets of eight decoded jobs and a 16-beat UCI buffer in
 flops.
+
+Release 1.1
+===========
+
+Release 1.1 builds the DFT engine with ``LANES`` butterfly lanes, two in this design, in place
+of the four multiply-accumulate lanes of release 1.0. We counted the whole design and each DFT
+unit on both releases with the project's synthesis script, at SS, 740 ps and the same settings:
+
+* ``make synth`` for the whole design, on ``93895cb`` (release 1.0), ``e119e48`` (first two-lane
+  engine) and ``a11dc85`` (RTL freeze of release 1.1).
+* ``make unit-synth UNIT=name`` for a unit alone, on ``93895cb`` and ``a11dc85``. The unit's clock
+  is ``clk`` at 740 ps, and its ports are timed at the edge (``constraints/unit.sdc``), so a
+  unit's figures are not its share of the flat netlist.
+
+Per unit
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.0: cells, registers, area (um2)
+     - Release 1.1: cells, registers, area (um2)
+   * - ``dft_engine``
+     - 26,181, 3,251, 6,458.5
+     - 21,480, 4,216, 6,212.6
+   * - ``dft_lane``, each
+     - 4,828, 345, 590.9
+     - 6,488, 753, 862.5
+   * - ``dft_lane``, all (four, then two)
+     - 19,312, 1,380, 2,363.7
+     - 12,976, 1,506, 1,725.0
+   * - ``dft_twiddle``, each (inside a lane)
+     - 2,079, 119, 216.5
+     - 2,083, 121, 218.2
+   * - ``dft_multiplier``, each (three a lane)
+     - 709, 50, 89.8
+     - 709, 50, 89.8
+   * - Tables and multipliers together
+     - 16,824, 1,076, 1,944.0 (four tables, twelve multipliers)
+     - 8,420, 542, 975.4 (two tables, six multipliers)
+   * - ``dft_sequencer``
+     - no figure
+     - 2,090, 510, 304.5
+
+The release 1.0 sequencer has no ``LANES`` parameter, and the unit target passes one to
+``dft_sequencer``, so that run stopped at elaboration and gave no count.
+
+Whole design
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Cells
+     - Registers
+     - Area with macros (um2)
+     - Estimated miss at 740 ps
+   * - ``93895cb``, release 1.0
+     - 81,762
+     - 17,999
+     - 28,000.3
+     - 52 ps
+   * - ``e119e48``, first two-lane engine
+     - 79,674
+     - 19,892
+     - 28,161.6
+     - 172 ps
+   * - ``a042c54``, registers trimmed
+     - not kept
+     - not kept
+     - not kept
+     - 145 ps
+   * - ``a11dc85``, release 1.1 RTL freeze
+     - 78,030
+     - 18,964
+     - 27,856.2
+     - 37 ps
+
+The first two-lane netlist was larger than release 1.0 in area and far slower by the layout
+estimate. Two RTL changes followed. ``a042c54`` dropped the product and base registers of the
+lanes and the two 256-bit capture registers at the buffer pins, since the operand registers can
+load straight from the pins. ``a11dc85`` keeps the buffer word of the step's x_r in registers,
+because its comparison with the held word, behind two adds of the sample position, had landed on
+the enable of the loop's clock gates. At the freeze the latest path is the ``uci_ready`` output,
+as in release 1.0, and the whole design has 3,732 fewer cells (4.6%) and 144.1 um2 less area
+(0.5%) than release 1.0.
+
+Area against cells
+------------------
+
+Alone, the engine lost 18.0% of its cells but only 3.8% of its area. Two things account for it:
+
+* The cells that went are small. The two tables and six multipliers that left take 8,404 cells
+  and 968.6 um2, about 0.12 um2 a cell, where a register (DFFHQNx1) is 0.29 um2.
+* The engine gained 965 registers, 281.9 um2, and 44 more inferred clock gates. The register
+  lists of the two unit runs give the groups: two output banks of sixteen samples (1,024), the
+  x_r word and the x_0 samples at the buffer pins (512), four sums a lane, and a sequencer that
+  grew from 258 to 510 registers. Against these, the two 256-bit capture registers (512) and
+  the 384 delay registers of the release 1.0 operand window went.
+
+Logic other than registers and gates fell from 5,503.8 to 4,964.5 um2 (9.8%), while register
+area grew from 948.9 to 1,230.8 um2.
+
+What was not checked
+--------------------
+
+* Synthesis's own check of its result proved every step on the release 1.0 netlist, but on the
+  release 1.1 netlist it only simulated 15 of 2,824 word operators. The engine alone was
+  simulated in the same way on both releases (20 of 1,043 and 27 of 940 word operators). The
+  equivalence proof against the RTL was not run on these netlists.
+* The unit counts come from single runs without a flat split of the whole design, so the
+  engine's share of the 78,030 cells is not given here.
