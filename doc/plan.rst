@@ -37,6 +37,9 @@ Overview
    * - Size parameter
      - ``LANES``, resource-element lanes, supported 2, 3 and 4, set to 2 by
        the trial synthesis
+   * - Size
+     - about 80,000 standard cells and 13 SRAM macros, 78,030 cells as
+       synthesized at the release 1.1 RTL freeze
    * - Throughput
      - one port-symbol in ``ceil(3276 / LANES)`` cycles, so 1638 at the
        design's two lanes (819 at four)
@@ -580,9 +583,11 @@ In a radix-2 stage lane l takes ``j = 2p + l`` in step p, so the two lanes
 read one sample pair and each does one butterfly a step.
 
 * A radix-2 chunk is eight consecutive j, four steps. x0 comes from one
-  aligned word held in the x0 register, and x1 from one or two words,
-  because ``L mod 8`` is 0, 2, 4 or 6. The operand word register keeps the
-  last x1 word, so a misaligned stage still reads each x1 word once.
+  aligned word, which the chunk reads into the x0 register at its first
+  step, and x1 from one or two words, because ``L mod 8`` is 0, 2, 4 or 6.
+  The xr word register, which holds the last word read for a term with
+  r > 0, keeps the last x1 word, so a misaligned stage still reads each x1
+  word once.
 * A radix-2 chunk writes 16 samples as two words, words 2c and 2c + 1 while
   Ns is below 8, and otherwise the u = 0 word and the u = 1 word ``Ns / 8``
   words later.
@@ -597,18 +602,39 @@ read one sample pair and each does one butterfly a step.
   the rounding bias from the x0 register, and the last one rounds and
   saturates into the output word. A chunk takes 8 steps at radix 3 and 16 at
   radix 5, and a last chunk of a single quad takes half as many.
-* The x0 half-words of the next chunk are fetched into the x0 register
-  during passes 2 to R - 1 of the current chunk, in port cycles that no step
-  read needs.
+* A radix 3 or 5 chunk needs x0 in its first pass only, so the x0
+  half-words of the next chunk are fetched ahead into the x0 register during
+  passes 2 to R - 1 of the current chunk, in port cycles that no step read
+  needs.
+* Each lane writes its results into one of two output banks of sixteen
+  samples, chosen by the parity of the chunk. A radix-2 chunk fills both
+  words of its bank and a radix 3 or 5 chunk one, and the words wait there
+  until the port writes them, while the next chunk fills the other bank.
 
-The DFT buffers stay single-port, and read data can be used two cycles after
-the read is issued. Step reads (operand word misses), x0 fetches and writes
-share the port. Finished output words wait in a short write queue and are
-written in cycles without a read. A step is held only when the queue has no
-room or when two reads fall in one cycle, and the next stage starts after the
-last write of the stage. A radix-2 chunk needs about as many port cycles as
-it has steps, while radix 3 and 5 chunks leave port cycles free, so the held
-steps come mainly from the radix-2 stages.
+The DFT buffers stay single-port. The sequencer decides the use of the port
+for the step of cycle E, and the access is issued at E + 1. A read word is at
+the buffer pins at E + 2, where the xr word and x0 registers load it with
+nothing in between, and the lanes take their operands at E + 4. A step whose
+xr or x0 word is not held therefore reads it in its own cycle and is not
+held for it. The port is given out in this order:
+
+* Once the chunk that reuses a bank has issued its first step, its first
+  result lands in the bank five port decisions later. The words still
+  waiting there are written ahead of any step read within those five
+  decisions, as late as their number allows, and the step still goes in
+  such a cycle if it needs no read.
+* A step that needs both its x0 word and its xr word reads x0 in a cycle
+  without a step, and reads xr with the step in the next cycle.
+* A step that misses one word reads it in its own cycle.
+* In a cycle that no read needs, a radix 3 or 5 chunk fetches the next
+  chunk's x0 if it is not yet held, and otherwise a finished word is
+  written.
+
+Once the last step of a stage is issued, the remaining words are written,
+and the next stage starts when every result has landed and every word is
+written. A radix-2 chunk of four steps needs two or three reads and two
+writes, and begins with a cycle without a step whenever its first x1 word
+is not already held, while radix 3 and 5 chunks leave port cycles free. The held steps therefore come mainly from the radix-2 stages.
 
 Multiply steps
 ~~~~~~~~~~~~~~
@@ -737,11 +763,13 @@ points and 99 at 180 points to 192 at 192 points, as the schedule expects.
 The run record Format 3 leads and the DFT unit bench (section Release 1.1)
 also gives the cycles with the 8-cycle hold and with random refusals.
 
-The trial synthesis counts every unit again for release 1.1. The lanes and
-the converter keep their slices, and the DFT datapath slices shrink with the
-engine. The outline is derived again at 62% placed utilisation in a 1.6 to 1
-core with the same edges, macro order and orientations, and it becomes a goal
-of the sign-off configuration at the new RTL freeze.
+The trial synthesis counted every unit again for release 1.1 (trial
+synthesis record, section Release 1.1). Alone, the engine has 21,480 cells
+against 26,181 in release 1.0, and its two tables and six multipliers take
+8,420 cells against 16,824 for four tables and twelve multipliers. The lanes
+and the converter keep their slices, and the DFT slices are drawn again for
+the two-lane engine (DFT slices). The outline of the release 1.1 RTL freeze
+is derived under RTL freeze.
 
 Pipeline
 --------
@@ -946,8 +974,8 @@ cells, taps and macros over the core area. Data flows from west to east.
   pipeline registers stand in fixed bands behind them, one column a stage.
 * The two DFT buffers sit in the north band above the west column, facing each
   other across the channel of their pin registers, which are sliced by sample
-  across it, with the DFT butterfly lanes in a strip directly south of
-  them.
+  across it. The two DFT butterfly lanes share a strip directly south of
+  them, with the two output banks in a band below the strip.
 * The IFFT output registers stand at the east edge at the heights of their
   pins.
 * The read path runs east through the channels at the ``rd_out`` heights into
@@ -1009,22 +1037,59 @@ exactly and gives 61.9% utilisation. Each further 10,000 cells adds about
 1,800 um2 of core, or 5.5 um of width and 3.4 um of height.
 
 The flow sizes the core the same way from the synthesized netlist
-(``flow/floorplan.py``). At two lanes with the inferred clock gates the
-trial synthesis gives 84,636 cells and 12,606 um2 of cells. The scan swap adds
-1,280 um2 and the repair after placement about 4% of the cell area, so the
-core comes to 282.15 by 176.58 um and the placed design measures 61.5%
+(``flow/floorplan.py``). For release 1.0, at two lanes with the inferred clock
+gates, the trial synthesis gave 84,636 cells and 12,606 um2 of cells. The scan
+swap adds 1,280 um2 and the repair after placement about 4% of the cell area,
+so the core comes to 282.15 by 176.58 um and the placed design measures 61.5%
 (commit ``5654cc2`` with the sizing of the next commit, run in the clock
 gating record).
 
 RTL freeze
 ----------
 
-The RTL is frozen as it stands at commit ``cc4bdbb``, with ``LANES`` = 2.
-Its die area (at most 51,736 um2, the outline declared at freeze) is one of
-the specification's limits, beside the two-lane throughput and latency bounds
-of the overview. The floorplan is sized from the synthesized netlist for 62%
-utilisation in a 1.6 to 1 core, so a synthesis setting can move the outline
-within that bound.
+Release 1.1 freezes the RTL as it stands at commit ``a11dc85``, with
+``LANES`` = 2 and the two-lane DFT engine. We freeze once the worst setup
+slack of the placed design, with ideal clocks, the setup uncertainty and
+scan, is no worse than 5% of the 740 ps period (-37 ps). The placement of
+commit ``4aded99`` (``make place``, with the DFT slices below) has a worst
+setup slack of -7.45 ps at SS, 1.0% of the period, and a TNS of -7.45 ps,
+on one radix-2 partner sum in DFT lane 0.
+
+The flow sizes the outline from the synthesized netlist of the freeze in the
+way described above: 78,030 cells and 11,742.5 um2 of standard cells, 18,964
+registers to be swapped for scan flops, and 4% for the repair after
+placement, at 62% placed utilisation in a 1.6 to 1 core. Against release 1.0
+the netlist has 144.1 um2 less cell area but 965 more registers to swap. The
+height rounds to 649 rows as before, and the width to 5,185 sites, seven
+fewer than in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Die (um)
+     - Core (um)
+     - Die area (um2)
+   * - Release 1.1 freeze (78,030 cells)
+     - 284.310 x 179.550
+     - 279.990 x 175.230
+     - 51,047.9
+
+The placed design measures 61.6% (cells 13,903.0 um2, taps 188.4 um2 and
+macros 16,113.7 um2 over the core's 49,062.7 um2, ``make utilisation``),
+with a core aspect of 1.598, and 6,959 registers stand inside their slices.
+The pin edges, the macro order and the macro orientations are those of
+release 1.0. The die area of this outline, 51,048 um2, is a goal of the
+sign-off configuration, and the locked limit of 51,736 um2 from the release
+1.0 freeze stays in force beside it. A later RTL change needs a reason from
+a report, a review or a failing test, written in its commit.
+
+Release 1.0 froze the RTL at commit ``cc4bdbb``, with ``LANES`` = 2 and the
+four-lane DFT engine. Its die area (at most 51,736 um2, the outline declared
+at that freeze) is one of the specification's limits, beside the two-lane
+throughput and latency bounds of the overview. The floorplan is sized from
+the synthesized netlist for 62% utilisation in a 1.6 to 1 core, so a
+synthesis setting can move the outline within that bound.
 
 .. list-table::
    :header-rows: 1
@@ -1042,11 +1107,10 @@ within that bound.
      - 280.368 x 175.230
      - 51,115.7
 
-The second outline is the one built. Its placed design measures 61.6% (cells
-13,980.3 um2, taps 190.8 um2 and macros 16,113.7 um2 over the core), with a
-core aspect of 1.600, and repair after the tree brings the routed design to
-63.5%. A later RTL change needs a reason from a report, a review or a failing
-test, written in its commit.
+The second outline was built for release 1.0. Its placed design measured
+61.6% (cells 13,980.3 um2, taps 190.8 um2 and macros 16,113.7 um2 over the
+core), with a core aspect of 1.600, and repair after the tree brought the
+routed design to 63.5%.
 
 Bank row
 --------
@@ -1106,9 +1170,10 @@ The west column is what the row leaves, 264.0 - 190.2 = 73.8 um wide and
 86 um high (the bank height and its halo). Its 6,340 um2 hold the four lanes
 (32,000 cells and 3,000 scan flops, 3,820 um2), so it runs at 60% before
 routing. The DFT datapath does not fit here as well and sits in the north band
-directly south of the DFT buffers, in a strip 30 um high. The two DFT buffers
-(MY and R0, facing each other) with their 10.4 um register channel and halos
-take 80.9 um from the west edge at the top of the core.
+directly south of the DFT buffers, in the lane strip and the output bank band
+(DFT slices), about 30 um high with the halo. The two DFT buffers (MY and R0,
+facing each other) and their register channel take 87.7 um from the west edge
+at the top of the core.
 
 Pin heights
 -----------
@@ -1147,6 +1212,43 @@ holds y = 39.216 + 0.288 (32j + b). The 128 bits span 36.6 um, or 135.5 rows,
 so each bit gets one row and eight rows are spare. The DFT buffer packs 256
 bits into 12.24 um, four to five a row, so its pin registers are sliced by
 sample (32 bits, 1.54 um) instead of by bit.
+
+DFT slices
+----------
+
+The DFT slices of the two-lane engine (commit ``4aded99``) hold 3,308
+registers:
+
+* The registers that load from the DFT buffer pins stand in the channel
+  between the two buffers: the xr word (256), the half word of the sweep
+  (128) and the x0 samples (256). The xr word takes the west third of the
+  channel, the half word the middle third and the x0 samples the east third.
+  Each sample takes a band of rows, and the eight bands fill the channel's
+  height in sample order. Because both buffers are written with the same
+  word, the 256 write wires cross the channel in the rows of the ``wd_in``
+  pins, so the bands skip those rows and one row either side, which are left
+  to the write select. The rows are filled only half, since the buffer
+  select in front of the registers stands in the channel too.
+* The two butterfly lanes share a strip directly south of the buffers'
+  halo, from the west edge of the core to the east edge of the east buffer,
+  one half a lane. Bit b of an I value lies in row b of the strip and bit b
+  of a Q value in row 36 + b, so the strip is 72 rows (19.44 um) high. Each
+  lane runs east in seven stage columns sized to their registers: the
+  twiddle phase, the table value and its product, then the factors with the
+  r = 0 term and the lane's operand registers, the three products, the four
+  sums and the two outputs.
+* The two output banks (1,024 registers) take a band of 32 rows below the
+  strip, one row for each bit of a sample, in 32 columns across the strip.
+  The four words that feed one sample of ``wd_in`` (the low and high words
+  of both banks) stand side by side, so the write select of each bit is
+  short.
+
+The channel is sized for its registers and the write select. At 1.5 times
+the area of a scan flop for each of the 640 registers and a select of five
+sources (four 2-to-1 selects of 0.13 um2) on each of the 256 write bits, at
+60% density over the buffer height of 46.8 um, it needs 17.2 um, and with a
+2 um halo either side 21.222 um on the site grid. Partial blockages keep the
+lane strip at 55% and the channel at 60%.
 
 Cell estimate
 =============
@@ -1225,6 +1327,11 @@ and the trial synthesis counts replace it.
      - 85,000
      - 14,300
      -
+
+The trial synthesis replaced this estimate. At the release 1.1 RTL freeze
+the whole design synthesizes to 78,030 cells with 18,964 registers, in line
+with the planned size of about 80,000 cells (trial synthesis record, section
+Release 1.1).
 
 The lanes keep the first figure of 32,000 cells. Against the first table,
 ``dft_engine`` loses its share of the modulators to ``gold_scr`` and
