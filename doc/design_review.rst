@@ -264,8 +264,10 @@ LEAD_DFT at two butterfly lanes).
      - Minor
      - The baseline is twelve. Release 1.1 has 3 x ``LANES`` = 6 in the same
        form, and the cell estimate counts twelve at four lanes.
-     - trial synthesis count per unit, renewed in the trial synthesis record
-       (not yet run)
+     - trial synthesis of each unit alone on ``93895cb`` and ``a11dc85``
+       (run, trial synthesis record, section Release 1.1): twelve
+       multipliers of 709 cells to six, and four twiddle tables to two,
+       together 16,824 cells to 8,420
    * - D4
      - The look-ahead overhead left out the format 2 pause of 8 cycles. The
        180-point job, now the longest at 810 steps, needs about 964 cycles,
@@ -299,4 +301,6 @@ the pass with the 8-cycle hold and the pass with random refusals, and after
 the eight resets. All seven latency runs passed at ``LEAD_DFT`` = 1024, and
 the smallest passing lead of each was found with a scratch copy of the
 testbench (run record Format 3 leads and the DFT unit bench, section Release
-1.1). The trial synthesis count per unit (D3) has not been run.
+1.1). The trial synthesis of each unit (D3) was run on the release 1.0 RTL
+and on the release 1.1 freeze (``a11dc85``), except for the release 1.0
+sequencer, whose run stopped on the ``LANES`` parameter that it lacks.
