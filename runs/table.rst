@@ -279,10 +279,57 @@ placement record in this folder gives the cause and fix of each placement step.
      - 0
      - 14,756
      - 62.8%
+   * - place-4aded99
+     - ``make place`` on ``4aded99``: release 1.1 RTL freeze (``a11dc85``) with the DFT slices
+       drawn for two lanes
+     - detailed placement
+     - -7.45
+     - -7.45
+     - -9.11
+     - 0.0986
+     - not run
+     - 14,091
+     - 61.6%
+   * - b23
+     - run r1, commit ``4aded99``: first layout of release 1.1; ``rst_n`` bound missed, clock
+       report failed (three SRAM chains on the clock port's net)
+     - GDS
+     - -15.55
+     - -15.55
+     - +9.13
+     - 7 edges
+     - 0
+     - 15,197
+     - 63.8%
+   * - b24
+     - run r2, commit ``b9f2a21``: r1 with the scan chains ordered by clock branch after the
+       tree
+     - GDS
+     - -21.03
+     - not kept
+     - not kept
+     - 8 edges
+     - 0
+     - 14,847
+     - 63.1%
+   * - b25
+     - run r3, commit ``d4ef033``: r2 with no SRAM clock chain on the clock port's net; clock
+       report passes; 1,976 hold buffers
+     - GDS
+     - +3.72
+     - 0
+     - +9.48
+     - 7 edges
+     - 0
+     - 14,764
+     - 62.9%
 
-The back end's rows (b1 to b22) are ``make final``, at ``NUM_CORES=8`` except b22 at 4, b1 to b9 in ``build/backend/flow``. Their
+The row place-4aded99 is ``make place``, with its timing and overflow from the placement log and its
+cell area from ``make utilisation``. The back end's rows (b1 to b25) are ``make final``, at ``NUM_CORES=8`` except b22 at 4, b1 to b9 in ``build/backend/flow``. Their
 timing is that of the routed layout, extracted, at both corners with propagated clocks: the
-sign-off command's for b2, the ECO report's for b5 and b9, and the final report's (``6_final_timing.rpt``) for b10 to b19 and b22 (b14 and b15 stopped after the tree, and give the tree's report with placement wires). Overflow counts the gcell edges over
+sign-off command's for b2, the ECO report's for b5 and b9, and the final report's (``6_final_timing.rpt``) for b10 to b19 and b22 to b25 (b14 and b15 stopped after the tree, and give the tree's report with placement wires). Overflow counts the gcell edges over
 the adjusted capacity after the last global route, and the DRC count is the router's. Cell area
-and utilisation of b9, b10, b11, b13, b16 to b19 and b22 come from ``scripts/utilisation.py`` on the final DEF. The clock tree,
-routing and hold buffer records give the cause and fix of each step.
+and utilisation of b9, b10, b11, b13, b16 to b19 and b22 come from ``scripts/utilisation.py`` on the final DEF, and those of
+b23 to b25 from the cell type report at the end of the final log. The clock tree, routing and hold
+buffer records, and the record of the first layouts of release 1.1, give the cause and fix of each
+step.
