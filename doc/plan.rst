@@ -663,7 +663,7 @@ top (LEAD_DFT at two butterfly lanes).
      - 0
      - 18
      - 21
-     - 66
+     - 63
    * - 24
      - 3, 1, 0
      - 18
@@ -671,7 +671,7 @@ top (LEAD_DFT at two butterfly lanes).
      - 0
      - 42
      - 54
-     - 105
+     - 101
    * - 36
      - 2, 2, 0
      - 18
@@ -679,7 +679,7 @@ top (LEAD_DFT at two butterfly lanes).
      - 0
      - 90
      - 90
-     - 156
+     - 152
    * - 48
      - 4, 1, 0
      - 48
@@ -687,7 +687,7 @@ top (LEAD_DFT at two butterfly lanes).
      - 0
      - 96
      - 132
-     - 184
+     - 179
    * - 60
      - 2, 1, 1
      - 30
@@ -695,7 +695,7 @@ top (LEAD_DFT at two butterfly lanes).
      - 120
      - 210
      - 180
-     - 281
+     - 275
    * - 72
      - 3, 2, 0
      - 54
@@ -703,7 +703,7 @@ top (LEAD_DFT at two butterfly lanes).
      - 0
      - 198
      - 216
-     - 283
+     - 275
    * - 96
      - 5, 1, 0
      - 120
@@ -711,7 +711,7 @@ top (LEAD_DFT at two butterfly lanes).
      - 0
      - 216
      - 312
-     - 341
+     - 335
    * - 108
      - 2, 3, 0
      - 54
@@ -719,7 +719,7 @@ top (LEAD_DFT at two butterfly lanes).
      - 0
      - 378
      - 351
-     - 473
+     - 464
    * - 120
      - 3, 1, 1
      - 90
@@ -727,7 +727,7 @@ top (LEAD_DFT at two butterfly lanes).
      - 240
      - 450
      - 420
-     - 544
+     - 533
    * - 144
      - 4, 2, 0
      - 144
@@ -735,7 +735,7 @@ top (LEAD_DFT at two butterfly lanes).
      - 0
      - 432
      - 504
-     - 569
+     - 563
    * - 180
      - 2, 2, 1
      - 90
@@ -743,7 +743,7 @@ top (LEAD_DFT at two butterfly lanes).
      - 360
      - 810
      - 675
-     - 909
+     - 916
    * - 192
      - 6, 1, 0
      - 288
@@ -751,17 +751,19 @@ top (LEAD_DFT at two butterfly lanes).
      - 0
      - 480
      - 720
-     - 672
+     - 665
 
 The last column is the free pass of the DFT unit bench
-(``tests/unit/run.sh dft_engine``) on commit ``32e811c``, in cycles from start
-to done. Seeds 1 and 2 give the same figures. The 180-point job has the most
-steps at two lanes and takes the longest, where the 192-point job had the
-most at four. The cycles above the steps are the modulation, the held steps
-and the drains. They grow with the number of radix-2 stages, from 48 at 12
-points and 99 at 180 points to 192 at 192 points, as the schedule expects.
-The run record Format 3 leads and the DFT unit bench (section Release 1.1)
-also gives the cycles with the 8-cycle hold and with random refusals.
+(``tests/unit/run.sh dft_engine``) at the RTL freeze, commit ``a11dc85``, in
+cycles from start to done. Seeds 1 and 2 give the same figures. The 180-point
+job has the most steps at two lanes and takes the longest, where the
+192-point job had the most at four. The cycles above the steps are the
+modulation, the held steps and the drains. They grow with the number of
+radix-2 stages, from 45 at 12 points and 106 at 180 points to 185 at 192
+points, as the schedule expects. The run record Format 3 leads and the DFT
+unit bench (section Release 1.1) also gives the cycles with the 8-cycle hold
+and with random refusals, and the figures of the first two-lane netlist
+(commit ``32e811c``), which the register trim moved by up to 7 cycles.
 
 The trial synthesis counted every unit again for release 1.1 (trial
 synthesis record, section Release 1.1). Alone, the engine has 21,480 cells
@@ -1585,13 +1587,13 @@ margin holds. A look-ahead that overlaps the end of one format 2 sweep and the
 start of the next pauses twice, which costs 8 cycles more and still leaves 14
 at the second count.
 
-The table is the estimate. On commit ``32e811c`` the 180-point latency case
-passes with ``LEAD_DFT`` down to 922 and fails with ``LATE`` at 921, so the
-measured margin is 102 cycles (10%) of 1024. That run holds no format 2
-pause. The DFT unit bench's 8-cycle hold adds 6 to 8 cycles to the
-180-point job, which puts a job paused by one sweep at about 930 cycles with
-about 94 in hand. The 192-point case needs 685, and the locked latency case
-685 as well. With the pause, the measured figure lies 34 cycles under the
+The table is the estimate. At the RTL freeze (commit ``a11dc85``) the
+180-point latency case passes with ``LEAD_DFT`` down to 929 and fails with
+``LATE`` at 928, so the measured margin is 95 cycles (9%) of 1024. That run
+holds no format 2 pause. The DFT unit bench's 8-cycle hold adds 8 cycles to
+the 180-point job, which puts a job paused by one sweep at about 937 cycles
+with about 87 in hand. The 192-point case needs 678, and the locked latency
+case 678 as well. With the pause, the measured figure lies 27 cycles under the
 lower estimate of 964. No trace has split the total into its rows, so which
 overhead came in under its estimate is not known. The run record Format 3
 leads and the DFT unit bench (section Release 1.1) has the figures of every

@@ -276,6 +276,74 @@ shared product each. The sizes with a radix-5 stage lose the most, since
 each of their outputs takes four steps on one of two lanes instead of five
 steps on one of four.
 
+At the RTL freeze
+=================
+
+The register trim (commit ``a042c54``) and the word addresses in registers
+(``a11dc85``) changed the schedule's timing, so both measurements were made
+again on ``a11dc85``, the RTL freeze of release 1.1, with the same scratch
+testbench and the same unit bench command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Free
+     - With the 8-cycle hold
+     - Random refusals
+     - Lead needed
+     - Left of 1024
+   * - 96 points
+     - 335
+     - 343
+     - 348
+     - 350
+     - 674
+   * - 120 points
+     - 533
+     - 541
+     - 540
+     - 547
+     - 477
+   * - 180 points
+     - 916
+     - 924
+     - 922
+     - 929
+     - 95
+   * - 192 points
+     - 665
+     - 673
+     - 682
+     - 678
+     - 346
+   * - 180 then 192
+     -
+     -
+     -
+     - 929
+     - 95
+   * - 192 then 180
+     -
+     -
+     -
+     - 678
+     - 346
+   * - Locked ``latency`` case
+     -
+     -
+     -
+     - 678
+     - 346
+
+The results now reach the output banks a cycle earlier, so every size but
+180 points got faster by 2 to 8 cycles. The 180-point job got 7 cycles
+slower, because the window in which a bank's words must be written shrank
+from six port decisions to five and more writes go ahead of a step read in
+its radix-2 stages. It still sets the margin, 95 cycles (9%) of
+``LEAD_DFT``, or about 87 with the 8-cycle hold of one format 2 sweep. Each
+lead figure passes, and one cycle less fails with ``LATE``.
+
 Checks seen to fail
 ===================
 
