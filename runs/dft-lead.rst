@@ -338,9 +338,9 @@ testbench and the same unit bench command.
 
 The results now reach the output banks a cycle earlier, so every size but
 180 points got faster by 2 to 8 cycles. The 180-point job got 7 cycles
-slower, because the window in which a bank's words must be written shrank
-from six port decisions to five and more writes go ahead of a step read in
-its radix-2 stages. It still sets the margin, 95 cycles (9%) of
+slower. We have not traced it. The likely cause is that the window in which a
+bank's words must be written shrank from six port decisions to five, so more
+writes go ahead of a step read in its radix-2 stages. It still sets the margin, 95 cycles (9%) of
 ``LEAD_DFT``, or about 87 with the 8-cycle hold of one format 2 sweep. Each
 lead figure passes, and one cycle less fails with ``LATE``.
 
