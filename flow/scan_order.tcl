@@ -147,22 +147,28 @@ foreach {root count} $::env(SCAN_CHAINS) {
     if {[lindex $found 0] ne "port" || [[lindex $found 1] getName] ne "scan_out\[$index\]" || ![llength $flops]} {
       utl::error FLW 950 "scan chain $index does not run from scan_in\[$index\] to scan_out\[$index\]"
     }
-    set tail_net [[[lindex $flops end] findITerm QN] getNet]
-    set tail ""
-    foreach bterm [$tail_net getBTerms] {
-      if {[$bterm getName] eq "scan_out\[$index\]"} {
-        set tail $bterm
+    # The tail is the input at the port's end of the buffers and inverters that serve the scan
+    # output alone. Nearer the flop they may also drive functional loads, and moving such an input
+    # to another flop changed the function (sign-off equivalence, 344 registers).
+    set tail [$block findBTerm "scan_out\[$index\]"]
+    set net [$tail getNet]
+    while {1} {
+      set driver [scan_driver $net]
+      if {$driver eq "" || ![scan_is_buffer $driver]} {
+        break
       }
-    }
-    foreach iterm [$tail_net getITerms] {
-      set inst [$iterm getInst]
-      if {$tail eq "" && [$iterm isInputSignal] && [scan_is_buffer $inst]
-          && [lindex [scan_next [[$inst findITerm Y] getNet]] 0] eq "port"} {
-        set tail $iterm
+      set tail [$driver findITerm A]
+      set input [$tail getNet]
+      set others [llength [$input getBTerms]]
+      foreach iterm [$input getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $driver} {
+          incr others
+        }
       }
-    }
-    if {$tail eq ""} {
-      utl::error FLW 951 "no path from the last flop of chain $index to scan_out\[$index\]"
+      if {$others} {
+        break
+      }
+      set net $input
     }
     lappend chains [list $index $root $head_net $tail $flops]
     incr index

@@ -161,6 +161,23 @@ Against sign-off run s6, hold at FF rose from +6.73 to +9.71 ps and setup at SS 
 to +15.74 ps. The setup path is a functional one inside the phase-to-I/Q converter, which the
 scan order does not touch. Its loss comes from the new routing, and we did not trace it further.
 
+The scan order broke the function
+=================================
+
+The first full sign-off run of release 1.1 (s8, commit ``ccb3cc7``) failed the equivalence of the
+final netlist with the synthesized one and with the RTL, in 344 of 18,966 registers, and every
+workload on the final netlist (gate-level bench, power, IR and idle power). The same check on o1
+found 19 registers. The hook took as a chain's tail the input of the first buffer or inverter on
+the last flop's output that led to the scan output port, and moved that input to the new last
+flop. Where that buffer or inverter also drove functional loads, they then followed the wrong
+flop. In the final netlist of s8, 6 of the 17 paths to a scan output pass such a shared cell::
+
+   scan_out[0]  BUFx2 (port) <- INVx2 (2 loads) <- INVx3 (2 loads) <- SDFHx1
+
+The tail is now found from the port backwards: the input of the last buffer or inverter whose
+input net feeds nothing else (commit given in the run table). Scan inputs were never the problem,
+since the hook only takes them off and puts them on flop outputs.
+
 What failed or went unchecked
 =============================
 
