@@ -7,19 +7,18 @@ Changwon-ULRS is one flat ASAP7 hard macro, design ``ulrs`` with top module
 uplink carrier. The modem places two copies, one per carrier. Each copy takes
 job descriptors from the uplink scheduler and coded UCI bits from the encoder
 on its west edge, streams symbols to the IFFT from its east edge, and is
-configured through a request/acknowledge port on its north edge. The RTL is
-frozen at commit ``cc4bdbb`` with ``LANES`` = 2.
+configured through a request/acknowledge port on its north edge. Release 1.1
+freezes the RTL at commit ``a11dc85``, with ``LANES`` = 2 and two DFT
+butterfly lanes (design plan, section RTL freeze).
 
-The figures here come from two runs of the same layout. Run f1 is ``make
-final``, ``make views`` and ``make checks`` in a clean clone of commit
-``aa0d293``, whose layout equals that of commit ``a684d24`` (row b19 of the run
-table). Sign-off run s6 is ``make signoff`` in a clean clone of ``a684d24``,
-and its final DEF, SPEF, netlist, views and delivered constraints are those of
-f1, byte for byte. Outline, pins, clocks, scan and power are read from f1, and
-the verdict, slack, IR drop and total power from s6. Where we measured a
-figure ourselves, we did it on the final DEF and SPEF of f1 and say which
-script ran. Run s6 gave SIGNOFF PASS and every project check passed on its
-final views, so the macro is signed off on that layout (see Verification).
+The figures here are those of the release 1.1 layout, built by the flow of
+commit ``a6455a9``. Run s9 is ``make signoff`` in a clean clone of that
+commit. Its final DEF, SPEF and netlist, its views and its delivered
+constraints equal those of the project's own build of the same commit byte
+for byte, and its GDS differs only in the dates of its headers. Outline, pins,
+supplies, clocks and scan are read from those final files, and the verdict,
+slack, IR drop, power and the view checks from s9. Where we measured a figure
+ourselves, we did it on the final DEF and SPEF and say which script ran.
 
 Outline and pins
 ================
@@ -30,9 +29,9 @@ Outline and pins
    * - Item
      - Value
    * - Outline
-     - 284.688 x 179.550 um, 51,115.7 um2, origin (0, 0) at the lower left
+     - 284.310 x 179.550 um, 51,047.9 um2, origin (0, 0) at the lower left
    * - Core
-     - 280.368 x 175.230 um, inset 2.16 um on each side
+     - 279.990 x 175.230 um, inset 2.16 um on each side
    * - Signal pins
      - 456, all on the outline, 197 west, 137 east, 87 north, 35 south
    * - Supply pins
@@ -46,8 +45,11 @@ Outline and pins
 West and east pins are M4 shapes of 0.084 x 0.024 um, and north and south
 pins are M5 shapes of 0.024 x 0.084 um, each touching the outline. The tables
 give pin centres, as y for the west and east edges and as x for the north and
-south edges, read from the final DEF of f1. The pin placement script and the
-outline fix them, so they moved with the smaller die.
+south edges, as ``scripts/pin_positions.py`` lists them from the final DEF.
+The pin placement script fixes the west pins and the ``ifft_data`` pins, which
+kept their release 1.0 positions. The pin placer chooses the rest inside
+their edge regions, so the IFFT handshake and tags, the north pins and the
+scan pins moved.
 
 West edge (x = 0, M4)
 ---------------------
@@ -95,7 +97,7 @@ West edge (x = 0, M4)
 No pin lies between y = 39.228 and 80.028, which is kept clear for the lanes'
 bit slices.
 
-East edge (x = 284.688, M4)
+East edge (x = 284.310, M4)
 ---------------------------
 
 .. list-table::
@@ -114,21 +116,21 @@ East edge (x = 284.688, M4)
      - out
      - 40.044
      -
-   * - ``ifft_last``
+   * - ``ifft_symbol[3]``, ``[2]``, ``[0]``, ``[1]``
      - out
-     - 40.140
-     -
-   * - ``ifft_symbol[0]``, ``[1]``, ``[3]``, ``[2]``
-     - out
-     - 40.236, 40.332, 40.428, 40.524
+     - 40.140, 40.236, 40.332, 40.428
      -
    * - ``ifft_ready``
      - in
-     - 40.620
+     - 40.524
      -
    * - ``ifft_port[1]``, ``[0]``
      - out
-     - 40.716, 40.812
+     - 40.620, 40.716
+     -
+   * - ``ifft_last``
+     - out
+     - 40.812
      -
 
 North edge (y = 179.550, M5)
@@ -144,21 +146,21 @@ North edge (y = 179.550, M5)
    * - ``cfg_req``, ``cfg_write``, ``cfg_addr[15:2]``, ``cfg_wdata[31:0]``,
        ``cfg_ack``, ``cfg_rdata[31:0]``, ``cfg_clk``, ``cfg_rst_n``
      - in, out
-     - 154.092 to 161.964
-     - 83 pins 0.096 um apart, in the pin placer's order. ``cfg_clk`` at
-       157.068, ``cfg_rst_n`` at 158.796, ``cfg_req`` at 160.716,
-       ``cfg_ack`` at 161.292
+     - 157.740 to 165.612
+     - 83 pins 0.096 um apart, in the pin placer's order. ``cfg_ack`` at
+       157.740, ``cfg_clk`` at 159.180, ``cfg_req`` at 162.348,
+       ``cfg_rst_n`` at 162.444
    * - ``clk``
      - in
-     - 166.476
+     - 165.708
      - above the six root clock gates
    * - ``rst_n``
      - in
-     - 182.412
+     - 168.876
      -
    * - ``cfg_addr[1]``, ``cfg_addr[0]``
      - in
-     - 280.236, 280.332
+     - 279.468, 279.564
      - not read by the block
 
 South edge (y = 0, M5)
@@ -173,14 +175,14 @@ South edge (y = 0, M5)
      - Notes
    * - ``scan_en``
      - in
-     - 94.572
+     - 94.092
      -
    * - ``scan_in[16:0]``, ``scan_out[16:0]``
      - in, out
-     - 44.076 to 97.452
-     - 30 of them between 94.668 and 97.452, ``scan_in[7]`` at 44.076,
-       ``scan_in[4]`` at 53.388, ``scan_in[2]`` at 55.884 and
-       ``scan_in[3]`` at 77.580. Each chain's pins are in the scan table.
+     - 15.660 to 97.068
+     - 31 of them between 94.188 and 97.068, ``scan_in[3]`` at 15.660,
+       ``scan_in[4]`` at 72.300 and ``scan_in[10]`` at 80.940. Each
+       chain's pins are in the scan table.
 
 Every input must be driven. ``desc_data[127:119]`` (reserved descriptor bits)
 and ``cfg_addr[1:0]`` are not read and may be tied off.
@@ -193,7 +195,9 @@ feed the rows, M5 and M6 straps cross the logic and each SRAM's M4 supply
 stripes, M7 steps up, and an M8 and M9 mesh covers the whole core. The M9
 straps are the macro's supply pins in the DEF. The LEF adds the M8 straps to
 the same two pins, so the abstract shows the whole mesh. The table gives the
-M8 and M9 straps of the final DEF of f1.
+M9 straps of the final DEF and the M8 straps of the LEF. They are those of
+release 1.0, because the grid starts from the lower left corner and its last
+straps still fit inside the narrower die.
 
 .. list-table::
    :header-rows: 1
