@@ -296,10 +296,9 @@ Each clock enters from the north edge and is buffered inside. The six root
 clock gates stand just below the ``clk`` pin, and the tree, the SRAM clock
 chains and all clock gates are inside the macro. Synthesis puts up to 64
 registers behind one inferred gate, and each SRAM clock pin hangs on a short
-buffer chain matched to the registers of its branch, so the SRAM clock pins
-lie inside the registers' spread. The insertion delays below are those of the
-clock report of f1 (``make clock-report`` on its final DEF and SPEF), which
-gives the same figures in both modes.
+buffer chain matched to the registers of its branch. The insertion delays
+below are those of the clock report of s9 (``make clock-report`` on the final
+DEF and SPEF), which gives the same figures in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -312,48 +311,54 @@ gives the same figures in both modes.
      - ``cfg_clk`` (ps)
      - ``cfg_clk`` mean arrival (ps)
    * - SS
-     - 336.6 to 390.0
-     - 339.8 to 365.0
-     - 53.4
-     - 331.9
-     - 99.6 to 102.1
-     - 92.7
+     - 345.1 to 419.0
+     - 345.1 to 408.7
+     - 73.8
+     - 352.5
+     - 148.2 to 150.5
+     - 138.2
    * - TT
-     - 234.1 to 277.2
-     - 240.0 to 257.4
-     - 43.2
-     - 234.8
-     - 67.7 to 72.1
-     - 64.1
+     - 244.3 to 288.3
+     - 244.3 to 284.2
+     - 44.0
+     - 250.9
+     - 103.0 to 105.9
+     - 96.6
    * - FF
-     - 176.5 to 217.2
-     - 183.1 to 196.8
-     - 40.7
-     - 180.0
-     - 49.5 to 55.1
-     - 47.9
+     - 187.5 to 221.0
+     - 187.5 to 216.5
+     - 33.5
+     - 193.5
+     - 76.4 to 81.1
+     - 72.8
 
-The sink ranges are late arrivals over the 17,913 registers and 13 SRAM clock
-pins of ``clk`` and the 86 registers of ``cfg_clk``. The registers set both
-ends of the ``clk`` range at every corner. The worst clock-path slew is
-42.3 ps at SS, against the 60 ps limit of the constraints.
+The sink ranges are late arrivals over the 18,878 registers and 13 SRAM clock
+pins of ``clk`` and the 86 registers of ``cfg_clk``. The registers alone reach
+their clock pins from 367.1 to 419.0 ps at SS (51.9 ps apart), 258.0 to
+288.3 ps at TT and 197.2 to 221.0 ps at FF. Twelve SRAM clock pins lie inside
+that spread. The clock pin of symbol bank 4 (``u_bank_ctrl.u_bank4``) does
+not, and it is the earliest sink at every corner, 22.0 ps ahead of the first
+register at SS. Its chain taps a net that arrives earlier than its target,
+inside the margin that lets the tap search stop at the nearest leaf (record of
+the first layouts of release 1.1, section What failed or went unchecked). The
+worst clock-path slew is 47.6 ps at SS, against the 60 ps limit of the
+constraints.
 
 The mean arrival is the one that the port budgets are meant to count from. It
 is the mean over the rising-edge registers, without SRAMs and clock gates, of
 the midpoint between early and late arrival with the 5% derates, as the
 ``at_mean_arrival`` procedure that the constraints source takes it. We read it
-with ``mean_clock_arrival`` of the same file in a one-off session on f1's
-final DEF and SPEF (OpenROAD, two threads, functional mode, one session per
-corner). The sign-off report of s6 gives 332.0, 235.2 and 180.6 ps for
-``clk`` and 90.8, 62.9 and 47.0 ps for ``cfg_clk`` (its ``clock_arrival``
-figures), within 2 ps of ours.
+with ``mean_clock_arrival`` of the same file in a one-off session of the
+layout program on the final DEF and SPEF (two threads, functional mode, one
+session per corner, with the parasitics read before the constraints).
 
 The delivered constraints count from that mean too. Each port delay in them
 counts from the clock port, with the arrival of one reference register, the
 one nearest the mean, added: its early arrival to the minimum delays and its
 late arrival to the maximum. The session that writes them reads the
 parasitics before the constraints, as sign-off does, so the register is
-chosen on the extracted layout:
+chosen on the extracted layout. The figures below are read from the
+delivered constraints of s9:
 
 .. list-table::
    :header-rows: 1
@@ -363,28 +368,26 @@ chosen on the extracted layout:
      - Reference late (ps)
      - Midpoint less mean (ps)
    * - ``clk``, SS
-     - 298.3
-     - 365.9
-     - +0.2
+     - 322.5
+     - 382.3
+     - -0.1
    * - ``clk``, FF
-     - 164.9
-     - 195.1
-     - +0.0
+     - 178.4
+     - 208.5
+     - -0.1
    * - ``cfg_clk``, SS
-     - 84.6
-     - 101.0
-     - +0.1
+     - 126.7
+     - 149.8
+     - +0.0
    * - ``cfg_clk``, FF
-     - 42.8
-     - 50.3
-     - -1.3
+     - 67.2
+     - 77.4
+     - -0.5
 
-These are the views that ``make views`` writes from the final layout of run
-f1 with the constraints read after the parasitics (run v2 of the hand-off
-views record). The block's own flat timing in the view timing check reads them
-in the same order, and gives the same slack at every input as the delivered
-constraints. The top times against the delivered constraints, and the
-absolute figures in them are the ones that hold at the boundary.
+The block's own flat timing in the view timing check reads the parasitics and
+the constraints in the same order, and gives the same slack at every input as
+the delivered constraints. The top times against the delivered constraints,
+and the absolute figures in them are the ones that hold at the boundary.
 
 Resets
 ------
@@ -440,7 +443,7 @@ registers, not from the ``clk`` or ``cfg_clk`` pin. The neighbour's register
 must therefore be clocked at that arrival. The delivered constraints state
 the same budgets from the clock port, with the reference arrivals of the
 table in Clocks and resets added (at SS, for example, ``desc_data`` has
-300 + 365.9 ps at most and 298.3 ps at least after the ``clk`` edge at the
+300 + 382.3 ps at most and 322.5 ps at least after the ``clk`` edge at the
 port). The Liberty views carry each clock pin's insertion delay as clock-tree
 path tables, which were not compared with the layout.
 
@@ -512,15 +515,17 @@ to the first synchroniser stage is bounded, with no hold check, so for hold
 the top only needs a clean, glitch-free level at the pin. The bound is one
 period of their clock, counted from the clock edge at the port without the
 tree's latency, and the pin's input delay (300 ps after the reference arrival)
-counts into it. On f1 at SS the flat slack of ``rst_n`` against that bound is
-+21.8 ps. The timing models cannot state a bound that ignores clock latency.
+counts into it. At SS the flat slack of ``rst_n`` against that bound is
++19.4 ps on the final DEF and SPEF, in the session that read the mean arrival
+above, and +19.2 ps in the flow's final timing report, whose input delay
+counts from a reference arrival 4.5 ps later. The timing models cannot state a bound that ignores clock latency.
 Their setup arcs at these two pins count from the clock pin and include the
 insertion delay to the first stage, so they are optimistic by about that
 delay, and the view timing check reports them without comparing them. At the
 top each reset must therefore reach its pin by the maximum input delay of the
 delivered constraints, counted from the edge at the macro's clock port
-(``rst_n`` 665.9 ps at SS and 495.1 ps at FF after the ``clk`` edge,
-``cfg_rst_n`` 401.1 and 350.3 ps after the ``cfg_clk`` edge), and the models'
+(``rst_n`` 682.3 ps at SS and 508.5 ps at FF after the ``clk`` edge,
+``cfg_rst_n`` 449.8 and 377.4 ps after the ``cfg_clk`` edge), and the models'
 arcs at these pins are not used.
 
 Traffic rules
