@@ -594,38 +594,45 @@ Integration rules
 Scan
 ====
 
-Each copy has 17 chains, stitched by location after global placement. No
-chain mixes the two clock domains or ends on a synchroniser's first stage.
-The kit's scan flops (``SDFH``) have only an inverted output, so each flop
-inverts the shifted data and a chain with an odd number of flops inverts as a
-whole. The lengths come from the flow's scan chain report of f1 and the
-polarities from its scan shift check (``make scan-shift`` on the final
-layout), which passed on all 17 chains with no mismatch. The pin positions are
-those of the final DEF of f1.
+Each copy has 17 chains. They are stitched by location after global
+placement, and once the clock tree is built the flops of each domain are
+joined again in the order of the tree, branch by branch, into chains of the
+same lengths (design plan, section Scan). Each chain keeps its scan ports, so
+the pins were placed for the chains of placement, and a chain's first and last
+flops can stand far from them. No chain mixes the two clock domains or ends
+on a synchroniser's first stage. The kit's scan flops (``SDFH``) have only an
+inverted output, so each flop inverts the shifted data. A chain inverts as a
+whole when its flops and the inverters on its path add up to an odd count.
+Chains 4 and 16 pass an odd number of inverters, so their polarity is not the
+one that their length alone would give. The lengths come from the flow's scan
+order report, and the polarities from the scan shift check of s9 (``make
+scan-shift`` on the final layout), which traced each chain through the
+netlist and passed on all 17 chains with no mismatch. The pin positions are
+those of the final DEF.
 
 =====  ===========  =====  =============  ==================  ===================
 Chain  Clock        Flops  Polarity       ``scan_in`` x (um)  ``scan_out`` x (um)
 =====  ===========  =====  =============  ==================  ===================
-0      ``clk``      1,119  inverting      96.396              95.436
-1      ``clk``      1,119  inverting      95.148              95.724
-2      ``clk``      1,120  non-inverting  55.884              97.260
-3      ``clk``      1,119  inverting      77.580              95.916
-4      ``clk``      1,120  non-inverting  53.388              96.492
-5      ``clk``      1,119  inverting      96.876              96.972
-6      ``clk``      1,120  non-inverting  94.764              96.300
-7      ``clk``      1,119  inverting      44.076              95.532
-8      ``clk``      1,119  inverting      94.956              97.068
-9      ``clk``      1,120  non-inverting  97.452              97.356
-10     ``clk``      1,119  inverting      95.052              96.588
-11     ``clk``      1,120  non-inverting  96.108              96.780
-12     ``clk``      1,119  inverting      95.628              96.684
-13     ``clk``      1,120  non-inverting  94.668              95.820
-14     ``clk``      1,119  inverting      94.860              95.340
-15     ``clk``      1,120  non-inverting  95.244              97.164
-16     ``cfg_clk``  84     non-inverting  96.204              96.012
+0      ``clk``      1,179  inverting      95.916              96.012
+1      ``clk``      1,180  non-inverting  96.972              95.628
+2      ``clk``      1,180  non-inverting  97.068              95.052
+3      ``clk``      1,180  non-inverting  15.660              95.532
+4      ``clk``      1,179  non-inverting  72.300              95.244
+5      ``clk``      1,180  non-inverting  96.684              94.380
+6      ``clk``      1,180  non-inverting  94.668              94.188
+7      ``clk``      1,180  non-inverting  95.820              95.724
+8      ``clk``      1,179  inverting      95.340              96.300
+9      ``clk``      1,180  non-inverting  94.476              94.284
+10     ``clk``      1,180  non-inverting  80.940              96.492
+11     ``clk``      1,180  non-inverting  96.780              95.148
+12     ``clk``      1,179  inverting      94.764              96.396
+13     ``clk``      1,180  non-inverting  94.860              96.204
+14     ``clk``      1,180  non-inverting  96.876              94.956
+15     ``clk``      1,180  non-inverting  96.588              96.108
+16     ``cfg_clk``  84     inverting      94.572              95.436
 =====  ===========  =====  =============  ==================  ===================
 
-That is 17,995 scan flops in all. To shift, hold ``rst_n`` and ``cfg_rst_n``
+That is 18,960 scan flops in all. To shift, hold ``rst_n`` and ``cfg_rst_n``
 high, set ``scan_en`` to 1 and run both clocks at 100 MHz (mode ``shift``).
 ``scan_en`` also holds the root clock gates open. The block's check ran both
 clocks in phase and without delays, and the shift constraints treat them as
