@@ -256,17 +256,19 @@ judges the drop with ideal supplies on the 26 M9 pin shapes of each rail.
      - Value
      - Source
    * - Macro's static drop, worst rail
-     - 1.78% (12.5 mV) on ``VSS`` and 1.58% (11.1 mV) on ``VDD``, both at
-       the base-sequence RAM near (143.7, 166.4)
-     - s6, ``ir`` check of the sign-off command
+     - 1.75% (12.3 mV) on ``VSS`` and 1.69% (11.9 mV) on ``VDD``, both at
+       the base-sequence RAM near (147.3, 166.6)
+     - s9, ``ir`` check of the sign-off command
    * - Left to the top
-     - 1.22% (8.5 mV) on ``VSS`` and 1.42% (9.9 mV) on ``VDD``
+     - 1.25% (8.7 mV) on ``VSS`` and 1.31% (9.1 mV) on ``VDD``
      - 3% less the macro's drop, of the 0.7 V that the check takes
 
-Drops add across the levels. The drop from the top's supply to the macro's
-M9 pins, plus the macro's own drop, must stay within 3% on each rail, so the
-top has the remainder for its own grid. The macro's figure holds only if the
-top feeds all 26 pin shapes of each rail.
+The macro's drop is an estimate, because the SRAMs' power rests on their
+typical-only views and the specification's allowances. Drops add across the
+levels. The drop from the top's supply to the macro's M9 pins, plus the
+macro's own drop, must stay within 3% on each rail, so the top has the
+remainder for its own grid. The macro's figure holds only if the top feeds all
+26 pin shapes of each rail.
 
 Clocks and resets
 =================
@@ -673,7 +675,7 @@ Power
 
 The figures are for one copy at SS, from the testbench's sustained workload
 (``+test=workload +seed=1``, ``clk`` at 0.74 ns) on the routed netlist with
-the extracted parasitics of f1, as its idle power check (``make idle-power``)
+the extracted parasitics, as the idle power check of s9 (``make idle-power``)
 measured them. The SRAM figures rest on the typical-only fakeram views and are
 estimates.
 
@@ -688,33 +690,34 @@ estimates.
      - SRAMs, estimate (mW)
    * - Idle, clocks running, no job
      - 2,872 to 4,722
-     - 3.289
-     - 1.194
-     - 1.717
+     - 3.396
+     - 1.493
+     - 1.525
      - 12.581
    * - Busy, sustained workload
      - 6,189 to 15,138
-     - 28.319
-     - 7.299
-     - 1.862
-     - 48.652
+     - 27.371
+     - 7.820
+     - 1.671
+     - 48.664
    * - Primed job waiting for its strobe
      - 21,309 to 23,529
-     - 4.417
-     - 1.281
-     - 2.545
+     - 4.495
+     - 1.625
+     - 2.280
      - 12.581
 
-Idle standard-cell power is 11.6% of full load, against the specification's
-limit of 15%. Between symbols the tree above the clock gates draws 0.97 mW of
-the idle figure, and the three SRAMs whose clock pins hang on the ungated tree
-(both map RAMs and the base-sequence RAM) draw an estimated 11.3 mW of the
-SRAM figure. The sign-off command gave 112.1 mW for the busy segment of s6
-at its own power corner, of which 80.2 mW is the SRAMs. That part is their
-Liberty power plus the specification's allowances (3 mW for each of the eight
-256x128 macros and 1.5 mW for each of the other five, 31.5 mW in all), so the
-total is an estimate for the same reason. The two copies draw twice these
-figures when both carriers are busy.
+Idle standard-cell power is 12.4% of full load, against the specification's
+limit of 15%, and a primed wait draws 16.4%. Between symbols the tree above
+the clock gates (175 cells) draws 1.24 mW of the idle figure, and the three
+SRAMs whose clock pins hang on the ungated tree (both map RAMs and the
+base-sequence RAM) draw an estimated 11.3 mW of the SRAM figure. The
+sign-off command gave 111.4 mW for the busy segment of s9 at its own power
+corner (TT), of which 80.2 mW is the SRAMs. That part is their Liberty power
+plus the specification's allowances (3 mW for each of the eight 256x128
+macros and 1.5 mW for each of the other five, 31.5 mW in all), so the total
+is an estimate for the same reason. The two copies draw twice these figures
+when both carriers are busy.
 
 Verification
 ============
