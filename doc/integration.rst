@@ -18,7 +18,9 @@ constraints equal those of the project's own build of the same commit byte
 for byte, and its GDS differs only in the dates of its headers. Outline, pins,
 supplies, clocks and scan are read from those final files, and the verdict,
 slack, IR drop, power and the view checks from s9. Where we measured a figure
-ourselves, we did it on the final DEF and SPEF and say which script ran.
+ourselves, we did it on the final DEF and SPEF and say which script ran. Run
+s9 gave SIGNOFF PASS, and every project check passed on its final views (see
+Verification).
 
 Outline and pins
 ================
@@ -352,7 +354,10 @@ the midpoint between early and late arrival with the 5% derates, as the
 ``at_mean_arrival`` procedure that the constraints source takes it. We read it
 with ``mean_clock_arrival`` of the same file in a one-off session of the
 layout program on the final DEF and SPEF (two threads, functional mode, one
-session per corner, with the parasitics read before the constraints).
+session per corner, with the parasitics read before the constraints). The
+sign-off report of s9 gives 352.1, 251.1 and 194.0 ps for ``clk`` and 138.3,
+96.7 and 72.8 ps for ``cfg_clk`` (its ``clock_arrival`` figures), within
+0.5 ps of ours.
 
 The delivered constraints count from that mean too. Each port delay in them
 counts from the clock port, with the arrival of one reference register, the
@@ -517,18 +522,18 @@ to the first synchroniser stage is bounded, with no hold check, so for hold
 the top only needs a clean, glitch-free level at the pin. The bound is one
 period of their clock, counted from the clock edge at the port without the
 tree's latency, and the pin's input delay (300 ps after the reference arrival)
-counts into it. At SS the flat slack of ``rst_n`` against that bound is
-+19.4 ps on the final DEF and SPEF, in the session that read the mean arrival
-above, and +19.2 ps in the flow's final timing report, whose input delay
-counts from a reference arrival 4.5 ps later. The timing models cannot state a bound that ignores clock latency.
-Their setup arcs at these two pins count from the clock pin and include the
-insertion delay to the first stage, so they are optimistic by about that
-delay, and the view timing check reports them without comparing them. At the
-top each reset must therefore reach its pin by the maximum input delay of the
-delivered constraints, counted from the edge at the macro's clock port
-(``rst_n`` 682.3 ps at SS and 508.5 ps at FF after the ``clk`` edge,
-``cfg_rst_n`` 449.8 and 377.4 ps after the ``cfg_clk`` edge), and the models'
-arcs at these pins are not used.
+counts into it. The flat session of the view timing check of s9 gives
+``rst_n`` +19.4 ps of slack against that bound at SS and +211.0 ps at FF. The
+flow's final timing report gives +19.2 ps at SS, with an input delay that
+counts from a reference arrival 4.5 ps later. The timing models cannot state a
+bound that ignores clock latency. Their setup arcs at these two pins count
+from the clock pin and include the insertion delay to the first stage, so they
+are optimistic by about that delay, and the view timing check reports them
+without comparing them. At the top each reset must therefore reach its pin by
+the maximum input delay of the delivered constraints, counted from the edge at
+the macro's clock port (``rst_n`` 682.3 ps at SS and 508.5 ps at FF after the
+``clk`` edge, ``cfg_rst_n`` 449.8 and 377.4 ps after the ``cfg_clk`` edge),
+and the models' arcs at these pins are not used.
 
 Traffic rules
 =============
@@ -561,7 +566,7 @@ least the given number of ``clk`` cycles before the strobe is sampled:
      - 1,024
 
 With those leads the first element is written at most 20 cycles after the
-strobe (19 measured in s6, bench latency) and the whole port-symbol at most
+strobe (19 measured in s9, bench latency) and the whole port-symbol at most
 1,659 cycles after it (1,655 measured). A port-symbol that is not ready sets
 ``LATE``, counts in ``LATE_COUNT`` and starts as soon as it is ready, with the
 same output. At two lanes each port-symbol holds the sweep for 1,638 cycles,
@@ -735,35 +740,37 @@ At the block level
        structure, bench, grid, design, coverage, macros, crossings, equiv,
        parasitics, electrical, slack, corners, lvs, routing, gatesim, power,
        drc, ir, mutants, rtl, constrained, clocks, exceptions, sdc, goals)
-     - SIGNOFF PASS, both modes at SS, TT and FF, +18.2 ps setup (``func``,
-       SS) and +6.7 ps hold (FF) extracted with 5% OCV
-     - s6
+     - SIGNOFF PASS, both modes at SS, TT and FF, +11.8 ps setup (``func``,
+       SS) and +9.9 ps hold (FF) extracted with 5% OCV
+     - s9
    * - Sign-off goals
      - pass, 1,638 cycles a port-symbol (at most 1,638), first element 19
-       (20), whole port-symbol 1,655 (1,659), die 51,115.7 um2 (51,736)
-     - s6
+       (20), whole port-symbol 1,655 (1,659), die 51,047.9 um2 (51,736, and
+       51,048 for the release 1.1 outline)
+     - s9
    * - Clock report, both modes, three corners
-     - pass, 42.3 ps worst tree slew against 60 ps, ``clk`` skew 53.4 ps at SS
-     - s6, f1
+     - pass, 47.6 ps worst tree slew against 60 ps, ``clk`` skew 73.8 ps at SS
+     - s9
    * - Scan shift through 17 chains
-     - pass, 17,995 flops, no mismatch
-     - s6, f1
+     - pass, 18,960 flops, no mismatch
+     - s9
    * - Four-state reset, RTL, synthesized and layout netlists
      - pass
-     - s6
+     - s9
    * - SLVT share, utilisation at freeze, idle power
-     - pass, 22.9%, 61.6% (core aspect 1.600), 11.6%
-     - s6
+     - pass, 23.2%, 61.6% (core aspect 1.598), 12.4%
+     - s9
    * - Slice offsets
-     - pass, 5,519 registers inside their slices
-     - s6, f1
+     - pass, 6,959 registers inside their slices
+     - s9
    * - View timing and abstract
      - pass (see Hand-off views)
-     - s6, f1
+     - s9
    * - Routed netlist equal to the RTL
-     - equal with ``scan_en`` at 0 (sign-off ``equiv`` and ``rtl``). The
-       flow's own full proof was not run on this layout for these notes
-     - s6
+     - equal with ``scan_en`` at 0 (sign-off ``equiv`` and ``rtl``), and
+       proved equal by the flow's own check (``make equivalence``) on the
+       same final netlist in the project's build of ``a6455a9``
+     - s9
 
 Frozen, antenna, levels, faults and record did not apply and were not run.
 The notes of the sign-off report qualify some passes:
@@ -772,11 +779,13 @@ The notes of the sign-off report qualify some passes:
   views are typical only, and one set of RC rules serves both corners.
 * The kit has no LVS deck, so the GDS's metal was traced to the cells' pins
   with the SRAMs as black boxes.
-* DRC ran on 105 of the die's 522 windows, and its 65,863 markers in 16 rules
+* DRC ran on 105 of the die's 522 windows, and its 67,010 markers in 16 rules
   that stock blocks also break were not judged.
 * Equivalence was checked with ``scan_en`` at 0 and without the ``scan_out``
-  ports. In the ``rtl`` check 1,548 of 56,166 compare points rest on 20,000
+  ports. In the ``rtl`` check 1,497 of 59,061 compare points rest on 20,000
   random cycles rather than a proof.
+* The power check ran at the typical corner, on the activity of a run
+  without cell delays, so glitch power is left out.
 * The IR drop is static, with ideal supplies on the 26 M9 pin shapes of each
   rail.
 * The sign-off command counts ``rst_n`` and ``cfg_rst_n`` as timed by their
@@ -789,7 +798,7 @@ At the top
 * Flat timing across the boundary in both modes, at SS and FF, with the
   macro's netlist and parasitics read under each copy's instance, or with the
   Liberty views and the delivered constraints of each corner. The block's own
-  margins are small (+18.2 ps setup and +6.7 ps hold in s6).
+  margins are small (+11.8 ps setup and +9.9 ps hold in s9).
 * The reset pins against the delivered input delays, not against the
   models' arcs (see Port budgets).
 * The clock latency that the Liberty views state, against the insertion
@@ -809,8 +818,8 @@ Hand-off views
 ``make views`` writes the views below from the final database into
 ``build/views``, and copies the abstract and the two timing models into
 ``views/``, where they are committed. The sign-off command compares the
-committed three with a fresh build, and in s6 found them equal. The views of
-f1 and s6 are those committed at ``a684d24``, byte for byte.
+committed three with a fresh build, and in s9 found them equal. The views of
+s9 are those committed at ``a6455a9``, byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -857,11 +866,11 @@ The kit has one set of extraction rules, so the SS and FF parasitics are one
 extraction under two names. Each model and each constraint file is written in
 a session with its corner alone. A model's delay arcs are nominal, so the
 top's derates apply to them, and its setup and hold arcs carry the block's
-derates. Its area is the footprint, 51,115.7 um2, and its leakage the timer's
-total at the corner (3.315 mW at SS and 1.827 mW at FF, with an SRAM part that
+derates. Its area is the footprint, 51,047.9 um2, and its leakage the timer's
+total at the corner (3.153 mW at SS and 1.815 mW at FF, with an SRAM part that
 is an estimate).
 
-``make view-checks`` checks the views against the layout. On f1 both checks
+``make view-checks`` checks the views against the layout. In s9 both checks
 passed:
 
 .. list-table::
@@ -869,20 +878,20 @@ passed:
 
    * - Check
      - What it compares
-     - Result on f1
+     - Result in s9
    * - View timing
      - Each model in a wrapper under the delivered constraints of each mode,
        against the flat layout at the same corner, worst setup and hold slack
        at every port, within 2 ps at SS and FF
-     - pass. Model less flat is -0.17 to +0.22 ps at the inputs and
-       -51.97 to +0.52 ps at the outputs, where the delivered constraints lose
+     - pass. Model less flat is -0.15 to +0.10 ps at the inputs and
+       -37.51 to -3.32 ps at the outputs, where the delivered constraints lose
        the common-path credit that a plain delay cannot carry. The setup of
        ``rst_n`` and ``cfg_rst_n`` is reported and not compared (see Port
        budgets)
    * - Abstract
      - LEF against the DEF and the GDS: size, every pin's layer and position,
        the supply shapes on M8 and M9, the obstructions
-     - pass, 0 faults, 284.688 x 179.550 um in all three
+     - pass, 0 faults, 284.310 x 179.550 um in all three
 
 The models' pin limits, minimum period and pulse width, and clock-tree
 insertion delays were not compared with the layout, and the models have no
@@ -890,7 +899,7 @@ internal power. The wrapper drives every input with the constraints'
 ``BUFx2_ASAP7_75t_R`` and loads every output as they say, so other drivers
 and loads at the top were not tried. In this layout every input port whose
 first cell would stand more than 4 um from its pin has a buffer at the pin
-(235 ports), so the wire that the top's driver sees at each input is short,
+(241 ports), so the wire that the top's driver sees at each input is short,
 and the models agree with the flat layout on hold as well.
 
 Open items
@@ -899,6 +908,7 @@ Open items
 * Capture in scan and test patterns, which the block did not cover.
 * The models' clock-tree insertion delays, pin limits and minimum period were
   not compared with the layout.
-* The flow's own equivalence proof of the routed netlist ran in CI on commit
-  ``00c8132``, whose flow builds this layout, and found it equal to the RTL
-  with ``scan_en`` at 0.
+* The flow's own equivalence proof (``make equivalence``) found the final
+  netlist of this layout equal to the RTL with ``scan_en`` at 0, in the
+  project's build of ``a6455a9``. It was not run in s9, and it leaves the
+  scan outputs out.
