@@ -9,8 +9,9 @@ models into ``views/``, where they are committed. The sign-off command compares 
 a fresh build (``rebuilt``).
 
 Run v2 is ``make views NUM_CORES=8`` and ``make checks`` on run f1, a clean-clone build of commit
-``aa0d293`` whose layout is that of the committed views (die 284.688 x 179.550 um). Both view checks
-passed there, and its section at the end gives the figures. The rest of this record is run v1.
+``aa0d293`` whose layout was that of release 1.0 (die 284.688 x 179.550 um). Both view checks
+passed there, and its section near the end gives the figures. The last section gives those of the
+release 1.1 layout, from sign-off run s9. The rest of this record is run v1.
 
 Run v1 is ``make views NUM_CORES=4`` and ``make view-checks`` on commit ``d7b3639``. Its database is
 a rebuild of ``93b90f8`` with ``make final NUM_CORES=4``, whose final netlist and DEF came out byte
@@ -254,3 +255,42 @@ abstract and the models did not change, and both view checks passed again on the
 The reset pins' hold is untimed flat and at the wrapper alike. Their budget at the top is the one
 in the integration notes, and their setup is left to it.
 
+
+Release 1.1, run s9
+===================
+
+Sign-off run s9 is ``make signoff`` in a clean clone of commit ``a6455a9``, the release 1.1 layout
+(die 284.310 x 179.550 um). Its views equal those committed at ``a6455a9`` byte for byte, and the
+sign-off command's ``rebuilt`` check passed on them. The model's area is the new footprint,
+51,047.861 um2, and its leakage 3.153 mW at SS and 1.815 mW at FF. Both view checks passed in
+every mode and corner:
+
+.. list-table:: Run s9, worst port of each kind, model minus flat in ps
+   :header-rows: 1
+
+   * - Mode, corner
+     - Inputs, setup
+     - Inputs, hold
+     - Outputs, setup
+     - Outputs, hold
+   * - func and shift, SS
+     - -0.06 to +0.01
+     - -0.10 to 0.00
+     - -37.17 to -7.61
+     - -37.51 to -7.11
+   * - func and shift, FF
+     - +0.01 to +0.10
+     - -0.15 to -0.08
+     - -22.34 to -3.66
+     - -22.14 to -3.32
+
+No output is optimistic now, against up to +0.52 ps on v2. The widest gaps are at ``scan_out``
+(-37.51 ps at SS), and we did not trace them further. From the log of s9::
+
+   setup not compared at rst_n, cfg_rst_n: the flat bound ignores clock latency, which the model's arcs include
+   VIEW TIMING PASS: tolerance 2.0 ps
+   size: LEF 284.310 x 179.550, DEF 284.310 x 179.550, GDS 284.310 x 179.550 um
+   VIEW ABSTRACT PASS: 0 faults
+
+The flat session gives ``rst_n`` +19.4 ps of setup slack at SS against its bound, as the
+integration notes quote it.
