@@ -9,16 +9,16 @@ ulrs,bench_primed_end_ns,23529
 ulrs,bench_primed_start_ns,21309
 ulrs,bench_symbol_cycles,1638
 ulrs,bench_symbol_latency_cycles,1655
-ulrs,cell_area_um2,14904.1
-ulrs,core_area_um2,49128.9
-ulrs,die_area_um2,51115.7
+ulrs,cell_area_um2,14595.6
+ulrs,core_area_um2,49062.6
+ulrs,die_area_um2,51047.9
 ulrs,excepted_endpoints,332
 ulrs,exceptions,18
-ulrs,hold_slack_ns,0.006733
+ulrs,hold_slack_ns,0.009938
 ulrs,max_delays_ns,14.74
 ulrs,period_ns,0.74
-ulrs,power_mw,112.146
-ulrs,setup_slack_ns,0.018231
-ulrs,synth_cells,81749
-ulrs,timed_endpoints,76300
-ulrs,wire_length_um,757761
+ulrs,power_mw,111.369
+ulrs,setup_slack_ns,0.011797
+ulrs,synth_cells,78017
+ulrs,timed_endpoints,80254
+ulrs,wire_length_um,787813

@@ -2,6 +2,82 @@
 Sign-off
 ========
 
+Release 1.1
+===========
+
+Run s9 is ``make signoff`` in a clean clone of commit ``a6455a9``, with ``NUM_CORES=8``: the
+two-lane DFT engine of the RTL freeze ``a11dc85``, the redrawn DFT slices and outline, the scan
+chains ordered by clock branch with their tails taken from the ports, and the SRAM clock taps
+kept off the clock port's net. The run rebuilt every stage to GDS and the views, ran ``signoff
+run signoff/ulrs.toml --record`` and the project's checks, in 40 minutes while a CI run shared the
+machine. Its final DEF, SPEF, netlist and views equal those of the main build of the same commit
+(flow run b26) byte for byte. The figures it recorded are ``runs/signoff.csv``::
+
+   PASS  equiv        6 of 6 items passed, 347 s
+   PASS  gatesim      24 of 24 items passed, 1070 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS ulrs: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   IDLE POWER PASS: idle 12.4% of full load, standard cells only, limit 15%
+   SLICE OFFSETS PASS: 6959 registers inside their slices
+   checks passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - s9, release 1.1
+     - s7, release 1.0
+   * - Setup slack, SS, extracted, 5% OCV
+     - +11.8 ps
+     - +18.2 ps
+   * - Hold slack, FF
+     - +9.9 ps
+     - +6.7 ps
+   * - Synthesized cells
+     - 78,017
+     - 81,749
+   * - Die
+     - 284.31 x 179.55 um, 51,047.9 um2
+     - 284.688 x 179.550 um, 51,115.7 um2
+   * - Utilisation, placed and routed
+     - 61.6% and 63.0%
+     - 61.6% and 63.5%
+   * - Total power, busy segment, TT
+     - 111.4 mW (80.2 mW SRAMs, an estimate)
+     - 112.1 mW (80.2 mW SRAMs, an estimate)
+   * - Idle share, standard cells
+     - 12.4% (3.396 of 27.371 mW)
+     - 11.6% (3.289 of 28.319 mW)
+   * - Static IR drop, VSS
+     - 1.75% (12.3 mV), an estimate
+     - 1.78% (12.5 mV), an estimate
+   * - ``clk`` insertion delay and skew at SS (clock report)
+     - 345.1 to 419.0 ps, 73.8 ps, slew 47.6 ps
+     - 336.6 to 390.0 ps, 53.4 ps, slew 42.3 ps
+   * - SLVT share
+     - 23.2%
+     - 22.9%
+   * - Mutants, all and control, with the extra benches
+     - 93.3% and 90.0%
+     - 93.3% and 85.0%
+
+The ``clk`` skew grew because symbol bank 4's SRAM clock pin now comes 22 ps ahead of the first
+register at SS. Its tap met the search's 40 ps margin at the nearest leaf, so the search stopped
+there. The idle share rose, as the plan expected, because full load fell with the DFT engine.
+
+Run s8, on commit ``ccb3cc7``, failed. Its scan order moved functional loads with a chain's tail
+(hold buffer record, The scan order broke the function), so ``equiv`` and ``rtl`` found 344
+registers whose next states differ, every workload on the final netlist failed (``gatesim``,
+``power``, ``ir`` and the idle-power check), and CI's equivalence proof on the same layout
+reported a difference. The other 24 checks passed::
+
+   FAIL  equiv        5 of 6 items passed, 766 s
+           fail registers: 344 of 18966 registers' next states differ from the synthesised netlist
+   SIGNOFF FAIL ulrs (not signed off): 24 passed; failed: gatesim, equiv, rtl, power, ir
+
+Release 1.0
+===========
+
 Run s7 is ``make signoff`` in a clean clone of commit ``7690b8a``, release 1.0, with
 ``NUM_CORES=8``, followed by ``signoff run signoff/ulrs.toml --release`` in the same clone. The
 commits after s6 change the session that writes the delivered constraints and documents, so the

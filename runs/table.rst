@@ -323,13 +323,25 @@ placement record in this folder gives the cause and fix of each placement step.
      - 0
      - 14,764
      - 62.9%
+   * - b26
+     - commit ``26ad9a1``: b25 with the scan chain tail taken from the port backwards; the
+       routed netlist equals the synthesized one and the RTL again; 2,021 hold buffers; the same
+       layout as sign-off run s9
+     - GDS
+     - +4.50
+     - 0
+     - +10.14
+     - 9 edges
+     - 0
+     - 14,784
+     - 63.0%
 
 The row place-4aded99 is ``make place``, with its timing and overflow from the placement log and its
-cell area from ``make utilisation``. The back end's rows (b1 to b25) are ``make final``, at ``NUM_CORES=8`` except b22 at 4, b1 to b9 in ``build/backend/flow``. Their
+cell area from ``make utilisation``. The back end's rows (b1 to b26) are ``make final``, at ``NUM_CORES=8`` except b22 at 4, b1 to b9 in ``build/backend/flow``. Their
 timing is that of the routed layout, extracted, at both corners with propagated clocks: the
-sign-off command's for b2, the ECO report's for b5 and b9, and the final report's (``6_final_timing.rpt``) for b10 to b19 and b22 to b25 (b14 and b15 stopped after the tree, and give the tree's report with placement wires). Overflow counts the gcell edges over
+sign-off command's for b2, the ECO report's for b5 and b9, and the final report's (``6_final_timing.rpt``) for b10 to b19 and b22 to b26 (b14 and b15 stopped after the tree, and give the tree's report with placement wires). Overflow counts the gcell edges over
 the adjusted capacity after the last global route, and the DRC count is the router's. Cell area
 and utilisation of b9, b10, b11, b13, b16 to b19 and b22 come from ``scripts/utilisation.py`` on the final DEF, and those of
-b23 to b25 from the cell type report at the end of the final log. The clock tree, routing and hold
+b23 to b26 from the cell type report at the end of the final log. The clock tree, routing and hold
 buffer records, and the record of the first layouts of release 1.1, give the cause and fix of each
 step.
