@@ -1,6 +1,125 @@
-=========================
-Changwon-ULRS release 1.0
-=========================
+======================
+Changwon-ULRS releases
+======================
+
+Release 1.1
+===========
+
+Release 1.1 hands the ``ulrs`` hard macro to chip integration again, with the DFT engine brought
+to the requirements: its butterflies follow ``LANES``. At ``LANES`` = 2 the engine has two
+butterfly lanes, each with one complex multiplier in the three-multiply form and its own twiddle
+lookup, so six multipliers and two lookups where release 1.0 had twelve and four. The r = 0 term
+is formed by shifts and adds, and a radix-2 butterfly makes both outputs from one product with the
+half-turn correction from the twiddle table's rounding flags (design plan, DFT engine). Every
+output stays bit-exact with release 1.0: the locked testbench and cases pass unchanged, and the
+interface (ports, interval, latency bounds, ``LEAD_DESC`` and ``LEAD_DFT``) is the same.
+
+What changed
+------------
+
+* The DFT engine (``dft_engine``, ``dft_sequencer``, ``dft_operand``, ``dft_lane``,
+  ``dft_twiddle``), frozen at commit ``a11dc85``. The whole design synthesizes to 78,017 cells
+  against 81,749, and the engine alone to 21,480 cells against 26,181 (trial synthesis record).
+* The outline, derived again at 62% placed utilisation in a 1.6 to 1 core: 284.31 x 179.55 um
+  (51,047.9 um2) against 284.688 x 179.550 um. The pin edges, macro order and orientations are
+  kept, and the DFT slices are drawn again (design plan, DFT slices).
+* The flow orders the scan chains by clock branch after the tree is built, which removes most of
+  the hold buffers that the merged clock gates of release 1.0 cost, and keeps SRAM clock chains
+  off the clock port's net (hold buffer record, layout record of release 1.1).
+* New tests: the product-sharing check, the DFT lane unit bench, the 8-cycle stream B hold and
+  more 96 and 192-point jobs in the DFT unit bench, and six lead cases at exactly ``LEAD_DFT``.
+  CI now runs the unit benches.
+
+Sign-off
+--------
+
+Sign-off run s9 is ``make signoff`` in a clean clone of ``a6455a9`` on eight cores, in 40
+minutes. It gave SIGNOFF PASS with 29 checks in both modes at the slow and fast corners, and
+every project check passed on the same final views. CI (``.ci/run`` with an empty home folder)
+passed on the same commit in 21 minutes, with the routed netlist proved equal to the RTL. The
+commits after ``a6455a9`` change documents and records only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Run s9
+   * - Port-symbol interval, first element, whole port-symbol
+     - 1638, 20, 1659 cycles
+     - 1638, 19, 1655 cycles
+   * - Longest DFT job and the lead it needs
+     - ``LEAD_DFT`` = 1024
+     - 916 cycles (180 points), lead 929, 95 cycles in hand
+   * - Worst setup and hold slack, extracted, 5% OCV
+     - 0 ps
+     - +11.8 ps (SS), +9.9 ps (FF)
+   * - Synthesized cells
+     - 160,000
+     - 78,017
+   * - Die
+     - 51,736 um2, and the outline goal of 51,048 um2
+     - 284.31 x 179.55 um, 51,047.9 um2
+   * - Utilisation, placed and routed
+     - 62% in a 1.6 to 1 core
+     - 61.6%, aspect 1.598, and 63.0%
+   * - Hold buffers, routed
+     - none
+     - 2,021 (170.1 um2), against 5,899 in release 1.0
+   * - SLVT share
+     - 28% of cells
+     - 23.2%
+   * - Idle power over full load, standard cells
+     - 15%
+     - 12.4% (3.396 of 27.371 mW at SS)
+   * - Static IR drop
+     - 3% a rail
+     - 1.75% (12.3 mV), an estimate
+   * - Total power, busy segment
+     - none
+     - 111.4 mW, of which 80.2 mW SRAMs (estimate)
+   * - ``clk`` skew and worst tree slew, SS
+     - 60 ps of clock-path slew
+     - 73.8 ps, 47.6 ps
+   * - Mutants caught
+     - 85% and 70%
+     - 93.3% and 90.0% with the probe and lead benches
+   * - Sliced registers inside their slices
+     - every one
+     - 6,959 of 6,959
+
+The hand-off views are those of release 1.0 in kind (below), written again from the new layout.
+The committed LEF and the two Liberty models equal a fresh build (``rebuilt``, passed in s9), and
+the view checks passed. The integration notes give the new outline, pins, clocks, budgets, scan
+chains and power.
+
+Open items
+----------
+
+* ``LEAD_DFT`` keeps 95 cycles (9%) in hand for the 180-point job, about 87 when a format 2 sweep
+  pauses the look-ahead once. Release 1.0 kept 10% (design plan, LEAD_DFT at two butterfly
+  lanes).
+* The six lead cases and the root-gate probe run as extra benches, which the sign-off command
+  runs for coverage and mutants on the RTL but not at a release and not on the netlists, because
+  its design check takes at most 12 bench runs and the locked design has 12.
+* Five mutants survive: the load of a next chunk's second x_0 half that no later step reads, the
+  negative clip of a lane's radix-2 partner output (caught by the lane unit bench, which the
+  sign-off command does not run), and three in ``re_mapper``, ``map_build`` and ``cfg_port`` as in
+  release 1.0. One branch of the DFT sequencer is never taken (99.9% of branches).
+* The DFT schedule is built for ``LANES`` = 2, and other lane counts stop at elaboration.
+* ``rst_n`` keeps about 19 ps of slack at SS under a bound that moves with the clock tree's
+  insertion delay. Symbol bank 4's SRAM clock comes 22 ps ahead of the first register, which sets
+  the ``clk`` skew of 73.8 ps.
+* The SRAM views are typical only, so SRAM timing, power and IR are estimates. DRC sampled 105 of
+  522 windows. The kit has no LVS deck, and the check traced metal to pins.
+* In the ``rtl`` check 1,497 of 59,061 compare points rest on random cycles. The flow's own
+  equivalence run proves the routed netlist in full.
+* Global routing ends with 9 gcell edges over their adjusted capacity, which the detailed router
+  closes.
+* Review point O5 stays an integration rule.
+
+Release 1.0
+===========
 
 Release 1.0 is commit ``7690b8a``. It hands the ``ulrs`` hard macro to chip integration, which
 places two copies, one per uplink carrier. The macro is the frozen RTL of commit ``cc4bdbb``
@@ -10,7 +129,7 @@ the delivered constraints' reference register on the extracted layout and bring 
 to date.
 
 Sign-off
-========
+--------
 
 Sign-off run s7 is ``make signoff`` in a clean clone of ``7690b8a`` on eight cores, in 33 minutes.
 The sign-off command gave SIGNOFF PASS with 29 checks in both modes at the slow and fast corners,
@@ -62,7 +181,7 @@ run s6 on ``a684d24`` byte for byte, and the figures below are the same in both.
      - 5,519 of 5,519
 
 Hand-off views
-==============
+--------------
 
 ``make views`` writes them from the final database into ``build/views``. The LEF and the two
 Liberty models are committed in ``views/`` and the sign-off command compares them with a fresh
@@ -93,7 +212,7 @@ latency and no model arc can state that. The abstract agreed with the DEF and th
 456 signal pins and the supply pins. The integration notes give the rest of what the top needs.
 
 Open items
-==========
+----------
 
 * The DFT engine keeps four multiply-accumulate lanes at ``LANES`` = 2, which departs from the
   requirements (item 2). With two lanes the 192-point look-ahead would take about 1,590 cycles
