@@ -5,7 +5,7 @@ Changwon-ULRS releases
 Release 1.1
 ===========
 
-Release 1.1 hands the ``ulrs`` hard macro to chip integration again, with the DFT engine brought
+Release 1.1 is commit ``54c5c2f``. It hands the ``ulrs`` hard macro to chip integration again, with the DFT engine brought
 to the requirements: its butterflies follow ``LANES``. At ``LANES`` = 2 the engine has two
 butterfly lanes, each with one complex multiplier in the three-multiply form and its own twiddle
 lookup, so six multipliers and two lookups where release 1.0 had twelve and four. The r = 0 term
@@ -37,7 +37,10 @@ Sign-off run s9 is ``make signoff`` in a clean clone of ``a6455a9`` on eight cor
 minutes. It gave SIGNOFF PASS with 29 checks in both modes at the slow and fast corners, and
 every project check passed on the same final views. CI (``.ci/run`` with an empty home folder)
 passed on the same commit in 21 minutes, with the routed netlist proved equal to the RTL. The
-commits after ``a6455a9`` change documents and records only.
+commits after ``a6455a9`` change documents and records only. ``signoff run signoff/ulrs.toml
+--release`` in the clone of s9, brought to ``54c5c2f``, passed the release bars with 30 checks,
+the record check against ``runs/signoff.csv`` included. At a release the mutant score counts the
+main bench alone: 90.0% of all and 85.0% of control mutants, against bars of 85% and 70%.
 
 .. list-table::
    :header-rows: 1

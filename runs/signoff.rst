@@ -65,6 +65,17 @@ The ``clk`` skew grew because symbol bank 4's SRAM clock pin now comes 22 ps ahe
 register at SS. Its tap met the search's 40 ps margin at the nearest leaf, so the search stopped
 there. The idle share rose, as the plan expected, because full load fell with the DFT engine.
 
+The release run is ``signoff run signoff/ulrs.toml --release`` in the clone of s9, brought to
+the release commit ``54c5c2f``, which adds documents only. It passed in 29 minutes::
+
+   PASS  mutants      2 of 2 items passed, 1140 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS ulrs: 30 passed; not applicable: frozen, antenna, levels, faults
+
+At a release the mutant score counts the main bench alone: 90.0% of all and 85.0% of control
+mutants, against bars of 85% and 70%. Its survivors were 2 (the next chunk's second x_0 half),
+21 and 110 (caught by the probe bench, which a release does not count), 28, 100 and 109.
+
 Run s8, on commit ``ccb3cc7``, failed. Its scan order moved functional loads with a chain's tail
 (hold buffer record, The scan order broke the function), so ``equiv`` and ``rtl`` found 344
 registers whose next states differ, every workload on the final netlist failed (``gatesim``,
