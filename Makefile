@@ -444,3 +444,28 @@ equivalence-fault:
 ci-flow: ci-equivalence
 ci-equivalence: $(STAMPS)/final.done
 	$(MAKE) --no-print-directory equivalence
+
+# RELEASE 1.2 SOURCES
+# Release 1.2 is a functional ECO on the release 1.1 layout. Its RTL, model, cases and bench
+# description are patches in eco/, applied in this order to a copy of the released files, so that
+# the files of release 1.1 stay as they are and make still rebuilds them.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(wildcard $(addprefix eco/,rtl.patch model.patch cases.patch bench.patch))
+ECO_COPIED := rtl model tests design.json
+
+.PHONY: eco-source
+$(STAMPS)/eco-source.hash: FORCE
+	$(call update_hash,$(ECO_PATCHES) $(shell find $(filter-out design.json,$(ECO_COPIED)) -type f | sort) design.json,$(ECO_PATCHES),$@)
+
+eco-source: $(ECO_SRC)/.done
+$(ECO_SRC)/.done: $(STAMPS)/eco-source.hash
+	rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	@for patch_file in $(ECO_PATCHES); do \
+	  echo "applying $$patch_file"; \
+	  patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SRC) < $$patch_file || exit 1; \
+	done
+	sed 's#^rtl/#$(ECO_SRC)/rtl/#' $(ECO_SRC)/rtl/files.f > $(ECO_SRC)/files.f
+	@touch $@
