@@ -256,14 +256,14 @@ both flags set.
 * ``symbol`` values 14 and 15 are not refused and are passed to
   ``ifft_symbol`` as they are.
 * A descriptor that is refused at decode still counts for ``last_job`` and
-  ``last_port``, and takes no UCI beats.
+  ``last_port``. Whether it takes UCI beats depends on ``REFUSED_BEATS`` (see
+  UCI port).
 
 UCI port
 --------
 
-UCI beats are taken in order by the jobs of kind 5, 6 and 7 that take a job
-slot, in descriptor order, and a beat may arrive before or after its
-descriptor. Each job starts on a new beat: bit ``i`` of the job is bit
+UCI beats belong to the jobs of kind 5, 6 and 7 (formats 2, 3 and 4), in
+descriptor order. Each job starts on a new beat: bit ``i`` of the job is bit
 ``i mod 64`` of the job's beat ``i div 64``. Bits above the job's count in its
 last beat are padding and are ignored.
 
@@ -272,30 +272,87 @@ last beat are padding and are ignored.
 
    * - Kind
      - UCI bits
-     - Beats
+     - Beats, job that takes a slot
+     - Beats, refused job at ``REFUSED_BEATS`` = 1
    * - Format 2
      - ``16 * nprb``
      - 1 to 4
+     - 0 to 8
    * - Format 3, QPSK
      - ``24 * nprb``
      - 1 to 6
+     - 0 to 12
    * - Format 3, pi/2-BPSK
      - ``12 * nprb``
      - 1 to 3
+     - 0 to 6
    * - Format 4
      - ``2 * L4`` with QPSK, ``L4`` with pi/2-BPSK (``L4 = 12 / SF``)
      - 1
+     - 1
 
-``uci_ready`` is low while the 16-beat buffer is full. The UCI jobs of one
+The beats of a descriptor are its UCI bits divided by 64 and rounded up, with
+``nprb`` taken as received in its low five bits (``nprb mod 32``), and a
+format 4 descriptor always has one. The descriptors of every other kind,
+reserved kinds and kind 15 among them, have none. The UCI jobs of one
 port-symbol may take at most eight beats together. The decoder keeps a running
 count in arrival order, and refuses with ``BAD_DESC`` each UCI job whose beats
 would take the count above eight. A later, smaller job that still fits is
-accepted.
+accepted. A job that takes a slot and then loses a pair check still takes its
+beats.
 
-A job refused at decode (a bad field, a ninth job or the beat limit) takes
-no beats, so the encoder must send no beats for it. If the two sides disagree,
-every later UCI job takes the wrong bits until a compute reset. A job that
-takes a slot and then loses a pair check still takes its beats.
+Bit 0 of ``CONTROL``, ``REFUSED_BEATS``, decides which descriptors take
+beats. The refusal causes and the status bits that they set are the same at
+both values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Rule
+     - ``REFUSED_BEATS`` = 0 (reset value)
+     - ``REFUSED_BEATS`` = 1
+   * - Descriptors that take beats
+     - Jobs of kind 5, 6 and 7 that take a job slot
+     - Every descriptor of kind 5, 6 or 7, whether it takes a slot or is
+       refused at decode (a bad field, a ninth job or the beat limit)
+   * - Order on the encoder port
+     - Descriptor order of those jobs. A beat may arrive before or after its
+       descriptor.
+     - Descriptor order of all of them. A beat is taken only once its
+       descriptor has been decoded.
+   * - What the block does with a beat
+     - Stores it in the 16-beat buffer
+     - Stores it when its job took a slot. Takes and drops it when its job
+       was refused, so it is never stored and never counts toward the limit
+       of eight beats.
+   * - ``uci_ready``
+     - Low while the 16-beat buffer is full
+     - High only while the decoded UCI jobs have beats that have not been
+       accepted. It does not depend on the fill of the buffer.
+
+With ``REFUSED_BEATS`` at 0, a job refused at decode takes no beats, so the
+encoder must send no beats for it. If the two sides disagree, every later UCI
+job takes the wrong bits until a compute reset.
+
+With ``REFUSED_BEATS`` at 1, the encoder sends the beats of every UCI
+descriptor and needs no knowledge of the decode checks. The block never
+accepts more beats than the UCI descriptors accepted so far have. A beat
+offered ahead of its descriptor waits with ``uci_ready`` low. The decode
+latency is 7 cycles: a descriptor accepted in cycle ``t``, with none waiting
+ahead of it, lets the block accept its job's first beat from cycle ``t + 7``
+on, once the beats ahead of it have been accepted. From then on ``uci_ready``
+stays high while beats of decoded jobs remain, so the encoder can send one
+beat a cycle, and it falls in the cycle after the last of them is accepted.
+
+A refused UCI job with at least one beat is in flight from its decode until
+its last beat is accepted, and the block holds up to four such jobs. A refused
+UCI job that finds four in flight waits at decode until the encoder has sent
+the last beat of the oldest one. Every descriptor behind it waits too, so the
+descriptor FIFO fills and ``desc_ready`` falls. Descriptors therefore wait for
+the encoder only with more than four refused UCI jobs in flight, and the
+leads of section Symbol strobe do not hold for the descriptors behind the
+waiting job.
 
 IFFT port
 ---------
@@ -410,7 +467,24 @@ strobe.
 The latency bounds of the design plan (section Overview) hold for a
 port-symbol that is ready at its strobe, with the block otherwise idle and
 ``ifft_ready`` high. The design plan, section Minimum lead, gives the lead
-that makes a port-symbol ready in time.
+that makes a port-symbol ready in time. Those leads hold at both values of
+``REFUSED_BEATS``, and the beat leads still count from the job's last beat.
+
+With ``REFUSED_BEATS`` at 1 a beat cannot be accepted before its descriptor
+has been decoded, and the beats of refused jobs take cycles on the encoder
+port, so the descriptors of UCI jobs have leads of their own. For a UCI job
+``J``, let ``B`` be the number of beats from the first beat of the oldest UCI
+job whose beats the encoder has still to send, through the last beat of
+``J``, with the beats of refused jobs counted. ``J`` is ready at its strobe
+when its descriptor and the descriptor of every UCI job that owns one of those
+``B`` beats were accepted at least ``L + B + 6`` cycles before the strobe is
+sampled, where ``L`` is ``LEAD_DFT`` for format 3 and 4 and 16 for format 2,
+and the encoder offers each beat from the first cycle that ``uci_ready``
+allows. The 6 cycles come from the decode latency (section UCI port). With
+all of those descriptors accepted by cycle ``t``, the block takes the first
+of the ``B`` beats by cycle ``t + 7`` and then one beat a cycle, so the last
+one by cycle ``t + B + 6``. These leads assume the block otherwise idle and at
+most four refused UCI jobs in flight.
 
 Configuration port
 ==================
@@ -479,9 +553,10 @@ reset is acknowledged with its own read data.
 A request that is still high when ``cfg_rst_n`` is released is taken as a new
 access, so the outside must lower ``cfg_req`` during a configuration reset.
 After a compute reset, every register is at its reset value and software
-must write the cover and Gold profiles again. The base-sequence RAM keeps its
-contents. The BSP staging register is not defined after a compute reset, so a
-BSP_HI write must follow a BSP_LO write made after the reset.
+must write the cover and Gold profiles and CONTROL again. The base-sequence
+RAM keeps its contents. The BSP staging register is not defined after a
+compute reset, so a BSP_HI write must follow a BSP_LO write made after the
+reset.
 
 Register map
 ============
@@ -527,6 +602,12 @@ Writes to read-only registers are ignored.
      - RO
      - times LATE was raised (once per waiting port-symbol), 32-bit, wraps
      - 0
+   * - 0x0018
+     - CONTROL
+     - RW
+     - 0 REFUSED_BEATS: 1 gives refused UCI jobs their beats (section UCI
+       port)
+     - 0
    * - 0x0100 + 4p, p = 0..7
      - COVER[p]
      - RW
@@ -556,6 +637,14 @@ Writes to read-only registers are ignored.
 Bits that the table does not name read 0. At four lanes PARAMS reads
 0x00001084. SYMBOLS counts a port-symbol when its sweep has issued its last
 word, and an empty symbol is not counted.
+
+CONTROL is new in release 1.2. In release 1.1 its address is unmapped, and
+the block behaves as with ``REFUSED_BEATS`` at 0. A write to CONTROL takes
+effect in the cycle after the access is performed in the compute domain.
+Software writes it after each compute reset, with the cover and Gold
+profiles, before the first descriptor and the first UCI beat. A write in
+mid-traffic is clean only while the UCI stream is aligned (section Shared
+resources).
 
 A write to any BSP_LO stores its data in one staging register, not per
 address. A write to BSP_HI[a] writes ``{wdata, staging}`` into word ``a``.
@@ -659,6 +748,14 @@ follows.
      - The sweep has priority on Gold stream B and the modulator. The
        look-ahead pauses and keeps its own stream state, so both results are
        as if they had run alone. The pause is within ``LEAD_DFT``.
+   * - Write to CONTROL while UCI jobs are in flight
+     - The change is clean when the UCI stream is aligned: every decoded UCI
+       job has had all of its beats taken, no refused job's beats are
+       pending, and no beat has been taken ahead of its descriptor.
+       Otherwise the beats of the jobs in flight and of every later UCI job
+       go to jobs that are not defined, until the next compute reset. The
+       ports keep their handshake rules, and the other outputs, STATUS,
+       SYMBOLS and LATE_COUNT keep their meaning.
    * - Beat on a stream port in the cycle a reset takes effect
      - See Resets. The beat may or may not be taken, and is then lost to the
        reset.
@@ -723,6 +820,10 @@ beat offered from the first cycle after the reset waits for them.
   the strobe count, the sweep, the readouts and the output FIFO, and returns
   every register to its reset value. The first port-symbol after the reset
   needs a strobe. The configuration handshake goes on as described above.
+  The reset also forgets every refused UCI job in flight and the count of
+  beats decoded and taken, and ``REFUSED_BEATS`` returns to 0. The first beat
+  accepted after the reset belongs to the first job after it that takes
+  beats.
 * ``cfg_rst_n`` alone clears the configuration front end only. Traffic and
   registers are unaffected.
 * Both together clear both. An access in flight is performed at most once,
