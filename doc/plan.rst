@@ -377,7 +377,9 @@ the job is bit ``i mod 64`` of its beat ``i div 64``, and the bits above the
 job's count in its last beat are padding and are ignored. A UCI beat may
 arrive before or after its descriptor. The UCI queue holds 16 beats. A
 port-symbol whose UCI jobs need more than eight beats in total has the excess
-jobs refused at decode with ``BAD_DESC``.
+jobs refused at decode with ``BAD_DESC``. This is the rule with
+``REFUSED_BEATS`` at 0. With the bit at 1, refused UCI jobs take their beats
+as well (Release 1.2).
 
 Symbols, strobes and port-symbols
 =================================
@@ -422,7 +424,9 @@ at least ``LEAD_DESC`` = 320 cycles before the strobe is sampled, the last UCI
 beat of a format 2 job at least 16 cycles before, and the last UCI beat of a
 format 3 or 4 job at least ``LEAD_DFT`` = 1024 cycles before. The longest
 DFT at two butterfly lanes (180 points) and the pause of the look-ahead for a
-format 2 sweep are included in ``LEAD_DFT``.
+format 2 sweep are included in ``LEAD_DFT``. With ``REFUSED_BEATS`` at 1 the
+descriptors of UCI jobs also have leads, which the interface specification
+gives in section Symbol strobe.
 
 Data flow and units
 ===================
@@ -1603,3 +1607,199 @@ Port-symbols back to back that each carry a format 3 job leave 1620 cycles
 between the retirement that frees a DFT buffer and the priming of the next
 transform (Look-ahead and the lane count), so at two butterfly lanes the
 look-ahead keeps up with about 600 cycles in hand at every size.
+
+Release 1.2: refused UCI jobs take their beats
+==============================================
+
+Release 1.1 keeps review point O5 as an integration rule. A UCI job that the
+decoder refuses (a bad field, a ninth job or the beat limit) takes no beats,
+so the encoder must repeat every decode check to know which beats to send, and
+a disagreement shifts the bits of every later UCI job until a compute reset.
+Release 1.2 adds the ``CONTROL`` register with bit 0 ``REFUSED_BEATS``. With
+the bit at 1, every descriptor of kind 5, 6 or 7 takes the beats of its
+fields, accepted or refused, and the beats of a refused job are taken and
+dropped. With the bit at 0, the reset value, every output, status bit and
+cycle is that of release 1.1. The register, the encoder rule at each value,
+the limit of refused jobs in flight and the leads at the value 1 are in the
+interface specification (sections Register map, UCI port and Symbol strobe).
+
+The change is a functional ECO on the routed release 1.1 database. The RTL
+and the flow of release 1.1 stay as they are, and the RTL change, the model
+change and the new cases are patches in ``eco/`` that make applies to a copy
+(``make eco-source``).
+
+Register and decode
+-------------------
+
+* ``cfg_regs`` holds the bit in ``refused_beats``, written through the
+  address decode ``hit_control`` and read through one more term of the read
+  select. The compute reset clears it.
+* ``desc_queue`` marks a job in the last decode stage as ``uci_refusal`` when
+  it has at least one beat and fails a field check, the slot count or the
+  beat limit. With the bit at 1, ``d2_advance`` is held while such a job meets
+  a full drop queue (``uci_drop_full``), so the job and every descriptor
+  behind it wait in decode.
+* When a job leaves decode, ``uci_decoded`` carries its beat count
+  (``uci_decoded_beats``) to ``uci_queue``. At 1 this happens for every
+  descriptor, whose count is zero for the kinds without UCI bits. At 0 it
+  happens only for a job that takes a slot. ``uci_drop`` marks a refused job
+  with beats at 1.
+
+Stream counters and drop records
+--------------------------------
+
+``uci_queue`` numbers the beats of the encoder stream.
+
+* ``stream_position`` counts every beat taken from the port, stored or not.
+* ``decoded_end`` adds the beats of every decoded UCI job, so it is the stream
+  position that follows the last beat decoded so far.
+* A drop record holds the stream position of a refused job's first beat
+  (``drop_first``, the value of ``decoded_end`` when the job leaves decode)
+  and its beat count (``drop_count``). The four records form a FIFO with
+  ``drop_head``, ``drop_tail`` and ``drop_records``.
+* ``drop_beat`` is high while the bit is 1, a record is held, and the beat at
+  ``stream_position`` lies inside the oldest record. The record is freed when
+  its last beat is taken (``drop_done``).
+
+Beats ahead of the oldest record give a distance ``stream_position -
+drop_first`` that wraps to 64 or more in 7 bits, above any beat count, so
+only the beats of the oldest refused job are dropped.
+
+The take signal is gated at one point. ``uci_store`` is ``uci_take`` without
+``drop_beat``, and it replaces ``uci_take`` in the write enables of the 16
+ring entries, the rotation of the one-hot write position and the count
+``uci_received``. A dropped beat therefore moves the stream position and
+nothing else. It is never written, takes no ring position and never counts
+toward a set's range or the beat limit. Because synthesis places the ring
+entries behind inferred clock gates, this change ends at gate enables, which
+is why the ECO flow compares gate enables as well as registers (E4 in the
+design review record, section Release 1.2).
+
+The registered ``uci_ready`` looks one beat ahead at both values. The beats
+in flight are the beat in the input register (``uci_take``) and the one that
+may be accepted in this cycle (``uci_ready``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``REFUSED_BEATS``
+     - Next ``uci_ready``
+   * - 0
+     - ``occupied < 16``, with ``occupied`` the stored beats not yet released
+       plus the beats in flight, as in release 1.1
+   * - 1
+     - ``1 <= beats_open <= 64``, with ``beats_open`` = ``decoded_end -
+       stream_position`` less the beats in flight, in 7 bits
+
+With the bit at 0, ``drop_beat`` and ``uci_drop`` are low, ``uci_store`` is
+``uci_take`` and the decode wait is off, so the new counters and records feed
+nothing and the block is release 1.1.
+
+Two assertions check the queue in every cycle out of reset, in the RTL and so
+in every bench run: the ring never holds more than 16 beats (``uci_received``
+less ``released``), and no refused job enters a full drop queue.
+
+Room for stored beats
+---------------------
+
+With the bit at 1 the occupancy term leaves ``uci_ready``, which a full ring
+would otherwise hold low while dropped beats wait (E3 in the design review
+record, section Release 1.2).
+The ring still cannot overflow:
+
+* A beat is taken only when its stream position lies below ``decoded_end``,
+  so its descriptor has been decoded.
+* A stored beat belongs to a job that took a slot, and that job was given its
+  ring positions (``uci_alloc``) in the same cycle in which ``decoded_end``
+  counted its beats.
+* Dropped beats advance neither ``uci_alloc`` nor the write position, so the
+  stored beats reach the ring in allocation order, and each is written to the
+  position that its job was given.
+* The two job sets own at most eight positions each, and a position is freed
+  only when its set retires. Every stored beat not yet released therefore
+  holds an allocated position, and there are at most 16 of them.
+
+A stored beat thus always finds its entry free, and a dropped beat needs
+none.
+
+Drain of the drop queue
+-----------------------
+
+A record is written with ``drop_first`` equal to ``decoded_end``, so every
+beat ahead of a queued drop belongs to a job decoded before it, accepted or
+refused. The block takes those beats as soon as the encoder sends them,
+because taking a beat needs only its decode and a stored beat always finds
+room. Nothing in the block, neither a sweep nor a retirement nor the ring,
+holds the beats ahead of the oldest record. The oldest record is therefore
+freed once the encoder has sent at most 28 beats, the 16 stored beats that
+can lie ahead of it and its own 12 at most, and the records behind it drain
+in turn. Decode waits only while four records are held, so descriptors wait
+for the encoder only with more than four refused UCI jobs in flight, and the
+wait never depends on anything but the encoder.
+
+Counter width
+-------------
+
+The beats decoded and not yet taken are at most the 16 stored beats that the
+ring can have allocated, plus four drop records of at most 12 beats each (a
+format 3 QPSK job with ``nprb`` 31), so 16 + 4 x 12 = 64. ``beats_open``
+then lies between -2 and 64, and ``drop_first`` lies at most 64 positions
+ahead of ``stream_position``. A 6-bit count cannot tell 64 beats open from
+none, while 7 bits hold every value apart, so ``stream_position``,
+``decoded_end`` and ``drop_first`` are 7 bits wide. A drop count of at most
+12 fits in 4 bits.
+
+Leads at REFUSED_BEATS = 1
+--------------------------
+
+With the bit at 1 a beat is taken only after its descriptor is decoded, so
+the beats of a job can no longer be in the ring before its descriptor, and
+the refused beats ahead of it take cycles on the encoder port (E1 in the
+design review record, section Release 1.2). A descriptor accepted at edge
+``t`` passes these registers before its first beat can be accepted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register loaded
+   * - ``t + 1``
+     - descriptor FIFO, from the input register
+   * - ``t + 2`` to ``t + 4``
+     - decode stages 0, 1 and 2
+   * - ``t + 5``
+     - ``decoded_end``, as the job leaves decode
+   * - ``t + 6``
+     - ``uci_ready``
+   * - ``t + 7``
+     - first beat accepted
+
+The block then takes one beat a cycle while decoded beats remain. This gives
+the descriptor leads of the interface specification (section Symbol strobe),
+``LEAD_DFT`` or 16 plus the beats ahead plus 6. The beat leads themselves do
+not change, because ``LEAD_DFT`` counts from the job's last beat. Refused
+beats ahead of a job move its last beat later, and the measured margin of the
+180-point job (section LEAD_DFT at two butterfly lanes) stays after that
+beat.
+
+The ECO flow
+------------
+
+The ECO is a script on the routed release 1.1 database, run by make from a
+clean checkout, and it writes a database after each step.
+
+#. The patched copy is synthesized with the synthesis script of release 1.1.
+#. The two synthesized netlists are compared endpoint by endpoint, with every
+   clock-gate enable counted as an endpoint, and the endpoints whose logic
+   differs are the changed ones (E4 in the design review record, section
+   Release 1.2).
+#. The logic of the changed endpoints is copied into the routed database,
+   where the register names match, and the gates that no longer drive
+   anything are swept. This netlist is the ECO's synthesized netlist.
+#. Every new flop is a scan flop on the gated clock of its unit, and is
+   stitched into the nearest chain at that chain's clock branch, in the chain
+   order of release 1.1.
+#. The new cells are placed in free sites next to their unit's registers,
+   with every unchanged cell locked.
+#. Global and detailed routing run incrementally, followed by antenna repair,
+   fill and the GDS.
