@@ -162,7 +162,8 @@ Open points
 
 These came up while the plan's numbers were derived and the interface was
 written. O1 and O3 are settled by the design as built and O4 by a stated
-bound. O5 is not settled.
+bound. O5 is closed by release 1.2 at ``REFUSED_BEATS`` = 1, and at 0 its
+rule still stands.
 
 .. list-table::
    :header-rows: 1
@@ -211,9 +212,13 @@ bound. O5 is not settled.
      - An encoder that sends beats for a UCI job refused at decode shifts the
        bits of every later UCI job until a compute reset.
      - Minor
-     - Open: kept as an integration rule (stated in the interface
-       specification). A refused job could skip the beats its fields give.
-     - none, since the outcome is not defined
+     - Closed by release 1.2 at ``REFUSED_BEATS`` = 1: every UCI descriptor
+       takes the beats of its fields, and the beats of a refused job are
+       taken and dropped (design plan, section Release 1.2). At
+       ``REFUSED_BEATS`` = 0, the reset value, the integration rule of the
+       interface specification (section UCI port) still stands.
+     - at 1, the release 1.2 cases eco_refusals and eco_stream (not yet run).
+       At 0 none, since the outcome is not defined
 
 Release 1.1
 ===========
@@ -304,3 +309,107 @@ testbench (run record Format 3 leads and the DFT unit bench, section Release
 1.1). The trial synthesis of each unit (D3) was run on the release 1.0 RTL
 and on the release 1.1 freeze (``a11dc85``), except for the release 1.0
 sequencer, whose run stopped on the ``LANES`` parameter that it lacks.
+
+Release 1.2
+===========
+
+The change of release 1.2, in which UCI jobs refused at decode take their
+beats while ``REFUSED_BEATS`` is 1, was reviewed in the same way against the
+requirements and the plan, with descriptor and beat sequences worked through
+the change. The findings are those of the Changwon-ULRS plan review (section
+Review of the release 1.2 change). Every fix is part of the design plan
+(section Release 1.2) or the interface specification (sections UCI port and
+Symbol strobe).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Three descriptors 1024 cycles before the strobe: a format 3 QPSK job
+       refused for ``nprb`` 31 (12 beats), a format 2 job refused for
+       ``nprb`` 31 (8 beats) and the 180-point job (6 beats), with all 26
+       beats ready at the encoder. The job's beats are taken only after its
+       decode and after the 20 refused beats, so its DFT starts at least 26
+       cycles later than in release 1.1 and, against the estimate of 1,002
+       cycles, ends after the strobe.
+     - Serious
+     - The interface specification gives the descriptor leads at
+       ``REFUSED_BEATS`` = 1: ``LEAD_DFT``, or 16 for format 2, plus the
+       beats still to send up to the job's last beat, refused beats
+       included, plus the decode latency. The beat leads still count from
+       the last beat, so refused beats ahead move that beat and leave the
+       measured 180-point margin after it.
+     - eco_lead (the 180-point job at the leads of the bit at 1, behind a
+       refused 12-beat format 3 job and a refused 8-beat format 2 job, no
+       ``LATE``)
+   * - E2
+     - J1 (format 2, 2 beats), R1 and R2 (format 2 refused for ``nprb`` 20,
+       5 beats each), then a ZC job marked last, all 400 cycles ahead, with
+       the encoder starting 40 cycles ahead. With room for one pending drop,
+       R2 waits at decode until R1's last beat, the last descriptor is
+       decoded about 32 cycles ahead, the map build misses, and the first
+       element comes about 190 cycles after the strobe.
+     - Serious
+     - A queue of four drop records lets decode run on while the encoder is
+       behind. Only a refused UCI job that finds it full waits at decode,
+       and the interface specification states the limit and that the leads
+       do not hold beyond it.
+     - eco_refusals (four and five refused UCI jobs back to back, with the
+       encoder at the format 2 lead)
+   * - E3
+     - Port-symbol N holds 8 beats while it is swept. N+1 has a 6-beat
+       format 3 job and a 2-beat format 2 job, then two jobs refused at the
+       beat limit. With 16 beats stored, the occupancy term of the
+       registered ``uci_ready`` holds the refused beats until N retires, and
+       N+1 becomes ready about 205 cycles late.
+     - Serious
+     - At ``REFUSED_BEATS`` = 1 the occupancy term leaves ``uci_ready``. A
+       stored beat is taken only after its job has its ring positions, and
+       the two sets own at most 16, so it always finds room. An assertion in
+       the RTL checks that the ring never overflows.
+     - eco_ring (refused beats while the ring holds 16 stored beats), with
+       the ring assertion in every bench run
+   * - E4
+     - The ring's 64-bit entries sit behind inferred clock gates, so keeping
+       dropped beats out of the ring changes gate enables and no register
+       cone. A copy of the changed register cones keeps the release 1.1
+       enable, and the ECO netlist differs from the patched RTL. Enable
+       multiplexers instead would change all 1,024 data registers and pass
+       the target of 800 added cells.
+     - Serious
+     - The changed endpoints come from comparing the two synthesized
+       netlists with every clock-gate enable as an endpoint, and the RTL
+       gates the existing take signal at one point (``uci_store``).
+     - the sign-off ``equiv`` and ``rtl`` checks of the ECO configuration,
+       and its ``cells_added`` goal
+   * - E5
+     - Each new scan flop stitched between two release 1.1 flops changes the
+       next state of the flop after it while ``scan_en`` is free, so the
+       proof that the ECO netlist at ``REFUSED_BEATS`` = 0 is release 1.1
+       fails on the scan path.
+     - Minor
+     - The proof holds ``scan_en`` at 0 together with ``CONTROL``, and the
+       scan shift simulation covers the chains.
+     - the bit-0 equivalence proof of the ECO netlist against the release
+       1.1 netlist with ``CONTROL`` and ``scan_en`` held at 0, and the scan
+       shift check on the ECO views
+
+Beside the findings, the release 1.2 case folders cover the encoder rule at
+``REFUSED_BEATS`` = 1 itself:
+
+* eco_refusals also holds a refused job of each UCI kind for each refusal
+  cause (a bad field, a ninth job and the beat limit), with accepted UCI jobs
+  on both sides of it.
+* eco_stream sends beats ahead of their descriptors and far behind them, and
+  stalls the encoder inside a refused job's beats.
+* eco_resets applies a compute reset while refused beats are being dropped,
+  with a configuration access in the first cycle after the reset.
+
+None of these cases, proofs or checks has been run yet, so E1 to E5 and O5
+are fixed in the plan and the specification but not yet shown closed.
