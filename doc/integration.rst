@@ -22,6 +22,10 @@ ourselves, we did it on the final DEF and SPEF and say which script ran. Run
 s9 gave SIGNOFF PASS, and every project check passed on its final views (see
 Verification).
 
+Release 1.2 adds the ``CONTROL`` register, whose bit ``REFUSED_BEATS`` lets
+the encoder send the beats of refused UCI jobs. The traffic rules below
+include it. The layout figures remain those of release 1.1.
+
 Outline and pins
 ================
 
@@ -436,6 +440,9 @@ Configuration after reset
 #. After each compute reset, write the ``COVER[p]`` and ``GOLD_X1[p]``,
    ``GOLD_X2[p]`` profiles that the jobs will use, since the reset returns
    them to their reset values.
+#. After each compute reset, write ``CONTROL`` (0x0018) with
+   ``REFUSED_BEATS`` in bit 0 if the encoder is to send the beats of refused
+   UCI jobs. The reset clears it to 0.
 #. Wait for ``cfg_ack`` of the last write, then send the first descriptor.
    A port-symbol whose preparation starts after a write's acknowledge uses
    the new value. One already in preparation may get the old or the new one.
@@ -572,6 +579,16 @@ strobe (19 measured in s9, bench latency) and the whole port-symbol at most
 same output. At two lanes each port-symbol holds the sweep for 1,638 cycles,
 and the leads above assume that the block is otherwise idle.
 
+With ``REFUSED_BEATS`` at 1 a beat is taken only after its descriptor has
+been decoded, so the UCI descriptors lead as well. A UCI job's descriptor,
+and the descriptors of the UCI jobs whose beats are still to be sent ahead of
+its own, must be accepted before the strobe by at least ``LEAD_DFT`` (16 for
+format 2) plus 6 cycles plus the beats still to be sent up to the job's last
+beat, refused jobs' beats included. This holds with at most four refused UCI
+jobs in flight. Beyond four, decode waits for the encoder and holds every
+descriptor behind it (interface specification, sections UCI port and Symbol
+strobe).
+
 Integration rules
 -----------------
 
@@ -583,14 +600,23 @@ Integration rules
   descriptor of kind 15 with ``last_job`` and ``last_port`` set.
 * Each UCI job starts on a new 64-bit beat, and the UCI jobs of one
   port-symbol take at most eight beats together.
-* The encoder sends no beats for a UCI job that is refused at decode (a bad
-  field, a ninth job or the beat limit), and sends all beats of a job that
-  takes a slot, even one that then loses a pair check. An encoder that sends
-  beats for a refused job shifts the bits of all later UCI jobs until a
-  compute reset (O5 in the design review record, section Open points).
-  ``BAD_DESC`` or
-  ``SLOTS`` in ``STATUS`` shows that a job was refused, and the recovery is
-  ``rst_n`` of that copy followed by the configuration above.
+* With ``REFUSED_BEATS`` at 0, the encoder sends no beats for a UCI job that
+  is refused at decode (a bad field, a ninth job or the beat limit), and
+  sends all beats of a job that takes a slot, even one that then loses a pair
+  check. An encoder that sends beats for a refused job shifts the bits of all
+  later UCI jobs until a compute reset (O5 in the design review record,
+  section Open points). ``BAD_DESC`` or ``SLOTS`` in ``STATUS`` shows that a
+  job was refused, and the recovery is ``rst_n`` of that copy followed by the
+  configuration above.
+* With ``REFUSED_BEATS`` at 1, the encoder sends the beats of every format 2,
+  3 and 4 descriptor in descriptor order, with the count from its fields and
+  ``nprb`` taken modulo 32, and needs no knowledge of the decode checks. The
+  block drops the beats of refused jobs. It takes no beat before its
+  descriptor, so the encoder may offer beats early and they wait.
+* ``CONTROL`` is written only while no UCI job is in flight, normally with the
+  other registers after a compute reset. A write while the UCI stream is not
+  aligned leaves the UCI bits of every later job undefined until the next
+  compute reset.
 * On the configuration port, ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` are
   held from the rise of ``cfg_req`` until it falls, and the next request
   rises no earlier than the cycle after ``cfg_ack`` is seen low.
