@@ -348,10 +348,10 @@ beat a cycle, and it falls in the cycle after the last of them is accepted.
 A refused UCI job with at least one beat is in flight from its decode until
 its last beat is accepted, and the block holds up to four such jobs. A refused
 UCI job that finds four in flight waits at decode until the encoder has sent
-the last beat of the oldest one. Every descriptor behind it waits too, so the
-descriptor FIFO fills and ``desc_ready`` falls. Descriptors therefore wait for
-the encoder only with more than four refused UCI jobs in flight, and the
-leads of section Symbol strobe do not hold for the descriptors behind the
+the last beat of the oldest one. Every descriptor behind it waits too, and
+once the descriptor FIFO is full ``desc_ready`` falls. Descriptors therefore
+wait for the encoder only with more than four refused UCI jobs in flight, and
+the leads of section Symbol strobe do not hold for the descriptors behind the
 waiting job.
 
 IFFT port
