@@ -469,3 +469,21 @@ $(ECO_SRC)/.done: $(STAMPS)/eco-source.hash
 	done
 	sed 's#^rtl/#$(ECO_SRC)/rtl/#' $(ECO_SRC)/rtl/files.f > $(ECO_SRC)/files.f
 	@touch $@
+
+# RELEASE 1.2 SYNTHESIS
+# The patched copy, with the same script and settings as release 1.1.
+ECO_STAMPS := $(ECO_DIR)/stamps
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_RTL_SOURCES = $(shell grep -v '^\s*\(#\|//\|$$\)' $(ECO_SRC)/files.f 2>/dev/null)
+
+.PHONY: eco-synth
+$(ECO_STAMPS)/synth.hash: $(ECO_SRC)/.done FORCE
+	$(call update_hash,$(ECO_SRC)/files.f $(ECO_RTL_SOURCES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_SETTINGS),$@)
+
+eco-synth: $(ECO_STAMPS)/synth.done
+$(ECO_STAMPS)/synth.done: RTL_FILE_LIST = $(ECO_SRC)/files.f
+$(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.hash
+	@mkdir -p $(ECO_SYNTH_DIR)
+	$(call run_synthesis,$(ECO_SYNTH_DIR),$(ECO_NETLIST))
+	@touch $@
