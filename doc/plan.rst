@@ -1634,6 +1634,13 @@ Register and decode
 * ``cfg_regs`` holds the bit in ``refused_beats``, written through the
   address decode ``hit_control`` and read through one more term of the read
   select. The compute reset clears it.
+* ``desc_queue`` forms the beat count of every UCI descriptor again in
+  ``stream_beats``, registered as ``d2_stream_beats``. The released count
+  ``uci_count`` multiplies ``nprb mod 32`` by three in six bits, which wraps
+  for the format 3 sizes from 22 PRBs on. Decode refuses those, so release
+  1.1 never used their count, but a refused job now takes its beats. The
+  two counts agree for every job that takes a slot, and ``uci_count`` stays
+  as it was, so no released register changes at the value 0.
 * ``desc_queue`` marks a job in the last decode stage as ``uci_refusal`` when
   it has at least one beat and fails a field check, the slot count or the
   beat limit. With the bit at 1, ``d2_advance`` is held while such a job meets
@@ -1795,7 +1802,8 @@ clean checkout, and it writes a database after each step.
    Release 1.2).
 #. The logic of the changed endpoints is copied into the routed database,
    where the register names match, and the gates that no longer drive
-   anything are swept. This netlist is the ECO's synthesized netlist.
+   anything are swept. The netlist of the patched copy from step 1 is the
+   ECO's synthesized netlist, against which sign-off proves the result.
 #. Every new flop is a scan flop on the gated clock of its unit, and is
    stitched into the nearest chain at that chain's clock branch, in the chain
    order of release 1.1.
