@@ -50,7 +50,8 @@ def main():
     parser.add_argument("--work", required=True, type=Path)
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", required=True, type=Path)
-    parser.add_argument("--hints", required=True, type=Path)
+    parser.add_argument("--hints", type=Path, help="synthesis hints, for a proof against the RTL")
+    parser.add_argument("--golden", type=Path, help="a netlist in place of the RTL reference")
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--clock", nargs="+", required=True)
     parser.add_argument("--remove-port", nargs="*", default=[])
@@ -62,8 +63,16 @@ def main():
 
     work = arguments.work.resolve()
     inputs = work / "in"
-    reference = inputs / "ref.v"
-    for path in (arguments.netlist, arguments.hints / "hints.lec", reference, Path(str(reference) + ".boxes")):
+    if (arguments.golden is None) == (arguments.hints is None):
+        fail("give either --hints with the RTL reference in in/ref.v, or --golden")
+    if arguments.golden:
+        required = [arguments.netlist, arguments.golden]
+        designs = ["  - 'in/gold.v'", "  - 'in/net.v'"]
+    else:
+        reference = inputs / "ref.v"
+        required = [arguments.netlist, arguments.hints / "hints.lec", reference, Path(str(reference) + ".boxes")]
+        designs = ["  - ['in/ref.v', 'in/ref.v.boxes']", "  - ['in/net.v', 'in/ref.v.boxes']"]
+    for path in required:
         if not path.is_file():
             fail(f"missing {path}")
     for library in arguments.lib:
@@ -71,24 +80,27 @@ def main():
             fail(f"missing library {library}")
 
     strip_outputs(arguments.netlist, inputs / "net.v", arguments.top, arguments.remove_port)
-    shutil.rmtree(inputs / "hints", ignore_errors=True)
-    shutil.copytree(arguments.hints, inputs / "hints")
+    if arguments.golden:
+        strip_outputs(arguments.golden, inputs / "gold.v", arguments.top, arguments.remove_port)
+    else:
+        shutil.rmtree(inputs / "hints", ignore_errors=True)
+        shutil.copytree(arguments.hints, inputs / "hints")
 
     constants = levels(arguments.constant)
     resets = levels(arguments.reset)
     lines = [
         "input_paths:",
-        "  - ['in/ref.v', 'in/ref.v.boxes']",
-        "  - ['in/net.v', 'in/ref.v.boxes']",
+        *designs,
         f"verilog_design1_top: '{arguments.top}'",
         f"verilog_design2_top: '{arguments.top}'",
         f"liberty_files: {quoted(Path(library).resolve() for library in arguments.lib)}",
         f"clock: {quoted(arguments.clock)}",
-        "hints: ['in/hints']",
         "report_json: 'report.json'",
         "log_file: 'eqcheck.log'",
         "trace_vcd: 'difference.vcd'",
     ]
+    if arguments.hints:
+        lines.append("hints: ['in/hints']")
     if constants:
         lines.append(f"constants: {constants}")
     if resets:
