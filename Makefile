@@ -234,12 +234,15 @@ clock-report: $(STAMPS)/final.done
 # Outside CI.
 SIGNOFF_DIR := build/signoff/ulrs
 
+# Release 1.1 first, then the ECO of release 1.2 on its layout, each with its own configuration,
+# and then the proof of release 1.2 against release 1.1 at REFUSED_BEATS = 0.
 signoff: $(STAMPS)/final.done $(STAMPS)/views.done
 	@failed=""; \
 	$(SIGNOFF) run signoff/ulrs.toml --record --out $(SIGNOFF_DIR) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
 	$(MAKE) --no-print-directory checks CHECK_DEF=$(abspath $(FINAL_DIR)/$(TOP).def) \
 	  CHECK_SPEF=$(abspath $(FINAL_DIR)/$(TOP).spef) || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory eco-signoff || failed="$$failed eco-signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 # CHECKS
@@ -487,3 +490,73 @@ $(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.hash
 	@mkdir -p $(ECO_SYNTH_DIR)
 	$(call run_synthesis,$(ECO_SYNTH_DIR),$(ECO_NETLIST))
 	@touch $@
+
+# RELEASE 1.2 AGAINST RELEASE 1.1
+# At REFUSED_BEATS = 0 the ECO netlist must act as the release 1.1 netlist. The equivalence checker
+# holds only inputs constant, so a copy of the ECO netlist has the CONTROL flop replaced by a tie
+# cell at its reset value, and the copy is proved against the release 1.1 netlist from the resets,
+# with scan_en held at 0 and the scan outputs left out, because every new scan flop changes the
+# shift path behind it.
+ECO_FINAL_DIR := $(ECO_DIR)/final
+ECO_COMPAT_GOLDEN ?= $(FINAL_DIR)/$(TOP).v
+ECO_COMPAT_NETLIST ?= $(ECO_FINAL_DIR)/$(TOP).v
+ECO_COMPAT_DIR ?= $(ECO_DIR)/compatibility
+CONTROL_REGISTER := u_cfg_regs.refused_beats$$_DFFE_PP_
+TIE_CELLS := --tie-high TIEHIx1_ASAP7_75t_R/H --tie-low TIELOx1_ASAP7_75t_R/L
+
+.PHONY: eco-compatibility eco-compatibility-fault
+eco-compatibility:
+	$(PYTHON) scripts/hold_register.py --netlist $(ECO_COMPAT_NETLIST) --register '$(CONTROL_REGISTER)' \
+	  --value 0 $(TIE_CELLS) --out $(ECO_COMPAT_DIR)/held/$(TOP).v
+	$(call prepare_netlist_equivalence,$(ECO_COMPAT_GOLDEN),$(ECO_COMPAT_DIR)/held/$(TOP).v,$(ECO_COMPAT_DIR))
+	@$(call run_equivalence,$(ECO_COMPAT_DIR))
+
+# With the flop held at 1 the proof must find a difference.
+eco-compatibility-fault:
+	$(PYTHON) scripts/hold_register.py --netlist $(ECO_COMPAT_NETLIST) --register '$(CONTROL_REGISTER)' \
+	  --value 1 $(TIE_CELLS) --out $(ECO_COMPAT_DIR)-fault/held/$(TOP).v
+	$(call prepare_netlist_equivalence,$(ECO_COMPAT_GOLDEN),$(ECO_COMPAT_DIR)-fault/held/$(TOP).v,$(ECO_COMPAT_DIR)-fault)
+	@status=0; $(call run_equivalence,$(ECO_COMPAT_DIR)-fault) || status=$$?; \
+	if [ $$status -ne $(EQ_DIFFERENCE) ]; then echo "compatibility fault: status $$status with CONTROL held at 1, not a difference"; exit 1; fi; \
+	echo "compatibility fault: the difference was found"
+
+# RELEASE 1.2 VIEWS, CHECKS AND SIGN-OFF
+# The same views, clock report and project checks as release 1.1, from the ECO's final layout.
+# make eco-views also copies the abstract and the timing models into views/release-1.2.
+ECO_VIEWS_DIR := $(ECO_DIR)/views
+ECO_COMMITTED_VIEWS := views/release-1.2
+ECO_SIGNOFF_DIR := build/signoff/ulrs_eco
+
+.PHONY: eco-views eco-clock-report eco-checks eco-signoff
+$(ECO_STAMPS)/views.hash: $(ECO_STAMPS)/final.done FORCE
+	$(call update_hash,$(ECO_STAMPS)/final.hash $(VIEW_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC),$(VIEW_CORNERS) $(VIEW_OBSTRUCT) $(TOOL_VERSIONS),$@)
+
+$(ECO_STAMPS)/views.done: $(ECO_STAMPS)/views.hash
+	$(PYTHON) scripts/views.py --tool '$(VIEW_TOOL)' --top $(TOP) --odb $(ECO_FINAL_ODB) \
+	  --spef $(ECO_FINAL_DIR)/$(TOP).spef --gds $(ECO_FINAL_DIR)/$(TOP).gds $(VIEW_MODES) $(VIEW_CORNER_LIBS) \
+	  --obstruct $(VIEW_OBSTRUCT) --out $(ECO_VIEWS_DIR)
+	@touch $@
+
+eco-views: $(ECO_STAMPS)/views.done
+	@mkdir -p $(ECO_COMMITTED_VIEWS)
+	cp $(addprefix $(ECO_VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(ECO_COMMITTED_VIEWS)/
+
+eco-clock-report: $(ECO_STAMPS)/final.done
+	$(PYTHON) scripts/clock_report.py --tool $(PNR_EXE) --def $(ECO_FINAL_DIR)/$(TOP).def --spef $(ECO_FINAL_DIR)/$(TOP).spef \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) --mode func $(FUNC_SDC) --mode shift $(SHIFT_SDC) \
+	  --corner slow $(call CORNER_LIBS,SS) --corner typical $(call CORNER_LIBS,TT) --corner fast $(call CORNER_LIBS,FF) \
+	  --out $(ECO_DIR)/clock_report
+
+eco-checks: $(ECO_STAMPS)/final.done $(ECO_STAMPS)/views.done
+	$(MAKE) --no-print-directory checks CHECK_DEF=$(abspath $(ECO_FINAL_DIR)/$(TOP).def) \
+	  CHECK_SPEF=$(abspath $(ECO_FINAL_DIR)/$(TOP).spef) PLACED_DEF=$(ECO_PLACED_DEF) CHECK_DIR=$(ECO_DIR)/checks \
+	  CHECK_SYNTH_NETLIST=$(ECO_NETLIST) RTL_FILE_LIST=$(ECO_SRC)/files.f FINAL_DIR=$(ECO_FINAL_DIR) \
+	  VIEWS_DIR=$(ECO_VIEWS_DIR)
+
+eco-signoff: $(ECO_STAMPS)/final.done $(ECO_STAMPS)/views.done
+	@failed=""; \
+	$(SIGNOFF) run signoff/ulrs_eco.toml --record --out $(ECO_SIGNOFF_DIR) || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory eco-clock-report || failed="$$failed clock-report"; \
+	$(MAKE) --no-print-directory eco-checks || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory eco-compatibility || failed="$$failed compatibility"; \
+	if [ -n "$$failed" ]; then echo "make eco-signoff failed:$$failed"; exit 1; fi
