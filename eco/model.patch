@@ -195,7 +195,7 @@ index ef0c2e1..2952d7e 100644
      if reason:
          print(f"refused      BAD_DESC, {reason}")
 diff --git a/tests/gen_cases.py b/tests/gen_cases.py
-index 33413f3..4eb83f7 100644
+index 33413f3..0b2a2c7 100644
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
 @@ -15,6 +15,7 @@ CASES = ROOT / "tests" / "cases"
@@ -436,10 +436,10 @@ index 33413f3..4eb83f7 100644
 +
 +
 +def eco_resets():
-+    case = eco_case("eco_resets", 24, "Three phases, each ended by a compute reset while a refused job's "
-+                    "beats are still being dropped, and each begun by an accepted one-beat format 2 job "
-+                    "whose descriptor and beat the block takes in the first cycle after the reset. Run under "
-+                    "the rules of ``resets``, which offer them during the reset.")
++    case = eco_case("eco_resets", 24, "Three phases, the first two ended by a compute reset while a refused "
++                    "job's beats are still being dropped, and each begun by an accepted one-beat format 2 "
++                    "job. Run under the rules of ``resets``, which offer that job's descriptor and beat "
++                    "during the reset, so that they are taken as soon as the ready outputs rise.")
 +    case.random_profiles(covers=range(4), golds=range(4))
 +
 +    # The first job of a phase is taken before the setup writes REFUSED_BEATS, so it is an
@@ -462,8 +462,8 @@ index 33413f3..4eb83f7 100644
 +
 +def eco_lead():
 +    case = eco_case("eco_lead", 25, "The 180-point format 3 job behind a refused 12-beat format 3 job and a "
-+                    "refused 8-beat format 2 job, with every beat offered ahead of the descriptors, then "
-+                    "three Gold-sequence port-symbols. Run under the rules of ``latency``, which strobe "
++                    "refused 8-beat format 2 job, in both orders and with every beat offered ahead of the "
++                    "descriptors, then three Gold-sequence port-symbols. Run under the rules of ``latency``, which strobe "
 +                    "exactly LEAD_DFT after the last beat and fail on any LATE.")
 +    case.random_profiles(covers=[0], golds=[0])
 +    rng = case.rng
