@@ -28,3 +28,12 @@ plusargs = [
   "+test=errors +seed=2 +case=build/eco/src/tests/cases/eco_refusals",
   "+test=latency +seed=2 +case=build/eco/src/tests/cases/eco_lead",
 ]
+
+# CONTROL REGISTER BENCH
+# The locked testbench reads no register at 0x0018, so a short bench of the same top writes and
+# reads CONTROL through the configuration port, across both resets.
+[[extra_bench]]
+top = "eco_control_tb"
+files = ["build/eco/src/tb/eco_control_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1"]
