@@ -195,7 +195,7 @@ index ef0c2e1..2952d7e 100644
      if reason:
          print(f"refused      BAD_DESC, {reason}")
 diff --git a/tests/gen_cases.py b/tests/gen_cases.py
-index 33413f3..0b2a2c7 100644
+index 33413f3..b3fcc23 100644
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
 @@ -15,6 +15,7 @@ CASES = ROOT / "tests" / "cases"
@@ -288,7 +288,7 @@ index 33413f3..0b2a2c7 100644
      def empty_symbol(self, symbol):
          self.symbol(symbol, [(0, [])])
  
-@@ -682,6 +703,207 @@ def dft_builder(name, seed, sizes):
+@@ -682,6 +703,209 @@ def dft_builder(name, seed, sizes):
      return build
  
  
@@ -344,7 +344,7 @@ index 33413f3..0b2a2c7 100644
 +def eco_ring():
 +    case = eco_case("eco_ring", 22, "Refused beats while the ring holds 16 stored beats of two port-symbols, "
 +                    "then four and five refused format 2 jobs back to back with the encoder at the "
-+                    "format 2 lead. Run under the rules of ``latency``, which fail on any LATE.")
++                    "format 2 lead, the four followed by refused jobs without beats. Run under the rules of ``latency``, which fail on any LATE.")
 +    case.random_profiles(covers=[0], golds=[0])
 +
 +    def gold(start, nprb):
@@ -357,9 +357,11 @@ index 33413f3..0b2a2c7 100644
 +                         case.f2(150, 16, cover=0), case.f3(200, 8, 1, cover=0), gold(0, 3)]),
 +                    (2, [case.f2(1, 4, gold_a=0, gold_b=0, cover=0), gold(10, 2)])])
 +
-+    # Four refused jobs fill the drop queue, and every beat comes after a pause
++    # Four refused jobs fill the drop queue, and every beat comes after a pause. Refused jobs
++    # without beats pass the full queue, or the last descriptor would come too late.
 +    beats = []
 +    refused = [case.f2(20 + 30 * n, 20, cover=0) for n in range(4)]
++    refused += [case.f2(150, 0, cover=0), case.zc(160, 3, prime=37, cover=0)]
 +    case.symbol(1, [(0, [case.f2(0, 8, gold_a=0, gold_b=0, cover=0)] + refused + [case.zc(200, 3, cover=0)])],
 +                beats_out=beats, strobe=False)
 +    case.pause(10)
@@ -496,7 +498,7 @@ index 33413f3..0b2a2c7 100644
  DFT_LEAD_CASES = [
      ("dft180_lead", 9, (15,)),
      ("dft192_lead", 10, (16,)),
-@@ -696,6 +918,7 @@ DFT_LEAD_CASES = [
+@@ -696,6 +920,7 @@ DFT_LEAD_CASES = [
  def main():
      builders = [workload, latency, stalls, resets, errors, config, kinds, handover]
      builders += [dft_builder(*case) for case in DFT_LEAD_CASES]
@@ -504,7 +506,7 @@ index 33413f3..0b2a2c7 100644
      CASES.mkdir(parents=True, exist_ok=True)
      rows = []
      for build in builders:
-@@ -705,10 +928,14 @@ def main():
+@@ -705,10 +930,14 @@ def main():
          print(f"{case.name}: {swept} port-symbols, {case.symbol_count} symbols")
      (CASES / "README.rst").write_text(README.format(rows="\n".join(rows)))
  
