@@ -195,7 +195,7 @@ index ef0c2e1..2952d7e 100644
      if reason:
          print(f"refused      BAD_DESC, {reason}")
 diff --git a/tests/gen_cases.py b/tests/gen_cases.py
-index 33413f3..b3fcc23 100644
+index 33413f3..573cc1d 100644
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
 @@ -15,6 +15,7 @@ CASES = ROOT / "tests" / "cases"
@@ -288,7 +288,7 @@ index 33413f3..b3fcc23 100644
      def empty_symbol(self, symbol):
          self.symbol(symbol, [(0, [])])
  
-@@ -682,6 +703,209 @@ def dft_builder(name, seed, sizes):
+@@ -682,6 +703,212 @@ def dft_builder(name, seed, sizes):
      return build
  
  
@@ -320,6 +320,9 @@ index 33413f3..b3fcc23 100644
 +    case.symbol(0, [(0, [case.f2(0, 3), case.f2(10, 20), case.f4(20, 0, 0, 0), case.f3(30, 7, 0),
 +                         case.f2(40, 6), replace(case.f4(50, 1, 1, 1), nprb=2), case.f3(60, 0, 1),
 +                         job(9, 65, 20), case.zc(70, 2), case.f2(100, 33), case.f2(140, 1)])])
++
++    # A format 2 job of nprb 0 is refused by that check alone, and takes no beats
++    case.symbol(6, [(2, [case.f2(0, 2), case.f2(20, 0), case.f4(30, 0, 1, 1)])])
 +
 +    # Ninth job of a port-symbol, then an accepted UCI job in the next one
 +    eight = [case.f2(0, 2), case.zc(10, 3), case.gold(20, 2), case.f3(30, 2, 0), case.short(40, 1),
@@ -498,7 +501,7 @@ index 33413f3..b3fcc23 100644
  DFT_LEAD_CASES = [
      ("dft180_lead", 9, (15,)),
      ("dft192_lead", 10, (16,)),
-@@ -696,6 +920,7 @@ DFT_LEAD_CASES = [
+@@ -696,6 +923,7 @@ DFT_LEAD_CASES = [
  def main():
      builders = [workload, latency, stalls, resets, errors, config, kinds, handover]
      builders += [dft_builder(*case) for case in DFT_LEAD_CASES]
@@ -506,7 +509,7 @@ index 33413f3..b3fcc23 100644
      CASES.mkdir(parents=True, exist_ok=True)
      rows = []
      for build in builders:
-@@ -705,10 +930,14 @@ def main():
+@@ -705,10 +933,14 @@ def main():
          print(f"{case.name}: {swept} port-symbols, {case.symbol_count} symbols")
      (CASES / "README.rst").write_text(README.format(rows="\n".join(rows)))
  
