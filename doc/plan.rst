@@ -1789,6 +1789,30 @@ beats ahead of a job move its last beat later, and the measured margin of the
 180-point job (section LEAD_DFT at two butterfly lanes) stays after that
 beat.
 
+Tests at REFUSED_BEATS = 1
+--------------------------
+
+The testbench and the cases of release 1.0 are locked, so the tests of the
+bit are new case folders that the model patch generates, run by the locked
+testbench under the rules of an existing run. The ECO's design description
+keeps one seed-1 run of each locked case (workload, latency, stalls, resets,
+errors, config, kinds and handover) and adds four runs at the value 1:
+``eco_refusals`` under the errors rules, ``eco_ring`` under the latency
+rules, ``eco_stream`` under the generic rules and ``eco_resets`` under the
+resets rules. These are the twelve runs that the sign-off bench check takes,
+so they also run on the ECO's netlists and at a release.
+
+``eco_lead`` moved to an extra bench, beside the six lead cases of release
+1.1, because the twelve runs went to the cases on the refusal causes, the
+stream alignment, the drop queue and the resets. The extra benches also hold
+the second seeds of the locked runs and of the cases at the value 1, a probe
+bench that fails a run whose case misses an internal point that the ports do
+not show (a full drop queue, beats dropped while the ring holds 16, a reset
+in mid-drop), and a short bench that writes and reads ``CONTROL``, which no
+stimulus line of the locked testbench can read. Extra benches count for
+coverage and mutants on the RTL only, so ``eco_lead``, the probe points and
+the ``CONTROL`` read-back are not checked on the netlists or at a release.
+
 The ECO flow
 ------------
 

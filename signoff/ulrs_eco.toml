@@ -1,0 +1,176 @@
+include = "signoff/ulrs.limits.toml"
+design = "build/eco/src/design.json"
+patience = 3
+
+# Release 1.2, a functional ECO on the routed release 1.1 layout. make eco-source writes the
+# patched sources and the bench description from eco/, make eco-synth the synthesized netlist.
+[files]
+synth = "build/eco/synth/ulrs_top.v"
+def = "build/eco/final/ulrs_top.def"
+gds = "build/eco/final/ulrs_top.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/models/fakeram7_64x256.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+# POWER
+[power]
+workload = "test=workload,seed=1"
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"
+
+# GATE PROBE BENCH
+# The testbench again, with a probe bound into the ICG cell of every root clock gate. The sign-off
+# bench may not look inside the design, so the root gate checks run here. An extra bench counts
+# for coverage and mutants, on the RTL only, and not at a release.
+[[extra_bench]]
+top = "ulrs_tb"
+files = ["tb/ulrs_tb.sv", "tb/gate_probe.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload +seed=1 +gate_checks", "+test=latency +seed=1 +gate_checks"]
+
+# FORMAT 3 LEAD CASES
+# The latency run on the cases with format 3 jobs at exactly LEAD_DFT. design.json already holds
+# the twelve runs that the sign-off bench takes, so these run as an extra bench: the coverage and
+# mutant checks run them on the RTL, and a release does not.
+[[extra_bench]]
+top = "ulrs_tb"
+files = ["tb/ulrs_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=latency +seed=1 +case=tests/cases/dft180_lead",
+  "+test=latency +seed=1 +case=tests/cases/dft192_lead",
+  "+test=latency +seed=1 +case=tests/cases/dft96_lead",
+  "+test=latency +seed=1 +case=tests/cases/dft120_lead",
+  "+test=latency +seed=1 +case=tests/cases/dft180_192_lead",
+  "+test=latency +seed=1 +case=tests/cases/dft192_180_lead",
+]
+
+# REFUSED_BEATS POINT PROBE BENCH
+# The testbench with a probe bound into uci_queue and desc_queue. Each run names the internal points
+# that its case must reach, and fails when one is missed. eco_lead runs here only, because the
+# twelve runs of the bench check are taken by the locked cases and the other four cases of the bit.
+[[extra_bench]]
+top = "ulrs_tb"
+files = ["tb/ulrs_tb.sv", "build/eco/src/tb/eco_probe.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=latency +seed=1 +case=build/eco/src/tests/cases/eco_lead +probe_offer_before_decode",
+  "+test=latency +seed=2 +case=build/eco/src/tests/cases/eco_ring +probe_ring_full_drop +probe_drop_queue_full +probe_decode_wait",
+  "+test=eco_stream +seed=2 +case=build/eco/src/tests/cases/eco_stream +probe_stall_in_drop +probe_offer_before_decode +probe_decode_wait +probe_drop_queue_full",
+  "+test=resets +seed=2 +case=build/eco/src/tests/cases/eco_resets +probe_reset_in_drop",
+]
+
+# SECOND SEEDS
+# The second seeds of the locked runs that release 1.1 ran in the bench check, and of the
+# REFUSED_BEATS cases.
+[[extra_bench]]
+top = "ulrs_tb"
+files = ["tb/ulrs_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=stalls +seed=2",
+  "+test=resets +seed=2",
+  "+test=errors +seed=2",
+  "+test=config +seed=2",
+  "+test=errors +seed=2 +case=build/eco/src/tests/cases/eco_refusals",
+  "+test=latency +seed=2 +case=build/eco/src/tests/cases/eco_lead",
+]
+
+# CONTROL REGISTER BENCH
+# The locked testbench reads no register at 0x0018, so a short bench of the same top writes and
+# reads CONTROL through the configuration port, across both resets.
+[[extra_bench]]
+top = "eco_control_tb"
+files = ["build/eco/src/tb/eco_control_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1"]
+
+# COVERAGE
+[[coverage.exclude]]
+module = "re_mapper"
+text = ["element < LANES * beat + LANES"]
+reason = "completing_lane takes constant arguments only. Its else arm is taken at elaboration, where the generate conditions fold it, and at run time the simulator evaluates the function only for the slots that take the if arm"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["desc_data[119]", "desc_data[120]", "desc_data[121]", "desc_data[122]", "desc_data[123]", "desc_data[124]", "desc_data[125]", "desc_data[126]", "desc_data[127]"]
+reason = "reserved bits of the descriptor, which the specification's descriptor format ignores"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "byte-address bits below a 32-bit register, which the register map ignores"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.request", "u_cfg_port.ack_level"]
+reason = "the request and acknowledge levels of the four-phase configuration handshake, each through two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.sync_stage1"]
+reason = "outside pin, synchronised in the compute domain and then used as a synchronous reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.sync_stage1"]
+reason = "outside pin, synchronised in the configuration domain and then used as a synchronous reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.request_write", "u_cfg_port.request_addr", "u_cfg_port.request_wdata"]
+reason = "held from the request until the acknowledge, and loaded into the compute domain on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.read_data"]
+reason = "held in the compute domain until the request falls, and captured in the configuration domain on the synchronised acknowledge"
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"         # release 1.1 RTL freeze: 284.31 x 179.55 um at 62% placed utilisation
+max = 51048
+
+# HAND-OFF VIEWS
+# make views writes them from the final layout and copies these into views/.
+[[rebuilt]]
+committed = "views/ulrs_top.lef"
+built = "build/views/ulrs_top.lef"
+
+[[rebuilt]]
+committed = "views/ulrs_top_*.lib"
+built = "build/views/ulrs_top_*.lib"
