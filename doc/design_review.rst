@@ -345,9 +345,10 @@ Symbol strobe).
        included, plus the decode latency. The beat leads still count from
        the last beat, so refused beats ahead move that beat and leave the
        measured 180-point margin after it.
-     - eco_lead (the 180-point job at the leads of the bit at 1, behind a
-       refused 12-beat format 3 job and a refused 8-beat format 2 job, no
-       ``LATE``)
+     - The last symbols of eco_ring, in the main bench, and eco_lead, an
+       extra bench that holds them alone (the 180-point job at the leads of
+       the bit at 1, behind a refused 12-beat format 3 job and a refused
+       8-beat format 2 job in both orders, no ``LATE``)
    * - E2
      - J1 (format 2, 2 beats), R1 and R2 (format 2 refused for ``nprb`` 20,
        5 beats each), then a ZC job marked last, all 400 cycles ahead, with

@@ -1802,16 +1802,17 @@ rules, ``eco_stream`` under the generic rules and ``eco_resets`` under the
 resets rules. These are the twelve runs that the sign-off bench check takes,
 so they also run on the ECO's netlists and at a release.
 
-``eco_lead`` moved to an extra bench, beside the six lead cases of release
-1.1, because the twelve runs went to the cases on the refusal causes, the
-stream alignment, the drop queue and the resets. The extra benches also hold
+The lead test of E1 needs the latency rules, as ``eco_ring`` does, and no
+run is left for a case of its own. ``eco_ring`` therefore ends with the
+symbols of the lead test, and ``eco_lead`` holds them alone as an extra
+bench, beside the six lead cases of release 1.1. The extra benches also hold
 the second seeds of the locked runs and of the cases at the value 1, a probe
 bench that fails a run whose case misses an internal point that the ports do
 not show (a full drop queue, beats dropped while the ring holds 16, a reset
 in mid-drop), and a short bench that writes and reads ``CONTROL``, which no
 stimulus line of the locked testbench can read. Extra benches count for
-coverage and mutants on the RTL only, so ``eco_lead``, the probe points and
-the ``CONTROL`` read-back are not checked on the netlists or at a release.
+coverage and mutants on the RTL only, so the probe points and the
+``CONTROL`` read-back are not checked on the netlists or at a release.
 
 The ECO flow
 ------------

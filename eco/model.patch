@@ -195,7 +195,7 @@ index ef0c2e1..2952d7e 100644
      if reason:
          print(f"refused      BAD_DESC, {reason}")
 diff --git a/tests/gen_cases.py b/tests/gen_cases.py
-index 33413f3..573cc1d 100644
+index 33413f3..65a995a 100644
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
 @@ -15,6 +15,7 @@ CASES = ROOT / "tests" / "cases"
@@ -288,7 +288,7 @@ index 33413f3..573cc1d 100644
      def empty_symbol(self, symbol):
          self.symbol(symbol, [(0, [])])
  
-@@ -682,6 +703,212 @@ def dft_builder(name, seed, sizes):
+@@ -682,6 +703,223 @@ def dft_builder(name, seed, sizes):
      return build
  
  
@@ -347,7 +347,10 @@ index 33413f3..573cc1d 100644
 +def eco_ring():
 +    case = eco_case("eco_ring", 22, "Refused beats while the ring holds 16 stored beats of two port-symbols, "
 +                    "then four and five refused format 2 jobs back to back with the encoder at the "
-+                    "format 2 lead, the four followed by refused jobs without beats. Run under the rules of ``latency``, which fail on any LATE.")
++                    "format 2 lead, the four followed by refused jobs without beats, then the 180-point "
++                    "format 3 job behind a refused 12-beat format 3 job and a refused 8-beat format 2 job, "
++                    "in both orders and with every beat offered ahead of the descriptors. Run under the "
++                    "rules of ``latency``, which strobe exactly LEAD_DFT after the last beat and fail on any LATE.")
 +    case.random_profiles(covers=[0], golds=[0])
 +
 +    def gold(start, nprb):
@@ -381,6 +384,9 @@ index 33413f3..573cc1d 100644
 +    case.pause(10)
 +    case.stim.extend(beats[7:])
 +    case.strobe()
++
++    # The lead of the 180-point job behind refused jobs, as in eco_lead
++    lead_symbols(case, 3)
 +    return case
 +
 +
@@ -471,6 +477,12 @@ index 33413f3..573cc1d 100644
 +                    "descriptors, then three Gold-sequence port-symbols. Run under the rules of ``latency``, which strobe "
 +                    "exactly LEAD_DFT after the last beat and fail on any LATE.")
 +    case.random_profiles(covers=[0], golds=[0])
++    lead_symbols(case, 0)
++    return case
++
++
++def lead_symbols(case, first):
++    """The 180-point job behind both refused jobs in both orders, then three Gold-sequence port-symbols."""
 +    rng = case.rng
 +
 +    # The refused jobs lie above the accepted one, because the testbench takes the first word of
@@ -486,13 +498,12 @@ index 33413f3..573cc1d 100644
 +        case.stim.extend(descriptors)
 +        case.strobe()
 +
-+    lead_symbol(0, [case.f3(200, 31, 0, cover=0), case.f2(150, 31, cover=0)])
-+    lead_symbol(1, [case.f2(150, 31, cover=0), case.f3(200, 31, 0, cover=0)])
++    lead_symbol(first, [case.f3(200, 31, 0, cover=0), case.f2(150, 31, cover=0)])
++    lead_symbol(first + 1, [case.f2(150, 31, cover=0), case.f3(200, 31, 0, cover=0)])
 +    last = case.gold(1, 1, 0, 0, gold_a=0, cover=0)
-+    case.symbol(2, [(0, [case.gold(1, 2, 0, 0, gold_a=0, cover=0)]),
-+                    (1, [case.gold(0, 3, 0, 0, gold_a=0, cover=0)]),
-+                    (2, [last])])
-+    return case
++    case.symbol(first + 2, [(0, [case.gold(1, 2, 0, 0, gold_a=0, cover=0)]),
++                            (1, [case.gold(0, 3, 0, 0, gold_a=0, cover=0)]),
++                            (2, [last])])
 +
 +
 +ECO_CASES = [eco_refusals, eco_ring, eco_stream, eco_resets, eco_lead]
@@ -501,7 +512,7 @@ index 33413f3..573cc1d 100644
  DFT_LEAD_CASES = [
      ("dft180_lead", 9, (15,)),
      ("dft192_lead", 10, (16,)),
-@@ -696,6 +923,7 @@ DFT_LEAD_CASES = [
+@@ -696,6 +934,7 @@ DFT_LEAD_CASES = [
  def main():
      builders = [workload, latency, stalls, resets, errors, config, kinds, handover]
      builders += [dft_builder(*case) for case in DFT_LEAD_CASES]
@@ -509,7 +520,7 @@ index 33413f3..573cc1d 100644
      CASES.mkdir(parents=True, exist_ok=True)
      rows = []
      for build in builders:
-@@ -705,10 +933,14 @@ def main():
+@@ -705,10 +944,14 @@ def main():
          print(f"{case.name}: {swept} port-symbols, {case.symbol_count} symbols")
      (CASES / "README.rst").write_text(README.format(rows="\n".join(rows)))
  

@@ -77,15 +77,15 @@ plusargs = [
 
 # REFUSED_BEATS POINT PROBE BENCH
 # The testbench with a probe bound into uci_queue and desc_queue. Each run names the internal points
-# that its case must reach, and fails when one is missed. eco_lead runs here only, because the
-# twelve runs of the bench check are taken by the locked cases and the other four cases of the bit.
+# that its case must reach, and fails when one is missed. eco_lead is the lead part of eco_ring
+# alone, which the main bench runs.
 [[extra_bench]]
 top = "ulrs_tb"
 files = ["tb/ulrs_tb.sv", "build/eco/src/tb/eco_probe.sv"]
 timescale = "1ns/1ps"
 plusargs = [
   "+test=latency +seed=1 +case=build/eco/src/tests/cases/eco_lead +probe_offer_before_decode",
-  "+test=latency +seed=2 +case=build/eco/src/tests/cases/eco_ring +probe_ring_full_drop +probe_drop_queue_full +probe_decode_wait",
+  "+test=latency +seed=2 +case=build/eco/src/tests/cases/eco_ring +probe_ring_full_drop +probe_drop_queue_full +probe_decode_wait +probe_offer_before_decode",
   "+test=eco_stream +seed=2 +case=build/eco/src/tests/cases/eco_stream +probe_stall_in_drop +probe_offer_before_decode +probe_decode_wait +probe_drop_queue_full",
   "+test=resets +seed=2 +case=build/eco/src/tests/cases/eco_resets +probe_reset_in_drop",
 ]
