@@ -560,3 +560,57 @@ eco-signoff: $(ECO_STAMPS)/final.done $(ECO_STAMPS)/views.done
 	$(MAKE) --no-print-directory eco-checks || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory eco-compatibility || failed="$$failed compatibility"; \
 	if [ -n "$$failed" ]; then echo "make eco-signoff failed:$$failed"; exit 1; fi
+
+# RELEASE 1.2 LAYOUT ECO
+# The patch goes onto a copy of the release 1.1 routed database in four steps, each a script that
+# reads the database of the step before it and writes its own in build/eco/layout. The flow's
+# finishing stage then runs unchanged on the result, as the flow variant eco beside release 1.1.
+PATCH ?= build/eco/patch.json
+ECO_LAYOUT := $(ECO_DIR)/layout
+ECO_THREADS := 4
+ECO_VARIANT := eco
+ECO_RESULTS := $(ORFS_DIR)/results/asap7/ulrs/$(ECO_VARIANT)
+ECO_REPORTS := $(ORFS_DIR)/reports/asap7/ulrs/$(ECO_VARIANT)
+ECO_FINAL := $(ECO_DIR)/final
+ECO_ORFS = $(ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=$(ECO_VARIANT) \
+  ECO_LAYOUT_DIR=$(abspath $(ECO_LAYOUT)) ECO_PATCH_TCL=$(abspath $(ECO_LAYOUT)/patch.tcl) \
+  ECO_START_ODB=$(RESULTS)/5_route.odb
+ECO_COMMON := flow/config.mk flow/eco_common.tcl
+
+# Runs the layout step $(1) of the ECO, which must write $(ECO_LAYOUT)/$(1).odb.
+define eco_step
+rm -f $(ECO_LAYOUT)/$(1).odb $(ECO_LAYOUT)/$(1).rpt
+$(ECO_ORFS) run RUN_SCRIPT=$(abspath $(2)) RUN_LOG_NAME_STEM=eco_$(1) > $(ECO_LAYOUT)/$(1).log 2>&1 || { tail -n 20 $(ECO_LAYOUT)/$(1).log; exit 1; }
+@test -f $(ECO_LAYOUT)/$(1).odb || { grep -h -B2 -A2 "ERROR" $(ECO_LAYOUT)/$(1).log; echo "ECO step $(1) wrote no database"; exit 1; }
+@cat $(ECO_LAYOUT)/$(1).rpt
+endef
+
+.PHONY: eco-layout eco-patch eco-scan eco-place eco-route eco-final
+eco-layout: eco-final
+
+$(STAMPS)/eco-patch.hash: $(STAMPS)/eco.done FORCE
+	@test -f $(PATCH) || { echo "no ECO patch $(PATCH)"; exit 1; }
+	$(call update_hash,$(STAMPS)/eco.hash $(PATCH) flow/eco_patch_tcl.py flow/eco_patch.tcl $(ECO_COMMON),$(ECO_THREADS),$@)
+
+eco-patch: $(STAMPS)/eco-patch.done
+$(STAMPS)/eco-patch.done: $(STAMPS)/eco-patch.hash
+	@mkdir -p $(ECO_LAYOUT)
+	$(PYTHON) flow/eco_patch_tcl.py --patch $(PATCH) --tcl $(ECO_LAYOUT)/patch.tcl
+	$(call eco_step,1_patch,flow/eco_patch.tcl)
+	@touch $@
+
+$(STAMPS)/eco-scan.hash: $(STAMPS)/eco-patch.done FORCE
+	$(call update_hash,$(STAMPS)/eco-patch.hash flow/eco_scan.tcl,,$@)
+
+eco-scan: $(STAMPS)/eco-scan.done
+$(STAMPS)/eco-scan.done: $(STAMPS)/eco-scan.hash
+	$(call eco_step,2_scan,flow/eco_scan.tcl)
+	@touch $@
+
+$(STAMPS)/eco-place.hash: $(STAMPS)/eco-scan.done FORCE
+	$(call update_hash,$(STAMPS)/eco-scan.hash flow/eco_place.tcl $(FUNC_SDC),$(PNR_DONT_USE),$@)
+
+eco-place: $(STAMPS)/eco-place.done
+$(STAMPS)/eco-place.done: $(STAMPS)/eco-place.hash
+	$(call eco_step,3_place,flow/eco_place.tcl)
+	@touch $@

@@ -1,0 +1,156 @@
+source [file join [file dirname [info script]] eco_common.tcl]
+read_db $eco_dir/1_patch.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc eco_is_buffer {inst} {
+  regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]
+}
+
+proc eco_is_scan_input {iterm} {
+  expr {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]}
+}
+
+# Whether a net, through buffers and inverters, feeds scan inputs or scan output ports alone.
+proc eco_scan_only {net} {
+  foreach bterm [$net getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} {
+      return 0
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [eco_is_scan_input $iterm]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![eco_is_buffer $inst] || ![eco_scan_only [[$inst findITerm Y] getNet]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The scan path leaves a flop's QN net at one load: a scan input, a scan output port, or a buffer
+# or inverter that serves the scan path alone. A buffer that also drives functional loads would
+# take them along to the new flop, so the step stops there.
+proc eco_scan_load {net} {
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      return [list port $bterm]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [eco_is_scan_input $iterm]} {
+      return [list pin $iterm]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![eco_is_buffer $inst]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [eco_scan_only $output]} {
+      return [list pin $iterm]
+    }
+  }
+  utl::error FLW 970 "ECO scan: no scan load found alone on [$net getName]"
+}
+
+# The scan output port at the end of a chain, and the flops from a net to it.
+proc eco_chain_end {net} {
+  set count 0
+  while {1} {
+    lassign [eco_scan_load $net] kind load
+    if {$kind eq "port"} {
+      return [list [$load getName] $count]
+    }
+    set inst [$load getInst]
+    if {[eco_is_scan_input $load]} {
+      incr count
+      set net [[$inst findITerm QN] getNet]
+    } else {
+      set net [[$inst findITerm Y] getNet]
+    }
+  }
+}
+
+# SCAN FLOPS
+# Each new flop becomes the scan flop of the same drive and Vt, on the scan enable net of the
+# register whose clock it shares.
+set changed {}
+set lines {}
+foreach entry $eco_registers {
+  lassign $entry name master pins like near
+  set inst [$block findInst $name]
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> drive vt]} {
+    utl::error FLW 971 "ECO scan: $name is a [[$inst getMaster] getName], which has no scan twin"
+  }
+  set nets {}
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+  odb::dbStringProperty_create $inst eco_near $near
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$inst findITerm $pin] connect $net
+    }
+  }
+  set like_inst [eco_inst $like]
+  set enable [[$like_inst findITerm SE] getNet]
+  [$inst findITerm SE] connect $enable
+  lappend changed [$enable getName]
+
+  # NEAREST FLOP
+  # The flop of the same clock net nearest to the place that the new flop will take, which is the
+  # middle of the cells that it connects to.
+  set clock [dict get $nets CLK]
+  lassign [eco_center [expr {[llength $near] ? $near : [list $like]}]] target_x target_y
+  set nearest ""
+  foreach iterm [$clock getITerms] {
+    set flop [$iterm getInst]
+    if {$flop eq $inst || [[$iterm getMTerm] getName] ne "CLK" || ![string match SDFH* [[$flop getMaster] getName]]} {
+      continue
+    }
+    if {[odb::dbStringProperty_find $flop eco_near] ne "NULL"} {
+      continue
+    }
+    lassign [$flop getLocation] x y
+    set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $flop
+      set best $distance
+    }
+  }
+  if {$nearest eq ""} {
+    utl::error FLW 972 "ECO scan: no scan flop on [$clock getName] for $name"
+  }
+
+  # STITCHING
+  # The new flop takes over the scan load of the nearest flop, whose output becomes its scan input.
+  set previous [[$nearest findITerm QN] getNet]
+  lassign [eco_scan_load $previous] kind load
+  set output [dict get $nets QN]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create $block "scan_net_$name"]
+    [$inst findITerm QN] connect $output
+  }
+  $load disconnect
+  $load connect $output
+  [$inst findITerm SI] connect $previous
+  lappend changed [$previous getName] [$output getName]
+  lassign [eco_chain_end $output] port after
+  lappend lines [format "  %-40s %-24s %-20s %6d %8.1f" $name [$nearest getName] $port $after [ord::dbu_to_microns $best]]
+}
+
+global_connect
+eco_write_nets $eco_dir/2_scan.nets $changed
+set figures [list "nets changed" [llength [lsort -unique $changed]] "scan flops stitched" [llength $lines]]
+lappend figures "  flop, after, chain, flops behind, distance um" ""
+foreach line $lines {
+  lappend figures $line ""
+}
+eco_report 2_scan $figures
+write_db $eco_dir/2_scan.odb
