@@ -614,3 +614,33 @@ eco-place: $(STAMPS)/eco-place.done
 $(STAMPS)/eco-place.done: $(STAMPS)/eco-place.hash
 	$(call eco_step,3_place,flow/eco_place.tcl)
 	@touch $@
+
+$(STAMPS)/eco-route.hash: $(STAMPS)/eco-place.done FORCE
+	$(call update_hash,$(STAMPS)/eco-place.hash flow/eco_route.tcl flow/route_setup.tcl,,$@)
+
+eco-route: $(STAMPS)/eco-route.done
+$(STAMPS)/eco-route.done: $(STAMPS)/eco-route.hash
+	$(call eco_step,4_route,flow/eco_route.tcl)
+	@touch $@
+
+# The finishing stage reads 5_route.odb and .sdc of its variant, so the ECO's routed database is
+# copied there, and its final views go to build/eco/final as make final copies those of release 1.1.
+$(STAMPS)/eco-final.hash: $(STAMPS)/eco-route.done $(STAMPS)/final.done FORCE
+	$(call update_hash,$(STAMPS)/eco-route.hash $(STAMPS)/final.hash flow/eco_final.tcl,,$@)
+
+eco-final: $(STAMPS)/eco-final.done
+$(STAMPS)/eco-final.done: $(STAMPS)/eco-final.hash
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LAYOUT)/5_final.rpt
+	@mkdir -p $(ECO_RESULTS)
+	cp $(ECO_LAYOUT)/4_route.odb $(ECO_RESULTS)/5_route.odb
+	cp $(ECO_LAYOUT)/4_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_ORFS) do-finish
+	$(ECO_ORFS) do-gds
+	@mkdir -p $(ECO_FINAL)
+	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/$(TOP).def
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/$(TOP).gds
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/$(TOP).v
+	cp $(ECO_RESULTS)/6_final.spef $(ECO_FINAL)/$(TOP).spef
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco_final.tcl) RUN_LOG_NAME_STEM=eco_5_final > $(ECO_LAYOUT)/5_final.log 2>&1 || { tail -n 20 $(ECO_LAYOUT)/5_final.log; exit 1; }
+	@cat $(ECO_LAYOUT)/5_final.rpt
+	@touch $@
