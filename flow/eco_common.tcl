@@ -30,15 +30,30 @@ proc eco_net {name} {
   return $net
 }
 
+# Middle of the placed cells among those named. Names that are gone or not placed yet are passed
+# by, and an empty result means that none was left.
 proc eco_center {names} {
+  set block [ord::get_db_block]
   set sum_x 0
   set sum_y 0
+  set count 0
   foreach name $names {
-    lassign [[eco_inst $name] getLocation] x y
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {"\\\[" "\[" "\\\]" "\]"} $name]]
+    }
+    if {$inst eq "NULL" || [$inst getPlacementStatus] in {NONE UNPLACED}} {
+      continue
+    }
+    lassign [$inst getLocation] x y
     incr sum_x $x
     incr sum_y $y
+    incr count
   }
-  list [expr {$sum_x / [llength $names]}] [expr {$sum_y / [llength $names]}]
+  if {!$count} {
+    return ""
+  }
+  list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
 }
 
 proc eco_is_filler {inst} {
@@ -74,8 +89,8 @@ proc eco_read_nets {files} {
 }
 
 # START CELLS
-# Name, location, orientation and status of every cell of the release 1.1 layout but the fillers,
-# written by the patch step before its first edit.
+# Name, location, orientation, status and master of every cell of the release 1.1 layout but the
+# fillers, written by the patch step before its first edit.
 proc eco_read_start_cells {} {
   global eco_dir eco_start
   array unset eco_start
@@ -88,15 +103,15 @@ proc eco_read_start_cells {} {
 }
 
 # STEP REPORT
-# Cells added by master, cells removed and start cells moved are counted against the start cells
-# at every step. Further figures of the step follow as name and value pairs.
+# Cells added by master, cells removed, and start cells moved or resized are counted against the
+# start cells at every step. Further figures of the step follow as name and value pairs.
 proc eco_report {step figures} {
   global eco_dir eco_start
   eco_read_start_cells
   set block [ord::get_db_block]
   array set added {}
   set moved {}
-  set seen 0
+  set resized {}
   foreach inst [$block getInsts] {
     if {[eco_is_filler $inst]} {
       continue
@@ -106,11 +121,13 @@ proc eco_report {step figures} {
       incr added([[$inst getMaster] getName])
       continue
     }
-    incr seen
-    lassign $eco_start($name) x y orient status
+    lassign $eco_start($name) x y orient status master
     lassign [$inst getLocation] now_x now_y
     if {$now_x != $x || $now_y != $y || [$inst getOrient] ne $orient} {
       lappend moved $name
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend resized $name
     }
   }
   set removed {}
@@ -139,6 +156,10 @@ proc eco_report {step figures} {
   foreach name [lrange [lsort $moved] 0 19] {
     puts $stream "  $name"
   }
+  puts $stream [format "%-22s %s" "start cells resized" [llength $resized]]
+  foreach name [lrange [lsort $resized] 0 19] {
+    puts $stream "  $name"
+  }
   foreach {name value} $figures {
     puts $stream [format "%-22s %s" $name $value]
   }
@@ -146,7 +167,7 @@ proc eco_report {step figures} {
   set stream [open $eco_dir/$step.rpt]
   puts [read $stream]
   close $stream
-  if {[llength $moved]} {
-    utl::error FLW 962 "ECO $step: [llength $moved] start cells moved, see $eco_dir/$step.rpt"
+  if {[llength $moved] || [llength $resized]} {
+    utl::error FLW 962 "ECO $step: [llength $moved] start cells moved and [llength $resized] resized, see $eco_dir/$step.rpt"
   }
 }

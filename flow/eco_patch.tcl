@@ -7,7 +7,8 @@ set db [ord::get_db]
 remove_fillers
 set stream [open $eco_dir/start_cells.tsv w]
 foreach inst [$block getInsts] {
-  puts $stream [join [list [$inst getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]] \t]
+  puts $stream [join [list [$inst getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus] \
+    [[$inst getMaster] getName]] \t]
 }
 close $stream
 
@@ -100,41 +101,64 @@ foreach entry $eco_rewires {
 }
 
 # REMOVALS
-# A removed cell may drive nothing any more. Its output nets go with it, and an input net that is
-# left with a driver and no load is reported.
-set dangling {}
-foreach name $eco_removed {
-  set inst [eco_inst $name]
-  set nets {}
+# A removed cell may drive nothing any more. Cells are taken in rounds, so that a dead gate goes
+# once the dead gates behind it are gone, whatever the order of the list. Their output nets go
+# with them, and an input net that is left with a driver and no load is reported.
+proc eco_drives_nothing {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
+    if {$net ne "NULL" && [$iterm isOutputSignal]
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      return 0
     }
-    if {[$iterm isOutputSignal]} {
-      set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
-      if {$loads} {
-        utl::error FLW 967 "ECO: $name still drives [$net getName]"
-      }
-    }
-    lappend nets $net
   }
-  odb::dbInst_destroy $inst
-  foreach net $nets {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
-      odb::dbNet_destroy $net
+  return 1
+}
+
+set pending [lmap name $eco_removed {eco_inst $name}]
+set dangling {}
+while {[llength $pending]} {
+  set kept {}
+  foreach inst $pending {
+    if {![eco_drives_nothing $inst]} {
+      lappend kept $inst
       continue
     }
-    lappend changed [$net getName]
-    set loads [llength [$net getBTerms]]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
       }
     }
-    if {!$loads} {
-      lappend dangling [$net getName]
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      } else {
+        lappend changed [$net getName]
+      }
     }
+  }
+  if {[llength $kept] == [llength $pending]} {
+    utl::error FLW 967 "ECO: [join [lmap inst $kept {$inst getName}] {, }] still drive loads"
+  }
+  set pending $kept
+}
+
+foreach name [lsort -unique $changed] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {!$loads} {
+    lappend dangling $name
   }
 }
 
@@ -145,7 +169,12 @@ foreach name [lsort -unique $changed] {
   if {$net eq "NULL"} {
     continue
   }
-  set drivers [llength [$net getBTerms]]
+  set drivers 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      incr drivers
+    }
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       incr drivers

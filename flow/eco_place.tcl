@@ -61,9 +61,9 @@ array set target {}
 set waiting {}
 foreach inst $new_cells {
   set property [odb::dbStringProperty_find $inst eco_near]
-  set near [expr {$property eq "NULL" ? "" : [$property getValue]}]
-  if {[llength $near]} {
-    set target($inst) [eco_center $near]
+  set center [expr {$property eq "NULL" ? "" : [eco_center [$property getValue]]}]
+  if {$center ne ""} {
+    set target($inst) $center
   } else {
     lappend waiting $inst
   }
@@ -111,13 +111,12 @@ proc eco_worst_displacement {} {
 }
 
 # TIMING OF THE NEW LOGIC
-# Setup at the slow corner and hold at the fast one, on the pins of the new cells. The nets of the
-# release 1.1 layout keep their extracted wires and the new nets have none yet, so their wire
-# load is left out until the route step.
-define_process_corner -ext_model_index 0 X
+# Setup at the slow corner and hold at the fast one, on the pins of the new cells, with every net
+# estimated from the placement. Extraction is no choice here, because the changed nets still carry
+# their old wires or none, which the extractor refuses as opens.
 proc eco_new_slacks {} {
   global new_cells
-  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  estimate_parasitics -placement
   set setup ""
   set hold ""
   foreach inst $new_cells {

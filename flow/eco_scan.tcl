@@ -107,7 +107,11 @@ foreach entry $eco_registers {
   # The flop of the same clock net nearest to the place that the new flop will take, which is the
   # middle of the cells that it connects to.
   set clock [dict get $nets CLK]
-  lassign [eco_center [expr {[llength $near] ? $near : [list $like]}]] target_x target_y
+  set center [eco_center $near]
+  if {$center eq ""} {
+    set center [eco_center [list $like]]
+  }
+  lassign $center target_x target_y
   set nearest ""
   foreach iterm [$clock getITerms] {
     set flop [$iterm getInst]
