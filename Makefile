@@ -574,7 +574,7 @@ ECO_REPORTS := $(ORFS_DIR)/reports/asap7/ulrs/$(ECO_VARIANT)
 ECO_FINAL := $(ECO_DIR)/final
 ECO_ORFS = $(ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=$(ECO_VARIANT) \
   ECO_LAYOUT_DIR=$(abspath $(ECO_LAYOUT)) ECO_PATCH_TCL=$(abspath $(ECO_LAYOUT)/patch.tcl) \
-  ECO_START_ODB=$(RESULTS)/5_route.odb
+  ECO_START_ODB=$(RESULTS)/5_route.odb ECO_SHIFT_SDC=$(abspath $(SHIFT_SDC))
 ECO_COMMON := flow/config.mk flow/eco_common.tcl
 
 # Runs the layout step $(1) of the ECO, which must write $(ECO_LAYOUT)/$(1).odb.
@@ -616,11 +616,14 @@ $(STAMPS)/eco-place.done: $(STAMPS)/eco-place.hash
 	@touch $@
 
 $(STAMPS)/eco-route.hash: $(STAMPS)/eco-place.done FORCE
-	$(call update_hash,$(STAMPS)/eco-place.hash flow/eco_route.tcl flow/route_setup.tcl,,$@)
+	$(call update_hash,$(STAMPS)/eco-place.hash flow/eco_route.tcl flow/route_setup.tcl flow/eco_shift_hold.tcl $(SHIFT_SDC),,$@)
 
 eco-route: $(STAMPS)/eco-route.done
 $(STAMPS)/eco-route.done: $(STAMPS)/eco-route.hash
 	$(call eco_step,4_route,flow/eco_route.tcl)
+	rm -f $(ECO_LAYOUT)/4_route_shift.rpt
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco_shift_hold.tcl) RUN_LOG_NAME_STEM=eco_4_route_shift > $(ECO_LAYOUT)/4_route_shift.log 2>&1 || { tail -n 20 $(ECO_LAYOUT)/4_route_shift.log; exit 1; }
+	@cat $(ECO_LAYOUT)/4_route_shift.rpt
 	@touch $@
 
 # The finishing stage reads 5_route.odb and .sdc of its variant, so the ECO's routed database is
