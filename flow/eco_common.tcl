@@ -144,24 +144,24 @@ proc eco_report {step figures} {
     lappend by_master "$master $added($master)"
   }
   set stream [open $eco_dir/$step.rpt w]
-  puts $stream [format "%-22s %s" "cells added" $total]
+  puts $stream [format "%-26s %s" "cells added" $total]
   foreach entry $by_master {
     puts $stream [format "  %-30s %6d" {*}$entry]
   }
-  puts $stream [format "%-22s %s" "cells removed" [llength $removed]]
+  puts $stream [format "%-26s %s" "cells removed" [llength $removed]]
   foreach name [lsort $removed] {
     puts $stream "  $name"
   }
-  puts $stream [format "%-22s %s" "start cells moved" [llength $moved]]
+  puts $stream [format "%-26s %s" "start cells moved" [llength $moved]]
   foreach name [lrange [lsort $moved] 0 19] {
     puts $stream "  $name"
   }
-  puts $stream [format "%-22s %s" "start cells resized" [llength $resized]]
+  puts $stream [format "%-26s %s" "start cells resized" [llength $resized]]
   foreach name [lrange [lsort $resized] 0 19] {
     puts $stream "  $name"
   }
   foreach {name value} $figures {
-    puts $stream [format "%-22s %s" $name $value]
+    puts $stream [format "%-26s %s" $name $value]
   }
   close $stream
   set stream [open $eco_dir/$step.rpt]

@@ -77,12 +77,24 @@ proc eco_chain_end {net} {
 
 # SCAN FLOPS
 # Each new flop becomes the scan flop of the same drive and Vt, on the scan enable net of the
-# register whose clock it shares.
+# register whose clock it shares. A first synchroniser stage stays a plain flop, as in the flow.
 set changed {}
 set lines {}
+set skipped {}
+array set chain_flops {}
 foreach entry $eco_registers {
   lassign $entry name master pins like near
   set inst [$block findInst $name]
+  set skip 0
+  foreach pattern $::env(SCAN_SKIP_REGISTERS) {
+    if {[string match $pattern $name]} {
+      set skip 1
+    }
+  }
+  if {$skip} {
+    lappend skipped $name
+    continue
+  }
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> drive vt]} {
     utl::error FLW 971 "ECO scan: $name is a [[$inst getMaster] getName], which has no scan twin"
   }
@@ -146,12 +158,21 @@ foreach entry $eco_registers {
   [$inst findITerm SI] connect $previous
   lappend changed [$previous getName] [$output getName]
   lassign [eco_chain_end $output] port after
+  incr chain_flops($port)
   lappend lines [format "  %-40s %-24s %-20s %6d %8.1f" $name [$nearest getName] $port $after [ord::dbu_to_microns $best]]
 }
 
 global_connect
 eco_write_nets $eco_dir/2_scan.nets $changed
-set figures [list "nets changed" [llength [lsort -unique $changed]] "scan flops stitched" [llength $lines]]
+# Each SDFH inverts, so a chain that takes an odd number of new flops changes its polarity.
+set flipped {}
+foreach port [lsort -dictionary [array names chain_flops]] {
+  if {$chain_flops($port) % 2} {
+    lappend flipped $port
+  }
+}
+set figures [list "nets changed" [llength [lsort -unique $changed]] "scan flops stitched" [llength $lines] \
+  "plain flops kept" [llength $skipped] "chains changing polarity" [expr {[llength $flipped] ? [join $flipped] : "none"}]]
 lappend figures "  flop, after, chain, flops behind, distance um" ""
 foreach line $lines {
   lappend figures $line ""
