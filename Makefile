@@ -594,6 +594,7 @@ $(STAMPS)/eco-patch.hash: $(STAMPS)/eco.done FORCE
 
 eco-patch: $(STAMPS)/eco-patch.done
 $(STAMPS)/eco-patch.done: $(STAMPS)/eco-patch.hash
+	rm -rf $(ECO_LAYOUT)
 	@mkdir -p $(ECO_LAYOUT)
 	$(PYTHON) flow/eco_patch_tcl.py --patch $(PATCH) --tcl $(ECO_LAYOUT)/patch.tcl
 	$(call eco_step,1_patch,flow/eco_patch.tcl)

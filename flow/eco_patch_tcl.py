@@ -74,6 +74,8 @@ def convert(patch):
         where = f"rewire of {entry['inst']}"
         rewires.append([database_name(entry["inst"]), entry["pin"], reference(where, entry["pin"], entry["net"], new_nets)])
     removed = [database_name(name) for name in patch["remove"]]
+    if len(set(removed)) != len(removed):
+        raise PatchError("an instance is listed twice in 'remove'")
 
     return (
         f"set eco_nets {tcl(sorted(new_nets))}\n"

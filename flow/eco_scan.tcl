@@ -11,29 +11,8 @@ proc eco_is_scan_input {iterm} {
   expr {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]}
 }
 
-# Whether a net, through buffers and inverters, feeds scan inputs or scan output ports alone.
-proc eco_scan_only {net} {
-  foreach bterm [$net getBTerms] {
-    if {![string match scan_out* [$bterm getName]]} {
-      return 0
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [eco_is_scan_input $iterm]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {![eco_is_buffer $inst] || ![eco_scan_only [[$inst findITerm Y] getNet]]} {
-      return 0
-    }
-  }
-  return 1
-}
-
-# The scan path leaves a flop's QN net at one load: a scan input, a scan output port, or a buffer
-# or inverter that serves the scan path alone. A buffer that also drives functional loads would
-# take them along to the new flop, so the step stops there.
-proc eco_scan_load {net} {
+# The next scan input, or the scan output port, that a net reaches through buffers and inverters.
+proc eco_scan_next {net} {
   foreach bterm [$net getBTerms] {
     if {[string match scan_out* [$bterm getName]]} {
       return [list port $bterm]
@@ -50,28 +29,61 @@ proc eco_scan_load {net} {
       continue
     }
     set output [[$inst findITerm Y] getNet]
-    if {$output ne "NULL" && [eco_scan_only $output]} {
-      return [list pin $iterm]
+    if {$output ne "NULL"} {
+      set found [eco_scan_next $output]
+      if {$found ne ""} {
+        return $found
+      }
     }
   }
-  utl::error FLW 970 "ECO scan: no scan load found alone on [$net getName]"
+  return ""
+}
+
+# The pin that the new flop takes over from the scan path after a flop: the next scan input itself,
+# since the buffers and inverters ahead of it may also drive functional loads, or at a chain's end
+# the input of the buffers that serve the scan output port alone.
+proc eco_scan_takeover {net} {
+  set found [eco_scan_next $net]
+  if {$found eq ""} {
+    utl::error FLW 970 "ECO scan: no scan path found from [$net getName]"
+  }
+  lassign $found kind pin
+  if {$kind eq "pin"} {
+    return $pin
+  }
+  set net [$pin getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![eco_is_buffer $driver]} {
+      return $pin
+    }
+    set input [[$driver findITerm A] getNet]
+    if {[llength [$input getITerms]] != 2 || [llength [$input getBTerms]]} {
+      return $pin
+    }
+    set pin [$driver findITerm A]
+    set net $input
+  }
 }
 
 # The scan output port at the end of a chain, and the flops from a net to it.
 proc eco_chain_end {net} {
   set count 0
   while {1} {
-    lassign [eco_scan_load $net] kind load
+    lassign [eco_scan_next $net] kind pin
     if {$kind eq "port"} {
-      return [list [$load getName] $count]
+      return [list [$pin getName] $count]
     }
-    set inst [$load getInst]
-    if {[eco_is_scan_input $load]} {
-      incr count
-      set net [[$inst findITerm QN] getNet]
-    } else {
-      set net [[$inst findITerm Y] getNet]
+    if {$kind ne "pin"} {
+      utl::error FLW 973 "ECO scan: the chain ends at [$net getName] without a scan output port"
     }
+    incr count
+    set net [[[$pin getInst] findITerm QN] getNet]
   }
 }
 
@@ -145,9 +157,10 @@ foreach entry $eco_registers {
   }
 
   # STITCHING
-  # The new flop takes over the scan load of the nearest flop, whose output becomes its scan input.
-  set previous [[$nearest findITerm QN] getNet]
-  lassign [eco_scan_load $previous] kind load
+  # The new flop goes into the scan path of the nearest flop, just ahead of the pin that it takes
+  # over, and so inherits the buffers and inverters before that pin.
+  set load [eco_scan_takeover [[$nearest findITerm QN] getNet]]
+  set previous [$load getNet]
   set output [dict get $nets QN]
   if {$output eq "NULL"} {
     set output [odb::dbNet_create $block "scan_net_$name"]
