@@ -1,10 +1,9 @@
-# The layout steps of the functional ECO share these procedures. Each step reads the database of
-# the step before it from ECO_LAYOUT_DIR and writes its own there.
+# LAYOUT FOLDER AND PATCH
 set eco_dir $::env(ECO_LAYOUT_DIR)
 source $::env(ECO_PATCH_TCL)
 
 # NAME LOOKUP
-# The patch writes hierarchical names with escaped brackets, as the database keeps them. A name
+# The patch reader escapes the brackets of hierarchical names, as the database keeps them. A name
 # that is not found so is tried once more without the escapes.
 proc eco_inst {name} {
   set block [ord::get_db_block]
