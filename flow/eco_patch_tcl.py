@@ -36,7 +36,7 @@ def reference(where, pin, value, new_nets):
         raise PatchError(f"{where} pin {pin}: net {target} is not in the patch's nets")
     if kind == "const" and target not in (0, 1):
         raise PatchError(f"{where} pin {pin}: constant {target} is neither 0 nor 1")
-    return [kind, target]
+    return [kind, database_name(target) if kind == "db" else target]
 
 
 def pins(where, entry, new_nets):
