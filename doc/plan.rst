@@ -1663,12 +1663,25 @@ Stream counters and drop records
 * A drop record holds the stream position of a refused job's first beat
   (``drop_first``, the value of ``decoded_end`` when the job leaves decode)
   and its beat count (``drop_count``). The four records form a FIFO with
-  ``drop_head``, ``drop_tail`` and ``drop_records``.
+  ``drop_head``, ``drop_tail`` and ``drop_records``. The record is written a
+  cycle after decode, from the registers ``drop_in``, ``drop_first_in`` and
+  ``drop_count_in``, and ``uci_drop_full`` counts the record in flight.
 * ``drop_beat`` is high while the bit is 1, a record is held, and the beat at
-  ``stream_position`` lies inside the oldest record. The record is freed when
-  its last beat is taken (``drop_done``).
+  ``stream_position`` lies inside the oldest record. ``drop_last`` marks the
+  record's last beat, and the record is freed when that beat is taken
+  (``drop_done``).
 
-Beats ahead of the oldest record give a distance ``stream_position -
+Both flags are registers, loaded for the next stream position
+(``next_position``) and the oldest record after this cycle's pop
+(``next_head``). The first layout of the ECO missed setup by 37 ps on the
+path from ``drop_first`` through the subtraction and the comparison to
+``drop_records``, and by 10 ps from decode to the record registers, so the
+subtraction now ends at a flop and a taken beat only gates the writes. The
+record written in a cycle can hold none of the next beats, because its beats
+are accepted only once ``uci_ready`` has seen the new ``decoded_end``, two
+cycles after decode, so the flags leave it out.
+
+Beats ahead of the oldest record give a distance ``next_position -
 drop_first`` that wraps to 64 or more in 7 bits, above any beat count, so
 only the beats of the oldest refused job are dropped.
 

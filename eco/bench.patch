@@ -297,7 +297,7 @@ index 0000000..89e2209
 +endmodule
 diff --git a/tb/eco_probe.sv b/tb/eco_probe.sv
 new file mode 100644
-index 0000000..2f75338
+index 0000000..f0c7db0
 --- /dev/null
 +++ b/tb/eco_probe.sv
 @@ -0,0 +1,127 @@
@@ -413,7 +413,7 @@ index 0000000..2f75338
 +  .drop_beat       (drop_beat),
 +  .refused_beats   (refused_beats),
 +  .drop_records    (drop_records),
-+  .drop_offset     (drop_offset),
++  .drop_offset     (stream_position - drop_first[drop_head]),
 +  .uci_received    (uci_received),
 +  .released        (released),
 +  .stream_position (stream_position),

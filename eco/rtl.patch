@@ -141,7 +141,7 @@
    // READ PORTS
    input  logic [3:0]  f2_uci_addr,
    output logic [63:0] f2_uci_data,
-@@ -48,6 +55,62 @@
+@@ -48,6 +55,106 @@
  
    assign uci_take = uci_valid_in && uci_ready_last;
  
@@ -157,15 +157,59 @@
 +  logic [1:0]             drop_head;
 +  logic [1:0]             drop_tail;
 +  logic [2:0]             drop_records;
-+  logic [6:0]             drop_offset;
-+  logic                   drop_beat;
 +  logic                   drop_done;
 +  logic                   uci_store;
 +
-+  assign drop_offset = stream_position - drop_first[drop_head];
-+  assign drop_beat = refused_beats && drop_records != 3'd0 && drop_offset < 7'(drop_count[drop_head]);
-+  assign drop_done = uci_take && drop_beat && drop_offset == 7'(drop_count[drop_head] - 4'd1);
-+  assign uci_drop_full = drop_records == 3'(DROPS);
++  // A record is written a cycle after its job leaves decode, from registered copies, to keep the
++  // decode logic off the record registers. Its beats are taken two cycles later at the earliest,
++  // because uci_ready follows the decoded end with a cycle of its own. The queue counts as full
++  // with the record in flight.
++  logic       drop_in;
++  logic [6:0] drop_first_in;
++  logic [3:0] drop_count_in;
++
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      drop_in <= 1'b0;
++    end else begin
++      drop_in <= uci_drop;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (uci_drop) begin
++      drop_first_in <= decoded_end;
++      drop_count_in <= uci_decoded_beats;
++    end
++  end
++
++  assign uci_drop_full = drop_records == 3'(DROPS) || (drop_records == 3'(DROPS - 1) && drop_in);
++
++  // Whether the beat at the next stream position is dropped, and is the last of its record, is
++  // registered a cycle ahead, so that a taken beat only gates the writes. The record written in
++  // this cycle is left out, since none of its beats can be the next one.
++  logic       drop_beat;
++  logic       drop_last;
++  logic [6:0] next_position;
++  logic [1:0] next_head;
++  logic [2:0] next_records;
++  logic [6:0] next_offset;
++
++  assign drop_done = uci_take && drop_beat && drop_last;
++  assign next_position = stream_position + 7'(uci_take);
++  assign next_head = drop_head + 2'(drop_done);
++  assign next_records = drop_records - 3'(drop_done);
++  assign next_offset = next_position - drop_first[next_head];
++
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      drop_beat <= 1'b0;
++      drop_last <= 1'b0;
++    end else begin
++      drop_beat <= refused_beats && next_records != 3'd0 && next_offset < 7'(drop_count[next_head]);
++      drop_last <= next_offset == 7'(drop_count[next_head] - 4'd1);
++    end
++  end
 +
 +  // A dropped beat is taken from the port but never written.
 +  assign uci_store = uci_take && !drop_beat;
@@ -179,32 +223,32 @@
 +      drop_records <= '0;
 +    end else begin
 +      if (uci_take) begin
-+        stream_position <= stream_position + 7'd1;
++        stream_position <= next_position;
 +      end
 +      if (uci_decoded) begin
 +        decoded_end <= decoded_end + 7'(uci_decoded_beats);
 +      end
-+      if (uci_drop) begin
++      if (drop_in) begin
 +        drop_tail <= drop_tail + 2'd1;
 +      end
 +      if (drop_done) begin
-+        drop_head <= drop_head + 2'd1;
++        drop_head <= next_head;
 +      end
-+      drop_records <= drop_records + 3'(uci_drop) - 3'(drop_done);
++      drop_records <= next_records + 3'(drop_in);
 +    end
 +  end
 +
 +  always_ff @(posedge clk) begin
-+    if (uci_drop) begin
-+      drop_first[drop_tail] <= decoded_end;
-+      drop_count[drop_tail] <= uci_decoded_beats;
++    if (drop_in) begin
++      drop_first[drop_tail] <= drop_first_in;
++      drop_count[drop_tail] <= drop_count_in;
 +    end
 +  end
 +
    // BUFFER
    // The write position is also kept one-hot, so the 16 entries need no address decode.
    logic [UCI_BEATS-1:0][63:0] beats;
-@@ -56,7 +119,7 @@
+@@ -56,7 +163,7 @@
  
    for (genvar entry = 0; entry < UCI_BEATS; entry++) begin : g_entry
      always_ff @(posedge clk) begin
@@ -213,7 +257,7 @@
          beats[entry] <= uci_data_in;
        end
      end
-@@ -65,7 +128,7 @@
+@@ -65,7 +172,7 @@
    always_ff @(posedge clk) begin
      if (rst) begin
        write_select <= UCI_BEATS'(1);
@@ -222,7 +266,7 @@
        write_select <= {write_select[UCI_BEATS-2:0], write_select[UCI_BEATS-1]};
      end
    end
-@@ -75,7 +138,7 @@
+@@ -75,7 +182,7 @@
        uci_received <= '0;
        released <= '0;
      end else begin
@@ -231,7 +275,7 @@
          uci_received <= uci_received + 6'd1;
        end
        if (uci_release) begin
-@@ -85,18 +148,32 @@
+@@ -85,18 +192,32 @@
    end
  
    // A beat taken now reaches the buffer a cycle later, so ready counts it and one more.
@@ -257,7 +301,7 @@
 +  always_ff @(posedge clk) begin
 +    if (!rst) begin
 +      assert (6'(uci_received - released) <= 6'(UCI_BEATS)) else $error("uci_queue: ring overflow");
-+      assert (!uci_drop || drop_records != 3'(DROPS)) else $error("uci_queue: drop queue overflow");
++      assert (!drop_in || drop_records != 3'(DROPS)) else $error("uci_queue: drop queue overflow");
 +    end
 +  end
 +
