@@ -475,18 +475,18 @@ $(ECO_SRC)/.done: $(STAMPS)/eco-source.hash
 
 # RELEASE 1.2 SYNTHESIS
 # The patched copy, with the same script and settings as release 1.1.
-ECO_STAMPS := $(ECO_DIR)/stamps
+ECO_STAMPS := $(STAMPS)
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 ECO_RTL_SOURCES = $(shell grep -v '^\s*\(#\|//\|$$\)' $(ECO_SRC)/files.f 2>/dev/null)
 
 .PHONY: eco-synth
-$(ECO_STAMPS)/synth.hash: $(ECO_SRC)/.done FORCE
+$(ECO_STAMPS)/eco-synth.hash: $(ECO_SRC)/.done FORCE
 	$(call update_hash,$(ECO_SRC)/files.f $(ECO_RTL_SOURCES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_SETTINGS),$@)
 
-eco-synth: $(ECO_STAMPS)/synth.done
-$(ECO_STAMPS)/synth.done: RTL_FILE_LIST = $(ECO_SRC)/files.f
-$(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.hash
+eco-synth: $(ECO_STAMPS)/eco-synth.done
+$(ECO_STAMPS)/eco-synth.done: RTL_FILE_LIST = $(ECO_SRC)/files.f
+$(ECO_STAMPS)/eco-synth.done: $(ECO_STAMPS)/eco-synth.hash
 	@mkdir -p $(ECO_SYNTH_DIR)
 	$(call run_synthesis,$(ECO_SYNTH_DIR),$(ECO_NETLIST))
 	@touch $@
@@ -524,36 +524,39 @@ eco-compatibility-fault:
 # The same views, clock report and project checks as release 1.1, from the ECO's final layout.
 # make eco-views also copies the abstract and the timing models into views/release-1.2.
 ECO_VIEWS_DIR := $(ECO_DIR)/views
+ECO_FINAL_ODB = $(ECO_RESULTS)/6_final.odb
+# The ECO places no cell but its own, so utilisation is read from its final layout.
+ECO_PLACED_DEF = $(ECO_FINAL_DIR)/$(TOP).def
 ECO_COMMITTED_VIEWS := views/release-1.2
 ECO_SIGNOFF_DIR := build/signoff/ulrs_eco
 
 .PHONY: eco-views eco-clock-report eco-checks eco-signoff
-$(ECO_STAMPS)/views.hash: $(ECO_STAMPS)/final.done FORCE
-	$(call update_hash,$(ECO_STAMPS)/final.hash $(VIEW_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC),$(VIEW_CORNERS) $(VIEW_OBSTRUCT) $(TOOL_VERSIONS),$@)
+$(ECO_STAMPS)/eco-views.hash: $(STAMPS)/eco-final.done FORCE
+	$(call update_hash,$(STAMPS)/eco-final.hash $(VIEW_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC),$(VIEW_CORNERS) $(VIEW_OBSTRUCT) $(TOOL_VERSIONS),$@)
 
-$(ECO_STAMPS)/views.done: $(ECO_STAMPS)/views.hash
+$(ECO_STAMPS)/eco-views.done: $(ECO_STAMPS)/eco-views.hash
 	$(PYTHON) scripts/views.py --tool '$(VIEW_TOOL)' --top $(TOP) --odb $(ECO_FINAL_ODB) \
 	  --spef $(ECO_FINAL_DIR)/$(TOP).spef --gds $(ECO_FINAL_DIR)/$(TOP).gds $(VIEW_MODES) $(VIEW_CORNER_LIBS) \
 	  --obstruct $(VIEW_OBSTRUCT) --out $(ECO_VIEWS_DIR)
 	@touch $@
 
-eco-views: $(ECO_STAMPS)/views.done
+eco-views: $(ECO_STAMPS)/eco-views.done
 	@mkdir -p $(ECO_COMMITTED_VIEWS)
 	cp $(addprefix $(ECO_VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(ECO_COMMITTED_VIEWS)/
 
-eco-clock-report: $(ECO_STAMPS)/final.done
+eco-clock-report: $(STAMPS)/eco-final.done
 	$(PYTHON) scripts/clock_report.py --tool $(PNR_EXE) --def $(ECO_FINAL_DIR)/$(TOP).def --spef $(ECO_FINAL_DIR)/$(TOP).spef \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) --mode func $(FUNC_SDC) --mode shift $(SHIFT_SDC) \
 	  --corner slow $(call CORNER_LIBS,SS) --corner typical $(call CORNER_LIBS,TT) --corner fast $(call CORNER_LIBS,FF) \
 	  --out $(ECO_DIR)/clock_report
 
-eco-checks: $(ECO_STAMPS)/final.done $(ECO_STAMPS)/views.done
+eco-checks: $(STAMPS)/eco-final.done $(ECO_STAMPS)/eco-views.done
 	$(MAKE) --no-print-directory checks CHECK_DEF=$(abspath $(ECO_FINAL_DIR)/$(TOP).def) \
 	  CHECK_SPEF=$(abspath $(ECO_FINAL_DIR)/$(TOP).spef) PLACED_DEF=$(ECO_PLACED_DEF) CHECK_DIR=$(ECO_DIR)/checks \
 	  CHECK_SYNTH_NETLIST=$(ECO_NETLIST) RTL_FILE_LIST=$(ECO_SRC)/files.f FINAL_DIR=$(ECO_FINAL_DIR) \
 	  VIEWS_DIR=$(ECO_VIEWS_DIR)
 
-eco-signoff: $(ECO_STAMPS)/final.done $(ECO_STAMPS)/views.done
+eco-signoff: $(STAMPS)/eco-final.done $(ECO_STAMPS)/eco-views.done
 	@failed=""; \
 	$(SIGNOFF) run signoff/ulrs_eco.toml --record --out $(ECO_SIGNOFF_DIR) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory eco-clock-report || failed="$$failed clock-report"; \
@@ -585,7 +588,7 @@ $(ECO_ORFS) run RUN_SCRIPT=$(abspath $(2)) RUN_LOG_NAME_STEM=eco_$(1) > $(ECO_LA
 @cat $(ECO_LAYOUT)/$(1).rpt
 endef
 
-.PHONY: eco-layout eco-patch eco-scan eco-place eco-route eco-final
+.PHONY: eco-layout eco-patch eco-scan eco-place eco-route eco-repair eco-final
 eco-layout: eco-final
 
 $(STAMPS)/eco-patch.hash: $(STAMPS)/eco.done FORCE
@@ -627,17 +630,27 @@ $(STAMPS)/eco-route.done: $(STAMPS)/eco-route.hash
 	@cat $(ECO_LAYOUT)/4_route_shift.rpt
 	@touch $@
 
-# The finishing stage reads 5_route.odb and .sdc of its variant, so the ECO's routed database is
+# Repair rounds on the extracted wires of the routed patch, which change only new cells and
+# their nets; a layout that meets its margins passes unchanged.
+$(STAMPS)/eco-repair.hash: $(STAMPS)/eco-route.done FORCE
+	$(call update_hash,$(STAMPS)/eco-route.hash flow/eco_repair.tcl,,$@)
+
+eco-repair: $(STAMPS)/eco-repair.done
+$(STAMPS)/eco-repair.done: $(STAMPS)/eco-repair.hash
+	$(call eco_step,5_repair,flow/eco_repair.tcl)
+	@touch $@
+
+# The finishing stage reads 5_route.odb and .sdc of its variant, so the ECO's repaired database is
 # copied there, and its final views go to build/eco/final as make final copies those of release 1.1.
-$(STAMPS)/eco-final.hash: $(STAMPS)/eco-route.done $(STAMPS)/final.done FORCE
-	$(call update_hash,$(STAMPS)/eco-route.hash $(STAMPS)/final.hash flow/eco_final.tcl,,$@)
+$(STAMPS)/eco-final.hash: $(STAMPS)/eco-repair.done $(STAMPS)/final.done FORCE
+	$(call update_hash,$(STAMPS)/eco-repair.hash $(STAMPS)/final.hash flow/eco_final.tcl,,$@)
 
 eco-final: $(STAMPS)/eco-final.done
 $(STAMPS)/eco-final.done: $(STAMPS)/eco-final.hash
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LAYOUT)/5_final.rpt
 	@mkdir -p $(ECO_RESULTS)
-	cp $(ECO_LAYOUT)/4_route.odb $(ECO_RESULTS)/5_route.odb
-	cp $(ECO_LAYOUT)/4_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(ECO_LAYOUT)/5_repair.odb $(ECO_RESULTS)/5_route.odb
+	cp $(ECO_LAYOUT)/5_repair.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_ORFS) do-finish
 	$(ECO_ORFS) do-gds
 	@mkdir -p $(ECO_FINAL)

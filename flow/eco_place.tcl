@@ -93,6 +93,97 @@ while {[llength $waiting]} {
 detailed_placement
 check_placement -verbose
 
+# CLOCK LEAVES
+# The patch hangs every new flop on the clock net of one register of its clock. With the 70 flops
+# of the first patch on one leaf, that leaf's slew rose to 204 ps and its registers were clocked
+# 130 ps late. Each new flop takes instead the nearest leaf of the same branch, the tree of
+# buffers below the clock port or a clock gate, with at most two new flops a leaf.
+set clock_leaf_share 2
+
+proc eco_is_clock_buffer {inst} {
+  string match BUF* [[$inst getMaster] getName]
+}
+
+proc eco_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc eco_branch_root {net} {
+  while {1} {
+    set driver [eco_net_driver $net]
+    if {$driver eq "" || ![eco_is_clock_buffer $driver]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc eco_branch_leaves {root} {
+  set leaves {}
+  set todo [list $root]
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[eco_is_clock_buffer $inst]} {
+        lappend todo [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        incr sinks
+      }
+    }
+    set driver [eco_net_driver $net]
+    if {$sinks && $driver ne "" && [eco_is_clock_buffer $driver]} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+array set leaf_taken {}
+set clock_moves 0
+set clock_nets_changed {}
+foreach inst $new_cells {
+  if {![string match SDFH* [[$inst getMaster] getName]] && ![string match DFF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set old_leaf [$clock_pin getNet]
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach leaf [eco_branch_leaves [eco_branch_root $old_leaf]] {
+    set name [$leaf getName]
+    if {[info exists leaf_taken($name)] && $leaf_taken($name) >= $clock_leaf_share} {
+      continue
+    }
+    lassign [[eco_net_driver $leaf] getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 976 "ECO place: no clock leaf left for [$inst getName] below [[eco_branch_root $old_leaf] getName]"
+  }
+  incr leaf_taken([$best getName])
+  if {$best ne $old_leaf} {
+    $clock_pin disconnect
+    $clock_pin connect $best
+    lappend clock_nets_changed [$old_leaf getName]
+    incr clock_moves
+  }
+}
+
 # DISPLACEMENT
 proc eco_worst_displacement {} {
   global target
@@ -109,6 +200,7 @@ proc eco_worst_displacement {} {
   }
   list [ord::dbu_to_microns $worst] $worst_name
 }
+lassign [eco_worst_displacement] worst worst_name
 
 # TIMING OF THE NEW LOGIC
 # Setup at the slow corner and hold at the fast one, on the pins of the new cells, with every net
@@ -167,6 +259,14 @@ if {($setup ne "" && $setup < $setup_margin) || ($hold ne "" && $hold < $hold_ma
   detailed_placement
   check_placement -verbose
   set repaired 1
+
+  # The repair may remove new buffers and add cells of its own.
+  set new_cells {}
+  foreach inst [$block getInsts] {
+    if {![info exists eco_start([$inst getName])]} {
+      lappend new_cells $inst
+    }
+  }
   lassign [eco_new_slacks] setup hold
   lappend figures "repaired setup ps" $setup "repaired hold ps" $hold
 }
@@ -175,8 +275,9 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# The nets of every new cell count as changed, since their cells moved.
-set changed {}
+# The nets of every new cell count as changed, since their cells moved, and so do the clock
+# leaves that new flops left.
+set changed $clock_nets_changed
 foreach inst [$block getInsts] {
   if {[info exists eco_start([$inst getName])]} {
     continue
@@ -190,7 +291,7 @@ foreach inst [$block getInsts] {
 }
 global_connect
 eco_write_nets $eco_dir/3_place.nets $changed
-lassign [eco_worst_displacement] worst worst_name
 eco_report 3_place [list "nets changed" [llength [lsort -unique $changed]] "worst displacement um" "$worst ($worst_name)" \
+  "flops moved to a nearer clock leaf" $clock_moves \
   "timing repair" [expr {$repaired ? "run" : "not needed"}] {*}$figures]
 write_db $eco_dir/3_place.odb
