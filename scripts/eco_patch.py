@@ -18,7 +18,7 @@ try:
 except ImportError:
     z3 = None
 
-SIGNATURE_BITS = 1024
+SIGNATURE_BITS = 4096
 EXHAUSTIVE_VARIABLES = 12
 PROOF_LIMITS = {"nodes": 1000, "checks": 3, "steps": 6, "solver_variables": 48, "solver_ms": 300}
 DEEP_LIMITS = {"nodes": 30000, "checks": 12, "steps": 200, "solver_variables": 5000, "solver_ms": 10000}
@@ -488,15 +488,24 @@ def identity(values, mask):
 
 
 # SIMULATION
-# Every free variable gets the same random word in every netlist, drawn from its name.
+# Every free variable gets the same random word in every netlist, drawn from its name. Half of the
+# patterns are even, and a quarter each lean to 0 and to 1, so that wide compares and decodes
+# (a register address, a full counter) also see a match.
 def variable_word(key):
     if isinstance(key, tuple):
         return MASK if key[1] else 0
-    digest = hashlib.shake_256(key.encode()).digest(SIGNATURE_BITS // 8)
-    return int.from_bytes(digest, "little")
+    digest = hashlib.shake_256(key.encode()).digest(SIGNATURE_BITS // 2)
+    words = [int.from_bytes(digest[index::4], "little") for index in range(4)]
+    even = words[0] & EVEN
+    low = words[1] & words[2] & words[3] & LOW
+    high = (words[1] | words[2] | words[3]) & HIGH
+    return even | low | high
 
 
 MASK = (1 << SIGNATURE_BITS) - 1
+EVEN = (1 << SIGNATURE_BITS // 2) - 1
+LOW = ((1 << SIGNATURE_BITS // 4) - 1) << SIGNATURE_BITS // 2
+HIGH = MASK ^ EVEN ^ LOW
 
 
 def simulate(circuit):
@@ -980,6 +989,7 @@ class PatchBuilder:
         raise EcoError(f"a change at output {pin} is not patched: the port has no cell pin to rewire")
 
     def add_rewires(self, keys):
+        done = set()
         for key in keys:
             if key[0] == "register":
                 net = self.new.net(key[1], self.new.instances[key[1]].data_pin)
@@ -987,6 +997,9 @@ class PatchBuilder:
                 net = self.new.node[self.new.endpoints[key]][1][0]
             reference = self.resolve(net)
             for instance, pin in self.routed_endpoints(key):
+                if (instance, pin) in done:
+                    continue
+                done.add((instance, pin))
                 if reference.get("db") != self.routed.net(instance, pin):
                     self.rewire.append({"inst": instance, "pin": pin, "net": reference})
 
