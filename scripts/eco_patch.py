@@ -21,6 +21,7 @@ except ImportError:
 SIGNATURE_BITS = 4096
 EXHAUSTIVE_VARIABLES = 12
 PROOF_LIMITS = {"nodes": 1000, "checks": 3, "steps": 6, "solver_variables": 48, "solver_ms": 300}
+FULL_LIMITS = {"nodes": 60000, "solver_variables": 20000, "solver_ms": 20000}
 DEEP_LIMITS = {"nodes": 30000, "checks": 12, "steps": 200, "solver_variables": 5000, "solver_ms": 10000}
 CANDIDATES_TRIED = 3
 
@@ -564,7 +565,7 @@ class Sweeper:
         circuit = self.circuit(side)
         if circuit is None or net in circuit.leaf or circuit.undriven(net):
             return self.klass.get(item) or circuit.leaf_key(net)
-        if net in opened:
+        if opened is None or net in opened:
             return None
         return self.klass.get(item)
 
@@ -650,6 +651,19 @@ class Sweeper:
                 opened[root[0]].update(net for net, key in leaves.items() if key in opening and net in circuit.node)
         self.failures += 1
         return False
+
+    # A check of the whole cones down to the free variables: True for a proof, False for a real
+    # difference, None for no answer.
+    def decide(self, first, second):
+        leaves_first = self.cone(first, None, FULL_LIMITS["nodes"])
+        leaves_second = self.cone(second, None, FULL_LIMITS["nodes"])
+        if leaves_first is None or leaves_second is None:
+            return None
+        keys = {key for key in list(leaves_first.values()) + list(leaves_second.values()) if not isinstance(key, tuple)}
+        verdict = self.check(first, leaves_first, second, leaves_second, sorted(keys, key=str), FULL_LIMITS)
+        if verdict:
+            self.proofs += 1
+        return verdict
 
     # True for a proof, False for a difference over the cut, None for no answer.
     def check(self, first, leaves_first, second, leaves_second, keys, limits):
@@ -837,24 +851,56 @@ def endpoint_pairs(circuit_a, circuit_b, gate_pairs):
     return pairs, new, vanished
 
 
-# Endpoints that simulate alike but were not proven equal in the sweep get a deeper proof while
-# the time budget lasts.
+# Endpoints that simulate alike but were not proven equal in the sweep are checked again while the
+# time budget lasts. Those whose cone reaches a register of the new netlist alone are taken first
+# and checked down to the free variables, so that a rare difference (a decode of one register
+# address, say) is found; the rest get a deeper proof over a cut.
 def compare_endpoints(sweeper, gate_pairs, budget_s):
     circuit_a, circuit_b = sweeper.circuits["a"], sweeper.circuits["b"]
     pairs, new, vanished = endpoint_pairs(circuit_a, circuit_b, gate_pairs)
-    changed, unproven, equal = [], [], 0
-    deadline = time.monotonic() + budget_s
+    changed, unsettled, unproven, equal = [], [], [], 0
     for key_a, key_b in pairs:
         net_a, net_b = circuit_a.endpoints[key_a], circuit_b.endpoints[key_b]
         if sweeper.values["a"][net_a] != sweeper.values["b"][net_b]:
             changed.append((key_a, key_b))
         elif sweeper.same(("a", net_a), ("b", net_b)):
             equal += 1
-        elif time.monotonic() < deadline and sweeper.prove(("a", net_a), ("b", net_b), deep=True):
+        else:
+            unsettled.append((key_a, key_b))
+
+    reaches_new = new_variable_reach(circuit_a, circuit_b)
+    unsettled.sort(key=lambda pair: not reaches_new.get(circuit_b.endpoints[pair[1]], False))
+    deadline = time.monotonic() + budget_s
+    found_late = 0
+    for key_a, key_b in unsettled:
+        first, second = ("a", circuit_a.endpoints[key_a]), ("b", circuit_b.endpoints[key_b])
+        verdict = None
+        if time.monotonic() < deadline:
+            if reaches_new.get(second[1]):
+                verdict = sweeper.decide(first, second)
+            elif sweeper.prove(first, second, deep=True):
+                verdict = True
+        if verdict:
             equal += 1
+        elif verdict is False:
+            changed.append((key_a, key_b))
+            found_late += 1
         else:
             unproven.append((key_a, key_b))
-    return {"changed": changed, "unproven": unproven, "equal": equal, "new": new, "vanished": vanished}
+    suspects = sum(1 for _, key_b in unproven if reaches_new.get(circuit_b.endpoints[key_b]))
+    return {"changed": changed, "unproven": unproven, "equal": equal, "new": new, "vanished": vanished,
+            "found_late": found_late, "unproven_reaching_new": suspects}
+
+
+# Nets of B whose cone reaches a free variable that A lacks (a new register).
+def new_variable_reach(circuit_a, circuit_b):
+    known = set(circuit_a.leaf.values())
+    reach = {}
+    for net, key in circuit_b.leaf.items():
+        reach[net] = not isinstance(key, tuple) and key not in known
+    for net in circuit_b.order:
+        reach[net] = any(reach.get(source, False) for source in circuit_b.node[net][1])
+    return reach
 
 
 # PATCH
@@ -1090,23 +1136,45 @@ class PatchBuilder:
         cell = self.routed.instances[twin]
         return self.routed.net(twin, sorted(cell.clock_pins)[0])
 
+    # A new cell is placed near the existing instances that it connects to. One that connects
+    # only to other new cells takes the instances of its new neighbours.
     def place_near(self):
         new_loads = defaultdict(set)
         for entry, pin, reference in self.references():
             if "new" in reference and entry in self.rewire:
                 new_loads[reference["new"]].add(entry["inst"])
-        for entry in self.cells + self.registers:
-            near = set()
-            for pin, reference in entry["pins"].items():
+        neighbours = defaultdict(set)
+        entries = self.cells + self.registers
+        for index, entry in enumerate(entries):
+            for reference in entry["pins"].values():
+                if "new" in reference:
+                    neighbours[reference["new"]].add(index)
+        near = []
+        for entry in entries:
+            found = set()
+            for reference in entry["pins"].values():
                 if "db" in reference:
                     driver = self.routed.driver.get(reference["db"])
                     if driver and driver[0] != "port":
-                        near.add(driver[0])
+                        found.add(driver[0])
                 elif "new" in reference:
-                    near |= new_loads.get(reference["new"], set())
+                    found |= new_loads.get(reference["new"], set())
             if "clock" in entry:
-                near.add(entry["clock"]["like"])
-            entry["near"] = sorted(near)
+                found.add(entry["clock"]["like"])
+            near.append(found)
+        for _ in range(len(entries)):
+            empty = [index for index, found in enumerate(near) if not found]
+            if not empty:
+                break
+            for index in empty:
+                for reference in entries[index]["pins"].values():
+                    if "new" in reference:
+                        for other in neighbours[reference["new"]]:
+                            near[index] |= near[other]
+            if len(empty) == len([index for index, found in enumerate(near) if not found]):
+                break
+        for entry, found in zip(entries, near):
+            entry["near"] = sorted(found)
 
     # Changed endpoints are named as in the routed netlist. A clock gate also carries its name in
     # the new netlist, and a new register the pin of the new netlist.
@@ -1253,9 +1321,11 @@ def write_report(path, arguments, circuits, comparison, gates, builder, patch):
         f"Endpoints of the new netlist by kind: {count_by(new.endpoints, lambda key: key[0])}",
         f"Clock gates matched by their registers: {len(gates.pairs)}, new {len(gates.new)}, vanished {len(gates.vanished)}",
         f"Proven equal: {comparison['equal']}",
-        f"Changed (a simulation difference): {len(changed)} {count_by(changed, lambda key: key[0])}",
+        f"Changed: {len(changed)} {count_by(changed, lambda key: key[0])}, "
+        f"{comparison['found_late']} of them found by the solver where simulation saw none",
         f"Alike in simulation, not proven equal: {len(unproven)} {count_by(unproven, lambda key: key[0])}, "
-        f"{'patched as changed' if arguments.patch_unproven else 'not patched, left to the equivalence check'}",
+        f"{'patched as changed' if arguments.patch_unproven else 'not patched, left to the equivalence check'}; "
+        f"{comparison['unproven_reaching_new']} of them reach a new register",
         f"New: {len(comparison['new'])} {count_by(comparison['new'], lambda key: key[0])}",
         f"Vanished: {len(comparison['vanished'])} {count_by(comparison['vanished'], lambda key: key[0])}",
         "",
