@@ -1306,7 +1306,7 @@ def count_by(items, key):
 
 
 def write_report(path, arguments, circuits, comparison, gates, builder, patch):
-    old, new = circuits
+    new = circuits[1]
     changed = [key_b for _, key_b in comparison["changed"]]
     unproven = [key_b for _, key_b in comparison["unproven"]]
     lines = [
