@@ -310,6 +310,8 @@ CHECK_DEF ?= $(RESULTS)/3_place.def
 CHECK_SPEF ?=
 PLACED_DEF ?= $(RESULTS)/3_place.def
 CHECK_SYNTH_NETLIST ?= $(NETLIST)
+FOUR_STATE_FILE_LIST ?= $(RTL_FILE_LIST)
+VIEWS_STAMP ?= $(STAMPS)/views.done
 CHECK_NETLIST := $(CHECK_DIR)/$(TOP)_layout.v
 CELL_MODELS := $(CHECK_DIR)/cell_models.v
 SIM_MODELS = $(CELL_MODELS) $(sort $(wildcard sim/models/*.sv))
@@ -346,7 +348,7 @@ scan-shift: $(CELL_MODELS) $(CHECK_NETLIST)
 four-state: four-state-rtl four-state-synth four-state-layout
 
 four-state-rtl:
-	$(PYTHON) scripts/four_state.py --name RTL --sources $(RTL_FILE_LIST) $(wildcard sim/models/*.sv) \
+	$(PYTHON) scripts/four_state.py --name RTL --sources $(FOUR_STATE_FILE_LIST) $(wildcard sim/models/*.sv) \
 	  --simulator '$(SIM_FOUR_STATE)' --out $(CHECK_DIR)/four_state/rtl
 
 four-state-synth: $(CELL_MODELS)
@@ -392,13 +394,13 @@ view-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "view checks failed:$$failed"; exit 1; fi
 
-view-timing: $(STAMPS)/views.done
+view-timing: $(VIEWS_STAMP)
 	$(PYTHON) scripts/check_view_timing.py --timer '$(CHECK_TIMER)' --top $(TOP) --def $(FINAL_DIR)/$(TOP).def \
 	  --lef $(TECH_LEF) $(CHECK_LEFS) --spef $(FINAL_DIR)/$(TOP).spef $(VIEW_MODES) $(VIEW_CORNER_LIBS) \
 	  --views $(VIEWS_DIR) --tolerance $(VIEW_TOLERANCE) --latency-free $(VIEW_LATENCY_FREE) \
 	  --out $(CHECK_DIR)/view_timing
 
-view-abstract: $(STAMPS)/views.done
+view-abstract: $(VIEWS_STAMP)
 	$(PYTHON) scripts/check_abstract.py --lef $(VIEWS_DIR)/$(TOP).lef --def $(FINAL_DIR)/$(TOP).def \
 	  --gds $(VIEWS_DIR)/$(TOP).gds --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --obstruct $(VIEW_OBSTRUCT) \
 	  --supply VDD VSS --supply-layers M8 M9 --grid $(VIEW_GRID)
@@ -530,7 +532,7 @@ ECO_PLACED_DEF = $(ECO_FINAL_DIR)/$(TOP).def
 ECO_COMMITTED_VIEWS := views/release-1.2
 ECO_SIGNOFF_DIR := build/signoff/ulrs_eco
 
-.PHONY: eco-views eco-clock-report eco-checks eco-signoff
+.PHONY: eco-views eco-clock-report eco-checks eco-frozen eco-signoff
 $(ECO_STAMPS)/eco-views.hash: $(STAMPS)/eco-final.done FORCE
 	$(call update_hash,$(STAMPS)/eco-final.hash $(VIEW_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC),$(VIEW_CORNERS) $(VIEW_OBSTRUCT) $(TOOL_VERSIONS),$@)
 
@@ -553,10 +555,14 @@ eco-clock-report: $(STAMPS)/eco-final.done
 eco-checks: $(STAMPS)/eco-final.done $(ECO_STAMPS)/eco-views.done
 	$(MAKE) --no-print-directory checks CHECK_DEF=$(abspath $(ECO_FINAL_DIR)/$(TOP).def) \
 	  CHECK_SPEF=$(abspath $(ECO_FINAL_DIR)/$(TOP).spef) PLACED_DEF=$(ECO_PLACED_DEF) CHECK_DIR=$(ECO_DIR)/checks \
-	  CHECK_SYNTH_NETLIST=$(ECO_NETLIST) RTL_FILE_LIST=$(ECO_SRC)/files.f FINAL_DIR=$(ECO_FINAL_DIR) \
-	  VIEWS_DIR=$(ECO_VIEWS_DIR)
+	  CHECK_SYNTH_NETLIST=$(ECO_NETLIST) FOUR_STATE_FILE_LIST=$(ECO_SRC)/files.f FINAL_DIR=$(ECO_FINAL_DIR) \
+	  VIEWS_DIR=$(ECO_VIEWS_DIR) VIEWS_STAMP=$(ECO_STAMPS)/eco-views.done
 
-eco-signoff: $(STAMPS)/eco-final.done $(ECO_STAMPS)/eco-views.done
+# The except list of the ECO's frozen table follows the patch and the last layout step.
+eco-frozen: $(STAMPS)/eco-final.done
+	$(PYTHON) scripts/eco_frozen.py --patch $(PATCH) --report $(ECO_LAYOUT)/5_final.rpt --out signoff/ulrs_eco_frozen.toml
+
+eco-signoff: $(STAMPS)/eco-final.done $(ECO_STAMPS)/eco-views.done eco-frozen
 	@failed=""; \
 	$(SIGNOFF) run signoff/ulrs_eco.toml --record --out $(ECO_SIGNOFF_DIR) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory eco-clock-report || failed="$$failed clock-report"; \
@@ -564,11 +570,38 @@ eco-signoff: $(STAMPS)/eco-final.done $(ECO_STAMPS)/eco-views.done
 	$(MAKE) --no-print-directory eco-compatibility || failed="$$failed compatibility"; \
 	if [ -n "$$failed" ]; then echo "make eco-signoff failed:$$failed"; exit 1; fi
 
+# RELEASE 1.2 PATCH
+# The changed endpoints from the two synthesized netlists, clock-gate enables included, and the
+# patch of the logic that differs against the routed release 1.1 netlist, with the patched netlist.
+ECO_DIFF_DIR := $(ECO_DIR)/diff
+ECO_PROOF_BUDGET_S ?= 600
+
+.PHONY: eco-diff eco-diff-check
+$(STAMPS)/eco-diff.hash: $(STAMPS)/eco-synth.done $(STAMPS)/final.done FORCE
+	$(call update_hash,$(ECO_NETLIST) $(NETLIST) $(FINAL_DIR)/$(TOP).v scripts/eco_patch.py scripts/netlist.py,$(EQ_HELD) $(ECO_PROOF_BUDGET_S),$@)
+
+eco-diff: $(STAMPS)/eco-diff.done
+$(STAMPS)/eco-diff.done: $(STAMPS)/eco-diff.hash
+	@mkdir -p $(ECO_DIFF_DIR)
+	$(PYTHON) scripts/eco_patch.py --top $(TOP) --hold $(EQ_HELD) --lib $(SLOW_LIBS) $(SRAM_LIBS) \
+	  --routed $(FINAL_DIR)/$(TOP).v --old $(NETLIST) --new $(ECO_NETLIST) --proof-budget $(ECO_PROOF_BUDGET_S) \
+	  --report $(ECO_DIFF_DIR)/report.txt --patch $(ECO_DIFF_DIR)/patch.json --netlist $(ECO_DIFF_DIR)/$(TOP).v \
+	  > $(ECO_DIFF_DIR)/run.log 2>&1 || { tail -n 20 $(ECO_DIFF_DIR)/run.log; exit 1; }
+	@cat $(ECO_DIFF_DIR)/run.log
+	@touch $@
+
+# The patched netlist against the release 1.2 RTL, before any layout work. Sign-off proves the
+# ECO's final netlist again. The file list and the synthesis folder are given to a make of its
+# own, because a target's own variables would also reach the release 1.1 stages behind it.
+eco-diff-check: $(STAMPS)/eco-diff.done $(ECO_SRC)/.done
+	$(MAKE) --no-print-directory equivalence RTL_FILE_LIST=$(ECO_SRC)/files.f SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	  EQ_NETLIST=$(ECO_DIFF_DIR)/$(TOP).v EQ_DIR=$(ECO_DIFF_DIR)/equivalence
+
 # RELEASE 1.2 LAYOUT ECO
 # The patch goes onto a copy of the release 1.1 routed database in four steps, each a script that
 # reads the database of the step before it and writes its own in build/eco/layout. The flow's
 # finishing stage then runs unchanged on the result, as the flow variant eco beside release 1.1.
-PATCH ?= build/eco/patch.json
+PATCH ?= $(ECO_DIFF_DIR)/patch.json
 ECO_LAYOUT := $(ECO_DIR)/layout
 ECO_THREADS := 4
 ECO_VARIANT := eco
@@ -591,7 +624,7 @@ endef
 .PHONY: eco-layout eco-patch eco-scan eco-place eco-route eco-repair eco-final
 eco-layout: eco-final
 
-$(STAMPS)/eco-patch.hash: $(STAMPS)/eco.done FORCE
+$(STAMPS)/eco-patch.hash: $(STAMPS)/eco.done $(if $(filter $(ECO_DIFF_DIR)/patch.json,$(PATCH)),$(STAMPS)/eco-diff.done) FORCE
 	@test -f $(PATCH) || { echo "no ECO patch $(PATCH)"; exit 1; }
 	$(call update_hash,$(STAMPS)/eco.hash $(PATCH) flow/eco_patch_tcl.py flow/eco_patch.tcl $(ECO_COMMON),$(ECO_THREADS),$@)
 

@@ -1,4 +1,4 @@
-include = "signoff/ulrs.limits.toml"
+include = ["signoff/ulrs.limits.toml", "signoff/ulrs_eco_frozen.toml"]
 design = "build/eco/src/design.json"
 patience = 3
 
@@ -160,17 +160,35 @@ scheme = "qualified"
 from = ["u_cfg_port.read_data"]
 reason = "held in the compute domain until the request falls, and captured in the configuration domain on the synchronised acknowledge"
 
-# OUTLINE
+# FROZEN AGAINST RELEASE 1.1
+# The ECO works on the routed release 1.1 layout: pins, their order, the outline, the place of every
+# release 1.1 cell, the clock tree and the supply mesh on M8 and M9 stay as they are. make eco-frozen
+# writes the removed cells and the added flops into the except list of signoff/ulrs_eco_frozen.toml.
+[frozen]
+start = "build/flow/final/ulrs_top.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M8", "M9"]
+reason = "the cells that the patch removes drive nothing once the changed endpoints are rewired, and the flops that it adds join existing clock leaves"
+
+# OUTLINE AND ECO SIZE
 [[goal]]
-figure = "die_area_um2"         # release 1.1 RTL freeze: 284.31 x 179.55 um at 62% placed utilisation
+figure = "die_area_um2"         # the release 1.1 die, 284.31 x 179.55 um
 max = 51048
 
+[[goal]]
+figure = "cells_added"          # 1% of the 78,017 cells of release 1.1
+max = 800
+
+[[goal]]
+figure = "nets_rerouted"        # derived from the synthesized patch in the design plan, Release 1.2
+max = 1516
+
 # HAND-OFF VIEWS
-# make views writes them from the final layout and copies these into views/.
+# make eco-views writes them from the ECO's final layout and copies these into views/release-1.2.
 [[rebuilt]]
-committed = "views/ulrs_top.lef"
-built = "build/views/ulrs_top.lef"
+committed = "views/release-1.2/ulrs_top.lef"
+built = "build/eco/views/ulrs_top.lef"
 
 [[rebuilt]]
-committed = "views/ulrs_top_*.lib"
-built = "build/views/ulrs_top_*.lib"
+committed = "views/release-1.2/ulrs_top_*.lib"
+built = "build/eco/views/ulrs_top_*.lib"
