@@ -275,7 +275,9 @@ unit-synth:
 # CONTINUOUS INTEGRATION
 # The model's self-check, the product-sharing check, the unit benches, the sign-off command's bench
 # and mutants, the flow at full size as far as it goes, the early sign-off run on the placed DEF,
-# and the floorplan and supply checks.
+# and the floorplan and supply checks. For release 1.2, the patched model's tests and the ECO's
+# design description and bench; its patch extraction takes 13 minutes on one processor, so the
+# ECO's layout steps run in make signoff only.
 CI_DIR := build/ci
 SIGNOFF ?= signoff
 
@@ -288,6 +290,9 @@ ci-bench:
 	$(PYTHON) -m unittest tests.test_model tests.test_dft_sharing
 	UNIT_BUILD_DIR=$(CI_DIR)/unit UNIT_JOBS=$(NUM_CORES) tests/unit/run.sh
 	$(SIGNOFF) run signoff/ulrs.toml --only lock,design,bench,mutants --out $(CI_DIR)/bench
+	$(MAKE) --no-print-directory eco-source
+	cd $(ECO_SRC) && $(PYTHON) -m unittest tests.test_model
+	$(SIGNOFF) run signoff/ulrs_eco.toml --only design,bench --out $(CI_DIR)/eco-bench
 
 ci-flow: check supply-check utilisation scan-shift test-checks layout-gate
 	$(SIGNOFF) run signoff/ulrs.toml --early $(RESULTS)/3_place.def --out $(CI_DIR)/early
@@ -583,6 +588,7 @@ $(STAMPS)/eco-diff.hash: $(STAMPS)/eco-synth.done $(STAMPS)/final.done FORCE
 eco-diff: $(STAMPS)/eco-diff.done
 $(STAMPS)/eco-diff.done: $(STAMPS)/eco-diff.hash
 	@mkdir -p $(ECO_DIFF_DIR)
+	@$(PYTHON) -c "import z3" 2>/dev/null || { echo "the patch proofs need the Python module z3 (pip install z3-solver)"; exit 1; }
 	$(PYTHON) scripts/eco_patch.py --top $(TOP) --hold $(EQ_HELD) --lib $(SLOW_LIBS) $(SRAM_LIBS) \
 	  --routed $(FINAL_DIR)/$(TOP).v --old $(NETLIST) --new $(ECO_NETLIST) --proof-budget $(ECO_PROOF_BUDGET_S) \
 	  --report $(ECO_DIFF_DIR)/report.txt --patch $(ECO_DIFF_DIR)/patch.json --netlist $(ECO_DIFF_DIR)/$(TOP).v \
