@@ -97,8 +97,13 @@ check_placement -verbose
 # The patch hangs every new flop on the clock net of one register of its clock. With the 70 flops
 # of the first patch on one leaf, that leaf's slew rose to 204 ps and its registers were clocked
 # 130 ps late. Each new flop takes instead the nearest leaf of the same branch, the tree of
-# buffers below the clock port or a clock gate, with at most two new flops a leaf.
+# buffers below the clock port or a clock gate, at most two new flops a leaf, and no leaf with more
+# sinks than nine tenths of its branch's leaves. Two leaves that also clock a clock gate still
+# reach 65 ps of slew against the limit of 60. One new flop a leaf, or one on a leaf that feeds a
+# clock gate, moved the flops far from their unit's registers and missed setup or the slew limit
+# by more (runs e4 to e6 of the ECO record).
 set clock_leaf_share 2
+set enable_share 2
 
 proc eco_is_clock_buffer {inst} {
   string match BUF* [[$inst getMaster] getName]
@@ -143,10 +148,16 @@ proc eco_branch_leaves {root} {
     }
     set driver [eco_net_driver $net]
     if {$sinks && $driver ne "" && [eco_is_clock_buffer $driver]} {
-      lappend leaves $net
+      lappend leaves [list $net $sinks]
     }
   }
   return $leaves
+}
+
+proc eco_light_leaves {leaves} {
+  set counts [lsort -integer [lmap leaf $leaves {lindex $leaf 1}]]
+  set limit [lindex $counts [expr {(9 * [llength $counts]) / 10}]]
+  lmap leaf $leaves {expr {[lindex $leaf 1] <= $limit ? [lindex $leaf 0] : [continue]}}
 }
 
 array set leaf_taken {}
@@ -160,11 +171,14 @@ foreach inst $new_cells {
   set old_leaf [$clock_pin getNet]
   lassign [$inst getLocation] x y
   set best ""
-  foreach leaf [eco_branch_leaves [eco_branch_root $old_leaf]] {
+  set free {}
+  foreach leaf [eco_light_leaves [eco_branch_leaves [eco_branch_root $old_leaf]]] {
     set name [$leaf getName]
-    if {[info exists leaf_taken($name)] && $leaf_taken($name) >= $clock_leaf_share} {
-      continue
+    if {![info exists leaf_taken($name)] || $leaf_taken($name) < $clock_leaf_share} {
+      lappend free $leaf
     }
+  }
+  foreach leaf $free {
     lassign [[eco_net_driver $leaf] getLocation] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -181,6 +195,55 @@ foreach inst $new_cells {
     $clock_pin connect $best
     lappend clock_nets_changed [$old_leaf getName]
     incr clock_moves
+  }
+}
+
+# SCAN ENABLE LEAVES
+# The scan step gives every new flop the scan enable net of one register, and the first sign-off
+# found the 84 new flops on one net of the scan enable tree with a slew of 423 ps against 320.
+# Each new flop takes instead the scan enable net of the nearest release 1.1 scan flop, at most
+# two new flops a net.
+array set enable_taken {}
+set enable_moves 0
+set enable_nets_changed {}
+set scan_enables {}
+foreach inst [$block getInsts] {
+  if {[info exists eco_start([$inst getName])] && [string match SDFH* [[$inst getMaster] getName]]} {
+    set enable [[$inst findITerm SE] getNet]
+    if {$enable ne "NULL"} {
+      lappend scan_enables [list {*}[$inst getLocation] $enable]
+    }
+  }
+}
+foreach inst $new_cells {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set enable_pin [$inst findITerm SE]
+  set old_enable [$enable_pin getNet]
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach entry $scan_enables {
+    lassign $entry flop_x flop_y enable
+    set name [$enable getName]
+    if {[info exists enable_taken($name)] && $enable_taken($name) >= $enable_share} {
+      continue
+    }
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $enable
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 977 "ECO place: no scan enable net left for [$inst getName]"
+  }
+  incr enable_taken([$best getName])
+  if {$best ne $old_enable} {
+    $enable_pin disconnect
+    $enable_pin connect $best
+    lappend enable_nets_changed [$old_enable getName]
+    incr enable_moves
   }
 }
 
@@ -276,8 +339,8 @@ foreach inst $locked {
 }
 
 # The nets of every new cell count as changed, since their cells moved, and so do the clock
-# leaves that new flops left.
-set changed $clock_nets_changed
+# leaves and scan enable nets that new flops left.
+set changed [concat $clock_nets_changed $enable_nets_changed]
 foreach inst [$block getInsts] {
   if {[info exists eco_start([$inst getName])]} {
     continue
@@ -292,6 +355,6 @@ foreach inst [$block getInsts] {
 global_connect
 eco_write_nets $eco_dir/3_place.nets $changed
 eco_report 3_place [list "nets changed" [llength [lsort -unique $changed]] "worst displacement um" "$worst ($worst_name)" \
-  "flops moved to a nearer clock leaf" $clock_moves \
+  "flops moved to a nearer clock leaf" $clock_moves "flops moved to a nearer scan enable net" $enable_moves \
   "timing repair" [expr {$repaired ? "run" : "not needed"}] {*}$figures]
 write_db $eco_dir/3_place.odb
