@@ -396,7 +396,9 @@ Symbol strobe).
        fails on the scan path.
      - Minor
      - The proof holds ``scan_en`` at 0 together with ``CONTROL``, and the
-       scan shift simulation covers the chains.
+       scan shift simulation covers the chains. The equivalence checker holds
+       only inputs, so the proof runs on a copy of the ECO netlist in which
+       the ``CONTROL`` flop is replaced by a tie cell at its reset value.
      - the bit-0 equivalence proof of the ECO netlist against the release
        1.1 netlist with ``CONTROL`` and ``scan_en`` held at 0, and the scan
        shift check on the ECO views
@@ -412,5 +414,11 @@ Beside the findings, the release 1.2 case folders cover the encoder rule at
 * eco_resets applies a compute reset while refused beats are being dropped,
   with a configuration access in the first cycle after the reset.
 
-None of these cases, proofs or checks has been run yet, so E1 to E5 and O5
-are fixed in the plan and the specification but not yet shown closed.
+The cases pass on the RTL (sign-off bench, coverage and mutant checks of the
+ECO's configuration) and on the ECO's synthesized and final netlists (its
+gatesim check, runs s10 and s11). The patch of the changed endpoints found 23
+clock-gate enables among its 74 changed endpoints, and sign-off's equiv and
+rtl checks pass on the ECO's final netlist (s11), with 737 cells added. The
+proof of E5 passed on the two synthesized netlists of the RTL of commit
+``0355794``, and runs on the ECO's final netlist in ``make eco-signoff``
+(``make eco-compatibility``); the release note gives its outcome.

@@ -24,7 +24,21 @@ Verification).
 
 Release 1.2 adds the ``CONTROL`` register, whose bit ``REFUSED_BEATS`` lets
 the encoder send the beats of refused UCI jobs. The traffic rules below
-include it. The layout figures remain those of release 1.1.
+include it. Release 1.2 is an ECO on the release 1.1 layout: the outline,
+the pins and their order, the supply mesh on M8 and M9, the place of every
+release 1.1 cell and the clock tree are those of release 1.1, and the figures
+below are those of release 1.1 except where a paragraph on release 1.2 says
+otherwise. The views of release 1.2 are in ``views/release-1.2`` and in
+``build/eco/views``.
+
+Release 1.2 adds 737 cells (84 of them flops) and removes 109, all in
+``desc_queue``, ``uci_queue`` and ``cfg_regs``. Its sign-off run s11 gave
++9.9 ps of setup at SS and +9.5 ps of hold at FF, 111.6 mW for the busy
+segment and 1.75% of static drop. The new flops hang on existing clock
+leaves, which spreads the insertion delays of ``clk`` at SS to 199.2 to
+431.0 ps over all sinks, and two leaves reach 65.7 ps of slew, above the
+block's own clock-path limit of 60 ps. The block's port budgets and the
+clock skew at its port registers still pass sign-off.
 
 Outline and pins
 ================
@@ -665,7 +679,10 @@ Chain  Clock        Flops  Polarity       ``scan_in`` x (um)  ``scan_out`` x (um
 16     ``cfg_clk``  84     inverting      94.572              95.436
 =====  ===========  =====  =============  ==================  ===================
 
-That is 18,960 scan flops in all. To shift, hold ``rst_n`` and ``cfg_rst_n``
+That is 18,960 scan flops in all. In release 1.2 the 84 new flops join
+three chains: chain 10 has 1,259 flops and inverts, chain 14 has 1,184 and
+does not, and chain 15 has 1,181 and inverts, 19,044 scan flops in all. The
+scan shift check of s11 passed on all 17 chains with no mismatch. To shift, hold ``rst_n`` and ``cfg_rst_n``
 high, set ``scan_en`` to 1 and run both clocks at 100 MHz (mode ``shift``).
 ``scan_en`` also holds the root clock gates open. The block's check ran both
 clocks in phase and without delays, and the shift constraints treat them as

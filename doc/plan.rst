@@ -1846,6 +1846,37 @@ clean checkout, and it writes a database after each step.
    stitched into the nearest chain at that chain's clock branch, in the chain
    order of release 1.1.
 #. The new cells are placed in free sites next to their unit's registers,
-   with every unchanged cell locked.
-#. Global and detailed routing run incrementally, followed by antenna repair,
-   fill and the GDS.
+   with every unchanged cell locked. Each new flop then takes the nearest
+   leaf of its clock branch, at most two new flops a leaf, and the new logic
+   is repaired on placement estimates with every release 1.1 cell and net
+   held.
+#. Global and detailed routing run incrementally on the nets whose pins
+   changed, followed by antenna repair and fill.
+#. Repair rounds on the extracted routed patch resize new cells and buffer
+   their nets, again with every release 1.1 cell held, and route what they
+   changed. Then the flow's finishing stage writes the GDS and the final
+   views.
+
+The steps are the make targets ``eco-diff``, ``eco-patch``, ``eco-scan``,
+``eco-place``, ``eco-route``, ``eco-repair`` and ``eco-final``, each keyed on
+the contents of its inputs. The layout steps run at four threads.
+
+ECO budgets
+-----------
+
+The budgets come from the patch of the synthesized netlists (``make
+eco-diff``), before the layout steps. The patch of the current RTL has 452
+combinational cells and 84 flops, 74 rewired endpoints and 109 removed cells.
+
+* Cells added. The ECO target is at most 800 cells, 1% of the 78,017 cells
+  of release 1.1. The patch takes 536 of them, which leaves 264 for the
+  buffers and resized copies of the repair steps, about half of the patch.
+* Nets rerouted. The patch changes the connections of 758 nets: 554 new
+  nets, 65 existing nets that only gain pins, 21 that only lose pins and 118
+  that do both. Each new flop changes two more nets of its scan chain and
+  joins a clock leaf, which adds at most 3 x 84 = 252, so at most 1,010 nets
+  must be routed anew. The router also moves the wires of neighbours to make
+  room, and the repair steps buffer new nets, so the budget is half as much
+  again: 1,516 nets.
+
+Both are goals of the ECO's sign-off configuration.

@@ -2,6 +2,38 @@
 Sign-off
 ========
 
+Release 1.2
+===========
+
+The configuration is ``signoff/ulrs_eco.toml``, with the release 1.2 design description, the
+ECO's synthesized netlist and final layout, the frozen table against the release 1.1 DEF and the
+goals ``cells_added`` at most 800 and ``nets_rerouted`` at most 1,516.
+
+* s10 is ``make eco-signoff`` in the working tree on the layout of ECO run e3. Twenty checks
+  passed, frozen, equiv, gatesim (every run on both netlists), slack, drc, lvs, power and ir among
+  them, and electrical failed on the scan enable of the new flops (109 pins over 320 ps, worst
+  423.3 ps). The system stopped the run for want of memory, with a release 1.1 sign-off beside
+  it, before rtl, the clock and constraint checks, goals and record. Its clock report found 8
+  clock pins at 64.5 to 65.3 ps against 60 ps.
+* s11 is ``make eco-signoff`` in the working tree on the layout of ECO run e7 (commit
+  ``0892727``), alone on the machine until its last checks. It gave SIGNOFF PASS with 30
+  checks::
+
+      PASS  electrical   13 of 13 items passed, 419 s
+      PASS  frozen       8 of 8 items passed, 496 s
+      PASS  goals        7 of 7 items passed, 0 s
+      SIGNOFF PASS ulrs_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+  The figures: setup +9.9 ps at SS, hold +9.5 ps at FF, 737 cells added, 109 removed, none moved
+  or resized, 1,309 nets rerouted, 111.6 mW, 1.75% of drop, mutants 90.0% and 85.0% by the main
+  bench alone. The clock report failed on the same 8 pins at 65.3 to 65.7 ps (``tb/pending``);
+  scan shift passed on all 17 chains, and four-state passed on the RTL and both netlists.
+* s12 is ``make signoff`` in a clean clone of commit ``4e171b6``, brought to ``0892727`` while its
+  release 1.1 part ran, so that its release 1.2 part ran on the committed fixes of s10. Release
+  1.1 gave SIGNOFF PASS with 28 checks (lock does not apply outside the workspace), its clock
+  report and every project check passed. The ECO steps rebuilt the layout of e7 (737 cells added,
+  +3.42 ps of setup and +10.20 ps of hold in the flow's final report).
+
 Release 1.1
 ===========
 

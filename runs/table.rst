@@ -335,6 +335,81 @@ placement record in this folder gives the cause and fix of each placement step.
      - 0
      - 14,784
      - 63.0%
+   * - e1
+     - commit ``0355794``, first patch extraction, every new flop on one clock leaf
+     - GDS (ECO)
+     - -630.22
+     - not recorded
+     - -47.41
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+   * - e2
+     - e1 with each new flop on the nearest clock leaf of its branch
+     - GDS (ECO)
+     - -36.88
+     - not recorded
+     - +10.20
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+   * - e3
+     - commit ``ccfef5c``, registered drop flags, repair step on the extracted routed patch
+     - GDS (ECO)
+     - +2.68
+     - not recorded
+     - +10.20
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+   * - e4
+     - e3 with scan enables spread and one new flop a clock leaf
+     - GDS (ECO)
+     - -25.52
+     - not recorded
+     - +5.70
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+   * - e5
+     - e4 with two new flops a leaf on the leaves of the flop's unit
+     - GDS (ECO)
+     - -85.34
+     - not recorded
+     - +7.66
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+   * - e6
+     - e4 with two a leaf, one on a leaf that feeds a clock gate
+     - GDS (ECO)
+     - +2.44
+     - not recorded
+     - +4.75
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+   * - e7
+     - commit ``2dd04b2``, two a leaf, heaviest tenth of the leaves left out
+     - GDS (ECO)
+     - +3.42
+     - not recorded
+     - +10.20
+     - 2 edges
+     - 0
+     - 14,679
+     - 63.1%
+
+The rows e1 to e7 are ``make eco-layout``, the ECO of release 1.2 on the release 1.1 database of
+b26, at four threads; their timing is the final report's, and e7's cell area and utilisation are
+those of sign-off run s11. The ECO record (``eco-release-1-2.rst``) gives the patch, the cells
+added and removed and the nets rerouted of each, and the cause and fix of each step.
 
 The row place-4aded99 is ``make place``, with its timing and overflow from the placement log and its
 cell area from ``make utilisation``. The back end's rows (b1 to b26) are ``make final``, at ``NUM_CORES=8`` except b22 at 4, b1 to b9 in ``build/backend/flow``. Their
