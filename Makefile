@@ -317,6 +317,8 @@ PLACED_DEF ?= $(RESULTS)/3_place.def
 CHECK_SYNTH_NETLIST ?= $(NETLIST)
 FOUR_STATE_FILE_LIST ?= $(RTL_FILE_LIST)
 VIEWS_STAMP ?= $(STAMPS)/views.done
+VIEW_CHECK_FINAL ?= $(FINAL_DIR)
+VIEW_CHECK_VIEWS ?= $(VIEWS_DIR)
 CHECK_NETLIST := $(CHECK_DIR)/$(TOP)_layout.v
 CELL_MODELS := $(CHECK_DIR)/cell_models.v
 SIM_MODELS = $(CELL_MODELS) $(sort $(wildcard sim/models/*.sv))
@@ -400,14 +402,14 @@ view-checks:
 	if [ -n "$$failed" ]; then echo "view checks failed:$$failed"; exit 1; fi
 
 view-timing: $(VIEWS_STAMP)
-	$(PYTHON) scripts/check_view_timing.py --timer '$(CHECK_TIMER)' --top $(TOP) --def $(FINAL_DIR)/$(TOP).def \
-	  --lef $(TECH_LEF) $(CHECK_LEFS) --spef $(FINAL_DIR)/$(TOP).spef $(VIEW_MODES) $(VIEW_CORNER_LIBS) \
-	  --views $(VIEWS_DIR) --tolerance $(VIEW_TOLERANCE) --latency-free $(VIEW_LATENCY_FREE) \
+	$(PYTHON) scripts/check_view_timing.py --timer '$(CHECK_TIMER)' --top $(TOP) --def $(VIEW_CHECK_FINAL)/$(TOP).def \
+	  --lef $(TECH_LEF) $(CHECK_LEFS) --spef $(VIEW_CHECK_FINAL)/$(TOP).spef $(VIEW_MODES) $(VIEW_CORNER_LIBS) \
+	  --views $(VIEW_CHECK_VIEWS) --tolerance $(VIEW_TOLERANCE) --latency-free $(VIEW_LATENCY_FREE) \
 	  --out $(CHECK_DIR)/view_timing
 
 view-abstract: $(VIEWS_STAMP)
-	$(PYTHON) scripts/check_abstract.py --lef $(VIEWS_DIR)/$(TOP).lef --def $(FINAL_DIR)/$(TOP).def \
-	  --gds $(VIEWS_DIR)/$(TOP).gds --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --obstruct $(VIEW_OBSTRUCT) \
+	$(PYTHON) scripts/check_abstract.py --lef $(VIEW_CHECK_VIEWS)/$(TOP).lef --def $(VIEW_CHECK_FINAL)/$(TOP).def \
+	  --gds $(VIEW_CHECK_VIEWS)/$(TOP).gds --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --obstruct $(VIEW_OBSTRUCT) \
 	  --supply VDD VSS --supply-layers M8 M9 --grid $(VIEW_GRID)
 
 # The clock tree sizes the clock gates to any drive and flavour of the kit, so every one has a model.
@@ -562,8 +564,8 @@ eco-clock-report: $(STAMPS)/eco-final.done
 eco-checks: $(STAMPS)/eco-final.done $(ECO_STAMPS)/eco-views.done
 	$(MAKE) --no-print-directory checks CHECK_DEF=$(abspath $(ECO_FINAL_DIR)/$(TOP).def) \
 	  CHECK_SPEF=$(abspath $(ECO_FINAL_DIR)/$(TOP).spef) PLACED_DEF=$(ECO_PLACED_DEF) CHECK_DIR=$(ECO_DIR)/checks \
-	  CHECK_SYNTH_NETLIST=$(ECO_NETLIST) FOUR_STATE_FILE_LIST=$(ECO_SRC)/files.f FINAL_DIR=$(ECO_FINAL_DIR) \
-	  VIEWS_DIR=$(ECO_VIEWS_DIR) VIEWS_STAMP=$(ECO_STAMPS)/eco-views.done
+	  CHECK_SYNTH_NETLIST=$(ECO_NETLIST) FOUR_STATE_FILE_LIST=$(ECO_SRC)/files.f VIEW_CHECK_FINAL=$(ECO_FINAL_DIR) \
+	  VIEW_CHECK_VIEWS=$(ECO_VIEWS_DIR) VIEWS_STAMP=$(ECO_STAMPS)/eco-views.done
 
 # The except list of the ECO's frozen table follows the patch and the last layout step.
 eco-frozen: $(STAMPS)/eco-final.done
