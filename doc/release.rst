@@ -5,7 +5,8 @@ Changwon-ULRS releases
 Release 1.2
 ===========
 
-Release 1.2 adds the ``CONTROL`` register (0x0018) with bit 0 ``REFUSED_BEATS``. With the bit
+Release 1.2 is not signed off: its clock report misses the clock-path slew limit on 8 pins (Open
+items). Release 1.1 stays the signed-off release. Release 1.2 adds the ``CONTROL`` register (0x0018) with bit 0 ``REFUSED_BEATS``. With the bit
 at 1, every descriptor of format 2, 3 or 4 takes its beats from the encoder, whether decode
 accepts or refuses it, and the block drops the beats of a refused job, so the encoder sends the
 beats of every UCI descriptor in order and needs no copy of the decode checks (review point O5).
