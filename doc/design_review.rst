@@ -420,5 +420,6 @@ gatesim check, runs s10 and s11). The patch of the changed endpoints found 23
 clock-gate enables among its 74 changed endpoints, and sign-off's equiv and
 rtl checks pass on the ECO's final netlist (s11), with 737 cells added. The
 proof of E5 passed on the two synthesized netlists of the RTL of commit
-``0355794``, and runs on the ECO's final netlist in ``make eco-signoff``
-(``make eco-compatibility``); the release note gives its outcome.
+``0355794``. On the ECO's final netlist (``make eco-compatibility``) it ended
+without an answer, so E5 stays open there, and the release note gives the
+cause.
