@@ -28,8 +28,9 @@ goals ``cells_added`` at most 800 and ``nets_rerouted`` at most 1,516.
   or resized, 1,309 nets rerouted, 111.6 mW, 1.75% of drop, mutants 90.0% and 85.0% by the main
   bench alone. The clock report failed on the same 8 pins at 65.3 to 65.7 ps (``tb/pending``);
   scan shift passed on all 17 chains, and four-state passed on the RTL and both netlists.
-* s12 is ``make signoff`` in a clean clone of commit ``4e171b6``, brought to ``f51a8a3`` while its
-  release 1.1 part ran, so that its release 1.2 part ran on the committed fixes of s10 and on the
+* s12 is ``make signoff`` in a clean clone of commit ``4e171b6``. It was brought to ``0892727``
+  while its release 1.1 part ran, so that its release 1.2 layout steps ran on the committed fixes
+  of s10, and to ``f51a8a3`` during its release 1.2 sign-off, before its project checks, for the
   utilisation and view-check variables of the ECO's checks. Release
   1.1 gave SIGNOFF PASS with 28 checks (lock does not apply outside the workspace), its clock
   report and every project check passed. The ECO steps rebuilt the layout of e7 (737 cells added,
