@@ -1847,9 +1847,10 @@ clean checkout, and it writes a database after each step.
    order of release 1.1.
 #. The new cells are placed in free sites next to their unit's registers,
    with every unchanged cell locked. Each new flop then takes the nearest
-   leaf of its clock branch, at most two new flops a leaf, and the new logic
-   is repaired on placement estimates with every release 1.1 cell and net
-   held.
+   leaf of its clock branch, at most two new flops a leaf and none on the
+   heaviest tenth of the leaves, and the scan enable net of the nearest
+   release 1.1 scan flop, at most two a net. The new logic is repaired on
+   placement estimates with every release 1.1 cell and net held.
 #. Global and detailed routing run incrementally on the nets whose pins
    changed, followed by antenna repair and fill.
 #. Repair rounds on the extracted routed patch resize new cells and buffer
