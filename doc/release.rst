@@ -49,7 +49,8 @@ and the view checks passed; the clock report failed (below). The first utilisati
 the routed DEF, 63.1% against 62% at the freeze; it now reads the placed layout of release 1.1,
 which the ECO keeps (61.6%, pass). Run s12 is ``make signoff`` in
 a clean clone: release 1.1 passed again with every project check, and the ECO steps rebuilt the
-same layout, which gave SIGNOFF PASS with 29 checks and the figures of s11 (sign-off record).
+same layout, which gave SIGNOFF PASS with 29 checks and the figures of s11, and the same project
+check results, run by hand in that clone after its make process ended (sign-off record).
 
 .. list-table::
    :header-rows: 1

@@ -38,8 +38,12 @@ goals ``cells_added`` at most 800 and ``nets_rerouted`` at most 1,516.
 
       SIGNOFF PASS ulrs_eco: 29 passed; not applicable: lock, antenna, levels, faults, record
 
-  with every figure equal to those of s11 (``runs/signoff.csv`` unchanged by its record). Its
-  clock report, project checks and bit-0 proof were still running when these notes were written.
+  with every figure equal to those of s11 (``runs/signoff.csv`` unchanged by its record). The
+  make process then ended before its release 1.2 clock report, without a message in its log, and
+  ``make eco-clock-report`` and ``make eco-checks`` were run by hand in the same clone: the clock
+  report failed on the same 8 pins, and scan shift (17 chains, 19,044 flops), four-state, SLVT
+  (23.3%), utilisation at the freeze (61.6%), slice offsets, idle power (13.1%) and the view checks
+  passed. Its bit-0 proof was not run; that of s11 is the one on record.
 
 Release 1.1
 ===========
