@@ -99,10 +99,10 @@ Open items
   flags). On the current RTL's synthesized netlists it gave no answer in its search budget,
   because synthesis grouped two registers of the last decode stage under other clock gates. On the
   final netlists (``make eco-compatibility`` after s11) it ended without an answer as well: no
-relation between the registers was found in the search share of 711 s, and the diagnosis names the
-unreset registers of the patch (``d2_stream_beats``, the drop records) as registers without a
-partner. So E5 rests on the scan shift check, the locked cases on the ECO's netlists and the
-proof on the earlier synthesized netlists, not on a proof of the final netlists.
+  relation between the registers was found in the search share of 711 s, and the diagnosis names
+  the unreset registers of the patch (``d2_stream_beats``, the drop records) as registers without
+  a partner. So E5 rests on the scan shift check, the locked cases on the ECO's netlists and the
+  proof on the earlier synthesized netlists, not on a proof of the final netlists.
 * The fault check of the patch proof: patches with one rewire or one enable left out gave no
   answer from the equivalence checker within 10 minutes, so no difference was ever shown; the
   first faulty patch was refused for an undriven net.
