@@ -101,7 +101,8 @@ Open items
   final netlists (``make eco-compatibility`` after s11) it ended without an answer as well: no
   relation between the registers was found in the search share of 711 s, and the diagnosis names
   the unreset registers of the patch (``d2_stream_beats``, the drop records) as registers without
-  a partner. So E5 rests on the scan shift check, the locked cases on the ECO's netlists and the
+  a partner. A second run with ``unset_registers: chosen_after_reset`` and a search share of
+  1,800 s also ended without an answer, after 1,317 s. So E5 rests on the scan shift check, the locked cases on the ECO's netlists and the
   proof on the earlier synthesized netlists, not on a proof of the final netlists.
 * The fault check of the patch proof: patches with one rewire or one enable left out gave no
   answer from the equivalence checker within 10 minutes, so no difference was ever shown; the
