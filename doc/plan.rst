@@ -1686,7 +1686,8 @@ drop_first`` that wraps to 64 or more in 7 bits, above any beat count, so
 only the beats of the oldest refused job are dropped.
 
 The take signal is gated at one point. ``uci_store`` is ``uci_take`` without
-``drop_beat``, and it replaces ``uci_take`` in the write enables of the 16
+``drop_beat`` and ``REFUSED_BEATS`` together, and it replaces ``uci_take`` in
+the write enables of the 16
 ring entries, the rotation of the one-hot write position and the count
 ``uci_received``. A dropped beat therefore moves the stream position and
 nothing else. It is never written, takes no ring position and never counts
@@ -1711,9 +1712,22 @@ may be accepted in this cycle (``uci_ready``).
      - ``1 <= beats_open <= 64``, with ``beats_open`` = ``decoded_end -
        stream_position`` less the beats in flight, in 7 bits
 
-With the bit at 0, ``drop_beat`` and ``uci_drop`` are low, ``uci_store`` is
-``uci_take`` and the decode wait is off, so the new counters and records feed
-nothing and the block is release 1.1.
+With the bit at 0, ``uci_store`` is ``uci_take``, ``uci_drop`` is low and the
+decode wait is off, so the new counters and records feed nothing and the block
+is release 1.1.
+
+Every point where new logic meets release 1.1 logic takes the bit in the same
+cycle: the decode wait, the ``uci_ready`` select and ``uci_store``. The first
+patch gated ``uci_store`` with ``drop_beat`` alone, which is low at the value 0
+only because it is reset low and loaded with the bit a cycle later. The
+equivalence checker starts from paired states and cannot see that, so the
+proof against release 1.1 ended without an answer twice. With the bit in the
+gate, no new register reaches release 1.1 logic once ``CONTROL`` is held at
+0, and the proof is decided (design review record, E5). The outcome of a
+``CONTROL`` write in mid-traffic does not change. While the UCI stream is
+aligned no record is held and ``drop_beat`` is low at both values, and in any
+other state the outcome was and stays undefined (interface specification,
+section Shared resources).
 
 Two assertions check the queue in every cycle out of reset, in the RTL and so
 in every bench run: the ring never holds more than 16 beats (``uci_received``
@@ -1846,11 +1860,11 @@ clean checkout, and it writes a database after each step.
    stitched into the nearest chain at that chain's clock branch, in the chain
    order of release 1.1.
 #. The new cells are placed in free sites next to their unit's registers,
-   with every unchanged cell locked. Each new flop then takes the nearest
-   leaf of its clock branch, at most two new flops a leaf and none on the
-   heaviest tenth of the leaves, and the scan enable net of the nearest
-   release 1.1 scan flop, at most two a net. The new logic is repaired on
-   placement estimates with every release 1.1 cell and net held.
+   with every unchanged cell locked. The new flops then get clock leaves of
+   their own (section ECO clock leaves below), and each takes the scan enable
+   net of the nearest release 1.1 scan flop, at most two a net. The new logic
+   is repaired on placement estimates with every release 1.1 cell and net
+   held.
 #. Global and detailed routing run incrementally on the nets whose pins
    changed, followed by antenna repair and fill.
 #. Repair rounds on the extracted routed patch resize new cells and buffer
@@ -1862,22 +1876,61 @@ The steps are the make targets ``eco-diff``, ``eco-patch``, ``eco-scan``,
 ``eco-place``, ``eco-route``, ``eco-repair`` and ``eco-final``, each keyed on
 the contents of its inputs. The layout steps run at four threads.
 
+ECO clock leaves
+----------------
+
+The release 1.1 tree ends in register leaves of about ten flops (a BUFx4f
+whose net spans about 10 um), below BUFx2 and BUFx3 buffers that each drive
+one to three leaves. The first ECO layouts shared the 84 new flops out over
+existing leaves, and two leaves that drove a single clock gate beside them
+took two new flops 34 um away. Their load grew from 5.8 fF to 12.1 fF, of
+which 5.2 fF was the new wire and 0.8 fF the two clock pins, and a BUFx3 with
+twice the load gave 65 ps of slew against the limit of 60. Flops on nets high
+in the tree were clocked at 199 ps, 150 ps ahead of the registers that they
+exchange data with (ECO record, runs e4 to e7).
+
+The ECO therefore adds leaves for its flops, as a tree built for them would
+have.
+
+* The new flops of each clock branch are split by place into groups of at
+  most ten flops and 20 um on a side, halving along the longer side.
+* Each group gets a copy of a release 1.1 register leaf buffer of the same
+  branch, on that buffer's parent net, the one whose driver is nearest the
+  group. A parent net takes one new leaf at most.
+* The new leaf is placed beside the parent's driver and drives the wire to
+  its flops itself. Placed at the flops, it put that wire on the BUFx2
+  parents instead, which slowed the release 1.1 leaves beside it by up to 27
+  ps and clocked one group at 425 ps (run e9). Beside the driver, the
+  siblings moved by 13 ps at most and every new flop is clocked inside the
+  release 1.1 spread (run e10).
+* A group of one or two flops joins the nearest release 1.1 register leaf
+  instead, one flop a leaf, because a leaf buffer placed at a lone far flop
+  loaded a BUFx2 parent to 68 ps of slew (run e8).
+
+The new leaf buffers are clock cells that release 1.1 does not have, so the
+frozen table lists them under its exceptions with the new flops. No release
+1.1 clock cell is moved or resized.
+
 ECO budgets
 -----------
 
 The budgets come from the patch of the synthesized netlists (``make
-eco-diff``), before the layout steps. The patch of the current RTL has 452
-combinational cells and 84 flops, 74 rewired endpoints and 109 removed cells.
+eco-diff``), before the layout steps. The budgets were set from the patch of
+release 1.2's first RTL, with 452 combinational cells, 84 flops, 74 rewired
+endpoints and 109 removed cells. The patch of the current RTL has 458
+combinational cells and the same flops and rewires, and removes 112 cells.
 
 * Cells added. The ECO target is at most 800 cells, 1% of the 78,017 cells
-  of release 1.1. The patch takes 536 of them, which leaves 264 for the
-  buffers and resized copies of the repair steps, about half of the patch.
-* Nets rerouted. The patch changes the connections of 758 nets: 554 new
-  nets, 65 existing nets that only gain pins, 21 that only lose pins and 118
-  that do both. Each new flop changes two more nets of its scan chain and
-  joins a clock leaf, which adds at most 3 x 84 = 252, so at most 1,010 nets
+  of release 1.1. The first patch took 536 of them, which left 264 for the
+  clock leaves, the buffers and the resized copies of the repair steps,
+  about half of the patch. The current patch takes 542.
+* Nets rerouted. The first patch changed the connections of 758 nets: 554
+  new nets, 65 existing nets that only gain pins, 21 that only lose pins and
+  118 that do both. Each new flop changes two more nets of its scan chain and
+  one of its clock, which adds at most 3 x 84 = 252, so at most 1,010 nets
   must be routed anew. The router also moves the wires of neighbours to make
   room, and the repair steps buffer new nets, so the budget is half as much
-  again: 1,516 nets.
+  again: 1,516 nets. The current patch changes 767 nets, which would give
+  1,528 by the same rule, and the goal stays at 1,516.
 
 Both are goals of the ECO's sign-off configuration.

@@ -141,7 +141,7 @@
    // READ PORTS
    input  logic [3:0]  f2_uci_addr,
    output logic [63:0] f2_uci_data,
-@@ -48,6 +55,106 @@
+@@ -48,6 +55,107 @@
  
    assign uci_take = uci_valid_in && uci_ready_last;
  
@@ -211,8 +211,9 @@
 +    end
 +  end
 +
-+  // A dropped beat is taken from the port but never written.
-+  assign uci_store = uci_take && !drop_beat;
++  // A dropped beat is taken from the port but never written. REFUSED_BEATS gates the flag in the
++  // same cycle, so that at 0 no new register reaches the write path.
++  assign uci_store = uci_take && !(refused_beats && drop_beat);
 +
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
@@ -248,7 +249,7 @@
    // BUFFER
    // The write position is also kept one-hot, so the 16 entries need no address decode.
    logic [UCI_BEATS-1:0][63:0] beats;
-@@ -56,7 +163,7 @@
+@@ -56,7 +164,7 @@
  
    for (genvar entry = 0; entry < UCI_BEATS; entry++) begin : g_entry
      always_ff @(posedge clk) begin
@@ -257,7 +258,7 @@
          beats[entry] <= uci_data_in;
        end
      end
-@@ -65,7 +172,7 @@
+@@ -65,7 +173,7 @@
    always_ff @(posedge clk) begin
      if (rst) begin
        write_select <= UCI_BEATS'(1);
@@ -266,7 +267,7 @@
        write_select <= {write_select[UCI_BEATS-2:0], write_select[UCI_BEATS-1]};
      end
    end
-@@ -75,7 +182,7 @@
+@@ -75,7 +183,7 @@
        uci_received <= '0;
        released <= '0;
      end else begin
@@ -275,7 +276,7 @@
          uci_received <= uci_received + 6'd1;
        end
        if (uci_release) begin
-@@ -85,18 +192,32 @@
+@@ -85,18 +193,32 @@
    end
  
    // A beat taken now reaches the buffer a cycle later, so ready counts it and one more.
