@@ -569,7 +569,8 @@ eco-checks: $(STAMPS)/eco-final.done $(ECO_STAMPS)/eco-views.done
 
 # The except list of the ECO's frozen table follows the patch and the last layout step.
 eco-frozen: $(STAMPS)/eco-final.done
-	$(PYTHON) scripts/eco_frozen.py --patch $(PATCH) --report $(ECO_LAYOUT)/5_final.rpt --out signoff/ulrs_eco_frozen.toml
+	$(PYTHON) scripts/eco_frozen.py --patch $(PATCH) --report $(ECO_LAYOUT)/5_final.rpt \
+	  --clock-leaves $(ECO_LAYOUT)/clock_leaves.tsv --out signoff/ulrs_eco_frozen.toml
 
 eco-signoff: $(STAMPS)/eco-final.done $(ECO_STAMPS)/eco-views.done eco-frozen
 	@failed=""; \

@@ -94,16 +94,21 @@ detailed_placement
 check_placement -verbose
 
 # CLOCK LEAVES
-# The patch hangs every new flop on the clock net of one register of its clock. With the 70 flops
-# of the first patch on one leaf, that leaf's slew rose to 204 ps and its registers were clocked
-# 130 ps late. Each new flop takes instead the nearest leaf of the same branch, the tree of
-# buffers below the clock port or a clock gate, at most two new flops a leaf, and no leaf with more
-# sinks than nine tenths of its branch's leaves. Two leaves that also clock a clock gate still
-# reach 65 ps of slew against the limit of 60. One new flop a leaf, or one on a leaf that feeds a
-# clock gate, moved the flops far from their unit's registers and missed setup or the slew limit
-# by more (runs e4 to e6 of the ECO record).
-set clock_leaf_share 2
-set enable_share 2
+# The patch hangs every new flop on the clock net of one register of its clock. Shared out over the
+# existing leaves instead, two new flops 34 um from a leaf that drove one clock gate doubled its
+# load and its slew reached 65 ps against 60, and flops on leaves high in the tree were clocked at
+# 199 ps against 345 to 420 for the release 1.1 registers (runs e4 to e7 of the ECO record). The
+# new flops get leaf buffers of their own instead. Each branch's new flops are split by place into
+# groups of at most ten, the size of the release 1.1 flop leaves, and each group gets a copy of the
+# nearest release 1.1 flop leaf buffer of the same branch, on that buffer's parent net and placed at
+# the group's middle. With the same parent, master and load its flops are clocked as the sibling's
+# are. A group spans 20 um at most, twice a release 1.1 leaf, so that a far flop gets a leaf of its
+# own. A parent net takes one new leaf at most, so that its own slew changes little. A group of one
+# or two flops joins instead the nearest release 1.1 register leaf, one flop a leaf, because a leaf
+# buffer placed at a lone far flop on a parent driven by a BUFx2 took that parent to 68 ps.
+set leaf_size 10
+set leaf_span 20
+set leaf_least 3
 
 proc eco_is_clock_buffer {inst} {
   string match BUF* [[$inst getMaster] getName]
@@ -128,13 +133,14 @@ proc eco_branch_root {net} {
   }
 }
 
-proc eco_branch_leaves {root} {
+# Buffers below a branch root whose nets clock registers and nothing else.
+proc eco_flop_leaves {root} {
   set leaves {}
   set todo [list $root]
   while {[llength $todo]} {
-    set net [lindex $todo 0]
-    set todo [lrange $todo 1 end]
-    set sinks 0
+    set todo [lassign $todo net]
+    set flops 0
+    set others 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -142,67 +148,143 @@ proc eco_branch_leaves {root} {
       set inst [$iterm getInst]
       if {[eco_is_clock_buffer $inst]} {
         lappend todo [[$inst findITerm Y] getNet]
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-        incr sinks
+        incr others
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {
+        incr flops
+      } else {
+        incr others
       }
     }
     set driver [eco_net_driver $net]
-    if {$sinks && $driver ne "" && [eco_is_clock_buffer $driver]} {
-      lappend leaves [list $net $sinks]
+    if {$flops && !$others && $driver ne "" && [eco_is_clock_buffer $driver]} {
+      lappend leaves $driver
     }
   }
   return $leaves
 }
 
-proc eco_light_leaves {leaves} {
-  set counts [lsort -integer [lmap leaf $leaves {lindex $leaf 1}]]
-  set limit [lindex $counts [expr {(9 * [llength $counts]) / 10}]]
-  lmap leaf $leaves {expr {[lindex $leaf 1] <= $limit ? [lindex $leaf 0] : [continue]}}
+# Splits cells into groups of at most size cells and span microns on a side, halving along the
+# longer side each time.
+proc eco_split {insts size span} {
+  set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
+  set ys [lmap inst $insts {lindex [$inst getLocation] 1}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set limit [ord::microns_to_dbu $span]
+  if {[llength $insts] <= $size && $span_x <= $limit && $span_y <= $limit} {
+    return [list $insts]
+  }
+  set axis [expr {$span_x >= $span_y ? 0 : 1}]
+  set sorted [lsort -command [list eco_compare_axis $axis] $insts]
+  set groups [expr {max(2, ([llength $insts] + $size - 1) / $size)}]
+  set half [expr {(($groups + 1) / 2) * $size}]
+  if {$half >= [llength $insts]} {
+    set half [expr {[llength $insts] / 2}]
+  }
+  concat [eco_split [lrange $sorted 0 [expr {$half - 1}]] $size $span] [eco_split [lrange $sorted $half end] $size $span]
 }
 
-array set leaf_taken {}
-set clock_moves 0
-set clock_nets_changed {}
+proc eco_compare_axis {axis a b} {
+  expr {[lindex [$a getLocation] $axis] - [lindex [$b getLocation] $axis]}
+}
+
+array set branch_flops {}
 foreach inst $new_cells {
-  if {![string match SDFH* [[$inst getMaster] getName]] && ![string match DFF* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  set old_leaf [$clock_pin getNet]
-  lassign [$inst getLocation] x y
-  set best ""
-  set free {}
-  foreach leaf [eco_light_leaves [eco_branch_leaves [eco_branch_root $old_leaf]]] {
-    set name [$leaf getName]
-    if {![info exists leaf_taken($name)] || $leaf_taken($name) < $clock_leaf_share} {
-      lappend free $leaf
-    }
-  }
-  foreach leaf $free {
-    lassign [[eco_net_driver $leaf] getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 976 "ECO place: no clock leaf left for [$inst getName] below [[eco_branch_root $old_leaf] getName]"
-  }
-  incr leaf_taken([$best getName])
-  if {$best ne $old_leaf} {
-    $clock_pin disconnect
-    $clock_pin connect $best
-    lappend clock_nets_changed [$old_leaf getName]
-    incr clock_moves
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master] || [string match DFF* $master]} {
+    set root [eco_branch_root [[$inst findITerm CLK] getNet]]
+    lappend branch_flops([$root getName]) $inst
   }
 }
+
+set clock_nets_changed {}
+set clock_leaves {}
+set joined_flops {}
+array set parent_taken {}
+array set leaf_joined {}
+set leaf_index 0
+foreach root_name [lsort [array names branch_flops]] {
+  set leaves [eco_flop_leaves [$block findNet $root_name]]
+  if {![llength $leaves]} {
+    utl::error FLW 976 "ECO place: no register leaf below $root_name"
+  }
+  foreach group [eco_split $branch_flops($root_name) $leaf_size $leaf_span] {
+    if {[llength $group] < $leaf_least} {
+      foreach inst $group {
+        lassign [$inst getLocation] x y
+        set best ""
+        foreach leaf $leaves {
+          if {[info exists leaf_joined([$leaf getName])]} {
+            continue
+          }
+          lassign [$leaf getLocation] leaf_x leaf_y
+          set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+          }
+        }
+        if {$best eq ""} {
+          utl::error FLW 979 "ECO place: every register leaf below $root_name has taken a new flop"
+        }
+        set leaf_joined([$best getName]) 1
+        set clock_pin [$inst findITerm CLK]
+        set net [[$best findITerm Y] getNet]
+        lappend clock_nets_changed [[$clock_pin getNet] getName] [$net getName]
+        $clock_pin disconnect
+        $clock_pin connect $net
+        lappend joined_flops "[$inst getName] on [$best getName] at [format %.1f [ord::dbu_to_microns $best_distance]] um"
+      }
+      continue
+    }
+    lassign [eco_center [lmap inst $group {$inst getName}]] x y
+    set best ""
+    foreach leaf $leaves {
+      set parent [[$leaf findITerm A] getNet]
+      if {[info exists parent_taken([$parent getName])]} {
+        continue
+      }
+      lassign [[eco_net_driver $parent] getLocation] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 977 "ECO place: every parent net below $root_name has a new leaf"
+    }
+    set parent [[$best findITerm A] getNet]
+    set parent_taken([$parent getName]) 1
+    set name eco_clkbuf_leaf_$leaf_index
+    set net [odb::dbNet_create $block eco_clknet_leaf_$leaf_index]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [$best getMaster] $name]
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[[eco_net_driver $parent] getLocation]
+    $buffer setPlacementStatus PLACED
+    foreach inst $group {
+      set clock_pin [$inst findITerm CLK]
+      lappend clock_nets_changed [[$clock_pin getNet] getName]
+      $clock_pin disconnect
+      $clock_pin connect $net
+    }
+    lappend clock_nets_changed [$parent getName] [$net getName]
+    lappend clock_leaves [list $name [[$best getMaster] getName] [$parent getName] [$best getName] [llength $group]]
+    lappend new_cells $buffer
+    incr leaf_index
+  }
+}
+detailed_placement
+check_placement -verbose
 
 # SCAN ENABLE LEAVES
 # The scan step gives every new flop the scan enable net of one register, and the first sign-off
 # found the 84 new flops on one net of the scan enable tree with a slew of 423 ps against 320.
 # Each new flop takes instead the scan enable net of the nearest release 1.1 scan flop, at most
 # two new flops a net.
+set enable_share 2
 array set enable_taken {}
 set enable_moves 0
 set enable_nets_changed {}
@@ -334,6 +416,40 @@ if {($setup ne "" && $setup < $setup_margin) || ($hold ne "" && $hold < $hold_ma
   lappend figures "repaired setup ps" $setup "repaired hold ps" $hold
 }
 
+# CLOCK ARRIVALS
+# Each new leaf against the sibling that it copies, at the slow corner with placement estimates.
+proc eco_sink_arrivals {net} {
+  set arrivals {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/CLK"]
+      set arrival [get_property $pin arrival_max_rise]
+      if {[string is double -strict $arrival]} {
+        lappend arrivals $arrival
+      }
+    }
+  }
+  if {![llength $arrivals]} {
+    utl::error FLW 978 "ECO place: no clock arrival on [$net getName]"
+  }
+  list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+}
+estimate_parasitics -placement
+set stream [open $eco_dir/clock_leaves.tsv w]
+puts $stream "leaf\tmaster\tparent\tsibling\tflops\tarrival_min_ps\tarrival_max_ps\tsibling_min_ps\tsibling_max_ps"
+set new_arrivals {}
+foreach entry $clock_leaves {
+  lassign $entry name master parent sibling flops
+  set buffer [$block findInst $name]
+  lassign [eco_sink_arrivals [[$buffer findITerm Y] getNet]] low high
+  lassign [eco_sink_arrivals [[[$block findInst $sibling] findITerm Y] getNet]] sibling_low sibling_high
+  lappend new_arrivals $low $high
+  puts $stream [join [list $name [[$buffer getMaster] getName] $parent $sibling $flops \
+    [format %.1f $low] [format %.1f $high] [format %.1f $sibling_low] [format %.1f $sibling_high]] \t]
+}
+close $stream
+lappend figures "new flops clocked at ps" [format "%.1f to %.1f" [tcl::mathfunc::min {*}$new_arrivals] [tcl::mathfunc::max {*}$new_arrivals]]
+
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -355,6 +471,7 @@ foreach inst [$block getInsts] {
 global_connect
 eco_write_nets $eco_dir/3_place.nets $changed
 eco_report 3_place [list "nets changed" [llength [lsort -unique $changed]] "worst displacement um" "$worst ($worst_name)" \
-  "flops moved to a nearer clock leaf" $clock_moves "flops moved to a nearer scan enable net" $enable_moves \
+  "new clock leaves" [llength $clock_leaves] "flops on release 1.1 leaves" [join $joined_flops {; }] \
+  "flops moved to a nearer scan enable net" $enable_moves \
   "timing repair" [expr {$repaired ? "run" : "not needed"}] {*}$figures]
 write_db $eco_dir/3_place.odb

@@ -7,7 +7,8 @@ from pathlib import Path
 HEADER = """\
 # Written by make eco-frozen (scripts/eco_frozen.py) from the ECO patch and the report of the
 # ECO's last layout step; not edited by hand. The removed cells drive nothing once the changed
-# endpoints are rewired, and the added flops are the new registers on existing clock leaves.
+# endpoints are rewired, the added flops are the new registers, and the added clock buffers are
+# the new leaves that clock them alone.
 """
 
 
@@ -36,6 +37,7 @@ def main():
     parser = argparse.ArgumentParser(description="Writes the except list of the ECO's frozen table.")
     parser.add_argument("--patch", required=True, type=Path)
     parser.add_argument("--report", required=True, type=Path, help="report of the last layout step")
+    parser.add_argument("--clock-leaves", required=True, type=Path, help="new clock leaves of the place step")
     parser.add_argument("--out", required=True, type=Path)
     arguments = parser.parse_args()
 
@@ -48,9 +50,17 @@ def main():
     if missing:
         sys.exit(f"eco_frozen: {len(missing)} cells of the patch's remove list are still placed, such as {missing[0]}")
 
-    text = HEADER + "[frozen]\nexcept = [\n" + quoted(removed + added) + "\n]\n"
+    rows = arguments.clock_leaves.read_text().splitlines()
+    if not rows or not rows[0].startswith("leaf\t"):
+        sys.exit(f"eco_frozen: no table of clock leaves in {arguments.clock_leaves}")
+    leaves = sorted(row.split("\t")[0] for row in rows[1:] if row.strip())
+    if not leaves:
+        sys.exit(f"eco_frozen: {arguments.clock_leaves} lists no clock leaf")
+
+    text = HEADER + "[frozen]\nexcept = [\n" + quoted(removed + added + leaves) + "\n]\n"
     arguments.out.write_text(text)
-    print(f"eco_frozen: {len(removed)} removed cells and {len(added)} added flops in {arguments.out}")
+    print(f"eco_frozen: {len(removed)} removed cells, {len(added)} added flops and {len(leaves)} clock leaves "
+          f"in {arguments.out}")
 
 
 if __name__ == "__main__":

@@ -163,12 +163,13 @@ reason = "held in the compute domain until the request falls, and captured in th
 # FROZEN AGAINST RELEASE 1.1
 # The ECO works on the routed release 1.1 layout: pins, their order, the outline, the place of every
 # release 1.1 cell, the clock tree and the supply mesh on M8 and M9 stay as they are. make eco-frozen
-# writes the removed cells and the added flops into the except list of signoff/ulrs_eco_frozen.toml.
+# writes the removed cells, the added flops and the new clock leaves into the except list of
+# signoff/ulrs_eco_frozen.toml.
 [frozen]
 start = "build/flow/final/ulrs_top.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9"]
-reason = "the cells that the patch removes drive nothing once the changed endpoints are rewired, and the flops that it adds join existing clock leaves"
+reason = "the cells that the patch removes drive nothing once the changed endpoints are rewired, the flops that it adds are new registers, and its clock buffers are new leaves that clock only those flops, each on the parent net of a release 1.1 leaf"
 
 # OUTLINE AND ECO SIZE
 [[goal]]

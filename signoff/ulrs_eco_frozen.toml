@@ -1,8 +1,10 @@
 # Written by make eco-frozen (scripts/eco_frozen.py) from the ECO patch and the report of the
 # ECO's last layout step; not edited by hand. The removed cells drive nothing once the changed
-# endpoints are rewired, and the added flops are the new registers on existing clock leaves.
+# endpoints are rewired, the added flops are the new registers, and the added clock buffers are
+# the new leaves that clock them alone.
 [frozen]
 except = [
+  "_083229_",
   "_084410_",
   "_084411_",
   "_084412_",
@@ -61,7 +63,9 @@ except = [
   "_117516_",
   "_117517_",
   "_117518_",
+  "_119452_",
   "_119453_",
+  "_119455_",
   "_119456_",
   "_119457_",
   "_119458_",
@@ -195,5 +199,14 @@ except = [
   "u_uci_queue.stream_position[3]$_DFFE_PP_",
   "u_uci_queue.stream_position[4]$_DFFE_PP_",
   "u_uci_queue.stream_position[5]$_DFFE_PP_",
-  "u_uci_queue.stream_position[6]$_DFFE_PP_"
+  "u_uci_queue.stream_position[6]$_DFFE_PP_",
+  "eco_clkbuf_leaf_0",
+  "eco_clkbuf_leaf_1",
+  "eco_clkbuf_leaf_2",
+  "eco_clkbuf_leaf_3",
+  "eco_clkbuf_leaf_4",
+  "eco_clkbuf_leaf_5",
+  "eco_clkbuf_leaf_6",
+  "eco_clkbuf_leaf_7",
+  "eco_clkbuf_leaf_8"
 ]
