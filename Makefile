@@ -433,7 +433,7 @@ EQ_RESET_CYCLES := 32
 EQ_HELD := scan_en=0
 EQ_SCAN_OUTPUTS := scan_out
 
-.PHONY: equivalence equivalence-fault ci-equivalence
+.PHONY: equivalence equivalence-fault equivalence-difference ci-equivalence
 
 equivalence:
 	$(call prepare_equivalence,$(EQ_NETLIST),$(EQ_DIR))
@@ -451,6 +451,13 @@ equivalence-fault:
 	@status=0; $(call run_equivalence,$(EQ_FAULT_DIR)) || status=$$?; \
 	if [ $$status -ne $(EQ_DIFFERENCE) ]; then echo "equivalence fault: status $$status on the changed netlist, not a difference"; exit 1; fi; \
 	echo "equivalence fault: the changed gate was found"
+
+# A proof of EQ_NETLIST that must find a difference, for the fault runs of other targets.
+equivalence-difference:
+	$(call prepare_equivalence,$(EQ_NETLIST),$(EQ_DIR))
+	@status=0; $(call run_equivalence,$(EQ_DIR)) || status=$$?; \
+	if [ $$status -ne $(EQ_DIFFERENCE) ]; then echo "equivalence: status $$status on $(EQ_NETLIST), not a difference"; exit 1; fi; \
+	echo "equivalence: the difference was found"
 
 # CI proves the routed netlist of its own flow.
 ci-flow: ci-equivalence
@@ -513,7 +520,7 @@ ECO_COMPAT_DIR ?= $(ECO_DIR)/compatibility
 CONTROL_REGISTER := u_cfg_regs.refused_beats$$_DFFE_PP_
 TIE_CELLS := --tie-high TIEHIx1_ASAP7_75t_R/H --tie-low TIELOx1_ASAP7_75t_R/L
 
-.PHONY: eco-compatibility eco-compatibility-fault
+.PHONY: eco-compatibility eco-compatibility-fault eco-compatibility-fault-register
 eco-compatibility:
 	$(PYTHON) scripts/hold_register.py --netlist $(ECO_COMPAT_NETLIST) --register '$(CONTROL_REGISTER)' \
 	  --value 0 $(TIE_CELLS) --out $(ECO_COMPAT_DIR)/held/$(TOP).v
@@ -527,6 +534,21 @@ eco-compatibility-fault:
 	$(call prepare_netlist_equivalence,$(ECO_COMPAT_GOLDEN),$(ECO_COMPAT_DIR)-fault/held/$(TOP).v,$(ECO_COMPAT_DIR)-fault)
 	@status=0; $(call run_equivalence,$(ECO_COMPAT_DIR)-fault) || status=$$?; \
 	if [ $$status -ne $(EQ_DIFFERENCE) ]; then echo "compatibility fault: status $$status with CONTROL held at 1, not a difference"; exit 1; fi; \
+	echo "compatibility fault: the difference was found"
+
+# A second fault: drop_beat, a new register, held at 1, and the gates that read it and CONTROL
+# given CONTROL at 1, as if the qualification were left out. The write path then drops every beat,
+# and the proof must find a difference.
+ECO_FAULT_REGISTER := u_uci_queue.drop_beat$$_DFF_P_
+eco-compatibility-fault-register:
+	$(PYTHON) scripts/hold_register.py --netlist $(ECO_COMPAT_NETLIST) --register '$(CONTROL_REGISTER)' \
+	  --value 0 $(TIE_CELLS) --out $(ECO_COMPAT_DIR)-fault-register/control/$(TOP).v
+	$(PYTHON) tests/checks/ungate_register.py --netlist $(ECO_COMPAT_DIR)-fault-register/control/$(TOP).v \
+	  --control-tie 'held_$(subst .,_,$(subst $$,_,$(CONTROL_REGISTER)))' --register '$(ECO_FAULT_REGISTER)' --value 1 \
+	  $(TIE_CELLS) --out $(ECO_COMPAT_DIR)-fault-register/held/$(TOP).v
+	$(call prepare_netlist_equivalence,$(ECO_COMPAT_GOLDEN),$(ECO_COMPAT_DIR)-fault-register/held/$(TOP).v,$(ECO_COMPAT_DIR)-fault-register)
+	@status=0; $(call run_equivalence,$(ECO_COMPAT_DIR)-fault-register) || status=$$?; \
+	if [ $$status -ne $(EQ_DIFFERENCE) ]; then echo "compatibility fault: status $$status with drop_beat at 1 ungated, not a difference"; exit 1; fi; \
 	echo "compatibility fault: the difference was found"
 
 # RELEASE 1.2 VIEWS, CHECKS AND SIGN-OFF
@@ -586,7 +608,7 @@ eco-signoff: $(STAMPS)/eco-final.done $(ECO_STAMPS)/eco-views.done eco-frozen
 ECO_DIFF_DIR := $(ECO_DIR)/diff
 ECO_PROOF_BUDGET_S ?= 600
 
-.PHONY: eco-diff eco-diff-check
+.PHONY: eco-diff eco-diff-check eco-diff-check-fault
 $(STAMPS)/eco-diff.hash: $(STAMPS)/eco-synth.done $(STAMPS)/final.done FORCE
 	$(call update_hash,$(ECO_NETLIST) $(NETLIST) $(FINAL_DIR)/$(TOP).v scripts/eco_patch.py scripts/netlist.py,$(EQ_HELD) $(ECO_PROOF_BUDGET_S),$@)
 
@@ -607,6 +629,20 @@ $(STAMPS)/eco-diff.done: $(STAMPS)/eco-diff.hash
 eco-diff-check: $(STAMPS)/eco-diff.done $(ECO_SRC)/.done
 	$(MAKE) --no-print-directory equivalence RTL_FILE_LIST=$(ECO_SRC)/files.f SYNTH_DIR=$(ECO_SYNTH_DIR) \
 	  EQ_NETLIST=$(ECO_DIFF_DIR)/$(TOP).v EQ_DIR=$(ECO_DIFF_DIR)/equivalence
+
+# The same proof must find a difference in a netlist whose patch loses the load and reset logic of
+# the CONTROL flop, which then toggles from the first cycle after reset. A patch that leaves out one
+# rewire differs only once CONTROL is written through the configuration port, and the proof found
+# no answer to that in 30 minutes (ECO record), so that fault is not the one run here. A pass or no
+# answer fails this target.
+ECO_DIFF_FAULT_DIR := $(ECO_DIFF_DIR)-fault
+eco-diff-check-fault: $(STAMPS)/eco-diff.done $(ECO_SRC)/.done
+	$(PYTHON) tests/checks/fault_patch.py --patch $(ECO_DIFF_DIR)/patch.json --loop-register '$(CONTROL_REGISTER)' \
+	  --out $(ECO_DIFF_FAULT_DIR)/patch.json
+	$(PYTHON) scripts/eco_patch.py --apply-only --top $(TOP) --lib $(SLOW_LIBS) $(SRAM_LIBS) --routed $(FINAL_DIR)/$(TOP).v \
+	  --patch $(ECO_DIFF_FAULT_DIR)/patch.json --netlist $(ECO_DIFF_FAULT_DIR)/$(TOP).v
+	$(MAKE) --no-print-directory equivalence-difference RTL_FILE_LIST=$(ECO_SRC)/files.f SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	  EQ_NETLIST=$(ECO_DIFF_FAULT_DIR)/$(TOP).v EQ_DIR=$(ECO_DIFF_FAULT_DIR)/equivalence
 
 # RELEASE 1.2 LAYOUT ECO
 # The patch goes onto a copy of the release 1.1 routed database in four steps, each a script that
