@@ -235,15 +235,35 @@ clock-report: $(STAMPS)/final.done
 SIGNOFF_DIR := build/signoff/ulrs
 
 # Release 1.1 first, then the ECO of release 1.2 on its layout, each with its own configuration,
-# and then the proof of release 1.2 against release 1.1 at REFUSED_BEATS = 0.
-signoff: $(STAMPS)/final.done $(STAMPS)/views.done
+# and then the proof of release 1.2 against release 1.1 at REFUSED_BEATS = 0. Each part writes its
+# start, its end, its exit status and the free memory to the step log, so that a run that stops
+# shows where it stopped.
+SIGNOFF_STEPS := build/signoff-steps.log
+log_step = echo "$$(date -u '+%F %T') $(1), $$(awk '/^MemAvailable/ {printf "%d", $$2 / 1048576}' /proc/meminfo) GB free" >> $(SIGNOFF_STEPS)
+
+# Two sign-off runs at once took the machine's 47 GB and one of them was stopped for want of memory,
+# so the target refuses to start beside another.
+.PHONY: signoff-alone
+signoff-alone:
+	@if pgrep -f "signoff [r]un" > /dev/null; then \
+	  echo "another sign-off run is on this machine:"; pgrep -a -f "signoff [r]un"; exit 1; fi
+	@mkdir -p build
+	@$(call log_step,make $(MAKECMDGOALS) started in $(CURDIR) at $$(git rev-parse --short HEAD 2>/dev/null))
+
+signoff: signoff-alone $(STAMPS)/final.done $(STAMPS)/views.done
 	@failed=""; \
-	$(SIGNOFF) run signoff/ulrs.toml --record --out $(SIGNOFF_DIR) || failed="$$failed sign-off"; \
-	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
-	$(MAKE) --no-print-directory checks CHECK_DEF=$(abspath $(FINAL_DIR)/$(TOP).def) \
-	  CHECK_SPEF=$(abspath $(FINAL_DIR)/$(TOP).spef) || failed="$$failed checks"; \
-	$(MAKE) --no-print-directory eco-signoff || failed="$$failed eco-signoff"; \
-	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
+	$(call log_step,release 1.1 sign-off started); \
+	status=0; $(SIGNOFF) run signoff/ulrs.toml --record --out $(SIGNOFF_DIR) || status=$$?; \
+	$(call log_step,release 1.1 sign-off ended with status $$status); [ $$status -eq 0 ] || failed="$$failed sign-off"; \
+	status=0; $(MAKE) --no-print-directory clock-report || status=$$?; \
+	$(call log_step,release 1.1 clock report ended with status $$status); [ $$status -eq 0 ] || failed="$$failed clock-report"; \
+	status=0; $(MAKE) --no-print-directory checks CHECK_DEF=$(abspath $(FINAL_DIR)/$(TOP).def) \
+	  CHECK_SPEF=$(abspath $(FINAL_DIR)/$(TOP).spef) || status=$$?; \
+	$(call log_step,release 1.1 checks ended with status $$status); [ $$status -eq 0 ] || failed="$$failed checks"; \
+	status=0; $(MAKE) --no-print-directory eco-signoff || status=$$?; \
+	$(call log_step,release 1.2 ended with status $$status); [ $$status -eq 0 ] || failed="$$failed eco-signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; $(call log_step,make signoff failed:$$failed); exit 1; fi; \
+	$(call log_step,make signoff passed)
 
 # CHECKS
 check: $(STAMPS)/place.done
@@ -594,12 +614,17 @@ eco-frozen: $(STAMPS)/eco-final.done
 	$(PYTHON) scripts/eco_frozen.py --patch $(PATCH) --report $(ECO_LAYOUT)/5_final.rpt \
 	  --clock-leaves $(ECO_LAYOUT)/clock_leaves.tsv --out signoff/ulrs_eco_frozen.toml
 
-eco-signoff: $(STAMPS)/eco-final.done $(ECO_STAMPS)/eco-views.done eco-frozen
+eco-signoff: signoff-alone $(STAMPS)/eco-final.done $(ECO_STAMPS)/eco-views.done eco-frozen
 	@failed=""; \
-	$(SIGNOFF) run signoff/ulrs_eco.toml --record --out $(ECO_SIGNOFF_DIR) || failed="$$failed sign-off"; \
-	$(MAKE) --no-print-directory eco-clock-report || failed="$$failed clock-report"; \
-	$(MAKE) --no-print-directory eco-checks || failed="$$failed checks"; \
-	$(MAKE) --no-print-directory eco-compatibility || failed="$$failed compatibility"; \
+	$(call log_step,release 1.2 sign-off started); \
+	status=0; $(SIGNOFF) run signoff/ulrs_eco.toml --record --out $(ECO_SIGNOFF_DIR) || status=$$?; \
+	$(call log_step,release 1.2 sign-off ended with status $$status); [ $$status -eq 0 ] || failed="$$failed sign-off"; \
+	status=0; $(MAKE) --no-print-directory eco-clock-report || status=$$?; \
+	$(call log_step,release 1.2 clock report ended with status $$status); [ $$status -eq 0 ] || failed="$$failed clock-report"; \
+	status=0; $(MAKE) --no-print-directory eco-checks || status=$$?; \
+	$(call log_step,release 1.2 checks ended with status $$status); [ $$status -eq 0 ] || failed="$$failed checks"; \
+	status=0; $(MAKE) --no-print-directory eco-compatibility || status=$$?; \
+	$(call log_step,release 1.2 bit-0 proof ended with status $$status); [ $$status -eq 0 ] || failed="$$failed compatibility"; \
 	if [ -n "$$failed" ]; then echo "make eco-signoff failed:$$failed"; exit 1; fi
 
 # RELEASE 1.2 PATCH
