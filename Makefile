@@ -4,7 +4,6 @@ RTL_FILE_LIST ?= rtl/files.f
 # Trial synthesis at another lane count builds apart, e.g. build/flow-lanes2.
 BUILD_DIR ?= build/flow$(if $(filter-out 2,$(LANES)),-lanes$(LANES))
 NUM_CORES ?= 8
-PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 
 FUNC_SDC := constraints/func.sdc
@@ -46,7 +45,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_DIR) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(PNR_DONT_USE)' \
-  ULRS_NETLIST=$(abspath $(NETLIST)) ULRS_SDC=$(abspath $(FUNC_SDC)) \
+  ULRS_NETLIST=$(abspath $(NETLIST)) ULRS_SDC=$(abspath $(FUNC_SDC)) ULRS_PYTHON=$(PYTHON) \
   ULRS_FLOORPLAN_MK=$(abspath $(FLOORPLAN_DIR)/floorplan.mk) \
   ULRS_FLOORPLAN_TCL=$(abspath $(FLOORPLAN_DIR)/floorplan.tcl)
 
@@ -73,6 +72,28 @@ endef
 .PHONY: all flow synth floorplan place cts route eco final routed-picture floorplan-picture clock-report signoff check clean FORCE
 all: flow
 flow: place
+
+# PYTHON ENVIRONMENT
+# The scripts run in a virtual environment built from requirements.txt, which is rebuilt when the
+# list or the base interpreter changes. It is an included makefile, so make brings it up to date
+# before it runs any target. PYTHON=... on the command line uses that interpreter as it is instead.
+PYTHON_BASE ?= python3
+PYTHON_ENV := build/python
+PYTHON := $(abspath $(PYTHON_ENV))/bin/python3
+PYTHON_BASE_VERSION = $(shell $(PYTHON_BASE) -c 'import sys; print(sys.version.split()[0], sys.base_prefix)')
+
+$(PYTHON_ENV).hash: FORCE
+	$(call update_hash,requirements.txt,$(PYTHON_BASE_VERSION),$@)
+
+$(PYTHON_ENV).mk: $(PYTHON_ENV).hash
+	rm -rf $(PYTHON_ENV)
+	$(PYTHON_BASE) -m venv $(PYTHON_ENV)
+	$(PYTHON_ENV)/bin/python3 -m pip install --quiet --disable-pip-version-check -r requirements.txt
+	$(PYTHON_ENV)/bin/python3 -m pip freeze --all | sed 's/^/# /' > $@
+
+ifeq ($(origin PYTHON),file)
+include $(PYTHON_ENV).mk
+endif
 
 $(STAMPS)/synth.hash: FORCE
 	@test -f $(RTL_FILE_LIST) || { echo "no file list $(RTL_FILE_LIST)"; exit 1; }
@@ -308,7 +329,7 @@ ci:
 
 ci-bench:
 	$(PYTHON) -m unittest tests.test_model tests.test_dft_sharing
-	UNIT_BUILD_DIR=$(CI_DIR)/unit UNIT_JOBS=$(NUM_CORES) tests/unit/run.sh
+	UNIT_BUILD_DIR=$(CI_DIR)/unit UNIT_JOBS=$(NUM_CORES) UNIT_PYTHON=$(PYTHON) tests/unit/run.sh
 	$(SIGNOFF) run signoff/ulrs.toml --only lock,design,bench,mutants --out $(CI_DIR)/bench
 	$(MAKE) --no-print-directory eco-source
 	cd $(ECO_SRC) && $(PYTHON) -m unittest tests.test_model
@@ -640,7 +661,7 @@ $(STAMPS)/eco-diff.hash: $(STAMPS)/eco-synth.done $(STAMPS)/final.done FORCE
 eco-diff: $(STAMPS)/eco-diff.done
 $(STAMPS)/eco-diff.done: $(STAMPS)/eco-diff.hash
 	@mkdir -p $(ECO_DIFF_DIR)
-	@$(PYTHON) -c "import z3" 2>/dev/null || { echo "the patch proofs need the Python module z3 (pip install z3-solver)"; exit 1; }
+	@$(PYTHON) -c "import z3" 2>/dev/null || { echo "the patch proofs need the Python module z3 (z3-solver in requirements.txt)"; exit 1; }
 	$(PYTHON) scripts/eco_patch.py --top $(TOP) --hold $(EQ_HELD) --lib $(SLOW_LIBS) $(SRAM_LIBS) \
 	  --routed $(FINAL_DIR)/$(TOP).v --old $(NETLIST) --new $(ECO_NETLIST) --proof-budget $(ECO_PROOF_BUDGET_S) \
 	  --report $(ECO_DIFF_DIR)/report.txt --patch $(ECO_DIFF_DIR)/patch.json --netlist $(ECO_DIFF_DIR)/$(TOP).v \
