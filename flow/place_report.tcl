@@ -44,5 +44,5 @@ write_def $::env(RESULTS_DIR)/3_place.def
 # SLICE OFFSETS
 # Each register that slices.tcl placed, against its plan. One outside its slice stops the flow.
 set slice_report [file join [file dirname [file normalize [info script]]] .. scripts slice_report.py]
-puts [exec python3 $slice_report --plan $::env(RESULTS_DIR)/slices.tsv --def $::env(RESULTS_DIR)/3_place.def \
+puts [exec $::env(ULRS_PYTHON) $slice_report --plan $::env(RESULTS_DIR)/slices.tsv --def $::env(RESULTS_DIR)/3_place.def \
   --lef $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS) --report $::env(REPORTS_DIR)/slice_offsets.rpt]

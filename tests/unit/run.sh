@@ -4,6 +4,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${UNIT_BUILD_DIR:-$root/build/unit}
 jobs=${UNIT_JOBS:-2}
+python=${UNIT_PYTHON:-python3}
 benches=${*:-bank_ctrl cfg dft_engine dft_lane}
 passed=0
 failed=0
@@ -59,7 +60,7 @@ fi
 if selected dft_engine && build dft_engine_tb dft_engine.f; then
   for seed in 1 2; do
     vectors="$out/dft_engine_vectors.$seed.hex"
-    if (cd "$root" && python3 tests/unit/dft_engine_vectors.py --seed "$seed" --out "$vectors") \
+    if (cd "$root" && "$python" tests/unit/dft_engine_vectors.py --seed "$seed" --out "$vectors") \
         > "$out/dft_engine_vectors.$seed.log" 2>&1; then
       run dft_engine_tb transform "$seed" "+vectors=$vectors" "+verilator+seed+$seed"
     else
@@ -72,7 +73,7 @@ fi
 if selected dft_lane && build dft_lane_tb dft_lane.f; then
   for seed in 1 2; do
     vectors="$out/dft_lane_vectors.$seed.hex"
-    if (cd "$root" && python3 tests/unit/dft_lane_vectors.py --seed "$seed" --out "$vectors") \
+    if (cd "$root" && "$python" tests/unit/dft_lane_vectors.py --seed "$seed" --out "$vectors") \
         > "$out/dft_lane_vectors.$seed.log" 2>&1; then
       run dft_lane_tb butterfly "$seed" "+vectors=$vectors"
     else
