@@ -256,9 +256,9 @@ clock-report: $(STAMPS)/final.done
 SIGNOFF_DIR := build/signoff/ulrs
 
 # Release 1.1 first, then the ECO of release 1.2 on its layout, each with its own configuration,
-# and then the proof of release 1.2 against release 1.1 at REFUSED_BEATS = 0. Each part writes its
-# start, its end, its exit status and the free memory to the step log, so that a run that stops
-# shows where it stopped.
+# and then the proof of release 1.2 against release 1.1 at REFUSED_BEATS = 0 with its two faults.
+# Each part writes its start, its end, its exit status and the free memory to the step log, so that
+# a run that stops shows where it stopped.
 SIGNOFF_STEPS := build/signoff-steps.log
 log_step = echo "$$(date -u '+%F %T') $(1), $$(awk '/^MemAvailable/ {printf "%d", $$2 / 1048576}' /proc/meminfo) GB free" >> $(SIGNOFF_STEPS)
 
@@ -646,6 +646,8 @@ eco-signoff: signoff-alone $(STAMPS)/eco-final.done $(ECO_STAMPS)/eco-views.done
 	$(call log_step,release 1.2 checks ended with status $$status); [ $$status -eq 0 ] || failed="$$failed checks"; \
 	status=0; $(MAKE) --no-print-directory eco-compatibility || status=$$?; \
 	$(call log_step,release 1.2 bit-0 proof ended with status $$status); [ $$status -eq 0 ] || failed="$$failed compatibility"; \
+	status=0; $(MAKE) --no-print-directory eco-compatibility-fault eco-compatibility-fault-register || status=$$?; \
+	$(call log_step,release 1.2 bit-0 proof faults ended with status $$status); [ $$status -eq 0 ] || failed="$$failed compatibility-faults"; \
 	if [ -n "$$failed" ]; then echo "make eco-signoff failed:$$failed"; exit 1; fi
 
 # RELEASE 1.2 PATCH
@@ -676,14 +678,15 @@ eco-diff-check: $(STAMPS)/eco-diff.done $(ECO_SRC)/.done
 	$(MAKE) --no-print-directory equivalence RTL_FILE_LIST=$(ECO_SRC)/files.f SYNTH_DIR=$(ECO_SYNTH_DIR) \
 	  EQ_NETLIST=$(ECO_DIFF_DIR)/$(TOP).v EQ_DIR=$(ECO_DIFF_DIR)/equivalence
 
-# The same proof must find a difference in a netlist whose patch loses the load and reset logic of
-# the CONTROL flop, which then toggles from the first cycle after reset. A patch that leaves out one
-# rewire differs only once CONTROL is written through the configuration port, and the proof found
-# no answer to that in 30 minutes (ECO record), so that fault is not the one run here. A pass or no
-# answer fails this target.
+# The same proof must find a difference in a netlist whose patch maps the gate of uci_store, the
+# one patch cell that reads drop_beat and CONTROL, to a cell of another function, which changes the
+# write path at both values of REFUSED_BEATS. Faults that differ only once CONTROL is written through
+# the configuration port, such as a left-out rewire, had no answer in 30 minutes (ECO record). A
+# pass or no answer fails this target.
 ECO_DIFF_FAULT_DIR := $(ECO_DIFF_DIR)-fault
 eco-diff-check-fault: $(STAMPS)/eco-diff.done $(ECO_SRC)/.done
-	$(PYTHON) tests/checks/fault_patch.py --patch $(ECO_DIFF_DIR)/patch.json --loop-register '$(CONTROL_REGISTER)' \
+	$(PYTHON) tests/checks/fault_patch.py --patch $(ECO_DIFF_DIR)/patch.json \
+	  --swap-reader '$(ECO_FAULT_REGISTER)' '$(CONTROL_REGISTER)' \
 	  --out $(ECO_DIFF_FAULT_DIR)/patch.json
 	$(PYTHON) scripts/eco_patch.py --apply-only --top $(TOP) --lib $(SLOW_LIBS) $(SRAM_LIBS) --routed $(FINAL_DIR)/$(TOP).v \
 	  --patch $(ECO_DIFF_FAULT_DIR)/patch.json --netlist $(ECO_DIFF_FAULT_DIR)/$(TOP).v

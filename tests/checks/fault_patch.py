@@ -29,12 +29,39 @@ def loop_register(patch, pattern):
     return f"{found[0]['name']}/D now reads its own QN net {pins['QN']}"
 
 
+# Pin-compatible cells of another function
+SWAPS = {"OAI21": "AOI21", "AOI21": "OAI21", "AND2": "OR2", "OR2": "AND2", "NAND2": "NOR2", "NOR2": "NAND2"}
+
+
+# The patch cell that reads the outputs of two new flops takes a cell of another function.
+def swap_reader(patch, patterns):
+    nets = []
+    for pattern in patterns:
+        found = [register for register in patch["registers"] if fnmatch.fnmatchcase(register["name"], pattern)]
+        if len(found) != 1:
+            sys.exit(f"fault patch: {len(found)} new registers match {pattern}")
+        outputs = [found[0]["pins"][pin] for pin in ("Q", "QN") if pin in found[0]["pins"]]
+        nets.append(outputs)
+    readers = [cell for cell in patch["cells"]
+               if all(any(net in cell["pins"].values() for net in outputs) for outputs in nets)]
+    if len(readers) != 1:
+        sys.exit(f"fault patch: {len(readers)} patch cells read both registers")
+    cell = readers[0]
+    family, _, rest = cell["master"].partition("x")
+    if family not in SWAPS:
+        sys.exit(f"fault patch: no swap for {cell['master']} of {cell['name']}")
+    old = cell["master"]
+    cell["master"] = SWAPS[family] + "x" + rest
+    return f"{cell['name']} is now {cell['master']} in place of {old}"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes a copy of an ECO patch with one fault.")
     parser.add_argument("--patch", required=True, type=Path)
     fault = parser.add_mutually_exclusive_group(required=True)
     fault.add_argument("--drop-rewire", metavar="INST/PIN", help="rewire to leave out, INST a glob pattern")
     fault.add_argument("--loop-register", metavar="INST", help="new flop whose D reads its QN, a glob pattern")
+    fault.add_argument("--swap-reader", nargs=2, metavar="INST", help="two new flops whose common reader is swapped")
     parser.add_argument("--out", required=True, type=Path)
     arguments = parser.parse_args()
 
@@ -42,8 +69,10 @@ def main():
     if arguments.drop_rewire:
         pattern, _, pin = arguments.drop_rewire.rpartition("/")
         message = drop_rewire(patch, pattern, pin)
-    else:
+    elif arguments.loop_register:
         message = loop_register(patch, arguments.loop_register)
+    else:
+        message = swap_reader(patch, arguments.swap_reader)
     arguments.out.parent.mkdir(parents=True, exist_ok=True)
     arguments.out.write_text(json.dumps(patch, indent=1) + "\n")
     print(f"fault patch: {message}")
