@@ -263,11 +263,13 @@ SIGNOFF_STEPS := build/signoff-steps.log
 log_step = echo "$$(date -u '+%F %T') $(1), $$(awk '/^MemAvailable/ {printf "%d", $$2 / 1048576}' /proc/meminfo) GB free" >> $(SIGNOFF_STEPS)
 
 # Two sign-off runs at once took the machine's 47 GB and one of them was stopped for want of memory,
-# so the target refuses to start beside another.
+# so the target refuses to start beside another. The pattern matches the sign-off program's own
+# process, not the shells of make signoff, whose command lines also hold its command.
+SIGNOFF_PROCESS := signoff[.]cli
 .PHONY: signoff-alone
 signoff-alone:
-	@if pgrep -f "signoff [r]un" > /dev/null; then \
-	  echo "another sign-off run is on this machine:"; pgrep -a -f "signoff [r]un"; exit 1; fi
+	@if pgrep -f "$(SIGNOFF_PROCESS)" > /dev/null; then \
+	  echo "another sign-off run is on this machine:"; pgrep -a -f "$(SIGNOFF_PROCESS)" | cut -c 1-200; exit 1; fi
 	@mkdir -p build
 	@$(call log_step,make $(MAKECMDGOALS) started in $(CURDIR) at $$(git rev-parse --short HEAD 2>/dev/null))
 
@@ -604,7 +606,7 @@ ECO_PLACED_DEF = $(RESULTS)/3_place.def
 ECO_COMMITTED_VIEWS := views/release-1.2
 ECO_SIGNOFF_DIR := build/signoff/ulrs_eco
 
-.PHONY: eco-views eco-clock-report eco-checks eco-frozen eco-signoff
+.PHONY: eco-views eco-clock-report eco-routed-picture eco-checks eco-frozen eco-signoff
 $(ECO_STAMPS)/eco-views.hash: $(STAMPS)/eco-final.done FORCE
 	$(call update_hash,$(STAMPS)/eco-final.hash $(VIEW_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC),$(VIEW_CORNERS) $(VIEW_OBSTRUCT) $(TOOL_VERSIONS),$@)
 
@@ -623,6 +625,11 @@ eco-clock-report: $(STAMPS)/eco-final.done
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) --mode func $(FUNC_SDC) --mode shift $(SHIFT_SDC) \
 	  --corner slow $(call CORNER_LIBS,SS) --corner typical $(call CORNER_LIBS,TT) --corner fast $(call CORNER_LIBS,FF) \
 	  --out $(ECO_DIR)/clock_report
+
+# The release 1.2 picture, drawn the same way from the ECO's final DEF.
+eco-routed-picture: $(STAMPS)/eco-final.done
+	QT_QPA_PLATFORM=offscreen PICTURE_PLATFORM=$(PLATFORM_DIR) PICTURE_DEF=$(ECO_FINAL_DIR)/$(TOP).def \
+	  PICTURE_PNG=$(ECO_FINAL_DIR)/routed.png PICTURE_HEIGHT=360 $(VIEWER_EXE) -no_init -exit flow/final_picture.tcl
 
 eco-checks: $(STAMPS)/eco-final.done $(ECO_STAMPS)/eco-views.done
 	$(MAKE) --no-print-directory checks CHECK_DEF=$(abspath $(ECO_FINAL_DIR)/$(TOP).def) \
