@@ -399,9 +399,12 @@ Symbol strobe).
        scan shift simulation covers the chains. The equivalence checker holds
        only inputs, so the proof runs on a copy of the ECO netlist in which
        the ``CONTROL`` flop is replaced by a tie cell at its reset value.
-     - the bit-0 equivalence proof of the ECO netlist against the release
-       1.1 netlist with ``CONTROL`` and ``scan_en`` held at 0, and the scan
-       shift check on the ECO views
+       Every point where new logic meets release 1.1 logic takes
+       ``REFUSED_BEATS`` in the same cycle, so that no new register reaches
+       release 1.1 logic at the value 0.
+     - the bit-0 equivalence proof of the ECO's final netlist against the
+       release 1.1 final netlist with ``CONTROL`` and ``scan_en`` held at 0,
+       its two faults, and the scan shift check on the ECO views
 
 Beside the findings, the release 1.2 case folders cover the encoder rule at
 ``REFUSED_BEATS`` = 1 itself:
@@ -416,10 +419,13 @@ Beside the findings, the release 1.2 case folders cover the encoder rule at
 
 The cases pass on the RTL (sign-off bench, coverage and mutant checks of the
 ECO's configuration) and on the ECO's synthesized and final netlists (its
-gatesim check, runs s10 and s11). The patch of the changed endpoints found 23
-clock-gate enables among its 74 changed endpoints, and sign-off's equiv and
-rtl checks pass on the ECO's final netlist (s11), with 737 cells added. The
-proof of E5 passed on the two synthesized netlists of the RTL of commit
-``0355794``. On the ECO's final netlist (``make eco-compatibility``) it ended
-without an answer, so E5 stays open there, and the release note gives the
-cause.
+gatesim check). The patch of the changed endpoints found 23 clock-gate enables
+among its 74 changed endpoints, and sign-off's equiv and rtl checks pass on the
+ECO's final netlist.
+
+The first proofs of E5 on the final netlists ended without an answer, because
+``uci_store`` took ``drop_beat`` without the bit, and ``drop_beat`` is low at
+the value 0 only through its reset. With the bit in that gate the proof of the
+final netlist is EQUIVALENT, and it fails as it should with ``CONTROL`` held
+at 1 and with ``drop_beat`` held at 1 where the gate is given the other level
+of ``CONTROL`` (ECO record, The bit-0 proof). Both run in ``make signoff``.

@@ -161,3 +161,139 @@ over 60 ps. e7 keeps two new flops a leaf and leaves out the heaviest tenth of t
 meets setup and hold with 737 cells added, and the same 8 pins of ``clkbuf_leaf_42_clk`` and
 ``clkbuf_leaf_57_clk`` stay at 65.7 ps. The miss stays open (``tb/pending``). A leaf buffer of
 the flops' own, or a larger leaf buffer, would change the clock tree that the ECO keeps frozen.
+
+Clock leaves of the new flops
+=============================
+
+The cause of the e7 miss was read from its final DEF and SPEF at the slow corner, against release
+1.1 (flow run b26):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf
+     - Sinks, release 1.1
+     - Sinks, e7
+     - Load, release 1.1
+     - Load, e7
+     - Slew at its pins
+   * - ``clkbuf_leaf_42_clk`` (BUFx3)
+     - ``clockgate$_109`` beside it
+     - the gate and two new flops 34 um away
+     - 5.99 fF (0.06 fF of wire)
+     - 12.06 fF (5.19 fF of wire)
+     - 34.9 to 65.7 ps
+   * - ``clkbuf_leaf_57_clk`` (BUFx3)
+     - ``clockgate$_130`` beside it
+     - the gate and two new flops 34 um away
+     - 5.79 fF (0.05 fF of wire)
+     - 12.03 fF (5.20 fF of wire)
+     - 33.9 to 65.6 ps
+
+Each of the two leaves drove one ICGx8DC clock gate beside it, so it looked light to a rule that
+counts sinks. The two flop pins add 0.8 fF, and the 34 um of wire to them adds 5.2 fF, so the load
+doubled and the slew of a BUFx3 rose by 31 ps. The same rule put other new flops on nets high in
+the tree, which were clocked at 199 ps against 345 to 420 ps for the registers that they exchange
+data with. The fix gives the new flops leaves of their own (design plan, section ECO clock leaves).
+Three runs of the place step on the patch of the gated ``uci_store`` (below), each followed by the
+route, repair and finishing steps and the clock report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Leaves
+     - Cells added
+     - Setup, hold (ps)
+     - Worst clock slew, SS
+     - ``clk`` insertion, SS
+   * - e8
+     - 13 new leaves at the flops, lone flops too
+     - 624
+     - +0.73, +8.35
+     - 68.3 ps at ``eco_clkbuf_leaf_11/A``, 6 pins over
+     - 345.7 to 444.6 ps
+   * - e9
+     - 9 new leaves at the flops, 5 lone flops on release 1.1 leaves
+     - 619
+     - +3.41, +8.31
+     - 50.8 ps
+     - 345.6 to 425.0 ps
+   * - e10
+     - 9 new leaves beside their parent's driver, 5 lone flops on release 1.1 leaves
+     - 626
+     - +1.95, +10.20
+     - 47.6 ps
+     - 345.7 to 419.8 ps
+
+In e8 the leaves of single flops, one of them ``u_cfg_regs.refused_beats`` 35 um from the sibling
+leaf, put a long wire on BUFx2 parents (``clkbuf_10_5__f_clk`` at 67.8 ps, ``clkbuf_9_0__f_clk`` at
+60.5 ps), and a release 1.1 register behind one of them was clocked at 444.6 ps. In e9 groups of
+one or two flops join the nearest release 1.1 register leaf, one flop a leaf, at 1.7 to 19.5 um,
+and the clock report passes. The leaves placed at their flops still loaded the BUFx2 parents with
+the wire, which slowed 11 release 1.1 leaves by more than 5 ps (``clkbuf_leaf_66_clk`` by 26.8 ps),
+and one new group was clocked at 425.0 ps, 5.4 ps after the latest release 1.1 register. e10 places
+each new leaf beside the driver of its parent net, so that the new leaf drives the wire: the release
+1.1 leaves move by 12.9 ps at most and the new flops are clocked at 377.8 to 417 ps, inside the
+release 1.1 spread of 365.5 to 419.6 ps for registers. Its clock report passes in both modes at all
+three corners::
+
+    func slow clk: 18975 sinks, insertion delay 345.7 to 419.8 ps, skew 74.1 ps
+      slew: 23352 pins, worst 47.6 ps at clkbuf_leaf_3__020697_/A, limit 60 ps
+
+The worst pin is a release 1.1 pin, at 51.7 ps in release 1.1. The figures of the table are the
+flow's final report and ``make eco-clock-report``; the leaf shifts come from the buffers' output
+arrivals read at the slow corner on the final DEF and SPEF of each run.
+
+The bit-0 proof
+===============
+
+The two proofs of s11's final netlists had no answer (711 s, and 1,317 s with ``unset_registers:
+chosen_after_reset``). The report of the second lists 83 registers of the patch without a partner
+and 76 compared points that rest on them. Those points are the write enables, write position and
+count of the UCI ring, which took ``uci_store = uci_take && !drop_beat``. ``drop_beat`` is low at
+``REFUSED_BEATS`` = 0 only because it is reset low and loaded from the bit a cycle later, and a
+checker that starts from paired states cannot see that. The other meeting points already took the
+bit in the same cycle: the decode wait (``refused_beats && uci_drop_full && uci_refusal``) and the
+select of the next ``uci_ready``. The RTL patch now gates ``uci_store`` with both
+(``!(refused_beats && drop_beat)``), which leaves the outcome of a ``CONTROL`` write in mid-traffic
+as the interface specification gives it (design plan, section Release 1.2). The patch extraction
+gave 74 changed endpoints, 84 new flops and 458 cells, and 112 removed cells; the patch proof
+(``make eco-diff-check``) gave EQUIVALENT in 45 s.
+
+On the final netlist of e10, ``make eco-compatibility`` (the ``CONTROL`` flop replaced by a tie
+cell at 0, ``scan_en`` held at 0, scan outputs left out) gave::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
+
+in 73 s with 2.7 GB. The faults, on the same netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Fault
+     - Result
+   * - ``eco-compatibility-fault``
+     - the ``CONTROL`` flop held at 1
+     - NOT-EQUIVALENT in 31 s
+   * - ``eco-compatibility-fault-register``
+     - ``drop_beat`` held at 1, and the gate that reads it and ``CONTROL`` given the other level
+       of ``CONTROL`` (``eco_cell_301``), as if the patch had no qualification
+     - NOT-EQUIVALENT in 172 s
+
+``drop_beat`` held at 1 with the qualification in place is no fault at all, since no new register
+reaches release 1.1 logic with ``CONTROL`` at 0, so the second fault also takes the qualification
+out.
+
+For the patch proof three faults were tried with ``make eco-diff-check-fault``. A patch that
+leaves out the rewire of ``u_uci_queue.uci_ready`` was rejected at once, because its old driver is
+among the removed cells::
+
+    Verdict: REJECTED (exit 3): candidate-undriven-net in/net.v:76900: _078031_ has no source and is compared
+
+With the removed cells kept the proof was still searching after 30 minutes and was stopped, and so
+was a patch whose ``CONTROL`` flop reads its own output, after 6 minutes. Both differ from the RTL
+only after a ``CONTROL`` write through the configuration port or across the reset. The fault that
+stays is the gate of ``uci_store`` (``eco_cell_301``) mapped to AOI21 in place of OAI21, which
+changes the write path at both values of the bit.

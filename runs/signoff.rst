@@ -45,6 +45,19 @@ goals ``cells_added`` at most 800 and ``nets_rerouted`` at most 1,516.
   (23.3%), utilisation at the freeze (61.6%), slice offsets, idle power (13.1%) and the view checks
   passed. Its bit-0 proof was not run; that of s11 is the one on record.
 
+  Why s12's make ended was looked into afterwards. Its exit status was not kept, because the
+  status file of the background job was in a temporary folder that went with the session. The
+  kernel log has one out-of-memory kill, at 06:33:49, of a Python process with 10.9 GB resident
+  that belonged to s10, while s12's release 1.1 sign-off ran beside it (47 GB on the machine, two
+  sign-off runs and a proof at once), and none after it. s12's log ends with the release 1.2
+  verdict line, and make printed neither a failed recipe nor a signal. A make that is sent
+  SIGKILL with its process group prints nothing, so the run was most likely ended from outside
+  make, together with the session's other jobs. The project cannot fix that, and it now helps the
+  next run show it: ``make signoff`` writes each part's start, end, exit status and free memory to
+  ``build/signoff-steps.log``, and it refuses to start while another sign-off run is on the
+  machine. The release run s13 was started in a session of its own (``setsid``), alone on the
+  machine.
+
 Release 1.1
 ===========
 

@@ -405,10 +405,41 @@ placement record in this folder gives the cause and fix of each placement step.
      - 0
      - 14,679
      - 63.1%
+   * - e8
+     - commit ``7ae54a5`` (patch with the gated ``uci_store``), new clock leaves at the flops,
+       lone flops included; clock slew 68.3 ps
+     - GDS (ECO)
+     - +0.73
+     - not recorded
+     - +8.35
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+   * - e9
+     - e8 with lone flops on release 1.1 leaves; clock report passes, insertion up to 425.0 ps
+     - GDS (ECO)
+     - +3.41
+     - not recorded
+     - +8.31
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+   * - e10
+     - commit ``e4be8e7``, new leaves beside their parent's driver; insertion 345.7 to 419.8 ps
+     - GDS (ECO)
+     - +1.95
+     - not recorded
+     - +10.20
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
 
-The rows e1 to e7 are ``make eco-layout``, the ECO of release 1.2 on the release 1.1 database of
+The rows e1 to e10 are ``make eco-layout``, the ECO of release 1.2 on the release 1.1 database of
 b26, at four threads; their timing is the final report's, and e7's cell area and utilisation are
-those of sign-off run s11. The ECO record (``eco-release-1-2.rst``) gives the patch, the cells
+those of sign-off run s11. The ECO record of release 1.2 gives the patch, the cells
 added and removed and the nets rerouted of each, and the cause and fix of each step.
 
 The row place-4aded99 is ``make place``, with its timing and overflow from the placement log and its
