@@ -232,16 +232,16 @@ leaf, put a long wire on BUFx2 parents (``clkbuf_10_5__f_clk`` at 67.8 ps, ``clk
 one or two flops join the nearest release 1.1 register leaf, one flop a leaf, at 1.7 to 19.5 um,
 and the clock report passes. The leaves placed at their flops still loaded the BUFx2 parents with
 the wire, which slowed 11 release 1.1 leaves by more than 5 ps (``clkbuf_leaf_66_clk`` by 26.8 ps),
-and one new group was clocked at 425.0 ps, 5.4 ps after the latest release 1.1 register. e10 places
+and one new group was clocked at 425.0 ps, 6.0 ps after the latest release 1.1 register. e10 places
 each new leaf beside the driver of its parent net, so that the new leaf drives the wire: the release
 1.1 leaves move by 12.9 ps at most and the new flops are clocked at 377.8 to 417 ps, inside the
-release 1.1 spread of 365.5 to 419.6 ps for registers. Its clock report passes in both modes at all
+release 1.1 spread of 367.1 to 419.0 ps for registers (clock report of run s14). Its clock report passes in both modes at all
 three corners::
 
     func slow clk: 18975 sinks, insertion delay 345.7 to 419.8 ps, skew 74.1 ps
       slew: 23352 pins, worst 47.6 ps at clkbuf_leaf_3__020697_/A, limit 60 ps
 
-The worst pin is a release 1.1 pin, at 51.7 ps in release 1.1. The figures of the table are the
+The worst pin is a release 1.1 pin, at the same 47.6 ps in release 1.1. The figures of the table are the
 flow's final report and ``make eco-clock-report``; the leaf shifts come from the buffers' output
 arrivals read at the slow corner on the final DEF and SPEF of each run.
 
@@ -296,4 +296,10 @@ With the removed cells kept the proof was still searching after 30 minutes and w
 was a patch whose ``CONTROL`` flop reads its own output, after 6 minutes. Both differ from the RTL
 only after a ``CONTROL`` write through the configuration port or across the reset. The fault that
 stays is the gate of ``uci_store`` (``eco_cell_301``) mapped to AOI21 in place of OAI21, which
-changes the write path at both values of the bit.
+changes the write path at both values of the bit. ``make eco-diff-check-fault`` printed, after 636
+seconds::
+
+    fault patch: eco_cell_301 is now AOI21x1_ASAP7_75t_SL in place of OAI21x1_ASAP7_75t_SL
+    Found difference for PO: uci_ready (index 0)
+    Verdict: NOT-EQUIVALENT (exit 1)
+    equivalence: the difference was found

@@ -32,16 +32,16 @@ ulrs_eco,bench_primed_end_ns,23529
 ulrs_eco,bench_primed_start_ns,21309
 ulrs_eco,bench_symbol_cycles,1638
 ulrs_eco,bench_symbol_latency_cycles,1655
-ulrs_eco,cell_area_um2,14679
+ulrs_eco,cell_area_um2,14668.2
 ulrs_eco,core_area_um2,49062.6
 ulrs_eco,die_area_um2,51047.9
 ulrs_eco,excepted_endpoints,332
 ulrs_eco,exceptions,18
-ulrs_eco,hold_slack_ns,0.009532
+ulrs_eco,hold_slack_ns,0.009972
 ulrs_eco,max_delays_ns,14.74
 ulrs_eco,period_ns,0.74
-ulrs_eco,power_mw,111.636
-ulrs_eco,setup_slack_ns,0.009917
-ulrs_eco,synth_cells,78075
+ulrs_eco,power_mw,111.596
+ulrs_eco,setup_slack_ns,0.009135
+ulrs_eco,synth_cells,78041
 ulrs_eco,timed_endpoints,80590
-ulrs_eco,wire_length_um,809179
+ulrs_eco,wire_length_um,807255

@@ -55,8 +55,55 @@ goals ``cells_added`` at most 800 and ``nets_rerouted`` at most 1,516.
   make, together with the session's other jobs. The project cannot fix that, and it now helps the
   next run show it: ``make signoff`` writes each part's start, end, exit status and free memory to
   ``build/signoff-steps.log``, and it refuses to start while another sign-off run is on the
-  machine. The release run s13 was started in a session of its own (``setsid``), alone on the
-  machine.
+  machine. The release runs s13 and s14 were started in a session of their own (``setsid``).
+* s13 is ``make signoff`` in a clean clone of commit ``b06e9ec``. Release 1.1 gave SIGNOFF PASS
+  with 29 checks, the lock included, and its clock report and every project check passed. The
+  release 1.2 part then refused to start::
+
+      another sign-off run is on this machine:
+      21965 /bin/sh -c failed=""; \ echo "$(date -u '+%F %T') release 1.1 sign-off started, ...
+
+  The first guard matched ``signoff run`` on command lines, and the shell of ``make signoff``'s
+  own recipe holds that text. The guard now matches the sign-off program's process
+  (``62c4b3b``), and it was seen to refuse beside a running sign-off and to pass beside a shell
+  that names the command.
+* s14 is ``make signoff`` in a clean clone of commit ``df90913`` with the lock beside it, alone
+  on the machine, started at 10:39 and passed at 12:02 (83 minutes on eight cores). Its step
+  log::
+
+      2026-12-26 10:44:44 release 1.1 sign-off started, 46 GB free
+      2026-12-26 11:10:14 release 1.1 sign-off ended with status 0, 46 GB free
+      2026-12-26 11:10:32 release 1.1 clock report ended with status 0, 46 GB free
+      2026-12-26 11:13:56 release 1.1 checks ended with status 0, 46 GB free
+      2026-12-26 11:29:05 release 1.2 sign-off started, 46 GB free
+      2026-12-26 11:55:19 release 1.2 sign-off ended with status 0, 46 GB free
+      2026-12-26 11:55:39 release 1.2 clock report ended with status 0, 46 GB free
+      2026-12-26 11:58:42 release 1.2 checks ended with status 0, 46 GB free
+      2026-12-26 11:59:50 release 1.2 bit-0 proof ended with status 0, 46 GB free
+      2026-12-26 12:02:23 release 1.2 bit-0 proof faults ended with status 0, 46 GB free
+      2026-12-26 12:02:23 make signoff passed, 46 GB free
+
+  Release 1.1 gave ``SIGNOFF PASS ulrs: 29 passed; not applicable: frozen, antenna, levels,
+  faults, record`` with the figures of s9. The ECO steps rebuilt the layout of ECO run e10 byte
+  for byte (final DEF and netlist equal to the working tree's) and gave::
+
+      PASS  frozen       8 of 8 items passed, 362 s
+      PASS  goals        7 of 7 items passed, 0 s
+      SIGNOFF PASS ulrs_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+  with setup +9.1 ps at SS, hold +10.0 ps at FF, 626 cells added, 112 removed, none moved or
+  resized, 1,156 nets rerouted, 111.6 mW, 1.75% of drop, mutants 90.0% and 85.0% by the main bench
+  alone and coverage 100% and 99.9%. The clock report passed in both modes at all three corners
+  (worst 47.6 ps at SS, ``clk`` insertion 345.7 to 419.8 ps), and every project check passed on
+  the ECO's views: scan shift on 17 chains (chain 10 1,259 flops inverting, 14 1,184, 15 1,181
+  inverting), four-state on the RTL and both netlists, SLVT 23.2%, utilisation at the freeze 61.6%,
+  slice offsets 6,959 of 6,959, idle power 13.0% of full load, and the view checks. The bit-0 proof
+  gave ``Verdict: EQUIVALENT (exit 0)``, and both of its faults ``Verdict: NOT-EQUIVALENT (exit
+  1)``. ``runs/signoff.csv`` holds the figures that s14 recorded. The same clone then ran ``signoff run signoff/ulrs.toml --release`` (``SIGNOFF PASS ulrs: 30
+  passed; not applicable: frozen, antenna, levels, faults``, lock, rebuilt and record passing) and
+  ``signoff run signoff/ulrs_eco.toml --release`` (``SIGNOFF PASS ulrs_eco: 31 passed; not
+  applicable: antenna, levels, faults``), 25 and 26 minutes. The patch proof's fault (``make
+  eco-diff-check-fault``) ran in the working tree beside the first of them, on the same layout.
 
 Release 1.1
 ===========

@@ -427,19 +427,20 @@ placement record in this folder gives the cause and fix of each placement step.
      - not recorded
      - not recorded
    * - e10
-     - commit ``e4be8e7``, new leaves beside their parent's driver; insertion 345.7 to 419.8 ps
+     - commit ``e4be8e7``, new leaves beside their parent's driver; insertion 345.7 to 419.8 ps;
+       the layout of sign-off run s14
      - GDS (ECO)
      - +1.95
      - not recorded
      - +10.20
      - not recorded
      - 0
-     - not recorded
-     - not recorded
+     - 14,668
+     - 63.1%
 
 The rows e1 to e10 are ``make eco-layout``, the ECO of release 1.2 on the release 1.1 database of
-b26, at four threads; their timing is the final report's, and e7's cell area and utilisation are
-those of sign-off run s11. The ECO record of release 1.2 gives the patch, the cells
+b26, at four threads; their timing is the final report's, and the cell area and utilisation of e7
+and e10 are those of sign-off runs s11 and s14. The ECO record of release 1.2 gives the patch, the cells
 added and removed and the nets rerouted of each, and the cause and fix of each step.
 
 The row place-4aded99 is ``make place``, with its timing and overflow from the placement log and its
