@@ -31,14 +31,15 @@ below are those of release 1.1 except where a paragraph on release 1.2 says
 otherwise. The views of release 1.2 are in ``views/release-1.2`` and in
 ``build/eco/views``.
 
-Release 1.2 adds 737 cells (84 of them flops) and removes 109, all in
-``desc_queue``, ``uci_queue`` and ``cfg_regs``. Its sign-off run s11 gave
-+9.9 ps of setup at SS and +9.5 ps of hold at FF, 111.6 mW for the busy
-segment and 1.75% of static drop. The new flops hang on existing clock
-leaves, which spreads the insertion delays of ``clk`` at SS to 199.2 to
-431.0 ps over all sinks, and two leaves reach 65.7 ps of slew, above the
-block's own clock-path limit of 60 ps. The block's port budgets and the
-clock skew at its port registers still pass sign-off.
+Release 1.2 adds 626 cells and removes 112, all in ``desc_queue``,
+``uci_queue`` and ``cfg_regs`` but for 9 clock buffers. Its sign-off run s14
+gave +9.1 ps of setup at SS and +10.0 ps of hold at FF, 111.6 mW for the busy
+segment and 1.75% of static drop. 79 of the 84 new flops hang on 9 new leaf
+buffers, each a copy of a release 1.1 register leaf on that leaf's parent net,
+and the other 5 on release 1.1 register leaves. The insertion delays of
+``clk`` at SS span 345.7 to 419.8 ps over all sinks (345.1 to 419.0 ps in
+release 1.1), and the worst clock-tree slew stays 47.6 ps. The block's port
+budgets and the clock skew at its port registers pass sign-off.
 
 Outline and pins
 ================
@@ -682,7 +683,7 @@ Chain  Clock        Flops  Polarity       ``scan_in`` x (um)  ``scan_out`` x (um
 That is 18,960 scan flops in all. In release 1.2 the 84 new flops join
 three chains: chain 10 has 1,259 flops and inverts, chain 14 has 1,184 and
 does not, and chain 15 has 1,181 and inverts, 19,044 scan flops in all. The
-scan shift check of s11 passed on all 17 chains with no mismatch. To shift, hold ``rst_n`` and ``cfg_rst_n``
+scan shift check of s14 passed on all 17 chains with no mismatch. To shift, hold ``rst_n`` and ``cfg_rst_n``
 high, set ``scan_en`` to 1 and run both clocks at 100 MHz (mode ``shift``).
 ``scan_en`` also holds the root clock gates open. The block's check ran both
 clocks in phase and without delays, and the shift constraints treat them as

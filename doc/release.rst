@@ -5,12 +5,12 @@ Changwon-ULRS releases
 Release 1.2
 ===========
 
-Release 1.2 is not signed off: its clock report misses the clock-path slew limit on 8 pins (Open
-items). Release 1.1 stays the signed-off release. Release 1.2 adds the ``CONTROL`` register (0x0018) with bit 0 ``REFUSED_BEATS``. With the bit
-at 1, every descriptor of format 2, 3 or 4 takes its beats from the encoder, whether decode
-accepts or refuses it, and the block drops the beats of a refused job, so the encoder sends the
-beats of every UCI descriptor in order and needs no copy of the decode checks (review point O5).
-With the bit at 0, its reset value, the block behaves as release 1.1. The interface
+Release 1.2 is signed off at commit ``df90913`` (run s14). It adds the ``CONTROL`` register
+(0x0018) with bit 0 ``REFUSED_BEATS``. With the bit at 1, every descriptor of format 2, 3 or 4
+takes its beats from the encoder, whether decode accepts or refuses it, and the block drops the
+beats of a refused job, so the encoder sends the beats of every UCI descriptor in order and needs
+no copy of the decode checks (review point O5). With the bit at 0, its reset value, the block
+behaves as release 1.1, which the equivalence checker proves on the final netlists. The interface
 specification gives the rule at each value, the drop queue of four refused jobs in flight, the
 descriptor leads at the value 1 and the outcome of a write in mid-traffic.
 
@@ -25,91 +25,82 @@ What changed
 * RTL (``eco/rtl.patch``): ``CONTROL`` in ``cfg_regs``; in ``desc_queue`` the beat count that
   every UCI descriptor takes and the decode wait for a full drop queue; in ``uci_queue`` the
   stream and decoded-end counters, four drop records, the registered drop flags and the take
-  signal gated at one point (``uci_store``). Synthesized alone, the patched copy has 78,088 cells
-  and 19,048 registers.
+  signal gated at one point (``uci_store``), where ``drop_beat`` counts only with the bit set.
+  Every point where new logic meets release 1.1 logic takes the bit in the same cycle.
 * Model, generator and cases (``eco/model.patch``, ``eco/cases.patch``): five case folders at
   the value 1, and the ECO's bench description (``eco/bench.patch``) with four of them among its
   twelve runs.
 * The ECO flow: the endpoint comparison of the two synthesized netlists with clock-gate enables,
-  the patch against the routed netlist (452 cells, 84 flops, 74 rewired endpoints, 109 removed
-  cells), and the layout steps on a copy of the routed database (design plan, Release 1.2; ECO
-  record).
+  the patch against the routed netlist (458 cells, 84 flops, 74 rewired endpoints, 112 removed
+  cells), and the layout steps on a copy of the routed database. The new flops get 9 leaf buffers
+  of their own, each a copy of a release 1.1 leaf on that leaf's parent net, and 5 lone flops join
+  release 1.1 leaves (design plan, ECO clock leaves; ECO record).
 * The sign-off configuration of the ECO (``signoff/ulrs_eco.toml``) with its frozen table and
   goals, and the views of release 1.2 in ``views/release-1.2``.
 
 Sign-off
 --------
 
-Run s11 is ``make eco-signoff`` in the working tree on the ECO layout of commit ``0892727``. It
-gave SIGNOFF PASS with 30 checks, among them frozen (placement, clock tree, pins, pin order,
-outline and the M8 and M9 supply layers against the release 1.1 DEF) and goals. The project checks
-on its views: scan shift passed on all 17 chains, four-state passed on the RTL and both netlists,
-SLVT 23.3%, slice offsets 6,959 of 6,959, idle power 13.1% of full load (3.614 of 27.595 mW),
-and the view checks passed; the clock report failed (below). The first utilisation check read
-the routed DEF, 63.1% against 62% at the freeze; it now reads the placed layout of release 1.1,
-which the ECO keeps (61.6%, pass). Run s12 is ``make signoff`` in
-a clean clone: release 1.1 passed again with every project check, and the ECO steps rebuilt the
-same layout, which gave SIGNOFF PASS with 29 checks and the figures of s11, and the same project
-check results, run by hand in that clone after its make process ended (sign-off record).
+Run s14 is ``make signoff`` in a clean clone of commit ``df90913`` with the lock beside it, alone
+on the machine (83 minutes on eight cores). Release 1.1 gave SIGNOFF PASS with 29 checks and every project check
+passed. The ECO steps then rebuilt the layout of ECO run e10 byte for byte, and its sign-off gave
+SIGNOFF PASS with 30 checks, among them frozen (placement, clock tree, pins, pin order,
+outline and the M8 and M9 supply layers against the release 1.1 DEF) and goals. Every project check
+passed on the ECO's views: the clock report, scan shift on all 17 chains, four-state on the RTL and
+both netlists, SLVT, utilisation at the freeze, slice offsets, idle power and the view checks. The
+bit-0 proof was EQUIVALENT, and its two faults gave NOT-EQUIVALENT. ``signoff run ... --release``
+then passed on both configurations in the same clone (sign-off record).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Limit or goal
-     - Run s11
+     - Run s14
    * - Interval, first element, whole port-symbol
      - 1638, 20, 1659 cycles
      - 1638, 19, 1655 cycles
    * - Worst setup and hold slack, extracted, 5% OCV
      - 0 ps
-     - +9.9 ps (SS), +9.5 ps (FF)
+     - +9.1 ps (SS), +10.0 ps (FF)
    * - Cells added, removed, moved, resized
      - at most 800 added
-     - 737, 109, 0, 0
+     - 626, 112, 0, 0
    * - Nets rerouted
      - at most 1,516
-     - 1,309
+     - 1,156
    * - Die
      - at most 51,048 um2
      - 51,047.9 um2, as release 1.1
+   * - ``clk`` worst tree slew at SS, insertion delays
+     - 60 ps
+     - 47.6 ps, 345.7 to 419.8 ps (345.1 to 419.0 ps in release 1.1)
    * - Power, busy segment, and static drop
      - 3% a rail
      - 111.6 mW (SRAMs an estimate), 1.75%
+   * - Idle power over full load, standard cells
+     - 15%
+     - 13.0% (3.578 of 27.558 mW at SS)
    * - Mutants, all and control, main bench alone
      - 85%, 70%
      - 90.0%, 85.0%
    * - Lines and branches
      - 90%
-     - 100%, 99.9%
+     - 100% and 99.9%
 
 Open items
 ----------
 
-* Clock-path slew: 8 pins of ``clkbuf_leaf_42_clk`` and ``clkbuf_leaf_57_clk`` reach 65.7 ps at
-  SS against the block's limit of 60 ps. Each leaf took two new flops, and both also clock a gate
-  of the UCI ring. Three placements of the new flops on the clock leaves were tried (ECO record,
-  e4 to e7); the others missed setup by 25 and 85 ps or put 57 pins over the limit. A new leaf
-  buffer would change the clock tree that the ECO keeps frozen.
-* The new flops spread the insertion delays of ``clk`` to 199.2 to 431.0 ps at SS over all sinks
-  (345.1 to 419.6 ps in release 1.1), because some took leaves high in the tree. Timing and the
-  port-register skew pass.
-* The proof of release 1.2 at ``REFUSED_BEATS`` = 0 against release 1.1 passed on the two
-  synthesized netlists of the RTL of commit ``0355794`` (the patch before the registered drop
-  flags). On the current RTL's synthesized netlists it gave no answer in its search budget,
-  because synthesis grouped two registers of the last decode stage under other clock gates. On the
-  final netlists (``make eco-compatibility`` after s11) it ended without an answer as well: no
-  relation between the registers was found in the search share of 711 s, and the diagnosis names
-  the unreset registers of the patch (``d2_stream_beats``, the drop records) as registers without
-  a partner. A second run with ``unset_registers: chosen_after_reset`` and a search share of
-  1,800 s also ended without an answer, after 1,317 s. So E5 rests on the scan shift check, the locked cases on the ECO's netlists and the
-  proof on the earlier synthesized netlists, not on a proof of the final netlists.
-* The fault check of the patch proof: patches with one rewire or one enable left out gave no
-  answer from the equivalence checker within 10 minutes, so no difference was ever shown; the
-  first faulty patch was refused for an undriven net.
-* The patch extraction proves only the net equalities that the patch uses; 6,415 register
-  endpoints that simulate alike were not proven equal by it and are left to the equivalence
-  checks, which pass.
+* The fault check of the patch proof is a target of its own (``make eco-diff-check-fault``), run
+  once by hand (on the netlist of ECO run e10 it found the difference at the output ``uci_ready`` in 636 seconds), and not part of ``make signoff``. A patch that leaves out one rewire
+  differs from the RTL only after a ``CONTROL`` write through the configuration port, and the
+  equivalence checker had no answer to it in 30 minutes, so the fault that is run is a patch cell
+  of another function.
+* The new leaf buffers load the BUFx2 and BUFx3 buffers above them, so nine release 1.1 register
+  leaves are clocked up to 12.9 ps later than in release 1.1 (ECO record). Timing, the clock
+  report and the port-register skew pass with it.
+* The patch extraction proves only the net equalities that the patch uses; the other register
+  endpoints that simulate alike are left to the equivalence checks, which pass.
 * The probe points at the value 1 and the read-back of ``CONTROL`` run only on the RTL, as extra
   benches; no stimulus line of the locked testbench reads a register.
 * Chains 10 and 15 change polarity, and chain 10 grows to 1,259 flops (integration notes, Scan).
