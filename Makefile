@@ -1,8 +1,21 @@
+# CONFIGURATION
+# ulrs_l4 is the four-lane block of release 2.0, and ulrs the two-lane configuration of release 1.2,
+# kept as a tested RTL configuration (make CONFIG=ulrs ...). Both build with the same scripts.
+CONFIG ?= ulrs_l4
+CONFIG_LANES_ulrs := 2
+CONFIG_LANES_ulrs_l4 := 4
+CONFIG_BUILD_ulrs := build/flow
+CONFIG_BUILD_ulrs_l4 := build/l4
+ifeq ($(CONFIG_LANES_$(CONFIG)),)
+$(error unknown configuration $(CONFIG), expected ulrs or ulrs_l4)
+endif
+
 TOP ?= ulrs_top
-LANES ?= 2
+LANES ?= $(CONFIG_LANES_$(CONFIG))
 RTL_FILE_LIST ?= rtl/files.f
-# Trial synthesis at another lane count builds apart, e.g. build/flow-lanes2.
-BUILD_DIR ?= build/flow$(if $(filter-out 2,$(LANES)),-lanes$(LANES))
+# Trial synthesis at another lane count builds apart, e.g. build/l4-lanes3.
+BUILD_DIR ?= $(CONFIG_BUILD_$(CONFIG))$(if $(filter-out $(CONFIG_LANES_$(CONFIG)),$(LANES)),-lanes$(LANES))
+SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 NUM_CORES ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -196,9 +209,11 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash
 # HAND-OFF VIEWS
 # From the final database: the GDS, the abstract, a timing model at each corner, the netlist with and
 # without its physical-only cells, the parasitics, and each mode's constraints at each corner, in
-# build/views. make views also copies the abstract and the timing models into views/, where they are
-# committed and the sign-off command compares them with the ones just built.
-VIEWS_DIR := build/views
+# the build folder. make views also copies the abstract and the timing models into the configuration's
+# folder under views/, where they are committed and the sign-off command compares them with the ones
+# just built.
+VIEWS_DIR := $(BUILD_DIR)/views
+COMMITTED_VIEWS_DIR := views/$(if $(filter ulrs_l4,$(CONFIG)),release-2.0,$(CONFIG))
 VIEW_CORNERS := ss ff
 VIEW_CORNER_LIBS = --corner ss $(call CORNER_LIBS,SS) --corner ff $(call CORNER_LIBS,FF)
 VIEW_MODES = --mode func $(FUNC_SDC) --mode shift $(SHIFT_SDC)
@@ -220,8 +235,8 @@ $(STAMPS)/views.done: $(STAMPS)/views.hash
 	@touch $@
 
 views: $(STAMPS)/views.done
-	@mkdir -p views
-	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
+	@mkdir -p $(COMMITTED_VIEWS_DIR)
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(COMMITTED_VIEWS_DIR)/
 
 # The layout picture of the README, drawn by the open viewer from the final DEF.
 VIEWER_EXE ?= openroad
@@ -253,10 +268,8 @@ clock-report: $(STAMPS)/final.done
 # Every stage to GDS, then the sign-off command and the project's own checks on the final views.
 # All of them run, and the target fails if any failed. The sign-off figures go to runs/signoff.csv.
 # Outside CI.
-SIGNOFF_DIR := build/signoff/ulrs
+SIGNOFF_DIR := build/signoff/$(CONFIG)
 
-# Release 1.1 first, then the ECO of release 1.2 on its layout, each with its own configuration,
-# and then the proof of release 1.2 against release 1.1 at REFUSED_BEATS = 0 with its two faults.
 # Each part writes its start, its end, its exit status and the free memory to the step log, so that
 # a run that stops shows where it stopped.
 SIGNOFF_STEPS := build/signoff-steps.log
@@ -271,20 +284,18 @@ signoff-alone:
 	@if pgrep -f "$(SIGNOFF_PROCESS)" > /dev/null; then \
 	  echo "another sign-off run is on this machine:"; pgrep -a -f "$(SIGNOFF_PROCESS)" | cut -c 1-200; exit 1; fi
 	@mkdir -p build
-	@$(call log_step,make $(MAKECMDGOALS) started in $(CURDIR) at $$(git rev-parse --short HEAD 2>/dev/null))
+	@$(call log_step,make $(MAKECMDGOALS) CONFIG=$(CONFIG) started in $(CURDIR) at $$(git rev-parse --short HEAD 2>/dev/null))
 
 signoff: signoff-alone $(STAMPS)/final.done $(STAMPS)/views.done
 	@failed=""; \
-	$(call log_step,release 1.1 sign-off started); \
-	status=0; $(SIGNOFF) run signoff/ulrs.toml --record --out $(SIGNOFF_DIR) || status=$$?; \
-	$(call log_step,release 1.1 sign-off ended with status $$status); [ $$status -eq 0 ] || failed="$$failed sign-off"; \
+	$(call log_step,$(CONFIG) sign-off started); \
+	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR) || status=$$?; \
+	$(call log_step,$(CONFIG) sign-off ended with status $$status); [ $$status -eq 0 ] || failed="$$failed sign-off"; \
 	status=0; $(MAKE) --no-print-directory clock-report || status=$$?; \
-	$(call log_step,release 1.1 clock report ended with status $$status); [ $$status -eq 0 ] || failed="$$failed clock-report"; \
+	$(call log_step,$(CONFIG) clock report ended with status $$status); [ $$status -eq 0 ] || failed="$$failed clock-report"; \
 	status=0; $(MAKE) --no-print-directory checks CHECK_DEF=$(abspath $(FINAL_DIR)/$(TOP).def) \
 	  CHECK_SPEF=$(abspath $(FINAL_DIR)/$(TOP).spef) || status=$$?; \
-	$(call log_step,release 1.1 checks ended with status $$status); [ $$status -eq 0 ] || failed="$$failed checks"; \
-	status=0; $(MAKE) --no-print-directory eco-signoff || status=$$?; \
-	$(call log_step,release 1.2 ended with status $$status); [ $$status -eq 0 ] || failed="$$failed eco-signoff"; \
+	$(call log_step,$(CONFIG) checks ended with status $$status); [ $$status -eq 0 ] || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; $(call log_step,make signoff failed:$$failed); exit 1; fi; \
 	$(call log_step,make signoff passed)
 
@@ -317,10 +328,9 @@ unit-synth:
 
 # CONTINUOUS INTEGRATION
 # The model's self-check, the product-sharing check, the unit benches, the sign-off command's bench
-# and mutants, the flow at full size as far as it goes, the early sign-off run on the placed DEF,
-# and the floorplan and supply checks. For release 1.2, the patched model's tests and the ECO's
-# design description and bench; its patch extraction takes 13 minutes on one processor, so the
-# ECO's layout steps run in make signoff only.
+# and mutants of both configurations, and for the four-lane block the flow at full size as far as it
+# goes, the early sign-off run on the placed DEF, and the floorplan and supply checks. The two-lane
+# layout is release 1.2's, rebuilt from its release commit, so CI runs its RTL checks alone.
 CI_DIR := build/ci
 SIGNOFF ?= signoff
 
@@ -332,13 +342,11 @@ ci:
 ci-bench:
 	$(PYTHON) -m unittest tests.test_model tests.test_dft_sharing
 	UNIT_BUILD_DIR=$(CI_DIR)/unit UNIT_JOBS=$(NUM_CORES) UNIT_PYTHON=$(PYTHON) tests/unit/run.sh
-	$(SIGNOFF) run signoff/ulrs.toml --only lock,design,bench,mutants --out $(CI_DIR)/bench
-	$(MAKE) --no-print-directory eco-source
-	cd $(ECO_SRC) && $(PYTHON) -m unittest tests.test_model
-	$(SIGNOFF) run signoff/ulrs_eco.toml --only design,bench --out $(CI_DIR)/eco-bench
+	$(SIGNOFF) run signoff/ulrs.toml --only lock,design,bench,mutants --out $(CI_DIR)/bench-ulrs
+	$(SIGNOFF) run signoff/ulrs_l4.toml --only lock,design,bench,mutants --out $(CI_DIR)/bench-ulrs_l4
 
-ci-flow: check supply-check utilisation scan-shift test-checks layout-gate
-	$(SIGNOFF) run signoff/ulrs.toml --early $(RESULTS)/3_place.def --out $(CI_DIR)/early
+ci-flow: check supply-check utilisation scan-shift test-checks
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(CI_DIR)/early
 
 supply-check: $(STAMPS)/place.done
 	CHECK_ODB=$(RESULTS)/3_place.odb $(PNR_EXE) -exit scripts/check_supply.tcl
@@ -502,298 +510,6 @@ equivalence-difference:
 	if [ $$status -ne $(EQ_DIFFERENCE) ]; then echo "equivalence: status $$status on $(EQ_NETLIST), not a difference"; exit 1; fi; \
 	echo "equivalence: the difference was found"
 
-# CI proves the routed netlist of its own flow.
-ci-flow: ci-equivalence
+# Proves the routed netlist of the flow; CI runs it once the four-lane block routes.
 ci-equivalence: $(STAMPS)/final.done
 	$(MAKE) --no-print-directory equivalence
-
-# RELEASE 1.2 SOURCES
-# Release 1.2 is a functional ECO on the release 1.1 layout. Its RTL, model, cases and bench
-# description are patches in eco/, applied in this order to a copy of the released files, so that
-# the files of release 1.1 stay as they are and make still rebuilds them.
-ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(wildcard $(addprefix eco/,rtl.patch model.patch cases.patch bench.patch))
-ECO_COPIED := rtl model tests design.json
-
-.PHONY: eco-source
-$(STAMPS)/eco-source.hash: FORCE
-	$(call update_hash,$(ECO_PATCHES) $(shell find $(filter-out design.json,$(ECO_COPIED)) -type f | sort) design.json,$(ECO_PATCHES),$@)
-
-eco-source: $(ECO_SRC)/.done
-$(ECO_SRC)/.done: $(STAMPS)/eco-source.hash
-	rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPIED) $(ECO_SRC)/
-	@for patch_file in $(ECO_PATCHES); do \
-	  echo "applying $$patch_file"; \
-	  patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SRC) < $$patch_file || exit 1; \
-	done
-	sed 's#^rtl/#$(ECO_SRC)/rtl/#' $(ECO_SRC)/rtl/files.f > $(ECO_SRC)/files.f
-	@touch $@
-
-# RELEASE 1.2 SYNTHESIS
-# The patched copy, with the same script and settings as release 1.1.
-ECO_STAMPS := $(STAMPS)
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
-ECO_RTL_SOURCES = $(shell grep -v '^\s*\(#\|//\|$$\)' $(ECO_SRC)/files.f 2>/dev/null)
-
-.PHONY: eco-synth
-$(ECO_STAMPS)/eco-synth.hash: $(ECO_SRC)/.done FORCE
-	$(call update_hash,$(ECO_SRC)/files.f $(ECO_RTL_SOURCES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_SETTINGS),$@)
-
-eco-synth: $(ECO_STAMPS)/eco-synth.done
-$(ECO_STAMPS)/eco-synth.done: RTL_FILE_LIST = $(ECO_SRC)/files.f
-$(ECO_STAMPS)/eco-synth.done: $(ECO_STAMPS)/eco-synth.hash
-	@mkdir -p $(ECO_SYNTH_DIR)
-	$(call run_synthesis,$(ECO_SYNTH_DIR),$(ECO_NETLIST))
-	@touch $@
-
-# RELEASE 1.2 AGAINST RELEASE 1.1
-# At REFUSED_BEATS = 0 the ECO netlist must act as the release 1.1 netlist. The equivalence checker
-# holds only inputs constant, so a copy of the ECO netlist has the CONTROL flop replaced by a tie
-# cell at its reset value, and the copy is proved against the release 1.1 netlist from the resets,
-# with scan_en held at 0 and the scan outputs left out, because every new scan flop changes the
-# shift path behind it.
-ECO_FINAL_DIR := $(ECO_DIR)/final
-ECO_COMPAT_GOLDEN ?= $(FINAL_DIR)/$(TOP).v
-ECO_COMPAT_NETLIST ?= $(ECO_FINAL_DIR)/$(TOP).v
-ECO_COMPAT_DIR ?= $(ECO_DIR)/compatibility
-CONTROL_REGISTER := u_cfg_regs.refused_beats$$_DFFE_PP_
-TIE_CELLS := --tie-high TIEHIx1_ASAP7_75t_R/H --tie-low TIELOx1_ASAP7_75t_R/L
-
-.PHONY: eco-compatibility eco-compatibility-fault eco-compatibility-fault-register
-eco-compatibility:
-	$(PYTHON) scripts/hold_register.py --netlist $(ECO_COMPAT_NETLIST) --register '$(CONTROL_REGISTER)' \
-	  --value 0 $(TIE_CELLS) --out $(ECO_COMPAT_DIR)/held/$(TOP).v
-	$(call prepare_netlist_equivalence,$(ECO_COMPAT_GOLDEN),$(ECO_COMPAT_DIR)/held/$(TOP).v,$(ECO_COMPAT_DIR))
-	@$(call run_equivalence,$(ECO_COMPAT_DIR))
-
-# With the flop held at 1 the proof must find a difference.
-eco-compatibility-fault:
-	$(PYTHON) scripts/hold_register.py --netlist $(ECO_COMPAT_NETLIST) --register '$(CONTROL_REGISTER)' \
-	  --value 1 $(TIE_CELLS) --out $(ECO_COMPAT_DIR)-fault/held/$(TOP).v
-	$(call prepare_netlist_equivalence,$(ECO_COMPAT_GOLDEN),$(ECO_COMPAT_DIR)-fault/held/$(TOP).v,$(ECO_COMPAT_DIR)-fault)
-	@status=0; $(call run_equivalence,$(ECO_COMPAT_DIR)-fault) || status=$$?; \
-	if [ $$status -ne $(EQ_DIFFERENCE) ]; then echo "compatibility fault: status $$status with CONTROL held at 1, not a difference"; exit 1; fi; \
-	echo "compatibility fault: the difference was found"
-
-# A second fault: drop_beat, a new register, held at 1, and the gates that read it and CONTROL
-# given CONTROL at 1, as if the qualification were left out. The write path then drops every beat,
-# and the proof must find a difference.
-ECO_FAULT_REGISTER := u_uci_queue.drop_beat$$_DFF_P_
-eco-compatibility-fault-register:
-	$(PYTHON) scripts/hold_register.py --netlist $(ECO_COMPAT_NETLIST) --register '$(CONTROL_REGISTER)' \
-	  --value 0 $(TIE_CELLS) --out $(ECO_COMPAT_DIR)-fault-register/control/$(TOP).v
-	$(PYTHON) tests/checks/ungate_register.py --netlist $(ECO_COMPAT_DIR)-fault-register/control/$(TOP).v \
-	  --control-tie 'held_$(subst .,_,$(subst $$,_,$(CONTROL_REGISTER)))' --register '$(ECO_FAULT_REGISTER)' --value 1 \
-	  $(TIE_CELLS) --out $(ECO_COMPAT_DIR)-fault-register/held/$(TOP).v
-	$(call prepare_netlist_equivalence,$(ECO_COMPAT_GOLDEN),$(ECO_COMPAT_DIR)-fault-register/held/$(TOP).v,$(ECO_COMPAT_DIR)-fault-register)
-	@status=0; $(call run_equivalence,$(ECO_COMPAT_DIR)-fault-register) || status=$$?; \
-	if [ $$status -ne $(EQ_DIFFERENCE) ]; then echo "compatibility fault: status $$status with drop_beat at 1 ungated, not a difference"; exit 1; fi; \
-	echo "compatibility fault: the difference was found"
-
-# RELEASE 1.2 VIEWS, CHECKS AND SIGN-OFF
-# The same views, clock report and project checks as release 1.1, from the ECO's final layout.
-# make eco-views also copies the abstract and the timing models into views/release-1.2.
-ECO_VIEWS_DIR := $(ECO_DIR)/views
-ECO_FINAL_ODB = $(ECO_RESULTS)/6_final.odb
-# The utilisation target holds at the RTL freeze, and the ECO keeps the outline and the placement of
-# release 1.1, so the check reads the placed layout of release 1.1. The ECO's own cells raise the
-# routed utilisation, which the sign-off command reports.
-ECO_PLACED_DEF = $(RESULTS)/3_place.def
-ECO_COMMITTED_VIEWS := views/release-1.2
-ECO_SIGNOFF_DIR := build/signoff/ulrs_eco
-
-.PHONY: eco-views eco-clock-report eco-routed-picture eco-checks eco-frozen eco-signoff
-$(ECO_STAMPS)/eco-views.hash: $(STAMPS)/eco-final.done FORCE
-	$(call update_hash,$(STAMPS)/eco-final.hash $(VIEW_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC),$(VIEW_CORNERS) $(VIEW_OBSTRUCT) $(TOOL_VERSIONS),$@)
-
-$(ECO_STAMPS)/eco-views.done: $(ECO_STAMPS)/eco-views.hash
-	$(PYTHON) scripts/views.py --tool '$(VIEW_TOOL)' --top $(TOP) --odb $(ECO_FINAL_ODB) \
-	  --spef $(ECO_FINAL_DIR)/$(TOP).spef --gds $(ECO_FINAL_DIR)/$(TOP).gds $(VIEW_MODES) $(VIEW_CORNER_LIBS) \
-	  --obstruct $(VIEW_OBSTRUCT) --out $(ECO_VIEWS_DIR)
-	@touch $@
-
-eco-views: $(ECO_STAMPS)/eco-views.done
-	@mkdir -p $(ECO_COMMITTED_VIEWS)
-	cp $(addprefix $(ECO_VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(ECO_COMMITTED_VIEWS)/
-
-eco-clock-report: $(STAMPS)/eco-final.done
-	$(PYTHON) scripts/clock_report.py --tool $(PNR_EXE) --def $(ECO_FINAL_DIR)/$(TOP).def --spef $(ECO_FINAL_DIR)/$(TOP).spef \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) --mode func $(FUNC_SDC) --mode shift $(SHIFT_SDC) \
-	  --corner slow $(call CORNER_LIBS,SS) --corner typical $(call CORNER_LIBS,TT) --corner fast $(call CORNER_LIBS,FF) \
-	  --out $(ECO_DIR)/clock_report
-
-# The release 1.2 picture, drawn the same way from the ECO's final DEF.
-eco-routed-picture: $(STAMPS)/eco-final.done
-	QT_QPA_PLATFORM=offscreen PICTURE_PLATFORM=$(PLATFORM_DIR) PICTURE_DEF=$(ECO_FINAL_DIR)/$(TOP).def \
-	  PICTURE_PNG=$(ECO_FINAL_DIR)/routed.png PICTURE_HEIGHT=360 $(VIEWER_EXE) -no_init -exit flow/final_picture.tcl
-
-eco-checks: $(STAMPS)/eco-final.done $(ECO_STAMPS)/eco-views.done
-	$(MAKE) --no-print-directory checks CHECK_DEF=$(abspath $(ECO_FINAL_DIR)/$(TOP).def) \
-	  CHECK_SPEF=$(abspath $(ECO_FINAL_DIR)/$(TOP).spef) PLACED_DEF=$(ECO_PLACED_DEF) CHECK_DIR=$(ECO_DIR)/checks \
-	  CHECK_SYNTH_NETLIST=$(ECO_NETLIST) FOUR_STATE_FILE_LIST=$(ECO_SRC)/files.f VIEW_CHECK_FINAL=$(ECO_FINAL_DIR) \
-	  VIEW_CHECK_VIEWS=$(ECO_VIEWS_DIR) VIEWS_STAMP=$(ECO_STAMPS)/eco-views.done
-
-# The except list of the ECO's frozen table follows the patch and the last layout step.
-eco-frozen: $(STAMPS)/eco-final.done
-	$(PYTHON) scripts/eco_frozen.py --patch $(PATCH) --report $(ECO_LAYOUT)/5_final.rpt \
-	  --clock-leaves $(ECO_LAYOUT)/clock_leaves.tsv --out signoff/ulrs_eco_frozen.toml
-
-eco-signoff: signoff-alone $(STAMPS)/eco-final.done $(ECO_STAMPS)/eco-views.done eco-frozen
-	@failed=""; \
-	$(call log_step,release 1.2 sign-off started); \
-	status=0; $(SIGNOFF) run signoff/ulrs_eco.toml --record --out $(ECO_SIGNOFF_DIR) || status=$$?; \
-	$(call log_step,release 1.2 sign-off ended with status $$status); [ $$status -eq 0 ] || failed="$$failed sign-off"; \
-	status=0; $(MAKE) --no-print-directory eco-clock-report || status=$$?; \
-	$(call log_step,release 1.2 clock report ended with status $$status); [ $$status -eq 0 ] || failed="$$failed clock-report"; \
-	status=0; $(MAKE) --no-print-directory eco-checks || status=$$?; \
-	$(call log_step,release 1.2 checks ended with status $$status); [ $$status -eq 0 ] || failed="$$failed checks"; \
-	status=0; $(MAKE) --no-print-directory eco-compatibility || status=$$?; \
-	$(call log_step,release 1.2 bit-0 proof ended with status $$status); [ $$status -eq 0 ] || failed="$$failed compatibility"; \
-	status=0; $(MAKE) --no-print-directory eco-compatibility-fault eco-compatibility-fault-register || status=$$?; \
-	$(call log_step,release 1.2 bit-0 proof faults ended with status $$status); [ $$status -eq 0 ] || failed="$$failed compatibility-faults"; \
-	if [ -n "$$failed" ]; then echo "make eco-signoff failed:$$failed"; exit 1; fi
-
-# RELEASE 1.2 PATCH
-# The changed endpoints from the two synthesized netlists, clock-gate enables included, and the
-# patch of the logic that differs against the routed release 1.1 netlist, with the patched netlist.
-ECO_DIFF_DIR := $(ECO_DIR)/diff
-ECO_PROOF_BUDGET_S ?= 600
-
-.PHONY: eco-diff eco-diff-check eco-diff-check-fault
-$(STAMPS)/eco-diff.hash: $(STAMPS)/eco-synth.done $(STAMPS)/final.done FORCE
-	$(call update_hash,$(ECO_NETLIST) $(NETLIST) $(FINAL_DIR)/$(TOP).v scripts/eco_patch.py scripts/netlist.py,$(EQ_HELD) $(ECO_PROOF_BUDGET_S),$@)
-
-eco-diff: $(STAMPS)/eco-diff.done
-$(STAMPS)/eco-diff.done: $(STAMPS)/eco-diff.hash
-	@mkdir -p $(ECO_DIFF_DIR)
-	@$(PYTHON) -c "import z3" 2>/dev/null || { echo "the patch proofs need the Python module z3 (z3-solver in requirements.txt)"; exit 1; }
-	$(PYTHON) scripts/eco_patch.py --top $(TOP) --hold $(EQ_HELD) --lib $(SLOW_LIBS) $(SRAM_LIBS) \
-	  --routed $(FINAL_DIR)/$(TOP).v --old $(NETLIST) --new $(ECO_NETLIST) --proof-budget $(ECO_PROOF_BUDGET_S) \
-	  --report $(ECO_DIFF_DIR)/report.txt --patch $(ECO_DIFF_DIR)/patch.json --netlist $(ECO_DIFF_DIR)/$(TOP).v \
-	  > $(ECO_DIFF_DIR)/run.log 2>&1 || { tail -n 20 $(ECO_DIFF_DIR)/run.log; exit 1; }
-	@cat $(ECO_DIFF_DIR)/run.log
-	@touch $@
-
-# The patched netlist against the release 1.2 RTL, before any layout work. Sign-off proves the
-# ECO's final netlist again. The file list and the synthesis folder are given to a make of its
-# own, because a target's own variables would also reach the release 1.1 stages behind it.
-eco-diff-check: $(STAMPS)/eco-diff.done $(ECO_SRC)/.done
-	$(MAKE) --no-print-directory equivalence RTL_FILE_LIST=$(ECO_SRC)/files.f SYNTH_DIR=$(ECO_SYNTH_DIR) \
-	  EQ_NETLIST=$(ECO_DIFF_DIR)/$(TOP).v EQ_DIR=$(ECO_DIFF_DIR)/equivalence
-
-# The same proof must find a difference in a netlist whose patch maps the gate of uci_store, the
-# one patch cell that reads drop_beat and CONTROL, to a cell of another function, which changes the
-# write path at both values of REFUSED_BEATS. Faults that differ only once CONTROL is written through
-# the configuration port, such as a left-out rewire, had no answer in 30 minutes (ECO record). A
-# pass or no answer fails this target.
-ECO_DIFF_FAULT_DIR := $(ECO_DIFF_DIR)-fault
-eco-diff-check-fault: $(STAMPS)/eco-diff.done $(ECO_SRC)/.done
-	$(PYTHON) tests/checks/fault_patch.py --patch $(ECO_DIFF_DIR)/patch.json \
-	  --swap-reader '$(ECO_FAULT_REGISTER)' '$(CONTROL_REGISTER)' \
-	  --out $(ECO_DIFF_FAULT_DIR)/patch.json
-	$(PYTHON) scripts/eco_patch.py --apply-only --top $(TOP) --lib $(SLOW_LIBS) $(SRAM_LIBS) --routed $(FINAL_DIR)/$(TOP).v \
-	  --patch $(ECO_DIFF_FAULT_DIR)/patch.json --netlist $(ECO_DIFF_FAULT_DIR)/$(TOP).v
-	$(MAKE) --no-print-directory equivalence-difference RTL_FILE_LIST=$(ECO_SRC)/files.f SYNTH_DIR=$(ECO_SYNTH_DIR) \
-	  EQ_NETLIST=$(ECO_DIFF_FAULT_DIR)/$(TOP).v EQ_DIR=$(ECO_DIFF_FAULT_DIR)/equivalence
-
-# RELEASE 1.2 LAYOUT ECO
-# The patch goes onto a copy of the release 1.1 routed database in four steps, each a script that
-# reads the database of the step before it and writes its own in build/eco/layout. The flow's
-# finishing stage then runs unchanged on the result, as the flow variant eco beside release 1.1.
-PATCH ?= $(ECO_DIFF_DIR)/patch.json
-ECO_LAYOUT := $(ECO_DIR)/layout
-ECO_THREADS := 4
-ECO_VARIANT := eco
-ECO_RESULTS := $(ORFS_DIR)/results/asap7/ulrs/$(ECO_VARIANT)
-ECO_REPORTS := $(ORFS_DIR)/reports/asap7/ulrs/$(ECO_VARIANT)
-ECO_FINAL := $(ECO_DIR)/final
-ECO_ORFS = $(ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=$(ECO_VARIANT) \
-  ECO_LAYOUT_DIR=$(abspath $(ECO_LAYOUT)) ECO_PATCH_TCL=$(abspath $(ECO_LAYOUT)/patch.tcl) \
-  ECO_START_ODB=$(RESULTS)/5_route.odb ECO_SHIFT_SDC=$(abspath $(SHIFT_SDC))
-ECO_COMMON := flow/config.mk flow/eco_common.tcl
-
-# Runs the layout step $(1) of the ECO, which must write $(ECO_LAYOUT)/$(1).odb.
-define eco_step
-rm -f $(ECO_LAYOUT)/$(1).odb $(ECO_LAYOUT)/$(1).rpt
-$(ECO_ORFS) run RUN_SCRIPT=$(abspath $(2)) RUN_LOG_NAME_STEM=eco_$(1) > $(ECO_LAYOUT)/$(1).log 2>&1 || { tail -n 20 $(ECO_LAYOUT)/$(1).log; exit 1; }
-@test -f $(ECO_LAYOUT)/$(1).odb || { grep -h -B2 -A2 "ERROR" $(ECO_LAYOUT)/$(1).log; echo "ECO step $(1) wrote no database"; exit 1; }
-@cat $(ECO_LAYOUT)/$(1).rpt
-endef
-
-.PHONY: eco-layout eco-patch eco-scan eco-place eco-route eco-repair eco-final
-eco-layout: eco-final
-
-$(STAMPS)/eco-patch.hash: $(STAMPS)/eco.done $(if $(filter $(ECO_DIFF_DIR)/patch.json,$(PATCH)),$(STAMPS)/eco-diff.done) FORCE
-	@test -f $(PATCH) || { echo "no ECO patch $(PATCH)"; exit 1; }
-	$(call update_hash,$(STAMPS)/eco.hash $(PATCH) flow/eco_patch_tcl.py flow/eco_patch.tcl $(ECO_COMMON),$(ECO_THREADS),$@)
-
-eco-patch: $(STAMPS)/eco-patch.done
-$(STAMPS)/eco-patch.done: $(STAMPS)/eco-patch.hash
-	rm -rf $(ECO_LAYOUT)
-	@mkdir -p $(ECO_LAYOUT)
-	$(PYTHON) flow/eco_patch_tcl.py --patch $(PATCH) --tcl $(ECO_LAYOUT)/patch.tcl
-	$(call eco_step,1_patch,flow/eco_patch.tcl)
-	@touch $@
-
-$(STAMPS)/eco-scan.hash: $(STAMPS)/eco-patch.done FORCE
-	$(call update_hash,$(STAMPS)/eco-patch.hash flow/eco_scan.tcl,,$@)
-
-eco-scan: $(STAMPS)/eco-scan.done
-$(STAMPS)/eco-scan.done: $(STAMPS)/eco-scan.hash
-	$(call eco_step,2_scan,flow/eco_scan.tcl)
-	@touch $@
-
-$(STAMPS)/eco-place.hash: $(STAMPS)/eco-scan.done FORCE
-	$(call update_hash,$(STAMPS)/eco-scan.hash flow/eco_place.tcl $(FUNC_SDC),$(PNR_DONT_USE),$@)
-
-eco-place: $(STAMPS)/eco-place.done
-$(STAMPS)/eco-place.done: $(STAMPS)/eco-place.hash
-	$(call eco_step,3_place,flow/eco_place.tcl)
-	@touch $@
-
-$(STAMPS)/eco-route.hash: $(STAMPS)/eco-place.done FORCE
-	$(call update_hash,$(STAMPS)/eco-place.hash flow/eco_route.tcl flow/route_setup.tcl flow/eco_shift_hold.tcl $(SHIFT_SDC),,$@)
-
-eco-route: $(STAMPS)/eco-route.done
-$(STAMPS)/eco-route.done: $(STAMPS)/eco-route.hash
-	$(call eco_step,4_route,flow/eco_route.tcl)
-	rm -f $(ECO_LAYOUT)/4_route_shift.rpt
-	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco_shift_hold.tcl) RUN_LOG_NAME_STEM=eco_4_route_shift > $(ECO_LAYOUT)/4_route_shift.log 2>&1 || { tail -n 20 $(ECO_LAYOUT)/4_route_shift.log; exit 1; }
-	@cat $(ECO_LAYOUT)/4_route_shift.rpt
-	@touch $@
-
-# Repair rounds on the extracted wires of the routed patch, which change only new cells and
-# their nets; a layout that meets its margins passes unchanged.
-$(STAMPS)/eco-repair.hash: $(STAMPS)/eco-route.done FORCE
-	$(call update_hash,$(STAMPS)/eco-route.hash flow/eco_repair.tcl,,$@)
-
-eco-repair: $(STAMPS)/eco-repair.done
-$(STAMPS)/eco-repair.done: $(STAMPS)/eco-repair.hash
-	$(call eco_step,5_repair,flow/eco_repair.tcl)
-	@touch $@
-
-# The finishing stage reads 5_route.odb and .sdc of its variant, so the ECO's repaired database is
-# copied there, and its final views go to build/eco/final as make final copies those of release 1.1.
-$(STAMPS)/eco-final.hash: $(STAMPS)/eco-repair.done $(STAMPS)/final.done FORCE
-	$(call update_hash,$(STAMPS)/eco-repair.hash $(STAMPS)/final.hash flow/eco_final.tcl,,$@)
-
-eco-final: $(STAMPS)/eco-final.done
-$(STAMPS)/eco-final.done: $(STAMPS)/eco-final.hash
-	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LAYOUT)/5_final.rpt
-	@mkdir -p $(ECO_RESULTS)
-	cp $(ECO_LAYOUT)/5_repair.odb $(ECO_RESULTS)/5_route.odb
-	cp $(ECO_LAYOUT)/5_repair.sdc $(ECO_RESULTS)/5_route.sdc
-	$(ECO_ORFS) do-finish
-	$(ECO_ORFS) do-gds
-	@mkdir -p $(ECO_FINAL)
-	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/$(TOP).def
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/$(TOP).gds
-	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/$(TOP).v
-	cp $(ECO_RESULTS)/6_final.spef $(ECO_FINAL)/$(TOP).spef
-	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco_final.tcl) RUN_LOG_NAME_STEM=eco_5_final > $(ECO_LAYOUT)/5_final.log 2>&1 || { tail -n 20 $(ECO_LAYOUT)/5_final.log; exit 1; }
-	@cat $(ECO_LAYOUT)/5_final.rpt
-	@touch $@

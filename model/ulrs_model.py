@@ -32,6 +32,7 @@ KIND_F4 = 7
 KIND_EMPTY = 15
 JOB_KINDS = (KIND_ZC, KIND_SHORT, KIND_GOLD, KIND_F0, KIND_F1, KIND_F2,
              KIND_F3, KIND_F4)
+UCI_KINDS = (KIND_F2, KIND_F3, KIND_F4)
 KIND_NAMES = {KIND_ZC: "zc", KIND_SHORT: "short", KIND_GOLD: "gold",
               KIND_F0: "f0", KIND_F1: "f1", KIND_F2: "f2", KIND_F3: "f3",
               KIND_F4: "f4", KIND_EMPTY: "empty"}
@@ -405,6 +406,18 @@ class Descriptor:
     def uci_beat_count(self):
         return -(-self.uci_bit_count() // 64)
 
+    def stream_beats(self):
+        """Beats that the descriptor takes with REFUSED_BEATS set, accepted
+        or refused, from the low five bits of nprb as received."""
+        nprb = self.nprb & 0x1F
+        if self.kind == KIND_F2:
+            return -(-nprb // 4)
+        if self.kind == KIND_F3:
+            return -(-(12 if self.bpsk else 24) * nprb // 64)
+        if self.kind == KIND_F4:
+            return 1
+        return 0
+
 
 JOB_SOURCES = {
     KIND_ZC: {"zc"},
@@ -466,8 +479,10 @@ class PortSymbol:
     descriptors: list = field(default_factory=list)
     jobs: list = field(default_factory=list)
     refused: list = field(default_factory=list)     # (descriptor, status bit, reason)
+    dropped: list = field(default_factory=list)     # beats taken for refused jobs
     status: int = 0
     uci_beats: int = 0
+    drop_short: int = 0                 # beats of a refused job that the stimulus lacks
 
     @property
     def port(self):
@@ -481,31 +496,41 @@ class PortSymbol:
     def swept(self):
         return bool(self.jobs)
 
-    def decode(self, desc, uci_queue):
+    def decode(self, desc, uci_queue, refused_beats=False):
         """Slot assignment at decode. Field faults are checked before the
-        slot count, and the slot count before the UCI budget."""
+        slot count, and the slot count before the UCI budget. With
+        refused_beats a refused UCI job still takes its beats, which are
+        dropped."""
         self.descriptors.append(desc)
         if desc.kind == KIND_EMPTY:
             return
         reason = field_fault(desc)
         if reason:
-            self.refuse(desc, STATUS_BAD_DESC, reason)
+            self.refuse(desc, STATUS_BAD_DESC, reason, uci_queue, refused_beats)
             return
         if len(self.jobs) == SLOTS:
-            self.refuse(desc, STATUS_SLOTS, "ninth job")
+            self.refuse(desc, STATUS_SLOTS, "ninth job", uci_queue, refused_beats)
             return
         beats = desc.uci_beat_count()
         if self.uci_beats + beats > UCI_BEATS_PER_SYMBOL:
-            self.refuse(desc, STATUS_BAD_DESC, "UCI beats above 8")
+            self.refuse(desc, STATUS_BAD_DESC, "UCI beats above 8", uci_queue, refused_beats)
             return
         if len(uci_queue) < beats:
             raise ValueError(f"stimulus is short of UCI beats for {desc}")
         self.uci_beats += beats
         self.jobs.append(Job(desc, len(self.jobs), [uci_queue.popleft() for _ in range(beats)]))
 
-    def refuse(self, desc, bit, reason):
+    def refuse(self, desc, bit, reason, uci_queue=None, refused_beats=False):
         self.refused.append((desc, bit, reason))
         self.status |= bit
+        if not refused_beats or desc.kind not in UCI_KINDS:
+            return
+
+        # A reset may cut the stimulus inside the beats of the last refused job.
+        beats = desc.stream_beats()
+        taken = min(beats, len(uci_queue))
+        self.dropped.extend(uci_queue.popleft() for _ in range(taken))
+        self.drop_short = beats - taken
 
     def pair_checks(self):
         """Every pair of slots is compared, including slots that already lost."""
@@ -632,6 +657,7 @@ ADDRESS_PARAMS = 0x0004
 ADDRESS_STATUS = 0x0008
 ADDRESS_SYMBOLS = 0x000C
 ADDRESS_LATE_COUNT = 0x0010
+ADDRESS_CONTROL = 0x0018
 ADDRESS_COVER = 0x0100
 ADDRESS_GOLD = 0x0200
 ADDRESS_BSP = 0x1000
@@ -674,11 +700,14 @@ class Registers:
         self.gold_x1 = [0] * 8
         self.gold_x2 = [0] * 8
         self.staging = 0
+        self.refused_beats = 0
 
     def write(self, address, data):
         address &= 0xFFFC
         data &= 0xFFFFFFFF
-        if ADDRESS_COVER <= address < ADDRESS_COVER + 32:
+        if address == ADDRESS_CONTROL:
+            self.refused_beats = data & 1
+        elif ADDRESS_COVER <= address < ADDRESS_COVER + 32:
             self.cover[(address - ADDRESS_COVER) // 4] = data
         elif ADDRESS_GOLD <= address < ADDRESS_GOLD + 64:
             profile, high = divmod(address - ADDRESS_GOLD, 8)
@@ -696,6 +725,8 @@ class Registers:
             return ID_VALUE
         if address == ADDRESS_PARAMS:
             return self.lanes | (SLOTS << 4) | (UCI_QUEUE_BEATS << 8)
+        if address == ADDRESS_CONTROL:
+            return self.refused_beats
         if ADDRESS_COVER <= address < ADDRESS_COVER + 32:
             return self.cover[(address - ADDRESS_COVER) // 4]
         if ADDRESS_GOLD <= address < ADDRESS_GOLD + 64:
@@ -735,6 +766,8 @@ class Block:
         self.symbols = 0
         self.uci = collections.deque()
         self.current = PortSymbol()
+        self.beats_pushed = 0
+        self.drop_short = 0
 
     def write(self, address, data):
         if address & 0xFFFC == ADDRESS_STATUS:
@@ -744,11 +777,18 @@ class Block:
 
     def push_uci(self, beat):
         self.uci.append(beat)
+        self.beats_pushed += 1
+
+    def beats_taken(self):
+        return self.beats_pushed - len(self.uci)
 
     def push_descriptor(self, word):
         """Returns the port-symbol that the descriptor closes, else None."""
         desc = Descriptor.decode(word)
-        self.current.decode(desc, self.uci)
+        if self.drop_short and desc.kind in UCI_KINDS:
+            raise ValueError("a UCI job follows a refused job whose beats the stimulus lacks")
+        self.current.decode(desc, self.uci, self.registers.refused_beats)
+        self.drop_short = self.drop_short or self.current.drop_short
         if not desc.last_job:
             self.status |= self.current.status
             return None
@@ -781,7 +821,8 @@ def run_case(setup, stim, status_points="end", lanes=4, trace=None):
     after every symbol, 'end' for one at the end, or None."""
     block = Block(lanes)
     lines = []
-    for index, phase in enumerate(split_phases(stim)):
+    phases = split_phases(stim)
+    for index, phase in enumerate(phases):
         if index:
             lines.append("B")
             block.reset()
@@ -792,7 +833,15 @@ def run_case(setup, stim, status_points="end", lanes=4, trace=None):
                 block.push_uci(item[1])
 
         symbols_closed = strobes = 0
+        beats_sent = 0
         for item in phase:
+            if item[0] == "U":
+                beats_sent += 1
+            elif item[0] == "C" and item[1] & 0xFFFC == ADDRESS_CONTROL:
+                # REFUSED_BEATS changes cleanly only while the UCI stream is aligned.
+                changed = (item[2] & 1) != block.registers.refused_beats
+                if changed and (beats_sent != block.beats_taken() or block.drop_short):
+                    raise ValueError("REFUSED_BEATS changes while the UCI stream is not aligned")
             if item[0] == "D":
                 closed = block.push_descriptor(item[1])
                 if closed is None:
@@ -814,6 +863,8 @@ def run_case(setup, stim, status_points="end", lanes=4, trace=None):
 
         if block.current.descriptors:
             raise ValueError("port-symbol left open at the end of a phase")
+        if block.drop_short and index == len(phases) - 1:
+            raise ValueError("stimulus is short of UCI beats for a refused job")
         if strobes != symbols_closed:
             raise ValueError(f"{symbols_closed} symbols but {strobes} strobes")
         if block.uci:
@@ -887,6 +938,8 @@ def describe(word, setup, uci, count):
     print(f"{'kind name':12s} {KIND_NAMES.get(desc.kind, 'reserved')}")
     if desc.kind == KIND_EMPTY:
         return
+    if desc.kind in UCI_KINDS:
+        print(f"{'stream beats':12s} {desc.stream_beats()}")
     reason = field_fault(desc)
     if reason:
         print(f"refused      BAD_DESC, {reason}")

@@ -27,7 +27,8 @@ module cfg_regs #(
   // PROFILES
   output logic [7:0][31:0] cover_coef,  // {cQ, cI}
   output logic [7:0][30:0] gold_x1,
-  output logic [7:0][30:0] gold_x2
+  output logic [7:0][30:0] gold_x2,
+  output logic             refused_beats
 );
 
   localparam logic [31:0] ID_VALUE = 32'h554C_5253;
@@ -40,6 +41,7 @@ module cfg_regs #(
   logic       hit_status;
   logic       hit_symbols;
   logic       hit_late;
+  logic       hit_control;
   logic       hit_cover;
   logic       hit_gold;
   logic       hit_bsp;
@@ -53,6 +55,7 @@ module cfg_regs #(
   assign hit_status = reg_addr[15:2] == 14'h0002;
   assign hit_symbols = reg_addr[15:2] == 14'h0003;
   assign hit_late = reg_addr[15:2] == 14'h0004;
+  assign hit_control = reg_addr[15:2] == 14'h0006;
   assign hit_cover = reg_addr[15:5] == 11'h008;
   assign hit_gold = reg_addr[15:6] == 10'h008;
   assign hit_bsp = reg_addr[15:11] == 5'h02;
@@ -97,6 +100,15 @@ module cfg_regs #(
     end
   end
 
+  // CONTROL
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      refused_beats <= 1'b0;
+    end else if (register_write && hit_control) begin
+      refused_beats <= reg_wdata[0];
+    end
+  end
+
   // PROFILES
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -137,6 +149,9 @@ module cfg_regs #(
     end
     if (hit_late) begin
       register_value = late_count;
+    end
+    if (hit_control) begin
+      register_value = {31'd0, refused_beats};
     end
     if (hit_cover) begin
       register_value = cover_coef[profile];

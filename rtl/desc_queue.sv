@@ -50,6 +50,11 @@ module desc_queue
   output logic                  uci_release,
   output logic [5:0]            uci_release_ptr,
   input  logic [5:0]            uci_received,
+  input  logic                  refused_beats,
+  output logic                  uci_decoded,
+  output logic [3:0]            uci_decoded_beats,
+  output logic                  uci_drop,
+  input  logic                  uci_drop_full,
 
   // EVENTS
   output logic [6:0]            status_set,
@@ -302,8 +307,24 @@ module desc_queue
     endcase
   end
 
+  // The beats that every UCI descriptor takes with REFUSED_BEATS. The six-bit product above wraps
+  // for the format 3 sizes above 21 PRBs, which decode refuses, so their count is formed again here.
+  logic [6:0] wide_times3;
+  logic [3:0] stream_beats;
+
+  assign wide_times3 = {2'b0, field_nprb[4:0]} + {1'b0, field_nprb[4:0], 1'b0};
+
+  always_comb begin
+    if (field_kind == KIND_F3) begin
+      stream_beats = field_bpsk ? 4'((wide_times3 + 7'd15) >> 4) : 4'((wide_times3 + 7'd7) >> 3);
+    end else begin
+      stream_beats = uci_beats;
+    end
+  end
+
   // DECODE STAGE 2
   job_t       d2_job;
+  logic [3:0] d2_stream_beats;
   logic       d2_empty;
   logic       d2_bad;
   logic       d2_dft;
@@ -343,6 +364,7 @@ module desc_queue
       d2_job.occ <= d1_fields[118:117];
       d2_job.uci_first <= '0;
       d2_job.uci_count <= uci_beats;
+      d2_stream_beats <= stream_beats;
       d2_empty <= field_kind == KIND_EMPTY;
       d2_bad <= field_bad;
       d2_dft <= field_kind == KIND_F3 || field_kind == KIND_F4;
@@ -368,7 +390,11 @@ module desc_queue
   logic       refuse_slots;
   logic [2:0] new_slot;
 
-  assign d2_advance = d2_valid && !closed[fill_set];
+  // With REFUSED_BEATS a refused UCI job waits here while the drop queue is full.
+  logic uci_refusal;
+
+  assign uci_refusal = d2_stream_beats != 4'd0 && (d2_bad || slot_full || beats_over);
+  assign d2_advance = d2_valid && !closed[fill_set] && !(refused_beats && uci_drop_full && uci_refusal);
   assign slot_full = fill_slots == 4'd8;
   assign beats_over = d2_job.uci_count > fill_room;
   assign take_slot = d2_advance && !d2_empty && !d2_bad && !slot_full && !beats_over;
@@ -383,6 +409,12 @@ module desc_queue
   assign close_set = d2_advance && d2_last_job;
   assign uci_alloc_next = take_slot ? uci_alloc + 6'(d2_job.uci_count) : uci_alloc;
   assign set_takes_slot = take_slot || fill_slots != 4'd0;
+
+  // Beats of every decoded UCI job, and the drop of a refused one. A job that takes a slot has
+  // the same count in both forms.
+  assign uci_decoded = take_slot || (refused_beats && d2_advance);
+  assign uci_decoded_beats = d2_stream_beats;
+  assign uci_drop = refused_beats && d2_advance && !take_slot && d2_stream_beats != 4'd0;
 
   // PORT-SYMBOL STATE
   logic [1:0]      has_slots;

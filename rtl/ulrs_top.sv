@@ -1,6 +1,12 @@
 // Uplink reference-signal and PUCCH generator, one carrier.
+
+// The lane count of a configuration comes from its design description.
+`ifndef ULRS_LANES
+`define ULRS_LANES 2
+`endif
+
 module ulrs_top #(
-  parameter int LANES = 2
+  parameter int LANES = `ULRS_LANES
 ) (
   // CLOCKS AND RESETS
   input  logic         clk,
@@ -172,6 +178,7 @@ module ulrs_top #(
   logic [7:0][31:0]  cover_coef;
   logic [7:0][30:0]  gold_x1;
   logic [7:0][30:0]  gold_x2;
+  logic              refused_beats;
 
   logic        bsp_rd_req;
   logic [6:0]  bsp_rd_addr;
@@ -215,6 +222,7 @@ module ulrs_top #(
     .cover_coef  (cover_coef),
     .gold_x1     (gold_x1),
     .gold_x2     (gold_x2),
+    .refused_beats (refused_beats),
     .bsp_rd_req  (bsp_rd_req),
     .bsp_rd_addr (bsp_rd_addr),
     .bsp_rd_ack  (bsp_rd_ack),
@@ -251,6 +259,10 @@ module ulrs_top #(
   logic       uci_release;
   logic [5:0] uci_release_ptr;
   logic [5:0] uci_received;
+  logic       uci_decoded;
+  logic [3:0] uci_decoded_beats;
+  logic       uci_drop;
+  logic       uci_drop_full;
   logic [3:0]  f2_uci_addr;
   logic [63:0] f2_uci_data;
   logic [3:0]  dft_uci_addr;
@@ -291,6 +303,11 @@ module ulrs_top #(
     .uci_release       (uci_release),
     .uci_release_ptr   (uci_release_ptr),
     .uci_received      (uci_received),
+    .refused_beats     (refused_beats),
+    .uci_decoded       (uci_decoded),
+    .uci_decoded_beats (uci_decoded_beats),
+    .uci_drop          (uci_drop),
+    .uci_drop_full     (uci_drop_full),
     .status_set        (status_set),
     .symbols_inc       (symbols_inc),
     .late_inc          (late_inc),
@@ -312,6 +329,11 @@ module ulrs_top #(
     .uci_received    (uci_received),
     .uci_release     (uci_release),
     .uci_release_ptr (uci_release_ptr),
+    .refused_beats   (refused_beats),
+    .uci_decoded     (uci_decoded),
+    .uci_decoded_beats (uci_decoded_beats),
+    .uci_drop        (uci_drop),
+    .uci_drop_full   (uci_drop_full),
     .f2_uci_addr     (f2_uci_addr),
     .f2_uci_data     (f2_uci_data),
     .dft_uci_addr    (dft_uci_addr),

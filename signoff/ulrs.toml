@@ -1,5 +1,5 @@
 include = "signoff/ulrs.limits.toml"
-design = "design.json"
+design = "designs/ulrs.json"
 patience = 3
 
 [files]
@@ -73,6 +73,46 @@ plusargs = [
   "+test=latency +seed=1 +case=tests/cases/dft192_180_lead",
 ]
 
+# REFUSED_BEATS POINT PROBE BENCH
+# The testbench with a probe bound into uci_queue and desc_queue. Each run names the internal points
+# that its case must reach, and fails when one is missed. refused_lead is the lead part of refused_ring
+# alone, which the main bench runs.
+[[extra_bench]]
+top = "ulrs_tb"
+files = ["tb/ulrs_tb.sv", "tb/uci_probe.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=latency +seed=1 +case=tests/cases/refused_lead +probe_offer_before_decode",
+  "+test=latency +seed=2 +case=tests/cases/refused_ring +probe_ring_full_drop +probe_drop_queue_full +probe_decode_wait +probe_offer_before_decode",
+  "+test=refused_stream +seed=2 +case=tests/cases/refused_stream +probe_stall_in_drop +probe_offer_before_decode +probe_decode_wait +probe_drop_queue_full",
+  "+test=resets +seed=2 +case=tests/cases/refused_resets +probe_reset_in_drop",
+]
+
+# SECOND SEEDS
+# The second seeds of the released runs and of the REFUSED_BEATS cases, which the bench's
+# twelve runs leave out.
+[[extra_bench]]
+top = "ulrs_tb"
+files = ["tb/ulrs_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=stalls +seed=2",
+  "+test=resets +seed=2",
+  "+test=errors +seed=2",
+  "+test=config +seed=2",
+  "+test=errors +seed=2 +case=tests/cases/refused_jobs",
+  "+test=latency +seed=2 +case=tests/cases/refused_lead",
+]
+
+# CONTROL REGISTER BENCH
+# The main testbench reads no register at 0x0018, so a short bench of the same top writes and
+# reads CONTROL through the configuration port, across both resets.
+[[extra_bench]]
+top = "control_tb"
+files = ["tb/control_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1"]
+
 # COVERAGE
 [[coverage.exclude]]
 module = "re_mapper"
@@ -122,13 +162,3 @@ reason = "held in the compute domain until the request falls, and captured in th
 [[goal]]
 figure = "die_area_um2"         # release 1.1 RTL freeze: 284.31 x 179.55 um at 62% placed utilisation
 max = 51048
-
-# HAND-OFF VIEWS
-# make views writes them from the final layout and copies these into views/.
-[[rebuilt]]
-committed = "views/ulrs_top.lef"
-built = "build/views/ulrs_top.lef"
-
-[[rebuilt]]
-committed = "views/ulrs_top_*.lib"
-built = "build/views/ulrs_top_*.lib"

@@ -15,6 +15,7 @@ CASES = ROOT / "tests" / "cases"
 TABLE_SEED = 30
 GROUPS = 30
 SIZE_LIMIT = 4_200_000
+REFUSED_SIZE_LIMIT = 1_500_000
 
 README = """\
 Test cases
@@ -28,7 +29,9 @@ The generator is seeded, so a run on an unchanged tree rewrites the same bytes.
 Each folder is one testbench run. The case fixes the content and the expected
 beats, and the testbench decides the timing. A folder that is not named after
 a run is read through ``+case=DIR``, and the ``dft*_lead`` folders are run
-under the rules of ``latency``.
+under the rules of ``latency``. The ``refused_*`` folders write ``CONTROL`` with
+``REFUSED_BEATS`` set in their setup, and each row names the run whose rules
+the case is read under.
 
 Files
 -----
@@ -114,6 +117,7 @@ def base_sequence_table():
 
 
 TABLE = base_sequence_table()
+UNMAPPED_ADDRESS = 0x0020
 
 
 def largest_prime_below(limit):
@@ -134,6 +138,7 @@ class Case:
         self.status_points = "end"
         self.bsp_written = set()
         self.symbol_count = 0
+        self.refused_beats = False
 
     # Setup writes
     def write(self, address, data):
@@ -180,9 +185,10 @@ class Case:
         self.config(ulrs.bsp_lo_address(word), value & 0xFFFFFFFF)
         self.config(ulrs.bsp_hi_address(word), value >> 32)
 
-    def port_symbol(self, port, symbol, jobs, last_port):
+    def port_symbol(self, port, symbol, jobs, last_port, beats_out=None):
         """Descriptors of one port-symbol, each followed by the UCI beats
-        that it will consume."""
+        that it will consume. With beats_out the beats go to that list
+        instead, for the case to place."""
         if not jobs:
             jobs = [ulrs.Descriptor(kind=ulrs.KIND_EMPTY)]
         scratch = ulrs.PortSymbol()
@@ -190,19 +196,34 @@ class Case:
             last = index == len(jobs) - 1
             job = replace(job, port=port, symbol=symbol, last_job=int(last),
                           last_port=int(last and last_port))
-            beats = [self.rng.getrandbits(64) for _ in range(job.uci_beat_count())]
+            count = job.uci_beat_count()
+            if self.refused_beats:
+                count = max(count, job.stream_beats())
+            beats = [self.rng.getrandbits(64) for _ in range(count)]
             queue = collections.deque(beats)
-            scratch.decode(job, queue)
+            scratch.decode(job, queue, self.refused_beats)
             self.stim.append(("D", job.encode()))
-            for beat in beats[:len(beats) - len(queue)]:
-                self.stim.append(("U", beat))
+            taken = [("U", beat) for beat in beats[:len(beats) - len(queue)]]
+            if beats_out is None:
+                self.stim.extend(taken)
+            else:
+                beats_out.extend(taken)
 
-    def symbol(self, symbol, ports):
+    def symbol(self, symbol, ports, beats_out=None, strobe=True):
         """ports: list of (port, jobs), one port-symbol each."""
         for index, (port, jobs) in enumerate(ports):
-            self.port_symbol(port, symbol, jobs, index == len(ports) - 1)
+            self.port_symbol(port, symbol, jobs, index == len(ports) - 1, beats_out)
+        if strobe:
+            self.strobe()
+
+    def strobe(self):
         self.stim.append(("S",))
         self.symbol_count += 1
+
+    def pause(self, writes):
+        """Writes to an unmapped address, which hold the walker for a while."""
+        for _ in range(writes):
+            self.config(UNMAPPED_ADDRESS, 0)
 
     def empty_symbol(self, symbol):
         self.symbol(symbol, [(0, [])])
@@ -682,6 +703,223 @@ def dft_builder(name, seed, sizes):
     return build
 
 
+# REFUSED BEATS
+def refused_case(name, seed, summary):
+    """A case with REFUSED_BEATS set by the first setup write."""
+    case = Case(name, seed, summary)
+    case.refused_beats = True
+    case.write(ulrs.ADDRESS_CONTROL, 1)
+    return case
+
+
+def cut_beats(case, count):
+    """Drops the last UCI beats of the stimulus, which a reset then cuts."""
+    for _ in range(count):
+        index = max(i for i, item in enumerate(case.stim) if item[0] == "U")
+        del case.stim[index]
+
+
+def refused_jobs():
+    case = refused_case("refused_jobs", 21, "A refused job of each UCI kind for each refusal cause, with "
+                    "accepted UCI jobs before and after it in the stream, and STATUS after every symbol. "
+                    "Run under the rules of ``errors``, which check BAD_DESC and SLOTS symbol by symbol.")
+    case.status_points = "symbol"
+    case.random_profiles()
+    job = case.job
+
+    # Field faults, among them nprb of 0 and 33, whose low five bits give 0 and 1 beat
+    case.symbol(0, [(0, [case.f2(0, 3), case.f2(10, 20), case.f4(20, 0, 0, 0), case.f3(30, 7, 0),
+                         case.f2(40, 6), replace(case.f4(50, 1, 1, 1), nprb=2), case.f3(60, 0, 1),
+                         job(9, 65, 20), case.zc(70, 2), case.f2(100, 33), case.f2(140, 1)])])
+
+    # A format 2 job of nprb 0 is refused by that check alone, and takes no beats
+    case.symbol(6, [(2, [case.f2(0, 2), case.f2(20, 0), case.f4(30, 0, 1, 1)])])
+
+    # Ninth job of a port-symbol, then an accepted UCI job in the next one
+    eight = [case.f2(0, 2), case.zc(10, 3), case.gold(20, 2), case.f3(30, 2, 0), case.short(40, 1),
+             case.gold(50, 1), case.zc(60, 3), case.f2(70, 4)]
+    case.symbol(1, [(1, eight + [case.f2(80, 8), case.f3(90, 5, 0), case.f4(100, 1, 0, 1)]),
+                    (2, [case.f2(0, 5), case.f4(10, 0, 1, 0)])])
+
+    # Beat limit of the port-symbol, then accepted UCI jobs in the next one
+    case.symbol(2, [(3, [case.f2(0, 16), case.f2(20, 12), case.f4(40, 1, 2, 0), case.f2(50, 2),
+                         case.f3(60, 4, 0), case.f4(70, 0, 0, 1), case.gold(80, 2)]),
+                    (0, [case.f3(0, 6, 1), case.f2(10, 3)])])
+
+    # Further refusals, in the symbols that the rules make late
+    case.symbol(3, [(2, [case.f4(0, 1, 3, 1), case.f3(10, 31, 1), case.f2(50, 8)])])
+    eight = [case.f3(0, 1, 1), case.zc(10, 3), case.gold(20, 1), case.short(30, 1), case.gold(40, 3),
+             case.zc(50, 4), case.gold(60, 1), case.f2(70, 2)]
+    case.symbol(4, [(1, eight + [case.f2(80, 16)]), (3, [case.f2(0, 1)])])
+    case.symbol(5, [(0, [case.f2(0, 4), case.f4(10, 1, 1, 0)])])
+    return case
+
+
+def refused_ring():
+    case = refused_case("refused_ring", 22, "Refused beats while the ring holds 16 stored beats of two port-symbols, "
+                    "then four and five refused format 2 jobs back to back with the encoder at the "
+                    "format 2 lead, the four followed by refused jobs without beats, then the 180-point "
+                    "format 3 job behind a refused 12-beat format 3 job and a refused 8-beat format 2 job, "
+                    "in both orders and with every beat offered ahead of the descriptors. Run under the "
+                    "rules of ``latency``, which strobe exactly LEAD_DFT after the last beat and fail on any LATE.")
+    case.random_profiles(covers=[0], golds=[0])
+
+    def gold(start, nprb):
+        return case.gold(start, nprb, 0, 0, gold_a=0, cover=0)
+
+    # Eight beats in each of the first two port-symbols, then two jobs refused at the beat limit.
+    # The third port-symbol waits for a job set and takes its beat after the dropped ones.
+    case.symbol(0, [(0, [case.f3(0, 16, 0, gold_b=0, cover=0), case.f2(100, 8, gold_a=0, gold_b=0, cover=0)]),
+                    (1, [case.f3(20, 16, 0, gold_b=0, cover=0), case.f2(100, 8, gold_a=0, gold_b=0, cover=0),
+                         case.f2(150, 16, cover=0), case.f3(200, 8, 1, cover=0), gold(0, 3)]),
+                    (2, [case.f2(1, 4, gold_a=0, gold_b=0, cover=0), gold(10, 2)])])
+
+    # Four refused jobs fill the drop queue, and every beat comes after a pause. Refused jobs
+    # without beats pass the full queue, or the last descriptor would come too late.
+    beats = []
+    refused = [case.f2(20 + 30 * n, 20, cover=0) for n in range(4)]
+    refused += [case.f2(150, 0, cover=0), case.zc(160, 3, prime=37, cover=0)]
+    case.symbol(1, [(0, [case.f2(0, 8, gold_a=0, gold_b=0, cover=0)] + refused + [case.zc(200, 3, cover=0)])],
+                beats_out=beats, strobe=False)
+    case.pause(10)
+    case.stim.extend(beats)
+    case.strobe()
+
+    # A fifth refused job waits at decode until the first drop is done, so the beats of the first
+    # two jobs come before the pause.
+    beats = []
+    refused = [case.f2(20 + 30 * n, 20, cover=0) for n in range(5)]
+    case.symbol(2, [(1, [case.f2(0, 8, gold_a=0, gold_b=0, cover=0)] + refused + [case.zc(200, 3, cover=0)])],
+                beats_out=beats, strobe=False)
+    case.stim.extend(beats[:7])
+    case.pause(10)
+    case.stim.extend(beats[7:])
+    case.strobe()
+
+    # The lead of the 180-point job behind refused jobs, as in refused_lead
+    lead_symbols(case, 3)
+    return case
+
+
+def refused_stream():
+    case = refused_case("refused_stream", 23, "UCI beats offered a symbol ahead of their descriptors and sent far "
+                    "behind them, an encoder stall inside a refused job's beats, five refused jobs whose "
+                    "beats all come late, and REFUSED_BEATS cleared and set again between symbols. Run "
+                    "under the generic rules, whose serial strobes let the walker hold each stream.")
+    case.random_profiles()
+
+    # Beats of symbol 1 offered before the strobe of symbol 0
+    later = []
+    case.symbol(0, [(0, [case.f2(0, 4), case.f3(10, 31, 0), case.f4(50, 1, 1, 1), case.f2(60, 8)])],
+                strobe=False)
+    case.symbol(1, [(1, [case.f2(0, 20), case.f3(30, 4, 0), case.f2(60, 2)])], beats_out=later, strobe=False)
+    moved = case.stim[-3:]
+    del case.stim[-3:]
+    case.stim.extend(later)
+    case.strobe()
+    case.stim.extend(moved)
+    case.strobe()
+
+    # Descriptors of two symbols, then their beats after a pause
+    first, second = [], []
+    case.symbol(2, [(2, [case.f4(0, 0, 0, 0), case.f2(10, 24), case.f2(40, 1)])], beats_out=first, strobe=False)
+    case.symbol(3, [(3, [case.f3(0, 8, 0), replace(case.f4(20, 1, 0, 0), nprb=2), case.f2(30, 3)])],
+                beats_out=second, strobe=False)
+    case.pause(10)
+    case.stim.extend(first)
+    case.strobe()
+    case.stim.extend(second)
+    case.strobe()
+
+    # The encoder stops for a while inside the beats of a refused job
+    beats = []
+    case.symbol(4, [(0, [case.f2(0, 2), case.f3(30, 31, 0), case.f2(80, 5)])], beats_out=beats, strobe=False)
+    case.stim.extend(beats[:6])
+    case.pause(8)
+    case.stim.extend(beats[6:])
+    case.strobe()
+
+    # Five refused jobs with every beat after a pause: decode waits for the encoder
+    beats = []
+    refused = [case.f2(20 + 30 * n, 20) for n in range(5)]
+    case.symbol(5, [(1, [case.f2(0, 8)] + refused + [case.zc(200, 3)])], beats_out=beats, strobe=False)
+    case.pause(10)
+    case.stim.extend(beats)
+    case.strobe()
+
+    # Release 1.1 behaviour for one symbol, written while the stream is aligned
+    case.config(ulrs.ADDRESS_CONTROL, 0)
+    case.refused_beats = False
+    case.symbol(6, [(2, [case.f2(0, 3), case.f2(10, 20), case.f4(40, 1, 2, 1), case.f3(50, 31, 0)])])
+    case.config(ulrs.ADDRESS_CONTROL, 1)
+    case.refused_beats = True
+    case.symbol(7, [(3, [case.f2(0, 20), case.f2(30, 6), case.f4(40, 0, 1, 0)])])
+    return case
+
+
+def refused_resets():
+    case = refused_case("refused_resets", 24, "Three phases, the first two ended by a compute reset while a refused "
+                    "job's beats are still being dropped, and each begun by an accepted one-beat format 2 "
+                    "job. Run under the rules of ``resets``, which offer that job's descriptor and beat "
+                    "during the reset, so that they are taken as soon as the ready outputs rise.")
+    case.random_profiles(covers=range(4), golds=range(4))
+
+    # The first job of a phase is taken before the setup writes REFUSED_BEATS, so it is an
+    # accepted one-beat job, which takes the same beat either way. It is no DFT job, because a
+    # DFT would start on its beat before the setup has written the Gold profiles.
+    case.symbol(0, [(0, [case.f2(0, 4), case.f2(10, 20), case.f2(40, 4), case.zc(50, 4)])])
+    case.symbol(1, [(1, [case.f4(0, 0, 1, 1), case.f3(10, 31, 0), case.f2(50, 4)]),
+                    (2, [case.f2(0, 6), case.gold(10, 2), case.f3(50, 31, 0), case.gold(100, 4)])])
+    cut_beats(case, 8)
+    case.reset()
+
+    case.symbol(2, [(3, [case.f2(5, 3), case.f2(10, 18), case.f4(40, 1, 1, 0), case.f2(50, 16)])])
+    case.symbol(3, [(0, [case.f2(0, 2), case.f2(20, 28), case.zc(60, 3)])])
+    cut_beats(case, 4)
+    case.reset()
+
+    case.symbol(5, [(1, [case.f2(7, 1), case.f3(10, 7, 0), case.f2(40, 9), case.f4(60, 1, 3, 0)])])
+    return case
+
+
+def refused_lead():
+    case = refused_case("refused_lead", 25, "The 180-point format 3 job behind a refused 12-beat format 3 job and a "
+                    "refused 8-beat format 2 job, in both orders and with every beat offered ahead of the "
+                    "descriptors, then three Gold-sequence port-symbols. Run under the rules of ``latency``, which strobe "
+                    "exactly LEAD_DFT after the last beat and fail on any LATE.")
+    case.random_profiles(covers=[0], golds=[0])
+    lead_symbols(case, 0)
+    return case
+
+
+def lead_symbols(case, first):
+    """The 180-point job behind both refused jobs in both orders, then three Gold-sequence port-symbols."""
+    rng = case.rng
+
+    # The refused jobs lie above the accepted one, because the testbench takes the first word of
+    # the sweep from the lowest start of every descriptor.
+    def lead_symbol(symbol, refused):
+        beats = []
+        start = rng.randrange(100)
+        job = case.f3(start, 15, 0, gold_b=0, cover=0)
+        case.symbol(symbol, [(0, refused + [job])], beats_out=beats, strobe=False)
+        descriptors = case.stim[-3:]
+        del case.stim[-3:]
+        case.stim.extend(beats)
+        case.stim.extend(descriptors)
+        case.strobe()
+
+    lead_symbol(first, [case.f3(200, 31, 0, cover=0), case.f2(150, 31, cover=0)])
+    lead_symbol(first + 1, [case.f2(150, 31, cover=0), case.f3(200, 31, 0, cover=0)])
+    last = case.gold(1, 1, 0, 0, gold_a=0, cover=0)
+    case.symbol(first + 2, [(0, [case.gold(1, 2, 0, 0, gold_a=0, cover=0)]),
+                            (1, [case.gold(0, 3, 0, 0, gold_a=0, cover=0)]),
+                            (2, [last])])
+
+
+REFUSED_CASES = [refused_jobs, refused_ring, refused_stream, refused_resets, refused_lead]
+
+
 DFT_LEAD_CASES = [
     ("dft180_lead", 9, (15,)),
     ("dft192_lead", 10, (16,)),
@@ -696,6 +934,7 @@ DFT_LEAD_CASES = [
 def main():
     builders = [workload, latency, stalls, resets, errors, config, kinds, handover]
     builders += [dft_builder(*case) for case in DFT_LEAD_CASES]
+    builders += REFUSED_CASES
     CASES.mkdir(parents=True, exist_ok=True)
     rows = []
     for build in builders:
@@ -705,10 +944,14 @@ def main():
         print(f"{case.name}: {swept} port-symbols, {case.symbol_count} symbols")
     (CASES / "README.rst").write_text(README.format(rows="\n".join(rows)))
 
-    total = sum(path.stat().st_size for path in CASES.rglob("*") if path.is_file())
-    print(f"total {total} bytes")
+    # The cases of REFUSED_BEATS have their own budget, so the released ones keep theirs.
+    refused = sum(path.stat().st_size for path in CASES.glob("refused_*/*") if path.is_file())
+    total = sum(path.stat().st_size for path in CASES.rglob("*") if path.is_file()) - refused
+    print(f"total {total} bytes, {refused} bytes of REFUSED_BEATS cases")
     if total > SIZE_LIMIT:
         raise SystemExit(f"cases take {total} bytes, above {SIZE_LIMIT}")
+    if refused > REFUSED_SIZE_LIMIT:
+        raise SystemExit(f"REFUSED_BEATS cases take {refused} bytes, above {REFUSED_SIZE_LIMIT}")
 
 
 if __name__ == "__main__":

@@ -211,6 +211,113 @@ class DescriptorTest(unittest.TestCase):
         self.assertEqual([job.uci for job in port_symbol.jobs], [[1, 2], [3, 4]])
 
 
+# REFUSED BEATS
+class RefusedBeatsTest(unittest.TestCase):
+    def test_stream_beats_use_low_five_bits(self):
+        f2 = ulrs.Descriptor(kind=ulrs.KIND_F2)
+        f3 = ulrs.Descriptor(kind=ulrs.KIND_F3)
+        cases = [(replace(f2, nprb=31), 8), (replace(f2, nprb=33), 1), (replace(f2, nprb=32), 0),
+                 (replace(f3, nprb=31), 12), (replace(f3, nprb=31, bpsk=1), 6), (replace(f3, nprb=7), 3),
+                 (ulrs.Descriptor(kind=ulrs.KIND_F4, nprb=2), 1),
+                 (ulrs.Descriptor(kind=ulrs.KIND_ZC, nprb=20), 0),
+                 (ulrs.Descriptor(kind=9, nprb=20), 0), (ulrs.Descriptor(kind=ulrs.KIND_EMPTY, nprb=20), 0)]
+        for desc, beats in cases:
+            with self.subTest(desc=desc):
+                self.assertEqual(desc.stream_beats(), beats)
+
+    def test_accepted_jobs_take_the_same_beats(self):
+        for nprb in range(1, 17):
+            for desc in (ulrs.Descriptor(kind=ulrs.KIND_F2, nprb=nprb),
+                         ulrs.Descriptor(kind=ulrs.KIND_F3, nprb=nprb),
+                         ulrs.Descriptor(kind=ulrs.KIND_F3, nprb=nprb, bpsk=1)):
+                self.assertEqual(desc.stream_beats(), desc.uci_beat_count())
+
+    def test_control_register(self):
+        registers = ulrs.Registers()
+        self.assertEqual(registers.read(ulrs.ADDRESS_CONTROL), 0)
+        registers.write(ulrs.ADDRESS_CONTROL, 0xFFFFFFFF)
+        self.assertEqual(registers.read(ulrs.ADDRESS_CONTROL), 1)
+        registers.write(ulrs.ADDRESS_CONTROL, 2)
+        self.assertEqual(registers.read(ulrs.ADDRESS_CONTROL), 0)
+        registers.write(ulrs.ADDRESS_CONTROL, 1)
+        registers.reset()
+        self.assertEqual(registers.read(ulrs.ADDRESS_CONTROL), 0)
+
+    def decode(self, refused_beats):
+        jobs = [ulrs.Descriptor(kind=ulrs.KIND_F2, nprb=16), ulrs.Descriptor(kind=ulrs.KIND_F2, nprb=20),
+                ulrs.Descriptor(kind=ulrs.KIND_F2, nprb=16), ulrs.Descriptor(kind=ulrs.KIND_F4, nprb=1),
+                ulrs.Descriptor(kind=ulrs.KIND_F3, nprb=2, last_job=1)]
+        queue = collections.deque(range(20))
+        port_symbol = ulrs.PortSymbol()
+        for desc in jobs:
+            port_symbol.decode(desc, queue, refused_beats)
+        return port_symbol, queue
+
+    def test_refused_job_takes_no_beats_at_0(self):
+        port_symbol, queue = self.decode(False)
+        self.assertEqual([job.uci for job in port_symbol.jobs], [[0, 1, 2, 3], [4, 5, 6, 7]])
+        self.assertEqual(port_symbol.dropped, [])
+        self.assertEqual(len(queue), 12)
+
+    def test_refused_jobs_drop_their_beats_at_1(self):
+        port_symbol, queue = self.decode(True)
+        # Five beats of the bad field, then one each past the beat limit
+        self.assertEqual([job.uci for job in port_symbol.jobs], [[0, 1, 2, 3], [9, 10, 11, 12]])
+        self.assertEqual(port_symbol.dropped, [4, 5, 6, 7, 8, 13, 14])
+        self.assertEqual([reason for _, _, reason in port_symbol.refused],
+                         ["format 2 size", "UCI beats above 8", "UCI beats above 8"])
+        self.assertEqual(len(queue), 5)
+
+    def test_ninth_job_drops_its_beats(self):
+        jobs = [ulrs.Descriptor(kind=ulrs.KIND_GOLD, start=n, nprb=1, comb=0) for n in range(8)]
+        jobs.append(ulrs.Descriptor(kind=ulrs.KIND_F3, start=20, nprb=5, last_job=1))
+        queue = collections.deque(range(3))
+        port_symbol = ulrs.PortSymbol()
+        for desc in jobs:
+            port_symbol.decode(desc, queue, True)
+        self.assertEqual(port_symbol.status, ulrs.STATUS_SLOTS)
+        self.assertEqual(port_symbol.dropped, [0, 1])
+
+    def stim(self, control_at):
+        f2 = ulrs.Descriptor(kind=ulrs.KIND_F2, start=0, nprb=4, amplitude=4000)
+        refused = replace(f2, start=10, nprb=20)
+        last = replace(f2, start=40, last_job=1, last_port=1)
+        items = [("D", f2.encode()), ("U", 1), ("D", refused.encode())]
+        items += [("U", 2 + n) for n in range(5)] + [("D", last.encode()), ("U", 7), ("S",)]
+        items += [("D", replace(refused, symbol=1).encode()), ("D", replace(last, symbol=1).encode()),
+                  ("U", 8), ("S",), ("E",)]
+        items.insert(control_at, ("C", ulrs.ADDRESS_CONTROL, 0))
+        return items
+
+    def test_control_change_needs_an_aligned_stream(self):
+        setup = [(ulrs.ADDRESS_CONTROL, 1)]
+        # Between the symbols the change is clean, and the second refusal takes no beats.
+        self.assertEqual(len(ulrs.run_case(setup, self.stim(11))), 2 * ulrs.WORDS + 1)
+        with self.assertRaisesRegex(ValueError, "not aligned"):
+            ulrs.run_case(setup, self.stim(3))
+
+    def test_cut_drop_needs_a_reset(self):
+        f2 = ulrs.Descriptor(kind=ulrs.KIND_F2, start=0, nprb=4, amplitude=4000)
+        refused = replace(f2, start=10, nprb=20, last_job=1, last_port=1)
+        stim = [("D", f2.encode()), ("U", 1), ("D", refused.encode()), ("U", 2), ("S",)]
+        setup = [(ulrs.ADDRESS_CONTROL, 1)]
+        with self.assertRaisesRegex(ValueError, "short of UCI beats"):
+            ulrs.run_case(setup, stim + [("E",)])
+        lines = ulrs.run_case(setup, stim + [("R",), ("D", refused.encode())] + [("U", n) for n in range(5)]
+                              + [("S",), ("E",)])
+        self.assertEqual(lines.count("B"), 1)
+
+    def test_bit_0_cases_unchanged(self):
+        with mock.patch("builtins.print"):
+            for name in ("errors", "resets", "kinds"):
+                directory = ROOT / "tests" / "cases" / name
+                setup = ulrs.read_setup(f"{directory}/setup.txt")
+                stim = ulrs.read_stim(f"{directory}/stim.txt")
+                status_points = "symbol" if name == "errors" else "end"
+                expect = (directory / "expect.txt").read_text().splitlines()
+                self.assertEqual(ulrs.run_case(setup + [(ulrs.ADDRESS_CONTROL, 0)], stim, status_points), expect)
+
+
 # GENERATED CASES
 class CaseTest(unittest.TestCase):
     def test_cases_match_model(self):

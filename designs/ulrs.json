@@ -71,15 +71,15 @@
       "+test=workload +seed=1",
       "+test=latency +seed=1",
       "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
       "+test=resets +seed=1",
-      "+test=resets +seed=2",
       "+test=errors +seed=1",
-      "+test=errors +seed=2",
       "+test=config +seed=1",
-      "+test=config +seed=2",
       "+test=kinds +seed=1",
-      "+test=handover +seed=1"
+      "+test=handover +seed=1",
+      "+test=errors +seed=1 +case=tests/cases/refused_jobs",
+      "+test=latency +seed=1 +case=tests/cases/refused_ring",
+      "+test=refused_stream +seed=1 +case=tests/cases/refused_stream",
+      "+test=resets +seed=1 +case=tests/cases/refused_resets"
     ]
   },
   "spec": "doc/plan.rst",

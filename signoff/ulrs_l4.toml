@@ -1,13 +1,11 @@
-include = ["signoff/ulrs.limits.toml", "signoff/ulrs_eco_frozen.toml"]
-design = "build/eco/src/design.json"
+include = "signoff/ulrs_l4.limits.toml"
+design = "designs/ulrs_l4.json"
 patience = 3
 
-# Release 1.2, a functional ECO on the routed release 1.1 layout. make eco-source writes the
-# patched sources and the bench description from eco/, make eco-synth the synthesized netlist.
 [files]
-synth = "build/eco/synth/ulrs_top.v"
-def = "build/eco/final/ulrs_top.def"
-gds = "build/eco/final/ulrs_top.gds"
+synth = "build/l4/synth/ulrs_top.v"
+def = "build/l4/final/ulrs_top.def"
+gds = "build/l4/final/ulrs_top.gds"
 
 # MODES
 [[mode]]
@@ -77,22 +75,22 @@ plusargs = [
 
 # REFUSED_BEATS POINT PROBE BENCH
 # The testbench with a probe bound into uci_queue and desc_queue. Each run names the internal points
-# that its case must reach, and fails when one is missed. eco_lead is the lead part of eco_ring
+# that its case must reach, and fails when one is missed. refused_lead is the lead part of refused_ring
 # alone, which the main bench runs.
 [[extra_bench]]
 top = "ulrs_tb"
-files = ["tb/ulrs_tb.sv", "build/eco/src/tb/eco_probe.sv"]
+files = ["tb/ulrs_tb.sv", "tb/uci_probe.sv"]
 timescale = "1ns/1ps"
 plusargs = [
-  "+test=latency +seed=1 +case=build/eco/src/tests/cases/eco_lead +probe_offer_before_decode",
-  "+test=latency +seed=2 +case=build/eco/src/tests/cases/eco_ring +probe_ring_full_drop +probe_drop_queue_full +probe_decode_wait +probe_offer_before_decode",
-  "+test=eco_stream +seed=2 +case=build/eco/src/tests/cases/eco_stream +probe_stall_in_drop +probe_offer_before_decode +probe_decode_wait +probe_drop_queue_full",
-  "+test=resets +seed=2 +case=build/eco/src/tests/cases/eco_resets +probe_reset_in_drop",
+  "+test=latency +seed=1 +case=tests/cases/refused_lead +probe_offer_before_decode",
+  "+test=latency +seed=2 +case=tests/cases/refused_ring +probe_ring_full_drop +probe_drop_queue_full +probe_decode_wait +probe_offer_before_decode",
+  "+test=refused_stream +seed=2 +case=tests/cases/refused_stream +probe_stall_in_drop +probe_offer_before_decode +probe_decode_wait +probe_drop_queue_full",
+  "+test=resets +seed=2 +case=tests/cases/refused_resets +probe_reset_in_drop",
 ]
 
 # SECOND SEEDS
-# The second seeds of the locked runs that release 1.1 ran in the bench check, and of the
-# REFUSED_BEATS cases.
+# The second seeds of the released runs and of the REFUSED_BEATS cases, which the bench's
+# twelve runs leave out.
 [[extra_bench]]
 top = "ulrs_tb"
 files = ["tb/ulrs_tb.sv"]
@@ -102,16 +100,16 @@ plusargs = [
   "+test=resets +seed=2",
   "+test=errors +seed=2",
   "+test=config +seed=2",
-  "+test=errors +seed=2 +case=build/eco/src/tests/cases/eco_refusals",
-  "+test=latency +seed=2 +case=build/eco/src/tests/cases/eco_lead",
+  "+test=errors +seed=2 +case=tests/cases/refused_jobs",
+  "+test=latency +seed=2 +case=tests/cases/refused_lead",
 ]
 
 # CONTROL REGISTER BENCH
-# The locked testbench reads no register at 0x0018, so a short bench of the same top writes and
+# The main testbench reads no register at 0x0018, so a short bench of the same top writes and
 # reads CONTROL through the configuration port, across both resets.
 [[extra_bench]]
-top = "eco_control_tb"
-files = ["build/eco/src/tb/eco_control_tb.sv"]
+top = "control_tb"
+files = ["tb/control_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+seed=1"]
 
@@ -159,37 +157,3 @@ reason = "held from the request until the acknowledge, and loaded into the compu
 scheme = "qualified"
 from = ["u_cfg_port.read_data"]
 reason = "held in the compute domain until the request falls, and captured in the configuration domain on the synchronised acknowledge"
-
-# FROZEN AGAINST RELEASE 1.1
-# The ECO works on the routed release 1.1 layout: pins, their order, the outline, the place of every
-# release 1.1 cell, the clock tree and the supply mesh on M8 and M9 stay as they are. make eco-frozen
-# writes the removed cells, the added flops and the new clock leaves into the except list of
-# signoff/ulrs_eco_frozen.toml.
-[frozen]
-start = "build/flow/final/ulrs_top.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["M8", "M9"]
-reason = "the cells that the patch removes drive nothing once the changed endpoints are rewired, the flops that it adds are new registers, and its clock buffers are new leaves that clock only those flops, each on the parent net of a release 1.1 leaf"
-
-# OUTLINE AND ECO SIZE
-[[goal]]
-figure = "die_area_um2"         # the release 1.1 die, 284.31 x 179.55 um
-max = 51048
-
-[[goal]]
-figure = "cells_added"          # 1% of the 78,017 cells of release 1.1
-max = 800
-
-[[goal]]
-figure = "nets_rerouted"        # derived from the synthesized patch in the design plan, Release 1.2
-max = 1516
-
-# HAND-OFF VIEWS
-# make eco-views writes them from the ECO's final layout and copies these into views/release-1.2.
-[[rebuilt]]
-committed = "views/release-1.2/ulrs_top.lef"
-built = "build/eco/views/ulrs_top.lef"
-
-[[rebuilt]]
-committed = "views/release-1.2/ulrs_top_*.lib"
-built = "build/eco/views/ulrs_top_*.lib"
