@@ -36,19 +36,3 @@ define run_equivalence
   grep -h "Verdict" eqcheck.out || tail -n 5 eqcheck.out; exit $$status)
 endef
 EQ_DIFFERENCE := 1
-
-# Writes the job for a proof of netlist $(2) against the golden netlist $(1) in folder $(3), with the
-# clocks, held inputs, resets and scan outputs that the Makefile names. Both sides are netlists, so
-# there is no reference, no hint and no unknown of the golden to resolve.
-EQ_NETLIST_SETTINGS = mode=replace coarse_cells=true clock_gates=as_enables control_rule=off \
-  budget_wall_s=$(EQ_BUDGET_S) threads=$(EQ_THREADS)
-
-define prepare_netlist_equivalence
-@test -f $(1) || { echo "no netlist $(1)"; exit 1; }
-@test -f $(2) || { echo "no netlist $(2)"; exit 1; }
-@rm -rf $(3)/in $(3)/job.yaml $(3)/report.json $(3)/eqcheck.log $(3)/eqcheck.out $(3)/difference.vcd
-@mkdir -p $(3)/in
-$(PYTHON) tools/equivalence_job.py --work $(3) --top $(TOP) --golden $(1) --netlist $(2) \
-  --lib $(SLOW_LIBS) $(SRAM_LIBS) --clock $(EQ_CLOCKS) --constant $(EQ_HELD) --remove-port $(EQ_SCAN_OUTPUTS) \
-  --reset $(EQ_RESETS) --reset-cycles $(EQ_RESET_CYCLES) --setting $(EQ_NETLIST_SETTINGS)
-endef
