@@ -510,6 +510,27 @@ equivalence-difference:
 	if [ $$status -ne $(EQ_DIFFERENCE) ]; then echo "equivalence: status $$status on $(EQ_NETLIST), not a difference"; exit 1; fi; \
 	echo "equivalence: the difference was found"
 
+# TWO LANES AGAINST RELEASE 1.2
+# The two-lane synthesized netlist of the main line against the RTL of release 1.2 (its release
+# commit with the ECO's RTL patch applied), from the resets with scan_en held low. A proof shows that
+# the two-lane configuration keeps release 1.2's function and cycle schedule. Needs the repository's
+# history; run as make CONFIG=ulrs release-schedule.
+RELEASE_COMMIT := df90913
+RELEASE_RTL_DIR := build/release-1.2
+
+.PHONY: release-rtl release-schedule
+release-rtl:
+	rm -rf $(RELEASE_RTL_DIR)
+	@mkdir -p $(RELEASE_RTL_DIR)
+	git archive $(RELEASE_COMMIT) rtl eco/rtl.patch | tar -x -C $(RELEASE_RTL_DIR)
+	patch -p1 --quiet -d $(RELEASE_RTL_DIR) < $(RELEASE_RTL_DIR)/eco/rtl.patch
+	sed 's#^rtl/#$(RELEASE_RTL_DIR)/rtl/#' $(RELEASE_RTL_DIR)/rtl/files.f > $(RELEASE_RTL_DIR)/files.f
+
+release-schedule: $(STAMPS)/synth.done release-rtl
+	@test "$(LANES)" = 2 || { echo "release 1.2 has two lanes: run with CONFIG=ulrs"; exit 1; }
+	$(MAKE) --no-print-directory equivalence CONFIG=ulrs EQ_NETLIST=$(abspath $(NETLIST)) \
+	  RTL_FILE_LIST=$(RELEASE_RTL_DIR)/files.f EQ_DIR=$(BUILD_DIR)/release-schedule
+
 # Proves the routed netlist of the flow; CI runs it once the four-lane block routes.
 ci-equivalence: $(STAMPS)/final.done
 	$(MAKE) --no-print-directory equivalence

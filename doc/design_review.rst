@@ -217,7 +217,7 @@ rule still stands.
        taken and dropped (design plan, section Release 1.2). At
        ``REFUSED_BEATS`` = 0, the reset value, the integration rule of the
        interface specification (section UCI port) still stands.
-     - at 1, the release 1.2 cases eco_refusals and eco_stream (not yet run).
+     - at 1, the release 1.2 cases refused_jobs and refused_stream (not yet run).
        At 0 none, since the outcome is not defined
 
 Release 1.1
@@ -345,7 +345,7 @@ Symbol strobe).
        included, plus the decode latency. The beat leads still count from
        the last beat, so refused beats ahead move that beat and leave the
        measured 180-point margin after it.
-     - The last symbols of eco_ring, in the main bench, and eco_lead, an
+     - The last symbols of refused_ring, in the main bench, and refused_lead, an
        extra bench that holds them alone (the 180-point job at the leads of
        the bit at 1, behind a refused 12-beat format 3 job and a refused
        8-beat format 2 job in both orders, no ``LATE``)
@@ -361,7 +361,7 @@ Symbol strobe).
        behind. Only a refused UCI job that finds it full waits at decode,
        and the interface specification states the limit and that the leads
        do not hold beyond it.
-     - eco_refusals (four and five refused UCI jobs back to back, with the
+     - refused_jobs (four and five refused UCI jobs back to back, with the
        encoder at the format 2 lead)
    * - E3
      - Port-symbol N holds 8 beats while it is swept. N+1 has a 6-beat
@@ -374,7 +374,7 @@ Symbol strobe).
        stored beat is taken only after its job has its ring positions, and
        the two sets own at most 16, so it always finds room. An assertion in
        the RTL checks that the ring never overflows.
-     - eco_ring (refused beats while the ring holds 16 stored beats), with
+     - refused_ring (refused beats while the ring holds 16 stored beats), with
        the ring assertion in every bench run
    * - E4
      - The ring's 64-bit entries sit behind inferred clock gates, so keeping
@@ -409,12 +409,12 @@ Symbol strobe).
 Beside the findings, the release 1.2 case folders cover the encoder rule at
 ``REFUSED_BEATS`` = 1 itself:
 
-* eco_refusals also holds a refused job of each UCI kind for each refusal
+* refused_jobs also holds a refused job of each UCI kind for each refusal
   cause (a bad field, a ninth job and the beat limit), with accepted UCI jobs
   on both sides of it.
-* eco_stream sends beats ahead of their descriptors and far behind them, and
+* refused_stream sends beats ahead of their descriptors and far behind them, and
   stalls the encoder inside a refused job's beats.
-* eco_resets applies a compute reset while refused beats are being dropped,
+* refused_resets applies a compute reset while refused beats are being dropped,
   with a configuration access in the first cycle after the reset.
 
 The cases pass on the RTL (sign-off bench, coverage and mutant checks of the

@@ -1824,14 +1824,14 @@ bit are new case folders that the model patch generates, run by the locked
 testbench under the rules of an existing run. The ECO's design description
 keeps one seed-1 run of each locked case (workload, latency, stalls, resets,
 errors, config, kinds and handover) and adds four runs at the value 1:
-``eco_refusals`` under the errors rules, ``eco_ring`` under the latency
-rules, ``eco_stream`` under the generic rules and ``eco_resets`` under the
+``refused_jobs`` under the errors rules, ``refused_ring`` under the latency
+rules, ``refused_stream`` under the generic rules and ``refused_resets`` under the
 resets rules. These are the twelve runs that the sign-off bench check takes,
 so they also run on the ECO's netlists and at a release.
 
-The lead test of E1 needs the latency rules, as ``eco_ring`` does, and no
-run is left for a case of its own. ``eco_ring`` therefore ends with the
-symbols of the lead test, and ``eco_lead`` holds them alone as an extra
+The lead test of E1 needs the latency rules, as ``refused_ring`` does, and no
+run is left for a case of its own. ``refused_ring`` therefore ends with the
+symbols of the lead test, and ``refused_lead`` holds them alone as an extra
 bench, beside the six lead cases of release 1.1. The extra benches also hold
 the second seeds of the locked runs and of the cases at the value 1, a probe
 bench that fails a run whose case misses an internal point that the ports do
