@@ -144,15 +144,18 @@ module dft_engine
   logic                  step_last;
   logic                  step_pair;
   logic [1:0]            step_slot;
+  logic [LANES-1:0]      step_lanes;
   logic [1:0]            step_radix;
   logic [1:0]            step_span;
   logic                  step_bank;
   logic [LANES-1:0][7:0] step_twiddle;
   logic [23:0]           step_scale;
-  logic [1:0]            stream_slot;
+  logic [LANES-1:0]      stream_pick;
+  logic [LANES-1:0][2:0] stream_position;
   logic                  read_valid;
   logic [5:0]            read_word;
   logic                  load_stream;
+  logic                  stream_target;
   logic                  load_low;
   logic                  load_high;
   logic                  half_low;
@@ -176,15 +179,18 @@ module dft_engine
     .step_last     (step_last),
     .step_pair     (step_pair),
     .step_slot     (step_slot),
+    .step_lanes    (step_lanes),
     .step_radix    (step_radix),
     .step_span     (step_span),
     .step_bank     (step_bank),
     .step_twiddle  (step_twiddle),
     .step_scale    (step_scale),
-    .stream_slot   (stream_slot),
+    .stream_pick     (stream_pick),
+    .stream_position (stream_position),
     .read_valid    (read_valid),
     .read_word     (read_word),
     .load_stream   (load_stream),
+    .stream_target (stream_target),
     .load_low      (load_low),
     .load_high     (load_high),
     .half_low      (half_low),
@@ -207,11 +213,14 @@ module dft_engine
   logic [RESULT_AT:1]           valid_at;
   logic [LAND_AT:1]             read_at;
   logic [LAND_AT:1]             load_stream_at;
+  logic [LAND_AT:1]             stream_target_at;
   logic [LAND_AT:1]             load_low_at;
   logic [LAND_AT:1]             load_high_at;
   logic [LAND_AT:1]             half_low_at;
   logic [LAND_AT:1]             half_high_at;
-  logic [SELECT_AT:1][1:0]      stream_slot_at;
+  logic [SELECT_AT:1][LANES-1:0]      stream_pick_at;
+  logic [SELECT_AT:1][LANES-1:0][2:0] stream_position_at;
+  logic [RESULT_AT:1][LANES-1:0]      lanes_at;
   logic [RESULT_AT:1][1:0]      slot_at;
   logic [OPERAND_AT:1]          first_at;
   logic [OPERAND_AT:1][1:0]     radix_at;
@@ -243,7 +252,10 @@ module dft_engine
     load_high_at <= {load_high_at[LAND_AT-1:1], load_high};
     half_low_at <= {half_low_at[LAND_AT-1:1], half_low};
     half_high_at <= {half_high_at[LAND_AT-1:1], half_high};
-    stream_slot_at <= {stream_slot_at[SELECT_AT-1:1], stream_slot};
+    stream_target_at <= {stream_target_at[LAND_AT-1:1], stream_target};
+    stream_pick_at <= {stream_pick_at[SELECT_AT-1:1], stream_pick};
+    stream_position_at <= {stream_position_at[SELECT_AT-1:1], stream_position};
+    lanes_at <= {lanes_at[RESULT_AT-1:1], step_lanes};
     slot_at <= {slot_at[RESULT_AT-1:1], step_slot};
     first_at <= {first_at[OPERAND_AT-1:1], step_first};
     radix_at <= {radix_at[OPERAND_AT-1:1], step_radix};
@@ -271,11 +283,13 @@ module dft_engine
     .clk           (clk),
     .word          (buffer_rdata[job_set]),
     .load_stream   (read_at[LAND_AT] && load_stream_at[LAND_AT]),
+    .stream_target (stream_target_at[LAND_AT]),
     .load_low      (read_at[LAND_AT] && load_low_at[LAND_AT]),
     .load_high     (read_at[LAND_AT] && load_high_at[LAND_AT]),
     .half_low      (half_low_at[LAND_AT]),
     .half_high     (half_high_at[LAND_AT]),
-    .stream_slot   (stream_slot_at[SELECT_AT]),
+    .stream_pick     (stream_pick_at[SELECT_AT]),
+    .stream_position (stream_position_at[SELECT_AT]),
     .step_slot     (slot_at[SELECT_AT]),
     .operand_a     (operand_a),
     .operand_b     (operand_b),
@@ -313,31 +327,31 @@ module dft_engine
 
   // OUTPUT BANKS
   // A bank holds the sixteen outputs of a radix-2 chunk (two words) or the eight of a radix-3
-  // or radix-5 chunk. Radix 2 places a butterfly's two outputs by the stage span.
+  // or radix-5 chunk. Lane l of step p holds item LANES p + l of the chunk, and radix 2 places a
+  // butterfly's two outputs by the stage span. A lane past the chunk's items writes nothing.
   logic [1:0][15:0][31:0] bank;
 
-  function automatic logic [3:0] place(logic [1:0] span, logic [1:0] slot, int lane, logic upper);
-    logic [2:0] pair;
-    pair = {slot, 1'b0} + 3'(lane);
+  function automatic logic [3:0] place(logic [1:0] span, logic [2:0] item, logic upper);
     case (span)
-      2'd0: return {pair, upper};
-      2'd1: return {slot, upper, 1'(lane)};
-      2'd2: return {slot[1], upper, slot[0], 1'(lane)};
-      default: return {upper, pair};
+      2'd0: return {item, upper};
+      2'd1: return {item[2:1], upper, item[0]};
+      2'd2: return {item[2], upper, item[1:0]};
+      default: return {upper, item};
     endcase
   endfunction
 
   always_ff @(posedge clk) begin
     if (valid_at[RESULT_AT] && last_at[RESULT_AT]) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        if (pair_at[RESULT_AT]) begin
-          bank[bank_at[RESULT_AT]][place(span_at[RESULT_AT], slot_at[RESULT_AT], lane, 1'b0)]
+        logic [2:0] item;
+        item = 3'(LANES * int'(slot_at[RESULT_AT]) + lane);
+        if (lanes_at[RESULT_AT][lane] && pair_at[RESULT_AT]) begin
+          bank[bank_at[RESULT_AT]][place(span_at[RESULT_AT], item, 1'b0)]
             <= {result_q[lane], result_i[lane]};
-          bank[bank_at[RESULT_AT]][place(span_at[RESULT_AT], slot_at[RESULT_AT], lane, 1'b1)]
+          bank[bank_at[RESULT_AT]][place(span_at[RESULT_AT], item, 1'b1)]
             <= {partner_q[lane], partner_i[lane]};
-        end else begin
-          bank[bank_at[RESULT_AT]][4'({slot_at[RESULT_AT], 1'b0}) + 4'(lane)]
-            <= {result_q[lane], result_i[lane]};
+        end else if (lanes_at[RESULT_AT][lane]) begin
+          bank[bank_at[RESULT_AT]][{1'b0, item}] <= {result_q[lane], result_i[lane]};
         end
       end
     end

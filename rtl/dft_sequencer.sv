@@ -14,7 +14,8 @@ module dft_sequencer #(
   output logic                  step_first,       // r = 1, the sum starts from x_0 W(0)
   output logic                  step_last,        // the sum is final and goes to the output word
   output logic                  step_pair,        // radix 2: both outputs of the butterfly
-  output logic [1:0]            step_slot,        // sample pair p of the chunk
+  output logic [1:0]            step_slot,        // step p of the pass, items LANES p to LANES p + LANES - 1
+  output logic [LANES-1:0]      step_lanes,       // lanes whose item is in the chunk
   output logic [1:0]            step_radix,       // 0, 1, 2 for radix 2, 3, 5
   output logic [1:0]            step_span,        // radix 2: Ns of 1, 2, 4, or 8 and more
   output logic                  step_bank,        // output bank, the chunk's parity
@@ -22,12 +23,14 @@ module dft_sequencer #(
   output logic [23:0]           step_scale,
 
   // OPERAND SOURCE, IN CYCLE E
-  output logic [1:0]            stream_slot,
+  output logic [LANES-1:0]      stream_pick,      // xr word register of each lane
+  output logic [LANES-1:0][2:0] stream_position,  // sample of each lane in that word
 
   // PORT, IN CYCLE E, ISSUED AT E + 1
   output logic                  read_valid,
   output logic [5:0]            read_word,
   output logic                  load_stream,
+  output logic                  stream_target,    // xr word register that takes the word
   output logic                  load_low,
   output logic                  load_high,
   output logic                  half_low,
@@ -40,6 +43,9 @@ module dft_sequencer #(
 
   localparam int LAND = 7;              // a result is in the output bank seven cycles after E
   localparam int WINDOW = 5;            // port decisions left before a chunk overwrites its bank
+  localparam int SLOTS = (8 + LANES - 1) / LANES;   // steps of a pass over the eight items
+  localparam int STREAM_WORDS = LANES == 2 ? 1 : 2; // xr words held
+  localparam int SETTLE = 3;            // decisions after a chunk's last step before its bank is reused
 
   // TWIDDLE STEP TABLE
   // S_D = floor((2^24 + floor(D / 2)) / D) for every stage size D of the twelve transforms.
@@ -198,24 +204,25 @@ module dft_sequencer #(
   end
 
   // LOOP STATE
-  logic [4:0]                 chunk;
-  logic [1:0]                 pass;         // r - 1
-  logic [1:0]                 slot;         // p
-  logic [7:0]                 pair_sample;  // radix 2: j of lane 0
-  logic [7:0]                 stream_low;   // x_r sample of quad A, or of a radix-2 step
-  logic [7:0]                 stream_high;  // x_r sample of quad B
-  logic [5:0]                 stream_low_word;
-  logic [5:0]                 stream_high_word;
-  quad_t                      quad_a;
-  quad_t                      quad_b;
-  quad_t                      quad_n;
-  quad_t                      quad_m;
-  logic [3:0][LANES-1:0][7:0] twiddle_last;
+  logic [4:0]                     chunk;
+  logic [1:0]                     pass;         // r - 1
+  logic [1:0]                     slot;         // p
+  logic [7:0]                     pair_sample;  // radix 2: j of lane 0
+  logic [7:0]                     stream_low;   // x_r sample of quad A, or of lane 0 in radix 2
+  logic [7:0]                     stream_high;  // x_r sample of quad B
+  logic [5:0]                     stream_low_word;
+  logic [5:0]                     stream_high_word;
+  quad_t                          quad_a;
+  quad_t                          quad_b;
+  quad_t                          quad_n;
+  quad_t                          quad_m;
+  logic [SLOTS-1:0][LANES-1:0][7:0] twiddle_last;
 
   // OPERAND BOOKKEEPING
   // What the operand registers will hold once the reads issued so far have landed.
-  logic       stream_held;
-  logic [5:0] stream_word;
+  logic [STREAM_WORDS-1:0]       stream_held;
+  logic [STREAM_WORDS-1:0][5:0]  stream_word;
+  logic                          stream_newest;   // register loaded last
   logic       first_low_held;           // x_0 of quad A, or of the whole radix-2 chunk
   logic       first_high_held;          // x_0 of quad B
   logic       next_low_held;            // x_0 of the next chunk, fetched ahead
@@ -227,6 +234,8 @@ module dft_sequencer #(
   logic [1:0][5:0]  pending_low_word;
   logic [1:0][5:0]  pending_high_word;
   logic [1:0][2:0]  window;             // decisions left before the bank is overwritten
+  logic [LAND:1]    landing;            // last steps of chunks, by age
+  logic [LAND:1]    landing_bank;
 
   // CURRENT STEP
   logic [5:0]            in_base;
@@ -237,15 +246,10 @@ module dft_sequencer #(
   logic                  last_pass;
   logic                  last_chunk;
   logic                  chunk_start;
-  quad_t                 quad;
-  logic [7:0]            stream_sample;
-  logic [5:0]            stream_need;
-  logic                  stream_miss;
-  logic                  first_need;
-  logic                  first_miss;
-  logic [5:0]            first_word;
-  logic                  first_half;
-  logic                  first_both;    // quad B's x_0 is in the same word
+  logic [LANES-1:0][3:0] item;          // LANES p + lane, 8 and above is past the chunk
+  logic [LANES-1:0]      lane_valid;
+  logic                  uses_a;        // radix 3 and 5: some lane is in quad A
+  logic                  uses_b;        // some lane is in quad B
   logic [LANES-1:0][7:0] twiddle;
   logic [5:0]            output_low;
   logic [5:0]            output_high;
@@ -255,37 +259,69 @@ module dft_sequencer #(
   assign radix2 = radix_code == 2'd0;
   assign chunk_half = {chunk, 1'b1} >= quads;
   assign last_pass = radix2 || pass == pass_last;
-  assign last_chunk = radix2 ? pair_sample + 8'd8 - 8'({slot, 1'b0}) >= 8'(half_points)
+  assign last_chunk = radix2 ? {chunk, 3'b000} + 8'd8 >= 8'(half_points)
                              : {chunk, 1'b0} + 6'd2 >= quads;
   assign chunk_start = slot == 2'd0 && (radix2 || pass == 2'd0);
 
   always_comb begin
     if (radix2) begin
-      last_slot = slot == 2'd3 || pair_sample + 8'd2 >= 8'(half_points);
+      last_slot = slot == 2'(SLOTS - 1) || pair_sample + 8'(LANES) >= 8'(half_points);
     end else begin
-      last_slot = slot == 2'd3 || (chunk_half && slot == 2'd1);
+      last_slot = slot == 2'(SLOTS - 1) || (chunk_half && LANES * (int'(slot) + 1) >= 4);
     end
   end
 
-  assign quad = slot[1] ? quad_b : quad_a;
-  // The word of the step's x_r is kept in registers, since the step waits on its comparison.
-  assign stream_sample = radix2 ? stream_low : (slot[1] ? stream_high : stream_low) | 8'({slot[0], 1'b0});
-  assign stream_need = !radix2 && slot[1] ? stream_high_word : stream_low_word;
-  assign stream_miss = !(stream_held && stream_word == stream_need);
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      item[lane] = 4'(LANES * int'(slot) + lane);
+      if (radix2) begin
+        lane_valid[lane] = item[lane] < 4'd8 && pair_sample + 8'(lane) < 8'(half_points);
+      end else begin
+        lane_valid[lane] = item[lane] < 4'd8 && !(chunk_half && item[lane] >= 4'd4);
+      end
+    end
+    uses_a = LANES * int'(slot) < 4;
+    uses_b = LANES * int'(slot) + LANES > 4 && !chunk_half;
+  end
+
+  // Stream words of the step
+  // Lane 0 and the last lane in the chunk name the words of x_r. A quad of radix 3 or 5 lies in
+  // one half word, and at two lanes a radix-2 pair never crosses a word.
+  logic [7:0]            stream_last;
+  logic [5:0]            need_a;
+  logic [5:0]            need_b;
+  logic [LANES-1:0][5:0] lane_word;
+  logic [LANES-1:0][2:0] lane_position;
 
   always_comb begin
+    logic [1:0] last_lane;
+    last_lane = '0;
+    for (int lane = 1; lane < LANES; lane++) begin
+      if (lane_valid[lane]) begin
+        last_lane = 2'(lane);
+      end
+    end
+    stream_last = stream_low + 8'(last_lane);
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [7:0] sample;
+      sample = stream_low + 8'(lane);
+      if (radix2) begin
+        lane_word[lane] = stream_low_word + 6'(sample[7:3] != stream_low[7:3]);
+        lane_position[lane] = sample[2:0];
+      end else if (item[lane] < 4'd4) begin
+        lane_word[lane] = stream_low_word;
+        lane_position[lane] = {stream_low[2], item[lane][1:0]};
+      end else begin
+        lane_word[lane] = stream_high_word;
+        lane_position[lane] = {stream_high[2], item[lane][1:0]};
+      end
+    end
     if (radix2) begin
-      first_need = 1'b1;
-      first_miss = !first_low_held;
-      first_word = in_base + 6'(chunk);
-      first_half = 1'b0;
-      first_both = 1'b1;
+      need_a = stream_low_word;
+      need_b = stream_low_word + 6'(stream_last[7:3] != stream_low[7:3]);
     end else begin
-      first_need = pass == 2'd0;
-      first_miss = slot[1] ? !first_high_held : !first_low_held;
-      first_word = in_base + 6'(quad.sample[6:3]);
-      first_half = quad.sample[2];
-      first_both = !slot[1] && !chunk_half && quad_b.sample[6:3] == quad_a.sample[6:3];
+      need_a = uses_a ? stream_low_word : stream_high_word;
+      need_b = uses_b ? stream_high_word : stream_low_word;
     end
   end
 
@@ -293,11 +329,14 @@ module dft_sequencer #(
     for (int lane = 0; lane < LANES; lane++) begin
       logic [7:0] index;
       logic [8:0] sum;
+      quad_t      lane_quad;
+      lane_quad = item[lane] < 4'd4 ? quad_a : quad_b;
+      sum = '0;
       if (radix2) begin
         index = (pair_sample + 8'(lane)) & 8'(span - 7'd1);
         twiddle[lane] = index;
       end else begin
-        index = 8'(quad.k0) + 8'({slot[0], 1'b0}) + 8'(lane) + quad.unit_base;
+        index = 8'(lane_quad.k0) + 8'(item[lane][1:0]) + lane_quad.unit_base;
         sum = 9'(index) + (pass == 2'd0 ? 9'd0 : 9'(twiddle_last[slot][lane]));
         twiddle[lane] = sum >= 9'(size) ? 8'(sum - 9'(size)) : 8'(sum);
       end
@@ -324,58 +363,111 @@ module dft_sequencer #(
   assign ahead_need = !radix2 && pass != 2'd0 && ahead_exists
                       && (!next_low_held || (ahead_high_exists && !next_high_held));
 
+  // MISSING WORDS
+  // x_0 halves of quads A and B, then the x_r words of the first and the last lane.
+  logic [5:0] first_low_word;
+  logic [5:0] first_high_word;
+  logic       first_same;               // quad B's x_0 is in quad A's word
+  logic       first_need;
+  logic       miss_first_low;
+  logic       miss_first_high;
+  logic       hit_a;
+  logic       hit_b;
+  logic       miss_a;
+  logic       miss_b;
+  logic [2:0] missing;
+
+  function automatic logic holds(logic [STREAM_WORDS-1:0] held,
+                                 logic [STREAM_WORDS-1:0][5:0] words, logic [5:0] word);
+    logic found;
+    found = 1'b0;
+    for (int entry = 0; entry < STREAM_WORDS; entry++) begin
+      found |= held[entry] && words[entry] == word;
+    end
+    return found;
+  endfunction
+
+  assign first_low_word = in_base + (radix2 ? 6'(chunk) : 6'(quad_a.sample[6:3]));
+  assign first_high_word = in_base + 6'(quad_b.sample[6:3]);
+  assign first_same = radix2 || (!chunk_half && quad_b.sample[6:3] == quad_a.sample[6:3]);
+  assign first_need = radix2 || pass == 2'd0;
+  assign miss_first_low = first_need && (radix2 || uses_a) && !first_low_held;
+  assign miss_first_high = first_need && !radix2 && uses_b && !first_high_held
+                           && !(miss_first_low && first_same);
+  assign hit_a = holds(stream_held, stream_word, need_a);
+  assign hit_b = holds(stream_held, stream_word, need_b);
+  assign miss_a = !hit_a;
+  assign miss_b = !hit_b && need_b != need_a;
+  assign missing = 3'(miss_first_low) + 3'(miss_first_high) + 3'(miss_a) + 3'(miss_b);
+
+  // A chunk starts only once the last results of the chunk before it in the same bank are close
+  // enough to pending that the window can still write them. Chunks of four steps or more never
+  // wait, so two lanes keep their schedule.
+  logic start_hold;
+
+  always_comb begin
+    start_hold = 1'b0;
+    for (int age = 1; age <= SETTLE; age++) begin
+      start_hold |= chunk_start && landing[age] && landing_bank[age] == chunk[0];
+    end
+  end
+
   // PORT DECISION
-  // A step whose operand word is not held reads it in its own slot. Two missing words take a
-  // cycle without a step. Finished words are written in free slots, and ahead of the step
-  // reads once a chunk that reuses their bank is close to its first result.
+  // A step whose operand words are all held but one reads that one in its own slot. Two or more
+  // missing words take cycles without a step. Finished words are written in free slots, and ahead
+  // of the step reads once a chunk that reuses their bank is close to its first result.
   logic [1:0] pending_count [2];
   logic       forced;
   logic       forced_bank;
   logic       write_any;
   logic       write_pick;
   logic       emit;
-  logic       fetch_only;
-  logic       read_first;
+  logic       read_any;
+  logic       read_first_low;
+  logic       read_first_high;
   logic       read_stream;
   logic       read_ahead;
   logic       write_now;
   logic       stage_empty;
-  logic [LAND:1] landing;
 
+  // Earliest deadline first: a bank is forced when the words due by its deadline fill the
+  // decisions left.
   always_comb begin
+    logic [1:0] due [2];
+    logic [1:0] other;
     for (int bank = 0; bank < 2; bank++) begin
       pending_count[bank] = 2'(pending_low[bank]) + 2'(pending_high[bank]);
     end
     forced = 1'b0;
-    forced_bank = 1'b0;
     for (int bank = 0; bank < 2; bank++) begin
-      if (window[bank] != 3'd0 && 3'(pending_count[bank]) >= window[bank]) begin
+      other = pending_count[1 - bank];
+      due[bank] = window[1 - bank] != 3'd0 && window[1 - bank] <= window[bank] ? other : 2'd0;
+      if (window[bank] != 3'd0 && 3'(pending_count[bank]) + 3'(due[bank]) >= window[bank]) begin
         forced = 1'b1;
-        forced_bank = 1'(bank);
       end
+    end
+    if (window[0] != 3'd0 && pending_count[0] != 2'd0
+        && (window[1] == 3'd0 || pending_count[1] == 2'd0 || window[0] <= window[1])) begin
+      forced_bank = 1'b0;
+    end else begin
+      forced_bank = 1'b1;
     end
     write_any = pending_count[0] != 2'd0 || pending_count[1] != 2'd0;
     write_pick = forced ? forced_bank : (pending_count[0] == 2'd0);
 
     emit = 1'b0;
-    fetch_only = 1'b0;
-    read_first = 1'b0;
-    read_stream = 1'b0;
+    read_any = 1'b0;
     read_ahead = 1'b0;
     write_now = 1'b0;
-    if (phase == RUN && running) begin
+    if (phase == RUN && running && !start_hold) begin
       if (forced) begin
         write_now = 1'b1;
-        emit = !stream_miss && !(first_need && first_miss);
-      end else if (first_need && first_miss && stream_miss) begin
-        fetch_only = 1'b1;
-        read_first = 1'b1;
-      end else if (first_need && first_miss) begin
+        emit = missing == 3'd0;
+      end else if (missing >= 3'd2) begin
+        read_any = 1'b1;
+      end else if (missing == 3'd1) begin
         emit = 1'b1;
-        read_first = 1'b1;
-      end else if (stream_miss) begin
-        emit = 1'b1;
-        read_stream = 1'b1;
+        read_any = 1'b1;
       end else begin
         emit = 1'b1;
         read_ahead = ahead_need;
@@ -384,9 +476,39 @@ module dft_sequencer #(
     end else if (phase == RUN) begin
       write_now = write_any;
     end
+    read_first_low = read_any && miss_first_low;
+    read_first_high = read_any && !miss_first_low && miss_first_high;
+    read_stream = read_any && !miss_first_low && !miss_first_high;
   end
 
   assign stage_empty = !running && landing == '0 && !write_any;
+
+  // Stream register choice
+  // A read replaces the register that the step does not need, else the older one.
+  logic [5:0]                   stream_need;
+  logic                         target;
+  logic [STREAM_WORDS-1:0][5:0] word_after;
+
+  always_comb begin
+    logic [5:0] keep;
+    logic       keep_needed;
+    stream_need = miss_a ? need_a : need_b;
+    keep = miss_a ? need_b : need_a;
+    keep_needed = need_b != need_a;
+    target = 1'b0;
+    if (STREAM_WORDS == 2) begin
+      target = !stream_newest;
+      if (keep_needed && stream_held[0] && stream_word[0] == keep) begin
+        target = 1'b1;
+      end else if (keep_needed && stream_held[STREAM_WORDS-1] && stream_word[STREAM_WORDS-1] == keep) begin
+        target = 1'b0;
+      end
+    end
+    word_after = stream_word;
+    if (read_stream) begin
+      word_after[target] = stream_need;
+    end
+  end
 
   // SEQUENCE
   always_ff @(posedge clk) begin
@@ -468,11 +590,14 @@ module dft_sequencer #(
   end
 
   // Loop counters
+  // A radix-2 step moves LANES samples on, and a chunk's last step moves to the next eight.
   quad_t      first_quad_b;
+  logic [7:0] pair_step;
   logic [7:0] stream_low_next;
   logic [7:0] stream_high_next;
 
   assign first_quad_b = next_quad('0, span, radix_last);
+  assign pair_step = LANES == 2 || !last_slot ? 8'(LANES) : 8'd8 - 8'(LANES * int'(slot));
 
   always_comb begin
     stream_low_next = stream_low;
@@ -481,7 +606,7 @@ module dft_sequencer #(
       stream_low_next = stride;
       stream_high_next = 8'(first_quad_b.sample) + stride;
     end else if (emit && radix2) begin
-      stream_low_next = stream_low + 8'd2;
+      stream_low_next = stream_low + pair_step;
     end else if (emit && last_slot && !last_pass) begin
       stream_low_next = stream_low + stride;
       stream_high_next = stream_high + stride;
@@ -511,7 +636,7 @@ module dft_sequencer #(
     end else if (emit) begin
       twiddle_last[slot] <= twiddle;
       if (radix2) begin
-        pair_sample <= pair_sample + 8'd2;
+        pair_sample <= pair_sample + pair_step;
         slot <= last_slot ? 2'd0 : slot + 2'd1;
         if (last_slot) begin
           chunk <= chunk + 5'd1;
@@ -537,23 +662,26 @@ module dft_sequencer #(
   // Operand bookkeeping
   always_ff @(posedge clk) begin
     if (phase != RUN) begin
-      stream_held <= 1'b0;
+      stream_held <= '0;
+      stream_newest <= 1'b0;
       first_low_held <= 1'b0;
       first_high_held <= 1'b0;
       next_low_held <= 1'b0;
       next_high_held <= 1'b0;
     end else begin
       if (read_stream) begin
-        stream_held <= 1'b1;
-        stream_word <= stream_need;
+        stream_held[target] <= 1'b1;
+        stream_word[target] <= stream_need;
+        stream_newest <= target;
       end
-      if (read_first) begin
-        if (radix2 || !slot[1]) begin
-          first_low_held <= 1'b1;
-        end
-        if (radix2 || slot[1] || first_both) begin
+      if (read_first_low) begin
+        first_low_held <= 1'b1;
+        if (first_same) begin
           first_high_held <= 1'b1;
         end
+      end
+      if (read_first_high) begin
+        first_high_held <= 1'b1;
       end
       if (read_ahead) begin
         if (!next_low_held) begin
@@ -580,6 +708,7 @@ module dft_sequencer #(
   logic read_half_low;
   logic read_half_high;
   logic [5:0] read_need;
+  logic [LANES-1:0] lane_pick;
 
   always_comb begin
     read_low_now = 1'b0;
@@ -587,12 +716,16 @@ module dft_sequencer #(
     read_half_low = 1'b0;
     read_half_high = 1'b1;
     read_need = stream_need;
-    if (read_first) begin
-      read_need = first_word;
-      read_low_now = radix2 || !slot[1];
-      read_high_now = radix2 || slot[1] || first_both;
-      read_half_low = radix2 ? 1'b0 : first_half;
-      read_half_high = radix2 ? 1'b1 : slot[1] ? first_half : quad_b.sample[2];
+    if (read_first_low) begin
+      read_need = first_low_word;
+      read_low_now = 1'b1;
+      read_high_now = first_same;
+      read_half_low = radix2 ? 1'b0 : quad_a.sample[2];
+      read_half_high = radix2 ? 1'b1 : quad_b.sample[2];
+    end else if (read_first_high) begin
+      read_need = first_high_word;
+      read_high_now = 1'b1;
+      read_half_high = quad_b.sample[2];
     end else if (read_ahead) begin
       if (!next_low_held) begin
         read_need = in_base + 6'(ahead_low_sample[6:3]);
@@ -607,6 +740,12 @@ module dft_sequencer #(
     end
   end
 
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_pick[lane] = STREAM_WORDS == 2 && lane_word[lane] == word_after[STREAM_WORDS-1];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       step_valid <= 1'b0;
@@ -614,7 +753,7 @@ module dft_sequencer #(
       write_valid <= 1'b0;
     end else begin
       step_valid <= emit;
-      read_valid <= read_first || read_stream || read_ahead;
+      read_valid <= read_first_low || read_first_high || read_stream || read_ahead;
       write_valid <= write_now;
     end
   end
@@ -624,14 +763,17 @@ module dft_sequencer #(
     step_last <= last_pass;
     step_pair <= radix2;
     step_slot <= slot;
+    step_lanes <= lane_valid;
     step_radix <= radix_code;
     step_span <= span_code;
     step_bank <= chunk[0];
     step_twiddle <= twiddle;
     step_scale <= scale;
-    stream_slot <= stream_sample[2:1];
+    stream_pick <= lane_pick;
+    stream_position <= lane_position;
     read_word <= read_need;
     load_stream <= read_stream;
+    stream_target <= target;
     load_low <= read_low_now;
     load_high <= read_high_now;
     half_low <= read_half_low;
@@ -645,7 +787,6 @@ module dft_sequencer #(
   // OUTPUT BANKS
   // A chunk's last step fills its words; they are pending from the cycle after they land.
   logic [LAND:1]           landing_high;
-  logic [LAND:1]           landing_bank;
   logic [LAND:1][5:0]      landing_low_word;
   logic [LAND:1][5:0]      landing_high_word;
 
@@ -696,8 +837,32 @@ module dft_sequencer #(
     end
   end
 
+  // CHECKS
+  // The decision before a chunk's first result lands in its bank, every earlier word of that
+  // bank has been given the port.
+  logic [LAND-1:1] opening;
+  logic [LAND-1:1] opening_bank;
+
+  always_ff @(posedge clk) begin
+    if (rst || phase == IDLE) begin
+      opening <= '0;
+    end else begin
+      opening <= {opening[LAND-2:1], emit && chunk_start};
+    end
+    opening_bank <= {opening_bank[LAND-2:1], chunk[0]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && opening[LAND-1]) begin
+      assert (pending_count[opening_bank[LAND-1]] == 2'd0
+              && !(landing[LAND] && landing_bank[LAND] == opening_bank[LAND-1]))
+        else $error("dft_sequencer: bank %0d still holds unwritten words", opening_bank[LAND-1]);
+    end
+  end
+
   initial begin
-    assert (LANES == 2) else $fatal(1, "dft_sequencer: the chunk schedule is built for two lanes");
+    assert (LANES >= 2 && LANES <= 4)
+      else $fatal(1, "dft_sequencer: %0d lanes, the schedule is written for 2, 3 and 4", LANES);
   end
 
 endmodule

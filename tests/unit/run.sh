@@ -8,6 +8,7 @@ python=${UNIT_PYTHON:-python3}
 benches=${*:-bank_ctrl cfg dft_engine dft_lane}
 passed=0
 failed=0
+mkdir -p "$out"
 
 selected() {
   [[ " $benches " == *" $1 "* ]]
@@ -15,11 +16,11 @@ selected() {
 
 # BUILD
 build() {
-  local top=$1 list=$2
+  local top=$1 list=$2 name=${3:-$1}
   mkdir -p "$out"
   if ! (cd "$root" && verilator --binary --timing -Wno-fatal -j "$jobs" -f "tests/unit/$list" \
-        --top-module "$top" -Mdir "$out/$top") > "$out/$top.build.log" 2>&1; then
-    echo "$top: build failed, see $out/$top.build.log"
+        --top-module "$top" -Mdir "$out/$name" --prefix "V$top" "${@:4}") > "$out/$name.build.log" 2>&1; then
+    echo "$name: build failed, see $out/$name.build.log"
     failed=$((failed + 1))
     return 1
   fi
@@ -27,15 +28,15 @@ build() {
 
 # RUN
 run() {
-  local top=$1 test=$2 seed=$3
-  local log="$out/$top.$test.$seed.log"
-  (cd "$root" && timeout 300 "$out/$top/V$top" "+test=$test" "+seed=$seed" "${@:4}") > "$log" 2>&1
+  local name=$1 test=$2 seed=$3 top=${1%%.*}
+  local log="$out/$name.$test.$seed.log"
+  (cd "$root" && timeout 300 "$out/$name/V$top" "+test=$test" "+seed=$seed" "${@:4}") > "$log" 2>&1
   local status=$?
   if [ $status -eq 0 ] && grep -qx "BENCH PASS" "$log" && ! grep -q "BENCH FAIL\|%Error" "$log"; then
-    echo "PASS $top $test seed $seed"
+    echo "PASS $name $test seed $seed"
     passed=$((passed + 1))
   else
-    echo "FAIL $top $test seed $seed (see $log)"
+    echo "FAIL $name $test seed $seed (see $log)"
     failed=$((failed + 1))
   fi
 }
@@ -56,16 +57,28 @@ if selected cfg && build cfg_tb cfg.f; then
   done
 fi
 
-# The vectors come from the reference model, one file a seed.
-if selected dft_engine && build dft_engine_tb dft_engine.f; then
+# The vectors come from the reference model, one file a seed, and serve every lane count.
+if selected dft_engine; then
   for seed in 1 2; do
     vectors="$out/dft_engine_vectors.$seed.hex"
-    if (cd "$root" && "$python" tests/unit/dft_engine_vectors.py --seed "$seed" --out "$vectors") \
+    if ! (cd "$root" && "$python" tests/unit/dft_engine_vectors.py --seed "$seed" --out "$vectors") \
         > "$out/dft_engine_vectors.$seed.log" 2>&1; then
-      run dft_engine_tb transform "$seed" "+vectors=$vectors" "+verilator+seed+$seed"
-    else
       echo "FAIL dft_engine_tb vectors seed $seed (see $out/dft_engine_vectors.$seed.log)"
       failed=$((failed + 1))
+    fi
+  done
+  for lanes in 2 3 4; do
+    name=dft_engine_tb.lanes$lanes
+    if build dft_engine_tb dft_engine.f "$name" "-GLANES=$lanes"; then
+      for seed in 1 2; do
+        vectors="$out/dft_engine_vectors.$seed.hex"
+        if [ -s "$vectors" ]; then
+          run "$name" transform "$seed" "+vectors=$vectors" "+verilator+seed+$seed"
+        else
+          echo "FAIL $name transform seed $seed (no vectors)"
+          failed=$((failed + 1))
+        fi
+      done
     fi
   done
 fi
