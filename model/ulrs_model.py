@@ -297,6 +297,29 @@ def dft(samples):
     return samples
 
 
+def dft_steps(points, lanes):
+    """Multiply steps of each radix in the engine's schedule. A chunk is eight butterflies
+    (radix 2) or eight outputs taken in R - 1 passes (radix 3 and 5), a pass over it takes
+    ceil(8 / lanes) steps, and a shorter last chunk takes the steps that its items need."""
+    steps = {2: 0, 3: 0, 5: 0}
+    for radix in dft_factors(points):
+        if radix == 2:
+            items = points // 2
+            passes = 1
+        else:
+            items = points
+            passes = radix - 1
+        full, rest = divmod(items, 8)
+        steps[radix] += passes * (full * -(-8 // lanes) + -(-rest // lanes))
+    return steps
+
+
+def dft_port_floor(points):
+    """Buffer port cycles that no schedule can go below: every stage reads and writes
+    ceil(points / 8) words."""
+    return len(dft_factors(points)) * 2 * -(-points // 8)
+
+
 def dft_buffer_words(transform):
     """Finished transform as DFT buffer words of eight samples."""
     words = [0] * (-(-len(transform) // 8))

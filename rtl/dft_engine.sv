@@ -305,7 +305,9 @@ module dft_engine
   logic [LANES-1:0][15:0] partner_q;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    dft_lane u_lane (
+    dft_lane #(
+      .SUMS ((8 + LANES - 1) / LANES)
+    ) u_lane (
       .clk           (clk),
       .twiddle       (step_twiddle[lane]),
       .scale         (step_scale),

@@ -1,5 +1,7 @@
-// Butterfly lane of the transform: one complex multiplier, the r = 0 term and four sums.
-module dft_lane (
+// Butterfly lane of the transform: one complex multiplier, the r = 0 term and its sums.
+module dft_lane #(
+  parameter int SUMS = 4                        // steps of a pass, one accumulator each
+) (
   input  logic               clk,
 
   // TWIDDLE, IN THE STEP CYCLE E
@@ -115,8 +117,8 @@ module dft_lane (
   // SUMS, E + 6
   // The product's two parts are added with the sum, so the carry-propagate add of the multiply
   // shares a cycle with the accumulation.
-  logic signed [3:0][ACC_BITS-1:0] acc_i;
-  logic signed [3:0][ACC_BITS-1:0] acc_q;
+  logic signed [SUMS-1:0][ACC_BITS-1:0] acc_i;
+  logic signed [SUMS-1:0][ACC_BITS-1:0] acc_q;
   logic signed [ACC_BITS-1:0]      product_i;
   logic signed [ACC_BITS-1:0]      product_q;
   logic signed [ACC_BITS-1:0]      start_i;

@@ -274,7 +274,9 @@ module dft_sequencer #(
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       item[lane] = 4'(LANES * int'(slot) + lane);
-      if (radix2) begin
+      if (LANES == 2) begin
+        lane_valid[lane] = 1'b1;
+      end else if (radix2) begin
         lane_valid[lane] = item[lane] < 4'd8 && pair_sample + 8'(lane) < 8'(half_points);
       end else begin
         lane_valid[lane] = item[lane] < 4'd8 && !(chunk_half && item[lane] >= 4'd4);
@@ -316,7 +318,10 @@ module dft_sequencer #(
         lane_position[lane] = {stream_high[2], item[lane][1:0]};
       end
     end
-    if (radix2) begin
+    if (LANES == 2) begin
+      need_a = radix2 || !slot[1] ? stream_low_word : stream_high_word;
+      need_b = need_a;
+    end else if (radix2) begin
       need_a = stream_low_word;
       need_b = stream_low_word + 6'(stream_last[7:3] != stream_low[7:3]);
     end else begin
@@ -402,13 +407,13 @@ module dft_sequencer #(
 
   // A chunk starts only once the last results of the chunk before it in the same bank are close
   // enough to pending that the window can still write them. Chunks of four steps or more never
-  // wait, so two lanes keep their schedule.
+  // wait, so two lanes leave the check out.
   logic start_hold;
 
   always_comb begin
     start_hold = 1'b0;
     for (int age = 1; age <= SETTLE; age++) begin
-      start_hold |= chunk_start && landing[age] && landing_bank[age] == chunk[0];
+      start_hold |= LANES != 2 && chunk_start && landing[age] && landing_bank[age] == chunk[0];
     end
   end
 
@@ -430,26 +435,29 @@ module dft_sequencer #(
   logic       write_now;
   logic       stage_empty;
 
-  // Earliest deadline first: a bank is forced when the words due by its deadline fill the
-  // decisions left.
+  // Above two lanes the windows of both banks can be open with words due, so the bank with the
+  // earliest deadline is written first, and a bank is forced once the words due by its deadline
+  // fill the decisions left. At two lanes a window opens at most one decision before the other
+  // closes, and each bank is forced by its own words alone.
   always_comb begin
     logic [1:0] due [2];
-    logic [1:0] other;
     for (int bank = 0; bank < 2; bank++) begin
       pending_count[bank] = 2'(pending_low[bank]) + 2'(pending_high[bank]);
     end
     forced = 1'b0;
+    forced_bank = 1'b0;
     for (int bank = 0; bank < 2; bank++) begin
-      other = pending_count[1 - bank];
-      due[bank] = window[1 - bank] != 3'd0 && window[1 - bank] <= window[bank] ? other : 2'd0;
+      due[bank] = LANES != 2 && window[1 - bank] != 3'd0 && window[1 - bank] <= window[bank]
+                  ? pending_count[1 - bank] : 2'd0;
       if (window[bank] != 3'd0 && 3'(pending_count[bank]) + 3'(due[bank]) >= window[bank]) begin
         forced = 1'b1;
+        forced_bank = 1'(bank);
       end
     end
-    if (window[0] != 3'd0 && pending_count[0] != 2'd0
+    if (LANES != 2 && window[0] != 3'd0 && pending_count[0] != 2'd0
         && (window[1] == 3'd0 || pending_count[1] == 2'd0 || window[0] <= window[1])) begin
       forced_bank = 1'b0;
-    end else begin
+    end else if (LANES != 2 && forced) begin
       forced_bank = 1'b1;
     end
     write_any = pending_count[0] != 2'd0 || pending_count[1] != 2'd0;
@@ -725,6 +733,7 @@ module dft_sequencer #(
     end else if (read_first_high) begin
       read_need = first_high_word;
       read_high_now = 1'b1;
+      read_half_low = quad_b.sample[2];
       read_half_high = quad_b.sample[2];
     end else if (read_ahead) begin
       if (!next_low_held) begin

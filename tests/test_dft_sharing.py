@@ -247,5 +247,51 @@ class SharedProductTest(unittest.TestCase):
             self.assertGreater(len(sharing_mismatches(operand_pairs()[::8], (16, 32))), 0)
 
 
+# SCHEDULE STEPS
+RELEASE_1_1_STEPS = {108: 378, 120: 450, 144: 432, 180: 810, 192: 480}
+
+
+def short_products(steps_of):
+    """Sizes and lane counts whose steps cannot hold every product of the stage sums."""
+    short = []
+    for nprb in ulrs.F3_PRBS:
+        points = 12 * nprb
+        for lanes in (2, 3, 4):
+            steps = steps_of(points, lanes)
+            for radix in (2, 3, 5):
+                stages = ulrs.dft_factors(points).count(radix)
+                products = stages * (points // 2 if radix == 2 else (radix - 1) * points)
+                if steps[radix] * lanes < products:
+                    short.append((points, lanes, radix))
+    return short
+
+
+def floor_steps(points, lanes):
+    steps = {2: 0, 3: 0, 5: 0}
+    for radix in ulrs.dft_factors(points):
+        items = points // 2 if radix == 2 else points
+        passes = 1 if radix == 2 else radix - 1
+        steps[radix] += passes * (items // 8) * (8 // lanes)
+    return steps
+
+
+class ScheduleStepsTest(unittest.TestCase):
+    def test_two_lanes_as_released(self):
+        for points, total in RELEASE_1_1_STEPS.items():
+            self.assertEqual(sum(ulrs.dft_steps(points, 2).values()), total, points)
+
+    def test_every_product_has_a_lane(self):
+        self.assertEqual(short_products(ulrs.dft_steps), [])
+
+    def test_more_lanes_take_fewer_steps(self):
+        for nprb in ulrs.F3_PRBS:
+            totals = [sum(ulrs.dft_steps(12 * nprb, lanes).values()) for lanes in (2, 3, 4)]
+            self.assertEqual(totals, sorted(totals, reverse=True), 12 * nprb)
+            self.assertLess(totals[1], totals[0], 12 * nprb)
+
+    def test_dropped_items_are_caught(self):
+        self.assertGreater(len(short_products(floor_steps)), 0)
+
+
 if __name__ == "__main__":
     unittest.main()
