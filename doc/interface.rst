@@ -382,7 +382,7 @@ in flight when ``ifft_ready`` falls, so no beat is lost or repeated whatever
 the pattern of ``ifft_ready``. The readout never passes the sweep, so with
 ``ifft_ready`` held high the beats of a port-symbol leave at the sweep's pace
 where the readout has caught up with it (a beat every second cycle at two
-lanes), and in consecutive cycles over the words that the sweep wrote before
+lanes, three beats in four cycles at three), and in consecutive cycles over the words that the sweep wrote before
 word 0. A read that meets a write in the same bank macro waits a cycle. Once
 the readout is behind a sweep that writes the bank it reads, this happens at
 every write, so the beats then leave at the sweep's pace until that sweep
@@ -390,42 +390,128 @@ ends. A gap can also appear where the port-symbol's own sweep is held by the
 bank guard. Between port-symbols ``ifft_valid`` may be low for any number of
 cycles.
 
+Sweep and readout timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block has ``LANES`` resource-element lanes, and PARAMS reads the count.
+The sweep of a port-symbol writes each of its 819 words into the bank once,
+``LANES`` elements a cycle, from its start word ``u`` up to word 818 and then
+from word 0 up to word ``u - 1``. Word ``w`` is at position
+``(w - u) mod 819`` of the sweep, and the word at position ``k`` is written
+
+   ``c(k) = floor((4k + 3) / LANES) - floor(3 / LANES)``
+
+cycles after ``S``, the write edge of the sweep's first word. The sweep head
+issues each word ``H`` cycles before its write edge. The next port-symbol's
+sweep can follow in the cycle after the last word is issued, so the sustained
+interval is ``T = ceil(3276 / LANES)`` cycles a port-symbol.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - ``T``
+     - ``c(818)``
+     - ``H``
+     - First element (edges)
+     - Whole port-symbol (edges)
+   * - 2
+     - 1638
+     - 1636
+     - 18
+     - 19
+     - 1655
+   * - 3
+     - 1092
+     - 1090
+     - 18
+     - 19
+     - 1109
+   * - 4
+     - 819
+     - 818
+     - 17
+     - 18
+     - 836
+
+The last two columns follow from the pipeline. A port-symbol released by its
+strobe, with the strobe sampled at edge ``s``, has its first word issued in
+the cycle that edge ``s + 1`` starts, so its first write edge is
+``S = s + 1 + H`` and its last ``S + c(818)``. They stay within the latency
+bounds of 20 cycles and ``T + 21`` cycles.
+
+The start word ``u`` is ``w0``, the word of the lowest owned element, with
+one exception at four lanes. Note that ``w0`` is a multiple of three, the
+first PRB's word.
+
+* At two and three lanes every sweep starts at ``w0``.
+* At four lanes a sweep starts at ``w0`` only when the readout is drained in
+  the cycle in which the head issues its first word, that is, when the
+  readout of every earlier port-symbol has issued word 818 in an earlier
+  cycle. Otherwise it starts at word 0. A sweep that follows another back to
+  back therefore always starts at word 0, because the readout of the one
+  before cannot end before that sweep's last write.
+
+At four lanes a port-symbol is prepared for word 0 when an earlier
+port-symbol is still being swept, read out or waiting to be swept when its
+preparation starts. If the readout then drains before its first word is
+issued, it is prepared again from ``w0`` in the 7 cycles after the readout
+issues its last word, and a release in that window waits for it. The latency
+bounds therefore hold at four lanes when the strobe is sampled no earlier
+than 3 cycles after the previous port-symbol's last beat is first offered.
+
 The readout depth ``D`` is the number of cycles from the clock edge that
 writes word ``w`` into its bank to the first cycle in which the beat of word
 ``w`` is offered, when the readout is held neither by back-pressure nor by
 the previous port-symbol's readout. ``D`` is 4: the beat of a word whose
 write edge is edge ``t`` is first offered in the cycle that edge ``t + 4``
-starts. The latency bounds count edges from the one that samples
-``sym_strobe`` to the write edge. The sweep moves ``LANES`` elements a cycle in
-sweep order, so the word at position ``k`` of the sweep (word 0 at position
-``(819 - w0) mod 819``) is written ``floor((4k + 3) / LANES) - floor(3 / LANES)``
-cycles after the sweep's first word, which holds the first owned element. A
-testbench sees the bank writes only through ``D`` and this schedule. Note that
-``w0`` is a multiple of three, the first PRB's word.
+starts. The readout issues a word ``D`` cycles before its beat is first
+offered. The latency bounds count edges from the one that samples
+``sym_strobe`` to the write edge. A testbench sees the bank writes only
+through ``D`` and the schedule above.
 
-With ``ifft_ready`` high, the first beat of a port-symbol is offered at the
-later of two cycles: ``D`` cycles after its word 0 is written, and the cycle
-after the previous port-symbol's last beat. Because a rotated sweep writes
-word 0 last, the readout can trail its sweep by up to a whole port-symbol,
-and it keeps that lag while port-symbols follow back to back. The interval
-between ``ifft_last`` beats therefore settles at the sweep rate (1638 cycles at
-two lanes) only once the lag has reached the largest rotation of the run so
-far. The first intervals of a sustained run can be much longer, and a later
-port-symbol with a larger rotation adds a few cycles once.
+With ``ifft_ready`` high, the readout starts once word 0 is written and the
+previous port-symbol's readout has ended, and then takes one word a cycle
+where the sweep has written it. Beat ``w`` of port-symbol ``k`` is first
+offered in cycle ``o_k(w)``, with ``p_k(w) = (w - u_k) mod 819``:
+
+   ``o_k(0) = max(S_k + c(p_k(0)) + D, o_(k-1)(818) + 1)``
+
+   ``o_k(w) = max(S_k + c(p_k(w)) + D, o_k(w - 1) + 1)`` for ``w`` from 1 to 818
+
+The term ``o_(k-1)(818)`` is left out for the first port-symbol after the
+readout has drained. Nothing else holds the readout while ``ifft_ready`` is
+high, because no sweep writes a bank that is still being read (see the bank
+guard below). The last beat of a port-symbol is first offered in cycle
+``S_k + e_k + D``, with
+
+   ``e_k = max(c(818) + r_k, e_(k-1) + 819 - (S_k - S_(k-1)))``
+
+where ``r_k`` is ``819 - u_k`` for a rotated sweep and 0 for one that starts
+at word 0. The interval between two ``ifft_last`` beats is
+``S_k - S_(k-1) + e_k - e_(k-1)``. With port-symbols back to back
+(``S_k - S_(k-1) = T``) it comes out as follows.
+
+* At two lanes the second term of ``e_k`` is always below the first, so each
+  interval is ``1638 + r_(k-1) - r_k``. It is 1638 wherever two port-symbols
+  have the same start word, and it swings around 1638 where they do not.
+* At three lanes the second term lets the readout lag shrink by 273 cycles a
+  port-symbol, so after a rotated port-symbol the intervals are at most 1092
+  until the lag has drained, and 1092 where the start words are equal.
+* At four lanes every port-symbol after the first of a run starts at word 0,
+  and ``e_k = e_(k-1)``, so every interval is exactly 819. The readout keeps
+  the lag that the first sweep of the run left, at most 819 cycles, until the
+  run ends.
 
 The bank guard can hold a sweep only while the readout of the bank's
-previous port-symbol is behind it. The sweep head issues a word 18 cycles
-before its write edge, and it issues word ``w`` only in a cycle after the one
-in which the readout issued word ``w`` of the bank's previous port-symbol.
-The readout issues a word ``D`` cycles before its beat is first offered.
+previous port-symbol is behind it. The sweep head issues word ``w`` only in a
+cycle after the one in which the readout issued word ``w`` of the bank's
+previous port-symbol. With ``ifft_ready`` high, let ``S_k`` be the write edge
+of the first word of port-symbol ``k``, and let ``k + 1`` and ``k + 2``
+follow. The readout of port-symbol ``k`` issues word ``w`` no later than
+cycle ``S_k + X_k + w``, with
 
-At two lanes, with ``ifft_ready`` high, let ``S_k`` be the write edge of the
-first word of port-symbol ``k``, ``T`` = 1638 the throughput figure, and let
-port-symbols ``k + 1`` and ``k + 2`` follow back to back. The readout of
-port-symbol ``k`` then issues word ``w`` no later than cycle
-``S_k + X_k + w``, with
-
-   ``X_k = max(T - 1, 2 ((819 - w0_k) mod 819), X_(k-1) + 819 - T)``
+   ``X_k = max(c(818) + 1, c(p_k(0)), X_(k-1) + 819 - (S_k - S_(k-1)))``
 
 The terms are the cycle after the sweep's last write edge, the write edge of
 word 0 and the end of the previous port-symbol's readout, which is left out
@@ -433,13 +519,75 @@ when there is none. No other sweep writes the bank until port-symbol
 ``k + 2``, which starts at word ``v`` and is held by the bank guard for at
 most
 
-   ``max(0, X_k + v + 19 - 2 T)`` cycles.
+   ``max(0, X_k + v + H + 1 - (S_(k+2) - S_k))`` cycles.
 
-The second term of ``X_k`` is at most 1632 for every ``w0_k``, and the third
-at most 818 once ``X_(k-1)`` is 1637, so ``X_k`` is always 1637. The bound is
-then ``max(0, v - 1620)``, which is 0 for every start word, so a sweep that
-follows another back to back is not held while ``ifft_ready`` is high. At two
-lanes the guard holds a sweep only under back-pressure.
+Back to back, ``S_(k+2) - S_k`` is ``2T``, and for each lane count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - ``c(p_k(0))`` at most
+     - ``X_k``
+     - Bound on the hold
+   * - 2
+     - 1632
+     - 1637, since the third term is at most 818
+     - ``max(0, v - 1620)``, which is 0
+   * - 3
+     - 1088
+     - 1091, since the third term is at most 818
+     - ``max(0, v - 1074)``, which is 0
+   * - 4
+     - 816
+     - 819, since the third term is at most ``X_(k-1)``
+     - ``max(0, v - 801)``, which is 0 because ``v`` is 0
+
+At four lanes a sweep that is not back to back is not held either: it starts
+at word 0 while the readout of ``k + 1`` runs, and when that readout has
+drained, so has the readout of ``k``. At every lane count the guard therefore
+holds a sweep only under back-pressure. Without the start-word rule a
+four-lane sweep that starts above word 801, two port-symbols behind a
+rotated sweep, is held for up to ``v - 801`` cycles, and with two ports per
+symbol starting at words 3 and 813 every fourth interval is 829 cycles.
+
+The sweep takes the owner codes from the map RAM of its set. A map word holds
+four bank words, and map word 204 only three (words 816 to 818). Each set
+keeps the next map words in a buffer beside its map RAM, two entries at two
+lanes and three at three and four lanes. When the head's feed takes the last
+word of an entry, the entry is freed, a read is requested in the next cycle,
+and the word read can be taken four cycles after the entry was freed. The
+words held in the other entries cover those cycles. With ``W`` words held,
+the cycles in hand are ``2W - 4`` at two lanes, where the feed takes a word
+at most every second cycle, and ``W - 3`` at three and four lanes, where it
+takes at most one a cycle. The least ``W`` is one map word at two lanes and
+two at three and four lanes, with map word 204 among them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Entries
+     - Least ``W``
+     - Cycles in hand
+   * - 2
+     - 2
+     - 3
+     - 2
+   * - 3
+     - 3
+     - 7
+     - 4
+   * - 4
+     - 3
+     - 7
+     - 4
+
+With two entries at four lanes there would be no cycle in hand at map word
+204. A read for the set being swept takes the map port before one for a set
+being prepared, and a set being prepared never has more than three reads
+outstanding, so even a read that waited for a whole preparation would be
+taken within the cycles in hand. The sweep never waits for the map.
 
 Symbol strobe
 =============
@@ -634,8 +782,8 @@ Writes to read-only registers are ignored.
      - bits 63:32 of word a
      - RAM, not reset
 
-Bits that the table does not name read 0. At four lanes PARAMS reads
-0x00001084. SYMBOLS counts a port-symbol when its sweep has issued its last
+Bits that the table does not name read 0. PARAMS reads 0x00001082 at two
+lanes, 0x00001083 at three and 0x00001084 at four. SYMBOLS counts a port-symbol when its sweep has issued its last
 word, and an empty symbol is not counted.
 
 CONTROL is new in release 1.2. In release 1.1 its address is unmapped, and
