@@ -29,6 +29,7 @@ module bank_ctrl (
   output logic [3:0]   ifft_symbol,
   output logic         ifft_last,
 
+  output logic         read_drained,  // every started port-symbol has issued word 818
   output logic         bank_busy
 );
 
@@ -368,6 +369,8 @@ module bank_ctrl (
   assign ifft_port = out_tag.port;
   assign ifft_symbol = out_tag.symbol;
   assign ifft_last = out_tag.last;
+
+  assign read_drained = entry_count == 3'd0;
 
   // GATE ENABLE
   assign bank_busy = entry_count != 3'd0 || credits != 3'd0 || out_valid;

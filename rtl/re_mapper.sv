@@ -70,6 +70,7 @@ module re_mapper
   output logic [9:0]            hd_word,
   output logic                  hd_start,     // that word is released, once a port-symbol
   input  logic                  hd_ok,
+  input  logic                  read_drained,
   output logic                  bw_valid,
   output logic                  bw_bank,
   output logic [9:0]            bw_word,
@@ -153,6 +154,12 @@ module re_mapper
   localparam int LAST_WORD = WORDS - 1;
   localparam int LAST_MAP_WORD = MAP_WORDS - 1;
 
+  // At four lanes the sweep and the readout move a word a cycle each, so a rotated sweep's lag
+  // never shrinks. A sweep that starts while a readout runs therefore starts at word 0, and the map
+  // buffer holds a third word, since map word 204 leaves no cycle in hand with two.
+  localparam bit ZERO_START = LANES == 4;
+  localparam int MAP_AHEAD = (LANES == 2) ? 2 : 3;
+
   localparam logic [1:0] SOURCE_ZC = 2'd0;
   localparam logic [1:0] SOURCE_SHORT = 2'd1;
   localparam logic [1:0] SOURCE_MOD = 2'd2;
@@ -187,10 +194,13 @@ module re_mapper
   logic [1:0][7:0]       ctx_fetch_addr;
   logic [1:0][7:0]       ctx_fetch_left;
   logic [1:0][1:0]       ctx_inflight;
-  logic [1:0][1:0][63:0] ctx_buffer;
-  logic [1:0]            ctx_head;
+  logic [1:0][MAP_AHEAD-1:0][63:0] ctx_buffer;
+  logic [1:0][1:0]       ctx_head;
   logic [1:0][1:0]       ctx_held;
   logic [1:0][SLOTS-1:0] ctx_seen;
+  logic [1:0]            ctx_zero;        // prepared for a start at word 0
+  logic [1:0]            ctx_started;     // first word announced to the bank guard
+  logic [1:0]            ctx_restart;     // prepared again from w0
 
   // Order of primed sets
   logic [1:0] order_set;
@@ -244,7 +254,7 @@ module re_mapper
   assign pre_valid = pre_count != 2'd0;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || ctx_restart != 2'b00) begin
       pre_count <= '0;
       pre_write <= 1'b0;
       pre_read <= 1'b0;
@@ -390,17 +400,22 @@ module re_mapper
 
   // The release takes effect in the cycle of sweep_go, not a cycle later through the flag.
   assign go_now = go[head_set] || (sweep_go && sweep_set == head_set);
-  assign issue = head_valid && go_now && hd_ok && pace_ok;
+  // A sweep prepared for word 0 must not start once the readout has drained, since it is then
+  // prepared again from w0.
+  logic zero_block;
+
+  assign zero_block = ZERO_START && head_first && ctx_zero[head_set] && read_drained;
+  assign issue = head_valid && go_now && hd_ok && pace_ok && !zero_block;
   assign head_load = pre_valid && (!head_valid || issue);
 
   // The bank guard counts a port-symbol from the first cycle in which its first word is released,
   // whether or not hd_ok lets it go, so that hd_start never depends on hd_ok.
   logic announced;
 
-  assign hd_start = head_valid && head_first && go_now && pace_ok && !announced;
+  assign hd_start = head_valid && head_first && go_now && pace_ok && !announced && !zero_block;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || ctx_restart != 2'b00) begin
       announced <= 1'b0;
     end else if (head_load) begin
       announced <= 1'b0;
@@ -409,10 +424,16 @@ module re_mapper
     end
   end
 
+  // A restart empties the head and gives back the bank that its first word took.
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid <= 1'b0;
       next_bank <= 1'b0;
+    end else if (ctx_restart != 2'b00) begin
+      head_valid <= 1'b0;
+      if (head_valid && head_first) begin
+        next_bank <= head_bank;
+      end
     end else if (head_load) begin
       head_valid <= 1'b1;
       if (pre_first) begin
@@ -508,15 +529,19 @@ module re_mapper
   // One read a cycle serves both contexts, the one being fed first. A read decided in cycle t
   // leaves the request register in t+1, and its word enters the context buffer, which sits at
   // the pins of that context's map RAM, at the edge that ends t+2. The fetch follows the pop by
-  // a cycle, which still meets map word 204, the shortest at three words.
+  // a cycle. With two entries that still meets map word 204, the shortest at three words, when
+  // the feed takes a word every second cycle. With three entries there are four cycles in hand at
+  // a word a cycle.
   logic [1:0] ctx_pop;
   logic [1:0] fetch_want;
+  logic [1:0] restart_wait;
   logic       fetch;
   logic       fetch_set;
 
   for (genvar s = 0; s < 2; s++) begin : g_fetch_want
     assign ctx_pop[s] = pre_load && feed_set == 1'(s) && (feed_word[1:0] == 2'd3 || feed_word == 10'(LAST_WORD) || feed_last);
-    assign fetch_want[s] = ctx_fetch_left[s] != 8'd0 && (3'(ctx_held[s]) + 3'(ctx_inflight[s])) < 3'd2;
+    assign fetch_want[s] = ctx_fetch_left[s] != 8'd0 && (3'(ctx_held[s]) + 3'(ctx_inflight[s])) < 3'(MAP_AHEAD)
+                        && !restart_wait[s];
   end
 
   always_comb begin
@@ -551,6 +576,24 @@ module re_mapper
 
   // CONTEXT STATE
   logic [1:0] ctx_primed_now;
+  logic       older_active;
+
+  // Position a steps after entry a of a context buffer
+  function automatic logic [1:0] buffer_step(logic [1:0] entry, logic [1:0] steps);
+    logic [2:0] sum;
+    sum = 3'(entry) + 3'(steps);
+    return sum >= 3'(MAP_AHEAD) ? 2'(sum - 3'(MAP_AHEAD)) : sum[1:0];
+  endfunction
+
+  // A port-symbol prepared while an earlier one is swept, read out or waiting will follow a running
+  // readout, unless that readout drains first.
+  assign older_active = !read_drained || order_count != 2'd0 || pre_valid || head_valid;
+
+  for (genvar s = 0; s < 2; s++) begin : g_restart
+    assign restart_wait[s] = ZERO_START && ctx_zero[s] && !ctx_started[s] && read_drained
+                          && (order_count == 2'd0 || order_set[0] == 1'(s));
+    assign ctx_restart[s] = restart_wait[s] && ctx_inflight[s] == 2'd0;
+  end
 
   for (genvar s = 0; s < 2; s++) begin : g_context
     logic       start_here;
@@ -560,8 +603,12 @@ module re_mapper
     logic [9:0] word_next;
     logic [1:0] third_next;
     logic [9:0] w0;
+    logic       zero_here;
+    logic [9:0] start_word;
 
     assign start_here = prime && prime_set == 1'(s);
+    assign zero_here = ZERO_START && older_active;
+    assign start_word = zero_here ? 10'd0 : w0;
     assign push = read_return && read_return_set == 1'(s);
     assign load_here = pre_load && feed_set == 1'(s);
     assign seen_here = head_load && pre_set == 1'(s);
@@ -576,13 +623,20 @@ module re_mapper
         ctx_fetch_left[s] <= '0;
         ctx_inflight[s] <= '0;
         ctx_held[s] <= '0;
-        ctx_head[s] <= 1'b0;
+        ctx_head[s] <= '0;
       end else if (start_here) begin
         ctx_priming[s] <= 1'b1;
-        ctx_fetch_left[s] <= w0[1:0] == 2'd0 ? 8'(MAP_WORDS) : 8'(MAP_WORDS + 1);
+        ctx_fetch_left[s] <= start_word[1:0] == 2'd0 ? 8'(MAP_WORDS) : 8'(MAP_WORDS + 1);
         ctx_inflight[s] <= '0;
         ctx_held[s] <= '0;
-        ctx_head[s] <= 1'b0;
+        ctx_head[s] <= '0;
+      end else if (ctx_restart[s]) begin
+        if (ctx_primed_now[s]) begin
+          ctx_priming[s] <= 1'b0;
+        end
+        ctx_fetch_left[s] <= w0[1:0] == 2'd0 ? 8'(MAP_WORDS) : 8'(MAP_WORDS + 1);
+        ctx_held[s] <= '0;
+        ctx_head[s] <= '0;
       end else begin
         if (ctx_primed_now[s]) begin
           ctx_priming[s] <= 1'b0;
@@ -593,17 +647,34 @@ module re_mapper
         ctx_inflight[s] <= ctx_inflight[s] + 2'((fetch && fetch_set == 1'(s))) - 2'(push);
         ctx_held[s] <= ctx_held[s] + 2'(push) - 2'(ctx_pop[s]);
         if (ctx_pop[s]) begin
-          ctx_head[s] <= !ctx_head[s];
+          ctx_head[s] <= buffer_step(ctx_head[s], 2'd1);
         end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (start_here) begin
-        ctx_word[s] <= w0;
+      if (rst) begin
+        ctx_zero[s] <= 1'b0;
+        ctx_started[s] <= 1'b0;
+      end else if (start_here) begin
+        ctx_zero[s] <= zero_here;
+        ctx_started[s] <= 1'b0;
+      end else begin
+        if (ctx_restart[s]) begin
+          ctx_zero[s] <= 1'b0;
+        end
+        if (hd_start && head_set == 1'(s)) begin
+          ctx_started[s] <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (start_here || ctx_restart[s]) begin
+        ctx_word[s] <= start_here ? start_word : w0;
         ctx_count[s] <= '0;
         ctx_third[s] <= 2'd0;
-        ctx_fetch_addr[s] <= w0[9:2];
+        ctx_fetch_addr[s] <= start_here ? start_word[9:2] : w0[9:2];
         ctx_seen[s] <= '0;
       end else begin
         if (fetch && fetch_set == 1'(s)) begin
@@ -622,7 +693,7 @@ module re_mapper
 
     always_ff @(posedge clk) begin
       if (push) begin
-        ctx_buffer[s][ctx_head[s] ^ ctx_held[s][0]] <= map_rd_data[s];
+        ctx_buffer[s][buffer_step(ctx_head[s], ctx_held[s])] <= map_rd_data[s];
       end
     end
   end
@@ -958,7 +1029,7 @@ module re_mapper
   assign bw_last = out_info.last;
   assign bw_port = set_port[out_info.set];
   assign bw_symbol = set_symbol[out_info.set];
-  assign bw_w0 = set_w0[out_info.set];
+  assign bw_w0 = ctx_zero[out_info.set] ? 10'd0 : set_w0[out_info.set];
   assign bw_data = element_value;
 
   always_ff @(posedge clk) begin
@@ -975,15 +1046,28 @@ module re_mapper
 
   // CHECKS
   // The lowest owned word starts a PRB, so the PRB position of the first word is 0. A context is
-  // primed only when its previous sweep has fetched and used all of its map words.
+  // primed only when its previous sweep has fetched and used all of its map words. Between the
+  // first and the last word of a sweep the head always holds a word, so the sweep never waits for
+  // the map.
+  logic in_sweep;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_sweep <= 1'b0;
+    end else if (issue) begin
+      in_sweep <= !head_last;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst) begin
+      assert (!in_sweep || head_valid) else $error("re_mapper: sweep head waits for its next word");
       if (prime) begin
         assert (set_w0[prime_set] % 10'd3 == 10'd0) else $error("re_mapper: w0 is not on a PRB boundary");
         assert (ctx_fetch_left[prime_set] == 8'd0 && ctx_inflight[prime_set] == 2'd0) else $error("re_mapper: prime of a context in use");
       end
       for (int s = 0; s < 2; s++) begin
-        assert (3'(ctx_held[s]) + 3'(ctx_inflight[s]) <= 3'd2) else $error("re_mapper: map buffer overrun");
+        assert (3'(ctx_held[s]) + 3'(ctx_inflight[s]) <= 3'(MAP_AHEAD)) else $error("re_mapper: map buffer overrun");
       end
       assert (!(pre_load && pre_count == 2'd2)) else $error("re_mapper: word queue overrun");
     end
@@ -998,6 +1082,7 @@ module re_mapper
                     || (feed_ok && pre_count != 2'd2)
                     || (pre_valid && !head_valid)
                     || go != 2'b00
+                    || (ctx_zero & ~ctx_started) != 2'b00
                     || source_stage_valid != '0
                     || lane_stage_valid != '0
                     || prime_done

@@ -529,6 +529,7 @@ module ulrs_top #(
   logic [9:0]   hd_word;
   logic         hd_start;
   logic         hd_ok;
+  logic         read_drained;
   logic         bw_valid;
   logic         bw_bank;
   logic [9:0]   bw_word;
@@ -596,6 +597,7 @@ module ulrs_top #(
     .hd_word        (hd_word),
     .hd_start       (hd_start),
     .hd_ok          (hd_ok),
+    .read_drained   (read_drained),
     .bw_valid       (bw_valid),
     .bw_bank        (bw_bank),
     .bw_word        (bw_word),
@@ -631,6 +633,7 @@ module ulrs_top #(
     .ifft_port   (ifft_port),
     .ifft_symbol (ifft_symbol),
     .ifft_last   (ifft_last),
+    .read_drained (read_drained),
     .bank_busy   (bank_busy)
   );
 
