@@ -79,7 +79,9 @@ module bank_ctrl_tb;
       symbol_bank[k] = bank;
       symbol_port[k] = 2'($urandom_range(0, 3));
       symbol_symbol[k] = 4'($urandom_range(0, 15));
-      if (test_name == "flow" || k == 0) begin
+      if (test_name == "lanes4" && k == 0) begin
+        symbol_w0[k] = 3;
+      end else if (test_name == "flow" || k == 0) begin
         symbol_w0[k] = 0;
       end else if (k == 1) begin
         symbol_w0[k] = WORDS - 1;
@@ -112,7 +114,7 @@ module bank_ctrl_tb;
   assign head_issue = head_state == HEAD_RUN && hd_ok && !head_pause;
 
   function automatic int next_gap();
-    if (test_name == "flow" || test_name == "rotate") begin
+    if (test_name == "flow" || test_name == "rotate" || test_name == "lanes4") begin
       return 0;
     end
     return ($urandom_range(0, 2) == 0) ? $urandom_range(0, 300) : 0;
@@ -161,7 +163,7 @@ module bank_ctrl_tb;
       pipe_index[0] <= head_index;
       pipe_count[0] <= head_count;
       case (test_name)
-        "flow", "rotate": head_pause <= 1'b0;
+        "flow", "rotate", "lanes4": head_pause <= 1'b0;
         "lanes2": head_pause <= !head_pause;
         "lanes3": head_pause <= cycle % 4 == 0;
         default: head_pause <= $urandom_range(0, 9) == 0;
@@ -189,6 +191,10 @@ module bank_ctrl_tb;
               head_count <= 0;
               head_first <= 1'b1;
               head_gap <= next_gap();
+              // At four lanes a sweep that follows another starts at word 0.
+              if (test_name == "lanes4" && head_index + 1 < symbol_count) begin
+                symbol_w0[head_index + 1] = 0;
+              end
               if (head_index + 1 == symbol_count) begin
                 head_state <= HEAD_DONE;
               end else if (head_gap != 0) begin
@@ -210,6 +216,7 @@ module bank_ctrl_tb;
   logic [1:0]   ifft_port;
   logic [3:0]   ifft_symbol;
   logic         ifft_last;
+  logic         read_drained;
 
   bank_ctrl dut (
     .clk         (gated_clk),
@@ -234,6 +241,7 @@ module bank_ctrl_tb;
     .ifft_port   (ifft_port),
     .ifft_symbol (ifft_symbol),
     .ifft_last   (ifft_last),
+    .read_drained (read_drained),
     .bank_busy   (bank_busy)
   );
 
@@ -440,15 +448,18 @@ module bank_ctrl_tb;
     if (ifft_valid || bank_busy) begin
       fail("block not idle at the end");
     end
-    if (test_name == "flow" || test_name == "rotate") begin
+    if (test_name == "flow" || test_name == "rotate" || test_name == "lanes4") begin
       for (int k = 1; k < symbol_count; k++) begin
         int interval;
         interval = first_beat_cycle[k] - first_beat_cycle[k-1];
-        if (interval < WORDS || (test_name == "flow" && interval != WORDS)) begin
+        if (interval < WORDS || (test_name != "rotate" && interval != WORDS)) begin
           fail($sformatf("port-symbol interval %0d", interval));
         end
       end
       $display("first beat of the last port-symbol %0d cycles after the first", first_beat_cycle[symbol_count-1] - first_beat_cycle[0]);
+    end
+    if (test_name == "lanes4" && guard_holds != 0) begin
+      fail($sformatf("the bank guard held sweeps that start at word 0 for %0d cycles", guard_holds));
     end
     $display("test %s seed %0d: %0d beats, readout depth %0d to %0d cycles, head held by the guard %0d cycles", test_name, seed, beats, depth_min, depth_max, guard_holds);
     if (errors == 0) begin

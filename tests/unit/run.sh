@@ -42,7 +42,7 @@ run() {
 }
 
 if selected bank_ctrl && build bank_ctrl_tb bank_ctrl.f; then
-  for test in flow rotate lanes2 lanes3 pause random samebank reset; do
+  for test in flow rotate lanes2 lanes3 lanes4 pause random samebank reset; do
     for seed in 1 2 3; do
       run bank_ctrl_tb $test $seed
     done
