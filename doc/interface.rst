@@ -455,10 +455,11 @@ first PRB's word.
 At four lanes a port-symbol is prepared for word 0 when an earlier
 port-symbol is still being swept, read out or waiting to be swept when its
 preparation starts. If the readout then drains before its first word is
-issued, it is prepared again from ``w0`` in the 7 cycles after the readout
-issues its last word, and a release in that window waits for it. The latency
-bounds therefore hold at four lanes when the strobe is sampled no earlier
-than 3 cycles after the previous port-symbol's last beat is first offered.
+issued, it is prepared again from ``w0``, and its first word can be issued
+from the seventh cycle after the one in which the readout issued its last
+word. A release in that window waits for it. The latency bounds therefore
+hold at four lanes when the strobe is sampled no earlier than 2 cycles after
+the previous port-symbol's last beat is first offered.
 
 The readout depth ``D`` is the number of cycles from the clock edge that
 writes word ``w`` into its bank to the first cycle in which the beat of word

@@ -1062,6 +1062,8 @@ module re_mapper
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!in_sweep || head_valid) else $error("re_mapper: sweep head waits for its next word");
+      assert (!(ZERO_START && hd_start && !ctx_zero[head_set] && head_word != 10'd0) || read_drained)
+        else $error("re_mapper: rotated sweep starts behind a running readout");
       if (prime) begin
         assert (set_w0[prime_set] % 10'd3 == 10'd0) else $error("re_mapper: w0 is not on a PRB boundary");
         assert (ctx_fetch_left[prime_set] == 8'd0 && ctx_inflight[prime_set] == 2'd0) else $error("re_mapper: prime of a context in use");
