@@ -1404,6 +1404,25 @@ module ulrs_tb;
     return longint'((4 * k + 3) / lanes - 3 / lanes);
   endfunction
 
+  function automatic longint symbol_period();
+    return longint'((ELEMENTS + lanes - 1) / lanes);
+  endfunction
+
+  // Word at which the sweep of port-symbol p starts. At four lanes the readout moves no faster than
+  // the sweep, so a sweep that starts while the readout before it still runs starts at word 0, and
+  // only a sweep that starts with the readout drained starts at its first owned word.
+  function automatic int sweep_start_word(int p, bit readout_running);
+    if (lanes == 4 && readout_running)
+      return 0;
+    return ps_first_word[p];
+  endfunction
+
+  // In the latency run only the first port-symbol of a symbol starts with the block idle, and every
+  // later one follows the sweep before it.
+  function automatic bit follows_sweep(int p);
+    return sym_first_ps[ps_symbol[p]] != p;
+  endfunction
+
   task automatic measure_latency(int segment);
     int p;
     longint offset;
@@ -1446,13 +1465,11 @@ module ulrs_tb;
 
   // No beat is offered before its write edge plus D, so the first write edge is at most the least
   // of the offers less D and the schedule, and equal to it where a beat was not held.
-  function automatic longint fitted_first_write(int e);
+  function automatic longint fitted_first_write(int e, int w0);
     int first;
-    int w0;
     longint earliest;
     longint candidate;
     first = expect_beat_index[eps_first_beat[e]];
-    w0 = ps_first_word[eps_ps[e]];
     earliest = -1;
     for (int w = 0; w < WORDS; w++) begin
       candidate = beat_offer[first + w] - READOUT_DEPTH - sweep_cycles((w - w0 + WORDS) % WORDS);
@@ -1477,8 +1494,8 @@ module ulrs_tb;
         fail($sformatf("sweep schedule of port-symbol %0d not measured", e));
         continue;
       end
-      w0 = ps_first_word[p];
-      sweep_first_write[e] = fitted_first_write(e);
+      w0 = sweep_start_word(p, follows_sweep(p));
+      sweep_first_write[e] = fitted_first_write(e, w0);
       if (sym_first_ps[ps_symbol[p]] != p)
         continue;
       misses = 0;
@@ -1498,19 +1515,91 @@ module ulrs_tb;
     end
   endtask
 
+  // BEAT PREDICTION
+  // Beats of port-symbols whose sweeps start at known write edges and words, with ifft_ready high:
+  // the readout issues a word no earlier than the cycle that its write edge starts and one cycle
+  // after the word before, and a read waits a cycle while a sweep writes the same bank macro at the
+  // edge that it reads.
+  longint predicted_offer [$];                   // offer cycle of each beat
+  longint predicted_write [$];                   // first write edge of each port-symbol of the run
+  int     predicted_start_word [$];
+
+  // Word that the sweep of run port-symbol k writes at edge t into the given macro, or -1
+  function automatic int written_word(int k, longint t, int macro);
+    longint offset;
+    int low;
+    int high;
+    int middle;
+    offset = t - predicted_write[k];
+    if (offset < 0 || offset > sweep_cycles(WORDS - 1))
+      return -1;
+    low = 0;
+    high = WORDS - 1;
+    while (low < high) begin
+      middle = (low + high) / 2;
+      if (sweep_cycles(middle) < offset)
+        low = middle + 1;
+      else
+        high = middle;
+    end
+    if (sweep_cycles(low) != offset || (low + predicted_start_word[k]) % WORDS % 4 != macro)
+      return -1;
+    return (low + predicted_start_word[k]) % WORDS;
+  endfunction
+
+  // First write edge that the fit gives for the predicted beats of run port-symbol k. It is the
+  // predicted edge itself where the readout catches up with the sweep, as it always does at two and
+  // three lanes, and later where the readout before it holds every beat.
+  function automatic longint predicted_first_write(int k);
+    longint earliest;
+    longint candidate;
+    earliest = -1;
+    for (int w = 0; w < WORDS; w++) begin
+      candidate = predicted_offer[WORDS * k + w] - READOUT_DEPTH - sweep_cycles((w - predicted_start_word[k] + WORDS) % WORDS);
+      if (earliest < 0 || candidate < earliest)
+        earliest = candidate;
+    end
+    return earliest;
+  endfunction
+
+  // Predicts the beats of run port-symbols 0 to count - 1, after a last beat offered in cycle after.
+  task automatic predict_beats(int count, longint after);
+    longint issue;
+    longint write_edge;
+    bit held;
+    predicted_offer.delete();
+    issue = after - READOUT_DEPTH;
+    for (int k = 0; k < count; k++)
+      for (int w = 0; w < WORDS; w++) begin
+        write_edge = predicted_write[k] + sweep_cycles((w - predicted_start_word[k] + WORDS) % WORDS);
+        issue = write_edge > issue ? write_edge : issue + 1;
+        do begin
+          held = 1'b0;
+          for (int j = k; j < count; j += 2)
+            if (written_word(j, issue + 1, w % 4) >= 0)
+              held = 1'b1;
+          if (held)
+            issue++;
+        end while (held);
+        predicted_offer.push_back(issue + READOUT_DEPTH);
+      end
+  endtask
+
   // BANK GUARD HOLD
   // The later port-symbols of a symbol follow each other's sweeps, so without a hold the first
   // write edge of the last one comes a whole number of throughput figures after that of the
-  // first. The first is checked against the sweep schedule, and the last writes word 0 near its
-  // end, so both first write edges show in the beats. The bound is the interface
-  // specification's, summed over the later port-symbols.
+  // first. The first is checked against the sweep schedule, and at two and three lanes the last
+  // writes word 0 near its end, so both first write edges show in the beats. At four lanes the
+  // readout of a later port-symbol trails the one before it, so the bench fits the last one's
+  // first write edge to the beats that it predicts without a hold as well, and the hold is the
+  // difference. The bound is the interface specification's, summed over the later port-symbols.
   localparam int HEAD_LEAD = 18;                 // head issue to write edge
 
   // Cycles from a sweep's first write edge to the cycle from which its readout issues a word a
   // cycle, at the latest, given the same figure for the port-symbol before it (or -1)
   function automatic longint readout_free(int w0, longint previous, longint period);
     longint free;
-    free = period - 1;
+    free = sweep_cycles(WORDS - 1) + 1;
     if (sweep_cycles((WORDS - w0) % WORDS) > free)
       free = sweep_cycles((WORDS - w0) % WORDS);
     if (previous >= 0 && previous + WORDS - period > free)
@@ -1532,13 +1621,9 @@ module ulrs_tb;
     period = (ELEMENTS + lanes - 1) / lanes;
     worst = -1;
     chains = 0;
-    if (lanes != 2) begin
-      fail($sformatf("the bank guard bound is stated for two lanes, and PARAMS gives %0d", lanes));
-      return;
-    end
     for (int e = seg_first_eps[segment]; e < seg_end_eps[segment]; e++)
-      free.push_back(readout_free(ps_first_word[eps_ps[e]], e > seg_first_eps[segment] ? free[e - seg_first_eps[segment] - 1] : -1,
-                                  period));
+      free.push_back(readout_free(sweep_start_word(eps_ps[e], follows_sweep(eps_ps[e])),
+                                  e > seg_first_eps[segment] ? free[e - seg_first_eps[segment] - 1] : -1, period));
     for (int s = seg_first_sym[segment]; s < seg_end_sym[segment]; s++) begin
       p = sym_first_ps[s];
       if (sym_ps_count[s] < 3 || ps_expected[p] < 0)
@@ -1552,13 +1637,20 @@ module ulrs_tb;
       largest = -2 * period;
       for (int e = ps_expected[p] + 1; e <= last; e++)
         if (e - 2 >= seg_first_eps[segment]) begin
-          term = free[e - 2 - seg_first_eps[segment]] + ps_first_word[eps_ps[e]] + 1 + HEAD_LEAD - 2 * period;
+          term = free[e - 2 - seg_first_eps[segment]] + sweep_start_word(eps_ps[e], 1'b1) + 1 + HEAD_LEAD - 2 * period;
           if (term > 0)
             bound += term;
           if (term > largest)
             largest = term;
         end
-      hold = sweep_first_write[last] - sweep_first_write[ps_expected[p]] - (last - ps_expected[p]) * period;
+      predicted_write.delete();
+      predicted_start_word.delete();
+      for (int e = ps_expected[p]; e <= last; e++) begin
+        predicted_write.push_back(sweep_first_write[ps_expected[p]] + (e - ps_expected[p]) * period);
+        predicted_start_word.push_back(sweep_start_word(eps_ps[e], e > ps_expected[p]));
+      end
+      predict_beats(last - ps_expected[p] + 1, -1);
+      hold = sweep_first_write[last] - predicted_first_write(last - ps_expected[p]);
       $display("bank guard: symbol %0d, port-symbols %0d to %0d from word %0d, held %0d cycles, bound %0d (largest term %0d)",
                s, ps_expected[p], last, ps_first_word[p], hold, bound, largest);
       if (hold > bound)
@@ -1615,6 +1707,75 @@ module ulrs_tb;
     $display("busy segment: port-symbols %0d to %0d, intervals median %0d, largest %0d, mean %0.1f",
              busy_first_eps, busy_last_eps, symbol_interval_steady, sorted[sorted.size() - 1],
              real'(total) / real'(busy_intervals.size()));
+  endtask
+
+  // SUSTAINED INTERVALS
+  // Each run of port-symbols that follow each other without a pause starts with the block idle, so
+  // the first write edge of its first port-symbol is fitted to its beats. Every later one must start
+  // one throughput figure after the one before, at the word that the interface specification gives,
+  // and the bench predicts every beat of the run from that alone. Each interval between last beats,
+  // the largest and the total must be the predicted ones, so that a hold or a gap of the sweep fails
+  // the run, except where the readout lag of a rotated first sweep hides it, which it can do only at
+  // four lanes.
+  int sustained_runs = 0;
+
+  task automatic check_sustained(int first_eps, int end_eps);
+    int run_first;
+    int misses;
+    longint actual;
+    longint expected;
+    longint largest_actual;
+    longint largest_expected;
+    run_first = first_eps;
+    for (int e = first_eps; e <= end_eps; e++) begin
+      if (e < end_eps && (e == first_eps || !starts_after_pause(e)))
+        continue;
+      if (e - run_first >= 2) begin
+        predicted_write.delete();
+        predicted_start_word.delete();
+        for (int k = run_first; k < e; k++) begin
+          predicted_start_word.push_back(sweep_start_word(eps_ps[k], k > run_first));
+          predicted_write.push_back(fitted_first_write(run_first, ps_first_word[eps_ps[run_first]]) + (k - run_first) * symbol_period());
+        end
+        predict_beats(e - run_first, -1);
+        misses = 0;
+        largest_actual = 0;
+        largest_expected = 0;
+        for (int k = run_first; k < e; k++) begin
+          if (verbose)
+            $display("sustained: port-symbol %0d from word %0d, first offer %0d (schedule %0d), last beat %0d (schedule %0d)",
+                     k, predicted_start_word[k - run_first], eps_first_offer[k], predicted_offer[WORDS * (k - run_first)],
+                     eps_last_beat[k], predicted_offer[WORDS * (k - run_first + 1) - 1] + 1);
+          if (k == run_first)
+            continue;
+          actual = eps_last_beat[k] - eps_last_beat[k - 1];
+          expected = predicted_offer[WORDS * (k - run_first + 1) - 1] - predicted_offer[WORDS * (k - run_first) - 1];
+          if (actual > largest_actual)
+            largest_actual = actual;
+          if (expected > largest_expected)
+            largest_expected = expected;
+          if (actual != expected) begin
+            misses++;
+            if (misses <= 3)
+              fail($sformatf("port-symbol %0d ends %0d cycles after the one before it, the sweep schedule gives %0d",
+                             k, actual, expected));
+          end
+        end
+        actual = eps_last_beat[e - 1] - eps_last_beat[run_first];
+        expected = predicted_offer[WORDS * (e - run_first) - 1] - predicted_offer[WORDS - 1];
+        $display("sustained run: port-symbols %0d to %0d, %0d intervals off the schedule, largest %0d (schedule %0d), total %0d (schedule %0d)",
+                 run_first, e - 1, misses, largest_actual, largest_expected, actual, expected);
+        if (misses > 3)
+          fail($sformatf("port-symbols %0d to %0d: %0d intervals off the sweep schedule", run_first, e - 1, misses));
+        if (largest_actual != largest_expected)
+          fail($sformatf("port-symbols %0d to %0d: largest interval %0d, the sweep schedule gives %0d",
+                         run_first, e - 1, largest_actual, largest_expected));
+        if (actual != expected)
+          fail($sformatf("port-symbols %0d to %0d take %0d cycles, the sweep schedule gives %0d", run_first, e - 1, actual, expected));
+        sustained_runs++;
+      end
+      run_first = e;
+    end
   endtask
 
   // HANDOVER
@@ -2602,6 +2763,16 @@ module ulrs_tb;
     end
     if (test_name == "workload") begin
       measure_busy(seg_first_eps[0], primed_symbol >= 0 ? ps_expected[sym_first_ps[primed_symbol]] : seg_end_eps[0]);
+      if (lanes == 0)
+        check_params("PARAMS for the sustained intervals");
+      // Strobes are counted ahead, so a port-symbol that is not ready when the sweep before it ends
+      // is a miss of the sustained rate.
+      cfg_read_reg(ADDR_LATE_COUNT, status);
+      if (status != 0)
+        fail($sformatf("LATE_COUNT is %0d after the sustained run", status));
+      check_sustained(seg_first_eps[0], primed_symbol >= 0 ? ps_expected[sym_first_ps[primed_symbol]] : seg_end_eps[0]);
+      if (sustained_runs == 0)
+        fail("no run of three or more port-symbols back to back was checked against the sweep schedule");
       if (symbol_interval_steady < 0)
         fail("no steady interval between port-symbols was measured");
       else begin
