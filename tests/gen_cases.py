@@ -16,6 +16,7 @@ TABLE_SEED = 30
 GROUPS = 30
 SIZE_LIMIT = 4_200_000
 REFUSED_SIZE_LIMIT = 1_500_000
+SUSTAINED_SIZE_LIMIT = 1_800_000
 
 README = """\
 Test cases
@@ -920,6 +921,75 @@ def lead_symbols(case, first):
 REFUSED_CASES = [refused_jobs, refused_ring, refused_stream, refused_resets, refused_lead]
 
 
+# SUSTAINED RATE
+def sustained_rotation():
+    case = Case("sustained_rotation", 31, "Two ports a symbol, port 0 from word 3 and port 1 from word 813, in 18 "
+                "port-symbols back to back, then a symbol of both ports held primed. The first port-symbol starts "
+                "from word 0, so that no readout lag hides a late sweep. Run under the rules of ``workload``, which "
+                "check every interval between last beats and their total against the sweep schedule.")
+    case.random_profiles(covers=[0, 1], golds=[0, 1])
+    for symbol in range(10):
+        first = 0 if symbol == 0 else 1
+        case.symbol(symbol % 14, [(0, [case.zc(first, 4, 0, 0, cover=0), case.gold(40, 8, 1, 1, gold_a=0, cover=1)]),
+                                  (1, [case.gold(271, 2, 0, 0, gold_a=1, cover=0), case.short(200, 1, cover=1)])])
+    return case
+
+
+def sustained_dft(name, seed, refused_ahead):
+    """Port-symbols back to back, each with a 180 or 192-point format 3 job, after refused
+    12-beat format 3 jobs when refused_ahead is set."""
+    if refused_ahead:
+        summary = ("Eight port-symbols back to back, each with a 180 or 192-point format 3 job behind refused "
+                   "12-beat format 3 jobs (four ahead of every second one), then one held primed, with "
+                   "REFUSED_BEATS set. ")
+        case = refused_case(name, seed, summary)
+    else:
+        summary = ("Eight port-symbols back to back, each with a 180 or 192-point format 3 job, then one "
+                   "held primed. ")
+        case = Case(name, seed, summary)
+    case.summary += ("Run under the rules of ``workload``, which fail on any LATE and check every interval "
+                     "against the sweep schedule.")
+    case.random_profiles()
+    rng = case.rng
+    for symbol in range(5):
+        ports = []
+        for port in range(2 if symbol < 4 else 1):
+            jobs = []
+            if refused_ahead:
+                jobs += [case.f3(230 - 10 * n, 31, 0) for n in range(2 + 2 * (port % 2))]
+            nprb = rng.choice([15, 16])
+            jobs += [case.f3(rng.randrange(0, 200 - nprb), nprb, rng.getrandbits(1)),
+                     case.zc(200 + 10 * port, 3)]
+            ports.append((port, jobs))
+        case.symbol(symbol, ports)
+    return case
+
+
+def sustained_dft_plain():
+    return sustained_dft("sustained_dft", 32, False)
+
+
+def sustained_dft_refused():
+    return sustained_dft("sustained_dft_refused", 33, True)
+
+
+def priming():
+    case = Case("priming", 34, "Three symbols of four port-symbols, every one from word 0, each later one with a "
+                "format 2 job whose last UCI beat the testbench holds back and releases at a spread of leads "
+                "ahead of the last write of the sweep before it, so that the next set is primed at points of "
+                "the sweep around its last map word. Run under the rules of ``priming``.")
+    case.random_profiles()
+    for symbol in range(3):
+        case.symbol(symbol, [(0, [case.gold(0, 3, 0, 0), case.zc(60, 6)]),
+                             (1, [case.zc(0, 3), case.f2(100 + symbol, 2)]),
+                             (2, [case.short(0, 1), case.f2(50, 1 + symbol)]),
+                             (3, [case.gold(0, 1), case.f2(20, 4)])])
+    return case
+
+
+SUSTAINED_CASES = [sustained_rotation, sustained_dft_plain, sustained_dft_refused, priming]
+
+
 DFT_LEAD_CASES = [
     ("dft180_lead", 9, (15,)),
     ("dft192_lead", 10, (16,)),
@@ -935,6 +1005,7 @@ def main():
     builders = [workload, latency, stalls, resets, errors, config, kinds, handover]
     builders += [dft_builder(*case) for case in DFT_LEAD_CASES]
     builders += REFUSED_CASES
+    builders += SUSTAINED_CASES
     CASES.mkdir(parents=True, exist_ok=True)
     rows = []
     for build in builders:
@@ -944,14 +1015,19 @@ def main():
         print(f"{case.name}: {swept} port-symbols, {case.symbol_count} symbols")
     (CASES / "README.rst").write_text(README.format(rows="\n".join(rows)))
 
-    # The cases of REFUSED_BEATS have their own budget, so the released ones keep theirs.
+    # The cases of REFUSED_BEATS and of the sustained rate have budgets of their own, so the released
+    # ones keep theirs.
     refused = sum(path.stat().st_size for path in CASES.glob("refused_*/*") if path.is_file())
-    total = sum(path.stat().st_size for path in CASES.rglob("*") if path.is_file()) - refused
-    print(f"total {total} bytes, {refused} bytes of REFUSED_BEATS cases")
+    sustained = sum(path.stat().st_size for build in SUSTAINED_CASES
+                    for path in (CASES / build().name).glob("*") if path.is_file())
+    total = sum(path.stat().st_size for path in CASES.rglob("*") if path.is_file()) - refused - sustained
+    print(f"total {total} bytes, {refused} bytes of REFUSED_BEATS cases, {sustained} bytes of sustained-rate cases")
     if total > SIZE_LIMIT:
         raise SystemExit(f"cases take {total} bytes, above {SIZE_LIMIT}")
     if refused > REFUSED_SIZE_LIMIT:
         raise SystemExit(f"REFUSED_BEATS cases take {refused} bytes, above {REFUSED_SIZE_LIMIT}")
+    if sustained > SUSTAINED_SIZE_LIMIT:
+        raise SystemExit(f"sustained-rate cases take {sustained} bytes, above {SUSTAINED_SIZE_LIMIT}")
 
 
 if __name__ == "__main__":
