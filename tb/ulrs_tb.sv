@@ -1786,6 +1786,14 @@ module ulrs_tb;
   // very cycle in which the sweep before it took its last word, so the leads straddle that point.
   localparam int HANDOVER_LEADS [3] = '{29, 30, 31};
 
+  // The priming run spreads the leads, so that the next set is primed at points of the sweep before
+  // it from well ahead of its last map word to after its last word, where the port-symbol is late.
+  localparam int PRIMING_LEADS [9] = '{20, 25, 30, 35, 40, 45, 50, 55, 60};
+
+  int handover_leads[$];
+  int handovers_in_time = 0;
+  int handovers_late = 0;
+
   int handover_ps[$];                            // held port-symbols, in stimulus order
 
   function automatic int first_uci_of(int p);
@@ -1829,7 +1837,7 @@ module ulrs_tb;
         @(negedge clk);
       cfg_read_reg(ADDR_LATE_COUNT, late_before);
       last_write = first_write_of(p - 1) + sweep_cycles(WORDS - 1);
-      target = last_write - HANDOVER_LEADS[k % 3];
+      target = last_write - handover_leads[k % handover_leads.size()];
       while (cycle < target - 2 && !finished)
         @(negedge clk);
       @(posedge clk);
@@ -1843,6 +1851,10 @@ module ulrs_tb;
       interval = first_write_of(p) - first_write_of(p - 1);
       $display("handover: port-symbol %0d, last UCI beat %0d cycles ahead of the last write before it, %s, %0d cycles after the port-symbol before it",
                p, last_write - uci_accept_cycle[last_beat], late_after == late_before ? "in time" : "late", interval);
+      if (late_after == late_before)
+        handovers_in_time++;
+      else
+        handovers_late++;
       if (late_after == late_before && interval != (ELEMENTS + lanes - 1) / lanes)
         fail($sformatf("port-symbol %0d was not late but starts %0d cycles after the one before it", p, interval));
     end
@@ -2662,6 +2674,14 @@ module ulrs_tb;
       "handover": begin
         mode_handover = 1'b1;
         mode_gaps = 1'b0;
+        foreach (HANDOVER_LEADS[i])
+          handover_leads.push_back(HANDOVER_LEADS[i]);
+      end
+      "priming": begin
+        mode_handover = 1'b1;
+        mode_gaps = 1'b0;
+        foreach (PRIMING_LEADS[i])
+          handover_leads.push_back(PRIMING_LEADS[i]);
       end
       default: ready_percent = 85;
     endcase
@@ -2811,6 +2831,11 @@ module ulrs_tb;
         fail($sformatf("STROBE is not set after %0d waiting strobes (STATUS %h)", STROBES_HELD + 1, status));
       cfg_write_reg(ADDR_STATUS, 32'hFFFFFFFF);
       clk_cycles(2 * WORDS);
+    end
+    if (test_name == "priming") begin
+      $display("priming: %0d port-symbols in time, %0d late", handovers_in_time, handovers_late);
+      if (handovers_in_time == 0 || handovers_in_time + handovers_late != handover_ps.size())
+        fail($sformatf("priming: %0d of %0d held port-symbols were in time", handovers_in_time, handover_ps.size()));
     end
     if (test_name == "stalls")
       $display("stall patterns: %0d long stalls, %0d stalls of 3 mod 4 cycles", long_stalls, odd_stalls);
