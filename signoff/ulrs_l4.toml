@@ -102,6 +102,27 @@ plusargs = [
   "+test=config +seed=2",
   "+test=errors +seed=2 +case=tests/cases/refused_jobs",
   "+test=latency +seed=2 +case=tests/cases/refused_lead",
+  "+test=workload +seed=2",
+  "+test=latency +seed=2",
+  "+test=handover +seed=2",
+  "+test=kinds +seed=2",
+]
+
+# SUSTAINED RATE CASES
+# Rotated sweeps back to back, 180 and 192-point format 3 jobs in every port-symbol of a sustained
+# run, with and without refused beats ahead, under the workload rules, which check every interval
+# between port-symbols, the total and LATE_COUNT, and the next set primed around the last map word
+# of the sweep before it.
+[[extra_bench]]
+top = "ulrs_tb"
+files = ["tb/ulrs_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=workload +seed=1 +case=tests/cases/sustained_rotation",
+  "+test=workload +seed=1 +case=tests/cases/sustained_dft",
+  "+test=workload +seed=1 +case=tests/cases/sustained_dft_refused",
+  "+test=priming +seed=1 +case=tests/cases/priming",
+  "+test=priming +seed=2 +case=tests/cases/priming",
 ]
 
 # CONTROL REGISTER BENCH
