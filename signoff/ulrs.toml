@@ -124,6 +124,11 @@ plusargs = [
   "+test=priming +seed=1 +case=tests/cases/priming",
   "+test=priming +seed=2 +case=tests/cases/priming",
 ]
+
+# THREE LANES
+# The testbench at LANES = 3, which the design supports and neither configuration builds. The
+# bench takes the lane count from PARAMS.
+[[extra_bench]]
 top = "ulrs_tb"
 files = ["tb/ulrs_tb.sv"]
 timescale = "1ns/1ps"
