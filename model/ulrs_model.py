@@ -14,6 +14,7 @@ PRBS = 273
 SLOTS = 8
 UCI_BEATS_PER_SYMBOL = 8
 UCI_QUEUE_BEATS = 16
+SUPPORTED_LANES = (2, 3, 4)
 
 # Converter start value and arctangent table (units of 2^-20 turn). The start
 # value is the one the design uses, which is one below round(4 * 32767 / K).
@@ -714,6 +715,8 @@ class Registers:
     RAM is kept across a reset, as the macro is."""
 
     def __init__(self, lanes=4):
+        if lanes not in SUPPORTED_LANES:
+            raise ValueError(f"LANES is {lanes}, the design supports {SUPPORTED_LANES}")
         self.lanes = lanes
         self.bsp = [None] * BSP_WORDS
         self.reset()

@@ -232,6 +232,22 @@ class RefusedBeatsTest(unittest.TestCase):
                          ulrs.Descriptor(kind=ulrs.KIND_F3, nprb=nprb, bpsk=1)):
                 self.assertEqual(desc.stream_beats(), desc.uci_beat_count())
 
+    def test_lane_counts(self):
+        for lanes in ulrs.SUPPORTED_LANES:
+            self.assertEqual(ulrs.Registers(lanes).read(ulrs.ADDRESS_PARAMS), 0x1080 | lanes)
+        for lanes in (1, 5):
+            with self.assertRaisesRegex(ValueError, "supports"):
+                ulrs.Registers(lanes)
+
+    def test_output_does_not_depend_on_lanes(self):
+        directory = ROOT / "tests" / "cases" / "sustained_rotation"
+        setup = ulrs.read_setup(directory / "setup.txt")
+        stim = ulrs.read_stim(directory / "stim.txt")
+        expect = ulrs.run_case(setup, stim)
+        for lanes in ulrs.SUPPORTED_LANES:
+            with self.subTest(lanes=lanes):
+                self.assertEqual(ulrs.run_case(setup, stim, lanes=lanes), expect)
+
     def test_control_register(self):
         registers = ulrs.Registers()
         self.assertEqual(registers.read(ulrs.ADDRESS_CONTROL), 0)
