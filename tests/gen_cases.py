@@ -958,7 +958,9 @@ def sustained_dft(name, seed, refused_ahead):
             if refused_ahead:
                 jobs += [case.f3(230 - 10 * n, 31, 0) for n in range(2 + 2 * (port % 2))]
             nprb = rng.choice([15, 16])
-            jobs += [case.f3(rng.randrange(0, 200 - nprb), nprb, rng.getrandbits(1)),
+            # The first sweep starts from word 0, so that no readout lag hides a late sweep.
+            start = 0 if symbol == 0 and port == 0 else rng.randrange(0, 200 - nprb)
+            jobs += [case.f3(start, nprb, rng.getrandbits(1)),
                      case.zc(200 + 10 * port, 3)]
             ports.append((port, jobs))
         case.symbol(symbol, ports)
