@@ -33,6 +33,7 @@ module ulrs_tb;
   localparam logic [15:0] ADDR_STATUS = 16'h0008;
   localparam logic [15:0] ADDR_SYMBOLS = 16'h000C;
   localparam logic [15:0] ADDR_LATE_COUNT = 16'h0010;
+  localparam logic [15:0] ADDR_CONTROL = 16'h0018;
   localparam logic [15:0] ADDR_COVER = 16'h0100;
   localparam logic [15:0] ADDR_GOLD = 16'h0200;
   localparam logic [15:0] ADDR_BSP = 16'h1000;
@@ -1012,7 +1013,14 @@ module ulrs_tb;
   endtask
 
   // RESET MONITORS
+  // A setup that sets REFUSED_BEATS writes CONTROL again after each compute reset. Once that write
+  // is performed, uci_ready stays low until a UCI descriptor is decoded, so uci_ready must then have
+  // risen after the reset but need not still be high.
+  bit uci_ready_risen = 1'b0;
+
   always @(negedge clk) begin
+    if (in_compute_reset)
+      uci_ready_risen = 1'b0;
     if (monitors_on && compute_reset_edges >= READY_FALL_EDGES) begin
       if (desc_ready !== 1'b0)
         fail("desc_ready is not low during the compute reset");
@@ -1023,11 +1031,21 @@ module ulrs_tb;
       if (ifft_port !== 2'b0 || ifft_symbol !== 4'b0)
         fail("ifft_port or ifft_symbol is not 0 during the compute reset");
     end
+    if (monitors_on && rst_n && !in_compute_reset && cycle >= compute_release_cycle
+        && cycle <= compute_release_cycle + READY_RISE_CYCLES && uci_ready === 1'b1)
+      uci_ready_risen = 1'b1;
     if (monitors_on && rst_n && !in_compute_reset && cycle == compute_release_cycle + READY_RISE_CYCLES) begin
-      if (desc_ready !== 1'b1 || uci_ready !== 1'b1)
+      if (desc_ready !== 1'b1 || !(uci_ready === 1'b1 || (setup_refused_beats() && uci_ready_risen)))
         fail($sformatf("ready outputs not high %0d cycles after the compute reset", READY_RISE_CYCLES));
     end
   end
+
+  function automatic bit setup_refused_beats();
+    for (int i = 0; i < setup_addr.size(); i++)
+      if (setup_addr[i] == ADDR_CONTROL && setup_data[i][0])
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   logic cfg_ack_seen = 1'b0;
   logic cfg_req_seen = 1'b0;
