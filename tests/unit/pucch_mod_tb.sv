@@ -214,11 +214,11 @@ module pucch_mod_tb;
     end
     if (errors != 0 || checked == 0 || look_ahead_steps == 0) begin
       $error("pucch_mod: %0d errors in %0d checked phases", errors, checked);
-      $display("UNIT FAIL");
+      $display("BENCH FAIL");
     end else begin
       $display("pucch_mod: %0d phases match, %0d look-ahead steps beside the sweep", checked,
                look_ahead_steps);
-      $display("UNIT PASS");
+      $display("BENCH PASS");
     end
     $finish;
   end

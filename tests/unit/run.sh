@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${UNIT_BUILD_DIR:-$root/build/unit}
 jobs=${UNIT_JOBS:-2}
 python=${UNIT_PYTHON:-python3}
-benches=${*:-bank_ctrl cfg dft_engine dft_lane}
+benches=${*:-bank_ctrl cfg dft_engine dft_lane re_mapper short_seq pucch_mod}
 passed=0
 failed=0
 mkdir -p "$out"
@@ -95,6 +95,31 @@ if selected dft_lane && build dft_lane_tb dft_lane.f; then
     fi
   done
 fi
+
+# One build holds the mapper at two, three and four lanes, checked against one another.
+if selected re_mapper && build re_mapper_tb re_mapper.f; then
+  for test in flow gaps; do
+    for seed in 1 2 3; do
+      run re_mapper_tb $test $seed "+verilator+seed+$seed"
+    done
+  done
+fi
+
+# The sources take a word a cycle with random gaps, which covers the issue pace of every lane count.
+for source in short_seq pucch_mod; do
+  if selected $source && build ${source}_tb $source.f; then
+    for seed in 1 2; do
+      vectors="$out/${source}_vectors.$seed.txt"
+      if (cd "$root" && "$python" tests/unit/${source}_vectors.py --seed "$seed" --out "$vectors") \
+          > "$out/${source}_vectors.$seed.log" 2>&1; then
+        run ${source}_tb words "$seed" "+vectors=$vectors"
+      else
+        echo "FAIL ${source}_tb vectors seed $seed (see $out/${source}_vectors.$seed.log)"
+        failed=$((failed + 1))
+      fi
+    done
+  fi
+done
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -216,11 +216,11 @@ module short_seq_tb;
     end
     if (errors != 0 || checked == 0 || stalled == 0) begin
       $error("short_seq: %0d errors in %0d checked phases, %0d stalled requests", errors, checked, stalled);
-      $display("UNIT FAIL");
+      $display("BENCH FAIL");
     end else begin
       $display("short_seq: %0d phases match, %0d RAM reads, %0d cycles of stalled requests", checked,
                requests, stalled);
-      $display("UNIT PASS");
+      $display("BENCH PASS");
     end
     $finish;
   end
