@@ -635,6 +635,139 @@ of the ``B`` beats by cycle ``t + 7`` and then one beat a cycle, so the last
 one by cycle ``t + B + 6``. These leads assume the block otherwise idle and at
 most four refused UCI jobs in flight.
 
+The leads are the same at every lane count. At four lanes the latency run
+measured the margins below (run record Four-lane look-ahead), with the strobe
+moved closer to the input in steps of one cycle until ``LATE`` was set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case at four lanes
+     - Lead
+     - Least lead that passed
+     - In hand
+   * - ``latency`` (last descriptor)
+     - ``LEAD_DESC`` = 320
+     - 258
+     - 62
+   * - 180-point job (``dft180_lead``, ``dft180_192_lead``)
+     - ``LEAD_DFT`` = 1024
+     - 601
+     - 423
+   * - 192-point job (``dft192_lead``, ``dft192_180_lead``)
+     - ``LEAD_DFT`` = 1024
+     - 521
+     - 503
+   * - 180-point job behind refused beats (``refused_lead``, ``refused_ring``)
+     - ``LEAD_DFT`` = 1024
+     - 601
+     - 423
+
+The lead of 16 cycles for format 2 was not measured at four lanes.
+
+Back-to-back port-symbols
+-------------------------
+
+The leads above are for a block that is otherwise idle. In sustained traffic a
+second limit applies. Port-symbol ``k + 2`` takes the job slot set, the UCI
+range and the DFT buffer of port-symbol ``k``, which are freed at the edge that
+ends cycle ``R``, the cycle that edge ``S_k + c(818)`` starts. For its sweep to
+follow that of ``k + 1`` without a gap, the first word of ``k + 2`` must be
+issued in the cycle that edge ``S_k + 2T - H`` starts, which is cycle
+``R + 2T - H - c(818)``. The set is therefore free for ``2T - H - c(818) - 1``
+cycles before that issue: 802 at four lanes, 1075 at three and 1621 at two.
+
+Counted from ``R``, with the descriptors of ``k + 2`` already offered, the
+encoder offering each beat from the first cycle that ``uci_ready`` allows and
+``ifft_ready`` high, the steps are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycle
+   * - First descriptor of ``k + 2`` decoded, then one a cycle
+     - ``R + 1``
+   * - First beat of ``k + 2`` that was not taken before ``R``
+     - ``R + 4``
+   * - Transform of the format 3 or 4 job starts
+     - ``R + 4 + B``, or ``R + 2`` with ``B`` = 0
+   * - Transform done
+     - ``+ X + P``
+   * - Priming of ``k + 2`` starts
+     - ``+ 1``
+   * - Primed
+     - ``+ 7``, or ``+ 8`` when the swept set's map fetch takes the map port
+   * - First word of ``k + 2`` issued, at the earliest
+     - ``+ 3``
+
+``B`` counts the beats of ``k + 2`` that are taken after ``R``, up to and
+including the last beat of its format 3 or 4 job. With ``REFUSED_BEATS`` at 0
+these are the beats that found no room in the 16-beat buffer before ``R``, at
+most eight. With ``REFUSED_BEATS`` at 1 no beat of ``k + 2`` can be taken
+before ``R``, because its descriptors wait for the set, so ``B`` counts every
+beat of ``k + 2`` up to the job's last, the beats of refused jobs included
+(12 for a refused format 3 QPSK job with ``nprb`` 31). ``X`` is the modulation
+and transform of the job, and ``P`` the cycles in which the format 2 sweep of
+``k + 1`` holds Gold stream B while the job modulates, at most one for each
+format 2 beat of ``k + 1``, so at most 8.
+
+``k + 2`` follows ``k + 1`` back to back when
+
+   ``B + X + P <= 2T - H - c(818) - 16``
+
+which is 787 at four lanes, 1060 at three and 1606 at two. The three and
+two-lane figures use the four-lane steps and were not measured at the limit.
+When the priming
+meets no map fetch of the swept set, one cycle more is allowed. If the sum is
+``s`` cycles over, the sweep of ``k + 2`` starts ``s`` cycles late, and the
+interval between the ``ifft_last`` beats of ``k + 1`` and ``k + 2`` grows by
+``s``. ``LATE`` is set only for ``s`` of 3 or more, because the sweep engine
+counts as free only from the second cycle after the last word of ``k + 1`` is
+issued. A run that must show that every port-symbol kept pace therefore checks
+every interval and not only ``LATE``.
+
+The transform takes the cycles ``X`` below, from its start to done, measured in
+the workload run of the block, 2 cycles more than the free pass of the DFT unit
+bench. The margins are ``787 - X`` at four lanes, ``1060 - X`` at three and
+``1606 - X`` at two, less ``B + P``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - ``X``, 180 points
+     - ``X``, 192 points
+     - Margin, 180 points
+     - Margin, 192 points
+   * - 4
+     - 590
+     - 510
+     - 197
+     - 277
+   * - 3
+     - 736
+     - 547
+     - 324
+     - 513
+   * - 2
+     - 918
+     - 667
+     - 688
+     - 939
+
+At four lanes the 180-point job in every port-symbol keeps pace with 191
+cycles in hand when its own 6 beats come after ``R``, and 143 with four
+refused 12-beat jobs ahead of it at ``REFUSED_BEATS`` = 1 (``B`` = 54). With
+``P`` = 0 it kept pace up to ``B`` = 198 in the runs, whose priming met no
+map fetch, that is with 192 beats of other jobs ahead of it, and from
+``B`` = 199 on every second interval was longer than 819 cycles. The 192-point job keeps
+pace up to ``B`` = 278. These limits are tighter than ``LEAD_DFT`` at four
+lanes: a transform that meets ``LEAD_DFT`` = 1024 but takes more than
+``787 - B - P`` cycles lengthens every second interval of a run of such
+port-symbols. At three lanes the limit binds only when ``B + P`` is above about 50,
+and at two lanes ``LEAD_DFT`` binds.
+
 Configuration port
 ==================
 
@@ -896,7 +1029,9 @@ follows.
    * - Format 3 or 4 look-ahead against a format 2 sweep
      - The sweep has priority on Gold stream B and the modulator. The
        look-ahead pauses and keeps its own stream state, so both results are
-       as if they had run alone. The pause is within ``LEAD_DFT``.
+       as if they had run alone. The pause is within ``LEAD_DFT``, and in
+       sustained traffic it counts against the limit of section Symbol
+       strobe, Back-to-back port-symbols.
    * - Write to CONTROL while UCI jobs are in flight
      - The change is clean when the UCI stream is aligned: every decoded UCI
        job has had all of its beats taken, no refused job's beats are
