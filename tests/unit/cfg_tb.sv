@@ -12,6 +12,7 @@ module cfg_tb;
   localparam logic [15:0] ADDR_STATUS = 16'h0008;
   localparam logic [15:0] ADDR_SYMBOLS = 16'h000C;
   localparam logic [15:0] ADDR_LATE = 16'h0010;
+  localparam logic [15:0] ADDR_CONTROL = 16'h0018;
 
   function automatic logic [15:0] cover_addr(int p);
     return 16'h0100 + 16'(4 * p);
@@ -139,6 +140,7 @@ module cfg_tb;
   logic [6:0]  status_model;
   logic [31:0] symbols_model;
   logic [31:0] late_model;
+  logic        control_model;
   logic [63:0] bsp_model [128];
   logic [127:0] bsp_known;
   logic [31:0] staging_model;
@@ -152,6 +154,7 @@ module cfg_tb;
     status_model = '0;
     symbols_model = '0;
     late_model = '0;
+    control_model = 1'b0;
     staging_model = '0;
   endtask
 
@@ -163,6 +166,7 @@ module cfg_tb;
     if (word == ADDR_STATUS) return {25'd0, status_model};
     if (word == ADDR_SYMBOLS) return symbols_model;
     if (word == ADDR_LATE) return late_model;
+    if (word == ADDR_CONTROL) return {31'd0, control_model};
     if (word >= 16'h0100 && word < 16'h0120) return cover_model[word[4:2]];
     if (word >= 16'h0200 && word < 16'h0240) return {1'b0, word[2] ? gold_x2_model[word[5:3]] : gold_x1_model[word[5:3]]};
     if (word >= 16'h1000 && word < 16'h1800) return word[2] ? bsp_model[word[9:3]][63:32] : bsp_model[word[9:3]][31:0];
@@ -173,6 +177,7 @@ module cfg_tb;
     logic [15:0] word;
     word = {addr[15:2], 2'b00};
     if (word == ADDR_STATUS && !set_on_clear) status_model = status_model & ~data[6:0];
+    if (word == ADDR_CONTROL) control_model = data[0];
     if (word >= 16'h0100 && word < 16'h0120) cover_model[word[4:2]] = data;
     if (word >= 16'h0200 && word < 16'h0240) begin
       if (word[2]) gold_x2_model[word[5:3]] = data[30:0];
@@ -404,12 +409,16 @@ module cfg_tb;
     write_reg(ADDR_PARAMS, $urandom);
     write_reg(ADDR_SYMBOLS, $urandom);
     write_reg(ADDR_LATE, $urandom);
-    addr_list = '{16'h0014, 16'h00FC, 16'h0120, 16'h01FC, 16'h0240, 16'h0FFC, 16'h1800, 16'hFFFC, 16'h8100, 16'h4200, 16'h9000, 16'h0018};
+    addr_list = '{16'h0014, 16'h00FC, 16'h0120, 16'h01FC, 16'h0240, 16'h0FFC, 16'h1800, 16'hFFFC, 16'h8100, 16'h4200, 16'h9000, 16'h001C};
     foreach (addr_list[i]) begin
       write_reg(addr_list[i], $urandom);
       check_reg(addr_list[i]);
     end
     check_reg(ADDR_ID + 16'd3);
+    for (int i = 0; i < 4; i++) begin
+      write_reg(ADDR_CONTROL, $urandom);
+      check_reg(ADDR_CONTROL);
+    end
     for (int p = 0; p < 8; p++) begin
       check_reg(cover_addr(p));
       check_reg(gold_addr(p, 1));
