@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${UNIT_BUILD_DIR:-$root/build/unit}
 jobs=${UNIT_JOBS:-2}
 python=${UNIT_PYTHON:-python3}
-benches=${*:-bank_ctrl cfg dft_engine dft_lane re_mapper short_seq pucch_mod}
+benches=${*:-bank_ctrl cfg dft_engine dft_lane re_mapper zc_gen short_seq pucch_mod}
 passed=0
 failed=0
 mkdir -p "$out"
@@ -106,7 +106,7 @@ if selected re_mapper && build re_mapper_tb re_mapper.f; then
 fi
 
 # The sources take a word a cycle with random gaps, which covers the issue pace of every lane count.
-for source in short_seq pucch_mod; do
+for source in zc_gen short_seq pucch_mod; do
   if selected $source && build ${source}_tb $source.f; then
     for seed in 1 2; do
       vectors="$out/${source}_vectors.$seed.txt"

@@ -168,10 +168,10 @@ module zc_gen_tb;
     end
     if (errors != 0 || checked == 0) begin
       $error("zc_gen: %0d errors in %0d checked phases", errors, checked);
-      $display("UNIT FAIL");
+      $display("BENCH FAIL");
     end else begin
       $display("zc_gen: %0d phases match", checked);
-      $display("UNIT PASS");
+      $display("BENCH PASS");
     end
     $finish;
   end
