@@ -149,8 +149,9 @@ outputs not high 8 cycles after the compute reset``: a write of ``CONTROL``
 from the setup, pending at the configuration port through the reset, is done
 6 cycles after the reset ends, and ``uci_ready`` then falls as the
 specification says it must. It passes at two lanes and with seeds 2 and 3 at
-three lanes. The check of the bench, not the block, is at fault, and it was
-not changed here.
+three lanes. The check of the bench, not the block, was at fault, and the
+testbench now lets ``uci_ready`` fall once ``CONTROL`` is written back. These
+runs read the bench before that change.
 
 Not checked
 ===========
