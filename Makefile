@@ -314,8 +314,8 @@ FORCE:
 # of each unit (make unit-synth UNIT=dft_engine).
 UNIT ?= dft_engine
 BLOCK_LANES := $(LANES)
-UNIT_LANES ?= $(if $(filter dft_engine dft_sequencer dft_operand,$(UNIT)),$(BLOCK_LANES))
-UNIT_DIR := build/unit-synth/$(UNIT)
+UNIT_LANES ?= $(if $(filter dft_engine dft_sequencer dft_operand re_mapper cfg_regs,$(UNIT)),$(BLOCK_LANES))
+UNIT_DIR := build/unit-synth/$(UNIT)$(if $(UNIT_LANES),-lanes$(UNIT_LANES))
 
 .PHONY: unit-synth
 unit-synth: TOP = $(UNIT)
