@@ -16,6 +16,8 @@ BANK_MASTER = "fakeram_256x128"
 MAP_MASTER = "fakeram_256x64"
 DFT_MASTER = "fakeram7_64x256"
 FIFO_WIDTH = 135  # data, port, symbol and last
+DFT_STRIP_ROWS = 72  # 36 rows of I and 36 of Q
+DFT_BANK_ROWS = 32  # one row a sample bit
 
 
 def lef_sizes(paths):
@@ -44,6 +46,16 @@ def netlist_masters(path):
     return counts
 
 
+def lane_registers(path, unit):
+    registers = {}
+    pattern = re.compile(rf"^\s*(?:DFF|SDF)\w*\s+\\{re.escape(unit)}\.g_lane\[(\d+)\]\.", re.M)
+    for match in pattern.finditer(Path(path).read_text()):
+        registers[match.group(1)] = registers.get(match.group(1), 0) + 1
+    if not registers:
+        sys.exit(f"floorplan.py: no lane registers of {unit} in the netlist")
+    return registers
+
+
 def snap(value, grid):
     return round(math.ceil(value / grid - 1e-9) * grid, 4)
 
@@ -61,6 +73,7 @@ def main():
                         help="standard-cell area that placement repair adds, as a share")
     parser.add_argument("--read-stages", type=int, default=2, help="registers behind each bank read port")
     parser.add_argument("--fifo-entries", type=int, default=4, help="output FIFO words in the east channel")
+    parser.add_argument("--dft-strip-lanes", type=int, default=4, help="DFT lanes abreast in one strip")
     parser.add_argument("--make", required=True, help="make include to write")
     parser.add_argument("--tcl", required=True, help="Tcl numbers to write")
     args = parser.parse_args()
@@ -120,6 +133,16 @@ def main():
     dft_channel = snap((dft_capture + dft_write) / args.channel_density / dft_height + 2 * args.halo, SITE_WIDTH)
     small_channel = snap(2 * 64 * SCAN_FLOP_AREA * register_share / args.channel_density / map_height + 2 * args.halo, SITE_WIDTH)
 
+    # WEST STACK
+    # The DFT lanes stand abreast in strips under the DFT buffers, each as wide as half the buffer
+    # pair, with the DFT output banks below them. The stack must clear the bank row and its halo.
+    dft_lanes = len(lane_registers(args.netlist, "u_dft_engine"))
+    dft_strip_lanes = min(dft_lanes, args.dft_strip_lanes)
+    dft_strips = math.ceil(dft_lanes / dft_strip_lanes)
+    stack = dft_height + args.halo + (dft_strips * DFT_STRIP_ROWS + DFT_BANK_ROWS) * ROW_HEIGHT
+    if stack + bank_height + args.halo > height:
+        sys.exit(f"floorplan.py: the DFT stack of {stack:.1f} um and the bank row do not fit in {height:.2f} um")
+
     # RESULTS
     core = (margin, margin, round(margin + width, 4), round(margin + height, 4))
     die = (0.0, 0.0, round(2 * margin + width, 4), round(2 * margin + height, 4))
@@ -136,6 +159,9 @@ def main():
         "bank_east_channel": bank_east_channel,
         "dft_channel": dft_channel,
         "small_channel": small_channel,
+        "dft_strip_lanes": dft_strip_lanes,
+        "dft_strips": dft_strips,
+        "dft_stack": round(stack, 2),
     }
     Path(args.make).write_text(
         "export DIE_AREA = " + " ".join(f"{v:g}" for v in die) + "\n"

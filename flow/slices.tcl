@@ -369,8 +369,9 @@ foreach {bus column} {u_dft_engine.u_operand.stream 0 u_dft_engine.sweep_word 1 
 }
 
 # DFT LANES
-# The two butterfly lanes stand side by side in a strip south of the DFT buffers. Bit b of an I
-# value lies in row b of the strip and bit b of a Q value in row 36 + b. Stage columns of a lane
+# The butterfly lanes stand abreast in strips south of the DFT buffers, each lane as wide as half
+# the buffer pair, so that a strip of more than two runs east beyond the buffers. Bit b of an I
+# value lies in row b of its strip and bit b of a Q value in row 36 + b. Stage columns of a lane
 # are as wide as their registers.
 set dft_stages {
   u_twiddle.phase 0 i  u_twiddle.value 1 i  u_twiddle.product 2 i
@@ -384,19 +385,20 @@ set dft_stages {
 set dft_operands {operand_a 16 i  operand_sum 17 i  first_a 16 i  operand_b 16 q  first_b 16 q}
 set ::dft_half_rows 36
 set dft_half_rows $::dft_half_rows
+set strip_height [expr {2 * $dft_half_rows * $row_height}]
 set ::column_weights {1 1 1 3 3 4 2}
-set ::strip_uy [expr {[[$dft_west getBBox] yMin] - $halo}]
-set strip_uy $::strip_uy
+set strips_uy [expr {[[$dft_west getBBox] yMin] - $halo}]
 set strip_lx [expr {[$core_box xMin] + 2 * $dbu}]
-set strip_ux [expr {[[$dft_east getBBox] xMax]}]
+set pair_width [expr {[[$dft_east getBBox] xMax] - $strip_lx}]
+set strip_lanes [dict get $::floorplan dft_strip_lanes]
+set strip_ux [expr {$strip_lx + $strip_lanes * $pair_width / 2}]
 set dft_lanes [llength [lsort -unique [lmap key [array names ::registers "u_dft_engine.g_lane*"] {
   regsub {^u_dft_engine\.g_lane\[(\d+)\].*} $key {\1}
 }]]]
-if {$dft_lanes != 2} {
-  utl::error FLW 927 "expected two DFT lanes, found $dft_lanes"
+set strips [dict get $::floorplan dft_strips]
+if {$dft_lanes > $strips * $strip_lanes || $strip_ux > [$core_box xMax]} {
+  utl::error FLW 927 "$dft_lanes DFT lanes do not fit $strips strips of $strip_lanes in the core"
 }
-set lane_width [expr {($strip_ux - $strip_lx) / $dft_lanes}]
-set lane_spans [list [list $strip_lx [expr {$strip_lx + $lane_width}]] [list [expr {$strip_lx + $lane_width}] $strip_ux]]
 set ::weight_sum [tcl::mathop::+ {*}$::column_weights]
 
 proc lane_column {span column} {
@@ -406,21 +408,23 @@ proc lane_column {span column} {
   list $lx [expr {$lx + [lindex $::column_weights $column] * ($span_ux - $span_lx) / $::weight_sum}]
 }
 
-proc strip_register {group slice inst lx ux half bit} {
+proc strip_register {group slice inst lx ux strip_uy half bit} {
   set row_bit [expr {($half eq "q" ? $::dft_half_rows : 0) + $bit % $::dft_half_rows}]
-  set y [expr {$::strip_uy - ($row_bit + 1) * $::row_height}]
+  set y [expr {$strip_uy - ($row_bit + 1) * $::row_height}]
   set location [put_register $inst [expr {($lx + $ux) / 2}] $y]
   set row [row_of $y]
   record $group $slice $inst $location [list $lx $row $ux [expr {$row + $::row_height}]]
 }
 
 for {set lane 0} {$lane < $dft_lanes} {incr lane} {
-  set span [lindex $lane_spans $lane]
+  set position [expr {$lane % $strip_lanes}]
+  set span [list [expr {$strip_lx + $position * $pair_width / 2}] [expr {$strip_lx + ($position + 1) * $pair_width / 2}]]
+  set strip_uy [expr {$strips_uy - ($lane / $strip_lanes) * $strip_height}]
   foreach {name column half} $dft_stages {
     lassign [lane_column $span $column] lx ux
     foreach entry [bus_bits "u_dft_engine.g_lane\[$lane\].u_lane.$name"] {
       lassign $entry bit inst
-      strip_register dft_lane$lane "bit $bit stage $column" $inst $lx $ux $half $bit
+      strip_register dft_lane$lane "bit $bit stage $column" $inst $lx $ux $strip_uy $half $bit
     }
   }
   lassign [lane_column $span 3] lx ux
@@ -428,17 +432,17 @@ for {set lane 0} {$lane < $dft_lanes} {incr lane} {
     foreach entry [bus_bits "u_dft_engine.u_operand.$name"] {
       lassign $entry index inst
       if {$index / $width == $lane} {
-        strip_register dft_lane$lane "bit [expr {$index % $width}] stage 3" $inst $lx $ux $half [expr {$index % $width}]
+        strip_register dft_lane$lane "bit [expr {$index % $width}] stage 3" $inst $lx $ux $strip_uy $half [expr {$index % $width}]
       }
     }
   }
 }
+set strip_ly [expr {$strips_uy - $strips * $strip_height}]
 
 # DFT OUTPUT BANKS
-# The two output banks take a band of 32 rows below the lane strip, one row for each bit of a
-# sample, across the strip's width. The four words that feed one wd_in bit stand in adjacent
+# The two output banks take a band of 32 rows below the lane strips, one row for each bit of a
+# sample, across the strips' width. The four words that feed one wd_in bit stand in adjacent
 # columns, so their select is short.
-set bank_uy [expr {$strip_uy - 2 * $dft_half_rows * $row_height}]
 set bank_column_width [expr {($strip_ux - $strip_lx) / 32}]
 foreach entry [bus_bits u_dft_engine.bank] {
   lassign $entry index inst
@@ -448,7 +452,7 @@ foreach entry [bus_bits u_dft_engine.bank] {
   set column [expr {($sample % 8) * 4 + $bank * 2 + $sample / 8}]
   set lx [expr {$strip_lx + $column * $bank_column_width}]
   set ux [expr {$lx + $bank_column_width}]
-  set y [expr {$bank_uy - ($bit + 1) * $row_height}]
+  set y [expr {$strip_ly - ($bit + 1) * $row_height}]
   set location [put_register $inst [expr {($lx + $ux) / 2}] $y]
   set row [row_of $y]
   record dft_bank "sample [expr {$sample % 8}] bit $bit" $inst $location [list $lx $row $ux [expr {$row + $row_height}]]
@@ -458,9 +462,8 @@ foreach entry [bus_bits u_dft_engine.bank] {
 # The DFT lane strip and the capture channel are the most crowded corner of the core, and the
 # placer filled them to 75% and 71% where the rest of the core stands below 60%. Partial blockages
 # keep the strip at 55% and the channel at the 60% that its width was derived for.
-set strip_ly [expr {$strip_uy - 2 * $dft_half_rows * $row_height}]
 set corner_caps [list \
-  [list $strip_lx $strip_ly $strip_ux $strip_uy] 55 \
+  [list $strip_lx $strip_ly $strip_ux $strips_uy] 55 \
   [list $channel_lx [[$dft_west getBBox] yMin] $channel_ux [[$dft_west getBBox] yMax]] 60]
 foreach {box cap} $corner_caps {
   create_blockage -region [lmap value $box {ord::dbu_to_microns $value}] -max_density $cap
