@@ -246,10 +246,17 @@ routed-picture: $(STAMPS)/final.done
 	  PICTURE_PNG=$(FINAL_DIR)/routed.png PICTURE_HEIGHT=360 $(VIEWER_EXE) -no_init -exit flow/final_picture.tcl
 
 # The floorplan picture, drawn with KLayout from the final DEF and the slice plan: macros, register
-# slices, cell density and pins, without wiring.
-floorplan-picture: $(STAMPS)/final.done
-	$(PYTHON) flow/floorplan_picture.py --def $(FINAL_DIR)/$(TOP).def --lef $(CELL_LEFS) $(SRAM_LEFS) \
-	  --plan $(RESULTS)/slices.tsv --png $(FINAL_DIR)/floorplan.png
+# slices, cell density and pins, without wiring. PICTURE_STAGE=place draws the placed DEF instead,
+# into the build folder's placed.png.
+PICTURE_STAGE ?= final
+PICTURE_DEF_final = $(FINAL_DIR)/$(TOP).def
+PICTURE_DEF_place = $(RESULTS)/3_place.def
+PICTURE_PNG_final = $(FINAL_DIR)/floorplan.png
+PICTURE_PNG_place = $(BUILD_DIR)/placed.png
+
+floorplan-picture: $(STAMPS)/$(PICTURE_STAGE).done
+	$(PYTHON) flow/floorplan_picture.py --def $(PICTURE_DEF_$(PICTURE_STAGE)) --lef $(CELL_LEFS) $(SRAM_LEFS) \
+	  --plan $(RESULTS)/slices.tsv --png $(PICTURE_PNG_$(PICTURE_STAGE))
 
 # CLOCK REPORT
 # Insertion delay and skew over the registers and SRAMs, and the slew at every clock tree pin,
@@ -345,7 +352,7 @@ ci-bench:
 	$(SIGNOFF) run signoff/ulrs.toml --only lock,design,bench,mutants --out $(CI_DIR)/bench-ulrs
 	$(SIGNOFF) run signoff/ulrs_l4.toml --only lock,design,bench,mutants --out $(CI_DIR)/bench-ulrs_l4
 
-ci-flow: check supply-check utilisation scan-shift test-checks
+ci-flow: $(STAMPS)/place.done check supply-check utilisation scan-shift test-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(CI_DIR)/early
 
 supply-check: $(STAMPS)/place.done
@@ -420,7 +427,7 @@ four-state-layout: $(CELL_MODELS) $(CHECK_NETLIST)
 slvt-share:
 	$(PYTHON) scripts/slvt_share.py --def $(CHECK_DEF) --lef $(CHECK_LEFS)
 
-utilisation:
+utilisation: $(STAMPS)/place.done
 	$(PYTHON) scripts/utilisation.py --def $(PLACED_DEF) --lef $(CHECK_LEFS)
 
 # Every register that the placement put in a bit slice is still inside it on the layout read.
