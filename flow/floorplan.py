@@ -56,6 +56,14 @@ def lane_registers(path, unit):
     return registers
 
 
+def operand_registers(path):
+    pattern = re.compile(r"^\s*(?:DFF|SDF)\w*\s+\\u_dft_engine\.(?:u_operand\.stream|u_operand\.first|sweep_word)\[", re.M)
+    count = len(pattern.findall(Path(path).read_text()))
+    if count == 0:
+        sys.exit("floorplan.py: no DFT operand registers in the netlist")
+    return count
+
+
 def snap(value, grid):
     return round(math.ceil(value / grid - 1e-9) * grid, 4)
 
@@ -125,10 +133,10 @@ def main():
     bank_edge_channel = snap(per_bank / bank_height + 2 * args.halo, SITE_WIDTH)
     bank_inner_channel = snap(2 * per_bank / bank_height + 2 * args.halo, SITE_WIDTH)
     bank_east_channel = snap((per_bank + fifo) / bank_height + 2 * args.halo, SITE_WIDTH)
-    # The channel holds the registers that load from the buffer pins (the x_r word, the x_0 samples
+    # The channel holds the registers that load from the buffer pins (the x_r words, the x_0 samples
     # and the sweep's half word) and, since both DFT buffers are written with the same word, the
     # write select of five sources (four bank words and the modulator) on each of the 256 bits.
-    dft_capture = (256 + 256 + 128) * SCAN_FLOP_AREA * register_share
+    dft_capture = operand_registers(args.netlist) * SCAN_FLOP_AREA * register_share
     dft_write = 256 * 4 * SELECT_AREA
     dft_channel = snap((dft_capture + dft_write) / args.channel_density / dft_height + 2 * args.halo, SITE_WIDTH)
     small_channel = snap(2 * 64 * SCAN_FLOP_AREA * register_share / args.channel_density / map_height + 2 * args.halo, SITE_WIDTH)

@@ -320,9 +320,9 @@ foreach bit [lsort -integer [array names fifo_bits]] {
 # The two DFT buffers face each other across a channel, with read data on the same heights. The
 # 256 read pins of a buffer span only 12 um, so the registers that load from the pins of either
 # buffer take a band of rows for each sample, and the eight bands fill the channel's height in
-# sample order. The x_r word takes the west third of the channel, the half word of the sweep the
-# middle third and the x_0 samples the east third. The rows are only half filled, because the
-# buffer select in front of the registers belongs in the channel too.
+# sample order. The channel is cut into equal columns: one for each x_r word (two at four lanes),
+# then the half word of the sweep, then the x_0 samples at the east. The rows are only half filled,
+# because the buffer select in front of the registers belongs in the channel too.
 lassign $dft_buffers dft_west dft_east
 set channel_lx [expr {[[$dft_west getBBox] xMax] + $halo}]
 set channel_ux [expr {[[$dft_east getBBox] xMin] - $halo}]
@@ -347,11 +347,15 @@ if {$sample_rows == 0} {
 }
 set lower_bands [expr {min(8, $lower_rows / $sample_rows)}]
 set per_row [expr {(32 + $sample_rows - 1) / $sample_rows}]
-set third [expr {($channel_ux - $channel_lx) / 3}]
-foreach {bus column} {u_dft_engine.u_operand.stream 0 u_dft_engine.sweep_word 1 u_dft_engine.u_operand.first 2} {
+set stream_words [expr {[llength [bus_bits u_dft_engine.u_operand.stream]] / 256}]
+set operand_width [expr {($channel_ux - $channel_lx) / ($stream_words + 2)}]
+set operand_columns [list u_dft_engine.u_operand.stream 0 u_dft_engine.sweep_word $stream_words \
+  u_dft_engine.u_operand.first [expr {$stream_words + 1}]]
+foreach {bus first_column} $operand_columns {
   foreach entry [bus_bits $bus] {
     lassign $entry index inst
-    set sample [expr {$index / 32}]
+    set column [expr {$first_column + $index / 256}]
+    set sample [expr {($index % 256) / 32}]
     set bit [expr {$index % 32}]
     if {$sample < $lower_bands} {
       set band_ly [expr {$stack_ly + $sample * $sample_rows * $row_height}]
@@ -359,8 +363,8 @@ foreach {bus column} {u_dft_engine.u_operand.stream 0 u_dft_engine.sweep_word 1 
       set band_ly [expr {$write_uy + ($sample - $lower_bands) * $sample_rows * $row_height}]
     }
     set y [expr {$band_ly + ($bit % $sample_rows) * $row_height}]
-    set lx [expr {$channel_lx + $column * $third}]
-    set ux [expr {$lx + $third}]
+    set lx [expr {$channel_lx + $column * $operand_width}]
+    set ux [expr {$lx + $operand_width}]
     set x [expr {$lx + (2 * ($bit / $sample_rows) + 1) * ($ux - $lx) / (2 * $per_row)}]
     set location [put_register $inst $x $y]
     record dft_operand "[lindex [split $bus .] end] sample $sample" $inst $location \
