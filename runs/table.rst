@@ -437,6 +437,56 @@ placement record in this folder gives the cause and fix of each placement step.
      - 0
      - 14,668
      - 63.1%
+   * - l4-p1
+     - four lanes, stand-in netlist (sequencer assertion removed), DFT lanes in two strips of two
+     - detailed placement
+     - -66.44
+     - -25,680.91
+     - -5.39
+     - 0.0985
+     - not run
+     - not recorded
+     - 62% (placer)
+   * - l4-p2
+     - l4-p1 with the four DFT lanes abreast in one strip
+     - detailed placement
+     - +4.83
+     - 0
+     - -5.83
+     - 0.0999
+     - not run
+     - not recorded
+     - 62% (placer)
+   * - l4-p3
+     - l4-p2 with the lane bands stretched by 1.56; not kept
+     - detailed placement
+     - -1.64
+     - -1.81
+     - -5.15
+     - 0.0993
+     - not run
+     - not recorded
+     - 62% (placer)
+   * - l4-p4
+     - l4-p2 with the scripts of commit ``ab49a2a``
+     - detailed placement
+     - +4.83
+     - 0
+     - -5.83
+     - 0.0999
+     - not run
+     - 18,873
+     - 61.6%
+   * - l4-p5
+     - four-lane RTL of the main line, DFT operand channel sized from the netlist
+     - detailed placement
+     - -24.02
+     - -844.29
+     - -8.24
+     - 0.0998
+     - not run
+     - 18,937
+     - 61.6%
 
 The rows e1 to e10 are ``make eco-layout``, the ECO of release 1.2 on the release 1.1 database of
 b26, at four threads; their timing is the final report's, and the cell area and utilisation of e7
@@ -452,3 +502,8 @@ and utilisation of b9, b10, b11, b13, b16 to b19 and b22 come from ``scripts/uti
 b23 to b26 from the cell type report at the end of the final log. The clock tree, routing and hold
 buffer records, and the record of the first layouts of release 1.1, give the cause and fix of each
 step.
+
+The rows l4-p1 to l4-p5 are ``make place CONFIG=ulrs_l4 NUM_CORES=6`` of the four-lane block, with
+timing and hold from ``3_place_timing.rpt`` and the final overflow of global placement. Cell area
+(cells and taps) and utilisation of l4-p4 and l4-p5 come from ``make utilisation``, and the others
+give the placer's design area. The four-lane placement record gives the cause and fix of each.
