@@ -145,6 +145,14 @@ item, and all 10,007 sliced registers lie in their slices. The pictures ``runs/f
 (``make floorplan-picture PICTURE_STAGE=place``) and ``runs/placed-l4.png`` (the slice report's
 ``--picture``) show l4-p5.
 
+The early sign-off run on the placed DEF of l4-p5 (``signoff run signoff/ulrs_l4.toml --early``
+with the DEF's absolute path) passed lock, placement (taps of all 120,350 cells), exceptions,
+constrained and sdc in every mode and corner, and ended with SIGNOFF PARTIAL, the best verdict of
+an early run, after about five minutes::
+
+   PASS  sdc          21 of 21 items passed, 275 s
+   figures: timed_endpoints=93220 exceptions=18 excepted_endpoints=332 max_delays_ns=14.74
+
 Not done or not checked
 =======================
 
