@@ -153,6 +153,12 @@ an early run, after about five minutes::
    PASS  sdc          21 of 21 items passed, 275 s
    figures: timed_endpoints=93220 exceptions=18 excepted_endpoints=332 max_delays_ns=14.74
 
+``make CONFIG=ulrs_l4 NUM_CORES=6 ci-flow`` in a fresh clone of commit ``7af0729`` with an empty
+build folder and an empty ``HOME`` passed in about 12 minutes: the same placement (-24.02 ps), the
+floorplan check, the supply check, utilisation, the scan shift over all 17 chains, the 40 tests of
+the check scripts and the early run. That clone has no lock beside it, so its early run marked the
+lock item not applicable.
+
 Not done or not checked
 =======================
 
