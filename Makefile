@@ -335,9 +335,10 @@ unit-synth:
 
 # CONTINUOUS INTEGRATION
 # The model's self-check, the product-sharing check, the unit benches, the sign-off command's bench
-# and mutants of both configurations, and for the four-lane block the flow at full size as far as it
-# goes, the early sign-off run on the placed DEF, and the floorplan and supply checks. The two-lane
-# layout is release 1.2's, rebuilt from its release commit, so CI runs its RTL checks alone.
+# and mutants of both configurations with coverage of the four-lane one, and for the four-lane block
+# the flow at full size as far as it goes, the early sign-off run on the placed DEF, and the
+# floorplan and supply checks. The two-lane layout is release 1.2's, rebuilt from its release
+# commit, so CI runs its RTL checks alone.
 CI_DIR := build/ci
 SIGNOFF ?= signoff
 
@@ -350,7 +351,7 @@ ci-bench:
 	$(PYTHON) -m unittest tests.test_model tests.test_dft_sharing
 	UNIT_BUILD_DIR=$(CI_DIR)/unit UNIT_JOBS=$(NUM_CORES) UNIT_PYTHON=$(PYTHON) tests/unit/run.sh
 	$(SIGNOFF) run signoff/ulrs.toml --only lock,design,bench,mutants --out $(CI_DIR)/bench-ulrs
-	$(SIGNOFF) run signoff/ulrs_l4.toml --only lock,design,bench,mutants --out $(CI_DIR)/bench-ulrs_l4
+	$(SIGNOFF) run signoff/ulrs_l4.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench-ulrs_l4
 
 ci-flow: $(STAMPS)/place.done check supply-check utilisation scan-shift test-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(CI_DIR)/early
