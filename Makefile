@@ -488,11 +488,11 @@ test-checks: $(CELL_MODELS)
 # resets held for the specification's minimum of 32 cycles. A missing netlist fails.
 EQ_NETLIST ?= $(FINAL_DIR)/$(TOP).v
 EQ_DIR ?= $(BUILD_DIR)/equivalence
-EQ_CLOCKS := clk cfg_clk
-EQ_RESETS := rst_n=0 cfg_rst_n=0
+EQ_CLOCKS ?= clk cfg_clk
+EQ_RESETS ?= rst_n=0 cfg_rst_n=0
 EQ_RESET_CYCLES := 32
-EQ_HELD := scan_en=0
-EQ_SCAN_OUTPUTS := scan_out
+EQ_HELD ?= scan_en=0
+EQ_SCAN_OUTPUTS ?= scan_out
 
 .PHONY: equivalence equivalence-fault equivalence-difference ci-equivalence
 
@@ -540,6 +540,18 @@ release-schedule: $(STAMPS)/synth.done release-rtl
 	@test "$(LANES)" = 2 || { echo "release 1.2 has two lanes: run with CONFIG=ulrs"; exit 1; }
 	$(MAKE) --no-print-directory equivalence CONFIG=ulrs EQ_NETLIST=$(abspath $(NETLIST)) \
 	  RTL_FILE_LIST=$(RELEASE_RTL_DIR)/files.f EQ_DIR=$(BUILD_DIR)/release-schedule
+
+# The whole-design proof gave no answer within its budget once the DFT sequencer took the lane
+# count, so each changed unit is also proved alone at two lanes against its release 1.2 RTL:
+# make CONFIG=ulrs release-unit-schedule UNIT=dft_engine. The unit's synchronous reset is held
+# for the same 32 cycles at the start.
+.PHONY: release-unit-schedule
+release-unit-schedule: release-rtl
+	@test "$(LANES)" = 2 || { echo "release 1.2 has two lanes: run with CONFIG=ulrs"; exit 1; }
+	$(MAKE) --no-print-directory unit-synth CONFIG=ulrs UNIT=$(UNIT)
+	$(MAKE) --no-print-directory equivalence CONFIG=ulrs TOP=$(UNIT) SYNTH_DIR=$(UNIT_DIR) \
+	  EQ_NETLIST=$(abspath $(UNIT_DIR)/$(UNIT).v) RTL_FILE_LIST=$(RELEASE_RTL_DIR)/files.f \
+	  EQ_DIR=$(BUILD_DIR)/release-schedule-$(UNIT) EQ_CLOCKS=clk EQ_RESETS=rst=1 EQ_HELD= EQ_SCAN_OUTPUTS=
 
 # Proves the routed netlist of the flow; CI runs it once the four-lane block routes.
 ci-equivalence: $(STAMPS)/final.done
