@@ -406,8 +406,8 @@ module dft_sequencer #(
   assign missing = 3'(miss_first_low) + 3'(miss_first_high) + 3'(miss_a) + 3'(miss_b);
 
   // A chunk starts only once the last results of the chunk before it in the same bank are close
-  // enough to pending that the window can still write them. Chunks of four steps or more never
-  // wait, so two lanes leave the check out.
+  // enough to pending that the window can still write both words. Only the radix-2 chunks of two
+  // steps at four lanes come closer, and two lanes leave the check out.
   logic start_hold;
 
   always_comb begin
@@ -435,30 +435,17 @@ module dft_sequencer #(
   logic       write_now;
   logic       stage_empty;
 
-  // Above two lanes the windows of both banks can be open with words due, so the bank with the
-  // earliest deadline is written first, and a bank is forced once the words due by its deadline
-  // fill the decisions left. At two lanes a window opens at most one decision before the other
-  // closes, and each bank is forced by its own words alone.
   always_comb begin
-    logic [1:0] due [2];
     for (int bank = 0; bank < 2; bank++) begin
       pending_count[bank] = 2'(pending_low[bank]) + 2'(pending_high[bank]);
     end
     forced = 1'b0;
     forced_bank = 1'b0;
     for (int bank = 0; bank < 2; bank++) begin
-      due[bank] = LANES != 2 && window[1 - bank] != 3'd0 && window[1 - bank] <= window[bank]
-                  ? pending_count[1 - bank] : 2'd0;
-      if (window[bank] != 3'd0 && 3'(pending_count[bank]) + 3'(due[bank]) >= window[bank]) begin
+      if (window[bank] != 3'd0 && 3'(pending_count[bank]) >= window[bank]) begin
         forced = 1'b1;
         forced_bank = 1'(bank);
       end
-    end
-    if (LANES != 2 && window[0] != 3'd0 && pending_count[0] != 2'd0
-        && (window[1] == 3'd0 || pending_count[1] == 2'd0 || window[0] <= window[1])) begin
-      forced_bank = 1'b0;
-    end else if (LANES != 2 && forced) begin
-      forced_bank = 1'b1;
     end
     write_any = pending_count[0] != 2'd0 || pending_count[1] != 2'd0;
     write_pick = forced ? forced_bank : (pending_count[0] == 2'd0);
@@ -848,7 +835,8 @@ module dft_sequencer #(
 
   // CHECKS
   // The decision before a chunk's first result lands in its bank, every earlier word of that
-  // bank has been given the port.
+  // bank has been given the port. Nothing outside reaches the sequencer during a transform, so
+  // its schedule depends on nprb alone and a run of every size checks every decision.
   logic [LAND-1:1] opening;
   logic [LAND-1:1] opening_bank;
 
