@@ -3,7 +3,7 @@
 module dft_engine_tb;
   import ulrs_pkg::*;
 
-  parameter int LANES = 2;              // as in ulrs_top
+  parameter int LANES = 2;              // run.sh builds 2, 3 and 4
 
   localparam int CASES = 60;
   localparam int BEATS = 16;
@@ -338,8 +338,8 @@ module dft_engine_tb;
         if (count[format][nprb] == 0) begin
           continue;
         end
-        $display("DFT_CYCLES format %0d points %0d nprb %0d jobs %0d free %0d pause %0d stalls %0d",
-                 format + 3, 12 * nprb, nprb, count[format][nprb], worst[format][nprb][PASS_FREE],
+        $display("DFT_CYCLES lanes %0d format %0d points %0d nprb %0d jobs %0d free %0d pause %0d stalls %0d",
+                 LANES, format + 3, 12 * nprb, nprb, count[format][nprb], worst[format][nprb][PASS_FREE],
                  worst[format][nprb][PASS_PAUSE], worst[format][nprb][PASS_STALLS]);
         if (worst[format][nprb][PASS_PAUSE] > worst[worst_format][worst_nprb][PASS_PAUSE]) begin
           worst_format = format;
@@ -347,8 +347,8 @@ module dft_engine_tb;
         end
       end
     end
-    $display("DFT_CYCLES_WORST format %0d points %0d nprb %0d free %0d pause %0d", worst_format + 3,
-             12 * worst_nprb, worst_nprb, worst[worst_format][worst_nprb][PASS_FREE],
+    $display("DFT_CYCLES_WORST lanes %0d format %0d points %0d nprb %0d free %0d pause %0d", LANES,
+             worst_format + 3, 12 * worst_nprb, worst_nprb, worst[worst_format][worst_nprb][PASS_FREE],
              worst[worst_format][worst_nprb][PASS_PAUSE]);
   endtask
 
@@ -406,8 +406,8 @@ module dft_engine_tb;
       $display("BENCH FAIL");
       $error("dft_engine: %0d mismatches", errors);
     end else begin
-      $display("dft_engine: %0d jobs match in %0d passes (%s, %s, %s), and %0d after resets", CASES,
-               PASSES, PASS_NAMES[0], PASS_NAMES[1], PASS_NAMES[2], RESET_TRIALS);
+      $display("dft_engine: %0d jobs match at %0d lanes in %0d passes (%s, %s, %s), and %0d after resets",
+               CASES, LANES, PASSES, PASS_NAMES[0], PASS_NAMES[1], PASS_NAMES[2], RESET_TRIALS);
       $display("BENCH PASS");
     end
     $finish;
