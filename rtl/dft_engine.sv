@@ -330,7 +330,8 @@ module dft_engine
   // OUTPUT BANKS
   // A bank holds the sixteen outputs of a radix-2 chunk (two words) or the eight of a radix-3
   // or radix-5 chunk. Lane l of step p holds item LANES p + l of the chunk, and radix 2 places a
-  // butterfly's two outputs by the stage span. A lane past the chunk's items writes nothing.
+  // butterfly's two outputs by the stage span. A lane past the chunk's items writes nothing, and
+  // two lanes always fill their pair.
   logic [1:0][15:0][31:0] bank;
 
   function automatic logic [3:0] place(logic [1:0] span, logic [2:0] item, logic upper);
@@ -347,12 +348,12 @@ module dft_engine
       for (int lane = 0; lane < LANES; lane++) begin
         logic [2:0] item;
         item = 3'(LANES * int'(slot_at[RESULT_AT]) + lane);
-        if (lanes_at[RESULT_AT][lane] && pair_at[RESULT_AT]) begin
+        if ((LANES == 2 || lanes_at[RESULT_AT][lane]) && pair_at[RESULT_AT]) begin
           bank[bank_at[RESULT_AT]][place(span_at[RESULT_AT], item, 1'b0)]
             <= {result_q[lane], result_i[lane]};
           bank[bank_at[RESULT_AT]][place(span_at[RESULT_AT], item, 1'b1)]
             <= {partner_q[lane], partner_i[lane]};
-        end else if (lanes_at[RESULT_AT][lane]) begin
+        end else if (LANES == 2 || lanes_at[RESULT_AT][lane]) begin
           bank[bank_at[RESULT_AT]][{1'b0, item}] <= {result_q[lane], result_i[lane]};
         end
       end

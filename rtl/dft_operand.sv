@@ -47,15 +47,17 @@ module dft_operand #(
 
   // SELECTION
   // At three lanes the last step of a pass has a lane past item 7. Its item is taken modulo 8
-  // here, and the engine drops that lane's result.
+  // here, and the engine drops that lane's result. Two lanes take an aligned pair of one word.
   logic [LANES-1:0][31:0] stream_sample;
   logic [LANES-1:0][31:0] first_sample;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       logic [3:0] item;
+      logic [2:0] position;
       item = 4'(LANES * int'(step_slot) + lane);
-      stream_sample[lane] = stream[STREAM_WORDS == 2 ? stream_pick[lane] : 1'b0][stream_position[lane]];
+      position = LANES == 2 ? {stream_position[0][2:1], 1'(lane)} : stream_position[lane];
+      stream_sample[lane] = stream[STREAM_WORDS == 2 ? stream_pick[lane] : 1'b0][position];
       first_sample[lane] = first[item[2:0]];
     end
   end

@@ -287,23 +287,21 @@ module dft_sequencer #(
   end
 
   // Stream words of the step
-  // Lane 0 and the last lane in the chunk name the words of x_r. A quad of radix 3 or 5 lies in
-  // one half word, and at two lanes a radix-2 pair never crosses a word.
-  logic [7:0]            stream_last;
+  // Lane 0 and the last lane of the step in the chunk name the words of x_r. A quad of radix 3 or
+  // 5 lies in one half word, and at two lanes a radix-2 pair never crosses a word. The last lane
+  // is not cut at the end of the stage, so the short last chunk of a radix-2 stage can read a
+  // word that it does not need, because the cut would lengthen the step's decision.
+  logic [5:0]            stream_last_word;
   logic [5:0]            need_a;
   logic [5:0]            need_b;
   logic [LANES-1:0][5:0] lane_word;
   logic [LANES-1:0][2:0] lane_position;
 
+  function automatic logic [7:0] last_offset(logic [1:0] step);
+    return 8'(LANES * int'(step) + LANES > 8 ? 7 - LANES * int'(step) : LANES - 1);
+  endfunction
+
   always_comb begin
-    logic [1:0] last_lane;
-    last_lane = '0;
-    for (int lane = 1; lane < LANES; lane++) begin
-      if (lane_valid[lane]) begin
-        last_lane = 2'(lane);
-      end
-    end
-    stream_last = stream_low + 8'(last_lane);
     for (int lane = 0; lane < LANES; lane++) begin
       logic [7:0] sample;
       sample = stream_low + 8'(lane);
@@ -323,7 +321,7 @@ module dft_sequencer #(
       need_b = need_a;
     end else if (radix2) begin
       need_a = stream_low_word;
-      need_b = stream_low_word + 6'(stream_last[7:3] != stream_low[7:3]);
+      need_b = stream_last_word;
     end else begin
       need_a = uses_a ? stream_low_word : stream_high_word;
       need_b = uses_b ? stream_high_word : stream_low_word;
@@ -590,6 +588,7 @@ module dft_sequencer #(
   logic [7:0] pair_step;
   logic [7:0] stream_low_next;
   logic [7:0] stream_high_next;
+  logic [1:0] slot_next;
 
   assign first_quad_b = next_quad('0, span, radix_last);
   assign pair_step = LANES == 2 || !last_slot ? 8'(LANES) : 8'd8 - 8'(LANES * int'(slot));
@@ -611,11 +610,21 @@ module dft_sequencer #(
     end
   end
 
+  always_comb begin
+    slot_next = slot;
+    if (phase == SETUP) begin
+      slot_next = '0;
+    end else if (emit) begin
+      slot_next = last_slot ? 2'd0 : slot + 2'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     stream_low <= stream_low_next;
     stream_high <= stream_high_next;
     stream_low_word <= in_base + 6'(stream_low_next[7:3]);
     stream_high_word <= in_base + 6'(stream_high_next[7:3]);
+    stream_last_word <= in_base + 6'((stream_low_next + last_offset(slot_next)) >> 3);
   end
 
   always_ff @(posedge clk) begin
