@@ -258,11 +258,35 @@ module dft_engine_tb;
     @(posedge clk);
   endtask
 
+  // RELEASED SCHEDULE
+  // Cycles from start to done of each size in the free pass of release 1.2, which two lanes keep.
+  function automatic int released_cycles(int nprb);
+    case (nprb)
+      1: return 63;
+      2: return 101;
+      3: return 152;
+      4: return 179;
+      5: return 275;
+      6: return 275;
+      8: return 335;
+      9: return 464;
+      10: return 533;
+      12: return 563;
+      15: return 916;
+      default: return 665;
+    endcase
+  endfunction
+
   task automatic run_case(int index, output int cycles);
     logic [63:0] header;
     header = field(index, 0);
     start_case(index);
     wait_done(index, TIMEOUT, cycles);
+    if (LANES == 2 && pass_mode == PASS_FREE && cycles != released_cycles(int'(header[9:5]))) begin
+      errors++;
+      $display("MISMATCH case %0d: %0d cycles at two lanes, release 1.2 takes %0d", index, cycles,
+               released_cycles(int'(header[9:5])));
+    end
     if (dft_done != (header[14] ? 2'b10 : 2'b01)) begin
       errors++;
       $display("MISMATCH case %0d: done %b after %0d cycles", index, dft_done, cycles);
