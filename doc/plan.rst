@@ -1934,3 +1934,379 @@ combinational cells and the same flops and rewires, and removes 112 cells.
   1,528 by the same rule, and the goal stays at 1,516.
 
 Both are goals of the ECO's sign-off configuration.
+
+Release 2.0: the four-lane derivative
+=====================================
+
+DFT schedule at 2, 3 and 4 lanes
+--------------------------------
+
+The engine has ``LANES`` butterfly lanes at every supported count. Each lane
+has one multiplier of the three-multiply form, its own twiddle lookup and one
+accumulator for each step of a pass, so the engine has 6, 9 or 12
+multipliers and takes 2, 3 or 4 twiddles a cycle. The stage sum and the
+product sharing of section Release 1.1 do not change.
+
+Steps
+~~~~~
+
+A chunk is still eight items: eight butterflies of a radix-2 stage, or the
+eight outputs of quads A and B of a radix-3 or radix-5 stage, taken in
+R - 1 passes. Lane l of step p takes item ``LANES p + l``, so a pass over a
+chunk takes ``ceil(8 / LANES)`` steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - Steps a pass
+     - Items of the steps
+     - Accumulators a lane
+   * - 2
+     - 4
+     - 0 and 1, 2 and 3, 4 and 5, 6 and 7
+     - 4
+   * - 3
+     - 3
+     - 0 to 2, 3 to 5, 6 and 7
+     - 3
+   * - 4
+     - 2
+     - 0 to 3, 4 to 7
+     - 2
+
+At three lanes the last step of a pass leaves lane 2 idle, so a full chunk
+uses eight of nine lane steps, and three lanes save a quarter of the
+two-lane steps rather than a third. A shorter last chunk (a radix-2 stage
+whose ``L`` is not a multiple of 8, or a radix 3 or 5 chunk of quad A alone)
+takes only the steps that its items need. A lane past the chunk's items
+writes nothing into the output bank.
+
+Operands
+~~~~~~~~
+
+* The x0 register keeps quad A's half word in items 0 to 3 and quad B's in
+  items 4 to 7, or the whole aligned word of a radix-2 chunk, and every lane
+  reads its own item. At three lanes step 1 of a pass takes item 3 of quad A
+  and items 4 and 5 of quad B, so it needs both halves. The select by
+  ``LANES`` times a pair index wrapped to sample 0 at step 2, lane 2 (review
+  of the release 2.0 derivative, F9), and the select by item does not.
+* Above two lanes the xr samples of one step can lie in two words. A
+  three-lane step crosses from quad A to quad B, and the x1 samples of a
+  three or four-lane radix-2 step cross a word boundary whenever ``L mod 8``
+  is not 0. The engine therefore keeps two xr word registers. A step names
+  the words of its first and its last lane, a read replaces the register
+  that the step does not need (else the older one), and each lane selects
+  its register and its sample. Two lanes keep one register, because a
+  sample pair never crosses a word.
+* A step that misses one word reads it in its own cycle, as before, and
+  every further missing word takes a cycle without a step. A three-lane step
+  can miss both x0 halves and two xr words.
+* The word of the last lane of a radix-2 step is kept in a register beside
+  the other xr words, so it is not cut at the end of the stage, and the
+  short last chunk of a stage can read a word that it does not need. The
+  cut would put the lane mask into the step decision, which was the longest
+  path of the engine at four lanes.
+
+Output banks
+~~~~~~~~~~~~
+
+The two output banks and the window of five port decisions stay as they
+are. A radix-2 chunk at four lanes is two steps long, so the chunk that
+reuses a bank could start three decisions after the last step of the chunk
+before it in that bank. Those words become pending eight decisions after
+that step, too late for both to be written before the new chunk's first
+result lands. A chunk therefore waits until the last step of the previous
+chunk of its bank is at least four decisions old, when two words still fit
+the window. Chunks of three or more steps never wait, and two lanes leave
+the check out.
+
+An assertion in the sequencer checks, in the decision before each chunk's
+first result lands, that its bank holds no word still to be written. With
+the wait taken out, the unit bench fails on it at four lanes. No input
+reaches the sequencer once a transform has started, so its schedule depends
+on ``nprb`` alone, and the unit bench runs every schedule at every count.
+
+Two lanes
+~~~~~~~~~
+
+Two lanes keep the cycle schedule of release 1.2. The unit bench checks that
+every job takes release 1.2's cycles from start to done in its free pass
+(the last column of the table under Multiply steps). A trace of every
+sequencer output over the whole unit bench, seeds 1 and 2, matched the
+release 1.2 RTL in every cycle at commit ``acd493d``. That trace was run
+once and is not part of the suite. Synthesized alone, the two-lane engine
+keeps release 1.2's 4,216 registers and has 21,784 cells against 21,480.
+
+Multiply steps and the buffer port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The steps follow from the rule above (``dft_steps`` in the reference
+model). The port floor counts only the words that every stage must move:
+each stage reads and writes ``M / 8`` words, so it needs at least
+``2 ceil(M / 8)`` port cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Points
+     - Stages of 2, 3, 5
+     - Steps, 2 lanes
+     - Steps, 3 lanes
+     - Steps, 4 lanes
+     - Port floor
+   * - 12
+     - 2, 1, 0
+     - 6 + 12 = 18
+     - 4 + 10 = 14
+     - 4 + 6 = 10
+     - 12
+   * - 24
+     - 3, 1, 0
+     - 18 + 24 = 42
+     - 15 + 18 = 33
+     - 9 + 12 = 21
+     - 24
+   * - 36
+     - 2, 2, 0
+     - 18 + 72 = 90
+     - 14 + 56 = 70
+     - 10 + 36 = 46
+     - 40
+   * - 48
+     - 4, 1, 0
+     - 48 + 48 = 96
+     - 36 + 36 = 72
+     - 24 + 24 = 48
+     - 60
+   * - 60
+     - 2, 1, 1
+     - 30 + 60 + 120 = 210
+     - 22 + 46 + 92 = 160
+     - 16 + 30 + 60 = 106
+     - 64
+   * - 72
+     - 3, 2, 0
+     - 54 + 144 = 198
+     - 42 + 108 = 150
+     - 27 + 72 = 99
+     - 90
+   * - 96
+     - 5, 1, 0
+     - 120 + 96 = 216
+     - 90 + 72 = 162
+     - 60 + 48 = 108
+     - 144
+   * - 108
+     - 2, 3, 0
+     - 54 + 324 = 378
+     - 40 + 246 = 286
+     - 28 + 162 = 190
+     - 140
+   * - 120
+     - 3, 1, 1
+     - 90 + 120 + 240 = 450
+     - 69 + 90 + 180 = 339
+     - 45 + 60 + 120 = 225
+     - 150
+   * - 144
+     - 4, 2, 0
+     - 144 + 288 = 432
+     - 108 + 216 = 324
+     - 72 + 144 = 216
+     - 216
+   * - 180
+     - 2, 2, 1
+     - 90 + 360 + 360 = 810
+     - 68 + 272 + 272 = 612
+     - 46 + 180 + 180 = 406
+     - 230
+   * - 192
+     - 6, 1, 0
+     - 288 + 192 = 480
+     - 216 + 144 = 360
+     - 144 + 96 = 240
+     - 336
+
+The floor is not reached. A radix-3 or radix-5 stage produces its outputs in
+natural order and reads its inputs again for each output u, so it reads
+about ``R M / 8`` words, and a misaligned quad or x1 run costs another read.
+Stage by stage this gives:
+
+* At two lanes the steps bound every stage but the short radix-2 ones, as in
+  section Release 1.1.
+* At three lanes a radix-2 stage has ``3 M / 16`` steps against ``M / 4``
+  port cycles and waits for the port, while the radix 3 and 5 stages are
+  bound by their steps.
+* At four lanes a radix-2 stage has ``M / 8`` steps against at least
+  ``M / 4`` port cycles, a radix-3 stage has ``M / 2`` steps against about
+  ``M / 2`` port cycles, and only a radix-5 stage (``M`` steps against
+  ``3 M / 4``) is bound by its steps. The 192-point job, six of whose seven
+  stages are radix 2, is bound by the port at four lanes.
+
+Job lengths
+~~~~~~~~~~~
+
+The DFT unit bench (``tests/unit/run.sh dft_engine``) runs all twelve sizes
+at 2, 3 and 4 lanes, at commit ``325443b``. The figures are cycles from
+start to done, modulation included. The free pass gives the same figure for
+every job of a size and every seed (seeds 1 and 2 at every count, and 3 to
+30 at three and four lanes). The pause pass withholds the stream B grant
+for 8 cycles during modulation and adds at most those 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Points
+     - 2 lanes
+     - 3 lanes
+     - 4 lanes
+   * - 12
+     - 63
+     - 61
+     - 57
+   * - 24
+     - 101
+     - 92
+     - 83
+   * - 36
+     - 152
+     - 134
+     - 112
+   * - 48
+     - 179
+     - 155
+     - 136
+   * - 60
+     - 275
+     - 231
+     - 187
+   * - 72
+     - 275
+     - 236
+     - 199
+   * - 96
+     - 335
+     - 281
+     - 253
+   * - 108
+     - 464
+     - 390
+     - 326
+   * - 120
+     - 533
+     - 440
+     - 338
+   * - 144
+     - 563
+     - 455
+     - 405
+   * - 180
+     - 916
+     - 734
+     - 588
+   * - 192
+     - 665
+     - 545
+     - 508
+
+The 180-point job is the longest at every count. At four lanes it takes 182
+cycles above its 406 steps, against 106 at two lanes, because the radix-2
+and radix-3 stages wait for the port.
+
+Look-ahead against its limits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A look-ahead takes 3 cycles from the last UCI beat to the DFT start, the
+job, and 9 cycles from done to a releasable port-symbol (the release 1.0
+trace, section Look-ahead and the lane count). We count the job with one
+format 2 pause of 8 cycles.
+
+Two limits apply. ``LEAD_DFT`` = 1024 bounds the look-ahead after the last
+UCI beat at every count. In sustained traffic, port-symbol k + 2 reuses the
+job set, UCI range and DFT buffer of port-symbol k, which k's sweep frees
+when it writes its last word, about ``T + 1`` cycles after its start, and
+k + 2 must be primed when its head issues, ``2 T - 18`` cycles after that
+start, where ``T`` is 3276 / ``LANES``. Less decode, beat intake, start,
+release and priming, about ``T - 49`` cycles remain: about 770 at four
+lanes (section Release 2.0, and F3 in the review of the release 2.0
+derivative), 1,040 at three and 1,590 at two. Four refused 12-beat jobs
+ahead at ``REFUSED_BEATS`` = 1 take about 50 cycles more, which gives
+about 720, 990 and 1,540.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - 180 points
+     - 192 points
+     - ``LEAD_DFT``
+     - Sustained limit, with refused beats
+     - In hand at 180 points
+   * - 2
+     - 936
+     - 685
+     - 1024
+     - about 1,590, 1,540
+     - 88 (9%), against ``LEAD_DFT``
+   * - 3
+     - 754
+     - 565
+     - 1024
+     - about 1,040, 990
+     - about 236 (24%), against the sustained limit with refused beats
+   * - 4
+     - 608
+     - 528
+     - 1024
+     - about 770, 720
+     - about 162 (21%), or about 112 (16%) with refused beats
+
+At three lanes the sustained limit with refused beats lies below
+``LEAD_DFT`` and binds. At four lanes the 192-point job keeps about 192
+cycles against 720. The sustained limits are estimates from the terms
+above, and no top-level run of back-to-back 180-point port-symbols at three
+or four lanes has measured them yet.
+
+Size
+~~~~
+
+Each count was synthesized alone (``make unit-synth UNIT=dft_engine
+LANES=N``, commit ``acd493d``, the unit on its own 740 ps clock with its
+ports timed at the edge).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - Cells
+     - Registers
+     - Synthesis estimate at 740 ps
+   * - 2, release 1.2 RTL
+     - 21,480
+     - 4,216
+     - met
+   * - 2
+     - 21,784
+     - 4,216
+     - met by 4 ps
+   * - 3
+     - 31,294
+     - 5,184
+     - missed by under 1 ps
+   * - 4
+     - 37,105
+     - 5,679
+     - met by 7 ps
+
+Each lane above two adds about 7,700 cells, against the 6,500 of section
+Release 2.0. Alone, the latest path of the estimate lies in a lane's
+twiddle or multiplier at every count.
+
+In the four-lane top (``make synth CONFIG=ulrs_l4``, commit ``325443b``,
+113,167 cells) the estimate misses 740 ps by 116 ps, against 81 ps for
+release 1.2, and its latest path runs from the sequencer's step counter
+through the step decision to the enable of a clock gate that synthesis
+inferred. The step decision fans out to four lanes and to every register
+group that it enables, which is the risk that section Release 2.0 names, so
+placed timing decides whether it must be cut.
