@@ -16,7 +16,7 @@ module dft_operand #(
   // STEP, AT E + 3
   input  logic [LANES-1:0]       stream_pick,      // stream register of each lane's x_r
   input  logic [LANES-1:0][2:0]  stream_position,  // sample of each lane's x_r in it
-  input  logic [1:0]             step_slot,        // step p of the pass, lane l takes item LANES p + l
+  input  logic [1:0]             step_slot,        // step p, lane l takes item LANES p + l
 
   // OPERANDS, AT E + 4
   output logic [LANES-1:0][15:0] operand_a,        // I of x_r

@@ -14,7 +14,7 @@ module dft_sequencer #(
   output logic                  step_first,       // r = 1, the sum starts from x_0 W(0)
   output logic                  step_last,        // the sum is final and goes to the output word
   output logic                  step_pair,        // radix 2: both outputs of the butterfly
-  output logic [1:0]            step_slot,        // step p of the pass, items LANES p to LANES p + LANES - 1
+  output logic [1:0]            step_slot,        // step p of the pass, items from LANES p on
   output logic [LANES-1:0]      step_lanes,       // lanes whose item is in the chunk
   output logic [1:0]            step_radix,       // 0, 1, 2 for radix 2, 3, 5
   output logic [1:0]            step_span,        // radix 2: Ns of 1, 2, 4, or 8 and more
@@ -45,7 +45,7 @@ module dft_sequencer #(
   localparam int WINDOW = 5;            // port decisions left before a chunk overwrites its bank
   localparam int SLOTS = (8 + LANES - 1) / LANES;   // steps of a pass over the eight items
   localparam int STREAM_WORDS = LANES == 2 ? 1 : 2; // xr words held
-  localparam int SETTLE = 3;            // decisions after a chunk's last step before its bank is reused
+  localparam int SETTLE = 3;            // decisions before a chunk's bank takes the next chunk
 
   // TWIDDLE STEP TABLE
   // S_D = floor((2^24 + floor(D / 2)) / D) for every stage size D of the twelve transforms.
@@ -491,10 +491,10 @@ module dft_sequencer #(
     target = 1'b0;
     if (STREAM_WORDS == 2) begin
       target = !stream_newest;
-      if (keep_needed && stream_held[0] && stream_word[0] == keep) begin
-        target = 1'b1;
-      end else if (keep_needed && stream_held[STREAM_WORDS-1] && stream_word[STREAM_WORDS-1] == keep) begin
-        target = 1'b0;
+      for (int entry = 0; entry < STREAM_WORDS; entry++) begin
+        if (keep_needed && stream_held[entry] && stream_word[entry] == keep) begin
+          target = !1'(entry);
+        end
       end
     end
     word_after = stream_word;
