@@ -2018,8 +2018,8 @@ before it in that bank. Those words become pending eight decisions after
 that step, too late for both to be written before the new chunk's first
 result lands. A chunk therefore waits until the last step of the previous
 chunk of its bank is at least four decisions old, when two words still fit
-the window. Chunks of three or more steps never wait, and two lanes leave
-the check out.
+the window. Chunks of three or more steps are always that far apart, so
+only four lanes have the check.
 
 An assertion in the sequencer checks, in the decision before each chunk's
 first result lands, that its bank holds no word still to be written. With

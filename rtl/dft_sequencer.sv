@@ -404,14 +404,14 @@ module dft_sequencer #(
   assign missing = 3'(miss_first_low) + 3'(miss_first_high) + 3'(miss_a) + 3'(miss_b);
 
   // A chunk starts only once the last results of the chunk before it in the same bank are close
-  // enough to pending that the window can still write both words. Only the radix-2 chunks of two
-  // steps at four lanes come closer, and two lanes leave the check out.
+  // enough to pending that the window can still write both words. Chunks of three steps or more
+  // are always far enough apart, so only the two-step passes of four lanes have the check.
   logic start_hold;
 
   always_comb begin
     start_hold = 1'b0;
     for (int age = 1; age <= SETTLE; age++) begin
-      start_hold |= LANES != 2 && chunk_start && landing[age] && landing_bank[age] == chunk[0];
+      start_hold |= SLOTS == 2 && chunk_start && landing[age] && landing_bank[age] == chunk[0];
     end
   end
 
