@@ -150,6 +150,7 @@ module dft_engine
   logic                  step_bank;
   logic [LANES-1:0][7:0] step_twiddle;
   logic [23:0]           step_scale;
+  logic [1:0]            stream_slot;
   logic [LANES-1:0]      stream_pick;
   logic [LANES-1:0][2:0] stream_position;
   logic                  read_valid;
@@ -185,6 +186,7 @@ module dft_engine
     .step_bank     (step_bank),
     .step_twiddle  (step_twiddle),
     .step_scale    (step_scale),
+    .stream_slot     (stream_slot),
     .stream_pick     (stream_pick),
     .stream_position (stream_position),
     .read_valid    (read_valid),
@@ -218,6 +220,7 @@ module dft_engine
   logic [LAND_AT:1]             load_high_at;
   logic [LAND_AT:1]             half_low_at;
   logic [LAND_AT:1]             half_high_at;
+  logic [SELECT_AT:1][1:0]            stream_slot_at;
   logic [SELECT_AT:1][LANES-1:0]      stream_pick_at;
   logic [SELECT_AT:1][LANES-1:0][2:0] stream_position_at;
   logic [RESULT_AT:1][LANES-1:0]      lanes_at;
@@ -253,6 +256,7 @@ module dft_engine
     half_low_at <= {half_low_at[LAND_AT-1:1], half_low};
     half_high_at <= {half_high_at[LAND_AT-1:1], half_high};
     stream_target_at <= {stream_target_at[LAND_AT-1:1], stream_target};
+    stream_slot_at <= {stream_slot_at[SELECT_AT-1:1], stream_slot};
     stream_pick_at <= {stream_pick_at[SELECT_AT-1:1], stream_pick};
     stream_position_at <= {stream_position_at[SELECT_AT-1:1], stream_position};
     lanes_at <= {lanes_at[RESULT_AT-1:1], step_lanes};
@@ -288,6 +292,7 @@ module dft_engine
     .load_high     (read_at[LAND_AT] && load_high_at[LAND_AT]),
     .half_low      (half_low_at[LAND_AT]),
     .half_high     (half_high_at[LAND_AT]),
+    .stream_slot     (stream_slot_at[SELECT_AT]),
     .stream_pick     (stream_pick_at[SELECT_AT]),
     .stream_position (stream_position_at[SELECT_AT]),
     .step_slot     (slot_at[SELECT_AT]),

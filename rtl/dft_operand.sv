@@ -14,6 +14,7 @@ module dft_operand #(
   input  logic                   half_high,
 
   // STEP, AT E + 3
+  input  logic [1:0]             stream_slot,      // two lanes: sample pair of x_r in its word
   input  logic [LANES-1:0]       stream_pick,      // stream register of each lane's x_r
   input  logic [LANES-1:0][2:0]  stream_position,  // sample of each lane's x_r in it
   input  logic [1:0]             step_slot,        // step p, lane l takes item LANES p + l
@@ -56,7 +57,7 @@ module dft_operand #(
       logic [3:0] item;
       logic [2:0] position;
       item = 4'(LANES * int'(step_slot) + lane);
-      position = LANES == 2 ? {stream_position[0][2:1], 1'(lane)} : stream_position[lane];
+      position = LANES == 2 ? {stream_slot, 1'(lane)} : stream_position[lane];
       stream_sample[lane] = stream[STREAM_WORDS == 2 ? stream_pick[lane] : 1'b0][position];
       first_sample[lane] = first[item[2:0]];
     end

@@ -23,6 +23,7 @@ module dft_sequencer #(
   output logic [23:0]           step_scale,
 
   // OPERAND SOURCE, IN CYCLE E
+  output logic [1:0]            stream_slot,      // two lanes: sample pair of the step in the xr word
   output logic [LANES-1:0]      stream_pick,      // xr word register of each lane
   output logic [LANES-1:0][2:0] stream_position,  // sample of each lane in that word
 
@@ -774,6 +775,7 @@ module dft_sequencer #(
     step_bank <= chunk[0];
     step_twiddle <= twiddle;
     step_scale <= scale;
+    stream_slot <= lane_position[0][2:1];
     stream_pick <= lane_pick;
     stream_position <= lane_position;
     read_word <= read_need;
