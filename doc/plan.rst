@@ -2034,9 +2034,10 @@ Two lanes keep the cycle schedule of release 1.2. The unit bench checks that
 every job takes release 1.2's cycles from start to done in its free pass
 (the last column of the table under Multiply steps). A trace of every
 sequencer output over the whole unit bench, seeds 1 and 2, matched the
-release 1.2 RTL in every cycle at commit ``acd493d``. That trace was run
-once and is not part of the suite. Synthesized alone, the two-lane engine
-keeps release 1.2's 4,216 registers and has 21,784 cells against 21,480.
+release 1.2 RTL in every cycle at commit ``e2839a6``. That trace was run by
+hand and is not part of the suite. Synthesized alone, the two-lane engine
+keeps release 1.2's 4,216 registers under the same names, and has 22,350
+cells against 21,480.
 
 Multiply steps and the buffer port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2148,7 +2149,7 @@ Job lengths
 ~~~~~~~~~~~
 
 The DFT unit bench (``tests/unit/run.sh dft_engine``) runs all twelve sizes
-at 2, 3 and 4 lanes, at commit ``325443b``. The figures are cycles from
+at 2, 3 and 4 lanes, at commit ``e2839a6``. The figures are cycles from
 start to done, modulation included. The free pass gives the same figure for
 every job of a size and every seed (seeds 1 and 2 at every count, and 3 to
 30 at three and four lanes). The pause pass withholds the stream B grant
@@ -2272,7 +2273,7 @@ Size
 ~~~~
 
 Each count was synthesized alone (``make unit-synth UNIT=dft_engine
-LANES=N``, commit ``acd493d``, the unit on its own 740 ps clock with its
+LANES=N``, commit ``e2839a6``, the unit on its own 740 ps clock with its
 ports timed at the edge).
 
 .. list-table::
@@ -2287,21 +2288,24 @@ ports timed at the edge).
      - 4,216
      - met
    * - 2
-     - 21,784
+     - 22,350
      - 4,216
-     - met by 4 ps
+     - met by 5 ps
    * - 3
-     - 31,294
+     - 31,568
      - 5,184
-     - missed by under 1 ps
+     - missed by 1 ps
    * - 4
-     - 37,105
+     - 36,798
      - 5,679
-     - met by 7 ps
+     - missed by 4 ps
 
-Each lane above two adds about 7,700 cells, against the 6,500 of section
-Release 2.0. Alone, the latest path of the estimate lies in a lane's
-twiddle or multiplier at every count.
+Each lane above two adds about 7,200 cells, against the 6,500 of section
+Release 2.0. The count moves by a few hundred cells between runs of nearly
+the same RTL (the two-lane engine gave 21,784 cells at commit ``acd493d``).
+Alone, the latest path of the estimate lies in a lane at two and three
+lanes, and at four in the xr select of the operand registers, which picks
+each lane's sample from two words.
 
 In the four-lane top (``make synth CONFIG=ulrs_l4``, commit ``325443b``,
 113,167 cells) the estimate misses 740 ps by 116 ps, against 81 ps for
