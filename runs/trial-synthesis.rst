@@ -217,3 +217,137 @@ What was not checked
   equivalence proof against the RTL was not run on these netlists.
 * The unit counts come from single runs without a flat split of the whole design, so the
   engine's share of the 78,030 cells is not given here.
+
+Release 2.0
+===========
+
+Release 2.0 sets ``LANES`` to 4 in the configuration ``ulrs_l4``, with the DFT engine at
+``LANES`` butterfly lanes for every count. We counted the whole design and each unit at two,
+three and four lanes on commit ``92762b6`` with the project's synthesis script, at SS, 740 ps and
+the same settings as release 1.2:
+
+* ``make synth CONFIG=ulrs_l4 LANES=N`` for the whole design (``build/l4``, ``build/l4-lanes3``,
+  ``build/l4-lanes2``).
+* ``make unit-synth UNIT=name LANES=N`` for a unit alone, with ``constraints/unit.sdc``. Only
+  ``dft_engine``, ``re_mapper`` and ``cfg_regs`` take the lane count; the other units were run
+  once. ``re_mapper`` holds the lanes, so its count includes one ``phase_iq`` and one
+  ``cover_amp`` for each lane.
+
+Whole design
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Cells
+     - Registers
+     - Area with macros (um2)
+     - Estimated miss at 740 ps
+     - Latest path by the estimate
+   * - 4
+     - 112,906
+     - 22,221
+     - 32,287.0
+     - 135 ps
+     - DFT sequencer to a clock-gate enable
+   * - 3
+     - 96,660
+     - 21,196
+     - 30,298.1
+     - 120 ps
+     - DFT sequencer to a clock-gate enable
+   * - 2
+     - 77,909
+     - 19,054
+     - 27,874.8
+     - 45 ps
+     - ``uci_ready`` output, as in release 1.2
+
+Per unit
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Two lanes
+     - Three lanes
+     - Four lanes
+   * - ``dft_engine`` (cells, registers)
+     - 21,784, 4,216
+     - 31,568, 5,184
+     - 36,798, 5,679
+   * - ``re_mapper`` with its lanes (cells, registers)
+     - 22,008, 3,077
+     - 31,508, 4,251
+     - 39,154, 4,781
+   * - of which ``phase_iq`` and ``cover_amp``, each lane
+     - 3,447 and 4,300
+     - same
+     - same
+   * - ``cfg_regs``
+     - 2,699
+     - 2,748
+     - 2,768
+   * - ``zc_gen``
+     - 10,473
+     - same
+     - same
+   * - ``desc_queue``
+     - 6,112
+     - same
+     - same
+   * - ``bank_ctrl``
+     - 3,840
+     - same
+     - same
+   * - ``uci_queue``
+     - 3,077
+     - same
+     - same
+   * - ``short_seq``
+     - 2,838
+     - same
+     - same
+   * - ``map_build``
+     - 2,789
+     - same
+     - same
+   * - ``gold_scr`` (two) and ``pucch_mod``
+     - 2,004 and 1,163
+     - same
+     - same
+   * - ``cfg_port``
+     - 388
+     - same
+     - same
+   * - Sum of the units
+     - 79,175
+     - 98,508
+     - 111,404
+
+The sums lie within 1.7% of the flat counts. Units synthesized alone keep their port buffers and
+lose nothing to flattening, so their figures are a split, not a share of the flat netlist.
+
+The design plan estimated 108,000 cells at four lanes: release 1.2's 78,041, about 17,000 for two
+more lanes of ``cover_amp``, ``phase_iq`` and their share of the mapper, and two more
+``dft_lane`` of 6,500 each. The count is 112,906, 4.5% above it. The lanes came as estimated
+(``re_mapper`` grew by 17,146). The DFT engine has 15,014 cells more than at two lanes instead of 13,000, because above
+two lanes the sequencer keeps two x_r word registers, a lane mask and per-lane twiddle and sample
+positions, and the rest of the difference is the top's buffers and the configuration register's
+lane field. The four-lane count lies above the 110,000 cells that one sign-off run fits on this
+machine with all cores, so the sign-off runs of ``ulrs_l4`` use four (``SIGNOFF_JOBS``), and far
+below the locked ceiling of 216,000.
+
+Three lanes, at 96,660 cells, move a port-symbol in 1092 cycles. The requirements accept any
+count from 2 to 5 once trial synthesis gives the area; release 2.0 takes four because the modem
+needs the full rate.
+
+What was not checked
+--------------------
+
+* Synthesis's own check simulated, and did not prove, 12 of 4,649 word operators at four lanes,
+  6 of 3,448 at three and 13 of 2,868 at two.
+* The per-unit runs time each unit's ports at the edge, so their estimated misses are not the
+  misses of the whole design and are not given.
