@@ -47,6 +47,9 @@ export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/slices.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/release_blockages.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+# Setup slack that the second placed repair aims for, in ps, for the skew and the derates of the
+# clock tree's branches, which the ideal clocks of placement leave out.
+export PLACE_SETUP_MARGIN = 15
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2

@@ -6,6 +6,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_timing -setup -verbose
 detailed_placement
+
+# SECOND ROUND
+# The first round starts from the unsized netlist, well over a tenth of the period short, and the
+# repair then prices speed low and stops at a near miss. A second round from that near miss
+# closes it, with PLACE_SETUP_MARGIN in hand for the clock tree to come.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -verbose
+detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
 
