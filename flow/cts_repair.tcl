@@ -237,6 +237,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+
+# SECOND ROUND
+# Once the tree stands, a few paths start far short (the enables of clock gates, a scan output
+# behind its reordered chain), and the repair then prices speed low for every path and stops at a
+# miss of 4% to 7% of the period. A second round from there closes it.
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 

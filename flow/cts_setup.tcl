@@ -83,6 +83,51 @@ set port_box [[lindex [$clock_port getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set core [$block getCoreArea]
 
+# RESET SYNCHRONISERS
+# The bound on rst_n is one period with clock latency ignored, while its input delay counts from
+# the mean clock arrival of the registers, about 410 ps at four lanes, so some 30 ps remain for
+# the pin, the wire and the setup of the first stage. The first stage of each reset synchroniser
+# therefore goes into the top row under its pin, driven by the pin with no buffer between, and
+# the net is kept from the repairs.
+set reset_ports {rst_n cfg_rst_n}
+foreach port $reset_ports {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      utl::error FLW 937 "$port reaches [llength $loads] pins, expected its synchroniser alone"
+    }
+    set first [[lindex $loads 0] getInst]
+    if {![regexp {^(BUF|HB)} [[$first getMaster] getName]]} {
+      break
+    }
+    set output [[$first findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    odb::dbInst_destroy $first
+    odb::dbNet_destroy $output
+  }
+  if {![regexp {^DFF} [[$first getMaster] getName]]} {
+    utl::error FLW 938 "$port drives [$first getName], not a synchroniser flop"
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set width [[$first getMaster] getWidth]
+  set row [site_row $block [expr {[$core yMax] - 1}]]
+  put_in_row $first $row [free_x $block $row [expr {$pin_x - $width / 2}] $width]
+  set_dont_touch [get_nets [$net getName]]
+}
+
 # Synthesis adds gates of its own, so the root gates are found by their wrapper's instance name.
 set root_gates {}
 foreach inst [$block getInsts] {
@@ -137,6 +182,7 @@ detailed_placement
 # PORT BUFFERS
 # Placement repair can leave a port on an inverter or a gate. Each such signal port gets a buffer
 # at its pin again, kept by dont_touch, so that every port that switches meets a buffer first.
+# The reset pins keep the synchroniser flops placed above.
 # An input whose first cell stands farther than 4 um from its pin gets one too: a timing model
 # sees the wire to that cell as a load at the pin, and up to 18 fF there made its hold 7.8 ps
 # better than the layout's.
@@ -147,7 +193,7 @@ set port_buffers 0
 foreach bterm [$block getBTerms] {
   set port [$bterm getName]
   set net [$bterm getNet]
-  if {$port in $clock_ports || $net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+  if {$port in $clock_ports || $port in $reset_ports || $net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
     continue
   }
   set loads {}
