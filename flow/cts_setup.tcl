@@ -86,10 +86,11 @@ set core [$block getCoreArea]
 # RESET SYNCHRONISERS
 # The bound on rst_n is one period with clock latency ignored, while its input delay counts from
 # the mean clock arrival of the registers, about 410 ps at four lanes, so some 30 ps remain for
-# the pin, the wire and the setup of the first stage. The first stage of each reset synchroniser
-# therefore goes into the top row under its pin, driven by the pin with no buffer between, and
-# the net is kept from the repairs.
+# the port buffer, the wire and the setup of the first stage. Each reset pin therefore gets a fast
+# buffer and its first synchroniser stage side by side in the top row under the pin, kept from the
+# repairs.
 set reset_ports {rst_n cfg_rst_n}
+set reset_buffer_cell BUFx2_ASAP7_75t_SL
 foreach port $reset_ports {
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
@@ -120,12 +121,19 @@ foreach port $reset_ports {
   if {![regexp {^DFF} [[$first getMaster] getName]]} {
     utl::error FLW 938 "$port drives [$first getName], not a synchroniser flop"
   }
+  set name [regsub -all {[][]} "port_buffer_$port" _]
+  set buffer [insert_buffer -buffer_cell $reset_buffer_cell -net [get_nets [$net getName]] -buffer_name $name \
+    -net_name ${name}_net]
+  set buffer_inst [$block findInst [get_full_name $buffer]]
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set width [[$first getMaster] getWidth]
+  set width [expr {[[$buffer_inst getMaster] getWidth] + [[$first getMaster] getWidth]}]
   set row [site_row $block [expr {[$core yMax] - 1}]]
-  put_in_row $first $row [free_x $block $row [expr {$pin_x - $width / 2}] $width]
-  set_dont_touch [get_nets [$net getName]]
+  set x [free_x $block $row [expr {$pin_x - $width / 2}] $width]
+  set x [put_in_row $buffer_inst $row $x]
+  put_in_row $first $row $x
+  set_dont_touch $buffer
+  set_dont_touch [get_nets [list [$net getName] [[[$buffer_inst findITerm Y] getNet] getName]]]
 }
 
 # Synthesis adds gates of its own, so the root gates are found by their wrapper's instance name.
@@ -182,7 +190,7 @@ detailed_placement
 # PORT BUFFERS
 # Placement repair can leave a port on an inverter or a gate. Each such signal port gets a buffer
 # at its pin again, kept by dont_touch, so that every port that switches meets a buffer first.
-# The reset pins keep the synchroniser flops placed above.
+# The reset pins keep the buffers placed above.
 # An input whose first cell stands farther than 4 um from its pin gets one too: a timing model
 # sees the wire to that cell as a load at the pin, and up to 18 fF there made its hold 7.8 ps
 # better than the layout's.
