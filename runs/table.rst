@@ -487,6 +487,58 @@ placement record in this folder gives the cause and fix of each placement step.
      - not run
      - 18,937
      - 61.6%
+   * - l4-b1
+     - ``6c7ed46``: the placement of l4-p5 through the tree and global route
+     - global route
+     - -7.35 (``rst_n``; -32.31 after the tree)
+     - -7.35
+     - +10.02 (after the tree)
+     - 66 edges
+     - not run
+     - not measured
+     - not measured
+   * - l4-b2
+     - ``9bf5723``: second placed repair, +28.35 ps placed
+     - clock tree
+     - -48.84
+     - -9,831.28
+     - +9.96
+     - not run
+     - not run
+     - not measured
+     - not measured
+   * - l4-b3
+     - ``0ef8413``: reset flops under their pins, second repair after the tree; SLVT 31.4%
+     - GDS, views, checks
+     - +12.10
+     - 0
+     - +6.65
+     - 62 edges
+     - 0
+     - 19,709.5
+     - 62.9%
+   * - l4-b4
+     - ``c475258``: no new SLVT cell from global route on; SLVT 20.6%; sign-off electrical fails
+       on the unbuffered reset pins
+     - GDS, views, checks
+     - +9.15 (sign-off +13.07)
+     - 0
+     - +6.24 (sign-off +7.50)
+     - 77 edges
+     - 0
+     - 19,784.6
+     - 63.1%
+   * - l4-b5
+     - ``d329f01``: an SLVT buffer beside each reset synchroniser under its pin; SLVT 16.8%;
+       sign-off slack and electrical pass
+     - GDS, views, checks
+     - +2.13 (sign-off +8.54)
+     - 0
+     - +10.07 (sign-off +9.90)
+     - 63 edges
+     - 0
+     - 19,852.8
+     - 63.2%
 
 The rows e1 to e10 are ``make eco-layout``, the ECO of release 1.2 on the release 1.1 database of
 b26, at four threads; their timing is the final report's, and the cell area and utilisation of e7
@@ -507,3 +559,12 @@ The rows l4-p1 to l4-p5 are ``make place CONFIG=ulrs_l4 NUM_CORES=6`` of the fou
 timing and hold from ``3_place_timing.rpt`` and the final overflow of global placement. Cell area
 (cells and taps) and utilisation of l4-p4 and l4-p5 come from ``make utilisation``, and the others
 give the placer's design area. The four-lane placement record gives the cause and fix of each.
+
+The rows l4-b1 to l4-b5 are ``make place cts route eco final CONFIG=ulrs_l4 NUM_CORES=6`` of the
+four-lane block on the placement of l4-p5's netlist. Timing of l4-b1 and l4-b2 is that of the
+stage where they stopped (``4_cts_timing.rpt`` and ``5_global_route.rpt``), and that of l4-b3 to
+l4-b5 the final report's, extracted, at both corners, with the sign-off command's slack check where
+it ran. Overflow counts the gcell edges over the
+adjusted capacity after the last global route, the DRC count is the router's, and cell area and
+utilisation come from ``scripts/utilisation.py`` on the final DEF. The four-lane back-end record
+gives the cause and fix of each.
