@@ -109,9 +109,11 @@ Global route overflow
 =====================
 
 Each global route ended with edges over the adjusted capacity, one track each and with free
-tracks in every case (62 edges on l4-b3, 77 on l4-b4, 63 on l4-b5). They lie on M2 and M4 along the east edge
-of the west DFT buffer and into the DFT operand channel (x = 40 to 60 um, y = 140 to 165 um), and
-along the DFT output banks below the lane strip (y = 110 to 125 um). We started detailed routing
+tracks in every case (62 edges on l4-b3, 77 on l4-b4, 63 on l4-b5). They lie on M2 and M4 along
+the east edge of the west DFT buffer and into the DFT operand channel (x = 40 to 60 um, y = 140 to
+165 um), and along the DFT output banks below the lane strip (y = 110 to 125 um). Most of the nets
+through those edges are operand select nets of ``u_dft_engine.u_operand`` with four or five loads,
+and the rest carry ``sweep_word``. We started detailed routing
 with that overflow, as the two-lane layouts did with up to 46 edges in the same corner. Every run
 routed with no violation left, l4-b4 in seven passes::
 
@@ -119,7 +121,8 @@ routed with no violation left, l4-b4 in seven passes::
    [INFO DRT-0199]   Number of violations = 44.
    [INFO DRT-0199]   Number of violations = 0.
 
-The overflow was not removed, and no placement change was tried for it.
+The overflow was not removed. One trial on l4-b5's scripts capped the operand channel at 50%
+density instead of 60%, and its last global route still left 58 edges, so it was not kept.
 
 Runs
 ====
