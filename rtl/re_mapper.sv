@@ -534,6 +534,7 @@ module re_mapper
   // a word a cycle.
   logic [1:0] ctx_pop;
   logic [1:0] fetch_want;
+  logic [1:0] restart_next;
   logic [1:0] restart_wait;
   logic       fetch;
   logic       fetch_set;
@@ -590,8 +591,9 @@ module re_mapper
   assign older_active = !read_drained || order_count != 2'd0 || pre_valid || head_valid;
 
   for (genvar s = 0; s < 2; s++) begin : g_restart
-    assign restart_wait[s] = ZERO_START && ctx_zero[s] && !ctx_started[s] && read_drained
+    assign restart_next[s] = ZERO_START && ctx_zero[s] && !ctx_started[s]
                           && (order_count == 2'd0 || order_set[0] == 1'(s));
+    assign restart_wait[s] = restart_next[s] && read_drained;
     assign ctx_restart[s] = restart_wait[s] && ctx_inflight[s] == 2'd0;
   end
 
@@ -1076,7 +1078,10 @@ module re_mapper
   end
 
   // BUSY
-  // The lane gate may close while a primed word waits in the head register for its release.
+  // The lane gate may close while a primed word waits in the head register for its release. A
+  // set prepared for word 0 keeps it open only while it is the oldest, because only then can the
+  // readout drain under it and start its restart, and a later set becomes the oldest only in a
+  // cycle of the sweep before it.
   assign mapper_busy = ctx_priming != 2'b00
                     || fetch_want != 2'b00
                     || map_rd_en
@@ -1084,7 +1089,7 @@ module re_mapper
                     || (feed_ok && pre_count != 2'd2)
                     || (pre_valid && !head_valid)
                     || go != 2'b00
-                    || (ctx_zero & ~ctx_started) != 2'b00
+                    || restart_next != 2'b00
                     || source_stage_valid != '0
                     || lane_stage_valid != '0
                     || prime_done
