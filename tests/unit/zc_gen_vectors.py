@@ -30,7 +30,9 @@ def primes_to(limit):
     return [value for value, prime in enumerate(sieve) if prime]
 
 
-PRIMES = primes_to(3276)
+# Decode refuses N below 3, so the generator never meets N = 2, whose reciprocal 2^27 is one bit
+# wider than its register.
+PRIMES = [value for value in primes_to(3276) if value >= 3]
 
 
 def random_zc_job(rng, long_job):
