@@ -67,7 +67,8 @@ module zc_gen
   assign set_end = slot_end && prep_slot == 3'(SLOTS - 1);
 
   // RESTORING DIVISION
-  // The dividend 2^28 + floor(N/2) enters from its top bit, one bit a cycle.
+  // The dividend 2^28 + floor(N/2) enters from its top bit, one bit a cycle. R_N fits in 27 bits
+  // only for N of 3 and up, which decode ensures, since R_2 is 2^27.
   logic [31:0] dividend;
 
   assign dividend = {3'b000, 1'b1, 17'd0, prep_job.zc_prime[11:1]};
@@ -163,6 +164,12 @@ module zc_gen
       if (prep_count == 5'd28) begin
         reciprocal[prep_set][prep_slot] <= {quotient, quotient_bit};
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && prep_busy && prep_is_zc) begin
+      assert (prep_job.zc_prime >= 12'd3) else $error("zc_gen: ZC job with N below 3 in preparation");
     end
   end
 
