@@ -76,10 +76,10 @@
       "+test=config +seed=1",
       "+test=kinds +seed=1",
       "+test=handover +seed=1",
-      "+test=errors +seed=1 +case=tests/cases/refused_jobs",
-      "+test=latency +seed=1 +case=tests/cases/refused_ring",
-      "+test=refused_stream +seed=1 +case=tests/cases/refused_stream",
-      "+test=resets +seed=1 +case=tests/cases/refused_resets"
+      "+test=workload +seed=1 +case=tests/cases/sustained_rotation",
+      "+test=workload +seed=1 +case=tests/cases/sustained_dft",
+      "+test=workload +seed=1 +case=tests/cases/sustained_dft_refused",
+      "+test=priming +seed=1 +case=tests/cases/priming"
     ]
   },
   "spec": "doc/plan.rst",

@@ -611,6 +611,15 @@ strobe.
   ``LATE_COUNT`` is incremented once for that port-symbol, and the
   port-symbol starts as soon as it is ready. This applies to a symbol without
   jobs whose descriptor has not arrived.
+* A later port-symbol follows the sweep before it back to back when its last
+  UCI beat (or its last descriptor, if it has no beat) is taken at least 27
+  cycles before the write edge of that sweep's last word, at two and four
+  lanes, with ``ifft_ready`` high. For each cycle less its sweep starts a
+  cycle late. The engine counts as free only from the second cycle after the
+  last word of the sweep before is issued, so ``LATE`` is set from a start 2
+  cycles late at two lanes and 3 cycles late at four. A port-symbol with a
+  lead of 26 cycles, or of 25 at four lanes, therefore starts late without
+  ``LATE``.
 * A strobe during a compute reset is lost.
 
 The latency bounds of the design plan (section Overview) hold for a

@@ -108,20 +108,19 @@ plusargs = [
   "+test=kinds +seed=2",
 ]
 
-# SUSTAINED RATE CASES
-# Rotated sweeps back to back, 180 and 192-point format 3 jobs in every port-symbol of a sustained
-# run, with and without refused beats ahead, under the workload rules, which check every interval
-# between port-symbols, the total and LATE_COUNT, and the next set primed around the last map word
-# of the sweep before it.
+# REFUSED_BEATS CASES AND THE SECOND PRIMING SEED
+# The four-lane design description runs the sustained-rate cases (sustained_rotation, sustained_dft,
+# sustained_dft_refused and priming) in place of the four REFUSED_BEATS cases, so that they also run
+# on the synthesized and final netlists. Those four run here on the RTL.
 [[extra_bench]]
 top = "ulrs_tb"
 files = ["tb/ulrs_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = [
-  "+test=workload +seed=1 +case=tests/cases/sustained_rotation",
-  "+test=workload +seed=1 +case=tests/cases/sustained_dft",
-  "+test=workload +seed=1 +case=tests/cases/sustained_dft_refused",
-  "+test=priming +seed=1 +case=tests/cases/priming",
+  "+test=errors +seed=1 +case=tests/cases/refused_jobs",
+  "+test=latency +seed=1 +case=tests/cases/refused_ring",
+  "+test=refused_stream +seed=1 +case=tests/cases/refused_stream",
+  "+test=resets +seed=1 +case=tests/cases/refused_resets",
   "+test=priming +seed=2 +case=tests/cases/priming",
 ]
 

@@ -1807,6 +1807,7 @@ module ulrs_tb;
   // The priming run spreads the leads, so that the next set is primed at points of the sweep before
   // it from well ahead of its last map word to after its last word, where the port-symbol is late.
   localparam int PRIMING_LEADS [9] = '{20, 25, 30, 35, 40, 45, 50, 55, 60};
+  localparam int HANDOVER_LEAD = 27;          // last beat ahead of the last write for a start on time
 
   int handover_leads[$];
   int handovers_in_time = 0;
@@ -1827,13 +1828,16 @@ module ulrs_tb;
   endfunction
 
   // A port-symbol that LATE_COUNT did not count must start in the cycle after the sweep before it,
-  // so that its first write follows the earlier one by exactly the throughput figure.
+  // so that its first write follows the earlier one by exactly the throughput figure, unless its last
+  // beat came within the handover lead of the interface specification.
   task automatic handover_release();
     int p;
     int last_beat;
     longint last_write;
     longint target;
     longint interval;
+    longint lead;
+    longint slip;
     logic [31:0] late_before;
     logic [31:0] late_after;
     for (int k = 0; !finished; k++) begin
@@ -1873,7 +1877,14 @@ module ulrs_tb;
         handovers_in_time++;
       else
         handovers_late++;
-      if (late_after == late_before && interval != (ELEMENTS + lanes - 1) / lanes)
+      // Below the handover lead a start may slip a cycle for each cycle of lead missing, and LATE is
+      // set only from a slip of 2 cycles at two lanes and 3 at four.
+      lead = last_write - uci_accept_cycle[last_beat];
+      slip = lead >= HANDOVER_LEAD ? 0 : HANDOVER_LEAD - lead;
+      if (slip > (lanes == 4 ? 2 : 1))
+        slip = lanes == 4 ? 2 : 1;
+      if (late_after == late_before && interval != (ELEMENTS + lanes - 1) / lanes
+          && !(interval > (ELEMENTS + lanes - 1) / lanes && interval <= (ELEMENTS + lanes - 1) / lanes + slip))
         fail($sformatf("port-symbol %0d was not late but starts %0d cycles after the one before it", p, interval));
     end
   endtask
