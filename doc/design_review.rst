@@ -429,3 +429,122 @@ the value 0 only through its reset. With the bit in that gate the proof of the
 final netlist is EQUIVALENT, and it fails as it should with ``CONTROL`` held
 at 1 and with ``drop_beat`` held at 1 where the gate is given the other level
 of ``CONTROL`` (ECO record, The bit-0 proof). Both run in ``make signoff``.
+
+Release 2.0
+===========
+
+Release 2.0 is the four-lane derivative ``ulrs_l4`` (design plan, Release
+2.0). The change was reviewed against the requirements and the whole plan,
+with the interface specification, the testbench, the trial synthesis record
+and the RTL of the bank control, the mapper and the job queues. The findings
+are those of the Changwon-ULRS plan review (section Review of the release 2.0
+derivative). The fixes are part of the design plan (section Release 2.0) and
+the interface specification (section IFFT port, Sweep and readout timing).
+The four-lane runs below are those of the ``ulrs_l4`` sign-off bench and its
+extra benches; the three-lane runs are an extra bench of ``ulrs`` with
+``ULRS_LANES`` = 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Two ports a symbol, port 0 from word 3 and port 1 from word 813, back
+       to back with ``ifft_ready`` high. At four lanes the readout lag that a
+       rotated sweep leaves never shrinks, so the bank guard holds every
+       second sweep of a bank by 10 cycles: intervals of 819, 819, 819 and
+       829, 821.5 on average, while the median stays 819.
+     - Serious
+     - At four lanes a sweep whose head issues its first word while the
+       previous readout still runs starts at word 0. Only a sweep that starts
+       with the readout drained starts at its first owned word, and a
+       port-symbol prepared for word 0 is prepared again from that word when
+       the readout drains first. Two and three lanes keep their released
+       start, because their readout is faster than the sweep.
+     - sustained_rotation (18 port-symbols from words 3 and 813, every
+       interval, the largest and the total checked against the sweep
+       schedule), the bank_ctrl unit bench (lanes4), the sweep-start check
+       in the RTL
+   * - F2
+     - The testbench fails its latency run at any lane count but two: its
+       bank guard measurement stops the run, and its readout start is the
+       two-lane value.
+     - Serious
+     - The testbench derives the readout start, the sweep start word and the
+       bank guard bound at each lane count from the interface specification,
+       keeps every two-lane check, and checks every settled interval of the
+       sustained run against the sweep schedule.
+     - workload and latency at two, three and four lanes
+   * - F3
+     - A run of 16-PRB format 3 port-symbols back to back at four lanes:
+       port-symbol k + 2 reuses the job set, UCI range and DFT buffer that
+       k frees only when its sweep writes its last word, so about 770 cycles
+       (720 with refused beats ahead) remain for modulation and transform,
+       not ``LEAD_DFT``. An engine between the two makes every third
+       port-symbol late.
+     - Serious
+     - The DFT schedule at four lanes takes the 180 and 192-point jobs well
+       inside the tighter limit, and the design plan (DFT schedule at 2, 3
+       and 4 lanes) and the interface specification derive each size
+       against both limits.
+     - sustained_dft and sustained_dft_refused (eight port-symbols each with
+       a 180 or 192-point job, the second with refused beats ahead at
+       ``REFUSED_BEATS`` = 1, no ``LATE``, every interval 819)
+   * - F4
+     - Release 1.0's trial gives about 18,000 cells for two more lanes
+       outside the DFT, so the derivative is about 108,000 cells, not
+       106,000.
+     - Minor
+     - The plan says 108,000 and the locked ceiling is twice that. The trial
+       synthesis gives the count.
+     - trial synthesis at two, three and four lanes (trial synthesis record,
+       Release 2.0)
+   * - F5
+     - Map word 204 holds three words at four lanes, so a map fetch delayed
+       two cycles by the priming of the next set becomes a one-cycle gap in
+       the sweep.
+     - Minor
+     - The map buffer holds three words at three and four lanes, which leaves
+       four cycles in hand at map word 204, and the swept set keeps priority
+       on the map RAM port. A check in the RTL fails a sweep head that waits
+       for its next word.
+     - priming (the next set made ready at spread points near the end of the
+       sweep before it), sustained_rotation
+   * - F6
+     - At four lanes the first element comes 19 of 20 cycles after the
+       strobe and the whole port-symbol about 837 of 840, so at most one
+       stage can be added on the sweep-to-write path.
+     - Minor
+     - Stated in the plan. The four-lane head issues a word 17 cycles before
+       its write edge, and no stage was added.
+     - latency at four lanes (first element 18, whole port-symbol 836)
+   * - F7
+     - A lane needs about 1,350 um2 of placed cells against about 930 um2 of
+       its 32-row band at the ``wd_in`` heights.
+     - Minor
+     - A lane's logic spreads east of its slice registers.
+     - the four-lane placement's slice offsets and timing (placement record
+       of release 2.0)
+   * - F8
+     - Four butterfly lanes under the DFT buffers take about 22 um each of
+       the release 1.1 strip, or double it to fill about 180 of a 190 um core
+       height.
+     - Minor
+     - The west stack is derived again from the four-lane netlist.
+     - the four-lane placed picture and timing (placement record of release
+       2.0)
+   * - F9
+     - At three lanes the operand select ``LANES * slot + lane`` wraps to
+       sample 0 at slot 2, lane 2, because eight-sample words do not split
+       over three lanes.
+     - Minor
+     - The sequencer issues ``LANES`` items of a chunk a step, with a lane
+       mask past the chunk's end, and the operand select takes item
+       ``LANES p + l`` without wrapping.
+     - the DFT unit bench over all twelve sizes at two, three and four lanes,
+       with the stream B grant withheld during modulation

@@ -1938,6 +1938,113 @@ Both are goals of the ECO's sign-off configuration.
 Release 2.0: the four-lane derivative
 =====================================
 
+Release 1.2 has two lanes and moves a port-symbol in 1638 cycles. A modem
+whose uplink needs the full rate of one port-symbol in 819 cycles needs the
+block at four lanes, and release 2.0 is that derivative, ``ulrs_l4``. It has
+the function of release 1.2, ``CONTROL.REFUSED_BEATS`` included, the same
+ports, edges, clocks, modes, memories and targets, and an outline of its
+own. The two-lane block stays in production as release 1.2.
+
+Configurations
+--------------
+
+The main line keeps one RTL, one testbench and one set of flow scripts, and
+the lane count is the only difference between the two configurations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - ``LANES``
+     - Design description
+     - Sign-off configuration
+     - Build folder
+   * - ``ulrs_l4`` (release 2.0)
+     - 4
+     - ``designs/ulrs_l4.json`` (define ``ULRS_LANES=4``)
+     - ``signoff/ulrs_l4.toml``
+     - ``build/l4``
+   * - ``ulrs`` (release 1.2)
+     - 2
+     - ``designs/ulrs.json``
+     - ``signoff/ulrs.toml``
+     - ``build/flow``
+
+The top module stays ``ulrs_top``, because the testbench instantiates it
+without a parameter override, so the description sets the default of
+``LANES`` by the define, and ``PARAMS`` reads the count. ``make CONFIG=ulrs``
+builds the two-lane configuration with the same targets.
+
+* At two lanes the cycle schedule of release 1.2 is kept. The DFT unit bench
+  fails any two-lane job whose length differs from release 1.2's, and a
+  trace of the mapper's ports and of every sequencer output matched release
+  1.2's RTL cycle for cycle over the bench runs. The whole two-lane netlist
+  against release 1.2's RTL gave no answer within the equivalence checker's
+  hour, so the unit proofs of ``make release-unit-schedule`` stand in for it
+  (section Two lanes against release 1.2 below).
+* Release 1.2's change is source on the main line, with its names, and its
+  case folders are the ``refused_*`` folders.
+* Three lanes are a tested RTL configuration (an extra bench of ``ulrs``
+  with ``ULRS_LANES=3``), with no layout.
+
+Size
+----
+
+The trial synthesis (trial synthesis record, Release 2.0) counts 112,906
+cells at four lanes, 22,221 of them registers, and 32,287 um2 with macros,
+against the estimate of 108,000. The lanes came as estimated, and the DFT
+engine at four lanes is about 2,000 cells larger than two more
+``dft_lane`` because its sequencer keeps two x_r words and per-lane
+positions (section DFT schedule at 2, 3 and 4 lanes). The planned size is
+therefore 113,000 cells. That lies above the 110,000 cells that one sign-off
+run fits on the 48 GB machine with every core, so sign-off of ``ulrs_l4``
+runs on four cores and alone.
+
+Sweep start and latency
+-----------------------
+
+At four lanes the sweep and the readout both move a word a cycle, so the
+lag that a rotated sweep leaves behind the readout no longer shrinks
+between port-symbols. A sweep whose head issues its first word while the
+previous readout still runs therefore starts at word 0, and only a sweep
+that starts with the readout drained starts at its first owned word, which
+is the case the latency bounds cover. Two and three lanes keep their
+released start, because their readout is faster than the sweep. The map
+buffer holds three words at three and four lanes, so the sweep never waits
+on a fetch. The interface specification (section IFFT port, Sweep and
+readout timing) derives the start word, the readout lag, the bank guard and
+the map fetch at each count.
+
+The four-lane head issues a word 17 cycles before its write edge, against
+18 at two and three lanes, so the latency run gives 18 cycles to the first
+element and 836 to the whole port-symbol, within 20 and 840. No stage was
+added on the sweep-to-write path, which has two cycles in hand at the first
+element and four at the whole port-symbol. A fix for a long path there
+should go elsewhere first.
+
+Floorplan
+---------
+
+The floorplan keeps the edges, the bank row along the south edge in
+back-to-back pairs flush east, the DFT buffers in the north band and the
+data flow from west to east. The floorplan script sizes the core from the
+configuration's netlist at 62% utilisation in a 1.6:1 core (placement
+record of four lanes, run l4-p5: 301.59 by 188.73 um of core, 305.91 by
+193.05 um of die, 61.6% placed). The west stack is derived again from the
+netlist:
+
+* The four DFT butterfly lanes stand abreast in one strip under the DFT
+  buffers, each as wide as at two lanes, so the strip runs east under the
+  map RAMs and the DFT stack stays 76.9 um high. Two strips of two took the
+  lane column's height and missed by 66 ps in the lanes.
+* The DFT operand channel between the buffers is sized from the netlist's
+  operand registers (26.19 um for 896 registers, where two lanes have
+  21.22 um for 640), because four lanes keep two x_r words.
+* Each RE lane needs about 1,350 um2 of placed cells against 961 um2 of its
+  band at the ``wd_in`` heights. The lane registers stay at their pin
+  heights and the placer spreads each lane's logic east of them. Bands
+  stretched to the two-lane register share gained nothing.
+
 DFT schedule at 2, 3 and 4 lanes
 --------------------------------
 
@@ -2266,8 +2373,12 @@ about 720, 990 and 1,540.
 At three lanes the sustained limit with refused beats lies below
 ``LEAD_DFT`` and binds. At four lanes the 192-point job keeps about 192
 cycles against 720. The sustained limits are estimates from the terms
-above, and no top-level run of back-to-back 180-point port-symbols at three
-or four lanes has measured them yet.
+above. At four lanes the look-ahead record measured the limit on the RTL:
+the first word of port-symbol k + 2 issues 803 cycles after k's set is
+freed, which leaves ``B + X + P`` at most 787 cycles for the beats taken after
+that, the transform and any format 2 pause, and the 180 and 192-point
+transforms took 590 and 510 cycles there (interface specification, section
+Symbol strobe, Back-to-back port-symbols).
 
 Size
 ~~~~
