@@ -162,8 +162,10 @@ lock item not applicable.
 Not done or not checked
 =======================
 
-- Placed setup is within the 5% goal but not positive. The four paths above are left to the RTL,
-  and no placement fix (regions, padding or a harder repair) was tried on l4-p5.
+- Placed setup of l4-p5 is within the 5% goal but not positive, and no placement fix (regions,
+  padding or a harder repair) was tried in this record. The four-lane back-end record (run l4-b2)
+  later closed the four paths above with a second setup repair after placement, at +28.35 ps, so
+  none of them went to the RTL.
 - Hold fails by up to 8.24 ps with ideal clocks, left to the repair after the clock tree as at
   two lanes.
 - Runs l4-p1 to l4-p4 rest on the stand-in netlist, whose sequencer was the two-lane one. Only
