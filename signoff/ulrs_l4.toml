@@ -133,12 +133,6 @@ files = ["tb/control_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+seed=1"]
 
-# COVERAGE
-[[coverage.exclude]]
-module = "re_mapper"
-text = ["element < LANES * beat + LANES"]
-reason = "completing_lane takes constant arguments only. Its else arm is taken at elaboration, where the generate conditions fold it, and at run time the simulator evaluates the function only for the slots that take the if arm"
-
 # STRUCTURE
 [[allow]]
 what = "unread_input"
