@@ -1987,6 +1987,35 @@ builds the two-lane configuration with the same targets.
 * Three lanes are a tested RTL configuration (an extra bench of ``ulrs``
   with ``ULRS_LANES=3``), with no layout.
 
+Two lanes against release 1.2
+-----------------------------
+
+The two-lane configuration on the main line must behave as release 1.2
+cycle for cycle. What was run:
+
+* ``make CONFIG=ulrs release-schedule`` proves the two-lane synthesized
+  netlist against release 1.2's RTL (its release commit with the ECO's RTL
+  patch) from the resets, with ``scan_en`` held low. It was EQUIVALENT on
+  commit ``1e14303``, before the lane work, and gave no answer within its
+  hour once the DFT sequencer took the lane count (INCONCLUSIVE after 2,836
+  s of search, on the sequencer of commit ``848301e``).
+* ``make CONFIG=ulrs release-unit-schedule UNIT=dft_engine`` proves the
+  DFT engine alone in the same way. On commit ``4a55d35`` it gave no answer
+  either (INCONCLUSIVE after 2,337 s).
+* The DFT unit bench fails any two-lane job whose length from start to done
+  differs from release 1.2's, and a trace of every sequencer output over
+  the unit bench (seeds 1 and 2) matched release 1.2's RTL in every cycle on
+  commit ``e2839a6``. A monitor of ``desc_ready``, ``uci_ready`` and every
+  IFFT output over fifteen bench runs matched release 1.2's RTL cycle for
+  cycle after the four-lane sweep change. Both traces were run by hand and
+  are not part of the suite.
+* The two-lane sign-off bench, its extra benches and the release 1.2 cases
+  pass with release 1.2's figures (1638, 19 and 1655 cycles, bank guard hold
+  0).
+
+So the two-lane schedule has not changed as far as these runs see, and the
+proof of it stays open.
+
 Size
 ----
 
