@@ -2,6 +2,23 @@
 Changwon-ULRS releases
 ======================
 
+Release 2.0 (in progress)
+=========================
+
+Release 2.0 is the four-lane block ``ulrs_l4``: the function of release 1.2 at ``LANES`` = 4,
+one port-symbol in 819 cycles, first element within 20 cycles and whole port-symbol within 840,
+in an outline of its own (design plan, Release 2.0). It is not signed off.
+
+* The RTL is that of release 1.2, with ``CONTROL`` and the drop queue written into the source,
+  the DFT engine at ``LANES`` butterfly lanes for 2, 3 and 4 lanes, the four-lane sweep start and
+  a map buffer of three words. The two-lane configuration ``ulrs`` stays a tested RTL
+  configuration of the main line.
+* The interface specification gives the sweep and readout timing, the bank guard and the map fetch
+  at each lane count, the back-to-back limit of the look-ahead, and the handover lead.
+* ``PARAMS`` reads 0x1084 at four lanes, 0x1083 at three and 0x1082 at two.
+* Release 1.2's ECO patches, scripts and sign-off configuration are gone from the main line;
+  release 1.2 is rebuilt and signed off at its commit ``df90913``.
+
 Release 1.2
 ===========
 
