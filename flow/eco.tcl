@@ -41,6 +41,100 @@ extract_routed
 set figures [timing_figures]
 puts $report [format "%-8s %10.2f %10.2f %6d %6d" start {*}$figures]
 
+# Legalises what changed, routes it and extracts again.
+proc route_changes {} {
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  extract_routed
+}
+
+# USEFUL SKEW
+# The paths that the repair rounds cannot close are mostly those of a capture flop whose leaf of
+# the tree runs early against the launch flop's, and whose gates are already the fastest. Such a
+# flop gets its clock one buffer later, from a buffer beside it on its leaf net, one buffer per
+# leaf net. A flop qualifies only where the paths that it launches and the hold checks at its
+# inputs keep skew_budget in hand, because the buffer moves both by its delay.
+set skew_aim 5.0                 ;# ps of setup slack
+set skew_budget 30.0             ;# ps, above a buffer's delay
+set skew_cell BUFx4f_ASAP7_75t_R
+
+proc skew_candidates {aim budget hold_margin} {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1                   -slack_max $aim -sort_by_slack] {
+    set inst_name [get_full_name [get_property [get_property $path endpoint] instance]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net eq "NULL" || [llength [$clock_net getBTerms]]} {
+      continue
+    }
+    set launch_slack 1e9
+    set hold_slack 1e9
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "CLK"} {
+        continue
+      }
+      set pin [get_pins "$inst_name/[[$iterm getMTerm] getName]"]
+      if {[$iterm isOutputSignal]} {
+        set launch_slack [expr {min($launch_slack, [get_property $pin slack_max])}]
+      } elseif {[$iterm isInputSignal]} {
+        set hold_slack [expr {min($hold_slack, [get_property $pin slack_min])}]
+      }
+    }
+    if {$launch_slack < $aim + $budget || $hold_slack < $hold_margin + $budget} {
+      continue
+    }
+    dict lappend groups [$clock_net getName] $inst
+  }
+  return $groups
+}
+
+proc insert_skew_buffers {groups cell} {
+  set block [ord::get_db_block]
+  set count 0
+  dict for {net_name insts} $groups {
+    set x 0
+    set y 0
+    set pins {}
+    foreach inst $insts {
+      lassign [$inst getLocation] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+      lappend pins "[$inst getName]/CLK"
+    }
+    set location [list [ord::dbu_to_microns [expr {$x / [llength $insts]}]] \
+      [ord::dbu_to_microns [expr {$y / [llength $insts]}]]]
+    set name "skew_[string map {. _} $net_name]"
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -location $location \
+      -buffer_name $name -net_name ${name}_net]
+    [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+    utl::info FLW 950 "[get_full_name $buffer] clocks [llength $insts] flops of $net_name"
+    incr count
+  }
+  return $count
+}
+
+set skewed 0
+if {[lindex $figures 0] < $setup_margin} {
+  set groups [skew_candidates $skew_aim $skew_budget $hold_margin]
+  if {[dict size $groups]} {
+    remove_fillers
+    global_route -start_incremental
+    insert_skew_buffers $groups $skew_cell
+    route_changes
+    set skewed 1
+    set figures [timing_figures]
+    puts $report [format "%-8s %10.2f %10.2f %6d %6d" skew {*}$figures]
+  }
+}
+
 # REPAIR ROUNDS
 # A round repairs what misses on the extracted wires, legalises the new cells, routes what changed
 # and extracts again. It stops once the margins hold, when a round changes nothing, and after three
@@ -65,13 +159,7 @@ while {$rounds < 3} {
   if {$hold < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin
   }
-  detailed_placement
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
-  extract_routed
+  route_changes
   set previous $figures
   set figures [timing_figures]
   puts $report [format "%-8s %10.2f %10.2f %6d %6d" "round $rounds" {*}$figures]
@@ -81,8 +169,8 @@ while {$rounds < 3} {
 }
 close $report
 
-# A layout that needed no round is the router's, so the router's report stands for the ECO's.
-if {$rounds == 0} {
+# A layout that the ECO left as it was is the router's, so the router's report stands for the ECO's.
+if {$rounds == 0 && !$skewed} {
   file copy -force $::env(REPORTS_DIR)/5_route_drc.rpt $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 }
 
