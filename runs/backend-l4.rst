@@ -124,6 +124,76 @@ routed with no violation left, l4-b4 in seven passes::
 The overflow was not removed. One trial on l4-b5's scripts capped the operand channel at 50%
 density instead of 60%, and its last global route still left 58 edges, so it was not kept.
 
+Clock skew in the DFT lanes
+==========================
+
+After the last mapper change the four-lane layout (l4-b6, the main line at ``2ff57fb``) missed
+setup by 6.01 ps at SS, with a TNS of -18.34 ps over seven endpoints, all ``partner_sum_q`` flops of
+the DFT lanes. The ECO stage stalled at -6.00 ps over three rounds, because every cell of the worst
+path was already SLVT at its best size. The worst path runs from
+``u_dft_engine.g_lane[2].u_lane.u_quadrature.low[0]`` to ``partner_sum_q[32]`` of the same lane::
+
+   388.41  388.41   clock network delay (propagated)
+   327.85 1067.85   clock network delay (propagated)
+    30.30 1076.15   clock reconvergence pessimism
+                        -6.01   slack (VIOLATED)
+
+Both flops hang on the gated tree of the DFT engine (``gate_dft``), whose branches part below its
+third level. The launch leaf (``clkbuf_leaf_80``, a BUFx10) sits under a BUFx5, a BUFx24 and a BUFx12
+that drives it at 35 ps of slew, while the capture leaf (``clkbuf_leaf_148``, a BUFx24) sits under
+a BUFx8, a BUFx24 and a BUFx16f. The unshared branches take about 184 ps nominal at launch against 171 ps at
+capture, so the tree itself leaves about 13 ps of skew. The early and late derates of 5% on those
+unshared 355 ps add another 18 ps, which reconvergence pessimism does not take back. The capture
+flops had room on their other side, since the paths that they launch had 66 to 118 ps of setup slack, and
+the hold checks at their data and scan inputs 35 to 104 ps.
+
+The ECO stage now gives such flops their clock one buffer later before its repair rounds. Every
+flop that ends a path under 5 ps of setup slack, and whose launched paths and input hold checks
+keep 30 ps above the margins, is moved from its leaf net to a BUFx4f placed among the qualifying
+flops of that leaf, one buffer per leaf net. The buffer net is a clock net and is routed with the
+rest of the change. On the main line's routed database this put 15 buffers on 15 leaves (27 flops),
+which took the ECO's own figure from -7.16 to -3.11 ps, and the ECO's first repair round then
+closed it at +0.26 ps (l4-b7)::
+
+   round      setup_ps    hold_ps   slew    cap
+   start         -7.16       6.19     10      0
+   skew          -3.11       6.19     10      0
+   round 1        0.26       6.19      0      0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - l4-b6 (before)
+     - l4-b7 (after)
+   * - Worst setup, SS, extracted
+     - -6.01 ps (``g_lane[2]`` ``partner_sum_q[32]``), TNS -18.34 ps, 7 endpoints
+     - +0.26 ps (``u_zc_gen.product_high[0][21]``), TNS 0
+   * - Worst hold, extracted
+     - +6.19 ps
+     - +6.19 ps
+   * - ECO stage
+     - three rounds, stalled at -6.00 ps
+     - skew step and one round
+   * - ``clk`` tree at SS (``make clock-report``)
+     - not run
+     - 373.4 to 427.5 ps over 22,148 sinks, worst slew 44.9 ps of 60 ps, passed in both modes
+   * - Cells, area
+     - 126,281 cells, 19,605.1 um2
+     - 126,296 cells, 19,606.9 um2
+   * - SLVT share (``make slvt-share`` on the final DEF)
+     - 26.4% of cells
+     - 26.4% of cells
+   * - Router violations after the ECO
+     - 0
+     - 0
+
+l4-b7 was run with ``make eco final CONFIG=ulrs_l4 NUM_CORES=8`` on a copy of l4-b6's database
+through detailed route, since the change touches the ECO stage alone. The +0.26 ps endpoint was
+not skewed because its scan input has 24.47 ps of hold slack, under the 32 ps that the step
+requires, and it is as thin as it was on l4-b6. The shift mode's timing of the skewed flops was not
+run, and the tree's own balance under the DFT gate was not changed.
+
 Runs
 ====
 
@@ -166,6 +236,18 @@ Runs
      - +2.13 (final)
      - +10.07 (final)
      - 16.8%
+   * - l4-b6
+     - ``2ff57fb``, the main line after the last mapper change
+     - GDS
+     - -6.01 (final)
+     - +6.19 (final)
+     - 26.4%
+   * - l4-b7
+     - ``9eaa793``, capture flops one clock buffer later in the ECO stage
+     - GDS, clock report, SLVT share
+     - +0.26 (final)
+     - +6.19 (final)
+     - 26.4%
 
 The sign-off command's slack and electrical checks
 (``signoff run signoff/ulrs_l4.toml --only slack,electrical``) ran on the final DEF of l4-b4 and
@@ -234,3 +316,7 @@ Not done or not checked
   against 45,822 um of Manhattan length on l4-b5 (chain 5: 12,220.8 against 3,397.2 um). That costs
   wire in a congested core and was not judged.
 - The script changes also apply to the two-lane configuration, whose layout was not run again.
+- The setup margin of l4-b7 is +0.26 ps, on a path that the skew step leaves alone, and the
+  skew step was run only on l4-b6's routed database, not in a whole run from placement. Neither
+  the sign-off command nor ``make checks`` ran on l4-b7, so its shift-mode timing, hold at the
+  sign-off corners and views are not checked.

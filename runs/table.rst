@@ -539,6 +539,27 @@ placement record in this folder gives the cause and fix of each placement step.
      - 0
      - 19,852.8
      - 63.2%
+   * - l4-b6
+     - ``2ff57fb``: the main line after the last mapper change; SLVT 26.4%
+     - GDS
+     - -6.01
+     - -18.34
+     - +6.19
+     - 67 edges
+     - 0
+     - 19,605.1
+     - 63.1%
+   * - l4-b7
+     - ``9eaa793``: the ECO puts capture flops that miss setup one clock buffer later, on
+       l4-b6's routed database; SLVT 26.4%; clock report passes
+     - GDS, clock report
+     - +0.26
+     - 0
+     - +6.19
+     - 67 edges
+     - 0
+     - 19,606.9
+     - 63.1%
 
 The rows e1 to e10 are ``make eco-layout``, the ECO of release 1.2 on the release 1.1 database of
 b26, at four threads; their timing is the final report's, and the cell area and utilisation of e7
@@ -561,7 +582,8 @@ timing and hold from ``3_place_timing.rpt`` and the final overflow of global pla
 give the placer's design area. The four-lane placement record gives the cause and fix of each.
 
 The rows l4-b1 to l4-b5 are ``make place cts route eco final CONFIG=ulrs_l4 NUM_CORES=6`` of the
-four-lane block on the placement of l4-p5's netlist. Timing of l4-b1 and l4-b2 is that of the
+four-lane block on the placement of l4-p5's netlist. l4-b6 and l4-b7 are at ``NUM_CORES=8``, and l4-b7 ran
+``make eco final`` alone on l4-b6's database through detailed route. Timing of l4-b1 and l4-b2 is that of the
 stage where they stopped (``4_cts_timing.rpt`` and ``5_global_route.rpt``), and that of l4-b3 to
 l4-b5 the final report's, extracted, at both corners, with the sign-off command's slack check where
 it ran. Overflow counts the gcell edges over the
