@@ -65,7 +65,8 @@ set skew_cell BUFx4f_ASAP7_75t_R
 proc skew_candidates {aim budget hold_margin} {
   set block [ord::get_db_block]
   set groups [dict create]
-  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1                   -slack_max $aim -sort_by_slack] {
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                  -slack_max $aim -sort_by_slack] {
     set inst_name [get_full_name [get_property [get_property $path endpoint] instance]]
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
