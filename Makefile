@@ -425,6 +425,7 @@ four-state-synth: $(CELL_MODELS)
 
 four-state-layout: $(CELL_MODELS) $(CHECK_NETLIST)
 	$(PYTHON) scripts/four_state.py --name "layout netlist" --sources $(SIM_MODELS) $(CHECK_NETLIST) \
+	  --chain-netlist $(CHECK_NETLIST) --chain-models $(SIM_MODELS) \
 	  --simulator '$(SIM_GATES)' --out $(CHECK_DIR)/four_state/layout
 
 slvt-share:

@@ -5,7 +5,8 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from scan_shift import CheckError, run_simulation  # noqa: E402
+import netlist  # noqa: E402
+from scan_shift import CheckError, run_simulation, trace_chains  # noqa: E402
 
 BENCH = Path(__file__).resolve().parent / "four_state_tb.sv"
 PHASES = 8
@@ -55,6 +56,8 @@ def main():
     parser.add_argument("--sources", nargs="+", required=True, help="design files, models and file lists (.f)")
     parser.add_argument("--simulator", required=True, help="four-state command with {top} and {files}")
     parser.add_argument("--shift-cycles", type=int, default=1300)
+    parser.add_argument("--chain-netlist", help="a stitched netlist, whose longest chain the shift must fill")
+    parser.add_argument("--chain-models", nargs="*", default=[], help="cell models for reading that netlist")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
@@ -62,9 +65,17 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     try:
+        # A shift shorter than the longest chain leaves the unknown power-up state in its tail flops.
+        shift_cycles = args.shift_cycles
+        if args.chain_netlist:
+            module = netlist.flat_top(args.chain_netlist, "ulrs_top")
+            chains = trace_chains(netlist.Connectivity(module, netlist.read_models(args.chain_models)))
+            longest = max(len(chain["flops"]) for chain in chains)
+            shift_cycles = max(shift_cycles, longest + 16)
+            print(f"{args.name}: {len(chains)} chains, the longest of {longest} flops, {shift_cycles} shift cycles")
         files = sources(args.sources) + [BENCH]
         listing = out / "files.f"
-        listing.write_text("\n".join(str(path) for path in files) + f"\n+shift_cycles={args.shift_cycles}\n")
+        listing.write_text("\n".join(str(path) for path in files) + f"\n+shift_cycles={shift_cycles}\n")
         log = out / "four_state.log"
         returncode, seconds = run_simulation(args.simulator, "four_state_tb", listing, log, args.timeout)
         print(f"{args.name}: simulation {seconds:.0f} s, log {log}")
