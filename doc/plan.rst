@@ -1987,6 +1987,18 @@ builds the two-lane configuration with the same targets.
 * Three lanes are a tested RTL configuration (an extra bench of ``ulrs``
   with ``ULRS_LANES=3``), with no layout.
 
+RTL freeze of release 2.0
+-------------------------
+
+The RTL of ``ulrs_l4`` is frozen at commit ``4f13710``, the last change to
+``rtl/``. Its synthesis gives 113,148 cells, 22,221 of them registers, and
+32,304.7 um2 with macros. The floorplan script sizes the core for 62%
+utilisation at 1.6:1, which gives a core of 301.806 by 188.73 um and a die
+of 306.126 by 193.05 um (59,097.6 um2), and the placed layout has 61.8%
+utilisation (``make utilisation``). That die is the outline goal of the
+four-lane sign-off configuration. Later RTL changes need a reason from a
+report, a review or a failing test.
+
 Two lanes against release 1.2
 -----------------------------
 
