@@ -956,3 +956,62 @@ Open items
   netlist of this layout equal to the RTL with ``scan_en`` at 0, in the
   project's build of ``a6455a9``. It was not run in s9, and it leaves the
   scan outputs out.
+
+Release 2.0: the four-lane block
+================================
+
+The four-lane block ``ulrs_l4`` has the ports, edges, clocks, modes, traffic
+rules and supplies of release 1.2, in an outline of its own. It is not
+signed off. The figures here are read from the final DEF, SPEF and clock
+report of run l4-b7 (four-lane back-end record), built by the flow of commit
+``fc3834b`` with ``make final CONFIG=ulrs_l4``, and its abstract and timing
+models are in ``views/release-2.0``.
+
+``PARAMS`` reads 0x00001084. A port-symbol takes 819 cycles, the first
+element is written 18 cycles after the strobe and the whole port-symbol 836,
+and a later port-symbol follows back to back when its last beat comes 27
+cycles before the last write of the sweep before it (interface
+specification, Symbol strobe).
+
+Outline and pins
+----------------
+
+The die is 306.126 by 193.05 um, with the core 2.16 um inside it on every
+side. Pins keep the edges, layers and order of release 1.2; only their
+coordinates move with the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge, layer
+     - Span (um)
+   * - ``uci_valid``, ``uci_ready``, ``uci_data[63:0]``
+     - west, M4
+     - y = 4.140 to 29.148
+   * - ``sym_strobe``, ``desc_valid``, ``desc_ready``, ``desc_data[127:0]``
+     - west, M4
+     - y = 29.532 to 120.012
+   * - ``ifft_data[127:0]``
+     - east, M4
+     - y = 2.220 to 38.796
+   * - ``ifft_last``, ``ifft_valid``, ``ifft_symbol``, ``ifft_ready``, ``ifft_port``
+     - east, M4
+     - y = 39.660 to 40.812
+   * - configuration port, ``cfg_clk``, ``cfg_rst_n``, ``clk``, ``rst_n``
+     - north, M5
+     - x = 162.636 to 301.356
+   * - ``scan_in[16:0]``, ``scan_en``, ``scan_out[16:0]``
+     - south, M5
+     - x = 25.740 to 118.860
+
+Clocks and scan
+---------------
+
+At SS in the functional mode ``clk`` reaches its 22,135 registers between
+373.4 and 427.5 ps and its 13 SRAM clock pins between 375.2 and 405.5 ps,
+with a worst slew of 44.9 ps. ``cfg_clk`` reaches its 86 registers between
+151.2 and 155.8 ps. The port budgets count from the mean arrival, as in
+release 1.2. ``rst_n`` enters a buffer and the first synchroniser stage
+placed under its pin. Scan has 16 chains on ``clk`` of 1,382 or 1,383 flops
+and one on ``cfg_clk`` of 84, each ordered by clock branch.
