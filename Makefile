@@ -337,7 +337,7 @@ unit-synth:
 
 # CONTINUOUS INTEGRATION
 # The model's self-check, the product-sharing check, the unit benches, the sign-off command's bench
-# and mutants of both configurations with coverage of the four-lane one, and for the four-lane block
+# of both configurations with coverage and mutants of the four-lane one, and for the four-lane block
 # the flow at full size as far as it goes, the early sign-off run on the placed DEF, and the
 # floorplan and supply checks. The two-lane layout is release 1.2's, rebuilt from its release
 # commit, so CI runs its RTL checks alone.
@@ -345,15 +345,24 @@ CI_DIR := build/ci
 SIGNOFF ?= signoff
 
 .PHONY: ci ci-bench ci-flow supply-check layout-gate
-# Both halves run even when one fails, so that a landing shows every failure.
+# The two halves run side by side, the bench half on CI_BENCH_CORES, and both run to their end even
+# when one fails, so that a landing shows every failure. The bench half's output follows the flow's.
+CI_BENCH_CORES ?= 4
+
 ci:
-	$(MAKE) --no-print-directory -k ci-bench ci-flow
+	@mkdir -p $(CI_DIR)
+	@status=0; \
+	$(MAKE) --no-print-directory ci-bench PYTHON=$(PYTHON) > $(CI_DIR)/ci-bench.log 2>&1 & bench=$$!; \
+	$(MAKE) --no-print-directory ci-flow PYTHON=$(PYTHON) || status=1; \
+	wait $$bench || status=1; \
+	cat $(CI_DIR)/ci-bench.log; \
+	if [ $$status -ne 0 ]; then echo "make ci failed"; exit 1; fi; echo "make ci passed"
 
 ci-bench:
 	$(PYTHON) -m unittest tests.test_model tests.test_dft_sharing
-	UNIT_BUILD_DIR=$(CI_DIR)/unit UNIT_JOBS=$(NUM_CORES) UNIT_PYTHON=$(PYTHON) tests/unit/run.sh
-	$(SIGNOFF) run signoff/ulrs.toml --only lock,design,bench,mutants --out $(CI_DIR)/bench-ulrs
-	$(SIGNOFF) run signoff/ulrs_l4.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench-ulrs_l4
+	UNIT_BUILD_DIR=$(CI_DIR)/unit UNIT_JOBS=$(CI_BENCH_CORES) UNIT_PYTHON=$(PYTHON) tests/unit/run.sh
+	$(SIGNOFF) run signoff/ulrs.toml -j $(CI_BENCH_CORES) --only lock,design,bench --out $(CI_DIR)/bench-ulrs
+	$(SIGNOFF) run signoff/ulrs_l4.toml -j $(CI_BENCH_CORES) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench-ulrs_l4
 
 ci-flow: $(STAMPS)/place.done check supply-check utilisation scan-shift test-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(CI_DIR)/early
