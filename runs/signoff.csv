@@ -45,3 +45,26 @@ ulrs_eco,setup_slack_ns,0.009135
 ulrs_eco,synth_cells,78041
 ulrs_eco,timed_endpoints,80590
 ulrs_eco,wire_length_um,807255
+ulrs_l4,bench_bank_guard_hold_cycles,0
+ulrs_l4,bench_busy_end_ns,9825
+ulrs_l4,bench_busy_start_ns,5583
+ulrs_l4,bench_first_element_cycles,18
+ulrs_l4,bench_idle_end_ns,4722
+ulrs_l4,bench_idle_start_ns,2872
+ulrs_l4,bench_primed_end_ns,16108
+ulrs_l4,bench_primed_start_ns,13888
+ulrs_l4,bench_symbol_cycles,819
+ulrs_l4,bench_symbol_latency_cycles,836
+ulrs_l4,cell_area_um2,19606.9
+ulrs_l4,core_area_um2,56959.8
+ulrs_l4,die_area_um2,59097.6
+ulrs_l4,excepted_endpoints,332
+ulrs_l4,exceptions,18
+ulrs_l4,hold_slack_ns,0.006754
+ulrs_l4,max_delays_ns,14.74
+ulrs_l4,period_ns,0.74
+ulrs_l4,power_mw,117.963
+ulrs_l4,setup_slack_ns,0.005525
+ulrs_l4,synth_cells,113135
+ulrs_l4,timed_endpoints,93248
+ulrs_l4,wire_length_um,1.11903e+06
