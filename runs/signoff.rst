@@ -2,6 +2,66 @@
 Sign-off
 ========
 
+Release 2.0, four lanes
+=======================
+
+Run s15 is ``make signoff`` (``CONFIG=ulrs_l4``, the default) in a clean clone of commit
+``246f5e8``, the RTL freeze ``4f13710`` with the flow of the four-lane back-end record, with the
+locked limits beside it and nothing else running on the machine. It rebuilt every stage to GDS and
+the views in 9 minutes, ran ``signoff run signoff/ulrs_l4.toml -j 4 --record`` in 80 minutes and
+then the clock report and the project's checks in 5, 93 minutes in all. The machine's used memory
+peaked at 27.8 GB of 47 (sampled every 20 s), and the largest single process at 17.5 GB. The final
+DEF, netlist, SPEF and views equal those of the main build of run l4-b7 byte for byte::
+
+   PASS  slack        36 of 36 items passed, 1368 s
+   PASS  gatesim      24 of 24 items passed, 3687 s
+   PASS  drc          3 of 3 items passed, 4536 s
+   PASS  mutants      2 of 2 items passed, 4755 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS ulrs_l4: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - Setup, SS, both modes
+     - +5.5 ps, ``u_zc_gen.sequence_r[0][8]`` to ``u_zc_gen.product_high[0][21]``
+   * - Hold, SS and FF
+     - +6.8 ps worst (report figure); +22.9 ps at SS, ``scan_in[1]`` to ``u_bank_ctrl.fifo_data[289]/SI``
+   * - Port skew, ``clk``, SS
+     - 26.7 ps against 37 ps over 355 port registers
+   * - Bench on the RTL, and on the synthesized and final netlists
+     - 819, 18 and 836 cycles; the twelve runs, the cases of F1, F3 and F5 among them, pass on
+       both netlists from four starts each (gatesim, 24 items)
+   * - Coverage and mutants
+     - 99.4% of lines and 99.2% of branches; 90.0% of all and 85.0% of control mutants by the
+       main bench
+   * - Power (TT, busy segment of the workload) and static IR drop
+     - 118.0 mW; 1.51% on VDD and 1.37% on VSS, both estimates (typical-only SRAM views)
+   * - Goals
+     - 819, 18 and 836 cycles against 819, 20 and 840; die 59,098 um2 against 59,098
+   * - DRC
+     - pass on 124 of the die's 620 windows, the command's sample
+
+The project checks on the final views all passed: the clock report in both modes and three corners
+(``clk`` 373.4 to 427.5 ps over 22,148 sinks at SS, worst tree pin slew 44.9 ps), the scan shift
+over 17 chains, the four-state check on the RTL and both netlists, SLVT 26.4% of cells, placed
+utilisation 61.8% in 301.806 x 188.730 um, 10,007 sliced registers inside their slices, idle power
+12.9% of full load (4.273 of 33.077 mW of standard cells at SS), and the view checks.
+
+What failed or went unchecked:
+
+* No check failed, so there is no failing class to list. The margins are thin: +5.5 ps of setup
+  and +6.8 ps of hold.
+* The mutant survivors are 2 (a look-ahead comparison in the DFT sequencer), 28 (the map fetch
+  priority, which the fetch's four cycles in hand hide), 100 (``map_build``'s refusal state, a
+  survivor since release 1.0) and 104 (the start flag of a set prepared for word 0). No better test
+  was written for them.
+* The primed wait of the workload run draws 18.1% of full-load standard-cell power, against the
+  idle segment's 12.9%; only the idle segment is held to 15%.
+* ``signoff run signoff/ulrs_l4.toml --release`` was not run.
+
 Release 1.2
 ===========
 
