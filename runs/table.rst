@@ -560,6 +560,17 @@ placement record in this folder gives the cause and fix of each placement step.
      - 0
      - 19,606.9
      - 63.1%
+   * - s15
+     - ``make signoff`` in a clean clone of ``246f5e8`` (RTL freeze ``4f13710``), the layout of
+       l4-b7 rebuilt byte for byte; SIGNOFF PASS, every project check passes
+     - GDS, sign-off
+     - +5.5 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 67 edges
+     - 0
+     - 19,607
+     - 63.1%
 
 The rows e1 to e10 are ``make eco-layout``, the ECO of release 1.2 on the release 1.1 database of
 b26, at four threads; their timing is the final report's, and the cell area and utilisation of e7
@@ -590,3 +601,6 @@ it ran. Overflow counts the gcell edges over the
 adjusted capacity after the last global route, the DRC count is the router's, and cell area and
 utilisation come from ``scripts/utilisation.py`` on the final DEF. The four-lane back-end record
 gives the cause and fix of each.
+
+The row s15 is the sign-off run of the four-lane block; its timing is the sign-off command's
+(sign-off record, Release 2.0, four lanes).
