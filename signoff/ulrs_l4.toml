@@ -124,6 +124,15 @@ plusargs = [
   "+test=priming +seed=2 +case=tests/cases/priming",
 ]
 
+# PRIMING AFTER A DRAINED READOUT
+# The priming case with the second later port-symbol of each symbol held until the readout before it
+# is near its end, so that the readout drains while no set is primed.
+[[extra_bench]]
+top = "ulrs_tb"
+files = ["tb/ulrs_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=priming +seed=1 +case=tests/cases/priming +late_leads"]
+
 # CONTROL REGISTER BENCH
 # The main testbench reads no register at 0x0018, so a short bench of the same top writes and
 # reads CONTROL through the configuration port, across both resets.

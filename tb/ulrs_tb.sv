@@ -1807,6 +1807,11 @@ module ulrs_tb;
   // The priming run spreads the leads, so that the next set is primed at points of the sweep before
   // it from well ahead of its last map word to after its last word, where the port-symbol is late.
   localparam int PRIMING_LEADS [9] = '{20, 25, 30, 35, 40, 45, 50, 55, 60};
+
+  // With +late_leads the first later port-symbol of each symbol starts back to back from word 0, and
+  // the second one is held until the readout of the first is near its end, so that the first's
+  // readout drains while no set is primed.
+  localparam int PRIMING_LATE_LEADS [9] = '{26, 0, 26, 26, 4, 26, 26, 8, 26};
   localparam int HANDOVER_LEAD = 27;          // last beat ahead of the last write for a start on time
 
   int handover_leads[$];
@@ -2710,7 +2715,7 @@ module ulrs_tb;
         mode_handover = 1'b1;
         mode_gaps = 1'b0;
         foreach (PRIMING_LEADS[i])
-          handover_leads.push_back(PRIMING_LEADS[i]);
+          handover_leads.push_back($test$plusargs("late_leads") ? PRIMING_LATE_LEADS[i] : PRIMING_LEADS[i]);
       end
       default: ready_percent = 85;
     endcase
