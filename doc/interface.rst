@@ -614,8 +614,11 @@ strobe.
 * A later port-symbol follows the sweep before it back to back when its last
   UCI beat (or its last descriptor, if it has no beat) is taken at least 27
   cycles before the write edge of that sweep's last word, at two and four
-  lanes, with ``ifft_ready`` high. For each cycle less its sweep starts a
-  cycle late. The engine counts as free only from the second cycle after the
+  lanes, with ``ifft_ready`` high. For each cycle less, down to a lead of 12
+  cycles, its sweep starts a cycle late. With a shorter lead at four lanes it
+  can start up to 6 cycles later still, near a readout that drains while no
+  set is primed (measured with leads of 0 to 10 in the priming run; the
+  exact start there is not specified). The engine counts as free only from the second cycle after the
   last word of the sweep before is issued, so ``LATE`` is set from a start 2
   cycles late at two lanes and 3 cycles late at four. A port-symbol with a
   lead of 26 cycles, or of 25 at four lanes, therefore starts late without
