@@ -95,3 +95,10 @@ max = 20
 [[goal]]
 figure = "bench_symbol_latency_cycles"  # sym_strobe sampled to last element written, 21 beyond the interval
 max = 840
+
+# OUTLINE
+# RTL freeze of the four-lane block: 113,148 cells at 62% placed utilisation in a 1.6:1 core,
+# die 306.126 x 193.05 um.
+[[goal]]
+figure = "die_area_um2"
+max = 59098
