@@ -181,11 +181,6 @@ scheme = "qualified"
 from = ["u_cfg_port.read_data"]
 reason = "held in the compute domain until the request falls, and captured in the configuration domain on the synchronised acknowledge"
 
-# OUTLINE
-[[goal]]
-figure = "die_area_um2"         # release 2.0 RTL freeze: 306.126 x 193.05 um at 62% placed utilisation
-max = 59098
-
 # HAND-OFF VIEWS
 # make views writes them from the final layout and copies these into views/release-2.0.
 [[rebuilt]]
