@@ -1,12 +1,11 @@
 # SCAN ORDER BY CLOCK BRANCH
 # The chains were stitched by location before the tree existed, so neighbours often sit under
 # different clock gates, whose paths part high in the tree. The derates on the unshared part then
-# cost such a shift path up to 30 ps of hold. The scan flops of each domain are joined again in the
-# order of a walk of the built tree, branches in location order, in chains of the same lengths.
+# cost such a shift path up to 30 ps of hold. The scan flops of each domain are joined again branch
+# by branch of the built tree, in chains of the same lengths. Within a branch they follow a short
+# path by location, because branches taken in the order of a snake over the whole die made the
+# chains far longer than those stitched by location.
 set block [ord::get_db_block]
-set die [$block getDieArea]
-set scan_band [ord::microns_to_dbu 5.4]
-set scan_row_span [expr {2 * [$die dx]}]
 
 proc scan_is_buffer {inst} {
   regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]
@@ -21,17 +20,11 @@ proc scan_driver {net} {
   return ""
 }
 
-# Position along a snake of horizontal bands, as the stitching after placement used.
-proc scan_snake {x y band span} {
-  set row [expr {int($y / $band)}]
-  expr {$row * 2 * $span + ($row % 2 ? $span - $x : $x)}
-}
-
-# Scan flops below a clock net in tree order, with the sum of their positions. The gate above
-# each flop goes into the array named by gates.
-proc scan_branch {net gate band span gates_name} {
-  upvar 1 $gates_name gates
-  set items {}
+# Clock tree below a net. The tree array gets the leaf nets of each gate, the scan flops of each
+# leaf net with their positions, and the gates below each gate. The gate above each flop goes into
+# the gates array.
+proc scan_tree {net gate tree_name gates_name} {
+  upvar 1 $tree_name tree $gates_name gates
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -40,9 +33,12 @@ proc scan_branch {net gate band span gates_name} {
     set master [[$inst getMaster] getName]
     set pin [[$iterm getMTerm] getName]
     if {[string match SDFH* $master] && $pin eq "CLK"} {
-      lassign [$inst getLocation] x y
+      set leaf [$net getName]
+      if {![info exists tree(flops,$leaf)]} {
+        lappend tree(leaves,$gate) $leaf
+      }
+      lappend tree(flops,$leaf) [list $inst {*}[$inst getLocation]]
       set gates([$inst getName]) $gate
-      lappend items [list [scan_snake $x $y $band $span] [list $inst] $x $y]
       continue
     }
     if {[string match ICG* $master] && $pin eq "CLK"} {
@@ -57,25 +53,138 @@ proc scan_branch {net gate band span gates_name} {
     if {$output eq "NULL"} {
       continue
     }
-    lassign [scan_branch $output $below_gate $band $span gates] flops sum_x sum_y
-    set count [llength $flops]
-    if {$count == 0} {
-      continue
+    if {$below_gate ne $gate} {
+      lappend tree(below,$gate) $below_gate
     }
-    set mean_x [expr {$sum_x / $count}]
-    set mean_y [expr {$sum_y / $count}]
-    lappend items [list [scan_snake $mean_x $mean_y $band $span] $flops $sum_x $sum_y]
+    scan_tree $output $below_gate tree gates
+  }
+}
+
+# Leaf nets of a gate, with the centres of their flops, and those of the gates below it if asked.
+proc scan_leaves {gate whole_branch tree_name} {
+  upvar 1 $tree_name tree
+  set leaves {}
+  if {[info exists tree(leaves,$gate)]} {
+    foreach leaf $tree(leaves,$gate) {
+      lappend leaves [list $leaf {*}$tree(centre,$leaf)]
+    }
+  }
+  if {$whole_branch && [info exists tree(below,$gate)]} {
+    foreach below $tree(below,$gate) {
+      lappend leaves {*}[scan_leaves $below 1 tree]
+    }
+  }
+  return $leaves
+}
+
+# Index of the item nearest a point, and its distance, in a list of name, x and y.
+proc scan_nearest {items x y} {
+  set best 0
+  set best_distance -1
+  set index 0
+  foreach item $items {
+    lassign $item name item_x item_y
+    set distance [expr {abs($item_x - $x) + abs($item_y - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  list $best $best_distance
+}
+
+# Items of name, x and y in a short path from a point, and towards another if one is given. The
+# nearest item goes first, then any stretch of the path is reversed where that shortens it (2-opt).
+proc scan_path {items x y {end ""}} {
+  set path [list [list "" $x $y]]
+  while {[llength $items]} {
+    set index [lindex [scan_nearest $items $x $y] 0]
+    set item [lindex $items $index]
+    lappend path $item
+    lassign $item name x y
+    set items [lreplace $items $index $index]
+  }
+  if {$end ne ""} {
+    lappend path [list "" {*}$end]
+  }
+  set last [expr {[llength $path] - 1}]
+  set free_end [expr {$end eq ""}]
+  set improved 1
+  while {$improved} {
+    set improved 0
+    for {set i 1} {$i < $last} {incr i} {
+      lassign [lindex $path [expr {$i - 1}]] name ax ay
+      lassign [lindex $path $i] name bx by
+      set ab [expr {abs($bx - $ax) + abs($by - $ay)}]
+      for {set j [expr {$i + 1}]} {$j < $last + $free_end} {incr j} {
+        lassign [lindex $path $j] name cx cy
+        set gain [expr {$ab - abs($cx - $ax) - abs($cy - $ay)}]
+        if {$j < $last} {
+          lassign [lindex $path [expr {$j + 1}]] name dx dy
+          set gain [expr {$gain + abs($dx - $cx) + abs($dy - $cy) - abs($dx - $bx) - abs($dy - $by)}]
+        }
+        if {$gain > 0} {
+          set path [lreplace $path $i $j {*}[lreverse [lrange $path $i $j]]]
+          lassign [lindex $path $i] name bx by
+          set ab [expr {abs($bx - $ax) + abs($by - $ay)}]
+          set improved 1
+        }
+      }
+    }
+  }
+  lrange $path 1 [expr {$last - 1 + $free_end}]
+}
+
+# Scan flops below a gate in a short path from a point, with the position of the last. The leaves
+# right below the gate are one run, and the branch of each gate below it is another. The run with
+# the leaf centre nearest the last flop goes next. The leaves of a run follow a short path over
+# their centres, and the flops of each leaf one from the last flop towards the next leaf.
+proc scan_order {gate x y tree_name} {
+  upvar 1 $tree_name tree
+  set runs {}
+  if {[info exists tree(leaves,$gate)]} {
+    lappend runs [list $gate [scan_leaves $gate 0 tree]]
+  }
+  if {[info exists tree(below,$gate)]} {
+    foreach below $tree(below,$gate) {
+      set leaves [scan_leaves $below 1 tree]
+      if {[llength $leaves]} {
+        lappend runs [list $below $leaves]
+      }
+    }
   }
   set flops {}
-  set sum_x 0
-  set sum_y 0
-  foreach item [lsort -integer -index 0 $items] {
-    lassign $item key branch_flops x y
-    lappend flops {*}$branch_flops
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+  while {[llength $runs]} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach run $runs {
+      set distance [lindex [scan_nearest [lindex $run 1] $x $y] 1]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $runs $best] run_gate leaves
+    set runs [lreplace $runs $best $best]
+    if {$run_gate ne $gate} {
+      lassign [scan_order $run_gate $x $y tree] run_flops x y
+      lappend flops {*}$run_flops
+      continue
+    }
+    set leaves [scan_path $leaves $x $y]
+    set count [llength $leaves]
+    for {set index 0} {$index < $count} {incr index} {
+      set end [lrange [lindex $leaves [expr {$index + 1}]] 1 2]
+      foreach flop [scan_path $tree(flops,[lindex $leaves $index 0]) $x $y $end] {
+        lassign $flop inst x y
+        lappend flops $inst
+      }
+    }
   }
-  list $flops $sum_x $sum_y
+  list $flops $x $y
 }
 
 # The scan input that a net reaches through buffers and inverters, or the scan output port.
@@ -175,12 +284,38 @@ foreach {root count} $::env(SCAN_CHAINS) {
   }
 }
 
-# TREE ORDER
+# BRANCH ORDER
+# Each domain's path starts at the cell that drives the head net of its first chain.
 array set gates {}
+array set tree {}
 set ordered {}
 foreach {root count} $::env(SCAN_CHAINS) {
-  set net [[$block findBTerm $root] getNet]
-  dict set ordered $root [lindex [scan_branch $net $root $scan_band $scan_row_span gates] 0]
+  scan_tree [[$block findBTerm $root] getNet] $root tree gates
+}
+foreach name [array names tree flops,*] {
+  set sum_x 0
+  set sum_y 0
+  foreach flop $tree($name) {
+    incr sum_x [lindex $flop 1]
+    incr sum_y [lindex $flop 2]
+  }
+  set count [llength $tree($name)]
+  set tree(centre,[string range $name 6 end]) [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+foreach entry $chains {
+  lassign $entry index root head_net
+  if {[dict exists $ordered $root]} {
+    continue
+  }
+  set driver [scan_driver $head_net]
+  if {$driver ne ""} {
+    lassign [$driver getLocation] x y
+  } else {
+    set box [[lindex [$head_net getBTerms] 0] getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+  }
+  dict set ordered $root [lindex [scan_order $root $x $y tree] 0]
 }
 foreach entry $chains {
   lassign $entry index root head_net tail flops
@@ -198,7 +333,7 @@ foreach {root count} $::env(SCAN_CHAINS) {
 }
 
 # RESTITCHING
-# Scan inputs are taken off first, then every chain is joined again in tree order, with the same
+# Scan inputs are taken off first, then every chain is joined again in branch order, with the same
 # length, head net and tail pin as before. Buffers that fed only a scan input are removed.
 set old_nets {}
 foreach entry $chains {
@@ -214,6 +349,7 @@ foreach entry $chains {
 set report [open $::env(REPORTS_DIR)/4_scan_order.rpt w]
 puts $report [format "%-6s %-8s %6s %11s %11s %16s %17s" chain clock flops placed_um ordered_um placed_gate_hops ordered_gate_hops]
 set taken {}
+set totals {0 0 0 0 0}
 foreach entry $chains {
   lassign $entry index root head_net tail old_flops
   set first [expr {[dict exists $taken $root] ? [dict get $taken $root] : 0}]
@@ -227,9 +363,11 @@ foreach entry $chains {
   $tail connect $previous
   lassign [scan_chain_figures $old_flops gates] placed_length placed_crossings
   lassign [scan_chain_figures $flops gates] ordered_length ordered_crossings
-  puts $report [format "%-6d %-8s %6d %11.1f %11.1f %16d %17d" $index $root [llength $flops] \
-    $placed_length $ordered_length $placed_crossings $ordered_crossings]
+  set figures [list [llength $flops] $placed_length $ordered_length $placed_crossings $ordered_crossings]
+  puts $report [format "%-6d %-8s %6d %11.1f %11.1f %16d %17d" $index $root {*}$figures]
+  set totals [lmap total $totals figure $figures {expr {$total + $figure}}]
 }
+puts $report [format "%-6s %-8s %6d %11.1f %11.1f %16d %17d" total "" {*}$totals]
 close $report
 
 set removed 0
@@ -253,4 +391,5 @@ foreach name [lsort -unique $old_nets] {
     set net $input
   }
 }
-utl::info FLW 954 "scan chains ordered by clock branch, $removed scan buffers removed, see $::env(REPORTS_DIR)/4_scan_order.rpt"
+utl::info FLW 954 [format "scan chains ordered by clock branch, %.1f um long (%.1f um before), %d scan buffers removed, see %s" \
+  [lindex $totals 2] [lindex $totals 1] $removed $::env(REPORTS_DIR)/4_scan_order.rpt]
