@@ -82,7 +82,7 @@ define update_hash
 @if cmp -s $(3).new $(3); then rm $(3).new; else mv $(3).new $(3); echo "$(notdir $(basename $(3))): inputs changed"; fi
 endef
 
-.PHONY: all flow synth floorplan place cts route eco final routed-picture floorplan-picture clock-report signoff check clean FORCE
+.PHONY: all flow synth floorplan place cts route eco final routed-picture floorplan-picture congestion-picture clock-paths clock-report signoff check clean FORCE
 all: flow
 flow: place
 
@@ -270,6 +270,24 @@ clock-report: $(STAMPS)/final.done
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) --mode func $(FUNC_SDC) --mode shift $(SHIFT_SDC) \
 	  --corner slow $(call CORNER_LIBS,SS) --corner typical $(call CORNER_LIBS,TT) --corner fast $(call CORNER_LIBS,FF) \
 	  --out $(BUILD_DIR)/clock_report
+
+# The congestion map of the last global route: the gcell edges left over capacity, drawn on the
+# placed DEF with the macros.
+CONGESTION_TITLE ?= global route overflow
+congestion-picture: $(STAMPS)/route.done
+	$(PYTHON) flow/congestion_picture.py --def $(RESULTS)/3_place.def --lef $(CELL_LEFS) $(SRAM_LEFS) \
+	  --report $(REPORTS)/congestion_final.rpt --title '$(CONGESTION_TITLE)' --png $(BUILD_DIR)/congestion.png
+
+# CLOCK PATHS
+# The clock tree's share of the worst setup paths into the DFT engine on the final layout at SS:
+# the insertion that launch and capture share, their unshared parts, the skew and what the derates
+# add, and the insertion range of the clk registers.
+CLOCK_PATHS_ENDPOINTS ?= u_dft_engine*
+clock-paths: $(STAMPS)/final.done
+	CLOCK_PATHS_LIBS='$(call CORNER_LIBS,SS)' CLOCK_PATHS_ODB=$(RESULTS)/6_final.odb CLOCK_PATHS_SDC=$(FUNC_SDC) \
+	  CLOCK_PATHS_SPEF=$(FINAL_DIR)/$(TOP).spef CLOCK_PATHS_ENDPOINTS='$(CLOCK_PATHS_ENDPOINTS)' CLOCK_PATHS_COUNT=10 \
+	  CLOCK_PATHS_REPORT=$(BUILD_DIR)/clock_paths.rpt $(PNR_SCRIPT) scripts/clock_paths.tcl > $(BUILD_DIR)/clock_paths.log
+	@cat $(BUILD_DIR)/clock_paths.rpt
 
 # SIGN-OFF
 # Every stage to GDS, then the sign-off command and the project's own checks on the final views.
