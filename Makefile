@@ -417,7 +417,7 @@ CHECK_TOOLS = CHECK_SIM_GATES='$(SIM_GATES)' CHECK_SIM_FOUR_STATE='$(SIM_FOUR_ST
   CHECK_PLATFORM=$(PLATFORM_DIR) CHECK_LIBS='$(SLOW_LIBS)'
 
 .PHONY: icg-models checks scan-shift four-state four-state-rtl four-state-synth four-state-layout slvt-share \
-  view-checks view-timing view-abstract \
+  view-checks view-timing view-signoff view-abstract \
   utilisation slice-offsets idle-power test-checks
 
 checks:
@@ -495,6 +495,16 @@ view-timing: $(VIEWS_STAMP)
 	  --lef $(TECH_LEF) $(CHECK_LEFS) --spef $(VIEW_CHECK_FINAL)/$(TOP).spef $(VIEW_MODES) $(VIEW_CORNER_LIBS) \
 	  --views $(VIEW_CHECK_VIEWS) --tolerance $(VIEW_TOLERANCE) --latency-free $(VIEW_LATENCY_FREE) \
 	  --out $(CHECK_DIR)/view_timing
+
+# The same sessions with the sign-off command's slack at each port listed beside the models', from
+# the sign-off output of the same layout. Run after make signoff; the list is not judged.
+VIEW_SIGNOFF_DIR ?= $(SIGNOFF_DIR)
+
+view-signoff: $(VIEWS_STAMP)
+	$(PYTHON) scripts/check_view_timing.py --timer '$(CHECK_TIMER)' --top $(TOP) --def $(VIEW_CHECK_FINAL)/$(TOP).def \
+	  --lef $(TECH_LEF) $(CHECK_LEFS) --spef $(VIEW_CHECK_FINAL)/$(TOP).spef $(VIEW_MODES) $(VIEW_CORNER_LIBS) \
+	  --views $(VIEW_CHECK_VIEWS) --tolerance $(VIEW_TOLERANCE) --latency-free $(VIEW_LATENCY_FREE) \
+	  --signoff $(VIEW_SIGNOFF_DIR) --out $(CHECK_DIR)/view_signoff
 
 view-abstract: $(VIEWS_STAMP)
 	$(PYTHON) scripts/check_abstract.py --lef $(VIEW_CHECK_VIEWS)/$(TOP).lef --def $(VIEW_CHECK_FINAL)/$(TOP).def \

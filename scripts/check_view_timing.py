@@ -187,6 +187,75 @@ def compare(mode, corner, flat, delivered, model, tolerance, report, latency_fre
     return failures
 
 
+# AGAINST SIGN-OFF
+# The sign-off command's table of the worst path at each endpoint, at one mode and corner. An input
+# takes the worst of the paths that start at it, an output the worst path that ends at it. A port
+# whose paths are all beaten at their endpoints by paths from elsewhere has no figure.
+def signoff_slacks(path, ports):
+    if not path.is_file():
+        raise CheckError(f"missing sign-off timing {path}")
+    found = {}
+    for line in path.read_text().splitlines():
+        words = line.split("\t")
+        if words[0] != "slack":
+            continue
+        if len(words) != 7 or words[1] not in ("max", "min"):
+            raise CheckError(f"unread line in {path}: {line}")
+        side, check, _, value, end, start = words[1:]
+        port = end if check.startswith("output") else start
+        if port not in ports:
+            continue
+        slack = number(value, path) * 1000
+        entry = found.setdefault(port, [math.inf, math.inf])
+        index = 0 if side == "max" else 1
+        entry[index] = min(entry[index], slack)
+    if not found:
+        raise CheckError(f"no port slack in {path}")
+    return found
+
+
+def compare_signoff(mode, corner, flat, model, signoff, report, latency_free=()):
+    groups = {}
+    for name, (kind, _, _) in flat.items():
+        if kind == "clock" or name not in model:
+            continue
+        entry = groups.setdefault(group_of(name), {"kind": kind, "ports": 0, "missing": 0})
+        entry["ports"] += 1
+        if name not in signoff:
+            entry["missing"] += 1
+            continue
+        for index, check in ((0, "setup"), (1, "hold")):
+            signoff_slack, model_slack = signoff[name][index], model[name][index + 1]
+            if check == "setup" and name in latency_free:
+                entry["free"] = min(entry.get("free", math.inf), signoff_slack)
+                continue
+            if math.isinf(signoff_slack) or math.isinf(model_slack):
+                continue
+            gap = model_slack - signoff_slack
+            worst = entry.setdefault(check, {"signoff": signoff_slack, "model": model_slack, "low": gap, "high": gap})
+            worst["signoff"] = min(worst["signoff"], signoff_slack)
+            worst["model"] = min(worst["model"], model_slack)
+            worst["low"] = min(worst["low"], gap)
+            worst["high"] = max(worst["high"], gap)
+
+    def cell(entry, check):
+        if check not in entry:
+            return f"{'-':>9} {'-':>9} {'-':>17}"
+        values = entry[check]
+        return f"{values['signoff']:9.2f} {values['model']:9.2f} {values['low']:+8.2f}{values['high']:+9.2f}"
+
+    for base in sorted(groups, key=lambda key: (groups[key]["kind"], key)):
+        entry = groups[base]
+        line = (f"{mode:5} {corner:6} {base:12} {entry['kind']:6} {entry['ports']:5}  {cell(entry, 'setup')}  "
+                f"{cell(entry, 'hold')}")
+        if entry["missing"]:
+            line += f"  ({entry['missing']} ports without a sign-off path)"
+        if "free" in entry:
+            line += f"  (sign-off setup {entry['free']:.2f} under the latency-free bound, not compared)"
+        print(line)
+        report.append(line)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Times a wrapper of the macro's Liberty view against the flat layout.")
     parser.add_argument("--timer", required=True, help="command template of the timer, with {script}")
@@ -200,6 +269,7 @@ def main():
     parser.add_argument("--tolerance", type=float, required=True, help="ps by which the model may be optimistic")
     parser.add_argument("--latency-free", nargs="*", default=[],
                         help="ports whose setup bound ignores clock latency, reported and not compared")
+    parser.add_argument("--signoff", help="sign-off output folder, whose port slacks are listed against the models")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for one session")
     args = parser.parse_args()
@@ -209,6 +279,7 @@ def main():
     out_dir.mkdir(parents=True, exist_ok=True)
     failures = []
     report = []
+    against_signoff = []
     header = (f"{'mode':5} {'corner':6} {'ports':12} {'kind':6} {'count':>5}  "
               f"{'setup flat':>9} {'model':>9} {'model - flat':>17} {'sdc':>7}  "
               f"{'hold flat':>9} {'model':>9} {'model - flat':>17} {'sdc':>7}")
@@ -227,6 +298,8 @@ def main():
         for mode, _ in args.mode:
             for corner in args.corner:
                 needed += [views / f"{args.top}_{corner[0]}.lib", views / f"{args.top}_{mode}_{corner[0]}.sdc"]
+                if args.signoff:
+                    needed.append(Path(args.signoff) / "timing" / mode / corner[0].upper() / "sta.tsv")
         for path in needed:
             if not Path(path).is_file():
                 raise CheckError(f"missing file {path}")
@@ -244,8 +317,24 @@ def main():
                 model = run_session(args, f"wrapper_{mode}_{corner}", [*libs, str(model_lib)], wrapper_sdc, wrapper)
                 failures += compare(mode, corner, flat, delivered, model, args.tolerance, report,
                                     set(args.latency_free))
+                if args.signoff:
+                    table = Path(args.signoff) / "timing" / mode / corner.upper() / "sta.tsv"
+                    against_signoff.append((mode, corner, flat, model, signoff_slacks(table, flat)))
     except CheckError as error:
         failures.append(str(error))
+
+    # The sign-off extracts the layout again and times it on its own, so its port slacks differ
+    # from the flow's, from which the models are written. They are listed and not judged.
+    if against_signoff:
+        header = (f"{'mode':5} {'corner':6} {'ports':12} {'kind':6} {'count':>5}  "
+                  f"{'setup so':>9} {'model':>9} {'model - sign-off':>17}  "
+                  f"{'hold so':>9} {'model':>9} {'model - sign-off':>17}")
+        note = "model against sign-off, listed and not judged"
+        for line in ("", note, header):
+            print(line)
+            report.append(line)
+        for entry in against_signoff:
+            compare_signoff(*entry, report, set(args.latency_free))
 
     # VERDICT
     for failure in failures[:40]:

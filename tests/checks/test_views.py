@@ -68,11 +68,24 @@ class ViewTimingTest(CheckTest):
         result = subprocess.run(command, cwd=self.folder, capture_output=True, text=True, timeout=300)
         self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
 
-    def check(self, timer=None, latency_free=()):
+    def check(self, timer=None, latency_free=(), signoff=None):
         return run("check_view_timing.py", "--timer", timer or setting("CHECK_TIMER"), "--top", "tiny_top",
                    "--def", self.folder / "tiny.def", "--lef", *self.lefs, "--mode", "func", self.sdc,
                    "--corner", "ss", *self.libs, "--views", self.views, "--tolerance", "2",
-                   "--latency-free", *latency_free, "--out", self.folder / "run")
+                   "--latency-free", *latency_free, *(("--signoff", signoff) if signoff else ()),
+                   "--out", self.folder / "run")
+
+    # A sign-off slack table with one path from each input and one to the output, in ns.
+    def signoff_table(self, lines=None):
+        folder = self.folder / "signoff"
+        table = folder / "timing" / "func" / "SS" / "sta.tsv"
+        table.parent.mkdir(parents=True)
+        rows = lines or ["slack\tmax\tsetup\t0\t0.400000\tf0/D\ta", "slack\tmin\thold\t0\t0.010000\tf0/D\ta",
+                         "slack\tmax\tsetup\t0\t0.100000\tf1/D\tf0/QN", "slack\tmax\tsetup\t0\t0.380000\tf1/D\tb",
+                         "slack\tmax\toutput setup\t1\t0.300000\ty\tf1/QN",
+                         "slack\tmin\toutput hold\t1\t0.050000\ty\tf1/QN"]
+        table.write_text("\n".join(["clock\tclk\t0.740000\t\tclk"] + rows) + "\n")
+        return folder
 
     # Moves every setup constraint of the model 50 ps earlier, so that inputs look that much better.
     def loosen_setup(self):
@@ -121,6 +134,20 @@ class ViewTimingTest(CheckTest):
     def test_missing_view(self):
         (self.views / "tiny_top_func_ss.sdc").unlink()
         self.assertFails(self.check(), "VIEW TIMING", "missing file")
+
+    def test_signoff_listed(self):
+        code, output = self.check(signoff=self.signoff_table())
+        self.assertPasses((code, output), "VIEW TIMING")
+        self.assertIn("model against sign-off, listed and not judged", output)
+        self.assertRegex(output, r"func  ss     a +input +1 +400\.00 ")
+        self.assertRegex(output, r"func  ss     y +output +1 +300\.00 ")
+
+    def test_signoff_missing(self):
+        self.assertFails(self.check(signoff=self.folder / "signoff"), "VIEW TIMING", "missing file")
+
+    def test_signoff_unread_line(self):
+        folder = self.signoff_table(["slack\tmax\tsetup\t0.400000\tf0/D\ta"])
+        self.assertFails(self.check(signoff=folder), "VIEW TIMING", "unread line")
 
     def test_timer_without_result(self):
         self.assertFails(self.check(timer=f"{sys.executable} -c pass {{script}}"), "VIEW TIMING", "wrote no slack")
