@@ -2,44 +2,30 @@
 Changwon-ULRS integration notes
 =================================
 
-Changwon-ULRS is one flat ASAP7 hard macro, design ``ulrs`` with top module
-``ulrs_top``, that generates the uplink reference signals and the PUCCH of one
-uplink carrier. The modem places two copies, one per carrier. Each copy takes
-job descriptors from the uplink scheduler and coded UCI bits from the encoder
-on its west edge, streams symbols to the IFFT from its east edge, and is
-configured through a request/acknowledge port on its north edge. Release 1.1
-freezes the RTL at commit ``a11dc85``, with ``LANES`` = 2 and two DFT
-butterfly lanes (design plan, section RTL freeze).
+Changwon-ULRS is one flat ASAP7 hard macro, top module ``ulrs_top``, that
+generates the uplink reference signals and the PUCCH of one uplink carrier.
+The modem places two copies, one per carrier. Each copy takes job descriptors
+from the uplink scheduler and coded UCI bits from the encoder on its west
+edge, streams symbols to the IFFT from its east edge, and is configured
+through a request/acknowledge port on its north edge.
 
-The figures here are those of the release 1.1 layout, built by the flow of
-commit ``a6455a9``. Run s9 is ``make signoff`` in a clean clone of that
-commit. Its final DEF, SPEF and netlist, its views and its delivered
-constraints equal those of the project's own build of the same commit byte
-for byte, and its GDS differs only in the dates of its headers. Outline, pins,
-supplies, clocks and scan are read from those final files, and the verdict,
-slack, IR drop, power and the view checks from s9. Where we measured a figure
-ourselves, we did it on the final DEF and SPEF and say which script ran. Run
-s9 gave SIGNOFF PASS, and every project check passed on its final views (see
-Verification).
+These notes are those of the four-lane block ``ulrs_l4``, release 2.0, which
+moves a port-symbol in 819 cycles. Its RTL is frozen at commit ``4f13710``
+(design plan, section RTL freeze of release 2.0). The two-lane block
+``ulrs`` of release 1.2 is in production, and its integration notes are those
+of its release commit ``df90913``. The section What differs from the
+two-lane block below lists what an integrator of release 1.2 must change.
 
-Release 1.2 adds the ``CONTROL`` register, whose bit ``REFUSED_BEATS`` lets
-the encoder send the beats of refused UCI jobs. The traffic rules below
-include it. Release 1.2 is an ECO on the release 1.1 layout: the outline,
-the pins and their order, the supply mesh on M8 and M9, the place of every
-release 1.1 cell and the clock tree are those of release 1.1, and the figures
-below are those of release 1.1 except where a paragraph on release 1.2 says
-otherwise. The views of release 1.2 are in ``views/release-1.2`` and in
-``build/eco/views``.
-
-Release 1.2 adds 626 cells and removes 112, all in ``desc_queue``,
-``uci_queue`` and ``cfg_regs`` but for 9 clock buffers. Its sign-off run s14
-gave +9.1 ps of setup at SS and +10.0 ps of hold at FF, 111.6 mW for the busy
-segment and 1.75% of static drop. 79 of the 84 new flops hang on 9 new leaf
-buffers, each a copy of a release 1.1 register leaf on that leaf's parent net,
-and the other 5 on release 1.1 register leaves. The insertion delays of
-``clk`` at SS span 345.7 to 419.8 ps over all sinks (345.1 to 419.0 ps in
-release 1.1), and the worst clock-tree slew stays 47.6 ps. The block's port
-budgets and the clock skew at its port registers pass sign-off.
+The figures are those of sign-off run s15, ``make signoff`` in a clean clone
+of commit ``246f5e8``, which gave SIGNOFF PASS, and passed every project
+check, on the layout of back-end run l4-b7 rebuilt byte for byte (sign-off
+record, Release 2.0, four lanes). Outline, pins, supplies, clocks and scan
+are read from its final DEF, LEF, clock report and scan order report, and
+slack, IR drop, power and the view checks from its sign-off report and
+project checks. Release 2.0 is not released yet, and its clock tree, global
+routing and scan order are being closed again, so every figure that a layout
+sets names the run that made it. The tables keep those figures in one place
+each.
 
 Outline and pins
 ================
@@ -48,16 +34,16 @@ Outline and pins
    :header-rows: 1
 
    * - Item
-     - Value
+     - Value (s15)
    * - Outline
-     - 284.310 x 179.550 um, 51,047.9 um2, origin (0, 0) at the lower left
+     - 306.126 x 193.05 um, 59,097.6 um2, origin (0, 0) at the lower left
    * - Core
-     - 279.990 x 175.230 um, inset 2.16 um on each side
+     - 301.806 x 188.73 um, inset 2.16 um on each side
    * - Signal pins
      - 456, all on the outline, 197 west, 137 east, 87 north, 35 south
    * - Supply pins
-     - ``VDD`` and ``VSS``, 26 shapes each on M9, and in the LEF also 16 each
-       on M8 (see Supplies)
+     - ``VDD`` and ``VSS``, 28 shapes each on M9, and in the LEF also 17
+       ``VDD`` and 18 ``VSS`` shapes on M8 (see Supplies)
    * - Signal layers inside
      - M1 to M7
    * - Supply mesh inside
@@ -66,11 +52,11 @@ Outline and pins
 West and east pins are M4 shapes of 0.084 x 0.024 um, and north and south
 pins are M5 shapes of 0.024 x 0.084 um, each touching the outline. The tables
 give pin centres, as y for the west and east edges and as x for the north and
-south edges, as ``scripts/pin_positions.py`` lists them from the final DEF.
-The pin placement script fixes the west pins and the ``ifft_data`` pins, which
-kept their release 1.0 positions. The pin placer chooses the rest inside
-their edge regions, so the IFFT handshake and tags, the north pins and the
-scan pins moved.
+south edges, as ``scripts/pin_positions.py --runs`` lists them from the final
+DEF of s15. The pin script places the west pins evenly in two ranges beside
+the lane slices and each ``ifft_data`` bit level with the symbol bank pin that
+carries it. The pin placer chooses the rest inside their edge regions, so
+their order within a region can change with any new layout.
 
 West edge (x = 0, M4)
 ---------------------
@@ -80,7 +66,7 @@ West edge (x = 0, M4)
 
    * - Pins
      - Dir
-     - y (um)
+     - y (um), s15
      - Notes
    * - ``uci_valid``
      - in
@@ -88,37 +74,34 @@ West edge (x = 0, M4)
      -
    * - ``uci_ready``
      - out
-     - 4.476
+     - 4.524
      -
    * - ``uci_data[63:0]``
      - in
-     - 4.812 to 24.684
-     - bit 0 lowest, ascending, 0.288 or 0.336 um apart
+     - 4.908 to 29.148
+     - bit 0 lowest, ascending, 0.384 or 0.432 um apart
    * - ``sym_strobe``
      - in
-     - 25.020
+     - 29.532
      -
    * - ``desc_valid``
      - in
-     - 25.308
+     - 29.916
      -
    * - ``desc_ready``
      - out
-     - 25.644
+     - 30.300
      -
-   * - ``desc_data[42:0]``
+   * - ``desc_data[22:0]``
      - in
-     - 25.932 to 39.228
-     - ascending, as above
-   * - ``desc_data[127:43]``
+     - 30.684 to 39.132
+     - ascending, 0.384 um apart
+   * - ``desc_data[127:23]``
      - in
-     - 80.028 to 106.572
-     - ascending, as above
+     - 80.028 to 120.012
+     - ascending, 0.384 or 0.432 um apart
 
-No pin lies between y = 39.228 and 80.028, which is kept clear for the lanes'
-bit slices.
-
-East edge (x = 284.310, M4)
+East edge (x = 306.126, M4)
 ---------------------------
 
 .. list-table::
@@ -126,62 +109,83 @@ East edge (x = 284.310, M4)
 
    * - Pins
      - Dir
-     - y (um)
+     - y (um), s15
      - Notes
    * - ``ifft_data[127:0]``
      - out
      - 2.220 to 38.796
      - bit ``i`` at 2.220 + 0.288 ``i``, level with the symbol banks'
        read-data pins
+   * - ``ifft_last``
+     - out
+     - 39.660
+     -
+   * - ``ifft_symbol[0]``
+     - out
+     - 39.948
+     -
    * - ``ifft_valid``
      - out
-     - 40.044
+     - 40.236
      -
-   * - ``ifft_symbol[3]``, ``[2]``, ``[0]``, ``[1]``
+   * - ``ifft_symbol[1]``, ``[3]``, ``[2]``
      - out
-     - 40.140, 40.236, 40.332, 40.428
+     - 40.332, 40.428, 40.524
      -
    * - ``ifft_ready``
      - in
-     - 40.524
+     - 40.620
      -
    * - ``ifft_port[1]``, ``[0]``
      - out
-     - 40.620, 40.716
-     -
-   * - ``ifft_last``
-     - out
-     - 40.812
+     - 40.716, 40.812
      -
 
-North edge (y = 179.550, M5)
-----------------------------
+North edge (y = 193.05, M5)
+---------------------------
 
 .. list-table::
    :header-rows: 1
 
    * - Pins
      - Dir
-     - x (um)
+     - x (um), s15
      - Notes
    * - ``cfg_req``, ``cfg_write``, ``cfg_addr[15:2]``, ``cfg_wdata[31:0]``,
-       ``cfg_ack``, ``cfg_rdata[31:0]``, ``cfg_clk``, ``cfg_rst_n``
+       ``cfg_ack``, ``cfg_rdata[31:0]``, ``cfg_clk``, ``cfg_rst_n``, ``clk``,
+       ``rst_n``
      - in, out
-     - 157.740 to 165.612
-     - 83 pins 0.096 um apart, in the pin placer's order. ``cfg_ack`` at
-       157.740, ``cfg_clk`` at 159.180, ``cfg_req`` at 162.348,
-       ``cfg_rst_n`` at 162.444
+     - 162.636 to 207.468
+     - 85 pins in the pin placer's order, the configuration inputs west of
+       x = 190.0 and the outputs east of it, with ``clk`` and ``rst_n``
+       among the outputs
+   * - ``cfg_clk``
+     - in
+     - 171.180
+     -
+   * - ``cfg_rst_n``
+     - in
+     - 186.636
+     -
+   * - ``cfg_write``, ``cfg_req``
+     - in
+     - 187.500, 188.460
+     -
+   * - ``cfg_ack``
+     - out
+     - 190.092
+     -
    * - ``clk``
      - in
-     - 165.708
-     - above the six root clock gates
+     - 194.796
+     - between ``cfg_rdata`` pins
    * - ``rst_n``
      - in
-     - 168.876
-     -
+     - 199.020
+     - a buffer and the first synchroniser stage stand under it
    * - ``cfg_addr[1]``, ``cfg_addr[0]``
      - in
-     - 279.468, 279.564
+     - 301.260, 301.356
      - not read by the block
 
 South edge (y = 0, M5)
@@ -192,21 +196,52 @@ South edge (y = 0, M5)
 
    * - Pins
      - Dir
-     - x (um)
+     - x (um), s15
      - Notes
    * - ``scan_en``
      - in
-     - 94.092
+     - 116.364
      -
    * - ``scan_in[16:0]``, ``scan_out[16:0]``
      - in, out
-     - 15.660 to 97.068
-     - 31 of them between 94.188 and 97.068, ``scan_in[3]`` at 15.660,
-       ``scan_in[4]`` at 72.300 and ``scan_in[10]`` at 80.940. Each
-       chain's pins are in the scan table.
+     - 25.740 to 118.860
+     - 26 of them between 116.460 and 118.860, the others from 25.740 to
+       114.636. Each chain's pins are in the scan table.
 
 Every input must be driven. ``desc_data[127:119]`` (reserved descriptor bits)
 and ``cfg_addr[1:0]`` are not read and may be tied off.
+
+Keep-clear bands
+----------------
+
+The edges hold pins only where the floorplan lets their wires run straight
+in. The rest of each edge faces macros or sliced registers, and the top
+should bring no wire to the outline there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Band without pins (um), s15
+     - What stands inside
+   * - West
+     - y = 39.132 to 80.028
+     - the bit slices of the four RE lanes, whose wiring runs east
+   * - West
+     - y = 120.012 to 193.05
+     - the DFT lane strip and the two DFT buffers
+   * - East
+     - y = 0 to 2.220, and 40.812 to 193.05
+     - the symbol bank row beside its read pins, and the logic above it
+   * - North
+     - x = 0 to 162.636, and 207.468 to 301.260
+     - the DFT buffers, map RAMs and base-sequence RAM, then logic
+   * - South
+     - x = 118.860 to 306.126
+     - the symbol bank row, whose first macro starts at x = 120.896
+
+The block's cells and SRAMs stand at least 2.16 um inside the outline, and
+the LEF obstructs M1 to M7 over the whole outline.
 
 Supplies
 ========
@@ -215,10 +250,9 @@ The macro has one supply domain, ``VDD`` and ``VSS``. Inside, M1 and M2 rails
 feed the rows, M5 and M6 straps cross the logic and each SRAM's M4 supply
 stripes, M7 steps up, and an M8 and M9 mesh covers the whole core. The M9
 straps are the macro's supply pins in the DEF. The LEF adds the M8 straps to
-the same two pins, so the abstract shows the whole mesh. The table gives the
-M9 straps of the final DEF and the M8 straps of the LEF. They are those of
-release 1.0, because the grid starts from the lower left corner and its last
-straps still fit inside the narrower die.
+the same two pins, so the abstract shows the whole mesh. The grid starts from
+the lower left corner on a 10.8 um pitch, so the first straps keep the
+positions of release 1.2 and the wider die adds two M9 straps of each rail.
 
 .. list-table::
    :header-rows: 1
@@ -227,72 +261,124 @@ straps still fit inside the narrower die.
      - Layer
      - Direction
      - Width (um)
-     - Centres (um)
-     - Extent (um)
+     - Centres (um), s15
+     - Extent (um), s15
    * - ``VDD``
      - M9, pins
      - vertical
      - 1.6
-     - x = 8.06 + 10.8 ``k``, ``k`` = 0 to 25
-     - y = 2.151 to 177.399
+     - x = 8.06 + 10.8 ``k``, ``k`` = 0 to 27
+     - y = 2.151 to 190.899
    * - ``VSS``
      - M9, pins
      - vertical
      - 1.6
-     - x = 4.86 + 10.8 ``k``, ``k`` = 0 to 25
-     - y = 2.151 to 177.399
+     - x = 4.86 + 10.8 ``k``, ``k`` = 0 to 27
+     - y = 2.151 to 190.899
    * - ``VDD``
      - M8, pins in the LEF only
      - horizontal
      - 1.6
-     - y = 8.06 + 10.8 ``k``, ``k`` = 0 to 15
-     - x = 5.676 to 278.860
+     - y = 8.06 + 10.8 ``k``, ``k`` = 0 to 16
+     - x = 5.676 to 300.46
    * - ``VSS``
      - M8, pins in the LEF only
      - horizontal
      - 1.6
-     - y = 4.86 + 10.8 ``k``, ``k`` = 0 to 15
-     - x = 4.060 to 275.660
+     - y = 4.86 + 10.8 ``k``, ``k`` = 0 to 17
+     - x = 4.06 to 297.26
 
 The top's grid lands on the macro at M9. Its M9 straps must run over the
 macro on exactly these x positions, with the same 1.6 um width, so that they
-overlap the pin shapes between y = 2.151 and 177.399. The top's M9 grid
-over the macro therefore keeps the macro's 10.8 um pitch, and the macro's
-origin is placed so that ``x_origin + 4.86`` falls on one of the top's
-``VSS`` straps and ``x_origin + 8.06`` on the ``VDD`` strap beside it. The
-top's own M8 must stay outside the outline, because M8 inside belongs to the
-macro's mesh, although the LEF names it as pin shapes.
+overlap the pin shapes between y = 2.151 and 190.899. The top's M9 grid over
+the macro therefore keeps the macro's 10.8 um pitch, and the macro's origin
+is placed so that ``x_origin + 4.86`` falls on one of the top's ``VSS``
+straps and ``x_origin + 8.06`` on the ``VDD`` strap beside it. The top's own
+M8 must stay outside the outline, because M8 inside belongs to the macro's
+mesh, although the LEF names it as pin shapes.
+
+Power
+=====
+
+The figures are for one copy at SS, from the testbench's sustained workload
+(``+test=workload +seed=1``, ``clk`` at 0.74 ns) on the routed netlist with
+the extracted parasitics, as the idle power check of s15 (``make
+idle-power``) measured them. The SRAM figures rest on the typical-only
+fakeram views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window, s15
+     - Time (ns)
+     - Standard cells (mW)
+     - of which clock (mW)
+     - of which leakage (mW)
+     - SRAMs, estimate (mW)
+   * - Idle, clocks running, no job
+     - 2,872 to 4,722
+     - 4.273
+     - 1.370
+     - 2.444
+     - 12.581
+   * - Busy, sustained workload
+     - 5,583 to 9,825
+     - 33.077
+     - 9.890
+     - 2.722
+     - 49.055
+   * - Primed job waiting for its strobe
+     - 13,888 to 16,108
+     - 5.982
+     - 1.520
+     - 3.789
+     - 12.581
+
+Idle standard-cell power is 12.9% of full load, against the specification's
+limit of 15%, and a primed wait draws 18.1%, which no limit covers. Between
+symbols the tree above the clock gates (173 cells) draws 1.11 mW of the idle
+figure, and the three SRAMs whose clock pins hang on the ungated tree (both
+map RAMs and the base-sequence RAM) draw an estimated 11.3 mW of the SRAM
+figure. The sign-off command gave 118.0 mW for the busy segment of s15 at its
+own power corner (TT), of which 80.6 mW is the SRAMs. That part is their
+Liberty power plus the specification's allowances (3 mW for each of the eight
+256x128 macros and 1.5 mW for each of the other five, 31.5 mW in all), so the
+total is an estimate too. The two copies draw twice these figures when both
+carriers are busy.
 
 IR drop
 -------
 
 The specification allows a static drop of 3% on each rail, with 3 mW taken
 for each 256x128 SRAM and 1.5 mW for each other SRAM. The sign-off command
-judges the drop with ideal supplies on the 26 M9 pin shapes of each rail.
+adds that power to each SRAM instance and judges the drop with ideal supplies
+on the 28 M9 pin shapes of each rail.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Value
-     - Source
-   * - Macro's static drop, worst rail
-     - 1.75% (12.3 mV) on ``VSS`` and 1.69% (11.9 mV) on ``VDD``, both at
-       the base-sequence RAM near (147.3, 166.6)
-     - s9, ``ir`` check of the sign-off command
-   * - Left to the top
-     - 1.25% (8.7 mV) on ``VSS`` and 1.31% (9.1 mV) on ``VDD``
-     - 3% less the macro's drop, of the 0.7 V that the check takes
+   * - Rail
+     - Macro's static drop, s15, estimate
+     - Worst point, s15
+     - Left to the top
+   * - ``VDD``
+     - 1.505% (10.5 mV)
+     - base-sequence RAM, (152.3, 180.0)
+     - 1.495% (10.5 mV)
+   * - ``VSS``
+     - 1.366% (9.6 mV)
+     - base-sequence RAM, (152.3, 179.7)
+     - 1.634% (11.4 mV)
 
-The macro's drop is an estimate, because the SRAMs' power rests on their
-typical-only views and the specification's allowances. Drops add across the
-levels. The drop from the top's supply to the macro's M9 pins, plus the
-macro's own drop, must stay within 3% on each rail, so the top has the
-remainder for its own grid. The macro's figure holds only if the top feeds all
-26 pin shapes of each rail.
+The share left to the top is 3% less the macro's drop, of the 0.7 V that the
+check takes. The macro's drop is an estimate, because the SRAMs' power rests
+on their typical-only views and the specification's allowances. Drops add
+across the levels. The drop from the top's supply to the macro's M9 pins,
+plus the macro's own drop, must stay within 3% on each rail, and the macro's
+figure holds only if the top feeds all 28 pin shapes of each rail.
 
-Clocks and resets
-=================
+Clocks
+======
 
 .. list-table::
    :header-rows: 1
@@ -315,13 +401,13 @@ are the synchronised request and acknowledge of the configuration port and
 the words that these qualify, bounded inside the macro to one ``clk`` period.
 The top needs no timing relation between ``clk`` and ``cfg_clk``.
 
-Each clock enters from the north edge and is buffered inside. The six root
-clock gates stand just below the ``clk`` pin, and the tree, the SRAM clock
-chains and all clock gates are inside the macro. Synthesis puts up to 64
-registers behind one inferred gate, and each SRAM clock pin hangs on a short
-buffer chain matched to the registers of its branch. The insertion delays
-below are those of the clock report of s9 (``make clock-report`` on the final
-DEF and SPEF), which gives the same figures in both modes.
+Each clock enters from the north edge and is buffered inside. The root clock
+gates, the tree, the SRAM clock chains and all clock gates are inside the
+macro. The insertion delays below are those of the clock report of s15
+(``make clock-report`` on the final DEF and SPEF), which gives the same
+figures in both modes. The sink ranges are late arrivals over the 22,135
+registers and 13 SRAM clock pins of ``clk`` and the 86 registers of
+``cfg_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -330,151 +416,101 @@ DEF and SPEF), which gives the same figures in both modes.
      - ``clk``, all sinks (ps)
      - ``clk``, SRAMs (ps)
      - ``clk`` skew (ps)
-     - ``clk`` mean arrival (ps)
      - ``cfg_clk`` (ps)
-     - ``cfg_clk`` mean arrival (ps)
+     - Worst tree slew, ``clk`` and ``cfg_clk`` (ps)
    * - SS
-     - 345.1 to 419.0
-     - 345.1 to 408.7
-     - 73.8
-     - 352.5
-     - 148.2 to 150.5
-     - 138.2
+     - 373.4 to 427.5
+     - 375.2 to 405.5
+     - 54.1
+     - 151.2 to 155.8
+     - 44.9, 35.7
    * - TT
-     - 244.3 to 288.3
-     - 244.3 to 284.2
-     - 44.0
-     - 250.9
-     - 103.0 to 105.9
-     - 96.6
+     - 263.7 to 302.2
+     - 267.9 to 288.9
+     - 38.4
+     - 106.0 to 111.6
+     - 35.4, 23.7
    * - FF
-     - 187.5 to 221.0
-     - 187.5 to 216.5
-     - 33.5
-     - 193.5
-     - 76.4 to 81.1
-     - 72.8
+     - 198.3 to 235.6
+     - 203.5 to 222.7
+     - 37.3
+     - 80.0 to 86.8
+     - 31.6, 17.7
 
-The sink ranges are late arrivals over the 18,878 registers and 13 SRAM clock
-pins of ``clk`` and the 86 registers of ``cfg_clk``. The registers alone reach
-their clock pins from 367.1 to 419.0 ps at SS (51.9 ps apart), 258.0 to
-288.3 ps at TT and 197.2 to 221.0 ps at FF. Twelve SRAM clock pins lie inside
-that spread. The clock pin of symbol bank 4 (``u_bank_ctrl.u_bank4``) does
-not, and it is the earliest sink at every corner, 22.0 ps ahead of the first
-register at SS. Its chain taps a net that arrives earlier than its target,
-inside the margin that lets the tap search stop at the nearest leaf (record of
-the first layouts of release 1.1, section What failed or went unchecked). The
-worst clock-path slew is 47.6 ps at SS, against the 60 ps limit of the
-constraints.
+Every SRAM clock pin lies inside the registers' spread, and the worst slew
+stays under the 60 ps limit of the constraints at every corner.
 
-The mean arrival is the one that the port budgets are meant to count from. It
-is the mean over the rising-edge registers, without SRAMs and clock gates, of
-the midpoint between early and late arrival with the 5% derates, as the
-``at_mean_arrival`` procedure that the constraints source takes it. We read it
-with ``mean_clock_arrival`` of the same file in a one-off session of the
-layout program on the final DEF and SPEF (two threads, functional mode, one
-session per corner, with the parasitics read before the constraints). The
-sign-off report of s9 gives 352.1, 251.1 and 194.0 ps for ``clk`` and 138.3,
-96.7 and 72.8 ps for ``cfg_clk`` (its ``clock_arrival`` figures), within
-0.5 ps of ours.
+Mean arrival
+------------
+
+The port budgets count from the mean clock arrival of the block's own
+registers, not from the clock pin. It is the mean over the rising-edge
+registers, without SRAMs and clock gates, of the midpoint between early and
+late arrival with the 5% derates, as the ``at_mean_arrival`` procedure that
+the constraints source takes it. The sign-off report of s15 gives it as its
+``clock_arrival`` figures, equal in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps), s15
+     - TT (ps), s15
+     - FF (ps), s15
+   * - ``clk``
+     - 361.5
+     - 257.7
+     - 199.0
+   * - ``cfg_clk``
+     - 142.3
+     - 100.8
+     - 77.2
 
 The delivered constraints count from that mean too. Each port delay in them
 counts from the clock port, with the arrival of one reference register, the
-one nearest the mean, added: its early arrival to the minimum delays and its
-late arrival to the maximum. The session that writes them reads the
-parasitics before the constraints, as sign-off does, so the register is
-chosen on the extracted layout. The figures below are read from the
-delivered constraints of s9:
+one nearest the mean, added to input delays and taken from output delays:
+its early arrival to the minimum delays and its late arrival to the maximum.
+The session that writes them reads the parasitics before the constraints, as
+sign-off does, so the register is chosen on the extracted layout. The shift
+constraints use the same register.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock, corner
-     - Reference early (ps)
-     - Reference late (ps)
-     - Midpoint less mean (ps)
+     - Reference early (ps), s15
+     - Reference late (ps), s15
+     - Midpoint less mean (ps), s15
    * - ``clk``, SS
-     - 322.5
-     - 382.3
-     - -0.1
+     - 330.4
+     - 389.3
+     - -1.6
    * - ``clk``, FF
-     - 178.4
-     - 208.5
-     - -0.1
+     - 181.8
+     - 213.4
+     - -1.4
    * - ``cfg_clk``, SS
-     - 126.7
-     - 149.8
-     - +0.0
+     - 131.9
+     - 154.4
+     - +0.9
    * - ``cfg_clk``, FF
-     - 67.2
-     - 77.4
-     - -0.5
+     - 71.6
+     - 82.7
+     - -0.1
 
-The block's own flat timing in the view timing check reads the parasitics and
-the constraints in the same order, and gives the same slack at every input as
-the delivered constraints. The top times against the delivered constraints,
-and the absolute figures in them are the ones that hold at the boundary.
-
-Resets
-------
-
-Both resets are active low, asynchronous at the pin and synchronised inside
-by two stages in their own domain. Both clocks must run during either reset.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Reset
-     - Minimum length
-     - Clears
-   * - ``rst_n``
-     - 32 ``clk`` cycles
-     - queues, job slots, strobe count, sweep, readout and all registers
-       (the base-sequence RAM keeps its contents)
-   * - ``cfg_rst_n``
-     - 16 ``cfg_clk`` cycles
-     - the configuration front end only
-
-At power-up both resets are asserted together, and ``cfg_req`` must be low
-while ``cfg_rst_n`` is low. ``desc_ready``, ``uci_ready`` and ``ifft_valid``
-are low from the first cycle of the internal reset and the ready outputs rise
-at most 8 ``clk`` cycles after ``rst_n`` rises. The interface specification
-(section Resets) gives each port's value during each reset and what a reset
-in the middle of a transfer does.
-
-Configuration after reset
--------------------------
-
-#. Release ``cfg_rst_n`` and ``rst_n`` after their minimum lengths. A request
-   raised during the compute reset waits until it ends.
-#. Read ``ID`` (0x554C5253) and ``PARAMS`` to confirm the copy and its lane
-   count.
-#. After power-up only, load the base-sequence RAM words that the
-   scheduler will use, ``BSP_LO[a]`` then ``BSP_HI[a]`` for each word. The
-   RAM has no reset and keeps its contents through later compute resets.
-#. After each compute reset, write the ``COVER[p]`` and ``GOLD_X1[p]``,
-   ``GOLD_X2[p]`` profiles that the jobs will use, since the reset returns
-   them to their reset values.
-#. After each compute reset, write ``CONTROL`` (0x0018) with
-   ``REFUSED_BEATS`` in bit 0 if the encoder is to send the beats of refused
-   UCI jobs. The reset clears it to 0.
-#. Wait for ``cfg_ack`` of the last write, then send the first descriptor.
-   A port-symbol whose preparation starts after a write's acknowledge uses
-   the new value. One already in preparation may get the old or the new one.
+The top times against the delivered constraints, and the absolute figures in
+them are the ones that hold at the boundary.
 
 Port budgets
 ============
 
 Each budget is the share of the clock period that the block leaves to the
-outside, as input and output delays in the block's constraints. Each delay
-counts from the clock arrival of a register near the mean of the block's own
-registers, not from the ``clk`` or ``cfg_clk`` pin. The neighbour's register
-must therefore be clocked at that arrival. The delivered constraints state
-the same budgets from the clock port, with the reference arrivals of the
-table in Clocks and resets added (at SS, for example, ``desc_data`` has
-300 + 382.3 ps at most and 322.5 ps at least after the ``clk`` edge at the
-port). The Liberty views carry each clock pin's insertion delay as clock-tree
-path tables, which were not compared with the layout.
+outside, as input and output delays in the block's constraints, counted from
+the mean arrival above. The neighbour's register must therefore be clocked at
+that arrival. The delivered constraints state the same budgets from the clock
+port (at SS in ``func``, for example, ``desc_data`` has 300 + 389.3 ps at
+most and 330.4 ps at least after the ``clk`` edge at the port, and the IFFT
+outputs 370 - 330.4 ps at most and -389.3 ps at least).
 
 .. list-table::
    :header-rows: 1
@@ -484,47 +520,55 @@ path tables, which were not compared with the layout.
      - Clock
      - ``func``, in (ps)
      - ``func``, out (ps)
+     - ``shift``, in and out (ns)
    * - Scheduler
      - ``desc_valid``, ``desc_data`` in, ``desc_ready`` out
      - ``clk``
      - 300
      - 300
+     - 3
    * - Encoder
      - ``uci_valid``, ``uci_data`` in, ``uci_ready`` out
      - ``clk``
      - 300
      - 300
+     - 3
    * - Symbol timing
      - ``sym_strobe``
      - ``clk``
      - 330
      -
+     - 3
    * - IFFT
      - ``ifft_ready`` in, ``ifft_valid``, ``ifft_data``, ``ifft_port``,
        ``ifft_symbol``, ``ifft_last`` out
      - ``clk``
      - 370
      - 370
+     - 3
    * - Configuration
      - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata`` in,
        ``cfg_ack``, ``cfg_rdata`` out
      - ``cfg_clk``
      - 1,800
      - 1,800
+     - 3
    * - Reset and scan, compute
      - ``rst_n``, ``scan_en``, ``scan_in[15:0]`` in, ``scan_out[15:0]`` out
      - ``clk``
      - 300
      - 300
+     - 3
    * - Reset and scan, configuration
      - ``cfg_rst_n``, ``scan_in[16]`` in, ``scan_out[16]`` out
      - ``cfg_clk``
      - 300
      - 300
+     - 3
 
-In ``shift`` all ports but the clocks have 3 ns of the 10 ns period, in and
-out, and each keeps the clock of its function (chains 0 to 15 on ``clk``,
-chain 16 on ``cfg_clk``). The minimum delays are 0 in both modes.
+In ``shift`` both clocks run at 10 ns and each port keeps the clock of its
+function (chains 0 to 15 on ``clk``, chain 16 on ``cfg_clk``). The minimum
+delays are 0 in both modes.
 
 What the neighbour must meet, with its clock at the reference arrival:
 
@@ -539,29 +583,213 @@ What the neighbour must meet, with its clock at the reference arrival:
   outputs, because the IFFT is the farther neighbour. A weaker driver or a
   heavier load must be shown in the top's flat timing.
 
-``rst_n`` and ``cfg_rst_n`` are asynchronous. Inside the macro only their wire
-to the first synchroniser stage is bounded, with no hold check, so for hold
-the top only needs a clean, glitch-free level at the pin. The bound is one
-period of their clock, counted from the clock edge at the port without the
-tree's latency, and the pin's input delay (300 ps after the reference arrival)
-counts into it. The flat session of the view timing check of s9 gives
-``rst_n`` +19.4 ps of slack against that bound at SS and +211.0 ps at FF. The
-flow's final timing report gives +19.2 ps at SS, with an input delay that
-counts from a reference arrival 4.5 ps later. The timing models cannot state a
-bound that ignores clock latency. Their setup arcs at these two pins count
-from the clock pin and include the insertion delay to the first stage, so they
-are optimistic by about that delay, and the view timing check reports them
-without comparing them. At the top each reset must therefore reach its pin by
-the maximum input delay of the delivered constraints, counted from the edge at
-the macro's clock port (``rst_n`` 682.3 ps at SS and 508.5 ps at FF after the
-``clk`` edge, ``cfg_rst_n`` 449.8 and 377.4 ps after the ``cfg_clk`` edge),
-and the models' arcs at these pins are not used.
+Inside the budgets the block keeps the slack below at its ports, as the
+sign-off command timed them in s15 (``func``, the worst port of each
+interface, listed by ``make view-signoff``). The inputs keep at least 24.2 ps
+of setup (``ifft_ready`` at SS) and 11.2 ps of hold (the configuration inputs
+at FF), and the outputs at least 114.4 ps and 50.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Setup, SS (ps), s15
+     - Hold, SS (ps), s15
+     - Setup, FF (ps), s15
+     - Hold, FF (ps), s15
+   * - Scheduler inputs
+     - 37.7
+     - 48.1
+     - 210.9
+     - 25.0
+   * - ``desc_ready``
+     - 174.3
+     - 211.0
+     - 275.9
+     - 117.3
+   * - Encoder inputs
+     - 69.1
+     - 37.2
+     - 230.8
+     - 22.9
+   * - ``uci_ready``
+     - 114.4
+     - 252.6
+     - 255.7
+     - 132.1
+   * - ``sym_strobe``
+     - 137.9
+     - 67.5
+     - 229.0
+     - 57.8
+   * - ``ifft_ready``
+     - 24.2
+     - 69.8
+     - 177.2
+     - 42.4
+   * - IFFT outputs
+     - 153.9
+     - 125.5
+     - 257.1
+     - 53.8
+   * - Configuration inputs
+     - 2,040.4
+     - 38.9
+     - 2,110.3
+     - 11.2
+   * - Configuration outputs
+     - 1,967.8
+     - 134.0
+     - 2,075.1
+     - 64.2
+   * - ``scan_in``
+     - 77.0
+     - 22.9
+     - 238.6
+     - 16.2
+   * - ``scan_out``
+     - 137.0
+     - 110.7
+     - 255.8
+     - 50.1
+   * - ``rst_n``, against its bound
+     - 15.4
+     -
+     - 209.4
+     -
+
+``rst_n`` and ``cfg_rst_n`` are asynchronous. Inside the macro only their
+wire to the first synchroniser stage is bounded, with no hold check, so for
+hold the top only needs a clean, glitch-free level at the pin. The bound is
+one period of their clock, counted from the clock edge at the port without
+the tree's latency, and the pin's input delay (300 ps after the reference
+arrival) counts into it. ``rst_n`` keeps +15.4 ps against that bound at SS in
+the sign-off timing of s15, and +21.7 ps in the flat session of its view
+timing check. The timing models cannot state a bound that ignores clock
+latency. Their setup arcs at these two pins count from the clock pin and
+include the insertion delay to the first stage, so they are optimistic by
+about that delay, and the view checks do not compare them. At the top each
+reset must therefore reach its pin by the maximum input delay of the
+delivered constraints, counted from the edge at the macro's clock port
+(``rst_n`` 689.3 ps at SS and 513.4 ps at FF after the ``clk`` edge,
+``cfg_rst_n`` 454.4 and 382.7 ps after the ``cfg_clk`` edge, in s15), and
+the models' arcs at these pins are not used.
+
+Resets
+======
+
+Both resets are active low, asynchronous at the pin and synchronised inside
+by two stages in their own domain. Both clocks must run during either reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``rst_n``
+     - 32 ``clk`` cycles
+     - descriptor FIFO, UCI buffer, job slots, strobe count, sweep, readouts,
+       output FIFO, the refused UCI jobs in flight and every register,
+       ``CONTROL`` included (the base-sequence RAM keeps its contents)
+   * - ``cfg_rst_n``
+     - 16 ``cfg_clk`` cycles
+     - the configuration front end only
+
+A shorter reset is not supported. At power-up both resets are asserted
+together, and ``cfg_req`` must be low while ``cfg_rst_n`` is low.
+``desc_ready``, ``uci_ready`` and ``ifft_valid`` fall in the first cycle of
+the internal reset, at most two ``clk`` edges after the edge that first
+samples ``rst_n`` low, and the ready outputs rise at most 8 ``clk`` cycles
+after ``rst_n`` rises. The interface specification (section Resets) gives
+each port's value during each reset and what a reset in the middle of a
+transfer does.
+
+Configuration after reset
+-------------------------
+
+#. Release ``cfg_rst_n`` and ``rst_n`` after their minimum lengths. A request
+   raised during the compute reset waits until it ends.
+#. Read ``ID`` (0x554C5253) and ``PARAMS`` to confirm the copy and its lane
+   count. ``PARAMS`` reads 0x00001084 at four lanes.
+#. After power-up only, load the base-sequence RAM words that the
+   scheduler will use, ``BSP_LO[a]`` then ``BSP_HI[a]`` for each word. The
+   RAM has no reset and keeps its contents through later compute resets.
+#. After each compute reset, write the ``COVER[p]`` and ``GOLD_X1[p]``,
+   ``GOLD_X2[p]`` profiles that the jobs will use, since the reset returns
+   them to their reset values.
+#. After each compute reset, write ``CONTROL`` (0x0018) with
+   ``REFUSED_BEATS`` in bit 0 if the encoder is to send the beats of refused
+   UCI jobs. The reset clears it to 0.
+#. Wait for ``cfg_ack`` of the last write, then send the first descriptor.
+   A port-symbol whose preparation starts after a write's acknowledge uses
+   the new value. One already in preparation may get the old or the new one.
 
 Traffic rules
 =============
 
 The interface specification is the reference for the rules here. These are
-the ones that the scheduler, the encoder, the IFFT and the software must keep.
+the ones that the scheduler, the encoder, the IFFT and the software must
+keep at four lanes.
+
+IFFT port at four lanes
+-----------------------
+
+A port-symbol gives 819 beats, words 0 to 818, each with four resource
+elements, and ``ifft_last`` on word 818. At four lanes the sweep writes one
+word a cycle, so the readout offers up to one beat a cycle, and the IFFT must
+take one beat a cycle on average to keep pace with sustained traffic. The
+figures below hold with ``ifft_ready`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rule or limit
+     - Measured, s15
+   * - Sustained interval between ``ifft_last`` beats
+     - 819 cycles, for every port-symbol of a back-to-back run
+     - 819, every settled interval of the sustained runs
+   * - First element written after the strobe is sampled
+     - at most 20 cycles
+     - 18
+   * - Whole port-symbol written after the strobe is sampled
+     - at most 840 cycles
+     - 836
+   * - Handover lead, for a later port-symbol to follow back to back
+     - its last UCI beat (or last descriptor, without beats) taken at least
+       27 cycles before the write edge of the previous sweep's last word
+     - the ``handover`` run passes with leads of 29 to 31 cycles
+   * - Back-to-back limit of a format 3 or 4 job two port-symbols behind
+     - ``B + X + P`` at most 787 cycles
+     - the ``sustained_dft`` and ``sustained_dft_refused`` runs pass
+
+The latency bounds hold for a port-symbol that is ready at its strobe, with
+the block otherwise idle. At four lanes they also need the strobe sampled no
+earlier than 2 cycles after the previous port-symbol's last beat is first
+offered, because a port-symbol prepared while an earlier one is still being
+read out is prepared for word 0 and is prepared again once the readout
+drains (interface specification, section Sweep and readout timing).
+
+A later port-symbol that misses the handover lead starts late:
+
+* For each cycle of lead missing, down to a lead of 12 cycles, its sweep
+  starts one cycle late.
+* With a lead under 12 cycles it can start up to 6 cycles later still, near a
+  readout that drains while no set is primed. That start is not specified
+  exactly (open items).
+* ``LATE`` is set from a start 3 cycles late at four lanes, so a lead of 26 or
+  25 cycles starts 1 or 2 cycles late without ``LATE``. A scheduler that must
+  know that every port-symbol kept pace watches the ``ifft_last`` intervals
+  and not only ``LATE``.
+
+``B`` counts the beats of the job's port-symbol taken after the set is
+freed, ``X`` is the job's modulation and transform (590 cycles at 180 points
+and 510 at 192, from the interface specification) and ``P`` the cycles in
+which a format 2 sweep holds Gold stream B, at most 8. With ``B + X + P``
+over 787 by ``s`` cycles, every second interval of a run of such
+port-symbols is ``s`` cycles long (interface specification, section
+Back-to-back port-symbols).
 
 Strobe and leads
 ----------------
@@ -573,26 +801,29 @@ compute reset is lost.
 
 A port-symbol meets its latency bounds only when it is ready at its strobe.
 With the block otherwise idle it is ready when these inputs were accepted at
-least the given number of ``clk`` cycles before the strobe is sampled:
+least the given number of ``clk`` cycles before the strobe is sampled. The
+leads are those of release 1.2 at every lane count.
 
 .. list-table::
    :header-rows: 1
 
    * - Input
      - Lead (cycles)
+     - Least lead that passed at four lanes
    * - Last descriptor of the port-symbol (``LEAD_DESC``)
      - 320
+     - 258
    * - Last UCI beat of a format 2 job
      - 16
+     - not measured at four lanes
    * - Last UCI beat of a format 3 or 4 job (``LEAD_DFT``)
      - 1,024
+     - 601 (180 points), 521 (192 points)
 
-With those leads the first element is written at most 20 cycles after the
-strobe (19 measured in s9, bench latency) and the whole port-symbol at most
-1,659 cycles after it (1,655 measured). A port-symbol that is not ready sets
-``LATE``, counts in ``LATE_COUNT`` and starts as soon as it is ready, with the
-same output. At two lanes each port-symbol holds the sweep for 1,638 cycles,
-and the leads above assume that the block is otherwise idle.
+The least leads come from the latency run with the strobe moved closer in
+steps of one cycle (interface specification, section Symbol strobe). A
+port-symbol that is not ready sets ``LATE``, counts in ``LATE_COUNT`` and
+starts as soon as it is ready, with the same output.
 
 With ``REFUSED_BEATS`` at 1 a beat is taken only after its descriptor has
 been decoded, so the UCI descriptors lead as well. A UCI job's descriptor,
@@ -645,50 +876,55 @@ Scan
 Each copy has 17 chains. They are stitched by location after global
 placement, and once the clock tree is built the flops of each domain are
 joined again in the order of the tree, branch by branch, into chains of the
-same lengths (design plan, section Scan). Each chain keeps its scan ports, so
-the pins were placed for the chains of placement, and a chain's first and last
-flops can stand far from them. No chain mixes the two clock domains or ends
-on a synchroniser's first stage. The kit's scan flops (``SDFH``) have only an
-inverted output, so each flop inverts the shifted data. A chain inverts as a
-whole when its flops and the inverters on its path add up to an odd count.
-Chains 4 and 16 pass an odd number of inverters, so their polarity is not the
-one that their length alone would give. The lengths come from the flow's scan
-order report, and the polarities from the scan shift check of s9 (``make
-scan-shift`` on the final layout), which traced each chain through the
-netlist and passed on all 17 chains with no mismatch. The pin positions are
-those of the final DEF.
+same lengths (design plan, section Scan). Each chain keeps its scan ports,
+so a chain's first and last flops can stand far from its pins. No chain mixes
+the two clock domains or ends on a synchroniser's first stage. The kit's scan
+flops (``SDFH``) have only an inverted output, so each flop inverts the
+shifted data, and a chain inverts as a whole when its flops and the inverters
+on its path add up to an odd count. Chain 15 passes an odd number of
+inverters, so its polarity is not the one that its length alone would give.
+The lengths come from the flow's scan order report of s15, the polarities
+from its scan shift check (``make scan-shift`` on the final layout), which
+traced each chain through the netlist and passed on all 17 chains with no
+mismatch, and the pin positions from its final DEF.
 
 =====  ===========  =====  =============  ==================  ===================
 Chain  Clock        Flops  Polarity       ``scan_in`` x (um)  ``scan_out`` x (um)
 =====  ===========  =====  =============  ==================  ===================
-0      ``clk``      1,179  inverting      95.916              96.012
-1      ``clk``      1,180  non-inverting  96.972              95.628
-2      ``clk``      1,180  non-inverting  97.068              95.052
-3      ``clk``      1,180  non-inverting  15.660              95.532
-4      ``clk``      1,179  non-inverting  72.300              95.244
-5      ``clk``      1,180  non-inverting  96.684              94.380
-6      ``clk``      1,180  non-inverting  94.668              94.188
-7      ``clk``      1,180  non-inverting  95.820              95.724
-8      ``clk``      1,179  inverting      95.340              96.300
-9      ``clk``      1,180  non-inverting  94.476              94.284
-10     ``clk``      1,180  non-inverting  80.940              96.492
-11     ``clk``      1,180  non-inverting  96.780              95.148
-12     ``clk``      1,179  inverting      94.764              96.396
-13     ``clk``      1,180  non-inverting  94.860              96.204
-14     ``clk``      1,180  non-inverting  96.876              94.956
-15     ``clk``      1,180  non-inverting  96.588              96.108
-16     ``cfg_clk``  84     inverting      94.572              95.436
+0      ``clk``      1,383  inverting      117.900             117.996
+1      ``clk``      1,383  inverting      114.636             116.748
+2      ``clk``      1,383  inverting      96.780              117.132
+3      ``clk``      1,384  non-inverting  59.244              118.860
+4      ``clk``      1,383  inverting      25.740              118.380
+5      ``clk``      1,383  inverting      117.612             117.036
+6      ``clk``      1,384  non-inverting  117.324             118.572
+7      ``clk``      1,383  inverting      116.652             116.940
+8      ``clk``      1,383  inverting      97.452              118.668
+9      ``clk``      1,384  non-inverting  117.708             118.284
+10     ``clk``      1,383  inverting      106.860             117.228
+11     ``clk``      1,383  inverting      116.844             118.092
+12     ``clk``      1,384  non-inverting  116.556             117.804
+13     ``clk``      1,383  inverting      49.260              116.460
+14     ``clk``      1,383  inverting      41.772              118.764
+15     ``clk``      1,384  inverting      117.516             118.476
+16     ``cfg_clk``  84     non-inverting  117.420             118.188
 =====  ===========  =====  =============  ==================  ===================
 
-That is 18,960 scan flops in all. In release 1.2 the 84 new flops join
-three chains: chain 10 has 1,259 flops and inverts, chain 14 has 1,184 and
-does not, and chain 15 has 1,181 and inverts, 19,044 scan flops in all. The
-scan shift check of s14 passed on all 17 chains with no mismatch. To shift, hold ``rst_n`` and ``cfg_rst_n``
-high, set ``scan_en`` to 1 and run both clocks at 100 MHz (mode ``shift``).
-``scan_en`` also holds the root clock gates open. The block's check ran both
-clocks in phase and without delays, and the shift constraints treat them as
-asynchronous, so the tester needs no phase relation between them. Capture
-was not checked at the block level, and no test patterns exist for the macro.
+That is 22,217 scan flops in all, in s15. What the shift test needs:
+
+* ``rst_n`` and ``cfg_rst_n`` held high, ``scan_en`` at 1 and both clocks at
+  100 MHz (mode ``shift``). ``scan_en`` also holds the root clock gates open.
+* At least 1,384 shift cycles to load or unload the longest chain, 13.84 us
+  at 10 ns. The block's check shifted 1,640 cycles, the longest chain's
+  length plus 256, and compared 257 or 258 bits of each ``clk`` chain and
+  1,557 of chain 16.
+* The tester expects each chain's data at ``scan_out`` with the polarity of
+  the table.
+
+The block's check ran both clocks in phase and without delays, and the shift
+constraints treat them as asynchronous, so the tester needs no phase relation
+between them. Capture was not checked at the block level, and no test
+patterns exist for the macro.
 
 Placing the two copies
 ======================
@@ -711,7 +947,8 @@ Placing the two copies
   it on any layer. Its only wires over the macro are its M9 supply straps on
   the pin positions.
 * The top's nets reach the pins from outside the outline, on M4 at the west
-  and east edges and on M5 at the north and south edges.
+  and east edges and on M5 at the north and south edges, and outside the
+  keep-clear bands.
 
 Each copy has its own ``clk``, ``cfg_clk``, ``rst_n`` and ``cfg_rst_n``, and
 nothing inside ties the two copies together. Where one source clocks both,
@@ -719,54 +956,72 @@ each copy's clock pin is balanced to its own insertion delay, and each
 neighbour to the copy that it talks to. A separate ``rst_n`` for each copy
 lets one carrier recover from an O5 mismatch without stopping the other.
 
-Power
-=====
+What differs from the two-lane block
+====================================
 
-The figures are for one copy at SS, from the testbench's sustained workload
-(``+test=workload +seed=1``, ``clk`` at 0.74 ns) on the routed netlist with
-the extracted parasitics, as the idle power check of s9 (``make idle-power``)
-measured them. The SRAM figures rest on the typical-only fakeram views and are
-estimates.
+The four-lane block has the ports, edges, layers, clocks, modes, resets,
+registers and traffic rules of release 1.2. An integrator of release 1.2
+must change what the table lists. The release 1.2 figures are those of its
+sign-off run s14 (release notes, Release 1.2).
 
 .. list-table::
    :header-rows: 1
 
-   * - Window
-     - Time (ns)
-     - Standard cells (mW)
-     - of which clock (mW)
-     - of which leakage (mW)
-     - SRAMs, estimate (mW)
-   * - Idle, clocks running, no job
-     - 2,872 to 4,722
-     - 3.396
-     - 1.493
-     - 1.525
-     - 12.581
-   * - Busy, sustained workload
-     - 6,189 to 15,138
-     - 27.371
-     - 7.820
-     - 1.671
-     - 48.664
-   * - Primed job waiting for its strobe
-     - 21,309 to 23,529
-     - 4.495
-     - 1.625
-     - 2.280
-     - 12.581
+   * - Item
+     - ``ulrs``, release 1.2 (s14)
+     - ``ulrs_l4``, release 2.0 (s15)
+   * - ``PARAMS``
+     - 0x00001082
+     - 0x00001084
+   * - Interval a port-symbol, sustained
+     - 1,638 cycles
+     - 819 cycles
+   * - Whole port-symbol bound and measured
+     - 1,659 and 1,655 cycles
+     - 840 and 836 cycles
+   * - First element, bound and measured
+     - 20 and 19 cycles
+     - 20 and 18 cycles
+   * - IFFT beats with ``ifft_ready`` high
+     - a beat every second cycle where the readout has caught up with the
+       sweep
+     - up to one beat a cycle
+   * - Start word of a sweep
+     - always its lowest owned word
+     - its lowest owned word only after a drained readout, else word 0
+   * - Strobe for the latency bounds, after a readout
+     - any cycle
+     - at least 2 cycles after the previous last beat is first offered
+   * - ``LATE`` for a late handover
+     - from 2 cycles late (lead 25)
+     - from 3 cycles late (lead 24)
+   * - Back-to-back limit ``B + X + P``
+     - 1,606 cycles
+     - 787 cycles
+   * - Outline
+     - 284.310 x 179.550 um
+     - 306.126 x 193.05 um
+   * - M9 supply pins of each rail
+     - 26
+     - 28
+   * - West pins and their clear band
+     - y = 4.140 to 106.572, clear from 39.228 to 80.028
+     - y = 4.140 to 120.012, clear from 39.132 to 80.028
+   * - Scan chains
+     - 17, of 1,179 to 1,259 flops
+     - 17, of 1,383 or 1,384 flops on ``clk`` and 84 on ``cfg_clk``
+   * - ``clk`` insertion delay at SS
+     - 345.7 to 419.8 ps
+     - 373.4 to 427.5 ps
+   * - Idle standard-cell power over full load
+     - 13.0% (3.578 of 27.558 mW)
+     - 12.9% (4.273 of 33.077 mW)
+   * - Busy power at TT, static drop (estimates)
+     - 111.6 mW, 1.75%
+     - 118.0 mW, 1.51%
 
-Idle standard-cell power is 12.4% of full load, against the specification's
-limit of 15%, and a primed wait draws 16.4%. Between symbols the tree above
-the clock gates (175 cells) draws 1.24 mW of the idle figure, and the three
-SRAMs whose clock pins hang on the ungated tree (both map RAMs and the
-base-sequence RAM) draw an estimated 11.3 mW of the SRAM figure. The
-sign-off command gave 111.4 mW for the busy segment of s9 at its own power
-corner (TT), of which 80.2 mW is the SRAMs. That part is their Liberty power
-plus the specification's allowances (3 mW for each of the eight 256x128
-macros and 1.5 mW for each of the other five, 31.5 mW in all), so the total
-is an estimate for the same reason. The two copies draw twice these figures
-when both carriers are busy.
+The leads, the handover lead of 27 cycles, the latency bound of 20 cycles
+for the first element, the port budgets and the reset lengths are the same.
 
 Verification
 ============
@@ -784,37 +1039,38 @@ At the block level
        structure, bench, grid, design, coverage, macros, crossings, equiv,
        parasitics, electrical, slack, corners, lvs, routing, gatesim, power,
        drc, ir, mutants, rtl, constrained, clocks, exceptions, sdc, goals)
-     - SIGNOFF PASS, both modes at SS, TT and FF, +11.8 ps setup (``func``,
-       SS) and +9.9 ps hold (FF) extracted with 5% OCV
-     - s9
+     - SIGNOFF PASS, both modes at SS, TT and FF, +5.5 ps setup (``func``,
+       SS) and +6.8 ps hold (FF) extracted with 5% OCV
+     - s15
    * - Sign-off goals
-     - pass, 1,638 cycles a port-symbol (at most 1,638), first element 19
-       (20), whole port-symbol 1,655 (1,659), die 51,047.9 um2 (51,736, and
-       51,048 for the release 1.1 outline)
-     - s9
+     - pass, 819 cycles a port-symbol (at most 819), first element 18 (20),
+       whole port-symbol 836 (840), die 59,097.6 um2 (59,098)
+     - s15
+   * - Port skew at the port registers
+     - pass, 26.7 ps on ``clk`` at SS against 37 ps over 355 port
+       registers, 2.6 ps on ``cfg_clk`` over 81
+     - s15
    * - Clock report, both modes, three corners
-     - pass, 47.6 ps worst tree slew against 60 ps, ``clk`` skew 73.8 ps at SS
-     - s9
+     - pass, 44.9 ps worst tree slew against 60 ps, ``clk`` skew 54.1 ps at SS
+     - s15
    * - Scan shift through 17 chains
-     - pass, 18,960 flops, no mismatch
-     - s9
+     - pass, 22,217 flops, no mismatch
+     - s15
    * - Four-state reset, RTL, synthesized and layout netlists
      - pass
-     - s9
+     - s15
    * - SLVT share, utilisation at freeze, idle power
-     - pass, 23.2%, 61.6% (core aspect 1.598), 12.4%
-     - s9
+     - pass, 26.4%, 61.8% in 301.806 x 188.730 um, 12.9%
+     - s15
    * - Slice offsets
-     - pass, 6,959 registers inside their slices
-     - s9
+     - pass, 10,007 registers inside their slices
+     - s15
    * - View timing and abstract
      - pass (see Hand-off views)
-     - s9
-   * - Routed netlist equal to the RTL
-     - equal with ``scan_en`` at 0 (sign-off ``equiv`` and ``rtl``), and
-       proved equal by the flow's own check (``make equivalence``) on the
-       same final netlist in the project's build of ``a6455a9``
-     - s9
+     - s15
+   * - Routed netlist equal to the synthesized netlist and the RTL
+     - equal with ``scan_en`` at 0 (sign-off ``equiv`` and ``rtl``)
+     - s15
 
 Frozen, antenna, levels, faults and record did not apply and were not run.
 The notes of the sign-off report qualify some passes:
@@ -823,14 +1079,16 @@ The notes of the sign-off report qualify some passes:
   views are typical only, and one set of RC rules serves both corners.
 * The kit has no LVS deck, so the GDS's metal was traced to the cells' pins
   with the SRAMs as black boxes.
-* DRC ran on 105 of the die's 522 windows, and its 67,010 markers in 16 rules
+* DRC ran on 124 of the die's 620 windows, and its 78,518 markers in 15 rules
   that stock blocks also break were not judged.
 * Equivalence was checked with ``scan_en`` at 0 and without the ``scan_out``
-  ports. In the ``rtl`` check 1,497 of 59,061 compare points rest on 20,000
-  random cycles rather than a proof.
+  ports. In the ``rtl`` check 2,781 of 68,768 compare points rest on 64
+  random runs of 20,000 cycles rather than a proof. No run of the flow's own
+  equivalence proof (``make equivalence``) on a four-lane final netlist is
+  recorded.
 * The power check ran at the typical corner, on the activity of a run
   without cell delays, so glitch power is left out.
-* The IR drop is static, with ideal supplies on the 26 M9 pin shapes of each
+* The IR drop is static, with ideal supplies on the 28 M9 pin shapes of each
   rail.
 * The sign-off command counts ``rst_n`` and ``cfg_rst_n`` as timed by their
   maximum delay alone. Their input delay still counts into it (see Port
@@ -842,7 +1100,9 @@ At the top
 * Flat timing across the boundary in both modes, at SS and FF, with the
   macro's netlist and parasitics read under each copy's instance, or with the
   Liberty views and the delivered constraints of each corner. The block's own
-  margins are small (+11.8 ps setup and +9.9 ps hold in s9).
+  margins are small (+5.5 ps setup and +6.8 ps hold in s15), and the models
+  stand up to 19.5 ps from the sign-off timing at the inputs (see Hand-off
+  views).
 * The reset pins against the delivered input delays, not against the
   models' arcs (see Port budgets).
 * The clock latency that the Liberty views state, against the insertion
@@ -860,17 +1120,17 @@ Hand-off views
 ==============
 
 ``make views`` writes the views below from the final database into
-``build/views``, and copies the abstract and the two timing models into
-``views/``, where they are committed. The sign-off command compares the
-committed three with a fresh build, and in s9 found them equal. The views of
-s9 are those committed at ``a6455a9``, byte for byte.
+``build/l4/views``, and copies the abstract and the two timing models into
+``views/release-2.0``, where they are committed. The sign-off command
+compares the committed three with a fresh build (``rebuilt``), and in s15
+found them equal. The committed views are byte for byte those of s15.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Corner or mode
-     - File in ``build/views``
+     - File in ``build/l4/views``
      - Committed
    * - GDS, merged, with fill cells
      -
@@ -880,15 +1140,15 @@ s9 are those committed at ``a6455a9``, byte for byte.
        obstructions on M1 to M7
      -
      - ``ulrs_top.lef``
-     - ``views/ulrs_top.lef``
+     - ``views/release-2.0/ulrs_top.lef``
    * - Liberty timing model
      - SS (0.63 V, 100 C)
      - ``ulrs_top_ss.lib``
-     - ``views/ulrs_top_ss.lib``
+     - ``views/release-2.0/ulrs_top_ss.lib``
    * - Liberty timing model
      - FF (0.77 V, 0 C)
      - ``ulrs_top_ff.lib``
-     - ``views/ulrs_top_ff.lib``
+     - ``views/release-2.0/ulrs_top_ff.lib``
    * - Netlist without physical cells
      -
      - ``ulrs_top.v``
@@ -910,108 +1170,92 @@ The kit has one set of extraction rules, so the SS and FF parasitics are one
 extraction under two names. Each model and each constraint file is written in
 a session with its corner alone. A model's delay arcs are nominal, so the
 top's derates apply to them, and its setup and hold arcs carry the block's
-derates. Its area is the footprint, 51,047.9 um2, and its leakage the timer's
-total at the corner (3.153 mW at SS and 1.815 mW at FF, with an SRAM part that
-is an estimate).
+derates. Its area is the footprint, 59,097.6 um2, and its leakage the
+timer's total at the corner (4.010 mW at SS and 1.897 mW at FF in s15, with
+an SRAM part that is an estimate).
 
-``make view-checks`` checks the views against the layout. In s9 both checks
-passed:
+View checks
+-----------
+
+``make view-checks`` checks the views against the layout, and ``make
+view-signoff`` lists the models' port slack against the sign-off command's.
+The models and the delivered constraints are written by the flow's own timer
+from the flow's parasitics, and the view timing check compares them with a
+flat session of the same timer on the same layout and parasitics. The
+sign-off command extracts the layout again and times it with its own timer,
+so its slack at a port is a separate figure. In s15:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - What it compares
-     - Result in s9
-   * - View timing
+     - Result, s15
+   * - View timing (``make view-timing``)
      - Each model in a wrapper under the delivered constraints of each mode,
-       against the flat layout at the same corner, worst setup and hold slack
-       at every port, within 2 ps at SS and FF
-     - pass. Model less flat is -0.15 to +0.10 ps at the inputs and
-       -37.51 to -3.32 ps at the outputs, where the delivered constraints lose
-       the common-path credit that a plain delay cannot carry. The setup of
-       ``rst_n`` and ``cfg_rst_n`` is reported and not compared (see Port
-       budgets)
-   * - Abstract
+       against the flat layout under the block's constraints at the same
+       corner, worst setup and hold slack of every port, within 2 ps at SS
+       and FF. The delivered constraints on the flat layout are held to the
+       same 2 ps.
+     - pass. Model less flat is -0.40 to +0.39 ps at the inputs. At the
+       outputs it is -11.14 to -3.83 ps, and -42.04 ps at worst on
+       ``scan_out``, because the delivered constraints lose the common-path
+       credit of the reference register that a plain delay cannot carry.
+   * - Against sign-off (``make view-signoff``)
+     - The same models and sessions, against the sign-off command's worst
+       path from each input and to each output, in each mode at SS and FF.
+       Listed and not judged.
+     - Model less sign-off is -11.2 to +19.5 ps of setup and -8.1 to
+       +15.5 ps of hold at the inputs at SS, and -7.4 to +9.9 ps at FF. The
+       models are optimistic by up to 19.5 ps (``desc_data`` setup at SS)
+       and 15.5 ps (``uci_data`` hold at SS). At the outputs they are 7.8 to
+       74.8 ps pessimistic.
+   * - Abstract (``make view-abstract``)
      - LEF against the DEF and the GDS: size, every pin's layer and position,
        the supply shapes on M8 and M9, the obstructions
-     - pass, 0 faults, 284.310 x 179.550 um in all three
+     - pass, 306.126 x 193.05 um in all three
 
-The models' pin limits, minimum period and pulse width, and clock-tree
-insertion delays were not compared with the layout, and the models have no
-internal power. The wrapper drives every input with the constraints'
-``BUFx2_ASAP7_75t_R`` and loads every output as they say, so other drivers
-and loads at the top were not tried. In this layout every input port whose
-first cell would stand more than 4 um from its pin has a buffer at the pin
-(241 ports), so the wire that the top's driver sees at each input is short,
-and the models agree with the flat layout on hold as well.
+The two runs were made on the final DEF and SPEF of s15, once with the models
+of ``views/release-2.0`` and once with those of the s15 build, which are the
+same files, with identical results. What was not compared:
+
+* The setup of ``rst_n`` and ``cfg_rst_n``, which the models cannot state
+  (see Port budgets). Their hold is not timed.
+* ``scan_en``, which the constraints hold constant, and the unread inputs
+  ``desc_data[127:119]`` and ``cfg_addr[1:0]``.
+* The models' clock-tree insertion delays, pin limits (capacitance, slew,
+  fanout), minimum period and pulse width. The models have no internal
+  power.
+* The TT corner, for which no model is written.
+* Drivers and loads other than those of the constraints. The wrapper drives
+  every input with the constraints' ``BUFx2_ASAP7_75t_R`` and loads every
+  output as they say.
+
+The sign-off listing takes, for each port, the worst of the paths that are
+the worst at their endpoints. An input path that is beaten at every endpoint
+by a path from elsewhere is not in the sign-off's table, so an input's figure
+is the worst of the paths listed. The cause of the difference between the
+two timings was not traced. At the top the budgets of Port budgets hold, and
+where the top relies on the models' slack beyond a budget, it must keep
+19.5 ps of it in hand at the inputs at SS, or time the macro flat.
 
 Open items
 ==========
 
+* Release 2.0 is not released, and its clock tree, global routing and scan
+  order are being closed again, so every figure that names s15 will change.
 * Capture in scan and test patterns, which the block did not cover.
-* The models' clock-tree insertion delays, pin limits and minimum period were
-  not compared with the layout.
-* The flow's own equivalence proof (``make equivalence``) found the final
-  netlist of this layout equal to the RTL with ``scan_en`` at 0, in the
-  project's build of ``a6455a9``. It was not run in s9, and it leaves the
-  scan outputs out.
-
-Release 2.0: the four-lane block
-================================
-
-The four-lane block ``ulrs_l4`` has the ports, edges, clocks, modes, traffic
-rules and supplies of release 1.2, in an outline of its own. It is not
-signed off. The figures here are read from the final DEF, SPEF and clock
-report of run l4-b7 (four-lane back-end record), built by the flow of commit
-``fc3834b`` with ``make final CONFIG=ulrs_l4``, and its abstract and timing
-models are in ``views/release-2.0``.
-
-``PARAMS`` reads 0x00001084. A port-symbol takes 819 cycles, the first
-element is written 18 cycles after the strobe and the whole port-symbol 836,
-and a later port-symbol follows back to back when its last beat comes 27
-cycles before the last write of the sweep before it (interface
-specification, Symbol strobe).
-
-Outline and pins
-----------------
-
-The die is 306.126 by 193.05 um, with the core 2.16 um inside it on every
-side. Pins keep the edges, layers and order of release 1.2; only their
-coordinates move with the outline.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Pins
-     - Edge, layer
-     - Span (um)
-   * - ``uci_valid``, ``uci_ready``, ``uci_data[63:0]``
-     - west, M4
-     - y = 4.140 to 29.148
-   * - ``sym_strobe``, ``desc_valid``, ``desc_ready``, ``desc_data[127:0]``
-     - west, M4
-     - y = 29.532 to 120.012
-   * - ``ifft_data[127:0]``
-     - east, M4
-     - y = 2.220 to 38.796
-   * - ``ifft_last``, ``ifft_valid``, ``ifft_symbol``, ``ifft_ready``, ``ifft_port``
-     - east, M4
-     - y = 39.660 to 40.812
-   * - configuration port, ``cfg_clk``, ``cfg_rst_n``, ``clk``, ``rst_n``
-     - north, M5
-     - x = 162.636 to 301.356
-   * - ``scan_in[16:0]``, ``scan_en``, ``scan_out[16:0]``
-     - south, M5
-     - x = 25.740 to 118.860
-
-Clocks and scan
----------------
-
-At SS in the functional mode ``clk`` reaches its 22,135 registers between
-373.4 and 427.5 ps and its 13 SRAM clock pins between 375.2 and 405.5 ps,
-with a worst slew of 44.9 ps. ``cfg_clk`` reaches its 86 registers between
-151.2 and 155.8 ps. The port budgets count from the mean arrival, as in
-release 1.2. ``rst_n`` enters a buffer and the first synchroniser stage
-placed under its pin. Scan has 16 chains on ``clk`` of 1,382 or 1,383 flops
-and one on ``cfg_clk`` of 84, each ordered by clock branch.
+* The models stand up to 19.5 ps optimistic against the sign-off timing at
+  the inputs, and the view checks do not judge that. The models' clock-tree
+  insertion delays, pin limits and minimum period were not compared with the
+  layout.
+* No run of the flow's own equivalence proof on a four-lane final netlist is
+  recorded. The sign-off's ``rtl`` check leaves 2,781 compare points to
+  random cycles, and both leave the scan outputs out.
+* The start of a late port-symbol near a drained readout is not specified
+  exactly: with a lead under 12 cycles it can start up to 6 cycles later than
+  the rule of a cycle late for each cycle of lead missing gives.
+* A port-symbol whose lead is 25 or 26 cycles starts up to 2 cycles late
+  without ``LATE``.
+* The primed wait draws 18.1% of full-load standard-cell power, and no limit
+  covers it.
