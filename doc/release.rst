@@ -7,17 +7,161 @@ Release 2.0 (in progress)
 
 Release 2.0 is the four-lane block ``ulrs_l4``: the function of release 1.2 at ``LANES`` = 4,
 one port-symbol in 819 cycles, first element within 20 cycles and whole port-symbol within 840,
-in an outline of its own (design plan, Release 2.0). It is not signed off.
+in an outline of its own (design plan, Release 2.0). Its RTL is frozen at commit ``4f13710``, and
+sign-off run s15 gave SIGNOFF PASS on commit ``246f5e8``. The release run has not been made, so
+release 2.0 is not released, and its clock tree, global routing and scan order are being closed
+again. Every figure below names the run that made it.
+
+What changed
+------------
 
 * The RTL is that of release 1.2, with ``CONTROL`` and the drop queue written into the source,
-  the DFT engine at ``LANES`` butterfly lanes for 2, 3 and 4 lanes, the four-lane sweep start and
-  a map buffer of three words. The two-lane configuration ``ulrs`` stays a tested RTL
-  configuration of the main line.
+  the DFT engine at ``LANES`` butterfly lanes for 2, 3 and 4 lanes with a schedule for each count
+  (design plan, DFT schedule at 2, 3 and 4 lanes), the four-lane sweep start and a map buffer of
+  three words. The two-lane configuration ``ulrs`` stays a tested RTL configuration of the main
+  line, and three lanes an extra bench with no layout.
 * The interface specification gives the sweep and readout timing, the bank guard and the map fetch
-  at each lane count, the back-to-back limit of the look-ahead, and the handover lead.
+  at each lane count, the back-to-back limit of the look-ahead, and the handover lead. At four
+  lanes a sweep starts at its lowest owned word only after a drained readout and otherwise at word
+  0, the IFFT sees up to one beat a cycle, ``LATE`` is set from a start 3 cycles late, and the
+  latency bounds need the strobe sampled at least 2 cycles after the previous port-symbol's last
+  beat is first offered.
 * ``PARAMS`` reads 0x1084 at four lanes, 0x1083 at three and 0x1082 at two.
+* The floorplan is derived from the four-lane netlist at 62% utilisation in a 1.6:1 core, with
+  the four DFT butterfly lanes abreast in one strip under the DFT buffers (design plan, Release 2.0,
+  Floorplan). The outline is 306.126 x 193.05 um against 284.310 x 179.550 um, and
+  the pins keep their edges and layers.
+* The flow repairs setup a second time after placement with a 15 ps margin, and the ECO stage puts
+  capture flops that miss setup one clock buffer later (four-lane back-end record).
+* The testbench runs the sustained cases of review findings F1, F3 and F5 and the priming case at
+  four lanes, and checks every settled interval of the sustained run (review record, Release
+  2.0).
 * Release 1.2's ECO patches, scripts and sign-off configuration are gone from the main line;
   release 1.2 is rebuilt and signed off at its commit ``df90913``.
+* The integration notes are those of the four-lane block, and the views are in
+  ``views/release-2.0``.
+
+Sign-off
+--------
+
+Run s15 is ``make signoff`` in a clean clone of commit ``246f5e8`` with the lock beside it, alone
+on the machine, in 93 minutes with the sign-off command on four cores. It rebuilt the layout of
+back-end run l4-b7 byte for byte, gave SIGNOFF PASS with 29 checks, and every project check passed
+on the final views (sign-off record, Release 2.0, four lanes). The view checks of s15 and the
+listing of the models against the sign-off's port slack were run again on its final DEF, SPEF and
+views, and gave the figures of the integration notes (section Hand-off views).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit or goal
+     - Release 2.0
+     - Run
+   * - Interval, first element, whole port-symbol
+     - 819, 20, 840 cycles
+     - 819, 18, 836 cycles
+     - s15
+   * - Worst setup and hold slack, extracted, 5% OCV
+     - 0 ps
+     - +5.5 ps (SS), +6.8 ps (FF)
+     - s15
+   * - Port skew, ``clk`` at SS
+     - 37 ps
+     - 26.7 ps over 355 port registers
+     - s15
+   * - Synthesized cells, registers
+     - at most 324,000, with 216,000 planned
+     - 113,135, 22,221
+     - s15
+   * - Die
+     - at most 59,098 um2
+     - 306.126 x 193.05 um, 59,097.6 um2
+     - s15
+   * - Utilisation, placed
+     - 62% in a 1.6 to 1 core
+     - 61.8% in 301.806 x 188.730 um
+     - s15
+   * - SLVT share
+     - 28% of cells
+     - 26.4%
+     - s15
+   * - Idle power over full load, standard cells
+     - 15%
+     - 12.9% (4.273 of 33.077 mW at SS)
+     - s15
+   * - Primed wait over full load, standard cells
+     - none
+     - 18.1% (5.982 of 33.077 mW at SS)
+     - s15
+   * - Total power, busy segment
+     - none
+     - 118.0 mW at TT, of which 80.6 mW SRAMs (estimate)
+     - s15
+   * - Static IR drop
+     - 3% a rail
+     - 1.51% on ``VDD`` and 1.37% on ``VSS`` (estimates)
+     - s15
+   * - ``clk`` insertion delay and worst tree slew, SS
+     - 60 ps of clock-path slew
+     - 373.4 to 427.5 ps, 44.9 ps
+     - s15
+   * - Lines and branches
+     - 90%
+     - 99.4% and 99.2%
+     - s15
+   * - Mutants, all and control, main bench alone
+     - 85%, 70%
+     - 90.0%, 85.0%
+     - s15
+   * - Sliced registers inside their slices
+     - every one
+     - 10,007 of 10,007
+     - s15
+   * - Scan chains, scan shift
+     - no mismatch
+     - 17 chains, 22,217 flops, no mismatch
+     - s15
+   * - Models against the flat layout, at every port
+     - 2 ps optimistic
+     - at most 0.39 ps optimistic
+     - s15
+   * - Models against the sign-off's port slack
+     - not judged
+     - up to 19.5 ps optimistic at the inputs (SS)
+     - s15
+
+Open items
+----------
+
+* The release run of ``ulrs_l4``. The sign-off margins are thin (+5.5 ps setup, +6.8 ps hold),
+  and the setup close rests on one clock buffer placed late on each of 15 leaves by the ECO stage
+  (four-lane back-end record).
+* The two-lane cycle schedule is kept, as the DFT unit bench's cycle checks, a trace of the
+  sequencer outputs and of the mapper's ports, and the bench figures show, but the equivalence
+  checker gave no answer in an hour, on the whole two-lane netlist or on the DFT engine alone,
+  against release 1.2's RTL (``make CONFIG=ulrs release-schedule``, ``release-unit-schedule``).
+* Mutant survivors at four lanes, with no port-level test yet: the start flag of a set prepared
+  for word 0 (the ``late_leads`` priming run reaches it, and only an RTL assertion catches it), the
+  map fetch's priority (the fetch has four cycles in hand, so it shows at most at the exact
+  look-ahead limit), and two argued to change no output: a look-ahead comparison in the DFT
+  sequencer (the extra read fills an operand that the short last chunk never uses) and the
+  ``map_build`` refusal state, as at two lanes.
+* The start of a late port-symbol near a drained readout is not specified exactly: with a lead
+  under 12 cycles it can start up to 6 cycles later than the rule of a cycle late for each cycle
+  of lead missing gives (interface specification, Symbol strobe).
+* A port-symbol whose last beat comes 25 or 26 cycles before the previous sweep's last write
+  starts up to 2 cycles late without ``LATE`` (interface specification, Symbol strobe), as
+  release 1.2 does at 26 cycles.
+* Global routing ends with about 60 edges one track over the adjusted capacity at the DFT buffers,
+  which detailed routing clears with no violation left.
+* The primed wait of the workload run draws 18.1% of full-load standard-cell power (the idle
+  segment 12.9%), and the plan's root-gate timing does not hold where a symbol's descriptors are
+  accepted while both job sets are busy, which the gate probe bench does not build.
+* The timing models stand up to 19.5 ps optimistic at the inputs against the sign-off's port
+  slack (integration notes, Hand-off views). The view checks judge them against the flow's own
+  timing only.
+* The open items of release 1.2 at its commit stand for the two-lane block.
 
 Release 1.2
 ===========
@@ -120,7 +264,8 @@ Open items
   endpoints that simulate alike are left to the equivalence checks, which pass.
 * The probe points at the value 1 and the read-back of ``CONTROL`` run only on the RTL, as extra
   benches; no stimulus line of the locked testbench reads a register.
-* Chains 10 and 15 change polarity, and chain 10 grows to 1,259 flops (integration notes, Scan).
+* Chains 10 and 15 change polarity, and chain 10 grows to 1,259 flops (integration notes at
+  ``df90913``, Scan).
 * The ECO's layout steps run in ``make signoff`` and not in CI, because the patch extraction
   takes 13 minutes on one processor.
 * Every open item of release 1.1 below stands.
@@ -216,8 +361,8 @@ main bench alone: 90.0% of all and 85.0% of control mutants, against bars of 85%
 
 The hand-off views are those of release 1.0 in kind (below), written again from the new layout.
 The committed LEF and the two Liberty models equal a fresh build (``rebuilt``, passed in s9), and
-the view checks passed. The integration notes give the new outline, pins, clocks, budgets, scan
-chains and power.
+the view checks passed. The integration notes of that commit give the new outline, pins, clocks,
+budgets, scan chains and power.
 
 Open items
 ----------
@@ -335,7 +480,8 @@ build (``rebuilt``, passed in s6 and s7).
 against the flat layout, and the models stayed within 2 ps of it at every port in both modes and
 corners. The setup of ``rst_n`` and ``cfg_rst_n`` is not compared, because their bound ignores clock
 latency and no model arc can state that. The abstract agreed with the DEF and the GDS in size, all
-456 signal pins and the supply pins. The integration notes give the rest of what the top needs.
+456 signal pins and the supply pins. The integration notes of that commit give the rest of what
+the top needs.
 
 Open items
 ----------
