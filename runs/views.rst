@@ -10,8 +10,9 @@ a fresh build (``rebuilt``).
 
 Run v2 is ``make views NUM_CORES=8`` and ``make checks`` on run f1, a clean-clone build of commit
 ``aa0d293`` whose layout was that of release 1.0 (die 284.688 x 179.550 um). Both view checks
-passed there, and its section near the end gives the figures. The last section gives those of the
-release 1.1 layout, from sign-off run s9. The rest of this record is run v1.
+passed there, and its section near the end gives the figures. The last two sections give those of
+the release 1.1 layout, from sign-off run s9, and of the four-lane layout of release 2.0, from
+sign-off run s15. The rest of this record is run v1.
 
 Run v1 is ``make views NUM_CORES=4`` and ``make view-checks`` on commit ``d7b3639``. Its database is
 a rebuild of ``93b90f8`` with ``make final NUM_CORES=4``, whose final netlist and DEF came out byte
@@ -294,3 +295,54 @@ No output is optimistic now, against up to +0.52 ps on v2. The widest gaps are a
 
 The flat session gives ``rst_n`` +19.4 ps of setup slack at SS against its bound, as the
 integration notes quote it.
+
+
+Release 2.0, run s15
+====================
+
+Sign-off run s15 is ``make signoff`` in a clean clone of commit ``246f5e8``, the four-lane layout
+of back-end run l4-b7 (die 306.126 x 193.05 um). Its views are those committed in
+``views/release-2.0`` byte for byte, and the sign-off command's ``rebuilt`` check passed on them.
+The model's area is 59,097.624 um2, and its leakage 4.010 mW at SS and 1.897 mW at FF. Both view
+checks passed in s15.
+
+The view timing check compares the models with the flow's own flat timing, while the sign-off
+command extracts the layout again and times it with its own timer. ``make view-signoff`` runs the
+same sessions and lists, beside them, the sign-off's worst path from each input and to each
+output, from its per-endpoint slack table. It ran twice on the final DEF and SPEF of s15 and its
+sign-off output, once with the models of ``views/release-2.0`` and once with those of the s15
+build, 69 and 64 s on two threads, and gave the same report::
+
+   func  ss     desc_data    input    128      70.26     75.77    -7.30   +19.45      48.14     53.11    -8.12   +13.74  (9 ports without a sign-off path)
+   func  ss     uci_data     input     64      71.90     71.66   -11.23   +15.20      37.17     43.72    -3.19   +15.49
+   func  ss     ifft_data    output   128     153.92     85.49   -68.43   -64.76     125.49     63.59   -63.32   -59.15
+   func  ss     rst_n        input      1          -         -                 -          -         -                 -  (sign-off setup 15.36 under the latency-free bound, not compared)
+   VIEW TIMING PASS: tolerance 2.0 ps
+
+.. list-table:: Run s15, worst port of each kind, in ps
+   :header-rows: 1
+
+   * - Corner, both modes
+     - Model less flat, inputs
+     - Model less flat, outputs
+     - Model less sign-off, inputs, setup
+     - Model less sign-off, inputs, hold
+     - Model less sign-off, outputs
+   * - SS
+     - -0.31 to +0.32
+     - -42.04 to -8.68
+     - -11.23 to +19.45
+     - -8.12 to +15.49
+     - -74.84 to -15.19
+   * - FF
+     - -0.40 to +0.39
+     - -23.17 to -3.83
+     - -5.44 to +9.89
+     - -7.41 to +5.73
+     - -38.06 to -7.76
+
+Against the flat layout the models stay within 0.4 ps at the inputs, as in s9. Against the
+sign-off they are up to 19.45 ps optimistic at the inputs at SS, on the scheduler, encoder,
+strobe and scan inputs, and 7.8 to 74.8 ps pessimistic at the outputs. The cause of the difference between
+the two timings was not traced. The listing is not judged, so it does not fail ``make
+view-checks``, and the integration notes give the figure that the top must keep in hand.
