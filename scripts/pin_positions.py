@@ -43,10 +43,54 @@ def edge_of(box, die, grid):
     return None
 
 
+def bus_bit(name):
+    match = re.fullmatch(r"(.+)\[(\d+)\]", name)
+    return (match.group(1), int(match.group(2))) if match else (name, None)
+
+
+# RUNS AND GAPS
+# Neighbouring pins of one bus with no gap between them form a run, given by its first and last
+# bit, its span and its pitches. A gap is a stretch of the edge, its ends included, that holds no
+# pin centre.
+def print_runs(edge, items, length, gap):
+    runs = []
+    for centre, name, direction, layer, _, _ in sorted(items):
+        bus, bit = bus_bit(name)
+        if runs and runs[-1]["bus"] == bus and runs[-1]["direction"] == direction and centre - runs[-1]["last"] <= gap:
+            run = runs[-1]
+            run["pitches"].add(round(centre - run["last"], 3))
+        else:
+            run = {"bus": bus, "direction": direction, "layer": layer, "first": centre, "bits": [], "pitches": set()}
+            runs.append(run)
+        run["last"] = centre
+        run["bits"].append(bit)
+    for run in runs:
+        bits = run["bits"]
+        if bits[0] is None:
+            label = run["bus"]
+        elif len(bits) == 1:
+            label = f"{run['bus']}[{bits[0]}]"
+        elif bits == list(range(bits[0], bits[0] + len(bits))):
+            label = f"{run['bus']}[{bits[0]}:{bits[-1]}] ascending"
+        elif bits == list(range(bits[0], bits[0] - len(bits), -1)):
+            label = f"{run['bus']}[{bits[0]}:{bits[-1]}] descending"
+        else:
+            label = f"{run['bus']}, {len(bits)} bits out of order"
+        pitches = ", ".join(f"{pitch:.3f}" for pitch in sorted(run["pitches"])) or "-"
+        print(f"  run {edge:5} {run['first']:9.3f} {run['last']:9.3f} {len(bits):4} {run['layer']:3} "
+              f"{run['direction']:6} pitch {pitches:14} {label}")
+    centres = [0.0] + sorted(item[0] for item in items) + [length]
+    for low, high in zip(centres, centres[1:]):
+        if high - low > gap:
+            print(f"  gap {edge:5} {low:9.3f} {high:9.3f} {high - low:9.3f}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Signal pin centres of a DEF by edge, as the integration notes give them.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--grid", type=float, default=0.001, help="tolerance in um")
+    parser.add_argument("--runs", action="store_true", help="also list runs of one bus and the gaps of each edge")
+    parser.add_argument("--gap", type=float, default=1.0, help="least gap listed, in um")
     args = parser.parse_args()
 
     die, pins = read_pins(args.def_file)
@@ -65,6 +109,9 @@ def main():
         print(f"{edge}: {len(items)} pins")
         for centre, name, direction, layer, width, height in sorted(items):
             print(f"  {edge:5} {centre:9.3f} {layer:3} {width:.3f} x {height:.3f} {direction:6} {name}")
+        if args.runs:
+            length = die[3] - die[1] if edge in ("west", "east") else die[2] - die[0]
+            print_runs(edge, items, length, args.gap)
 
 
 if __name__ == "__main__":
