@@ -72,6 +72,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/reroute.tcl
 # The ECO on the routed layout repairs up to these slacks, in ps.
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN = 2
+# SLVT share of the cells in percent, that of sign-off run s15, above which the ECO takes no new SLVT cell.
+export ECO_SLVT_SHARE = 26.4
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_setup.tcl

@@ -35,11 +35,39 @@ proc timing_figures {} {
   return $slacks
 }
 
+# SLVT SHARE
+# Macros, taps and fill are left out of the count, as in scripts/slvt_share.py. The ECO may take SLVT
+# cells only while the share stays below ECO_SLVT_SHARE, the share of the last signed-off layout.
+proc slvt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set type [$master getType]
+    if {![string match CORE* $type] || $type in {CORE_WELLTAP CORE_SPACER}} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  expr {100.0 * $slvt / $cells}
+}
+
+proc bound_slvt {report} {
+  set share [slvt_share]
+  if {$share >= $::env(ECO_SLVT_SHARE)} {
+    set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    puts $report [format "SLVT at %.2f%% of cells, the repairs take no new SLVT cell" $share]
+  }
+}
+
 set report [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
-puts $report [format "%-8s %10s %10s %6s %6s" round setup_ps hold_ps slew cap]
+puts $report [format "%-8s %10s %10s %6s %6s %6s" round setup_ps hold_ps slew cap slvt_pct]
 extract_routed
 set figures [timing_figures]
-puts $report [format "%-8s %10.2f %10.2f %6d %6d" start {*}$figures]
+puts $report [format "%-8s %10.2f %10.2f %6d %6d %6.2f" start {*}$figures [slvt_share]]
 
 # Legalises what changed, routes it and extracts again.
 proc route_changes {} {
@@ -132,7 +160,7 @@ if {[lindex $figures 0] < $setup_margin} {
     route_changes
     set skewed 1
     set figures [timing_figures]
-    puts $report [format "%-8s %10.2f %10.2f %6d %6d" skew {*}$figures]
+    puts $report [format "%-8s %10.2f %10.2f %6d %6d %6.2f" skew {*}$figures [slvt_share]]
   }
 }
 
@@ -147,6 +175,7 @@ while {$rounds < 3} {
     break
   }
   incr rounds
+  bound_slvt $report
   remove_fillers
   global_route -start_incremental
   if {$slew_violations || $cap_violations} {
@@ -163,7 +192,7 @@ while {$rounds < 3} {
   route_changes
   set previous $figures
   set figures [timing_figures]
-  puts $report [format "%-8s %10.2f %10.2f %6d %6d" "round $rounds" {*}$figures]
+  puts $report [format "%-8s %10.2f %10.2f %6d %6d %6.2f" "round $rounds" {*}$figures [slvt_share]]
   if {$figures eq $previous} {
     break
   }

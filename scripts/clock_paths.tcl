@@ -8,6 +8,11 @@ read_sdc $::env(CLOCK_PATHS_SDC)
 set_propagated_clock [all_clocks]
 if {[info exists ::env(CLOCK_PATHS_SPEF)] && $::env(CLOCK_PATHS_SPEF) ne ""} {
   read_spef $::env(CLOCK_PATHS_SPEF)
+} elseif {[info exists ::env(CLOCK_PATHS_RCX_RULES)]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(CLOCK_PATHS_RCX_RULES)
+  write_spef $::env(CLOCK_PATHS_REPORT).spef
+  read_spef $::env(CLOCK_PATHS_REPORT).spef
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5
@@ -104,6 +109,16 @@ set arrivals [lsort -real $arrivals]
 set insertion [format "clk insertion at register clock pins, late, with derates: %.1f to %.1f ps over %d pins" \
   [lindex $arrivals 0] [lindex $arrivals end] [llength $arrivals]]
 
+# RESET PINS
+# Each reset pin against its own bound, which ignores clock latency while its input delay counts
+# from the mean arrival of the registers.
+set resets {}
+foreach port {rst_n cfg_rst_n} {
+  set path [lindex [find_timing_paths -from [get_ports $port] -path_delay max] 0]
+  lappend resets [format "%s to %s: slack %.2f ps" $port [get_full_name [get_property $path endpoint]] \
+    [get_property $path slack]]
+}
+
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 set report [open $::env(CLOCK_PATHS_REPORT) w]
@@ -124,4 +139,5 @@ foreach record $records {
   }
 }
 puts $report $insertion
+puts $report [join $resets "\n"]
 close $report
