@@ -60,7 +60,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(PNR_DONT_USE)' \
   ULRS_NETLIST=$(abspath $(NETLIST)) ULRS_SDC=$(abspath $(FUNC_SDC)) ULRS_PYTHON=$(PYTHON) \
   ULRS_FLOORPLAN_MK=$(abspath $(FLOORPLAN_DIR)/floorplan.mk) \
-  ULRS_FLOORPLAN_TCL=$(abspath $(FLOORPLAN_DIR)/floorplan.tcl)
+  ULRS_FLOORPLAN_TCL=$(abspath $(FLOORPLAN_DIR)/floorplan.tcl) $(PNR_HOOKS)
 
 # STAGE INPUTS
 # A stage runs again when the hash of its inputs' contents and settings changes, not their dates,
@@ -146,7 +146,8 @@ $(STAMPS)/place.done: $(STAMPS)/place.hash
 	@touch $@
 
 # CLOCK TREE
-CTS_INPUTS = $(STAMPS)/place.hash flow/config.mk flow/cts_setup.tcl flow/cts_repair.tcl flow/scan_order.tcl
+CTS_INPUTS = $(STAMPS)/place.hash flow/config.mk flow/cts_setup.tcl flow/cts_repair.tcl flow/scan_order.tcl \
+  $(PNR_HOOK_FILES)
 
 $(STAMPS)/cts.hash: $(STAMPS)/place.done FORCE
 	$(call update_hash,$(CTS_INPUTS),,$@)

@@ -64,6 +64,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 # The clock-path slew that the tree is built for, in ps at the slow corner.
 export CTS_CLOCK_SLEW = 45
+# The skew bound of the subtree under each DFT lane's trunk buffer, in ps.
+export LANE_TREE_SKEW = 6
 
 # ROUTING
 export MIN_CLK_ROUTING_LAYER = M4

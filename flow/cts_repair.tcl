@@ -1,5 +1,18 @@
 set block [ord::get_db_block]
 
+# LANE SUBTREES
+# The builder balances the whole tree to about 30 ps, and inside a DFT lane that left the launch
+# and capture leaves of one butterfly up to 18 ps apart. The subtree under each lane's trunk
+# buffer (flow/cts_setup.tcl) is built again to a skew bound of LANE_TREE_SKEW, by the layout
+# tool's own commands in LANE_TREE_TCL.
+set lane_clock_nets {}
+foreach inst [$block getInsts] {
+  if {[string match dft_lane_clock_* [$inst getName]]} {
+    lappend lane_clock_nets [[[$inst findITerm Y] getNet] getName]
+  }
+}
+source $::env(LANE_TREE_TCL)
+
 # SRAM CLOCKS ON THE REGISTER TREE
 # Each SRAM clock pin is driven by a short chain of buffers from a net of its own gated tree. The
 # nets above the nearest leaf are tried in turn, and the one that brings the SRAM's arrival

@@ -244,6 +244,68 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 935 "$port_buffers ports got a buffer"
 detailed_placement
 
+# DFT LANE TRUNKS
+# The builder splits the tree behind gate_dft by area, and the split runs through the lanes, so the
+# launch and capture flops of one butterfly parted five levels below the gate, with 13 ps of skew
+# from unequal branches and 18 ps of derate on 355 ps of unshared tree. Each lane's flops and clock
+# gates therefore hang on a buffer of their own at their centre, kept from the builder, which then
+# builds a subtree under each, so that paths inside a lane share their clock down to it. The RE
+# lanes were tried the same way: each lane spans 115 um of the west column, and their paths to the
+# sources and the banks lost 46 ps (run l4-c7 of the four-lane closure record).
+proc lane_trunks {block gate_name prefix trunk_name cell report} {
+  set gate [$block findInst $gate_name]
+  set lane_loads [dict create]
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set names [list [$inst getName]]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set names {}
+      foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend names [[$load getInst] getName]
+        }
+      }
+    }
+    set lanes [lsort -unique [lmap name [lmap name $names {string map {\\ {}} $name}] {
+      expr {[string first "$prefix\[" $name] == 0 && [regexp {^[^\[]*\[([0-9]+)\]\.} $name -> lane] ? $lane : "none"}
+    }]]
+    if {[llength $lanes] == 1 && $lanes ne "none"} {
+      dict lappend lane_loads $lanes $iterm
+    }
+  }
+  set lanes [lsort -integer [dict keys $lane_loads]]
+  if {[llength $lanes] < 2 || [lindex $lanes end] != [llength $lanes] - 1} {
+    utl::error FLW 939 "found lanes {$lanes} of $prefix behind $gate_name, expected 0 to LANES - 1"
+  }
+  foreach lane $lanes {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [dict get $lane_loads $lane] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      set box [$inst getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set count [llength $pins]
+    set location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -location $location \
+      -buffer_name ${trunk_name}_${lane}_ -net_name ${trunk_name}_${lane}_net_]
+    set_dont_touch $buffer
+    puts $report [format "%-10s lane %d  %-28s %4d clock pins  at %8.3f %8.3f" $gate_name $lane \
+      [get_full_name $buffer] $count {*}$location]
+  }
+}
+
+set report [open $::env(REPORTS_DIR)/4_lane_trunks.rpt w]
+lane_trunks $block gate_dft.u_icg u_dft_engine.g_lane dft_lane_clock BUFx16f_ASAP7_75t_R $report
+close $report
+detailed_placement
+
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a macro tree of their own, clocked well before the
 # registers around them. Their clock pins are taken off here and joined to the register tree
