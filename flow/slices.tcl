@@ -320,9 +320,14 @@ foreach bit [lsort -integer [array names fifo_bits]] {
 # The two DFT buffers face each other across a channel, with read data on the same heights. The
 # 256 read pins of a buffer span only 12 um, so the registers that load from the pins of either
 # buffer take a band of rows for each sample, and the eight bands fill the channel's height in
-# sample order. The channel is cut into equal columns: one for each x_r word (two at four lanes),
-# then the half word of the sweep, then the x_0 samples at the east. The rows are only half filled,
-# because the buffer select in front of the registers belongs in the channel too.
+# sample order. Every register loads from both buffers through a buffer select, so the words are
+# interleaved across the channel: bit b of each x_r word (two at four lanes), of the half word of
+# the sweep and of the x_0 samples stand side by side, and each read wire of either buffer only
+# runs as far as that group. With one column for each word, every read wire crossed the whole
+# channel to the farthest word, and 1,130 nets crossed its middle in the 23 um below the write
+# rows, where M2, M4 and M6 give about 1,075 tracks after the routing reserve (global route left
+# some 40 edges over capacity there). The rows are only half filled, because the buffer select in
+# front of the registers belongs in the channel too.
 lassign $dft_buffers dft_west dft_east
 set channel_lx [expr {[[$dft_west getBBox] xMax] + $halo}]
 set channel_ux [expr {[[$dft_east getBBox] xMin] - $halo}]
@@ -348,7 +353,8 @@ if {$sample_rows == 0} {
 set lower_bands [expr {min(8, $lower_rows / $sample_rows)}]
 set per_row [expr {(32 + $sample_rows - 1) / $sample_rows}]
 set stream_words [expr {[llength [bus_bits u_dft_engine.u_operand.stream]] / 256}]
-set operand_width [expr {($channel_ux - $channel_lx) / ($stream_words + 2)}]
+set operand_words [expr {$stream_words + 2}]
+set group_width [expr {($channel_ux - $channel_lx) / $per_row}]
 set operand_columns [list u_dft_engine.u_operand.stream 0 u_dft_engine.sweep_word $stream_words \
   u_dft_engine.u_operand.first [expr {$stream_words + 1}]]
 foreach {bus first_column} $operand_columns {
@@ -363,9 +369,9 @@ foreach {bus first_column} $operand_columns {
       set band_ly [expr {$write_uy + ($sample - $lower_bands) * $sample_rows * $row_height}]
     }
     set y [expr {$band_ly + ($bit % $sample_rows) * $row_height}]
-    set lx [expr {$channel_lx + $column * $operand_width}]
-    set ux [expr {$lx + $operand_width}]
-    set x [expr {$lx + (2 * ($bit / $sample_rows) + 1) * ($ux - $lx) / (2 * $per_row)}]
+    set lx [expr {$channel_lx + ($bit / $sample_rows) * $group_width}]
+    set ux [expr {$lx + $group_width}]
+    set x [expr {$lx + (2 * $column + 1) * $group_width / (2 * $operand_words)}]
     set location [put_register $inst $x $y]
     record dft_operand "[lindex [split $bus .] end] sample $sample" $inst $location \
       [list $lx $band_ly $ux [expr {$band_ly + $sample_rows * $row_height}]]
