@@ -17,7 +17,10 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.7
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# The M3 and M4 pads of each rail's via stack stand on the routing tracks, so that a stack takes one
+# M4 track where it crosses the rail, not two. Off the tracks, the strap columns in the DFT operand
+# channel were the edges that global routing left over capacity.
+add_pdn_connect -grid core -layers {M2 M5} -ongrid {M3 M4}
 add_pdn_connect -grid core -layers {M5 M6}
 # Default via arrays here break the V6 and V8 cut spacing of the kit's rules, so the cut pitch is widened.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
