@@ -372,6 +372,7 @@ foreach {bus first_column} $operand_columns {
     set lx [expr {$channel_lx + ($bit / $sample_rows) * $group_width}]
     set ux [expr {$lx + $group_width}]
     set x [expr {$lx + (2 * $column + 1) * $group_width / (2 * $operand_words)}]
+    set x [expr {$x + ($bit % 2 ? 1 : -1) * $group_width / (8 * $operand_words)}]
     set location [put_register $inst $x $y]
     record dft_operand "[lindex [split $bus .] end] sample $sample" $inst $location \
       [list $lx $band_ly $ux [expr {$band_ly + $sample_rows * $row_height}]]
@@ -452,7 +453,9 @@ set strip_ly [expr {$strips_uy - $strips * $strip_height}]
 # DFT OUTPUT BANKS
 # The two output banks take a band of 32 rows below the lane strips, one row for each bit of a
 # sample, across the strips' width. The four words that feed one wd_in bit stand in adjacent
-# columns, so their select is short.
+# columns, so their select is short. Odd and even bits stand at either side of their column, because
+# 32 registers above each other at one x took the horizontal tracks of their pins out of the wires
+# that run west to the buffers (global route left edges over capacity at the columns).
 set bank_column_width [expr {($strip_ux - $strip_lx) / 32}]
 foreach entry [bus_bits u_dft_engine.bank] {
   lassign $entry index inst
@@ -463,7 +466,7 @@ foreach entry [bus_bits u_dft_engine.bank] {
   set lx [expr {$strip_lx + $column * $bank_column_width}]
   set ux [expr {$lx + $bank_column_width}]
   set y [expr {$strip_ly - ($bit + 1) * $row_height}]
-  set location [put_register $inst [expr {($lx + $ux) / 2}] $y]
+  set location [put_register $inst [expr {$lx + ($bit % 2 ? 3 : 1) * ($ux - $lx) / 4}] $y]
   set row [row_of $y]
   record dft_bank "sample [expr {$sample % 8}] bit $bit" $inst $location [list $lx $row $ux [expr {$row + $row_height}]]
 }
