@@ -297,6 +297,8 @@ clock-paths: $(STAMPS)/final.done
 SIGNOFF_DIR := build/signoff/$(CONFIG)
 # At about 110,000 cells a sign-off run on more cores than four outgrows the machine's memory.
 SIGNOFF_JOBS ?= 4
+# SIGNOFF_RELEASE=1 runs the sign-off command with the release bars, under which nothing may be open.
+SIGNOFF_RELEASE ?=
 
 # Each part writes its start, its end, its exit status and the free memory to the step log, so that
 # a run that stops shows where it stopped.
@@ -317,7 +319,8 @@ signoff-alone:
 signoff: signoff-alone $(STAMPS)/final.done $(STAMPS)/views.done
 	@failed=""; \
 	$(call log_step,$(CONFIG) sign-off started); \
-	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_DIR) || status=$$?; \
+	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record $(if $(SIGNOFF_RELEASE),--release) \
+	  --out $(SIGNOFF_DIR) || status=$$?; \
 	$(call log_step,$(CONFIG) sign-off ended with status $$status); [ $$status -eq 0 ] || failed="$$failed sign-off"; \
 	status=0; $(MAKE) --no-print-directory clock-report || status=$$?; \
 	$(call log_step,$(CONFIG) clock report ended with status $$status); [ $$status -eq 0 ] || failed="$$failed clock-report"; \
