@@ -135,6 +135,9 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash
 	  --make $(FLOORPLAN_DIR)/floorplan.mk --tcl $(FLOORPLAN_DIR)/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.txt
 	@cat $(FLOORPLAN_DIR)/floorplan.txt
 	rm -rf $(ORFS_DIR)
+# The later stamps go with the databases. A floorplan rebuilt with the same inputs as before would
+# otherwise leave their hashes unchanged, and those stages would count as done on deleted results.
+	rm -f $(addprefix $(STAMPS)/,place.done cts.done route.done eco.done final.done views.done)
 	$(ORFS) do-yosys do-1_synth do-floorplan
 	@touch $@
 
