@@ -571,6 +571,40 @@ placement record in this folder gives the cause and fix of each placement step.
      - 0
      - 19,607
      - 63.1%
+   * - l2-b1
+     - ``6d343d0``: the two-lane configuration with the four-lane block's scripts; SLVT 16.5%;
+       sign-off slack and electrical pass, the outline goal fails (die 51,115.7 um2)
+     - GDS, clock report, checks, sign-off slack and electrical
+     - +0.62 (sign-off +8.9)
+     - 0
+     - +10.14 (sign-off +9.8)
+     - 9 edges
+     - 0
+     - 14,838.0
+     - 63.0%
+   * - l2-b2
+     - ``dfed225``: l2-b1 with a trunk buffer and subtree for each DFT lane, the scan order by
+       location and the ECO stage's SLVT bound; SLVT 17.7%; sign-off slack and electrical pass
+     - GDS, clock report, checks, sign-off slack and electrical
+     - +7.14 (sign-off +14.8)
+     - 0
+     - +10.05 (sign-off +9.7)
+     - 10 edges
+     - 0
+     - 14,769.5
+     - 62.9%
+   * - l2-b3
+     - ``af113a8``: l2-b2 with the power grid's via stacks on the M3 and M4 tracks and the DFT
+       operand and output bank registers staggered by bit; SLVT 15.1%; sign-off slack and
+       electrical pass
+     - GDS, clock report, checks, sign-off slack and electrical
+     - +5.45 (sign-off +12.5)
+     - 0
+     - +9.92 (sign-off +9.7)
+     - 9 edges
+     - 0
+     - 14,980.0
+     - 63.3%
 
 The rows e1 to e10 are ``make eco-layout``, the ECO of release 1.2 on the release 1.1 database of
 b26, at four threads; their timing is the final report's, and the cell area and utilisation of e7
@@ -604,3 +638,10 @@ gives the cause and fix of each.
 
 The row s15 is the sign-off run of the four-lane block; its timing is the sign-off command's
 (sign-off record, Release 2.0, four lanes).
+
+The rows l2-b1 to l2-b3 are ``make final CONFIG=ulrs NUM_CORES=4`` of the two-lane configuration on
+the main line, l2-b1 in a clean build folder and the others rebuilt in the same folder. Their
+timing is the final report's, extracted, at both corners, with the sign-off command's slack check,
+and their cell area (cells and taps) and utilisation come from ``scripts/utilisation.py`` on the
+final DEF. The record of the two-lane layout on the main line gives their figures by stage and what
+was not checked.
