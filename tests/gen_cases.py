@@ -17,6 +17,7 @@ GROUPS = 30
 SIZE_LIMIT = 4_200_000
 REFUSED_SIZE_LIMIT = 1_500_000
 SUSTAINED_SIZE_LIMIT = 1_800_000
+LOOKAHEAD_SIZE_LIMIT = 700_000
 
 README = """\
 Test cases
@@ -37,7 +38,7 @@ the case is read under.
 Files
 -----
 
-All numbers are hexadecimal. Each line holds one item.
+All numbers are hexadecimal unless the table says otherwise. Each line holds one item.
 
 .. list-table::
    :header-rows: 1
@@ -80,6 +81,14 @@ All numbers are hexadecimal. Each line holds one item.
    * -
      - ``B``
      - Reset point matching ``R``. Beats before it may be cut by the reset.
+   * - ``timing.txt``
+     - ``I N EXTRA``
+     - Decimal. Port-symbol ``N`` ends the throughput figure plus ``EXTRA``
+       cycles after port-symbol ``N - 1``, by the look-ahead limit of the
+       interface specification. Only the look-ahead cases have this file.
+   * -
+     - ``L COUNT``
+     - Decimal. ``LATE_COUNT`` at the end of the run.
 
 Ordering rules
 --------------
@@ -140,6 +149,7 @@ class Case:
         self.bsp_written = set()
         self.symbol_count = 0
         self.refused_beats = False
+        self.timing = []
 
     # Setup writes
     def write(self, address, data):
@@ -369,6 +379,8 @@ class Case:
         write_lines(directory / "setup.txt", ulrs.setup_lines(self.setup))
         write_lines(directory / "stim.txt", ulrs.stim_lines(self.stim))
         write_lines(directory / "expect.txt", expect)
+        if self.timing:
+            write_lines(directory / "timing.txt", self.timing)
         swept = sum(line.split()[2] == "1" for line in expect if line[0].isdigit())
         return swept
 
@@ -992,6 +1004,54 @@ def priming():
 SUSTAINED_CASES = [sustained_rotation, sustained_dft_plain, sustained_dft_refused, priming]
 
 
+# LOOK-AHEAD LIMIT
+# Transform cycles X of the 180 and 192-point jobs at four lanes, and the largest B + X + P for which
+# port-symbol k + 2 follows k + 1 back to back when its priming meets no map fetch of the swept set
+# (interface specification, Back-to-back port-symbols).
+LOOKAHEAD_X = {15: 590, 16: 510}
+LOOKAHEAD_LIMIT = 788
+LATE_FROM = 3
+
+
+def lookahead():
+    case = refused_case("lookahead", 35, "Fourteen port-symbols back to back, two ports a symbol, each with a "
+                        "180 or 192-point format 3 job from word 0, some behind refused jobs that bring B + X to "
+                        "the look-ahead limit of four lanes (B of 198 and 199) and past it (224 to 226), where "
+                        "the readout of k + 1 drains while no set is primed. Run by the look-ahead testbench, "
+                        "which checks every interval against the limit and LATE_COUNT.")
+    case.random_profiles()
+
+    # Refused beats ahead of each port's job, and its size. A port-symbol past the limit takes port 0,
+    # so that the set before it is the other one, and the spacer symbol keeps every k + 1 on time.
+    plan = [((0, 15), (0, 16)),
+            ((0, 16), (192, 15)),
+            ((0, 16), (193, 15)),
+            ((0, 16), (0, 16)),
+            ((218, 15), (0, 16)),
+            ((219, 15), (0, 16)),
+            ((220, 15), (0, 16))]
+    late = 0
+    for symbol, ports in enumerate(plan):
+        jobs = []
+        for port, (refused, nprb) in enumerate(ports):
+            ahead = [case.f3(230 - 2 * n, 31, 0) for n in range(refused // 12)]
+            ahead += [replace(case.f4(250 - n, 0, 0, 0), nprb=2) for n in range(refused % 12)]
+            job = case.f3(0, nprb, 0)
+            jobs.append((port, ahead + [job, case.zc(200 + 10 * port, 3)]))
+            beats = sum(max(item.uci_beat_count(), item.stream_beats()) for item in ahead + [job])
+            over = max(0, beats + LOOKAHEAD_X[nprb] - LOOKAHEAD_LIMIT)
+            index = 2 * symbol + port
+            if index > 0:
+                case.timing.append(f"I {index} {over}")
+            late += over >= LATE_FROM
+        case.symbol(symbol, jobs)
+    case.timing.append(f"L {late}")
+    return case
+
+
+LOOKAHEAD_CASES = [lookahead]
+
+
 DFT_LEAD_CASES = [
     ("dft180_lead", 9, (15,)),
     ("dft192_lead", 10, (16,)),
@@ -1008,6 +1068,7 @@ def main():
     builders += [dft_builder(*case) for case in DFT_LEAD_CASES]
     builders += REFUSED_CASES
     builders += SUSTAINED_CASES
+    builders += LOOKAHEAD_CASES
     CASES.mkdir(parents=True, exist_ok=True)
     rows = []
     for build in builders:
@@ -1017,19 +1078,24 @@ def main():
         print(f"{case.name}: {swept} port-symbols, {case.symbol_count} symbols")
     (CASES / "README.rst").write_text(README.format(rows="\n".join(rows)))
 
-    # The cases of REFUSED_BEATS and of the sustained rate have budgets of their own, so the released
-    # ones keep theirs.
+    # The cases of REFUSED_BEATS, of the sustained rate and of the look-ahead limit have budgets of
+    # their own, so the released ones keep theirs.
     refused = sum(path.stat().st_size for path in CASES.glob("refused_*/*") if path.is_file())
     sustained = sum(path.stat().st_size for build in SUSTAINED_CASES
                     for path in (CASES / build().name).glob("*") if path.is_file())
-    total = sum(path.stat().st_size for path in CASES.rglob("*") if path.is_file()) - refused - sustained
-    print(f"total {total} bytes, {refused} bytes of REFUSED_BEATS cases, {sustained} bytes of sustained-rate cases")
+    lookahead = sum(path.stat().st_size for build in LOOKAHEAD_CASES
+                    for path in (CASES / build().name).glob("*") if path.is_file())
+    total = sum(path.stat().st_size for path in CASES.rglob("*") if path.is_file()) - refused - sustained - lookahead
+    print(f"total {total} bytes, {refused} bytes of REFUSED_BEATS cases, {sustained} bytes of sustained-rate cases, "
+          f"{lookahead} bytes of look-ahead cases")
     if total > SIZE_LIMIT:
         raise SystemExit(f"cases take {total} bytes, above {SIZE_LIMIT}")
     if refused > REFUSED_SIZE_LIMIT:
         raise SystemExit(f"REFUSED_BEATS cases take {refused} bytes, above {REFUSED_SIZE_LIMIT}")
     if sustained > SUSTAINED_SIZE_LIMIT:
         raise SystemExit(f"sustained-rate cases take {sustained} bytes, above {SUSTAINED_SIZE_LIMIT}")
+    if lookahead > LOOKAHEAD_SIZE_LIMIT:
+        raise SystemExit(f"look-ahead cases take {lookahead} bytes, above {LOOKAHEAD_SIZE_LIMIT}")
 
 
 if __name__ == "__main__":
