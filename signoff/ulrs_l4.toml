@@ -133,6 +133,17 @@ files = ["tb/ulrs_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=priming +seed=1 +case=tests/cases/priming +late_leads"]
 
+# LOOK-AHEAD BENCH
+# Port-symbols back to back at the look-ahead limit of four lanes and past it, with the readout of
+# k + 1 drained while no set is primed. The main testbench fails a sustained run on any LATE and
+# holds every interval to the throughput figure, so a bench of its own checks each interval against
+# the limit and LATE_COUNT. The design description already holds twelve runs of the main testbench.
+[[extra_bench]]
+top = "lookahead_tb"
+files = ["tb/lookahead_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1 +case=tests/cases/lookahead"]
+
 # CONTROL REGISTER BENCH
 # The main testbench reads no register at 0x0018, so a short bench of the same top writes and
 # reads CONTROL through the configuration port, across both resets.
