@@ -3,9 +3,7 @@
 module lookahead_tb;
 
   // SPECIFICATION FIGURES
-  localparam int WORDS = 819;
-  localparam int LANES = 4;
-  localparam int INTERVAL = 819;                  // ceil(3276 / LANES)
+  localparam int INTERVAL = 819;                  // ceil(3276 / 4)
   localparam int LEAD_DESC = 320;
   localparam int LEAD_DFT = 1024;
   localparam int DECODE_LEAD = 6;                 // the 6 of L + B + 6 with REFUSED_BEATS set
