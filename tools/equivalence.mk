@@ -16,12 +16,13 @@ EQ_SETTINGS = mode=replace coarse_cells=true clock_gates=as_enables control_rule
   budget_wall_s=$(EQ_BUDGET_S) threads=$(EQ_THREADS)
 
 # Writes the reference of the RTL and the job for netlist $(1) into folder $(2), with the clocks,
-# held inputs, resets and scan outputs that the Makefile names.
+# held inputs, resets and scan outputs that the Makefile names. The reference takes the lane count
+# by the top's define, as synthesis takes it by the LANES parameter, or it would be the two-lane RTL.
 define prepare_equivalence
 @test -f $(1) || { echo "no netlist $(1)"; exit 1; }
 @rm -rf $(2)/in $(2)/job.yaml $(2)/report.json $(2)/eqcheck.log $(2)/eqcheck.out $(2)/difference.vcd
 @mkdir -p $(2)/in
-$(SYNTH_EXE) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS) $(SRAM_LIBS)) $(addprefix --remove-port ,$(EQ_SCAN_OUTPUTS)) \
+$(SYNTH_EXE) ref --top $(TOP) -D ULRS_LANES=$(LANES) $(addprefix --lib ,$(SLOW_LIBS) $(SRAM_LIBS)) $(addprefix --remove-port ,$(EQ_SCAN_OUTPUTS)) \
   --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(RTL_SOURCES) > $(2)/ref.log 2>&1 || { cat $(2)/ref.log; exit 1; }
 $(PYTHON) tools/equivalence_job.py --work $(2) --top $(TOP) --netlist $(1) --hints $(EQ_HINTS) \
   --lib $(SLOW_LIBS) $(SRAM_LIBS) --clock $(EQ_CLOCKS) --constant $(EQ_HELD) --remove-port $(EQ_SCAN_OUTPUTS) \
