@@ -38,6 +38,10 @@ CHECK_THREADS ?= 2
 SIM_EXE ?= poppy
 SIM_FOUR_STATE = $(SIM_EXE) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --seed 1 --top {top} -f {files}
 SIM_GATES = $(SIM_EXE) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) -nospecify --seed 1 --top {top} -f {files}
+# The idle-power run starts the design in two states from one random draw, because registers without
+# reset stay unknown through the idle segment in four states, and the timer reads less leakage over
+# unknown nets than over nets that hold data (12.9% against 17.1% idle share on run s15's layout).
+SIM_POWER = $(SIM_GATES) --two-state=random:1 --two-state-module $(TOP)
 PNR_SCRIPT = $(PNR_EXE) -threads $(CHECK_THREADS) -exit
 CHECK_TIMER = $(PNR_SCRIPT) {script}
 
