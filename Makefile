@@ -476,7 +476,7 @@ slice-offsets:
 
 idle-power: $(CELL_MODELS) $(CHECK_NETLIST)
 	$(PYTHON) scripts/idle_power.py --sources $(SIM_MODELS) $(CHECK_NETLIST) tb/ulrs_tb.sv \
-	  --simulator '$(SIM_GATES)' --workload '$(WORKLOAD)' --timer '$(CHECK_TIMER)' \
+	  --simulator '$(SIM_POWER)' --workload '$(WORKLOAD)' --timer '$(CHECK_TIMER)' \
 	  --lef $(TECH_LEF) $(CHECK_LEFS) --lib $(SLOW_LIBS) $(SRAM_LIBS) --def $(CHECK_DEF) --sdc $(FUNC_SDC) \
 	  $(if $(CHECK_SPEF),--spef $(CHECK_SPEF),--rc $(PLATFORM_DIR)/setRC.tcl) --out $(CHECK_DIR)/idle_power
 
