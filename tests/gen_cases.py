@@ -18,6 +18,7 @@ SIZE_LIMIT = 4_200_000
 REFUSED_SIZE_LIMIT = 1_500_000
 SUSTAINED_SIZE_LIMIT = 1_800_000
 LOOKAHEAD_SIZE_LIMIT = 700_000
+LATE_START_SIZE_LIMIT = 2_200_000
 
 README = """\
 Test cases
@@ -1001,6 +1002,23 @@ def priming():
     return case
 
 
+# Lowest PRB of the first port-symbol of each late_start symbol. PRB 0 lets the readout drain in
+# the cycle after the sweep's last write, and PRBs 272 and 271 make it drain 3 and 6 cycles later.
+LATE_START_FIRST_PRBS = [0] * 18 + [272] * 7 + [271] * 4
+
+
+def late_start():
+    case = Case("late_start", 35, "Symbols of two port-symbols, the second with a one-beat format 2 job and its lowest "
+                "owned word at 300. The first starts from word 0, 816 or 813, so that its readout drains 0, 3 or 6 "
+                "cycles after its last write. Run by the late-start testbench, which holds the second one's beat "
+                "and releases it at a set lead ahead of the first one's last write.")
+    case.random_profiles()
+    for index, prb in enumerate(LATE_START_FIRST_PRBS):
+        case.symbol(index % 14, [(0, [case.gold(prb, 1)]),
+                                 (1, [case.gold(100, 1), case.f2(120, 1)])])
+    return case
+
+
 SUSTAINED_CASES = [sustained_rotation, sustained_dft_plain, sustained_dft_refused, priming]
 
 
@@ -1069,6 +1087,7 @@ def main():
     builders += REFUSED_CASES
     builders += SUSTAINED_CASES
     builders += LOOKAHEAD_CASES
+    builders += [late_start]
     CASES.mkdir(parents=True, exist_ok=True)
     rows = []
     for build in builders:
@@ -1085,9 +1104,11 @@ def main():
                     for path in (CASES / build().name).glob("*") if path.is_file())
     lookahead = sum(path.stat().st_size for build in LOOKAHEAD_CASES
                     for path in (CASES / build().name).glob("*") if path.is_file())
-    total = sum(path.stat().st_size for path in CASES.rglob("*") if path.is_file()) - refused - sustained - lookahead
+    late = sum(path.stat().st_size for path in (CASES / "late_start").glob("*") if path.is_file())
+    total = (sum(path.stat().st_size for path in CASES.rglob("*") if path.is_file())
+             - refused - sustained - lookahead - late)
     print(f"total {total} bytes, {refused} bytes of REFUSED_BEATS cases, {sustained} bytes of sustained-rate cases, "
-          f"{lookahead} bytes of look-ahead cases")
+          f"{lookahead} bytes of look-ahead cases, {late} bytes of the late-start case")
     if total > SIZE_LIMIT:
         raise SystemExit(f"cases take {total} bytes, above {SIZE_LIMIT}")
     if refused > REFUSED_SIZE_LIMIT:
@@ -1096,6 +1117,8 @@ def main():
         raise SystemExit(f"sustained-rate cases take {sustained} bytes, above {SUSTAINED_SIZE_LIMIT}")
     if lookahead > LOOKAHEAD_SIZE_LIMIT:
         raise SystemExit(f"look-ahead cases take {lookahead} bytes, above {LOOKAHEAD_SIZE_LIMIT}")
+    if late > LATE_START_SIZE_LIMIT:
+        raise SystemExit(f"the late-start case takes {late} bytes, above {LATE_START_SIZE_LIMIT}")
 
 
 if __name__ == "__main__":
