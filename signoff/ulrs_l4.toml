@@ -144,6 +144,17 @@ files = ["tb/lookahead_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+seed=1 +case=tests/cases/lookahead"]
 
+# LATE START BENCH
+# A short bench of the same top that takes the one beat of a later port-symbol at leads of 27 down
+# to -5 cycles ahead of the last write before it, and holds the start of its sweep to the rule of
+# the interface specification (section Symbol strobe, Late start at four lanes). The main bench
+# checks a late start's interval only when LATE_COUNT did not count it.
+[[extra_bench]]
+top = "late_start_tb"
+files = ["tb/late_start_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+case=tests/cases/late_start"]
+
 # CONTROL REGISTER BENCH
 # The main testbench reads no register at 0x0018, so a short bench of the same top writes and
 # reads CONTROL through the configuration port, across both resets.
