@@ -614,15 +614,15 @@ strobe.
 * A later port-symbol follows the sweep before it back to back when its last
   UCI beat (or its last descriptor, if it has no beat) is taken at least 27
   cycles before the write edge of that sweep's last word, at two and four
-  lanes, with ``ifft_ready`` high. For each cycle less, down to a lead of 12
-  cycles, its sweep starts a cycle late. With a shorter lead at four lanes it
-  can start up to 6 cycles later still, near a readout that drains while no
-  set is primed (measured with leads of 0 to 10 in the priming run; the
-  exact start there is not specified). The engine counts as free only from the second cycle after the
-  last word of the sweep before is issued, so ``LATE`` is set from a start 2
-  cycles late at two lanes and 3 cycles late at four. A port-symbol with a
-  lead of 26 cycles, or of 25 at four lanes, therefore starts late without
-  ``LATE``.
+  lanes, with ``ifft_ready`` high. For each cycle less its sweep starts a
+  cycle late, down to a lead of 12 cycles at two lanes. At four lanes this
+  holds while the readout of the sweep before it issues word 818 at least 11
+  cycles after the beat is taken, and section Late start at four lanes gives
+  the start where that readout drains sooner. The engine counts as free only
+  from the second cycle after the last word of the sweep before is issued, so
+  ``LATE`` is set from a start 2 cycles late at two lanes and 3 cycles late at
+  four. A port-symbol with a lead of 26 cycles, or of 25 at four lanes,
+  therefore starts late without ``LATE``.
 * A strobe during a compute reset is lost.
 
 The latency bounds of the design plan (section Overview) hold for a
@@ -676,6 +676,72 @@ moved closer to the input in steps of one cycle until ``LATE`` was set.
      - 423
 
 The lead of 16 cycles for format 2 was not measured at four lanes.
+
+Late start at four lanes
+------------------------
+
+A later port-symbol that waits only for the last UCI beat of a format 2 job
+is ready once that beat is in, and its preparation for the sweep starts in
+cycle ``a + 2``, where edge ``a`` takes the beat. It is prepared for word 0
+when the readout of the port-symbol before it has not yet issued word 818 by
+then, and prepared again from ``w0`` if that readout drains before the first
+word is issued (section IFFT port, Sweep and readout timing). Let ``r`` be the
+cycle in which the readout issues that word 818. With ``ifft_ready`` high it
+is ``D`` cycles before the last beat of the port-symbol before is first
+offered. The first word is issued in the cycle below, and the sweep's first
+write edge follows ``H`` cycles later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``r``
+     - First word issued
+     - Start word
+   * - ``a + 1`` or earlier
+     - ``a + 11``
+     - ``w0``
+   * - ``a + 2``
+     - ``a + 12``
+     - ``w0``
+   * - ``a + 3``
+     - ``a + 15``
+     - ``w0``
+   * - ``a + 4``
+     - ``a + 13``
+     - ``w0``
+   * - ``a + 5`` to ``a + 7``
+     - ``a + 14``
+     - ``w0``
+   * - ``a + 8`` to ``a + 10``
+     - ``r + 7``
+     - ``w0``
+   * - ``a + 11`` or later
+     - ``a + 11``, or the cycle after the sweep before issues its last word
+       if that is later
+     - 0
+
+The last row is the rule of a cycle late for each cycle of lead missing. The
+rows above it start up to 6 cycles later than ``a + 11``, at ``r = a + 10``.
+
+* A port-symbol prepared for word 0 is prepared again in the first cycle in
+  which the readout has drained and no map read of its first preparation is
+  outstanding. Those reads are issued one a cycle from cycle ``a + 3`` up to
+  cycle ``r``, at most three, and each is back 3 cycles after its issue. The
+  first word is issued 6 cycles after that restart.
+* With ``r = a + 2`` or ``a + 3`` the restart finds fewer than two map words
+  in, so the port-symbol is primed only by the second preparation, 5 cycles
+  after the restart, and its first word waits for the release, 4 cycles
+  after that. The row of ``a + 3`` is therefore later than that of ``a + 4``.
+* A sweep that started at word 0, with a readout that kept up with it, has its
+  readout issue word 818 in the cycle that its last write edge starts. Then
+  ``r - a`` is the lead of section Symbol strobe, and the last row holds down
+  to a lead of 11 cycles.
+* The lead is at most 10 cycles in every row but the last, so each of them
+  sets ``LATE``.
+
+The late-start testbench holds a port-symbol's beat at leads of 27 down to -5
+cycles behind sweeps whose readout drains 0, 3 and 6 cycles after their last
+write, and checks every row (run record Late start at four lanes).
 
 Back-to-back port-symbols
 -------------------------
