@@ -18,7 +18,7 @@ SIZE_LIMIT = 4_200_000
 REFUSED_SIZE_LIMIT = 1_500_000
 SUSTAINED_SIZE_LIMIT = 1_800_000
 LOOKAHEAD_SIZE_LIMIT = 700_000
-LATE_START_SIZE_LIMIT = 2_200_000
+SHORT_BENCH_SIZE_LIMIT = 2_200_000
 
 README = """\
 Test cases
@@ -1019,6 +1019,17 @@ def late_start():
     return case
 
 
+def busy_gates():
+    case = Case("busy_gates", 36, "Three single-port symbols whose third one, with a ZC, a short-sequence and a "
+                "180-point format 3 job, is sent while the first is swept and the second waits for its strobe, "
+                "so that it takes the first one's job set when that sweep ends. Run by the root-gate testbench.")
+    case.random_profiles()
+    case.symbol(0, [(0, [case.gold(0, 4)])])
+    case.symbol(1, [(1, [case.zc(0, 8)])])
+    case.symbol(2, [(2, [case.zc(0, 6), case.short(20, 2), case.f3(40, 15, 0)])])
+    return case
+
+
 SUSTAINED_CASES = [sustained_rotation, sustained_dft_plain, sustained_dft_refused, priming]
 
 
@@ -1087,7 +1098,7 @@ def main():
     builders += REFUSED_CASES
     builders += SUSTAINED_CASES
     builders += LOOKAHEAD_CASES
-    builders += [late_start]
+    builders += [late_start, busy_gates]
     CASES.mkdir(parents=True, exist_ok=True)
     rows = []
     for build in builders:
@@ -1104,11 +1115,12 @@ def main():
                     for path in (CASES / build().name).glob("*") if path.is_file())
     lookahead = sum(path.stat().st_size for build in LOOKAHEAD_CASES
                     for path in (CASES / build().name).glob("*") if path.is_file())
-    late = sum(path.stat().st_size for path in (CASES / "late_start").glob("*") if path.is_file())
+    late = sum(path.stat().st_size for name in ("late_start", "busy_gates")
+               for path in (CASES / name).glob("*") if path.is_file())
     total = (sum(path.stat().st_size for path in CASES.rglob("*") if path.is_file())
              - refused - sustained - lookahead - late)
     print(f"total {total} bytes, {refused} bytes of REFUSED_BEATS cases, {sustained} bytes of sustained-rate cases, "
-          f"{lookahead} bytes of look-ahead cases, {late} bytes of the late-start case")
+          f"{lookahead} bytes of look-ahead cases, {late} bytes of the late-start and root-gate cases")
     if total > SIZE_LIMIT:
         raise SystemExit(f"cases take {total} bytes, above {SIZE_LIMIT}")
     if refused > REFUSED_SIZE_LIMIT:
@@ -1117,8 +1129,8 @@ def main():
         raise SystemExit(f"sustained-rate cases take {sustained} bytes, above {SUSTAINED_SIZE_LIMIT}")
     if lookahead > LOOKAHEAD_SIZE_LIMIT:
         raise SystemExit(f"look-ahead cases take {lookahead} bytes, above {LOOKAHEAD_SIZE_LIMIT}")
-    if late > LATE_START_SIZE_LIMIT:
-        raise SystemExit(f"the late-start case takes {late} bytes, above {LATE_START_SIZE_LIMIT}")
+    if late > SHORT_BENCH_SIZE_LIMIT:
+        raise SystemExit(f"the late-start and root-gate cases take {late} bytes, above {SHORT_BENCH_SIZE_LIMIT}")
 
 
 if __name__ == "__main__":
