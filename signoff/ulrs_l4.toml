@@ -155,6 +155,17 @@ files = ["tb/late_start_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+case=tests/cases/late_start"]
 
+# ROOT GATE BENCH WITH BOTH JOB SETS BUSY
+# A short bench of the same top, with a probe of its own in the ICG cell of every root gate. A
+# symbol's descriptors are taken while both job sets are busy, and the set that it takes is freed
+# while the symbol before it waits for its strobe. The gate probe bench cannot build this, because
+# the main bench sends a held symbol only once the block is idle.
+[[extra_bench]]
+top = "busy_gates_tb"
+files = ["tb/busy_gates_tb.sv", "tb/busy_gate_probe.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+case=tests/cases/busy_gates"]
+
 # CONTROL REGISTER BENCH
 # The main testbench reads no register at 0x0018, so a short bench of the same top writes and
 # reads CONTROL through the configuration port, across both resets.
