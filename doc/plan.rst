@@ -917,14 +917,49 @@ samples a strobe. A closed gate passes no clock edge.
   the first one that samples ``rst_n`` high until the first descriptor is
   accepted. Configuration writes open none of them.
 * A symbol that waits for its strobe finds every root gate closed from the
-  later of two edges until edge ``s + 1``. These are the edge ``LEAD_DFT``
-  cycles after the last descriptor or UCI beat accepted, and the eighth edge
-  after the last beat of the port-symbols before it. This holds while no
-  further descriptor or UCI beat arrives.
+  latest of three edges until edge ``s + 1``. These are the edge ``LEAD_DFT``
+  cycles after the last descriptor or UCI beat accepted, the eighth edge
+  after the last beat of the port-symbols before it, and the edge
+  ``LEAD_DFT`` cycles after the last edge that freed a job set for a
+  port-symbol whose descriptors were accepted while both sets were busy. This
+  holds while no further descriptor or UCI beat arrives.
 * When the strobe releases a primed port-symbol, ``gate_seq``, ``gate_mod``,
   ``gate_dft`` and ``gate_lane`` pass every edge from ``s + 2`` through the
   write edge of the sweep's last word, and ``gate_bank`` every edge from
   ``s + 2`` through the edge that takes the port-symbol's last beat.
+
+A descriptor accepted while both job sets are busy waits in the descriptor
+FIFO, and decode takes it only once a set is freed. The set of port-symbol
+``k`` is freed at edge ``F``, the edge after the write edge of its sweep's
+last word, or at the strobe that retires a port-symbol without a slot. The
+waiting port-symbol is then prepared as if its descriptors had just arrived,
+however long they waited, and its UCI beats already in count from ``F`` too.
+Its gates open only from there:
+
+* Decode takes the waiting descriptors one a cycle from cycle ``F``. In the
+  cycle after the one that closes the port-symbol, the map build, the source
+  preparation and, for a format 3 or 4 job whose beats are in, the transform
+  are started, and ``gate_map``, ``gate_seq``, ``gate_mod`` and ``gate_dft``
+  pass edges from the second edge after that decision, because the enable
+  register adds a cycle.
+* Each closes after its engine is done, ``gate_map`` after the map build,
+  ``gate_seq`` after the source preparation, ``gate_mod`` and ``gate_dft``
+  after the transform.
+* Once the map, the sources and the transform are done, ``gate_seq`` and
+  ``gate_lane`` pass the edges of the priming, about 8, and the port-symbol
+  waits primed. ``gate_bank`` does not open.
+
+Where the port-symbol before it follows ``k`` back to back these gates are
+open for that sweep anyway. They show in a wait only when the port-symbol
+that holds the other set waits for its own strobe while ``k``'s set is
+freed. In the root-gate testbench, with three descriptors waiting and a
+180-point format 3 job, they passed edges up to ``F + 603`` at four lanes
+(run record Root gates with both job sets busy). In the workload run's
+primed wait no set is freed before the strobe, so the descriptors that wait
+in the FIFO open no root gate. What clocks there beyond what clocks between
+symbols is the scheduler input register (``desc_data_in``, 119 flops behind two
+inferred gates), which loads on ``desc_valid`` alone and so passes every edge
+while the scheduler holds a descriptor against a low ``desc_ready``.
 
 Synthesis infers further gates for every register group of 16 bits or more
 that shares a load enable, with up to 64 registers behind one gate. Within the
