@@ -73,7 +73,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/reroute.tcl
 # The ECO on the routed layout repairs up to these slacks, in ps.
 export ECO_SETUP_MARGIN = 0
-export ECO_HOLD_MARGIN = 2
+# The hold margin keeps 12 ps in hand because the flow's hold at the SRAM write pins at FF ran
+# 2.8 ps above sign-off's on run l4-c17 (8.40 against 5.59 ps at u_bank4 wd_in[19]).
+export ECO_HOLD_MARGIN = 12
 # SLVT share of the cells in percent, that of sign-off run s15, above which the ECO takes no new SLVT cell.
 export ECO_SLVT_SHARE = 26.4
 

@@ -197,6 +197,82 @@ while {$rounds < 3} {
     break
   }
 }
+# LEAKAGE RECOVERY
+# Idle power between symbols is mostly leakage at SS, where an SLVT cell leaks about six times an
+# LVT one and an LVT cell about seven times an RVT one. Each cell off the clock network whose worst
+# setup slack keeps leakage_slack in hand takes the next slower flavour of the same layout (SLVT to
+# LVT, then LVT to RVT), which needs no new wiring. Cells go in batches from the most slack down, and
+# a batch that lowers the worst setup or hold slack is split and tried again, down to 16 cells.
+proc leakage_candidates {slack_floor from to} {
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![string match "*_ASAP7_75t_$from" [$master getName]] || [$inst isDoNotTouch] || [$master isSequential]} {
+      continue
+    }
+    if {[[ord::get_db] findMaster [regsub "_$from\$" [$master getName] _$to]] eq "NULL"} {
+      continue
+    }
+    set worst 1e9
+    set clocked 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+        continue
+      }
+      if {[$net getSigType] eq "CLOCK"} {
+        set clocked 1
+      }
+      set slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {!$clocked && $worst >= $slack_floor && $worst < 1e9} {
+      lappend candidates [list $worst $inst]
+    }
+  }
+  lsort -real -decreasing -index 0 $candidates
+}
+
+proc swap_flavour {insts from to} {
+  foreach inst $insts {
+    set name [[$inst getMaster] getName]
+    replace_cell [get_cells [$inst getName]] [get_lib_cells [regsub "_$from\$" $name _$to]]
+  }
+}
+
+proc try_swaps {insts from to setup_floor hold_floor} {
+  swap_flavour $insts $from $to
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  if {$setup >= $setup_floor && $hold >= $hold_floor} {
+    return [llength $insts]
+  }
+  swap_flavour $insts $to $from
+  if {[llength $insts] <= 16} {
+    return 0
+  }
+  set half [expr {[llength $insts] / 2}]
+  expr {[try_swaps [lrange $insts 0 [expr {$half - 1}]] $from $to $setup_floor $hold_floor]
+    + [try_swaps [lrange $insts $half end] $from $to $setup_floor $hold_floor]}
+}
+
+set leakage_slack 20.0           ;# ps of setup slack that a cell keeps to be swapped
+set leakage_batch 2000
+set setup_before [worst_slack -max]
+set hold_before [worst_slack -min]
+foreach {from to} {SL L L R} {
+  set candidates [leakage_candidates $leakage_slack $from $to]
+  set swapped 0
+  for {set first 0} {$first < [llength $candidates]} {incr first $leakage_batch} {
+    set batch [lmap entry [lrange $candidates $first [expr {$first + $leakage_batch - 1}]] {lindex $entry 1}]
+    incr swapped [try_swaps $batch $from $to [expr {$setup_before - 0.01}] [expr {$hold_before - 0.01}]]
+  }
+  puts $report "$swapped of [llength $candidates] cells of flavour $from with $leakage_slack ps of setup slack took flavour $to"
+}
+set figures [timing_figures]
+puts $report [format "%-8s %10.2f %10.2f %6d %6d %6.2f" leakage {*}$figures [slvt_share]]
 close $report
 
 # A layout that the ECO left as it was is the router's, so the router's report stands for the ECO's.
