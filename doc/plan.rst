@@ -2120,6 +2120,27 @@ netlist:
   band at the ``wd_in`` heights. The lane registers stay at their pin
   heights and the placer spreads each lane's logic east of them. Bands
   stretched to the two-lane register share gained nothing.
+* Every operand register loads from both DFT buffers, so the words stand
+  interleaved across the channel, bit beside bit, and a read wire runs only to
+  its bit's group. With one column a word, each read wire crossed the channel
+  and global routing overflowed in its middle (four-lane closure record).
+  Operand and output bank registers are staggered by bit, so that a column of
+  registers leaves tracks to the wires that cross it.
+
+The clock tree of the DFT engine has a trunk buffer for each butterfly lane,
+at the centre of the lane's flops and clock gates, and each lane's subtree is
+built to 6 ps of skew. A butterfly's launch and capture flops then share
+their clock down to the lane's trunk, where a tree split by area parted them
+five levels below ``gate_dft`` with 18 ps of derate on the unshared branches.
+The RE lanes keep the builder's tree, because each spans 115 um of the west
+column and a trunk there moved its paths to the sources and the banks by
+46 ps. The power grid's via stacks from the M2 rails to the M5 straps stand on
+the M3 and M4 tracks, so that each takes one M4 track where it crosses a rail.
+
+Leakage sets the idle power at SS. The ECO stage moves each cell with 20 ps
+of setup slack to the next slower threshold voltage of the same layout (SLVT
+to LVT, LVT to RVT), which took the idle share measured from defined states
+from 16.5% to 14.2% of full load (four-lane closure record, run l4-c19).
 
 DFT schedule at 2, 3 and 4 lanes
 --------------------------------

@@ -571,6 +571,60 @@ placement record in this folder gives the cause and fix of each placement step.
      - 0
      - 19,607
      - 63.1%
+   * - l4-c6
+     - closure trial: a trunk buffer and subtree for each DFT lane, rebuilt to 6 ps; scan order by
+       location
+     - GDS
+     - +0.55
+     - 0
+     - +7.55
+     - 45 edges
+     - 0
+     - not read
+     - not read
+   * - l4-c9
+     - closure trial: l4-c6 with the DFT operand words interleaved across the channel; SLVT 22.7%
+     - GDS
+     - +0.37
+     - 0
+     - +9.94
+     - 37 edges
+     - 0
+     - not read
+     - not read
+   * - l4-c11
+     - closure trial: l4-c9 with the via stacks on the tracks and the operand and output bank
+       registers staggered by bit
+     - GDS
+     - +2.92
+     - 0
+     - +8.40
+     - 4 edges
+     - 0
+     - not read
+     - not read
+   * - l4-c17
+     - ``af113a8``: the main line with the flow of l4-c11; SLVT 26.0%; every project check passes;
+       sign-off slack +12.6 ps setup and +5.6 ps hold
+     - GDS, clock report, checks, sign-off slack, electrical and IR
+     - +2.92 (sign-off +12.6)
+     - 0
+     - +8.40 (sign-off +5.6)
+     - 4 edges
+     - 0
+     - not read
+     - 61.8% placed
+   * - l4-c19
+     - ``8787ac8``: l4-c17 with hold repaired to 12 ps and the leakage step in the ECO stage; SLVT
+       16.1%; idle 14.2% from defined states; every project check passes
+     - GDS, clock report, checks
+     - +2.84
+     - 0
+     - +14.06
+     - 4 edges
+     - 0
+     - 19,907.3
+     - 63.2%
    * - l2-b1
      - ``6d343d0``: the two-lane configuration with the four-lane block's scripts; SLVT 16.5%;
        sign-off slack and electrical pass, the outline goal fails (die 51,115.7 um2)
@@ -638,6 +692,13 @@ gives the cause and fix of each.
 
 The row s15 is the sign-off run of the four-lane block; its timing is the sign-off command's
 (sign-off record, Release 2.0, four lanes).
+
+The rows l4-c6 to l4-c19 are runs of the four-lane closure, ``make final`` at ``NUM_CORES=8``,
+l4-c6 to l4-c11 in build folders of their own and l4-c17 and l4-c19 on the main line. Their timing is
+the ECO report's start and last rows, on the extracted layout at both corners, with the sign-off
+command's slack check where it ran; overflow counts the gcell edges over the adjusted capacity after
+the last global route. Cell area (cells and taps) and utilisation of l4-c19 come from ``scripts/utilisation.py`` on the final DEF. The four-lane closure record gives the cause
+and fix of each, and of the trials that were not kept.
 
 The rows l2-b1 to l2-b3 are ``make final CONFIG=ulrs NUM_CORES=4`` of the two-lane configuration on
 the main line, l2-b1 in a clean build folder and the others rebuilt in the same folder. Their

@@ -1,0 +1,295 @@
+=====================
+Four-lane closure
+=====================
+
+Sign-off run s15 passed on the layout of back-end run l4-b7, but three parts of that layout were
+closed at their symptoms rather than at their causes. Setup met only through the 15 clock
+buffers that the ECO stage placed late on leaves of the ``gate_dft`` tree, global routing ended
+with 61 gcell edges over capacity, and the scan chains, ordered by a walk of the clock tree, ran
+79,883 um where stitching by location had given 46,370 um. This record follows the runs that
+took each back to its cause. The RTL stayed at its freeze (``4f13710``), and every trial ran the
+whole flow from the stage that it changed, on eight cores.
+
+Trials are named l4-c1 and on. A trial that a later one replaced was not kept in the build
+folder, and its figures below are those of its reports as read at the time.
+
+The clock tree under ``gate_dft``
+=================================
+
+Cause
+-----
+
+The tree builder splits the tree behind a gate by area. The four DFT lanes stand abreast in one
+strip, and the splits ran through them, so the launch and capture flops of one butterfly parted
+five levels below the gate. ``make clock-paths`` (``scripts/clock_paths.tcl``) reads, for the
+worst setup paths into the DFT engine on the final layout at SS, the insertion that launch and
+capture share, the unshared insertion of each, the nominal skew and what the 5% derates add on
+the unshared parts. On the final layout of l4-b7, with the ECO stage's late buffers in place::
+
+   endpoint                                          slack  common  launch capture   skew  derate
+   u_dft_engine.g_lane[2].u_lane.acc_q[34]            3.79   186.1   184.6   183.2   -1.4    18.4
+   u_dft_engine.g_lane[2].u_lane.partner_sum_i[29]    4.48   186.1   184.3   171.4  -12.8    17.8
+   u_dft_engine.g_lane[3].u_lane.u_twiddle.product[16] 6.45  186.1   182.7   171.8  -11.0    17.7
+
+The unshared parts come to about 355 ps, which the derates charge 18 ps, and the capture leaf runs
+11 to 13 ps early. Inside the branches the builder's leaves differ in size and load (from BUFx4 with
+4 loads to BUFx16f with 12), so that leaves of one lane lay up to 18 ps apart.
+
+Fix
+---
+
+``flow/cts_setup.tcl`` hangs the flops and clock gates of each DFT lane on a trunk buffer of its
+own (a BUFx16f at their centre, kept from the builder), so that the builder builds a subtree for
+each lane, and ``flow/cts_repair.tcl`` then builds the four lane subtrees again to a skew bound of
+6 ps (``LANE_TREE_SKEW``), through the hook ``tools/lane_tree.tcl``, since the bound is an option of
+the layout tool's own tree builder. Paths inside a lane then share their clock down to the lane's
+trunk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Result
+   * - l4-c1
+     - DFT lane trunks, run to the clock tree only
+     - Lane paths' derate 7.8 ps from 17.8 ps, but leaves of one lane still 18 ps apart; insertion
+       400 to 450 ps
+   * - l4-c2
+     - l4-c1 with the whole tree bounded to 15 ps of skew
+     - Insertion 459 to 507 ps; ``rst_n`` -61.9 ps and lane paths -44.5 ps after the tree. Dropped
+   * - l4-c3
+     - l4-c1, the layout tool's tree evening after the SRAM clocks, scan order by location
+     - Routed -5.50 ps before the ECO stage, +3.06 ps after 10 late buffers
+   * - l4-c4
+     - l4-c3 with the evening after the constraints are read again
+     - Routed -4.12 ps setup and -6.21 ps hold before the ECO stage
+   * - l4-c6
+     - l4-c3 with the lane subtrees built again to 6 ps
+     - Leaves of a lane within 1 to 3 ps; the evening then changed no cell. Routed +0.55 ps setup
+       and +7.55 ps hold before the ECO stage, which changed nothing
+   * - l4-c7
+     - l4-c6 with trunks for the four RE lanes under ``gate_lane`` too
+     - Routed -45.73 ps. Each RE lane spans 115 um of the west column, and its paths to the sources
+       and the banks lost the insertion that the trunk moved. Dropped
+
+The tree evening of l4-c3 changed nothing once the lane subtrees were balanced, so it left the flow
+with l4-c9. The same paths on the final layout are given under the final run below.
+
+Global route overflow
+=====================
+
+Cause
+-----
+
+The overflowed edges of l4-b7 lay in two places (``runs/congestion-l4-b7.png``): 37 in the DFT
+operand channel between the DFT buffers, at x = 43 to 51 um and y = 140 to 163 um, and 22 in a
+band at y = 113 to 121 um below the DFT lane strip. All were horizontal, on M2 and M4, and each was
+one track over the adjusted capacity with free tracks left.
+
+In the channel, every operand register (two x_r words, the half word of the sweep and the x_0
+samples) loads from both buffers through a buffer select, and the words stood in one column each,
+so every read wire of either buffer crossed the channel to its farthest word. Counting nets by
+their pins' extent, 1,130 nets crossed the channel's middle in the 23 um below the write rows,
+against about 1,075 horizontal tracks there on M2, M4 and M6 after the routing reserve. The edges
+stood where a column of registers sat above each other at one x, whose pins took the horizontal
+tracks there, and beside the M5 strap columns, whose rail via stacks took an M4 track at each rail
+off the routing grid. The band below the strip held the same two things: the output bank
+registers in columns of 32, and strap columns.
+
+Fix
+---
+
+* ``flow/slices.tcl`` interleaves the operand words across the channel, bit beside bit, so that a
+  read wire runs only to its bit's group, and the crossing halves.
+* ``flow/slices.tcl`` staggers the operand and output bank registers by bit, so that a column of
+  registers leaves tracks to the wires that cross it.
+* ``flow/pdn.tcl`` places the M3 and M4 pads of each rail's via stack on the routing tracks
+  (``add_pdn_connect -ongrid {M3 M4}``), so that a stack takes one M4 track, not two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Edges over capacity, last global route
+   * - l4-b7
+     - none
+     - 61
+   * - l4-c5
+     - l4-c3 with the via stacks on the tracks
+     - 44 (59 on l4-c3)
+   * - l4-c9
+     - l4-c6 with the operand words interleaved
+     - 37
+   * - l4-c10
+     - l4-c9 with the via stacks on the tracks
+     - 25 on the first route; stopped there
+   * - l4-c11
+     - l4-c10 with the registers staggered
+     - 4
+   * - l4-c12
+     - l4-c11 with the output bank band under the strip's 55% density cap and the channel at 55%
+     - 4, all at one strap column in the channel; RE lane paths -46 ps after placement. Dropped
+   * - l4-c14
+     - l4-c11 without the rail via stacks of the channel's two inner strap columns
+     - 5; its final report stopped, because the stacks' M3 pieces were left behind
+   * - l4-c15
+     - l4-c14 with the output bank band at 55%
+     - 5, none in the channel
+   * - l4-c16
+     - l4-c15 with the rails tapped at every other strap column
+     - 6, five of them at x = 110 um, y = 109 to 115 um
+
+On l4-c15 the last edges moved from the channel to the band below the strip, and on l4-c16 they
+lay over the mapper's sample-select gates at x = 110 um, whose nets run 50 to 100 um along the
+band with up to 30 loads each. Taking out the rail stacks of every other strap column, tried on
+the tree database of l4-c15 alone, gave a first global route with no overflow, but the repair at
+global route then added buffers and the last route of l4-c16 ended with 6 edges again. None of
+l4-c12 to l4-c16 was kept: they did not end the overflow, and three of them moved placement
+enough that the placed repair stopped 43 to 46 ps short on the RE lanes' cover and converter
+paths. The flow keeps l4-c11's three changes.
+
+Scan order
+==========
+
+``flow/scan_order.tcl`` keeps the grouping of release 2.0 (17 chains of the same lengths, each
+clock domain's flops grouped by their clock gate) and orders the flops by location inside it: the
+leaves of a gate in a short path between their centres, and the flops of a leaf in a short path
+from the end nearest the last flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - l4-b7 (tree walk)
+     - l4-c17 (by location)
+   * - Chain length, Manhattan, 17 chains
+     - 79,883.3 um (46,370.1 um stitched after placement)
+     - 49,684.6 um (48,067.2 um stitched after placement)
+   * - Longest chain
+     - 12,205.7 um (chain 13)
+     - 7,253.7 um (chain 13)
+   * - Hops between clock gates along the chains
+     - 329
+     - 276
+   * - Hold buffers on scan inputs, all hold buffers
+     - 72 of 1,945
+     - 211 of 1,881
+   * - Global route, router passes
+     - 61 edges over capacity, 11 passes
+     - 4 edges over capacity, 11 passes
+
+The lengths come from ``4_scan_order.rpt`` at the clock tree stage, the hold buffers from
+``6_hold_buffers.rpt``. The shorter chains take more hold buffers on the scan inputs, 139 more,
+because neighbours by location hang more often on different leaves of one gate, while the tree
+walk kept them on one leaf. The scan shift check (``make scan-shift``) passed over every chain of
+the final netlist, where chains 3, 6, 9, 12, 15 and 16 shift without inverting. The chains' effect on
+congestion could not be told apart from the operand and power grid changes, which ran with it.
+
+Final run
+=========
+
+Run l4-c17 is ``make final`` on the main line with the flow of l4-c11, which it repeats: the same
+global route and the same slacks. Its routed layout met setup and hold before the ECO stage, so the
+ECO stage changed nothing: neither the skew step, which now serves only a layout that misses
+setup, nor a repair round ran::
+
+   round      setup_ps    hold_ps   slew    cap slvt_pct
+   start          2.92       8.40      0      0  25.95
+
+Hold and leakage in the ECO stage
+---------------------------------
+
+Two findings on l4-c17 changed the ECO stage.
+
+* The sign-off command's slack check on l4-c17 read +12.6 ps of setup and +5.6 ps of hold, the
+  hold at FF at ``u_bank_ctrl.u_bank4.u_mem/wd_in[19]``, where the flow read +8.40 ps. Hold thus
+  ended 1.2 ps thinner than on s15. The ECO stage now repairs hold to 12 ps
+  (``ECO_HOLD_MARGIN``), which took the flow's figure to +14.06 ps over 114 endpoints.
+* The idle-power check simulated the layout netlist from an unknown start. Registers without a
+  reset stay unknown through the idle segment, which comes before the first job, and 131,228 of
+  the 157,122 nets of the dump were unknown there. The timer reads less leakage over unknown nets
+  than over nets that hold data, so the check read 12.9% on s15, where a two-state run from a
+  random start reads 17.1%. The check's run now starts from a random draw of every register
+  (``SIM_POWER`` in ``tools/tools.mk``), and on l4-c17 it failed, at 16.5%.
+
+Idle power is mostly leakage at SS (3.80 mW of the idle 5.76 mW on l4-c17), and an SLVT cell leaks
+about six times an LVT one, which leaks about seven times an RVT one (BUFx10 at SS: 304.6, 47.4 and
+6.5 nW). The ECO stage therefore ends with a leakage step: each cell off the clock network with 20
+ps of setup slack takes the next slower flavour of the same layout, SLVT to LVT and then LVT to RVT,
+in batches that are taken back and split where they lower the worst setup or hold slack. The
+flavours share their layouts, so the step needs no new wiring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - ECO stage
+     - Idle share, from defined states
+   * - l4-c17
+     - none in the ECO stage
+     - setup +2.92 ps, hold +8.40 ps, SLVT 25.95%
+     - 16.5% (idle 5.764 mW, busy 34.883 mW)
+   * - l4-c18
+     - hold to 12 ps and the leakage step at 30 ps
+     - hold +14.06 ps; 7,857 and 6,065 cells swapped, SLVT 19.65%
+     - 15.1% (idle 5.183 mW, busy 34.330 mW), failed
+   * - l4-c19
+     - the leakage step at 20 ps, batches split down to 16 cells
+     - setup +2.84 ps, hold +14.06 ps; 12,349 and 11,942 cells swapped, SLVT 16.14%
+     - 14.2% (idle 4.807 mW, busy 33.957 mW)
+
+l4-c18's ECO stage first stopped on a setting that its script named before the flow's settings
+held it, and was run again with it; its figures are those of the second run.
+
+Clock paths of the final layout
+-------------------------------
+
+The ten worst setup paths into the DFT engine on the final layout of l4-c19 (``make clock-paths``)::
+
+   endpoint                                            slack  common  launch capture   skew  derate
+   u_dft_engine.job_nprb[4]                             2.84    44.4   326.8   298.6  -28.2    31.3
+   u_dft_engine.u_modulator.write_signs[7]              2.87   564.2  -197.2  -198.6   -1.4    17.2
+   u_dft_engine.g_lane[1].u_lane.u_shared.low[15]       2.87   290.2    78.3    75.3   -3.0     7.7
+   u_dft_engine.g_lane[2].u_lane.u_quadrature.low[12]   2.92   312.0    56.1    54.5   -1.6     5.5
+   u_dft_engine.bank[888]                               2.94   564.2  -198.5  -190.9    7.6    17.5
+   u_dft_engine.g_lane[3].u_lane.partner_sum_i[31]      3.00   309.7    55.8    53.4   -2.4     5.5
+   u_dft_engine.g_lane[0].u_lane.first_q[10]            3.10   251.6   126.3   119.1   -7.2    12.3
+   u_dft_engine.g_lane[2].u_lane.u_twiddle.product[23]   3.15   564.2  -193.9  -206.4  -12.5    17.0
+   u_dft_engine.g_lane[3].u_lane.partner_sum_i[35]      3.15   309.7    56.4    53.3   -3.1     5.5
+   u_dft_engine.g_lane[0].u_lane.u_in_phase.high[21]    3.21   251.6   130.7   117.8  -13.0    12.4
+   clk insertion at register clock pins, late, with derates: 376.0 to 426.4 ps over 22135 pins
+   rst_n to u_reset_sync.sync_stage1: slack 22.44 ps
+
+and on the final layout of l4-b7, with the ECO stage's late buffers::
+
+   endpoint                                            slack  common  launch capture   skew  derate
+   u_dft_engine.g_lane[3].u_lane.partner_sum_i[33]      3.22   274.5    96.7    82.3  -14.4     8.9
+   u_dft_engine.g_lane[2].u_lane.acc_q[34]              3.79   186.1   184.6   183.2   -1.4    18.4
+   u_dft_engine.g_lane[2].u_lane.partner_sum_i[29]      4.48   186.1   184.3   171.4  -12.8    17.8
+   u_dft_engine.g_lane[3].u_lane.partner_sum_i[34]      4.57   274.5    96.7    82.3  -14.4     8.9
+   u_dft_engine.g_lane[2].u_lane.partner_sum_q[31]      5.23   186.1   183.8   171.3  -12.5    17.8
+   u_dft_engine.g_lane[2].u_lane.acc_q[70]              5.38   186.1   184.6   183.6   -1.0    18.4
+   u_dft_engine.g_lane[0].u_lane.sum_q[34]              5.47   267.8   100.5    89.5  -11.0     9.5
+   u_dft_engine.g_lane[0].u_lane.u_quadrature.low[23]   6.23   315.4    48.4    48.5    0.1     4.8
+   u_dft_engine.g_lane[2].u_lane.u_twiddle.factor_d_minus_c[15]   6.33   270.9    97.6    89.7   -7.9     9.4
+   u_dft_engine.g_lane[3].u_lane.u_twiddle.product[16]   6.45   186.1   182.7   171.8  -11.0    17.7
+   clk insertion at register clock pins, late, with derates: 373.4 to 427.5 ps over 22135 pins
+   rst_n to u_reset_sync.sync_stage1: slack 14.54 ps
+
+Slacks are the flow's, on its own extraction at SS, and times are in ps. Paths with both ends on
+one lane's trunk now share their clock down to it, with 5.5 to 7.7 ps of derate and 1.6 to 3.1 ps
+of skew, against 17.8 ps and 11 to 13 ps on l4-b7. Paths into lane 0 from the operand registers
+in its strip, which hang on ``gate_dft`` itself, share down to the seventh level, with 12.3 ps of
+derate and up to 13 ps of skew.
+The worst path into the engine is now the job descriptor from ``u_desc_queue``, whose always-on tree
+parts from ``gate_dft``'s at the clock port, as every path between root gates must. Three of the ten
+rows of l4-c19 (``u_modulator.write_signs[7]``, ``bank[888]``, ``u_twiddle.product[23]``) give a
+shared point whose arrival lies after the launch, with negative unshared insertion, so the script
+reads the shared point of those paths wrongly; they were not examined further. ``rst_n`` is read
+against its own bound of one period with latency ignored: +22.44 ps, and its slack still moves with
+the tree's insertion delay.
+
+SIGNOFF-RUN
