@@ -122,7 +122,8 @@ routed with no violation left, l4-b4 in seven passes::
    [INFO DRT-0199]   Number of violations = 0.
 
 The overflow was not removed. One trial on l4-b5's scripts capped the operand channel at 50%
-density instead of 60%, and its last global route still left 58 edges, so it was not kept.
+density instead of 60%, and its last global route still left 58 edges, so it was not kept. The
+four-lane closure record takes the overflow up at its causes.
 
 Clock skew in the DFT lanes
 ==========================
@@ -192,7 +193,8 @@ l4-b7 was run with ``make eco final CONFIG=ulrs_l4 NUM_CORES=8`` on a copy of l4
 through detailed route, since the change touches the ECO stage alone. The +0.26 ps endpoint was
 not skewed because its scan input has 24.47 ps of hold slack, under the 32 ps that the step
 requires, and it is as thin as it was on l4-b6. The shift mode's timing of the skewed flops was not
-run, and the tree's own balance under the DFT gate was not changed.
+run, and the tree's own balance under the DFT gate was not changed here; the four-lane closure
+record changes it.
 
 Runs
 ====
