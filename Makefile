@@ -301,6 +301,8 @@ SIGNOFF_DIR := build/signoff/$(CONFIG)
 # At about 110,000 cells a sign-off run on more cores than four outgrows the machine's memory.
 SIGNOFF_JOBS ?= 4
 # SIGNOFF_RELEASE=1 runs the sign-off command with the release bars, under which nothing may be open.
+# A release run compares its figures with runs/signoff.csv and may not write it, so the record comes
+# from an earlier run.
 SIGNOFF_RELEASE ?=
 
 # Each part writes its start, its end, its exit status and the free memory to the step log, so that
@@ -322,7 +324,7 @@ signoff-alone:
 signoff: signoff-alone $(STAMPS)/final.done $(STAMPS)/views.done
 	@failed=""; \
 	$(call log_step,$(CONFIG) sign-off started); \
-	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record $(if $(SIGNOFF_RELEASE),--release) \
+	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RELEASE),--release,--record) \
 	  --out $(SIGNOFF_DIR) || status=$$?; \
 	$(call log_step,$(CONFIG) sign-off ended with status $$status); [ $$status -eq 0 ] || failed="$$failed sign-off"; \
 	status=0; $(MAKE) --no-print-directory clock-report || status=$$?; \
