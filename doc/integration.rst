@@ -16,16 +16,18 @@ moves a port-symbol in 819 cycles. Its RTL is frozen at commit ``4f13710``
 of its release commit ``df90913``. The section What differs from the
 two-lane block below lists what an integrator of release 1.2 must change.
 
-The figures are those of sign-off run s15, ``make signoff`` in a clean clone
-of commit ``246f5e8``, which gave SIGNOFF PASS, and passed every project
-check, on the layout of back-end run l4-b7 rebuilt byte for byte (sign-off
-record, Release 2.0, four lanes). Outline, pins, supplies, clocks and scan
-are read from its final DEF, LEF, clock report and scan order report, and
-slack, IR drop, power and the view checks from its sign-off report and
-project checks. Release 2.0 is not released yet, and its clock tree, global
-routing and scan order are being closed again, so every figure that a layout
-sets names the run that made it. The tables keep those figures in one place
-each.
+The layout is that of back-end run l4-c19, the final layout of the four-lane
+block (four-lane closure record). Outline, pins, supplies, clocks, scan, the
+project's power check and the views' figures are read from its final DEF, LEF,
+clock report, scan order report, delivered constraints and project checks. The
+figures that the sign-off command sets (slack, port slack, the mean clock
+arrival, IR drop, the power of the busy segment, the goals, DRC and
+equivalence) are still those of sign-off run s15 on the layout of back-end run
+l4-b7 (sign-off record, Release 2.0, four lanes), and each names s15. Sign-off
+run s16, ``make signoff`` in a clean clone of commit ``8787ac8``, rebuilt the
+layout of l4-c19 byte for byte (its GDS apart from the time stamps) and passed
+every project check, but its sign-off command gave no report. Every figure
+names the run that made it, and the tables keep the figures in one place each.
 
 Outline and pins
 ================
@@ -34,7 +36,7 @@ Outline and pins
    :header-rows: 1
 
    * - Item
-     - Value (s15)
+     - Value (l4-c19)
    * - Outline
      - 306.126 x 193.05 um, 59,097.6 um2, origin (0, 0) at the lower left
    * - Core
@@ -53,7 +55,7 @@ West and east pins are M4 shapes of 0.084 x 0.024 um, and north and south
 pins are M5 shapes of 0.024 x 0.084 um, each touching the outline. The tables
 give pin centres, as y for the west and east edges and as x for the north and
 south edges, as ``scripts/pin_positions.py --runs`` lists them from the final
-DEF of s15. The pin script places the west pins evenly in two ranges beside
+DEF of l4-c19. The pin script places the west pins evenly in two ranges beside
 the lane slices and each ``ifft_data`` bit level with the symbol bank pin that
 carries it. The pin placer chooses the rest inside their edge regions, so
 their order within a region can change with any new layout.
@@ -66,7 +68,7 @@ West edge (x = 0, M4)
 
    * - Pins
      - Dir
-     - y (um), s15
+     - y (um), l4-c19
      - Notes
    * - ``uci_valid``
      - in
@@ -109,28 +111,28 @@ East edge (x = 306.126, M4)
 
    * - Pins
      - Dir
-     - y (um), s15
+     - y (um), l4-c19
      - Notes
    * - ``ifft_data[127:0]``
      - out
      - 2.220 to 38.796
      - bit ``i`` at 2.220 + 0.288 ``i``, level with the symbol banks'
        read-data pins
-   * - ``ifft_last``
-     - out
-     - 39.660
-     -
-   * - ``ifft_symbol[0]``
-     - out
-     - 39.948
-     -
    * - ``ifft_valid``
      - out
-     - 40.236
+     - 40.044
      -
-   * - ``ifft_symbol[1]``, ``[3]``, ``[2]``
+   * - ``ifft_symbol[3]``, ``[2]``
      - out
-     - 40.332, 40.428, 40.524
+     - 40.140, 40.236
+     -
+   * - ``ifft_last``
+     - out
+     - 40.332
+     -
+   * - ``ifft_symbol[1]``, ``[0]``
+     - out
+     - 40.428, 40.524
      -
    * - ``ifft_ready``
      - in
@@ -149,39 +151,39 @@ North edge (y = 193.05, M5)
 
    * - Pins
      - Dir
-     - x (um), s15
+     - x (um), l4-c19
      - Notes
    * - ``cfg_req``, ``cfg_write``, ``cfg_addr[15:2]``, ``cfg_wdata[31:0]``,
        ``cfg_ack``, ``cfg_rdata[31:0]``, ``cfg_clk``, ``cfg_rst_n``, ``clk``,
        ``rst_n``
      - in, out
-     - 162.636 to 207.468
+     - 162.636 to 207.564
      - 85 pins in the pin placer's order, the configuration inputs west of
-       x = 190.0 and the outputs east of it, with ``clk`` and ``rst_n``
+       x = 192.5 and the outputs east of it, with ``clk`` and ``rst_n``
        among the outputs
    * - ``cfg_clk``
      - in
-     - 171.180
+     - 173.100
      -
    * - ``cfg_rst_n``
      - in
-     - 186.636
+     - 189.036
      -
    * - ``cfg_write``, ``cfg_req``
      - in
-     - 187.500, 188.460
+     - 189.996, 191.052
      -
    * - ``cfg_ack``
      - out
-     - 190.092
+     - 192.588
      -
    * - ``clk``
      - in
-     - 194.796
+     - 198.060
      - between ``cfg_rdata`` pins
    * - ``rst_n``
      - in
-     - 199.020
+     - 203.340
      - a buffer and the first synchroniser stage stand under it
    * - ``cfg_addr[1]``, ``cfg_addr[0]``
      - in
@@ -196,17 +198,17 @@ South edge (y = 0, M5)
 
    * - Pins
      - Dir
-     - x (um), s15
+     - x (um), l4-c19
      - Notes
    * - ``scan_en``
      - in
-     - 116.364
+     - 116.076
      -
    * - ``scan_in[16:0]``, ``scan_out[16:0]``
      - in, out
-     - 25.740 to 118.860
-     - 26 of them between 116.460 and 118.860, the others from 25.740 to
-       114.636. Each chain's pins are in the scan table.
+     - 34.476 to 118.860
+     - 29 of them between 116.172 and 118.860, the other five from 34.476
+       to 114.828. Each chain's pins are in the scan table.
 
 Every input must be driven. ``desc_data[127:119]`` (reserved descriptor bits)
 and ``cfg_addr[1:0]`` are not read and may be tied off.
@@ -222,7 +224,7 @@ should bring no wire to the outline there.
    :header-rows: 1
 
    * - Edge
-     - Band without pins (um), s15
+     - Band without pins (um), l4-c19
      - What stands inside
    * - West
      - y = 39.132 to 80.028
@@ -234,7 +236,7 @@ should bring no wire to the outline there.
      - y = 0 to 2.220, and 40.812 to 193.05
      - the symbol bank row beside its read pins, and the logic above it
    * - North
-     - x = 0 to 162.636, and 207.468 to 301.260
+     - x = 0 to 162.636, and 207.564 to 301.260
      - the DFT buffers, map RAMs and base-sequence RAM, then logic
    * - South
      - x = 118.860 to 306.126
@@ -261,8 +263,8 @@ positions of release 1.2 and the wider die adds two M9 straps of each rail.
      - Layer
      - Direction
      - Width (um)
-     - Centres (um), s15
-     - Extent (um), s15
+     - Centres (um), l4-c19
+     - Extent (um), l4-c19
    * - ``VDD``
      - M9, pins
      - vertical
@@ -302,14 +304,16 @@ Power
 
 The figures are for one copy at SS, from the testbench's sustained workload
 (``+test=workload +seed=1``, ``clk`` at 0.74 ns) on the routed netlist with
-the extracted parasitics, as the idle power check of s15 (``make
-idle-power``) measured them. The SRAM figures rest on the typical-only
-fakeram views and are estimates.
+the extracted parasitics, as the idle power check of l4-c19 (``make
+idle-power``) measured them. The netlist run starts every register from a
+random value, because registers without reset would otherwise stay unknown
+through the idle segment and the timer reads less leakage over unknown nets.
+The SRAM figures rest on the typical-only fakeram views and are estimates.
 
 .. list-table::
    :header-rows: 1
 
-   * - Window, s15
+   * - Window, l4-c19
      - Time (ns)
      - Standard cells (mW)
      - of which clock (mW)
@@ -317,34 +321,34 @@ fakeram views and are estimates.
      - SRAMs, estimate (mW)
    * - Idle, clocks running, no job
      - 2,872 to 4,722
-     - 4.273
-     - 1.370
-     - 2.444
+     - 4.807
+     - 1.508
+     - 2.840
      - 12.581
    * - Busy, sustained workload
      - 5,583 to 9,825
-     - 33.077
-     - 9.890
-     - 2.722
-     - 49.055
+     - 33.957
+     - 11.451
+     - 1.992
+     - 49.052
    * - Primed job waiting for its strobe
      - 13,888 to 16,108
-     - 5.982
-     - 1.520
-     - 3.789
+     - 5.102
+     - 1.654
+     - 2.827
      - 12.581
 
-Idle standard-cell power is 12.9% of full load, against the specification's
-limit of 15%, and a primed wait draws 18.1%, which no limit covers. Between
-symbols the tree above the clock gates (173 cells) draws 1.11 mW of the idle
+Idle standard-cell power is 14.2% of full load, against the specification's
+limit of 15%, and a primed wait draws 15.0%, which no limit covers. Between
+symbols the tree above the clock gates (208 cells) draws 1.19 mW of the idle
 figure, and the three SRAMs whose clock pins hang on the ungated tree (both
 map RAMs and the base-sequence RAM) draw an estimated 11.3 mW of the SRAM
-figure. The sign-off command gave 118.0 mW for the busy segment of s15 at its
-own power corner (TT), of which 80.6 mW is the SRAMs. That part is their
-Liberty power plus the specification's allowances (3 mW for each of the eight
-256x128 macros and 1.5 mW for each of the other five, 31.5 mW in all), so the
-total is an estimate too. The two copies draw twice these figures when both
-carriers are busy.
+figure. The sign-off command gave 118.0 mW for the busy segment of s15 (layout
+l4-b7) at its own power corner (TT), of which 80.6 mW is the SRAMs. That part
+is their Liberty power plus the specification's allowances (3 mW for each of
+the eight 256x128 macros and 1.5 mW for each of the other five, 31.5 mW in
+all), so the total is an estimate too. The two copies draw twice these figures
+when both carriers are busy.
 
 IR drop
 -------
@@ -352,7 +356,8 @@ IR drop
 The specification allows a static drop of 3% on each rail, with 3 mW taken
 for each 256x128 SRAM and 1.5 mW for each other SRAM. The sign-off command
 adds that power to each SRAM instance and judges the drop with ideal supplies
-on the 28 M9 pin shapes of each rail.
+on the 28 M9 pin shapes of each rail. The figures are those of s15, on the
+layout of l4-b7.
 
 .. list-table::
    :header-rows: 1
@@ -403,7 +408,7 @@ The top needs no timing relation between ``clk`` and ``cfg_clk``.
 
 Each clock enters from the north edge and is buffered inside. The root clock
 gates, the tree, the SRAM clock chains and all clock gates are inside the
-macro. The insertion delays below are those of the clock report of s15
+macro. The insertion delays below are those of the clock report of l4-c19
 (``make clock-report`` on the final DEF and SPEF), which gives the same
 figures in both modes. The sink ranges are late arrivals over the 22,135
 registers and 13 SRAM clock pins of ``clk`` and the 86 registers of
@@ -419,23 +424,23 @@ registers and 13 SRAM clock pins of ``clk`` and the 86 registers of
      - ``cfg_clk`` (ps)
      - Worst tree slew, ``clk`` and ``cfg_clk`` (ps)
    * - SS
-     - 373.4 to 427.5
-     - 375.2 to 405.5
-     - 54.1
-     - 151.2 to 155.8
-     - 44.9, 35.7
+     - 376.0 to 426.4
+     - 381.9 to 409.5
+     - 50.4
+     - 178.8 to 182.6
+     - 41.7, 32.8
    * - TT
-     - 263.7 to 302.2
-     - 267.9 to 288.9
-     - 38.4
-     - 106.0 to 111.6
-     - 35.4, 23.7
+     - 267.2 to 304.0
+     - 269.7 to 288.3
+     - 36.8
+     - 124.8 to 129.9
+     - 34.1, 23.9
    * - FF
-     - 198.3 to 235.6
-     - 203.5 to 222.7
-     - 37.3
-     - 80.0 to 86.8
-     - 31.6, 17.7
+     - 200.1 to 239.6
+     - 206.0 to 221.5
+     - 39.5
+     - 93.6 to 100.2
+     - 32.0, 19.8
 
 Every SRAM clock pin lies inside the registers' spread, and the worst slew
 stays under the 60 ps limit of the constraints at every corner.
@@ -448,7 +453,7 @@ registers, not from the clock pin. It is the mean over the rising-edge
 registers, without SRAMs and clock gates, of the midpoint between early and
 late arrival with the 5% derates, as the ``at_mean_arrival`` procedure that
 the constraints source takes it. The sign-off report of s15 gives it as its
-``clock_arrival`` figures, equal in both modes:
+``clock_arrival`` figures for the layout of l4-b7, equal in both modes:
 
 .. list-table::
    :header-rows: 1
@@ -478,25 +483,24 @@ constraints use the same register.
    :header-rows: 1
 
    * - Clock, corner
-     - Reference early (ps), s15
-     - Reference late (ps), s15
-     - Midpoint less mean (ps), s15
+     - Reference early (ps), l4-c19
+     - Reference late (ps), l4-c19
    * - ``clk``, SS
-     - 330.4
-     - 389.3
-     - -1.6
+     - 336.5
+     - 394.4
    * - ``clk``, FF
-     - 181.8
-     - 213.4
-     - -1.4
+     - 185.6
+     - 220.8
    * - ``cfg_clk``, SS
-     - 131.9
-     - 154.4
-     - +0.9
+     - 155.2
+     - 179.7
    * - ``cfg_clk``, FF
-     - 71.6
-     - 82.7
-     - -0.1
+     - 83.0
+     - 95.5
+
+No sign-off report gives the mean arrival of l4-c19 yet, so how far each
+reference register's midpoint lies from it is not given here. On the layout
+of l4-b7 (s15) the reference registers lay within 1.6 ps of the mean.
 
 The top times against the delivered constraints, and the absolute figures in
 them are the ones that hold at the boundary.
@@ -508,9 +512,9 @@ Each budget is the share of the clock period that the block leaves to the
 outside, as input and output delays in the block's constraints, counted from
 the mean arrival above. The neighbour's register must therefore be clocked at
 that arrival. The delivered constraints state the same budgets from the clock
-port (at SS in ``func``, for example, ``desc_data`` has 300 + 389.3 ps at
-most and 330.4 ps at least after the ``clk`` edge at the port, and the IFFT
-outputs 370 - 330.4 ps at most and -389.3 ps at least).
+port (at SS in ``func`` in l4-c19, for example, ``desc_data`` has 300 +
+394.4 ps at most and 336.5 ps at least after the ``clk`` edge at the port,
+and the IFFT outputs 370 - 336.5 ps at most and -394.4 ps at least).
 
 .. list-table::
    :header-rows: 1
@@ -658,22 +662,22 @@ at FF), and the outputs at least 114.4 ps and 50.1 ps.
      - 209.4
      -
 
-``rst_n`` and ``cfg_rst_n`` are asynchronous. Inside the macro only their
-wire to the first synchroniser stage is bounded, with no hold check, so for
-hold the top only needs a clean, glitch-free level at the pin. The bound is
-one period of their clock, counted from the clock edge at the port without
-the tree's latency, and the pin's input delay (300 ps after the reference
-arrival) counts into it. ``rst_n`` keeps +15.4 ps against that bound at SS in
-the sign-off timing of s15, and +21.7 ps in the flat session of its view
-timing check. The timing models cannot state a bound that ignores clock
+``rst_n`` and ``cfg_rst_n`` are asynchronous. Inside the macro only their wire
+to the first synchroniser stage is bounded, with no hold check, so for hold
+the top only needs a clean, glitch-free level at the pin. The bound is one
+period of their clock, counted from the clock edge at the port without the
+tree's latency, and the pin's input delay (300 ps after the reference arrival)
+counts into it. ``rst_n`` keeps +15.4 ps against that bound at SS in the
+sign-off timing of s15, and +15.6 ps in the flat session of the view timing
+check of l4-c19. The timing models cannot state a bound that ignores clock
 latency. Their setup arcs at these two pins count from the clock pin and
 include the insertion delay to the first stage, so they are optimistic by
 about that delay, and the view checks do not compare them. At the top each
-reset must therefore reach its pin by the maximum input delay of the
-delivered constraints, counted from the edge at the macro's clock port
-(``rst_n`` 689.3 ps at SS and 513.4 ps at FF after the ``clk`` edge,
-``cfg_rst_n`` 454.4 and 382.7 ps after the ``cfg_clk`` edge, in s15), and
-the models' arcs at these pins are not used.
+reset must therefore reach its pin by the maximum input delay of the delivered
+constraints, counted from the edge at the macro's clock port (``rst_n``
+694.4 ps at SS and 520.8 ps at FF after the ``clk`` edge, ``cfg_rst_n`` 479.7
+and 395.5 ps after the ``cfg_clk`` edge, in l4-c19), and the models' arcs at
+these pins are not used.
 
 Resets
 ======
@@ -775,9 +779,11 @@ A later port-symbol that misses the handover lead starts late:
 
 * For each cycle of lead missing, down to a lead of 12 cycles, its sweep
   starts one cycle late.
-* With a lead under 12 cycles it can start up to 6 cycles later still, near a
-  readout that drains while no set is primed. That start is not specified
-  exactly (open items).
+* With a lead under 12 cycles it can start up to 6 cycles later still, where
+  the readout before it drains within 10 cycles of its last beat. The
+  interface specification gives that start cycle by cycle for a port-symbol
+  that waits for a format 2 beat (section Symbol strobe, Late start at four
+  lanes).
 * ``LATE`` is set from a start 3 cycles late at four lanes, so a lead of 26 or
   25 cycles starts 1 or 2 cycles late without ``LATE``. A scheduler that must
   know that every port-symbol kept pace watches the ``ifft_last`` intervals
@@ -789,7 +795,9 @@ and 510 at 192, from the interface specification) and ``P`` the cycles in
 which a format 2 sweep holds Gold stream B, at most 8. With ``B + X + P``
 over 787 by ``s`` cycles, every second interval of a run of such
 port-symbols is ``s`` cycles long (interface specification, section
-Back-to-back port-symbols).
+Back-to-back port-symbols). Where the priming of such a port-symbol
+straddles the drain of the readout before it (``B`` of 215 to 223 at 180
+points), the RTL starts it up to 6 cycles later than that rule (open items).
 
 Strobe and leads
 ----------------
@@ -873,44 +881,45 @@ Integration rules
 Scan
 ====
 
-Each copy has 17 chains. They are stitched by location after global
-placement, and once the clock tree is built the flops of each domain are
-joined again in the order of the tree, branch by branch, into chains of the
-same lengths (design plan, section Scan). Each chain keeps its scan ports,
-so a chain's first and last flops can stand far from its pins. No chain mixes
-the two clock domains or ends on a synchroniser's first stage. The kit's scan
-flops (``SDFH``) have only an inverted output, so each flop inverts the
-shifted data, and a chain inverts as a whole when its flops and the inverters
-on its path add up to an odd count. Chain 15 passes an odd number of
-inverters, so its polarity is not the one that its length alone would give.
-The lengths come from the flow's scan order report of s15, the polarities
-from its scan shift check (``make scan-shift`` on the final layout), which
-traced each chain through the netlist and passed on all 17 chains with no
-mismatch, and the pin positions from its final DEF.
+Each copy has 17 chains. They are stitched by location after global placement,
+and once the clock tree is built the flops of each domain are joined again
+into chains of the same lengths, grouped by their clock gate and ordered by
+location inside each group (four-lane closure record, section Scan order).
+Each chain keeps its scan ports, so a chain's first and last flops can stand
+far from its pins. No chain mixes the two clock domains or ends on a
+synchroniser's first stage. The kit's scan flops (``SDFH``) have only an
+inverted output, so each flop inverts the shifted data, and a chain inverts as
+a whole when its flops and the inverters on its path add up to an odd count.
+In l4-c19 every chain's path holds an even number of inverters, so each
+polarity follows from the chain's length. The lengths come from the flow's
+scan order report of l4-c19, the polarities from its scan shift check (``make
+scan-shift`` on the final layout), which traced each chain through the netlist
+and passed on all 17 chains with no mismatch, and the pin positions from its
+final DEF.
 
 =====  ===========  =====  =============  ==================  ===================
 Chain  Clock        Flops  Polarity       ``scan_in`` x (um)  ``scan_out`` x (um)
 =====  ===========  =====  =============  ==================  ===================
-0      ``clk``      1,383  inverting      117.900             117.996
-1      ``clk``      1,383  inverting      114.636             116.748
-2      ``clk``      1,383  inverting      96.780              117.132
-3      ``clk``      1,384  non-inverting  59.244              118.860
-4      ``clk``      1,383  inverting      25.740              118.380
-5      ``clk``      1,383  inverting      117.612             117.036
-6      ``clk``      1,384  non-inverting  117.324             118.572
-7      ``clk``      1,383  inverting      116.652             116.940
-8      ``clk``      1,383  inverting      97.452              118.668
-9      ``clk``      1,384  non-inverting  117.708             118.284
-10     ``clk``      1,383  inverting      106.860             117.228
-11     ``clk``      1,383  inverting      116.844             118.092
-12     ``clk``      1,384  non-inverting  116.556             117.804
-13     ``clk``      1,383  inverting      49.260              116.460
-14     ``clk``      1,383  inverting      41.772              118.764
-15     ``clk``      1,384  inverting      117.516             118.476
-16     ``cfg_clk``  84     non-inverting  117.420             118.188
+0      ``clk``      1,383  inverting      117.420             117.612
+1      ``clk``      1,383  inverting      114.828             118.188
+2      ``clk``      1,383  inverting      106.188             117.804
+3      ``clk``      1,384  non-inverting  60.588              116.940
+4      ``clk``      1,383  inverting      34.476              116.460
+5      ``clk``      1,383  inverting      118.764             117.900
+6      ``clk``      1,384  non-inverting  118.572             116.652
+7      ``clk``      1,383  inverting      118.380             117.516
+8      ``clk``      1,383  inverting      55.212              116.748
+9      ``clk``      1,384  non-inverting  118.860             116.364
+10     ``clk``      1,383  inverting      117.324             117.708
+11     ``clk``      1,383  inverting      117.036             116.172
+12     ``clk``      1,384  non-inverting  118.668             117.996
+13     ``clk``      1,383  inverting      117.228             118.092
+14     ``clk``      1,383  inverting      117.132             116.844
+15     ``clk``      1,384  non-inverting  118.284             116.556
+16     ``cfg_clk``  84     non-inverting  118.476             116.268
 =====  ===========  =====  =============  ==================  ===================
 
-That is 22,217 scan flops in all, in s15. What the shift test needs:
+That is 22,217 scan flops in all, in l4-c19. What the shift test needs:
 
 * ``rst_n`` and ``cfg_rst_n`` held high, ``scan_en`` at 1 and both clocks at
   100 MHz (mode ``shift``). ``scan_en`` also holds the root clock gates open.
@@ -969,7 +978,7 @@ sign-off run s14 (release notes, Release 1.2).
 
    * - Item
      - ``ulrs``, release 1.2 (s14)
-     - ``ulrs_l4``, release 2.0 (s15)
+     - ``ulrs_l4``, release 2.0 (l4-c19, s15)
    * - ``PARAMS``
      - 0x00001082
      - 0x00001084
@@ -978,10 +987,10 @@ sign-off run s14 (release notes, Release 1.2).
      - 819 cycles
    * - Whole port-symbol bound and measured
      - 1,659 and 1,655 cycles
-     - 840 and 836 cycles
+     - 840 and 836 cycles (s15)
    * - First element, bound and measured
      - 20 and 19 cycles
-     - 20 and 18 cycles
+     - 20 and 18 cycles (s15)
    * - IFFT beats with ``ifft_ready`` high
      - a beat every second cycle where the readout has caught up with the
        sweep
@@ -1012,13 +1021,13 @@ sign-off run s14 (release notes, Release 1.2).
      - 17, of 1,383 or 1,384 flops on ``clk`` and 84 on ``cfg_clk``
    * - ``clk`` insertion delay at SS
      - 345.7 to 419.8 ps
-     - 373.4 to 427.5 ps
+     - 376.0 to 426.4 ps (l4-c19)
    * - Idle standard-cell power over full load
-     - 13.0% (3.578 of 27.558 mW)
-     - 12.9% (4.273 of 33.077 mW)
+     - 13.0% (3.578 of 27.558 mW), netlist run from an unknown start
+     - 14.2% (4.807 of 33.957 mW), netlist run from defined states (l4-c19)
    * - Busy power at TT, static drop (estimates)
      - 111.6 mW, 1.75%
-     - 118.0 mW, 1.51%
+     - 118.0 mW, 1.51% (s15)
 
 The leads, the handover lead of 27 cycles, the latency bound of 20 cycles
 for the first element, the port budgets and the reset lengths are the same.
@@ -1035,12 +1044,13 @@ At the block level
    * - Check
      - Result
      - Source
-   * - Sign-off command, 29 checks (lock, rebuilt, placement, size,
-       structure, bench, grid, design, coverage, macros, crossings, equiv,
-       parasitics, electrical, slack, corners, lvs, routing, gatesim, power,
-       drc, ir, mutants, rtl, constrained, clocks, exceptions, sdc, goals)
-     - SIGNOFF PASS, both modes at SS, TT and FF, +5.5 ps setup (``func``,
-       SS) and +6.8 ps hold (FF) extracted with 5% OCV
+   * - Sign-off command, 29 checks (lock, design, bench, coverage, mutants,
+       gatesim, size, equiv, rtl, structure, crossings, placement, macros,
+       grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks,
+       electrical, sdc, constrained, exceptions, rebuilt, goals)
+     - SIGNOFF PASS on the layout of l4-b7, both modes at SS, TT and FF,
+       +5.5 ps setup (``func``, SS) and +6.8 ps hold (FF) extracted with
+       5% OCV
      - s15
    * - Sign-off goals
      - pass, 819 cycles a port-symbol (at most 819), first element 18 (20),
@@ -1051,39 +1061,41 @@ At the block level
        registers, 2.6 ps on ``cfg_clk`` over 81
      - s15
    * - Clock report, both modes, three corners
-     - pass, 44.9 ps worst tree slew against 60 ps, ``clk`` skew 54.1 ps at SS
-     - s15
+     - pass, 41.7 ps worst tree slew against 60 ps, ``clk`` skew 50.4 ps at SS
+     - l4-c19
    * - Scan shift through 17 chains
      - pass, 22,217 flops, no mismatch
-     - s15
+     - l4-c19
    * - Four-state reset, RTL, synthesized and layout netlists
      - pass
-     - s15
+     - l4-c19
    * - SLVT share, utilisation at freeze, idle power
-     - pass, 26.4%, 61.8% in 301.806 x 188.730 um, 12.9%
-     - s15
+     - pass, 16.1%, 61.8% in 301.806 x 188.730 um, 14.2%
+     - l4-c19
    * - Slice offsets
      - pass, 10,007 registers inside their slices
-     - s15
+     - l4-c19
    * - View timing and abstract
      - pass (see Hand-off views)
-     - s15
+     - l4-c19
    * - Routed netlist equal to the synthesized netlist and the RTL
      - equal with ``scan_en`` at 0 (sign-off ``equiv`` and ``rtl``)
      - s15
 
-Frozen, antenna, levels, faults and record did not apply and were not run.
-The notes of the sign-off report qualify some passes:
+Frozen, antenna, levels, faults and record did not apply and were not run. No
+sign-off report of l4-c19 exists yet, so the rows that name s15 are those of
+the layout of l4-b7. The synthesized netlist of s15 is that of l4-c19, byte
+for byte. The notes of the sign-off report qualify some passes:
 
 * Slack and power on paths through the SRAMs are estimates, because their
   views are typical only, and one set of RC rules serves both corners.
 * The kit has no LVS deck, so the GDS's metal was traced to the cells' pins
   with the SRAMs as black boxes.
-* DRC ran on 124 of the die's 620 windows, and its 78,518 markers in 15 rules
-  that stock blocks also break were not judged.
+* DRC in s15 ran on 124 of the die's 620 windows, and its 78,518 markers in
+  15 rules that stock blocks also break were not judged.
 * Equivalence was checked with ``scan_en`` at 0 and without the ``scan_out``
-  ports. In the ``rtl`` check 2,781 of 68,768 compare points rest on 64
-  random runs of 20,000 cycles rather than a proof. No run of the flow's own
+  ports. In the ``rtl`` check of s15, 2,781 of 68,768 compare points rest on
+  64 random runs of 20,000 cycles rather than a proof. No run of the flow's own
   equivalence proof (``make equivalence``) on a four-lane final netlist is
   recorded.
 * The power check ran at the typical corner, on the activity of a run
@@ -1100,9 +1112,10 @@ At the top
 * Flat timing across the boundary in both modes, at SS and FF, with the
   macro's netlist and parasitics read under each copy's instance, or with the
   Liberty views and the delivered constraints of each corner. The block's own
-  margins are small (+5.5 ps setup and +6.8 ps hold in s15), and the models
-  stand up to 19.5 ps from the sign-off timing at the inputs (see Hand-off
-  views).
+  margins are small (+5.5 ps setup and +6.8 ps hold in s15, and
+  +2.84 ps setup in the flow's own timing of l4-c19), and the models of s15
+  stood up to 19.5 ps from the sign-off timing at the inputs (see
+  Hand-off views).
 * The reset pins against the delivered input delays, not against the
   models' arcs (see Port budgets).
 * The clock latency that the Liberty views state, against the insertion
@@ -1122,8 +1135,9 @@ Hand-off views
 ``make views`` writes the views below from the final database into
 ``build/l4/views``, and copies the abstract and the two timing models into
 ``views/release-2.0``, where they are committed. The sign-off command
-compares the committed three with a fresh build (``rebuilt``), and in s15
-found them equal. The committed views are byte for byte those of s15.
+compares the committed three with a fresh build (``rebuilt``), which it has
+not yet done for the views of l4-c19. The committed views are byte for byte
+those of l4-c19, and the clean rebuild of s16 wrote the same three files.
 
 .. list-table::
    :header-rows: 1
@@ -1171,8 +1185,8 @@ extraction under two names. Each model and each constraint file is written in
 a session with its corner alone. A model's delay arcs are nominal, so the
 top's derates apply to them, and its setup and hold arcs carry the block's
 derates. Its area is the footprint, 59,097.6 um2, and its leakage the
-timer's total at the corner (4.010 mW at SS and 1.897 mW at FF in s15, with
-an SRAM part that is an estimate).
+timer's total at the corner (3.411 mW at SS and 1.832 mW at FF in l4-c19,
+with an SRAM part that is an estimate).
 
 View checks
 -----------
@@ -1183,41 +1197,45 @@ The models and the delivered constraints are written by the flow's own timer
 from the flow's parasitics, and the view timing check compares them with a
 flat session of the same timer on the same layout and parasitics. The
 sign-off command extracts the layout again and times it with its own timer,
-so its slack at a port is a separate figure. In s15:
+so its slack at a port is a separate figure. The view timing and abstract
+checks ran on l4-c19. No sign-off timing of l4-c19 exists yet, so the listing
+against sign-off is still that of s15, with the layout and models of l4-b7:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - What it compares
-     - Result, s15
+     - Result
    * - View timing (``make view-timing``)
      - Each model in a wrapper under the delivered constraints of each mode,
        against the flat layout under the block's constraints at the same
        corner, worst setup and hold slack of every port, within 2 ps at SS
        and FF. The delivered constraints on the flat layout are held to the
        same 2 ps.
-     - pass. Model less flat is -0.40 to +0.39 ps at the inputs. At the
-       outputs it is -11.14 to -3.83 ps, and -42.04 ps at worst on
-       ``scan_out``, because the delivered constraints lose the common-path
-       credit of the reference register that a plain delay cannot carry.
+     - pass (l4-c19). Model less flat is -0.22 to +0.11 ps at the inputs.
+       At the outputs it is -28.98 to -3.74 ps, because the delivered
+       constraints lose the common-path credit of the reference register
+       that a plain delay cannot carry. That leaves the model at -2.86 ps of
+       setup at ``scan_out`` (``func``, SS), where the flat layout keeps
+       +6.36 ps.
    * - Against sign-off (``make view-signoff``)
      - The same models and sessions, against the sign-off command's worst
        path from each input and to each output, in each mode at SS and FF.
        Listed and not judged.
-     - Model less sign-off is -11.2 to +19.5 ps of setup and -8.1 to
-       +15.5 ps of hold at the inputs at SS, and -7.4 to +9.9 ps at FF. The
-       models are optimistic by up to 19.5 ps (``desc_data`` setup at SS)
-       and 15.5 ps (``uci_data`` hold at SS). At the outputs they are 7.8 to
-       74.8 ps pessimistic.
+     - s15, with the models and layout of l4-b7. Model less sign-off is -11.2
+       to +19.5 ps of setup and -8.1 to +15.5 ps of hold at the inputs at SS,
+       and -7.4 to +9.9 ps at FF. The models are optimistic by up to 19.5 ps
+       (``desc_data`` setup at SS) and 15.5 ps (``uci_data`` hold at SS). At
+       the outputs they are 7.8 to 74.8 ps pessimistic.
    * - Abstract (``make view-abstract``)
      - LEF against the DEF and the GDS: size, every pin's layer and position,
        the supply shapes on M8 and M9, the obstructions
-     - pass, 306.126 x 193.05 um in all three
+     - pass, 306.126 x 193.05 um in all three (l4-c19)
 
-The two runs were made on the final DEF and SPEF of s15, once with the models
-of ``views/release-2.0`` and once with those of the s15 build, which are the
-same files, with identical results. What was not compared:
+The view timing check read the final DEF and SPEF and the views of l4-c19 in
+its build folder, whose models and abstract are the files committed in
+``views/release-2.0``. What was not compared:
 
 * The setup of ``rst_n`` and ``cfg_rst_n``, which the models cannot state
   (see Port budgets). Their hold is not timed.
@@ -1236,26 +1254,38 @@ the worst at their endpoints. An input path that is beaten at every endpoint
 by a path from elsewhere is not in the sign-off's table, so an input's figure
 is the worst of the paths listed. The cause of the difference between the
 two timings was not traced. At the top the budgets of Port budgets hold, and
-where the top relies on the models' slack beyond a budget, it must keep
-19.5 ps of it in hand at the inputs at SS, or time the macro flat.
+where the top relies on the models' slack beyond a budget, it must keep some
+of it in hand at the inputs at SS (19.5 ps for the models of s15), or time
+the macro flat.
 
 Open items
 ==========
 
-* Release 2.0 is not released, and its clock tree, global routing and scan
-  order are being closed again, so every figure that names s15 will change.
+* No sign-off report of the final layout exists. Sign-off run s16 rebuilt
+  l4-c19 and passed every project check, but its sign-off command gave no
+  report, so slack, port slack, the mean arrival, IR drop, the busy power,
+  the goals, DRC and equivalence still name s15 and the layout of l4-b7.
+  Release 2.0 is not released.
 * Capture in scan and test patterns, which the block did not cover.
-* The models stand up to 19.5 ps optimistic against the sign-off timing at
-  the inputs, and the view checks do not judge that. The models' clock-tree
-  insertion delays, pin limits and minimum period were not compared with the
-  layout.
+* The models of s15 stood up to 19.5 ps optimistic against the sign-off
+  timing at the inputs. The models of l4-c19 have not been listed against a
+  sign-off timing, and the view checks do not judge that. The models'
+  clock-tree insertion delays, pin limits and minimum period were not
+  compared with the layout.
 * No run of the flow's own equivalence proof on a four-lane final netlist is
   recorded. The sign-off's ``rtl`` check leaves 2,781 compare points to
-  random cycles, and both leave the scan outputs out.
-* The start of a late port-symbol near a drained readout is not specified
-  exactly: with a lead under 12 cycles it can start up to 6 cycles later than
-  the rule of a cycle late for each cycle of lead missing gives.
+  random cycles (s15), and both leave the scan outputs out.
+* The late start near a drained readout is specified for a port-symbol that
+  waits for a format 2 beat, and checked on the RTL alone. A port-symbol
+  whose last input is a descriptor or a format 3 or 4 beat, and a start under
+  IFFT back-pressure, were not run.
+* Where the priming of a port-symbol behind a format 3 or 4 job straddles the
+  drain of the readout before it (``B`` of 215 to 223 at 180 points), the RTL
+  starts it up to 6 cycles later than the back-to-back rule of the interface
+  specification gives, and that section does not say so.
 * A port-symbol whose lead is 25 or 26 cycles starts up to 2 cycles late
   without ``LATE``.
-* The primed wait draws 18.1% of full-load standard-cell power, and no limit
-  covers it.
+* Idle power is 14.2% of full load against the limit of 15% (l4-c19), from a
+  netlist run with one random start state.
+* The primed wait draws 15.0% of full-load standard-cell power (l4-c19), and
+  no limit covers it.
