@@ -5,12 +5,14 @@ Changwon-ULRS releases
 Release 2.0 (in progress)
 =========================
 
-Release 2.0 is the four-lane block ``ulrs_l4``: the function of release 1.2 at ``LANES`` = 4,
-one port-symbol in 819 cycles, first element within 20 cycles and whole port-symbol within 840,
-in an outline of its own (design plan, Release 2.0). Its RTL is frozen at commit ``4f13710``, and
-sign-off run s15 gave SIGNOFF PASS on commit ``246f5e8``. The release run has not been made, so
-release 2.0 is not released, and its clock tree, global routing and scan order are being closed
-again. Every figure below names the run that made it.
+Release 2.0 is the four-lane block ``ulrs_l4``: the function of release 1.2 at ``LANES`` = 4, one
+port-symbol in 819 cycles, first element within 20 cycles and whole port-symbol within 840, in an
+outline of its own (design plan, Release 2.0). Its RTL is frozen at commit ``4f13710``. Sign-off
+run s15 gave SIGNOFF PASS on commit ``246f5e8`` with the layout of back-end run l4-b7, and the
+layout was then closed again. Back-end run l4-c19 is the final layout, and sign-off run s16 rebuilt
+it from a clean clone of commit ``8787ac8`` and passed every project check, but its sign-off
+command gave no report. The release run has not been made, so release 2.0 is not released. Every
+figure below names the run that made it.
 
 What changed
 ------------
@@ -41,15 +43,28 @@ What changed
 * The integration notes are those of the four-lane block, and the views are in
   ``views/release-2.0``.
 
+After s15 the clock tree, global routing and scan order were closed again at their causes
+(four-lane closure record). Each DFT butterfly lane has a clock trunk of its own, with its subtree
+built to 6 ps of skew, in place of clock buffers that the ECO stage placed late. The DFT operand
+words are interleaved across their channel, the registers there are staggered by bit, and the
+power grid's via stacks stand on the routing tracks, which took the last global route from 61 gcell
+edges over capacity to 4. The scan flops are ordered by location inside their clock-gate groups.
+The ECO stage repairs hold to 12 ps and ends with a leakage step to slower threshold voltages, and
+the idle-power check simulates the netlist from defined states, which gives 14.2% on l4-c19.
+
 Sign-off
 --------
 
-Run s15 is ``make signoff`` in a clean clone of commit ``246f5e8`` with the lock beside it, alone
-on the machine, in 93 minutes with the sign-off command on four cores. It rebuilt the layout of
-back-end run l4-b7 byte for byte, gave SIGNOFF PASS with 29 checks, and every project check passed
-on the final views (sign-off record, Release 2.0, four lanes). The view checks of s15 and the
-listing of the models against the sign-off's port slack were run again on its final DEF, SPEF and
-views, and gave the figures of the integration notes (section Hand-off views).
+Run s16 is ``make signoff`` with the release bars (``SIGNOFF_RELEASE=1``) in a clean clone of
+commit ``8787ac8`` with the lock beside it. It rebuilt every stage to GDS and the views in 16
+minutes, and gave the final DEF, parasitics, netlist and views of l4-c19 byte for byte and its GDS
+apart from the time stamps. The clock report and every project check passed on them, with the
+figures of l4-c19. The sign-off command stopped at its start and gave no report, because it takes
+the release bars and a record only in separate runs, so no sign-off figure of l4-c19 exists yet.
+The sign-off figures below are those of run s15, ``make signoff`` in a clean clone of commit
+``246f5e8``, which rebuilt the layout of l4-b7 and gave SIGNOFF PASS with 29 checks (sign-off
+record, Release 2.0, four lanes), and each names s15. The figures that the layout alone sets are
+those of the main build of l4-c19.
 
 .. list-table::
    :header-rows: 1
@@ -64,48 +79,52 @@ views, and gave the figures of the integration notes (section Hand-off views).
      - s15
    * - Worst setup and hold slack, extracted, 5% OCV
      - 0 ps
-     - +5.5 ps (SS), +6.8 ps (FF)
+     - +5.5 ps (SS), +6.8 ps (FF), on l4-b7
      - s15
    * - Port skew, ``clk`` at SS
      - 37 ps
-     - 26.7 ps over 355 port registers
+     - 26.7 ps over 355 port registers, on l4-b7
      - s15
    * - Synthesized cells, registers
      - at most 324,000, with 216,000 planned
-     - 113,135, 22,221
+     - 113,135, 22,221, the same netlist as l4-c19
      - s15
    * - Die
      - at most 59,098 um2
      - 306.126 x 193.05 um, 59,097.6 um2
-     - s15
+     - l4-c19
    * - Utilisation, placed
      - 62% in a 1.6 to 1 core
      - 61.8% in 301.806 x 188.730 um
-     - s15
+     - l4-c19
    * - SLVT share
      - 28% of cells
-     - 26.4%
-     - s15
+     - 16.1%
+     - l4-c19
    * - Idle power over full load, standard cells
      - 15%
-     - 12.9% (4.273 of 33.077 mW at SS)
-     - s15
+     - 14.2% (4.807 of 33.957 mW at SS), from defined states
+     - l4-c19
    * - Primed wait over full load, standard cells
      - none
-     - 18.1% (5.982 of 33.077 mW at SS)
-     - s15
+     - 15.0% (5.102 of 33.957 mW at SS)
+     - l4-c19
    * - Total power, busy segment
      - none
-     - 118.0 mW at TT, of which 80.6 mW SRAMs (estimate)
+     - 118.0 mW at TT, of which 80.6 mW SRAMs (estimate), on l4-b7
      - s15
    * - Static IR drop
      - 3% a rail
-     - 1.51% on ``VDD`` and 1.37% on ``VSS`` (estimates)
+     - 1.51% on ``VDD`` and 1.37% on ``VSS`` (estimates), on l4-b7
      - s15
+   * - Router violations after detailed routing
+     - 0
+     - 0, where the last global route left 4 gcell edges one track over capacity
+     - l4-c19
    * - ``clk`` insertion delay and worst tree slew, SS
      - 60 ps of clock-path slew
-     - 373.4 to 427.5 ps, 44.9 ps
-     - s15
+     - 376.0 to 426.4 ps, 41.7 ps
+     - l4-c19
    * - Lines and branches
      - 90%
      - 99.4% and 99.2%
@@ -117,50 +136,72 @@ views, and gave the figures of the integration notes (section Hand-off views).
    * - Sliced registers inside their slices
      - every one
      - 10,007 of 10,007
-     - s15
+     - l4-c19
    * - Scan chains, scan shift
      - no mismatch
      - 17 chains, 22,217 flops, no mismatch
-     - s15
+     - l4-c19
    * - Models against the flat layout, at every port
      - 2 ps optimistic
-     - at most 0.39 ps optimistic
-     - s15
+     - at most 0.11 ps optimistic
+     - l4-c19
    * - Models against the sign-off's port slack
      - not judged
-     - up to 19.5 ps optimistic at the inputs (SS)
+     - up to 19.5 ps optimistic at the inputs (SS), models of l4-b7
      - s15
 
 Open items
 ----------
 
-* The release run of ``ulrs_l4``. The sign-off margins are thin (+5.5 ps setup, +6.8 ps hold),
-  and the setup close rests on one clock buffer placed late on each of 15 leaves by the ECO stage
-  (four-lane back-end record).
+* The sign-off of the final layout and the release run of ``ulrs_l4``. Sign-off run s16 gave no
+  sign-off report, so every sign-off figure above is that of s15 on the layout of l4-b7. The target
+  ``make signoff SIGNOFF_RELEASE=1``, which s16 ran, asks the sign-off command for the release bars
+  and a record in one run, and the command takes them only in separate runs.
+* The sign-off margins of s15 were thin (+5.5 ps setup and +6.8 ps hold), and the flow reads
+  +2.84 ps of setup on l4-c19 after the ECO stage's leakage step.
+* Idle power is 14.2% of full load against the limit of 15% (l4-c19), from a netlist run with one
+  random start state, in a two-state mode that the simulator marks as a trial. The primed wait
+  draws 15.0%, which no limit covers. Part of it is the scheduler input register, which loads on
+  ``desc_valid`` alone, so a descriptor held against a full FIFO keeps its two clock gates running
+  (about 0.31 mW on the layout of s15). Changing that is an RTL change, and the RTL is frozen
+  (record of the root gates with both job sets busy).
 * The two-lane cycle schedule is kept, as the DFT unit bench's cycle checks, a trace of the
   sequencer outputs and of the mapper's ports, and the bench figures show, but the equivalence
   checker gave no answer in an hour, on the whole two-lane netlist or on the DFT engine alone,
   against release 1.2's RTL (``make CONFIG=ulrs release-schedule``, ``release-unit-schedule``).
-* Mutant survivors at four lanes, with no port-level test yet: the start flag of a set prepared
-  for word 0 (the ``late_leads`` priming run reaches it, and only an RTL assertion catches it), the
-  map fetch's priority (the fetch has four cycles in hand, so it shows at most at the exact
-  look-ahead limit), and two argued to change no output: a look-ahead comparison in the DFT
-  sequencer (the extra read fills an operand that the short last chunk never uses) and the
-  ``map_build`` refusal state, as at two lanes.
-* The start of a late port-symbol near a drained readout is not specified exactly: with a lead
-  under 12 cycles it can start up to 6 cycles later than the rule of a cycle late for each cycle
-  of lead missing gives (interface specification, Symbol strobe).
-* A port-symbol whose last beat comes 25 or 26 cycles before the previous sweep's last write
-  starts up to 2 cycles late without ``LATE`` (interface specification, Symbol strobe), as
-  release 1.2 does at 26 cycles.
-* Global routing ends with about 60 edges one track over the adjusted capacity at the DFT buffers,
-  which detailed routing clears with no violation left.
-* The primed wait of the workload run draws 18.1% of full-load standard-cell power (the idle
-  segment 12.9%), and the plan's root-gate timing does not hold where a symbol's descriptors are
-  accepted while both job sets are busy, which the gate probe bench does not build.
-* The timing models stand up to 19.5 ps optimistic at the inputs against the sign-off's port
-  slack (integration notes, Hand-off views). The view checks judge them against the flow's own
-  timing only.
+* Mutant survivors at four lanes: 2, 28 and 100 over all benches, and 104 as well by the main bench
+  alone (four-lane mutant survivors record). Mutants 2 (a look-ahead comparison in the DFT
+  sequencer) and 100 (the ``map_build`` refusal state) are argued to change no output, and the
+  equivalence checker gave no answer on either in 40 minutes. Mutant 28 (the map fetch's priority)
+  has no port-level test, and the part of its argument for a rotated sweep rests on runs, not on a
+  proof. Mutant 104 is caught only by the look-ahead bench.
+* The look-ahead, late-start and busy-gate benches run as extra benches, so they count for coverage
+  and mutants but not at a release, and run on the RTL only.
+* Where the priming of a port-symbol behind a format 3 or 4 job straddles the drain of the readout
+  before it (``B`` of 215 to 223 at 180 points), the RTL starts it up to 6 cycles later than the
+  back-to-back rule of the interface specification gives, and that section does not say so
+  (four-lane mutant survivors record).
+* The late start near a drained readout is specified and checked for a port-symbol that waits for a
+  format 2 beat (interface specification, Symbol strobe, Late start at four lanes). A last input
+  that is a descriptor or a format 3 or 4 beat, a beat that waits for ``uci_ready``, a start under
+  IFFT back-pressure, and two and three lanes were not run (record of the late start at four
+  lanes).
+* A port-symbol whose last beat comes 25 or 26 cycles before the previous sweep's last write starts
+  up to 2 cycles late without ``LATE`` (interface specification, Symbol strobe), as release 1.2
+  does at 26 cycles.
+* The root-gate timing of the design plan with both job sets busy is checked by its own bench for
+  one case. A set freed by the strobe that retires a port-symbol without a slot, ``REFUSED_BEATS``
+  at 1, and two and three lanes were not run, and the main bench's gate checks keep the plan's
+  former edges.
+* Global routing ends with 4 gcell edges one track over the adjusted capacity (l4-c19), which
+  detailed routing clears with no violation left.
+* ``rst_n`` kept +15.4 ps against its bound at SS in s15 and keeps +15.6 ps in the flow's timing of
+  l4-c19, and that slack still moves with the clock tree's insertion delay. The clock-path listing
+  (``make clock-paths``) reads the shared point of three of its ten worst paths on l4-c19 wrongly,
+  and those paths were not examined further.
+* The timing models of s15 stood up to 19.5 ps optimistic at the inputs against the sign-off's port
+  slack (integration notes, Hand-off views), and those of l4-c19 have no sign-off timing to be
+  listed against. The view checks judge them against the flow's own timing only.
 * The open items of release 1.2 at its commit stand for the two-lane block.
 
 Release 1.2
