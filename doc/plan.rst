@@ -994,11 +994,15 @@ after global placement. ``scan_in`` and ``scan_out`` stand in the RTL, with the
 outputs tied low until stitching.
 
 Once the clock tree is built, and before hold is repaired, the flops of each
-domain are joined again in the order of their tree, branch by branch, into
-chains of the same lengths. A shift path between flops under different clock
-gates shares little of its clock path, so the derates cost it up to 30 ps of
-hold. Ordering by branch took the routed layout from 5,805 hold buffers (run
-o0) to 1,815 (run o1, hold buffer record).
+domain are joined again by clock branch into chains of the same lengths. A
+shift path between flops under different clock gates shares little of its
+clock path, so the derates cost it up to 30 ps of hold. Ordering by branch took
+the routed layout from 5,805 hold buffers (run o0) to 1,815 (run o1, hold
+buffer record). Inside a branch the flops follow location: the flops of one
+gate stay together, its leaves are visited in a short path between their
+centres, and the flops of a leaf in a short path from the end nearest the last
+flop. At four lanes that took the chains from 79,883 um, in the order of a walk
+of the tree, to 49,685 um (four-lane closure record).
 
 Floorplan
 =========
