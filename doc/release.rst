@@ -55,16 +55,13 @@ the idle-power check simulates the netlist from defined states, which gives 14.2
 Sign-off
 --------
 
-Run s16 is ``make signoff`` with the release bars (``SIGNOFF_RELEASE=1``) in a clean clone of
-commit ``8787ac8`` with the lock beside it. It rebuilt every stage to GDS and the views in 16
-minutes, and gave the final DEF, parasitics, netlist and views of l4-c19 byte for byte and its GDS
-apart from the time stamps. The clock report and every project check passed on them, with the
-figures of l4-c19. The sign-off command stopped at its start and gave no report, because it takes
-the release bars and a record only in separate runs, so no sign-off figure of l4-c19 exists yet.
-The sign-off figures below are those of run s15, ``make signoff`` in a clean clone of commit
-``246f5e8``, which rebuilt the layout of l4-b7 and gave SIGNOFF PASS with 29 checks (sign-off
-record, Release 2.0, four lanes), and each names s15. The figures that the layout alone sets are
-those of the main build of l4-c19.
+Runs s16 to s18 ran in one clean clone with the lock beside it (sign-off record, Release 2.0, four
+lanes, after the closure). s16, ``make signoff SIGNOFF_RELEASE=1`` at ``8787ac8``, rebuilt every
+stage to GDS and the views in 16 minutes, gave the final DEF, parasitics, netlist and views of
+l4-c19 byte for byte, and passed the clock report and every project check; its sign-off command
+refused the release bars with a record in one run, which the target no longer asks. s17, at
+``eecfa10``, renewed the record with the checks that set its figures. s18, ``make signoff
+SIGNOFF_RELEASE=1`` at ``b528a2a``, is the release run: S18-RESULT
 
 .. list-table::
    :header-rows: 1
@@ -76,19 +73,19 @@ those of the main build of l4-c19.
    * - Interval, first element, whole port-symbol
      - 819, 20, 840 cycles
      - 819, 18, 836 cycles
-     - s15
+     - s17
    * - Worst setup and hold slack, extracted, 5% OCV
      - 0 ps
-     - +5.5 ps (SS), +6.8 ps (FF), on l4-b7
-     - s15
+     - +0.38 ps (SS), +12.6 ps (FF)
+     - s17
    * - Port skew, ``clk`` at SS
      - 37 ps
      - 26.7 ps over 355 port registers, on l4-b7
      - s15
    * - Synthesized cells, registers
      - at most 324,000, with 216,000 planned
-     - 113,135, 22,221, the same netlist as l4-c19
-     - s15
+     - 113,135 (112,770 buffers and ties aside), 22,221
+     - s17
    * - Die
      - at most 59,098 um2
      - 306.126 x 193.05 um, 59,097.6 um2
@@ -111,8 +108,8 @@ those of the main build of l4-c19.
      - l4-c19
    * - Total power, busy segment
      - none
-     - 118.0 mW at TT, of which 80.6 mW SRAMs (estimate), on l4-b7
-     - s15
+     - 119.3 mW at TT, of which 80.6 mW SRAMs (estimate)
+     - s17
    * - Static IR drop
      - 3% a rail
      - 1.51% on ``VDD`` and 1.37% on ``VSS`` (estimates), on l4-b7
@@ -127,12 +124,12 @@ those of the main build of l4-c19.
      - l4-c19
    * - Lines and branches
      - 90%
-     - 99.4% and 99.2%
-     - s15
+     - 99.4% and 99.2%, by the main bench
+     - CI at ``eecfa10``
    * - Mutants, all and control, main bench alone
      - 85%, 70%
      - 90.0%, 85.0%
-     - s15
+     - CI at ``eecfa10``
    * - Sliced registers inside their slices
      - every one
      - 10,007 of 10,007
@@ -153,12 +150,10 @@ those of the main build of l4-c19.
 Open items
 ----------
 
-* The sign-off of the final layout and the release run of ``ulrs_l4``. Sign-off run s16 gave no
-  sign-off report, so every sign-off figure above is that of s15 on the layout of l4-b7. The target
-  ``make signoff SIGNOFF_RELEASE=1``, which s16 ran, asks the sign-off command for the release bars
-  and a record in one run, and the command takes them only in separate runs.
-* The sign-off margins of s15 were thin (+5.5 ps setup and +6.8 ps hold), and the flow reads
-  +2.84 ps of setup on l4-c19 after the ECO stage's leakage step.
+* The setup margin at sign-off is +0.38 ps, thinner than s15's +5.5 ps. The ECO stage's leakage
+  step, which takes idle power under its limit, slowed the bank read path to the output FIFO from
+  +147.2 ps to +4.90 ps in the flow, and sign-off reads it 4.5 ps slower still (four-lane closure
+  record). The hold margin is +12.6 ps.
 * Idle power is 14.2% of full load against the limit of 15% (l4-c19), from a netlist run with one
   random start state, in a two-state mode that the simulator marks as a trial. The primed wait
   draws 15.0%, which no limit covers. Part of it is the scheduler input register, which loads on

@@ -292,4 +292,71 @@ reads the shared point of those paths wrongly; they were not examined further. `
 against its own bound of one period with latency ignored: +22.44 ps, and its slack still moves with
 the tree's insertion delay.
 
-SIGNOFF-RUN
+Sign-off
+--------
+
+Sign-off runs s16 to s18 (sign-off record, Release 2.0, four lanes, after the closure) rebuilt
+l4-c19 byte for byte in a clean clone and signed it off. Against s15:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - s15 (l4-b7)
+     - s16 to s18 (l4-c19)
+   * - Setup and hold at sign-off
+     - +5.5 ps, +6.8 ps
+     - +0.38 ps, +12.6 ps (s17)
+   * - Routed layout before the ECO stage, the flow's setup and hold
+     - -7.16 ps, +6.19 ps
+     - +2.92 ps, +8.40 ps
+   * - ECO changes
+     - 15 clock buffers late on 15 leaves (27 flops), one repair round
+     - one hold round (769 hold buffers, to 12 ps), 12,349 cells SLVT to LVT and 11,942 LVT to
+       RVT
+   * - SLVT share
+     - 26.4%
+     - 16.1%
+   * - Idle power over full load, from defined states
+     - 17.1% (12.9% as the check then read it, from an unknown start)
+     - 14.2%
+   * - Total power, TT, busy segment
+     - 118.0 mW
+     - 119.3 mW (s17)
+   * - Static IR drop, ``VDD`` and ``VSS``
+     - 1.51%, 1.37%
+     - S18-IR
+   * - ``clk`` insertion at SS, worst clock-tree pin slew
+     - 373.4 to 427.5 ps, 44.9 ps
+     - 376.0 to 426.4 ps, 41.7 ps
+   * - Global route, edges over capacity
+     - 61
+     - 4
+   * - Router passes, violations left
+     - 11, 0
+     - 11, 0
+   * - Scan chains, Manhattan length
+     - 79,883.3 um
+     - 49,684.6 um
+
+The setup margin ends thinner than s15's, and the cause is the leakage step, not the clock tree.
+The worst path at sign-off runs from the bank read pipeline to the output FIFO
+(``u_bank_ctrl.read_macro_d2[0]`` to ``fifo_data[254]``). It had +147.2 ps in the flow on l4-c17;
+the step moved its eight gates to slower flavours, one of them two steps, which left +4.90 ps in the
+flow and +0.38 ps at sign-off. The step keeps the flow's worst slack as it was, but not the margin
+of the paths that it slows, and the sign-off timer reads this path 4.5 ps slower than the flow
+does. Without the step the layout misses the idle limit (16.5% on l4-c17), so it stays. A floor
+on the slack that a batch may leave on any path it slows is the next change to the step; it was
+not run. The hold margin is thicker than s15's, from the ECO stage's hold repair to 12 ps, which
+the flow's reading of 8.40 ps where sign-off read 5.6 ps at an SRAM write pin asked for.
+
+What failed or went unchecked:
+
+* Global routing still ends with 4 edges over the adjusted capacity, and detailed routing starts
+  with them.
+* The skew step of the ECO stage stays in the script for a layout that misses setup and did not run
+  on l4-c19.
+* The lane operand registers (``u_operand.first_*``, ``operand_*``), which stand in the lane
+  strips, hang on ``gate_dft`` itself and not on their lane's trunk, so paths from them into a lane
+  part at the seventh level; they were left so.
+* The shift mode's timing was read only from the sign-off command's checks.

@@ -2,6 +2,78 @@
 Sign-off
 ========
 
+Release 2.0, four lanes, after the closure
+==========================================
+
+Three runs in one clean clone, with the locked limits beside it and nothing else running on the
+machine but where said, signed off the final layout of the four-lane closure (run l4-c19).
+
+* Run s16 is ``make signoff SIGNOFF_RELEASE=1`` at ``8787ac8``. It rebuilt every stage to GDS and
+  the views in 16 minutes, and the final DEF, netlist, parasitics and views equal those of the
+  main build of l4-c19 byte for byte. The clock report and every project check passed on them. The
+  sign-off command stopped at its start, because the target passed ``--record`` with
+  ``--release``, which it takes only in separate runs::
+
+     SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+  The target now passes ``--record`` only without ``SIGNOFF_RELEASE``.
+* Run s17 is ``signoff run signoff/ulrs_l4.toml -j 4 --only
+  bench,size,placement,routing,power,slack,constrained,exceptions --record`` in the same clone at
+  ``eecfa10``, which renewed the four-lane rows of ``runs/signoff.csv`` (committed at
+  ``b528a2a``). It took 48 minutes, with a clean CI run beside its first 33, and the
+  ``constrained`` and ``exceptions`` checks ended last::
+
+     PASS  bench        16 of 16 items passed, 79 s
+     PASS  slack        36 of 36 items passed, 1121 s
+     PASS  routing      5 of 5 items passed, 1593 s
+     PASS  power        4 of 4 items passed, 1727 s
+     PASS  exceptions   3 of 3 items passed, 2891 s
+     PASS  constrained  19 of 19 items passed, 2891 s
+     SIGNOFF PARTIAL ulrs_l4 (not signed off): 8 passed; not applicable: record; not run: ...
+
+* Run s18 is ``make signoff SIGNOFF_RELEASE=1`` in the same clone at ``b528a2a``: S18-RESULT
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Run
+   * - Setup, SS, ``func``
+     - +0.38 ps, ``u_bank_ctrl.read_macro_d2[0]`` to ``u_bank_ctrl.fifo_data[254]``
+     - s17
+   * - Hold, SS and FF
+     - +12.6 ps at FF, ``u_re_mapper.g_lane[0].u_cover_amp.out_q[9]`` to
+       ``u_bank_ctrl.u_bank5.u_mem/wd_in[25]``; +30.1 ps at SS
+     - s17
+   * - Bench on the RTL
+     - the twelve runs pass; 819, 18 and 836 cycles
+     - s17
+   * - Synthesized cells
+     - 112,770 buffers and ties aside, 113,135 in all
+     - s17
+   * - Routing
+     - no open, short or rule violation over 136,146 signal nets
+     - s17
+   * - Power, TT, busy segment of the workload
+     - 119.3 mW, of which 80.6 mW SRAMs (estimate)
+     - s17
+   * - Coverage and mutants (clean CI run at ``eecfa10``)
+     - 99.4% of lines and 99.2% of branches, and 90.0% of all mutants, by the main bench alone
+     - CI
+   * - S18-ROWS
+     -
+     -
+
+The setup margin is thinner than s15's +5.5 ps. The path from the bank read pipeline to the output
+FIFO had +147.2 ps in the flow's timing on l4-c17, and the ECO stage's leakage step moved its eight
+gates to slower threshold voltages, one of them two steps, which left +4.90 ps in the flow and +0.38
+ps at sign-off. The step holds the worst slack of the flow as it was (+2.84 ps) but not the margin
+of the paths that it slows, so the sign-off timer, which reads this path 4.5 ps slower than the
+flow, found it as the worst. The hold margin is thicker than s15's +6.8 ps, from the ECO stage's
+hold repair to 12 ps. The leakage step took the idle share from 16.5% to 14.2%, under the 15%
+limit, which the layout without it misses.
+
 Release 2.0, four lanes
 =======================
 
