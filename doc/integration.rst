@@ -20,13 +20,13 @@ The layout is that of back-end run l4-c19, the final layout of the four-lane
 block (four-lane closure record). Outline, pins, supplies, clocks, scan, the
 project's power check and the views' figures are read from its final DEF, LEF,
 clock report, scan order report, delivered constraints and project checks. The
-figures that the sign-off command sets (slack, port slack, the mean clock
-arrival, IR drop, the power of the busy segment, the goals, DRC and
-equivalence) are still those of sign-off run s15 on the layout of back-end run
-l4-b7 (sign-off record, Release 2.0, four lanes), and each names s15. Sign-off
-run s16, ``make signoff`` in a clean clone of commit ``8787ac8``, rebuilt the
-layout of l4-c19 byte for byte (its GDS apart from the time stamps) and passed
-every project check, but its sign-off command gave no report. Every figure
+figures that the sign-off command sets (slack, the mean clock arrival, IR
+drop, the power of the busy segment, the goals, DRC) are those of sign-off runs
+s17 and s18 on the layout of l4-c19, which s16 rebuilt byte for byte in a clean
+clone; s18 gave SIGNOFF PASS under the release bars (sign-off record, Release
+2.0, four lanes, after the closure). The port slack table, the model against
+sign-off table and the equivalence compare points still name s15, on the
+layout of l4-b7, because they were not read again. Every figure
 names the run that made it, and the tables keep the figures in one place each.
 
 Outline and pins
@@ -343,8 +343,8 @@ limit of 15%, and a primed wait draws 15.0%, which no limit covers. Between
 symbols the tree above the clock gates (208 cells) draws 1.19 mW of the idle
 figure, and the three SRAMs whose clock pins hang on the ungated tree (both
 map RAMs and the base-sequence RAM) draw an estimated 11.3 mW of the SRAM
-figure. The sign-off command gave 118.0 mW for the busy segment of s15 (layout
-l4-b7) at its own power corner (TT), of which 80.6 mW is the SRAMs. That part
+figure. The sign-off command gave 119.3 mW for the busy segment of s17 at its own
+power corner (TT), of which 80.6 mW is the SRAMs. That part
 is their Liberty power plus the specification's allowances (3 mW for each of
 the eight 256x128 macros and 1.5 mW for each of the other five, 31.5 mW in
 all), so the total is an estimate too. The two copies draw twice these figures
@@ -356,22 +356,21 @@ IR drop
 The specification allows a static drop of 3% on each rail, with 3 mW taken
 for each 256x128 SRAM and 1.5 mW for each other SRAM. The sign-off command
 adds that power to each SRAM instance and judges the drop with ideal supplies
-on the 28 M9 pin shapes of each rail. The figures are those of s15, on the
-layout of l4-b7.
+on the 28 M9 pin shapes of each rail. The figures are those of s18.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Macro's static drop, s15, estimate
-     - Worst point, s15
+     - Macro's static drop, s18, estimate
+     - Worst point, s18
      - Left to the top
    * - ``VDD``
-     - 1.505% (10.5 mV)
+     - 1.507% (10.5 mV)
      - base-sequence RAM, (152.3, 180.0)
-     - 1.495% (10.5 mV)
+     - 1.493% (10.5 mV)
    * - ``VSS``
-     - 1.366% (9.6 mV)
+     - 1.367% (9.6 mV)
      - base-sequence RAM, (152.3, 179.7)
      - 1.634% (11.4 mV)
 
@@ -452,24 +451,24 @@ The port budgets count from the mean clock arrival of the block's own
 registers, not from the clock pin. It is the mean over the rising-edge
 registers, without SRAMs and clock gates, of the midpoint between early and
 late arrival with the 5% derates, as the ``at_mean_arrival`` procedure that
-the constraints source takes it. The sign-off report of s15 gives it as its
-``clock_arrival`` figures for the layout of l4-b7, equal in both modes:
+the constraints source takes it. The sign-off report of s18 gives it as its
+``clock_arrival`` figures, equal in both modes:
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - SS (ps), s15
-     - TT (ps), s15
-     - FF (ps), s15
+     - SS (ps), s18
+     - TT (ps), s18
+     - FF (ps), s18
    * - ``clk``
-     - 361.5
-     - 257.7
-     - 199.0
+     - 365.4
+     - 262.4
+     - 203.7
    * - ``cfg_clk``
-     - 142.3
-     - 100.8
-     - 77.2
+     - 166.8
+     - 117.6
+     - 89.7
 
 The delivered constraints count from that mean too. Each port delay in them
 counts from the clock port, with the arrival of one reference register, the

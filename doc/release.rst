@@ -61,7 +61,7 @@ stage to GDS and the views in 16 minutes, gave the final DEF, parasitics, netlis
 l4-c19 byte for byte, and passed the clock report and every project check; its sign-off command
 refused the release bars with a record in one run, which the target no longer asks. s17, at
 ``eecfa10``, renewed the record with the checks that set its figures. s18, ``make signoff
-SIGNOFF_RELEASE=1`` at ``b528a2a``, is the release run: S18-RESULT
+SIGNOFF_RELEASE=1`` at ``b528a2a``, is the release run, and gave SIGNOFF PASS under the release bars with 30 checks.
 
 .. list-table::
    :header-rows: 1
@@ -80,8 +80,8 @@ SIGNOFF_RELEASE=1`` at ``b528a2a``, is the release run: S18-RESULT
      - s17
    * - Port skew, ``clk`` at SS
      - 37 ps
-     - 26.7 ps over 355 port registers, on l4-b7
-     - s15
+     - 16.8 ps over 357 port registers
+     - s18
    * - Synthesized cells, registers
      - at most 324,000, with 216,000 planned
      - 113,135 (112,770 buffers and ties aside), 22,221
@@ -112,8 +112,8 @@ SIGNOFF_RELEASE=1`` at ``b528a2a``, is the release run: S18-RESULT
      - s17
    * - Static IR drop
      - 3% a rail
-     - 1.51% on ``VDD`` and 1.37% on ``VSS`` (estimates), on l4-b7
-     - s15
+     - 1.51% on ``VDD`` and 1.37% on ``VSS`` (estimates)
+     - s18
    * - Router violations after detailed routing
      - 0
      - 0, where the last global route left 4 gcell edges one track over capacity

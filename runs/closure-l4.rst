@@ -325,7 +325,7 @@ l4-c19 byte for byte in a clean clone and signed it off. Against s15:
      - 119.3 mW (s17)
    * - Static IR drop, ``VDD`` and ``VSS``
      - 1.51%, 1.37%
-     - S18-IR
+     - 1.51%, 1.37% (s18)
    * - ``clk`` insertion at SS, worst clock-tree pin slew
      - 373.4 to 427.5 ps, 44.9 ps
      - 376.0 to 426.4 ps, 41.7 ps

@@ -31,7 +31,16 @@ machine but where said, signed off the final layout of the four-lane closure (ru
      PASS  constrained  19 of 19 items passed, 2891 s
      SIGNOFF PARTIAL ulrs_l4 (not signed off): 8 passed; not applicable: record; not run: ...
 
-* Run s18 is ``make signoff SIGNOFF_RELEASE=1`` in the same clone at ``b528a2a``: S18-RESULT
+* Run s18 is ``make signoff SIGNOFF_RELEASE=1`` in the same clone at ``b528a2a``, the release run. It
+  compared its figures with the record and gave the release verdict in 85 minutes::
+
+     PASS  gatesim      24 of 24 items passed, 3730 s
+     PASS  ir           2 of 2 items passed, 4069 s
+     PASS  drc          3 of 3 items passed, 4831 s
+     PASS  mutants      2 of 2 items passed, 5100 s
+     PASS  goals        4 of 4 items passed, 0 s
+     PASS  record       25 of 25 items passed, 0 s
+     SIGNOFF PASS ulrs_l4: 30 passed; not applicable: frozen, antenna, levels, faults
 
 .. list-table::
    :header-rows: 1
@@ -61,9 +70,24 @@ machine but where said, signed off the final layout of the four-lane closure (ru
    * - Coverage and mutants (clean CI run at ``eecfa10``)
      - 99.4% of lines and 99.2% of branches, and 90.0% of all mutants, by the main bench alone
      - CI
-   * - S18-ROWS
-     -
-     -
+   * - Bench on both netlists (gatesim)
+     - the twelve runs pass from four starts each (24 items)
+     - s18
+   * - Static IR drop
+     - 1.51% on ``VDD`` and 1.37% on ``VSS``, at the base-sequence RAM, both estimates
+     - s18
+   * - Port skew, ``clk``
+     - 16.8 ps at SS against 37 ps over 357 port registers
+     - s18
+   * - Mean ``clk`` arrival of the registers, SS, TT, FF
+     - 365.4, 262.4, 203.7 ps
+     - s18
+   * - Mutants, main bench alone (the release's count)
+     - 90% of all (27 of 30) and 85% of control (17 of 20); survivors 2, 21, 28, 100 and 104
+     - s18
+   * - DRC
+     - pass on 124 of the die's 620 windows, the command's sample
+     - s18
 
 The setup margin is thinner than s15's +5.5 ps. The path from the bank read pipeline to the output
 FIFO had +147.2 ps in the flow's timing on l4-c17, and the ECO stage's leakage step moved its eight

@@ -625,6 +625,17 @@ placement record in this folder gives the cause and fix of each placement step.
      - 0
      - 19,907.3
      - 63.2%
+   * - s18
+     - ``make signoff SIGNOFF_RELEASE=1`` in a clean clone of ``b528a2a``, the layout of l4-c19
+       rebuilt byte for byte (s16); SIGNOFF PASS under the release bars
+     - GDS, release sign-off
+     - +0.38 (sign-off)
+     - 0
+     - +12.6 (sign-off)
+     - 4 edges
+     - 0
+     - 19,907.3
+     - 63.2%
    * - l2-b1
      - ``6d343d0``: the two-lane configuration with the four-lane block's scripts; SLVT 16.5%;
        sign-off slack and electrical pass, the outline goal fails (die 51,115.7 um2)
