@@ -55,6 +55,21 @@ proc arrival {pin kind} {
   get_property [get_pins $pin] $kind
 }
 
+# The edge at a tree pin that carries the clock's rising edge: the tree builder also uses inverter
+# pairs, and behind an odd number of them the rising clock edge is a falling one. The rise arrival
+# at such a pin belongs to the clock's falling edge, half a period later, which gave the shared
+# point of three paths of l4-c19 an arrival after the launch.
+proc clock_edge {chain count} {
+  set inverted 0
+  foreach pin [lrange $chain 0 [expr {$count - 1}]] {
+    set inst [[ord::get_db_block] findInst [file dirname $pin]]
+    if {[regexp {^(CK)?INV} [[$inst getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+  }
+  expr {$inverted ? "fall" : "rise"}
+}
+
 # WORST PATHS
 # For each path, the clock pins from the port down to launch and capture, the last pin that they
 # share, and the late launch and early capture arrivals, with derates; the nominal arrivals come
@@ -82,10 +97,11 @@ foreach path $paths {
     incr shared
   }
   set common_pin [lindex $launch_chain [expr {$shared - 1}]]
+  set edge [clock_edge $launch_chain $shared]
   lappend records [dict create end $end_pin start $start_pin slack [get_property $path slack] \
-    launch $launch_inst/CLK capture $capture_inst/CLK common $common_pin \
+    launch $launch_inst/CLK capture $capture_inst/CLK common $common_pin edge $edge \
     launch_chain $launch_chain capture_chain $capture_chain shared $shared \
-    common_late [arrival $common_pin arrival_max_rise] common_early [arrival $common_pin arrival_min_rise] \
+    common_late [arrival $common_pin arrival_max_$edge] common_early [arrival $common_pin arrival_min_$edge] \
     launch_late [arrival $launch_inst/CLK arrival_max_rise] capture_early [arrival $capture_inst/CLK arrival_min_rise]]
   if {[llength $records] >= $count} {
     break
@@ -127,9 +143,9 @@ puts $report "early and late derates add on the unshared parts."
 puts $report [format "%-62s %7s %7s %7s %7s %7s %7s %7s" endpoint slack common launch capture skew derate levels]
 foreach record $records {
   dict with record {
-    set common_nominal [arrival $common arrival_max_rise]
+    set common_nominal [arrival $common arrival_max_$edge]
     set launch_nominal [expr {[arrival $launch arrival_max_rise] - $common_nominal}]
-    set capture_nominal [expr {[arrival $capture arrival_min_rise] - [arrival $common arrival_min_rise]}]
+    set capture_nominal [expr {[arrival $capture arrival_min_rise] - [arrival $common arrival_min_$edge]}]
     set derate [expr {($launch_late - $common_late - $launch_nominal) + ($capture_nominal - ($capture_early - $common_early))}]
     puts $report [format "%-62s %7.2f %7.1f %7.1f %7.1f %7.1f %7.1f %3d/%-3d" $end $slack $common_nominal \
       $launch_nominal $capture_nominal [expr {$capture_nominal - $launch_nominal}] $derate $shared \
