@@ -71,13 +71,17 @@ export LANE_TREE_SKEW = 6
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/reroute.tcl
-# The ECO on the routed layout repairs up to these slacks, in ps.
-export ECO_SETUP_MARGIN = 0
+# The ECO on the routed layout repairs up to these slacks, in ps. The setup margin keeps 10 ps in
+# hand because sign-off read the bank read path 4.5 ps slower than the flow on run s17, and the
+# margin of run s15 at sign-off was 5.5 ps.
+export ECO_SETUP_MARGIN = 10
 # The hold margin keeps 12 ps in hand because the flow's hold at the SRAM write pins at FF ran
 # 2.8 ps above sign-off's on run l4-c17 (8.40 against 5.59 ps at u_bank4 wd_in[19]).
 export ECO_HOLD_MARGIN = 12
 # SLVT share of the cells in percent, that of sign-off run s15, above which the ECO takes no new SLVT cell.
 export ECO_SLVT_SHARE = 26.4
+# Setup slack in ps below which the ECO's leakage recovery ends no path that it slows.
+export ECO_LEAKAGE_FLOOR = 15
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_setup.tcl

@@ -85,7 +85,9 @@ proc route_changes {} {
 # the tree runs early against the launch flop's, and whose gates are already the fastest. Such a
 # flop gets its clock one buffer later, from a buffer beside it on its leaf net, one buffer per
 # leaf net. A flop qualifies only where the paths that it launches and the hold checks at its
-# inputs keep skew_budget in hand, because the buffer moves both by its delay.
+# inputs keep skew_budget in hand, because the buffer moves both by its delay. The step runs only on
+# a routed layout that misses setup; a layout that meets it and only lacks the margin goes to the
+# repair rounds.
 set skew_aim 5.0                 ;# ps of setup slack
 set skew_budget 30.0             ;# ps, above a buffer's delay
 set skew_cell BUFx4f_ASAP7_75t_R
@@ -151,7 +153,7 @@ proc insert_skew_buffers {groups cell} {
 }
 
 set skewed 0
-if {[lindex $figures 0] < $setup_margin} {
+if {[lindex $figures 0] < 0} {
   set groups [skew_candidates $skew_aim $skew_budget $hold_margin]
   if {[dict size $groups]} {
     remove_fillers
@@ -201,8 +203,13 @@ while {$rounds < 3} {
 # Idle power between symbols is mostly leakage at SS, where an SLVT cell leaks about six times an
 # LVT one and an LVT cell about seven times an RVT one. Each cell off the clock network whose worst
 # setup slack keeps leakage_slack in hand takes the next slower flavour of the same layout (SLVT to
-# LVT, then LVT to RVT), which needs no new wiring. Cells go in batches from the most slack down, and
-# a batch that lowers the worst setup or hold slack is split and tried again, down to 16 cells.
+# LVT, then LVT to RVT), which needs no new wiring. Cells go in batches from the most slack down.
+# A batch stands only if no path that runs through it ends below leakage_floor: the setup slack of
+# each swapped cell's outputs, and of the outputs that drive its inputs (whose load it changes),
+# stays at leakage_floor or, where it was lower before, where it was. The worst hold slack stays
+# where it was too. A batch that fails is split and tried again, down to 16 cells. The floor is
+# per path: guarding only the worst slack of the layout let the step take a bank read path from
+# 147 ps to 4.9 ps on run l4-c19.
 proc leakage_candidates {slack_floor from to} {
   set candidates {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -235,6 +242,37 @@ proc leakage_candidates {slack_floor from to} {
   lsort -real -decreasing -index 0 $candidates
 }
 
+# The output pins whose setup slack a swap of insts can change: their own outputs and the outputs
+# that drive their inputs.
+proc swap_watch_pins {insts} {
+  set pins [dict create]
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        dict set pins "[$inst getName]/[[$iterm getMTerm] getName]" 1
+      } elseif {[$iterm isInputSignal]} {
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal]} {
+            dict set pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]" 1
+          }
+        }
+      }
+    }
+  }
+  dict keys $pins
+}
+
+proc pin_slacks {names} {
+  lmap name $names {
+    set slack [get_property [get_pins $name] slack_max]
+    expr {$slack eq "" ? 1e9 : $slack}
+  }
+}
+
 proc swap_flavour {insts from to} {
   foreach inst $insts {
     set name [[$inst getMaster] getName]
@@ -242,11 +280,20 @@ proc swap_flavour {insts from to} {
   }
 }
 
-proc try_swaps {insts from to setup_floor hold_floor} {
+proc try_swaps {insts from to path_floor hold_floor} {
+  set watched [swap_watch_pins $insts]
+  set before [pin_slacks $watched]
   swap_flavour $insts $from $to
-  set setup [worst_slack -max]
-  set hold [worst_slack -min]
-  if {$setup >= $setup_floor && $hold >= $hold_floor} {
+  set kept [expr {[worst_slack -min] >= $hold_floor}]
+  if {$kept} {
+    foreach old $before new [pin_slacks $watched] {
+      if {$new < min($old, $path_floor) - 0.01} {
+        set kept 0
+        break
+      }
+    }
+  }
+  if {$kept} {
     return [llength $insts]
   }
   swap_flavour $insts $to $from
@@ -254,22 +301,23 @@ proc try_swaps {insts from to setup_floor hold_floor} {
     return 0
   }
   set half [expr {[llength $insts] / 2}]
-  expr {[try_swaps [lrange $insts 0 [expr {$half - 1}]] $from $to $setup_floor $hold_floor]
-    + [try_swaps [lrange $insts $half end] $from $to $setup_floor $hold_floor]}
+  expr {[try_swaps [lrange $insts 0 [expr {$half - 1}]] $from $to $path_floor $hold_floor]
+    + [try_swaps [lrange $insts $half end] $from $to $path_floor $hold_floor]}
 }
 
 set leakage_slack 20.0           ;# ps of setup slack that a cell keeps to be swapped
+set leakage_floor $::env(ECO_LEAKAGE_FLOOR)  ;# ps of setup slack below which no swapped path ends
 set leakage_batch 2000
-set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 foreach {from to} {SL L L R} {
   set candidates [leakage_candidates $leakage_slack $from $to]
   set swapped 0
   for {set first 0} {$first < [llength $candidates]} {incr first $leakage_batch} {
     set batch [lmap entry [lrange $candidates $first [expr {$first + $leakage_batch - 1}]] {lindex $entry 1}]
-    incr swapped [try_swaps $batch $from $to [expr {$setup_before - 0.01}] [expr {$hold_before - 0.01}]]
+    incr swapped [try_swaps $batch $from $to $leakage_floor [expr {$hold_before - 0.01}]]
+    utl::info FLW 961 "leakage: $swapped of [expr {min($first + $leakage_batch, [llength $candidates])}] cells of flavour $from took flavour $to"
   }
-  puts $report "$swapped of [llength $candidates] cells of flavour $from with $leakage_slack ps of setup slack took flavour $to"
+  puts $report "$swapped of [llength $candidates] cells of flavour $from with $leakage_slack ps of setup slack took flavour $to, no path below $leakage_floor ps"
 }
 set figures [timing_figures]
 puts $report [format "%-8s %10.2f %10.2f %6d %6d %6.2f" leakage {*}$figures [slvt_share]]
