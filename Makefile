@@ -1,5 +1,5 @@
 # CONFIGURATION
-# ulrs_l4 is the four-lane block of release 2.0, and ulrs the two-lane configuration of release 1.2,
+# ulrs_l4 is the four-lane block of release 2.1, and ulrs the two-lane configuration of release 1.2,
 # kept as a tested RTL configuration (make CONFIG=ulrs ...). Both build with the same scripts.
 CONFIG ?= ulrs_l4
 CONFIG_LANES_ulrs := 2
@@ -217,7 +217,7 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash
 # folder under views/, where they are committed and the sign-off command compares them with the ones
 # just built.
 VIEWS_DIR := $(BUILD_DIR)/views
-COMMITTED_VIEWS_DIR := views/$(if $(filter ulrs_l4,$(CONFIG)),release-2.0,$(CONFIG))
+COMMITTED_VIEWS_DIR := views/$(if $(filter ulrs_l4,$(CONFIG)),release-2.1,$(CONFIG))
 VIEW_CORNERS := ss ff
 VIEW_CORNER_LIBS = --corner ss $(call CORNER_LIBS,SS) --corner ff $(call CORNER_LIBS,FF)
 VIEW_MODES = --mode func $(FUNC_SDC) --mode shift $(SHIFT_SDC)
