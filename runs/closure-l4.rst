@@ -8,10 +8,16 @@ buffers that the ECO stage placed late on leaves of the ``gate_dft`` tree, globa
 with 61 gcell edges over capacity, and the scan chains, ordered by a walk of the clock tree, ran
 79,883 um where stitching by location had given 46,370 um. This record follows the runs that
 took each back to its cause. The RTL stayed at its freeze (``4f13710``), and every trial ran the
-whole flow from the stage that it changed, on eight cores.
+whole flow from the stage that it changed, on eight cores, unless its row says otherwise.
 
-Trials are named l4-c1 and on. A trial that a later one replaced was not kept in the build
-folder, and its figures below are those of its reports as read at the time.
+Trials are named l4-c1 and on, and the global-route trials that stopped at global or detailed
+routing l4-g1 and on. A trial that a later one replaced was not kept in the build folder, and its
+figures below are those of its reports as read at the time.
+
+Release 2.0 took the layout of l4-c19. Its setup margin at sign-off ended thinner than s15's,
+because the ECO stage's leakage step slowed paths down to the flow's worst slack. Release 2.1
+takes l4-c20, which is l4-c19's routed layout with the ECO stage changed (Setup margin after the
+leakage step, below).
 
 The clock tree under ``gate_dft``
 =================================
@@ -150,6 +156,86 @@ l4-c12 to l4-c16 was kept: they did not end the overflow, and three of them move
 enough that the placed repair stopped 43 to 46 ps short on the RE lanes' cover and converter
 paths. The flow keeps l4-c11's three changes.
 
+Second round
+------------
+
+We looked at the last four edges of l4-c19 one by one, with the cells under each gcell and the
+nets that cross it. Three of them lay in the band below the lane strip, at x = 61.6, 110.0 and
+127.7 um. Each was crossed by 18 to 22 nets, about half of them 50 to 190 um long: input buffers
+(``desc_data[114]`` runs from x = 2.6 to 108.5 um at y = 115 um), repair buffers of the mapper's
+select nets and the RE lanes' outputs. Beside them stood the output bank registers or lane 2's
+``acc_q`` registers, whose pins take M2. The fourth lay in the operand channel at x = 50.73 um,
+y = 152.2 um.
+
+Keeping the long nets off M2 and M3 ended the band's edges in every trial. In these trials a
+signal net whose pins span 40 um or more across was kept to M4 to M7 by a per-net layer range,
+which only the layout tool itself offers, through a hook on a trial branch. Keeping them to M5 to
+M7 also ended them, but then the router's first
+pass left 64,811 violations, 45,986 of them shorts on M6, against 10,724 on l4-c19. It needed
+about 15 minutes to reach zero, where l4-c19 took about one.
+
+The channel's edges did not end. After the repairs at global route, two to five edges stayed in
+one gcell column at x = 50.73 to 51.30 um, y = 146 to 155 um, in every trial. Three things meet
+there:
+
+* The read pins of both DFT buffers (``rd_out``) stand on every M4 track from y = 144.1 to 156.3
+  um, at the same heights on either side of the channel.
+* The ``x_0`` registers of bit group 1 (``u_operand.first``) stand in one column, one in every row
+  from y = 145 to 156 um, odd bits at x = 50.81 um and even ones at 50.33 um. Both halves cover
+  the gcell column, since the registers are 1.35 um wide.
+* An M5 strap pair lies at x = 51.06 to 51.37 um, and its rail via stacks take an M2 to M4 track
+  at every rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change, from l4-c19
+     - Edges over capacity, first and last global route
+     - Result
+   * - l4-g1
+     - 3,183 long nets (40 um) on M5 to M7, on l4-c19's tree database, six cores
+     - 0 and 5, all in the channel column
+     - router's first pass 64,811 violations; stopped
+   * - l4-g2
+     - as l4-g1 with nets of 20 um (5,569)
+     - 6 and 3, channel
+     - stopped
+   * - l4-g3
+     - l4-g1 with the operand registers' odd and even bits a quarter of the column pitch apart
+       (an eighth before), from placement, six cores
+     - last 2, at x = 50.73 and 49.02 um
+     - repair at global route ended at -7.99 ps (lane 1 ``partner_sum_q[35]``, l4-c19 +1.27 ps)
+       with 3,356 buffers; the router reached zero after 15 minutes; dropped
+   * - l4-g5
+     - long nets (4,858, with the nets that an SRAM drives) on M4 to M7, four cores
+     - 2 and 2, channel
+     - router zero in 2.5 minutes; -2.73 ps after the repairs
+   * - l4-g6
+     - long nets (3,183) on M4 to M7, four cores
+     - 3 and 4, channel
+     - +0.35 ps after the repairs
+   * - l4-g7
+     - l4-g5 without the M4 reserve over the read pins' heights in the channel
+     - first 2, channel
+     - stopped; a reserve given up to pass the router's count was not kept
+   * - l4-g8
+     - operand and bank registers kept off the strap columns
+     - none
+     - no free site for ``first[0]`` in its row; with the bank registers alone, 16 of them stood
+       outside their slices and the slice check failed
+   * - l4-c21
+     - l4-g5 through the whole flow, eight cores, with the ECO stage of l4-c20
+     - 2 and 2, channel
+     - ECO stage ended at +5.17 ps (``rst_n``) after three rounds, hold +13.97 ps, SLVT 17.48%
+
+l4-c21 gave up two of the four edges and ended its ECO stage 3.6 ps thinner than l4-c20 at
+``rst_n``, whose slack moves with the tree's insertion delay. It was not taken, and the long-net
+rule is not in the flow. The channel needs a floorplan change: the two buffers' read pins at
+different heights (one buffer moved down by at least 12.3 um, which the lane strip below it does
+not allow at this outline), or no registers in the rows of the read pins, which leaves the bands
+too few rows for eight samples at the channel's width. Neither was tried.
+
 Scan order
 ==========
 
@@ -244,6 +330,70 @@ flavours share their layouts, so the step needs no new wiring.
 l4-c18's ECO stage first stopped on a setting that its script named before the flow's settings
 held it, and was run again with it; its figures are those of the second run.
 
+Setup margin after the leakage step
+-----------------------------------
+
+The leakage step of l4-c19 kept the flow's worst slack but not the margin of the paths that it
+slowed. A cell qualified with 20 ps of slack, and several of them on one path could take that path
+down to the worst slack of the layout. The bank read path from ``u_bank_ctrl.read_macro_d2[0]`` to
+``fifo_data[254]`` went from +147.2 ps to +4.90 ps in the flow, and sign-off read +0.38 ps there
+(s17).
+
+l4-c20 runs the ECO stage of l4-c19's routed layout again with two changes:
+
+* A batch of swaps stands only if the setup slack at each swapped cell's outputs, and at the
+  outputs that drive its inputs, stays at 15 ps or above (``ECO_LEAKAGE_FLOOR``), or where it was
+  if it was lower before. Every path that a swap slows runs through one of those pins, so no path
+  that the step slows ends below 15 ps. Hold is guarded as before.
+* The repair rounds aim at 10 ps of setup (``ECO_SETUP_MARGIN``), since sign-off read the bank
+  path 4.5 ps slower than the flow. The skew step still runs only on a layout that misses setup.
+
+::
+
+   round      setup_ps    hold_ps   slew    cap slvt_pct
+   start          2.92       8.40      0      0  25.95
+   round 1        8.72      14.02      0      0  25.81
+   round 2        8.72      14.02      0      0  25.81
+   9333 of 26552 cells of flavour SL with 20.0 ps of setup slack took flavour L, no path below 15 ps
+   9422 of 39751 cells of flavour L with 20.0 ps of setup slack took flavour R, no path below 15 ps
+   leakage        8.72      14.01      0      0  18.51
+
+The first round resized 41 cells for setup and added 768 hold buffers; the second changed one
+cell. Both stopped at ``rst_n``, an input with its port delay, which sizing cannot move. The
+sign-off command's slack check on l4-c20's final DEF read, at SS in ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - l4-c19 (s17)
+     - l4-c20, slack check
+   * - Worst setup
+     - +0.38 ps, ``fifo_data[254]``
+     - +13.85 ps, ``rst_n`` to ``u_reset_sync.sync_stage1``
+   * - Worst setup between registers
+     - +0.38 ps
+     - +15.02 ps, ``u_re_mapper.g_lane[0].u_phase_iq.x3[15]``
+   * - ``read_macro_d2[0]`` to ``fifo_data[254]``
+     - +0.38 ps
+     - +96.36 ps
+   * - Worst hold, FF
+     - +12.6 ps
+     - +12.63 ps, ``u_bank_ctrl.u_bank5.u_mem/wd_in[25]``
+   * - Idle over full load, defined states
+     - 14.2% (4.807 of 33.957 mW)
+     - 14.8% (5.051 of 34.200 mW)
+   * - Primed wait over full load
+     - 15.0%
+     - 15.6% (5.345 mW)
+   * - SLVT share of cells
+     - 16.1%
+     - 18.5%
+
+The floor costs 0.6 points of idle share, which leaves 0.2 points to the limit of 15%. The leakage
+step took 9,333 cells from SLVT to LVT and 9,422 from LVT to RVT, against 12,349 and 11,942 on
+l4-c19.
+
 Clock paths of the final layout
 -------------------------------
 
@@ -251,13 +401,13 @@ The ten worst setup paths into the DFT engine on the final layout of l4-c19 (``m
 
    endpoint                                            slack  common  launch capture   skew  derate
    u_dft_engine.job_nprb[4]                             2.84    44.4   326.8   298.6  -28.2    31.3
-   u_dft_engine.u_modulator.write_signs[7]              2.87   564.2  -197.2  -198.6   -1.4    17.2
+   u_dft_engine.u_modulator.write_signs[7]              2.87   183.9   183.2   182.4   -0.8    18.3
    u_dft_engine.g_lane[1].u_lane.u_shared.low[15]       2.87   290.2    78.3    75.3   -3.0     7.7
    u_dft_engine.g_lane[2].u_lane.u_quadrature.low[12]   2.92   312.0    56.1    54.5   -1.6     5.5
-   u_dft_engine.bank[888]                               2.94   564.2  -198.5  -190.9    7.6    17.5
+   u_dft_engine.bank[888]                               2.94   183.9   181.8   190.1    8.3    18.6
    u_dft_engine.g_lane[3].u_lane.partner_sum_i[31]      3.00   309.7    55.8    53.4   -2.4     5.5
    u_dft_engine.g_lane[0].u_lane.first_q[10]            3.10   251.6   126.3   119.1   -7.2    12.3
-   u_dft_engine.g_lane[2].u_lane.u_twiddle.product[23]   3.15   564.2  -193.9  -206.4  -12.5    17.0
+   u_dft_engine.g_lane[2].u_lane.u_twiddle.product[23]   3.15   183.9   186.4   174.6  -11.9    18.0
    u_dft_engine.g_lane[3].u_lane.partner_sum_i[35]      3.15   309.7    56.4    53.3   -3.1     5.5
    u_dft_engine.g_lane[0].u_lane.u_in_phase.high[21]    3.21   251.6   130.7   117.8  -13.0    12.4
    clk insertion at register clock pins, late, with derates: 376.0 to 426.4 ps over 22135 pins
@@ -285,12 +435,33 @@ of skew, against 17.8 ps and 11 to 13 ps on l4-b7. Paths into lane 0 from the op
 in its strip, which hang on ``gate_dft`` itself, share down to the seventh level, with 12.3 ps of
 derate and up to 13 ps of skew.
 The worst path into the engine is now the job descriptor from ``u_desc_queue``, whose always-on tree
-parts from ``gate_dft``'s at the clock port, as every path between root gates must. Three of the ten
-rows of l4-c19 (``u_modulator.write_signs[7]``, ``bank[888]``, ``u_twiddle.product[23]``) give a
-shared point whose arrival lies after the launch, with negative unshared insertion, so the script
-reads the shared point of those paths wrongly; they were not examined further. ``rst_n`` is read
-against its own bound of one period with latency ignored: +22.44 ps, and its slack still moves with
-the tree's insertion delay.
+parts from ``gate_dft``'s at the clock port, as every path between root gates must. ``rst_n`` is
+read against its own bound of one period with latency ignored: +22.44 ps, and its slack still
+moves with the tree's insertion delay.
+
+Three rows of l4-c19 (``u_modulator.write_signs[7]``, ``bank[888]``, ``u_twiddle.product[23]``)
+first gave a shared point 564.2 ps late, after the launch. Their shared point lies behind an
+inverter pair of the tree (``CKINVDCx8`` and ``INVx6``), where the clock's rising edge is a falling
+one, and the script read that pin's rise arrival, which belongs to the clock's falling edge. The
+script now reads the falling edge behind an odd number of inverters, and the rows above are those
+of the corrected script.
+
+On the final layout of l4-c20 the ten worst DFT paths are the lane butterflies, with the same
+clock structure and 6.6 to 8.1 ps more slack than the worst ten of l4-c19::
+
+   endpoint                                            slack  common  launch capture   skew  derate
+   u_dft_engine.g_lane[2].u_lane.partner_sum_q[34]      9.67   312.0    57.6    54.5   -3.1     5.6
+   u_dft_engine.g_lane[0].u_lane.partner_sum_q[33]      9.80   318.9    59.6    54.5   -5.1     5.7
+   u_dft_engine.g_lane[1].u_lane.partner_sum_q[29]      9.87   290.2    79.0    74.3   -4.7     7.7
+   u_dft_engine.g_lane[1].u_lane.partner_sum_i[34]     10.26   290.2    78.7    74.5   -4.2     7.7
+   u_dft_engine.g_lane[2].u_lane.partner_sum_i[34]     10.86   312.0    57.4    54.2   -3.2     5.6
+   u_dft_engine.g_lane[1].u_lane.acc_i[34]             10.87   290.2    78.6    70.3   -8.4     7.4
+   u_dft_engine.g_lane[0].u_lane.partner_sum_q[35]     10.93   318.9    59.6    54.5   -5.1     5.7
+   u_dft_engine.g_lane[0].u_lane.partner_sum_q[32]     10.97   318.9    59.6    54.5   -5.1     5.7
+   u_dft_engine.g_lane[1].u_lane.acc_i[70]             11.01   290.2    78.6    70.7   -7.9     7.5
+   u_dft_engine.g_lane[3].u_lane.acc_i[70]             11.02   309.7    55.9    49.7   -6.2     5.3
+   clk insertion at register clock pins, late, with derates: 376.0 to 426.4 ps over 22135 pins
+   rst_n to u_reset_sync.sync_stage1: slack 22.43 ps
 
 Sign-off
 --------
