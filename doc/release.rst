@@ -2,17 +2,16 @@
 Changwon-ULRS releases
 ======================
 
-Release 2.0 (in progress)
-=========================
+Release 2.0
+===========
 
 Release 2.0 is the four-lane block ``ulrs_l4``: the function of release 1.2 at ``LANES`` = 4, one
 port-symbol in 819 cycles, first element within 20 cycles and whole port-symbol within 840, in an
 outline of its own (design plan, Release 2.0). Its RTL is frozen at commit ``4f13710``. Sign-off
 run s15 gave SIGNOFF PASS on commit ``246f5e8`` with the layout of back-end run l4-b7, and the
-layout was then closed again. Back-end run l4-c19 is the final layout, and sign-off run s16 rebuilt
-it from a clean clone of commit ``8787ac8`` and passed every project check, but its sign-off
-command gave no report. The release run has not been made, so release 2.0 is not released. Every
-figure below names the run that made it.
+layout was then closed again. Release 2.0 is commit ``b528a2a``, with the layout of back-end run
+l4-c19, which release run s18 signed off. Its views are in ``views/release-2.0`` at that commit.
+Every figure below names the run that made it.
 
 What changed
 ------------

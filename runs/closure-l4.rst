@@ -227,11 +227,13 @@ there:
    * - l4-c21
      - l4-g5 through the whole flow, eight cores, with the ECO stage of l4-c20
      - 2 and 2, channel
-     - ECO stage ended at +5.17 ps (``rst_n``) after three rounds, hold +13.97 ps, SLVT 17.48%
+     - ECO stage ended at +5.17 ps (``rst_n``) after three rounds, hold +13.97 ps, SLVT 17.48%;
+       the sign-off command's slack check read +13.67 ps of setup (SS) and +13.67 ps of hold (FF)
 
-l4-c21 gave up two of the four edges and ended its ECO stage 3.6 ps thinner than l4-c20 at
-``rst_n``, whose slack moves with the tree's insertion delay. It was not taken, and the long-net
-rule is not in the flow. The channel needs a floorplan change: the two buffers' read pins at
+l4-c21 ended two of the four edges, and its sign-off timing matched l4-c20's (+13.85 and +12.63
+ps); its idle power was not run. It was not taken: it leaves the channel's edges, so global
+routing still does not end clean, and it adds a per-net layer rule that only the layout tool
+offers. The band's fix is kept for the floorplan change that the channel needs: the two buffers' read pins at
 different heights (one buffer moved down by at least 12.3 um, which the lane strip below it does
 not allow at this outline), or no registers in the rows of the read pins, which leaves the bands
 too few rows for eight samples at the channel's width. Neither was tried.
