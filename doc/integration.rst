@@ -9,25 +9,41 @@ from the uplink scheduler and coded UCI bits from the encoder on its west
 edge, streams symbols to the IFFT from its east edge, and is configured
 through a request/acknowledge port on its north edge.
 
-These notes are those of the four-lane block ``ulrs_l4``, release 2.0, which
+These notes are those of the four-lane block ``ulrs_l4`` of release 2.1, which
 moves a port-symbol in 819 cycles. Its RTL is frozen at commit ``4f13710``
-(design plan, section RTL freeze of release 2.0). The two-lane block
-``ulrs`` of release 1.2 is in production, and its integration notes are those
-of its release commit ``df90913``. The section What differs from the
-two-lane block below lists what an integrator of release 1.2 must change.
+(design plan, section RTL freeze of release 2.0), and release 2.1 changes its
+layout alone. The notes of release 2.0 are those of its release commit
+``b528a2a``. The two-lane block ``ulrs`` of release 1.2 is in production, and
+its integration notes are those of its release commit ``df90913``. The
+section What differs from the two-lane block below lists what an integrator
+of release 1.2 must change.
 
-The layout is that of back-end run l4-c19, the final layout of the four-lane
-block (four-lane closure record). Outline, pins, supplies, clocks, scan, the
-project's power check and the views' figures are read from its final DEF, LEF,
-clock report, scan order report, delivered constraints and project checks. The
-figures that the sign-off command sets (slack, the mean clock arrival, IR
-drop, the power of the busy segment, the goals, DRC) are those of sign-off runs
-s17 and s18 on the layout of l4-c19, which s16 rebuilt byte for byte in a clean
-clone; s18 gave SIGNOFF PASS under the release bars (sign-off record, Release
-2.0, four lanes, after the closure). The port slack table, the model against
-sign-off table and the equivalence compare points still name s15, on the
-layout of l4-b7, because they were not read again. Every figure
-names the run that made it, and the tables keep the figures in one place each.
+The layout is that of back-end run l4-c20 (four-lane closure record, section
+Setup margin after the leakage step). It is the routed layout of l4-c19, the
+layout of release 2.0, with the ECO stage run again, which adds hold buffers,
+resizes cells, changes threshold-voltage flavours and reroutes the nets that
+it touched. The pins, keep-clear bands, supplies and scan chains of l4-c19
+hold for l4-c20 unchanged, so their sections still name l4-c19. We compared
+the final DEFs of the two layouts. The die area, the pin section and the two
+supply nets are identical, and ``scripts/pin_positions.py --runs`` lists the
+same pins at the same positions in both. The flow's scan order and scan chain
+reports of the two runs are identical, and the chain trace of the scan shift
+check, run on the layout netlists of both final DEFs, finds the same 17
+chains with the same flops in the same order and the same polarities.
+
+Clocks, power, the delivered constraints, the views and the equivalence
+proof are read from the final DEF, SPEF and views of l4-c20, as a clean clone
+rebuilt them with ``make final views``, and from the clock report and project
+checks run on them. Setup, hold and the slack at each port are those of the
+sign-off slack check of l4-c20, the sign-off command's slack check in both
+modes at SS, TT and FF on the same final DEF. The figures that only a whole
+sign-off run gives (the mean clock arrival, IR drop, the power of the busy
+segment, port skew, the goals, DRC and the sign-off's own equivalence checks)
+are those of the earlier runs that each names: s17 and s18 on the layout of
+l4-c19, where s18 gave SIGNOFF PASS of release 2.0 under the release bars
+(sign-off record, Release 2.0, four lanes, after the closure), and s15 on the
+layout of l4-b7. Every figure names the run that made it, and the tables keep
+the figures in one place each.
 
 Outline and pins
 ================
