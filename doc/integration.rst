@@ -320,7 +320,7 @@ Power
 
 The figures are for one copy at SS, from the testbench's sustained workload
 (``+test=workload +seed=1``, ``clk`` at 0.74 ns) on the routed netlist with
-the extracted parasitics, as the idle power check of l4-c19 (``make
+the extracted parasitics, as the idle power check of l4-c20 (``make
 idle-power``) measured them. The netlist run starts every register from a
 random value, because registers without reset would otherwise stay unknown
 through the idle segment and the timer reads less leakage over unknown nets.
@@ -329,7 +329,7 @@ The SRAM figures rest on the typical-only fakeram views and are estimates.
 .. list-table::
    :header-rows: 1
 
-   * - Window, l4-c19
+   * - Window, l4-c20
      - Time (ns)
      - Standard cells (mW)
      - of which clock (mW)
@@ -337,25 +337,28 @@ The SRAM figures rest on the typical-only fakeram views and are estimates.
      - SRAMs, estimate (mW)
    * - Idle, clocks running, no job
      - 2,872 to 4,722
-     - 4.807
+     - 5.051
      - 1.508
-     - 2.840
+     - 3.083
      - 12.581
    * - Busy, sustained workload
      - 5,583 to 9,825
-     - 33.957
+     - 34.200
      - 11.451
-     - 1.992
+     - 2.161
      - 49.052
    * - Primed job waiting for its strobe
      - 13,888 to 16,108
-     - 5.102
+     - 5.345
      - 1.654
-     - 2.827
+     - 3.069
      - 12.581
 
-Idle standard-cell power is 14.2% of full load, against the specification's
-limit of 15%, and a primed wait draws 15.0%, which no limit covers. Between
+Idle standard-cell power is 14.8% of full load, against the specification's
+limit of 15%, and a primed wait draws 15.6%, which no limit covers. The ECO
+stage of l4-c20 leaves more cells at the faster threshold voltages than that
+of l4-c19 did (18.5% SLVT against 16.1%), so leakage rose from 2.840 to
+3.083 mW in the idle window and idle power from 14.2% to 14.8%. Between
 symbols the tree above the clock gates (208 cells) draws 1.19 mW of the idle
 figure, and the three SRAMs whose clock pins hang on the ungated tree (both
 map RAMs and the base-sequence RAM) draw an estimated 11.3 mW of the SRAM
