@@ -426,9 +426,11 @@ The top needs no timing relation between ``clk`` and ``cfg_clk``.
 
 Each clock enters from the north edge and is buffered inside. The root clock
 gates, the tree, the SRAM clock chains and all clock gates are inside the
-macro. The insertion delays below are those of the clock report of l4-c19
+macro. The insertion delays below are those of the clock report of l4-c20
 (``make clock-report`` on the final DEF and SPEF), which gives the same
-figures in both modes. The sink ranges are late arrivals over the 22,135
+figures in both modes. They are those of l4-c19 within 0.1 ps, because the
+ECO stage kept every clock buffer and clock gate of l4-c19, of the same cell
+at the same place. The sink ranges are late arrivals over the 22,135
 registers and 13 SRAM clock pins of ``clk`` and the 86 registers of
 ``cfg_clk``.
 
@@ -444,7 +446,7 @@ registers and 13 SRAM clock pins of ``clk`` and the 86 registers of
    * - SS
      - 376.0 to 426.4
      - 381.9 to 409.5
-     - 50.4
+     - 50.3
      - 178.8 to 182.6
      - 41.7, 32.8
    * - TT
@@ -470,8 +472,8 @@ The port budgets count from the mean clock arrival of the block's own
 registers, not from the clock pin. It is the mean over the rising-edge
 registers, without SRAMs and clock gates, of the midpoint between early and
 late arrival with the 5% derates, as the ``at_mean_arrival`` procedure that
-the constraints source takes it. The sign-off report of s18 gives it as its
-``clock_arrival`` figures, equal in both modes:
+the constraints source takes it. The sign-off report of s18 gives it for the
+layout of l4-c19 as its ``clock_arrival`` figures, equal in both modes:
 
 .. list-table::
    :header-rows: 1
@@ -501,14 +503,14 @@ constraints use the same register.
    :header-rows: 1
 
    * - Clock, corner
-     - Reference early (ps), l4-c19
-     - Reference late (ps), l4-c19
+     - Reference early (ps), l4-c20
+     - Reference late (ps), l4-c20
    * - ``clk``, SS
-     - 336.5
-     - 394.4
+     - 330.9
+     - 400.6
    * - ``clk``, FF
-     - 185.6
-     - 220.8
+     - 185.1
+     - 221.3
    * - ``cfg_clk``, SS
      - 155.2
      - 179.7
@@ -516,9 +518,14 @@ constraints use the same register.
      - 83.0
      - 95.5
 
-No sign-off report gives the mean arrival of l4-c19 yet, so how far each
-reference register's midpoint lies from it is not given here. On the layout
-of l4-b7 (s15) the reference registers lay within 1.6 ps of the mean.
+The register of ``clk`` is another one than on l4-c19, where it arrived at
+336.5 and 394.4 ps at SS and 185.6 and 220.8 ps at FF. Its midpoint lies
+within 0.5 ps of the former one's, but its early and late arrivals lie
+further apart, so the maximum input delays of ``clk`` grew by 6.2 ps at SS
+and the minimum output delays fell by as much. No sign-off report gives the
+mean arrival of l4-c20 yet, so how far each reference register's midpoint
+lies from it is not given here. On the layout of l4-b7 (s15) the reference
+registers lay within 1.6 ps of the mean.
 
 The top times against the delivered constraints, and the absolute figures in
 them are the ones that hold at the boundary.
@@ -530,9 +537,9 @@ Each budget is the share of the clock period that the block leaves to the
 outside, as input and output delays in the block's constraints, counted from
 the mean arrival above. The neighbour's register must therefore be clocked at
 that arrival. The delivered constraints state the same budgets from the clock
-port (at SS in ``func`` in l4-c19, for example, ``desc_data`` has 300 +
-394.4 ps at most and 336.5 ps at least after the ``clk`` edge at the port,
-and the IFFT outputs 370 - 336.5 ps at most and -394.4 ps at least).
+port (at SS in ``func`` in l4-c20, for example, ``desc_data`` has 300 +
+400.6 ps at most and 330.9 ps at least after the ``clk`` edge at the port,
+and the IFFT outputs 370 - 330.9 ps at most and -400.6 ps at least).
 
 .. list-table::
    :header-rows: 1
@@ -685,16 +692,18 @@ to the first synchroniser stage is bounded, with no hold check, so for hold
 the top only needs a clean, glitch-free level at the pin. The bound is one
 period of their clock, counted from the clock edge at the port without the
 tree's latency, and the pin's input delay (300 ps after the reference arrival)
-counts into it. ``rst_n`` keeps +15.4 ps against that bound at SS in the
-sign-off timing of s15, and +15.6 ps in the flat session of the view timing
-check of l4-c19. The timing models cannot state a bound that ignores clock
-latency. Their setup arcs at these two pins count from the clock pin and
-include the insertion delay to the first stage, so they are optimistic by
-about that delay, and the view checks do not compare them. At the top each
+counts into it. ``rst_n`` keeps +13.85 ps against that bound at SS in the
+sign-off slack check of l4-c20, its worst setup path, and +9.43 ps in the
+flat session of the view timing check of l4-c20, where the late arrival of
+the reference register of ``clk`` (see Mean arrival) is 6.2 ps later than on
+l4-c19. The timing models cannot state a bound that ignores clock latency.
+Their setup arcs at these two pins count from the clock pin and include the
+insertion delay to the first stage, so they are optimistic by about that
+delay, and the view checks do not compare them. At the top each
 reset must therefore reach its pin by the maximum input delay of the delivered
 constraints, counted from the edge at the macro's clock port (``rst_n``
-694.4 ps at SS and 520.8 ps at FF after the ``clk`` edge, ``cfg_rst_n`` 479.7
-and 395.5 ps after the ``cfg_clk`` edge, in l4-c19), and the models' arcs at
+700.6 ps at SS and 521.3 ps at FF after the ``clk`` edge, ``cfg_rst_n`` 479.7
+and 395.5 ps after the ``cfg_clk`` edge, in l4-c20), and the models' arcs at
 these pins are not used.
 
 Resets
