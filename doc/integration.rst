@@ -613,78 +613,79 @@ What the neighbour must meet, with its clock at the reference arrival:
   heavier load must be shown in the top's flat timing.
 
 Inside the budgets the block keeps the slack below at its ports, as the
-sign-off command timed them in s15 (``func``, the worst port of each
-interface, listed by ``make view-signoff``). The inputs keep at least 24.2 ps
-of setup (``ifft_ready`` at SS) and 11.2 ps of hold (the configuration inputs
-at FF), and the outputs at least 114.4 ps and 50.1 ps.
+sign-off slack check of l4-c20 timed them (``func``, the worst port of each
+interface, listed by ``make view-signoff``). The inputs keep at least 17.3 ps
+of setup (``desc_data`` at SS) and 14.7 ps of hold (the configuration inputs
+at FF), and the outputs at least 65.3 ps (``scan_out`` at SS) and 58.8 ps
+(the IFFT outputs at FF).
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
-     - Setup, SS (ps), s15
-     - Hold, SS (ps), s15
-     - Setup, FF (ps), s15
-     - Hold, FF (ps), s15
+     - Setup, SS (ps), l4-c20
+     - Hold, SS (ps), l4-c20
+     - Setup, FF (ps), l4-c20
+     - Hold, FF (ps), l4-c20
    * - Scheduler inputs
-     - 37.7
-     - 48.1
-     - 210.9
+     - 17.3
+     - 55.8
+     - 205.7
      - 25.0
    * - ``desc_ready``
-     - 174.3
-     - 211.0
-     - 275.9
-     - 117.3
+     - 143.7
+     - 230.5
+     - 273.9
+     - 116.1
    * - Encoder inputs
-     - 69.1
-     - 37.2
-     - 230.8
-     - 22.9
+     - 25.3
+     - 56.4
+     - 220.5
+     - 24.0
    * - ``uci_ready``
-     - 114.4
-     - 252.6
-     - 255.7
-     - 132.1
+     - 84.0
+     - 273.6
+     - 243.6
+     - 140.1
    * - ``sym_strobe``
-     - 137.9
-     - 67.5
-     - 229.0
-     - 57.8
+     - 91.5
+     - 115.9
+     - 215.1
+     - 73.3
    * - ``ifft_ready``
-     - 24.2
-     - 69.8
-     - 177.2
-     - 42.4
+     - 33.7
+     - 64.3
+     - 179.6
+     - 26.8
    * - IFFT outputs
-     - 153.9
-     - 125.5
-     - 257.1
-     - 53.8
+     - 126.5
+     - 132.3
+     - 244.1
+     - 58.8
    * - Configuration inputs
-     - 2,040.4
-     - 38.9
-     - 2,110.3
-     - 11.2
+     - 2,006.4
+     - 49.3
+     - 2,096.0
+     - 14.7
    * - Configuration outputs
-     - 1,967.8
-     - 134.0
-     - 2,075.1
-     - 64.2
+     - 1,976.5
+     - 130.7
+     - 2,080.9
+     - 63.6
    * - ``scan_in``
-     - 77.0
-     - 22.9
-     - 238.6
-     - 16.2
+     - 30.4
+     - 75.7
+     - 210.2
+     - 27.0
    * - ``scan_out``
-     - 137.0
-     - 110.7
-     - 255.8
-     - 50.1
+     - 65.3
+     - 170.1
+     - 231.0
+     - 86.6
    * - ``rst_n``, against its bound
-     - 15.4
+     - 13.9
      -
-     - 209.4
+     - 204.9
      -
 
 ``rst_n`` and ``cfg_rst_n`` are asynchronous. Inside the macro only their wire
