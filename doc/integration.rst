@@ -1140,9 +1140,10 @@ At the top
 * Flat timing across the boundary in both modes, at SS and FF, with the
   macro's netlist and parasitics read under each copy's instance, or with the
   Liberty views and the delivered constraints of each corner. The block's own
-  margins are small (+5.5 ps setup and +6.8 ps hold in s15, and
-  +2.84 ps setup in the flow's own timing of l4-c19), and the models of s15
-  stood up to 19.5 ps from the sign-off timing at the inputs (see
+  margins are small (+13.85 ps setup and +12.63 ps hold in the sign-off
+  slack check of l4-c20, and +6.76 ps setup in the flow's own timing of
+  l4-c20), and the models of l4-c20 stood up to 11.86 ps from the sign-off
+  timing at the inputs and show -8.41 ps of setup at ``scan_out`` (see
   Hand-off views).
 * The reset pins against the delivered input delays, not against the
   models' arcs (see Port budgets).
@@ -1162,10 +1163,12 @@ Hand-off views
 
 ``make views`` writes the views below from the final database into
 ``build/l4/views``, and copies the abstract and the two timing models into
-``views/release-2.0``, where they are committed. The sign-off command
+``views/release-2.1``, where they are committed. The sign-off command
 compares the committed three with a fresh build (``rebuilt``), which it has
-not yet done for the views of l4-c19. The committed views are byte for byte
-those of l4-c19, and the clean rebuild of s16 wrote the same three files.
+not yet done for the views of l4-c20. The committed views are byte for byte
+those that the clean clone of l4-c20 wrote. The abstract is also byte for
+byte that of l4-c19, and the two timing models are new. The views of release
+2.0 stay at its release commit.
 
 .. list-table::
    :header-rows: 1
@@ -1182,15 +1185,15 @@ those of l4-c19, and the clean rebuild of s16 wrote the same three files.
        obstructions on M1 to M7
      -
      - ``ulrs_top.lef``
-     - ``views/release-2.0/ulrs_top.lef``
+     - ``views/release-2.1/ulrs_top.lef``
    * - Liberty timing model
      - SS (0.63 V, 100 C)
      - ``ulrs_top_ss.lib``
-     - ``views/release-2.0/ulrs_top_ss.lib``
+     - ``views/release-2.1/ulrs_top_ss.lib``
    * - Liberty timing model
      - FF (0.77 V, 0 C)
      - ``ulrs_top_ff.lib``
-     - ``views/release-2.0/ulrs_top_ff.lib``
+     - ``views/release-2.1/ulrs_top_ff.lib``
    * - Netlist without physical cells
      -
      - ``ulrs_top.v``
@@ -1213,7 +1216,7 @@ extraction under two names. Each model and each constraint file is written in
 a session with its corner alone. A model's delay arcs are nominal, so the
 top's derates apply to them, and its setup and hold arcs carry the block's
 derates. Its area is the footprint, 59,097.6 um2, and its leakage the
-timer's total at the corner (3.411 mW at SS and 1.832 mW at FF in l4-c19,
+timer's total at the corner (3.548 mW at SS and 1.847 mW at FF in l4-c20,
 with an SRAM part that is an estimate).
 
 View checks
@@ -1226,8 +1229,8 @@ from the flow's parasitics, and the view timing check compares them with a
 flat session of the same timer on the same layout and parasitics. The
 sign-off command extracts the layout again and times it with its own timer,
 so its slack at a port is a separate figure. The view timing and abstract
-checks ran on l4-c19. No sign-off timing of l4-c19 exists yet, so the listing
-against sign-off is still that of s15, with the layout and models of l4-b7:
+checks ran on l4-c20, and the listing against sign-off took the sign-off
+slack check of l4-c20:
 
 .. list-table::
    :header-rows: 1
@@ -1241,29 +1244,30 @@ against sign-off is still that of s15, with the layout and models of l4-b7:
        corner, worst setup and hold slack of every port, within 2 ps at SS
        and FF. The delivered constraints on the flat layout are held to the
        same 2 ps.
-     - pass (l4-c19). Model less flat is -0.22 to +0.11 ps at the inputs.
-       At the outputs it is -28.98 to -3.74 ps, because the delivered
+     - pass (l4-c20). Model less flat is -0.22 to +0.09 ps at the inputs.
+       At the outputs it is -44.83 to -3.91 ps, because the delivered
        constraints lose the common-path credit of the reference register
-       that a plain delay cannot carry. That leaves the model at -2.86 ps of
+       that a plain delay cannot carry. That leaves the model at -8.41 ps of
        setup at ``scan_out`` (``func``, SS), where the flat layout keeps
-       +6.36 ps.
+       +25.51 ps.
    * - Against sign-off (``make view-signoff``)
      - The same models and sessions, against the sign-off command's worst
        path from each input and to each output, in each mode at SS and FF.
        Listed and not judged.
-     - s15, with the models and layout of l4-b7. Model less sign-off is -11.2
-       to +19.5 ps of setup and -8.1 to +15.5 ps of hold at the inputs at SS,
-       and -7.4 to +9.9 ps at FF. The models are optimistic by up to 19.5 ps
-       (``desc_data`` setup at SS) and 15.5 ps (``uci_data`` hold at SS). At
-       the outputs they are 7.8 to 74.8 ps pessimistic.
+     - l4-c20, against the sign-off slack check of l4-c20. Model less
+       sign-off is -19.36 to +11.86 ps of setup and -19.05 to +9.41 ps of
+       hold at the inputs at SS, and -12.46 to +9.78 ps at FF. The models are
+       optimistic by up to 11.86 ps (``desc_data`` setup at SS) and 9.41 ps
+       (``desc_data`` hold at SS). At the outputs they are 9.56 to 84.28 ps
+       pessimistic.
    * - Abstract (``make view-abstract``)
      - LEF against the DEF and the GDS: size, every pin's layer and position,
        the supply shapes on M8 and M9, the obstructions
-     - pass, 306.126 x 193.05 um in all three (l4-c19)
+     - pass, 306.126 x 193.05 um in all three (l4-c20)
 
-The view timing check read the final DEF and SPEF and the views of l4-c19 in
+The view timing check read the final DEF and SPEF and the views of l4-c20 in
 its build folder, whose models and abstract are the files committed in
-``views/release-2.0``. What was not compared:
+``views/release-2.1``. What was not compared:
 
 * The setup of ``rst_n`` and ``cfg_rst_n``, which the models cannot state
   (see Port budgets). Their hold is not timed.
@@ -1283,8 +1287,8 @@ by a path from elsewhere is not in the sign-off's table, so an input's figure
 is the worst of the paths listed. The cause of the difference between the
 two timings was not traced. At the top the budgets of Port budgets hold, and
 where the top relies on the models' slack beyond a budget, it must keep some
-of it in hand at the inputs at SS (19.5 ps for the models of s15), or time
-the macro flat.
+of it in hand at the inputs at SS (11.9 ps for the models of l4-c20), or
+time the macro flat.
 
 Open items
 ==========
