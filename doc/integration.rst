@@ -1006,7 +1006,7 @@ sign-off run s14 (release notes, Release 1.2).
 
    * - Item
      - ``ulrs``, release 1.2 (s14)
-     - ``ulrs_l4``, release 2.0 (l4-c19, s15)
+     - ``ulrs_l4``, release 2.1 (l4-c20, s15)
    * - ``PARAMS``
      - 0x00001082
      - 0x00001084
@@ -1049,10 +1049,10 @@ sign-off run s14 (release notes, Release 1.2).
      - 17, of 1,383 or 1,384 flops on ``clk`` and 84 on ``cfg_clk``
    * - ``clk`` insertion delay at SS
      - 345.7 to 419.8 ps
-     - 376.0 to 426.4 ps (l4-c19)
+     - 376.0 to 426.4 ps (l4-c20)
    * - Idle standard-cell power over full load
      - 13.0% (3.578 of 27.558 mW), netlist run from an unknown start
-     - 14.2% (4.807 of 33.957 mW), netlist run from defined states (l4-c19)
+     - 14.8% (5.051 of 34.200 mW), netlist run from defined states (l4-c20)
    * - Busy power at TT, static drop (estimates)
      - 111.6 mW, 1.75%
      - 118.0 mW, 1.51% (s15)
@@ -1080,6 +1080,10 @@ At the block level
        +5.5 ps setup (``func``, SS) and +6.8 ps hold (FF) extracted with
        5% OCV
      - s15
+   * - Setup and hold, extracted, 5% OCV, both modes at SS, TT and FF
+     - pass, +13.85 ps setup (``func``, SS, the ``rst_n`` bound) and
+       +12.63 ps hold (FF)
+     - sign-off slack check of l4-c20
    * - Sign-off goals
      - pass, 819 cycles a port-symbol (at most 819), first element 18 (20),
        whole port-symbol 836 (840), die 59,097.6 um2 (59,098)
@@ -1089,31 +1093,38 @@ At the block level
        registers, 2.6 ps on ``cfg_clk`` over 81
      - s15
    * - Clock report, both modes, three corners
-     - pass, 41.7 ps worst tree slew against 60 ps, ``clk`` skew 50.4 ps at SS
-     - l4-c19
+     - pass, 41.7 ps worst tree slew against 60 ps, ``clk`` skew 50.3 ps at SS
+     - l4-c20
    * - Scan shift through 17 chains
      - pass, 22,217 flops, no mismatch
-     - l4-c19
+     - l4-c20
    * - Four-state reset, RTL, synthesized and layout netlists
      - pass
-     - l4-c19
+     - l4-c20
    * - SLVT share, utilisation at freeze, idle power
-     - pass, 16.1%, 61.8% in 301.806 x 188.730 um, 14.2%
-     - l4-c19
+     - pass, 18.5%, 61.8% in 301.806 x 188.730 um, 14.8%
+     - l4-c20
    * - Slice offsets
      - pass, 10,007 registers inside their slices
-     - l4-c19
+     - l4-c20
    * - View timing and abstract
      - pass (see Hand-off views)
-     - l4-c19
+     - l4-c20
    * - Routed netlist equal to the synthesized netlist and the RTL
      - equal with ``scan_en`` at 0 (sign-off ``equiv`` and ``rtl``)
      - s15
+   * - Final netlist equal to the RTL (``make equivalence``)
+     - proved equal from the two resets with ``scan_en`` at 0, 2,055 compare
+       points (171 outputs, 18 sequential inputs and 1,866 SRAM pins)
+     - l4-c20
 
-Frozen, antenna, levels, faults and record did not apply and were not run. No
-sign-off report of l4-c19 exists yet, so the rows that name s15 are those of
-the layout of l4-b7. The synthesized netlist of s15 is that of l4-c19, byte
-for byte. The notes of the sign-off report qualify some passes:
+Frozen, antenna, levels, faults and record did not apply and were not run in
+s15. The clock report and the project's checks of l4-c20 ran as ``make
+signoff`` runs them, on the final DEF, SPEF and views that a clean clone
+built. No whole sign-off run of l4-c20 exists yet, so the rows that name s15
+are those of the layout of l4-b7. The synthesized netlist of s15 is that of
+l4-c19 and l4-c20, byte for byte. The notes of the sign-off report qualify
+some passes:
 
 * Slack and power on paths through the SRAMs are estimates, because their
   views are typical only, and one set of RC rules serves both corners.
@@ -1123,9 +1134,12 @@ for byte. The notes of the sign-off report qualify some passes:
   15 rules that stock blocks also break were not judged.
 * Equivalence was checked with ``scan_en`` at 0 and without the ``scan_out``
   ports. In the ``rtl`` check of s15, 2,781 of 68,768 compare points rest on
-  64 random runs of 20,000 cycles rather than a proof. No run of the flow's own
-  equivalence proof (``make equivalence``) on a four-lane final netlist is
-  recorded.
+  64 random runs of 20,000 cycles rather than a proof. The flow's own proof
+  (``make equivalence``) took the final netlist of l4-c20 against the RTL
+  with the registers unpaired and proved all 2,055 of its compare points in
+  138 s on two threads. It holds both resets for 32 cycles at the start,
+  takes clock gates as enables and lets an unknown of the RTL take any
+  value.
 * The power check ran at the typical corner, on the activity of a run
   without cell delays, so glitch power is left out.
 * The IR drop is static, with ideal supplies on the 28 M9 pin shapes of each
