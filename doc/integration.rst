@@ -1307,20 +1307,20 @@ time the macro flat.
 Open items
 ==========
 
-* No sign-off report of the final layout exists. Sign-off run s16 rebuilt
-  l4-c19 and passed every project check, but its sign-off command gave no
-  report, so slack, port slack, the mean arrival, IR drop, the busy power,
-  the goals, DRC and equivalence still name s15 and the layout of l4-b7.
-  Release 2.0 is not released.
+* No whole sign-off run of l4-c20 exists. Its slack and port slack come from
+  the sign-off slack check of l4-c20, and the mean arrival, IR drop, the busy
+  power, port skew, the goals, DRC and the sign-off's equivalence checks
+  still name s15, s17 or s18 on earlier layouts. Release 2.1 is not
+  released.
 * Capture in scan and test patterns, which the block did not cover.
-* The models of s15 stood up to 19.5 ps optimistic against the sign-off
-  timing at the inputs. The models of l4-c19 have not been listed against a
-  sign-off timing, and the view checks do not judge that. The models'
-  clock-tree insertion delays, pin limits and minimum period were not
-  compared with the layout.
-* No run of the flow's own equivalence proof on a four-lane final netlist is
-  recorded. The sign-off's ``rtl`` check leaves 2,781 compare points to
-  random cycles (s15), and both leave the scan outputs out.
+* The models of l4-c20 stand up to 11.86 ps optimistic against the sign-off
+  slack check of l4-c20 at the inputs, and the view checks do not judge
+  that. At ``scan_out`` they give -8.41 ps of setup (``func``, SS), where the
+  flat layout keeps +25.51 ps and sign-off +65.26 ps. The models' clock-tree
+  insertion delays, pin limits and minimum period were not compared with the
+  layout.
+* The sign-off's ``rtl`` check leaves 2,781 compare points to random cycles
+  (s15), and it and the flow's own proof both leave the scan outputs out.
 * The late start near a drained readout is specified for a port-symbol that
   waits for a format 2 beat, and checked on the RTL alone. A port-symbol
   whose last input is a descriptor or a format 3 or 4 beat, and a start under
@@ -1331,7 +1331,7 @@ Open items
   specification gives, and that section does not say so.
 * A port-symbol whose lead is 25 or 26 cycles starts up to 2 cycles late
   without ``LATE``.
-* Idle power is 14.2% of full load against the limit of 15% (l4-c19), from a
+* Idle power is 14.8% of full load against the limit of 15% (l4-c20), from a
   netlist run with one random start state.
-* The primed wait draws 15.0% of full-load standard-cell power (l4-c19), and
+* The primed wait draws 15.6% of full-load standard-cell power (l4-c20), and
   no limit covers it.
