@@ -2,6 +2,88 @@
 Changwon-ULRS releases
 ======================
 
+Release 2.1
+===========
+
+Release 2.1 is the four-lane block ``ulrs_l4`` of release 2.0 with the setup margin restored. The
+RTL, netlist, floorplan, pins, placement, clock tree, scan chains and routing are those of release
+2.0 (back-end run l4-c19). Only the ECO stage on the routed layout changed, and its layout is
+back-end run l4-c20 (four-lane closure record, Setup margin after the leakage step). The views are
+in ``views/release-2.1``. The abstract is that of release 2.0, and the timing models are new.
+
+What changed
+------------
+
+* The ECO stage's leakage step keeps every path that it slows at 15 ps of setup slack or more. It
+  guarded only the worst slack of the layout before, which let it take the bank read path to the
+  output FIFO to +0.38 ps at sign-off.
+* The repair rounds of the ECO stage aim at 10 ps of setup, where they aimed at 0.
+* The clock-path listing (``make clock-paths``) reads a shared point behind an odd number of tree
+  inverters at its falling edge.
+
+A top that integrated release 2.0 takes the new timing models. Pins, layers, keep-clear bands,
+supplies, clocks and scan are unchanged, so its floorplan and grid stand.
+
+Sign-off
+--------
+
+Run s19 rebuilt the layout of l4-c20 byte for byte in a clean clone at ``0c21f2d`` and wrote the
+sign-off record at ``f047b79`` (sign-off record, Release 2.1, four lanes). The release run s20 at
+``e387927`` has not yet given its verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit or goal
+     - Release 2.1
+     - Run
+   * - Interval, first element, whole port-symbol
+     - 819, 20, 840 cycles
+     - 819, 18, 836 cycles
+     - s19
+   * - Worst setup and hold slack, extracted, 5% OCV
+     - 0 ps
+     - +13.85 ps (SS, at ``rst_n``'s port budget; +15.02 ps between registers), +12.63 ps (FF)
+     - s19
+   * - SLVT share
+     - 28% of cells
+     - 18.5%
+     - l4-c20
+   * - Idle power over full load, standard cells
+     - 15%
+     - 14.8% (5.051 of 34.200 mW at SS), from defined states
+     - l4-c20
+   * - Primed wait over full load, standard cells
+     - none
+     - 15.6% (5.345 of 34.200 mW at SS)
+     - l4-c20
+   * - Total power, busy segment
+     - none
+     - 119.4 mW at TT, of which 80.6 mW SRAMs (estimate)
+     - s19
+   * - Lines and branches; mutants, all and control, main bench alone
+     - 90%; 85% and 70%
+     - 99.4% and 99.2%; 90.0% and 85.0%
+     - CI at ``f047b79``
+
+The other figures of release 2.0 below hold for release 2.1, since its layout is that of l4-c19
+up to the ECO stage.
+
+Open items
+----------
+
+* Global routing still ends with 4 gcell edges one track over the adjusted capacity, which
+  detailed routing clears with no violation left. The three in the band below the DFT lane strip
+  end when long nets are kept to M4 and above, but the column of the operand channel at x = 50.7
+  um does not, because both DFT buffers' read pins and an M5 strap meet there (four-lane closure
+  record, Second round). It needs a floorplan change, which was not made.
+* Idle power is 14.8% of full load against the limit of 15% (l4-c20), 0.6 points more than on
+  release 2.0, because the leakage step now leaves more cells at faster threshold voltages. The
+  primed wait draws 15.6%, which no limit covers.
+* The other open items of release 2.0 stand (below), except the thin setup margin and the clock-path
+  listing's shared point, which this release closes.
+
 Release 2.0
 ===========
 

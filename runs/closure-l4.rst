@@ -233,10 +233,10 @@ there:
 l4-c21 ended two of the four edges, and its sign-off timing matched l4-c20's (+13.85 and +12.63
 ps); its idle power was not run. It was not taken: it leaves the channel's edges, so global
 routing still does not end clean, and it adds a per-net layer rule that only the layout tool
-offers. The band's fix is kept for the floorplan change that the channel needs: the two buffers' read pins at
-different heights (one buffer moved down by at least 12.3 um, which the lane strip below it does
-not allow at this outline), or no registers in the rows of the read pins, which leaves the bands
-too few rows for eight samples at the channel's width. Neither was tried.
+offers. The band's fix waits for the floorplan change that the channel needs: the two buffers'
+read pins at different heights (one buffer moved down by at least 12.3 um, which the lane strip
+below it does not allow at this outline), or no registers in the rows of the read pins, which
+leaves the bands too few rows for eight samples at the channel's width. Neither was tried.
 
 Scan order
 ==========
@@ -469,7 +469,8 @@ Sign-off
 --------
 
 Sign-off runs s16 to s18 (sign-off record, Release 2.0, four lanes, after the closure) rebuilt
-l4-c19 byte for byte in a clean clone and signed it off. Against s15:
+l4-c19 byte for byte in a clean clone and signed it off as release 2.0. Runs s19 and s20
+(sign-off record, Release 2.1, four lanes) did the same for l4-c20 as release 2.1. Against s15:
 
 .. list-table::
    :header-rows: 1
@@ -477,58 +478,74 @@ l4-c19 byte for byte in a clean clone and signed it off. Against s15:
    * - Figure
      - s15 (l4-b7)
      - s16 to s18 (l4-c19)
+     - s19 and s20 (l4-c20)
    * - Setup and hold at sign-off
      - +5.5 ps, +6.8 ps
      - +0.38 ps, +12.6 ps (s17)
+     - +13.85 ps, +12.63 ps (s19)
    * - Routed layout before the ECO stage, the flow's setup and hold
      - -7.16 ps, +6.19 ps
+     - +2.92 ps, +8.40 ps
      - +2.92 ps, +8.40 ps
    * - ECO changes
      - 15 clock buffers late on 15 leaves (27 flops), one repair round
      - one hold round (769 hold buffers, to 12 ps), 12,349 cells SLVT to LVT and 11,942 LVT to
        RVT
+     - one setup and hold round (41 cells resized, 768 hold buffers), 9,333 cells SLVT to LVT and
+       9,422 LVT to RVT, none on a path left under 15 ps
    * - SLVT share
      - 26.4%
      - 16.1%
+     - 18.5%
    * - Idle power over full load, from defined states
      - 17.1% (12.9% as the check then read it, from an unknown start)
      - 14.2%
+     - 14.8%
    * - Total power, TT, busy segment
      - 118.0 mW
      - 119.3 mW (s17)
+     - 119.4 mW (s19)
    * - Static IR drop, ``VDD`` and ``VSS``
      - 1.51%, 1.37%
      - 1.51%, 1.37% (s18)
+     - not yet read on l4-c20
    * - ``clk`` insertion at SS, worst clock-tree pin slew
      - 373.4 to 427.5 ps, 44.9 ps
+     - 376.0 to 426.4 ps, 41.7 ps
      - 376.0 to 426.4 ps, 41.7 ps
    * - Global route, edges over capacity
      - 61
      - 4
+     - 4
    * - Router passes, violations left
+     - 11, 0
      - 11, 0
      - 11, 0
    * - Scan chains, Manhattan length
      - 79,883.3 um
      - 49,684.6 um
+     - 49,684.6 um
 
-The setup margin ends thinner than s15's, and the cause is the leakage step, not the clock tree.
-The worst path at sign-off runs from the bank read pipeline to the output FIFO
+On l4-c19 the setup margin ended thinner than s15's, and the cause was the leakage step, not the
+clock tree. The worst path at sign-off ran from the bank read pipeline to the output FIFO
 (``u_bank_ctrl.read_macro_d2[0]`` to ``fifo_data[254]``). It had +147.2 ps in the flow on l4-c17;
 the step moved its eight gates to slower flavours, one of them two steps, which left +4.90 ps in the
-flow and +0.38 ps at sign-off. The step keeps the flow's worst slack as it was, but not the margin
-of the paths that it slows, and the sign-off timer reads this path 4.5 ps slower than the flow
-does. Without the step the layout misses the idle limit (16.5% on l4-c17), so it stays. A floor
-on the slack that a batch may leave on any path it slows is the next change to the step; it was
-not run. The hold margin is thicker than s15's, from the ECO stage's hold repair to 12 ps, which
-the flow's reading of 8.40 ps where sign-off read 5.6 ps at an SRAM write pin asked for.
+flow and +0.38 ps at sign-off. The step kept the flow's worst slack as it was, but not the margin
+of the paths that it slowed, and the sign-off timer reads this path 4.5 ps slower than the flow
+does. l4-c20's floor of 15 ps on every path that the step slows ends that: the path has +96.4 ps at
+sign-off, and the margin (+13.85 ps, at ``rst_n``'s port budget) is thicker than s15's. The hold
+margin is thicker than s15's too, from the ECO stage's hold repair to 12 ps, which the flow's
+reading of 8.40 ps where sign-off read 5.6 ps at an SRAM write pin asked for. The price is 0.6
+points of idle share (14.8% against the limit of 15%).
 
 What failed or went unchecked:
 
 * Global routing still ends with 4 edges over the adjusted capacity, and detailed routing starts
-  with them.
+  with them (Second round).
 * The skew step of the ECO stage stays in the script for a layout that misses setup and did not run
-  on l4-c19.
+  on l4-c19 or l4-c20.
+* The leakage step of l4-c20 splits failing batches down to 16 cells, and it spends most of the
+  stage's 23 minutes on batches of low-slack cells where every part fails; it was not made faster.
 * The lane operand registers (``u_operand.first_*``, ``operand_*``), which stand in the lane
   strips, hang on ``gate_dft`` itself and not on their lane's trunk, so paths from them into a lane
   part at the seventh level; they were left so.

@@ -2,6 +2,67 @@
 Sign-off
 ========
 
+Release 2.1, four lanes
+=======================
+
+Two runs in one clean clone, with the locked limits beside it, signed off the layout of l4-c20,
+whose ECO stage keeps the setup margin (four-lane closure record, Setup margin after the leakage
+step).
+
+* Run s19 is ``make final views`` at ``0c21f2d`` and then ``signoff run signoff/ulrs_l4.toml -j 4
+  --only bench,size,placement,routing,power,slack,constrained,exceptions --record --out
+  build/signoff/record`` at ``f047b79``, which changed documents and the committed views only. The
+  flow to GDS and the views took 33 minutes on eight cores, 23 of them in the ECO stage, and its
+  final DEF and netlist equal those of l4-c20 byte for byte. The sign-off command renewed the
+  four-lane rows of ``runs/signoff.csv`` (committed at ``e387927``) in 60 minutes, with a clean CI
+  run beside its first 38::
+
+     PASS  bench        16 of 16 items passed, 82 s
+     PASS  slack        36 of 36 items passed, 1278 s
+     PASS  routing      5 of 5 items passed, 1871 s
+     PASS  power        4 of 4 items passed, 2145 s
+     PASS  exceptions   3 of 3 items passed, 3563 s
+     PASS  constrained  19 of 19 items passed, 3564 s
+     N/A   record       23 figures were written to runs/signoff.csv, not compared
+
+* Run s20 is ``make signoff SIGNOFF_RELEASE=1`` in the same clone at ``e387927``, the release run.
+  It had not ended when this record was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Run
+   * - Setup, SS, ``func``
+     - +13.85 ps, ``rst_n`` to ``u_reset_sync.sync_stage1``; +15.02 ps between registers
+       (``u_re_mapper.g_lane[0].u_phase_iq.x3[15]``)
+     - s19
+   * - Hold, SS and FF
+     - +12.63 ps at FF, ``u_re_mapper.g_lane[0].u_cover_amp.out_q[9]`` to
+       ``u_bank_ctrl.u_bank5.u_mem/wd_in[25]``; +30.1 ps at SS
+     - s19
+   * - Bench on the RTL
+     - the twelve runs pass; 819, 18 and 836 cycles
+     - s19
+   * - Synthesized cells
+     - 112,767 buffers and ties aside, 113,135 in all
+     - s19
+   * - Routing
+     - no open, short or rule violation over 136,146 signal nets
+     - s19
+   * - Power, TT, busy segment of the workload
+     - 119.4 mW, of which 80.6 mW SRAMs (estimate)
+     - s19
+   * - Coverage and mutants (clean CI run at ``f047b79``)
+     - 99.4% of lines and 99.2% of branches, and 90.0% of all mutants and 85.0% of control, by the
+       main bench alone
+     - CI
+
+Against release 2.0 (s17, s18) only the ECO stage's results moved: setup from +0.38 to +13.85 ps,
+hold from +12.6 to +12.63 ps, power from 119.3 to 119.4 mW, and cell area from 19,697.7 to
+19,697.6 um2. The bank read path to the output FIFO, the worst of s17, has +96.4 ps.
+
 Release 2.0, four lanes, after the closure
 ==========================================
 
