@@ -36,14 +36,13 @@ proof are read from the final DEF, SPEF and views of l4-c20, as a clean clone
 rebuilt them with ``make final views``, and from the clock report and project
 checks run on them. Setup, hold and the slack at each port are those of the
 sign-off slack check of l4-c20, the sign-off command's slack check in both
-modes at SS, TT and FF on the same final DEF. The figures that only a whole
-sign-off run gives (the mean clock arrival, IR drop, the power of the busy
-segment, port skew, the goals, DRC and the sign-off's own equivalence checks)
-are those of the earlier runs that each names: s17 and s18 on the layout of
-l4-c19, where s18 gave SIGNOFF PASS of release 2.0 under the release bars
-(sign-off record, Release 2.0, four lanes, after the closure), and s15 on the
-layout of l4-b7. Every figure names the run that made it, and the tables keep
-the figures in one place each.
+modes at SS, TT and FF on the same final DEF, which gave the same figures as
+the sign-off runs. The figures that only a whole sign-off run gives (the mean
+clock arrival, IR drop, the power of the busy segment, port skew, the goals,
+DRC and the sign-off's own equivalence checks) are those of s19 and s20 on
+l4-c20, where s20 gave SIGNOFF PASS of release 2.1 under the release bars
+(sign-off record, Release 2.1, four lanes). Every figure names the run that
+made it, and the tables keep the figures in one place each.
 
 Outline and pins
 ================
@@ -362,7 +361,7 @@ of l4-c19 did (18.5% SLVT against 16.1%), so leakage rose from 2.840 to
 symbols the tree above the clock gates (208 cells) draws 1.19 mW of the idle
 figure, and the three SRAMs whose clock pins hang on the ungated tree (both
 map RAMs and the base-sequence RAM) draw an estimated 11.3 mW of the SRAM
-figure. The sign-off command gave 119.3 mW for the busy segment of s17 at its own
+figure. The sign-off command gave 119.4 mW for the busy segment of s19 at its own
 power corner (TT), of which 80.6 mW is the SRAMs. That part
 is their Liberty power plus the specification's allowances (3 mW for each of
 the eight 256x128 macros and 1.5 mW for each of the other five, 31.5 mW in
@@ -375,14 +374,14 @@ IR drop
 The specification allows a static drop of 3% on each rail, with 3 mW taken
 for each 256x128 SRAM and 1.5 mW for each other SRAM. The sign-off command
 adds that power to each SRAM instance and judges the drop with ideal supplies
-on the 28 M9 pin shapes of each rail. The figures are those of s18.
+on the 28 M9 pin shapes of each rail. The figures are those of s20.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Macro's static drop, s18, estimate
-     - Worst point, s18
+     - Macro's static drop, s20, estimate
+     - Worst point, s20
      - Left to the top
    * - ``VDD``
      - 1.507% (10.5 mV)
@@ -472,16 +471,16 @@ The port budgets count from the mean clock arrival of the block's own
 registers, not from the clock pin. It is the mean over the rising-edge
 registers, without SRAMs and clock gates, of the midpoint between early and
 late arrival with the 5% derates, as the ``at_mean_arrival`` procedure that
-the constraints source takes it. The sign-off report of s18 gives it for the
-layout of l4-c19 as its ``clock_arrival`` figures, equal in both modes:
+the constraints source takes it. The sign-off report of s20 gives it for the
+layout of l4-c20 as its ``clock_arrival`` figures, equal in both modes:
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - SS (ps), s18
-     - TT (ps), s18
-     - FF (ps), s18
+     - SS (ps), s20
+     - TT (ps), s20
+     - FF (ps), s20
    * - ``clk``
      - 365.4
      - 262.4
@@ -522,10 +521,9 @@ The register of ``clk`` is another one than on l4-c19, where it arrived at
 336.5 and 394.4 ps at SS and 185.6 and 220.8 ps at FF. Its midpoint lies
 within 0.5 ps of the former one's, but its early and late arrivals lie
 further apart, so the maximum input delays of ``clk`` grew by 6.2 ps at SS
-and the minimum output delays fell by as much. No sign-off report gives the
-mean arrival of l4-c20 yet, so how far each reference register's midpoint
-lies from it is not given here. On the layout of l4-b7 (s15) the reference
-registers lay within 1.6 ps of the mean.
+and the minimum output delays fell by as much. The midpoint of each
+reference register lies within 0.6 ps of the mean arrival of s20 (``clk``
+0.4 ps at SS and 0.5 ps at FF, ``cfg_clk`` 0.6 and 0.5 ps).
 
 The top times against the delivered constraints, and the absolute figures in
 them are the ones that hold at the boundary.
@@ -778,7 +776,7 @@ figures below hold with ``ifft_ready`` high.
 
    * - Figure
      - Rule or limit
-     - Measured, s15
+     - Measured, s19
    * - Sustained interval between ``ifft_last`` beats
      - 819 cycles, for every port-symbol of a back-to-back run
      - 819, every settled interval of the sustained runs
@@ -1006,7 +1004,7 @@ sign-off run s14 (release notes, Release 1.2).
 
    * - Item
      - ``ulrs``, release 1.2 (s14)
-     - ``ulrs_l4``, release 2.1 (l4-c20, s15)
+     - ``ulrs_l4``, release 2.1 (l4-c20, s19, s20)
    * - ``PARAMS``
      - 0x00001082
      - 0x00001084
@@ -1015,10 +1013,10 @@ sign-off run s14 (release notes, Release 1.2).
      - 819 cycles
    * - Whole port-symbol bound and measured
      - 1,659 and 1,655 cycles
-     - 840 and 836 cycles (s15)
+     - 840 and 836 cycles (s19)
    * - First element, bound and measured
      - 20 and 19 cycles
-     - 20 and 18 cycles (s15)
+     - 20 and 18 cycles (s19)
    * - IFFT beats with ``ifft_ready`` high
      - a beat every second cycle where the readout has caught up with the
        sweep
@@ -1055,7 +1053,7 @@ sign-off run s14 (release notes, Release 1.2).
      - 14.8% (5.051 of 34.200 mW), netlist run from defined states (l4-c20)
    * - Busy power at TT, static drop (estimates)
      - 111.6 mW, 1.75%
-     - 118.0 mW, 1.51% (s15)
+     - 119.4 mW (s19), 1.51% (s20)
 
 The leads, the handover lead of 27 cycles, the latency bound of 20 cycles
 for the first element, the port budgets and the reset lengths are the same.
@@ -1072,14 +1070,15 @@ At the block level
    * - Check
      - Result
      - Source
-   * - Sign-off command, 29 checks (lock, design, bench, coverage, mutants,
-       gatesim, size, equiv, rtl, structure, crossings, placement, macros,
-       grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks,
-       electrical, sdc, constrained, exceptions, rebuilt, goals)
-     - SIGNOFF PASS on the layout of l4-b7, both modes at SS, TT and FF,
-       +5.5 ps setup (``func``, SS) and +6.8 ps hold (FF) extracted with
+   * - Sign-off command under the release bars, 30 checks (lock, rebuilt,
+       design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
+       crossings, placement, macros, grid, routing, power, ir, drc, lvs,
+       corners, parasitics, slack, clocks, electrical, sdc, constrained,
+       exceptions, goals, record)
+     - SIGNOFF PASS on the layout of l4-c20, both modes at SS, TT and FF,
+       +13.85 ps setup (``func``, SS) and +12.63 ps hold (FF) extracted with
        5% OCV
-     - s15
+     - s20
    * - Setup and hold, extracted, 5% OCV, both modes at SS, TT and FF
      - pass, +13.85 ps setup (``func``, SS, the ``rst_n`` bound) and
        +12.63 ps hold (FF)
@@ -1087,11 +1086,11 @@ At the block level
    * - Sign-off goals
      - pass, 819 cycles a port-symbol (at most 819), first element 18 (20),
        whole port-symbol 836 (840), die 59,097.6 um2 (59,098)
-     - s15
+     - s20
    * - Port skew at the port registers
-     - pass, 26.7 ps on ``clk`` at SS against 37 ps over 355 port
-       registers, 2.6 ps on ``cfg_clk`` over 81
-     - s15
+     - pass, 16.7 ps on ``clk`` at SS against 37 ps over 357 port
+       registers (17.7 ps at FF), 1.3 ps on ``cfg_clk`` over 81
+     - s20
    * - Clock report, both modes, three corners
      - pass, 41.7 ps worst tree slew against 60 ps, ``clk`` skew 50.3 ps at SS
      - l4-c20
@@ -1112,28 +1111,27 @@ At the block level
      - l4-c20
    * - Routed netlist equal to the synthesized netlist and the RTL
      - equal with ``scan_en`` at 0 (sign-off ``equiv`` and ``rtl``)
-     - s15
+     - s20
    * - Final netlist equal to the RTL (``make equivalence``)
      - proved equal from the two resets with ``scan_en`` at 0, 2,055 compare
        points (171 outputs, 18 sequential inputs and 1,866 SRAM pins)
      - l4-c20
 
-Frozen, antenna, levels, faults and record did not apply and were not run in
-s15. The clock report and the project's checks of l4-c20 ran as ``make
-signoff`` runs them, on the final DEF, SPEF and views that a clean clone
-built. No whole sign-off run of l4-c20 exists yet, so the rows that name s15
-are those of the layout of l4-b7. The synthesized netlist of s15 is that of
-l4-c19 and l4-c20, byte for byte. The notes of the sign-off report qualify
-some passes:
+Frozen, antenna, levels and faults did not apply in s20. The clock report
+and the project's checks of l4-c20 ran as ``make signoff`` runs them, on the
+final DEF, SPEF and views that a clean clone built, and s20's ``make
+signoff`` ran them again with the same results. The synthesized netlist of
+s20 is that of l4-c19, byte for byte. The notes of the sign-off report
+qualify some passes:
 
 * Slack and power on paths through the SRAMs are estimates, because their
   views are typical only, and one set of RC rules serves both corners.
 * The kit has no LVS deck, so the GDS's metal was traced to the cells' pins
   with the SRAMs as black boxes.
-* DRC in s15 ran on 124 of the die's 620 windows, and its 78,518 markers in
-  15 rules that stock blocks also break were not judged.
+* DRC in s20 ran on 124 of the die's 620 windows, and its 75,219 markers in
+  13 rules that stock blocks also break were not judged.
 * Equivalence was checked with ``scan_en`` at 0 and without the ``scan_out``
-  ports. In the ``rtl`` check of s15, 2,781 of 68,768 compare points rest on
+  ports. In the ``rtl`` check of s20, 2,781 of 68,768 compare points rest on
   64 random runs of 20,000 cycles rather than a proof. The flow's own proof
   (``make equivalence``) took the final netlist of l4-c20 against the RTL
   with the registers unpaired and proved all 2,055 of its compare points in
@@ -1307,11 +1305,6 @@ time the macro flat.
 Open items
 ==========
 
-* No whole sign-off run of l4-c20 exists. Its slack and port slack come from
-  the sign-off slack check of l4-c20, and the mean arrival, IR drop, the busy
-  power, port skew, the goals, DRC and the sign-off's equivalence checks
-  still name s15, s17 or s18 on earlier layouts. Release 2.1 is not
-  released.
 * Capture in scan and test patterns, which the block did not cover.
 * The models of l4-c20 stand up to 11.86 ps optimistic against the sign-off
   slack check of l4-c20 at the inputs, and the view checks do not judge
@@ -1320,7 +1313,7 @@ Open items
   insertion delays, pin limits and minimum period were not compared with the
   layout.
 * The sign-off's ``rtl`` check leaves 2,781 compare points to random cycles
-  (s15), and it and the flow's own proof both leave the scan outputs out.
+  (s20), and it and the flow's own proof both leave the scan outputs out.
 * The late start near a drained readout is specified for a port-symbol that
   waits for a format 2 beat, and checked on the RTL alone. A port-symbol
   whose last input is a descriptor or a format 3 or 4 beat, and a start under
