@@ -28,8 +28,9 @@ Sign-off
 --------
 
 Run s19 rebuilt the layout of l4-c20 byte for byte in a clean clone at ``0c21f2d`` and wrote the
-sign-off record at ``f047b79`` (sign-off record, Release 2.1, four lanes). The release run s20 at
-``e387927`` has not yet given its verdict.
+sign-off record at ``f047b79`` (sign-off record, Release 2.1, four lanes). Release 2.1 is commit
+``e387927``: the release run s20, ``make signoff SIGNOFF_RELEASE=1`` in the same clone, gave
+SIGNOFF PASS under the release bars with 30 checks, and every project check passed.
 
 .. list-table::
    :header-rows: 1
@@ -62,10 +63,30 @@ sign-off record at ``f047b79`` (sign-off record, Release 2.1, four lanes). The r
      - none
      - 119.4 mW at TT, of which 80.6 mW SRAMs (estimate)
      - s19
-   * - Lines and branches; mutants, all and control, main bench alone
-     - 90%; 85% and 70%
-     - 99.4% and 99.2%; 90.0% and 85.0%
+   * - Lines and branches
+     - 90%
+     - 99.4% and 99.2%, by the main bench
      - CI at ``f047b79``
+   * - Mutants, all and control, main bench alone
+     - 85%, 70%
+     - 90.0%, 85.0%; survivors 2, 21, 28, 100, 104 and 111
+     - s20
+   * - Bench on the synthesized and final netlists
+     - every run passes
+     - the twelve runs pass from four starts each (24 items)
+     - s20
+   * - Port skew, ``clk`` at SS
+     - 37 ps
+     - 16.7 ps over 357 port registers
+     - s20
+   * - Static IR drop
+     - 3% a rail
+     - 1.51% on ``VDD`` and 1.37% on ``VSS`` (estimates)
+     - s20
+   * - DRC
+     - pass
+     - pass on 124 of the die's 620 windows, the command's sample
+     - s20
 
 The other figures of release 2.0 below hold for release 2.1, since its layout is that of l4-c19
 up to the ECO stage.

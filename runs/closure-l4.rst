@@ -508,7 +508,7 @@ l4-c19 byte for byte in a clean clone and signed it off as release 2.0. Runs s19
    * - Static IR drop, ``VDD`` and ``VSS``
      - 1.51%, 1.37%
      - 1.51%, 1.37% (s18)
-     - not yet read on l4-c20
+     - 1.51%, 1.37% (s20)
    * - ``clk`` insertion at SS, worst clock-tree pin slew
      - 373.4 to 427.5 ps, 44.9 ps
      - 376.0 to 426.4 ps, 41.7 ps

@@ -26,7 +26,18 @@ step).
      N/A   record       23 figures were written to runs/signoff.csv, not compared
 
 * Run s20 is ``make signoff SIGNOFF_RELEASE=1`` in the same clone at ``e387927``, the release run.
-  It had not ended when this record was written.
+  The stamps of s19's build stood, so no stage ran again. It compared its figures with the record
+  and gave the release verdict in 93 minutes, and the clock report and every project check passed
+  after it (98 minutes in all)::
+
+     PASS  rebuilt      3 of 3 items passed, 2 s
+     PASS  ir           2 of 2 items passed, 2258 s
+     PASS  gatesim      24 of 24 items passed, 4333 s
+     PASS  drc          3 of 3 items passed, 5268 s
+     PASS  mutants      2 of 2 items passed, 5541 s
+     PASS  goals        4 of 4 items passed, 0 s
+     PASS  record       25 of 25 items passed, 0 s
+     SIGNOFF PASS ulrs_l4: 30 passed; not applicable: frozen, antenna, levels, faults
 
 .. list-table::
    :header-rows: 1
@@ -58,6 +69,26 @@ step).
      - 99.4% of lines and 99.2% of branches, and 90.0% of all mutants and 85.0% of control, by the
        main bench alone
      - CI
+   * - Bench on both netlists (gatesim)
+     - the twelve runs pass from four starts each (24 items)
+     - s20
+   * - Static IR drop
+     - 1.51% on ``VDD`` (10.5 mV) and 1.37% on ``VSS`` (9.57 mV), at the base-sequence RAM, both
+       estimates
+     - s20
+   * - Port skew, ``clk``
+     - 16.7 ps at SS against 37 ps over 357 port registers
+     - s20
+   * - Mean ``clk`` arrival of the registers, SS, TT, FF
+     - 365.4, 262.4, 203.7 ps
+     - s20
+   * - Mutants, main bench alone (the release's count)
+     - 90% of all (27 of 30) and 85% of control (17 of 20); survivors 2, 21, 28, 100, 104 and 111
+     - s20
+   * - DRC
+     - pass on 124 of the die's 620 windows, the command's sample; 75,219 markers in 13 rules that
+       stock blocks break too, not judged
+     - s20
 
 Against release 2.0 (s17, s18) only the ECO stage's results moved: setup from +0.38 to +13.85 ps,
 hold from +12.6 to +12.63 ps, power from 119.3 to 119.4 mW, and cell area from 19,697.7 to
@@ -144,7 +175,8 @@ machine but where said, signed off the final layout of the four-lane closure (ru
      - 365.4, 262.4, 203.7 ps
      - s18
    * - Mutants, main bench alone (the release's count)
-     - 90% of all (27 of 30) and 85% of control (17 of 20); survivors 2, 21, 28, 100 and 104
+     - 90% of all (27 of 30) and 85% of control (17 of 20); survivors 2, 21, 28, 100, 104 and 111
+       (111 was left out of this row at first)
      - s18
    * - DRC
      - pass on 124 of the die's 620 windows, the command's sample
