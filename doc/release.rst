@@ -102,6 +102,9 @@ Open items
 * Idle power is 14.8% of full load against the limit of 15% (l4-c20), 0.6 points more than on
   release 2.0, because the leakage step now leaves more cells at faster threshold voltages. The
   primed wait draws 15.6%, which no limit covers.
+* By the main bench alone, the release run leaves mutants 2, 21, 28, 100, 104 and 111 (s20), at
+  90% and 85% against bars of 85% and 70%. The extra benches catch 21, 104 and 111 (CI at
+  ``f047b79``), and 2, 28 and 100 stay open (four-lane mutant survivors record).
 * The other open items of release 2.0 stand (below), except the thin setup margin and the clock-path
   listing's shared point, which this release closes.
 
