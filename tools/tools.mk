@@ -26,8 +26,8 @@ TOOL_VERSIONS := $(SYNTH_VERSION) $(PNR_VERSION)
 
 # Hooks of the flow that hold the layout tool's own commands; the Makefile passes PNR_HOOKS to the
 # flow and hashes PNR_HOOK_FILES with the clock tree stage.
-PNR_HOOK_FILES := tools/lane_tree.tcl
-PNR_HOOKS = LANE_TREE_TCL=$(abspath tools/lane_tree.tcl)
+PNR_HOOK_FILES := tools/lane_tree.tcl tools/long_nets.tcl
+PNR_HOOKS = LANE_TREE_TCL=$(abspath tools/lane_tree.tcl) LONG_NETS_TCL=$(abspath tools/long_nets.tcl)
 
 # PROJECT CHECKS
 # The check scripts take the simulator and the timer as command templates, and fill in {top},
