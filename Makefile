@@ -68,7 +68,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RTL_SOURCES = $(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_FILE_LIST) 2>/dev/null)
 SYNTH_INPUTS = $(RTL_FILE_LIST) $(RTL_SOURCES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk
 SYNTH_SETTINGS = $(TOP) $(LANES) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(SLOW_LIBS) $(SRAM_LIBS) $(TOOL_VERSIONS)
-FLOORPLAN_INPUTS = $(NETLIST) $(FUNC_SDC) flow/config.mk flow/floorplan.py flow/macros.tcl \
+FLOORPLAN_INPUTS = $(NETLIST) $(FUNC_SDC) flow/config.mk flow/floorplan.py flow/macros.tcl flow/pdn_channel.tcl \
   flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl
 FLOORPLAN_SETTINGS = $(PNR_DONT_USE) $(NUM_CORES)
 PLACE_INPUTS = $(STAMPS)/floorplan.hash flow/slices.tcl flow/scan_stitch.tcl flow/pins.tcl flow/place_report.tcl \

@@ -31,6 +31,10 @@ export MACRO_ROWS_HALO_Y = 2
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+# The strap pairs of the DFT channel, nearest its middle, that drop no vias onto the rails of the
+# operand rows (flow/pdn_channel.tcl).
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_channel.tcl
+export CHANNEL_STRAP_PAIRS = 1
 
 # SCAN
 # 16 chains on clk and one on cfg_clk. The first synchroniser stages stay out of the chains.
@@ -69,6 +73,11 @@ export LANE_TREE_SKEW = 6
 
 # ROUTING
 export MIN_CLK_ROUTING_LAYER = M4
+# Signal nets whose pins span LONG_NET_SPAN um across, and with LONG_NET_MACRO_NETS = 1 the nets
+# that an SRAM drives, keep to LONG_NET_LAYERS (flow/route_setup.tcl).
+export LONG_NET_SPAN = 40
+export LONG_NET_LAYERS = M4-M7
+export LONG_NET_MACRO_NETS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/reroute.tcl
 # The ECO on the routed layout repairs up to these slacks, in ps. The setup margin keeps 10 ps in
