@@ -167,8 +167,11 @@ ROUTE_INPUTS = $(STAMPS)/cts.hash flow/config.mk flow/route_setup.tcl
 $(STAMPS)/route.hash: $(STAMPS)/cts.done FORCE
 	$(call update_hash,$(ROUTE_INPUTS),,$@)
 
+# The router writes a congestion report only where edges are left over capacity, so the reports of
+# an earlier route go first.
 route: $(STAMPS)/route.done
 $(STAMPS)/route.done: $(STAMPS)/route.hash
+	rm -f $(REPORTS)/congestion*.rpt
 	$(ORFS) do-route
 	@touch $@
 
@@ -280,7 +283,8 @@ clock-report: $(STAMPS)/final.done
 CONGESTION_TITLE ?= global route overflow
 congestion-picture: $(STAMPS)/route.done
 	$(PYTHON) flow/congestion_picture.py --def $(RESULTS)/3_place.def --lef $(CELL_LEFS) $(SRAM_LEFS) \
-	  --report $(REPORTS)/congestion_final.rpt --title '$(CONGESTION_TITLE)' --png $(BUILD_DIR)/congestion.png
+	  --report $(REPORTS)/congestion_final.rpt --log $(ORFS_DIR)/logs/asap7/ulrs/base/5_1_grt.log \
+	  --title '$(CONGESTION_TITLE)' --png $(BUILD_DIR)/congestion.png
 
 # CLOCK PATHS
 # The clock tree's share of the worst setup paths into the DFT engine on the final layout at SS:

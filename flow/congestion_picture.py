@@ -31,11 +31,26 @@ def read_markers(path):
     return markers
 
 
+TOTAL_ROW = re.compile(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$", re.M)
+
+
+def last_overflow(path):
+    """Edges over capacity in the last congestion table of the global route log."""
+    text_ = Path(path).read_text()
+    reports = text_.count("Final congestion report:")
+    totals = TOTAL_ROW.findall(text_)
+    if reports == 0 or len(totals) != reports:
+        raise ValueError(f"{path}: {reports} congestion tables, {len(totals)} total rows read")
+    return int(totals[-1][2])
+
+
 def main():
     parser = argparse.ArgumentParser(description="Map of the global route's overflowed gcell edges.")
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
     parser.add_argument("--report", required=True, help="congestion report of the global route")
+    parser.add_argument("--log", required=True,
+                        help="log of the global route stage, whose last congestion table gives the count")
     parser.add_argument("--title", required=True)
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=960, help="picture width in pixels")
@@ -44,7 +59,18 @@ def main():
     try:
         masters = read_lef(args.lef)
         die, _, components, _ = read_def(args.def_file)
-        markers = read_markers(args.report)
+        # The router writes the report only when edges are left over capacity, so a route that
+        # ends clean leaves none. The log's last table must agree with the report, or with its
+        # absence, so that a missing or stale report is never drawn as a clean route.
+        overflow = last_overflow(args.log)
+        if Path(args.report).exists():
+            markers = read_markers(args.report)
+            if len(markers) != overflow:
+                raise ValueError(f"{args.report}: {len(markers)} edges, the log's last table {overflow}")
+        elif overflow == 0:
+            markers = []
+        else:
+            raise ValueError(f"no {args.report}, where the log's last table has {overflow} edges over capacity")
     except (OSError, ValueError, KeyError, IndexError) as error:
         print(f"congestion picture: {error}")
         return 1
