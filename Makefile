@@ -220,7 +220,7 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash
 # folder under views/, where they are committed and the sign-off command compares them with the ones
 # just built.
 VIEWS_DIR := $(BUILD_DIR)/views
-COMMITTED_VIEWS_DIR := views/$(if $(filter ulrs_l4,$(CONFIG)),release-2.1,$(CONFIG))
+COMMITTED_VIEWS_DIR := views/$(if $(filter ulrs_l4,$(CONFIG)),release-2.2,$(CONFIG))
 VIEW_CORNERS := ss ff
 VIEW_CORNER_LIBS = --corner ss $(call CORNER_LIBS,SS) --corner ff $(call CORNER_LIBS,FF)
 VIEW_MODES = --mode func $(FUNC_SDC) --mode shift $(SHIFT_SDC)
