@@ -6,9 +6,7 @@ source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 set ::clock_tree_built 1
-read_sdc $::env(ULRS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
@@ -66,6 +64,15 @@ proc bound_slvt {report} {
 set report [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
 puts $report [format "%-8s %10s %10s %6s %6s %6s" round setup_ps hold_ps slew cap slvt_pct]
 extract_routed
+# The constraints are read after the first extraction, as the final report, the views and the
+# sign-off command read them. Their port delays count from a reference register near the mean clock
+# arrival, which the procedure that they source picks from the arrivals at the time they are read.
+# Read before the parasitics, it picked another register on l4-c22 (u_dft_engine.bank[128] in place
+# of u_desc_queue.job_store[778]), and the stage repaired against port delays that the final report
+# does not have: it read scan_out[8] at +17.97 ps where the final report read -14.48 ps, and rst_n
+# at +0.63 ps where the final report read +9.20 ps.
+read_sdc $::env(ULRS_SDC)
+set_propagated_clock [all_clocks]
 set figures [timing_figures]
 puts $report [format "%-8s %10.2f %10.2f %6d %6d %6.2f" start {*}$figures [slvt_share]]
 
