@@ -17,7 +17,9 @@ figures below are those of its reports as read at the time.
 Release 2.0 took the layout of l4-c19. Its setup margin at sign-off ended thinner than s15's,
 because the ECO stage's leakage step slowed paths down to the flow's worst slack. Release 2.1
 takes l4-c20, which is l4-c19's routed layout with the ECO stage changed (Setup margin after the
-leakage step, below).
+leakage step, below). Release 2.2 takes l4-c23, whose global route ends with no edge over
+capacity: the floorplan's power grid and the route setup changed for it (Global route overflow,
+Third round), and the ECO stage reads the constraints after its first extraction.
 
 The clock tree under ``gate_dft``
 =================================
@@ -238,6 +240,141 @@ read pins at different heights (one buffer moved down by at least 12.3 um, which
 below it does not allow at this outline), or no registers in the rows of the read pins, which
 leaves the bands too few rows for eight samples at the channel's width. Neither was tried.
 
+Third round
+-----------
+
+The channel column's edges lay beside the strap pair at x = 51.00 to 51.31 um. Its via stacks
+stand on every rail, ``VSS`` at x = 51.00 to 51.12 um and ``VDD`` at 51.19 to 51.31 um, each an
+M2 to M5 stack with an M3 piece and an M4 pad on an M4 track, so that in one gcell column (0.57
+um) they take two of about twelve M4 tracks, at the height where both buffers' read wires cross.
+l4-c14 had taken out the stacks of the channel's two inner strap columns over the channel's whole
+height, on a layout whose band edges were still there, and ended with 5 edges.
+
+The fix takes two parts, each at its own place:
+
+* ``flow/pdn_channel.tcl``, run after the power grid is built, takes out the via stacks and their
+  M3 pieces of the one strap pair nearest the channel's middle (``CHANNEL_STRAP_PAIRS``), in the
+  rows from the buffers' lower edge (y = 144.05 um) to their lowest ``wd_in`` pin (163.58 um): the
+  stacks of 72 rails, 288 vias and pieces. The rails of those rows keep their stacks at the pairs
+  5.4 um to either side (x = 45.60 and 56.40 um), and the strap itself runs on. The script also
+  took out the pair's six M5 to M6 vias in those rows (three M6 straps), which it was not meant to
+  touch; a comparison of the floorplan DEFs of l4-c20 and l4-c22 showed them. The M6 straps there
+  still join the grid at the other strap pairs, and the IR drop of l4-c22 was read with them out.
+* The band's edges end with the long-net rule of the second round: a signal net whose pins span
+  40 um or more across, or that an SRAM drives, keeps to M4 to M7 (``flow/route_setup.tcl``, with
+  the layout tool's own command in a hook of ``tools/``). On l4-c22 that is 4,836 nets, 3,162 by
+  their span and 1,674 driven by an SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Edges over capacity, first and last global route
+     - Result
+   * - l4-g9
+     - the channel's stacks out, on l4-c20's tree database, four cores
+     - 0 and 2, both in the band (x = 61.6 and 110.0 um)
+     - the channel's column ended
+   * - l4-g10
+     - l4-g9 with the long-net rule, SRAM nets included
+     - 1 (the bank row, x = 245.7 um) and 0
+     - taken into the flow
+   * - l4-c22
+     - both, the whole flow from the floorplan, eight cores
+     - 0 and 0
+     - router 20,790 violations on its first pass, none after 8 passes, in 74 s
+   * - l4-g11
+     - l4-c22's tree database without the long-net rule, four cores
+     - last 2
+     - before the ECO stage: ``rst_n`` +4.81 ps, worst between registers -3.30 ps
+   * - l4-g12
+     - l4-c22's tree database, long-net rule without the SRAM nets, four cores
+     - last 2
+     - before the ECO stage: ``rst_n`` -1.82 ps, worst between registers +2.90 ps
+   * - l4-g13
+     - l4-c22's tree database and settings, four cores
+     - last 0
+     - before the ECO stage: ``rst_n`` +1.42 ps, worst between registers +1.23 ps
+
+The first and last global route are the router's first route and its full route after the repairs
+at global route (``flow/reroute.tcl``). The repairs' incremental routes of l4-c22 left 9 and then
+6 edges, which the full route ended. l4-g11 to l4-g13 ran global and detailed routing on
+l4-c22's tree database and were then extracted and timed by one script at SS, before any ECO, so
+they differ from each other only in their routing. The SRAM nets are part of the rule because
+without them two band edges stay (l4-g12).
+
+The floorplan DEFs of l4-c20 and l4-c22 differ in these 294 shapes alone, yet placement came out
+different from l4-c20's (128,583 components in the placed DEF against 129,298), and with it the
+clock tree: at SS the ``gate_dft`` branch's median insertion is 410.3 ps against 395.8 ps,
+``clk`` spans 372.4 to 434.7 ps against 376.0 to 426.4 ps, and the worst clock-tree pin slew is
+48.4 ps against 41.7 ps (clock report of l4-c22). Which step of the placer reads the vias was not
+traced. The mean ``clk`` arrival, against which the input and output budgets stand, rose with it:
+the flow's final report reads ``rst_n``, whose path is the same buffer and flop at the same place,
+at +9.20 ps against +15.43 ps on l4-c20, and the sign-off command's slack check at +11.04 ps against
++13.85 ps.
+
+The ECO stage of l4-c22 read the constraints before the parasitics. Their port delays count from a
+reference register near the mean ``clk`` arrival, which the procedure that the constraints source
+picks from the arrivals at the time they are read. So the stage took another register
+(``u_dft_engine.bank[128]``) than the final report (``u_desc_queue.job_store[778]``), which reads
+the parasitics first, as the views and the sign-off command do, and it repaired against port delays
+that the final report does not have. It read ``rst_n`` at +0.63 ps, which three repair rounds could
+not move, and ``scan_out[8]`` at +17.97 ps, where the final report reads -14.48 ps; its leakage
+step had slowed that path to its floor by the stage's own reading. The project's layout gate
+(``make layout-gate``) failed on l4-c22's final report. On l4-c20 the two readings differed too
+(the final report's worst was ``scan_out[12]`` at +6.76 ps against the stage's +8.72 ps), but not
+enough to fail. l4-g11 to l4-g13 above were timed with the constraints read first as well, so
+their ``rst_n`` figures carry that reading.
+
+``flow/eco.tcl`` now reads the constraints after its first extraction. A trial on l4-c22's routed
+layout at four cores (l4-g14) and the flow's own run at eight (l4-c23) gave the same stage, round
+for round:
+
+.. code-block:: text
+
+   round      setup_ps    hold_ps   slew    cap slvt_pct
+   start          0.60       7.31      0      0  20.60
+   round 1        8.42      14.21      0      0  20.75
+   round 2        9.07      14.21      0      0  20.76
+   round 3        9.20      14.21      0      0  20.76
+   5573 of 17506 cells of flavour SL with 20.0 ps of setup slack took flavour L, no path below 15 ps
+   8353 of 37934 cells of flavour L with 20.0 ps of setup slack took flavour R, no path below 15 ps
+   leakage        8.46      14.20      0      0  16.39
+
+against l4-c22's, with the constraints read first:
+
+.. code-block:: text
+
+   round      setup_ps    hold_ps   slew    cap slvt_pct
+   start          0.60       7.31      0      0  20.60
+   round 1        0.88      14.20      0      0  20.69
+   round 2        0.60      14.20      0      0  20.69
+   round 3        0.63      14.20      0      0  20.69
+   5483 of 16895 cells of flavour SL with 20.0 ps of setup slack took flavour L, no path below 15 ps
+   8599 of 37523 cells of flavour L with 20.0 ps of setup slack took flavour R, no path below 15 ps
+   leakage        0.63      14.20      0      0  16.39
+
+The start row is the same in both because the routed layout's worst path, then a lane path at
++0.60 ps, needs no port delay. On l4-c23 the final report's worst setup is +8.46 ps, between
+registers (``u_re_mapper.g_lane[0].u_phase_iq.y2[10]``), ``scan_out[8]`` has +28.04 ps, and the
+layout gate passes. The repair rounds still end short of the 10 ps that they aim at, at ``rst_n``
+(+9.20 ps), whose path is one port buffer and the synchroniser's first flop.
+
+The sign-off command's slack check (record run s22) reads l4-c23 at +5.7 ps of setup, at
+``rst_n``, and +13.5 ps between registers (``u_re_mapper.g_lane[2].u_phase_iq.q[9]``), with
++13.87 ps of hold at FF. On l4-c22 it read +11.04 ps at ``rst_n`` and +11.8 ps between registers.
+The ``rst_n`` path is the same in both (2.9 and 16.4 ps to the flop); the check took another
+reference register for its input delay, ``u_desc_queue.d1_fields[54]`` with a late arrival of
+404.6 ps, where it had taken ``u_bank_ctrl.pin_data[826]`` at 399.3 ps on l4-c22, on the same
+clock tree. The margin thus ends 0.2 ps above s15's +5.5 ps and 8.2 ps under l4-c20's; the cost
+is the clock tree on the new placement, and within it which register stands nearest the mean
+arrival.
+
+The detailed router left 104 nets of the long-net rule partly off M4 to M7 where it reached their
+pins (its own warning names the first, ``_023864_``, the net of the east DFT buffer's
+``rd_out[170]``), as its command allows for ways into pins.
+
 Scan order
 ==========
 
@@ -391,6 +528,7 @@ sign-off command's slack check on l4-c20's final DEF read, at SS in ``func``:
    * - SLVT share of cells
      - 16.1%
      - 18.5%
+     - 16.4%
 
 The floor costs 0.6 points of idle share, which leaves 0.2 points to the limit of 15%. The leakage
 step took 9,333 cells from SLVT to LVT and 9,422 from LVT to RVT, against 12,349 and 11,942 on
@@ -465,12 +603,40 @@ clock structure and 6.6 to 8.1 ps more slack than the worst ten of l4-c19::
    clk insertion at register clock pins, late, with derates: 376.0 to 426.4 ps over 22135 pins
    rst_n to u_reset_sync.sync_stage1: slack 22.43 ps
 
+On the final layout of l4-c23 the ten worst DFT paths are eight lane paths and two sequencer
+paths, with 0.3 to 1.0 ps less slack than the worst ten of l4-c20. A lane's paths share its trunk,
+with 6.0 to 8.8 ps of derate and 3.6 to 6.5 ps of skew. ``u_sequencer.stream_pick[3]`` is
+launched from ``radix_code[0]``, behind one more clock gate of the RTL (``clockgate$_252``), and
+has 23.6 ps of skew::
+
+   endpoint                                            slack  common  launch capture   skew  derate
+   u_dft_engine.g_lane[3].u_lane.partner_sum_q[35]      9.35   313.1    78.8    75.3   -3.6     7.7
+   u_dft_engine.u_sequencer.stream_pick[3]              9.71   270.1   121.3    97.6  -23.6    10.9
+   u_dft_engine.g_lane[3].u_lane.acc_i[33]              9.72   313.1    78.7    72.2   -6.5     7.5
+   u_dft_engine.g_lane[0].u_lane.acc_i[68]              9.83   334.8    63.5    57.2   -6.2     6.0
+   u_dft_engine.g_lane[3].u_lane.partner_sum_i[32]      9.86   313.1    78.7    74.3   -4.4     7.7
+   u_dft_engine.g_lane[2].u_lane.partner_sum_q[32]      9.86   309.1    89.0    84.5   -4.5     8.7
+   u_dft_engine.g_lane[3].u_lane.u_quadrature.low[22]   9.92   313.1    78.8    74.2   -4.6     7.7
+   u_dft_engine.g_lane[0].u_lane.partner_sum_i[32]      9.93   308.3    90.0    85.1   -4.9     8.8
+   u_dft_engine.u_sequencer.stream_last_word[4]         9.98   322.3    52.8    49.4   -3.4     5.1
+   u_dft_engine.g_lane[3].u_lane.partner_sum_q[34]     10.00   313.1    78.8    75.3   -3.6     7.7
+   clk insertion at register clock pins, late, with derates: 372.4 to 434.7 ps over 22135 pins
+   rst_n to u_reset_sync.sync_stage1: slack -5.91 ps
+
+The listing's reading of ``rst_n`` (-5.91 ps) differs from the flow's final report (+9.20 ps) and
+from the sign-off command's slack check (+5.7 ps), and did so on l4-c20 too (+22.43, +15.43 and
++13.85 ps). Its input delay counts from a reference register near the mean ``clk`` arrival, which
+each reading picks itself (see Third round): the listing's arrival there is 419.1 ps on l4-c23
+(390.4 ps on l4-c20). The sign-off command's reading is the one that signs off; the listing's was
+not made to agree with it.
+
 Sign-off
 --------
 
 Sign-off runs s16 to s18 (sign-off record, Release 2.0, four lanes, after the closure) rebuilt
 l4-c19 byte for byte in a clean clone and signed it off as release 2.0. Runs s19 and s20
-(sign-off record, Release 2.1, four lanes) did the same for l4-c20 as release 2.1. Against s15:
+(sign-off record, Release 2.1, four lanes) did the same for l4-c20 as release 2.1, and runs s21 to
+s23 (sign-off record, Release 2.2, four lanes) for l4-c23 as release 2.2. Against s15:
 
 .. list-table::
    :header-rows: 1
@@ -479,45 +645,57 @@ l4-c19 byte for byte in a clean clone and signed it off as release 2.0. Runs s19
      - s15 (l4-b7)
      - s16 to s18 (l4-c19)
      - s19 and s20 (l4-c20)
+     - s21 to s23 (l4-c23)
    * - Setup and hold at sign-off
      - +5.5 ps, +6.8 ps
      - +0.38 ps, +12.6 ps (s17)
      - +13.85 ps, +12.63 ps (s19)
+     - +5.72 ps, +13.87 ps (s22)
    * - Routed layout before the ECO stage, the flow's setup and hold
      - -7.16 ps, +6.19 ps
      - +2.92 ps, +8.40 ps
      - +2.92 ps, +8.40 ps
+     - +0.60 ps, +7.31 ps
    * - ECO changes
      - 15 clock buffers late on 15 leaves (27 flops), one repair round
      - one hold round (769 hold buffers, to 12 ps), 12,349 cells SLVT to LVT and 11,942 LVT to
        RVT
      - one setup and hold round (41 cells resized, 768 hold buffers), 9,333 cells SLVT to LVT and
        9,422 LVT to RVT, none on a path left under 15 ps
+     - three setup and hold rounds (466, 15 and 4 cells resized; 718 hold buffers), 5,573 cells
+       SLVT to LVT and 8,353 LVT to RVT, none on a path left under 15 ps
    * - SLVT share
      - 26.4%
      - 16.1%
      - 18.5%
+     - 16.4%
    * - Idle power over full load, from defined states
      - 17.1% (12.9% as the check then read it, from an unknown start)
      - 14.2%
      - 14.8%
+     - 14.2%
    * - Total power, TT, busy segment
      - 118.0 mW
      - 119.3 mW (s17)
      - 119.4 mW (s19)
+     - 118.7 mW (s22)
    * - Static IR drop, ``VDD`` and ``VSS``
      - 1.51%, 1.37%
      - 1.51%, 1.37% (s18)
      - 1.51%, 1.37% (s20)
+     - 1.51%, 1.47% (s23)
    * - ``clk`` insertion at SS, worst clock-tree pin slew
      - 373.4 to 427.5 ps, 44.9 ps
      - 376.0 to 426.4 ps, 41.7 ps
      - 376.0 to 426.4 ps, 41.7 ps
+     - 372.4 to 434.7 ps, 48.4 ps
    * - Global route, edges over capacity
      - 61
      - 4
      - 4
+     - 0
    * - Router passes, violations left
+     - 11, 0
      - 11, 0
      - 11, 0
      - 11, 0
@@ -525,6 +703,7 @@ l4-c19 byte for byte in a clean clone and signed it off as release 2.0. Runs s19
      - 79,883.3 um
      - 49,684.6 um
      - 49,684.6 um
+     - 49,508.9 um
 
 On l4-c19 the setup margin ended thinner than s15's, and the cause was the leakage step, not the
 clock tree. The worst path at sign-off ran from the bank read pipeline to the output FIFO
@@ -540,8 +719,12 @@ points of idle share (14.8% against the limit of 15%).
 
 What failed or went unchecked:
 
-* Global routing still ends with 4 edges over the adjusted capacity, and detailed routing starts
-  with them (Second round).
+* Global routing ended with 4 edges over the adjusted capacity on l4-c19 and l4-c20 (Second
+  round); on l4-c22 and l4-c23 it ends with none (Third round).
+* The setup margin of l4-c23 at ``rst_n``'s port budget (+5.7 ps) is thinner than l4-c20's
+  (+13.85 ps), because the clock tree on the new placement is slower at its late end; which step
+  of placement reads the channel's vias was not traced.
+* The channel script took out six M5 to M6 vias as well as the rail stacks (Third round).
 * The skew step of the ECO stage stays in the script for a layout that misses setup and did not run
   on l4-c19 or l4-c20.
 * The leakage step of l4-c20 splits failing batches down to 16 cells, and it spends most of the
