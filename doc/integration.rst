@@ -9,40 +9,37 @@ from the uplink scheduler and coded UCI bits from the encoder on its west
 edge, streams symbols to the IFFT from its east edge, and is configured
 through a request/acknowledge port on its north edge.
 
-These notes are those of the four-lane block ``ulrs_l4`` of release 2.1, which
+These notes are those of the four-lane block ``ulrs_l4`` of release 2.2, which
 moves a port-symbol in 819 cycles. Its RTL is frozen at commit ``4f13710``
-(design plan, section RTL freeze of release 2.0), and release 2.1 changes its
-layout alone. The notes of release 2.0 are those of its release commit
-``b528a2a``. The two-lane block ``ulrs`` of release 1.2 is in production, and
-its integration notes are those of its release commit ``df90913``. The
-section What differs from the two-lane block below lists what an integrator
-of release 1.2 must change.
+(design plan, section RTL freeze of release 2.0), and releases 2.1 and 2.2
+change its layout alone. The notes of releases 2.0 and 2.1 are those of their
+release commits ``b528a2a`` and ``e387927``. The two-lane block ``ulrs`` of
+release 1.2 is in production, and its integration notes are those of its
+release commit ``df90913``. The section What differs from the two-lane block
+below lists what an integrator of release 1.2 must change.
 
-The layout is that of back-end run l4-c20 (four-lane closure record, section
-Setup margin after the leakage step). It is the routed layout of l4-c19, the
-layout of release 2.0, with the ECO stage run again, which adds hold buffers,
-resizes cells, changes threshold-voltage flavours and reroutes the nets that
-it touched. The pins, keep-clear bands, supplies and scan chains of l4-c19
-hold for l4-c20 unchanged, so their sections still name l4-c19. We compared
-the final DEFs of the two layouts. The die area, the pin section and the two
-supply nets are identical, and ``scripts/pin_positions.py --runs`` lists the
-same pins at the same positions in both. The flow's scan order and scan chain
-reports of the two runs are identical, and the chain trace of the scan shift
-check, run on the layout netlists of both final DEFs, finds the same 17
-chains with the same flops in the same order and the same polarities.
+The layout is that of back-end run l4-c23 (four-lane closure record, section
+Third round): the netlist of release 2.1 placed, clocked and routed anew,
+after a change of the power grid's vias in the DFT operand channel and of the
+layers of the long nets, so that global routing ends with no edge over
+capacity. We compared the final DEFs of l4-c20 and l4-c23. The die area and
+the pin section are identical, so the pins and keep-clear bands of l4-c19
+hold, and their sections still name l4-c19. The supply nets differ inside the
+operand channel alone (four-lane closure record, section Third round), and
+the supply pins are those of l4-c19. The flow's scan chain reports of the two
+runs are identical: the same 17 chains with the same scan ports and lengths.
+The order of the flops inside each chain is new.
 
 Clocks, power, the delivered constraints, the views and the equivalence
-proof are read from the final DEF, SPEF and views of l4-c20, as a clean clone
+proof are read from the final DEF, SPEF and views of l4-c23, as a clean clone
 rebuilt them with ``make final views``, and from the clock report and project
 checks run on them. Setup, hold and the slack at each port are those of the
-sign-off slack check of l4-c20, the sign-off command's slack check in both
-modes at SS, TT and FF on the same final DEF, which gave the same figures as
-the sign-off runs. The figures that only a whole sign-off run gives (the mean
-clock arrival, IR drop, the power of the busy segment, port skew, the goals,
-DRC and the sign-off's own equivalence checks) are those of s19 and s20 on
-l4-c20, where s20 gave SIGNOFF PASS of release 2.1 under the release bars
-(sign-off record, Release 2.1, four lanes). Every figure names the run that
-made it, and the tables keep the figures in one place each.
+sign-off command's slack check in the record run s22 on l4-c23, in both modes
+at SS, TT and FF. The figures that only a whole sign-off run gives (the mean
+clock arrival, IR drop, port skew, the goals, DRC and the sign-off's own
+equivalence checks) are those of s23 on l4-c23, and the power of the busy
+segment that of s22 (sign-off record, Release 2.2, four lanes). Every figure
+names the run that made it, and the tables keep the figures in one place each.
 
 Outline and pins
 ================
@@ -319,7 +316,7 @@ Power
 
 The figures are for one copy at SS, from the testbench's sustained workload
 (``+test=workload +seed=1``, ``clk`` at 0.74 ns) on the routed netlist with
-the extracted parasitics, as the idle power check of l4-c20 (``make
+the extracted parasitics, as the idle power check of l4-c23 (``make
 idle-power``) measured them. The netlist run starts every register from a
 random value, because registers without reset would otherwise stay unknown
 through the idle segment and the timer reads less leakage over unknown nets.
@@ -328,7 +325,7 @@ The SRAM figures rest on the typical-only fakeram views and are estimates.
 .. list-table::
    :header-rows: 1
 
-   * - Window, l4-c20
+   * - Window, l4-c23
      - Time (ns)
      - Standard cells (mW)
      - of which clock (mW)
@@ -336,32 +333,32 @@ The SRAM figures rest on the typical-only fakeram views and are estimates.
      - SRAMs, estimate (mW)
    * - Idle, clocks running, no job
      - 2,872 to 4,722
-     - 5.051
-     - 1.508
-     - 3.083
+     - 4.721
+     - 1.438
+     - 2.813
      - 12.581
    * - Busy, sustained workload
      - 5,583 to 9,825
-     - 34.200
-     - 11.451
-     - 2.161
-     - 49.052
+     - 33.346
+     - 10.863
+     - 2.007
+     - 49.054
    * - Primed job waiting for its strobe
      - 13,888 to 16,108
-     - 5.345
-     - 1.654
-     - 3.069
+     - 5.021
+     - 1.588
+     - 2.802
      - 12.581
 
-Idle standard-cell power is 14.8% of full load, against the specification's
-limit of 15%, and a primed wait draws 15.6%, which no limit covers. The ECO
-stage of l4-c20 leaves more cells at the faster threshold voltages than that
-of l4-c19 did (18.5% SLVT against 16.1%), so leakage rose from 2.840 to
-3.083 mW in the idle window and idle power from 14.2% to 14.8%. Between
-symbols the tree above the clock gates (208 cells) draws 1.19 mW of the idle
+Idle standard-cell power is 14.2% of full load, against the specification's
+limit of 15%, and a primed wait draws 15.1%, which no limit covers. The ECO
+stage of l4-c23 leaves fewer cells at the fastest threshold voltage than that
+of l4-c20 did (16.4% SLVT against 18.5%), so leakage fell from 3.083 to
+2.813 mW in the idle window and idle power from 14.8% to 14.2%. Between
+symbols the tree above the clock gates (241 cells) draws 1.14 mW of the idle
 figure, and the three SRAMs whose clock pins hang on the ungated tree (both
 map RAMs and the base-sequence RAM) draw an estimated 11.3 mW of the SRAM
-figure. The sign-off command gave 119.4 mW for the busy segment of s19 at its own
+figure. The sign-off command gave 118.7 mW for the busy segment of s22 at its own
 power corner (TT), of which 80.6 mW is the SRAMs. That part
 is their Liberty power plus the specification's allowances (3 mW for each of
 the eight 256x128 macros and 1.5 mW for each of the other five, 31.5 mW in
@@ -374,23 +371,28 @@ IR drop
 The specification allows a static drop of 3% on each rail, with 3 mW taken
 for each 256x128 SRAM and 1.5 mW for each other SRAM. The sign-off command
 adds that power to each SRAM instance and judges the drop with ideal supplies
-on the 28 M9 pin shapes of each rail. The figures are those of s20.
+on the 28 M9 pin shapes of each rail. The figures are those of s23.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Macro's static drop, s20, estimate
-     - Worst point, s20
+     - Macro's static drop, s23, estimate
+     - Worst point, s23
      - Left to the top
    * - ``VDD``
-     - 1.507% (10.5 mV)
+     - 1.506% (10.5 mV)
      - base-sequence RAM, (152.3, 180.0)
-     - 1.493% (10.5 mV)
+     - 1.494% (10.5 mV)
    * - ``VSS``
-     - 1.367% (9.6 mV)
-     - base-sequence RAM, (152.3, 179.7)
-     - 1.634% (11.4 mV)
+     - 1.465% (10.3 mV)
+     - the clock buffer of a map RAM in the top row, (139.7, 190.6)
+     - 1.535% (10.7 mV)
+
+On release 2.1 (s20) ``VSS`` dropped 1.367% at the base-sequence RAM. Its
+worst point on l4-c23 lies in the top row between the map RAMs and the
+base-sequence RAM, away from the operand channel whose strap vias the grid
+leaves out.
 
 The share left to the top is 3% less the macro's drop, of the 0.7 V that the
 check takes. The macro's drop is an estimate, because the SRAMs' power rests
@@ -425,11 +427,13 @@ The top needs no timing relation between ``clk`` and ``cfg_clk``.
 
 Each clock enters from the north edge and is buffered inside. The root clock
 gates, the tree, the SRAM clock chains and all clock gates are inside the
-macro. The insertion delays below are those of the clock report of l4-c20
+macro. The insertion delays below are those of the clock report of l4-c23
 (``make clock-report`` on the final DEF and SPEF), which gives the same
-figures in both modes. They are those of l4-c19 within 0.1 ps, because the
-ECO stage kept every clock buffer and clock gate of l4-c19, of the same cell
-at the same place. The sink ranges are late arrivals over the 22,135
+figures in both modes. The tree is built anew on l4-c22's placement, which
+differs from that of l4-c19 and l4-c20 (four-lane closure record, section
+Third round): ``clk`` spans 8.3 ps more at SS at its late end, mostly in the
+DFT engine's branch, and ``cfg_clk`` arrives about 20 ps earlier. The sink
+ranges are late arrivals over the 22,135
 registers and 13 SRAM clock pins of ``clk`` and the 86 registers of
 ``cfg_clk``.
 
@@ -443,23 +447,23 @@ registers and 13 SRAM clock pins of ``clk`` and the 86 registers of
      - ``cfg_clk`` (ps)
      - Worst tree slew, ``clk`` and ``cfg_clk`` (ps)
    * - SS
-     - 376.0 to 426.4
-     - 381.9 to 409.5
-     - 50.3
-     - 178.8 to 182.6
-     - 41.7, 32.8
+     - 372.4 to 434.7
+     - 377.0 to 412.4
+     - 62.3
+     - 158.2 to 161.0
+     - 48.4, 32.7
    * - TT
-     - 267.2 to 304.0
-     - 269.7 to 288.3
-     - 36.8
-     - 124.8 to 129.9
-     - 34.1, 23.9
+     - 262.4 to 316.2
+     - 263.6 to 294.7
+     - 53.8
+     - 112.5 to 114.9
+     - 33.2, 23.8
    * - FF
-     - 200.1 to 239.6
-     - 206.0 to 221.5
-     - 39.5
-     - 93.6 to 100.2
-     - 32.0, 19.8
+     - 196.6 to 249.5
+     - 199.2 to 228.0
+     - 52.9
+     - 86.4 to 89.0
+     - 32.4, 19.6
 
 Every SRAM clock pin lies inside the registers' spread, and the worst slew
 stays under the 60 ps limit of the constraints at every corner.
@@ -471,24 +475,24 @@ The port budgets count from the mean clock arrival of the block's own
 registers, not from the clock pin. It is the mean over the rising-edge
 registers, without SRAMs and clock gates, of the midpoint between early and
 late arrival with the 5% derates, as the ``at_mean_arrival`` procedure that
-the constraints source takes it. The sign-off report of s20 gives it for the
-layout of l4-c20 as its ``clock_arrival`` figures, equal in both modes:
+the constraints source takes it. The sign-off report of s23 gives it for the
+layout of l4-c23 as its ``clock_arrival`` figures, equal in both modes:
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - SS (ps), s20
-     - TT (ps), s20
-     - FF (ps), s20
+     - SS (ps), s23
+     - TT (ps), s23
+     - FF (ps), s23
    * - ``clk``
-     - 365.4
-     - 262.4
-     - 203.7
+     - 368.2
+     - 263.6
+     - 204.2
    * - ``cfg_clk``
-     - 166.8
-     - 117.6
-     - 89.7
+     - 147.7
+     - 105.5
+     - 81.6
 
 The delivered constraints count from that mean too. Each port delay in them
 counts from the clock port, with the arrival of one reference register, the
@@ -502,28 +506,31 @@ constraints use the same register.
    :header-rows: 1
 
    * - Clock, corner
-     - Reference early (ps), l4-c20
-     - Reference late (ps), l4-c20
+     - Reference early (ps), l4-c23
+     - Reference late (ps), l4-c23
    * - ``clk``, SS
-     - 330.9
-     - 400.6
+     - 336.8
+     - 400.0
    * - ``clk``, FF
-     - 185.1
-     - 221.3
+     - 187.7
+     - 219.4
    * - ``cfg_clk``, SS
-     - 155.2
-     - 179.7
+     - 135.8
+     - 160.6
    * - ``cfg_clk``, FF
-     - 83.0
-     - 95.5
+     - 75.6
+     - 87.6
 
-The register of ``clk`` is another one than on l4-c19, where it arrived at
-336.5 and 394.4 ps at SS and 185.6 and 220.8 ps at FF. Its midpoint lies
-within 0.5 ps of the former one's, but its early and late arrivals lie
-further apart, so the maximum input delays of ``clk`` grew by 6.2 ps at SS
-and the minimum output delays fell by as much. The midpoint of each
-reference register lies within 0.6 ps of the mean arrival of s20 (``clk``
-0.4 ps at SS and 0.5 ps at FF, ``cfg_clk`` 0.6 and 0.5 ps).
+The figures are read from the delivered constraints of l4-c23 (the minimum
+and maximum input delays of ``desc_data[0]`` and ``cfg_addr[0]`` less the
+budgets). On l4-c20 the register of ``clk`` arrived at 330.9 and 400.6 ps at
+SS and 185.1 and 221.3 ps at FF, and that of ``cfg_clk`` at 155.2 and
+179.7 ps at SS, so the ``clk`` delays that a top times against moved by at
+most 5.9 ps, and the ``cfg_clk`` delays by up to 19.4 ps. The midpoint of each
+reference register lies within 0.7 ps of the mean arrival of s23 (``clk`` 0.2
+ps at SS and 0.7 ps at FF, ``cfg_clk`` 0.5 and 0.0 ps). On l4-c20 (s20) the
+mean arrivals were 365.4, 262.4 and 203.7 ps for ``clk`` and 166.8, 117.6 and
+89.7 ps for ``cfg_clk``.
 
 The top times against the delivered constraints, and the absolute figures in
 them are the ones that hold at the boundary.
@@ -535,9 +542,9 @@ Each budget is the share of the clock period that the block leaves to the
 outside, as input and output delays in the block's constraints, counted from
 the mean arrival above. The neighbour's register must therefore be clocked at
 that arrival. The delivered constraints state the same budgets from the clock
-port (at SS in ``func`` in l4-c20, for example, ``desc_data`` has 300 +
-400.6 ps at most and 330.9 ps at least after the ``clk`` edge at the port,
-and the IFFT outputs 370 - 330.9 ps at most and -400.6 ps at least).
+port (at SS in ``func`` in l4-c23, for example, ``desc_data`` has 300 +
+400.0 ps at most and 336.8 ps at least after the ``clk`` edge at the port,
+and the IFFT outputs 370 - 336.8 ps at most and -400.0 ps at least).
 
 .. list-table::
    :header-rows: 1
@@ -611,79 +618,79 @@ What the neighbour must meet, with its clock at the reference arrival:
   heavier load must be shown in the top's flat timing.
 
 Inside the budgets the block keeps the slack below at its ports, as the
-sign-off slack check of l4-c20 timed them (``func``, the worst port of each
-interface, listed by ``make view-signoff``). The inputs keep at least 17.3 ps
-of setup (``desc_data`` at SS) and 14.7 ps of hold (the configuration inputs
-at FF), and the outputs at least 65.3 ps (``scan_out`` at SS) and 58.8 ps
-(the IFFT outputs at FF).
+sign-off command's slack check of record run s22 timed them on l4-c23
+(``func``, the worst port of each interface, listed by ``make view-signoff``).
+The inputs keep at least 18.1 ps of setup (``uci_valid`` at SS) and 15.1 ps
+of hold (the configuration inputs at FF), and the outputs at least 78.3 ps
+(``scan_out`` at SS) and 59.8 ps (the configuration outputs at FF).
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
-     - Setup, SS (ps), l4-c20
-     - Hold, SS (ps), l4-c20
-     - Setup, FF (ps), l4-c20
-     - Hold, FF (ps), l4-c20
+     - Setup, SS (ps), s22
+     - Hold, SS (ps), s22
+     - Setup, FF (ps), s22
+     - Hold, FF (ps), s22
    * - Scheduler inputs
-     - 17.3
-     - 55.8
-     - 205.7
-     - 25.0
+     - 21.2
+     - 46.8
+     - 207.3
+     - 30.2
    * - ``desc_ready``
-     - 143.7
-     - 230.5
-     - 273.9
-     - 116.1
+     - 124.4
+     - 256.6
+     - 265.3
+     - 127.4
    * - Encoder inputs
-     - 25.3
-     - 56.4
-     - 220.5
-     - 24.0
+     - 18.1
+     - 48.6
+     - 200.4
+     - 22.8
    * - ``uci_ready``
-     - 84.0
-     - 273.6
-     - 243.6
-     - 140.1
+     - 89.4
+     - 283.3
+     - 243.8
+     - 144.5
    * - ``sym_strobe``
-     - 91.5
-     - 115.9
-     - 215.1
-     - 73.3
+     - 44.0
+     - 133.8
+     - 198.9
+     - 80.0
    * - ``ifft_ready``
-     - 33.7
-     - 64.3
-     - 179.6
-     - 26.8
+     - 24.2
+     - 57.9
+     - 180.3
+     - 28.3
    * - IFFT outputs
-     - 126.5
-     - 132.3
-     - 244.1
-     - 58.8
+     - 139.8
+     - 134.5
+     - 247.4
+     - 62.8
    * - Configuration inputs
-     - 2,006.4
-     - 49.3
-     - 2,096.0
-     - 14.7
+     - 2,007.3
+     - 50.1
+     - 2,096.3
+     - 15.1
    * - Configuration outputs
-     - 1,976.5
-     - 130.7
-     - 2,080.9
-     - 63.6
+     - 1,977.3
+     - 128.2
+     - 2,081.9
+     - 59.8
    * - ``scan_in``
-     - 30.4
-     - 75.7
-     - 210.2
-     - 27.0
+     - 31.4
+     - 72.2
+     - 232.2
+     - 29.6
    * - ``scan_out``
-     - 65.3
-     - 170.1
-     - 231.0
-     - 86.6
+     - 78.3
+     - 181.8
+     - 234.1
+     - 86.9
    * - ``rst_n``, against its bound
-     - 13.9
+     - 5.7
      -
-     - 204.9
+     - 203.1
      -
 
 ``rst_n`` and ``cfg_rst_n`` are asynchronous. Inside the macro only their wire
@@ -691,18 +698,19 @@ to the first synchroniser stage is bounded, with no hold check, so for hold
 the top only needs a clean, glitch-free level at the pin. The bound is one
 period of their clock, counted from the clock edge at the port without the
 tree's latency, and the pin's input delay (300 ps after the reference arrival)
-counts into it. ``rst_n`` keeps +13.85 ps against that bound at SS in the
-sign-off slack check of l4-c20, its worst setup path, and +9.43 ps in the
-flat session of the view timing check of l4-c20, where the late arrival of
-the reference register of ``clk`` (see Mean arrival) is 6.2 ps later than on
-l4-c19. The timing models cannot state a bound that ignores clock latency.
+counts into it. ``rst_n`` keeps +5.72 ps against that bound at SS in the
+sign-off command's slack check of s22, its worst setup path, and +10.29 ps in
+the flat session of the view timing check of l4-c23 (+13.85 and +9.43 ps on
+l4-c20). The two readings take their input delay from different reference
+registers, and their slack moves with that choice and with the tree's
+insertion delay. The timing models cannot state a bound that ignores clock latency.
 Their setup arcs at these two pins count from the clock pin and include the
 insertion delay to the first stage, so they are optimistic by about that
 delay, and the view checks do not compare them. At the top each
 reset must therefore reach its pin by the maximum input delay of the delivered
 constraints, counted from the edge at the macro's clock port (``rst_n``
-700.6 ps at SS and 521.3 ps at FF after the ``clk`` edge, ``cfg_rst_n`` 479.7
-and 395.5 ps after the ``cfg_clk`` edge, in l4-c20), and the models' arcs at
+700.0 ps at SS and 519.4 ps at FF after the ``clk`` edge, ``cfg_rst_n`` 460.6
+and 387.6 ps after the ``cfg_clk`` edge, in l4-c23), and the models' arcs at
 these pins are not used.
 
 Resets
@@ -776,7 +784,7 @@ figures below hold with ``ifft_ready`` high.
 
    * - Figure
      - Rule or limit
-     - Measured, s19
+     - Measured, s22
    * - Sustained interval between ``ifft_last`` beats
      - 819 cycles, for every port-symbol of a back-to-back run
      - 819, every settled interval of the sustained runs
@@ -921,7 +929,9 @@ polarity follows from the chain's length. The lengths come from the flow's
 scan order report of l4-c19, the polarities from its scan shift check (``make
 scan-shift`` on the final layout), which traced each chain through the netlist
 and passed on all 17 chains with no mismatch, and the pin positions from its
-final DEF.
+final DEF. On l4-c23, whose flops stand in a new order inside each chain, the
+scan shift check of s23's ``make signoff`` gave the same lengths and
+polarities, and passed on all 17 chains with no mismatch.
 
 =====  ===========  =====  =============  ==================  ===================
 Chain  Clock        Flops  Polarity       ``scan_in`` x (um)  ``scan_out`` x (um)
@@ -1004,7 +1014,7 @@ sign-off run s14 (release notes, Release 1.2).
 
    * - Item
      - ``ulrs``, release 1.2 (s14)
-     - ``ulrs_l4``, release 2.1 (l4-c20, s19, s20)
+     - ``ulrs_l4``, release 2.2 (l4-c23, s22, s23)
    * - ``PARAMS``
      - 0x00001082
      - 0x00001084
@@ -1013,10 +1023,10 @@ sign-off run s14 (release notes, Release 1.2).
      - 819 cycles
    * - Whole port-symbol bound and measured
      - 1,659 and 1,655 cycles
-     - 840 and 836 cycles (s19)
+     - 840 and 836 cycles (s22)
    * - First element, bound and measured
      - 20 and 19 cycles
-     - 20 and 18 cycles (s19)
+     - 20 and 18 cycles (s22)
    * - IFFT beats with ``ifft_ready`` high
      - a beat every second cycle where the readout has caught up with the
        sweep
@@ -1047,13 +1057,13 @@ sign-off run s14 (release notes, Release 1.2).
      - 17, of 1,383 or 1,384 flops on ``clk`` and 84 on ``cfg_clk``
    * - ``clk`` insertion delay at SS
      - 345.7 to 419.8 ps
-     - 376.0 to 426.4 ps (l4-c20)
+     - 372.4 to 434.7 ps (l4-c23)
    * - Idle standard-cell power over full load
      - 13.0% (3.578 of 27.558 mW), netlist run from an unknown start
-     - 14.8% (5.051 of 34.200 mW), netlist run from defined states (l4-c20)
+     - 14.2% (4.721 of 33.346 mW), netlist run from defined states (l4-c23)
    * - Busy power at TT, static drop (estimates)
      - 111.6 mW, 1.75%
-     - 119.4 mW (s19), 1.51% (s20)
+     - 118.7 mW (s22), 1.51% (s23)
 
 The leads, the handover lead of 27 cycles, the latency bound of 20 cycles
 for the first element, the port budgets and the reset lengths are the same.
@@ -1075,67 +1085,66 @@ At the block level
        crossings, placement, macros, grid, routing, power, ir, drc, lvs,
        corners, parasitics, slack, clocks, electrical, sdc, constrained,
        exceptions, goals, record)
-     - SIGNOFF PASS on the layout of l4-c20, both modes at SS, TT and FF,
-       +13.85 ps setup (``func``, SS) and +12.63 ps hold (FF) extracted with
+     - SIGNOFF PASS on the layout of l4-c23, both modes at SS, TT and FF,
+       +5.72 ps setup (``func``, SS) and +13.87 ps hold (FF) extracted with
        5% OCV
-     - s20
+     - s23
    * - Setup and hold, extracted, 5% OCV, both modes at SS, TT and FF
-     - pass, +13.85 ps setup (``func``, SS, the ``rst_n`` bound) and
-       +12.63 ps hold (FF)
-     - sign-off slack check of l4-c20
+     - pass, +5.72 ps setup (``func``, SS, the ``rst_n`` bound), +13.5 ps
+       between registers, and +13.87 ps hold (FF)
+     - s22
    * - Sign-off goals
      - pass, 819 cycles a port-symbol (at most 819), first element 18 (20),
        whole port-symbol 836 (840), die 59,097.6 um2 (59,098)
-     - s20
+     - s23
    * - Port skew at the port registers
-     - pass, 16.7 ps on ``clk`` at SS against 37 ps over 357 port
-       registers (17.7 ps at FF), 1.3 ps on ``cfg_clk`` over 81
-     - s20
+     - pass, 22.2 ps on ``clk`` at SS against 37 ps over 355 port
+       registers (19.1 ps at FF), 0.9 ps on ``cfg_clk`` over 81
+     - s23
    * - Clock report, both modes, three corners
-     - pass, 41.7 ps worst tree slew against 60 ps, ``clk`` skew 50.3 ps at SS
-     - l4-c20
+     - pass, 48.4 ps worst tree slew against 60 ps, ``clk`` skew 62.3 ps at SS
+     - l4-c23
    * - Scan shift through 17 chains
      - pass, 22,217 flops, no mismatch
-     - l4-c20
+     - s23
    * - Four-state reset, RTL, synthesized and layout netlists
      - pass
-     - l4-c20
+     - s23
    * - SLVT share, utilisation at freeze, idle power
-     - pass, 18.5%, 61.8% in 301.806 x 188.730 um, 14.8%
-     - l4-c20
+     - pass, 16.4%, 61.6% in 301.806 x 188.730 um, 14.2%
+     - l4-c23, s23
    * - Slice offsets
      - pass, 10,007 registers inside their slices
-     - l4-c20
+     - l4-c23, s23
    * - View timing and abstract
      - pass (see Hand-off views)
-     - l4-c20
+     - l4-c23, s23
    * - Routed netlist equal to the synthesized netlist and the RTL
      - equal with ``scan_en`` at 0 (sign-off ``equiv`` and ``rtl``)
-     - s20
+     - s23
    * - Final netlist equal to the RTL (``make equivalence``)
      - proved equal from the two resets with ``scan_en`` at 0, 2,055 compare
        points (171 outputs, 18 sequential inputs and 1,866 SRAM pins)
-     - l4-c20
+     - l4-c23
 
-Frozen, antenna, levels and faults did not apply in s20. The clock report
-and the project's checks of l4-c20 ran as ``make signoff`` runs them, on the
-final DEF, SPEF and views that a clean clone built, and s20's ``make
-signoff`` ran them again with the same results. The synthesized netlist of
-s20 is that of l4-c19, byte for byte. The notes of the sign-off report
+Frozen, antenna, levels and faults did not apply in s23. The clock report
+and the project's checks of l4-c23 ran as ``make signoff`` runs them, on the
+final DEF, SPEF and views that the clean clone built, in s23. The
+synthesized netlist of s23 is that of l4-c19, byte for byte. The notes of the sign-off report
 qualify some passes:
 
 * Slack and power on paths through the SRAMs are estimates, because their
   views are typical only, and one set of RC rules serves both corners.
 * The kit has no LVS deck, so the GDS's metal was traced to the cells' pins
   with the SRAMs as black boxes.
-* DRC in s20 ran on 124 of the die's 620 windows, and its 75,219 markers in
+* DRC in s23 ran on 124 of the die's 620 windows, and its 80,154 markers in
   13 rules that stock blocks also break were not judged.
 * Equivalence was checked with ``scan_en`` at 0 and without the ``scan_out``
-  ports. In the ``rtl`` check of s20, 2,781 of 68,768 compare points rest on
+  ports. In the ``rtl`` check of s23, 2,796 of 68,768 compare points rest on
   64 random runs of 20,000 cycles rather than a proof. The flow's own proof
-  (``make equivalence``) took the final netlist of l4-c20 against the RTL
+  (``make equivalence``) took the final netlist of l4-c23 against the RTL
   with the registers unpaired and proved all 2,055 of its compare points in
-  138 s on two threads. It holds both resets for 32 cycles at the start,
+  108 s on two threads. It holds both resets for 32 cycles at the start,
   takes clock gates as enables and lets an unknown of the RTL take any
   value.
 * The power check ran at the typical corner, on the activity of a run
@@ -1152,11 +1161,11 @@ At the top
 * Flat timing across the boundary in both modes, at SS and FF, with the
   macro's netlist and parasitics read under each copy's instance, or with the
   Liberty views and the delivered constraints of each corner. The block's own
-  margins are small (+13.85 ps setup and +12.63 ps hold in the sign-off
-  slack check of l4-c20, and +6.76 ps setup in the flow's own timing of
-  l4-c20), and the models of l4-c20 stood up to 11.86 ps from the sign-off
-  timing at the inputs and show -8.41 ps of setup at ``scan_out`` (see
-  Hand-off views).
+  margins are small (+5.7 ps setup at ``rst_n``'s bound, +13.5 ps between
+  registers and +13.87 ps hold in the sign-off command's slack check of s22,
+  and +8.46 ps setup in the flow's own timing of l4-c23), and the models of
+  l4-c23 stood up to 12.48 ps of setup and 17.82 ps of hold from the sign-off
+  timing at the inputs (see Hand-off views).
 * The reset pins against the delivered input delays, not against the
   models' arcs (see Port budgets).
 * The clock latency that the Liberty views state, against the insertion
@@ -1175,12 +1184,13 @@ Hand-off views
 
 ``make views`` writes the views below from the final database into
 ``build/l4/views``, and copies the abstract and the two timing models into
-``views/release-2.1``, where they are committed. The sign-off command
-compares the committed three with a fresh build (``rebuilt``), which it has
-not yet done for the views of l4-c20. The committed views are byte for byte
-those that the clean clone of l4-c20 wrote. The abstract is also byte for
-byte that of l4-c19, and the two timing models are new. The views of release
-2.0 stay at its release commit.
+``views/release-2.2``, where they are committed. The sign-off command
+compares the committed three with a fresh build (``rebuilt``), and passed in
+the release run s23.
+The committed views are byte for byte those that the clean clone of l4-c23
+wrote (s21). The abstract is also byte for byte that of l4-c19 and l4-c20,
+and the two timing models are new. The views of releases 2.0 and 2.1 stay at
+their release commits.
 
 .. list-table::
    :header-rows: 1
@@ -1197,15 +1207,15 @@ byte that of l4-c19, and the two timing models are new. The views of release
        obstructions on M1 to M7
      -
      - ``ulrs_top.lef``
-     - ``views/release-2.1/ulrs_top.lef``
+     - ``views/release-2.2/ulrs_top.lef``
    * - Liberty timing model
      - SS (0.63 V, 100 C)
      - ``ulrs_top_ss.lib``
-     - ``views/release-2.1/ulrs_top_ss.lib``
+     - ``views/release-2.2/ulrs_top_ss.lib``
    * - Liberty timing model
      - FF (0.77 V, 0 C)
      - ``ulrs_top_ff.lib``
-     - ``views/release-2.1/ulrs_top_ff.lib``
+     - ``views/release-2.2/ulrs_top_ff.lib``
    * - Netlist without physical cells
      -
      - ``ulrs_top.v``
@@ -1228,7 +1238,7 @@ extraction under two names. Each model and each constraint file is written in
 a session with its corner alone. A model's delay arcs are nominal, so the
 top's derates apply to them, and its setup and hold arcs carry the block's
 derates. Its area is the footprint, 59,097.6 um2, and its leakage the
-timer's total at the corner (3.548 mW at SS and 1.847 mW at FF in l4-c20,
+timer's total at the corner (3.416 mW at SS and 1.832 mW at FF in l4-c23,
 with an SRAM part that is an estimate).
 
 View checks
@@ -1241,8 +1251,8 @@ from the flow's parasitics, and the view timing check compares them with a
 flat session of the same timer on the same layout and parasitics. The
 sign-off command extracts the layout again and times it with its own timer,
 so its slack at a port is a separate figure. The view timing and abstract
-checks ran on l4-c20, and the listing against sign-off took the sign-off
-slack check of l4-c20:
+checks ran on l4-c23, and the listing against sign-off took the sign-off
+command's slack check of record run s22 on l4-c23:
 
 .. list-table::
    :header-rows: 1
@@ -1256,30 +1266,30 @@ slack check of l4-c20:
        corner, worst setup and hold slack of every port, within 2 ps at SS
        and FF. The delivered constraints on the flat layout are held to the
        same 2 ps.
-     - pass (l4-c20). Model less flat is -0.22 to +0.09 ps at the inputs.
-       At the outputs it is -44.83 to -3.91 ps, because the delivered
-       constraints lose the common-path credit of the reference register
-       that a plain delay cannot carry. That leaves the model at -8.41 ps of
-       setup at ``scan_out`` (``func``, SS), where the flat layout keeps
-       +25.51 ps.
+     - pass (l4-c23). Model less flat is -0.12 to +0.06 ps of setup at the
+       inputs. At the outputs it is -42.50 to -3.79 ps, because the
+       delivered constraints lose the common-path credit of the reference
+       register that a plain delay cannot carry. At ``scan_out`` (``func``,
+       SS) the model keeps +13.23 ps of setup and the flat layout +20.48 ps
+       (-8.41 and +25.51 ps on l4-c20).
    * - Against sign-off (``make view-signoff``)
      - The same models and sessions, against the sign-off command's worst
        path from each input and to each output, in each mode at SS and FF.
        Listed and not judged.
-     - l4-c20, against the sign-off slack check of l4-c20. Model less
-       sign-off is -19.36 to +11.86 ps of setup and -19.05 to +9.41 ps of
-       hold at the inputs at SS, and -12.46 to +9.78 ps at FF. The models are
-       optimistic by up to 11.86 ps (``desc_data`` setup at SS) and 9.41 ps
-       (``desc_data`` hold at SS). At the outputs they are 9.56 to 84.28 ps
-       pessimistic.
+     - l4-c23, against s22's slack check. Model less sign-off is -9.08 to
+       +12.48 ps of setup and -2.20 to +17.82 ps of hold at the inputs at
+       SS, and -4.40 to +8.76 ps of setup and -4.74 to +6.77 ps of hold at
+       FF. The models are optimistic by up to 12.48 ps (``desc_data`` setup
+       at SS) and 17.82 ps (``uci_data`` hold at SS). At the outputs they are
+       11.32 to 75.34 ps pessimistic.
    * - Abstract (``make view-abstract``)
      - LEF against the DEF and the GDS: size, every pin's layer and position,
        the supply shapes on M8 and M9, the obstructions
-     - pass, 306.126 x 193.05 um in all three (l4-c20)
+     - pass, 306.126 x 193.05 um in all three (l4-c23)
 
-The view timing check read the final DEF and SPEF and the views of l4-c20 in
+The view timing check read the final DEF and SPEF and the views of l4-c23 in
 its build folder, whose models and abstract are the files committed in
-``views/release-2.1``. What was not compared:
+``views/release-2.2``. What was not compared:
 
 * The setup of ``rst_n`` and ``cfg_rst_n``, which the models cannot state
   (see Port budgets). Their hold is not timed.
@@ -1299,21 +1309,23 @@ by a path from elsewhere is not in the sign-off's table, so an input's figure
 is the worst of the paths listed. The cause of the difference between the
 two timings was not traced. At the top the budgets of Port budgets hold, and
 where the top relies on the models' slack beyond a budget, it must keep some
-of it in hand at the inputs at SS (11.9 ps for the models of l4-c20), or
+of it in hand at the inputs at SS (12.5 ps of setup and 17.8 ps of hold for
+the models of l4-c23), or
 time the macro flat.
 
 Open items
 ==========
 
 * Capture in scan and test patterns, which the block did not cover.
-* The models of l4-c20 stand up to 11.86 ps optimistic against the sign-off
-  slack check of l4-c20 at the inputs, and the view checks do not judge
-  that. At ``scan_out`` they give -8.41 ps of setup (``func``, SS), where the
-  flat layout keeps +25.51 ps and sign-off +65.26 ps. The models' clock-tree
-  insertion delays, pin limits and minimum period were not compared with the
-  layout.
-* The sign-off's ``rtl`` check leaves 2,781 compare points to random cycles
-  (s20), and it and the flow's own proof both leave the scan outputs out.
+* The models of l4-c23 stand up to 12.48 ps of setup and 17.82 ps of hold
+  optimistic against the sign-off command's slack check of s22 at the inputs,
+  and the view checks do not judge that. The models' clock-tree insertion
+  delays, pin limits and minimum period were not compared with the layout.
+* ``rst_n`` keeps +5.72 ps against its bound at SS (s22), the block's worst
+  setup slack, 8.1 ps less than on l4-c20. The figure moves with the tree's
+  insertion delay and with the reference register that the constraints take.
+* The sign-off's ``rtl`` check leaves 2,796 compare points to random cycles
+  (s23), and it and the flow's own proof both leave the scan outputs out.
 * The late start near a drained readout is specified for a port-symbol that
   waits for a format 2 beat, and checked on the RTL alone. A port-symbol
   whose last input is a descriptor or a format 3 or 4 beat, and a start under
@@ -1324,7 +1336,7 @@ Open items
   specification gives, and that section does not say so.
 * A port-symbol whose lead is 25 or 26 cycles starts up to 2 cycles late
   without ``LATE``.
-* Idle power is 14.8% of full load against the limit of 15% (l4-c20), from a
+* Idle power is 14.2% of full load against the limit of 15% (l4-c23), from a
   netlist run with one random start state.
-* The primed wait draws 15.6% of full-load standard-cell power (l4-c20), and
+* The primed wait draws 15.1% of full-load standard-cell power (l4-c23), and
   no limit covers it.
