@@ -2,6 +2,130 @@
 Changwon-ULRS releases
 ======================
 
+Release 2.2
+===========
+
+Release 2.2 is the four-lane block ``ulrs_l4`` of release 2.1 with a global route that ends with
+no gcell edge over capacity. The RTL and netlist are those of release 2.1. The floorplan's power
+grid, the route setup and the ECO stage changed, and from placement on the layout is new: back-end
+run l4-c22 to detailed routing, and l4-c23, its routed layout through the changed ECO stage (four-lane
+closure record, Third round). The views are in ``views/release-2.2``. The abstract is byte for byte
+that of release 2.1, and the timing models are new.
+
+What changed
+------------
+
+* The M5 strap pair in the middle of the DFT operand channel drops no vias onto the rails of the
+  operand rows, from the DFT buffers' lower edge to their lowest write pin. Its via stacks took M4
+  tracks in the gcell column where the read wires of both buffers cross.
+* Signal nets whose pins span 40 um or more across, and the nets that an SRAM drives, keep to M4 to
+  M7, which leaves M2 and M3 below the DFT lane strip to the short nets.
+* Global routing ends with no edge over capacity, where release 2.1 left 4, and the router ends
+  with no violation, as on release 2.1 (first pass 20,790 violations against 10,724, none from the
+  eighth of 11 passes on).
+* The ECO stage reads the constraints after its first extraction, as the final report and the
+  views do, so that its port delays count from the same reference register.
+* Placement, the clock tree, the scan order and the routing are new. The die, the pins, the
+  supplies and the 17 scan chains with their ports and lengths are those of release 2.1.
+
+A top that integrated release 2.1 takes the new timing models. Pins, layers, keep-clear bands,
+supplies, clocks and scan ports are unchanged, so its floorplan and grid stand. The reference
+arrivals of ``cfg_clk`` in the delivered constraints are about 19 ps earlier (integration notes,
+Mean arrival).
+
+Sign-off
+--------
+
+Run s21 rebuilt the layouts of l4-c22 and l4-c23 byte for byte in a clean clone at ``4024251``
+and ``54d977e``, and run s22 wrote the sign-off record on l4-c23 at ``54d977e`` (sign-off record,
+Release 2.2, four lanes). Release 2.2 is commit ``4e0953f``: the release run s23, ``make signoff
+SIGNOFF_RELEASE=1`` in s21's clone, gave SIGNOFF PASS under the release bars with 30 checks, and
+every project check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit or goal
+     - Release 2.2
+     - Run
+   * - Interval, first element, whole port-symbol
+     - 819, 20, 840 cycles
+     - 819, 18, 836 cycles
+     - s22
+   * - Worst setup and hold slack, extracted, 5% OCV
+     - 0 ps
+     - +5.72 ps (SS, at ``rst_n``'s port budget; +13.5 ps between registers), +13.87 ps (FF)
+     - s22
+   * - Global route, edges over capacity; router violations left
+     - none
+     - 0; 0
+     - l4-c22
+   * - SLVT share
+     - 28% of cells
+     - 16.4%
+     - l4-c23
+   * - Idle power over full load, standard cells
+     - 15%
+     - 14.2% (4.721 of 33.346 mW at SS), from defined states
+     - l4-c23
+   * - Primed wait over full load, standard cells
+     - none
+     - 15.1% (5.021 of 33.346 mW at SS)
+     - l4-c23
+   * - Total power, busy segment
+     - none
+     - 118.7 mW at TT, of which 80.6 mW SRAMs (estimate)
+     - s22
+   * - Lines and branches
+     - 90%
+     - 99.4% and 99.2%, by the main bench
+     - s23
+   * - Mutants, all and control, main bench alone
+     - 85%, 70%
+     - 90.0%, 85.0%; survivors 2, 21, 28, 100, 104 and 111
+     - s23
+   * - Bench on the synthesized and final netlists
+     - every run passes
+     - the twelve runs pass from four starts each (24 items)
+     - s23
+   * - Port skew, ``clk`` at SS
+     - 37 ps
+     - 22.2 ps over 355 port registers
+     - s23
+   * - Static IR drop
+     - 3% a rail
+     - 1.51% on ``VDD`` and 1.47% on ``VSS`` (estimates)
+     - s23
+   * - DRC
+     - pass
+     - pass on 124 of the die's 620 windows, the command's sample
+     - s23
+
+The other figures of release 2.1 below hold for release 2.2 where they do not name the layout.
+
+Open items
+----------
+
+* The strap pair's script also took out its six M5 to M6 vias in the operand rows, which it was
+  not meant to touch; the M6 straps there join the grid at the other pairs, and the IR drop was
+  read with them out.
+* The setup margin at sign-off is +5.7 ps at ``rst_n``'s port budget (s22), against release 2.1's
+  +13.85 ps and s15's +5.5 ps; between registers it is +13.5 ps. The clock tree on the new
+  placement is slower at its late end (``clk`` 372.4 to 434.7 ps at SS against 376.0 to 426.4 ps),
+  and the sign-off command took a later reference register for the port delays than on l4-c22
+  (four-lane closure record, Third round). Which step of placement reads the grid's vias was not
+  traced.
+* The ECO stage's repair rounds end at +9.20 ps in the flow, at ``rst_n``, short of their 10 ps.
+* The long-net rule is a per-net layer range of the layout tool's own, which OpenROAD's routers
+  do not take.
+* The detailed router left 104 of the long nets partly off M4 to M7 where it reached their pins.
+* By the main bench alone, the release run leaves mutants 2, 21, 28, 100, 104 and 111 (s23), at
+  90% and 85% against bars of 85% and 70%. The extra benches catch 21, 104 and 111 (CI at
+  ``4024251``), and 2, 28 and 100 stay open (four-lane mutant survivors record).
+* The other open items of release 2.1 stand (below), except global routing, which this release
+  closes.
+
 Release 2.1
 ===========
 
