@@ -2,6 +2,102 @@
 Sign-off
 ========
 
+Release 2.2, four lanes
+=======================
+
+Three runs signed off the layout of l4-c23, whose global route ends with no edge over capacity
+(four-lane closure record, Third round).
+
+* Run s21 is ``make final views`` in a clean clone with the locked limits beside it: at
+  ``4024251`` it built every stage from synthesis to GDS and the views in 35 minutes on eight
+  cores, and its final DEF, netlist, parasitics and views equal those of l4-c22 byte for byte; at
+  ``54d977e``, which changed the ECO stage, it built the ECO stage, the final stage and the views
+  again in 22 minutes, equal to those of l4-c23 byte for byte. The GDS of the views differs from
+  the flow's own only in the time stamps of its library record and of 335 structure records.
+* Run s22 is ``signoff run signoff/ulrs_l4.toml -j 4 --only
+  bench,size,placement,routing,power,slack,constrained,exceptions --record --out
+  build/signoff/record`` at ``54d977e`` on the flow's own build of l4-c23, beside s21's second
+  part. It renewed the four-lane rows of ``runs/signoff.csv`` in 52 minutes::
+
+     PASS  bench        16 of 16 items passed, 81 s
+     PASS  slack        36 of 36 items passed, 1042 s
+     PASS  routing      5 of 5 items passed, 1636 s
+     PASS  power        4 of 4 items passed, 1645 s
+     PASS  exceptions   3 of 3 items passed, 2928 s
+     PASS  constrained  19 of 19 items passed, 2928 s
+     N/A   record       23 figures were written to runs/signoff.csv, not compared
+
+* Run s23 is ``make signoff SIGNOFF_RELEASE=1`` in s21's clone at ``4e0953f``, the release run.
+  The stamps of s21's build stood, so no stage ran again. It compared its figures with the record
+  and gave the release verdict in 86 minutes, and the clock report and every project check passed
+  after it (90 minutes in all)::
+
+     PASS  rebuilt      3 of 3 items passed, 1 s
+     PASS  ir           2 of 2 items passed, 2873 s
+     PASS  gatesim      24 of 24 items passed, 3857 s
+     PASS  drc          3 of 3 items passed, 4829 s
+     PASS  mutants      2 of 2 items passed, 5110 s
+     PASS  goals        4 of 4 items passed, 0 s
+     PASS  record       25 of 25 items passed, 0 s
+     SIGNOFF PASS ulrs_l4: 30 passed; not applicable: frozen, antenna, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Run
+   * - Setup, SS, ``func``
+     - +5.72 ps, ``rst_n`` to ``u_reset_sync.sync_stage1``; +13.5 ps between registers
+       (``u_re_mapper.g_lane[2].u_phase_iq.q[9]``)
+     - s22
+   * - Hold, SS and FF
+     - +13.87 ps at FF, ``u_desc_queue.job_store[42]`` to the scan input of
+       ``u_desc_queue.job_store[47]``; +38.7 ps at SS
+     - s22
+   * - Bench on the RTL
+     - the twelve runs pass; 819, 18 and 836 cycles
+     - s22
+   * - Synthesized cells
+     - 112,767 buffers and ties aside, 113,135 in all
+     - s22
+   * - Routing
+     - no open, short or rule violation over 136,030 signal nets
+     - s22
+   * - Power, TT, busy segment of the workload
+     - 118.7 mW, of which 80.6 mW SRAMs (estimate)
+     - s22
+   * - Coverage and mutants (clean CI run at ``4024251``)
+     - 99.6% of lines and 99.5% of branches, and 93.3% of all mutants and 95.0% of control with
+       the extra benches; survivors 2, 28 and 100
+     - CI
+   * - Bench on both netlists (gatesim)
+     - the twelve runs pass from four starts each (24 items)
+     - s23
+   * - Static IR drop
+     - 1.51% on ``VDD`` (10.5 mV) at the base-sequence RAM and 1.47% on ``VSS`` (10.3 mV) at a
+       clock buffer of a map RAM in the top row, both estimates
+     - s23
+   * - Port skew, ``clk``
+     - 22.2 ps at SS against 37 ps over 355 port registers
+     - s23
+   * - Mean ``clk`` arrival of the registers, SS, TT, FF
+     - 368.2, 263.6, 204.2 ps
+     - s23
+   * - Coverage and mutants, main bench alone (the release's count)
+     - 99.4% of lines and 99.2% of branches; 90% of all mutants (27 of 30) and 85% of control (17
+       of 20); survivors 2, 21, 28, 100, 104 and 111
+     - s23
+   * - DRC
+     - pass on 124 of the die's 620 windows, the command's sample; 80,154 markers in 13 rules that
+       stock blocks break too, not judged
+     - s23
+
+Against release 2.1 (s19, s20) the layout moved from placement on: setup from +13.85 to +5.72 ps
+(at ``rst_n`` in both), hold from +12.63 to +13.87 ps, power from 119.4 to 118.7 mW, cell area from
+19,697.6 to 19,678.7 um2 and wire length from 1,086,300 to 1,089,340 um.
+
+
 Release 2.1, four lanes
 =======================
 
