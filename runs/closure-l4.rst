@@ -528,7 +528,6 @@ sign-off command's slack check on l4-c20's final DEF read, at SS in ``func``:
    * - SLVT share of cells
      - 16.1%
      - 18.5%
-     - 16.4%
 
 The floor costs 0.6 points of idle share, which leaves 0.2 points to the limit of 15%. The leakage
 step took 9,333 cells from SLVT to LVT and 9,422 from LVT to RVT, against 12,349 and 11,942 on
