@@ -58,7 +58,7 @@ module cfg_regs #(
   assign hit_control = reg_addr[15:2] == 14'h0006;
   assign hit_cover = reg_addr[15:5] == 11'h008;
   assign hit_gold = reg_addr[15:6] == 10'h008;
-  assign hit_bsp = reg_addr[15:11] == 5'h02;
+  assign hit_bsp = reg_addr[15:10] == 6'h04;
   assign profile = hit_cover ? reg_addr[4:2] : reg_addr[5:3];
   assign gold_second = reg_addr[2];
   assign bsp_word = reg_addr[9:3];

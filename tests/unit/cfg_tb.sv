@@ -169,7 +169,7 @@ module cfg_tb;
     if (word == ADDR_CONTROL) return {31'd0, control_model};
     if (word >= 16'h0100 && word < 16'h0120) return cover_model[word[4:2]];
     if (word >= 16'h0200 && word < 16'h0240) return {1'b0, word[2] ? gold_x2_model[word[5:3]] : gold_x1_model[word[5:3]]};
-    if (word >= 16'h1000 && word < 16'h1800) return word[2] ? bsp_model[word[9:3]][63:32] : bsp_model[word[9:3]][31:0];
+    if (word >= 16'h1000 && word < 16'h1400) return word[2] ? bsp_model[word[9:3]][63:32] : bsp_model[word[9:3]][31:0];
     return '0;
   endfunction
 
@@ -183,7 +183,7 @@ module cfg_tb;
       if (word[2]) gold_x2_model[word[5:3]] = data[30:0];
       else gold_x1_model[word[5:3]] = data[30:0];
     end
-    if (word >= 16'h1000 && word < 16'h1800) begin
+    if (word >= 16'h1000 && word < 16'h1400) begin
       if (word[2]) begin
         bsp_model[word[9:3]] = {data, staging_model};
         bsp_known[word[9:3]] = 1'b1;
@@ -361,7 +361,7 @@ module cfg_tb;
     access(1'b0, addr, '0, data, acked);
     if (!acked) begin
       fail($sformatf("read of %04h not acknowledged", addr));
-    end else if (!(addr >= 16'h1000 && addr < 16'h1800 && !bsp_known[addr[9:3]]) && data != expected_read(addr)) begin
+    end else if (!(addr >= 16'h1000 && addr < 16'h1400 && !bsp_known[addr[9:3]]) && data != expected_read(addr)) begin
       fail($sformatf("read of %04h gave %08h, expected %08h", addr, data, expected_read(addr)));
     end
   endtask
@@ -478,6 +478,27 @@ module cfg_tb;
     write_reg(bsp_addr(9, 1), 32'h9ABC_DEF0);
     check_reg(bsp_addr(9, 0));
     check_reg(bsp_addr(9, 1));
+  endtask
+
+  // ADDRESSES ABOVE THE BASE-SEQUENCE WINDOW
+  // 0x1400 to 0x17FF are unmapped: reads give 0, and writes reach neither the RAM nor the staging
+  // register.
+  task automatic test_window();
+    for (logic [16:0] addr = 17'h1400; addr < 17'h1800; addr += 4) begin
+      check_reg(addr[15:0]);
+    end
+    write_reg(bsp_addr(17, 0), 32'h2E7E_6739);
+    for (logic [16:0] addr = 17'h1400; addr < 17'h1800; addr += 4) begin
+      write_reg(addr[15:0], $urandom);
+      check_reg(addr[15:0]);
+    end
+    for (int a = 0; a < 128; a++) begin
+      check_reg(bsp_addr(a, 0));
+      check_reg(bsp_addr(a, 1));
+    end
+    write_reg(bsp_addr(5, 1), 32'hE438_FCBE);
+    check_reg(bsp_addr(5, 0));
+    check_reg(bsp_addr(5, 1));
   endtask
 
   int outcome_before = 0;
@@ -669,6 +690,7 @@ module cfg_tb;
 
     case (test_name)
       "registers": test_registers();
+      "window": test_window();
       "compute_reset": compute_reset_sweep();
       "config_reset": begin
         config_reset_sweep(1'b0);

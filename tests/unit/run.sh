@@ -50,7 +50,7 @@ if selected bank_ctrl && build bank_ctrl_tb bank_ctrl.f; then
 fi
 
 if selected cfg && build cfg_tb cfg.f; then
-  for test in registers compute_reset config_reset; do
+  for test in registers window compute_reset config_reset; do
     for seed in 1 2; do
       run cfg_tb $test $seed
     done
