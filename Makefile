@@ -369,8 +369,9 @@ unit-synth:
 # CONTINUOUS INTEGRATION
 # The model's self-check, the product-sharing check, the unit benches, the sign-off command's bench
 # of both configurations with coverage and mutants of the four-lane one, and for the four-lane block
-# the flow at full size as far as it goes, the early sign-off run on the placed DEF, and the
-# floorplan and supply checks. The two-lane layout is release 1.2's, rebuilt from its release
+# the flow at full size through detailed routing and the ECO stage, the layout gate, the equivalence
+# proof of the final netlist, the early sign-off run on the placed DEF, and the floorplan, supply,
+# utilisation and scan checks. The two-lane layout is release 1.2's, rebuilt from its release
 # commit, so CI runs its RTL checks alone.
 CI_DIR := build/ci
 SIGNOFF ?= signoff
@@ -395,7 +396,19 @@ ci-bench:
 	$(SIGNOFF) run signoff/ulrs.toml -j $(CI_BENCH_CORES) --only lock,design,bench --out $(CI_DIR)/bench-ulrs
 	$(SIGNOFF) run signoff/ulrs_l4.toml -j $(CI_BENCH_CORES) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench-ulrs_l4
 
-ci-flow: $(STAMPS)/place.done check supply-check utilisation scan-shift test-checks
+# The checks of the placed layout run beside the clock tree, routing and ECO stages, and their output
+# follows the layout gate's and the equivalence proof's.
+ci-flow: $(STAMPS)/place.done
+	@mkdir -p $(CI_DIR)
+	@status=0; \
+	$(MAKE) --no-print-directory ci-placed PYTHON=$(PYTHON) > $(CI_DIR)/ci-placed.log 2>&1 & placed=$$!; \
+	$(MAKE) --no-print-directory layout-gate ci-equivalence PYTHON=$(PYTHON) || status=1; \
+	wait $$placed || status=1; \
+	cat $(CI_DIR)/ci-placed.log; \
+	exit $$status
+
+.PHONY: ci-placed
+ci-placed: check supply-check utilisation scan-shift test-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(CI_DIR)/early
 
 supply-check: $(STAMPS)/place.done
@@ -604,6 +617,6 @@ release-unit-schedule: release-rtl
 	  EQ_NETLIST=$(abspath $(UNIT_DIR)/$(UNIT).v) RTL_FILE_LIST=$(RELEASE_RTL_DIR)/files.f \
 	  EQ_DIR=$(BUILD_DIR)/release-schedule-$(UNIT) EQ_CLOCKS=clk EQ_RESETS=rst=1 EQ_HELD= EQ_SCAN_OUTPUTS=
 
-# Proves the routed netlist of the flow; CI runs it once the four-lane block routes.
+# Proves the final netlist of the flow, after the ECO stage.
 ci-equivalence: $(STAMPS)/final.done
 	$(MAKE) --no-print-directory equivalence
