@@ -72,7 +72,7 @@ port except the clocks gets 3 ns of the 10 ns shift period.
      - ``clk``
      - west
      - 300 ps
-     - Descriptor FIFO has room
+     - Descriptor can be taken
    * - ``desc_data``
      - 128
      - in
@@ -93,7 +93,7 @@ port except the clocks gets 3 ns of the 10 ns shift period.
      - ``clk``
      - west
      - 300 ps
-     - UCI buffer has room
+     - UCI beat can be taken
    * - ``uci_data``
      - 64
      - in
@@ -230,6 +230,9 @@ The scheduler, encoder and IFFT ports follow the same rules.
 * Ready may rise and fall at any time, whether valid is high or not. The
   block never waits for valid before raising ``desc_ready`` or
   ``uci_ready``, and the IFFT may hold ``ifft_ready`` high with no beat.
+  With one place left (one free entry, or one owed beat at
+  ``REFUSED_BEATS`` = 1), ``desc_ready`` and ``uci_ready`` are high only in
+  every second cycle while nothing is offered.
 * If a sender breaks the rule, the block may or may not take the beat.
 
 Descriptor port
@@ -238,9 +241,13 @@ Descriptor port
 Each beat on ``desc_data`` is one descriptor in the layout of the design
 plan, section Descriptor format. Bits 127:119 are ignored. ``desc_ready`` is
 low while the four-entry descriptor FIFO is full, and the FIFO drains as
-job slots free up. A slot set is freed when the sweep of its port-symbol has
-issued its last word, so IFFT back-pressure reaches ``desc_ready`` once the
-FIFO and both slot sets are full.
+job slots free up. Every port-symbol takes the next slot set in turn, one
+without a slot too, and is decoded only once the set of the port-symbol two
+before it is freed. A set is freed when the sweep of its port-symbol has
+written its last word, or, for a port-symbol without a slot, when it is
+retired (section Symbol strobe). Besides the FIFO, the three decode stages
+hold a descriptor each, so with both slot sets busy the block takes up to
+seven descriptors more before IFFT back-pressure reaches ``desc_ready``.
 
 The scheduler sends a symbol as one or more port-symbols, each closed by
 ``last_job``, with ``last_port`` also set on the descriptor that closes the
@@ -342,8 +349,10 @@ offered ahead of its descriptor waits with ``uci_ready`` low. The decode
 latency is 7 cycles: a descriptor accepted in cycle ``t``, with none waiting
 ahead of it, lets the block accept its job's first beat from cycle ``t + 7``
 on, once the beats ahead of it have been accepted. From then on ``uci_ready``
-stays high while beats of decoded jobs remain, so the encoder can send one
-beat a cycle, and it falls in the cycle after the last of them is accepted.
+stays high while two or more beats of decoded jobs remain, so the encoder can
+send one beat a cycle. With one left it is high in every second cycle until
+that beat is offered, and it falls in the cycle after the last beat is
+accepted.
 
 A refused UCI job with at least one beat is in flight from its decode until
 its last beat is accepted, and the block holds up to four such jobs. A refused
@@ -382,12 +391,11 @@ in flight when ``ifft_ready`` falls, so no beat is lost or repeated whatever
 the pattern of ``ifft_ready``. The readout never passes the sweep, so with
 ``ifft_ready`` held high the beats of a port-symbol leave at the sweep's pace
 where the readout has caught up with it (a beat every second cycle at two
-lanes, three beats in four cycles at three), and in consecutive cycles over the words that the sweep wrote before
-word 0. A read that meets a write in the same bank macro waits a cycle. Once
-the readout is behind a sweep that writes the bank it reads, this happens at
-every write, so the beats then leave at the sweep's pace until that sweep
-ends. A gap can also appear where the port-symbol's own sweep is held by the
-bank guard. Between port-symbols ``ifft_valid`` may be low for any number of
+lanes, three beats in four cycles at three), and in consecutive cycles over
+the words that the sweep wrote before word 0. A read that meets a write in
+the same bank macro waits a cycle (section Sweep and readout timing), and a
+gap can also appear where the port-symbol's own sweep is held by the bank
+guard. Between port-symbols ``ifft_valid`` may be low for any number of
 cycles.
 
 Sweep and readout timing
@@ -402,9 +410,10 @@ from word 0 up to word ``u - 1``. Word ``w`` is at position
    ``c(k) = floor((4k + 3) / LANES) - floor(3 / LANES)``
 
 cycles after ``S``, the write edge of the sweep's first word. The sweep head
-issues each word ``H`` cycles before its write edge. The next port-symbol's
-sweep can follow in the cycle after the last word is issued, so the sustained
-interval is ``T = ceil(3276 / LANES)`` cycles a port-symbol.
+issues each word ``H`` cycles before its write edge. The lanes take ``LANES``
+elements a cycle, so the next port-symbol's first write edge can come
+``T = ceil(3276 / LANES)`` cycles after ``S``, and the sustained interval is
+``T`` cycles a port-symbol.
 
 .. list-table::
    :header-rows: 1
@@ -457,9 +466,9 @@ port-symbol is still being swept, read out or waiting to be swept when its
 preparation starts. If the readout then drains before its first word is
 issued, it is prepared again from ``w0``, and its first word can be issued
 from the seventh cycle after the one in which the readout issued its last
-word. A release in that window waits for it. The latency bounds therefore
-hold at four lanes when the strobe is sampled no earlier than 2 cycles after
-the previous port-symbol's last beat is first offered.
+word. A release in that window waits for it, without ``LATE``. The latency
+bounds therefore hold at four lanes when the strobe is sampled no earlier than
+2 cycles after the previous port-symbol's last beat is first offered.
 
 The readout depth ``D`` is the number of cycles from the clock edge that
 writes word ``w`` into its bank to the first cycle in which the beat of word
@@ -481,9 +490,14 @@ offered in cycle ``o_k(w)``, with ``p_k(w) = (w - u_k) mod 819``:
    ``o_k(w) = max(S_k + c(p_k(w)) + D, o_k(w - 1) + 1)`` for ``w`` from 1 to 818
 
 The term ``o_(k-1)(818)`` is left out for the first port-symbol after the
-readout has drained. Nothing else holds the readout while ``ifft_ready`` is
-high, because no sweep writes a bank that is still being read (see the bank
-guard below). The last beat of a port-symbol is first offered in cycle
+readout has drained. A read that meets a write in the same bank macro (same
+bank, same word modulo 4) waits a cycle. At four lanes this happens at most
+once a readout, so a beat can be first offered a cycle after ``o_k(w)``. At
+two and three lanes, once the readout is behind its own sweep, it happens at
+every write, so the beats then leave at the sweep's pace until that sweep
+ends. Nothing else holds the readout while ``ifft_ready`` is high, because no
+later port-symbol's sweep writes a bank that is still being read (see the
+bank guard below). The last beat of a port-symbol is first offered in cycle
 ``S_k + e_k + D``, with
 
    ``e_k = max(c(818) + r_k, e_(k-1) + 819 - (S_k - S_(k-1)))``
@@ -500,9 +514,10 @@ at word 0. The interval between two ``ifft_last`` beats is
   port-symbol, so after a rotated port-symbol the intervals are at most 1092
   until the lag has drained, and 1092 where the start words are equal.
 * At four lanes every port-symbol after the first of a run starts at word 0,
-  and ``e_k = e_(k-1)``, so every interval is exactly 819. The readout keeps
-  the lag that the first sweep of the run left, at most 819 cycles, until the
-  run ends.
+  and ``e_k = e_(k-1)``, so every interval is 819 cycles, and one can be 820
+  where a read of the run waits for a write (above). The readout keeps the
+  lag that the first sweep of the run left, at most 819 cycles, until the run
+  ends.
 
 The bank guard can hold a sweep only while the readout of the bank's
 previous port-symbol is behind it. The sweep head issues word ``w`` only in a
@@ -604,32 +619,41 @@ strobe.
   it when it is ready.
 * Up to three strobes are held while they wait. A fourth sets ``STROBE`` and
   is lost.
-* A symbol that gives no beats (kind 15) is retired by its strobe with no
-  sweep and no output.
+* A port-symbol without a slot is retired with no sweep and no output, by
+  its strobe when it is the first of its symbol and otherwise when it would
+  start. A symbol that gives no beats (kind 15) is therefore retired by its
+  strobe.
 * When the sweep engine is free and a counted strobe or a due later
   port-symbol finds the port-symbol not ready, ``LATE`` is set,
   ``LATE_COUNT`` is incremented once for that port-symbol, and the
   port-symbol starts as soon as it is ready. This applies to a symbol without
   jobs whose descriptor has not arrived.
-* A later port-symbol follows the sweep before it back to back when its last
-  UCI beat (or its last descriptor, if it has no beat) is taken at least 27
-  cycles before the write edge of that sweep's last word, at two and four
-  lanes, with ``ifft_ready`` high. For each cycle less its sweep starts a
-  cycle late, down to a lead of 12 cycles at two lanes. At four lanes this
-  holds while the readout of the sweep before it issues word 818 at least 11
-  cycles after the beat is taken, and section Late start at four lanes gives
-  the start where that readout drains sooner. The engine counts as free only
-  from the second cycle after the last word of the sweep before is issued, so
-  ``LATE`` is set from a start 2 cycles late at two lanes and 3 cycles late at
-  four. A port-symbol with a lead of 26 cycles, or of 25 at four lanes,
-  therefore starts late without ``LATE``.
-* A strobe during a compute reset is lost.
+* A later port-symbol follows the sweep before it back to back, at two and
+  four lanes with ``ifft_ready`` high, when its last descriptor is taken at
+  least 276 cycles, its last format 2 beat at least 27 cycles and the last
+  beat of a format 3 or 4 job at least ``LEAD_DFT`` cycles before the write
+  edge of that sweep's last word. For each cycle less of the descriptor or
+  format 2 lead its sweep starts a cycle late, down to a format 2 lead of 12
+  cycles at two lanes. At four lanes the format 2 rule holds while the readout
+  of the sweep before it issues word 818 at least 11 cycles after the beat is
+  taken, and section Late start at four lanes gives the start where that
+  readout drains sooner.
+* Below a format 2 lead of 12 cycles at two lanes, and below ``LEAD_DFT``,
+  the start is free: the port-symbol starts as soon as it is ready, with
+  ``LATE`` if the sweep engine was free before then.
+* The engine counts as free only from the second cycle after the last word of
+  the sweep before is issued, so ``LATE`` is set from a start 2 cycles late at
+  two lanes and 3 cycles late at four. A port-symbol that starts 1 cycle late,
+  or 2 at four lanes, therefore has no ``LATE``.
+* A strobe sampled before the edge at which the ready outputs rise after a
+  compute reset is lost.
 
 The latency bounds of the design plan (section Overview) hold for a
 port-symbol that is ready at its strobe, with the block otherwise idle and
 ``ifft_ready`` high. The design plan, section Minimum lead, gives the lead
 that makes a port-symbol ready in time. Those leads hold at both values of
 ``REFUSED_BEATS``, and the beat leads still count from the job's last beat.
+``LEAD_DFT`` also holds for a format 3 or 4 job that loses a pair check.
 
 With ``REFUSED_BEATS`` at 1 a beat cannot be accepted before its descriptor
 has been decoded, and the beats of refused jobs take cycles on the encoder
@@ -798,12 +822,15 @@ which is 787 at four lanes, 1060 at three and 1606 at two. The three and
 two-lane figures use the four-lane steps and were not measured at the limit.
 When the priming
 meets no map fetch of the swept set, one cycle more is allowed. If the sum is
-``s`` cycles over, the sweep of ``k + 2`` starts ``s`` cycles late, and the
-interval between the ``ifft_last`` beats of ``k + 1`` and ``k + 2`` grows by
-``s``. ``LATE`` is set only for ``s`` of 3 or more, because the sweep engine
-counts as free only from the second cycle after the last word of ``k + 1`` is
-issued. A run that must show that every port-symbol kept pace therefore checks
-every interval and not only ``LATE``.
+``s`` cycles over, the sweep of ``k + 2`` starts ``s`` cycles late, and up to
+6 cycles later where its priming meets the drain of the readout of ``k + 1``.
+Its ``ifft_last`` beat follows the readout rule of section IFFT port, Sweep
+and readout timing, so a readout lag left by a rotated sweep absorbs the delay
+until it has drained. A small delay sets no ``LATE`` (section Symbol strobe),
+because the sweep engine counts as free only from the second cycle after the
+last word of ``k + 1`` is issued. A run that must show that every port-symbol
+kept pace therefore starts its first sweep at word 0 and checks every
+interval, not only ``LATE``.
 
 The transform takes the cycles ``X`` below, from its start to done, measured in
 the workload run of the block, 2 cycles more than the free pass of the DFT unit
@@ -842,9 +869,9 @@ map fetch, that is with 192 beats of other jobs ahead of it, and from
 ``B`` = 199 on every second interval was longer than 819 cycles. The 192-point job keeps
 pace up to ``B`` = 278. These limits are tighter than ``LEAD_DFT`` at four
 lanes: a transform that meets ``LEAD_DFT`` = 1024 but takes more than
-``787 - B - P`` cycles lengthens every second interval of a run of such
-port-symbols. At three lanes the limit binds only when ``B + P`` is above about 50,
-and at two lanes ``LEAD_DFT`` binds.
+``787 - B - P`` cycles starts every second sweep of a run of such
+port-symbols late. At three lanes the limit binds only when ``B + P`` is above
+about 50, and at two lanes ``LEAD_DFT`` binds.
 
 Configuration port
 ==================
@@ -864,6 +891,7 @@ The port is a four-phase handshake in ``cfg_clk``:
 ``cfg_req`` until it falls. Inputs arrive at most 1.8 ns after a ``cfg_clk``
 edge, and outputs are stable 1.8 ns before the next one. The value of
 ``cfg_rdata`` is not defined outside phase 2 of a read, and after a write.
+``cfg_clk`` may stop while ``cfg_req`` and ``cfg_ack`` are both low.
 
 The request passes the ``cfg_clk`` input register and two ``clk``
 synchroniser stages, the access takes one or two ``clk`` cycles (a
