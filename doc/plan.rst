@@ -405,8 +405,9 @@ symbol, and carries no number.
 
 A port-symbol without a slot (kind 15 alone, or only descriptors refused at
 decode) is retired without a sweep and without output, by its strobe when it
-is the first of its symbol. Slot 0 never loses a pair check, so a port-symbol
-with a slot always owns an element.
+is the first of its symbol and otherwise when it would start. It still takes
+the next job set in turn, and frees it when it is retired. Slot 0 never loses
+a pair check, so a port-symbol with a slot always owns an element.
 
 A port-symbol is ready when its ``last_job`` descriptor has been decoded, its
 pair checks are done, its map is built, its sources are prepared (the ZC
@@ -422,7 +423,8 @@ The latency bounds hold when the port-symbol was ready at its strobe. That is
 the case, with the block idle otherwise, when the last descriptor was accepted
 at least ``LEAD_DESC`` = 320 cycles before the strobe is sampled, the last UCI
 beat of a format 2 job at least 16 cycles before, and the last UCI beat of a
-format 3 or 4 job at least ``LEAD_DFT`` = 1024 cycles before. The longest
+format 3 or 4 job at least ``LEAD_DFT`` = 1024 cycles before. ``LEAD_DFT``
+also holds for a format 3 or 4 job that loses a pair check. The longest
 DFT at two butterfly lanes (180 points) and the pause of the look-ahead for a
 format 2 sweep are included in ``LEAD_DFT``. With ``REFUSED_BEATS`` at 1 the
 descriptors of UCI jobs also have leads, which the interface specification
@@ -929,12 +931,12 @@ samples a strobe. A closed gate passes no clock edge.
   ``s + 2`` through the edge that takes the port-symbol's last beat.
 
 A descriptor accepted while both job sets are busy waits in the descriptor
-FIFO, and decode takes it only once a set is freed. The set of port-symbol
-``k`` is freed at edge ``F``, the edge after the write edge of its sweep's
-last word, or at the strobe that retires a port-symbol without a slot. The
-waiting port-symbol is then prepared as if its descriptors had just arrived,
-however long they waited, and its UCI beats already in count from ``F`` too.
-Its gates open only from there:
+FIFO or in one of the three decode stages, and leaves decode only once a set
+is freed. The set of port-symbol ``k`` is freed at edge ``F``, the edge after
+the write edge of its sweep's last word, or, for a port-symbol without a slot,
+at the edge that retires it. The waiting port-symbol is then prepared as if
+its descriptors had just arrived, however long they waited, and its UCI beats
+already in count from ``F`` too. Its gates open only from there:
 
 * Decode takes the waiting descriptors one a cycle from cycle ``F``. In the
   cycle after the one that closes the port-symbol, the map build, the source
