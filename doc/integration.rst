@@ -786,7 +786,8 @@ figures below hold with ``ifft_ready`` high.
      - Rule or limit
      - Measured, s22
    * - Sustained interval between ``ifft_last`` beats
-     - 819 cycles, for every port-symbol of a back-to-back run
+     - 819 cycles, and 820 where a read waits for a write in the same bank
+       macro
      - 819, every settled interval of the sustained runs
    * - First element written after the strobe is sampled
      - at most 20 cycles
@@ -795,8 +796,10 @@ figures below hold with ``ifft_ready`` high.
      - at most 840 cycles
      - 836
    * - Handover lead, for a later port-symbol to follow back to back
-     - its last UCI beat (or last descriptor, without beats) taken at least
-       27 cycles before the write edge of the previous sweep's last word
+     - its last descriptor taken at least 276 cycles, its last format 2 beat
+       at least 27 cycles and the last beat of a format 3 or 4 job at least
+       ``LEAD_DFT`` cycles before the write edge of the previous sweep's last
+       word
      - the ``handover`` run passes with leads of 29 to 31 cycles
    * - Back-to-back limit of a format 3 or 4 job two port-symbols behind
      - ``B + X + P`` at most 787 cycles
@@ -811,35 +814,39 @@ drains (interface specification, section Sweep and readout timing).
 
 A later port-symbol that misses the handover lead starts late:
 
-* For each cycle of lead missing, down to a lead of 12 cycles, its sweep
-  starts one cycle late.
-* With a lead under 12 cycles it can start up to 6 cycles later still, where
-  the readout before it drains within 10 cycles of its last beat. The
-  interface specification gives that start cycle by cycle for a port-symbol
-  that waits for a format 2 beat (section Symbol strobe, Late start at four
-  lanes).
-* ``LATE`` is set from a start 3 cycles late at four lanes, so a lead of 26 or
-  25 cycles starts 1 or 2 cycles late without ``LATE``. A scheduler that must
-  know that every port-symbol kept pace watches the ``ifft_last`` intervals
-  and not only ``LATE``.
+* For each cycle of descriptor or format 2 lead missing, down to a format 2
+  lead of 12 cycles, its sweep starts one cycle late.
+* With a format 2 lead under 12 cycles it can start up to 6 cycles later
+  still, where the readout before it drains within 10 cycles of its last
+  beat. The interface specification gives that start cycle by cycle (section
+  Symbol strobe, Late start at four lanes).
+* With the last beat of a format 3 or 4 job under ``LEAD_DFT`` the start is
+  free: the port-symbol starts as soon as it is ready, with ``LATE`` if the
+  sweep engine was free before then.
+* ``LATE`` is set from a start 3 cycles late at four lanes, so a port-symbol
+  that starts 1 or 2 cycles late (a format 2 lead of 26 or 25 cycles) has no
+  ``LATE``. A scheduler that must know that every port-symbol kept pace
+  watches the ``ifft_last`` intervals and not only ``LATE``.
 
 ``B`` counts the beats of the job's port-symbol taken after the set is
 freed, ``X`` is the job's modulation and transform (590 cycles at 180 points
 and 510 at 192, from the interface specification) and ``P`` the cycles in
 which a format 2 sweep holds Gold stream B, at most 8. With ``B + X + P``
-over 787 by ``s`` cycles, every second interval of a run of such
-port-symbols is ``s`` cycles long (interface specification, section
-Back-to-back port-symbols). Where the priming of such a port-symbol
-straddles the drain of the readout before it (``B`` of 215 to 223 at 180
-points), the RTL starts it up to 6 cycles later than that rule (open items).
+over 787 by ``s`` cycles, the sweep of every second port-symbol of a run of
+such port-symbols starts ``s`` cycles late, and up to 6 cycles later where
+its priming meets the drain of the readout before it (``B`` of 215 to 223 at
+180 points). The ``ifft_last`` beats follow the readout, so a readout lag
+left by a rotated sweep absorbs the delay until it has drained (interface
+specification, section Back-to-back port-symbols).
 
 Strobe and leads
 ----------------
 
 ``sym_strobe`` is high for exactly one ``clk`` cycle once per symbol, for
 every symbol, including a symbol without jobs. Up to three strobes are held
-while they wait, and a fourth sets ``STROBE`` and is lost. A strobe during a
-compute reset is lost.
+while they wait, and a fourth sets ``STROBE`` and is lost. A strobe sampled
+before the edge at which the ready outputs rise after a compute reset is
+lost.
 
 A port-symbol meets its latency bounds only when it is ready at its strobe.
 With the block otherwise idle it is ready when these inputs were accepted at
@@ -858,7 +865,8 @@ leads are those of release 1.2 at every lane count.
    * - Last UCI beat of a format 2 job
      - 16
      - not measured at four lanes
-   * - Last UCI beat of a format 3 or 4 job (``LEAD_DFT``)
+   * - Last UCI beat of a format 3 or 4 job, also one that loses a pair
+       check (``LEAD_DFT``)
      - 1,024
      - 601 (180 points), 521 (192 points)
 
@@ -1038,8 +1046,8 @@ sign-off run s14 (release notes, Release 1.2).
      - any cycle
      - at least 2 cycles after the previous last beat is first offered
    * - ``LATE`` for a late handover
-     - from 2 cycles late (lead 25)
-     - from 3 cycles late (lead 24)
+     - from 2 cycles late (format 2 lead 25)
+     - from 3 cycles late (format 2 lead 24)
    * - Back-to-back limit ``B + X + P``
      - 1,606 cycles
      - 787 cycles
@@ -1065,8 +1073,9 @@ sign-off run s14 (release notes, Release 1.2).
      - 111.6 mW, 1.75%
      - 118.7 mW (s22), 1.51% (s23)
 
-The leads, the handover lead of 27 cycles, the latency bound of 20 cycles
-for the first element, the port budgets and the reset lengths are the same.
+The leads, the handover lead of a format 2 beat, the latency bound of 20
+cycles for the first element, the port budgets and the reset lengths are the
+same.
 
 Verification
 ============
@@ -1331,11 +1340,12 @@ Open items
   whose last input is a descriptor or a format 3 or 4 beat, and a start under
   IFFT back-pressure, were not run.
 * Where the priming of a port-symbol behind a format 3 or 4 job straddles the
-  drain of the readout before it (``B`` of 215 to 223 at 180 points), the RTL
-  starts it up to 6 cycles later than the back-to-back rule of the interface
-  specification gives, and that section does not say so.
-* A port-symbol whose lead is 25 or 26 cycles starts up to 2 cycles late
-  without ``LATE``.
+  drain of the readout before it (``B`` of 215 to 223 at 180 points), its
+  sweep starts up to 6 cycles later than ``s`` alone gives. That bound comes
+  from scratch runs of ``B`` = 214 to 230 (four-lane mutant survivors record),
+  and no bench checks it.
+* A port-symbol that starts 1 or 2 cycles late, such as one whose format 2
+  lead is 25 or 26 cycles, sets no ``LATE``.
 * Idle power is 14.2% of full load against the limit of 15% (l4-c23), from a
   netlist run with one random start state.
 * The primed wait draws 15.1% of full-load standard-cell power (l4-c23), and
