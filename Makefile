@@ -6,6 +6,8 @@ CONFIG_LANES_ulrs := 2
 CONFIG_LANES_ulrs_l4 := 4
 CONFIG_BUILD_ulrs := build/flow
 CONFIG_BUILD_ulrs_l4 := build/l4
+# The four-lane core of release 2.2, held so that the die, pins and keep-clear bands at the top stand.
+CONFIG_CORE_ulrs_l4 := 301.806 188.73
 ifeq ($(CONFIG_LANES_$(CONFIG)),)
 $(error unknown configuration $(CONFIG), expected ulrs or ulrs_l4)
 endif
@@ -70,7 +72,8 @@ SYNTH_INPUTS = $(RTL_FILE_LIST) $(RTL_SOURCES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools
 SYNTH_SETTINGS = $(TOP) $(LANES) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(SLOW_LIBS) $(SRAM_LIBS) $(TOOL_VERSIONS)
 FLOORPLAN_INPUTS = $(NETLIST) $(FUNC_SDC) flow/config.mk flow/floorplan.py flow/macros.tcl flow/pdn_channel.tcl \
   flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl
-FLOORPLAN_SETTINGS = $(PNR_DONT_USE) $(NUM_CORES)
+FLOORPLAN_CORE ?= $(CONFIG_CORE_$(CONFIG))
+FLOORPLAN_SETTINGS = $(PNR_DONT_USE) $(NUM_CORES) $(FLOORPLAN_CORE)
 PLACE_INPUTS = $(STAMPS)/floorplan.hash flow/slices.tcl flow/scan_stitch.tcl flow/pins.tcl flow/place_report.tcl \
   flow/place_repair.tcl scripts/slice_report.py
 
@@ -132,7 +135,7 @@ floorplan: $(STAMPS)/floorplan.done
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash
 	@mkdir -p $(FLOORPLAN_DIR)
 	$(PYTHON) flow/floorplan.py --netlist $(NETLIST) --lef $(CELL_LEFS) $(SRAM_LEFS) \
-	  --make $(FLOORPLAN_DIR)/floorplan.mk --tcl $(FLOORPLAN_DIR)/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.txt
+	  $(if $(FLOORPLAN_CORE),--core $(FLOORPLAN_CORE)) --make $(FLOORPLAN_DIR)/floorplan.mk --tcl $(FLOORPLAN_DIR)/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.txt
 	@cat $(FLOORPLAN_DIR)/floorplan.txt
 	rm -rf $(ORFS_DIR)
 # The later stamps go with the databases. A floorplan rebuilt with the same inputs as before would

@@ -75,6 +75,8 @@ def main():
     parser.add_argument("--utilisation", type=float, default=0.62)
     parser.add_argument("--aspect", type=float, default=1.6, help="core width over height")
     parser.add_argument("--margin", type=float, default=2.16, help="die edge to core edge, um")
+    parser.add_argument("--core", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="hold a released core instead of sizing one, um")
     parser.add_argument("--halo", type=float, default=2.0)
     parser.add_argument("--channel-density", type=float, default=0.6)
     parser.add_argument("--repair-growth", type=float, default=0.04,
@@ -119,6 +121,14 @@ def main():
         tap_area = rows * (width / TAP_DISTANCE + 2) * TAP_WIDTH * ROW_HEIGHT
     width = snap(width, SITE_WIDTH)
     height = snap(height, ROW_HEIGHT)
+
+    # A released block keeps its outline, so that the pins and keep-clear bands at the top stand.
+    # The utilisation target then gives way, within the checks' tolerance.
+    if args.core:
+        width = snap(args.core[0], SITE_WIDTH)
+        height = snap(args.core[1], ROW_HEIGHT)
+        rows = height / ROW_HEIGHT
+        tap_area = rows * (width / TAP_DISTANCE + 2) * TAP_WIDTH * ROW_HEIGHT
     margin = snap(args.margin, ROW_HEIGHT)
 
     # CHANNELS
