@@ -2040,6 +2040,12 @@ utilisation (``make utilisation``). That die is the outline goal of the
 four-lane sign-off configuration. Later RTL changes need a reason from a
 report, a review or a failing test.
 
+Release 2.3 changes one line, at commit ``9a0bd20``: the register decode
+takes the base-sequence window from address bits 15:10, so 0x1400 to 0x17FF
+are unmapped (interface specification, Register map), as the test ``window``
+of the configuration unit bench checks. The floorplan holds release 2.2's core
+for the changed netlist.
+
 Two lanes against release 1.2
 -----------------------------
 
