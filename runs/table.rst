@@ -636,6 +636,95 @@ placement record in this folder gives the cause and fix of each placement step.
      - 0
      - 19,907.3
      - 63.2%
+   * - l4-c20
+     - l4-c19's routed layout through the ECO stage again, the leakage step keeping 15 ps on every
+       path that it slows and the repair aiming at 10 ps; SLVT 18.5%; idle 14.8% from defined states
+     - GDS
+     - +8.72 (final report +6.76 at ``scan_out[12]``; sign-off +13.85, s19)
+     - 0
+     - +14.01 (sign-off +12.63, s19)
+     - 4 edges
+     - 0
+     - not read
+     - not read
+   * - s19
+     - ``make final views`` at ``0c21f2d`` in a clean clone, the final DEF and netlist of l4-c20
+       byte for byte, then the sign-off command's record run at ``f047b79``
+     - GDS, views, sign-off record run
+     - +13.85 (sign-off)
+     - 0
+     - +12.63 (sign-off)
+     - 4 edges
+     - 0
+     - 19,697.6
+     - not read
+   * - s20
+     - ``make signoff SIGNOFF_RELEASE=1`` in s19's clone at ``e387927``, no stage rebuilt; SIGNOFF
+       PASS under the release bars, the clock report and every project check pass
+     - release sign-off, clock report, checks
+     - +13.85 (sign-off, s19)
+     - 0
+     - +12.63 (sign-off, s19)
+     - 4 edges
+     - 0
+     - 19,697.6 (s19)
+     - not read
+   * - l4-c22
+     - the whole flow from the floorplan with no rail via stacks at the channel's middle strap pair
+       over the DFT buffers' rows, and 4,836 long or SRAM-driven nets kept to M4 to M7; SLVT
+       16.39%; the ECO stage read the constraints before the parasitics, and the layout gate fails
+     - GDS, clock report, sign-off slack, IR
+     - +0.63 (final report -14.48 at ``scan_out[8]``; sign-off +11.04)
+     - not read
+     - +14.20
+     - 0 edges
+     - 0
+     - not read
+     - not read
+   * - l4-c23
+     - l4-c22's routed layout through the ECO stage again, with the constraints read after its first
+       extraction; three repair rounds; SLVT 16.4%; ``rst_n`` +9.20 in the final report; the layout
+       gate passes
+     - GDS, layout gate
+     - +8.46 (sign-off +5.72, s22)
+     - 0
+     - +14.20 (sign-off +13.87, s22)
+     - 0 edges
+     - 0
+     - not read
+     - not read
+   * - s21
+     - ``make final views`` in a clean clone, at ``4024251`` from synthesis (l4-c22 byte for byte)
+       and at ``54d977e`` from the ECO stage (l4-c23 byte for byte)
+     - GDS, views
+     - not read
+     - not read
+     - not read
+     - 0 edges
+     - 0
+     - not read
+     - not read
+   * - s22
+     - the sign-off command's record run at ``54d977e`` on the flow's own build of l4-c23
+     - sign-off record run
+     - +5.72 (sign-off)
+     - 0
+     - +13.87 (sign-off)
+     - 0 edges
+     - 0
+     - 19,678.7
+     - not read
+   * - s23
+     - ``make signoff SIGNOFF_RELEASE=1`` in s21's clone at ``4e0953f``, no stage rebuilt; SIGNOFF
+       PASS under the release bars, the clock report and every project check pass
+     - release sign-off, clock report, checks
+     - +5.72 (sign-off, s22)
+     - 0
+     - +13.87 (sign-off, s22)
+     - 0 edges
+     - 0
+     - 19,678.7 (s22)
+     - not read
    * - l2-b1
      - ``6d343d0``: the two-lane configuration with the four-lane block's scripts; SLVT 16.5%;
        sign-off slack and electrical pass, the outline goal fails (die 51,115.7 um2)
@@ -710,6 +799,32 @@ the ECO report's start and last rows, on the extracted layout at both corners, w
 command's slack check where it ran; overflow counts the gcell edges over the adjusted capacity after
 the last global route. Cell area (cells and taps) and utilisation of l4-c19 come from ``scripts/utilisation.py`` on the final DEF. The four-lane closure record gives the cause
 and fix of each, and of the trials that were not kept.
+
+The rows l4-c20 to l4-c23 are runs of the four-lane closure on eight cores, each from the stage
+that it changed. l4-c20 ran the ECO stage again on l4-c19's routed layout, l4-c22 ran the whole
+flow from the floorplan, and l4-c23 ran the ECO stage again on l4-c22's routed layout. Their
+timing is the ECO report's last row, with the final report's worst setup where it differs and the
+sign-off command's slack check in brackets, together with the sign-off run that read it where
+there is one. Overflow counts the gcell edges over the adjusted capacity after the last global
+route, which l4-c20 and l4-c23 kept from the layouts that they started on, and the DRC count is the
+router's. Their cell area and utilisation were not read. The four-lane closure record gives the
+cause and fix of each (Setup margin after the leakage step, and Global route overflow, Third
+round). It also gives the figures of l4-c21 and of the global-route trials l4-g1 to l4-g14, which
+have no row because none of them is a layout that was kept (l4-g14 repeats l4-c23's ECO stage
+round for round).
+
+The rows s19 to s23 are the sign-off runs of releases 2.1 and 2.2 (sign-off record, Release 2.1,
+four lanes and Release 2.2, four lanes). s19 and s21 rebuilt the layouts of l4-c20, l4-c22 and
+l4-c23 byte for byte in clean clones with the locked limits beside them. s19 and s22 are the
+sign-off command's record runs, which renewed the four-lane figures, s22 on the flow's own build of
+l4-c23. s20 and s23 are the release runs, which rebuilt no stage and compared their figures with
+the record, so their rows repeat the timing and cell area of the record run and name it. Overflow
+and the router's count are those of the layouts that they built or signed off (four-lane closure
+record, Sign-off), and the sign-off command's own DRC, which passed in s20 and s23 on its sample of
+windows, is not in the DRC column. Cell area here is the sign-off command's figure, which is not
+the count of ``scripts/utilisation.py``. On l4-c19's layout the command gave 19,697.7 um2 (s17),
+where the l4-c19 row reads 19,907.3 um2, so the two are not compared across rows. Utilisation was
+not read in these runs.
 
 The rows l2-b1 to l2-b3 are ``make final CONFIG=ulrs NUM_CORES=4`` of the two-lane configuration on
 the main line, l2-b1 in a clean build folder and the others rebuilt in the same folder. Their
