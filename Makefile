@@ -405,7 +405,7 @@ ci-flow: $(STAMPS)/place.done
 	@mkdir -p $(CI_DIR)
 	@status=0; \
 	$(MAKE) --no-print-directory ci-placed PYTHON=$(PYTHON) > $(CI_DIR)/ci-placed.log 2>&1 & placed=$$!; \
-	$(MAKE) --no-print-directory layout-gate ci-equivalence PYTHON=$(PYTHON) || status=1; \
+	$(MAKE) -k --no-print-directory layout-gate ci-equivalence PYTHON=$(PYTHON) || status=1; \
 	wait $$placed || status=1; \
 	cat $(CI_DIR)/ci-placed.log; \
 	exit $$status
