@@ -179,8 +179,9 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash
 	@touch $@
 
 # ECO
-# Repair rounds on the extracted routed layout; a layout that already meets its margins passes
-# unchanged. The router's results stay in 5_3_fillcell.odb and the ECO's become 5_route.odb.
+# The reset pin's path, then repair rounds on the extracted routed layout, which stop once it meets
+# its margins, and the leakage step. The router's results stay in 5_3_fillcell.odb and the ECO's
+# become 5_route.odb.
 ECO_INPUTS = $(STAMPS)/route.hash flow/config.mk flow/eco.tcl
 
 $(STAMPS)/eco.hash: $(STAMPS)/route.done FORCE

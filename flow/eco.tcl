@@ -87,6 +87,35 @@ proc route_changes {} {
   extract_routed
 }
 
+# RESET PIN
+# rst_n's port delay counts from the mean clock arrival, which leaves about 30 ps from the pin to the
+# synchroniser's first stage, and the port buffer (16.6 ps) and the LVT flop's setup (13.5 ps) took
+# all of it on the layouts of release 2.3's netlist. The pin drives the first stage directly, which
+# stands beside it, and the first stage takes the SLVT flop of the same drive, whose setup is about
+# 6 ps shorter.
+set block [ord::get_db_block]
+set reset_net [[$block findBTerm rst_n] getNet]
+set reset_loads [$reset_net getITerms]
+if {[llength $reset_loads] != 1} {
+  error "rst_n drives [llength $reset_loads] pins, expected its port buffer alone"
+}
+set port_buffer [[lindex $reset_loads 0] getInst]
+if {![string match BUF* [[$port_buffer getMaster] getName]]} {
+  error "rst_n drives [$port_buffer getName], not a port buffer"
+}
+set first_stage [$block findInst {u_reset_sync.sync_stage1$_DFF_P_}]
+if {$first_stage eq "NULL"} {
+  error "no first stage of the reset synchroniser"
+}
+remove_fillers
+global_route -start_incremental
+remove_buffers [get_cells [$port_buffer getName]]
+set first_stage_master [regsub {_ASAP7_75t_[LR]$} [[$first_stage getMaster] getName] {_ASAP7_75t_SL}]
+replace_cell [get_cells [$first_stage getName]] $first_stage_master
+route_changes
+set figures [timing_figures]
+puts $report [format "%-8s %10.2f %10.2f %6d %6d %6.2f" reset {*}$figures [slvt_share]]
+
 # USEFUL SKEW
 # The paths that the repair rounds cannot close are mostly those of a capture flop whose leaf of
 # the tree runs early against the launch flop's, and whose gates are already the fastest. Such a
@@ -329,11 +358,6 @@ foreach {from to} {SL L L R} {
 set figures [timing_figures]
 puts $report [format "%-8s %10.2f %10.2f %6d %6d %6.2f" leakage {*}$figures [slvt_share]]
 close $report
-
-# A layout that the ECO left as it was is the router's, so the router's report stands for the ECO's.
-if {$rounds == 0 && !$skewed} {
-  file copy -force $::env(REPORTS_DIR)/5_route_drc.rpt $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-}
 
 if {![design_is_routed]} {
   error "the ECO left unrouted nets"
