@@ -6,8 +6,11 @@ CONFIG_LANES_ulrs := 2
 CONFIG_LANES_ulrs_l4 := 4
 CONFIG_BUILD_ulrs := build/flow
 CONFIG_BUILD_ulrs_l4 := build/l4
-# The four-lane core of release 2.2, held so that the die, pins and keep-clear bands at the top stand.
+# The four-lane block holds the core of release 2.2 and the signal pins of its committed abstract, so
+# that its die, pins and keep-clear bands at the top stand. The abstract is make views' copy, which
+# comes out the same while the pins are held.
 CONFIG_CORE_ulrs_l4 := 301.806 188.73
+CONFIG_HELD_PINS_ulrs_l4 := views/release-2.3/ulrs_top.lef
 ifeq ($(CONFIG_LANES_$(CONFIG)),)
 $(error unknown configuration $(CONFIG), expected ulrs or ulrs_l4)
 endif
@@ -62,7 +65,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(PNR_DONT_USE)' \
   ULRS_NETLIST=$(abspath $(NETLIST)) ULRS_SDC=$(abspath $(FUNC_SDC)) ULRS_PYTHON=$(PYTHON) \
   ULRS_FLOORPLAN_MK=$(abspath $(FLOORPLAN_DIR)/floorplan.mk) \
-  ULRS_FLOORPLAN_TCL=$(abspath $(FLOORPLAN_DIR)/floorplan.tcl) $(PNR_HOOKS)
+  ULRS_FLOORPLAN_TCL=$(abspath $(FLOORPLAN_DIR)/floorplan.tcl) \
+  ULRS_HELD_PINS=$(if $(HELD_PINS_LEF),$(abspath $(HELD_PINS_LEF))) $(PNR_HOOKS)
 
 # STAGE INPUTS
 # A stage runs again when the hash of its inputs' contents and settings changes, not their dates,
@@ -73,9 +77,10 @@ SYNTH_SETTINGS = $(TOP) $(LANES) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_LEAK_
 FLOORPLAN_INPUTS = $(NETLIST) $(FUNC_SDC) flow/config.mk flow/floorplan.py flow/macros.tcl flow/pdn_channel.tcl \
   flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl
 FLOORPLAN_CORE ?= $(CONFIG_CORE_$(CONFIG))
+HELD_PINS_LEF ?= $(CONFIG_HELD_PINS_$(CONFIG))
 FLOORPLAN_SETTINGS = $(PNR_DONT_USE) $(NUM_CORES) $(FLOORPLAN_CORE)
 PLACE_INPUTS = $(STAMPS)/floorplan.hash flow/slices.tcl flow/scan_stitch.tcl flow/pins.tcl flow/place_report.tcl \
-  flow/place_repair.tcl scripts/slice_report.py
+  flow/place_repair.tcl scripts/slice_report.py $(HELD_PINS_LEF)
 
 # Writes the hash of the files $(1) and the words $(2) into $(3), only when it differs.
 define update_hash
@@ -224,7 +229,7 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash
 # folder under views/, where they are committed and the sign-off command compares them with the ones
 # just built.
 VIEWS_DIR := $(BUILD_DIR)/views
-COMMITTED_VIEWS_DIR := views/$(if $(filter ulrs_l4,$(CONFIG)),release-2.2,$(CONFIG))
+COMMITTED_VIEWS_DIR := views/$(if $(filter ulrs_l4,$(CONFIG)),release-2.3,$(CONFIG))
 VIEW_CORNERS := ss ff
 VIEW_CORNER_LIBS = --corner ss $(call CORNER_LIBS,SS) --corner ff $(call CORNER_LIBS,FF)
 VIEW_MODES = --mode func $(FUNC_SDC) --mode shift $(SHIFT_SDC)

@@ -119,3 +119,43 @@ set_io_pin_constraint -pin_names $configuration -region top:$north_lx-$north_ux
 # Scan ports, west of the bank row.
 set scan [concat scan_en [ports_matching "scan_in*"] [ports_matching "scan_out*"]]
 set_io_pin_constraint -pin_names $scan -region bottom:[expr {$core_lx + 2}]-[expr {$bank_lx - 2}]
+
+# RELEASED PINS
+# A released block keeps the signal pins of its abstract, so that the wiring at the top stands. Each
+# pin is placed at its rectangle there, over the places chosen above.
+if {[info exists ::env(ULRS_HELD_PINS)] && $::env(ULRS_HELD_PINS) ne ""} {
+  set abstract [open $::env(ULRS_HELD_PINS)]
+  set pin ""
+  set held 0
+  while {[gets $abstract line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      PIN {
+        set pin [lindex $words 1]
+        set layer ""
+        set signal 0
+      }
+      USE {
+        set signal [expr {[lindex $words 1] eq "SIGNAL"}]
+      }
+      LAYER {
+        set layer [lindex $words 1]
+      }
+      RECT {
+        if {$pin ne "" && $signal} {
+          lassign [lrange $words 1 4] lx ly ux uy
+          place_pin -pin_name $pin -layer $layer -location [list [expr {($lx + $ux) / 2.0}] [expr {($ly + $uy) / 2.0}]] \
+            -pin_size [list [expr {$ux - $lx}] [expr {$uy - $ly}]]
+          incr held
+          set pin ""
+        }
+      }
+    }
+  }
+  close $abstract
+  set signals [llength [lsearch -all -inline -not -regexp [lmap bterm [[ord::get_db_block] getBTerms] {$bterm getSigType}] {POWER|GROUND}]]
+  if {$held != $signals} {
+    utl::error FLW 928 "$held pins held from $::env(ULRS_HELD_PINS), the block has $signals signal pins"
+  }
+  utl::info FLW 929 "$held signal pins held at their places in $::env(ULRS_HELD_PINS)"
+}

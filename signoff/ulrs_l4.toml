@@ -215,11 +215,11 @@ from = ["u_cfg_port.read_data"]
 reason = "held in the compute domain until the request falls, and captured in the configuration domain on the synchronised acknowledge"
 
 # HAND-OFF VIEWS
-# make views writes them from the final layout and copies these into views/release-2.2.
+# make views writes them from the final layout and copies these into views/release-2.3.
 [[rebuilt]]
-committed = "views/release-2.2/ulrs_top.lef"
+committed = "views/release-2.3/ulrs_top.lef"
 built = "build/l4/views/ulrs_top.lef"
 
 [[rebuilt]]
-committed = "views/release-2.2/ulrs_top_*.lib"
+committed = "views/release-2.3/ulrs_top_*.lib"
 built = "build/l4/views/ulrs_top_*.lib"
