@@ -725,6 +725,50 @@ placement record in this folder gives the cause and fix of each placement step.
      - 0
      - 19,678.7 (s22)
      - not read
+   * - l4-c24
+     - ``60aaf4f`` (CI run ci26): the mended netlist of release 2.3 with the core that it sizes,
+       301.59 x 188.73 um; the ECO's rounds stop at ``rst_n``; the layout gate fails
+     - GDS, layout gate
+     - -1.22
+     - not read
+     - +14.32
+     - 2 edges
+     - 0
+     - 18,831.1 placed
+     - 61.8% placed
+   * - l4-c25
+     - ``41e5bf1``: l4-c24 with release 2.2's core; stopped in the ECO's leakage step, its rounds at
+       ``rst_n``
+     - ECO stage
+     - -7.04 (ECO rounds)
+     - not read
+     - not read
+     - 1 edge
+     - 0
+     - not read
+     - not read
+   * - l4-c26
+     - ``8ca8dfb``: l4-c25's routed layout through the ECO stage with its reset step; SLVT 17.56%;
+       118 pins moved; the layout gate passes
+     - GDS, views, layout gate
+     - +4.96
+     - 0
+     - +14.10
+     - 1 edge
+     - 0
+     - not read
+     - not read
+   * - l4-c27
+     - ``42d8ccf`` and ``3a933de``: l4-c25 with release 2.2's pins held; SLVT 17.4%; idle 14.7%; the
+       layout gate, the clock report and every project check pass
+     - GDS, views, layout gate, clock report, checks
+     - +4.68
+     - 0
+     - +14.15
+     - 0 edges
+     - 0
+     - 18,813.7
+     - 61.7%
    * - l2-b1
      - ``6d343d0``: the two-lane configuration with the four-lane block's scripts; SLVT 16.5%;
        sign-off slack and electrical pass, the outline goal fails (die 51,115.7 um2)
@@ -825,6 +869,14 @@ windows, is not in the DRC column. Cell area here is the sign-off command's figu
 the count of ``scripts/utilisation.py``. On l4-c19's layout the command gave 19,697.7 um2 (s17),
 where the l4-c19 row reads 19,907.3 um2, so the two are not compared across rows. Utilisation was
 not read in these runs.
+
+The rows l4-c24 to l4-c27 are the layouts of release 2.3's netlist, ``make final views`` at
+``NUM_CORES=8`` in one clean clone from the stage that each commit changed, except l4-c24, whose
+whole flow is that of CI run ci26. Their timing is the final report's, or the ECO report's last
+row where there is no final report, and overflow counts the gcell edges over capacity after the
+full global route. Cell area (cells and taps) and utilisation of l4-c27 come from
+``scripts/utilisation.py`` on the final DEF, and those of l4-c24 on its placed DEF. The record of
+the release 2.3 layout gives the cause and fix of each.
 
 The rows l2-b1 to l2-b3 are ``make final CONFIG=ulrs NUM_CORES=4`` of the two-lane configuration on
 the main line, l2-b1 in a clean build folder and the others rebuilt in the same folder. Their
