@@ -55,16 +55,16 @@ ulrs_l4,bench_primed_end_ns,16108
 ulrs_l4,bench_primed_start_ns,13888
 ulrs_l4,bench_symbol_cycles,819
 ulrs_l4,bench_symbol_latency_cycles,836
-ulrs_l4,cell_area_um2,19678.7
+ulrs_l4,cell_area_um2,19626.9
 ulrs_l4,core_area_um2,56959.8
 ulrs_l4,die_area_um2,59097.6
 ulrs_l4,excepted_endpoints,332
 ulrs_l4,exceptions,18
-ulrs_l4,hold_slack_ns,0.013868
+ulrs_l4,hold_slack_ns,0.013288
 ulrs_l4,max_delays_ns,14.74
 ulrs_l4,period_ns,0.74
-ulrs_l4,power_mw,118.661
-ulrs_l4,setup_slack_ns,0.005715
-ulrs_l4,synth_cells,113135
+ulrs_l4,power_mw,118.775
+ulrs_l4,setup_slack_ns,0.00912
+ulrs_l4,synth_cells,112405
 ulrs_l4,timed_endpoints,93248
-ulrs_l4,wire_length_um,1.08934e+06
+ulrs_l4,wire_length_um,1.09321e+06
