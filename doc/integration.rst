@@ -9,37 +9,44 @@ from the uplink scheduler and coded UCI bits from the encoder on its west
 edge, streams symbols to the IFFT from its east edge, and is configured
 through a request/acknowledge port on its north edge.
 
-These notes are those of the four-lane block ``ulrs_l4`` of release 2.2, which
-moves a port-symbol in 819 cycles. Its RTL is frozen at commit ``4f13710``
-(design plan, section RTL freeze of release 2.0), and releases 2.1 and 2.2
-change its layout alone. The notes of releases 2.0 and 2.1 are those of their
-release commits ``b528a2a`` and ``e387927``. The two-lane block ``ulrs`` of
-release 1.2 is in production, and its integration notes are those of its
-release commit ``df90913``. The section What differs from the two-lane block
-below lists what an integrator of release 1.2 must change.
+These notes are those of the four-lane block ``ulrs_l4`` of release 2.3, which
+moves a port-symbol in 819 cycles. Its RTL is frozen at commit ``4f13710``,
+with the one change of release 2.3 at commit ``9a0bd20``: the register decode
+takes the base-sequence window from address bits 15:10 (design plan, section
+RTL freeze of release 2.0). The notes of releases 2.0 and 2.1 are those of
+their release commits ``b528a2a`` and ``e387927``, and those of release 2.2
+are those of commit ``60aaf4f``. The two-lane block ``ulrs`` of release 1.2 is
+in production, and its integration notes are those of its release commit
+``df90913``. The section What differs from the two-lane block below lists
+what an integrator of release 1.2 must change.
 
-The layout is that of back-end run l4-c23 (four-lane closure record, section
-Third round): the netlist of release 2.1 placed, clocked and routed anew,
-after a change of the power grid's vias in the DFT operand channel and of the
-layers of the long nets, so that global routing ends with no edge over
-capacity. We compared the final DEFs of l4-c20 and l4-c23. The die area and
-the pin section are identical, so the pins and keep-clear bands of l4-c19
-hold, and their sections still name l4-c19. The supply nets differ inside the
-operand channel alone (four-lane closure record, section Third round), and
-the supply pins are those of l4-c19. The flow's scan chain reports of the two
-runs are identical: the same 17 chains with the same scan ports and lengths.
-The order of the flops inside each chain is new.
+Releases 1.2 and 2.0 to 2.2 aliased 0x1400 to 0x17FF onto the base-sequence
+window (a read of 0x1400 + 8a returned ``BSP_LO[a]`` and a write to 0x1404 +
+8a wrote word ``a``), and release 2.3 leaves these addresses unmapped
+(interface specification, Register map), so software that keeps to the
+register map is not affected.
 
-Clocks, power, the delivered constraints, the views and the equivalence
-proof are read from the final DEF, SPEF and views of l4-c23, as a clean clone
-rebuilt them with ``make final views``, and from the clock report and project
-checks run on them. Setup, hold and the slack at each port are those of the
-sign-off command's slack check in the record run s22 on l4-c23, in both modes
-at SS, TT and FF. The figures that only a whole sign-off run gives (the mean
-clock arrival, IR drop, port skew, the goals, DRC and the sign-off's own
-equivalence checks) are those of s23 on l4-c23, and the power of the busy
-segment that of s22 (sign-off record, Release 2.2, four lanes). Every figure
-names the run that made it, and the tables keep the figures in one place each.
+The layout is that of back-end run l4-c27 (release 2.3 layout record): the
+netlist synthesized from the release 2.3 RTL, placed, clocked and routed anew
+in the core of release 2.2, with every signal pin held at its place in the
+committed abstract. Global routing ends with no edge over capacity. The
+abstract that ``make views`` wrote from l4-c27 is byte for byte that of
+release 2.2, whose die, pins, keep-clear bands and supply pin shapes are
+those of l4-c19, so their sections still name l4-c19. The flow's scan chain
+report of l4-c27 gives the same 17 chains with the same scan ports and
+lengths, and the scan shift check of l4-c27 gives their polarities (see Scan).
+
+Clocks, power, the delivered constraints and the views are read from the
+final DEF, SPEF and views of l4-c27, as a clean clone built them with ``make
+final views``, and from the clock report and project checks run on them.
+Setup, hold and the slack at each port are those of the sign-off command's
+slack check in the record run s24 on l4-c27, in both modes at SS, TT and FF,
+and so is the power of the busy segment. The figures that only a whole
+sign-off run gives (the mean clock arrival, IR drop, port skew, the goals,
+DRC and the sign-off's own equivalence checks) will come from the release run
+s25 on l4-c27, and until then they read "not yet read for l4-c27". Every
+figure names the run that made it, and the tables keep the figures in one
+place each.
 
 Outline and pins
 ================
@@ -196,7 +203,8 @@ North edge (y = 193.05, M5)
    * - ``rst_n``
      - in
      - 203.340
-     - a buffer and the first synchroniser stage stand under it
+     - drives the first synchroniser stage, which stands under it, with no
+       buffer (see Port budgets)
    * - ``cfg_addr[1]``, ``cfg_addr[0]``
      - in
      - 301.260, 301.356
@@ -316,7 +324,7 @@ Power
 
 The figures are for one copy at SS, from the testbench's sustained workload
 (``+test=workload +seed=1``, ``clk`` at 0.74 ns) on the routed netlist with
-the extracted parasitics, as the idle power check of l4-c23 (``make
+the extracted parasitics, as the idle power check of l4-c27 (``make
 idle-power``) measured them. The netlist run starts every register from a
 random value, because registers without reset would otherwise stay unknown
 through the idle segment and the timer reads less leakage over unknown nets.
@@ -325,7 +333,7 @@ The SRAM figures rest on the typical-only fakeram views and are estimates.
 .. list-table::
    :header-rows: 1
 
-   * - Window, l4-c23
+   * - Window, l4-c27
      - Time (ns)
      - Standard cells (mW)
      - of which clock (mW)
@@ -333,37 +341,35 @@ The SRAM figures rest on the typical-only fakeram views and are estimates.
      - SRAMs, estimate (mW)
    * - Idle, clocks running, no job
      - 2,872 to 4,722
-     - 4.721
-     - 1.438
-     - 2.813
+     - 4.919
+     - 1.528
+     - 2.918
      - 12.581
    * - Busy, sustained workload
      - 5,583 to 9,825
-     - 33.346
-     - 10.863
-     - 2.007
+     - 33.526
+     - 10.942
+     - 2.081
      - 49.054
    * - Primed job waiting for its strobe
      - 13,888 to 16,108
-     - 5.021
-     - 1.588
-     - 2.802
+     - 5.208
+     - 1.666
+     - 2.907
      - 12.581
 
-Idle standard-cell power is 14.2% of full load, against the specification's
-limit of 15%, and a primed wait draws 15.1%, which no limit covers. The ECO
-stage of l4-c23 leaves fewer cells at the fastest threshold voltage than that
-of l4-c20 did (16.4% SLVT against 18.5%), so leakage fell from 3.083 to
-2.813 mW in the idle window and idle power from 14.8% to 14.2%. Between
-symbols the tree above the clock gates (241 cells) draws 1.14 mW of the idle
-figure, and the three SRAMs whose clock pins hang on the ungated tree (both
-map RAMs and the base-sequence RAM) draw an estimated 11.3 mW of the SRAM
-figure. The sign-off command gave 118.7 mW for the busy segment of s22 at its own
-power corner (TT), of which 80.6 mW is the SRAMs. That part
-is their Liberty power plus the specification's allowances (3 mW for each of
-the eight 256x128 macros and 1.5 mW for each of the other five, 31.5 mW in
-all), so the total is an estimate too. The two copies draw twice these figures
-when both carriers are busy.
+Idle standard-cell power is 14.7% of full load, against the specification's
+limit of 15%, and a primed wait draws 15.5%, which no limit covers. The ECO
+stage of l4-c27 leaves 17.4% of the cells at the fastest threshold voltage
+(SLVT). Between symbols the tree above the clock gates (258 cells) draws
+1.23 mW of the idle figure, and the three SRAMs whose clock pins hang on the
+ungated tree (both map RAMs and the base-sequence RAM) draw an estimated
+11.3 mW of the SRAM figure. The sign-off command's power for the busy segment
+at its own power corner (TT) is not yet read for l4-c27 (record run s24).
+Its SRAM part is their Liberty power plus the specification's allowances
+(3 mW for each of the eight 256x128 macros and 1.5 mW for each of the other
+five, 31.5 mW in all), so the total is an estimate too. The two copies draw
+twice these figures when both carriers are busy.
 
 IR drop
 -------
@@ -371,28 +377,24 @@ IR drop
 The specification allows a static drop of 3% on each rail, with 3 mW taken
 for each 256x128 SRAM and 1.5 mW for each other SRAM. The sign-off command
 adds that power to each SRAM instance and judges the drop with ideal supplies
-on the 28 M9 pin shapes of each rail. The figures are those of s23.
+on the 28 M9 pin shapes of each rail. The figures will come from the release
+run s25.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Macro's static drop, s23, estimate
-     - Worst point, s23
+     - Macro's static drop, s25, estimate
+     - Worst point, s25
      - Left to the top
    * - ``VDD``
-     - 1.506% (10.5 mV)
-     - base-sequence RAM, (152.3, 180.0)
-     - 1.494% (10.5 mV)
+     - not yet read for l4-c27 (release run s25)
+     - not yet read for l4-c27 (release run s25)
+     - not yet read for l4-c27 (release run s25)
    * - ``VSS``
-     - 1.465% (10.3 mV)
-     - the clock buffer of a map RAM in the top row, (139.7, 190.6)
-     - 1.535% (10.7 mV)
-
-On release 2.1 (s20) ``VSS`` dropped 1.367% at the base-sequence RAM. Its
-worst point on l4-c23 lies in the top row between the map RAMs and the
-base-sequence RAM, away from the operand channel whose strap vias the grid
-leaves out.
+     - not yet read for l4-c27 (release run s25)
+     - not yet read for l4-c27 (release run s25)
+     - not yet read for l4-c27 (release run s25)
 
 The share left to the top is 3% less the macro's drop, of the 0.7 V that the
 check takes. The macro's drop is an estimate, because the SRAMs' power rests
@@ -427,13 +429,9 @@ The top needs no timing relation between ``clk`` and ``cfg_clk``.
 
 Each clock enters from the north edge and is buffered inside. The root clock
 gates, the tree, the SRAM clock chains and all clock gates are inside the
-macro. The insertion delays below are those of the clock report of l4-c23
+macro. The insertion delays below are those of the clock report of l4-c27
 (``make clock-report`` on the final DEF and SPEF), which gives the same
-figures in both modes. The tree is built anew on l4-c22's placement, which
-differs from that of l4-c19 and l4-c20 (four-lane closure record, section
-Third round): ``clk`` spans 8.3 ps more at SS at its late end, mostly in the
-DFT engine's branch, and ``cfg_clk`` arrives about 20 ps earlier. The sink
-ranges are late arrivals over the 22,135
+figures in both modes. The sink ranges are late arrivals over the 22,135
 registers and 13 SRAM clock pins of ``clk`` and the 86 registers of
 ``cfg_clk``.
 
@@ -447,23 +445,23 @@ registers and 13 SRAM clock pins of ``clk`` and the 86 registers of
      - ``cfg_clk`` (ps)
      - Worst tree slew, ``clk`` and ``cfg_clk`` (ps)
    * - SS
-     - 372.4 to 434.7
-     - 377.0 to 412.4
-     - 62.3
-     - 158.2 to 161.0
-     - 48.4, 32.7
+     - 364.0 to 440.0
+     - 372.7 to 414.3
+     - 75.9
+     - 163.3 to 165.4
+     - 42.9, 37.5
    * - TT
-     - 262.4 to 316.2
-     - 263.6 to 294.7
-     - 53.8
-     - 112.5 to 114.9
-     - 33.2, 23.8
+     - 254.8 to 315.3
+     - 264.6 to 291.6
+     - 60.5
+     - 112.3 to 116.5
+     - 36.7, 25.4
    * - FF
-     - 196.6 to 249.5
-     - 199.2 to 228.0
-     - 52.9
-     - 86.4 to 89.0
-     - 32.4, 19.6
+     - 192.1 to 245.9
+     - 203.4 to 223.3
+     - 53.8
+     - 83.6 to 88.9
+     - 35.1, 19.4
 
 Every SRAM clock pin lies inside the registers' spread, and the worst slew
 stays under the 60 ps limit of the constraints at every corner.
@@ -475,24 +473,25 @@ The port budgets count from the mean clock arrival of the block's own
 registers, not from the clock pin. It is the mean over the rising-edge
 registers, without SRAMs and clock gates, of the midpoint between early and
 late arrival with the 5% derates, as the ``at_mean_arrival`` procedure that
-the constraints source takes it. The sign-off report of s23 gives it for the
-layout of l4-c23 as its ``clock_arrival`` figures, equal in both modes:
+the constraints source takes it. The sign-off report gives it as its
+``clock_arrival`` figures, which for l4-c27 will come from the release run
+s25:
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - SS (ps), s23
-     - TT (ps), s23
-     - FF (ps), s23
+     - SS (ps), s25
+     - TT (ps), s25
+     - FF (ps), s25
    * - ``clk``
-     - 368.2
-     - 263.6
-     - 204.2
+     - not yet read for l4-c27 (release run s25)
+     - not yet read for l4-c27 (release run s25)
+     - not yet read for l4-c27 (release run s25)
    * - ``cfg_clk``
-     - 147.7
-     - 105.5
-     - 81.6
+     - not yet read for l4-c27 (release run s25)
+     - not yet read for l4-c27 (release run s25)
+     - not yet read for l4-c27 (release run s25)
 
 The delivered constraints count from that mean too. Each port delay in them
 counts from the clock port, with the arrival of one reference register, the
@@ -506,31 +505,25 @@ constraints use the same register.
    :header-rows: 1
 
    * - Clock, corner
-     - Reference early (ps), l4-c23
-     - Reference late (ps), l4-c23
+     - Reference early (ps), l4-c27
+     - Reference late (ps), l4-c27
    * - ``clk``, SS
-     - 336.8
-     - 400.0
+     - 324.4
+     - 391.0
    * - ``clk``, FF
-     - 187.7
-     - 219.4
+     - 181.4
+     - 213.6
    * - ``cfg_clk``, SS
-     - 135.8
-     - 160.6
+     - 140.0
+     - 164.7
    * - ``cfg_clk``, FF
-     - 75.6
-     - 87.6
+     - 73.3
+     - 85.0
 
-The figures are read from the delivered constraints of l4-c23 (the minimum
+The figures are read from the delivered constraints of l4-c27 (the minimum
 and maximum input delays of ``desc_data[0]`` and ``cfg_addr[0]`` less the
-budgets). On l4-c20 the register of ``clk`` arrived at 330.9 and 400.6 ps at
-SS and 185.1 and 221.3 ps at FF, and that of ``cfg_clk`` at 155.2 and
-179.7 ps at SS, so the ``clk`` delays that a top times against moved by at
-most 5.9 ps, and the ``cfg_clk`` delays by up to 19.4 ps. The midpoint of each
-reference register lies within 0.7 ps of the mean arrival of s23 (``clk`` 0.2
-ps at SS and 0.7 ps at FF, ``cfg_clk`` 0.5 and 0.0 ps). On l4-c20 (s20) the
-mean arrivals were 365.4, 262.4 and 203.7 ps for ``clk`` and 166.8, 117.6 and
-89.7 ps for ``cfg_clk``.
+budgets). How far the midpoint of each reference register lies from the
+mean arrival is not yet read for l4-c27 (release run s25).
 
 The top times against the delivered constraints, and the absolute figures in
 them are the ones that hold at the boundary.
@@ -542,9 +535,9 @@ Each budget is the share of the clock period that the block leaves to the
 outside, as input and output delays in the block's constraints, counted from
 the mean arrival above. The neighbour's register must therefore be clocked at
 that arrival. The delivered constraints state the same budgets from the clock
-port (at SS in ``func`` in l4-c23, for example, ``desc_data`` has 300 +
-400.0 ps at most and 336.8 ps at least after the ``clk`` edge at the port,
-and the IFFT outputs 370 - 336.8 ps at most and -400.0 ps at least).
+port (at SS in ``func`` in l4-c27, for example, ``desc_data`` has 300 +
+391.0 ps at most and 324.4 ps at least after the ``clk`` edge at the port,
+and the IFFT outputs 370 - 324.4 ps at most and -391.0 ps at least).
 
 .. list-table::
    :header-rows: 1
@@ -618,79 +611,77 @@ What the neighbour must meet, with its clock at the reference arrival:
   heavier load must be shown in the top's flat timing.
 
 Inside the budgets the block keeps the slack below at its ports, as the
-sign-off command's slack check of record run s22 timed them on l4-c23
-(``func``, the worst port of each interface, listed by ``make view-signoff``).
-The inputs keep at least 18.1 ps of setup (``uci_valid`` at SS) and 15.1 ps
-of hold (the configuration inputs at FF), and the outputs at least 78.3 ps
-(``scan_out`` at SS) and 59.8 ps (the configuration outputs at FF).
+sign-off command's slack check of record run s24 times them on l4-c27
+(``func``, the worst port of each interface). The least setup and hold slack
+of the inputs and the outputs is not yet read for l4-c27 (record run s24).
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
-     - Setup, SS (ps), s22
-     - Hold, SS (ps), s22
-     - Setup, FF (ps), s22
-     - Hold, FF (ps), s22
+     - Setup, SS (ps), s24
+     - Hold, SS (ps), s24
+     - Setup, FF (ps), s24
+     - Hold, FF (ps), s24
    * - Scheduler inputs
-     - 21.2
-     - 46.8
-     - 207.3
-     - 30.2
+     - not yet read for l4-c27
+     - not yet read for l4-c27
+     - not yet read for l4-c27
+     - not yet read for l4-c27
    * - ``desc_ready``
-     - 124.4
-     - 256.6
-     - 265.3
-     - 127.4
+     - not yet read for l4-c27
+     - not yet read for l4-c27
+     - not yet read for l4-c27
+     - not yet read for l4-c27
    * - Encoder inputs
-     - 18.1
-     - 48.6
-     - 200.4
-     - 22.8
+     - not yet read for l4-c27
+     - not yet read for l4-c27
+     - not yet read for l4-c27
+     - not yet read for l4-c27
    * - ``uci_ready``
-     - 89.4
-     - 283.3
-     - 243.8
-     - 144.5
+     - not yet read for l4-c27
+     - not yet read for l4-c27
+     - not yet read for l4-c27
+     - not yet read for l4-c27
    * - ``sym_strobe``
-     - 44.0
-     - 133.8
-     - 198.9
-     - 80.0
+     - not yet read for l4-c27
+     - not yet read for l4-c27
+     - not yet read for l4-c27
+     - not yet read for l4-c27
    * - ``ifft_ready``
-     - 24.2
-     - 57.9
-     - 180.3
-     - 28.3
+     - not yet read for l4-c27
+     - not yet read for l4-c27
+     - not yet read for l4-c27
+     - not yet read for l4-c27
    * - IFFT outputs
-     - 139.8
-     - 134.5
-     - 247.4
-     - 62.8
+     - not yet read for l4-c27
+     - not yet read for l4-c27
+     - not yet read for l4-c27
+     - not yet read for l4-c27
    * - Configuration inputs
-     - 2,007.3
-     - 50.1
-     - 2,096.3
-     - 15.1
+     - not yet read for l4-c27
+     - not yet read for l4-c27
+     - not yet read for l4-c27
+     - not yet read for l4-c27
    * - Configuration outputs
-     - 1,977.3
-     - 128.2
-     - 2,081.9
-     - 59.8
+     - not yet read for l4-c27
+     - not yet read for l4-c27
+     - not yet read for l4-c27
+     - not yet read for l4-c27
    * - ``scan_in``
-     - 31.4
-     - 72.2
-     - 232.2
-     - 29.6
+     - not yet read for l4-c27
+     - not yet read for l4-c27
+     - not yet read for l4-c27
+     - not yet read for l4-c27
    * - ``scan_out``
-     - 78.3
-     - 181.8
-     - 234.1
-     - 86.9
+     - not yet read for l4-c27
+     - not yet read for l4-c27
+     - not yet read for l4-c27
+     - not yet read for l4-c27
    * - ``rst_n``, against its bound
-     - 5.7
+     - not yet read for l4-c27
      -
-     - 203.1
+     - not yet read for l4-c27
      -
 
 ``rst_n`` and ``cfg_rst_n`` are asynchronous. Inside the macro only their wire
@@ -698,20 +689,23 @@ to the first synchroniser stage is bounded, with no hold check, so for hold
 the top only needs a clean, glitch-free level at the pin. The bound is one
 period of their clock, counted from the clock edge at the port without the
 tree's latency, and the pin's input delay (300 ps after the reference arrival)
-counts into it. ``rst_n`` keeps +5.72 ps against that bound at SS in the
-sign-off command's slack check of s22, its worst setup path, and +10.29 ps in
-the flat session of the view timing check of l4-c23 (+13.85 and +9.43 ps on
-l4-c20). The two readings take their input delay from different reference
-registers, and their slack moves with that choice and with the tree's
-insertion delay. The timing models cannot state a bound that ignores clock latency.
-Their setup arcs at these two pins count from the clock pin and include the
-insertion delay to the first stage, so they are optimistic by about that
-delay, and the view checks do not compare them. At the top each
-reset must therefore reach its pin by the maximum input delay of the delivered
-constraints, counted from the edge at the macro's clock port (``rst_n``
-700.0 ps at SS and 519.4 ps at FF after the ``clk`` edge, ``cfg_rst_n`` 460.6
-and 387.6 ps after the ``cfg_clk`` edge, in l4-c23), and the models' arcs at
-these pins are not used.
+counts into it. ``rst_n`` drives the first stage of the compute reset
+synchroniser directly, with no port buffer, and that flop is the SLVT
+``DFFHQNx1_ASAP7_75t_SL``, placed under the pin. The pin's input load is
+0.760 fF at SS and 0.880 fF at FF (the timing models of l4-c27). ``rst_n``
+keeps +38.28 ps against its bound at SS in the flat session of the view
+timing check of l4-c27, and its slack in the sign-off command's slack check
+of s24 is not yet read for l4-c27. The two readings take their input delay
+from different reference registers, and their slack moves with that choice
+and with the tree's insertion delay. The timing models cannot state a bound
+that ignores clock latency. Their setup arcs at these two pins count from the
+clock pin and include the insertion delay to the first stage, so they are
+optimistic by about that delay, and the view checks do not compare them. At
+the top each reset must therefore reach its pin by the maximum input delay of
+the delivered constraints, counted from the edge at the macro's clock port
+(``rst_n`` 691.0 ps at SS and 513.6 ps at FF after the ``clk`` edge,
+``cfg_rst_n`` 464.7 and 385.0 ps after the ``cfg_clk`` edge, in l4-c27), and
+the models' arcs at these pins are not used.
 
 Resets
 ======
@@ -784,26 +778,26 @@ figures below hold with ``ifft_ready`` high.
 
    * - Figure
      - Rule or limit
-     - Measured, s22
+     - Measured, s24
    * - Sustained interval between ``ifft_last`` beats
      - 819 cycles, and 820 where a read waits for a write in the same bank
        macro
-     - 819, every settled interval of the sustained runs
+     - not yet read for l4-c27 (record run s24)
    * - First element written after the strobe is sampled
      - at most 20 cycles
-     - 18
+     - not yet read for l4-c27 (record run s24)
    * - Whole port-symbol written after the strobe is sampled
      - at most 840 cycles
-     - 836
+     - not yet read for l4-c27 (record run s24)
    * - Handover lead, for a later port-symbol to follow back to back
      - its last descriptor taken at least 276 cycles, its last format 2 beat
        at least 27 cycles and the last beat of a format 3 or 4 job at least
        ``LEAD_DFT`` cycles before the write edge of the previous sweep's last
        word
-     - the ``handover`` run passes with leads of 29 to 31 cycles
+     - not yet read for l4-c27 (record run s24)
    * - Back-to-back limit of a format 3 or 4 job two port-symbols behind
      - ``B + X + P`` at most 787 cycles
-     - the ``sustained_dft`` and ``sustained_dft_refused`` runs pass
+     - not yet read for l4-c27 (record run s24)
 
 The latency bounds hold for a port-symbol that is ready at its strobe, with
 the block otherwise idle. At four lanes they also need the strobe sampled no
@@ -932,25 +926,25 @@ far from its pins. No chain mixes the two clock domains or ends on a
 synchroniser's first stage. The kit's scan flops (``SDFH``) have only an
 inverted output, so each flop inverts the shifted data, and a chain inverts as
 a whole when its flops and the inverters on its path add up to an odd count.
-In l4-c19 every chain's path holds an even number of inverters, so each
-polarity follows from the chain's length. The lengths come from the flow's
-scan order report of l4-c19, the polarities from its scan shift check (``make
-scan-shift`` on the final layout), which traced each chain through the netlist
-and passed on all 17 chains with no mismatch, and the pin positions from its
-final DEF. On l4-c23, whose flops stand in a new order inside each chain, the
-scan shift check of s23's ``make signoff`` gave the same lengths and
-polarities, and passed on all 17 chains with no mismatch.
+In l4-c27 the polarity no longer follows from the chain's length alone.
+Chains 2, 4 and 5 (1,383 flops) do not invert and chains 6 and 15 (1,384
+flops) do, so the path of each of these five chains holds an odd number of
+inverters. The lengths come from the flow's scan chain report of l4-c27, the
+polarities from its scan shift check (``make scan-shift`` on the final
+layout), which traced each chain through the netlist and passed on all 17
+chains with no mismatch, and the pin positions from the final DEF of l4-c19.
+The final DEF of l4-c27 has every scan port at the same position.
 
 =====  ===========  =====  =============  ==================  ===================
 Chain  Clock        Flops  Polarity       ``scan_in`` x (um)  ``scan_out`` x (um)
 =====  ===========  =====  =============  ==================  ===================
 0      ``clk``      1,383  inverting      117.420             117.612
 1      ``clk``      1,383  inverting      114.828             118.188
-2      ``clk``      1,383  inverting      106.188             117.804
+2      ``clk``      1,383  non-inverting  106.188             117.804
 3      ``clk``      1,384  non-inverting  60.588              116.940
-4      ``clk``      1,383  inverting      34.476              116.460
-5      ``clk``      1,383  inverting      118.764             117.900
-6      ``clk``      1,384  non-inverting  118.572             116.652
+4      ``clk``      1,383  non-inverting  34.476              116.460
+5      ``clk``      1,383  non-inverting  118.764             117.900
+6      ``clk``      1,384  inverting      118.572             116.652
 7      ``clk``      1,383  inverting      118.380             117.516
 8      ``clk``      1,383  inverting      55.212              116.748
 9      ``clk``      1,384  non-inverting  118.860             116.364
@@ -959,11 +953,11 @@ Chain  Clock        Flops  Polarity       ``scan_in`` x (um)  ``scan_out`` x (um
 12     ``clk``      1,384  non-inverting  118.668             117.996
 13     ``clk``      1,383  inverting      117.228             118.092
 14     ``clk``      1,383  inverting      117.132             116.844
-15     ``clk``      1,384  non-inverting  118.284             116.556
+15     ``clk``      1,384  inverting      118.284             116.556
 16     ``cfg_clk``  84     non-inverting  118.476             116.268
 =====  ===========  =====  =============  ==================  ===================
 
-That is 22,217 scan flops in all, in l4-c19. What the shift test needs:
+That is 22,217 scan flops in all, in l4-c27. What the shift test needs:
 
 * ``rst_n`` and ``cfg_rst_n`` held high, ``scan_en`` at 1 and both clocks at
   100 MHz (mode ``shift``). ``scan_en`` also holds the root clock gates open.
@@ -1022,7 +1016,7 @@ sign-off run s14 (release notes, Release 1.2).
 
    * - Item
      - ``ulrs``, release 1.2 (s14)
-     - ``ulrs_l4``, release 2.2 (l4-c23, s22, s23)
+     - ``ulrs_l4``, release 2.3 (l4-c27, s24, s25)
    * - ``PARAMS``
      - 0x00001082
      - 0x00001084
@@ -1031,10 +1025,10 @@ sign-off run s14 (release notes, Release 1.2).
      - 819 cycles
    * - Whole port-symbol bound and measured
      - 1,659 and 1,655 cycles
-     - 840 and 836 cycles (s22)
+     - 840 cycles, measured not yet read for l4-c27 (record run s24)
    * - First element, bound and measured
      - 20 and 19 cycles
-     - 20 and 18 cycles (s22)
+     - 20 cycles, measured not yet read for l4-c27 (record run s24)
    * - IFFT beats with ``ifft_ready`` high
      - a beat every second cycle where the readout has caught up with the
        sweep
@@ -1065,13 +1059,13 @@ sign-off run s14 (release notes, Release 1.2).
      - 17, of 1,383 or 1,384 flops on ``clk`` and 84 on ``cfg_clk``
    * - ``clk`` insertion delay at SS
      - 345.7 to 419.8 ps
-     - 372.4 to 434.7 ps (l4-c23)
+     - 364.0 to 440.0 ps (l4-c27)
    * - Idle standard-cell power over full load
      - 13.0% (3.578 of 27.558 mW), netlist run from an unknown start
-     - 14.2% (4.721 of 33.346 mW), netlist run from defined states (l4-c23)
+     - 14.7% (4.919 of 33.526 mW), netlist run from defined states (l4-c27)
    * - Busy power at TT, static drop (estimates)
      - 111.6 mW, 1.75%
-     - 118.7 mW (s22), 1.51% (s23)
+     - not yet read for l4-c27 (record run s24, release run s25)
 
 The leads, the handover lead of a format 2 beat, the latency bound of 20
 cycles for the first element, the port budgets and the reset lengths are the
@@ -1094,69 +1088,61 @@ At the block level
        crossings, placement, macros, grid, routing, power, ir, drc, lvs,
        corners, parasitics, slack, clocks, electrical, sdc, constrained,
        exceptions, goals, record)
-     - SIGNOFF PASS on the layout of l4-c23, both modes at SS, TT and FF,
-       +5.72 ps setup (``func``, SS) and +13.87 ps hold (FF) extracted with
-       5% OCV
-     - s23
+     - not yet read for l4-c27 (release run s25)
+     - s25
    * - Setup and hold, extracted, 5% OCV, both modes at SS, TT and FF
-     - pass, +5.72 ps setup (``func``, SS, the ``rst_n`` bound), +13.5 ps
-       between registers, and +13.87 ps hold (FF)
-     - s22
+     - not yet read for l4-c27 (record run s24)
+     - s24
    * - Sign-off goals
-     - pass, 819 cycles a port-symbol (at most 819), first element 18 (20),
-       whole port-symbol 836 (840), die 59,097.6 um2 (59,098)
-     - s23
+     - not yet read for l4-c27 (release run s25)
+     - s25
    * - Port skew at the port registers
-     - pass, 22.2 ps on ``clk`` at SS against 37 ps over 355 port
-       registers (19.1 ps at FF), 0.9 ps on ``cfg_clk`` over 81
-     - s23
+     - not yet read for l4-c27 (release run s25)
+     - s25
    * - Clock report, both modes, three corners
-     - pass, 48.4 ps worst tree slew against 60 ps, ``clk`` skew 62.3 ps at SS
-     - l4-c23
+     - pass, 42.9 ps worst tree slew against 60 ps, ``clk`` skew 75.9 ps at SS
+     - l4-c27
    * - Scan shift through 17 chains
      - pass, 22,217 flops, no mismatch
-     - s23
+     - l4-c27
    * - Four-state reset, RTL, synthesized and layout netlists
      - pass
-     - s23
+     - l4-c27
    * - SLVT share, utilisation at freeze, idle power
-     - pass, 16.4%, 61.6% in 301.806 x 188.730 um, 14.2%
-     - l4-c23, s23
+     - pass, 17.4%, 61.7% in 301.806 x 188.730 um, 14.7%
+     - l4-c27
    * - Slice offsets
      - pass, 10,007 registers inside their slices
-     - l4-c23, s23
+     - l4-c27
    * - View timing and abstract
      - pass (see Hand-off views)
-     - l4-c23, s23
+     - l4-c27
    * - Routed netlist equal to the synthesized netlist and the RTL
-     - equal with ``scan_en`` at 0 (sign-off ``equiv`` and ``rtl``)
-     - s23
+     - not yet read for l4-c27 (release run s25, sign-off ``equiv`` and
+       ``rtl``)
+     - s25
    * - Final netlist equal to the RTL (``make equivalence``)
-     - proved equal from the two resets with ``scan_en`` at 0, 2,055 compare
-       points (171 outputs, 18 sequential inputs and 1,866 SRAM pins)
-     - l4-c23
+     - not yet read for l4-c27
+     - l4-c27
 
-Frozen, antenna, levels and faults did not apply in s23. The clock report
-and the project's checks of l4-c23 ran as ``make signoff`` runs them, on the
-final DEF, SPEF and views that the clean clone built, in s23. The
-synthesized netlist of s23 is that of l4-c19, byte for byte. The notes of the sign-off report
+The clock report and the project's checks of l4-c27 ran on the final DEF,
+SPEF and views that the clean clone built. The notes of the sign-off report
 qualify some passes:
 
 * Slack and power on paths through the SRAMs are estimates, because their
   views are typical only, and one set of RC rules serves both corners.
-* The kit has no LVS deck, so the GDS's metal was traced to the cells' pins
+* The kit has no LVS deck, so the GDS's metal is traced to the cells' pins
   with the SRAMs as black boxes.
-* DRC in s23 ran on 124 of the die's 620 windows, and its 80,154 markers in
-  13 rules that stock blocks also break were not judged.
-* Equivalence was checked with ``scan_en`` at 0 and without the ``scan_out``
-  ports. In the ``rtl`` check of s23, 2,796 of 68,768 compare points rest on
-  64 random runs of 20,000 cycles rather than a proof. The flow's own proof
-  (``make equivalence``) took the final netlist of l4-c23 against the RTL
-  with the registers unpaired and proved all 2,055 of its compare points in
-  108 s on two threads. It holds both resets for 32 cycles at the start,
-  takes clock gates as enables and lets an unknown of the RTL take any
-  value.
-* The power check ran at the typical corner, on the activity of a run
+* The windows that DRC covers and the markers that it does not judge are
+  not yet read for l4-c27 (release run s25).
+* Equivalence is checked with ``scan_en`` at 0 and without the ``scan_out``
+  ports. The compare points that the ``rtl`` check leaves to random runs
+  rather than a proof are not yet read for l4-c27 (release run s25). The
+  flow's own proof (``make equivalence``) of the final netlist of l4-c27
+  against the RTL is not yet read for l4-c27. It holds both resets for 32
+  cycles at the start, takes clock gates as enables and lets an unknown of
+  the RTL take any value.
+* The power check runs at the typical corner, on the activity of a run
   without cell delays, so glitch power is left out.
 * The IR drop is static, with ideal supplies on the 28 M9 pin shapes of each
   rail.
@@ -1170,11 +1156,10 @@ At the top
 * Flat timing across the boundary in both modes, at SS and FF, with the
   macro's netlist and parasitics read under each copy's instance, or with the
   Liberty views and the delivered constraints of each corner. The block's own
-  margins are small (+5.7 ps setup at ``rst_n``'s bound, +13.5 ps between
-  registers and +13.87 ps hold in the sign-off command's slack check of s22,
-  and +8.46 ps setup in the flow's own timing of l4-c23), and the models of
-  l4-c23 stood up to 12.48 ps of setup and 17.82 ps of hold from the sign-off
-  timing at the inputs (see Hand-off views).
+  margins are small (+4.68 ps setup and +14.15 ps hold in the flow's own
+  timing of l4-c27, and in the sign-off command's slack check of s24 not yet
+  read for l4-c27), and how far the models of l4-c27 stand from the sign-off
+  timing at the inputs is not yet read for l4-c27 (see Hand-off views).
 * The reset pins against the delivered input delays, not against the
   models' arcs (see Port budgets).
 * The clock latency that the Liberty views state, against the insertion
@@ -1193,13 +1178,12 @@ Hand-off views
 
 ``make views`` writes the views below from the final database into
 ``build/l4/views``, and copies the abstract and the two timing models into
-``views/release-2.2``, where they are committed. The sign-off command
-compares the committed three with a fresh build (``rebuilt``), and passed in
-the release run s23.
-The committed views are byte for byte those that the clean clone of l4-c23
-wrote (s21). The abstract is also byte for byte that of l4-c19 and l4-c20,
-and the two timing models are new. The views of releases 2.0 and 2.1 stay at
-their release commits.
+``views/release-2.3``, where they are committed. The sign-off command
+compares the committed three with a fresh build (``rebuilt``), whose verdict
+is not yet read for l4-c27 (release run s25). The committed views are byte
+for byte those that the clean clone wrote from l4-c27. The abstract is byte
+for byte that of release 2.2, and so of l4-c19, and the two timing models
+are new. The views of releases 2.0 to 2.2 stay at their release commits.
 
 .. list-table::
    :header-rows: 1
@@ -1216,15 +1200,15 @@ their release commits.
        obstructions on M1 to M7
      -
      - ``ulrs_top.lef``
-     - ``views/release-2.2/ulrs_top.lef``
+     - ``views/release-2.3/ulrs_top.lef``
    * - Liberty timing model
      - SS (0.63 V, 100 C)
      - ``ulrs_top_ss.lib``
-     - ``views/release-2.2/ulrs_top_ss.lib``
+     - ``views/release-2.3/ulrs_top_ss.lib``
    * - Liberty timing model
      - FF (0.77 V, 0 C)
      - ``ulrs_top_ff.lib``
-     - ``views/release-2.2/ulrs_top_ff.lib``
+     - ``views/release-2.3/ulrs_top_ff.lib``
    * - Netlist without physical cells
      -
      - ``ulrs_top.v``
@@ -1247,7 +1231,7 @@ extraction under two names. Each model and each constraint file is written in
 a session with its corner alone. A model's delay arcs are nominal, so the
 top's derates apply to them, and its setup and hold arcs carry the block's
 derates. Its area is the footprint, 59,097.6 um2, and its leakage the
-timer's total at the corner (3.416 mW at SS and 1.832 mW at FF in l4-c23,
+timer's total at the corner (3.480 mW at SS and 1.839 mW at FF in l4-c27,
 with an SRAM part that is an estimate).
 
 View checks
@@ -1260,8 +1244,8 @@ from the flow's parasitics, and the view timing check compares them with a
 flat session of the same timer on the same layout and parasitics. The
 sign-off command extracts the layout again and times it with its own timer,
 so its slack at a port is a separate figure. The view timing and abstract
-checks ran on l4-c23, and the listing against sign-off took the sign-off
-command's slack check of record run s22 on l4-c23:
+checks ran on l4-c27. The listing against sign-off takes the sign-off
+command's slack check of record run s24 on l4-c27, and has not run yet:
 
 .. list-table::
    :header-rows: 1
@@ -1275,30 +1259,24 @@ command's slack check of record run s22 on l4-c23:
        corner, worst setup and hold slack of every port, within 2 ps at SS
        and FF. The delivered constraints on the flat layout are held to the
        same 2 ps.
-     - pass (l4-c23). Model less flat is -0.12 to +0.06 ps of setup at the
-       inputs. At the outputs it is -42.50 to -3.79 ps, because the
+     - pass (l4-c27). Model less flat is -0.09 to +0.09 ps of setup at the
+       inputs. At the outputs it is -52.81 to -3.83 ps, because the
        delivered constraints lose the common-path credit of the reference
        register that a plain delay cannot carry. At ``scan_out`` (``func``,
-       SS) the model keeps +13.23 ps of setup and the flat layout +20.48 ps
-       (-8.41 and +25.51 ps on l4-c20).
+       SS) the model keeps +26.98 ps of setup and the flat layout +36.22 ps.
    * - Against sign-off (``make view-signoff``)
      - The same models and sessions, against the sign-off command's worst
        path from each input and to each output, in each mode at SS and FF.
        Listed and not judged.
-     - l4-c23, against s22's slack check. Model less sign-off is -9.08 to
-       +12.48 ps of setup and -2.20 to +17.82 ps of hold at the inputs at
-       SS, and -4.40 to +8.76 ps of setup and -4.74 to +6.77 ps of hold at
-       FF. The models are optimistic by up to 12.48 ps (``desc_data`` setup
-       at SS) and 17.82 ps (``uci_data`` hold at SS). At the outputs they are
-       11.32 to 75.34 ps pessimistic.
+     - not yet read for l4-c27 (record run s24)
    * - Abstract (``make view-abstract``)
      - LEF against the DEF and the GDS: size, every pin's layer and position,
        the supply shapes on M8 and M9, the obstructions
-     - pass, 306.126 x 193.05 um in all three (l4-c23)
+     - pass, 306.126 x 193.05 um in all three (l4-c27)
 
-The view timing check read the final DEF and SPEF and the views of l4-c23 in
+The view timing check read the final DEF and SPEF and the views of l4-c27 in
 its build folder, whose models and abstract are the files committed in
-``views/release-2.2``. What was not compared:
+``views/release-2.3``. What was not compared:
 
 * The setup of ``rst_n`` and ``cfg_rst_n``, which the models cannot state
   (see Port budgets). Their hold is not timed.
@@ -1318,23 +1296,25 @@ by a path from elsewhere is not in the sign-off's table, so an input's figure
 is the worst of the paths listed. The cause of the difference between the
 two timings was not traced. At the top the budgets of Port budgets hold, and
 where the top relies on the models' slack beyond a budget, it must keep some
-of it in hand at the inputs at SS (12.5 ps of setup and 17.8 ps of hold for
-the models of l4-c23), or
-time the macro flat.
+of it in hand at the inputs, by as much as the listing against sign-off
+shows (not yet read for l4-c27), or time the macro flat.
 
 Open items
 ==========
 
 * Capture in scan and test patterns, which the block did not cover.
-* The models of l4-c23 stand up to 12.48 ps of setup and 17.82 ps of hold
-  optimistic against the sign-off command's slack check of s22 at the inputs,
-  and the view checks do not judge that. The models' clock-tree insertion
-  delays, pin limits and minimum period were not compared with the layout.
-* ``rst_n`` keeps +5.72 ps against its bound at SS (s22), the block's worst
-  setup slack, 8.1 ps less than on l4-c20. The figure moves with the tree's
-  insertion delay and with the reference register that the constraints take.
-* The sign-off's ``rtl`` check leaves 2,796 compare points to random cycles
-  (s23), and it and the flow's own proof both leave the scan outputs out.
+* How far the models of l4-c27 stand from the sign-off command's slack check
+  of s24 at the inputs is not yet read for l4-c27, and the view checks do not
+  judge it. The models' clock-tree insertion delays, pin limits and minimum
+  period were not compared with the layout.
+* Whether ``rst_n`` keeps the block's worst setup slack in the sign-off
+  command's slack check is not yet read for l4-c27 (record run s24). The
+  figure moves with the tree's insertion delay and with the reference
+  register that the constraints take.
+* How many compare points the sign-off's ``rtl`` check leaves to random
+  cycles is not yet read for l4-c27 (release run s25), and the flow's own
+  proof of l4-c27 is not yet read for l4-c27. Both leave the scan outputs
+  out.
 * The late start near a drained readout is specified for a port-symbol that
   waits for a format 2 beat, and checked on the RTL alone. A port-symbol
   whose last input is a descriptor or a format 3 or 4 beat, and a start under
@@ -1346,7 +1326,7 @@ Open items
   and no bench checks it.
 * A port-symbol that starts 1 or 2 cycles late, such as one whose format 2
   lead is 25 or 26 cycles, sets no ``LATE``.
-* Idle power is 14.2% of full load against the limit of 15% (l4-c23), from a
+* Idle power is 14.7% of full load against the limit of 15% (l4-c27), from a
   netlist run with one random start state.
-* The primed wait draws 15.1% of full-load standard-cell power (l4-c23), and
+* The primed wait draws 15.5% of full-load standard-cell power (l4-c27), and
   no limit covers it.
