@@ -364,11 +364,11 @@ stage of l4-c27 leaves 17.4% of the cells at the fastest threshold voltage
 (SLVT). Between symbols the tree above the clock gates (258 cells) draws
 1.23 mW of the idle figure, and the three SRAMs whose clock pins hang on the
 ungated tree (both map RAMs and the base-sequence RAM) draw an estimated
-11.3 mW of the SRAM figure. The sign-off command's power for the busy segment
-at its own power corner (TT) is not yet read for l4-c27 (record run s24).
-Its SRAM part is their Liberty power plus the specification's allowances
-(3 mW for each of the eight 256x128 macros and 1.5 mW for each of the other
-five, 31.5 mW in all), so the total is an estimate too. The two copies draw
+11.3 mW of the SRAM figure. The sign-off command gave 118.8 mW for the busy
+segment of s24 at its own power corner (TT), of which 80.6 mW is the SRAMs.
+That part is their Liberty power plus the specification's allowances (3 mW
+for each of the eight 256x128 macros and 1.5 mW for each of the other five,
+31.5 mW in all), so the total is an estimate too. The two copies draw
 twice these figures when both carriers are busy.
 
 IR drop
@@ -611,9 +611,12 @@ What the neighbour must meet, with its clock at the reference arrival:
   heavier load must be shown in the top's flat timing.
 
 Inside the budgets the block keeps the slack below at its ports, as the
-sign-off command's slack check of record run s24 times them on l4-c27
-(``func``, the worst port of each interface). The least setup and hold slack
-of the inputs and the outputs is not yet read for l4-c27 (record run s24).
+sign-off command's slack check of record run s24 timed them on l4-c27
+(``func``, the worst port of each interface, from its table of the worst
+path at each endpoint). The inputs keep at least 14.5 ps of setup
+(``desc_data`` at SS) and 15.8 ps of hold (the configuration inputs at FF),
+and the outputs at least 98.4 ps (``scan_out`` at SS) and 57.5 ps (the
+configuration outputs at FF).
 
 .. list-table::
    :header-rows: 1
@@ -624,64 +627,64 @@ of the inputs and the outputs is not yet read for l4-c27 (record run s24).
      - Setup, FF (ps), s24
      - Hold, FF (ps), s24
    * - Scheduler inputs
-     - not yet read for l4-c27
-     - not yet read for l4-c27
-     - not yet read for l4-c27
-     - not yet read for l4-c27
+     - 14.5
+     - 82.5
+     - 199.8
+     - 33.9
    * - ``desc_ready``
-     - not yet read for l4-c27
-     - not yet read for l4-c27
-     - not yet read for l4-c27
-     - not yet read for l4-c27
+     - 99.3
+     - 265.3
+     - 249.2
+     - 137.2
    * - Encoder inputs
-     - not yet read for l4-c27
-     - not yet read for l4-c27
-     - not yet read for l4-c27
-     - not yet read for l4-c27
+     - 26.8
+     - 60.5
+     - 216.4
+     - 24.7
    * - ``uci_ready``
-     - not yet read for l4-c27
-     - not yet read for l4-c27
-     - not yet read for l4-c27
-     - not yet read for l4-c27
+     - 109.7
+     - 264.7
+     - 258.7
+     - 133.0
    * - ``sym_strobe``
-     - not yet read for l4-c27
-     - not yet read for l4-c27
-     - not yet read for l4-c27
-     - not yet read for l4-c27
+     - 44.6
+     - 142.2
+     - 196.7
+     - 84.8
    * - ``ifft_ready``
-     - not yet read for l4-c27
-     - not yet read for l4-c27
-     - not yet read for l4-c27
-     - not yet read for l4-c27
+     - 28.3
+     - 70.3
+     - 182.0
+     - 28.8
    * - IFFT outputs
-     - not yet read for l4-c27
-     - not yet read for l4-c27
-     - not yet read for l4-c27
-     - not yet read for l4-c27
+     - 127.0
+     - 127.1
+     - 240.5
+     - 60.4
    * - Configuration inputs
-     - not yet read for l4-c27
-     - not yet read for l4-c27
-     - not yet read for l4-c27
-     - not yet read for l4-c27
+     - 2,003.9
+     - 50.7
+     - 2,094.5
+     - 15.8
    * - Configuration outputs
-     - not yet read for l4-c27
-     - not yet read for l4-c27
-     - not yet read for l4-c27
-     - not yet read for l4-c27
+     - 1,929.3
+     - 120.1
+     - 2,055.5
+     - 57.5
    * - ``scan_in``
-     - not yet read for l4-c27
-     - not yet read for l4-c27
-     - not yet read for l4-c27
-     - not yet read for l4-c27
+     - 48.0
+     - 59.7
+     - 224.5
+     - 32.2
    * - ``scan_out``
-     - not yet read for l4-c27
-     - not yet read for l4-c27
-     - not yet read for l4-c27
-     - not yet read for l4-c27
+     - 98.4
+     - 176.2
+     - 239.3
+     - 85.9
    * - ``rst_n``, against its bound
-     - not yet read for l4-c27
+     - 38.4
      -
-     - not yet read for l4-c27
+     - 218.5
      -
 
 ``rst_n`` and ``cfg_rst_n`` are asynchronous. Inside the macro only their wire
@@ -693,11 +696,10 @@ counts into it. ``rst_n`` drives the first stage of the compute reset
 synchroniser directly, with no port buffer, and that flop is the SLVT
 ``DFFHQNx1_ASAP7_75t_SL``, placed under the pin. The pin's input load is
 0.760 fF at SS and 0.880 fF at FF (the timing models of l4-c27). ``rst_n``
-keeps +38.28 ps against its bound at SS in the flat session of the view
-timing check of l4-c27, and its slack in the sign-off command's slack check
-of s24 is not yet read for l4-c27. The two readings take their input delay
-from different reference registers, and their slack moves with that choice
-and with the tree's insertion delay. The timing models cannot state a bound
+keeps +38.42 ps against its bound at SS in the sign-off command's slack check
+of s24 and +38.28 ps in the flat session of the view timing check of l4-c27.
+Its slack moves with the reference register that the constraints take and
+with the tree's insertion delay. The timing models cannot state a bound
 that ignores clock latency. Their setup arcs at these two pins count from the
 clock pin and include the insertion delay to the first stage, so they are
 optimistic by about that delay, and the view checks do not compare them. At
@@ -782,22 +784,22 @@ figures below hold with ``ifft_ready`` high.
    * - Sustained interval between ``ifft_last`` beats
      - 819 cycles, and 820 where a read waits for a write in the same bank
        macro
-     - not yet read for l4-c27 (record run s24)
+     - 819, every settled interval of the sustained runs
    * - First element written after the strobe is sampled
      - at most 20 cycles
-     - not yet read for l4-c27 (record run s24)
+     - 18
    * - Whole port-symbol written after the strobe is sampled
      - at most 840 cycles
-     - not yet read for l4-c27 (record run s24)
+     - 836
    * - Handover lead, for a later port-symbol to follow back to back
      - its last descriptor taken at least 276 cycles, its last format 2 beat
        at least 27 cycles and the last beat of a format 3 or 4 job at least
        ``LEAD_DFT`` cycles before the write edge of the previous sweep's last
        word
-     - not yet read for l4-c27 (record run s24)
+     - the ``handover`` run passes with leads of 29 to 31 cycles
    * - Back-to-back limit of a format 3 or 4 job two port-symbols behind
      - ``B + X + P`` at most 787 cycles
-     - not yet read for l4-c27 (record run s24)
+     - the ``sustained_dft`` and ``sustained_dft_refused`` runs pass
 
 The latency bounds hold for a port-symbol that is ready at its strobe, with
 the block otherwise idle. At four lanes they also need the strobe sampled no
@@ -1025,10 +1027,10 @@ sign-off run s14 (release notes, Release 1.2).
      - 819 cycles
    * - Whole port-symbol bound and measured
      - 1,659 and 1,655 cycles
-     - 840 cycles, measured not yet read for l4-c27 (record run s24)
+     - 840 and 836 cycles (s24)
    * - First element, bound and measured
      - 20 and 19 cycles
-     - 20 cycles, measured not yet read for l4-c27 (record run s24)
+     - 20 and 18 cycles (s24)
    * - IFFT beats with ``ifft_ready`` high
      - a beat every second cycle where the readout has caught up with the
        sweep
@@ -1065,7 +1067,8 @@ sign-off run s14 (release notes, Release 1.2).
      - 14.7% (4.919 of 33.526 mW), netlist run from defined states (l4-c27)
    * - Busy power at TT, static drop (estimates)
      - 111.6 mW, 1.75%
-     - not yet read for l4-c27 (record run s24, release run s25)
+     - 118.8 mW (s24), static drop not yet read for l4-c27 (release run
+       s25)
 
 The leads, the handover lead of a format 2 beat, the latency bound of 20
 cycles for the first element, the port budgets and the reset lengths are the
@@ -1091,7 +1094,10 @@ At the block level
      - not yet read for l4-c27 (release run s25)
      - s25
    * - Setup and hold, extracted, 5% OCV, both modes at SS, TT and FF
-     - not yet read for l4-c27 (record run s24)
+     - pass, +9.12 ps setup (``func``, SS, between registers of lane 0's
+       phase rotation in the mapper, ending at
+       ``u_re_mapper.g_lane[0].u_phase_iq.y3[9]``), +38.42 ps at the
+       ``rst_n`` bound, and +13.29 ps hold (FF)
      - s24
    * - Sign-off goals
      - not yet read for l4-c27 (release run s25)
@@ -1156,10 +1162,11 @@ At the top
 * Flat timing across the boundary in both modes, at SS and FF, with the
   macro's netlist and parasitics read under each copy's instance, or with the
   Liberty views and the delivered constraints of each corner. The block's own
-  margins are small (+4.68 ps setup and +14.15 ps hold in the flow's own
-  timing of l4-c27, and in the sign-off command's slack check of s24 not yet
-  read for l4-c27), and how far the models of l4-c27 stand from the sign-off
-  timing at the inputs is not yet read for l4-c27 (see Hand-off views).
+  margins are small (+9.12 ps setup between registers, +38.42 ps at
+  ``rst_n``'s bound and +13.29 ps hold in the sign-off command's slack check
+  of s24, and +4.68 ps setup in the flow's own timing of l4-c27), and how far
+  the models of l4-c27 stand from the sign-off timing at the inputs is not
+  yet read for l4-c27 (see Hand-off views).
 * The reset pins against the delivered input delays, not against the
   models' arcs (see Port budgets).
 * The clock latency that the Liberty views state, against the insertion
@@ -1268,7 +1275,7 @@ command's slack check of record run s24 on l4-c27, and has not run yet:
      - The same models and sessions, against the sign-off command's worst
        path from each input and to each output, in each mode at SS and FF.
        Listed and not judged.
-     - not yet read for l4-c27 (record run s24)
+     - not yet read for l4-c27 (not yet run against s24)
    * - Abstract (``make view-abstract``)
      - LEF against the DEF and the GDS: size, every pin's layer and position,
        the supply shapes on M8 and M9, the obstructions
@@ -1307,10 +1314,6 @@ Open items
   of s24 at the inputs is not yet read for l4-c27, and the view checks do not
   judge it. The models' clock-tree insertion delays, pin limits and minimum
   period were not compared with the layout.
-* Whether ``rst_n`` keeps the block's worst setup slack in the sign-off
-  command's slack check is not yet read for l4-c27 (record run s24). The
-  figure moves with the tree's insertion delay and with the reference
-  register that the constraints take.
 * How many compare points the sign-off's ``rtl`` check leaves to random
   cycles is not yet read for l4-c27 (release run s25), and the flow's own
   proof of l4-c27 is not yet read for l4-c27. Both leave the scan outputs
