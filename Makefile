@@ -145,7 +145,7 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash
 	rm -rf $(ORFS_DIR)
 # The later stamps go with the databases. A floorplan rebuilt with the same inputs as before would
 # otherwise leave their hashes unchanged, and those stages would count as done on deleted results.
-	rm -f $(addprefix $(STAMPS)/,place.done cts.done route.done eco.done final.done views.done)
+	rm -f $(addprefix $(STAMPS)/,place.done cts.done route.done eco.done reset.done final.done views.done)
 	$(ORFS) do-yosys do-1_synth do-floorplan
 	@touch $@
 
@@ -202,13 +202,30 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash
 	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
 	@touch $@
 
+# RESET PORT BUFFER
+# The ECO stage's reset step leaves rst_n driving the synchroniser directly, and sign-off wants a
+# buffer at every port, so this stage puts the port buffer back on the ECO's layout.
+RESET_INPUTS = $(STAMPS)/eco.hash flow/reset_buffer.tcl
+
+$(STAMPS)/reset.hash: $(STAMPS)/eco.done FORCE
+	$(call update_hash,$(RESET_INPUTS),,$@)
+
+$(STAMPS)/reset.done: $(STAMPS)/reset.hash
+	rm -f $(RESULTS)/5_5_reset.odb $(REPORTS)/5_5_reset_drc.rpt
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/reset_buffer.tcl) RUN_LOG_NAME_STEM=5_5_reset
+	@test -f $(RESULTS)/5_5_reset.odb || { echo "the reset buffer stage wrote no database"; exit 1; }
+	@cat $(REPORTS)/5_5_reset.rpt
+	cp $(RESULTS)/5_5_reset.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_5_reset.sdc $(RESULTS)/5_route.sdc
+	@touch $@
+
 # FINISHING
 # The final report extracts the routed layout, then the GDS is merged and the sign-off views are
 # copied to one folder.
 FINAL_DIR := $(BUILD_DIR)/final
-FINAL_INPUTS = $(STAMPS)/eco.hash flow/config.mk flow/final_setup.tcl flow/final_report.tcl
+FINAL_INPUTS = $(STAMPS)/reset.hash flow/config.mk flow/final_setup.tcl flow/final_report.tcl
 
-$(STAMPS)/final.hash: $(STAMPS)/eco.done FORCE
+$(STAMPS)/final.hash: $(STAMPS)/reset.done FORCE
 	$(call update_hash,$(FINAL_INPUTS),,$@)
 
 final: $(STAMPS)/final.done
@@ -427,7 +444,8 @@ supply-check: $(STAMPS)/place.done
 # does not name.
 layout-gate: $(STAMPS)/final.done
 	$(PYTHON) scripts/layout_gate.py --timing $(REPORTS)/6_final_timing.rpt \
-	  --drc $(REPORTS)/5_route_drc.rpt $(REPORTS)/5_4_eco_drc.rpt --pending tb/pending
+	  --drc $(REPORTS)/5_route_drc.rpt $(REPORTS)/5_4_eco_drc.rpt $(REPORTS)/5_5_reset_drc.rpt \
+	  --pending tb/pending
 
 # PROJECT CHECKS
 # The targets that the sign-off command does not measure. Until the back end writes its final views
