@@ -24,9 +24,14 @@ if {[$first_stage getName] ne {u_reset_sync.sync_stage1$_DFF_P_}} {
 lassign [$first_stage getLocation] stage_x stage_y
 remove_fillers
 global_route -start_incremental
+# The port nets and buffers are held by dont_touch from the clock tree stage on, so the hold is
+# lifted for this one edit.
+unset_dont_touch [get_nets rst_n]
 insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins "[$first_stage getName]/D"] \
   -location [list [ord::dbu_to_microns $stage_x] [ord::dbu_to_microns $stage_y]] \
   -buffer_name port_buffer_rst_n -net_name port_buffer_rst_n_net
+set_dont_touch [get_nets {rst_n port_buffer_rst_n_net}]
+set_dont_touch [get_cells port_buffer_rst_n]
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_5_reset_drc.rpt -verbose 1
