@@ -128,6 +128,37 @@ The worst setup path is the phase rotation of lane 0 of the mapper, +4.68 ps, an
 +14.15 ps. The layout gate passes, and the abstract that ``make views`` wrote is byte for byte
 release 2.2's.
 
+l4-c28, rst_n's port buffer
+---------------------------
+
+The release run s25 (``make signoff SIGNOFF_RELEASE=1`` at ``c6a82cb`` on l4-c27) failed the
+sign-off command's electrical check, 31 minutes in, and was stopped there::
+
+   FAIL  electrical   12 of 13 items passed, 1858 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+
+Every digital port must meet its logic through a buffer or pad, and the ECO stage's reset step had
+taken ``rst_n``'s away. Its other checks that had ended by then passed (rebuilt, lock, structure,
+design, grid, crossings, equiv, lvs, bench, coverage, parasitics, slack and corners).
+
+A stage after the ECO (``flow/reset_buffer.tcl``, commits ``d11d21e`` and ``9db8562``) now puts an
+SLVT ``BUFx2`` back between the pin and the first stage, beside the flop, and routes it. Its
+first run stopped at ``RSZ-3017``, because the clock tree stage holds every port net under
+``dont_touch``; the stage now lifts that for the one insertion and holds the new buffer and net
+as the other port buffers are held. On l4-c27's ECO database it gave l4-c28::
+
+   rst_n (in)                                     692.05
+   port_buffer_rst_n125219/Y (BUFx2_ASAP7_75t_SL)  708.67
+   library setup time (DFFHQNx1_ASAP7_75t_SL)       -7.37
+   slack                                            23.93
+
+The worst setup and hold (+4.68 and +14.15 ps), the router's count (0) and the abstract are those
+of l4-c27, and the layout gate passes. Because l4-c27's clock tree puts the reference register at
+391 ps, the buffer costs ``rst_n`` 16.2 ps and leaves it well clear. On l4-c25, at 416.7 ps, it
+could not have stood. The ECO stage's reset step still takes the buffer out before its repair
+rounds; folding both into that step needs the ECO stage run again, which was not done for this
+release.
+
 .. list-table::
    :header-rows: 1
 
@@ -167,3 +198,9 @@ release 2.2's.
      - 0 and 0 edges
      - +4.68 and +14.15 ps
      - ``u_re_mapper.g_lane[0].u_phase_iq.y3[9]``
+   * - l4-c28 (release 2.3)
+     - as l4-c27
+     - release 2.2's
+     - as l4-c27
+     - +4.68 and +14.15 ps
+     - ``u_re_mapper.g_lane[0].u_phase_iq.y3[9]`` (``rst_n`` +23.93 ps)
