@@ -20,16 +20,17 @@ in production, and its integration notes are those of its release commit
 ``df90913``. The section What differs from the two-lane block below lists
 what an integrator of release 1.2 must change.
 
-Releases 1.2 and 2.0 to 2.2 aliased 0x1400 to 0x17FF onto the base-sequence
-window (a read of 0x1400 + 8a returned ``BSP_LO[a]`` and a write to 0x1404 +
-8a wrote word ``a``), and release 2.3 leaves these addresses unmapped
-(interface specification, Register map), so software that keeps to the
-register map is not affected.
+Release 2.3 leaves 0x1400 to 0x17FF unmapped (interface specification,
+Register map). Releases 1.2 and 2.0 to 2.2 alias them onto the base-sequence
+window (a read of 0x1400 + 8a returns ``BSP_LO[a]``, and a write to 0x1404 +
+8a writes word ``a``), which software that keeps to the register map does not
+meet.
 
-The layout is that of back-end run l4-c27 (release 2.3 layout record): the
-netlist synthesized from the release 2.3 RTL, placed, clocked and routed anew
-in the core of release 2.2, with every signal pin held at its place in the
-committed abstract. Global routing ends with no edge over capacity. The
+The layout is that of back-end run l4-c28 (record of the release 2.3 layout),
+which is run l4-c27 with ``rst_n``'s port buffer put back: the netlist
+synthesized from the release 2.3 RTL, placed, clocked and routed anew in the
+core of release 2.2, with every signal pin held at its place in the committed
+abstract. Global routing ends with no edge over capacity. The
 abstract that ``make views`` wrote from l4-c27 is byte for byte that of
 release 2.2, whose die, pins, keep-clear bands and supply pin shapes are
 those of l4-c19, so their sections still name l4-c19. The flow's scan chain
@@ -38,15 +39,16 @@ lengths, and the scan shift check of l4-c27 gives their polarities (see Scan).
 
 Clocks, power, the delivered constraints and the views are read from the
 final DEF, SPEF and views of l4-c27, as a clean clone built them with ``make
-final views``, and from the clock report and project checks run on them.
+final views``, and from the clock report and project checks run on them. The
+release run s26's clock report and project checks on l4-c28 gave the same
+figures, and its slack check the same setup and hold, but at ``rst_n``.
 Setup, hold and the slack at each port are those of the sign-off command's
 slack check in the record run s24 on l4-c27, in both modes at SS, TT and FF,
 and so is the power of the busy segment. The figures that only a whole
 sign-off run gives (the mean clock arrival, IR drop, port skew, the goals,
-DRC and the sign-off's own equivalence checks) will come from the release run
-s25 on l4-c27, and until then they read "not yet read for l4-c27". Every
-figure names the run that made it, and the tables keep the figures in one
-place each.
+DRC and the sign-off's own equivalence checks) are those of the release run
+s26 on l4-c28. Every figure names the run that made it, and the tables keep
+the figures in one place each.
 
 Outline and pins
 ================
@@ -377,24 +379,23 @@ IR drop
 The specification allows a static drop of 3% on each rail, with 3 mW taken
 for each 256x128 SRAM and 1.5 mW for each other SRAM. The sign-off command
 adds that power to each SRAM instance and judges the drop with ideal supplies
-on the 28 M9 pin shapes of each rail. The figures will come from the release
-run s25.
+on the 28 M9 pin shapes of each rail.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Macro's static drop, s25, estimate
-     - Worst point, s25
+     - Macro's static drop, s26, estimate
+     - Worst point, s26
      - Left to the top
    * - ``VDD``
-     - not yet read for l4-c27 (release run s25)
-     - not yet read for l4-c27 (release run s25)
-     - not yet read for l4-c27 (release run s25)
+     - 1.51% (10.6 mV)
+     - the base-sequence RAM ``u_cfg_regs.u_bsp.u_mem`` (152.258, 180.048)
+     - 1.49%
    * - ``VSS``
-     - not yet read for l4-c27 (release run s25)
-     - not yet read for l4-c27 (release run s25)
-     - not yet read for l4-c27 (release run s25)
+     - 1.37% (9.58 mV)
+     - the same RAM (152.258, 179.664)
+     - 1.63%
 
 The share left to the top is 3% less the macro's drop, of the 0.7 V that the
 check takes. The macro's drop is an estimate, because the SRAMs' power rests
@@ -474,24 +475,23 @@ registers, not from the clock pin. It is the mean over the rising-edge
 registers, without SRAMs and clock gates, of the midpoint between early and
 late arrival with the 5% derates, as the ``at_mean_arrival`` procedure that
 the constraints source takes it. The sign-off report gives it as its
-``clock_arrival`` figures, which for l4-c27 will come from the release run
-s25:
+``clock_arrival`` figures:
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - SS (ps), s25
-     - TT (ps), s25
-     - FF (ps), s25
+     - SS (ps), s26
+     - TT (ps), s26
+     - FF (ps), s26
    * - ``clk``
-     - not yet read for l4-c27 (release run s25)
-     - not yet read for l4-c27 (release run s25)
-     - not yet read for l4-c27 (release run s25)
+     - 357.7
+     - 255.9
+     - 198.3
    * - ``cfg_clk``
-     - not yet read for l4-c27 (release run s25)
-     - not yet read for l4-c27 (release run s25)
-     - not yet read for l4-c27 (release run s25)
+     - 152.6
+     - 106.4
+     - 80.3
 
 The delivered constraints count from that mean too. Each port delay in them
 counts from the clock port, with the arrival of one reference register, the
@@ -522,8 +522,9 @@ constraints use the same register.
 
 The figures are read from the delivered constraints of l4-c27 (the minimum
 and maximum input delays of ``desc_data[0]`` and ``cfg_addr[0]`` less the
-budgets). How far the midpoint of each reference register lies from the
-mean arrival is not yet read for l4-c27 (release run s25).
+budgets). The midpoint of each reference register lies within 1.2 ps of the
+mean arrival of s26 (0.0 and 0.8 ps for ``clk`` at SS and FF, 0.3 and 1.1 ps
+for ``cfg_clk``).
 
 The top times against the delivered constraints, and the absolute figures in
 them are the ones that hold at the boundary.
@@ -692,12 +693,12 @@ to the first synchroniser stage is bounded, with no hold check, so for hold
 the top only needs a clean, glitch-free level at the pin. The bound is one
 period of their clock, counted from the clock edge at the port without the
 tree's latency, and the pin's input delay (300 ps after the reference arrival)
-counts into it. ``rst_n`` drives the first stage of the compute reset
-synchroniser directly, with no port buffer, and that flop is the SLVT
-``DFFHQNx1_ASAP7_75t_SL``, placed under the pin. The pin's input load is
-0.760 fF at SS and 0.880 fF at FF (the timing models of l4-c27). ``rst_n``
-keeps +38.42 ps against its bound at SS in the sign-off command's slack check
-of s24 and +38.28 ps in the flat session of the view timing check of l4-c27.
+counts into it. ``rst_n`` meets the first stage of the compute reset
+synchroniser through one SLVT port buffer (``BUFx2_ASAP7_75t_SL``) beside
+it, and that flop is the SLVT ``DFFHQNx1_ASAP7_75t_SL``, placed under the
+pin. The pin's input load is 0.770 fF at SS and 0.853 fF at FF (the timing
+models of l4-c28). ``rst_n`` keeps +22.3 ps against its bound at SS in the
+sign-off command's slack check of the release run s26.
 Its slack moves with the reference register that the constraints take and
 with the tree's insertion delay. The timing models cannot state a bound
 that ignores clock latency. Their setup arcs at these two pins count from the
@@ -1018,7 +1019,7 @@ sign-off run s14 (release notes, Release 1.2).
 
    * - Item
      - ``ulrs``, release 1.2 (s14)
-     - ``ulrs_l4``, release 2.3 (l4-c27, s24, s25)
+     - ``ulrs_l4``, release 2.3 (l4-c28, s24, s26)
    * - ``PARAMS``
      - 0x00001082
      - 0x00001084
@@ -1067,8 +1068,7 @@ sign-off run s14 (release notes, Release 1.2).
      - 14.7% (4.919 of 33.526 mW), netlist run from defined states (l4-c27)
    * - Busy power at TT, static drop (estimates)
      - 111.6 mW, 1.75%
-     - 118.8 mW (s24), static drop not yet read for l4-c27 (release run
-       s25)
+     - 118.8 mW (s24), 1.51% (s26)
 
 The leads, the handover lead of a format 2 beat, the latency bound of 20
 cycles for the first element, the port budgets and the reset lengths are the
@@ -1091,20 +1091,22 @@ At the block level
        crossings, placement, macros, grid, routing, power, ir, drc, lvs,
        corners, parasitics, slack, clocks, electrical, sdc, constrained,
        exceptions, goals, record)
-     - not yet read for l4-c27 (release run s25)
-     - s25
+     - SIGNOFF PASS, 30 checks passed, N/A frozen, antenna, levels and faults
+     - s26
    * - Setup and hold, extracted, 5% OCV, both modes at SS, TT and FF
      - pass, +9.12 ps setup (``func``, SS, between registers of lane 0's
        phase rotation in the mapper, ending at
-       ``u_re_mapper.g_lane[0].u_phase_iq.y3[9]``), +38.42 ps at the
-       ``rst_n`` bound, and +13.29 ps hold (FF)
-     - s24
+       ``u_re_mapper.g_lane[0].u_phase_iq.y3[9]``) and +13.29 ps hold (FF)
+       in both; +38.42 ps at the ``rst_n`` bound on l4-c27 and +22.3 ps on
+       l4-c28, with the port buffer
+     - s24, s26
    * - Sign-off goals
-     - not yet read for l4-c27 (release run s25)
-     - s25
+     - pass: interval 819, first element 18 and port-symbol 836 cycles, die
+       59,098 um2
+     - s26
    * - Port skew at the port registers
-     - not yet read for l4-c27 (release run s25)
-     - s25
+     - 20.1 ps of ``clk`` at SS against 37 ps over 356 port registers
+     - s26
    * - Clock report, both modes, three corners
      - pass, 42.9 ps worst tree slew against 60 ps, ``clk`` skew 75.9 ps at SS
      - l4-c27
@@ -1124,12 +1126,13 @@ At the block level
      - pass (see Hand-off views)
      - l4-c27
    * - Routed netlist equal to the synthesized netlist and the RTL
-     - not yet read for l4-c27 (release run s25, sign-off ``equiv`` and
-       ``rtl``)
-     - s25
+     - pass, sign-off ``equiv`` (every output, register and macro input
+       proved) and ``rtl`` (2,787 of 68,768 compare points on random cycles)
+     - s26
    * - Final netlist equal to the RTL (``make equivalence``)
-     - not yet read for l4-c27
-     - l4-c27
+     - EQUIVALENT, on CI run ci27's final netlist, which is l4-c27's byte for
+       byte
+     - ci27
 
 The clock report and the project's checks of l4-c27 ran on the final DEF,
 SPEF and views that the clean clone built. The notes of the sign-off report
@@ -1139,13 +1142,13 @@ qualify some passes:
   views are typical only, and one set of RC rules serves both corners.
 * The kit has no LVS deck, so the GDS's metal is traced to the cells' pins
   with the SRAMs as black boxes.
-* The windows that DRC covers and the markers that it does not judge are
-  not yet read for l4-c27 (release run s25).
+* DRC ran on 124 of the die's 620 windows, the command's sample, and 83,038
+  markers in 13 rules that stock blocks break too are not judged (s26).
 * Equivalence is checked with ``scan_en`` at 0 and without the ``scan_out``
   ports. The compare points that the ``rtl`` check leaves to random runs
-  rather than a proof are not yet read for l4-c27 (release run s25). The
+  rather than a proof are 2,787 of 68,768 (s26). The
   flow's own proof (``make equivalence``) of the final netlist of l4-c27
-  against the RTL is not yet read for l4-c27. It holds both resets for 32
+  against the RTL was EQUIVALENT in CI run ci27. It holds both resets for 32
   cycles at the start, takes clock gates as enables and lets an unknown of
   the RTL take any value.
 * The power check runs at the typical corner, on the activity of a run
@@ -1162,11 +1165,11 @@ At the top
 * Flat timing across the boundary in both modes, at SS and FF, with the
   macro's netlist and parasitics read under each copy's instance, or with the
   Liberty views and the delivered constraints of each corner. The block's own
-  margins are small (+9.12 ps setup between registers, +38.42 ps at
-  ``rst_n``'s bound and +13.29 ps hold in the sign-off command's slack check
-  of s24, and +4.68 ps setup in the flow's own timing of l4-c27), and how far
-  the models of l4-c27 stand from the sign-off timing at the inputs is not
-  yet read for l4-c27 (see Hand-off views).
+  margins are small (+9.12 ps setup between registers and +13.29 ps hold in
+  the sign-off command's slack check of s24 and s26, +22.3 ps at ``rst_n``'s
+  bound in s26, and +4.68 ps setup in the flow's own timing of l4-c28), and
+  the models of l4-c27 stand up to 9.80 ps of setup and 12.64 ps of hold
+  optimistic against the sign-off timing at the inputs (see Hand-off views).
 * The reset pins against the delivered input delays, not against the
   models' arcs (see Port budgets).
 * The clock latency that the Liberty views state, against the insertion
@@ -1186,9 +1189,9 @@ Hand-off views
 ``make views`` writes the views below from the final database into
 ``build/l4/views``, and copies the abstract and the two timing models into
 ``views/release-2.3``, where they are committed. The sign-off command
-compares the committed three with a fresh build (``rebuilt``), whose verdict
-is not yet read for l4-c27 (release run s25). The committed views are byte
-for byte those that the clean clone wrote from l4-c27. The abstract is byte
+compares the committed three with a fresh build (``rebuilt``), and passed in
+the release run s26. The committed views are byte for byte those that the
+clean clone wrote from l4-c28. The abstract is byte
 for byte that of release 2.2, and so of l4-c19, and the two timing models
 are new. The views of releases 2.0 to 2.2 stay at their release commits.
 
@@ -1275,7 +1278,12 @@ command's slack check of record run s24 on l4-c27, and has not run yet:
      - The same models and sessions, against the sign-off command's worst
        path from each input and to each output, in each mode at SS and FF.
        Listed and not judged.
-     - not yet read for l4-c27 (not yet run against s24)
+     - l4-c27, against s24's slack check. Model less sign-off is -13.34 to
+       +9.80 ps of setup and -9.40 to +12.64 ps of hold at the inputs at SS,
+       and -5.65 to +7.08 ps of setup and -6.32 to +5.90 ps of hold at FF.
+       The models are optimistic by up to 9.80 ps (``desc_data`` setup at
+       SS) and 12.64 ps (``uci_data`` hold at SS). At the outputs they are
+       7.97 to 80.21 ps pessimistic.
    * - Abstract (``make view-abstract``)
      - LEF against the DEF and the GDS: size, every pin's layer and position,
        the supply shapes on M8 and M9, the obstructions
@@ -1303,20 +1311,20 @@ by a path from elsewhere is not in the sign-off's table, so an input's figure
 is the worst of the paths listed. The cause of the difference between the
 two timings was not traced. At the top the budgets of Port budgets hold, and
 where the top relies on the models' slack beyond a budget, it must keep some
-of it in hand at the inputs, by as much as the listing against sign-off
-shows (not yet read for l4-c27), or time the macro flat.
+of it in hand at the inputs at SS (9.8 ps of setup and 12.6 ps of hold for
+the models of l4-c27), or time the macro flat.
 
 Open items
 ==========
 
 * Capture in scan and test patterns, which the block did not cover.
-* How far the models of l4-c27 stand from the sign-off command's slack check
-  of s24 at the inputs is not yet read for l4-c27, and the view checks do not
-  judge it. The models' clock-tree insertion delays, pin limits and minimum
+* The models of l4-c27 stand up to 9.80 ps of setup and 12.64 ps of hold
+  optimistic against the sign-off command's slack check of s24 at the inputs,
+  and the view checks do not judge that. The models' clock-tree insertion delays, pin limits and minimum
   period were not compared with the layout.
 * How many compare points the sign-off's ``rtl`` check leaves to random
-  cycles is not yet read for l4-c27 (release run s25), and the flow's own
-  proof of l4-c27 is not yet read for l4-c27. Both leave the scan outputs
+  cycles is 2,787 of 68,768 (s26), and the flow's own
+  proof of l4-c27 (CI run ci27) leaves none. Both leave the scan outputs
   out.
 * The late start near a drained readout is specified for a port-symbol that
   waits for a format 2 beat, and checked on the RTL alone. A port-symbol

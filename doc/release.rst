@@ -2,6 +2,132 @@
 Changwon-ULRS releases
 ======================
 
+Release 2.3
+===========
+
+Release 2.3 is the four-lane block ``ulrs_l4`` with the register decode of the base-sequence window
+mended. Releases 1.2 and 2.0 to 2.2 decode that window on address bits 15:11, so addresses 0x1400
+to 0x17FF alias it: a read of 0x1400 + 8a returns ``BSP_LO[a]``, and a write to 0x1404 + 8a
+writes ``{wdata, staging}`` into base-sequence word ``a``. Software that keeps to the register map
+is not affected. The netlist is new, and so is the layout, run l4-c28 (record of the release 2.3 layout),
+whose die, pins and supply shapes are release 2.2's. The views are in ``views/release-2.3``: the
+abstract is byte for byte that of release 2.2, and the timing models are new.
+
+What changed
+------------
+
+* The window is decoded on address bits 15:10 (commit ``9a0bd20``), so 0x1400 to 0x17FF read 0
+  and ignore writes, as the interface specification's register map has them. The configuration
+  unit bench's test ``window`` reads and writes every word there and then reads back the RAM and
+  the staging register.
+* The floorplan holds release 2.2's core (301.806 by 188.73 um), which the new netlist alone would
+  have sized 0.216 um narrower, and placement holds the signal pins of release 2.2's abstract.
+* The first stage of the compute reset synchroniser is the SLVT ``DFFHQNx1_ASAP7_75t_SL``. On the
+  first two layouts of the new netlist the port buffer and the LVT flop's setup took all of the 30
+  ps that ``rst_n``'s port delay leaves, and the ECO stage could not repair the path. The ECO
+  stage's reset step takes the port buffer out ahead of its repair rounds, and a stage after it
+  puts an SLVT ``BUFx2`` back beside the flop, since sign-off wants a buffer at every port.
+* Placement, the clock tree, the scan order and the routing are new. The 17 scan chains keep
+  their ports and lengths, and five of them changed polarity: 2, 4 and 5 are non-inverting, 6 and
+  15 inverting (``make scan-shift`` on l4-c27; integration notes, Scan).
+* CI runs the flow through detailed routing and the ECO stage again, with the layout gate and the
+  equivalence proof of the final netlist.
+
+A top that integrated release 2.2 takes the new timing models, and its tester the new scan
+polarities. The pins, layers, keep-clear bands, supplies, clocks and scan ports are unchanged, so
+its floorplan and grid stand.
+
+Sign-off
+--------
+
+Layouts l4-c24 to l4-c27 were built in one clean clone, and CI run ci27 on ``3a933de`` rebuilt
+l4-c27 byte for byte from an empty build folder. Run s24 wrote the sign-off record on l4-c27 at
+``3a933de`` (sign-off record, Release 2.3, four lanes). The release run s25 failed on l4-c27,
+whose ``rst_n`` met its flop with no buffer, and l4-c28 puts the buffer back. Release 2.3 is
+commit ``aa87cbb``: the release run s26, ``make signoff SIGNOFF_RELEASE=1`` in the same clone on
+l4-c28, gave SIGNOFF PASS under the release bars with 30 checks, and every project check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit or goal
+     - Release 2.3
+     - Run
+   * - Interval, first element, whole port-symbol
+     - 819, 20, 840 cycles
+     - 819, 18, 836 cycles
+     - s24
+   * - Worst setup and hold slack, extracted, 5% OCV
+     - 0 ps
+     - +9.12 ps (SS, between registers; ``rst_n`` +22.3 ps), +13.29 ps (FF)
+     - s24, s26
+   * - Global route, edges over capacity; router violations left
+     - none
+     - 0; 0
+     - l4-c27
+   * - SLVT share
+     - 28% of cells
+     - 17.4%
+     - l4-c27
+   * - Idle power over full load, standard cells
+     - 15%
+     - 14.7% (4.919 of 33.526 mW at SS), from defined states
+     - l4-c27
+   * - Primed wait over full load, standard cells
+     - none
+     - 15.5% (5.208 of 33.526 mW at SS)
+     - l4-c27
+   * - Total power, busy segment
+     - none
+     - 118.8 mW at TT, of which 80.6 mW SRAMs (estimate)
+     - s24
+   * - Lines and branches
+     - 90%
+     - 99.4% and 99.2%, by the main bench
+     - s26
+   * - Mutants, all and control, main bench alone
+     - 85%, 70%
+     - 90.0%, 85.0%; survivors 2, 21, 28, 100, 104 and 111
+     - s26
+   * - Bench on the synthesized and final netlists
+     - every run passes
+     - the twelve runs pass from four starts each (24 items)
+     - s26
+   * - Port skew, ``clk`` at SS
+     - 37 ps
+     - 20.1 ps over 356 port registers
+     - s26
+   * - Static IR drop
+     - 3% a rail
+     - 1.51% on ``VDD`` and 1.37% on ``VSS`` (estimates)
+     - s26
+   * - DRC
+     - pass
+     - pass on 124 of the die's 620 windows, the command's sample
+     - s26
+
+
+Open items
+----------
+
+* The setup margin at sign-off is +9.12 ps between registers (s24, s26), on a lane path of the mapper's
+  phase rotation, against release 2.2's +13.5 ps there; the flow's repair rounds end at +4.89 ps on
+  that path, short of their 10 ps, after the useful-skew step had made it 1.94 ps worse.
+* Idle power is 14.7% against the limit of 15% (14.2% in release 2.2), and the primed wait 15.5%.
+* Five scan chains changed polarity (2, 4 and 5 non-inverting, 6 and 15 inverting). Why their
+  inverter counts changed was not traced.
+* CI takes 55 minutes against its aim of 30 (pending list, ``ci_duration``): the flow to the final
+  layout 54 minutes on eight cores, 36 of them in the ECO stage, and the bench half 47 on four.
+* Release 1.2, the two-lane block in production, keeps the alias of 0x1400 to 0x17FF.
+* The ECO stage's reset step takes ``rst_n``'s port buffer out and the stage after it puts one
+  back; folding both into one step needs the ECO stage run again, which was not done for this
+  release.
+* By the main bench alone, the release run leaves mutants 2, 21, 28, 100, 104 and 111 (s26), at
+  90% and 85% against bars of 85% and 70%; the extra benches catch 21, 104 and 111 (CI run ci27).
+* The other open items of release 2.2 stand (below), except the setup margin at ``rst_n`` and the
+  ECO rounds' end at ``rst_n``, which this release closes.
+
 Release 2.2
 ===========
 

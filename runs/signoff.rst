@@ -2,6 +2,117 @@
 Sign-off
 ========
 
+Release 2.3, four lanes
+=======================
+
+Three runs in one clean clone, with the locked limits beside it, signed off layout l4-c28, the
+netlist of the mended register decode in release 2.2's core and pins, which is l4-c27 with
+``rst_n``'s port buffer put back (record of the release 2.3 layout). The clone built every stage in it, from synthesis at ``9a0bd20`` to the ECO stage and
+views at ``42d8ccf`` and the reset buffer stage at ``9db8562`` (l4-c24 to l4-c28), and CI run ci27 on ``3a933de`` rebuilt the layout from an
+empty build folder: its final DEF, netlist and parasitics equal l4-c27's byte for byte.
+
+* Run s24 is ``signoff run signoff/ulrs_l4.toml -j 4 --only
+  bench,size,placement,routing,power,slack,constrained,exceptions --record --out
+  build/signoff/record`` at ``3a933de`` in that clone, with CI run ci27 and the project checks
+  beside it. It renewed the four-lane rows of ``runs/signoff.csv`` in 73 minutes, committed at
+  ``c6a82cb``::
+
+     PASS  size         2 of 2 items passed, 85 s
+     PASS  placement    4 of 4 items passed, 104 s
+     PASS  bench        16 of 16 items passed, 125 s
+     PASS  slack        36 of 36 items passed, 1424 s
+     PASS  routing      5 of 5 items passed, 2318 s
+     PASS  power        4 of 4 items passed, 2576 s
+     PASS  exceptions   3 of 3 items passed, 4401 s
+     PASS  constrained  19 of 19 items passed, 4401 s
+     N/A   record       23 figures were written to runs/signoff.csv, not compared
+
+* Run s25 is ``make signoff SIGNOFF_RELEASE=1`` at ``c6a82cb`` on l4-c27. Its electrical check
+  failed, and it was stopped 31 minutes in, once that was seen::
+
+     FAIL  electrical   12 of 13 items passed, 1858 s
+             fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+
+* Run s26 is ``make signoff SIGNOFF_RELEASE=1`` at ``aa87cbb`` on l4-c28, the release run. No
+  stage ran again. It compared its figures with s24's record, within the command's 2%, and gave
+  the release verdict in 107 minutes; the clock report and every project check passed after it
+  (111 minutes in all)::
+
+     PASS  rebuilt      3 of 3 items passed, 3 s
+     PASS  electrical   13 of 13 items passed, 1637 s
+     PASS  ir           2 of 2 items passed, 4126 s
+     PASS  gatesim      24 of 24 items passed, 4883 s
+     PASS  drc          3 of 3 items passed, 6127 s
+     PASS  mutants      2 of 2 items passed, 6368 s
+     PASS  goals        4 of 4 items passed, 0 s
+     PASS  record       25 of 25 items passed, 0 s
+     SIGNOFF PASS ulrs_l4: 30 passed; not applicable: frozen, antenna, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Run
+   * - Setup, SS, ``func``
+     - +9.12 ps between registers, ``u_re_mapper.g_lane[0].u_phase_iq.negative2[0]`` to
+       ``u_re_mapper.g_lane[0].u_phase_iq.y3[9]``; ``rst_n`` to ``u_reset_sync.sync_stage1``
+       +38.42 ps, against its reference register ``u_dft_engine.u_sequencer.stream_high[1]`` at
+       390.9 ps
+     - s24
+   * - Setup, TT and FF, ``func``; ``shift`` at SS
+     - +131.1 and +182.0 ps; +6,574.5 ps
+     - s24
+   * - Hold, FF and SS
+     - +13.29 ps at FF, ``u_re_mapper.g_lane[3].u_cover_amp.out_q[15]`` to the write data of
+       ``u_bank_ctrl.u_bank6``; +32.9 ps at SS
+     - s24
+   * - Bench on the RTL
+     - the twelve runs pass; 819, 18 and 836 cycles
+     - s24
+   * - Synthesized cells
+     - 112,078 buffers and ties aside, 112,405 in all, 22,221 registers
+     - s24
+   * - Routing
+     - no open, short or rule violation over 134,426 signal nets; 1,093,206 um of wire
+     - s24
+   * - Power, TT, busy segment of the workload
+     - 118.8 mW, of which 80.6 mW SRAMs (estimate)
+     - s24
+   * - Coverage and mutants (clean CI run ci27 at ``3a933de``)
+     - 99.6% of lines and 99.5% of branches, and 93.3% of all mutants and 95.0% of control with
+       the extra benches; survivors 2, 28 and 100
+     - CI
+   * - Setup and hold on l4-c28
+     - as s24, but ``rst_n``, +22.3 ps through its port buffer
+     - s26
+   * - Bench on both netlists (gatesim)
+     - the twelve runs pass from four starts each (24 items)
+     - s26
+   * - Static IR drop
+     - 1.51% on ``VDD`` (10.6 mV) and 1.37% on ``VSS`` (9.58 mV), both at the base-sequence RAM,
+       both estimates
+     - s26
+   * - Port skew, ``clk``
+     - 20.1 ps at SS against 37 ps over 356 port registers
+     - s26
+   * - Mean ``clk`` arrival of the registers, SS, TT, FF
+     - 357.7, 255.9, 198.3 ps
+     - s26
+   * - Coverage and mutants, main bench alone (the release's count)
+     - 99.4% of lines and 99.2% of branches; 90% of all mutants (27 of 30) and 85% of control (17
+       of 20); survivors 2, 21, 28, 100, 104 and 111
+     - s26
+   * - DRC
+     - pass on 124 of the die's 620 windows, the command's sample; 83,038 markers in 13 rules that
+       stock blocks break too, not judged
+     - s26
+
+Against release 2.2 (s22, s23) the layout moved from synthesis on: setup from +5.72 ps at
+``rst_n`` to +9.12 ps between registers, hold from +13.87 to +13.29 ps, power from 118.7 to 118.8
+mW, cell area from 19,678.7 to 19,626.9 um2 and wire length from 1,089,340 to 1,093,206 um.
+
+
 Release 2.2, four lanes
 =======================
 

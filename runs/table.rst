@@ -769,6 +769,50 @@ placement record in this folder gives the cause and fix of each placement step.
      - 0
      - 18,813.7
      - 61.7%
+   * - l4-c28
+     - ``9db8562``: l4-c27's ECO database with ``rst_n``'s port buffer put back by the reset buffer
+       stage; ``rst_n`` +23.93; the layout gate passes
+     - GDS, views, layout gate
+     - +4.68
+     - 0
+     - +14.15
+     - 0 edges
+     - 0
+     - not read
+     - not read
+   * - s24
+     - the sign-off command's record run at ``3a933de`` on l4-c27, in the clone that built it, beside
+       CI run ci27
+     - sign-off record run
+     - +9.12 (sign-off)
+     - 0
+     - +13.29 (sign-off)
+     - 0 edges
+     - 0
+     - 19,626.9
+     - not read
+   * - s25
+     - ``make signoff SIGNOFF_RELEASE=1`` at ``c6a82cb`` on l4-c27; the electrical check failed
+       (``rst_n`` meets its flop with no buffer), and the run was stopped at 31 minutes
+     - release sign-off, stopped
+     - +9.12 (sign-off, s24)
+     - 0
+     - +13.29 (sign-off, s24)
+     - 0 edges
+     - 0
+     - 19,626.9 (s24)
+     - not read
+   * - s26
+     - ``make signoff SIGNOFF_RELEASE=1`` at ``aa87cbb`` on l4-c28, no stage rebuilt; SIGNOFF PASS
+       under the release bars, the clock report and every project check pass
+     - release sign-off, clock report, checks
+     - +9.12 (sign-off)
+     - 0
+     - +13.29 (sign-off)
+     - 0 edges
+     - 0
+     - 19,626.9
+     - not read
    * - l2-b1
      - ``6d343d0``: the two-lane configuration with the four-lane block's scripts; SLVT 16.5%;
        sign-off slack and electrical pass, the outline goal fails (die 51,115.7 um2)
@@ -877,6 +921,11 @@ row where there is no final report, and overflow counts the gcell edges over cap
 full global route. Cell area (cells and taps) and utilisation of l4-c27 come from
 ``scripts/utilisation.py`` on the final DEF, and those of l4-c24 on its placed DEF. The record of
 the release 2.3 layout gives the cause and fix of each.
+
+The rows s24 to s26 are the sign-off runs of release 2.3 (sign-off record, Release 2.3, four
+lanes), in the clone that built l4-c24 to l4-c28. s24 is the record run on l4-c27, and s25 and s26
+are release runs, which rebuilt no stage and compared their figures with that record. l4-c28 is
+``make final views`` from the new reset buffer stage on, and its timing is the final report's.
 
 The rows l2-b1 to l2-b3 are ``make final CONFIG=ulrs NUM_CORES=4`` of the two-lane configuration on
 the main line, l2-b1 in a clean build folder and the others rebuilt in the same folder. Their
