@@ -1130,9 +1130,9 @@ At the block level
        proved) and ``rtl`` (2,787 of 68,768 compare points on random cycles)
      - s26
    * - Final netlist equal to the RTL (``make equivalence``)
-     - EQUIVALENT, on CI run ci27's final netlist, which is l4-c27's byte for
-       byte
-     - ci27
+     - EQUIVALENT, 2,055 compare points, on l4-c28, and on CI run ci27's
+       final netlist, which is l4-c27's byte for byte
+     - l4-c28, ci27
 
 The clock report and the project's checks of l4-c27 ran on the final DEF,
 SPEF and views that the clean clone built. The notes of the sign-off report
@@ -1147,8 +1147,8 @@ qualify some passes:
 * Equivalence is checked with ``scan_en`` at 0 and without the ``scan_out``
   ports. The compare points that the ``rtl`` check leaves to random runs
   rather than a proof are 2,787 of 68,768 (s26). The
-  flow's own proof (``make equivalence``) of the final netlist of l4-c27
-  against the RTL was EQUIVALENT in CI run ci27. It holds both resets for 32
+  flow's own proof (``make equivalence``) of the final netlist of l4-c28
+  against the RTL was EQUIVALENT, and so was l4-c27's in CI run ci27. It holds both resets for 32
   cycles at the start, takes clock gates as enables and lets an unknown of
   the RTL take any value.
 * The power check runs at the typical corner, on the activity of a run
@@ -1324,7 +1324,7 @@ Open items
   period were not compared with the layout.
 * How many compare points the sign-off's ``rtl`` check leaves to random
   cycles is 2,787 of 68,768 (s26), and the flow's own
-  proof of l4-c27 (CI run ci27) leaves none. Both leave the scan outputs
+  proof of l4-c28 leaves none. Both leave the scan outputs
   out.
 * The late start near a drained readout is specified for a port-symbol that
   waits for a format 2 beat, and checked on the RTL alone. A port-symbol
