@@ -82,12 +82,15 @@ FLOORPLAN_SETTINGS = $(PNR_DONT_USE) $(NUM_CORES) $(FLOORPLAN_CORE)
 PLACE_INPUTS = $(STAMPS)/floorplan.hash flow/slices.tcl flow/scan_stitch.tcl flow/pins.tcl flow/place_report.tcl \
   flow/place_repair.tcl scripts/slice_report.py $(HELD_PINS_LEF)
 
-# Writes the hash of the files $(1) and the words $(2) into $(3), only when it differs.
+# Writes the hash of the files $(1) and the words $(2) into $(3), only when it differs. CI runs two
+# makes side by side that both update the early hashes, so each writes a file of its own and renames
+# it into place.
 define update_hash
 @mkdir -p $(dir $(3))
 @cat $(1) > /dev/null
-@{ cat $(1); echo '$(strip $(2))'; } | sha256sum > $(3).new
-@if cmp -s $(3).new $(3); then rm $(3).new; else mv $(3).new $(3); echo "$(notdir $(basename $(3))): inputs changed"; fi
+@{ cat $(1); echo '$(strip $(2))'; } | sha256sum > $(3).new.$$$$; \
+  if cmp -s $(3).new.$$$$ $(3); then rm $(3).new.$$$$; \
+  else mv $(3).new.$$$$ $(3); echo "$(notdir $(basename $(3))): inputs changed"; fi
 endef
 
 .PHONY: all flow synth floorplan place cts route eco final routed-picture floorplan-picture congestion-picture clock-paths clock-report signoff check clean FORCE
