@@ -793,7 +793,7 @@ figures below hold with ``ifft_ready`` high.
      - at most 840 cycles
      - 836
    * - Handover lead, for a later port-symbol to follow back to back
-     - its last descriptor taken at least 276 cycles, its last format 2 beat
+     - its last descriptor taken at least 275 cycles, its last format 2 beat
        at least 27 cycles and the last beat of a format 3 or 4 job at least
        ``LEAD_DFT`` cycles before the write edge of the previous sweep's last
        word
@@ -812,7 +812,10 @@ drains (interface specification, section Sweep and readout timing).
 A later port-symbol that misses the handover lead starts late:
 
 * For each cycle of descriptor or format 2 lead missing, down to a format 2
-  lead of 12 cycles, its sweep starts one cycle late.
+  lead of 12 cycles, its sweep starts one cycle late. Where a missing
+  descriptor lead puts the first word 1 to 9 cycles after the cycle in which
+  the readout before it issues word 818, the sweep starts from ``w0`` 7 to 12
+  cycles after that cycle.
 * With a format 2 lead under 12 cycles it can start up to 6 cycles later
   still, where the readout before it drains within 10 cycles of its last
   beat. The interface specification gives that start cycle by cycle (section

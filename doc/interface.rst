@@ -491,13 +491,14 @@ offered in cycle ``o_k(w)``, with ``p_k(w) = (w - u_k) mod 819``:
 
 The term ``o_(k-1)(818)`` is left out for the first port-symbol after the
 readout has drained. A read that meets a write in the same bank macro (same
-bank, same word modulo 4) waits a cycle. At four lanes this happens at most
+bank, same word modulo 4) waits a cycle, whether the write is its own sweep's
+or that of the sweep two port-symbols later, which the bank guard lets write
+the words that the readout has passed. At four lanes this happens at most
 once a readout, so a beat can be first offered a cycle after ``o_k(w)``. At
 two and three lanes, once the readout is behind its own sweep, it happens at
 every write, so the beats then leave at the sweep's pace until that sweep
-ends. Nothing else holds the readout while ``ifft_ready`` is high, because no
-later port-symbol's sweep writes a bank that is still being read (see the
-bank guard below). The last beat of a port-symbol is first offered in cycle
+ends. Nothing else holds the readout while ``ifft_ready`` is high. The last
+beat of a port-symbol is first offered in cycle
 ``S_k + e_k + D``, with
 
    ``e_k = max(c(818) + r_k, e_(k-1) + 819 - (S_k - S_(k-1)))``
@@ -630,14 +631,16 @@ strobe.
   jobs whose descriptor has not arrived.
 * A later port-symbol follows the sweep before it back to back, at two and
   four lanes with ``ifft_ready`` high, when its last descriptor is taken at
-  least 276 cycles, its last format 2 beat at least 27 cycles and the last
+  least 275 cycles, its last format 2 beat at least 27 cycles and the last
   beat of a format 3 or 4 job at least ``LEAD_DFT`` cycles before the write
   edge of that sweep's last word. For each cycle less of the descriptor or
   format 2 lead its sweep starts a cycle late, down to a format 2 lead of 12
-  cycles at two lanes. At four lanes the format 2 rule holds while the readout
-  of the sweep before it issues word 818 at least 11 cycles after the beat is
-  taken, and section Late start at four lanes gives the start where that
-  readout drains sooner.
+  cycles at two lanes. At four lanes, where the descriptor rule puts the
+  first word 1 to 9 cycles after the cycle in which the readout of the sweep
+  before it issues word 818, the sweep starts from ``w0`` 7 to 12 cycles after
+  that cycle. At four lanes the format 2 rule holds while that readout issues
+  word 818 at least 11 cycles after the beat is taken, and section Late start
+  at four lanes gives the start where it drains sooner.
 * Below a format 2 lead of 12 cycles at two lanes, and below ``LEAD_DFT``,
   the start is free: the port-symbol starts as soon as it is ready, with
   ``LATE`` if the sweep engine was free before then.
